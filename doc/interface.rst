@@ -1,0 +1,382 @@
+.. ===========================================================================
+.. interface.rst
+.. Ports, word formats, packets and registers
+.. ===========================================================================
+
+==========================================
+bampton-esp Image: Interface Specification
+==========================================
+
+1. Sensor Link
+==============
+
+1.1 Electrical
+--------------
+
+Each head drives four LVDS data lanes and one forwarded clock pair. The
+forwarded clock runs at 250 MHz and every lane carries 500 Mb/s, so data is
+double data rate against the clock. The receiver captures each lane with an
+IDDRX2F cell clocked from ECLKSYNCB (250 MHz edge clock) and CLKDIVF (divide
+by 2, 125 MHz), which gives four bits per lane per rx cycle. The four lanes
+carry the same word boundary. Lane-to-lane skew at the pins is assumed to be
+under 0.25 UI (board budget, assumed figure).
+
+1.2 Word striping
+-----------------
+
+A 32-bit word is sent as one byte on each lane, most significant bit first.
+The following table gives the lane assignment.
+
+==== ============
+Lane Word bits
+==== ============
+0    31 down to 24
+1    23 down to 16
+2    15 down to 8
+3    7 down to 0
+==== ============
+
+A word therefore occupies two rx cycles. The receiver finds the word
+boundary by trying all eight bit offsets of the byte on lane 0 (the same
+offset is used on every lane).
+
+1.3 Event word
+--------------
+
+Bit 31 distinguishes event words (0) from time words (1). The event word
+carries the pixel address, polarity, the low seven bits of the event time
+and a 6-bit check field.
+
+======= ======== ===================================================
+Bits    Field    Meaning
+======= ======== ===================================================
+31      type     0
+30      pol      Polarity, 1 = ON (brightness increase)
+29:21   x        Column, 0 to 319
+20:13   y        Row, 0 to 239
+12:6    tlow     Event time in microseconds, modulo 128
+5:0     check    CRC-6 over bits 31:6, polynomial x^6 + x + 1, initial
+                 value 0, no final inversion, bit 31 shifted in first
+======= ======== ===================================================
+
+1.4 Time word
+-------------
+
+======= ======== ===================================================
+Bits    Field    Meaning
+======= ======== ===================================================
+31      type     1
+30:28   pattern  3'b010
+27:8    time     Sensor time in microseconds, modulo 2^20
+7:0     check    CRC-8 over bits 31:8, polynomial x^8 + x^2 + x + 1,
+                 initial value 0, no final inversion, bit 31 first
+======= ======== ===================================================
+
+The sensor sends a time word at least every 64 us and sends a time word
+whenever it has no event to send, so idle word slots carry the current
+time. Event times never decrease, and every event time lies between the
+preceding time word's time and that time plus 64 us.
+
+1.5 Word checks and time extension
+----------------------------------
+
+A word is valid only if its check field matches. A valid event word
+additionally must have x below 320 and y below 240, and its extended time
+must be at least the previous event's time and at most the last time
+word's time plus 64 us. The extended time is the last time word's time
+plus ((tlow - last_time[6:0]) mod 128). A time word whose time is earlier
+than the previous time word's time, or more than 64 us later, is invalid.
+Every invalid word is dropped and counted (bad word count).
+
+1.6 Lock, loss and join
+-----------------------
+
+While hunting, the receiver tests every bit offset for a time word that
+passes its check. A candidate offset is confirmed by the next time word at
+the same offset that passes its check and lies 0 to 64 us after the
+candidate, with every word between them passing its checks. The receiver
+then locks and emits a JOIN mark carrying the confirming word's time.
+Events between candidate and confirmation are dropped and counted as
+resync loss.
+
+While locked, the receiver declares word sync lost when 4 of the last 16
+words are invalid. A lost clock is detected in the core domain when the rx
+clock presence toggle has not changed for 64 core cycles. On either loss
+the core delivers every token already in the rx FIFO and then emits a LOST
+mark. The rx domain is held in reset while its clock is absent and released
+when toggles are seen again. The receiver also emits a JOIN mark on the
+first valid time word after its FIFO leaves reset, without hunting again if
+lock was kept.
+
+2. Core Token Stream
+====================
+
+Within the core domain every per-head unit passes one token per cycle at
+most. Only the filter input (the rx FIFO read side) can be stalled. From
+the filter output to the coder there is no back-pressure.
+
+======= ========== ====================================================
+Width   Field      Meaning
+======= ========== ====================================================
+2       kind       0 EVENT, 1 TIME, 2 LOST, 3 JOIN
+20      time       Sensor time in us (EVENT: event time, TIME: time word,
+                   JOIN: absolute join time, LOST: last known time)
+9       x          EVENT only
+8       y          EVENT only
+1       pol        EVENT only
+1       commit     TIME only: the head's staged registers commit here
+======= ========== ====================================================
+
+The filter tick of a token is time[13:5] (32 us, 9 bits). The flicker tick
+is time[14:5] (32 us, 10 bits).
+
+3. Downlink
+===========
+
+3.1 Electrical
+--------------
+
+The downlink sends two LVDS data lanes and an LVDS clock from ODDRX1F cells
+on the 100 MHz link clock. Each lane carries 200 Mb/s. The clock output is
+driven by an ODDRX1F with D0 = 1 and D1 = 0, so its rising edge coincides
+with the first bit of each pair (edge aligned). Lane 0 carries the high
+nibble and lane 1 the low nibble of each byte, most significant bit first,
+so one byte takes two link cycles. Between frames both lanes carry zero.
+
+3.2 Frame
+---------
+
+Every frame is the 32-bit sync word 0x1ACFFC1D followed by one packet.
+A packet is a 12-byte header, a body and a CRC-32. All fields are big
+endian.
+
+======= ======= ========================================================
+Offset  Bytes   Field
+======= ======= ========================================================
+0       1       kind[7:4], head[3:0] (0 = A, 1 = B, 0 for non-event kinds)
+1       1       Sequence number, per kind and head, modulo 256
+2       2       Body length in bytes
+4       2       Event count (event packets), 0 otherwise
+6       2       Flags (see below)
+8       4       Time: base time in us (bits 19:0) for event packets,
+                commit or report time for other kinds
+12      n       Body
+12+n    4       CRC-32 (IEEE 802.3, reflected, initial 0xFFFFFFFF, final
+                inversion) over the header and body, most significant
+                byte first
+======= ======= ========================================================
+
+The kinds are listed in the following table.
+
+==== =================================================================
+Kind Packet
+==== =================================================================
+1    Event packet (from the coder, through the ring)
+2    Telemetry (status and counters)
+3    Error report
+4    Register read response
+==== =================================================================
+
+Event packet flags: bit 0 first packet after a JOIN, bit 1 closed by LOST,
+bit 2 closed at the size limit, bit 3 closed at the flush limit. The body
+limit of an event packet is 240 bytes, so a packet is at most 256 bytes.
+
+3.3 Event codes
+---------------
+
+The first event of every packet is coded absolute (ABS) at the packet's
+base time, and every later event is coded against the previous event of
+the same packet. The codes are byte aligned.
+
+======= ====== ==========================================================
+Code    Bytes  Bits
+======= ====== ==========================================================
+SHORT   2      15 = 0, 14 = pol, 13:10 = dt (0 to 15 us), 9:5 = dx
+               (signed, -16 to 15), 4:0 = dy (signed, -16 to 15)
+RUN     1      7:6 = 2'b10, 5:0 = n - 1: n more events at x + 1, x + 2,
+               ... of the previous event, same y, time and polarity
+ABS     5      39:37 = 3'b110, 36 = pol, 35:27 = x, 26:19 = y, 18:0 = dt
+               in us since the previous event (0 for the first event)
+======= ====== ==========================================================
+
+An event extends the pending run when it has the previous event's y, time
+and polarity and x one higher. A run holds 1 to 64 events and its byte is
+reserved in the body when the run starts. Otherwise the coder uses SHORT
+when dt, dx and dy fit and ABS when they do not. An event whose code (or
+run byte) would take the body past 240 bytes closes the packet first and
+opens the next one.
+
+A packet closes at the size limit, at a LOST mark, and when a token
+arrives whose time is at least the packet's base time plus the flush
+limit (48 us). The token is checked before it is coded.
+
+3.4 Telemetry, error report and read response bodies
+-----------------------------------------------------
+
+The telemetry body is every register of the status and counter blocks of
+the register map in address order, one 32-bit word each. The error report
+body is 8 bytes: head, RAM identifier, word address (16 bits), error type
+(1 corrected, 2 uncorrectable), 0, and the count of reports lost to a full
+queue (16 bits). The read response body is 8 bytes: uplink sequence number,
+status (0 done, 1 unmapped address), address (16 bits) and data (32 bits).
+
+4. Uplink
+=========
+
+The uplink is one LVDS data pair and one forwarded clock pair at 50 MHz.
+Data is sampled on the rising edge, most significant bit first, and the
+line idles at zero. A frame is 96 bits.
+
+======= ========================================================
+Bits    Field
+======= ========================================================
+16      Sync 0xEB90
+8       Sequence number
+8       Operation: 0x01 write, 0x02 read, 0x03 domain reset
+16      Register address
+32      Data
+16      CRC-16 (polynomial 0x1021, initial 0xFFFF, no inversion)
+        over sequence number to data
+======= ========================================================
+
+A frame whose CRC fails, or whose operation is unknown, is dropped and
+counted. The domain reset operation takes a bit mask in data: bit 0 rx_a,
+bit 1 rx_b, bit 2 core, bit 3 hram, bit 4 link, bit 5 up.
+
+5. Packet FIFO Word
+===================
+
+Every packet stream between clock domains (coder to ring, ring to link,
+telemetry to link) moves in words of up to seven bytes.
+
+======= ======== ====================================================
+Bits    Field    Meaning
+======= ======== ====================================================
+55:0    data     Bytes in stream order, first byte in 55:48
+58:56   count    Valid bytes minus one (only less than 6 with eop)
+59      eop      Last word of the packet
+60      sop      First word of the packet
+======= ======== ====================================================
+
+The FIFO stores each word with eight SEC-DED check bits in a 72-bit EBR
+word.
+
+6. HyperRAM Ring Format
+=======================
+
+The ring stores packets in 16-byte units. Each unit is stored as two 8-byte
+halves, each followed by one SEC-DED check byte of a (72,64) code, so a unit
+occupies 18 bytes (nine 16-bit HyperRAM words). Unit u starts at HyperRAM
+word address 9u, and the 64 Mbit part holds 466,033 units. Every packet
+starts on a unit boundary and is padded with zero bytes to a whole number of
+units, so a packet occupies 1 to 16 units. The write pointer, read pointer
+and level count units and move only at packet ends.
+
+7. Register Map
+===============
+
+Registers are 32 bits wide at byte addresses in the core domain. Per-head
+configuration registers are staged: a write is held and the head's whole
+set commits when that head's next TIME token enters the filter, and a
+commit waits while an earlier commit of the same head is still in the
+pipeline. Global registers take effect at once. Reads of unmapped
+addresses return status 1 and data 0.
+
+7.1 Global block
+----------------
+
+======= =============== ==== =============================================
+Address Name            Type Contents
+======= =============== ==== =============================================
+0x0000  ID              RO   0x45535031
+0x0004  STATUS          RO   0 head A joined, 1 head B joined, 2 ring
+                             trained, 3 ring full, 4 training failed,
+                             15:8 last accepted uplink sequence number
+0x0008  TELEM_PERIOD    RW   Telemetry period in units of 1024 core cycles
+                             (default 88, about 1 ms), 0 disables
+0x000C  UP_BAD          RO   Uplink frames dropped
+0x0010  RING_LEVEL      RO   Ring level in units
+0x0014  RING_SEC        RO   Ring words corrected
+0x0018  RING_DED        RO   Ring words uncorrectable
+0x001C  LINK_FRAMES     RO   Frames sent
+0x0020  LINK_EVENTS_A   RO   Events sent in head A event packets
+0x0024  LINK_EVENTS_B   RO   Events sent in head B event packets
+0x0028  RESET_LOSS_A    RO   Head A events in packets lost to a reset of
+                             the hram or link domain
+0x002C  RESET_LOSS_B    RO   Same for head B
+0x0030  ERR_LOST        RO   Error reports lost to a full queue
+======= =============== ==== =============================================
+
+7.2 Head blocks
+---------------
+
+Head A uses base 0x0100 and head B base 0x0200. Offsets 0x00 to 0x14 are
+staged configuration, the rest are read only.
+
+====== =============== ========================================================
+Offset Name            Contents
+====== =============== ========================================================
+0x00   FILT            7:0 W (1 to 255, default 32), 11:8 N (1 to 8, default 1)
+0x04   FLICK           0 enable (default 1), 3:1 K (1 to 7, default 3), 7:4
+                       tolerance in ticks (default 2), 17:8 minimum period in
+                       ticks (default 16), 27:18 maximum period in ticks
+                       (default 400)
+0x08   RATE_R          15:0 sustained rate in 1/256 event per us
+0x0C   RATE_D          19:0 sustained depth in events
+0x10   RATE_P          15:0 peak rate in 1/256 event per us
+0x14   RATE_DP         10:0 peak depth in events
+0x18   COMMIT          19:0 time of the last commit, 31 commit pending
+0x40   ACCEPTED        Events entering the filter
+0x44   DROP_FILTER     Events failing the correlation filter
+0x48   DROP_FLICKER    Events in locked flicker regions
+0x4C   DROP_BUDGET     Events without a sustained or peak token
+0x50   DROP_FULL       Events in packets that found the packet FIFO full
+0x54   DROP_RESYNC     Valid events dropped during lock confirmation
+0x58   DROP_RESET      Events lost in the core to a reset of the rx domain
+0x5C   CODED           Events written into packets
+0x60   BAD_WORDS       Invalid sensor words
+0x64   SEC             Corrected single-bit RAM errors
+0x68   DED             Uncorrectable RAM errors
+0x6C   LOST            LOST marks
+0x70   PACKETS         Event packets closed
+====== =============== ========================================================
+
+Rate settings are clamped at the commit to the limits derived in the
+specification (R at most 1152, P at most 1984, D at most 600,000 and DP at
+most 1024), and a value of zero for W or N is taken as 1. The per-head
+defaults are R = 1152, D = 65,536, P = 1984 and DP = 1024.
+
+8. Unit Ports
+=============
+
+Every unit's clock and reset appear on its boundary. A reset input named
+``rst`` is a 3-bit bus from three synchronizers of the unit's domain. Copy
+k of a triplicated register is reset by bit k, and unprotected logic is
+reset by the majority of the three. A token port carries the fields of
+section 2 as ``<port>_valid``, ``<port>_kind``, ``<port>_time``,
+``<port>_x``, ``<port>_y``, ``<port>_pol`` and ``<port>_commit``.
+
+The per-head configuration bus ``cfg`` is 103 bits wide.
+
+======= ====== =========================================
+Bits    Field  Source register
+======= ====== =========================================
+7:0     W      FILT 7:0
+11:8    N      FILT 11:8
+12      fl_en  FLICK 0
+15:13   K      FLICK 3:1
+19:16   tol    FLICK 7:4
+29:20   tmin   FLICK 17:8
+39:30   pmax   FLICK 27:18
+55:40   R      RATE_R
+75:56   D      RATE_D
+91:76   P      RATE_P
+102:92  DP     RATE_DP
+======= ====== =========================================
+
+Each unit reports RAM errors as ``err_valid``, ``err_ram`` (8 bits),
+``err_addr`` (16 bits) and ``err_type`` (1 corrected, 2 uncorrectable),
+one report per cycle at most. RAM identifiers are 0 to 49 for the filter
+blocks (class times 5 plus block), 50 to 52 for the flicker table, 54 to 59
+for the coder, 60 and 61 for the rx FIFO, 128 to 135 for the ring's EBR,
+136 for the HyperRAM and 144 to 147 for the host link.

@@ -1,0 +1,109 @@
+// ============================================================================
+// afifo.v
+// Asynchronous FIFO with SEC-DED storage and triplicated pointers
+// ============================================================================
+
+// Either side's reset holds both sides in reset. A side accepts transfers only
+// after it has seen the other side leave reset. The read side is first-word
+// fall-through with the EBR output register as its output stage.
+
+module afifo #(
+    parameter W  = 61,
+    parameter AW = 9
+) (
+    input  wire          wclk,
+    input  wire [2:0]    wrst,
+    input  wire          w_valid,
+    output wire          w_ready,
+    input  wire [W-1:0]  w_data,
+    output wire [AW:0]   w_level,
+
+    input  wire          rclk,
+    input  wire [2:0]    rrst,
+    output wire          r_valid,
+    input  wire          r_ready,
+    output wire [W-1:0]  r_data,
+    output wire          r_corrected,
+    output wire          r_uncorrectable
+);
+    localparam R  = (W <= 4) ? 3 : (W <= 11) ? 4 : (W <= 26) ? 5 : (W <= 57) ? 6 : (W <= 120) ? 7 : 8;
+    localparam CW = W + R + 1;
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+    wire [2:0] w_rst, r_rst;
+    rst_sync3 u_wrst (.clk(wclk), .arst(wrst | rrst), .rst(w_rst));
+    rst_sync3 u_rrst (.clk(rclk), .arst(wrst | rrst), .rst(r_rst));
+
+    wire w_reset, r_reset;
+    tmr_vote3 u_wvote (.in(w_rst), .out(w_reset));
+    tmr_vote3 u_rvote (.in(r_rst), .out(r_reset));
+
+    wire w_peer_up, r_peer_up;
+    sync_level_tmr u_w_peer (.clk(wclk), .rst(w_rst), .d(~r_reset), .q(w_peer_up));
+    sync_level_tmr u_r_peer (.clk(rclk), .rst(r_rst), .d(~w_reset), .q(r_peer_up));
+
+    // ------------------------------------------------------------------------
+    // Write side
+    // ------------------------------------------------------------------------
+    wire [AW:0] wbin, wgray, rgray_w;
+    wire [AW:0] rbin, rgray, wgray_r;
+    wire        w_fire = w_valid && w_ready;
+    wire [AW:0] wbin_next  = wbin + {{AW{1'b0}}, w_fire};
+    wire [AW:0] wgray_next = (wbin_next >> 1) ^ wbin_next;
+
+    tmr_reg #(.W(AW+1)) u_wbin  (.clk(wclk), .rst(w_rst), .en(1'b1), .d(wbin_next),  .q(wbin));
+    tmr_reg #(.W(AW+1)) u_wgray (.clk(wclk), .rst(w_rst), .en(1'b1), .d(wgray_next), .q(wgray));
+
+    sync_level_tmr #(.W(AW+1)) u_rgray_sync (.clk(wclk), .rst(w_rst), .d(rgray), .q(rgray_w));
+
+    wire [AW:0] rbin_w;
+    genvar i;
+    generate
+        for (i = 0; i <= AW; i = i + 1) begin : g_rbin_w
+            assign rbin_w[i] = ^(rgray_w >> i);
+        end
+    endgenerate
+
+    wire full = (wgray == {~rgray_w[AW:AW-1], rgray_w[AW-2:0]});
+    assign w_ready = !w_reset && w_peer_up && !full;
+    assign w_level = wbin - rbin_w;
+
+    wire [CW-1:0] w_word;
+    secded_enc #(.K(W)) u_enc (.data(w_data), .word(w_word));
+
+    reg [CW-1:0] mem [0:(1<<AW)-1];
+    always @(posedge wclk)
+        if (w_fire)
+            mem[wbin[AW-1:0]] <= w_word;
+
+    // ------------------------------------------------------------------------
+    // Read side
+    // ------------------------------------------------------------------------
+    sync_level_tmr #(.W(AW+1)) u_wgray_sync (.clk(rclk), .rst(r_rst), .d(wgray), .q(wgray_r));
+
+    wire empty = (rgray == wgray_r);
+    wire out_valid;
+    wire issue = !r_reset && r_peer_up && !empty && (!out_valid || r_ready);
+
+    wire [AW:0] rbin_next  = rbin + {{AW{1'b0}}, issue};
+    wire [AW:0] rgray_next = (rbin_next >> 1) ^ rbin_next;
+    tmr_reg #(.W(AW+1)) u_rbin  (.clk(rclk), .rst(r_rst), .en(1'b1), .d(rbin_next),  .q(rbin));
+    tmr_reg #(.W(AW+1)) u_rgray (.clk(rclk), .rst(r_rst), .en(1'b1), .d(rgray_next), .q(rgray));
+
+    wire out_valid_next = issue || (out_valid && !r_ready);
+    tmr_reg #(.W(1)) u_out_valid (.clk(rclk), .rst(r_rst), .en(1'b1), .d(out_valid_next & ~r_reset), .q(out_valid));
+
+    reg [CW-1:0] ram_q;
+    always @(posedge rclk)
+        if (issue)
+            ram_q <= mem[rbin[AW-1:0]];
+
+    wire corrected, uncorrectable;
+    secded_dec #(.K(W)) u_dec (.word(ram_q), .data(r_data), .corrected(corrected), .uncorrectable(uncorrectable));
+
+    assign r_valid         = out_valid && !r_reset;
+    assign r_corrected     = r_valid && r_ready && corrected;
+    assign r_uncorrectable = r_valid && r_ready && uncorrectable;
+endmodule

@@ -1,0 +1,66 @@
+// ============================================================================
+// secded.v
+// Extended Hamming SEC-DED encoder and decoder
+// ============================================================================
+
+// Codeword layout is {overall parity, hamming[R-1:0], data[K-1:0]}. Data bit i
+// sits at the i-th Hamming position that is not a power of two.
+
+module secded_enc #(
+    parameter K = 64,
+    parameter R = (K <= 4) ? 3 : (K <= 11) ? 4 : (K <= 26) ? 5 : (K <= 57) ? 6 : (K <= 120) ? 7 : 8
+) (
+    input  wire [K-1:0]     data,
+    output wire [K+R:0]     word
+);
+    `include "secded_masks.vh"
+
+    wire [R-1:0] hamming;
+    genvar j;
+    generate
+        for (j = 0; j < R; j = j + 1) begin : g_check
+            assign hamming[j] = ^(data & secded_mask(K, j));
+        end
+    endgenerate
+
+    assign word = {^{hamming, data}, hamming, data};
+endmodule
+
+module secded_dec #(
+    parameter K = 64,
+    parameter R = (K <= 4) ? 3 : (K <= 11) ? 4 : (K <= 26) ? 5 : (K <= 57) ? 6 : (K <= 120) ? 7 : 8
+) (
+    input  wire [K+R:0]     word,
+    output wire [K-1:0]     data,
+    output wire             corrected,
+    output wire             uncorrectable
+);
+    `include "secded_masks.vh"
+
+    wire [K-1:0] raw    = word[K-1:0];
+    wire [R-1:0] stored = word[K+R-1:K];
+    wire [R-1:0] syndrome;
+    wire         parity = ^word;
+
+    genvar j;
+    generate
+        for (j = 0; j < R; j = j + 1) begin : g_syndrome
+            assign syndrome[j] = stored[j] ^ ^(raw & secded_mask(K, j));
+        end
+    endgenerate
+
+    // flip mask
+    wire [K-1:0] flip;
+    genvar i;
+    generate
+        for (i = 0; i < K; i = i + 1) begin : g_flip
+            assign flip[i] = parity && (syndrome == secded_position(i));
+        end
+    endgenerate
+
+    wire syndrome_valid = (syndrome == 0) || (|flip) || secded_is_power(syndrome);
+
+    assign data          = raw ^ flip;
+    assign corrected     = parity && syndrome_valid;
+    assign uncorrectable = (!parity && syndrome != 0) || (parity && !syndrome_valid);
+endmodule
