@@ -380,3 +380,31 @@ one report per cycle at most. RAM identifiers are 0 to 49 for the filter
 blocks (class times 5 plus block), 50 to 52 for the flicker table, 54 to 59
 for the coder, 60 and 61 for the rx FIFO, 128 to 135 for the ring's EBR,
 136 for the HyperRAM and 144 to 147 for the host link.
+
+9. Top-Level Ports
+==================
+
+The top level is ``top`` in the LFE5U-85F-8BG756C. Differential ports are
+named by their true (P) side. Balls and banks are given by the pin plan
+(section 10).
+
+=========== ===== ====================================================
+Port        Dir   Function
+=========== ===== ====================================================
+osc_clk     in    Board oscillator, 25 MHz (assumed), LVCMOS33
+reset_n     in    Board reset, active low, LVCMOS33
+ha_clk      in    Head A forwarded clock, 250 MHz, LVDS
+ha_d[3:0]   in    Head A lanes, 500 Mb/s, LVDS
+hb_clk      in    Head B forwarded clock, LVDS
+hb_d[3:0]   in    Head B lanes, LVDS
+dl_clk      out   Downlink clock, 100 MHz, LVDS
+dl_d[1:0]   out   Downlink lanes, 200 Mb/s, LVDS
+ul_clk      in    Uplink clock, 50 MHz, LVDS
+ul_d        in    Uplink data, 50 Mb/s, LVDS
+hr_ck       out   HyperRAM clock, LVCMOS18
+hr_ck_n     out   HyperRAM clock complement, LVCMOS18
+hr_cs_n     out   HyperRAM chip select, LVCMOS18
+hr_rst_n    out   HyperRAM reset, LVCMOS18
+hr_dq[7:0]  inout HyperRAM data, LVCMOS18
+hr_rwds     inout HyperRAM read-write data strobe, LVCMOS18
+=========== ===== ====================================================

@@ -17,6 +17,7 @@ module afifo #(
     output wire          w_ready,
     input  wire [W-1:0]  w_data,
     output wire [AW:0]   w_level,
+    output wire          w_up,
 
     input  wire          rclk,
     input  wire [2:0]    rrst,
@@ -24,7 +25,8 @@ module afifo #(
     input  wire          r_ready,
     output wire [W-1:0]  r_data,
     output wire          r_corrected,
-    output wire          r_uncorrectable
+    output wire          r_uncorrectable,
+    output wire          r_up
 );
     localparam R  = (W <= 4) ? 3 : (W <= 11) ? 4 : (W <= 26) ? 5 : (W <= 57) ? 6 : (W <= 120) ? 7 : 8;
     localparam CW = W + R + 1;
@@ -69,6 +71,7 @@ module afifo #(
     wire full = (wgray == {~rgray_w[AW:AW-1], rgray_w[AW-2:0]});
     assign w_ready = !w_reset && w_peer_up && !full;
     assign w_level = wbin - rbin_w;
+    assign w_up    = !w_reset && w_peer_up;
 
     wire [CW-1:0] w_word;
     secded_enc #(.K(W)) u_enc (.data(w_data), .word(w_word));
@@ -103,6 +106,7 @@ module afifo #(
     wire corrected, uncorrectable;
     secded_dec #(.K(W)) u_dec (.word(ram_q), .data(r_data), .corrected(corrected), .uncorrectable(uncorrectable));
 
+    assign r_up            = !r_reset && r_peer_up;
     assign r_valid         = out_valid && !r_reset;
     assign r_corrected     = r_valid && r_ready && corrected;
     assign r_uncorrectable = r_valid && r_ready && uncorrectable;
