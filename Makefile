@@ -1,0 +1,78 @@
+# ============================================================================
+# Makefile
+# Build, test and implementation targets
+# ============================================================================
+
+BUILD   ?= build
+SEED    ?= 1
+export TMPDIR ?= /tmp
+
+RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
+RTL_UNITS  := $(sort $(wildcard rtl/rx/*.v rtl/filt/*.v rtl/flick/*.v rtl/rate/*.v rtl/coder/*.v rtl/ring/*.v rtl/host/*.v))
+RTL        := $(RTL_COMMON) $(RTL_UNITS) rtl/top.v
+LPF        := constraints/top.lpf
+DEVICE     := --85k --package CABGA756 --speed 8
+
+.PHONY: all test lint pins model-test synth pack pnr model clean
+
+all: test
+
+# ----------------------------------------------------------------------------
+# Checks run in CI
+# ----------------------------------------------------------------------------
+test: model-test lint pins unit top-sim synth pack
+
+lint:
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Irtl/common \
+	    --top-module top $(RTL) tb/prims/ecp5_prims.v
+
+pins:
+	python3 flow/check_pins.py rtl/top.v $(LPF)
+
+model-test:
+	cd model && python3 -m pytest -q tests
+
+# ----------------------------------------------------------------------------
+# Implementation
+# ----------------------------------------------------------------------------
+$(BUILD)/synth/top.json: $(RTL) flow/synth.ys
+	mkdir -p $(BUILD)/synth
+	sed -e 's|{SOURCES}|$(RTL)|' -e 's|{OUT}|$(BUILD)/synth|g' flow/synth.ys > $(BUILD)/synth/synth.ys
+	yosys -q -l $(BUILD)/synth/yosys.log $(BUILD)/synth/synth.ys
+	python3 flow/check_synth.py $(BUILD)/synth
+
+synth: $(BUILD)/synth/top.json
+
+pack: $(BUILD)/synth/top.json
+	mkdir -p $(BUILD)/pack
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --pack-only \
+	    --log $(BUILD)/pack/nextpnr.log
+	python3 flow/check_log.py $(BUILD)/pack/nextpnr.log
+
+pnr: $(BUILD)/synth/top.json
+	mkdir -p $(BUILD)/pnr-$(SEED)
+	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $(SEED) \
+	    --placer static --pre-place flow/floorplan.py \
+	    --textcfg $(BUILD)/pnr-$(SEED)/top.config \
+	    --report $(BUILD)/pnr-$(SEED)/report.json \
+	    --placed-svg $(BUILD)/pnr-$(SEED)/placed.svg \
+	    --log $(BUILD)/pnr-$(SEED)/nextpnr.log || true
+	python3 flow/timing_summary.py $(BUILD)/pnr-$(SEED)
+
+bitstream: pnr
+	ecppack $(BUILD)/pnr-$(SEED)/top.config $(BUILD)/pnr-$(SEED)/top.bit
+
+# ----------------------------------------------------------------------------
+# Protocol models (outside CI)
+# ----------------------------------------------------------------------------
+-include murphi/filt.mk murphi/ring.mk
+
+model: filt-model ring-model
+
+# ----------------------------------------------------------------------------
+# Testbenches
+# ----------------------------------------------------------------------------
+-include tb/tb.mk
+
+clean:
+	rm -rf $(BUILD)/*

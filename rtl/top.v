@@ -1,0 +1,455 @@
+// ============================================================================
+// top.v
+// Two-head event camera image, LFE5U-85F-8BG756C
+// ============================================================================
+
+module top (
+    input  wire       osc_clk,
+    input  wire       reset_n,
+
+    input  wire       ha_clk,
+    input  wire [3:0] ha_d,
+    input  wire       hb_clk,
+    input  wire [3:0] hb_d,
+
+    output wire       dl_clk,
+    output wire [1:0] dl_d,
+    input  wire       ul_clk,
+    input  wire       ul_d,
+
+    output wire       hr_ck,
+    output wire       hr_ck_n,
+    output wire       hr_cs_n,
+    output wire       hr_rst_n,
+    inout  wire [7:0] hr_dq,
+    inout  wire       hr_rwds
+);
+
+    // ------------------------------------------------------------------------
+    // Clocks
+    // ------------------------------------------------------------------------
+    wire core_clk, core_locked;
+    wire hram_clk, hram_clk90, link_clk, cap_clk, hram_locked;
+    wire [1:0] pll_phasesel;
+    wire pll_phasedir, pll_phasestep, pll_phaseloadreg;
+
+    // 25 MHz x 18 / 5 = 90 MHz, VCO 540 MHz
+    (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "90" *)
+    EHXPLLL #(
+        .CLKI_DIV       (5),
+        .CLKFB_DIV      (18),
+        .CLKOP_DIV      (6),
+        .CLKOP_ENABLE   ("ENABLED"),
+        .CLKOP_CPHASE   (2),
+        .CLKOP_FPHASE   (0),
+        .FEEDBK_PATH    ("CLKOP"),
+        .OUTDIVIDER_MUXA("DIVA"),
+        .DPHASE_SOURCE  ("DISABLED"),
+        .PLLRST_ENA     ("DISABLED"),
+        .INTFB_WAKE     ("DISABLED"),
+        .STDBY_ENABLE   ("DISABLED")
+    ) u_pll_core (
+        .CLKI        (osc_clk),
+        .CLKFB       (core_clk),
+        .CLKOP       (core_clk),
+        .RST         (1'b0),
+        .STDBY       (1'b0),
+        .PHASESEL0   (1'b0),
+        .PHASESEL1   (1'b0),
+        .PHASEDIR    (1'b0),
+        .PHASESTEP   (1'b0),
+        .PHASELOADREG(1'b0),
+        .PLLWAKESYNC (1'b0),
+        .ENCLKOP     (1'b0),
+        .LOCK        (core_locked)
+    );
+
+    // 25 MHz x 4 = 100 MHz, VCO 600 MHz. CLKOS leads the HyperRAM clock pins
+    // by 90 degrees, CLKOS3 is the read capture clock stepped by training.
+    (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "100", FREQUENCY_PIN_CLKOS = "100",
+       FREQUENCY_PIN_CLKOS2 = "100", FREQUENCY_PIN_CLKOS3 = "100" *)
+    EHXPLLL #(
+        .CLKI_DIV       (1),
+        .CLKFB_DIV      (4),
+        .CLKOP_DIV      (6),
+        .CLKOP_ENABLE   ("ENABLED"),
+        .CLKOP_CPHASE   (2),
+        .CLKOP_FPHASE   (0),
+        .CLKOS_DIV      (6),
+        .CLKOS_ENABLE   ("ENABLED"),
+        .CLKOS_CPHASE   (3),
+        .CLKOS_FPHASE   (4),
+        .CLKOS2_DIV     (6),
+        .CLKOS2_ENABLE  ("ENABLED"),
+        .CLKOS2_CPHASE  (2),
+        .CLKOS2_FPHASE  (0),
+        .CLKOS3_DIV     (6),
+        .CLKOS3_ENABLE  ("ENABLED"),
+        .CLKOS3_CPHASE  (2),
+        .CLKOS3_FPHASE  (0),
+        .FEEDBK_PATH    ("CLKOP"),
+        .OUTDIVIDER_MUXA("DIVA"),
+        .OUTDIVIDER_MUXB("DIVB"),
+        .OUTDIVIDER_MUXC("DIVC"),
+        .OUTDIVIDER_MUXD("DIVD"),
+        .DPHASE_SOURCE  ("ENABLED"),
+        .PLLRST_ENA     ("DISABLED"),
+        .INTFB_WAKE     ("DISABLED"),
+        .STDBY_ENABLE   ("DISABLED")
+    ) u_pll_hram (
+        .CLKI        (osc_clk),
+        .CLKFB       (hram_clk),
+        .CLKOP       (hram_clk),
+        .CLKOS       (hram_clk90),
+        .CLKOS2      (link_clk),
+        .CLKOS3      (cap_clk),
+        .RST         (1'b0),
+        .STDBY       (1'b0),
+        .PHASESEL0   (pll_phasesel[0]),
+        .PHASESEL1   (pll_phasesel[1]),
+        .PHASEDIR    (pll_phasedir),
+        .PHASESTEP   (pll_phasestep),
+        .PHASELOADREG(pll_phaseloadreg),
+        .PLLWAKESYNC (1'b0),
+        .ENCLKOP     (1'b0),
+        .LOCK        (hram_locked)
+    );
+
+    wire up_clk = ul_clk;
+
+    // ------------------------------------------------------------------------
+    // Resets
+    // ------------------------------------------------------------------------
+    wire       board_rst = ~reset_n;
+    wire [2:0] req_rx_a, req_rx_b, req_core, req_hram, req_link, req_up, req_board;
+
+    wire [2:0] core_rst, core_brst, hram_rst, hram_brst, link_rst, link_brst, up_rst;
+    rst_sync3 u_core_rst  (.clk(core_clk), .arst(req_core),  .rst(core_rst));
+    rst_sync3 u_core_brst (.clk(core_clk), .arst(req_board), .rst(core_brst));
+    rst_sync3 u_hram_rst  (.clk(hram_clk), .arst(req_hram),  .rst(hram_rst));
+    rst_sync3 u_hram_brst (.clk(hram_clk), .arst(req_board), .rst(hram_brst));
+    rst_sync3 u_link_rst  (.clk(link_clk), .arst(req_link),  .rst(link_rst));
+    rst_sync3 u_link_brst (.clk(link_clk), .arst(req_board), .rst(link_brst));
+    rst_sync3 u_up_rst    (.clk(up_clk),   .arst(req_up),    .rst(up_rst));
+
+    // ------------------------------------------------------------------------
+    // Per-head chains
+    // ------------------------------------------------------------------------
+    wire [102:0] cfg          [0:1];
+    wire [1:0]   cfg_pending, cfg_take, commit_done;
+    wire [19:0]  cfg_take_time [0:1];
+
+    wire [1:0]  cnt_accepted, cnt_drop_filter, cnt_drop_flicker, cnt_drop_budget, cnt_drop_resync;
+    wire [1:0]  cnt_bad_word, cnt_lost, cnt_coded, cnt_packets, joined;
+    wire [15:0] cnt_drop_full_add  [0:1];
+    wire [15:0] cnt_drop_reset_add [0:1];
+    wire [31:0] rx_drop_reset_count [0:1];
+
+    wire [8:0]  err_valid;
+    wire [7:0]  err_ram  [0:8];
+    wire [15:0] err_addr [0:8];
+    wire [1:0]  err_type [0:8];
+
+    wire [1:0]  pkt_valid, pkt_ready, pkt_up;
+    wire [60:0] pkt_data [0:1];
+
+    genvar h;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : g_head
+            wire        rx_valid, rx_ready, rx_pol;
+            wire [1:0]  rx_kind;
+            wire [19:0] rx_time;
+            wire [8:0]  rx_x;
+            wire [7:0]  rx_y;
+
+            wire        ft_valid, ft_pol, ft_commit;
+            wire [1:0]  ft_kind;
+            wire [19:0] ft_time;
+            wire [8:0]  ft_x;
+            wire [7:0]  ft_y;
+
+            wire        fl_valid, fl_pol, fl_commit;
+            wire [1:0]  fl_kind;
+            wire [19:0] fl_time;
+            wire [8:0]  fl_x;
+            wire [7:0]  fl_y;
+
+            wire        rt_valid, rt_pol, rt_commit;
+            wire [1:0]  rt_kind;
+            wire [19:0] rt_time;
+            wire [8:0]  rt_x;
+            wire [7:0]  rt_y;
+
+            // receiver
+            rx #(.HEAD(h)) u_rx (
+                .clk_pad         (h == 0 ? ha_clk : hb_clk),
+                .lane_pad        (h == 0 ? ha_d   : hb_d),
+                .board_rst       (board_rst),
+                .rx_rst_req      (h == 0 ? req_rx_a : req_rx_b),
+                .core_clk        (core_clk),
+                .core_rst        (core_rst),
+                .core_brst       (core_brst),
+                .out_valid       (rx_valid),
+                .out_ready       (rx_ready),
+                .out_kind        (rx_kind),
+                .out_time        (rx_time),
+                .out_x           (rx_x),
+                .out_y           (rx_y),
+                .out_pol         (rx_pol),
+                .joined          (joined[h]),
+                .cnt_bad_word    (cnt_bad_word[h]),
+                .cnt_drop_resync (cnt_drop_resync[h]),
+                .cnt_lost        (cnt_lost[h]),
+                .drop_reset_count(rx_drop_reset_count[h]),
+                .err_valid       (err_valid[h]),
+                .err_ram         (err_ram[h]),
+                .err_addr        (err_addr[h]),
+                .err_type        (err_type[h])
+            );
+
+            // correlation filter
+            filt #(.HEAD(h)) u_filt (
+                .clk            (core_clk),
+                .rst            (core_rst),
+                .in_valid       (rx_valid),
+                .in_ready       (rx_ready),
+                .in_kind        (rx_kind),
+                .in_time        (rx_time),
+                .in_x           (rx_x),
+                .in_y           (rx_y),
+                .in_pol         (rx_pol),
+                .cfg_pending    (cfg_pending[h]),
+                .cfg_take       (cfg_take[h]),
+                .cfg_take_time  (cfg_take_time[h]),
+                .cfg            (cfg[h]),
+                .out_valid      (ft_valid),
+                .out_kind       (ft_kind),
+                .out_time       (ft_time),
+                .out_x          (ft_x),
+                .out_y          (ft_y),
+                .out_pol        (ft_pol),
+                .out_commit     (ft_commit),
+                .cnt_accepted   (cnt_accepted[h]),
+                .cnt_drop_filter(cnt_drop_filter[h]),
+                .err_valid      (err_valid[2 + h]),
+                .err_ram        (err_ram[2 + h]),
+                .err_addr       (err_addr[2 + h]),
+                .err_type       (err_type[2 + h])
+            );
+
+            // flicker suppression
+            flick #(.HEAD(h)) u_flick (
+                .clk             (core_clk),
+                .rst             (core_rst),
+                .in_valid        (ft_valid),
+                .in_kind         (ft_kind),
+                .in_time         (ft_time),
+                .in_x            (ft_x),
+                .in_y            (ft_y),
+                .in_pol          (ft_pol),
+                .in_commit       (ft_commit),
+                .cfg             (cfg[h]),
+                .out_valid       (fl_valid),
+                .out_kind        (fl_kind),
+                .out_time        (fl_time),
+                .out_x           (fl_x),
+                .out_y           (fl_y),
+                .out_pol         (fl_pol),
+                .out_commit      (fl_commit),
+                .cnt_drop_flicker(cnt_drop_flicker[h]),
+                .err_valid       (err_valid[4 + h]),
+                .err_ram         (err_ram[4 + h]),
+                .err_addr        (err_addr[4 + h]),
+                .err_type        (err_type[4 + h])
+            );
+
+            // budget
+            rate #(.HEAD(h)) u_rate (
+                .clk            (core_clk),
+                .rst            (core_rst),
+                .in_valid       (fl_valid),
+                .in_kind        (fl_kind),
+                .in_time        (fl_time),
+                .in_x           (fl_x),
+                .in_y           (fl_y),
+                .in_pol         (fl_pol),
+                .in_commit      (fl_commit),
+                .cfg            (cfg[h]),
+                .out_valid      (rt_valid),
+                .out_kind       (rt_kind),
+                .out_time       (rt_time),
+                .out_x          (rt_x),
+                .out_y          (rt_y),
+                .out_pol        (rt_pol),
+                .out_commit     (rt_commit),
+                .cnt_drop_budget(cnt_drop_budget[h])
+            );
+
+            // packet coder
+            coder #(.HEAD(h)) u_coder (
+                .clk               (core_clk),
+                .rst               (core_rst),
+                .brst              (core_brst),
+                .in_valid          (rt_valid),
+                .in_kind           (rt_kind),
+                .in_time           (rt_time),
+                .in_x              (rt_x),
+                .in_y              (rt_y),
+                .in_pol            (rt_pol),
+                .in_commit         (rt_commit),
+                .cnt_coded         (cnt_coded[h]),
+                .cnt_packets       (cnt_packets[h]),
+                .commit_done       (commit_done[h]),
+                .cnt_drop_full_add (cnt_drop_full_add[h]),
+                .cnt_drop_reset_add(cnt_drop_reset_add[h]),
+                .hram_clk          (hram_clk),
+                .hram_rst          (hram_rst),
+                .pkt_valid         (pkt_valid[h]),
+                .pkt_ready         (pkt_ready[h]),
+                .pkt_data          (pkt_data[h]),
+                .pkt_up            (pkt_up[h]),
+                .err_valid         (err_valid[6 + h]),
+                .err_ram           (err_ram[6 + h]),
+                .err_addr          (err_addr[6 + h]),
+                .err_type          (err_type[6 + h])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // HyperRAM ring
+    // ------------------------------------------------------------------------
+    wire        ring_valid, ring_ready, ring_up;
+    wire [60:0] ring_data;
+    wire [31:0] st_level, st_sec, st_ded, st_lost_a, st_lost_b, st_pushed_a, st_pushed_b;
+    wire        st_trained, st_full, st_train_failed;
+
+    ring u_ring (
+        .hram_clk        (hram_clk),
+        .hram_clk90      (hram_clk90),
+        .cap_clk         (cap_clk),
+        .hram_rst        (hram_rst),
+        .hram_brst       (hram_brst),
+        .pll_phasesel    (pll_phasesel),
+        .pll_phasedir    (pll_phasedir),
+        .pll_phasestep   (pll_phasestep),
+        .pll_phaseloadreg(pll_phaseloadreg),
+        .pkt_a_valid     (pkt_valid[0]),
+        .pkt_a_ready     (pkt_ready[0]),
+        .pkt_a_data      (pkt_data[0]),
+        .pkt_a_up        (pkt_up[0]),
+        .pkt_b_valid     (pkt_valid[1]),
+        .pkt_b_ready     (pkt_ready[1]),
+        .pkt_b_data      (pkt_data[1]),
+        .pkt_b_up        (pkt_up[1]),
+        .link_clk        (link_clk),
+        .link_rst        (link_rst),
+        .link_valid      (ring_valid),
+        .link_ready      (ring_ready),
+        .link_data       (ring_data),
+        .link_up         (ring_up),
+        .hr_ck           (hr_ck),
+        .hr_ck_n         (hr_ck_n),
+        .hr_cs_n         (hr_cs_n),
+        .hr_rst_n        (hr_rst_n),
+        .hr_dq           (hr_dq),
+        .hr_rwds         (hr_rwds),
+        .core_clk        (core_clk),
+        .core_rst        (core_rst),
+        .st_level        (st_level),
+        .st_sec          (st_sec),
+        .st_ded          (st_ded),
+        .st_lost_a       (st_lost_a),
+        .st_lost_b       (st_lost_b),
+        .st_pushed_a     (st_pushed_a),
+        .st_pushed_b     (st_pushed_b),
+        .st_trained      (st_trained),
+        .st_full         (st_full),
+        .st_train_failed (st_train_failed),
+        .err_valid       (err_valid[8]),
+        .err_ram         (err_ram[8]),
+        .err_addr        (err_addr[8]),
+        .err_type        (err_type[8])
+    );
+
+    // ------------------------------------------------------------------------
+    // Host link, registers and reset control
+    // ------------------------------------------------------------------------
+    wire [71:0]  err_ram_bus;
+    wire [143:0] err_addr_bus;
+    wire [17:0]  err_type_bus;
+
+    genvar s;
+    generate
+        for (s = 0; s < 9; s = s + 1) begin : g_err
+            assign err_ram_bus [8*s +: 8]   = err_ram[s];
+            assign err_addr_bus[16*s +: 16] = err_addr[s];
+            assign err_type_bus[2*s +: 2]   = err_type[s];
+        end
+    endgenerate
+
+    host u_host (
+        .osc_clk            (osc_clk),
+        .board_rst          (board_rst),
+        .pll_locked         (core_locked & hram_locked),
+        .req_rx_a           (req_rx_a),
+        .req_rx_b           (req_rx_b),
+        .req_core           (req_core),
+        .req_hram           (req_hram),
+        .req_link           (req_link),
+        .req_up             (req_up),
+        .req_board          (req_board),
+        .core_clk           (core_clk),
+        .core_rst           (core_rst),
+        .core_brst          (core_brst),
+        .link_clk           (link_clk),
+        .link_rst           (link_rst),
+        .link_brst          (link_brst),
+        .up_clk             (up_clk),
+        .up_rst             (up_rst),
+        .ul_d_pad           (ul_d),
+        .dl_clk_pad         (dl_clk),
+        .dl_d_pad           (dl_d),
+        .ring_valid         (ring_valid),
+        .ring_ready         (ring_ready),
+        .ring_data          (ring_data),
+        .ring_up            (ring_up),
+        .cfg_a              (cfg[0]),
+        .cfg_b              (cfg[1]),
+        .cfg_pending_a      (cfg_pending[0]),
+        .cfg_pending_b      (cfg_pending[1]),
+        .cfg_take_a         (cfg_take[0]),
+        .cfg_take_b         (cfg_take[1]),
+        .cfg_take_time_a    (cfg_take_time[0]),
+        .cfg_take_time_b    (cfg_take_time[1]),
+        .commit_done_a      (commit_done[0]),
+        .commit_done_b      (commit_done[1]),
+        .cnt_accepted       (cnt_accepted),
+        .cnt_drop_filter    (cnt_drop_filter),
+        .cnt_drop_flicker   (cnt_drop_flicker),
+        .cnt_drop_budget    (cnt_drop_budget),
+        .cnt_drop_resync    (cnt_drop_resync),
+        .cnt_bad_word       (cnt_bad_word),
+        .cnt_lost           (cnt_lost),
+        .cnt_coded          (cnt_coded),
+        .cnt_packets        (cnt_packets),
+        .joined             (joined),
+        .cnt_drop_full_add  ({cnt_drop_full_add[1],  cnt_drop_full_add[0]}),
+        .cnt_drop_reset_add ({cnt_drop_reset_add[1], cnt_drop_reset_add[0]}),
+        .rx_drop_reset_count({rx_drop_reset_count[1], rx_drop_reset_count[0]}),
+        .st_level           (st_level),
+        .st_sec             (st_sec),
+        .st_ded             (st_ded),
+        .st_lost_a          (st_lost_a),
+        .st_lost_b          (st_lost_b),
+        .st_pushed_a        (st_pushed_a),
+        .st_pushed_b        (st_pushed_b),
+        .st_trained         (st_trained),
+        .st_full            (st_full),
+        .st_train_failed    (st_train_failed),
+        .err_valid          (err_valid),
+        .err_ram            (err_ram_bus),
+        .err_addr           (err_addr_bus),
+        .err_type           (err_type_bus)
+    );
+endmodule
