@@ -1,0 +1,217 @@
+# ============================================================================
+# rx.py
+# Sensor link receiver: checks, lock, loss and join
+# ============================================================================
+
+from collections import deque
+from dataclasses import dataclass, field
+
+import numpy as np
+
+from .crc import crc6_array, crc8_array
+
+EVENT, TIME, LOST, JOIN = 0, 1, 2, 3
+KIND_NAMES = ("EVENT", "TIME", "LOST", "JOIN")
+MASK = (1 << 20) - 1
+HALF = 1 << 19
+WINDOW = 16
+LOSS_COUNT = 4
+TIME_GAP = 64
+PAUSE_MAX_SLOTS = 32       # a shorter stop goes unseen by the core
+LOSS_MIN_SLOTS = 64        # a longer stop always trips the presence check
+
+
+@dataclass
+class RxResult:
+    tokens: list = field(default_factory=list)   # (kind, time, x, y, pol, word index)
+    bad_words: int = 0
+    resync: int = 0
+    lost: int = 0
+    joins: int = 0
+
+
+def lane_bits(words, directives):
+    """Bit columns of the four lanes, with slip bits, and stop positions.
+
+    Slip bits are inserted as zeros. A clock loss is recorded at the bit where
+    the following word starts, and the receiver is reset there. A short
+    pause leaves the bit stream and the receiver untouched.
+    """
+    words = np.asarray(words, dtype=np.uint32)
+    count = len(words)
+    inserts = []
+    stops = []
+    extra_before = np.zeros(count + 1, dtype=np.int64)
+    for position, kind, value in sorted(directives, key=lambda d: d[0]):
+        if kind == "K":
+            inserts.extend([8 * position] * value)
+            extra_before[position] += value
+        elif kind == "Z":
+            if value >= LOSS_MIN_SLOTS:
+                stops.append(position)
+            elif value > PAUSE_MAX_SLOTS:
+                raise ValueError(f"clock stop of {value} slots is neither a pause nor a loss")
+        else:
+            raise ValueError(f"unknown directive {kind}")
+    shift = np.cumsum(extra_before)
+    start_bit = 8 * np.arange(count + 1, dtype=np.int64) + shift
+    lanes = []
+    for lane in range(4):
+        byte = ((words >> np.uint32(24 - 8 * lane)) & np.uint32(0xFF)).astype(np.uint8)
+        bits = np.unpackbits(byte)
+        if inserts:
+            bits = np.insert(bits, np.array(inserts, dtype=np.int64), 0)
+        lanes.append(bits)
+    stop_bits = sorted(int(start_bit[position]) for position in stops)
+    return lanes, start_bit[:count], stop_bits
+
+
+def window_words(lanes):
+    """The 32-bit word seen at every bit offset."""
+    length = len(lanes[0]) - 7
+    if length <= 0:
+        return np.zeros(0, dtype=np.uint32)
+    out = np.zeros(length, dtype=np.uint32)
+    for lane, bits in enumerate(lanes):
+        byte = np.zeros(length, dtype=np.uint32)
+        for i in range(8):
+            byte |= bits[i:i + length].astype(np.uint32) << np.uint32(7 - i)
+        out |= byte << np.uint32(24 - 8 * lane)
+    return out
+
+
+def receive(words, directives=()):
+    lanes, start_bit, stops = lane_bits(words, directives)
+    seen = window_words(lanes)
+    total = len(seen)
+    is_time = ((seen >> 28) == 0xA) & (crc8_array(seen) == (seen & 0xFF))
+    event_ok = (((seen >> 31) == 0) & (crc6_array(seen) == (seen & 0x3F))
+                & (((seen >> 21) & 0x1FF) < 320) & (((seen >> 13) & 0xFF) < 240))
+    time_positions = np.flatnonzero(is_time)
+    seen_list = seen.tolist()
+    is_time_list = is_time.tolist()
+    event_ok_list = event_ok.tolist()
+
+    def word_index(position):
+        j = int(np.searchsorted(start_bit, position, side="right")) - 1
+        return j if j >= 0 and start_bit[j] == position else -1
+
+    result = RxResult()
+    tokens = result.tokens
+    stop_index = 0
+    position = 0
+    state = "hunt"
+    joined = False
+    last_token_time = 0
+    last_time = previous_event = candidate_time = 0
+    window = deque()
+    invalid_in_window = 0
+    probe = 0
+
+    def event_time(word, reference, previous):
+        tlow = (word >> 6) & 0x7F
+        step = (tlow - reference) & 0x7F
+        extended = (reference + step) & MASK
+        if step > TIME_GAP or ((extended - previous) & MASK) >= HALF:
+            return None
+        return extended
+
+    while True:
+        next_stop = stops[stop_index] if stop_index < len(stops) else None
+
+        if state == "hunt":
+            k = int(np.searchsorted(time_positions, position))
+            if k >= len(time_positions):
+                candidate = None
+            else:
+                candidate = int(time_positions[k])
+            if candidate is None or (next_stop is not None and candidate + 8 > next_stop):
+                if next_stop is None:
+                    break
+                position = next_stop
+                stop_index += 1
+                continue
+            candidate_time = (seen_list[candidate] >> 8) & MASK
+            previous_event = candidate_time
+            probe = candidate + 8
+            state = "confirm"
+            continue
+
+        if state == "confirm":
+            if probe >= total:
+                break
+            if next_stop is not None and probe + 8 > next_stop:
+                position = next_stop
+                stop_index += 1
+                state = "hunt"
+                continue
+            word = seen_list[probe]
+            if is_time_list[probe]:
+                value = (word >> 8) & MASK
+                if ((value - candidate_time) & MASK) <= TIME_GAP:
+                    last_time = previous_event = value
+                    tokens.append((JOIN, value, 0, 0, 0, word_index(probe)))
+                    last_token_time = value
+                    result.joins += 1
+                    joined = True
+                    window.clear()
+                    invalid_in_window = 0
+                    position = probe + 8
+                    state = "lock"
+                else:
+                    candidate_time = previous_event = value
+                    probe += 8
+                continue
+            extended = event_time(word, candidate_time, previous_event) if event_ok_list[probe] else None
+            if extended is None:
+                position = probe + 8
+                state = "hunt"
+            else:
+                result.resync += 1
+                previous_event = extended
+                probe += 8
+            continue
+
+        # locked
+        if position >= total:
+            break
+        if next_stop is not None and position + 8 > next_stop:
+            if joined:
+                tokens.append((LOST, last_token_time, 0, 0, 0, -1))
+                result.lost += 1
+                joined = False
+            position = next_stop
+            stop_index += 1
+            state = "hunt"
+            continue
+        word = seen_list[position]
+        valid = False
+        if is_time_list[position]:
+            value = (word >> 8) & MASK
+            if ((value - last_time) & MASK) <= TIME_GAP:
+                valid = True
+                if value != last_time:
+                    tokens.append((TIME, value, 0, 0, 0, word_index(position)))
+                    last_token_time = value
+                last_time = value
+        elif event_ok_list[position]:
+            extended = event_time(word, last_time, previous_event)
+            if extended is not None:
+                valid = True
+                previous_event = extended
+                tokens.append((EVENT, extended, (word >> 21) & 0x1FF, (word >> 13) & 0xFF,
+                               (word >> 30) & 1, word_index(position)))
+                last_token_time = extended
+        window.append(not valid)
+        invalid_in_window += not valid
+        if len(window) > WINDOW:
+            invalid_in_window -= window.popleft()
+        position += 8
+        if not valid:
+            result.bad_words += 1
+            if invalid_in_window >= LOSS_COUNT:
+                tokens.append((LOST, last_token_time, 0, 0, 0, -1))
+                result.lost += 1
+                joined = False
+                state = "hunt"
+    return result

@@ -1,0 +1,9 @@
+# ============================================================================
+# conftest.py
+# Test path setup for the model package
+# ============================================================================
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.dirname(os.path.abspath(__file__))))

@@ -1,0 +1,106 @@
+# ============================================================================
+# test_rx.py
+# Receiver checks, loss, slips and rejoin
+# ============================================================================
+
+import numpy as np
+import pytest
+
+from espmodel import rx, scene, sensor
+from espmodel.rx import EVENT, JOIN, LOST, TIME
+
+
+def scene_events(seed=1, duration=1500.0, noise=20.0):
+    return scene.build([scene.Target(20, 30, 9000, 2000, length=10, angle=80)], [],
+                       noise, duration, seed)
+
+
+def stream_and_tokens(events, duration, faults=(), start=1000):
+    stream = sensor.build(events, duration, start, faults, tail=100)
+    return stream, rx.receive(stream.word, stream.directives)
+
+
+def delivered(result, stream):
+    return [stream.event[t[5]] for t in result.tokens if t[0] == EVENT]
+
+
+def test_clean_stream_delivers_every_event_in_order():
+    events = scene_events()
+    stream, result = stream_and_tokens(events, 1500.0)
+    assert result.bad_words == 0 and result.lost == 0 and result.joins == 1
+    assert delivered(result, stream) == list(range(len(events)))
+    times = [t[1] for t in result.tokens if t[0] == EVENT]
+    assert times == (np.floor(events.t).astype(int) + 1000).tolist()
+    stamps = [t[1] for t in result.tokens if t[0] in (TIME, JOIN)]
+    assert stamps == sorted(set(stamps))
+
+
+def test_isolated_bad_words_are_dropped_and_counted():
+    events = scene_events()
+    stream, result = stream_and_tokens(events, 1500.0, [sensor.Fault("bad", 400.0, count=3, spacing=6),
+                                                        sensor.Fault("bad", 900.0, count=8, spacing=17)])
+    assert result.bad_words == 11 and result.lost == 0
+    corrupted = {e for e in stream.event[np.flatnonzero(
+        (stream.word & 0x3F) != np.array([sensor.crc6(int(w)) for w in stream.word]) & 0x3F)]
+        if e >= 0}
+    got = delivered(result, stream)
+    assert set(got).isdisjoint(corrupted)
+    assert len(got) + len([e for e in corrupted]) <= len(events)
+
+
+def test_four_bad_words_in_sixteen_lose_sync_and_rejoin():
+    events = scene_events()
+    stream, result = stream_and_tokens(events, 1500.0, [sensor.Fault("bad", 600.0, count=4, spacing=5)])
+    kinds = [t[0] for t in result.tokens]
+    assert result.lost == 1 and result.joins == 2 and result.bad_words == 4
+    lost_at = kinds.index(LOST)
+    assert kinds[lost_at + 1] == JOIN
+    # nothing but the corrupted words and the confirmation gap is missing
+    assert len(delivered(result, stream)) >= len(events) - 4 - result.resync
+
+
+@pytest.mark.parametrize("bits", range(1, 8))
+def test_slip_loses_sync_and_rejoins_without_garbage(bits):
+    events = scene_events(seed=bits)
+    stream, result = stream_and_tokens(events, 1500.0, [sensor.Fault("slip", 700.0, bits=bits)])
+    assert result.lost == 1 and result.joins == 2
+    assert result.bad_words >= 4
+    for token in result.tokens:
+        if token[0] == EVENT:
+            assert token[5] >= 0, "event taken from a misaligned window"
+    after = [t for t in result.tokens if t[0] == EVENT][-5:]
+    assert [stream.event[t[5]] for t in after] == list(range(len(events) - 5, len(events)))
+
+
+def test_clock_stop_gives_lost_then_join_at_new_time_base():
+    events = scene_events(duration=3000.0, noise=5.0)
+    stream, result = stream_and_tokens(
+        events, 3000.0, [sensor.Fault("stop", 1000.0, duration=500.0, jump=-900)], start=5000)
+    joins = [t for t in result.tokens if t[0] == JOIN]
+    losts = [t for t in result.tokens if t[0] == LOST]
+    assert len(joins) == 2 and len(losts) == 1
+    assert losts[0][1] < 6000
+    assert 5000 + 1500 - 900 <= joins[1][1] <= 5000 + 1500 - 900 + 2
+    assert ("Z", 31250) == tuple(d[1:] for d in stream.directives if d[1] == "Z")[0]
+
+
+def test_short_pause_is_not_a_loss():
+    events = scene_events()
+    stream, result = stream_and_tokens(events, 1500.0, [sensor.Fault("stop", 500.0, duration=0.4)])
+    assert result.lost == 0 and len(delivered(result, stream)) == len(events)
+
+
+def test_time_checks():
+    words = [sensor.time_word(t) for t in (100, 100, 101)]
+    words += [sensor.event_word(5, 5, 1, 101 + 65)]               # beyond last time + 64
+    words += [sensor.time_word(101 + 65)]                          # time jump above 64
+    words += [sensor.event_word(5, 6, 1, 130)]                     # valid
+    words += [sensor.event_word(5, 7, 1, 120)]                     # earlier than the previous event
+    words += [sensor.event_word(319, 239, 1, 131)]                 # valid corner
+    words += [sensor.event_word(320, 5, 1, 131) & ~0x3F | 0]       # x out of range, bad check
+    words += [sensor.time_word(165), sensor.time_word(165), sensor.time_word(164)]
+    result = rx.receive(np.array(words, dtype=np.uint32))
+    kinds = [(t[0], t[1]) for t in result.tokens]
+    # the fourth invalid word in sixteen loses sync, the next two time words rejoin
+    assert kinds == [(JOIN, 100), (TIME, 101), (EVENT, 130), (EVENT, 131), (LOST, 131), (JOIN, 165)]
+    assert result.bad_words == 5 and result.lost == 1
