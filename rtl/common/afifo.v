@@ -87,27 +87,57 @@ module afifo #(
     sync_level_tmr #(.W(AW+1)) u_wgray_sync (.clk(rclk), .rst(r_rst), .d(wgray), .q(wgray_r));
 
     wire empty = (rgray == wgray_r);
-    wire out_valid;
-    wire issue = !r_reset && r_peer_up && !empty && (!out_valid || r_ready);
+
+    // The EBR output and a fabric copy of it are both registered ahead of the
+    // decoder, so a read is three cycles deep. Reads are issued only while the
+    // output queue has room for every word still in flight.
+    wire       valid_a, valid_c;
+    wire [2:0] out_count;
+    wire       r_up_int = !r_reset && r_peer_up;
+    wire       pop      = r_up_int && (out_count != 0) && r_ready;
+    wire       issue    = r_up_int && !empty &&
+                          ({1'b0, out_count} + valid_a + valid_c < 4'd4);
 
     wire [AW:0] rbin_next  = rbin + {{AW{1'b0}}, issue};
     wire [AW:0] rgray_next = (rbin_next >> 1) ^ rbin_next;
     tmr_reg #(.W(AW+1)) u_rbin  (.clk(rclk), .rst(r_rst), .en(1'b1), .d(rbin_next),  .q(rbin));
     tmr_reg #(.W(AW+1)) u_rgray (.clk(rclk), .rst(r_rst), .en(1'b1), .d(rgray_next), .q(rgray));
 
-    wire out_valid_next = issue || (out_valid && !r_ready);
-    tmr_reg #(.W(1)) u_out_valid (.clk(rclk), .rst(r_rst), .en(1'b1), .d(out_valid_next & ~r_reset), .q(out_valid));
+    tmr_reg #(.W(1)) u_valid_a (.clk(rclk), .rst(r_rst), .en(1'b1), .d(issue & r_up_int),   .q(valid_a));
+    tmr_reg #(.W(1)) u_valid_c (.clk(rclk), .rst(r_rst), .en(1'b1), .d(valid_a & r_up_int), .q(valid_c));
 
     reg [CW-1:0] ram_q;
-    always @(posedge rclk)
+    reg [CW-1:0] word_c;
+    always @(posedge rclk) begin
         if (issue)
             ram_q <= mem[rbin[AW-1:0]];
+        word_c <= ram_q;
+    end
 
-    wire corrected, uncorrectable;
-    secded_dec #(.K(W)) u_dec (.word(ram_q), .data(r_data), .corrected(corrected), .uncorrectable(uncorrectable));
+    wire [W-1:0] decoded;
+    wire         corrected, uncorrectable;
+    secded_dec #(.K(W)) u_dec (.word(word_c), .data(decoded), .corrected(corrected), .uncorrectable(uncorrectable));
 
-    assign r_up            = !r_reset && r_peer_up;
-    assign r_valid         = out_valid && !r_reset;
-    assign r_corrected     = r_valid && r_ready && corrected;
-    assign r_uncorrectable = r_valid && r_ready && uncorrectable;
+    // ------------------------------------------------------------------------
+    // Output queue
+    // ------------------------------------------------------------------------
+    wire       push = valid_c && r_up_int;
+    wire [1:0] head, tail;
+    tmr_reg #(.W(3)) u_count (.clk(rclk), .rst(r_rst), .en(1'b1),
+                              .d(r_up_int ? out_count + push - pop : 3'd0), .q(out_count));
+    tmr_reg #(.W(2)) u_head  (.clk(rclk), .rst(r_rst), .en(1'b1), .d(r_up_int ? head + pop  : 2'd0), .q(head));
+    tmr_reg #(.W(2)) u_tail  (.clk(rclk), .rst(r_rst), .en(1'b1), .d(r_up_int ? tail + push : 2'd0), .q(tail));
+
+    reg [W+1:0] queue [0:3];
+    always @(posedge rclk)
+        if (push)
+            queue[tail] <= {uncorrectable, corrected, decoded};
+
+    wire [W+1:0] front = queue[head];
+
+    assign r_up            = r_up_int;
+    assign r_valid         = r_up_int && (out_count != 0);
+    assign r_data          = front[W-1:0];
+    assign r_corrected     = pop && front[W];
+    assign r_uncorrectable = pop && front[W+1];
 endmodule

@@ -7,8 +7,8 @@
 // copies when not enabled, so a single upset is repaired on the next clock.
 
 module tmr_reg #(
-    parameter W    = 1,
-    parameter INIT = 0
+    parameter         W    = 1,
+    parameter [W-1:0] INIT = {W{1'b0}}
 ) (
     input  wire         clk,
     input  wire [2:0]   rst,
@@ -25,15 +25,15 @@ module tmr_reg #(
     (* keep *) wire [W-1:0] vote2 = (copy0 & copy1) | (copy1 & copy2) | (copy0 & copy2);
 
     always @(posedge clk or posedge rst[0])
-        if (rst[0])  copy0 <= INIT[W-1:0];
+        if (rst[0])  copy0 <= INIT;
         else         copy0 <= en ? d : vote0;
 
     always @(posedge clk or posedge rst[1])
-        if (rst[1])  copy1 <= INIT[W-1:0];
+        if (rst[1])  copy1 <= INIT;
         else         copy1 <= en ? d : vote1;
 
     always @(posedge clk or posedge rst[2])
-        if (rst[2])  copy2 <= INIT[W-1:0];
+        if (rst[2])  copy2 <= INIT;
         else         copy2 <= en ? d : vote2;
 
     assign q = vote0;
