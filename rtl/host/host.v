@@ -1,0 +1,226 @@
+// ============================================================================
+// host.v
+// Host link, registers, telemetry and reset controller
+// ============================================================================
+
+module host (
+    input  wire         osc_clk,
+    input  wire         board_rst,
+    input  wire         pll_locked,
+    output wire [2:0]   req_rx_a,
+    output wire [2:0]   req_rx_b,
+    output wire [2:0]   req_core,
+    output wire [2:0]   req_hram,
+    output wire [2:0]   req_link,
+    output wire [2:0]   req_up,
+    output wire [2:0]   req_board,
+
+    input  wire         core_clk,
+    input  wire [2:0]   core_rst,
+    input  wire [2:0]   core_brst,
+    input  wire         link_clk,
+    input  wire [2:0]   link_rst,
+    input  wire [2:0]   link_brst,
+    input  wire         up_clk,
+    input  wire [2:0]   up_rst,
+    input  wire         ul_d_pad,
+
+    output wire         dl_clk_pad,
+    output wire [1:0]   dl_d_pad,
+
+    input  wire         ring_valid,
+    output wire         ring_ready,
+    input  wire [60:0]  ring_data,
+    input  wire         ring_up,
+
+    output wire [102:0] cfg_a,
+    output wire [102:0] cfg_b,
+    output wire         cfg_pending_a,
+    output wire         cfg_pending_b,
+    input  wire         cfg_take_a,
+    input  wire         cfg_take_b,
+    input  wire [19:0]  cfg_take_time_a,
+    input  wire [19:0]  cfg_take_time_b,
+    input  wire         commit_done_a,
+    input  wire         commit_done_b,
+
+    input  wire [1:0]   cnt_accepted,
+    input  wire [1:0]   cnt_drop_filter,
+    input  wire [1:0]   cnt_drop_flicker,
+    input  wire [1:0]   cnt_drop_budget,
+    input  wire [1:0]   cnt_drop_resync,
+    input  wire [1:0]   cnt_bad_word,
+    input  wire [1:0]   cnt_lost,
+    input  wire [1:0]   cnt_coded,
+    input  wire [1:0]   cnt_packets,
+    input  wire [1:0]   joined,
+    input  wire [31:0]  cnt_drop_full_add,
+    input  wire [31:0]  cnt_drop_reset_add,
+    input  wire [63:0]  rx_drop_reset_count,
+
+    input  wire [31:0]  st_level,
+    input  wire [31:0]  st_sec,
+    input  wire [31:0]  st_ded,
+    input  wire [31:0]  st_lost_a,
+    input  wire [31:0]  st_lost_b,
+    input  wire [31:0]  st_pushed_a,
+    input  wire [31:0]  st_pushed_b,
+    input  wire         st_trained,
+    input  wire         st_full,
+    input  wire         st_train_failed,
+
+    input  wire [8:0]   err_valid,
+    input  wire [71:0]  err_ram,
+    input  wire [143:0] err_addr,
+    input  wire [17:0]  err_type
+);
+    // ------------------------------------------------------------------------
+    // Reset controller
+    // ------------------------------------------------------------------------
+    wire       reset_req, reset_ack;
+    wire [5:0] reset_mask;
+
+    host_reset u_reset (
+        .osc_clk(osc_clk), .board_rst(board_rst), .pll_locked(pll_locked),
+        .up_req(reset_req), .up_mask(reset_mask), .up_ack(reset_ack),
+        .req_rx_a(req_rx_a), .req_rx_b(req_rx_b), .req_core(req_core), .req_hram(req_hram),
+        .req_link(req_link), .req_up(req_up), .req_board(req_board)
+    );
+
+    // ------------------------------------------------------------------------
+    // Uplink and command crossing
+    // ------------------------------------------------------------------------
+    wire        up_cmd_valid, up_cmd_ready;
+    wire [57:0] up_cmd_data;
+    wire [31:0] up_bad_up, up_bad;
+
+    host_uplink u_uplink (
+        .up_clk(up_clk), .up_rst(up_rst), .ul_d(ul_d_pad),
+        .cmd_valid(up_cmd_valid), .cmd_ready(up_cmd_ready), .cmd_data(up_cmd_data),
+        .reset_req(reset_req), .reset_mask(reset_mask), .reset_ack(reset_ack),
+        .bad_frames(up_bad_up)
+    );
+
+    wire        cmd_valid, cmd_ready;
+    wire [57:0] cmd_data;
+    wire        cmd_corrected, cmd_uncorrectable;
+    wire [4:0]  cmd_level;
+    wire        cmd_w_up, cmd_r_up;
+
+    afifo #(.W(58), .AW(4)) u_cmd_fifo (
+        .wclk(up_clk), .wrst(up_rst), .w_valid(up_cmd_valid), .w_ready(up_cmd_ready), .w_data(up_cmd_data),
+        .w_level(cmd_level), .w_up(cmd_w_up),
+        .rclk(core_clk), .rrst(core_rst), .r_valid(cmd_valid), .r_ready(cmd_ready), .r_data(cmd_data),
+        .r_corrected(cmd_corrected), .r_uncorrectable(cmd_uncorrectable), .r_up(cmd_r_up)
+    );
+
+    host_xfer #(.W(32)) u_up_bad_xfer (
+        .src_clk(up_clk), .src_rst(up_rst), .src_data(up_bad_up),
+        .dst_clk(core_clk), .dst_rst(core_rst), .dst_data(up_bad)
+    );
+
+    // ------------------------------------------------------------------------
+    // Core: register file and telemetry
+    // ------------------------------------------------------------------------
+    wire        wr_en, seq_en, rd_hit;
+    wire [15:0] wr_addr, rd_addr, telem_period;
+    wire [31:0] wr_data, rd_data, err_lost;
+    wire [7:0]  seq;
+    wire [4:0]  err_lost_add;
+    wire [31:0] link_frames, link_events_a, link_events_b;
+    wire [7:0]  host_err;
+
+    host_regs u_regs (
+        .clk(core_clk), .rst(core_rst), .brst(core_brst),
+        .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
+        .rd_addr(rd_addr), .rd_data(rd_data), .rd_hit(rd_hit),
+        .seq_en(seq_en), .seq(seq),
+        .cfg_a(cfg_a), .cfg_b(cfg_b), .cfg_pending_a(cfg_pending_a), .cfg_pending_b(cfg_pending_b),
+        .cfg_take_a(cfg_take_a), .cfg_take_b(cfg_take_b),
+        .cfg_take_time_a(cfg_take_time_a), .cfg_take_time_b(cfg_take_time_b),
+        .commit_done_a(commit_done_a), .commit_done_b(commit_done_b),
+        .telem_period(telem_period),
+        .cnt_accepted(cnt_accepted), .cnt_drop_filter(cnt_drop_filter), .cnt_drop_flicker(cnt_drop_flicker),
+        .cnt_drop_budget(cnt_drop_budget), .cnt_drop_resync(cnt_drop_resync), .cnt_bad_word(cnt_bad_word),
+        .cnt_lost(cnt_lost), .cnt_coded(cnt_coded), .cnt_packets(cnt_packets), .joined(joined),
+        .cnt_drop_full_add(cnt_drop_full_add), .cnt_drop_reset_add(cnt_drop_reset_add),
+        .rx_drop_reset_count(rx_drop_reset_count),
+        .err_valid(err_valid), .err_type(err_type),
+        .st_level(st_level), .st_sec(st_sec), .st_ded(st_ded),
+        .st_lost_a(st_lost_a), .st_lost_b(st_lost_b), .st_pushed_a(st_pushed_a), .st_pushed_b(st_pushed_b),
+        .st_trained(st_trained), .st_full(st_full), .st_train_failed(st_train_failed),
+        .link_frames(link_frames), .link_events_a(link_events_a), .link_events_b(link_events_b),
+        .up_bad(up_bad), .err_lost_add(err_lost_add), .err_lost(err_lost)
+    );
+
+    wire        tel_in_valid, tel_in_ready;
+    wire [60:0] tel_in_data;
+
+    host_telem u_telem (
+        .clk(core_clk), .rst(core_rst),
+        .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_data(cmd_data),
+        .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
+        .rd_addr(rd_addr), .rd_data(rd_data), .rd_hit(rd_hit),
+        .seq_en(seq_en), .seq(seq), .telem_period(telem_period),
+        .err_lost(err_lost), .err_lost_add(err_lost_add),
+        .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type),
+        .host_err(host_err),
+        .pkt_valid(tel_in_valid), .pkt_ready(tel_in_ready), .pkt_data(tel_in_data)
+    );
+
+    // ------------------------------------------------------------------------
+    // Telemetry crossing
+    // ------------------------------------------------------------------------
+    wire        tel_valid, tel_ready, tel_up;
+    wire [60:0] tel_data;
+    wire        tel_corrected, tel_uncorrectable;
+    wire [9:0]  tel_level;
+    wire        tel_w_up;
+
+    afifo #(.W(61), .AW(9)) u_tel_fifo (
+        .wclk(core_clk), .wrst(core_rst), .w_valid(tel_in_valid), .w_ready(tel_in_ready), .w_data(tel_in_data),
+        .w_level(tel_level), .w_up(tel_w_up),
+        .rclk(link_clk), .rrst(link_rst), .r_valid(tel_valid), .r_ready(tel_ready), .r_data(tel_data),
+        .r_corrected(tel_corrected), .r_uncorrectable(tel_uncorrectable), .r_up(tel_up)
+    );
+
+    // ------------------------------------------------------------------------
+    // Link: framer and counter crossing
+    // ------------------------------------------------------------------------
+    wire [31:0] frames_link, events_a_link, events_b_link;
+    wire        buffer_corrected, buffer_uncorrectable;
+
+    host_framer u_framer (
+        .clk(link_clk), .rst(link_rst), .brst(link_brst),
+        .ring_valid(ring_valid), .ring_ready(ring_ready), .ring_data(ring_data), .ring_up(ring_up),
+        .tel_valid(tel_valid), .tel_ready(tel_ready), .tel_data(tel_data), .tel_up(tel_up),
+        .dl_clk_pad(dl_clk_pad), .dl_d_pad(dl_d_pad),
+        .frames(frames_link), .events_a(events_a_link), .events_b(events_b_link),
+        .buffer_corrected(buffer_corrected), .buffer_uncorrectable(buffer_uncorrectable)
+    );
+
+    host_xfer #(.W(96)) u_link_xfer (
+        .src_clk(link_clk), .src_rst(link_brst), .src_data({events_b_link, events_a_link, frames_link}),
+        .dst_clk(core_clk), .dst_rst(core_rst), .dst_data({link_events_b, link_events_a, link_frames})
+    );
+
+    // ------------------------------------------------------------------------
+    // Link RAM errors toward the core
+    // ------------------------------------------------------------------------
+    // Each event raises a flag held until the core has seen it. An event of the
+    // same kind that arrives while its flag is still up is merged into it.
+    reg  [3:0] link_event;
+    always @(posedge link_clk)
+        link_event <= {buffer_uncorrectable, buffer_corrected, tel_uncorrectable, tel_corrected};
+    wire [3:0] flag, flag_core, flag_seen, ack_link;
+
+    tmr_reg #(.W(4)) u_flag      (.clk(link_clk), .rst(link_rst), .en(1'b1), .d(~ack_link & (flag | link_event)), .q(flag));
+    sync_level_tmr #(.W(4)) u_flag_sync (.clk(core_clk), .rst(core_rst), .d(flag), .q(flag_core));
+    tmr_reg #(.W(4)) u_flag_seen (.clk(core_clk), .rst(core_rst), .en(1'b1), .d(flag_core), .q(flag_seen));
+    sync_level_tmr #(.W(4)) u_ack_sync  (.clk(link_clk), .rst(link_rst), .d(flag_seen), .q(ack_link));
+
+    wire [3:0] link_report = flag_core & ~flag_seen;
+    assign host_err = {cmd_uncorrectable, cmd_corrected, 2'b00, link_report};
+
+    wire unused = &{1'b0, cmd_level, cmd_w_up, cmd_r_up, tel_level, tel_w_up};
+endmodule
