@@ -3,19 +3,242 @@
 .. Functional and timing specification of the image
 .. ===========================================================================
 
-=========================================
+===========================================
 bampton-esp Image: Functional Specification
-=========================================
+===========================================
 
-.. Seed text. The sections below fix the behaviour that the model and the
-.. RTL implement. Derivations, pipeline depths and protection tables are
-.. added around them.
+1. Design
+=========
+
+The image receives two 320 x 240 event sensors, heads A and B, and passes
+each head's stream through five units in the core domain: the timestamp
+store and correlation filter (filt) with its scrub and aging sweep (sweep),
+the flicker-period detector (flick), the rate controller (rate) and the
+delta and run-length coder (coder). The sensor link receiver (rx) feeds the
+chain through an asynchronous FIFO. The coders of both heads feed one
+HyperRAM burst ring (ring), and the host link (host) sends the ring's
+packets to the payload computer and keeps the triplicated register file.
+
+Word, token, packet, register and port formats are fixed by the Interface
+Specification. This document gives the behaviour of every unit and derives
+the sizes and margins that those formats and the register limits rest on.
+
+1.1 Rates per stage
+-------------------
+
+Every unit passes at most one token per cycle, and from the filter output
+to the coder there is no back-pressure. The following table gives the
+capacity and the worst-case load of each stage of one head at 50 Mevents/s
+on the 90 MHz core. The rows for the ring, the HyperRAM and the downlink
+cover both heads.
+
+================= ======= ===================== ====================== =====
+Stage             Clock   Capacity              Worst-case load        Use
+================= ======= ===================== ====================== =====
+Sensor lanes      250 MHz 62.5 Mwords/s         62.5 Mwords/s          100 %
+rx capture        125 MHz 62.5 Mwords/s         62.5 Mwords/s          100 %
+rx FIFO write     125 MHz 62.5 Mtokens/s        51 Mtokens/s           82 %
+filt with sweep   90 MHz  90 Mslots/s           57.25 Mslots/s         64 %
+flick             90 MHz  90 Mslots/s           51.15 Mslots/s         57 %
+rate, coder input 90 MHz  90 Mtokens/s          51 Mtokens/s           57 %
+coder output      90 MHz  1 token per cycle     7.75 Mevents/s         9 %
+Ring input        hram    700 Mb/s (limit)      671.7 Mb/s             96 %
+HyperRAM bus      100 MHz 1,600 Mb/s raw        1,230.6 Mb/s stored    77 %
+Downlink          100 MHz 400 Mb/s              398.1 Mb/s             99.5 %
+================= ======= ===================== ====================== =====
+
+The receiver forwards a time word only when its time differs from the last
+one it forwarded, so a head yields at most one TIME token per microsecond
+and at most 51 Mtokens/s in all. The filter load adds the sweep's
+6.25 Mslots/s (section 6), and the flicker load adds 0.15 Mslots/s of
+scrub (section 7.3). A sensor that filled every word slot with events would
+raise the filter load to 68.75 Mslots/s (76 %), which the core still
+carries. The FIFO depth of section 4.4 is therefore derived at the full
+word rate. The ring, HyperRAM and downlink figures are derived in sections
+8.2, 10.2 and 11.1.
+
+2. Clocks and Crossings
+=======================
+
+2.1 Domains
+-----------
+
+Each clock domain is listed in the following table with its source. The
+board oscillator frequency is not fixed by the board constraints, and
+25 MHz is assumed wherever it is used.
+
+====== ========= ============================================= ===========
+Domain Frequency Source                                        OOC target
+====== ========= ============================================= ===========
+rx_a   125 MHz   Head A forwarded clock, 250 MHz, through      167 MHz
+                 ECLKSYNCB and CLKDIVF divide by 2
+rx_b   125 MHz   Same for head B                               167 MHz
+core   90 MHz    PLL 1, 25 MHz x 18 / 5, VCO 540 MHz           120 MHz
+hram   100 MHz   PLL 2, 25 MHz x 4, VCO 600 MHz, with a        133 MHz
+                 90 degree output for CK and a stepped output
+                 for read capture
+link   100 MHz   PLL 2, separate output                        133 MHz
+up     50 MHz    Uplink forwarded clock                        67 MHz
+osc    25 MHz    Board oscillator (assumed), reset controller  33 MHz
+====== ========= ============================================= ===========
+
+The 90 MHz and 100 MHz clocks have no common VCO frequency between 400 and
+800 MHz, so two PLLs are used. The 250 MHz edge clocks stay inside the
+input cells, and the receiver's logic and FIFO write port run on the
+divided clock.
+
+2.2 Crossings
+-------------
+
+Every crossing is asynchronous, and none relies on a phase relation between
+two PLL outputs. The crossings are listed in the following table.
+
+=========== ========== =============================== ========================
+From        To         Payload                         Method
+=========== ========== =============================== ========================
+rx_a, rx_b  core       Tokens, 512 x 40 bits           Async FIFO, Gray
+                                                       pointers, SEC-DED words
+rx_a, rx_b  core       Clock presence beat             Bit toggling every fourth
+                                                       rx cycle, triplicated
+                                                       two-flop synchronizer
+rx_a, rx_b  core       Bad word, resync and reset loss Gray-coded 4-bit tallies
+                       tallies
+core        rx_a, rx_b FIFO hold and rx hold           Asynchronous reset
+                                                       assertion, synchronized
+                                                       release
+core        hram       Packet words, one FIFO per head Async FIFO
+hram        link       Ring output                     Async FIFO
+core        link       Telemetry, error reports, read  Async FIFO
+                       responses
+up          core       Register commands               Async FIFO
+hram        core       Ring level, error and loss      Gray-coded values,
+                       counts                          handshake
+HyperRAM    hram       Read data on the trained phase  Small async FIFO
+capture
+up          osc        Domain reset request and mask   Level request held until
+                                                       acknowledged, mask
+                                                       stable meanwhile
+osc         every      Reset requests                  Asynchronous assertion,
+            domain                                     three synchronizers
+=========== ========== =============================== ========================
+
+3. Pins and Banks
+=================
+
+The ball, bank and I/O standard of every port are given in the Interface
+Specification, section 10. Head A uses bank 6 on the left and head B bank 3
+on the right, both at 2.5 V with LVDS inputs, and the payload link uses
+bank 2 on the right with true LVDS outputs. The HyperRAM uses bank 4 at the
+bottom at 1.8 V. Bank 4 offers no differential SSTL type, so CK and CK# are
+two LVCMOS18 outputs driven by ODDRX1F cells with opposite data. Every
+forwarded clock enters on a PCLK input so that it reaches the edge clock
+and global networks.
+
+The lane-to-lane skew of a head is assumed to be under 0.25 UI at the
+balls (board budget). Because the receiver uses one bit offset for all four
+lanes, a larger skew shows as bad words and sync loss, never as wrong
+events (section 4.3).
+
+4. Sensor Receiver
+==================
+
+4.1 Tokens
+----------
+
+The receiver captures each lane with an IDDRX2F cell, finds the word
+boundary and checks every word as stated in the Interface Specification,
+sections 1.3 to 1.6. While joined it writes one token per valid event word,
+one TIME token per valid time word whose time differs from the last TIME or
+JOIN time written, a JOIN token when it joins and a LOST token when it
+loses word sync. Invalid words are dropped and counted as bad words. Valid
+events that arrive while the head is not joined, or that find the FIFO not
+ready, are counted as reset loss (DROP_RESET).
+
+4.2 Loss and rejoin
+-------------------
+
+Word sync is lost when 4 of the last 16 words are invalid. The clock is
+lost when the presence beat has not changed for 64 core cycles (0.71 us).
+The beat changes every fourth rx cycle (32 ns), so a running clock always
+shows several changes in that time.
+
+On either loss, and on a reset of the rx domain alone, the core side runs
+one fixed sequence. It first delivers every token already in the FIFO, then
+waits 8 cycles for the pointer synchronizers to settle, sends a LOST token
+if the head is joined, and then holds the FIFO in reset. On a clock loss it
+also holds the rx domain in reset. The hold is released when the presence
+beat runs again and the rx domain is out of reset. The presence beat is
+reset only by the board reset, so it runs as soon as the clock returns.
+The receiver then hunts for the word boundary, and its first confirmed
+time word produces the JOIN token.
+
+4.3 Misaligned words
+--------------------
+
+After a bit slip every word is assembled from parts of two sensor words.
+The checks of an event word reject such a word unless all of the following
+hold by chance: bit 31 is 0, the CRC-6 matches, x is below 320, y is below
+240, and the extended time lies within 64 us of the last time word. For a
+word of random bits that probability is
+
+    1/2 x 1/64 x 320/512 x 240/256 x 65/128 = 2.3 x 10^-3,
+
+or about one word in 430. A misaligned time word must match the 3-bit
+pattern, the CRC-8 and a 65 us range of the 20-bit time, which gives
+1.5 x 10^-8. Misaligned words are not random, so the rate was also measured
+on a simulated stream of 80 % events and 20 % time words with every
+direction of slip from 1 to 7 bits. A slip of all four lanes passed
+4.5 x 10^-3 to 4.7 x 10^-3 of its misaligned words, a slip of one lane
+passed 1 word in 80,000, and streams of idle time words passed none.
+
+The receiver declares sync loss at the fourth invalid word, so the number
+of garbage words delivered before the loss has a negative binomial
+distribution with a mean of 4p / (1 - p). That is 0.009 words per slip for
+random words and 0.019 words per slip for the measured rate, so about one
+slip in 50 delivers one wrong event. Such an event lands on a random
+pixel, which seldom has a fresh neighbour, so the filter usually drops it.
+A false lock while hunting
+needs two misaligned time words in one position and has a probability
+below 10^-15 per slip.
+
+4.4 FIFO depth
+--------------
+
+The rx FIFO holds 512 tokens in two EBR. Its depth is set by the longest
+stall of the filter input. After a JOIN is taken the filter waits 7 cycles
+for its pipeline to empty and then clears the store in 512 cycles, so the
+input stalls for 519 cycles (5.77 us). The first token of a new tick after
+the clear can add the sweep's 200 owed slots (section 6), which stall the
+input for 200 cycles more. At the full word rate of 62.5 Mwords/s the two
+stalls bring 360.4 + 138.9 words, at most 500 tokens. The FIFO is empty
+when the JOIN is written, because the receiver writes nothing while it
+hunts and the core has drained the FIFO before the LOST. The write side
+sees the read pointer through a two-flop Gray synchronizer and may take
+the FIFO for up to four entries fuller than it is. The peak fill is
+therefore 504 entries, which leaves 8 entries to spare. Only one tick
+boundary can fall in the 26 us that the stalls and the drain take, so no
+third stall adds to these.
+
+After the stalls the filter drains the backlog at the core rate less the
+word rate, 27.5 Mtokens/s, which takes 18.2 us. At 51 Mtokens/s the peak
+fill is 412 entries and the drain takes 10.5 us. A second loss and JOIN
+inside the drain can find the FIFO full. The receiver then drops the
+events it cannot write and counts them as DROP_RESET, and it retries the
+JOIN on the next valid time word, so nothing is lost silently.
 
 5. Timestamp Store and Correlation Filter
 =========================================
 
 5.1 Decision
 ------------
+
+The filter is the spatiotemporal correlation filter (STCF) described in
+"High Throughput Event Filtering: The Interpolation-based DIF Algorithm
+Hardware Architecture", section "Comparison with SOTA algorithms", which
+passes an event when N of its neighbours fired within a time window. With
+N of 1 it is the nearest-neighbour filter of section "Previous work" of the
+same paper. The store keeps one timestamp per pixel, unlike the subarea
+scheme of that paper's DIF filter.
 
 The tick of a token is time[13:5]. The age of a stored entry s against the
 current tick t is (t - s) mod 512. An entry is fresh when its age is below
@@ -24,20 +247,28 @@ lie inside the 320 x 240 frame are fresh. The event's own entry is then set
 to t, whether the event passed or not.
 
 Every write of a word re-ages its three entries: an entry whose age is 256
-or more is set to (t - 256) mod 512. The sweep (section 6) re-ages every
-word at least once per 128 ticks, so a stored age never exceeds 383 and the
-filter decision equals the decision on full timestamps quantized to ticks.
-The model therefore keeps the last event tick of every pixel in full and
-treats an entry as fresh when the tick difference is below W.
+or more is set to (t - 256) mod 512. The sweep (section 6) visits every
+word at least once in every 129 ticks, so the largest age ever read is
+256 + 129 = 385, below the wrap of 512. The filter decision therefore
+equals the decision on full timestamps quantized to ticks. The model keeps
+the last event tick of every pixel in full and treats an entry as fresh
+when the tick difference is below W.
 
 5.2 Clear
 ---------
 
 A JOIN token clears the head's store: every entry is written with
-(t_join - 256) mod 512, where t_join is the JOIN token's tick. No token is
-accepted by the filter until the clear is done (512 cycles). The JOIN token
-leaves the filter when the clear starts, and no other token leaves the
-filter until the clear is done.
+(t_join - 256) mod 512, where t_join is the JOIN token's tick. The clear
+starts 7 cycles after the JOIN is taken, when every older slot has
+written, and takes 512 cycles. No token is accepted by the filter until
+the clear is done, 519 cycles after the JOIN, and no token leaves the
+filter behind the JOIN until then.
+
+The clear value makes every entry exactly stale at the join tick. A clear
+to zero, or a clear made before sensor time is known, would leave entries
+that read as fresh whenever the sensor time lies just above a multiple of
+16.384 ms. The 50 blocks of the store are written in parallel, 512 words
+each, which sets the 512 cycles.
 
 5.3 Double-bit errors
 ---------------------
@@ -49,6 +280,111 @@ every in-flight update to the word. The model takes a list of injected
 double-bit errors (head, pixel group word, before the k-th token) and marks
 the word's three pixels as never written.
 
+5.4 Store layout
+----------------
+
+Three vertically adjacent pixels share one 36-bit word: 27 data bits, 2
+spare bits held at zero and 7 SEC-DED check bits, with the 29 bits above
+the check bits coded as one data word. The word of pixel (x, y) has column
+x and group g = y div 3, and entry j = y mod 3 holds data bits 9j + 8 down
+to 9j. The 25,600 words are spread over ten bank classes and five blocks
+per class as the following table gives.
+
+============ ========================== ========
+Quantity     Value                      Range
+============ ========================== ========
+Class c      (x mod 5) + 5 (g mod 2)    0 to 9
+Block b      g div 16                   0 to 4
+Address a    64 ((g div 2) mod 8) +     0 to 511
+             (x div 5)
+RAM number   5c + b                     0 to 49
+============ ========================== ========
+
+A 3 x 3 neighbourhood spans three columns, which fall in three values of
+x mod 5, and one or two groups of different parity, so its up to six words
+always lie in six different classes and are read in one cycle. Each block
+has its own read and write port. The RAM number and address are the ones
+reported on the error port (Interface Specification, section 8).
+
+5.5 Pipeline
+------------
+
+The filter pipeline has eight stages, listed in the following table. A
+slot carries a token, a sweep word or nothing, and the pipeline never
+stalls once a slot has entered it.
+
+===== ======================================================
+Stage Work
+===== ======================================================
+s1    Neighbourhood map to class, block and address
+s2    Read address, same-address bypass against the write
+s3    Block select at the array output
+s4    SEC-DED decode of the six words
+s5    Merge with the flight table, error reports
+s6    Aging, freshness of each neighbour, re-aged words
+s7    Count against N, encode
+s8    Write and output
+===== ======================================================
+
+The read edge ends s2 and the write edge ends s8, so when a slot merges in
+s5 the five older slots in s6 to s10 have read their words but not all of
+them have written. Stages s9 and s10 keep only the own-word update. The
+flight depth is therefore 5. Every slot takes the updates of those five to
+each word it read, oldest first, so the youngest older update wins, and it
+ages the merged entries against W like stored ones. Every write of a word,
+whether an event's own word, a double-bit error write-back or a sweep
+word, is the merged word, so no write can undo a younger update. A read
+and a write of one block address in the same cycle return an undefined
+word from the EBR, so each read port compares its address with its
+block's write address and takes the written word on a match.
+
+The input is refused only during a clear and while the sweep owes slots
+(section 6). A double-bit error write-back goes out with the slot that
+found the error and costs no slot. A token leaves the filter 8 cycles
+after it is taken.
+
+6. Scrub and Aging Sweep
+========================
+
+The sweep visits all 25,600 words of its head in a fixed cycle of class,
+block and address and takes one pipeline slot per word. A slot reads the
+word, corrects it, re-ages it and writes it back through the same write
+path and forwarding as an event. A pass takes at most 128 ticks
+(4.096 ms), a quarter of the 16.384 ms wrap. The schedule is given in the
+following table.
+
+=========================== ==========================================
+Quantity                    Value
+=========================== ==========================================
+Words per pass              25,600
+Ticks per pass, at most     128
+Slots granted per tick      200
+Core cycles per tick        2,880
+Sweep slots, at least       6.25 Mslots/s, 6.9 % of the core cycles
+Tokens per tick, at most    2,000 at 62.5 Mwords/s, 1,632 at 51 Mtokens/s
+Idle cycles per tick, least 680 after the granted slots
+Largest age read            385 ticks
+=========================== ==========================================
+
+Every token that advances the current tick grants 200 slots per tick of
+advance. The sweep takes every idle slot of the filter and, while any
+granted slot is still owed, refuses the input until the owed slots are
+paid. Slots taken while nothing is owed move the word pointer but earn no
+credit. A JOIN sets the current tick to the JOIN's tick and clears the
+owed count, because its clear re-ages every word. The sweep runs only
+while the head is joined and outside a clear, so it follows sensor time
+and pauses while the head is lost.
+
+Between two visits of one word the pointer moves 25,600 words, and every
+tick boundary grants 200 of them before the next token is taken. A word
+visited in tick k is therefore visited again no later than the first token
+of tick k + 128 and its owed slots, or k + 129 when a time word advances the
+tick by two. The largest age read is 256 + 129 = 385 ticks, 127 below the
+wrap of 512. At the full word rate a tick holds 2,000 tokens and 200 owed
+slots, so 680 of its 2,880 cycles stay idle. Because re-aging never changes
+a decision while every age read stays below 512, the slots need not fall
+at the times that the model uses.
+
 7. Flicker-Period Detector
 ==========================
 
@@ -59,42 +395,112 @@ Each head has 1,200 regions of 8 x 8 pixels, region r = (y div 8) * 40 +
 (x div 8). A region holds the onset time T0 (10 bits, flicker ticks of
 32 us, time[14:5]), the period P (10 bits, 0 means none), the onset place Q
 (6 bits, (y mod 8) * 8 + (x mod 8)) and the match count C (3 bits), 29 bits
-in all. A region is locked when C is at least K.
+in all. With 7 SEC-DED bits a region fills one 36-bit word, and the 1,200
+regions fill three blocks of 400 regions each.
 
 7.2 Update
 ----------
 
-Only ON events (pol = 1) can be onsets. For an ON event at tick t and place
-q, the interval is I = t - T0, counted on full time. The event is a
-candidate onset when I is at least tmin.
+A region whose age t - T0 is 512 ticks or more is first aged: T0 becomes
+t - 512 and C becomes 0. Only ON events (pol = 1) can be onsets. For an ON
+event at tick t and place q, the interval is I = t - T0 after aging, so I
+is at most 512. The event is a candidate onset when I is at least tmin.
 
 For a candidate onset:
 
-1. If q = Q, P is not zero and |I - P| <= tol, the onset matches: C becomes
-   min(C + 1, 7), T0 becomes t and P becomes I.
+1. If q = Q, P is not zero and P - tol <= I <= P + tol, the onset matches:
+   C becomes min(C + 1, 7), T0 becomes t and P becomes I.
 2. Otherwise, if P is zero or I > P + tol, the pattern restarts: C becomes
    0, T0 becomes t, Q becomes q, and P becomes I when I <= pmax and 0
    otherwise.
 3. Otherwise the event is ignored.
 
-An event that is not a candidate onset leaves the state unchanged. Every
-event of a region (both polarities) is dropped when the region is locked
+An event that is not a candidate onset changes only what aging changes.
+Every event of a region (both polarities) is dropped when C is at least K
 after the update for that event. With fl_en = 0 no event is dropped, and
 the state is still updated.
+
+A target moving between onsets puts them at different places, so rule 2
+restarts the pattern at every onset and the region never locks. A region
+leaves the lock when an onset arrives outside the tolerance or when no
+matching onset arrives for 512 ticks (16.4 ms).
 
 7.3 Aging, clear and errors
 ---------------------------
 
-The RTL stores T0 modulo 1024 and keeps intervals exact by aging: idle
-cycles scrub every region at least once per 256 ticks, and a region whose
-(t - T0) mod 1024 is 512 or more is written with T0 = (t - 512) mod 1024
-and C = 0. Because pmax + tol is below 512, aging changes no decision. A
+The RAM stores T0 modulo 1024. Aging is applied on every read, by an event
+or by the scrub, so the decision never depends on when the scrub visits a
+region. Idle cycles scrub every region at least once per 256 ticks, 4.7
+regions per tick or 0.15 Mslots/s, so a true age never exceeds 512 + 256 =
+768 ticks and the 10-bit difference t - T0 always equals the full one.
+Because pmax + tol stays below 512 (section 11.5), an aged interval of 512
+restarts the pattern just as the full interval would, and aging differs
+from full time only in ending a lock that no matching onset has renewed
+for 512 ticks. A
 JOIN token clears every region to T0 = (t_join - 512) mod 1024, P = 0,
-Q = 0 and C = 0 within 512 cycles. An uncorrectable word is reported and
-reset in the same way as a cleared region.
+Q = 0 and C = 0. The three blocks are cleared in parallel in 400 cycles,
+within the 512 cycles in which the filter sends no token after the JOIN.
+An uncorrectable word is reported and reset in the same way as a cleared
+region. The EBR output is registered, and decoded region state is
+forwarded from every stage between the update and the RAM write, including
+the cycle in which a read meets the write of the same address.
+
+A core reset clears the table with t = 0. The receiver's JOIN, which comes
+before any event after a core reset, clears it again at the true time. The
+detector cannot stall its input, so an event that arrives while a clear is
+running passes without a table access and is never dropped.
+
+7.4 Table layout and pipeline
+-----------------------------
+
+Region rows are dealt to the three blocks in turn, so that each block holds
+400 regions and the blocks can be cleared in parallel. The following table
+gives the address of region (x div 8, y div 8) and the RAM identifiers of
+the error reports.
+
+========= ===================================== ==============
+Block     Address                               RAM identifier
+========= ===================================== ==============
+b         ((y div 8) div 3) * 40 + (x div 8),   50 + b
+          with b = (y div 8) mod 3
+========= ===================================== ==============
+
+Every cycle without an EVENT at the input carries one table access for the
+scrub, which walks the 1,200 regions in block and address order. A TIME,
+LOST or JOIN token therefore costs no scrub slot. The scrub uses the tick
+of the last token seen. No scrub access is issued from the cycle a JOIN
+enters until its clear is done, and the clear starts when the JOIN reaches
+the write stage, after every earlier access has been written.
+
+The pipeline has six stages, listed in the following table. An EVENT leaves
+the detector six cycles after it enters, and every token keeps its order.
+
+===== ================================ ==================================
+Stage Work                             Forwarding
+===== ================================ ==================================
+A     Input register, region address,  Write of stage E in the same cycle
+      RAM read                         (the collision cycle) is captured
+B     EBR read                         Write of stage E is captured
+C     EBR output register, SEC-DED     Write of stage E is captured
+      decode
+D     Update of the region state       State of stage E when it holds the
+                                       same region (one-cycle recurrence)
+E     RAM write, lock decision         Source of all forwarding
+F     Output register                  
+===== ================================ ==================================
+
+The interval tests of the update are single carry chains on bases
+precomputed from the tick in stage C. Tol, tmin and pmax switch when the
+commit token leaves stage D, and fl_en and K when it leaves stage E, so
+every event is judged with the settings in force when it entered. A word
+read with a correctable error is reported when its data is used, and it is
+written back corrected by the access that read it.
 
 8. Rate Controller
 ==================
+
+8.1 Buckets
+-----------
 
 Each head has a sustained bucket (rate R, depth D) and a peak bucket (rate
 P, depth DP). Levels are held in 1/256 event. Each token (any kind) first
@@ -106,10 +512,596 @@ new settings and clamps both levels to the new depths. A JOIN sets t_ref to
 the join time and leaves the levels unchanged. A reset of the core fills
 both buckets to their default depths.
 
+8.2 Limits
+----------
+
+The settings are clamped at the commit (Interface Specification, section
+7.2) so that downstream full can arise only from a fault. The clamps rest
+on the coder's worst case of section 9.2. Over any interval of T us in
+which a head passes n events, its coded output is bounded as follows:
+
+* On the downlink, at most 5n bytes of body and 20 bytes of header, CRC
+  and sync per packet. At most n / 48 packets close at the size limit and
+  at most T / 48 + 1 at the flush limit, so the link carries at most
+  5.417n + 0.417T + 20 bytes.
+* Into the ring, at most 256 bytes for every 48 events of a packet closed
+  at the size limit, and 5k + 31 bytes for a packet of k events closed at
+  the flush limit (16 bytes of header and CRC, up to 15 bytes of padding),
+  so at most 5.333n + 0.646T + 31 bytes.
+
+The following table checks every clamp against the condition it must
+meet. Rates are in events per microsecond per head.
+
+======== ========= ============================ ============================ =====
+Setting  Clamp     Condition                    Worst case                   Spare
+======== ========= ============================ ============================ =====
+R        1152      Sustained link demand of     2 x 24.79 + 0.18 telemetry   0.5 %
+         (4.5/us)  both heads within 50 B/us    = 49.76 B/us
+P        1984      Ring input of both heads     2 x 41.98 B/us               4.0 %
+         (7.75/us) within 700 Mb/s              = 671.7 Mb/s
+DP       1024      Peak burst within the        962 words in, 132 out, 89    7 %
+                   1,024-word core-to-hram FIFO more while the link FIFO
+                                                fills, 919 held of 987
+D        600,000   Full sustained burst of both 2 x 600,000 x 5.333 B        14 %
+                   heads within the ring        = 6.40 MB of 7.46 MB
+======== ========= ============================ ============================ =====
+
+The sustained line takes n = 4.5T in the link bound, 24.79 B/us per head,
+and adds one 176-byte telemetry frame per 1.0012 ms. It leaves 0.24 B/us,
+which carries about 8,500 error reports or read responses (28 bytes each)
+per second. The link must start a waiting frame in the cycle after the
+last byte of the previous one, because even one idle byte between frames
+would use half of that spare.
+
+The peak line takes n = 7.75T in the ring bound, 41.98 B/us or 335.8 Mb/s
+per head.
+
+The burst line starts from a full peak bucket with events arriving at
+50 Mevents/s. The bucket empties after 1024 / (50 - 7.75) = 24.2 us and
+passes 1,212 events, at most 26 packets of at most 37 FIFO words (256
+bytes at 7 bytes a word), 962 words. While the link FIFO still has room
+the ring alternates write and read bursts (section 10.2), so each head's
+FIFO is drained at 303 Mb/s, 5.4 words/us, which removes 132 words in the
+burst. The heads then go on at the peak rate, 335.8 Mb/s each, against the
+same 303 Mb/s until the link FIFO and the framer's buffer are full, about
+150 us later, which adds 89 words. The coder copies a packet only when the
+FIFO has room for the whole of it, so 919 words must fit in 1,024 - 37 =
+987.
+
+The core-to-hram packet FIFO must therefore hold 1,024 words, four EBR at
+72 bits. A FIFO of 512 words would hold a peak depth of at most 384
+events, which needs 409 of its 475 words by the same arithmetic.
+
+The last line uses the sustained bucket's bound of D + RT events in any
+interval T. The downlink carries the RT part (first line), so the ring
+holds at most the D excess of each head at 5.333 ring bytes per event,
+against 466,033 units of 16 bytes.
+
+8.3 Order of a commit and pipeline
+----------------------------------
+
+The commit token first refills at the old rates and clamps to the old
+depths, and then clamps both levels to the new depths. A commit that raises
+a depth therefore adds no tokens. t_ref is 0 after a core reset, and a
+LOST token refills like a TIME token.
+
+The controller has six stages. Stage 1 forms dt, stage 2 forms the partial
+products of rate and dt by shift and add (no multiplier blocks), stage 3
+adds them, stage 4 forms the depth limits, stage 5 updates both levels and
+decides, and stage 6 is the output register. Only stage 5 is a recurrence:
+the level test, the clamp and the take are one cycle, so back-to-back
+events see each other's take. The rates switch when the commit token leaves
+stage 2 and the depths when it leaves stage 4.
+
 9. Coder
 ========
 
-The coder closes packets as stated in the interface specification, section
-3.3. Each head numbers its event packets from 0 after a core reset. A packet
-that finds too little room in the packet FIFO when it closes is dropped
-whole and its events are counted as DROP_FULL.
+9.1 Packets
+-----------
+
+The coder closes packets as stated in the Interface Specification, section
+3.3. Each head numbers its event packets from 0 after a core reset, and
+every closed packet takes a number, so a packet dropped whole leaves a gap
+in the sequence. A packet that finds too little room in the packet FIFO when
+its copy starts is dropped whole and its events are counted as DROP_FULL.
+
+A JOIN does not close the open packet. The packet stays open unless the
+JOIN's time is 48 us or more after its base time, and the JOIN flag goes on
+the next packet that opens. Every token is tested against the flush limit
+before anything else, so a LOST token that arrives after the flush limit
+closes the packet with the flush flag.
+
+The first event of every packet is coded absolute. A packet lost on the
+link, or dropped whole, therefore costs only its own events, and every
+later packet decodes to the right addresses and times.
+
+9.2 Worst-case size
+-------------------
+
+No code takes more than 5 bytes per event: ABS takes 5, SHORT 2, and RUN 1
+byte for up to 64 events. A packet that closes at the size limit has a body
+of at least 236 bytes and so holds at least 48 events. The worst case per
+event is a packet of 48 ABS events, whose sizes are given in the following
+table.
+
+================ ======= ================= ==============
+Place            Bytes   Bytes per event   Bits per event
+================ ======= ================= ==============
+Packet           256     5.333             42.67
+Ring units       256     5.333             42.67
+HyperRAM, stored 288     6.000             48.00
+Downlink frame   260     5.417             43.33
+================ ======= ================= ==============
+
+At most one packet per head closes at the flush limit in any 48 us, and it
+adds at most 31 bytes in the ring and 20 bytes on the link beyond its
+events' codes. A packet of one event is 21 bytes, 32 bytes in the ring and
+25 bytes on the link.
+
+9.3 Assembly and copy
+---------------------
+
+The body is assembled in 7-byte words, one RAM write per cycle at most, in
+four packet slots of 35 words in two EBR. The header of a closed
+packet goes into a four-entry descriptor RAM. A run byte that completes a
+word holds the word until the run ends. The packet FIFO holds 1,024 words
+(section 8.2), so the coder uses six EBR in all.
+
+Closed packets are copied in order. A copy reads the descriptor, tests the
+FIFO for room for the whole packet, and then writes one FIFO word per
+cycle. The CRC is computed seven bytes a cycle. Its register starts from a
+value that stands for p = (7 - L mod 7) mod 7 leading zero bytes, where L is
+the length of header and body, so the last CRC step always takes whole
+words. A packet of 37 FIFO words takes 47 to 51 cycles to copy, against at
+least 48 cycles in which a packet can fill at one event per cycle. The copy
+therefore falls behind by at most 3 cycles a packet, and over the peak
+burst of section 8.2 (26 packets) by 78 cycles, which the three waiting
+slots absorb. A packet that would open while all four slots are in use is
+not opened, and its first event is dropped and counted as DROP_FULL. Flush
+closes are at least 48 us apart, so this needs closes far faster than the
+token stream can make them.
+
+9.4 Errors and resets
+---------------------
+
+The following table gives the coder's RAMs and what an uncorrectable word
+does.
+
+=========== ===== ================ =========================================
+RAM         Ident Address reported Uncorrectable word
+=========== ===== ================ =========================================
+Body        54    slot * 64 + word The packet is sent with its CRC inverted,
+                                   so the ground rejects it.
+Descriptor  55    slot             The packet is discarded. Its event count
+                                   is unknown and is not added to a counter.
+Packet FIFO 56    read count mod   The word goes to the ring as read.
+                  1,024 since the
+                  FIFO came up
+=========== ===== ================ =========================================
+
+FIFO errors are seen in the hram domain and handed to the core by a toggle
+handshake. An error that arrives while the previous one is still being
+handed over is not reported.
+
+When the packet FIFO leaves the up state while a packet is being copied,
+the copy is abandoned and the packet's events are added to DROP_RESET. A
+packet whose copy starts while the FIFO is down is counted the same way.
+
+10. HyperRAM Ring
+=================
+
+10.1 Format and capacity
+------------------------
+
+The ring stores whole packets from both heads in 16-byte units, each held
+as two 8-byte halves with one (72,64) SEC-DED byte each (Interface
+Specification, section 6). The 64 Mbit part holds 466,033 units, that is
+7,456,528 bytes or 59.65 Mbit of packets. The write pointer, read pointer
+and level move only at packet ends. Filled at 700 Mb/s while the link
+drains 393.8 Mb/s of units, the ring takes 59.65 / 306.2 = 0.195 s to fill,
+which meets the 0.2 s of burst in the requirements.
+
+10.2 Burst schedule and efficiency
+----------------------------------
+
+Every burst moves up to 16 units, 288 stored bytes or 144 clock cycles of
+the DDR bus. A write burst carries exactly one packet, taken whole from
+the staging slots, and starts as soon as the packet is staged, so no
+burst timeout is used. A read burst takes up to 16 of the units written
+so far and may span packet ends, and it starts only while the link FIFO
+has room for it. When a write and a read are both waiting, the ring
+alternates between them. The bus time of a full burst is given in the
+following table. The device figures are assumed (latency code 6, fixed
+double latency, 4 us tCSM) and are to be checked against the part chosen.
+
+=================================== ============ ===========
+Step                                Write clocks Read clocks
+=================================== ============ ===========
+Command and doubled latency         15           15
+Data, 144 words                     144          144
+Capture lag and drain (assumed)     0            15
+End of burst, CS# high              5            0
+Total                               164          174
+=================================== ============ ===========
+
+CS# stays low for under 1.7 us, within the 4 us tCSM. A write and a read of
+16 units together use 288 of 338 clocks, 85.2 % of the bus. The ring must
+carry 700 Mb/s of units in and, while the link sends 260-byte frames,
+400 x 256 / 260 = 393.8 Mb/s out, 1,093.8 Mb/s of units or 1,230.6 Mb/s
+stored with the check bytes. That is 76.9 % of the 1,600 Mb/s raw bus,
+8.3 points below what the bursts reach. Reads are limited by the link, so
+they take 33.5 % of the bus time, and writes can use the other 66.5 %,
+830 Mb/s of units. Only while the link FIFO is filling does alternation
+hold the writes to half of the bus, 606 Mb/s, which section 8.2 accounts
+for.
+
+The requirements give a 70 % efficiency and a 700 Mb/s ring input, and
+with stored check bytes the two cannot both hold: at 70 % the bus carries
+1,120 x 16 / 18 = 995.6 Mb/s of units, and after the 393.8 Mb/s read only
+601.7 Mb/s remains for writes. The 700 Mb/s budget, on which the rate
+clamps rest, is kept, and the ring is held to the 76.9 % derived here
+instead of the 70 % estimate.
+
+10.3 Full ring
+--------------
+
+When the ring is full it stops taking packet words, the packet FIFOs fill,
+and the coders drop and count whole packets as DROP_FULL. With the clamps
+of section 8.2 this arises only from a fault. A single flipped bit in a
+waiting unit is corrected on the read and counted in RING_SEC.
+
+11. Host Link and Registers
+===========================
+
+11.1 Downlink
+-------------
+
+The downlink sends 400 Mb/s, 50 bytes per microsecond, on two lanes. Each
+frame is a sync word and one packet, and between frames the lanes carry
+zero. Event frames come from the ring. Telemetry frames (176 bytes, 39
+status and counter words, every 90,112 core cycles or 1.0012 ms by
+default), error reports and read responses (28 bytes each) come from the
+core and are sent between event frames, so a full ring never holds them
+back. The framer copies every packet whole into a 1,024-byte buffer before
+it sends it, taking packets from the ring and from the core in turn, so a
+packet cut short by a reset of its source never reaches the lanes. A
+waiting frame starts in the cycle after the previous one ends, because the
+sustained budget of section 8.2 leaves no room for idle bytes.
+
+11.2 Uplink and commits
+-----------------------
+
+An uplink frame takes 96 bits, 1.92 us at 50 Mb/s. The register file is
+triplicated and lives in the core domain. Per-head configuration registers
+are staged, and each head's set commits when that head's next TIME token
+enters the filter, as stated in the Interface Specification, section 7.
+The commit travels with the token, so every unit of the head switches on
+the same token and the model sees the same switch. The domain reset
+operation is carried out by the reset controller of section 13.1.
+
+11.3 Lane timing
+----------------
+
+Each downlink lane is driven by an ODDRX1F on the link clock, which sends
+D0 while the forwarded clock is high and D1 while it is low. A byte takes
+two link cycles. The bits of byte b go out as given in the following
+table, and a frame starts with byte 0x1A of the sync word.
+
+========== ============= =============
+Link cycle Lane 0 D0, D1 Lane 1 D0, D1
+========== ============= =============
+First      b7, b6        b3, b2
+Second     b5, b4        b1, b0
+========== ============= =============
+
+The clock keeps running through a link reset, and the lanes carry zero
+while no frame is sent. The uplink data is taken into one flop on the
+rising edge of the uplink clock, and the sender is assumed to change it on
+the falling edge. The receiver finds a frame when the last 16 bits taken
+equal 0xEB90, so the next bit is the most significant bit of the sequence
+number. The CRC register starts at 0xFFFF and runs over the 80 bits that
+follow the sync word, CRC field included, and the frame is good when the
+remainder is zero. The receiver hunts again from the bit after the CRC,
+so frames may follow each other with no gap.
+
+11.4 Uplink frame handling
+--------------------------
+
+A good frame is executed in the order of arrival. The sequence number is
+not checked. It is kept as STATUS 15:8 when the command reaches the
+register file and is returned in the read response. The outcome of each
+kind of frame is given in the following table.
+
+============================== =====================================================
+Frame                          Outcome
+============================== =====================================================
+CRC or operation bad           Dropped and counted in UP_BAD
+Write or read, no room         Dropped and counted in UP_BAD. The 16-entry command
+                               FIFO also takes nothing while the core or up domain
+                               is in reset.
+Domain reset, one still held   Dropped and counted in UP_BAD
+Domain reset                   Passed to the reset controller directly, so it works
+                               while the core is in reset. It also enters the
+                               command FIFO, when there is room, to update STATUS.
+Write to a read-only address   Ignored, with no response. Unmapped addresses and
+                               addresses not a multiple of 4 are treated alike.
+Read                           One read response. A second read waits in the
+                               command FIFO until the first response is queued.
+============================== =====================================================
+
+UP_BAD is kept in the up domain and is cleared by an up reset. It reaches
+the core, like the link counters, through a handshake that refreshes it
+every few core cycles.
+
+11.5 Register file
+------------------
+
+Reads of the staged registers return the last value written, before the
+clamps, and unused bits read as zero. TELEM_PERIOD keeps bits 15:0. The
+clamps of the Interface Specification, section 7.2, are applied when the
+staged set is copied at a commit, together with three more that keep the
+other units inside their stated ranges: N above 8 is taken as 8, K of zero
+as 1, and pmax above 511 - tol as 511 - tol, so that pmax + tol stays below
+512 as section 7.3 requires.
+
+A commit is offered to a head (cfg_pending) while a staged write waits and
+no earlier commit of the head is in flight. A commit is in flight from
+cfg_take until commit_done. At cfg_take the clamped set is copied to cfg
+and cfg_take_time is kept in COMMIT 19:0. A write in the same cycle as
+cfg_take is not part of that commit and stays pending for the next one.
+COMMIT bit 31 is set while a staged write waits, in flight or not. The
+RESET_LOSS and DROP_RESET sums are registered and lag their terms by one
+cycle.
+
+11.6 Telemetry and error reports
+--------------------------------
+
+The core builds one packet at a time, choosing among a due status frame,
+the oldest error report and a waiting read response in turn, and sends it
+into the telemetry FIFO one byte per cycle. The time field of these
+packets is the core time in microseconds (90 core cycles) since the core
+reset, modulo 2^32, taken when the packet starts. Sequence numbers start
+at 0 after a core reset. The status body holds, in this order, STATUS,
+UP_BAD to ERR_LOST (0x000C to 0x0030), and then for head A and head B the
+COMMIT register and the counters from ACCEPTED to PACKETS.
+
+Each of the nine error sources has a slot that holds one report until the
+queue takes it, and the queue holds 512 reports. A report that finds its
+slot full is lost and counted in ERR_LOST. The host's own RAMs share one
+slot, and a second host RAM event in the same cycle is lost and counted as
+well. The head byte of a report is 0 for head A, 1 for head B and 2 for the
+ring and the host. Host RAM reports carry address 0 because the FIFO
+address is not visible outside the FIFO. A RAM event on the link side
+crosses to the core as a flag held until the core has seen it, and a
+second event of the same RAM and type during that time is merged into it.
+
+The host RAMs are listed in the following table.
+
+==== ============================== ============ ======
+RAM  Use                            Size         EBR
+==== ============================== ============ ======
+144  Telemetry FIFO, core to link   512 x 69     2
+145  Downlink byte buffer           1,024 x 14   1
+146  Error report queue             512 x 35     1
+147  Command FIFO, up to core       16 x 65      0 (distributed RAM)
+==== ============================== ============ ======
+
+12. Protection
+==============
+
+12.1 Protected state
+--------------------
+
+Every configuration register, state machine, counter, pointer, timer and
+status register is a triplicated register with a voter in the feedback
+path of each copy, so a single upset is masked and repaired on the next
+clock. This includes the Gray pointers of every FIFO and their
+synchronizers, the clock presence beat, and the reset synchronizers of
+section 13.1. The copies and voters carry keep attributes so that synthesis
+cannot merge them, and the netlist check counts three copies of every
+protected bit. Each unit's copies are placed in three non-overlapping
+regions, which the check of the routed placement confirms.
+
+Every RAM word carries SEC-DED: the timestamp store, the flicker table, the
+coder's RAM, every FIFO and the ring's EBR on chip, and every ring unit in
+the HyperRAM. The timestamp store is scrubbed by the sweep and the flicker
+table by idle cycles. FIFO and ring words are corrected when read.
+
+12.2 Unprotected registers
+--------------------------
+
+Pipeline data registers and I/O cell registers are not protected. They are
+listed in the following table with the worst effect of a single upset.
+
+======= ================================ ===================================
+Unit    Unprotected registers            Worst effect of one upset
+======= ================================ ===================================
+rx      IDDRX2F cells, lane shift        One word misread. The checks drop
+        registers, check flags, word,    it, or one valid event is lost or
+        time and token stages, the       altered. A flipped kind field can
+        core-side output token           turn an event into a JOIN, which
+                                         clears the head's store and
+                                         flicker table.
+filt    Token stages, read words after   A wrong timestamp written for up to
+        decode, forwarding table data,   three pixels, changing the decision
+        merge and write-back words       of their neighbours for up to 385
+                                         ticks (12.3 ms). A flipped kind
+                                         field acts as above.
+flick   Token stages, read word,         One region's state written wrong.
+        decoded and forwarded region     A false lock drops the region's
+        state, write-back word           events for at most 512 ticks
+                                         (16.4 ms).
+rate    Token stages, refill products    One refill too large, so a bucket
+                                         fills to its depth at once. Output
+                                         stays within the clamps.
+coder   Token stages, code and byte      One wrong code in a packet with a
+        assembly, CRC register           valid CRC, which shifts the later
+                                         events of that packet, or one
+                                         packet lost to a bad CRC.
+ring    DQ input and output cells,       Bytes of one packet corrupted, and
+        capture stage, data words        the packet lost to a bad CRC.
+        between the ECC coder and the
+        bus
+host    ODDRX1F cells, lane registers,   One downlink frame lost to a bad
+        framer input word and byte on    CRC, one uplink frame dropped and
+        the lanes, uplink input flop,    counted, one telemetry packet lost
+        telemetry word and packer, error or one report wrong, or one
+        slot data, handshake hold and    counter reading wrong until the
+        snapshot registers, registered   next handshake (under 20 core
+        RESET_LOSS and DROP_RESET sums   cycles).
+======= ================================ ===================================
+
+Every worst effect is confined to one token, one word, one region or one
+packet, except the JOIN made from an upset in a kind field. That one clears
+a head's store and costs the correlated events of up to W ticks (8.2 ms at
+W = 255).
+
+13. Resets
+==========
+
+13.1 Synchronizers and requests
+-------------------------------
+
+The board reset asserts every domain asynchronously, and the domains stay
+in reset until both PLLs are locked. Each domain releases its reset through
+three independent synchronizers, and copy k of every triplicated register
+is reset by synchronizer k only. Logic that is not triplicated is reset by
+the majority of the three. An upset in one synchronizer flop therefore
+resets one copy of each register, which then reloads the vote of the other
+two, and it never resets unprotected logic. If one synchronizer fed all
+three copies, one upset would clear all of them at once, and the reset of
+every domain is built this way to avoid that. The synchronizer flops are
+part of the netlist check and of the injection campaign.
+
+The domain reset operation of the uplink sets a mask of domains. The reset
+controller runs on the board oscillator as three independent copies, and
+copy k drives request bit k of every domain, so an upset in one copy
+reaches only one synchronizer of each domain. Each copy holds its requests
+for 64 oscillator cycles (2.56 us). Counters that record reset losses, and
+the clock presence beat, are reset only by the board reset.
+
+13.2 Reset of one domain
+------------------------
+
+Every FIFO is held in reset when either side is, and neither port accepts
+a transfer until both sides are out of reset. What a reset of each domain
+alone does is given in the following table.
+
+====== ============================== ================================ =========================
+Domain Effect                         Loss and count                   Recovery
+====== ============================== ================================ =========================
+rx_a,  Receiver lock state cleared.   Tokens in the FIFO are           Hunt, JOIN on the first
+rx_b   The core drains the FIFO,      delivered. Events arriving       confirmed time word, store
+       sends LOST and holds the FIFO  while not joined count as        and flicker table cleared.
+       in reset until the rx domain   DROP_RESET.
+       is back.
+core   All core units, the register   Both rx FIFOs are emptied and    Each receiver sends JOIN
+       file (settings return to       events count as DROP_RESET. The  on its next valid time
+       their defaults) and the core   open packets are discarded by    word without hunting, and
+       counters. Both stores and      the ring and counted as          both stores and tables
+       flicker tables are cleared.    RESET_LOSS.                      are cleared.
+hram   Ring pointers and level, the   Packets the ring has started to  HyperRAM reset, 150 us
+       HyperRAM controller and its    take, in the ring or in its      wait, read phase trained
+       training. Both packet FIFOs    FIFOs, count as RESET_LOSS.      again, then the packet
+       and the link FIFO are held.    Packets the coder wrote that     FIFOs open.
+                                      the ring had not started count
+                                      as DROP_RESET.
+link   Downlink framer and the link   The frame on the wire is cut.    Frames resume at the next
+       side of the ring and           Packets the ring pushed but the  whole packet.
+       telemetry FIFOs.               link did not send count as
+                                      RESET_LOSS.
+up     Uplink receiver and the up     The frame being received is      The next whole frame is
+       side of the command FIFO.      lost. Ground sees the last       taken.
+                                      accepted sequence number.
+====== ============================== ================================ =========================
+
+The count identity of the Interface Specification, section 11, holds
+across resets of the rx, hram and link domains. A core reset restarts the
+core counters, and the identity then holds for events accepted after it.
+
+13.3 First access after reset
+-----------------------------
+
+A FIFO side reports itself up only after it has seen the other side leave
+reset, so the first transfer can be offered in the first cycle after a
+reset ends and is held until both sides are up. The first token after a
+receiver joins is always the JOIN, and the filter accepts nothing else
+until its clear is done.
+
+14. Event-to-Link Latency
+=========================
+
+With the ring empty, the time from the last bit of an event word at the
+balls to the last bit of its frame on the downlink must stay under 200 us.
+A packet closes at its size limit, at a LOST token, or when a token
+arrives whose time is at least its base time plus the 48 us flush limit.
+Time words come at least every 64 us, so the closing token can be the
+first time word after base + 48 us and carry a time of up to base + 112 us.
+The bound is built up in the following table.
+
+======================================= ========= ==============================
+Step                                    Bound     Basis
+======================================= ========= ==============================
+Word capture and checks                 0.1 us    Word time and rx stages
+Flush wait in sensor time               112 us    48 us limit and 64 us time
+                                                  word spacing
+Closing token's wait in the rx FIFO     6.1 us    512 tokens at 83.75 Mslots/s
+Core pipeline to the coder              0.7 us    64 core cycles, of which filt
+                                                  takes 8, flick 6 and rate 6
+Packet copy out of the coder            0.5 us    37 words and the crossing
+Ring staging and write                  7.2 us    Staging (0.4 us), the burst
+                                                  in progress, one read and the
+                                                  other head's write, then its
+                                                  own write
+Ring read and framer buffer             6.0 us    The burst in progress, the
+                                                  read, the end of the copy
+                                                  into the framer
+Downlink                                20.2 us   Frame on the wire (5.2 us),
+                                                  telemetry (3.5 us), the other
+                                                  head's frame (5.2 us), two
+                                                  short frames (1.1 us), its
+                                                  own frame (5.2 us)
+Total                                   152.8 us  47.2 us below the bound
+======================================= ========= ==============================
+
+A head that stops sending closes its packet with the LOST token, which
+follows 0.71 us of clock absence and the drain of the FIFO, so its events
+are sent well within the same bound.
+
+15. Protocol Models
+===================
+
+Two Murphi models check the protocols that are a main job of their blocks,
+at the smallest sizes at which requests collide. Both are run by make model
+outside CI.
+
+The ring model covers the coder side of both packet FIFOs, the ring's
+intake with its round robin at packet boundaries, the burst engine and a
+HyperRAM that flags any command it does not expect, the read side, the
+link FIFO and its consumer, and one-sided resets. It uses two heads, two
+sequence numbers, a ring of three units, packets of one or two units,
+bursts of two units and one reset. It checks that no packet is counted
+twice or lost uncounted, that the held counts and the level match the live
+units, that packets reach the link whole, in order and once, and that
+every packet is eventually sent or counted. The loss rule worded in the
+Interface Specification, section 11, fails this check: a packet written
+whole into a packet FIFO but not yet started by the ring is counted by
+neither side when the FIFO is reset. The rule adopted, and stated in
+section 13.2, hands a packet to the ring when the ring reads its first
+word and leaves every earlier loss to the coder. The model treats a reset
+as one atomic step on both sides of a FIFO, and one ring word stands for
+one unit and one link FIFO word.
+
+The filter model covers the read, merge and write stages with the
+forwarding table, the same-address bypass, sweep slots, the JOIN clear and
+injected double-bit errors, with a read at stage 0, the merge at stage 2
+and the write at stage 3. It reduces the frame to one row of six pixels,
+two pixels to a word, in two banks, with three ticks. It checks that every
+event sees the store as a reference model holds it, that an error is
+reported exactly once and never cleaned before its report, that no bank
+takes two writes in a cycle, and that the input is always accepted again.
+The bypass, the forwarding and the rule that the youngest older update wins
+are switches of the model, all on in the design. The model leaves out the
+second dimension of the frame and the ten bank classes. The directed unit
+tests dr4 and dr5 replay the double-bit error and collision cases on the
+RTL.

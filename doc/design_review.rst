@@ -1,0 +1,181 @@
+.. ===========================================================================
+.. design_review.rst
+.. Review findings, fixes and covering tests
+.. ===========================================================================
+
+======================================
+bampton-esp Image: Design Review Table
+======================================
+
+1. Findings
+===========
+
+The architecture plan was reviewed against the requirements by working
+concrete cases through it and recomputing its budgets. The following table
+gives every fault that was shown with a failing case, the fix adopted and
+the test or run that covers it. DR rows come from the architecture review
+and PR rows from the review of the plan's protocol and protection rules.
+Section numbers refer to the Functional Specification unless the Interface
+Specification is named. A test marked open does not exist yet.
+
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| ID    | Failing case                         | Severity | Fix                                  | Covered by                                               |
++=======+======================================+==========+======================================+==========================================================+
+| DR-1  | Head A's clock stops 20 us after a   | High     | After draining the FIFO the core     | Top test dr1_rejoin with the packet latency check of     |
+|       | lone event. No time word follows, so |          | sends LOST, which closes the open    | tb/scripts/check_latency.py; model tests                 |
+|       | its packet never reaches the flush   |          | packet. JOIN restarts the delta      | test_clock_stop_gives_lost_then_join_at_new_time_base    |
+|       | limit and waits far past 200 us. A   |          | base, the bucket reference, the      | and test_lost_closes_and_join_flags_next                 |
+|       | rejoin with the time base moved back |          | store and the flicker table (4.2,    |                                                          |
+|       | gives negative deltas and a bucket   |          | 5.2, 8.1).                           |                                                          |
+|       | reference in the future.             |          |                                      |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| DR-2  | The presence flop sat inside the rx  | High     | The presence beat is reset by the    | Top test dr2_clock_stop                                  |
+|       | reset, so after a clock loss it      |          | board reset only, and the rx hold    |                                                          |
+|       | could not toggle and the rx reset    |          | ends when the beat runs again (4.2). |                                                          |
+|       | was never released.                  |          |                                      |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| DR-3  | An hram reset after 100 of 300       | High     | Packet FIFO words carry start and    | murphi/ring_protocol.m (make ring-model, and make        |
+|       | packet bytes clears the FIFO, and    |          | end flags, the producer drops its    | ring-model-contract for the rule it replaced); top test  |
+|       | the other 200 bytes are taken as a   |          | open packet, the consumer discards a | dr3_resets                                               |
+|       | header with a garbage length,        |          | packet without its end, ring         |                                                          |
+|       | breaking framing for both heads.     |          | pointers move at packet ends, and    |                                                          |
+|       | Reset losses were counted nowhere.   |          | reset losses are counted (Interface  |                                                          |
+|       |                                      |          | Specification 5 and 11; 13.2).       |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| DR-4  | Event n+1 reads a word with a        | Medium   | Every write, including error         | murphi/filt_pipeline.m; unit test dr4_filt; top test     |
+|       | double-bit error before event n      |          | write-backs and sweep slots, merges  | dr4_ded; model test                                      |
+|       | writes it and writes back a clean    |          | all in-flight updates. In-flight     | test_join_clears_and_errors_forget_words                 |
+|       | stale word, erasing n's timestamp.   |          | entries are aged against W. An       |                                                          |
+|       | An in-flight neighbour was counted   |          | address already being written back   |                                                          |
+|       | fresh without its age test at W = 1  |          | is reported once (5.3, 5.5).         |                                                          |
+|       | across a tick boundary.              |          |                                      |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| DR-5  | A read and a write of one PDPW16KD   | Medium   | Each read port compares its address  | Unit tests dr5_filt and dr5_flick with an EBR model that |
+|       | address in one cycle return an       |          | with its block's write address and   | returns X on a collision; top test dr5_dense             |
+|       | undefined word, so the word's other  |          | takes the written word on a match,   |                                                          |
+|       | entries could be garbage or raise a  |          | in every EBR where the two can meet  |                                                          |
+|       | false double-bit error.              |          | (5.5, 7.3).                          |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| DR-6  | A register write met the event       | High     | Writes are staged and each head's    | Top test dr6_regwrite; model tests                       |
+|       | stream at a point set by FIFO fill   |          | set commits with its next TIME       | test_register_commits_follow_the_testbench and           |
+|       | and clock phase, so the model could  |          | token, carried down the pipeline.    | test_commit_clamps_levels_and_join_keeps_them            |
+|       | not know which event saw it first.   |          | Bucket levels are clamped to the new |                                                          |
+|       | Lowering D with a full bucket let    |          | depths at the commit (8.1, 11.2).    |                                                          |
+|       | 10,000 events pass in 1 ms.          |          |                                      |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| DR-7  | After a quiet spell both buckets are | High     | A sustained and a peak bucket in     | Top test bursts and model test                           |
+|       | full and a scene-wide edge admits D  |          | sensor time, with clamps derived     | test_budget_never_exceeded. The 0.5 s run after a        |
+|       | events per head at 50 Mevents/s, far |          | from the coder's worst case against  | full-frame flash at two phase offsets is open            |
+|       | more than the HyperRAM and on-chip   |          | the link, ring input, FIFO and ring  |                                                          |
+|       | buffers take, so drops fall where    |          | capacity (8.2).                      |                                                          |
+|       | refresh and arbitration put them.    |          |                                      |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| DR-8  | An edge crossing an 8x8 region at    | High     | Each region records the place of its | Model test test_moving_onsets_never_lock; flicker        |
+|       | 200 px/s gives an onset every 5 ms,  |          | onset, and a lock needs onsets that  | survival report in runs/model-flicker.md                 |
+|       | which the detector locked onto,      |          | recur at the same place (7.1, 7.2).  |                                                          |
+|       | dropping 37 to 50 % of the edge.     |          |                                      |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| DR-9  | Counted from the filter input, a     | Medium   | The 90 % and 95 % figures are        | Flicker-stage and end-to-end survival at every shipped   |
+|       | one-pixel point moving along a row   |          | counted across the flicker detector, | setting in runs/model-flicker.md                         |
+|       | has one fresh neighbour, so at N = 2 |          | and the correlation filter is held   |                                                          |
+|       | the correlation filter alone drops   |          | to its floating-point match.         |                                                          |
+|       | most of it and 95 % survival cannot  |          | End-to-end survival is reported      |                                                          |
+|       | be reached.                          |          | beside them.                         |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| DR-10 | The flicker read, decode, update and | High     | The EBR output is registered and     | Unit tests dr10_flick, dr10_rate and dr10_coder.         |
+|       | encode add to about 12 ns against    |          | decoded state is forwarded from      | Out-of-context run of flick at 120 MHz open              |
+|       | 11.1 ns, and with one bypass the     |          | every stage between update and       |                                                          |
+|       | sequence r, s, r updates r from      |          | write, including the collision cycle |                                                          |
+|       | stale state.                         |          | (7.3).                               |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| DR-11 | A packet waits up to 0.2 s in the    | Medium   | Ring units carry SEC-DED check bytes | Top test dr11_hram_flip                                  |
+|       | HyperRAM, and one flipped bit there  |          | in the HyperRAM, and the efficiency  |                                                          |
+|       | fails its CRC on the ground.         |          | with them is derived (10.2).         |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| DR-12 | Bank 4 offers no SSTL18 differential | Medium   | CK and CK# are two LVCMOS18 outputs  | make pins and make pack; top tests dr12_tckd_1ns,        |
+|       | type, so CK as a differential output |          | from ODDRX1F cells with opposite     | dr12_tckd_4ns and dr12_tckd_7ns                          |
+|       | would not pack, and read data        |          | data, and captured read data enters  |                                                          |
+|       | captured on a trained PLL phase      |          | hram through a small async FIFO      |                                                          |
+|       | crossed into hram untimed.           |          | (2.2, 3).                            |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| PR-1  | One packet lost on the link shifted  | High     | The first event of every packet is   | Model tests test_one_lost_packet_costs_only_its_events   |
+|       | every later event, because events    |          | coded absolute (Interface            | and test_lost_frame_shows_as_gap                         |
+|       | were coded against the previous      |          | Specification 3.3; 9.1).             |                                                          |
+|       | packet's last event.                 |          |                                      |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| PR-2  | One upset in a reset synchronizer    | High     | Three synchronizers per domain with  | Copy count of flow/check_synth.py for triplicated        |
+|       | shared by the three copies reset all |          | copy k reset by bit k, a triplicated | registers. Synchronizer count and injection campaign     |
+|       | of them at once and lost the         |          | reset controller driving one request | open                                                     |
+|       | register's value.                    |          | bit per copy, and these flops in the |                                                          |
+|       |                                      |          | netlist and injection checks (13.1). |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| PR-3  | A store cleared before sensor time   | High     | The clear runs at the JOIN and       | Model test test_join_clears_and_errors_forget_words; top |
+|       | was known held entries that read as  |          | writes t_join - 256. It stalls the   | test dr1_rejoin                                          |
+|       | freshly written once sensor time     |          | input for 519 cycles, and with one   |                                                          |
+|       | arrived.                             |          | tick's 200 sweep slots after it the  |                                                          |
+|       |                                      |          | 512-entry rx FIFO peaks at 504       |                                                          |
+|       |                                      |          | entries (4.4, 5.2).                  |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| PR-4  | After a bit slip, misaligned words   | High     | Event words carry CRC-6 and must     | Model test                                               |
+|       | were delivered as events.            |          | pass range and time-extension        | test_slip_loses_sync_and_rejoins_without_garbage; top    |
+|       |                                      |          | checks. A misaligned word passes     | test badwords                                            |
+|       |                                      |          | with p = 2.3e-3 for random bits and  |                                                          |
+|       |                                      |          | 4.7e-3 measured, and 0.019 garbage   |                                                          |
+|       |                                      |          | words are delivered per slip on      |                                                          |
+|       |                                      |          | average (4.3).                       |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+
+2. Findings of the Specification
+================================
+
+Deriving the specification's budgets showed the further cases in the
+following table. Each one is settled in the section named.
+
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| ID    | Failing case                         | Severity | Fix                                  | Covered by                                               |
++=======+======================================+==========+======================================+==========================================================+
+| S-1   | A locked region sees no onset for    | Medium   | Aging is applied on every read of a  | Model test test_lock_ends_on_missed_onset_and_ages_out.  |
+|       | 512 ticks, then an OFF event. Aging  |          | region, by event or scrub, in the    | An RTL case with a locked region left for 512 ticks is   |
+|       | by the scrub alone cleared C, so the |          | RTL and the model (7.2, 7.3).        | open                                                     |
+|       | event was dropped before the scrub   |          |                                      |                                                          |
+|       | came and passed after, which the     |          |                                      |                                                          |
+|       | model cannot predict.                |          |                                      |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| S-2   | With check bytes stored, the         | Medium   | The 700 Mb/s budget is kept, and the | Ring throughput run against the HyperRAM model open      |
+|       | requirement's 70 % efficiency        |          | ring is held to the 76.9 % it needs. |                                                          |
+|       | carries only 601.7 Mb/s of writes    |          | A write and a read burst of 16 units |                                                          |
+|       | beside the 393.8 Mb/s read, below    |          | together reach 85.2 % with the       |                                                          |
+|       | the 700 Mb/s ring budget.            |          | assumed device timing (10.2).        |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| S-3   | A second sync loss and JOIN within   | Low      | None. Events that find the FIFO full | Open                                                     |
+|       | 18.2 us of a clear can find the rx   |          | are counted as DROP_RESET and the    |                                                          |
+|       | FIFO full.                           |          | JOIN is retried on the next time     |                                                          |
+|       |                                      |          | word (4.4).                          |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| S-4   | An upset in the kind field of a      | Medium   | None yet. Listed as the worst        | Open                                                     |
+|       | token register can turn an event     |          | unprotected effect (12.2).           |                                                          |
+|       | into a JOIN, clearing a head's store |          | Triplicating the 2-bit kind field in |                                                          |
+|       | and flicker table.                   |          | token stages would confine it to one |                                                          |
+|       |                                      |          | token.                               |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| S-5   | At R = 1152 the sustained link       | Medium   | The link starts a waiting frame in   | Open                                                     |
+|       | demand of both heads is 99.5 % of    |          | the cycle after the previous one     |                                                          |
+|       | the link. One idle byte between      |          | ends (8.2, 11.1). Read traffic over  |                                                          |
+|       | frames, or more than about 8,500     |          | the uplink stays below that rate.    |                                                          |
+|       | short frames per second, would let   |          |                                      |                                                          |
+|       | the ring grow without bound.         |          |                                      |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| S-6   | A JOIN clear of 519 cycles followed  | Low      | None needed, the FIFO holds it       | Open                                                     |
+|       | by the sweep's 200 owed slots at the |          | (4.4). Taking owed slots from idle   |                                                          |
+|       | next tick boundary fills the rx FIFO |          | cycles first, and refusing the input |                                                          |
+|       | to 504 of 512 entries at the full    |          | only when a whole tick is owed,      |                                                          |
+|       | word rate.                           |          | would remove the tick-boundary       |                                                          |
+|       |                                      |          | stall.                               |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| S-7   | Both peak buckets full and scattered | High     | The packet FIFO holds 1,024 words,   | The 0.5 s burst run of DR-7, open                        |
+|       | events at 50 Mevents/s pass 1,212    |          | which brings the coder to its six    |                                                          |
+|       | events per head in 24.2 us, which    |          | EBR (8.2, 9.3).                      |                                                          |
+|       | need 919 words of a core-to-hram     |          |                                      |                                                          |
+|       | packet FIFO of 512 words, so whole   |          |                                      |                                                          |
+|       | packets were dropped as DROP_FULL.   |          |                                      |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
