@@ -409,28 +409,6 @@ hr_dq[7:0]  inout HyperRAM data, LVCMOS18
 hr_rwds     inout HyperRAM read-write data strobe, LVCMOS18
 =========== ===== ====================================================
 
-11. Counter Ownership and Reset Loss
-====================================
-
-Each counter of the register map is kept in the domain where its events
-are seen and crossed into the core for reading. Counters that record a
-loss caused by a reset (DROP_RESET, RESET_LOSS_A and RESET_LOSS_B) are
-cleared only by the board reset, never by the reset of their own domain,
-so a domain can count what it discards when it or its peer is reset.
-
-DROP_RESET counts events lost in the core path: events that the receiver
-could not write while its FIFO was held in reset, and events of a packet
-that the coder abandons because its packet FIFO entered reset. RESET_LOSS
-is the sum of the events of packets that the ring discards on an hram
-reset or as a partial input packet, and the events that the ring pushed
-toward the link but the link did not send. The second term is exact when
-the link path is idle.
-
-With these, the events accepted by the filter equal the events sent plus
-every drop counter, across resets of the rx, hram and link domains. A core
-reset restarts the core counters, and the identity then holds for events
-accepted after it.
-
 10. Pin and Bank Plan
 =====================
 
@@ -477,3 +455,28 @@ hr_dq[5] AM31       4    LVCMOS18
 hr_dq[6] AL32       4    LVCMOS18
 hr_dq[7] AG28       4    LVCMOS18
 ======== ==== ===== ==== ======== ==========
+
+11. Counter Ownership and Reset Loss
+====================================
+
+Each counter of the register map is kept in the domain where its events
+are seen and crossed into the core for reading. Counters that record a
+loss caused by a reset (DROP_RESET, RESET_LOSS_A and RESET_LOSS_B) are
+cleared only by the board reset, never by the reset of their own domain,
+so a domain can count what it discards when it or its peer is reset.
+
+DROP_RESET counts events lost in the core path: events that the receiver
+could not write because its FIFO was held in reset or full, and events of a
+packet that the coder abandons because its packet FIFO entered reset. RESET_LOSS
+is the sum of the events of packets that the ring discards on an hram
+reset or as a partial input packet, and the events that the ring pushed
+toward the link but the link did not send. The second term is exact when
+the link path is idle. A packet belongs to the coder until the ring has
+taken its first word and to the ring from then on, so a packet that sits
+whole in the packet FIFO when that FIFO is reset is counted by the coder
+(Functional Specification, section 13.2).
+
+With these, the events accepted by the filter equal the events sent plus
+every drop counter, across resets of the rx, hram and link domains. A core
+reset restarts the core counters, and the identity then holds for events
+accepted after it.

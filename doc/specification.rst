@@ -151,8 +151,9 @@ sections 1.3 to 1.6. While joined it writes one token per valid event word,
 one TIME token per valid time word whose time differs from the last TIME or
 JOIN time written, a JOIN token when it joins and a LOST token when it
 loses word sync. Invalid words are dropped and counted as bad words. Valid
-events that arrive while the head is not joined, or that find the FIFO not
-ready, are counted as reset loss (DROP_RESET).
+events between a candidate time word and its confirmation are counted as
+DROP_RESYNC, and valid events that find the FIFO held in reset or full are
+counted as reset loss (DROP_RESET).
 
 4.2 Loss and rejoin
 -------------------
@@ -991,9 +992,9 @@ alone does is given in the following table.
 Domain Effect                         Loss and count                   Recovery
 ====== ============================== ================================ =========================
 rx_a,  Receiver lock state cleared.   Tokens in the FIFO are           Hunt, JOIN on the first
-rx_b   The core drains the FIFO,      delivered. Events arriving       confirmed time word, store
-       sends LOST and holds the FIFO  while not joined count as        and flicker table cleared.
-       in reset until the rx domain   DROP_RESET.
+rx_b   The core drains the FIFO,      delivered. Events before the     confirmed time word, store
+       sends LOST and holds the FIFO  confirming time word count as    and flicker table cleared.
+       in reset until the rx domain   DROP_RESYNC.
        is back.
 core   All core units, the register   Both rx FIFOs are emptied and    Each receiver sends JOIN
        file (settings return to       events count as DROP_RESET. The  on its next valid time
