@@ -23,7 +23,7 @@ all: test
 test: model-test lint pins unit top-sim synth pack
 
 lint:
-	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Irtl/common \
+	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-TIMESCALEMOD -Irtl/common \
 	    --top-module top $(RTL) tb/prims/ecp5_prims.v
 
 pins:

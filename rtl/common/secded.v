@@ -19,7 +19,8 @@ module secded_enc #(
     genvar j;
     generate
         for (j = 0; j < R; j = j + 1) begin : g_check
-            assign hamming[j] = ^(data & secded_mask(K, j));
+            localparam [255:0] MASK = secded_mask(K, j);
+            assign hamming[j] = ^(data & MASK[K-1:0]);
         end
     endgenerate
 
@@ -45,7 +46,8 @@ module secded_dec #(
     genvar j;
     generate
         for (j = 0; j < R; j = j + 1) begin : g_syndrome
-            assign syndrome[j] = stored[j] ^ ^(raw & secded_mask(K, j));
+            localparam [255:0] MASK = secded_mask(K, j);
+            assign syndrome[j] = stored[j] ^ ^(raw & MASK[K-1:0]);
         end
     endgenerate
 
@@ -54,11 +56,12 @@ module secded_dec #(
     genvar i;
     generate
         for (i = 0; i < K; i = i + 1) begin : g_flip
-            assign flip[i] = parity && (syndrome == secded_position(i));
+            localparam integer POSITION = secded_position(i);
+            assign flip[i] = parity && (syndrome == POSITION[R-1:0]);
         end
     endgenerate
 
-    wire syndrome_valid = (syndrome == 0) || (|flip) || secded_is_power(syndrome);
+    wire syndrome_valid = (syndrome == 0) || (|flip) || secded_is_power({{(16-R){1'b0}}, syndrome});
 
     assign data          = raw ^ flip;
     assign corrected     = parity && syndrome_valid;

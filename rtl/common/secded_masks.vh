@@ -36,7 +36,7 @@ function [255:0] secded_mask;
     begin
         secded_mask = 0;
         for (i = 0; i < k; i = i + 1)
-            if ((secded_position(i) >> bit_index) & 1)
+            if (((secded_position(i) >> bit_index) & 1) != 0)
                 secded_mask[i] = 1'b1;
     end
 endfunction
