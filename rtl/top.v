@@ -33,6 +33,7 @@ module top (
     wire [1:0] pll_phasesel;
     wire pll_phasedir, pll_phasestep, pll_phaseloadreg;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     // 25 MHz x 18 / 5 = 90 MHz, VCO 540 MHz
     (* FREQUENCY_PIN_CLKI = "25", FREQUENCY_PIN_CLKOP = "90" *)
     EHXPLLL #(
@@ -61,6 +62,15 @@ module top (
         .PHASELOADREG(1'b0),
         .PLLWAKESYNC (1'b0),
         .ENCLKOP     (1'b0),
+        .ENCLKOS     (1'b0),
+        .ENCLKOS2    (1'b0),
+        .ENCLKOS3    (1'b0),
+        .CLKOS       (),
+        .CLKOS2      (),
+        .CLKOS3      (),
+        .CLKINTFB    (),
+        .REFCLK      (),
+        .INTLOCK     (),
         .LOCK        (core_locked)
     );
 
@@ -112,8 +122,16 @@ module top (
         .PHASELOADREG(pll_phaseloadreg),
         .PLLWAKESYNC (1'b0),
         .ENCLKOP     (1'b0),
+        .ENCLKOS     (1'b0),
+        .ENCLKOS2    (1'b0),
+        .ENCLKOS3    (1'b0),
+        .CLKINTFB    (),
+        .REFCLK      (),
+        .INTLOCK     (),
         .LOCK        (hram_locked)
     );
+
+    /* verilator lint_on PINCONNECTEMPTY */
 
     wire up_clk = ul_clk;
 
