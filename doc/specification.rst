@@ -687,6 +687,14 @@ handed over is not reported.
 When the packet FIFO leaves the up state while a packet is being copied,
 the copy is abandoned and the packet's events are added to DROP_RESET. A
 packet whose copy starts while the FIFO is down is counted the same way.
+Packets that sit whole in the FIFO are found by two sums that restart at
+zero whenever the FIFO is down: the events of packets written whole, kept in
+the core, and the events of packets whose first word the ring has taken,
+kept in the hram domain and handed to the core by a toggle handshake. When
+the FIFO goes down, DROP_RESET takes the difference. The handed-over sum
+lags by up to about ten cycles, so a packet whose first word is taken that
+close to the reset is counted by both the coder and the ring. Reset losses
+reach the counter at most 65,535 events a cycle.
 
 10. HyperRAM Ring
 =================
@@ -1028,6 +1036,99 @@ reset, so the first transfer can be offered in the first cycle after a
 reset ends and is held until both sides are up. The first token after a
 receiver joins is always the JOIN, and the filter accepts nothing else
 until its clear is done.
+
+13.4 Checks after a domain reset
+--------------------------------
+
+Without a reset the downlink must match the model event for event. The
+events that a reset loses depend on where it falls in the traffic, so the
+model's comparison of a top-level run checks the rules of this section
+instead. They are applied per head, and the number of resets of each
+domain in the case bounds what is allowed.
+
+The following rules hold with or without resets.
+
+* Every frame passes its CRC. The only exception is a frame cut by a link
+  reset. At most one cut frame is allowed per link reset, its lanes must
+  stay idle for at least 200 link cycles from the cut, and its bytes before
+  the cut must begin a packet that the model allows.
+* Every event packet decodes to the event count of its header and equals a
+  packet of the applicable model run byte for byte, so no partial packet is
+  ever accepted.
+* Event sequence numbers of a head step by one. They may skip only over
+  packets lost to an hram or link reset and restart at 0 only after a core
+  reset. Telemetry, error report and read response numbers start at 0, may
+  restart at 0 once per core reset and skip once per link reset, and their
+  head field is 0.
+* Every telemetry frame holds the 39 words of section 11.6.
+
+What the comparison requires of each head after a reset of each domain is
+given in the following table.
+
+========== ================================================ ==============================
+Reset      Events of each head                              Counters
+========== ================================================ ==============================
+none, up   Exact match with the model                       Equal to the model, identity
+hram, link Model packets in order with whole packets        Equal to the model, identity.
+           missing, at most one run of missing packets per  The missing events equal
+           hram or link reset                               RESET_LOSS + DROP_RESET +
+                                                            DROP_FULL.
+rx of one  The other head matches exactly. The reset head   Identity without DROP_RESET
+head       delivers whole model packets, then at most one
+           packet closed by LOST whose events are a prefix
+           of the model packet with the same sequence
+           number and base time, then a packet with the
+           JOIN flag. From that packet on, the model run
+           from the join point must match.
+core       Each head delivers whole model packets, then a   Equal to the model run from
+           packet with sequence number 0 and the JOIN flag. the join point. Identity over
+           From that packet on, a model run started afresh  the events delivered since the
+           at the join point must match.                    JOIN packet, without
+                                                            RESET_LOSS and DROP_RESET.
+========== ================================================ ==============================
+
+The downlink does not show the JOIN token, only the packet that follows it
+(flag bit 0), whose base time is the time of its first event. The model
+therefore tries every valid time word of the head's stream as the join
+point, from 10 us before the nominal word of the reset (with 500 ppm
+allowed for clock drift) up to the word of that first event. For an rx
+reset the model's token stream is cut before the join word, a LOST token
+carrying the time of the last token kept is added, and the JOIN token with
+the time word's time is followed by every token after that word. The cut
+is the latest that adds no coded event beyond those delivered. For a core
+reset the JOIN token and the tokens after it go through a chain in its
+reset state. A join point is accepted when the model's first packet after
+the JOIN equals the delivered JOIN packet, and of those the one whose run
+matches the most later packets is taken. Join points that differ only in
+events the filter or flicker detector dropped give the same packets, so
+after a core reset the one whose counters equal the telemetry is
+preferred.
+
+The count identity is taken from the last telemetry frame, which must start
+at least 1,000 link cycles (10 us) after the last event frame ends so that
+its snapshot sees an idle packet path. For each head it reads
+
+    ACCEPTED = delivered + DROP_FILTER + DROP_FLICKER + DROP_BUDGET
+               + DROP_FULL + RESET_LOSS + DROP_RESET
+
+where delivered is the number of events decoded from the head's event
+frames. LINK_EVENTS must equal that number unless a link reset is listed,
+because a cut frame may or may not have been counted. DROP_RESET also holds
+events that the receiver could not write into its FIFO, and those never
+reached the filter. After an rx reset of the head the coder loses nothing,
+so DROP_RESET is left out of the sum. If an hram or link reset is listed as
+well, ACCEPTED need only lie between the sum without DROP_RESET and the sum
+with it. A core reset restarts ACCEPTED and the drop counters but not
+RESET_LOSS, DROP_RESET or LINK_EVENTS, so the identity then counts only the
+events delivered since the JOIN packet, and it is not checked when an hram
+or link reset is listed too.
+
+The comparison has the following limits. The budget levels carried over
+an rx reset are those at the latest cut, so a case whose bucket is below
+its depth at the reset can differ from the image. Register writes in a
+case with a core reset, and injected errors on a head with an rx or core
+reset, are refused. The place of a reset on the downlink is not checked,
+because the link capture does not record the case time origin.
 
 14. Event-to-Link Latency
 =========================

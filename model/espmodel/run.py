@@ -140,9 +140,6 @@ def plan_commits(tokens, slots, writes, head, commit_times=None):
 
 
 def run(folder, commits_file=None):
-    resets = read_resets(folder)
-    if resets:
-        raise CaseError("domain resets are not modelled")
     writes = head_writes(read_uplink(folder))
     errors = read_errors(folder)
     commit_rows = read_commits(commits_file) if commits_file else None
