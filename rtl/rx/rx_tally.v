@@ -1,0 +1,55 @@
+// ============================================================================
+// rx_tally.v
+// Gray-coded event tally and its core-side pulse recovery
+// ============================================================================
+
+// Gray tally in the source domain. The increment must come at most once a
+// cycle, so the register moves by one bit per edge and can be sampled safely.
+module rx_tally_count #(
+    parameter W = 4
+) (
+    input  wire         clk,
+    input  wire [2:0]   rst,
+    input  wire         inc,
+    output wire [W-1:0] gray
+);
+    wire [W-1:0] binary;
+    genvar i;
+    generate
+        for (i = 0; i < W; i = i + 1) begin : g_bin
+            assign binary[i] = ^(gray >> i);
+        end
+    endgenerate
+
+    wire [W-1:0] binary_next = binary + {{(W-1){1'b0}}, 1'b1};
+    wire [W-1:0] gray_next   = (binary_next >> 1) ^ binary_next;
+
+    tmr_reg #(.W(W)) u_gray (.clk(clk), .rst(rst), .en(inc), .d(gray_next), .q(gray));
+endmodule
+
+// Core-side recovery: one pulse per source increment. The source rate is
+// below the core clock, so the seen count never falls more than a few steps
+// behind.
+module rx_tally_pulse #(
+    parameter W = 4
+) (
+    input  wire         clk,
+    input  wire [2:0]   rst,
+    input  wire [W-1:0] gray_async,
+    output wire         pulse
+);
+    wire [W-1:0] gray_sync;
+    sync_level_tmr #(.W(W)) u_sync (.clk(clk), .rst(rst), .d(gray_async), .q(gray_sync));
+
+    wire [W-1:0] binary;
+    genvar i;
+    generate
+        for (i = 0; i < W; i = i + 1) begin : g_bin
+            assign binary[i] = ^(gray_sync >> i);
+        end
+    endgenerate
+
+    wire [W-1:0] seen;
+    assign pulse = (binary != seen);
+    tmr_reg #(.W(W)) u_seen (.clk(clk), .rst(rst), .en(pulse), .d(seen + {{(W-1){1'b0}}, 1'b1}), .q(seen));
+endmodule
