@@ -35,13 +35,14 @@ def main():
         for index, bit in enumerate(net["bits"]):
             names[bit].append((name, index))
     copies = defaultdict(set)
-    for cell in top["cells"].values():
+    for cell_name, cell in top["cells"].items():
         if cell["type"] != "TRELLIS_FF":
             continue
         for name, index in names[cell["connections"]["Q"][0]]:
             m = re.match(r"^(.*)\.copy([012])$", name)
             if m:
-                copies[(m.group(1), index)].add(m.group(2))
+                copies[(m.group(1), index)].add(cell_name)
+    # three distinct flip-flops per protected bit; merged copies share one cell
     short = [k for k, v in copies.items() if len(v) != 3]
 
     ebr = counts["DP16KD"] + counts["PDPW16KD"]
@@ -51,7 +52,7 @@ def main():
           f"  distributed RAM {counts['TRELLIS_DPR16X4']}")
     print(f"triplicated bits {len(copies)}, with fewer than three copies {len(short)}")
     for k in short[:20]:
-        print(f"  {k[0]} bit {k[1]}: copies {sorted(copies[k])}")
+        print(f"  {k[0]} bit {k[1]}: {len(copies[k])} distinct flip-flops")
 
     passed, failed = 0, 0
     for ok, what in ((luts <= DEVICE["LUT4"], "LUTs fit the device"),

@@ -5,5 +5,12 @@
 
 read_verilog -defer -I rtl/common {SOURCES}
 hierarchy -top top
+
+# Triplicated copies and their reset synchronizers have identical inputs
+# wherever their resets share a source, so every flip-flop with an
+# asynchronous reset is kept from merging.
+proc
+setattr -set keep 1 t:$adff
+
 synth_ecp5 -top top -nowidelut -json {OUT}/top.json
 tee -o {OUT}/stat.txt stat
