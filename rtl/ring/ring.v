@@ -1,0 +1,324 @@
+// ============================================================================
+// ring.v
+// HyperRAM burst ring between coders and link
+// ============================================================================
+
+// Device figures are assumed: initial latency 6 clocks with fixed double
+// latency (the power-up configuration), 150 us from reset to first access, and
+// 64 PLL phase steps per 10 ns period (VCO 800 MHz, steps of 1/8 VCO period).
+module ring #(
+    parameter RING_UNITS  = 466033,
+    parameter LATENCY     = 6,
+    parameter INIT_CYCLES = 15000,
+    parameter STEPS       = 64
+) (
+    input  wire         hram_clk,
+    input  wire         hram_clk90,
+    input  wire         cap_clk,
+    input  wire [2:0]   hram_rst,
+    input  wire [2:0]   hram_brst,
+    output wire [1:0]   pll_phasesel,
+    output wire         pll_phasedir,
+    output wire         pll_phasestep,
+    output wire         pll_phaseloadreg,
+
+    input  wire         pkt_a_valid,
+    output wire         pkt_a_ready,
+    input  wire [60:0]  pkt_a_data,
+    input  wire         pkt_a_up,
+    input  wire         pkt_b_valid,
+    output wire         pkt_b_ready,
+    input  wire [60:0]  pkt_b_data,
+    input  wire         pkt_b_up,
+
+    input  wire         link_clk,
+    input  wire [2:0]   link_rst,
+    output wire         link_valid,
+    input  wire         link_ready,
+    output wire [60:0]  link_data,
+    output wire         link_up,
+
+    output wire         hr_ck,
+    output wire         hr_ck_n,
+    output wire         hr_cs_n,
+    output wire         hr_rst_n,
+    inout  wire [7:0]   hr_dq,
+    inout  wire         hr_rwds,
+
+    input  wire         core_clk,
+    input  wire [2:0]   core_rst,
+    output wire [31:0]  st_level,
+    output wire [31:0]  st_sec,
+    output wire [31:0]  st_ded,
+    output wire [31:0]  st_lost_a,
+    output wire [31:0]  st_lost_b,
+    output wire [31:0]  st_pushed_a,
+    output wire [31:0]  st_pushed_b,
+    output wire         st_trained,
+    output wire         st_full,
+    output wire         st_train_failed,
+    output wire         err_valid,
+    output wire [7:0]   err_ram,
+    output wire [15:0]  err_addr,
+    output wire [1:0]   err_type
+);
+    // ------------------------------------------------------------------------
+    // Intake and staging
+    // ------------------------------------------------------------------------
+    wire        stage_we;
+    wire [5:0]  stage_waddr, stage_raddr;
+    wire [71:0] stage_wdata;
+    reg  [71:0] stage_rdata;
+    wire        slot_ready, slot_index, slot_head, slot_release;
+    wire [4:0]  slot_units;
+    wire [15:0] slot_events;
+    wire        accept_valid, accept_head, discard_valid, discard_head;
+    wire [15:0] accept_events, discard_events;
+
+    ring_input u_input (
+        .clk           (hram_clk),
+        .rst           (hram_rst),
+        .a_valid       (pkt_a_valid),
+        .a_ready       (pkt_a_ready),
+        .a_data        (pkt_a_data),
+        .a_up          (pkt_a_up),
+        .b_valid       (pkt_b_valid),
+        .b_ready       (pkt_b_ready),
+        .b_data        (pkt_b_data),
+        .b_up          (pkt_b_up),
+        .stage_we      (stage_we),
+        .stage_waddr   (stage_waddr),
+        .stage_wdata   (stage_wdata),
+        .slot_ready    (slot_ready),
+        .slot_index    (slot_index),
+        .slot_units    (slot_units),
+        .slot_head     (slot_head),
+        .slot_events   (slot_events),
+        .slot_release  (slot_release),
+        .accept_valid  (accept_valid),
+        .accept_head   (accept_head),
+        .accept_events (accept_events),
+        .discard_valid (discard_valid),
+        .discard_head  (discard_head),
+        .discard_events(discard_events)
+    );
+
+    // Staging halves are stored already encoded, so an upset here is
+    // corrected on the way back from the HyperRAM and counted there.
+    (* ram_style = "block" *) reg [71:0] stage_mem [0:63];
+    always @(posedge hram_clk) begin
+        if (stage_we)
+            stage_mem[stage_waddr] <= stage_wdata;
+        stage_rdata <= stage_mem[stage_raddr];
+    end
+
+    // ------------------------------------------------------------------------
+    // Burst control
+    // ------------------------------------------------------------------------
+    wire        phy_rst_n, phy_cs_n, phy_ck_run, phy_dq_oe, phy_rwds_oe;
+    wire [15:0] phy_dq;
+    wire        cap_window, cap_valid;
+    wire [7:0]  cap_words;
+    wire [15:0] cap_word;
+    wire        rd_start, rd_word_valid, rd_word_bad, rd_busy;
+    wire [18:0] rd_start_unit;
+    wire [15:0] rd_word;
+    wire        rd_commit, rd_flush, push_head;
+    wire [4:0]  rd_commit_units;
+    wire [15:0] push_events;
+    wire        wcommit_valid, wcommit_head;
+    wire [15:0] wcommit_events;
+    wire        trained, train_failed, full;
+    wire [18:0] level;
+    wire        fifo_w_valid, fifo_w_ready, fifo_w_up;
+    wire [60:0] fifo_w_data;
+    wire [9:0]  fifo_w_level;
+
+    ring_ctrl #(
+        .RING_UNITS (RING_UNITS),
+        .LATENCY    (LATENCY),
+        .INIT_CYCLES(INIT_CYCLES),
+        .STEPS      (STEPS)
+    ) u_ctrl (
+        .clk             (hram_clk),
+        .rst             (hram_rst),
+        .phy_rst_n       (phy_rst_n),
+        .phy_cs_n        (phy_cs_n),
+        .phy_ck_run      (phy_ck_run),
+        .phy_dq_oe       (phy_dq_oe),
+        .phy_dq          (phy_dq),
+        .phy_rwds_oe     (phy_rwds_oe),
+        .cap_window      (cap_window),
+        .cap_words       (cap_words),
+        .cap_valid       (cap_valid),
+        .cap_word        (cap_word),
+        .pll_phasesel    (pll_phasesel),
+        .pll_phasedir    (pll_phasedir),
+        .pll_phasestep   (pll_phasestep),
+        .pll_phaseloadreg(pll_phaseloadreg),
+        .slot_ready      (slot_ready),
+        .slot_index      (slot_index),
+        .slot_units      (slot_units),
+        .slot_head       (slot_head),
+        .slot_events     (slot_events),
+        .slot_release    (slot_release),
+        .stage_raddr     (stage_raddr),
+        .stage_rdata     (stage_rdata),
+        .rd_start        (rd_start),
+        .rd_start_unit   (rd_start_unit),
+        .rd_word_valid   (rd_word_valid),
+        .rd_word         (rd_word),
+        .rd_word_bad     (rd_word_bad),
+        .rd_busy         (rd_busy),
+        .rd_commit       (rd_commit),
+        .rd_commit_units (rd_commit_units),
+        .rd_flush        (rd_flush),
+        .link_up         (fifo_w_up),
+        .link_level      (fifo_w_level),
+        .wcommit_valid   (wcommit_valid),
+        .wcommit_head    (wcommit_head),
+        .wcommit_events  (wcommit_events),
+        .trained         (trained),
+        .train_failed    (train_failed),
+        .level           (level),
+        .full            (full)
+    );
+
+    // ------------------------------------------------------------------------
+    // Pins and read capture
+    // ------------------------------------------------------------------------
+    wire [7:0] dq_rise, dq_fall;
+    wire       rwds_rise, rwds_fall;
+
+    ring_phy u_phy (
+        .hram_clk  (hram_clk),
+        .hram_clk90(hram_clk90),
+        .cap_clk   (cap_clk),
+        .rst_n     (phy_rst_n),
+        .cs_n      (phy_cs_n),
+        .ck_run    (phy_ck_run),
+        .dq_oe     (phy_dq_oe),
+        .dq        (phy_dq),
+        .rwds_oe   (phy_rwds_oe),
+        .dq_rise   (dq_rise),
+        .dq_fall   (dq_fall),
+        .rwds_rise (rwds_rise),
+        .rwds_fall (rwds_fall),
+        .hr_ck     (hr_ck),
+        .hr_ck_n   (hr_ck_n),
+        .hr_cs_n   (hr_cs_n),
+        .hr_rst_n  (hr_rst_n),
+        .hr_dq     (hr_dq),
+        .hr_rwds   (hr_rwds)
+    );
+
+    ring_capture u_capture (
+        .cap_clk   (cap_clk),
+        .hram_clk  (hram_clk),
+        .hram_rst  (hram_rst),
+        .window    (cap_window),
+        .words     (cap_words),
+        .dq_rise   (dq_rise),
+        .dq_fall   (dq_fall),
+        .rwds_rise (rwds_rise),
+        .rwds_fall (rwds_fall),
+        .word_valid(cap_valid),
+        .word      (cap_word)
+    );
+
+    // ------------------------------------------------------------------------
+    // Read path to link
+    // ------------------------------------------------------------------------
+    wire        ram_err_valid;
+    wire [1:0]  ram_err_type;
+    wire [15:0] ram_err_addr;
+
+    ring_read u_read (
+        .clk         (hram_clk),
+        .rst         (hram_rst),
+        .start       (rd_start),
+        .start_unit  (rd_start_unit),
+        .word_valid  (rd_word_valid),
+        .word        (rd_word),
+        .word_bad    (rd_word_bad),
+        .busy        (rd_busy),
+        .link_up     (fifo_w_up),
+        .link_ready  (fifo_w_ready),
+        .link_valid  (fifo_w_valid),
+        .link_data   (fifo_w_data),
+        .commit      (rd_commit),
+        .commit_units(rd_commit_units),
+        .push_head   (push_head),
+        .push_events (push_events),
+        .flush       (rd_flush),
+        .err_valid   (ram_err_valid),
+        .err_type    (ram_err_type),
+        .err_addr    (ram_err_addr)
+    );
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    afifo #(.W(61), .AW(9)) u_link_fifo (
+        .wclk           (hram_clk),
+        .wrst           (hram_rst),
+        .w_valid        (fifo_w_valid),
+        .w_ready        (fifo_w_ready),
+        .w_data         (fifo_w_data),
+        .w_level        (fifo_w_level),
+        .w_up           (fifo_w_up),
+        .rclk           (link_clk),
+        .rrst           (link_rst),
+        .r_valid        (link_valid),
+        .r_ready        (link_ready),
+        .r_data         (link_data),
+        .r_corrected    (),
+        .r_uncorrectable(),
+        .r_up           (link_up)
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+
+    // ------------------------------------------------------------------------
+    // Counters and status
+    // ------------------------------------------------------------------------
+    ring_count u_count (
+        .clk           (hram_clk),
+        .rst           (hram_rst),
+        .brst          (hram_brst),
+        .accept_valid  (accept_valid),
+        .accept_head   (accept_head),
+        .accept_events (accept_events),
+        .discard_valid (discard_valid),
+        .discard_head  (discard_head),
+        .discard_events(discard_events),
+        .commit_valid  (wcommit_valid),
+        .commit_head   (wcommit_head),
+        .commit_events (wcommit_events),
+        .push_valid    (rd_commit),
+        .push_head     (push_head),
+        .push_events   (push_events),
+        .flush         (rd_flush),
+        .ram_err_valid (ram_err_valid),
+        .ram_err_type  (ram_err_type),
+        .ram_err_addr  (ram_err_addr),
+        .level         (level),
+        .trained       (trained),
+        .full          (full),
+        .train_failed  (train_failed),
+        .core_clk      (core_clk),
+        .core_rst      (core_rst),
+        .st_level      (st_level),
+        .st_sec        (st_sec),
+        .st_ded        (st_ded),
+        .st_lost_a     (st_lost_a),
+        .st_lost_b     (st_lost_b),
+        .st_pushed_a   (st_pushed_a),
+        .st_pushed_b   (st_pushed_b),
+        .st_trained    (st_trained),
+        .st_full       (st_full),
+        .st_train_failed(st_train_failed),
+        .err_valid     (err_valid),
+        .err_addr      (err_addr),
+        .err_type      (err_type)
+    );
+
+    assign err_ram = 8'd136;
+endmodule

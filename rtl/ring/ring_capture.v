@@ -1,0 +1,75 @@
+// ============================================================================
+// ring_capture.v
+// Read word alignment and crossing into hram
+// ============================================================================
+
+module ring_capture (
+    input  wire         cap_clk,
+    input  wire         hram_clk,
+    input  wire [2:0]   hram_rst,
+
+    input  wire         window,
+    input  wire [7:0]   words,
+    input  wire [7:0]   dq_rise,
+    input  wire [7:0]   dq_fall,
+    input  wire         rwds_rise,
+    input  wire         rwds_fall,
+
+    output wire         word_valid,
+    output wire [15:0]  word
+);
+    wire [2:0] cap_rst;
+    rst_sync3 u_cap_rst (.clk(cap_clk), .arst(hram_rst), .rst(cap_rst));
+
+    wire window_cap;
+    sync_level_tmr u_window (.clk(cap_clk), .rst(cap_rst), .d(window), .q(window_cap));
+
+    // ------------------------------------------------------------------------
+    // Word alignment
+    // ------------------------------------------------------------------------
+    // RWDS is high on the first byte of every read word. Depending on the
+    // trained phase a word lies within one capture cycle (rise, fall) or
+    // straddles two (previous fall, rise), and the strobe tells which.
+    reg  [7:0] d_rise, d_fall, d_fall_last;
+    reg        s_rise, s_fall, s_fall_last;
+    always @(posedge cap_clk) begin
+        d_rise      <= dq_rise;
+        d_fall      <= dq_fall;
+        s_rise      <= rwds_rise;
+        s_fall      <= rwds_fall;
+        d_fall_last <= d_fall;
+        s_fall_last <= s_fall;
+    end
+
+    // The burst length is set a whole window delay before the window opens,
+    // so it is stable when sampled here. Counting stops pushes of a floating
+    // strobe after the last word.
+    wire [7:0]  pushed;
+    wire        even = s_rise && !s_fall;
+    wire        odd  = s_fall_last && !s_rise;
+    wire        open = window_cap && (pushed != words);
+    wire        push = open && (even || odd);
+    tmr_reg #(.W(8)) u_pushed (.clk(cap_clk), .rst(cap_rst), .en(1'b1),
+                               .d(window_cap ? pushed + {7'd0, push} : 8'd0), .q(pushed));
+    wire [15:0] push_word = even ? {d_rise, d_fall} : {d_fall_last, d_rise};
+
+    /* verilator lint_off PINCONNECTEMPTY */
+    afifo #(.W(16), .AW(4)) u_fifo (
+        .wclk           (cap_clk),
+        .wrst           (cap_rst),
+        .w_valid        (push),
+        .w_ready        (),
+        .w_data         (push_word),
+        .w_level        (),
+        .w_up           (),
+        .rclk           (hram_clk),
+        .rrst           (hram_rst),
+        .r_valid        (word_valid),
+        .r_ready        (1'b1),
+        .r_data         (word),
+        .r_corrected    (),
+        .r_uncorrectable(),
+        .r_up           ()
+    );
+    /* verilator lint_on PINCONNECTEMPTY */
+endmodule

@@ -1,0 +1,185 @@
+// ============================================================================
+// ring_count.v
+// Ring event counters and status crossing to core
+// ============================================================================
+
+module ring_count (
+    input  wire         clk,
+    input  wire [2:0]   rst,
+    input  wire [2:0]   brst,
+
+    input  wire         accept_valid,
+    input  wire         accept_head,
+    input  wire [15:0]  accept_events,
+    input  wire         discard_valid,
+    input  wire         discard_head,
+    input  wire [15:0]  discard_events,
+    input  wire         commit_valid,
+    input  wire         commit_head,
+    input  wire [15:0]  commit_events,
+    input  wire         push_valid,
+    input  wire         push_head,
+    input  wire [15:0]  push_events,
+    input  wire         flush,
+
+    input  wire         ram_err_valid,
+    input  wire [1:0]   ram_err_type,
+    input  wire [15:0]  ram_err_addr,
+
+    input  wire [18:0]  level,
+    input  wire         trained,
+    input  wire         full,
+    input  wire         train_failed,
+
+    input  wire         core_clk,
+    input  wire [2:0]   core_rst,
+    output reg  [31:0]  st_level,
+    output reg  [31:0]  st_sec,
+    output reg  [31:0]  st_ded,
+    output reg  [31:0]  st_lost_a,
+    output reg  [31:0]  st_lost_b,
+    output reg  [31:0]  st_pushed_a,
+    output reg  [31:0]  st_pushed_b,
+    output reg          st_trained,
+    output reg          st_full,
+    output reg          st_train_failed,
+    output reg          err_valid,
+    output reg  [15:0]  err_addr,
+    output reg  [1:0]   err_type
+);
+    // ------------------------------------------------------------------------
+    // Held, lost and pushed events per head (board reset only)
+    // ------------------------------------------------------------------------
+    // The domain reset is sampled as a level here, on purpose.
+    /* verilator lint_off SYNCASYNCNET */
+    wire domain_reset, domain_reset_seen;
+    /* verilator lint_on SYNCASYNCNET */
+    tmr_vote3 u_domain_reset (.in(rst), .out(domain_reset));
+    sync_level_tmr u_domain_seen (.clk(clk), .rst(brst), .d(domain_reset), .q(domain_reset_seen));
+
+    wire [17:0] in_ev     [0:1];
+    wire [31:0] ring_ev   [0:1];
+    wire [31:0] lost      [0:1];
+    wire [31:0] pushed    [0:1];
+
+    genvar h;
+    generate
+        for (h = 0; h < 2; h = h + 1) begin : g_head
+            wire [17:0] add_accept  = (accept_valid  && accept_head  == h) ? {2'd0, accept_events}  : 18'd0;
+            wire [17:0] sub_discard = (discard_valid && discard_head == h) ? {2'd0, discard_events} : 18'd0;
+            wire [17:0] sub_commit  = (commit_valid  && commit_head  == h) ? {2'd0, commit_events}  : 18'd0;
+            wire [31:0] sub_push    = (push_valid    && push_head    == h) ? {16'd0, push_events}   : 32'd0;
+
+            // a domain reset loses everything held, a flush loses the ring part
+            wire [17:0] in_base   = domain_reset_seen ? 18'd0 : in_ev[h];
+            wire [31:0] ring_base = (domain_reset_seen || flush) ? 32'd0 : ring_ev[h];
+            wire [31:0] loss      = (domain_reset_seen ? {14'd0, in_ev[h]} + ring_ev[h] : 32'd0)
+                                    + ((flush && !domain_reset_seen) ? ring_ev[h] : 32'd0)
+                                    + {14'd0, sub_discard};
+
+            tmr_reg #(.W(18)) u_in_ev   (.clk(clk), .rst(brst), .en(1'b1),
+                                         .d(in_base + add_accept - sub_discard - sub_commit), .q(in_ev[h]));
+            tmr_reg #(.W(32)) u_ring_ev (.clk(clk), .rst(brst), .en(1'b1),
+                                         .d(ring_base + {14'd0, sub_commit} - sub_push), .q(ring_ev[h]));
+            tmr_reg #(.W(32)) u_lost    (.clk(clk), .rst(brst), .en(1'b1), .d(lost[h] + loss), .q(lost[h]));
+            tmr_reg #(.W(32)) u_pushed  (.clk(clk), .rst(brst), .en(1'b1), .d(pushed[h] + sub_push), .q(pushed[h]));
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // RAM error counts (domain reset)
+    // ------------------------------------------------------------------------
+    wire [31:0] sec, ded;
+    wire sec_hit = ram_err_valid && ram_err_type == 2'd1;
+    wire ded_hit = ram_err_valid && ram_err_type == 2'd2;
+    tmr_reg #(.W(32)) u_sec (.clk(clk), .rst(rst), .en(sec_hit), .d(sec + 32'd1), .q(sec));
+    tmr_reg #(.W(32)) u_ded (.clk(clk), .rst(rst), .en(ded_hit), .d(ded + 32'd1), .q(ded));
+
+    // ------------------------------------------------------------------------
+    // Status snapshot handshake
+    // ------------------------------------------------------------------------
+    // The snapshot is held while a request is open, so the core side copies a
+    // stable word. An upset in either copy lasts until the next snapshot.
+    wire snap_req, snap_ack_sync, snap_ack;
+    wire snap_take = (snap_ack_sync == snap_req);
+    tmr_reg #(.W(1)) u_snap_req (.clk(clk), .rst(brst), .en(snap_take), .d(~snap_req), .q(snap_req));
+    sync_level_tmr u_snap_ack_sync (.clk(clk), .rst(brst), .d(snap_ack), .q(snap_ack_sync));
+
+    reg [18:0] snap_level;
+    reg [31:0] snap_sec, snap_ded;
+    reg [31:0] snap_lost_a, snap_lost_b, snap_pushed_a, snap_pushed_b;
+    reg [2:0]  snap_flags;
+    always @(posedge clk)
+        if (snap_take) begin
+            snap_level    <= level;
+            snap_sec      <= sec;
+            snap_ded      <= ded;
+            snap_lost_a   <= lost[0];
+            snap_lost_b   <= lost[1];
+            snap_pushed_a <= pushed[0];
+            snap_pushed_b <= pushed[1];
+            snap_flags    <= {trained, full, train_failed};
+        end
+
+    wire snap_req_sync;
+    wire snap_copy = (snap_req_sync != snap_ack);
+    sync_level_tmr u_snap_req_sync (.clk(core_clk), .rst(core_rst), .d(snap_req), .q(snap_req_sync));
+    tmr_reg #(.W(1)) u_snap_ack (.clk(core_clk), .rst(core_rst), .en(snap_copy), .d(~snap_ack), .q(snap_ack));
+
+    wire core_reset;
+    tmr_vote3 u_core_reset (.in(core_rst), .out(core_reset));
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            st_level        <= 32'd0;
+            st_sec          <= 32'd0;
+            st_ded          <= 32'd0;
+            st_lost_a       <= 32'd0;
+            st_lost_b       <= 32'd0;
+            st_pushed_a     <= 32'd0;
+            st_pushed_b     <= 32'd0;
+            st_trained      <= 1'b0;
+            st_full         <= 1'b0;
+            st_train_failed <= 1'b0;
+        end else if (snap_copy) begin
+            st_level        <= {13'd0, snap_level};
+            st_sec          <= snap_sec;
+            st_ded          <= snap_ded;
+            st_lost_a       <= snap_lost_a;
+            st_lost_b       <= snap_lost_b;
+            st_pushed_a     <= snap_pushed_a;
+            st_pushed_b     <= snap_pushed_b;
+            {st_trained, st_full, st_train_failed} <= snap_flags;
+        end
+
+    // ------------------------------------------------------------------------
+    // Error report handshake
+    // ------------------------------------------------------------------------
+    // A report that finds the previous one still crossing is dropped. The
+    // corrected and uncorrectable counts stay exact.
+    wire err_req, err_ack_sync, err_ack;
+    wire err_load = ram_err_valid && (err_ack_sync == err_req);
+    tmr_reg #(.W(1)) u_err_req (.clk(clk), .rst(brst), .en(err_load), .d(~err_req), .q(err_req));
+    sync_level_tmr u_err_ack_sync (.clk(clk), .rst(brst), .d(err_ack), .q(err_ack_sync));
+
+    reg [17:0] err_hold;
+    always @(posedge clk)
+        if (err_load)
+            err_hold <= {ram_err_type, ram_err_addr};
+
+    wire err_req_sync;
+    wire err_copy = (err_req_sync != err_ack);
+    sync_level_tmr u_err_req_sync (.clk(core_clk), .rst(core_rst), .d(err_req), .q(err_req_sync));
+    tmr_reg #(.W(1)) u_err_ack (.clk(core_clk), .rst(core_rst), .en(err_copy), .d(~err_ack), .q(err_ack));
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            err_valid <= 1'b0;
+            err_type  <= 2'd0;
+            err_addr  <= 16'd0;
+        end else begin
+            err_valid <= err_copy;
+            if (err_copy)
+                {err_type, err_addr} <= err_hold;
+        end
+endmodule

@@ -1,0 +1,558 @@
+// ============================================================================
+// ring_ctrl.v
+// HyperRAM bursts, read training and ring pointers
+// ============================================================================
+
+module ring_ctrl #(
+    parameter RING_UNITS  = 466033,
+    parameter LATENCY     = 6,
+    parameter INIT_CYCLES = 15000,
+    parameter STEPS       = 64,
+    parameter MIN_WINDOW  = 4
+) (
+    input  wire         clk,
+    input  wire [2:0]   rst,
+
+    output reg          phy_rst_n,
+    output reg          phy_cs_n,
+    output reg          phy_ck_run,
+    output reg          phy_dq_oe,
+    output reg  [15:0]  phy_dq,
+    output reg          phy_rwds_oe,
+    output wire         cap_window,
+    output wire [7:0]   cap_words,
+    input  wire         cap_valid,
+    input  wire [15:0]  cap_word,
+
+    output wire [1:0]   pll_phasesel,
+    output wire         pll_phasedir,
+    output wire         pll_phasestep,
+    output wire         pll_phaseloadreg,
+
+    input  wire         slot_ready,
+    input  wire         slot_index,
+    input  wire [4:0]   slot_units,
+    input  wire         slot_head,
+    input  wire [15:0]  slot_events,
+    output wire         slot_release,
+    output wire [5:0]   stage_raddr,
+    input  wire [71:0]  stage_rdata,
+
+    output wire         rd_start,
+    output wire [18:0]  rd_start_unit,
+    output wire         rd_word_valid,
+    output wire [15:0]  rd_word,
+    output wire         rd_word_bad,
+    input  wire         rd_busy,
+    input  wire         rd_commit,
+    input  wire [4:0]   rd_commit_units,
+    input  wire         rd_flush,
+    input  wire         link_up,
+    input  wire [9:0]   link_level,
+
+    output wire         wcommit_valid,
+    output wire         wcommit_head,
+    output wire [15:0]  wcommit_events,
+
+    output wire         trained,
+    output wire         train_failed,
+    output wire [18:0]  level,
+    output wire         full
+);
+    localparam [2:0] M_RST    = 3'd0;
+    localparam [2:0] M_WAIT   = 3'd1;
+    localparam [2:0] M_TWRITE = 3'd2;
+    localparam [2:0] M_TREAD  = 3'd3;
+    localparam [2:0] M_TSTEP  = 3'd4;
+    localparam [2:0] M_TMOVE  = 3'd5;
+    localparam [2:0] M_RUN    = 3'd6;
+    localparam [2:0] M_FAIL   = 3'd7;
+
+    localparam [1:0] X_BUS   = 2'd0;
+    localparam [1:0] X_RX    = 2'd1;
+    localparam [1:0] X_FILL  = 2'd2;
+    localparam [1:0] X_DRAIN = 2'd3;
+
+    // cycle of the first data word, counted from CS# low (CA on cycles 1 to 3)
+    localparam integer T_DATA   = 3 + 2 * LATENCY;
+    localparam integer T_WINDOW = T_DATA - 7;
+    localparam [18:0]  UNITS    = RING_UNITS[18:0];
+    localparam [21:0]  TRAIN_ADDR = RING_UNITS * 9;
+    localparam integer TRAIN_WORDS = 7;
+
+    wire reset;
+    tmr_vote3 u_reset (.in(rst), .out(reset));
+
+    // ------------------------------------------------------------------------
+    // Protected state
+    // ------------------------------------------------------------------------
+    wire [2:0]  mode;
+    wire [14:0] wait_count;
+    wire        x_busy, x_read, x_train;
+    wire [1:0]  x_phase;
+    wire [8:0]  t;
+    wire [7:0]  x_words, rx_count;
+    wire [21:0] x_addr;
+    wire        x_pass;
+    wire [3:0]  ser_j;
+    wire [4:0]  ser_u;
+    wire [4:0]  w_done, x_units;
+    wire [18:0] wr, rd, fetch, lvl, ahead;
+    wire        last_write;
+    wire [7:0]  step;
+    wire [6:0]  run_start, best_start;
+    wire [7:0]  run_len, best_len;
+    wire [6:0]  move_left;
+    wire        is_trained, is_failed;
+
+    reg  [2:0]  mode_n;
+    reg  [14:0] wait_count_n;
+    reg         x_busy_n, x_read_n, x_train_n;
+    reg  [1:0]  x_phase_n;
+    reg  [8:0]  t_n;
+    reg  [7:0]  x_words_n, rx_count_n;
+    reg  [21:0] x_addr_n;
+    reg         x_pass_n;
+    reg  [3:0]  ser_j_n;
+    reg  [4:0]  ser_u_n;
+    reg  [4:0]  w_done_n, x_units_n;
+    reg  [18:0] wr_n, rd_n, fetch_n, lvl_n, ahead_n;
+    reg         last_write_n;
+    reg  [7:0]  step_n;
+    reg  [6:0]  run_start_n, best_start_n;
+    reg  [7:0]  run_len_n, best_len_n;
+    reg  [6:0]  move_left_n;
+    reg         is_trained_n, is_failed_n;
+
+    tmr_reg #(.W(3))  u_mode       (.clk(clk), .rst(rst), .en(1'b1), .d(mode_n),       .q(mode));
+    tmr_reg #(.W(15)) u_wait_count (.clk(clk), .rst(rst), .en(1'b1), .d(wait_count_n), .q(wait_count));
+    tmr_reg #(.W(3))  u_x_flags    (.clk(clk), .rst(rst), .en(1'b1), .d({x_busy_n, x_read_n, x_train_n}), .q({x_busy, x_read, x_train}));
+    tmr_reg #(.W(2))  u_x_phase    (.clk(clk), .rst(rst), .en(1'b1), .d(x_phase_n),    .q(x_phase));
+    tmr_reg #(.W(9))  u_t          (.clk(clk), .rst(rst), .en(1'b1), .d(t_n),          .q(t));
+    tmr_reg #(.W(8))  u_x_words    (.clk(clk), .rst(rst), .en(1'b1), .d(x_words_n),    .q(x_words));
+    tmr_reg #(.W(8))  u_rx_count   (.clk(clk), .rst(rst), .en(1'b1), .d(rx_count_n),   .q(rx_count));
+    tmr_reg #(.W(22)) u_x_addr     (.clk(clk), .rst(rst), .en(1'b1), .d(x_addr_n),     .q(x_addr));
+    tmr_reg #(.W(1))  u_x_pass     (.clk(clk), .rst(rst), .en(1'b1), .d(x_pass_n),     .q(x_pass));
+    tmr_reg #(.W(4))  u_ser_j      (.clk(clk), .rst(rst), .en(1'b1), .d(ser_j_n),      .q(ser_j));
+    tmr_reg #(.W(5))  u_ser_u      (.clk(clk), .rst(rst), .en(1'b1), .d(ser_u_n),      .q(ser_u));
+    tmr_reg #(.W(5))  u_w_done     (.clk(clk), .rst(rst), .en(1'b1), .d(w_done_n),     .q(w_done));
+    tmr_reg #(.W(5))  u_x_units    (.clk(clk), .rst(rst), .en(1'b1), .d(x_units_n),    .q(x_units));
+    tmr_reg #(.W(19)) u_wr         (.clk(clk), .rst(rst), .en(1'b1), .d(wr_n),         .q(wr));
+    tmr_reg #(.W(19)) u_rd         (.clk(clk), .rst(rst), .en(1'b1), .d(rd_n),         .q(rd));
+    tmr_reg #(.W(19)) u_fetch      (.clk(clk), .rst(rst), .en(1'b1), .d(fetch_n),      .q(fetch));
+    tmr_reg #(.W(19)) u_lvl        (.clk(clk), .rst(rst), .en(1'b1), .d(lvl_n),        .q(lvl));
+    tmr_reg #(.W(19)) u_ahead      (.clk(clk), .rst(rst), .en(1'b1), .d(ahead_n),      .q(ahead));
+    tmr_reg #(.W(1))  u_last_write (.clk(clk), .rst(rst), .en(1'b1), .d(last_write_n), .q(last_write));
+    tmr_reg #(.W(8))  u_step       (.clk(clk), .rst(rst), .en(1'b1), .d(step_n),       .q(step));
+    tmr_reg #(.W(7))  u_run_start  (.clk(clk), .rst(rst), .en(1'b1), .d(run_start_n),  .q(run_start));
+    tmr_reg #(.W(8))  u_run_len    (.clk(clk), .rst(rst), .en(1'b1), .d(run_len_n),    .q(run_len));
+    tmr_reg #(.W(7))  u_best_start (.clk(clk), .rst(rst), .en(1'b1), .d(best_start_n), .q(best_start));
+    tmr_reg #(.W(8))  u_best_len   (.clk(clk), .rst(rst), .en(1'b1), .d(best_len_n),   .q(best_len));
+    tmr_reg #(.W(7))  u_move_left  (.clk(clk), .rst(rst), .en(1'b1), .d(move_left_n),  .q(move_left));
+    tmr_reg #(.W(2))  u_result     (.clk(clk), .rst(rst), .en(1'b1), .d({is_trained_n, is_failed_n}), .q({is_trained, is_failed}));
+
+    // ------------------------------------------------------------------------
+    // Training pattern
+    // ------------------------------------------------------------------------
+    function [15:0] pattern;
+        input [2:0] index;
+        case (index)
+            3'd0:    pattern = 16'h00FF;
+            3'd1:    pattern = 16'h55AA;
+            3'd2:    pattern = 16'h33CC;
+            3'd3:    pattern = 16'h0FF0;
+            3'd4:    pattern = 16'h6996;
+            3'd5:    pattern = 16'h01FE;
+            default: pattern = 16'h807F;
+        endcase
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Write serializer
+    // ------------------------------------------------------------------------
+    // A unit is shifted out as nine words. The two halves of the next unit are
+    // fetched from staging while words 0 and 1 of the current unit go out.
+    reg  [143:0] ser_cur, ser_next;
+    reg          fetch_h0, fetch_h1;
+    wire [8:0]   t_last = {1'b0, x_words} + T_DATA[8:0] - 9'd1;
+    wire         in_data = (t >= T_DATA[8:0]) && (t <= t_last);
+    wire         take = x_busy && !x_read && (x_phase == X_BUS) && in_data;
+    wire         prefetch0 = x_busy && !x_read && !x_train && (x_phase == X_BUS)
+                             && ((t == 9'd1) || (take && ser_j == 4'd0));
+    wire         prefetch1 = x_busy && !x_read && !x_train && (x_phase == X_BUS)
+                             && ((t == 9'd2) || (take && ser_j == 4'd1));
+    assign stage_raddr = {slot_index, ser_u[3:0], prefetch1};
+
+    always @(posedge clk) begin
+        fetch_h0 <= prefetch0;
+        fetch_h1 <= prefetch1;
+        if (fetch_h0)
+            ser_next[143:72] <= {stage_rdata[63:0], stage_rdata[71:64]};
+        if (fetch_h1)
+            ser_next[71:0]   <= {stage_rdata[63:0], stage_rdata[71:64]};
+        if (x_busy && !x_read && t == T_DATA[8:0] - 9'd1)
+            ser_cur <= ser_next;
+        else if (take)
+            ser_cur <= (ser_j == 4'd8) ? ser_next : {ser_cur[127:0], 16'd0};
+    end
+
+    // ------------------------------------------------------------------------
+    // Command words
+    // ------------------------------------------------------------------------
+    wire [47:0] ca = {x_read, 1'b0, 1'b1, 10'd0, x_addr[21:3], 13'd0, x_addr[2:0]};
+
+    // ------------------------------------------------------------------------
+    // Scheduling arithmetic
+    // ------------------------------------------------------------------------
+    wire [18:0] free_units   = UNITS - lvl;
+    wire [18:0] write_unit   = (wr + {14'd0, w_done} >= UNITS) ? wr + {14'd0, w_done} - UNITS : wr + {14'd0, w_done};
+    wire [18:0] to_end_write = UNITS - write_unit;
+    wire [4:0]  write_left   = slot_units - w_done;
+    wire [4:0]  write_count  = (to_end_write < {14'd0, write_left}) ? to_end_write[4:0] : write_left;
+    wire        write_ok     = slot_ready && ((w_done != 5'd0) || (free_units >= {14'd0, slot_units}));
+
+    wire [18:0] avail        = lvl - ahead;
+    wire [18:0] to_end_read  = UNITS - fetch;
+    wire [18:0] read_limit   = (avail < to_end_read) ? avail : to_end_read;
+    wire [4:0]  read_count   = (read_limit >= 19'd16) ? 5'd16 : read_limit[4:0];
+    wire        read_ok      = (avail != 19'd0) && link_up && !rd_busy && (link_level <= 10'd456);
+
+    function [18:0] wrap_add;
+        input [18:0] a;
+        input [4:0]  b;
+        reg   [19:0] s;
+        begin
+            s = {1'b0, a} + {15'd0, b};
+            wrap_add = (s >= {1'b0, UNITS}) ? s[18:0] - UNITS : s[18:0];
+        end
+    endfunction
+
+    function [21:0] word_addr;
+        input [18:0] unit;
+        word_addr = {unit, 3'd0} + {3'd0, unit};
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Next state
+    // ------------------------------------------------------------------------
+    reg        start, start_read, start_train;
+    reg [4:0]  start_units;
+    reg [7:0]  start_words;
+    reg [21:0] start_addr;
+    reg        x_done;
+    reg        rx_take, rx_fill;
+    reg        commit_write, release_slot, step_pulse_high;
+    reg        read_started;
+    wire       rx_match = (cap_word == pattern(rx_count[2:0]));
+    wire [7:0] run_len_inc = (run_len == STEPS[7:0]) ? run_len : run_len + 8'd1;
+
+    always @* begin
+        mode_n        = mode;
+        wait_count_n  = wait_count;
+        x_busy_n      = x_busy;
+        x_read_n      = x_read;
+        x_train_n     = x_train;
+        x_phase_n     = x_phase;
+        t_n           = t;
+        x_words_n     = x_words;
+        rx_count_n    = rx_count;
+        x_addr_n      = x_addr;
+        x_pass_n      = x_pass;
+        ser_j_n       = ser_j;
+        ser_u_n       = ser_u;
+        w_done_n      = w_done;
+        x_units_n     = x_units;
+        wr_n          = wr;
+        rd_n          = rd;
+        fetch_n       = fetch;
+        lvl_n         = lvl;
+        ahead_n       = ahead;
+        last_write_n  = last_write;
+        step_n        = step;
+        run_start_n   = run_start;
+        run_len_n     = run_len;
+        best_start_n  = best_start;
+        best_len_n    = best_len;
+        move_left_n   = move_left;
+        is_trained_n  = is_trained;
+        is_failed_n   = is_failed;
+
+        start         = 1'b0;
+        start_read    = 1'b0;
+        start_train   = 1'b0;
+        start_units   = 5'd0;
+        start_words   = 8'd0;
+        start_addr    = TRAIN_ADDR;
+        x_done        = 1'b0;
+        rx_take       = 1'b0;
+        rx_fill       = 1'b0;
+        commit_write  = 1'b0;
+        release_slot  = 1'b0;
+        step_pulse_high = 1'b0;
+        read_started  = 1'b0;
+
+        // transaction sequencer
+        if (x_busy) begin
+            t_n = t + 9'd1;
+            if (take)
+                ser_j_n = (ser_j == 4'd8) ? 4'd0 : ser_j + 4'd1;
+            if (prefetch1)
+                ser_u_n = ser_u + 5'd1;
+
+            if (x_read && cap_valid && x_phase != X_DRAIN && rx_count != x_words && t >= T_WINDOW[8:0])
+                rx_take = 1'b1;
+
+            case (x_phase)
+                X_BUS: begin
+                    if (x_read) begin
+                        if (t == {1'b0, x_words} + T_DATA[8:0])
+                            x_phase_n = X_RX;
+                    end else if (t == {1'b0, x_words} + T_DATA[8:0] + 9'd4) begin
+                        x_done = 1'b1;
+                    end
+                end
+                X_RX: begin
+                    if (rx_count == x_words || (rx_take && rx_count + 8'd1 == x_words)) begin
+                        x_phase_n = X_DRAIN;
+                        t_n       = 9'd0;
+                    end else if (t == {1'b0, x_words} + T_DATA[8:0] + 9'd64) begin
+                        x_phase_n = X_FILL;
+                    end
+                end
+                X_FILL: begin
+                    rx_fill = !rx_take;
+                    if (rx_count + 8'd1 == x_words) begin
+                        x_phase_n = X_DRAIN;
+                        t_n       = 9'd0;
+                    end
+                end
+                default: begin
+                    if (t == 9'd8)
+                        x_done = 1'b1;
+                end
+            endcase
+
+            if (rx_take || rx_fill) begin
+                rx_count_n = rx_count + 8'd1;
+                if (rx_fill || (x_train && !rx_match))
+                    x_pass_n = 1'b0;
+            end
+
+            if (x_done) begin
+                x_busy_n = 1'b0;
+                t_n      = 9'd0;
+            end
+        end
+
+        // mode sequencer
+        case (mode)
+            M_RST: begin
+                wait_count_n = wait_count + 15'd1;
+                if (wait_count == 15'd31) begin
+                    mode_n       = M_WAIT;
+                    wait_count_n = 15'd0;
+                end
+            end
+            M_WAIT: begin
+                wait_count_n = wait_count + 15'd1;
+                if (wait_count == INIT_CYCLES[14:0]) begin
+                    mode_n      = M_TWRITE;
+                    start       = 1'b1;
+                    start_train = 1'b1;
+                    start_words = TRAIN_WORDS[7:0];
+                end
+            end
+            M_TWRITE: begin
+                if (x_done) begin
+                    mode_n      = M_TREAD;
+                    start       = 1'b1;
+                    start_read  = 1'b1;
+                    start_train = 1'b1;
+                    start_words = TRAIN_WORDS[7:0];
+                end
+            end
+            M_TREAD: begin
+                if (x_done) begin
+                    if (x_pass) begin
+                        run_len_n = run_len_inc;
+                        if (run_len == 8'd0)
+                            run_start_n = (step >= STEPS[7:0]) ? step[6:0] - STEPS[6:0] : step[6:0];
+                        if (run_len_inc > best_len) begin
+                            best_len_n   = run_len_inc;
+                            best_start_n = (run_len == 8'd0)
+                                ? ((step >= STEPS[7:0]) ? step[6:0] - STEPS[6:0] : step[6:0])
+                                : run_start;
+                        end
+                    end else begin
+                        run_len_n = 8'd0;
+                    end
+                    mode_n       = M_TSTEP;
+                    wait_count_n = 15'd0;
+                end
+            end
+            M_TSTEP, M_TMOVE: begin
+                wait_count_n    = wait_count + 15'd1;
+                step_pulse_high = (wait_count < 15'd4);
+                if (wait_count == 15'd31) begin
+                    wait_count_n = 15'd0;
+                    if (mode == M_TSTEP) begin
+                        step_n = step + 8'd1;
+                        if (step + 8'd1 == {STEPS[6:0], 1'b0}) begin
+                            if (best_len < MIN_WINDOW[7:0]) begin
+                                mode_n      = M_FAIL;
+                                is_failed_n = 1'b1;
+                            end else begin
+                                mode_n      = M_TMOVE;
+                                move_left_n = (best_start + best_len[7:1] >= STEPS[6:0])
+                                    ? best_start + best_len[7:1] - STEPS[6:0]
+                                    : best_start + best_len[7:1];
+                            end
+                        end else begin
+                            mode_n      = M_TREAD;
+                            start       = 1'b1;
+                            start_read  = 1'b1;
+                            start_train = 1'b1;
+                            start_words = TRAIN_WORDS[7:0];
+                        end
+                    end else begin
+                        move_left_n = move_left - 7'd1;
+                    end
+                end
+                // no step is made for a zero move
+                if (mode == M_TMOVE && move_left == 7'd0) begin
+                    step_pulse_high = 1'b0;
+                    mode_n          = M_RUN;
+                    is_trained_n    = 1'b1;
+                end
+            end
+            M_RUN: begin
+                if (!x_busy) begin
+                    if (write_ok && (!read_ok || !last_write)) begin
+                        start        = 1'b1;
+                        start_units  = write_count;
+                        start_words  = {write_count, 3'd0} + {3'd0, write_count};
+                        start_addr   = word_addr(write_unit);
+                        last_write_n = 1'b1;
+                    end else if (read_ok) begin
+                        start        = 1'b1;
+                        start_read   = 1'b1;
+                        start_units  = read_count;
+                        start_words  = {read_count, 3'd0} + {3'd0, read_count};
+                        start_addr   = word_addr(fetch);
+                        last_write_n = 1'b0;
+                        read_started = 1'b1;
+                    end
+                end
+            end
+            default: ;
+        endcase
+
+        // write completion
+        if (x_done && !x_read && !x_train) begin
+            if (w_done + x_units == slot_units) begin
+                commit_write = 1'b1;
+                release_slot = 1'b1;
+                w_done_n     = 5'd0;
+            end else begin
+                w_done_n = w_done + x_units;
+            end
+        end
+
+        if (start) begin
+            x_busy_n   = 1'b1;
+            x_read_n   = start_read;
+            x_train_n  = start_train;
+            x_phase_n  = X_BUS;
+            t_n        = 9'd0;
+            x_words_n  = start_words;
+            x_units_n  = start_units;
+            x_addr_n   = start_addr;
+            rx_count_n = 8'd0;
+            x_pass_n   = 1'b1;
+            ser_j_n    = 4'd0;
+            ser_u_n    = w_done;
+        end
+
+        // pointers
+        if (read_started) begin
+            fetch_n = wrap_add(fetch, read_count);
+            ahead_n = ahead + {14'd0, read_count};
+        end
+        if (rd_flush) begin
+            rd_n    = wr;
+            fetch_n = wr;
+            ahead_n = 19'd0;
+            lvl_n   = 19'd0;
+        end else if (!link_up) begin
+            fetch_n = rd;
+            ahead_n = 19'd0;
+        end else if (rd_commit) begin
+            rd_n    = wrap_add(rd, rd_commit_units);
+            ahead_n = ahead_n - {14'd0, rd_commit_units};
+            lvl_n   = lvl - {14'd0, rd_commit_units};
+        end
+        if (commit_write) begin
+            wr_n  = wrap_add(wr, slot_units);
+            lvl_n = lvl_n + {14'd0, slot_units};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Pin registers
+    // ------------------------------------------------------------------------
+    wire [8:0] t_cs_end = {1'b0, x_words} + T_DATA[8:0];
+    wire       bus      = x_busy && (x_phase == X_BUS);
+    wire [15:0] write_word = x_train ? pattern(t[2:0] - T_DATA[2:0]) : ser_cur[143:128];
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            phy_rst_n   <= 1'b0;
+            phy_cs_n    <= 1'b1;
+            phy_ck_run  <= 1'b0;
+            phy_dq_oe   <= 1'b0;
+            phy_dq      <= 16'd0;
+            phy_rwds_oe <= 1'b0;
+        end else begin
+            phy_rst_n   <= (mode != M_RST);
+            phy_cs_n    <= !(bus && t <= t_cs_end);
+            phy_ck_run  <= bus && t >= 9'd1 && t < t_cs_end;
+            phy_dq_oe   <= bus && (x_read ? t <= 9'd4 : t <= t_cs_end);
+            phy_rwds_oe <= bus && !x_read && t >= 9'd10 && t <= t_cs_end;
+            case (1'b1)
+                (bus && t == 9'd1): phy_dq <= ca[47:32];
+                (bus && t == 9'd2): phy_dq <= ca[31:16];
+                (bus && t == 9'd3): phy_dq <= ca[15:0];
+                take:                  phy_dq <= write_word;
+                default:               phy_dq <= 16'd0;
+            endcase
+        end
+
+    // ------------------------------------------------------------------------
+    // Outputs
+    // ------------------------------------------------------------------------
+    assign cap_window = x_busy && x_read && (x_phase == X_BUS || x_phase == X_RX)
+                        && t >= T_WINDOW[8:0] && !reset;
+
+    assign cap_words = x_words;
+
+    assign pll_phasesel     = 2'b10;
+    assign pll_phasedir     = 1'b0;
+    assign pll_phasestep    = step_pulse_high && !reset;
+    assign pll_phaseloadreg = 1'b0;
+
+    assign slot_release   = release_slot && !reset;
+    assign wcommit_valid  = commit_write && !reset;
+    assign wcommit_head   = slot_head;
+    assign wcommit_events = slot_events;
+
+    assign rd_start      = read_started && !reset;
+    assign rd_start_unit = fetch;
+    assign rd_word_valid = (rx_take || rx_fill) && !x_train && !reset;
+    assign rd_word       = rx_fill ? 16'd0 : cap_word;
+    assign rd_word_bad   = rx_fill;
+
+    assign trained      = is_trained;
+    assign train_failed = is_failed;
+    assign level        = lvl;
+    assign full         = (free_units < 19'd16);
+endmodule

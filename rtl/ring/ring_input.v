@@ -1,0 +1,263 @@
+// ============================================================================
+// ring_input.v
+// Packet intake, unit packing and staging slots
+// ============================================================================
+
+module ring_input (
+    input  wire         clk,
+    input  wire [2:0]   rst,
+
+    input  wire         a_valid,
+    output wire         a_ready,
+    input  wire [60:0]  a_data,
+    input  wire         a_up,
+    input  wire         b_valid,
+    output wire         b_ready,
+    input  wire [60:0]  b_data,
+    input  wire         b_up,
+
+    output wire         stage_we,
+    output wire [5:0]   stage_waddr,
+    output wire [71:0]  stage_wdata,
+
+    output wire         slot_ready,
+    output wire         slot_index,
+    output wire [4:0]   slot_units,
+    output wire         slot_head,
+    output wire [15:0]  slot_events,
+    input  wire         slot_release,
+
+    output wire         accept_valid,
+    output wire         accept_head,
+    output wire [15:0]  accept_events,
+    output wire         discard_valid,
+    output wire         discard_head,
+    output wire [15:0]  discard_events
+);
+    localparam [1:0] IDLE  = 2'd0;
+    localparam [1:0] FILL  = 2'd1;
+    localparam [1:0] FLUSH = 2'd2;
+    localparam [1:0] SKIP  = 2'd3;
+
+    wire reset;
+    tmr_vote3 u_reset (.in(rst), .out(reset));
+
+    // ------------------------------------------------------------------------
+    // Protected state
+    // ------------------------------------------------------------------------
+    wire [1:0]  state;
+    wire        cur, rr;
+    wire [5:0]  half_idx;
+    wire [3:0]  acc_n;
+    wire [15:0] cur_events;
+    wire        fill_slot, drain_slot;
+    wire [1:0]  slot_full;
+    wire [21:0] meta0, meta1;
+
+    reg  [1:0]  state_n;
+    reg         cur_n, rr_n;
+    reg  [5:0]  half_idx_n;
+    reg  [3:0]  acc_n_n;
+    reg  [15:0] cur_events_n;
+    reg         fill_slot_n;
+    reg  [1:0]  slot_full_n;
+    reg         meta_we;
+
+    tmr_reg #(.W(2))  u_state      (.clk(clk), .rst(rst), .en(1'b1), .d(state_n),      .q(state));
+    tmr_reg #(.W(1))  u_cur        (.clk(clk), .rst(rst), .en(1'b1), .d(cur_n),        .q(cur));
+    tmr_reg #(.W(1))  u_rr         (.clk(clk), .rst(rst), .en(1'b1), .d(rr_n),         .q(rr));
+    tmr_reg #(.W(6))  u_half_idx   (.clk(clk), .rst(rst), .en(1'b1), .d(half_idx_n),   .q(half_idx));
+    tmr_reg #(.W(4))  u_acc_n      (.clk(clk), .rst(rst), .en(1'b1), .d(acc_n_n),      .q(acc_n));
+    tmr_reg #(.W(16)) u_cur_events (.clk(clk), .rst(rst), .en(1'b1), .d(cur_events_n), .q(cur_events));
+    tmr_reg #(.W(1))  u_fill_slot  (.clk(clk), .rst(rst), .en(1'b1), .d(fill_slot_n),  .q(fill_slot));
+    tmr_reg #(.W(1))  u_drain_slot (.clk(clk), .rst(rst), .en(slot_release), .d(~drain_slot), .q(drain_slot));
+    tmr_reg #(.W(2))  u_slot_full  (.clk(clk), .rst(rst), .en(1'b1), .d(slot_full_n),  .q(slot_full));
+
+    // slot metadata: units, head, events
+    wire [21:0] meta_d = {half_idx_n[5:1], cur, cur_events};
+    tmr_reg #(.W(22)) u_meta0 (.clk(clk), .rst(rst), .en(meta_we && !fill_slot), .d(meta_d), .q(meta0));
+    tmr_reg #(.W(22)) u_meta1 (.clk(clk), .rst(rst), .en(meta_we &&  fill_slot), .d(meta_d), .q(meta1));
+
+    // ------------------------------------------------------------------------
+    // Byte accumulator
+    // ------------------------------------------------------------------------
+    // acc holds up to 14 bytes, oldest byte in 111:104
+    reg  [111:0] acc;
+    reg  [111:0] acc_d;
+
+    wire        sel_valid = cur ? b_valid : a_valid;
+    wire [60:0] sel_data  = cur ? b_data  : a_data;
+    wire        sel_up    = cur ? b_up    : a_up;
+    wire        pick      = (rr ? b_valid : a_valid) ? rr : ~rr;
+    wire        pick_valid = a_valid || b_valid;
+    wire [60:0] pick_data = pick ? b_data : a_data;
+
+    // ------------------------------------------------------------------------
+    // Next state
+    // ------------------------------------------------------------------------
+    reg         pop;
+    reg         pop_head;
+    reg  [60:0] word;
+    reg         append;
+    reg         restart;
+    reg         emit;
+    reg         emit_zero;
+    reg         accept, discard;
+    reg  [3:0]  base_n;
+    reg  [111:0] shifted;
+    reg  [111:0] incoming;
+    reg  [111:0] keep;
+    reg  [55:0] masked;
+    integer     i;
+
+    always @* begin
+        state_n      = state;
+        cur_n        = cur;
+        rr_n         = rr;
+        half_idx_n   = half_idx;
+        acc_n_n      = acc_n;
+        cur_events_n = cur_events;
+        fill_slot_n  = fill_slot;
+        slot_full_n  = slot_full;
+        meta_we      = 1'b0;
+        pop          = 1'b0;
+        pop_head     = cur;
+        word         = sel_data;
+        append       = 1'b0;
+        restart      = 1'b0;
+        emit         = 1'b0;
+        emit_zero    = 1'b0;
+        accept       = 1'b0;
+        discard      = 1'b0;
+
+        if (slot_release)
+            slot_full_n[drain_slot] = 1'b0;
+
+        case (state)
+            IDLE: begin
+                if (!slot_full[fill_slot] && pick_valid) begin
+                    pop      = 1'b1;
+                    pop_head = pick;
+                    word     = pick_data;
+                    // a word without its start is dropped unseen
+                    if (word[60]) begin
+                        accept  = 1'b1;
+                        restart = 1'b1;
+                        append  = 1'b1;
+                        cur_n   = pick;
+                        state_n = word[59] ? FLUSH : FILL;
+                    end
+                end
+            end
+
+            FILL, SKIP: begin
+                emit = (state == FILL) && (acc_n >= 4'd8);
+                if (!sel_up) begin
+                    emit    = 1'b0;
+                    discard = (state == FILL);
+                    state_n = IDLE;
+                end else if (sel_valid) begin
+                    pop = 1'b1;
+                    if (word[60]) begin
+                        discard = (state == FILL);
+                        accept  = 1'b1;
+                        restart = 1'b1;
+                        append  = 1'b1;
+                        emit    = 1'b0;
+                        state_n = word[59] ? FLUSH : FILL;
+                    end else if (state == FILL) begin
+                        append = 1'b1;
+                        if (word[59])
+                            state_n = FLUSH;
+                    end else if (word[59]) begin
+                        state_n = IDLE;
+                    end
+                end
+            end
+
+            default: begin
+                if (acc_n != 4'd0) begin
+                    emit = 1'b1;
+                end else if (half_idx[0]) begin
+                    emit      = 1'b1;
+                    emit_zero = 1'b1;
+                end else begin
+                    meta_we                = 1'b1;
+                    slot_full_n[fill_slot] = 1'b1;
+                    fill_slot_n            = ~fill_slot;
+                    rr_n                   = ~cur;
+                    state_n                = IDLE;
+                end
+            end
+        endcase
+
+        // a packet longer than 16 units is dropped whole
+        if (emit && half_idx == 6'd32) begin
+            emit    = 1'b0;
+            discard = 1'b1;
+            append  = 1'b0;
+            state_n = (state == FLUSH || (pop && word[59])) ? IDLE : SKIP;
+        end
+
+        if (discard && !restart) begin
+            acc_n_n    = 4'd0;
+            half_idx_n = 6'd0;
+        end
+
+        // accumulator bookkeeping
+        base_n = emit ? ((acc_n >= 4'd8) ? acc_n - 4'd8 : 4'd0) : acc_n;
+        if (restart) begin
+            base_n     = 4'd0;
+            half_idx_n = 6'd0;
+        end else if (emit) begin
+            half_idx_n = half_idx + 6'd1;
+        end
+        if (accept)
+            cur_events_n = word[23:8];
+
+        shifted = (emit && !restart) ? {acc[47:0], 64'd0} : (restart ? 112'd0 : acc);
+        for (i = 0; i < 7; i = i + 1)
+            masked[55 - 8*i -: 8] = (i <= word[58:56]) ? word[55 - 8*i -: 8] : 8'd0;
+        incoming = {masked, 56'd0} >> {base_n, 3'd0};
+        keep     = ~({112{1'b1}} >> {base_n, 3'd0});
+        acc_d    = append ? ((shifted & keep) | incoming) : shifted;
+        if (append)
+            acc_n_n = base_n + {1'b0, word[58:56]} + 4'd1;
+        else if (!(discard && !restart))
+            acc_n_n = base_n;
+    end
+
+    always @(posedge clk)
+        acc <= acc_d;
+
+    // ------------------------------------------------------------------------
+    // Staging write
+    // ------------------------------------------------------------------------
+    wire [63:0] half = emit_zero ? 64'd0 : acc[111:48];
+    wire [71:0] codeword;
+    secded_enc #(.K(64)) u_enc (.data(half), .word(codeword));
+
+    assign stage_we    = emit && !reset;
+    assign stage_waddr = {fill_slot, half_idx[4:0]};
+    assign stage_wdata = codeword;
+
+    // ------------------------------------------------------------------------
+    // Outputs
+    // ------------------------------------------------------------------------
+    wire [21:0] meta = drain_slot ? meta1 : meta0;
+    assign slot_ready  = slot_full[drain_slot] && !reset;
+    assign slot_index  = drain_slot;
+    assign slot_units  = meta[21:17];
+    assign slot_head   = meta[16];
+    assign slot_events = meta[15:0];
+
+    assign a_ready = pop && !pop_head && !reset;
+    assign b_ready = pop &&  pop_head && !reset;
+
+    assign accept_valid   = accept && !reset;
+    assign accept_head    = pop_head;
+    assign accept_events  = word[23:8];
+    assign discard_valid  = discard && !reset;
+    assign discard_head   = cur;
+    assign discard_events = cur_events;
+endmodule
