@@ -50,13 +50,22 @@ module afifo #(
     // Write side
     // ------------------------------------------------------------------------
     wire [AW:0] wbin, wgray, rgray_w;
-    wire [AW:0] rbin, rgray, wgray_r;
+    wire [AW:0] rgray, wgray_r;
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [AW:0] rbin;
+    /* verilator lint_on UNUSEDSIGNAL */
     wire        w_fire = w_valid && w_ready;
-    wire [AW:0] wbin_next  = wbin + {{AW{1'b0}}, w_fire};
-    wire [AW:0] wgray_next = (wbin_next >> 1) ^ wbin_next;
 
-    tmr_reg #(.W(AW+1)) u_wbin  (.clk(wclk), .rst(w_rst), .en(1'b1), .d(wbin_next),  .q(wbin));
-    tmr_reg #(.W(AW+1)) u_wgray (.clk(wclk), .rst(w_rst), .en(1'b1), .d(wgray_next), .q(wgray));
+    // The incremented pointer is kept one write ahead, so a write only
+    // selects it.
+    wire [AW:0] wbin_ahead, wgray_ahead;
+    wire [AW:0] wbin_ahead_next = wbin_ahead + 1'b1;
+    tmr_reg #(.W(AW+1)) u_wbin  (.clk(wclk), .rst(w_rst), .en(w_fire), .d(wbin_ahead),  .q(wbin));
+    tmr_reg #(.W(AW+1)) u_wgray (.clk(wclk), .rst(w_rst), .en(w_fire), .d(wgray_ahead), .q(wgray));
+    tmr_reg #(.W(AW+1), .INIT({{AW{1'b0}}, 1'b1})) u_wbin_ahead (.clk(wclk), .rst(w_rst), .en(w_fire),
+        .d(wbin_ahead_next), .q(wbin_ahead));
+    tmr_reg #(.W(AW+1), .INIT({{AW{1'b0}}, 1'b1})) u_wgray_ahead (.clk(wclk), .rst(w_rst), .en(w_fire),
+        .d((wbin_ahead_next >> 1) ^ wbin_ahead_next), .q(wgray_ahead));
 
     sync_level_tmr #(.W(AW+1)) u_rgray_sync (.clk(wclk), .rst(w_rst), .d(rgray), .q(rgray_w));
 
@@ -98,10 +107,14 @@ module afifo #(
     wire       issue    = r_up_int && !empty &&
                           ({1'b0, out_count} + valid_a + valid_c < 4'd4);
 
-    wire [AW:0] rbin_next  = rbin + {{AW{1'b0}}, issue};
-    wire [AW:0] rgray_next = (rbin_next >> 1) ^ rbin_next;
-    tmr_reg #(.W(AW+1)) u_rbin  (.clk(rclk), .rst(r_rst), .en(1'b1), .d(rbin_next),  .q(rbin));
-    tmr_reg #(.W(AW+1)) u_rgray (.clk(rclk), .rst(r_rst), .en(1'b1), .d(rgray_next), .q(rgray));
+    wire [AW:0] rbin_ahead, rgray_ahead;
+    wire [AW:0] rbin_ahead_next = rbin_ahead + 1'b1;
+    tmr_reg #(.W(AW+1)) u_rbin  (.clk(rclk), .rst(r_rst), .en(issue), .d(rbin_ahead),  .q(rbin));
+    tmr_reg #(.W(AW+1)) u_rgray (.clk(rclk), .rst(r_rst), .en(issue), .d(rgray_ahead), .q(rgray));
+    tmr_reg #(.W(AW+1), .INIT({{AW{1'b0}}, 1'b1})) u_rbin_ahead (.clk(rclk), .rst(r_rst), .en(issue),
+        .d(rbin_ahead_next), .q(rbin_ahead));
+    tmr_reg #(.W(AW+1), .INIT({{AW{1'b0}}, 1'b1})) u_rgray_ahead (.clk(rclk), .rst(r_rst), .en(issue),
+        .d((rbin_ahead_next >> 1) ^ rbin_ahead_next), .q(rgray_ahead));
 
     tmr_reg #(.W(1)) u_valid_a (.clk(rclk), .rst(r_rst), .en(1'b1), .d(issue & r_up_int),   .q(valid_a));
     tmr_reg #(.W(1)) u_valid_c (.clk(rclk), .rst(r_rst), .en(1'b1), .d(valid_a & r_up_int), .q(valid_c));
