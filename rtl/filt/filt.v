@@ -1,0 +1,597 @@
+// ============================================================================
+// filt.v
+// Timestamp store and spatiotemporal correlation filter
+// ============================================================================
+
+// Slot stages: s0 divide, s1 map, s2 read address, s3 array output, s4 decode,
+// s5 merge, s6 age, s7 count and encode, s8 write, decide and output. The
+// read edge ends s2 and the write edge ends s8, so the five slots in s6 to
+// s10 are in flight for the slot in s5. Stages s9 and s10 keep only the
+// own-word update.
+
+module filt #(
+    parameter HEAD = 0
+) (
+    input  wire         clk,
+    input  wire [2:0]   rst,
+
+    input  wire         in_valid,
+    output wire         in_ready,
+    input  wire [1:0]   in_kind,
+    input  wire [19:0]  in_time,
+    input  wire [8:0]   in_x,
+    input  wire [7:0]   in_y,
+    input  wire         in_pol,
+
+    input  wire         cfg_pending,
+    output wire         cfg_take,
+    output wire [19:0]  cfg_take_time,
+    input  wire [102:0] cfg,
+
+    output wire         out_valid,
+    output wire [1:0]   out_kind,
+    output wire [19:0]  out_time,
+    output wire [8:0]   out_x,
+    output wire [7:0]   out_y,
+    output wire         out_pol,
+    output wire         out_commit,
+
+    output wire         cnt_accepted,
+    output wire         cnt_drop_filter,
+
+    output wire         err_valid,
+    output wire [7:0]   err_ram,
+    output wire [15:0]  err_addr,
+    output wire [1:0]   err_type
+);
+    localparam [1:0] EVENT = 2'd0;
+    localparam [1:0] TIME  = 2'd1;
+    localparam [1:0] JOIN  = 2'd3;
+
+    localparam LAST  = 10;
+    localparam [2:0] JOIN_WAIT = 3'd7;
+
+    function [7:0] ram_id(input [3:0] class_index, input [2:0] block);
+        ram_id = {2'd0, class_index, 2'd0} + {4'd0, class_index} + {5'd0, block};
+    endfunction
+
+    wire reset;
+    tmr_vote3 u_reset (.in(rst), .out(reset));
+
+    wire unused_cfg = ^{cfg[102:12], HEAD[0]};
+
+    // ------------------------------------------------------------------------
+    // Join clear sequence
+    // ------------------------------------------------------------------------
+    wire       joined, join_wait, clear_active;
+    wire [2:0] wait_count;
+    wire [8:0] clear_count, clear_tick;
+
+    wire take       = in_valid && in_ready;
+    wire join_taken = take && in_kind == JOIN;
+    wire busy       = join_wait || clear_active;
+    wire wait_done  = join_wait && wait_count == 3'd0;
+    wire clear_done = clear_active && clear_count == 9'd511;
+
+    tmr_reg #(.W(1)) u_joined (.clk(clk), .rst(rst), .en(join_taken), .d(1'b1), .q(joined));
+    tmr_reg #(.W(1)) u_wait   (.clk(clk), .rst(rst), .en(join_taken || wait_done),
+                               .d(join_taken), .q(join_wait));
+    tmr_reg #(.W(3)) u_wait_count (.clk(clk), .rst(rst), .en(join_taken || join_wait),
+                               .d(join_taken ? JOIN_WAIT : wait_count - 3'd1), .q(wait_count));
+    tmr_reg #(.W(1)) u_clear  (.clk(clk), .rst(rst), .en(wait_done || clear_done),
+                               .d(wait_done), .q(clear_active));
+    tmr_reg #(.W(9)) u_clear_count (.clk(clk), .rst(rst), .en(wait_done || clear_active),
+                               .d(wait_done ? 9'd0 : clear_count + 9'd1), .q(clear_count));
+    tmr_reg #(.W(9)) u_clear_tick (.clk(clk), .rst(rst), .en(join_taken),
+                               .d(in_time[13:5]), .q(clear_tick));
+
+    // ------------------------------------------------------------------------
+    // Slot selection
+    // ------------------------------------------------------------------------
+    wire       behind;
+    wire [8:0] cur_tick;
+    wire [3:0] sweep_class;
+    wire [2:0] sweep_block;
+    wire [8:0] sweep_addr;
+
+    assign in_ready = !reset && !busy && !behind;
+    wire sweep_slot = !reset && joined && !busy && (behind || !in_valid);
+
+    sweep u_sweep (
+        .clk(clk), .rst(rst),
+        .enable(joined && !busy),
+        .token_taken(take), .join_taken(join_taken), .token_tick(in_time[13:5]),
+        .slot_taken(sweep_slot),
+        .behind(behind), .tick(cur_tick),
+        .word_class(sweep_class), .word_block(sweep_block), .word_addr(sweep_addr)
+    );
+
+    // ------------------------------------------------------------------------
+    // Configuration
+    // ------------------------------------------------------------------------
+    // A new commit waits until the previous one has passed s8, where N is
+    // last used, so cfg holds still while both W and N are loaded from it.
+    reg  [7:0] st_commit;
+    reg        st_cmt8;
+    wire       commit_busy = |st_commit || st_cmt8;
+    assign cfg_take      = take && in_kind == TIME && cfg_pending && !commit_busy;
+    assign cfg_take_time = in_time;
+
+    wire [7:0] window, window_cfg;
+    wire [3:0] need, need_cfg;
+    assign window_cfg = (cfg[7:0] == 8'd0)  ? 8'd1 : cfg[7:0];
+    assign need_cfg   = (cfg[11:8] == 4'd0) ? 4'd1 : cfg[11:8];
+
+    tmr_reg #(.W(8), .INIT(32)) u_window (.clk(clk), .rst(rst), .en(st_commit[6]),
+                                          .d(window_cfg), .q(window));
+    tmr_reg #(.W(4), .INIT(1))  u_need   (.clk(clk), .rst(rst), .en(st_cmt8),
+                                          .d(need_cfg), .q(need));
+
+    // ------------------------------------------------------------------------
+    // Slot descriptor, s1 to s8
+    // ------------------------------------------------------------------------
+    reg        st_tok   [0:8];
+    reg        st_swp   [0:8];
+    reg [1:0]  st_kind  [0:8];
+    reg [19:0] st_time  [0:8];
+    reg [8:0]  st_x     [0:8];
+    reg [7:0]  st_y     [0:8];
+    reg        st_pol   [0:8];
+    reg [8:0]  st_tick  [0:8];
+    reg [3:0]  s0_sw_class, s1_sw_class;
+    reg [2:0]  s0_sw_block, s1_sw_block;
+    reg [8:0]  s0_sw_addr,  s1_sw_addr;
+
+    always @(posedge clk) begin : slot_valid
+        integer i;
+        if (reset) begin
+            for (i = 0; i <= 8; i = i + 1) begin
+                st_tok[i] <= 1'b0;
+                st_swp[i] <= 1'b0;
+            end
+            st_commit <= 8'd0;
+            st_cmt8   <= 1'b0;
+        end else begin
+            st_tok[0]    <= take;
+            st_swp[0]    <= sweep_slot;
+            st_commit[0] <= cfg_take;
+            for (i = 1; i <= 8; i = i + 1) begin
+                st_tok[i] <= st_tok[i-1];
+                st_swp[i] <= st_swp[i-1];
+            end
+            for (i = 1; i <= 7; i = i + 1)
+                st_commit[i] <= st_commit[i-1];
+            st_cmt8 <= st_commit[7];
+        end
+    end
+
+    always @(posedge clk) begin : slot_data
+        integer i;
+        st_kind[0] <= in_kind;
+        st_time[0] <= in_time;
+        st_x[0]    <= in_x;
+        st_y[0]    <= in_y;
+        st_pol[0]  <= in_pol;
+        st_tick[0] <= sweep_slot ? cur_tick : in_time[13:5];
+        s0_sw_class <= sweep_class;
+        s0_sw_block <= sweep_block;
+        s0_sw_addr  <= sweep_addr;
+        s1_sw_class <= s0_sw_class;
+        s1_sw_block <= s0_sw_block;
+        s1_sw_addr  <= s0_sw_addr;
+        for (i = 1; i <= 8; i = i + 1) begin
+            st_kind[i] <= st_kind[i-1];
+            st_time[i] <= st_time[i-1];
+            st_x[i]    <= st_x[i-1];
+            st_y[i]    <= st_y[i-1];
+            st_pol[i]  <= st_pol[i-1];
+            st_tick[i] <= st_tick[i-1];
+        end
+    end
+
+    wire s1_event = st_tok[1] && st_kind[1] == EVENT;
+
+    // ------------------------------------------------------------------------
+    // s0: column and group division
+    // ------------------------------------------------------------------------
+    // x div 5 = (205 x) >> 10 for x below 320, y div 3 = (171 y) >> 9 below 240
+    wire [17:0] x_scaled  = {2'd0, st_x[0], 7'd0} + {3'd0, st_x[0], 6'd0} + {6'd0, st_x[0], 3'd0} +
+                            {7'd0, st_x[0], 2'd0} + {9'd0, st_x[0]};
+    wire [15:0] y_scaled  = {1'd0, st_y[0], 7'd0} + {3'd0, st_y[0], 5'd0} + {5'd0, st_y[0], 3'd0} +
+                            {7'd0, st_y[0], 1'd0} + {8'd0, st_y[0]};
+    wire [8:0]  col_five  = {1'b0, x_scaled[15:10], 2'd0} + {3'd0, x_scaled[15:10]};
+    wire [8:0]  col_rem   = st_x[0] - col_five;
+    wire [7:0]  grp_three = {y_scaled[15:9], 1'b0} + {1'b0, y_scaled[15:9]};
+    wire [7:0]  row_rem   = st_y[0] - grp_three;
+
+    wire unused_div = ^{x_scaled[17:16], x_scaled[9:0], y_scaled[8:0], col_rem[8:3], row_rem[7:2]};
+
+    reg [5:0] s1_col_div;
+    reg [2:0] s1_col_mod;
+    reg [6:0] s1_grp;
+    reg [1:0] s1_row_mod;
+
+    always @(posedge clk) begin
+        s1_col_div <= x_scaled[15:10];
+        s1_col_mod <= col_rem[2:0];
+        s1_grp     <= y_scaled[15:9];
+        s1_row_mod <= row_rem[1:0];
+    end
+
+    // ------------------------------------------------------------------------
+    // s1: neighbourhood map
+    // ------------------------------------------------------------------------
+    wire [9:0]  map_en;
+    wire [29:0] map_blk, map_mask;
+    wire [89:0] map_addr;
+    wire [3:0]  map_class;
+    wire [1:0]  map_entry;
+    wire [2:0]  map_own_blk;
+    wire [8:0]  map_own_addr;
+
+    filt_map u_map (
+        .x(st_x[1]), .y(st_y[1]),
+        .col_div(s1_col_div), .col_mod(s1_col_mod), .grp(s1_grp), .row_mod(s1_row_mod),
+        .rd_en(map_en), .rd_blk(map_blk), .rd_addr(map_addr), .mask(map_mask),
+        .own_class(map_class), .own_entry(map_entry),
+        .own_blk(map_own_blk), .own_addr(map_own_addr)
+    );
+
+    // per-class word address, s2 to s8
+    reg [9:0]  rd_en   [2:8];
+    reg [29:0] rd_blk  [2:8];
+    reg [89:0] rd_addr [2:8];
+    reg [29:0] mask    [2:7];
+
+    // own-word update, s2 to s10
+    reg        own_v     [2:LAST];
+    reg [3:0]  own_class [2:LAST];
+    reg [1:0]  own_entry [2:LAST];
+    reg [2:0]  own_blk   [2:LAST];
+    reg [8:0]  own_addr  [2:LAST];
+    reg [8:0]  own_tick  [2:LAST];
+
+    always @(posedge clk) begin : class_address
+        integer i, k;
+        if (st_swp[1]) begin
+            for (k = 0; k < 10; k = k + 1) begin
+                rd_en[2][k]        <= s1_sw_class == k[3:0];
+                rd_blk[2][3*k +: 3]  <= s1_sw_block;
+                rd_addr[2][9*k +: 9] <= s1_sw_addr;
+            end
+        end else begin
+            rd_en[2]   <= s1_event ? map_en : 10'd0;
+            rd_blk[2]  <= map_blk;
+            rd_addr[2] <= map_addr;
+        end
+        mask[2]      <= s1_event ? map_mask : 30'd0;
+        own_class[2] <= map_class;
+        own_entry[2] <= map_entry;
+        own_blk[2]   <= map_own_blk;
+        own_addr[2]  <= map_own_addr;
+        own_tick[2]  <= st_tick[1];
+
+        for (i = 3; i <= 8; i = i + 1) begin
+            rd_en[i]   <= rd_en[i-1];
+            rd_blk[i]  <= rd_blk[i-1];
+            rd_addr[i] <= rd_addr[i-1];
+        end
+        for (i = 3; i <= 7; i = i + 1)
+            mask[i] <= mask[i-1];
+        for (i = 3; i <= LAST; i = i + 1) begin
+            own_class[i] <= own_class[i-1];
+            own_entry[i] <= own_entry[i-1];
+            own_blk[i]   <= own_blk[i-1];
+            own_addr[i]  <= own_addr[i-1];
+            own_tick[i]  <= own_tick[i-1];
+        end
+    end
+
+    always @(posedge clk) begin : own_valid
+        integer i;
+        if (reset) begin
+            for (i = 2; i <= LAST; i = i + 1)
+                own_v[i] <= 1'b0;
+        end else begin
+            own_v[2] <= s1_event;
+            for (i = 3; i <= LAST; i = i + 1)
+                own_v[i] <= own_v[i-1];
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Store, 10 classes of 5 blocks
+    // ------------------------------------------------------------------------
+    reg  [9:0]   wr_en;
+    reg          wr_all;
+    reg  [29:0]  wr_blk;
+    reg  [89:0]  wr_addr;
+    reg  [359:0] wr_data;
+    wire [35:0]  ram_q [0:49];
+
+    genvar gk, gb;
+    generate
+        for (gk = 0; gk < 10; gk = gk + 1) begin : g_class
+            for (gb = 0; gb < 5; gb = gb + 1) begin : g_block
+                filt_ram u_ram (
+                    .clk(clk),
+                    .we(wr_en[gk] && (wr_all || wr_blk[3*gk +: 3] == gb)),
+                    .waddr(wr_addr[9*gk +: 9]),
+                    .wdata(wr_data[36*gk +: 36]),
+                    .raddr(rd_addr[2][9*gk +: 9]),
+                    .rdata(ram_q[5*gk + gb])
+                );
+            end
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // s2: same-address bypass against the write of the same edge
+    // ------------------------------------------------------------------------
+    reg [9:0]   s3_bypass;
+    reg [359:0] s3_bypass_word;
+
+    always @(posedge clk) begin : bypass_compare
+        integer k;
+        for (k = 0; k < 10; k = k + 1)
+            s3_bypass[k] <= wr_en[k] && (wr_all || wr_blk[3*k +: 3] == rd_blk[2][3*k +: 3]) &&
+                            wr_addr[9*k +: 9] == rd_addr[2][9*k +: 9];
+        s3_bypass_word <= wr_data;
+    end
+
+    // ------------------------------------------------------------------------
+    // s3: block select
+    // ------------------------------------------------------------------------
+    reg [359:0] selected, s4_raw;
+    reg [2:0]   block;
+
+    always @* begin : block_select
+        integer k;
+        for (k = 0; k < 10; k = k + 1) begin
+            block = rd_blk[3][3*k +: 3];
+            if (s3_bypass[k])
+                selected[36*k +: 36] = s3_bypass_word[36*k +: 36];
+            else
+                case (block)
+                    3'd1:    selected[36*k +: 36] = ram_q[5*k + 1];
+                    3'd2:    selected[36*k +: 36] = ram_q[5*k + 2];
+                    3'd3:    selected[36*k +: 36] = ram_q[5*k + 3];
+                    3'd4:    selected[36*k +: 36] = ram_q[5*k + 4];
+                    default: selected[36*k +: 36] = ram_q[5*k];
+                endcase
+        end
+    end
+
+    always @(posedge clk)
+        s4_raw <= selected;
+
+    // ------------------------------------------------------------------------
+    // s4: SEC-DED decode
+    // ------------------------------------------------------------------------
+    wire [289:0] dec_data;
+    wire [9:0]   dec_sec, dec_ded;
+    reg  [269:0] s5_data;
+    reg  [9:0]   s5_sec, s5_ded;
+
+    generate
+        for (gk = 0; gk < 10; gk = gk + 1) begin : g_dec
+            secded_dec #(.K(29)) u_dec (
+                .word(s4_raw[36*gk +: 36]),
+                .data(dec_data[29*gk +: 29]),
+                .corrected(dec_sec[gk]),
+                .uncorrectable(dec_ded[gk])
+            );
+        end
+    endgenerate
+
+    wire unused_spare;
+    assign unused_spare = ^{dec_data[28:27], dec_data[57:56], dec_data[86:85], dec_data[115:114],
+                            dec_data[144:143], dec_data[173:172], dec_data[202:201],
+                            dec_data[231:230], dec_data[260:259], dec_data[289:288]};
+
+    always @(posedge clk) begin : decoded
+        integer k;
+        for (k = 0; k < 10; k = k + 1)
+            s5_data[27*k +: 27] <= dec_data[29*k +: 27];
+        s5_sec <= dec_sec & rd_en[4];
+        s5_ded <= dec_ded & rd_en[4];
+    end
+
+    // ------------------------------------------------------------------------
+    // s5: merge with the flight table
+    // ------------------------------------------------------------------------
+    reg [269:0] merged;
+    reg [8:0]   entry_value;
+    reg         hit;
+    reg [269:0] s6_view;
+    reg [9:0]   s6_ded;
+
+    always @* begin : flight_merge
+        integer j, k, f;
+        for (k = 0; k < 10; k = k + 1) begin
+            for (j = 0; j < 3; j = j + 1) begin
+                entry_value = s5_ded[k] ? (st_tick[5] ^ 9'h100) : s5_data[27*k + 9*j +: 9];
+                // oldest first, so the youngest older update is applied last
+                for (f = LAST; f >= 6; f = f - 1) begin
+                    hit = own_v[f] && own_class[f] == k[3:0] && own_entry[f] == j[1:0] &&
+                          own_blk[f] == rd_blk[5][3*k +: 3] && own_addr[f] == rd_addr[5][9*k +: 9];
+                    if (hit)
+                        entry_value = own_tick[f];
+                end
+                merged[27*k + 9*j +: 9] = entry_value;
+            end
+        end
+    end
+
+    always @(posedge clk) begin
+        s6_view <= merged;
+        s6_ded  <= s5_ded;
+    end
+
+    // ------------------------------------------------------------------------
+    // s5: error reports, one per class word, repeats within the flight window
+    // are dropped because the younger slot read the word before its repair
+    // ------------------------------------------------------------------------
+    reg [9:0] s5_writes;
+    always @* begin : report_writes
+        integer k;
+        for (k = 0; k < 10; k = k + 1)
+            s5_writes[k] = rd_en[5][k] && (st_swp[5] || s5_ded[k] ||
+                           (own_v[5] && own_class[5] == k[3:0]));
+    end
+
+    reg  [9:0]  rep_pending, rep_double;
+    reg  [29:0] rep_blk;
+    reg  [89:0] rep_addr;
+    reg  [29:0] rep_age;
+    reg         err_v;
+    reg  [7:0]  err_r;
+    reg  [8:0]  err_a;
+    reg  [1:0]  err_t;
+    reg         picked;
+    reg  [9:0]  pick;
+
+    always @* begin : report_pick
+        integer k;
+        picked = 1'b0;
+        pick   = 10'd0;
+        for (k = 0; k < 10; k = k + 1)
+            if (rep_pending[k] && !picked) begin
+                picked  = 1'b1;
+                pick[k] = 1'b1;
+            end
+    end
+
+    always @(posedge clk) begin : report_queue
+        integer k;
+        if (reset) begin
+            rep_pending <= 10'd0;
+            rep_age     <= 30'd0;
+            err_v       <= 1'b0;
+        end else begin
+            err_v <= picked;
+            for (k = 0; k < 10; k = k + 1) begin
+                if (pick[k]) begin
+                    err_r <= ram_id(k[3:0], rep_blk[3*k +: 3]);
+                    err_a <= rep_addr[9*k +: 9];
+                    err_t <= rep_double[k] ? 2'd2 : 2'd1;
+                end
+
+                if (s5_writes[k] && (s5_sec[k] || s5_ded[k]) &&
+                    !(rep_age[3*k +: 3] != 3'd0 && rep_blk[3*k +: 3] == rd_blk[5][3*k +: 3] &&
+                      rep_addr[9*k +: 9] == rd_addr[5][9*k +: 9]) &&
+                    !(rep_pending[k] && !pick[k])) begin
+                    rep_pending[k]      <= 1'b1;
+                    rep_double[k]       <= s5_ded[k];
+                    rep_blk[3*k +: 3]   <= rd_blk[5][3*k +: 3];
+                    rep_addr[9*k +: 9]  <= rd_addr[5][9*k +: 9];
+                    rep_age[3*k +: 3]   <= 3'd5;
+                end else begin
+                    if (pick[k])
+                        rep_pending[k] <= 1'b0;
+                    if (rep_age[3*k +: 3] != 3'd0)
+                        rep_age[3*k +: 3] <= rep_age[3*k +: 3] - 3'd1;
+                end
+            end
+        end
+    end
+
+    assign err_valid = err_v;
+    assign err_ram   = err_r;
+    assign err_addr  = {7'd0, err_a};
+    assign err_type  = err_t;
+
+    // ------------------------------------------------------------------------
+    // s6: age, freshness and re-aged words
+    // ------------------------------------------------------------------------
+    reg [29:0]  hits, s7_hits;
+    reg [269:0] aged, s7_word;
+    reg [9:0]   writes, s7_wr_en;
+    reg [8:0]   age, value;
+
+    always @* begin : aging
+        integer j, k;
+        for (k = 0; k < 10; k = k + 1) begin
+            for (j = 0; j < 3; j = j + 1) begin
+                value = s6_view[27*k + 9*j +: 9];
+                age   = st_tick[6] - value;
+                hits[3*k + j] = mask[6][3*k + j] && age < {1'b0, window};
+                if (own_v[6] && own_class[6] == k[3:0] && own_entry[6] == j[1:0])
+                    aged[27*k + 9*j +: 9] = st_tick[6];
+                else if (age[8])
+                    aged[27*k + 9*j +: 9] = st_tick[6] ^ 9'h100;
+                else
+                    aged[27*k + 9*j +: 9] = value;
+            end
+            writes[k] = rd_en[6][k] && (st_swp[6] || s6_ded[k] ||
+                        (own_v[6] && own_class[6] == k[3:0]));
+        end
+    end
+
+    always @(posedge clk) begin
+        s7_hits  <= hits;
+        s7_word  <= aged;
+        s7_wr_en <= writes;
+    end
+
+    // ------------------------------------------------------------------------
+    // s7: count, decide and encode
+    // ------------------------------------------------------------------------
+    reg [4:0] count;
+    always @* begin : hit_count
+        integer k;
+        count = 5'd0;
+        for (k = 0; k < 30; k = k + 1)
+            count = count + {4'd0, s7_hits[k]};
+    end
+
+    wire [359:0] enc_word;
+    wire [35:0]  clear_word;
+    wire [8:0]   stale_tick = clear_tick ^ 9'h100;
+
+    generate
+        for (gk = 0; gk < 10; gk = gk + 1) begin : g_enc
+            secded_enc #(.K(29)) u_enc (.data({2'b00, s7_word[27*gk +: 27]}),
+                                        .word(enc_word[36*gk +: 36]));
+        end
+    endgenerate
+    secded_enc #(.K(29)) u_clear_enc (.data({2'b00, stale_tick, stale_tick, stale_tick}),
+                                      .word(clear_word));
+
+    reg [4:0] s8_count;
+    always @(posedge clk) begin : write_port
+        integer k;
+        s8_count <= count;
+        if (clear_active) begin
+            wr_en   <= 10'h3ff;
+            wr_all  <= 1'b1;
+            wr_data <= {10{clear_word}};
+            for (k = 0; k < 10; k = k + 1)
+                wr_addr[9*k +: 9] <= clear_count;
+        end else begin
+            wr_en   <= reset ? 10'd0 : s7_wr_en;
+            wr_all  <= 1'b0;
+            wr_data <= enc_word;
+            wr_addr <= rd_addr[7];
+        end
+        wr_blk <= rd_blk[7];
+    end
+
+    // ------------------------------------------------------------------------
+    // s8: output
+    // ------------------------------------------------------------------------
+    wire s8_event = st_kind[8] == EVENT;
+    wire s8_pass  = s8_count >= {1'b0, need};
+
+    assign out_valid       = st_tok[8] && (!s8_event || s8_pass);
+    assign out_kind        = st_kind[8];
+    assign out_time        = st_time[8];
+    assign out_x           = st_x[8];
+    assign out_y           = st_y[8];
+    assign out_pol         = st_pol[8];
+    assign out_commit      = st_cmt8;
+    assign cnt_accepted    = s1_event;
+    assign cnt_drop_filter = st_tok[8] && s8_event && !s8_pass;
+
+    wire unused_stage = ^{rd_en[8], rd_blk[8], rd_addr[8], st_swp[7], st_swp[8]};
+endmodule

@@ -1,0 +1,80 @@
+// ============================================================================
+// sweep.v
+// Scrub and aging sweep schedule and word pointer
+// ============================================================================
+
+// Every tick of token time grants 200 word slots, so a pass of 25,600 words
+// keeps pace with 128 ticks. The sweep takes every idle slot and asks for an
+// input slot while any granted slot is still owed.
+
+module sweep (
+    input  wire       clk,
+    input  wire [2:0] rst,
+    input  wire       enable,
+    input  wire       token_taken,
+    input  wire       join_taken,
+    input  wire [8:0] token_tick,
+    input  wire       slot_taken,
+    output wire       behind,
+    output wire [8:0] tick,
+    output wire [3:0] word_class,
+    output wire [2:0] word_block,
+    output wire [8:0] word_addr
+);
+    localparam [11:0] OWED_MAX = 12'd4095;
+
+    // ------------------------------------------------------------------------
+    // Current tick
+    // ------------------------------------------------------------------------
+    tmr_reg #(.W(9)) u_tick (.clk(clk), .rst(rst), .en(token_taken),
+                             .d(token_tick), .q(tick));
+
+    // ------------------------------------------------------------------------
+    // Owed slots
+    // ------------------------------------------------------------------------
+    wire [11:0] owed, granted;
+    wire [8:0]  step  = token_tick - tick;
+    wire [11:0] grant = (step > 9'd20) ? OWED_MAX
+                                       : {step[4:0], 7'd0} + {1'b0, step[4:0], 6'd0} + {4'd0, step[4:0], 3'd0};
+
+    // The grant of a token is added one cycle later to keep the tick
+    // subtraction and the owed sum on separate paths.
+    tmr_reg #(.W(12)) u_granted (.clk(clk), .rst(rst), .en(1'b1),
+                                 .d((token_taken && !join_taken) ? grant : 12'd0), .q(granted));
+
+    // A slot is paid one cycle after it is taken, which keeps the slot
+    // decision out of the owed sum. The owed count seen by the schedule
+    // discounts the slot still to be paid, and only a slot taken while
+    // something is due is paid, so the count never wraps below zero.
+    wire slot_unpaid;
+    wire due = owed > 12'd1 || (owed == 12'd1 && !slot_unpaid);
+    tmr_reg #(.W(1)) u_unpaid (.clk(clk), .rst(rst), .en(1'b1),
+                               .d(slot_taken && due && !join_taken), .q(slot_unpaid));
+
+    wire [11:0] paid      = owed - {11'd0, slot_unpaid};
+    wire [12:0] credited  = {1'b0, paid} + {1'b0, granted};
+    wire [11:0] owed_next = join_taken  ? 12'd0 :
+                            credited[12] ? OWED_MAX : credited[11:0];
+
+    tmr_reg #(.W(12)) u_owed (.clk(clk), .rst(rst), .en(1'b1), .d(owed_next), .q(owed));
+
+    assign behind = enable && due;
+
+    // ------------------------------------------------------------------------
+    // Word pointer
+    // ------------------------------------------------------------------------
+    wire last_addr  = word_addr == 9'd511;
+    wire last_block = word_block == 3'd4;
+    wire last_class = word_class == 4'd9;
+
+    wire [8:0] addr_next  = word_addr + 9'd1;
+    wire [2:0] block_next = last_block ? 3'd0 : word_block + 3'd1;
+    wire [3:0] class_next = last_class ? 4'd0 : word_class + 4'd1;
+
+    tmr_reg #(.W(9)) u_addr  (.clk(clk), .rst(rst), .en(slot_taken),
+                              .d(addr_next), .q(word_addr));
+    tmr_reg #(.W(3)) u_block (.clk(clk), .rst(rst), .en(slot_taken && last_addr),
+                              .d(block_next), .q(word_block));
+    tmr_reg #(.W(4)) u_class (.clk(clk), .rst(rst), .en(slot_taken && last_addr && last_block),
+                              .d(class_next), .q(word_class));
+endmodule
