@@ -944,9 +944,10 @@ rate    Token stages, refill products    One refill too large, so a bucket
                                          fills to its depth at once. Output
                                          stays within the clamps.
 coder   Token stages, code and byte      One wrong code in a packet with a
-        assembly, CRC register           valid CRC, which shifts the later
-                                         events of that packet, or one
-                                         packet lost to a bad CRC.
+        assembly, header and copy words, valid CRC, which shifts the later
+        CRC register, reset-loss         events of that packet, one packet
+        snapshot and error hold words    lost to a bad CRC, or one wrong
+                                         DROP_RESET figure or error report.
 ring    DQ input and output cells,       Bytes of one packet corrupted, and
         capture stage, data words        the packet lost to a bad CRC.
         between the ECC coder and the

@@ -1,0 +1,530 @@
+// ============================================================================
+// flick.v
+// Flicker-period detector over 8x8 pixel regions
+// ============================================================================
+
+/* verilator lint_off UNUSEDPARAM */
+module flick #(
+    parameter HEAD = 0
+) (
+/* verilator lint_on UNUSEDPARAM */
+    input  wire         clk,
+    input  wire [2:0]   rst,
+
+    input  wire         in_valid,
+    input  wire [1:0]   in_kind,
+    input  wire [19:0]  in_time,
+    input  wire [8:0]   in_x,
+    input  wire [7:0]   in_y,
+    input  wire         in_pol,
+    input  wire         in_commit,
+
+    input  wire [102:0] cfg,
+
+    output wire         out_valid,
+    output wire [1:0]   out_kind,
+    output wire [19:0]  out_time,
+    output wire [8:0]   out_x,
+    output wire [7:0]   out_y,
+    output wire         out_pol,
+    output wire         out_commit,
+
+    output wire         cnt_drop_flicker,
+
+    output reg          err_valid,
+    output reg  [7:0]   err_ram,
+    output reg  [15:0]  err_addr,
+    output reg  [1:0]   err_type
+);
+    localparam [1:0] EVENT = 2'd0;
+    localparam [1:0] TIME  = 2'd1;
+    localparam [1:0] JOIN  = 2'd3;
+
+    localparam [8:0] LAST_ADDR = 9'd399;
+
+    // region state {T0[9:0], P[9:0], Q[5:0], C[2:0]}
+    localparam SW = 29;
+
+    wire reset;
+    tmr_vote3 u_reset (.in(rst), .out(reset));
+
+    // ------------------------------------------------------------------------
+    // Configuration
+    // ------------------------------------------------------------------------
+    wire       cfg_en_in   = cfg[12];
+    wire [2:0] cfg_k_in    = cfg[15:13];
+    wire [3:0] cfg_tol_in  = cfg[19:16];
+    wire [9:0] cfg_tmin_in = cfg[29:20];
+    wire [9:0] cfg_pmax_in = cfg[39:30];
+
+    // K and enable act one stage after the update, so they switch one stage later
+    wire       fl_en;
+    wire [2:0] fl_k;
+    wire [3:0] fl_tol;
+    wire [9:0] fl_tmin;
+    wire [9:0] fl_pmax;
+    wire       load_update_cfg;
+    wire       load_lock_cfg;
+
+    tmr_reg #(.W(24), .INIT({4'd2, 10'd16, 10'd400})) u_update_cfg (
+        .clk(clk), .rst(rst), .en(load_update_cfg),
+        .d({cfg_tol_in, cfg_tmin_in, cfg_pmax_in}), .q({fl_tol, fl_tmin, fl_pmax}));
+    tmr_reg #(.W(4), .INIT({1'b1, 3'd3})) u_lock_cfg (
+        .clk(clk), .rst(rst), .en(load_lock_cfg),
+        .d({cfg_en_in, cfg_k_in}), .q({fl_en, fl_k}));
+
+    // ------------------------------------------------------------------------
+    // Region address
+    // ------------------------------------------------------------------------
+    // Region rows are dealt to the three blocks in turn, 400 regions each,
+    // so a clear of all three blocks in parallel takes 400 cycles.
+    wire [4:0] region_row = in_y[7:3];
+    wire [5:0] region_col = in_x[8:3];
+    reg  [1:0] in_block;
+    reg  [3:0] in_row3;
+    always @(*) begin
+        in_block = 2'd0;
+        in_row3  = 4'd0;
+        case (region_row)
+            5'd0,  5'd3,  5'd6,  5'd9,  5'd12, 5'd15, 5'd18, 5'd21, 5'd24, 5'd27: in_block = 2'd0;
+            5'd1,  5'd4,  5'd7,  5'd10, 5'd13, 5'd16, 5'd19, 5'd22, 5'd25, 5'd28: in_block = 2'd1;
+            default:                                                              in_block = 2'd2;
+        endcase
+        case (region_row)
+            5'd0,  5'd1,  5'd2:  in_row3 = 4'd0;
+            5'd3,  5'd4,  5'd5:  in_row3 = 4'd1;
+            5'd6,  5'd7,  5'd8:  in_row3 = 4'd2;
+            5'd9,  5'd10, 5'd11: in_row3 = 4'd3;
+            5'd12, 5'd13, 5'd14: in_row3 = 4'd4;
+            5'd15, 5'd16, 5'd17: in_row3 = 4'd5;
+            5'd18, 5'd19, 5'd20: in_row3 = 4'd6;
+            5'd21, 5'd22, 5'd23: in_row3 = 4'd7;
+            5'd24, 5'd25, 5'd26: in_row3 = 4'd8;
+            default:             in_row3 = 4'd9;
+        endcase
+    end
+    wire [8:0] in_addr = {in_row3, 5'd0} + {2'd0, in_row3, 3'd0} + {3'd0, region_col};
+
+    // ------------------------------------------------------------------------
+    // Scrub, clear and current tick
+    // ------------------------------------------------------------------------
+    wire [9:0] cur_tick;
+    wire [1:0] scrub_block;
+    wire [8:0] scrub_addr;
+    wire       clear_active;
+    wire [8:0] clear_addr;
+    wire [9:0] clear_tick;
+    wire       join_pending;
+
+    wire in_event = in_valid && (in_kind == EVENT);
+    wire in_join  = in_valid && (in_kind == JOIN);
+    wire hold     = clear_active || join_pending || in_join;
+    wire issue_event = in_event && !hold;
+    wire issue_scrub = !in_event && !hold;
+
+    tmr_reg #(.W(10)) u_cur_tick (.clk(clk), .rst(rst), .en(in_valid), .d(in_time[14:5]), .q(cur_tick));
+
+    wire       scrub_wrap       = (scrub_addr == LAST_ADDR);
+    wire [1:0] scrub_block_next = !scrub_wrap ? scrub_block : (scrub_block == 2'd2) ? 2'd0 : scrub_block + 2'd1;
+    wire [8:0] scrub_addr_next  = scrub_wrap ? 9'd0 : scrub_addr + 9'd1;
+    tmr_reg #(.W(11)) u_scrub (.clk(clk), .rst(rst), .en(issue_scrub),
+        .d({scrub_block_next, scrub_addr_next}), .q({scrub_block, scrub_addr}));
+
+    // ------------------------------------------------------------------------
+    // Stage A: token and RAM read
+    // ------------------------------------------------------------------------
+    reg  [1:0]  a_kind;
+    reg  [19:0] a_time;
+    reg  [8:0]  a_x;
+    reg  [7:0]  a_y;
+    reg         a_pol, a_commit, a_scrub;
+    reg  [1:0]  a_block;
+    reg  [8:0]  a_addr;
+    reg  [9:0]  a_tick;
+    reg  [5:0]  a_place;
+    wire        a_valid, a_op;
+
+    tmr_reg #(.W(2)) u_a_flags (.clk(clk), .rst(rst), .en(1'b1),
+        .d({in_valid, issue_event || issue_scrub}), .q({a_valid, a_op}));
+
+    always @(posedge clk) begin
+        a_kind   <= in_kind;
+        a_time   <= in_time;
+        a_x      <= in_x;
+        a_y      <= in_y;
+        a_pol    <= in_pol;
+        a_commit <= in_commit;
+        a_scrub  <= !issue_event;
+        a_block  <= issue_event ? in_block : scrub_block;
+        a_addr   <= issue_event ? in_addr : scrub_addr;
+        a_tick   <= issue_event ? in_time[14:5] : cur_tick;
+        a_place  <= {in_y[2:0], in_x[2:0]};
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage E write port, seen by the forwarding of every earlier stage
+    // ------------------------------------------------------------------------
+    wire          e_op;
+    reg  [1:0]    e_block;
+    reg  [8:0]    e_addr;
+    reg  [SW-1:0] e_state;
+
+    wire a_hit = e_op && a_op && (e_block == a_block) && (e_addr == a_addr);
+
+    // ------------------------------------------------------------------------
+    // Stage B: EBR read in progress
+    // ------------------------------------------------------------------------
+    reg  [1:0]    b_kind;
+    reg  [19:0]   b_time;
+    reg  [8:0]    b_x;
+    reg  [7:0]    b_y;
+    reg           b_pol, b_commit, b_scrub;
+    reg  [1:0]    b_block;
+    reg  [8:0]    b_addr;
+    reg  [9:0]    b_tick;
+    reg  [5:0]    b_place;
+    reg           b_fwd;
+    reg  [SW-1:0] b_fwd_state;
+    wire          b_valid, b_op;
+
+    tmr_reg #(.W(2)) u_b_flags (.clk(clk), .rst(rst), .en(1'b1), .d({a_valid, a_op}), .q({b_valid, b_op}));
+
+    always @(posedge clk) begin
+        b_kind      <= a_kind;
+        b_time      <= a_time;
+        b_x         <= a_x;
+        b_y         <= a_y;
+        b_pol       <= a_pol;
+        b_commit    <= a_commit;
+        b_scrub     <= a_scrub;
+        b_block     <= a_block;
+        b_addr      <= a_addr;
+        b_tick      <= a_tick;
+        b_place     <= a_place;
+        b_fwd       <= a_hit;
+        b_fwd_state <= e_state;
+    end
+
+    wire b_hit = e_op && b_op && (e_block == b_block) && (e_addr == b_addr);
+
+    // ------------------------------------------------------------------------
+    // Stage C: EBR output register
+    // ------------------------------------------------------------------------
+    reg  [1:0]    c_kind;
+    reg  [19:0]   c_time;
+    reg  [8:0]    c_x;
+    reg  [7:0]    c_y;
+    reg           c_pol, c_commit, c_scrub;
+    reg  [1:0]    c_block;
+    reg  [8:0]    c_addr;
+    reg  [9:0]    c_tick;
+    reg  [5:0]    c_place;
+    reg           c_fwd;
+    reg  [SW-1:0] c_fwd_state;
+    wire          c_valid, c_op;
+
+    tmr_reg #(.W(2)) u_c_flags (.clk(clk), .rst(rst), .en(1'b1), .d({b_valid, b_op}), .q({c_valid, c_op}));
+
+    always @(posedge clk) begin
+        c_kind      <= b_kind;
+        c_time      <= b_time;
+        c_x         <= b_x;
+        c_y         <= b_y;
+        c_pol       <= b_pol;
+        c_commit    <= b_commit;
+        c_scrub     <= b_scrub;
+        c_block     <= b_block;
+        c_addr      <= b_addr;
+        c_tick      <= b_tick;
+        c_place     <= b_place;
+        c_fwd       <= b_hit || b_fwd;
+        c_fwd_state <= b_hit ? e_state : b_fwd_state;
+    end
+
+    // ------------------------------------------------------------------------
+    // Table RAM, three PDPW16KD blocks
+    // ------------------------------------------------------------------------
+    wire [35:0] ram_word;
+    wire [35:0] e_word, clear_word;
+
+    secded_enc #(.K(SW)) u_enc_e     (.data(e_state), .word(e_word));
+    secded_enc #(.K(SW)) u_enc_clear (.data({clear_tick ^ 10'h200, 19'd0}), .word(clear_word));
+
+    wire [35:0] ram_q [0:2];
+    genvar g;
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : g_ram
+            reg [35:0] mem [0:511];
+            reg [35:0] read_word;
+            reg [35:0] read_q;
+
+            wire       write    = clear_active || (e_op && (e_block == g[1:0]));
+            wire [8:0] write_at = clear_active ? clear_addr : e_addr;
+
+            always @(posedge clk) begin
+                if (write)
+                    mem[write_at] <= clear_active ? clear_word : e_word;
+                read_word <= mem[a_addr];
+                read_q    <= read_word;
+            end
+            assign ram_q[g] = read_q;
+        end
+    endgenerate
+
+    assign ram_word = (c_block == 2'd0) ? ram_q[0] : (c_block == 2'd1) ? ram_q[1] : ram_q[2];
+
+    wire [SW-1:0] ram_state;
+    wire          ram_corrected, ram_uncorrectable;
+    secded_dec #(.K(SW)) u_dec (.word(ram_word), .data(ram_state),
+        .corrected(ram_corrected), .uncorrectable(ram_uncorrectable));
+
+    wire c_hit    = e_op && c_op && (e_block == c_block) && (e_addr == c_addr);
+    wire c_fresh  = c_op && !c_hit && !c_fwd;
+
+    wire [SW-1:0] reset_state = {c_tick ^ 10'h200, 19'd0};
+
+    // ------------------------------------------------------------------------
+    // Stage D: decoded state and update
+    // ------------------------------------------------------------------------
+    reg  [1:0]    d_kind;
+    reg  [19:0]   d_time;
+    reg  [8:0]    d_x;
+    reg  [7:0]    d_y;
+    reg           d_pol, d_commit, d_scrub;
+    reg  [1:0]    d_block;
+    reg  [8:0]    d_addr;
+    reg  [9:0]    d_tick;
+    reg  [5:0]    d_place;
+    reg  [SW-1:0] d_base;
+    reg           d_same;
+    wire          d_valid, d_op;
+
+    tmr_reg #(.W(2)) u_d_flags (.clk(clk), .rst(rst), .en(1'b1), .d({c_valid, c_op}), .q({d_valid, d_op}));
+
+    always @(posedge clk) begin
+        d_kind   <= c_kind;
+        d_time   <= c_time;
+        d_x      <= c_x;
+        d_y      <= c_y;
+        d_pol    <= c_pol;
+        d_commit <= c_commit;
+        d_scrub  <= c_scrub;
+        d_block  <= c_block;
+        d_addr   <= c_addr;
+        d_tick   <= c_tick;
+        d_place  <= c_place;
+        d_same   <= c_op && d_op && (c_block == d_block) && (c_addr == d_addr);
+        if (c_hit)
+            d_base <= e_state;
+        else if (c_fwd)
+            d_base <= c_fwd_state;
+        else if (ram_uncorrectable)
+            d_base <= reset_state;
+        else
+            d_base <= ram_state;
+    end
+
+    // error report
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            err_valid <= 1'b0;
+            err_ram   <= 8'd0;
+            err_addr  <= 16'd0;
+            err_type  <= 2'd0;
+        end else begin
+            err_valid <= c_fresh && (ram_corrected || ram_uncorrectable);
+            err_ram   <= 8'd50 + {6'd0, c_block};
+            err_addr  <= {7'd0, c_addr};
+            err_type  <= ram_uncorrectable ? 2'd2 : 2'd1;
+        end
+
+    assign load_update_cfg = d_valid && (d_kind == TIME) && d_commit;
+
+    // A region whose last onset is 512 or more ticks old is aged before the
+    // update, so its interval reads as exactly 512 whenever the scrub came by.
+    // The interval tests run on both candidate states and are chosen after
+    // the carry chains, which keeps the bypass select off the chains.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function [14:0] interval_test;
+        input [19:0]   region;
+        input [9:0]    tick;
+        input [12:0]   long_base;
+        input [12:0]   near_base;
+        input [12:0]   onset_base;
+        input [12:0]   keep_base;
+        input [9:0]    aged_long_limit;
+        input [10:0]   aged_near_limit;
+        input          aged_onset;
+        input          aged_keep;
+        reg   [10:0]   age;
+        reg   [12:0]   onset_tick, period, long_sum, long_carry, near_sum, near_carry;
+        reg   [13:0]   long_wide, near_wide;
+        reg   [12:0]   long_diff, near_diff, onset_diff, keep_diff;
+        reg            wrap, long_set, near_set, onset_set, keep_clear, aged_long;
+        begin
+            age        = {1'b0, tick} - {1'b0, region[19:10]};
+            wrap       = age[10];
+            onset_tick = ~{3'd0, region[19:10]};
+            period     = ~{3'd0, region[9:0]};
+            long_sum   = long_base ^ onset_tick ^ period;
+            long_carry = (long_base & onset_tick) | (long_base & period) | (onset_tick & period);
+            near_sum   = near_base ^ onset_tick ^ period;
+            near_carry = (near_base & onset_tick) | (near_base & period) | (onset_tick & period);
+            long_wide  = {long_sum, 1'b1} + {long_carry[11:0], 2'b11};
+            near_wide  = {near_sum, 1'b1} + {near_carry[11:0], 2'b11};
+            long_diff  = long_wide[13:1];
+            near_diff  = near_wide[13:1];
+            onset_diff = onset_base - {3'd0, region[19:10]};
+            keep_diff  = keep_base - {3'd0, region[19:10]};
+            long_set   = !long_diff[12]  || (wrap && long_diff[12:10] == 3'b111);
+            near_set   = !near_diff[12]  || (wrap && near_diff[12:10] == 3'b111);
+            onset_set  = !onset_diff[12] || (wrap && onset_diff[12:10] == 3'b111);
+            keep_clear = !keep_diff[12]  || (wrap && keep_diff[12:10] == 3'b111);
+            aged_long  = (region[9:0] <= aged_long_limit);
+            if (age[9])
+                interval_test = {1'b1, 10'd512, aged_long, !aged_long && ({1'b0, region[9:0]} <= aged_near_limit),
+                                 aged_onset, aged_keep};
+            else
+                interval_test = {1'b0, age[9:0], long_set, !long_set && near_set, onset_set, !keep_clear};
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // Tick-relative bases for the tests, so that each test is a single carry
+    // chain after one carry-save level: long is I - P - tol - 1 >= 0, near is
+    // I - P + tol >= 0, onset is I - tmin >= 0 and keep is I - pmax - 1 < 0,
+    // with I = t - T0 plus 1024 when t - T0 wraps.
+    wire [3:0]  next_tol  = load_update_cfg ? cfg_tol_in  : fl_tol;
+    wire [9:0]  next_tmin = load_update_cfg ? cfg_tmin_in : fl_tmin;
+    wire [9:0]  next_pmax = load_update_cfg ? cfg_pmax_in : fl_pmax;
+    reg  [12:0] d_long_base, d_near_base, d_onset_base, d_keep_base;
+    reg  [9:0]  d_aged_long_limit;
+    reg  [10:0] d_aged_near_limit;
+    reg         d_aged_onset, d_aged_keep;
+    always @(posedge clk) begin
+        d_long_base       <= {3'd0, c_tick} - {9'd0, next_tol} - 13'd1;
+        d_near_base       <= {3'd0, c_tick} + {9'd0, next_tol};
+        d_onset_base      <= {3'd0, c_tick} - {3'd0, next_tmin};
+        d_keep_base       <= {3'd0, c_tick} - {3'd0, next_pmax} - 13'd1;
+        d_aged_long_limit <= 10'd511 - {6'd0, next_tol};
+        d_aged_near_limit <= 11'd512 + {7'd0, next_tol};
+        d_aged_onset      <= (next_tmin <= 10'd512);
+        d_aged_keep       <= (next_pmax >= 10'd512);
+    end
+
+    wire [14:0] test_bypass = interval_test(e_state[28:9], d_tick, d_long_base, d_near_base, d_onset_base,
+        d_keep_base, d_aged_long_limit, d_aged_near_limit, d_aged_onset, d_aged_keep);
+    wire [14:0] test_base   = interval_test(d_base[28:9], d_tick, d_long_base, d_near_base, d_onset_base,
+        d_keep_base, d_aged_long_limit, d_aged_near_limit, d_aged_onset, d_aged_keep);
+    wire [14:0] test        = d_same ? test_bypass : test_base;
+
+    wire [SW-1:0] state = d_same ? e_state : d_base;
+    wire [9:0] onset_tick = state[28:19];
+    wire [9:0] period     = state[18:9];
+    wire [5:0] place      = state[8:3];
+    wire [2:0] count      = state[2:0];
+
+    wire       aged       = test[14];
+    wire [9:0] interval   = test[13:4];
+    wire       is_long    = test[3];
+    wire       is_near    = test[2];
+    wire       is_onset   = test[1];
+    wire       is_keep    = test[0];
+    wire [9:0] aged_tick  = aged ? (d_tick ^ 10'h200) : onset_tick;
+    wire [2:0] aged_count = aged ? 3'd0 : count;
+
+    // The decision is folded into two terms: a moved onset (rules 1 and 2)
+    // and a match (rule 1). Near already excludes long.
+    wire place_match = (d_place == place);
+    wire no_period   = (period == 10'd0);
+    wire onset       = !d_scrub && d_pol && is_onset;
+    wire moved       = onset && (no_period || is_long || (place_match && is_near));
+    wire matched     = onset && !no_period && place_match && is_near;
+    wire [2:0] count_up = (aged_count == 3'd7) ? 3'd7 : aged_count + 3'd1;
+
+    wire [SW-1:0] next_state = {
+        moved ? d_tick : aged_tick,
+        moved ? ((matched || is_keep) ? interval : 10'd0) : period,
+        moved ? d_place : place,
+        matched ? count_up : (moved ? 3'd0 : aged_count)};
+
+    wire d_event = d_valid && (d_kind == EVENT) && d_op;
+
+    // ------------------------------------------------------------------------
+    // Stage E: write back and lock decision
+    // ------------------------------------------------------------------------
+    reg  [1:0]  e_kind;
+    reg  [19:0] e_time;
+    reg  [8:0]  e_x;
+    reg  [7:0]  e_y;
+    reg         e_pol, e_commit;
+    wire        e_valid, e_event;
+
+    tmr_reg #(.W(3)) u_e_flags (.clk(clk), .rst(rst), .en(1'b1),
+        .d({d_valid, d_event, d_op}), .q({e_valid, e_event, e_op}));
+
+    always @(posedge clk) begin
+        e_kind   <= d_kind;
+        e_time   <= d_time;
+        e_x      <= d_x;
+        e_y      <= d_y;
+        e_pol    <= d_pol;
+        e_commit <= d_commit;
+        e_block  <= d_block;
+        e_addr   <= d_addr;
+        e_state  <= next_state;
+    end
+
+    assign load_lock_cfg = e_valid && (e_kind == TIME) && e_commit;
+
+    wire drop = e_event && fl_en && (e_state[2:0] >= fl_k);
+
+    // ------------------------------------------------------------------------
+    // Output
+    // ------------------------------------------------------------------------
+    reg  [1:0]  f_kind;
+    reg  [19:0] f_time;
+    reg  [8:0]  f_x;
+    reg  [7:0]  f_y;
+    reg         f_pol, f_commit;
+    wire        f_out, f_drop;
+
+    tmr_reg #(.W(2)) u_f_flags (.clk(clk), .rst(rst), .en(1'b1),
+        .d({e_valid && !drop, drop}), .q({f_out, f_drop}));
+
+    always @(posedge clk) begin
+        f_kind   <= e_kind;
+        f_time   <= e_time;
+        f_x      <= e_x;
+        f_y      <= e_y;
+        f_pol    <= e_pol;
+        f_commit <= e_commit;
+    end
+
+    assign out_valid        = f_out;
+    assign out_kind         = f_kind;
+    assign out_time         = f_time;
+    assign out_x            = f_x;
+    assign out_y            = f_y;
+    assign out_pol          = f_pol;
+    assign out_commit       = f_commit;
+    assign cnt_drop_flicker = f_drop;
+
+    // ------------------------------------------------------------------------
+    // Clear on reset and JOIN
+    // ------------------------------------------------------------------------
+    // The clear starts once the JOIN reaches the write stage, when every
+    // earlier table access has been written and none follows it.
+    wire e_join = e_valid && (e_kind == JOIN);
+    wire clear_last = clear_active && (clear_addr == LAST_ADDR);
+
+    tmr_reg #(.W(1), .INIT(1)) u_clear_active (.clk(clk), .rst(rst), .en(e_join || clear_last),
+        .d(e_join), .q(clear_active));
+    tmr_reg #(.W(9)) u_clear_addr (.clk(clk), .rst(rst), .en(e_join || clear_active),
+        .d(e_join ? 9'd0 : clear_addr + 9'd1), .q(clear_addr));
+    tmr_reg #(.W(10)) u_clear_tick (.clk(clk), .rst(rst), .en(e_join), .d(e_time[14:5]), .q(clear_tick));
+    tmr_reg #(.W(1)) u_join_pending (.clk(clk), .rst(rst), .en(in_join || e_join),
+        .d(in_join), .q(join_pending));
+
+    wire unused = &{1'b0, cfg[11:0], cfg[102:40]};
+endmodule

@@ -1,0 +1,283 @@
+// ============================================================================
+// rate.v
+// Sustained and peak token-bucket rate controller
+// ============================================================================
+
+/* verilator lint_off UNUSEDPARAM */
+module rate #(
+    parameter HEAD = 0
+) (
+/* verilator lint_on UNUSEDPARAM */
+    input  wire         clk,
+    input  wire [2:0]   rst,
+
+    input  wire         in_valid,
+    input  wire [1:0]   in_kind,
+    input  wire [19:0]  in_time,
+    input  wire [8:0]   in_x,
+    input  wire [7:0]   in_y,
+    input  wire         in_pol,
+    input  wire         in_commit,
+
+    input  wire [102:0] cfg,
+
+    output wire         out_valid,
+    output reg  [1:0]   out_kind,
+    output reg  [19:0]  out_time,
+    output reg  [8:0]   out_x,
+    output reg  [7:0]   out_y,
+    output reg          out_pol,
+    output reg          out_commit,
+
+    output wire         cnt_drop_budget
+);
+    localparam [1:0] EVENT = 2'd0;
+    localparam [1:0] TIME  = 2'd1;
+    localparam [1:0] JOIN  = 2'd3;
+
+    localparam [10:0] R_MAX  = 11'd1152;
+    localparam [10:0] P_MAX  = 11'd1984;
+    localparam [19:0] D_MAX  = 20'd600000;
+    localparam [10:0] DP_MAX = 11'd1024;
+
+    // ------------------------------------------------------------------------
+    // Clamped settings from the bus
+    // ------------------------------------------------------------------------
+    wire [15:0] cfg_r  = cfg[55:40];
+    wire [19:0] cfg_d  = cfg[75:56];
+    wire [15:0] cfg_p  = cfg[91:76];
+    wire [10:0] cfg_dp = cfg[102:92];
+
+    wire [10:0] new_r  = (cfg_r > {5'd0, R_MAX}) ? R_MAX : cfg_r[10:0];
+    wire [10:0] new_p  = (cfg_p > {5'd0, P_MAX}) ? P_MAX : cfg_p[10:0];
+    wire [19:0] new_d  = (cfg_d > D_MAX)  ? D_MAX  : cfg_d;
+    wire [10:0] new_dp = (cfg_dp > DP_MAX) ? DP_MAX : cfg_dp;
+
+    // ------------------------------------------------------------------------
+    // Stage 1: elapsed time
+    // ------------------------------------------------------------------------
+    reg  [1:0]  s1_kind;
+    reg  [19:0] s1_time;
+    reg  [8:0]  s1_x;
+    reg  [7:0]  s1_y;
+    reg         s1_pol, s1_commit;
+    wire        s1_valid;
+    wire [19:0] t_ref;
+
+    tmr_reg #(.W(1)) u_s1_valid (.clk(clk), .rst(rst), .en(1'b1), .d(in_valid), .q(s1_valid));
+    always @(posedge clk) begin
+        s1_kind   <= in_kind;
+        s1_time   <= in_time;
+        s1_x      <= in_x;
+        s1_y      <= in_y;
+        s1_pol    <= in_pol;
+        s1_commit <= in_commit;
+    end
+
+    tmr_reg #(.W(20)) u_t_ref (.clk(clk), .rst(rst), .en(s1_valid), .d(s1_time), .q(t_ref));
+
+    wire [19:0] elapsed = s1_time - t_ref;
+    wire [6:0]  s1_dt   = (s1_kind == JOIN) ? 7'd0 : (elapsed > 20'd127) ? 7'd127 : elapsed[6:0];
+
+    // ------------------------------------------------------------------------
+    // Stage 2: partial products of rate and dt
+    // ------------------------------------------------------------------------
+    reg  [1:0]  s2_kind;
+    reg  [19:0] s2_time;
+    reg  [8:0]  s2_x;
+    reg  [7:0]  s2_y;
+    reg         s2_pol, s2_commit;
+    reg  [6:0]  s2_dt;
+    wire        s2_valid;
+
+    tmr_reg #(.W(1)) u_s2_valid (.clk(clk), .rst(rst), .en(1'b1), .d(s1_valid), .q(s2_valid));
+    always @(posedge clk) begin
+        s2_kind   <= s1_kind;
+        s2_time   <= s1_time;
+        s2_x      <= s1_x;
+        s2_y      <= s1_y;
+        s2_pol    <= s1_pol;
+        s2_commit <= s1_commit;
+        s2_dt     <= s1_dt;
+    end
+
+    // Rates switch after the commit token has taken its own refill at the old rate.
+    wire        s2_load = s2_valid && (s2_kind == TIME) && s2_commit;
+    wire [10:0] rate_r, rate_p;
+    tmr_reg #(.W(22), .INIT({11'd1152, 11'd1984})) u_rates (.clk(clk), .rst(rst), .en(s2_load),
+        .d({new_r, new_p}), .q({rate_r, rate_p}));
+
+    // shift-and-add, kept out of the DSP blocks
+    function [17:0] product_low;
+        input [10:0] rate_value;
+        input [3:0]  dt;
+        begin
+            product_low = (dt[0] ? {7'd0, rate_value}       : 18'd0)
+                        + (dt[1] ? {6'd0, rate_value, 1'b0} : 18'd0)
+                        + (dt[2] ? {5'd0, rate_value, 2'd0} : 18'd0)
+                        + (dt[3] ? {4'd0, rate_value, 3'd0} : 18'd0);
+        end
+    endfunction
+
+    function [17:0] product_high;
+        input [10:0] rate_value;
+        input [2:0]  dt;
+        begin
+            product_high = (dt[0] ? {3'd0, rate_value, 4'd0} : 18'd0)
+                         + (dt[1] ? {2'd0, rate_value, 5'd0} : 18'd0)
+                         + (dt[2] ? {1'd0, rate_value, 6'd0} : 18'd0);
+        end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Stage 3: refill amounts
+    // ------------------------------------------------------------------------
+    reg  [1:0]  s3_kind;
+    reg  [19:0] s3_time;
+    reg  [8:0]  s3_x;
+    reg  [7:0]  s3_y;
+    reg         s3_pol, s3_commit;
+    reg  [17:0] s3_r_low, s3_r_high, s3_p_low, s3_p_high;
+    wire        s3_valid;
+
+    tmr_reg #(.W(1)) u_s3_valid (.clk(clk), .rst(rst), .en(1'b1), .d(s2_valid), .q(s3_valid));
+    always @(posedge clk) begin
+        s3_kind   <= s2_kind;
+        s3_time   <= s2_time;
+        s3_x      <= s2_x;
+        s3_y      <= s2_y;
+        s3_pol    <= s2_pol;
+        s3_commit <= s2_commit;
+        s3_r_low  <= product_low(rate_r, s2_dt[3:0]);
+        s3_r_high <= product_high(rate_r, s2_dt[6:4]);
+        s3_p_low  <= product_low(rate_p, s2_dt[3:0]);
+        s3_p_high <= product_high(rate_p, s2_dt[6:4]);
+    end
+
+    // ------------------------------------------------------------------------
+    // Stage 4: depths and limits
+    // ------------------------------------------------------------------------
+    reg  [1:0]  s4_kind;
+    reg  [19:0] s4_time;
+    reg  [8:0]  s4_x;
+    reg  [7:0]  s4_y;
+    reg         s4_pol, s4_commit;
+    reg  [17:0] s4_add_s, s4_add_p;
+    wire        s4_valid;
+
+    tmr_reg #(.W(1)) u_s4_valid (.clk(clk), .rst(rst), .en(1'b1), .d(s3_valid), .q(s4_valid));
+    always @(posedge clk) begin
+        s4_kind   <= s3_kind;
+        s4_time   <= s3_time;
+        s4_x      <= s3_x;
+        s4_y      <= s3_y;
+        s4_pol    <= s3_pol;
+        s4_commit <= s3_commit;
+        s4_add_s  <= s3_r_low + s3_r_high;
+        s4_add_p  <= s3_p_low + s3_p_high;
+    end
+
+    // The commit token clamps to the smaller of the old and new depths, which
+    // equals a refill clamp at the old depth followed by one at the new depth.
+    wire        s4_load = s4_valid && (s4_kind == TIME) && s4_commit;
+    wire [19:0] depth_s;
+    wire [10:0] depth_p;
+    tmr_reg #(.W(31), .INIT({20'd65536, 11'd1024})) u_depths (.clk(clk), .rst(rst), .en(s4_load),
+        .d({new_d, new_dp}), .q({depth_s, depth_p}));
+
+    wire [19:0] use_depth_s = (s4_load && new_d < depth_s) ? new_d : depth_s;
+    wire [10:0] use_depth_p = (s4_load && new_dp < depth_p) ? new_dp : depth_p;
+    wire [27:0] cap_s = {use_depth_s, 8'd0};
+    wire [18:0] cap_p = {use_depth_p, 8'd0};
+
+    // ------------------------------------------------------------------------
+    // Stage 5: bucket levels, the only recurrence
+    // ------------------------------------------------------------------------
+    reg  [1:0]  s5_kind;
+    reg  [19:0] s5_time;
+    reg  [8:0]  s5_x;
+    reg  [7:0]  s5_y;
+    reg         s5_pol, s5_commit;
+    reg  [17:0] s5_add_s, s5_add_p;
+    reg  [18:0] s5_take_s, s5_take_p;
+    reg  [28:0] s5_limit_s;
+    reg  [19:0] s5_limit_p;
+    reg  [27:0] s5_cap_s, s5_cap_take_s;
+    reg  [18:0] s5_cap_p, s5_cap_take_p;
+    reg         s5_cap_ok_s, s5_cap_ok_p;
+    reg  [8:0]  s5_need_s, s5_need_p;
+    reg         s5_free_s, s5_free_p;
+    wire        s5_valid;
+
+    tmr_reg #(.W(1)) u_s5_valid (.clk(clk), .rst(rst), .en(1'b1), .d(s4_valid), .q(s5_valid));
+    always @(posedge clk) begin
+        s5_kind       <= s4_kind;
+        s5_time       <= s4_time;
+        s5_x          <= s4_x;
+        s5_y          <= s4_y;
+        s5_pol        <= s4_pol;
+        s5_commit     <= s4_commit;
+        s5_add_s      <= s4_add_s;
+        s5_add_p      <= s4_add_p;
+        s5_take_s     <= {1'b0, s4_add_s} - 19'd256;
+        s5_take_p     <= {1'b0, s4_add_p} - 19'd256;
+        s5_limit_s    <= {1'b0, cap_s} - {11'd0, s4_add_s};
+        s5_limit_p    <= {1'b0, cap_p} - {2'd0, s4_add_p};
+        s5_cap_s      <= cap_s;
+        s5_cap_p      <= cap_p;
+        s5_cap_take_s <= cap_s - 28'd256;
+        s5_cap_take_p <= cap_p - 19'd256;
+        s5_cap_ok_s   <= (use_depth_s != 20'd0);
+        s5_cap_ok_p   <= (use_depth_p != 11'd0);
+        s5_need_s     <= 9'd256 - s4_add_s[8:0];
+        s5_need_p     <= 9'd256 - s4_add_p[8:0];
+        s5_free_s     <= (s4_add_s >= 18'd256);
+        s5_free_p     <= (s4_add_p >= 18'd256);
+    end
+
+    wire [27:0] level_s;
+    wire [18:0] level_p;
+
+    // level plus refill, with and without the 256 taken by a passing event
+    wire [27:0] sum_s      = level_s + {10'd0, s5_add_s};
+    wire [27:0] sum_take_s = level_s + {{9{s5_take_s[18]}}, s5_take_s};
+    wire [18:0] sum_p      = level_p + {1'b0, s5_add_p};
+    wire [18:0] sum_take_p = level_p + s5_take_p;
+
+    wire over_s = s5_limit_s[28] || ({1'b0, level_s} > s5_limit_s);
+    wire over_p = s5_limit_p[19] || ({1'b0, level_p} > s5_limit_p);
+
+    // level plus refill reaches one token, decided on the level alone
+    wire whole_s = s5_free_s || (level_s[27:8] != 20'd0) || ({1'b0, level_s[7:0]} >= s5_need_s);
+    wire whole_p = s5_free_p || (level_p[18:8] != 11'd0) || ({1'b0, level_p[7:0]} >= s5_need_p);
+
+    wire ok_s = over_s ? s5_cap_ok_s : whole_s;
+    wire ok_p = over_p ? s5_cap_ok_p : whole_p;
+
+    wire is_event = s5_valid && (s5_kind == EVENT);
+    wire pass     = is_event && ok_s && ok_p;
+    wire drop     = is_event && !pass;
+
+    wire [27:0] next_s = pass ? (over_s ? s5_cap_take_s : sum_take_s) : (over_s ? s5_cap_s : sum_s);
+    wire [18:0] next_p = pass ? (over_p ? s5_cap_take_p : sum_take_p) : (over_p ? s5_cap_p : sum_p);
+
+    tmr_reg #(.W(28), .INIT(28'd65536 << 8)) u_level_s (.clk(clk), .rst(rst), .en(s5_valid), .d(next_s), .q(level_s));
+    tmr_reg #(.W(19), .INIT(19'd1024 << 8))  u_level_p (.clk(clk), .rst(rst), .en(s5_valid), .d(next_p), .q(level_p));
+
+    // ------------------------------------------------------------------------
+    // Output
+    // ------------------------------------------------------------------------
+    tmr_reg #(.W(2)) u_out_flags (.clk(clk), .rst(rst), .en(1'b1), .d({s5_valid && !drop, drop}),
+        .q({out_valid, cnt_drop_budget}));
+
+    always @(posedge clk) begin
+        out_kind   <= s5_kind;
+        out_time   <= s5_time;
+        out_x      <= s5_x;
+        out_y      <= s5_y;
+        out_pol    <= s5_pol;
+        out_commit <= s5_commit;
+    end
+
+    wire unused = &{1'b0, cfg[39:0]};
+endmodule

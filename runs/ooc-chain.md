@@ -1,0 +1,114 @@
+<!-- ==========================================================================
+     ooc-chain.md
+     Out-of-context timing of the flicker, rate and coder units
+     ========================================================================== -->
+
+# Flicker detector, rate controller and coder, out-of-context timing
+
+All runs were made on 2026-12-20 on the working tree above commit 6a5d7d0,
+with yosys 0.69 (`synth_ecp5`) and nextpnr-ecp5 0.11.1 (`--85k --package
+CABGA756 --speed 8 --out-of-context --freq 120 --placer static`, default
+seed). Each unit was read with the shared primitives it uses and nothing
+else, for example:
+
+    yosys -p "read_verilog -Irtl/common rtl/coder/coder.v rtl/common/tmr.v \
+        rtl/common/secded.v rtl/common/sync.v rtl/common/afifo.v; \
+        synth_ecp5 -top coder -json build/chain/coder/coder.json"
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+        --json build/chain/coder/coder.json --freq 120 --placer static \
+        --report build/chain/coder/report.json
+
+The target is 120 MHz for the core clock. The coder also holds the read side
+of its packet FIFO on the hram clock, whose target is 133 MHz. The `--freq`
+option sets 120 MHz for both clocks, so the hram figure is checked against
+133 MHz by hand below.
+
+## 1. Result
+
+The table below gives the final figures. Cell counts are from the yosys
+statistics and clock figures from nextpnr.
+
+| Unit    | LUT4 | CCU2C | DPR16X4 | FF   | EBR | MULT | core clock         | hram clock |
+|---------|------|-------|---------|------|-----|------|--------------------|------------|
+| `flick` | 990  | 133   | 0       | 980  | 3   | 0    | 122.09 MHz, PASS   |            |
+| `rate`  | 906  | 246   | 0       | 927  | 0   | 0    | 131.72 MHz, PASS   |            |
+| `coder` | 3417 | 231   | 30      | 2789 | 6   | 0    | 121.51 MHz, PASS   | 121.36 MHz, FAIL at 133 MHz |
+
+The protected bits were counted in each netlist by the names of the three
+copies of every `tmr_reg`. Every instance has three equal copies: 83 bits in
+`flick`, 127 in `rate` and 388 in `coder`. The rate unit's products of
+rate and dt are shift-and-add adders, and no unit uses a multiplier block.
+
+The final critical paths are the update recurrence of the detector and the
+level recurrence of the rate controller, as intended.
+
+    flick: Source e_state_TRELLIS_FF_Q_21.Q ... setup e_state_TRELLIS_FF_Q_27.CE
+           2.59 ns logic, 5.60 ns routing
+    rate:  Source u_level_p.copy2[1] ... level recurrence
+           2.56 ns logic, 5.03 ns routing
+
+The coder's core path is its packet-control recurrence (the size test on
+the body length and the open and close decision). Its hram path lies inside
+the shared FIFO, from the EBR word through the decoder into the output
+queue.
+
+    coder, core: Source u_packet.copy1 ... u_packet.copy1, 2.41 ns logic, 5.82 ns routing
+    coder, hram: Source u_fifo.word_c ... u_fifo.queue, 2.03 ns logic, 6.21 ns routing
+
+## 2. Fixes
+
+Each unit failed its first run. The table below gives the figure of the run
+that followed each change, in run order.
+
+| Unit  | Change                                                              | core clock |
+|-------|---------------------------------------------------------------------|------------|
+| flick | First run                                                           | 101.49 MHz |
+| flick | Lock decision moved to the write stage, K and fl_en switch there    | 119.42 MHz |
+| flick | Interval tests run on both candidate states, bypass select after    | 114.77 MHz |
+| flick | Tests as single carry chains on tick-relative bases from stage C    | 116.75 MHz |
+| flick | Decision folded into a moved term and a match term                  | 122.09 MHz |
+| rate  | First run                                                           | 118.62 MHz |
+| rate  | Whole-token test on the level alone, against a precomputed need     | 131.72 MHz |
+| coder | First run (CRC as a nested loop)                                    | 88.09 MHz  |
+| coder | CRC next state as flat parities of 88 inputs                        | 87.09 MHz  |
+| coder | FIFO room test registered one state ahead, byte window as a shift   | 100.18 MHz |
+| coder | Room limit precomputed, assembled word left unprotected             | 112.59 MHz |
+| coder | Body-range test one stage early, decoder flags registered           | 122.85 MHz |
+| coder | Same source on the afifo with a registered read path                | 101.18 MHz |
+| coder | Delta compares as equalities, codes formed after the register       | 104.56 MHz |
+| coder | First code selected in the assembly stage, reset-loss sums added    | 74.99 MHz  |
+| coder | Reset-loss sums behind two register stages                          | 113.49 MHz |
+| coder | Deltas registered before the code choice, hram inputs registered    | 121.51 MHz |
+
+In the detector the one-cycle recurrence is the update of a region that the
+previous token also touched. Its first form had two carry chains in series
+(the age, then its compare with P + tol) followed by the lock decision.
+Moving the lock decision one stage later and turning every interval test
+into one chain on a base that does not depend on the region state removed
+one chain and three LUT levels. The aged case compares P against limits
+precomputed from tol.
+
+In the coder the long paths came from logic placed after status that is
+itself deep: the FIFO level (a Gray decode and a subtraction inside the
+FIFO), the SEC-DED decoders, and the packet decision in the control stage.
+Each was cut by a register or by precomputing the value a state earlier.
+The extra registers cost no throughput: a full packet is still copied in 47
+to 51 cycles, which the four packet slots absorb (Functional Specification,
+section 9.3).
+
+## 3. Not met or not checked
+
+The coder does not meet the 133 MHz target of the hram clock. The path is
+the shared FIFO's read side and needs a change there.
+
+The coder's 3,417 LUT4, 231 carry cells and 30 LUT-RAM cells exceed the
+3,000 LUTs of the requirement's estimate by about 14%. About 400 LUTs are the
+voters of 388 protected bits. The reset-loss sums added about 200 and the
+extra register stages of the last row about 120. The detector (990 + 133)
+and the rate controller (906 + 246) are well inside their estimates of
+3,500 and 1,500.
+
+The hram-clock figure of the coder is the read path of the shared `afifo`,
+from its EBR through the SEC-DED decoder into its output queue, with no
+logic of the coder on it. Timing of the whole chain in place, with the TMR
+regions of the floorplan, was not run here.
