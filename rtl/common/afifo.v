@@ -98,14 +98,15 @@ module afifo #(
     wire empty = (rgray == wgray_r);
 
     // The EBR output and a fabric copy of it are both registered ahead of the
-    // decoder, so a read is three cycles deep. Reads are issued only while the
-    // output queue has room for every word still in flight.
-    wire       valid_a, valid_c;
-    wire [2:0] out_count;
+    // decoder, and the decoded word is registered again, so a read is four
+    // cycles deep. Reads are issued only while the output queue has room for
+    // every word still in flight.
+    wire       valid_a, valid_c, valid_d;
+    wire [3:0] out_count;
     wire       r_up_int = !r_reset && r_peer_up;
     wire       pop      = r_up_int && (out_count != 0) && r_ready;
     wire       issue    = r_up_int && !empty &&
-                          ({1'b0, out_count} + valid_a + valid_c < 4'd4);
+                          (out_count + valid_a + valid_c + valid_d < 4'd8);
 
     wire [AW:0] rbin_ahead, rgray_ahead;
     wire [AW:0] rbin_ahead_next = rbin_ahead + 1'b1;
@@ -118,6 +119,7 @@ module afifo #(
 
     tmr_reg #(.W(1)) u_valid_a (.clk(rclk), .rst(r_rst), .en(1'b1), .d(issue & r_up_int),   .q(valid_a));
     tmr_reg #(.W(1)) u_valid_c (.clk(rclk), .rst(r_rst), .en(1'b1), .d(valid_a & r_up_int), .q(valid_c));
+    tmr_reg #(.W(1)) u_valid_d (.clk(rclk), .rst(r_rst), .en(1'b1), .d(valid_c & r_up_int), .q(valid_d));
 
     reg [CW-1:0] ram_q;
     reg [CW-1:0] word_c;
@@ -131,20 +133,24 @@ module afifo #(
     wire         corrected, uncorrectable;
     secded_dec #(.K(W)) u_dec (.word(word_c), .data(decoded), .corrected(corrected), .uncorrectable(uncorrectable));
 
+    reg [W+1:0] word_d;
+    always @(posedge rclk)
+        word_d <= {uncorrectable, corrected, decoded};
+
     // ------------------------------------------------------------------------
     // Output queue
     // ------------------------------------------------------------------------
-    wire       push = valid_c && r_up_int;
-    wire [1:0] head, tail;
-    tmr_reg #(.W(3)) u_count (.clk(rclk), .rst(r_rst), .en(1'b1),
-                              .d(r_up_int ? out_count + push - pop : 3'd0), .q(out_count));
-    tmr_reg #(.W(2)) u_head  (.clk(rclk), .rst(r_rst), .en(1'b1), .d(r_up_int ? head + pop  : 2'd0), .q(head));
-    tmr_reg #(.W(2)) u_tail  (.clk(rclk), .rst(r_rst), .en(1'b1), .d(r_up_int ? tail + push : 2'd0), .q(tail));
+    wire       push = valid_d && r_up_int;
+    wire [2:0] head, tail;
+    tmr_reg #(.W(4)) u_count (.clk(rclk), .rst(r_rst), .en(1'b1),
+                              .d(r_up_int ? out_count + push - pop : 4'd0), .q(out_count));
+    tmr_reg #(.W(3)) u_head  (.clk(rclk), .rst(r_rst), .en(1'b1), .d(r_up_int ? head + pop  : 3'd0), .q(head));
+    tmr_reg #(.W(3)) u_tail  (.clk(rclk), .rst(r_rst), .en(1'b1), .d(r_up_int ? tail + push : 3'd0), .q(tail));
 
-    reg [W+1:0] queue [0:3];
+    reg [W+1:0] queue [0:7];
     always @(posedge rclk)
         if (push)
-            queue[tail] <= {uncorrectable, corrected, decoded};
+            queue[tail] <= word_d;
 
     wire [W+1:0] front = queue[head];
 
