@@ -52,11 +52,12 @@ pack: $(BUILD)/synth/top.json
 pnr: $(BUILD)/synth/top.json
 	mkdir -p $(BUILD)/pnr-$(SEED)
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $(SEED) \
-	    --placer static --pre-place flow/floorplan.py \
+	    --placer static --router router2 --pre-place flow/floorplan.py \
 	    --textcfg $(BUILD)/pnr-$(SEED)/top.config \
+	    --write $(BUILD)/pnr-$(SEED)/placed.json \
 	    --report $(BUILD)/pnr-$(SEED)/report.json \
-	    --placed-svg $(BUILD)/pnr-$(SEED)/placed.svg \
 	    --log $(BUILD)/pnr-$(SEED)/nextpnr.log || true
+	python3 flow/placement_png.py $(BUILD)/pnr-$(SEED)/placed.json $(BUILD)/pnr-$(SEED)/placement.png
 	python3 flow/timing_summary.py $(BUILD)/pnr-$(SEED)
 
 bitstream: pnr
