@@ -58,6 +58,8 @@ pnr: $(BUILD)/synth/top.json
 	    --report $(BUILD)/pnr-$(SEED)/report.json \
 	    --log $(BUILD)/pnr-$(SEED)/nextpnr.log || true
 	python3 flow/placement_png.py $(BUILD)/pnr-$(SEED)/placed.json $(BUILD)/pnr-$(SEED)/placement.png
+	python3 flow/check_regions.py $(BUILD)/pnr-$(SEED)/placed.json constraints/regions.json \
+	    | tee $(BUILD)/pnr-$(SEED)/regions.txt
 	python3 flow/timing_summary.py $(BUILD)/pnr-$(SEED)
 
 bitstream: pnr

@@ -39,9 +39,12 @@ def main():
         if cell["type"] != "TRELLIS_FF":
             continue
         for name, index in names[cell["connections"]["Q"][0]]:
-            m = re.match(r"^(.*)\.copy([012])$", name)
-            if m:
-                copies[(m.group(1), index)].add(cell_name)
+            for pattern in (r"^(.*)\.copy([012])()$",
+                            r"^(.*)\.g_copy\[([012])\](\.chain)$",
+                            r"^(.*)\.u_s([012])(\.meta|\.stable)$"):
+                m = re.match(pattern, name)
+                if m:
+                    copies[(m.group(1) + m.group(3), index)].add(cell_name)
     # three distinct flip-flops per protected bit; merged copies share one cell
     short = [k for k, v in copies.items() if len(v) != 3]
 
