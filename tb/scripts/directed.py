@@ -1,0 +1,195 @@
+#!/usr/bin/env python3
+# ============================================================================
+# directed.py
+# Directed unit token vectors for the filter and flicker hazards
+# ============================================================================
+
+"""Usage: directed.py <name> <folder>
+
+Writes the unit files of one directed case (filt, flick, rate and coder
+token vectors, cfg and errors.cmds for head a) with the expected outputs
+from the model. Names: dr4 (double-bit error with back-to-back neighbours
+and W = 1 across a tick boundary), dr5 (dense bursts at one event per cycle
+for read and write collisions), dr10 (r,r, r,s,r and r,s,t,r on flicker
+regions).
+"""
+
+import os
+import random
+import sys
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
+
+from espmodel import regs                      # noqa: E402
+from espmodel.chain import run_head            # noqa: E402
+from espmodel.rx import EVENT, TIME, JOIN      # noqa: E402
+
+
+class Stream:
+    def __init__(self, start):
+        self.tokens = [(JOIN, start, 0, 0, 0, -1)]
+        self.time = start
+        self.last_time_word = start
+        self.commits = {}
+        self.errors = []
+        self.events = 0
+
+    def advance(self, time):
+        # time words at least every 64 us, as the sensor sends them
+        while time - self.last_time_word > 50:
+            self.last_time_word += 50
+            self.tokens.append((TIME, self.last_time_word, 0, 0, 0, -1))
+        self.time = max(self.time, time)
+
+    def tick_word(self, time, config=None):
+        self.advance(time)
+        self.last_time_word = time
+        if config is not None:
+            self.commits[len(self.tokens)] = config
+        self.tokens.append((TIME, time, 0, 0, 0, -1))
+
+    def event(self, time, x, y, pol=1):
+        self.advance(time)
+        self.tokens.append((EVENT, time, x, y, pol, self.events))
+        self.events += 1
+
+    def error(self, x, group):
+        """Double-bit error in the word before the next token."""
+        self.errors.append((len(self.tokens), x, group))
+
+
+def dr4():
+    s = Stream(1000)
+
+    # fill a neighbourhood, then break its middle word
+    for dy in range(-1, 2):
+        for dx in range(-1, 2):
+            s.event(1010, 100 + dx, 31 + dy, 1)
+    s.tick_word(1040)
+    s.error(100, 10)
+
+    # back-to-back neighbours read the broken word before its write-back lands
+    s.event(1041, 100, 31, 1)
+    s.event(1041, 101, 31, 0)
+    s.event(1041, 100, 32, 1)
+    s.event(1041, 99, 30, 1)
+    s.event(1041, 100, 30, 0)
+    s.event(1060, 101, 32, 1)
+    s.event(1200, 100, 31, 1)
+
+    # a second error hit twice in flight
+    s.tick_word(1300)
+    s.error(200, 50)
+    s.event(1301, 200, 151, 1)
+    s.event(1301, 201, 150, 1)
+    s.event(1301, 199, 152, 0)
+
+    # W = 1: only a neighbour in the same 32 us tick is fresh
+    w1 = regs.with_fields(regs.DEFAULT, W=1)
+    s.tick_word(1400, w1)
+    for base in range(1503, 1503 + 32 * 12, 32):
+        tick_end = (base // 32) * 32 + 31
+        s.event(tick_end, 50, 50, 1)
+        s.event(tick_end + 1, 51, 50, 1)
+        s.event(tick_end + 1, 52, 50, 1)
+        s.event(tick_end + 1, 51, 51, 0)
+        s.event(tick_end + 2, 50, 51, 1)
+    s.tick_word(2000)
+    return s
+
+
+def dr5():
+    rng = random.Random(5)
+    s = Stream(4000)
+    time = 4001
+    # dense patches where each event's word meets its predecessors' writes
+    for patch, (x0, y0) in enumerate(((10, 10), (160, 120), (314, 234), (0, 0), (200, 3))):
+        for _ in range(1500):
+            x = min(319, x0 + rng.randrange(6))
+            y = min(239, y0 + rng.randrange(6))
+            s.event(time, x, y, rng.randrange(2))
+            if rng.random() < 0.2:
+                time += 1
+        time += 200
+    # the same column stack, one event per cycle down a 3-row word
+    for repeat in range(200):
+        for y in range(60, 66):
+            s.event(time, 77, y, repeat & 1)
+        time += 1
+    s.tick_word(time + 100)
+    return s
+
+
+def dr10():
+    s = Stream(20000)
+    # region r (8,1) at place (2,2); s in the same EBR block, t in another
+    r = (8 * 8 + 2, 1 * 8 + 2)
+    r2 = (8 * 8 + 2, 1 * 8 + 3)
+    s_pos = (20 * 8 + 4, 4 * 8 + 4)
+    t_pos = (30 * 8 + 1, 2 * 8 + 6)
+    r_b = (12 * 8 + 5, 7 * 8 + 5)
+    r_b2 = (12 * 8 + 6, 7 * 8 + 5)
+    r_c = (33 * 8 + 3, 20 * 8 + 2)
+    for onset in range(12):
+        time = 20100 + onset * 640
+        # neighbours first so that every listed event passes the filter
+        for x, y in (r, s_pos, t_pos, r_b):
+            s.event(time, x + 1, y + 1, 0)
+        s.event(time, *r, 1)
+        s.event(time, *s_pos, 1)
+        s.event(time, *r2, 1)
+        s.event(time + 1, *r_b, 1)
+        s.event(time + 1, *s_pos, 0)
+        s.event(time + 1, *t_pos, 1)
+        s.event(time + 1, *r_b2, 0)
+        # r,r at the next onset of a third region
+        s.event(time + 2, r_c[0] + 1, r_c[1] + 1, 0)
+        s.event(time + 2, *r_c, 1)
+        s.event(time + 2, r_c[0] + 1, r_c[1], 1)
+        # a later off event while locked
+        s.event(time + 300, r[0] + 1, r[1], 0)
+    s.tick_word(20100 + 12 * 640 + 100)
+    return s
+
+
+CASES = {"dr4": dr4, "dr5": dr5, "dr10": dr10}
+
+
+def lines(tokens):
+    return [f"{k} {t} {x} {y} {p} {c}" for k, t, x, y, p, c in tokens]
+
+
+def write(path, rows):
+    with open(path, "w") as handle:
+        for row in rows:
+            handle.write(row + "\n")
+
+
+def main(argv):
+    if len(argv) != 3 or argv[1] not in CASES:
+        print(__doc__.strip())
+        return 2
+    stream = CASES[argv[1]]()
+    folder = argv[2]
+    os.makedirs(folder, exist_ok=True)
+    result = run_head(0, stream.tokens, stream.commits, stream.errors)
+    write(os.path.join(folder, "filt_in_a.tok"), lines(result.filt_in))
+    write(os.path.join(folder, "filt_out_a.tok"), lines(result.filt_out))
+    write(os.path.join(folder, "flick_in_a.tok"), lines(result.filt_out))
+    write(os.path.join(folder, "flick_out_a.tok"), lines(result.flick_out))
+    write(os.path.join(folder, "rate_in_a.tok"), lines(result.flick_out))
+    write(os.path.join(folder, "rate_out_a.tok"), lines(result.rate_out))
+    write(os.path.join(folder, "coder_in_a.tok"), lines(result.rate_out))
+    write(os.path.join(folder, "coder_out_a.packets"), [p.hex() for p in result.packets])
+    write(os.path.join(folder, "cfg_a.txt"), [c.line() for c in result.configs])
+    write(os.path.join(folder, "errors.cmds"), [f"0 {x} {g} {i}" for i, x, g in stream.errors])
+    counters = result.counters
+    print(f"{argv[1]}: {len(result.filt_in)} tokens, {counters['ACCEPTED']} events, "
+          f"{counters['DROP_FILTER']} filter drops, {counters['DROP_FLICKER']} flicker drops, "
+          f"{len(stream.errors)} injected errors")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv))

@@ -1,0 +1,467 @@
+#!/usr/bin/env python3
+# ============================================================================
+# run_tests.py
+# Build and run the unit or top-level testbenches
+# ============================================================================
+
+"""Usage: run_tests.py unit|top [--build DIR] [--only NAME] [--jobs N] [--fault]
+
+Every test prints one PASS or FAIL line, and the last line is
+"N passed, N failed". The exit status is 1 when anything failed, including a
+build, a missing file or a time-out. --fault runs each check once on a bad
+input instead (a corrupted expected file or an inverted expectation), and
+then every test must FAIL.
+"""
+
+import argparse
+import concurrent.futures
+import glob
+import os
+import shutil
+import subprocess
+import sys
+import time
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+TB = os.path.join(ROOT, "tb")
+RTL = os.path.join(ROOT, "rtl")
+CHECK = [sys.executable, os.path.join(TB, "scripts", "check_stream.py")]
+DIRECTED = [sys.executable, os.path.join(TB, "scripts", "directed.py")]
+
+VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
+             "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
+             "--x-assign", "unique", "--x-initial", "unique",
+             "-I" + os.path.join(RTL, "common"), "-I" + os.path.join(TB, "unit")]
+
+COMMON = sorted(glob.glob(os.path.join(RTL, "common", "*.v")))
+PRIMS = os.path.join(TB, "prims", "ecp5_prims.v")
+MODELS = [os.path.join(TB, "models", f) for f in
+          ("sensor_ser.sv", "hyperram.sv", "uplink_drv.sv", "downlink_cap.sv")]
+
+# ----------------------------------------------------------------------------
+# Test tables
+# ----------------------------------------------------------------------------
+UNIT_CASES = ["basic", "bursts", "periodic", "regwrite", "rejoin", "badwords"]
+TOKEN_UNITS = ["filt", "flick", "rate"]
+
+# name, directed case, units it checks
+DIRECTED_TESTS = [
+    ("dr4", "dr4", ["filt"]),
+    ("dr5", "dr5", ["filt", "flick"]),
+    ("dr10", "dr10", ["flick", "rate", "coder"]),
+]
+
+# name, case, scene length in us (None keeps the case's own), plusargs,
+# latency limit in us (None for no check). Drift differs per head, and each
+# run uses its own copy of the case folder.
+HEAD_DRIFT = ["+ha_ppm=80", "+ha_wander_ppm=40", "+ha_wander_us=300",
+              "+hb_ppm=-120", "+hb_wander_ppm=60", "+hb_wander_us=170", "+ul_ppm=50"]
+TOP_TESTS = [
+    ("basic", "basic", 1500, [], 200),
+    ("badwords", "badwords", 2000, [], None),
+    ("periodic", "periodic", 1500, [], None),
+    ("dr1_rejoin", "rejoin", 3500, [], 200),
+    ("dr2_clock_stop", "clockstop", None, [], None),
+    ("dr3_resets", "resets", None, [], None),
+    ("dr4_ded", "ded", None, [], None),
+    ("dr5_dense", "bursts", 2000, [], None),
+    ("dr6_regwrite", "regwrite", 3200, ["+ul_ppm=-300"], None),
+    ("dr11_hram_flip", "basic", 800, ["+hram_flip_burst=3", "+hram_flip_byte=5",
+                                       "+hram_flip_bit=6"], None),
+    ("dr12_tckd_1ns", "basic", 600, ["+hram_tckd_ps=1000"], None),
+    ("dr12_tckd_4ns", "basic", 600, ["+hram_tckd_ps=4000"], None),
+    ("dr12_tckd_7ns", "basic", 600, ["+hram_tckd_ps=7000"], None),
+]
+
+
+# ----------------------------------------------------------------------------
+# Helpers
+# ----------------------------------------------------------------------------
+class Result:
+    """ran is False when the check itself never executed (build, missing file)."""
+
+    def __init__(self, name, ok, detail, command, ran=True):
+        self.name, self.ok, self.detail, self.command = name, ok, detail, command
+        self.ran = ran and bool(command)
+
+
+def run(command, log, cwd=None, timeout=1800):
+    with open(log, "w") as handle:
+        handle.write("$ " + " ".join(command) + "\n")
+        handle.flush()
+        try:
+            done = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=cwd,
+                                  timeout=timeout)
+            return done.returncode
+        except subprocess.TimeoutExpired:
+            handle.write(f"\ntime-out after {timeout} s\n")
+            return 124
+        except OSError as error:
+            handle.write(f"\n{error}\n")
+            return 127
+
+
+def tail(log, lines=3):
+    try:
+        with open(log) as handle:
+            text = [line.rstrip() for line in handle if line.strip()]
+    except OSError:
+        return "no log"
+    return " | ".join(text[-lines:])
+
+
+def build(build_dir, name, top, sources, extra=()):
+    """Verilate one testbench; returns (executable or None, log)."""
+    obj = os.path.join(build_dir, "obj", name)
+    log = os.path.join(build_dir, "logs", f"build_{name}.log")
+    missing = [s for s in sources if not os.path.exists(s)]
+    if missing:
+        with open(log, "w") as handle:
+            handle.write("missing sources: " + " ".join(missing) + "\n")
+        return None, log
+    command = VERILATOR + ["--top-module", top, "-Mdir", obj, "-j", "2"] + list(extra) + sources
+    if run(command, log) != 0:
+        return None, log
+    return os.path.join(obj, f"V{top}"), log
+
+
+def unit_sources(unit):
+    files = sorted(glob.glob(os.path.join(RTL, unit, "*.v")))
+    return files or [os.path.join(RTL, unit, f"{unit}.v")]
+
+
+def case_folder(build_dir, case, duration=None):
+    """Generate build/cases/<case> from tests/cases/<case>.json when stale."""
+    label = case if duration is None else f"{case}_{duration}us"
+    folder = os.path.join(os.path.dirname(build_dir), "cases", label)
+    source = os.path.join(ROOT, "tests", "cases", f"{case}.json")
+    stamp = os.path.join(folder, "case.json")
+    if not os.path.exists(source):
+        return None, f"missing {source}"
+    model_files = glob.glob(os.path.join(ROOT, "model", "espmodel", "*.py"))
+    newest = max([os.path.getmtime(source)] + [os.path.getmtime(f) for f in model_files])
+    if not os.path.exists(stamp) or os.path.getmtime(stamp) < newest:
+        log = os.path.join(build_dir, "logs", f"case_{label}.log")
+        command = [sys.executable, "-m", "espmodel.case", source, folder]
+        if duration is not None:
+            command += ["--duration", str(duration)]
+        code = run(command, log, cwd=os.path.join(ROOT, "model"))
+        if code != 0:
+            return None, f"case generation failed: {tail(log)}"
+    return folder, ""
+
+
+def corrupt(path):
+    """Damage an expected file: change one field of the middle record."""
+    with open(path) as handle:
+        rows = handle.read().splitlines()
+    body = [i for i, r in enumerate(rows) if r.strip() and not r.startswith("#")]
+    if not body:
+        rows.append("0 1 2 3 1 0")
+    else:
+        i = body[len(body) // 2]
+        fields = rows[i].split()
+        if len(fields) == 1:
+            text = fields[0]
+            rows[i] = text[:-2] + ("00" if text[-2:] != "00" else "ff")
+        else:
+            fields[1] = str(int(fields[1]) + 1)
+            rows[i] = " ".join(fields)
+    with open(path, "w") as handle:
+        handle.write("\n".join(rows) + "\n")
+
+
+# ----------------------------------------------------------------------------
+# Unit level
+# ----------------------------------------------------------------------------
+def token_run(exe, name, work, unit, head, expected_in, expected_out, cfg, errors, plusargs,
+              fault, build_dir):
+    log = os.path.join(build_dir, "logs", f"{name}.log")
+    actual = os.path.join(work, f"{unit}_rtl_{head}_{name}.tok")
+    if exe is None:
+        return Result(name, False, "build failed", "")
+    for path in (expected_in, expected_out, cfg):
+        if not os.path.exists(path):
+            return Result(name, False, f"missing {path}", "")
+    expected = expected_out
+    if fault:
+        expected = os.path.join(work, f"{unit}_bad_{head}_{name}.tok")
+        shutil.copy(expected_out, expected)
+        corrupt(expected)
+    command = [exe, f"+in={expected_in}", f"+cfg={cfg}", f"+out={actual}"] + plusargs
+    if errors and os.path.exists(errors):
+        head_index = "ab".index(head)
+        with open(errors) as handle:
+            due = [line for line in handle if line.split() and line.split()[0] == str(head_index)]
+        command.append(f"+errors={errors}")
+        if unit == "filt":
+            command.append(f"+expect_reports={len(due)}")
+    if run(command, log, timeout=900) != 0:
+        return Result(name, False, "simulation: " + tail(log), " ".join(command), ran=False)
+    check = CHECK + ["tok", expected, actual]
+    code = run(check, log + ".check")
+    return Result(name, code == 0, tail(log + ".check", 1), " ".join(command))
+
+
+def coder_run(exe, name, work, head, expected_in, expected_out, plusargs, fault, build_dir):
+    log = os.path.join(build_dir, "logs", f"{name}.log")
+    actual = os.path.join(work, f"coder_rtl_{head}_{name}.packets")
+    if exe is None:
+        return Result(name, False, "build failed", "")
+    for path in (expected_in, expected_out):
+        if not os.path.exists(path):
+            return Result(name, False, f"missing {path}", "")
+    expected = expected_out
+    if fault:
+        expected = os.path.join(work, f"coder_bad_{head}_{name}.packets")
+        shutil.copy(expected_out, expected)
+        corrupt(expected)
+    command = [exe, f"+in={expected_in}", f"+out={actual}"] + plusargs
+    if run(command, log, timeout=900) != 0:
+        return Result(name, False, "simulation: " + tail(log), " ".join(command), ran=False)
+    code = run(CHECK + ["packets", expected, actual], log + ".check")
+    return Result(name, code == 0, tail(log + ".check", 1), " ".join(command))
+
+
+def self_checking(exe, name, fault, build_dir):
+    log = os.path.join(build_dir, "logs", f"{name}.log")
+    if exe is None:
+        return Result(name, False, "build failed", "")
+    command = [exe] + (["+fault_check=1"] if fault else [])
+    code = run(command, log, timeout=600)
+    return Result(name, code == 0, tail(log, 2), " ".join(command))
+
+
+def unit_level(args):
+    build_dir = args.build
+    jobs = []
+    exes = {}
+
+    # builds
+    exes["secded"] = build(build_dir, "secded", "secded_tb",
+                           [os.path.join(TB, "unit", "secded_tb.sv"),
+                            os.path.join(RTL, "common", "secded.v")])
+    exes["afifo"] = build(build_dir, "afifo", "afifo_tb",
+                          [os.path.join(TB, "unit", "afifo_tb.sv")] + COMMON)
+    exes["prims"] = build(build_dir, "prims", "prims_tb",
+                          [PRIMS, os.path.join(TB, "models", "hyperram.sv"),
+                           os.path.join(TB, "unit", "prims_tb.sv")])
+    for unit in TOKEN_UNITS:
+        for head in (0, 1):
+            exes[f"{unit}{head}"] = build(build_dir, f"{unit}{head}", "tok_tb",
+                                          [os.path.join(TB, "unit", "tok_tb.sv")]
+                                          + unit_sources(unit) + COMMON,
+                                          [f"-DUNIT_{unit.upper()}", f"-GHEAD={head}"])
+    for head in (0, 1):
+        exes[f"coder{head}"] = build(build_dir, f"coder{head}", "coder_tb",
+                                     [os.path.join(TB, "unit", "coder_tb.sv")]
+                                     + unit_sources("coder") + COMMON, [f"-GHEAD={head}"])
+
+    results = []
+    for name in ("secded", "afifo", "prims"):
+        exe, log = exes[name]
+        if exe is None:
+            results.append(Result(name, False, "build failed: " + tail(log, 2), ""))
+        else:
+            jobs.append((self_checking, (exe, name, args.fault, build_dir)))
+
+    # model token vectors
+    for case in UNIT_CASES:
+        folder, problem = case_folder(build_dir, case)
+        work = os.path.join(build_dir, "unit", case)
+        os.makedirs(work, exist_ok=True)
+        for unit in TOKEN_UNITS + ["coder"]:
+            for head_index, head in enumerate("ab"):
+                for mode, plus in (("b2b", ["+collide=1"]),
+                                   ("gaps", ["+gap_pct=30", f"+seed={head_index + 7}",
+                                             "+ready_pct=25"]),
+                                   ("paced", ["+pace=90", "+collide=1"])):
+                    name = f"{unit}_{case}_{head}_{mode}"
+                    if folder is None:
+                        results.append(Result(name, False, problem, ""))
+                        continue
+                    exe, _ = exes[f"{unit}{head_index}"]
+                    if unit == "coder":
+                        jobs.append((coder_run, (exe, name, work, head,
+                                                 os.path.join(folder, f"coder_in_{head}.tok"),
+                                                 os.path.join(folder, f"coder_out_{head}.packets"),
+                                                 plus, args.fault, build_dir)))
+                    else:
+                        jobs.append((token_run, (exe, name, work, unit, head,
+                                                 os.path.join(folder, f"{unit}_in_{head}.tok"),
+                                                 os.path.join(folder, f"{unit}_out_{head}.tok"),
+                                                 os.path.join(folder, f"cfg_{head}.txt"),
+                                                 os.path.join(folder, "errors.cmds"),
+                                                 plus, args.fault, build_dir)))
+
+    # directed hazards
+    for name, case, units in DIRECTED_TESTS:
+        folder = os.path.join(build_dir, "directed", case)
+        log = os.path.join(build_dir, "logs", f"directed_{case}.log")
+        if run(DIRECTED + [case, folder], log) != 0:
+            results.append(Result(name, False, "vector generation: " + tail(log), ""))
+            continue
+        for unit in units:
+            test = f"{name}_{unit}"
+            if unit == "coder":
+                # paced at 90 cycles per us, as the core sees sensor time
+                jobs.append((coder_run, (exes["coder0"][0], test, folder, "a",
+                                         os.path.join(folder, "coder_in_a.tok"),
+                                         os.path.join(folder, "coder_out_a.packets"),
+                                         ["+pace=90"], args.fault, build_dir)))
+            else:
+                jobs.append((token_run, (exes[f"{unit}0"][0], test, folder, unit, "a",
+                                         os.path.join(folder, f"{unit}_in_a.tok"),
+                                         os.path.join(folder, f"{unit}_out_a.tok"),
+                                         os.path.join(folder, "cfg_a.txt"),
+                                         os.path.join(folder, "errors.cmds"),
+                                         ["+collide=1"], args.fault, build_dir)))
+    return results, jobs
+
+
+# ----------------------------------------------------------------------------
+# Top level
+# ----------------------------------------------------------------------------
+def top_run(exe, name, case, duration, plusargs, latency, fault, build_dir):
+    log = os.path.join(build_dir, "logs", f"top_{name}.log")
+    if exe is None:
+        return Result(name, False, "build failed", "")
+    folder, problem = case_folder(build_dir, case, duration)
+    if folder is None:
+        return Result(name, False, problem, "")
+    work = os.path.join(build_dir, "top", name)
+    if os.path.exists(work):
+        shutil.rmtree(work)
+    shutil.copytree(folder, work)
+    coverage = os.path.join(build_dir, "coverage", f"{name}.dat")
+    command = [exe, f"+case={work}", f"+verilator+coverage+file+{coverage}",
+               "+verilator+rand+reset+2", "+verilator+seed+7"] + HEAD_DRIFT + plusargs
+    for plusarg, path in (("ha_words", "head_a.words"), ("hb_words", "head_b.words"),
+                          ("ul_cmds", "uplink.cmds"), ("dl_bits", "downlink.bits"),
+                          ("ha_timemap", "head_a.timemap"), ("hb_timemap", "head_b.timemap")):
+        command.append(f"+{plusarg}={os.path.join(work, path)}")
+    started = time.time()
+    code = run(command, log, timeout=1200)
+    seconds = time.time() - started
+    try:
+        with open(os.path.join(work, "tb_status.txt")) as handle:
+            verdict = handle.read().split()
+    except OSError:
+        verdict = ["missing"]
+    if code == 0 and verdict[:1] != ["pass"]:
+        code = 1
+    if code != 0:
+        return Result(name, False, f"simulation ({seconds:.0f} s): " + tail(log), " ".join(command),
+                      ran=False)
+    if fault:
+        # the compare must notice a link record cut in half
+        bits = os.path.join(work, "downlink.bits")
+        with open(bits) as handle:
+            rows = handle.read().splitlines()
+        with open(bits, "w") as handle:
+            handle.write("\n".join(rows[: len(rows) // 2]) + "\n")
+    compare = [sys.executable, "-m", "espmodel.compare", work]
+    code = run(compare, log + ".compare", cwd=os.path.join(ROOT, "model"))
+    detail = f"{seconds:.0f} s, compare: " + tail(log + ".compare", 1)
+    if latency is not None:
+        script = os.path.join(TB, "scripts", "check_latency.py")
+        late = run([sys.executable, script, work, str(latency)], log + ".latency")
+        detail += ", " + tail(log + ".latency", 1)
+        code = code or late
+    return Result(name, code == 0, detail, " ".join(command))
+
+
+def top_level(args):
+    build_dir = args.build
+    rtl = sorted(glob.glob(os.path.join(RTL, "*", "*.v"))) + [os.path.join(RTL, "top.v")]
+    sources = [PRIMS] + MODELS + rtl + [os.path.join(TB, "top_tb.sv")]
+    exe, log = build(build_dir, "top", "top_tb", sources,
+                     ["--coverage-line", "-O3", "--x-assign", "fast", "--x-initial", "unique"])
+    os.makedirs(os.path.join(build_dir, "coverage"), exist_ok=True)
+    results = []
+    if exe is None:
+        results.append(Result("top build", False, tail(log, 4), ""))
+    jobs = [(top_run, (exe, name, case, duration, plus, latency, args.fault, build_dir))
+            for name, case, duration, plus, latency in TOP_TESTS]
+    return results, jobs
+
+
+def coverage_figure(build_dir):
+    data = sorted(glob.glob(os.path.join(build_dir, "coverage", "*.dat")))
+    if not data:
+        print("coverage: no data")
+        return
+    info = os.path.join(build_dir, "coverage", "merged.info")
+    log = os.path.join(build_dir, "logs", "coverage.log")
+    if run(["verilator_coverage", "--write-info", info] + data, log) != 0:
+        print("coverage: merge failed, " + tail(log))
+        return
+    hit = {}
+    current = None
+    with open(info) as handle:
+        for line in handle:
+            if line.startswith("SF:"):
+                current = os.path.abspath(line[3:].strip())
+            elif line.startswith("DA:") and current and current.startswith(RTL + os.sep):
+                number, count = line[3:].split(",")[:2]
+                key = (current, int(number))
+                hit[key] = hit.get(key, 0) + int(count)
+    if not hit:
+        print("coverage: no RTL lines")
+        return
+    covered = sum(1 for count in hit.values() if count > 0)
+    print(f"RTL line coverage: {covered}/{len(hit)} = {100.0 * covered / len(hit):.1f}% "
+          f"(target 90%)")
+    by_file = {}
+    for (path, _), count in hit.items():
+        total, done = by_file.get(path, (0, 0))
+        by_file[path] = (total + 1, done + (count > 0))
+    for path in sorted(by_file):
+        total, done = by_file[path]
+        print(f"  {os.path.relpath(path, ROOT):32s} {done:5d}/{total:<5d} {100.0 * done / total:5.1f}%")
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser(prog="run_tests.py")
+    parser.add_argument("level", choices=("unit", "top"))
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "verif"))
+    parser.add_argument("--only", default="")
+    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--fault", action="store_true")
+    args = parser.parse_args()
+    args.build = os.path.abspath(args.build)
+    for sub in ("logs", "obj", "unit", "top", "directed"):
+        os.makedirs(os.path.join(args.build, sub), exist_ok=True)
+    if args.level == "top":
+        for stale in glob.glob(os.path.join(args.build, "coverage", "*.dat")):
+            os.remove(stale)
+
+    results, jobs = (unit_level if args.level == "unit" else top_level)(args)
+    if args.only:
+        jobs = [j for j in jobs if args.only in j[1][1]]
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+        futures = [pool.submit(function, *arguments) for function, arguments in jobs]
+        for future in futures:
+            results.append(future.result())
+
+    passed = failed = 0
+    for result in results:
+        ok = (not result.ok and result.ran) if args.fault else result.ok
+        tag = "PASS" if result.ok else "FAIL"
+        note = ""
+        if args.fault:
+            note = " (fault seen)" if ok else " (FAULT MISSED)" if result.ran else " (did not run)"
+        print(f"{tag} {result.name}{note}: {result.detail}")
+        passed += ok
+        failed += not ok
+    if args.level == "top" and not args.fault:
+        coverage_figure(args.build)
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and (passed > 0) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

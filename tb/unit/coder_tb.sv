@@ -1,0 +1,181 @@
+// ============================================================================
+// coder_tb.sv
+// Coder testbench from tokens to packet bytes
+// ============================================================================
+
+// Tokens enter one per core cycle (or with random gaps). Packet FIFO words
+// are read on an unrelated hram clock with random ready and reassembled into
+// one line of hex bytes per packet. Plusargs: +in, +out, +gap_pct, +seed,
+// +ready_pct.
+
+`timescale 1ns / 1ps
+
+// Testbench code: processes update state in order, delays are computed at
+// run time and check expressions mix widths.
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off INITIALDLY */
+/* verilator lint_off PINCONNECTEMPTY */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off WIDTHTRUNC */
+/* verilator lint_off SYNCASYNCNET */
+
+module coder_tb #(
+    parameter HEAD = 0
+);
+    reg clk = 1'b0, hram_clk = 1'b0;
+    always #5.55 clk = ~clk;
+    always #5 hram_clk = ~hram_clk;
+
+    reg [2:0] rst = 3'b111, hram_rst = 3'b111;
+
+    string in_path, out_path;
+    int    gap_pct   = 0;
+    int    ready_pct = 100;
+    int    seed      = 1;
+    int    errors    = 0;
+
+`include "tok_load.svh"
+
+    // +pace=N spaces tokens by N cycles per us of sensor time, up to 5000
+    int pace = 0;
+    function automatic int pace_gap(input logic [19:0] earlier, input logic [19:0] later);
+        int cycles;
+        cycles = int'(20'(later - earlier)) * pace;
+        return (cycles > 5000) ? 5000 : cycles;
+    endfunction
+
+    reg         in_valid = 1'b0, in_pol = 1'b0, in_commit = 1'b0;
+    reg  [1:0]  in_kind  = 2'd0;
+    reg  [19:0] in_time  = 20'd0;
+    reg  [8:0]  in_x     = 9'd0;
+    reg  [7:0]  in_y     = 8'd0;
+
+    wire        cnt_coded, cnt_packets, commit_done;
+    wire [15:0] drop_full_add, drop_reset_add;
+    wire        pkt_valid, pkt_up;
+    reg         pkt_ready = 1'b0;
+    wire [60:0] pkt_data;
+    wire        err_valid;
+    wire [7:0]  err_ram;
+    wire [15:0] err_addr;
+    wire [1:0]  err_type;
+
+    coder #(.HEAD(HEAD)) dut (
+        .clk(clk), .rst(rst), .brst(rst),
+        .in_valid(in_valid), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
+        .in_pol(in_pol), .in_commit(in_commit),
+        .cnt_coded(cnt_coded), .cnt_packets(cnt_packets), .commit_done(commit_done),
+        .cnt_drop_full_add(drop_full_add), .cnt_drop_reset_add(drop_reset_add),
+        .hram_clk(hram_clk), .hram_rst(hram_rst),
+        .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_data(pkt_data), .pkt_up(pkt_up),
+        .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type));
+
+    // ------------------------------------------------------------------------
+    // Packet reassembly on the hram side
+    // ------------------------------------------------------------------------
+    int    out_fd;
+    int    packets = 0, coded = 0, closed = 0, commits_in = 0, commits_done = 0, drops = 0;
+    int    last_activity = 0, cycle = 0;
+    bit    open = 1'b0;
+    string line;
+
+    always @(posedge hram_clk) begin
+        cycle++;
+        if (pkt_valid && pkt_ready) begin
+            int count;
+            count = pkt_data[58:56] + 1;
+            if (pkt_data[60]) begin
+                if (open) begin
+                    errors++;
+                    $display("%t coder_tb: ERROR start flag inside an open packet", $realtime);
+                end
+                open = 1'b1;
+                line = "";
+            end else if (!open) begin
+                errors++;
+                $display("%t coder_tb: ERROR word outside a packet", $realtime);
+            end
+            if (count < 7 && !pkt_data[59]) begin
+                errors++;
+                $display("%t coder_tb: ERROR short word without end flag", $realtime);
+            end
+            for (int i = 0; i < count; i++)
+                line = {line, $sformatf("%02x", pkt_data[55 - 8 * i -: 8])};
+            if (pkt_data[59]) begin
+                $fwrite(out_fd, "%s\n", line);
+                open = 1'b0;
+                packets++;
+            end
+            last_activity = cycle;
+        end
+        pkt_ready <= ($urandom % 100) < ready_pct;
+    end
+
+    always @(posedge clk) begin
+        if (rst == 3'b000) begin
+            if (cnt_coded)   coded++;
+            if (cnt_packets) closed++;
+            if (commit_done) commits_done++;
+            drops += drop_full_add;
+        end
+    end
+
+    initial begin
+        if (!$value$plusargs("in=%s", in_path))   $fatal(1, "coder_tb: +in= missing");
+        if (!$value$plusargs("out=%s", out_path)) $fatal(1, "coder_tb: +out= missing");
+        void'($value$plusargs("gap_pct=%d", gap_pct));
+        void'($value$plusargs("pace=%d", pace));
+        void'($value$plusargs("ready_pct=%d", ready_pct));
+        void'($value$plusargs("seed=%d", seed));
+        void'($urandom(seed));
+        load_tokens(in_path);
+        out_fd = $fopen(out_path, "w");
+        if (out_fd == 0) $fatal(1, "coder_tb: cannot open %s", out_path);
+
+        #100;
+        rst      = 3'b000;
+        hram_rst = 3'b000;
+        wait (pkt_up);
+        repeat (4) @(negedge clk);
+
+        foreach (tokens[i]) begin
+            if (pace > 0 && i > 0)
+                repeat (pace_gap(tokens[i - 1].time_us, tokens[i].time_us)) @(negedge clk);
+            while (gap_pct > 0 && ($urandom % 100) < gap_pct)
+                @(negedge clk);
+            in_valid  = 1'b1;
+            in_kind   = tokens[i].kind;
+            in_time   = tokens[i].time_us;
+            in_x      = tokens[i].x;
+            in_y      = tokens[i].y;
+            in_pol    = tokens[i].pol;
+            in_commit = tokens[i].commit;
+            if (tokens[i].kind == 2'd1 && tokens[i].commit)
+                commits_in++;
+            @(negedge clk);
+            in_valid  = 1'b0;
+            in_commit = 1'b0;
+        end
+
+        last_activity = cycle;
+        while (cycle - last_activity < 3000)
+            @(negedge hram_clk);
+        $fclose(out_fd);
+        if (commits_done != commits_in) begin
+            errors++;
+            $display("coder_tb: ERROR %0d commits in, %0d done", commits_in, commits_done);
+        end
+        if (closed != packets + (drops != 0 ? 1 : 0) && drops == 0) begin
+            errors++;
+            $display("coder_tb: ERROR %0d packets closed, %0d delivered", closed, packets);
+        end
+        $display("coder_tb: %0d tokens, %0d events coded, %0d packets, %0d events dropped full",
+                 tokens.size(), coded, packets, drops);
+        if (errors != 0)
+            $fatal(1, "coder_tb: %0d errors", errors);
+        $finish;
+    end
+endmodule

@@ -1,0 +1,364 @@
+// ============================================================================
+// tok_tb.sv
+// Token-stream testbench for the filter, flicker and rate units
+// ============================================================================
+
+// Compiled once per unit with UNIT_FILT, UNIT_FLICK or UNIT_RATE. Plusargs:
+// +in, +cfg, +out (files), +head, +gap_pct (random idle cycles between
+// tokens), +seed, +join_gap (idle cycles after a JOIN for units behind the
+// filter), +collide (corrupt an EBR read that meets a write) and
+// +expect_reports (RAM error reports due, one per injected double-bit error).
+
+`timescale 1ns / 1ps
+
+// Testbench code: processes update state in order, delays are computed at
+// run time and check expressions mix widths.
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off INITIALDLY */
+/* verilator lint_off PINCONNECTEMPTY */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off WIDTHTRUNC */
+/* verilator lint_off SYNCASYNCNET */
+
+module tok_tb #(
+    parameter HEAD = 0
+);
+    // ------------------------------------------------------------------------
+    // Clock, reset, settings
+    // ------------------------------------------------------------------------
+    reg        clk = 1'b0;
+    reg  [2:0] rst = 3'b111;
+    always #5 clk = ~clk;
+
+    string in_path, cfg_path, out_path;
+    int    gap_pct  = 0;
+    int    seed     = 1;
+    int    join_gap = 520;
+    int    collide  = 0;
+    string errors_path;
+    int    error_x [$], error_group [$], error_token [$];
+    int    expect_reports = 0;
+    int    errors   = 0;
+
+    // ------------------------------------------------------------------------
+    // Configuration sets, one per commit, the first being the reset values
+    // ------------------------------------------------------------------------
+    logic [102:0] sets [$];
+
+    function automatic logic [102:0] pack_set(input int v [11]);
+        logic [102:0] c;
+        c = '0;
+        c[7:0]    = v[0][7:0];
+        c[11:8]   = v[1][3:0];
+        c[12]     = v[2][0];
+        c[15:13]  = v[3][2:0];
+        c[19:16]  = v[4][3:0];
+        c[29:20]  = v[5][9:0];
+        c[39:30]  = v[6][9:0];
+        c[55:40]  = v[7][15:0];
+        c[75:56]  = v[8][19:0];
+        c[91:76]  = v[9][15:0];
+        c[102:92] = v[10][10:0];
+        return c;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Input tokens
+    // ------------------------------------------------------------------------
+`include "tok_load.svh"
+
+    // +pace=N spaces tokens by N cycles per us of sensor time, up to 5000
+    int pace = 0;
+    function automatic int pace_gap(input logic [19:0] earlier, input logic [19:0] later);
+        int cycles;
+        cycles = int'(20'(later - earlier)) * pace;
+        return (cycles > 5000) ? 5000 : cycles;
+    endfunction
+
+    task automatic load_files();
+        int    fd, n;
+        string line;
+        int    v [11];
+
+        fd = $fopen(cfg_path, "r");
+        if (fd == 0) $fatal(1, "tok_tb: cannot open %s", cfg_path);
+        while ($fgets(line, fd) > 0) begin
+            line = strip(line);
+            if (blank(line)) continue;
+            n = $sscanf(line, "%d %d %d %d %d %d %d %d %d %d %d",
+                        v[0], v[1], v[2], v[3], v[4], v[5], v[6], v[7], v[8], v[9], v[10]);
+            if (n != 11) $fatal(1, "tok_tb: bad line in %s: %s", cfg_path, line);
+            sets.push_back(pack_set(v));
+        end
+        $fclose(fd);
+        if (sets.size() == 0) $fatal(1, "tok_tb: %s holds no configuration", cfg_path);
+
+        load_tokens(in_path);
+
+        // injected double-bit errors: head, x, group, token index
+        if ($value$plusargs("errors=%s", errors_path)) begin
+            int e [4];
+            fd = $fopen(errors_path, "r");
+            if (fd == 0) $fatal(1, "tok_tb: cannot open %s", errors_path);
+            while ($fgets(line, fd) > 0) begin
+                line = strip(line);
+                if (blank(line)) continue;
+                if ($sscanf(line, "%d %d %d %d", e[0], e[1], e[2], e[3]) != 4)
+                    $fatal(1, "tok_tb: bad line in %s: %s", errors_path, line);
+                if (e[0] == HEAD) begin
+                    error_x.push_back(e[1]);
+                    error_group.push_back(e[2]);
+                    error_token.push_back(e[3]);
+                end
+            end
+            $fclose(fd);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Device under test
+    // ------------------------------------------------------------------------
+    reg         in_valid = 1'b0;
+    reg  [1:0]  in_kind  = 2'd0;
+    reg  [19:0] in_time  = 20'd0;
+    reg  [8:0]  in_x     = 9'd0;
+    reg  [7:0]  in_y     = 8'd0;
+    reg         in_pol   = 1'b0;
+    reg         in_commit = 1'b0;
+    reg [102:0] cfg;
+    wire        in_ready;
+
+    wire        out_valid, out_pol, out_commit;
+    wire [1:0]  out_kind;
+    wire [19:0] out_time;
+    wire [8:0]  out_x;
+    wire [7:0]  out_y;
+
+    int commits_in  = 0;
+    int takes       = 0;
+    logic [19:0] take_time = 20'd0;
+    int commits_out = 0;
+    int drops       = 0;
+    int reports     = 0;
+
+`ifdef UNIT_FILT
+    reg         cfg_pending = 1'b0;
+    wire        cfg_take;
+    wire [19:0] cfg_take_time;
+    wire        cnt_accepted, cnt_drop;
+    wire        err_valid;
+    wire [7:0]  err_ram;
+    wire [15:0] err_addr;
+    wire [1:0]  err_type;
+
+    filt #(.HEAD(HEAD)) dut (
+        .clk(clk), .rst(rst),
+        .in_valid(in_valid), .in_ready(in_ready), .in_kind(in_kind), .in_time(in_time),
+        .in_x(in_x), .in_y(in_y), .in_pol(in_pol),
+        .cfg_pending(cfg_pending), .cfg_take(cfg_take), .cfg_take_time(cfg_take_time), .cfg(cfg),
+        .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
+        .out_y(out_y), .out_pol(out_pol), .out_commit(out_commit),
+        .cnt_accepted(cnt_accepted), .cnt_drop_filter(cnt_drop),
+        .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type));
+`elsif UNIT_FLICK
+    wire        cnt_drop;
+    wire        err_valid;
+    wire [7:0]  err_ram;
+    wire [15:0] err_addr;
+    wire [1:0]  err_type;
+    assign in_ready = 1'b1;
+
+    flick #(.HEAD(HEAD)) dut (
+        .clk(clk), .rst(rst),
+        .in_valid(in_valid), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
+        .in_pol(in_pol), .in_commit(in_commit), .cfg(cfg),
+        .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
+        .out_y(out_y), .out_pol(out_pol), .out_commit(out_commit),
+        .cnt_drop_flicker(cnt_drop),
+        .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type));
+`elsif UNIT_RATE
+    wire        cnt_drop;
+    wire        err_valid = 1'b0;
+    wire [7:0]  err_ram   = 8'd0;
+    wire [15:0] err_addr  = 16'd0;
+    wire [1:0]  err_type  = 2'd0;
+    assign in_ready = 1'b1;
+
+    rate #(.HEAD(HEAD)) dut (
+        .clk(clk), .rst(rst),
+        .in_valid(in_valid), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
+        .in_pol(in_pol), .in_commit(in_commit), .cfg(cfg),
+        .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
+        .out_y(out_y), .out_pol(out_pol), .out_commit(out_commit),
+        .cnt_drop_budget(cnt_drop));
+`else
+    initial $fatal(1, "tok_tb: define UNIT_FILT, UNIT_FLICK or UNIT_RATE");
+`endif
+
+    // ------------------------------------------------------------------------
+    // EBR collision hook
+    // ------------------------------------------------------------------------
+    // A read and a write of one address in the same cycle leave the read
+    // word undefined in the EBR. The hook replaces such a read with random
+    // bits after the edge, so only the unit's own forwarding can save it.
+    int collisions = 0;
+`include "collide_hook.svh"
+
+    // ------------------------------------------------------------------------
+    // Output capture
+    // ------------------------------------------------------------------------
+    int out_fd;
+    int outputs = 0;
+    int last_out_cycle = 0;
+    int cycle = 0;
+
+    always @(posedge clk) begin
+        cycle++;
+        if (!rst[0] && out_valid) begin
+            $fwrite(out_fd, "%0d %0d %0d %0d %0d %0d\n", out_kind, out_time,
+                    (out_kind == 2'd0) ? out_x : 9'd0, (out_kind == 2'd0) ? out_y : 8'd0,
+                    (out_kind == 2'd0) ? out_pol : 1'b0, (out_kind == 2'd1) ? out_commit : 1'b0);
+            outputs++;
+            last_out_cycle = cycle;
+            if (out_kind == 2'd1 && out_commit)
+                commits_out++;
+        end
+        if (!rst[0] && cnt_drop)
+            drops++;
+        if (!rst[0] && err_valid) begin
+            reports++;
+            $display("tok_tb: RAM report %0d: ram %0d address %0d type %0d", reports, err_ram, err_addr, err_type);
+        end
+`ifdef UNIT_FILT
+        if (!rst[0] && cfg_take) begin
+            takes++;
+            take_time = cfg_take_time;
+            if (takes > commits_in + 1) begin
+                errors++;
+                $error("tok_tb: filter took a commit with none pending");
+            end
+        end
+`endif
+    end
+
+    // staged set for the next commit stays on the bus until it leaves the unit
+    always @(*) begin
+        int next;
+        next = commits_out + 1;
+        cfg = (sets.size() == 0) ? 103'd0 : sets[(next < sets.size()) ? next : sets.size() - 1];
+    end
+
+    // ------------------------------------------------------------------------
+    // Stimulus
+    // ------------------------------------------------------------------------
+    initial begin
+        if (!$value$plusargs("in=%s", in_path))   $fatal(1, "tok_tb: +in= missing");
+        if (!$value$plusargs("cfg=%s", cfg_path)) $fatal(1, "tok_tb: +cfg= missing");
+        if (!$value$plusargs("out=%s", out_path)) $fatal(1, "tok_tb: +out= missing");
+        void'($value$plusargs("gap_pct=%d", gap_pct));
+        void'($value$plusargs("pace=%d", pace));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("join_gap=%d", join_gap));
+        void'($value$plusargs("collide=%d", collide));
+        void'($value$plusargs("expect_reports=%d", expect_reports));
+        void'($urandom(seed));
+        load_files();
+        out_fd = $fopen(out_path, "w");
+        if (out_fd == 0) $fatal(1, "tok_tb: cannot open %s", out_path);
+
+        repeat (8) @(negedge clk);
+        rst = 3'b000;
+        repeat (4) @(negedge clk);
+
+        foreach (tokens[i]) begin
+            token_t t;
+            bit     accepted;
+            t = tokens[i];
+
+            // one commit in flight at a time
+            if (t.kind == 2'd1 && t.commit)
+                while (commits_out != commits_in)
+                    @(negedge clk);
+
+            if (pace > 0 && i > 0)
+                repeat (pace_gap(tokens[i - 1].time_us, tokens[i].time_us)) @(negedge clk);
+            while (gap_pct > 0 && ($urandom % 100) < gap_pct)
+                @(negedge clk);
+
+            foreach (error_token[k])
+                if (error_token[k] == i)
+                    inject_double(error_x[k], error_group[k]);
+
+            // inputs change at the falling edge and ready is read before the
+            // rising edge that takes them
+            in_valid  = 1'b1;
+            in_kind   = t.kind;
+            in_time   = t.time_us;
+            in_x      = t.x;
+            in_y      = t.y;
+            in_pol    = t.pol;
+            in_commit = t.commit;
+`ifdef UNIT_FILT
+            cfg_pending = (t.kind == 2'd1) && t.commit;
+`endif
+            accepted = 0;
+            while (!accepted) begin
+                #1;
+                accepted = in_ready;
+                @(negedge clk);
+            end
+            in_valid  = 1'b0;
+            in_commit = 1'b0;
+
+            if (t.kind == 2'd1 && t.commit) begin
+                commits_in++;
+`ifdef UNIT_FILT
+                cfg_pending = 1'b0;
+                repeat (8) begin
+                    if (takes == commits_in) break;
+                    @(negedge clk);
+                end
+                if (takes != commits_in) begin
+                    errors++;
+                    $error("tok_tb: filter did not take the commit at token %0d", i);
+                end else if (take_time != t.time_us) begin
+                    errors++;
+                    $error("tok_tb: commit taken at %0d, token time %0d", take_time, t.time_us);
+                end
+`endif
+            end
+`ifndef UNIT_FILT
+            // the filter holds every token for its clear after a JOIN
+            if (t.kind == 2'd3)
+                repeat (join_gap) @(negedge clk);
+`endif
+        end
+
+        // drain
+        while (cycle - last_out_cycle < 2000)
+            @(negedge clk);
+        $fclose(out_fd);
+        if (reports != expect_reports) begin
+            errors++;
+            $error("tok_tb: %0d RAM error reports, %0d expected", reports, expect_reports);
+        end
+        if (commits_out != commits_in) begin
+            errors++;
+            $error("tok_tb: %0d commits in, %0d out", commits_in, commits_out);
+        end
+`ifdef UNIT_FILT
+        if (injected != error_token.size()) begin
+            errors++;
+            $display("tok_tb: ERROR %0d double-bit errors listed, %0d injected", error_token.size(), injected);
+        end
+`endif
+        $display("tok_tb: %0d tokens in, %0d out, %0d dropped, %0d RAM reports, %0d commits, %0d collisions corrupted",
+                 tokens.size(), outputs, drops, reports, commits_out, collisions);
+        if (errors != 0)
+            $fatal(1, "tok_tb: %0d errors", errors);
+        $finish;
+    end
+endmodule
