@@ -49,7 +49,15 @@ module rx_tally_pulse #(
         end
     endgenerate
 
+    // The source tally is not cleared when its clock is absent during a board
+    // reset, so the seen count is loaded from it once the synchronizer has
+    // filled rather than assumed to start at zero.
+    wire [2:0] settle;
+    wire       armed = settle[2];
+    tmr_reg #(.W(3)) u_settle (.clk(clk), .rst(rst), .en(!armed), .d(settle + 3'd1), .q(settle));
+
     wire [W-1:0] seen;
-    assign pulse = (binary != seen);
-    tmr_reg #(.W(W)) u_seen (.clk(clk), .rst(rst), .en(pulse), .d(seen + {{(W-1){1'b0}}, 1'b1}), .q(seen));
+    assign pulse = armed && (binary != seen);
+    tmr_reg #(.W(W)) u_seen (.clk(clk), .rst(rst), .en(pulse || !armed),
+                             .d(armed ? seen + {{(W-1){1'b0}}, 1'b1} : binary), .q(seen));
 endmodule
