@@ -13,7 +13,7 @@ RTL        := $(RTL_COMMON) $(RTL_UNITS) rtl/top.v
 LPF        := constraints/top.lpf
 DEVICE     := --85k --package CABGA756 --speed 8
 
-.PHONY: all test lint pins model-test synth pack pnr model clean
+.PHONY: all test lint pins model-test synth pack pnr model clean mutants unit-filt unit-flick unit-rate unit-coder
 
 all: test
 
@@ -31,6 +31,12 @@ pins:
 
 model-test:
 	cd model && python3 -m pytest -q tests
+
+unit-filt unit-flick unit-rate unit-coder:
+	python3 flow/unit_check.py $(@:unit-%=%) --build $(BUILD)/verif-quick
+
+mutants:
+	python3 flow/mutants.py run
 
 # ----------------------------------------------------------------------------
 # Implementation
