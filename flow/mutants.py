@@ -33,7 +33,7 @@ OPERATORS = {
     "lt-to-le":      (r"(?<![<=])<(?![<=])", "<="),
     "ge-to-gt":      (r">=", ">"),
     "plus-to-minus": (r"(?<!\+)\+(?![+:])", "-"),
-    "const-inc":     (r"(?<![\w'.])(\d+)(?![\w'.])", lambda m: str(int(m.group(1)) + 1)),
+    "const-inc":     (r"(?<![\w'.\[:])(\d+)(?![\w'.:\]])", lambda m: str(int(m.group(1)) + 1)),
     "bit-flip":      (r"1'b([01])", lambda m: "1'b" + ("0" if m.group(1) == "1" else "1")),
     "lvds-to-cmos":  (r"IO_TYPE=LVDS\b", "IO_TYPE=LVCMOS25"),
     "site-shift":    (r'SITE "([A-Z]+)(\d+)"', lambda m: f'SITE "{m.group(1)}{int(m.group(2)) + 1}"'),
@@ -41,10 +41,13 @@ OPERATORS = {
 }
 
 
+DECLARATION = re.compile(r"^\s*(input|output|inout|wire|reg|localparam|parameter|integer|genvar)\b[^=]*$")
+
+
 def applicable(line):
     ops = []
     code = line.split("//")[0].split("#")[0]
-    if not code.strip():
+    if not code.strip() or DECLARATION.match(code):
         return ops
     for name, (pattern, _) in OPERATORS.items():
         if re.search(pattern, code):
