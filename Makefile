@@ -20,7 +20,7 @@ all: test
 # ----------------------------------------------------------------------------
 # Checks run in CI
 # ----------------------------------------------------------------------------
-test: model-test lint pins unit top-sim synth pack
+test: model-test lint pins unit top-sim synth pack mutants
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-TIMESCALEMOD -Irtl/common \

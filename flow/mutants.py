@@ -14,6 +14,7 @@ file does not build after mutation, or whose line no longer exists, is marked
 in the result and leaves the count.
 """
 
+import concurrent.futures
 import os
 import random
 import re
@@ -107,43 +108,44 @@ def run(args):
         return 1
     root = os.getcwd()
     work = os.path.join(root, "build", "mutants")
-    caught, missed, void = 0, 0, 0
-    for ident, path, line_no, operator, check, text in rows:
+
+    def one(row):
+        ident, path, line_no, operator, check, text = row
         lines = open(path).read().splitlines(keepends=True)
         index = int(line_no) - 1
         if index >= len(lines) or lines[index].strip() != text:
-            print(f"{ident}: line gone ({path}:{line_no}), row void")
-            void += 1
-            continue
+            return "void", f"{ident}: line gone ({path}:{line_no}), row void"
         mutated = mutate(lines[index], operator)
         if mutated == lines[index]:
-            print(f"{ident}: operator {operator} does not apply, row void")
-            void += 1
-            continue
+            return "void", f"{ident}: operator {operator} does not apply, row void"
         copy = os.path.join(work, ident)
         shutil.rmtree(copy, ignore_errors=True)
         shutil.copytree(root, copy, symlinks=True,
                         ignore=shutil.ignore_patterns("build", ".git", "__pycache__"))
         lines[index] = mutated
         open(os.path.join(copy, path), "w").writelines(lines)
-        if path.endswith(".v"):
-            build = subprocess.run(["make", "-C", copy, "lint", "BUILD=build"],
-                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-            if build.returncode != 0:
-                print(f"{ident}: mutant does not build, row void")
-                void += 1
-                shutil.rmtree(copy, ignore_errors=True)
-                continue
-        result = subprocess.run(["make", "-C", copy, check, "BUILD=build"],
-                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        try:
+            if path.endswith(".v"):
+                build = subprocess.run(["make", "-C", copy, "lint", "BUILD=build"],
+                                       stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+                if build.returncode != 0:
+                    return "void", f"{ident}: mutant does not build, row void"
+            result = subprocess.run(["make", "-C", copy, check, "BUILD=build"],
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        finally:
+            shutil.rmtree(copy, ignore_errors=True)
         if result.returncode != 0:
-            caught += 1
-            print(f"{ident}: caught by {check} ({operator} at {path}:{line_no})")
-        else:
-            missed += 1
-            print(f"{ident}: MISSED by {check} ({operator} at {path}:{line_no})")
-            print("    " + mutated.strip())
-        shutil.rmtree(copy, ignore_errors=True)
+            return "caught", f"{ident}: caught by {check} ({operator} at {path}:{line_no})"
+        return "missed", (f"{ident}: MISSED by {check} ({operator} at {path}:{line_no})\n"
+                          f"    {mutated.strip()}")
+
+    caught, missed, void = 0, 0, 0
+    with concurrent.futures.ThreadPoolExecutor(max_workers=3) as pool:
+        for outcome, message in pool.map(one, rows):
+            print(message)
+            caught += outcome == "caught"
+            missed += outcome == "missed"
+            void += outcome == "void"
     print(f"void rows: {void}")
     print(f"{caught} passed, {missed} failed")
     return 1 if missed or caught < 3 else 0
