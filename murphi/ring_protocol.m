@@ -336,9 +336,11 @@ endrule;
 -- ----------------------------------------------------------------------------
 -- Burst engine
 -- ----------------------------------------------------------------------------
+-- A packet start waits for room for the longest packet, as the RTL does, so
+-- the room test never depends on the staged length.
 rule "write burst command"
   c_state = C_IDLE & bus = M_NONE & slot[wslot].st = S_READY
-  & (w_done > 0 | RING - level >= slot[wslot].len)
+  & (w_done > 0 | RING - level >= MAXLEN)
 ==>
 var a : unit_t; n : count_t;
 begin

@@ -74,10 +74,12 @@ module ring #(
     wire [15:0] slot_events;
     wire        accept_valid, accept_head, discard_valid, discard_head;
     wire [15:0] accept_events, discard_events;
+    wire        trained, train_failed, full;
 
     ring_input u_input (
         .clk           (hram_clk),
         .rst           (hram_rst),
+        .open          (trained),
         .a_valid       (pkt_a_valid),
         .a_ready       (pkt_a_ready),
         .a_data        (pkt_a_data),
@@ -128,9 +130,8 @@ module ring #(
     wire [15:0] push_events;
     wire        wcommit_valid, wcommit_head;
     wire [15:0] wcommit_events;
-    wire        trained, train_failed, full;
     wire [18:0] level;
-    wire        fifo_w_valid, fifo_w_ready, fifo_w_up;
+    wire        fifo_w_valid, fifo_w_up;
     wire [60:0] fifo_w_data;
     wire [9:0]  fifo_w_level;
 
@@ -243,7 +244,7 @@ module ring #(
         .word_bad    (rd_word_bad),
         .busy        (rd_busy),
         .link_up     (fifo_w_up),
-        .link_ready  (fifo_w_ready),
+        .link_level  (fifo_w_level),
         .link_valid  (fifo_w_valid),
         .link_data   (fifo_w_data),
         .commit      (rd_commit),
@@ -261,7 +262,7 @@ module ring #(
         .wclk           (hram_clk),
         .wrst           (hram_rst),
         .w_valid        (fifo_w_valid),
-        .w_ready        (fifo_w_ready),
+        .w_ready        (),
         .w_data         (fifo_w_data),
         .w_level        (fifo_w_level),
         .w_up           (fifo_w_up),

@@ -49,17 +49,27 @@ module ring_capture (
     wire        odd  = s_fall_last && !s_rise;
     wire        open = window_cap && (pushed != words);
     wire        push = open && (even || odd);
+    // the increment is formed beside the push decision, not after it
+    wire [7:0]  pushed_next = pushed + 8'd1;
     tmr_reg #(.W(8)) u_pushed (.clk(cap_clk), .rst(cap_rst), .en(1'b1),
-                               .d(window_cap ? pushed + {7'd0, push} : 8'd0), .q(pushed));
+                               .d(!window_cap ? 8'd0 : push ? pushed_next : pushed), .q(pushed));
     wire [15:0] push_word = even ? {d_rise, d_fall} : {d_fall_last, d_rise};
+
+    // the FIFO write is registered to keep the strobe decode off its pointers
+    reg        fifo_push;
+    reg [15:0] fifo_word;
+    always @(posedge cap_clk) begin
+        fifo_push <= push;
+        fifo_word <= push_word;
+    end
 
     /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(16), .AW(4)) u_fifo (
         .wclk           (cap_clk),
         .wrst           (cap_rst),
-        .w_valid        (push),
+        .w_valid        (fifo_push),
         .w_ready        (),
-        .w_data         (push_word),
+        .w_data         (fifo_word),
         .w_level        (),
         .w_up           (),
         .rclk           (hram_clk),

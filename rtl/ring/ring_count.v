@@ -57,6 +57,19 @@ module ring_count (
     tmr_vote3 u_domain_reset (.in(rst), .out(domain_reset));
     sync_level_tmr u_domain_seen (.clk(clk), .rst(brst), .d(domain_reset), .q(domain_reset_seen));
 
+    // Events are registered before they are summed, so no sum follows the
+    // controller's decisions in the same cycle.
+    wire        e_accept, e_discard, e_commit, e_push, e_flush;
+    wire [3:0]  e_head;
+    wire [15:0] e_accept_events, e_discard_events, e_commit_events, e_push_events;
+    tmr_reg #(.W(9)) u_event_flags (.clk(clk), .rst(brst), .en(1'b1),
+        .d({accept_valid, discard_valid, commit_valid, push_valid, flush,
+            accept_head, discard_head, commit_head, push_head}),
+        .q({e_accept, e_discard, e_commit, e_push, e_flush, e_head}));
+    tmr_reg #(.W(64)) u_event_counts (.clk(clk), .rst(brst), .en(1'b1),
+        .d({accept_events, discard_events, commit_events, push_events}),
+        .q({e_accept_events, e_discard_events, e_commit_events, e_push_events}));
+
     wire [17:0] in_ev     [0:1];
     wire [31:0] ring_ev   [0:1];
     wire [31:0] lost      [0:1];
@@ -65,23 +78,23 @@ module ring_count (
     genvar h;
     generate
         for (h = 0; h < 2; h = h + 1) begin : g_head
-            wire [17:0] add_accept  = (accept_valid  && accept_head  == h) ? {2'd0, accept_events}  : 18'd0;
-            wire [17:0] sub_discard = (discard_valid && discard_head == h) ? {2'd0, discard_events} : 18'd0;
-            wire [17:0] sub_commit  = (commit_valid  && commit_head  == h) ? {2'd0, commit_events}  : 18'd0;
-            wire [31:0] sub_push    = (push_valid    && push_head    == h) ? {16'd0, push_events}   : 32'd0;
+            wire [17:0] add_accept  = (e_accept  && e_head[3] == h) ? {2'd0, e_accept_events}  : 18'd0;
+            wire [17:0] sub_discard = (e_discard && e_head[2] == h) ? {2'd0, e_discard_events} : 18'd0;
+            wire [17:0] sub_commit  = (e_commit  && e_head[1] == h) ? {2'd0, e_commit_events}  : 18'd0;
+            wire [31:0] sub_push    = (e_push    && e_head[0] == h) ? {16'd0, e_push_events}   : 32'd0;
 
             // a domain reset loses everything held, a flush loses the ring part
             wire [17:0] in_base   = domain_reset_seen ? 18'd0 : in_ev[h];
-            wire [31:0] ring_base = (domain_reset_seen || flush) ? 32'd0 : ring_ev[h];
-            wire [31:0] loss      = (domain_reset_seen ? {14'd0, in_ev[h]} + ring_ev[h] : 32'd0)
-                                    + ((flush && !domain_reset_seen) ? ring_ev[h] : 32'd0)
-                                    + {14'd0, sub_discard};
+            wire [31:0] ring_base = (domain_reset_seen || e_flush) ? 32'd0 : ring_ev[h];
+            wire [31:0] in_loss   = domain_reset_seen ? {14'd0, in_ev[h]} : 32'd0;
+            wire [31:0] ring_loss = (domain_reset_seen || e_flush) ? ring_ev[h] : 32'd0;
 
             tmr_reg #(.W(18)) u_in_ev   (.clk(clk), .rst(brst), .en(1'b1),
-                                         .d(in_base + add_accept - sub_discard - sub_commit), .q(in_ev[h]));
+                                         .d((in_base - sub_commit) + (add_accept - sub_discard)), .q(in_ev[h]));
             tmr_reg #(.W(32)) u_ring_ev (.clk(clk), .rst(brst), .en(1'b1),
-                                         .d(ring_base + {14'd0, sub_commit} - sub_push), .q(ring_ev[h]));
-            tmr_reg #(.W(32)) u_lost    (.clk(clk), .rst(brst), .en(1'b1), .d(lost[h] + loss), .q(lost[h]));
+                                         .d(ring_base + ({14'd0, sub_commit} - sub_push)), .q(ring_ev[h]));
+            tmr_reg #(.W(32)) u_lost    (.clk(clk), .rst(brst), .en(1'b1),
+                                         .d((lost[h] + {14'd0, sub_discard}) + (in_loss + ring_loss)), .q(lost[h]));
             tmr_reg #(.W(32)) u_pushed  (.clk(clk), .rst(brst), .en(1'b1), .d(pushed[h] + sub_push), .q(pushed[h]));
         end
     endgenerate

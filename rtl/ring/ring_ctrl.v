@@ -79,6 +79,7 @@ module ring_ctrl #(
     localparam [18:0]  UNITS    = RING_UNITS[18:0];
     localparam [21:0]  TRAIN_ADDR = RING_UNITS * 9;
     localparam integer TRAIN_WORDS = 7;
+    localparam [8:0]   TRAIN_STOP  = TRAIN_WORDS[8:0] + T_DATA[8:0];
 
     wire reset;
     tmr_vote3 u_reset (.in(rst), .out(reset));
@@ -92,6 +93,7 @@ module ring_ctrl #(
     wire [1:0]  x_phase;
     wire [8:0]  t;
     wire [7:0]  x_words, rx_count;
+    wire [8:0]  t_stop;
     wire [21:0] x_addr;
     wire        x_pass;
     wire [3:0]  ser_j;
@@ -111,6 +113,7 @@ module ring_ctrl #(
     reg  [1:0]  x_phase_n;
     reg  [8:0]  t_n;
     reg  [7:0]  x_words_n, rx_count_n;
+    reg  [8:0]  t_stop_n;
     reg  [21:0] x_addr_n;
     reg         x_pass_n;
     reg  [3:0]  ser_j_n;
@@ -130,6 +133,7 @@ module ring_ctrl #(
     tmr_reg #(.W(2))  u_x_phase    (.clk(clk), .rst(rst), .en(1'b1), .d(x_phase_n),    .q(x_phase));
     tmr_reg #(.W(9))  u_t          (.clk(clk), .rst(rst), .en(1'b1), .d(t_n),          .q(t));
     tmr_reg #(.W(8))  u_x_words    (.clk(clk), .rst(rst), .en(1'b1), .d(x_words_n),    .q(x_words));
+    tmr_reg #(.W(9))  u_t_stop     (.clk(clk), .rst(rst), .en(1'b1), .d(t_stop_n),     .q(t_stop));
     tmr_reg #(.W(8))  u_rx_count   (.clk(clk), .rst(rst), .en(1'b1), .d(rx_count_n),   .q(rx_count));
     tmr_reg #(.W(22)) u_x_addr     (.clk(clk), .rst(rst), .en(1'b1), .d(x_addr_n),     .q(x_addr));
     tmr_reg #(.W(1))  u_x_pass     (.clk(clk), .rst(rst), .en(1'b1), .d(x_pass_n),     .q(x_pass));
@@ -174,8 +178,17 @@ module ring_ctrl #(
     // fetched from staging while words 0 and 1 of the current unit go out.
     reg  [143:0] ser_cur, ser_next;
     reg          fetch_h0, fetch_h1;
-    wire [8:0]   t_last = {1'b0, x_words} + T_DATA[8:0] - 9'd1;
-    wire         in_data = (t >= T_DATA[8:0]) && (t <= t_last);
+    // The data window is registered a cycle ahead, so the serializer's
+    // shift and the staging reads hang off one flag.
+    wire         in_data;
+    tmr_reg #(.W(1)) u_in_data (.clk(clk), .rst(rst), .en(1'b1),
+        .d(x_busy && (t + 9'd1 >= T_DATA[8:0]) && (t + 9'd1 < t_stop)), .q(in_data));
+
+    // cycles since the data phase ended: a write commits at 1 and ends at 4
+    wire [2:0] tail;
+    wire       at_stop = x_busy && x_phase == X_BUS && t == t_stop;
+    tmr_reg #(.W(3)) u_tail (.clk(clk), .rst(rst), .en(1'b1),
+        .d(!x_busy ? 3'd0 : at_stop ? 3'd1 : (tail == 3'd0 || tail == 3'd7) ? tail : tail + 3'd1), .q(tail));
     wire         take = x_busy && !x_read && (x_phase == X_BUS) && in_data;
     wire         prefetch0 = x_busy && !x_read && !x_train && (x_phase == X_BUS)
                              && ((t == 9'd1) || (take && ser_j == 4'd0));
@@ -202,34 +215,79 @@ module ring_ctrl #(
     wire [47:0] ca = {x_read, 1'b0, 1'b1, 10'd0, x_addr[21:3], 13'd0, x_addr[2:0]};
 
     // ------------------------------------------------------------------------
-    // Scheduling arithmetic
+    // Burst plan
     // ------------------------------------------------------------------------
-    wire [18:0] free_units   = UNITS - lvl;
-    wire [18:0] write_unit   = (wr + {14'd0, w_done} >= UNITS) ? wr + {14'd0, w_done} - UNITS : wr + {14'd0, w_done};
-    wire [18:0] to_end_write = UNITS - write_unit;
-    wire [4:0]  write_left   = slot_units - w_done;
-    wire [4:0]  write_count  = (to_end_write < {14'd0, write_left}) ? to_end_write[4:0] : write_left;
-    wire        write_ok     = slot_ready && ((w_done != 5'd0) || (free_units >= {14'd0, slot_units}));
+    // The next write and read bursts are worked out two cycles ahead from the
+    // voted pointers, so a start only selects. A write commits three cycles
+    // before the bus goes idle, and no burst starts for two cycles after a
+    // read flush, so the plan is current at every start. A read commit only
+    // frees units and keeps lvl - ahead, which leaves the plan on the safe
+    // side. A packet is taken only while 16 units are free, which costs 15
+    // units of the ring and keeps slot_units out of the room test.
+    localparam [18:0] NEAR_END = UNITS - 19'd16;
 
-    wire [18:0] avail        = lvl - ahead;
-    wire [18:0] to_end_read  = UNITS - fetch;
-    wire [18:0] read_limit   = (avail < to_end_read) ? avail : to_end_read;
-    wire [4:0]  read_count   = (read_limit >= 19'd16) ? 5'd16 : read_limit[4:0];
-    wire        read_ok      = (avail != 19'd0) && link_up && !rd_busy && (link_level <= 10'd456);
+    // stage 1: pointer arithmetic
+    wire        room, near_w, near_r, avail_any, avail_16, level_ok;
+    wire [4:0]  end_w, end_r, avail_low;
+    wire [21:0] wr_word, fetch_word;
+    wire [18:0] avail_all = lvl - ahead;
 
+    tmr_reg #(.W(6)) u_plan_flags (.clk(clk), .rst(rst), .en(1'b1),
+        .d({lvl <= NEAR_END, wr >= NEAR_END, fetch >= NEAR_END, avail_all != 19'd0,
+            avail_all >= 19'd16, link_level <= 10'd456}),
+        .q({room, near_w, near_r, avail_any, avail_16, level_ok}));
+    tmr_reg #(.W(15)) u_plan_ends (.clk(clk), .rst(rst), .en(1'b1),
+        .d({UNITS[4:0] - wr[4:0], UNITS[4:0] - fetch[4:0], avail_all[4:0]}),
+        .q({end_w, end_r, avail_low}));
+    tmr_reg #(.W(44)) u_plan_words (.clk(clk), .rst(rst), .en(1'b1),
+        .d({{wr, 3'd0} + {3'd0, wr}, {fetch, 3'd0} + {3'd0, fetch}}),
+        .q({wr_word, fetch_word}));
+
+    // stage 2: burst lengths
+    wire       w_go, w_cont, r_go, r_wrap;
+    wire [4:0] w_count, r_count;
+    wire [7:0] w_words, r_words;
+    wire [8:0] w_stop, r_stop;
+
+    wire [4:0] w_left   = slot_units - w_done;
+    wire [4:0] w_next   = (w_done == 5'd0 && near_w && end_w < slot_units) ? end_w : w_left;
+    wire [4:0] r_avail  = avail_16 ? 5'd16 : avail_low;
+    wire [4:0] r_next   = (near_r && end_r < r_avail) ? end_r : r_avail;
+
+    tmr_reg #(.W(4)) u_plan_go (.clk(clk), .rst(rst), .en(1'b1),
+        .d({slot_ready && (w_done != 5'd0 || room), w_done != 5'd0, avail_any && level_ok,
+            near_r && r_next == end_r}),
+        .q({w_go, w_cont, r_go, r_wrap}));
+    wire [7:0] w_next_words = {w_next, 3'd0} + {3'd0, w_next};
+    wire [7:0] r_next_words = {r_next, 3'd0} + {3'd0, r_next};
+    tmr_reg #(.W(44)) u_plan_counts (.clk(clk), .rst(rst), .en(1'b1),
+        .d({w_next, w_next_words, {1'b0, w_next_words} + T_DATA[8:0],
+            r_next, r_next_words, {1'b0, r_next_words} + T_DATA[8:0]}),
+        .q({w_count, w_words, w_stop, r_count, r_words, r_stop}));
+
+    wire [1:0] calm;
+    tmr_reg #(.W(2)) u_calm (.clk(clk), .rst(rst), .en(1'b1), .d({calm[0], !rd_flush}), .q(calm));
+
+    wire write_ok = w_go && (calm == 2'b11);
+    // The rewind at a link reset acts on the registered up flag, and a read
+    // starts only while both the flag and the FIFO are up.
+    wire link_seen;
+    tmr_reg #(.W(1)) u_link_seen (.clk(clk), .rst(rst), .en(1'b1), .d(link_up), .q(link_seen));
+
+    wire read_ok  = r_go && (calm == 2'b11) && link_up && link_seen && !rd_busy;
+
+    // A sum past the ring end wraps. Both candidates are formed at once, so
+    // only one carry chain lies in the path.
     function [18:0] wrap_add;
         input [18:0] a;
         input [4:0]  b;
-        reg   [19:0] s;
+        reg   [18:0] s;
+        reg   [19:0] w;
         begin
-            s = {1'b0, a} + {15'd0, b};
-            wrap_add = (s >= {1'b0, UNITS}) ? s[18:0] - UNITS : s[18:0];
+            s = a + {14'd0, b};
+            w = {1'b0, a} + ({15'd0, b} - {1'b0, UNITS});
+            wrap_add = w[19] ? s : w[18:0];
         end
-    endfunction
-
-    function [21:0] word_addr;
-        input [18:0] unit;
-        word_addr = {unit, 3'd0} + {3'd0, unit};
     endfunction
 
     // ------------------------------------------------------------------------
@@ -238,8 +296,10 @@ module ring_ctrl #(
     reg        start, start_read, start_train;
     reg [4:0]  start_units;
     reg [7:0]  start_words;
+    reg [8:0]  start_stop;
     reg [21:0] start_addr;
-    reg        x_done;
+    reg        x_done, w_end;
+    reg [5:0]  ahead_step, lvl_step;
     reg        rx_take, rx_fill;
     reg        commit_write, release_slot, step_pulse_high;
     reg        read_started;
@@ -255,6 +315,7 @@ module ring_ctrl #(
         x_phase_n     = x_phase;
         t_n           = t;
         x_words_n     = x_words;
+        t_stop_n      = t_stop;
         rx_count_n    = rx_count;
         x_addr_n      = x_addr;
         x_pass_n      = x_pass;
@@ -282,8 +343,10 @@ module ring_ctrl #(
         start_train   = 1'b0;
         start_units   = 5'd0;
         start_words   = 8'd0;
+        start_stop    = TRAIN_STOP;
         start_addr    = TRAIN_ADDR;
         x_done        = 1'b0;
+        w_end         = 1'b0;
         rx_take       = 1'b0;
         rx_fill       = 1'b0;
         commit_write  = 1'b0;
@@ -305,17 +368,20 @@ module ring_ctrl #(
             case (x_phase)
                 X_BUS: begin
                     if (x_read) begin
-                        if (t == {1'b0, x_words} + T_DATA[8:0])
+                        if (at_stop)
                             x_phase_n = X_RX;
-                    end else if (t == {1'b0, x_words} + T_DATA[8:0] + 9'd4) begin
-                        x_done = 1'b1;
+                    end else begin
+                        if (!x_train && tail == 3'd1)
+                            w_end = 1'b1;
+                        if (tail == 3'd4)
+                            x_done = 1'b1;
                     end
                 end
                 X_RX: begin
                     if (rx_count == x_words || (rx_take && rx_count + 8'd1 == x_words)) begin
                         x_phase_n = X_DRAIN;
                         t_n       = 9'd0;
-                    end else if (t == {1'b0, x_words} + T_DATA[8:0] + 9'd64) begin
+                    end else if (t == t_stop + 9'd64) begin
                         x_phase_n = X_FILL;
                     end
                 end
@@ -429,16 +495,18 @@ module ring_ctrl #(
                 if (!x_busy) begin
                     if (write_ok && (!read_ok || !last_write)) begin
                         start        = 1'b1;
-                        start_units  = write_count;
-                        start_words  = {write_count, 3'd0} + {3'd0, write_count};
-                        start_addr   = word_addr(write_unit);
+                        start_units  = w_count;
+                        start_words  = w_words;
+                        start_stop   = w_stop;
+                        start_addr   = w_cont ? 22'd0 : wr_word;
                         last_write_n = 1'b1;
                     end else if (read_ok) begin
                         start        = 1'b1;
                         start_read   = 1'b1;
-                        start_units  = read_count;
-                        start_words  = {read_count, 3'd0} + {3'd0, read_count};
-                        start_addr   = word_addr(fetch);
+                        start_units  = r_count;
+                        start_words  = r_words;
+                        start_stop   = r_stop;
+                        start_addr   = fetch_word;
                         last_write_n = 1'b0;
                         read_started = 1'b1;
                     end
@@ -448,7 +516,7 @@ module ring_ctrl #(
         endcase
 
         // write completion
-        if (x_done && !x_read && !x_train) begin
+        if (w_end) begin
             if (w_done + x_units == slot_units) begin
                 commit_write = 1'b1;
                 release_slot = 1'b1;
@@ -465,6 +533,7 @@ module ring_ctrl #(
             x_phase_n  = X_BUS;
             t_n        = 9'd0;
             x_words_n  = start_words;
+            t_stop_n   = start_stop;
             x_units_n  = start_units;
             x_addr_n   = start_addr;
             rx_count_n = 8'd0;
@@ -473,34 +542,35 @@ module ring_ctrl #(
             ser_u_n    = w_done;
         end
 
-        // pointers
-        if (read_started) begin
-            fetch_n = wrap_add(fetch, read_count);
-            ahead_n = ahead + {14'd0, read_count};
-        end
+        // pointers, with each count's steps summed before the carry chain
+        ahead_step = (read_started ? {1'b0, r_count} : 6'd0)
+                   - (rd_commit ? {1'b0, rd_commit_units} : 6'd0);
+        lvl_step   = (commit_write ? {1'b0, slot_units} : 6'd0)
+                   - ((rd_commit && !rd_flush) ? {1'b0, rd_commit_units} : 6'd0);
+        lvl_n      = (rd_flush ? 19'd0 : lvl) + {{13{lvl_step[5]}}, lvl_step};
+
+        if (read_started)
+            fetch_n = r_wrap ? 19'd0 : fetch + {14'd0, r_count};
         if (rd_flush) begin
             rd_n    = wr;
             fetch_n = wr;
             ahead_n = 19'd0;
-            lvl_n   = 19'd0;
-        end else if (!link_up) begin
+        end else if (!link_seen) begin
             fetch_n = rd;
             ahead_n = 19'd0;
-        end else if (rd_commit) begin
-            rd_n    = wrap_add(rd, rd_commit_units);
-            ahead_n = ahead_n - {14'd0, rd_commit_units};
-            lvl_n   = lvl - {14'd0, rd_commit_units};
+        end else begin
+            ahead_n = ahead + {{13{ahead_step[5]}}, ahead_step};
+            if (rd_commit)
+                rd_n = wrap_add(rd, rd_commit_units);
         end
-        if (commit_write) begin
-            wr_n  = wrap_add(wr, slot_units);
-            lvl_n = lvl_n + {14'd0, slot_units};
-        end
+        if (commit_write)
+            wr_n = wrap_add(wr, slot_units);
     end
 
     // ------------------------------------------------------------------------
     // Pin registers
     // ------------------------------------------------------------------------
-    wire [8:0] t_cs_end = {1'b0, x_words} + T_DATA[8:0];
+    wire [8:0] t_cs_end = t_stop;
     wire       bus      = x_busy && (x_phase == X_BUS);
     wire [15:0] write_word = x_train ? pattern(t[2:0] - T_DATA[2:0]) : ser_cur[143:128];
 
@@ -554,5 +624,5 @@ module ring_ctrl #(
     assign trained      = is_trained;
     assign train_failed = is_failed;
     assign level        = lvl;
-    assign full         = (free_units < 19'd16);
+    assign full         = !room;
 endmodule

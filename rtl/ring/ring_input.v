@@ -6,6 +6,7 @@
 module ring_input (
     input  wire         clk,
     input  wire [2:0]   rst,
+    input  wire         open,
 
     input  wire         a_valid,
     output wire         a_ready,
@@ -134,8 +135,9 @@ module ring_input (
             slot_full_n[drain_slot] = 1'b0;
 
         case (state)
+            // no packet is taken before the read phase is trained
             IDLE: begin
-                if (!slot_full[fill_slot] && pick_valid) begin
+                if (open && !slot_full[fill_slot] && pick_valid) begin
                     pop      = 1'b1;
                     pop_head = pick;
                     word     = pick_data;

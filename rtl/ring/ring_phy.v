@@ -57,11 +57,32 @@ module ring_phy (
         for (i = 0; i < 8; i = i + 1) begin : g_dq
             ODDRX1F u_out (.SCLK(hram_clk), .RST(1'b0), .D0(dq[8 + i]), .D1(dq[i]), .Q(dq_out[i]));
             BB      u_pad (.I(dq_out[i]), .T(~dq_oe), .O(dq_in[i]), .B(hr_dq[i]));
-            IDDRX1F u_in  (.D(dq_in[i]), .SCLK(cap_clk), .RST(1'b0), .Q0(dq_rise[i]), .Q1(dq_fall[i]));
         end
     endgenerate
 
     // RWDS is driven low through every write word, so no byte is masked
-    BB      u_rwds_pad (.I(1'b0), .T(~rwds_oe), .O(rwds_in), .B(hr_rwds));
-    IDDRX1F u_rwds_in  (.D(rwds_in), .SCLK(cap_clk), .RST(1'b0), .Q0(rwds_rise), .Q1(rwds_fall));
+    BB u_rwds_pad (.I(1'b0), .T(~rwds_oe), .O(rwds_in), .B(hr_rwds));
+
+    // ------------------------------------------------------------------------
+    // Read capture
+    // ------------------------------------------------------------------------
+    // An I/O logic block takes one clock, and the DQ output cells already run
+    // on hram_clk, so reads are sampled on cap_clk in fabric flip-flops. The
+    // falling-edge sample is moved to the next rising edge, which gives the
+    // pair exactly the timing of an IDDRX1F on cap_clk.
+    reg [8:0] sample_rise, sample_fall, pair_rise, pair_fall;
+
+    always @(posedge cap_clk)
+        sample_rise <= {rwds_in, dq_in};
+
+    always @(negedge cap_clk)
+        sample_fall <= {rwds_in, dq_in};
+
+    always @(posedge cap_clk) begin
+        pair_rise <= sample_rise;
+        pair_fall <= sample_fall;
+    end
+
+    assign {rwds_rise, dq_rise} = pair_rise;
+    assign {rwds_fall, dq_fall} = pair_fall;
 endmodule

@@ -15,7 +15,7 @@ module ring_read (
     output wire         busy,
 
     input  wire         link_up,
-    input  wire         link_ready,
+    input  wire [9:0]   link_level,
     output wire         link_valid,
     output wire [60:0]  link_data,
 
@@ -69,6 +69,12 @@ module ring_read (
     tmr_reg #(.W(5))  u_pkt_units  (.clk(clk), .rst(rst), .en(1'b1), .d(pkt_units_n),  .q(pkt_units));
     tmr_reg #(.W(1))  u_pkt_head   (.clk(clk), .rst(rst), .en(1'b1), .d(pkt_head_n),   .q(pkt_head));
     tmr_reg #(.W(16)) u_pkt_events (.clk(clk), .rst(rst), .en(1'b1), .d(pkt_events_n), .q(pkt_events));
+
+    // A word is pushed only while the link FIFO had room for twelve more a
+    // cycle ago. This stands for its ready, whose full compare is too slow
+    // for the unpacker, and a burst starts only with room for all its words.
+    wire link_room;
+    tmr_reg #(.W(1)) u_link_room (.clk(clk), .rst(rst), .en(1'b1), .d(link_level <= 10'd500), .q(link_room));
 
     // ------------------------------------------------------------------------
     // Data registers
@@ -145,7 +151,7 @@ module ring_read (
             emit = 1'b1;
             eop  = (remaining == 9'd0) && (acc_n <= 4'd7);
         end
-        if (emit && !(link_ready && link_up))
+        if (emit && !(link_room && link_up))
             emit = 1'b0;
 
         if (dec_valid && !discard) begin

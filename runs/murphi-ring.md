@@ -15,8 +15,16 @@ The table lists the runs that decided the model and the loss rule.
 |---------------------------------------|---------|-------------|-------|------------------------------------------------|
 | ring-model, one reset per run         | 369,323 | 1,119,084   | 8 s   | no error                                       |
 | ring-model, two resets per run        | 843,304 | 3,043,793   | 31 s  | no error (40 s wall with the C build)          |
+| ring-model, room for the longest packet | 771,704 | 2,784,239 | 28 s  | no error (38 s wall with the C build)          |
 | ring-model-contract (loss rule 0)     | 12      | 14          | 0 s   | "no packet is lost uncounted" fails            |
 | loss rule 0, that invariant removed   | small   |             | 0 s   | "every packet is counted at most once" fails   |
+
+The fifth row is the current model. The write rule now starts a packet only
+while the ring has room for the longest packet (MAXLEN units), as the RTL
+does with 16 units, instead of room for the staged packet. It was run on
+2026-12-20 with the same command and options. The stricter test removes
+states and keeps every property, and no deadlock appears because reads
+always drain the ring to empty.
 
 ## 2. Loss counting at a coder FIFO reset
 
@@ -53,6 +61,7 @@ Every property was made to fail on a planted fault in a copy of the model
 | discard flag not set at a rewind                  | ahead count out of range                      |
 | ring input reads its FIFO last word first         | word without packet start at ring input       |
 | same, with one-unit packets only                  | packet out of order or repeated               |
+| room test one unit short of the longest packet    | write into a live unit (6,374 states)         |
 
 ## 4. What the model leaves out
 
