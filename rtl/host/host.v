@@ -128,7 +128,9 @@ module host (
     wire [7:0]  seq;
     wire [4:0]  err_lost_add;
     wire [31:0] link_frames, link_events_a, link_events_b;
-    wire [7:0]  host_err;
+    wire [9:0]  host_err;
+    wire [1:0]  count_err;
+    wire [4:0]  count_err_slot;
 
     host_regs u_regs (
         .clk(core_clk), .rst(core_rst), .brst(core_brst),
@@ -150,11 +152,13 @@ module host (
         .st_lost_a(st_lost_a), .st_lost_b(st_lost_b), .st_pushed_a(st_pushed_a), .st_pushed_b(st_pushed_b),
         .st_trained(st_trained), .st_full(st_full), .st_train_failed(st_train_failed),
         .link_frames(link_frames), .link_events_a(link_events_a), .link_events_b(link_events_b),
-        .up_bad(up_bad), .err_lost_add(err_lost_add), .err_lost(err_lost)
+        .up_bad(up_bad), .err_lost_add(err_lost_add), .err_lost(err_lost),
+        .count_err(count_err), .count_err_slot(count_err_slot)
     );
 
     wire        tel_in_valid, tel_in_ready;
     wire [60:0] tel_in_data;
+    wire [9:0]  tel_level;
 
     host_telem u_telem (
         .clk(core_clk), .rst(core_rst),
@@ -164,8 +168,8 @@ module host (
         .seq_en(seq_en), .seq(seq), .telem_period(telem_period),
         .err_lost(err_lost), .err_lost_add(err_lost_add),
         .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type),
-        .host_err(host_err),
-        .pkt_valid(tel_in_valid), .pkt_ready(tel_in_ready), .pkt_data(tel_in_data)
+        .host_err(host_err), .host_err_slot(count_err_slot),
+        .pkt_valid(tel_in_valid), .pkt_ready(tel_in_ready), .pkt_level(tel_level), .pkt_data(tel_in_data)
     );
 
     // ------------------------------------------------------------------------
@@ -174,7 +178,6 @@ module host (
     wire        tel_valid, tel_ready, tel_up;
     wire [60:0] tel_data;
     wire        tel_corrected, tel_uncorrectable;
-    wire [9:0]  tel_level;
     wire        tel_w_up;
 
     afifo #(.W(61), .AW(9)) u_tel_fifo (
@@ -220,7 +223,7 @@ module host (
     sync_level_tmr #(.W(4)) u_ack_sync  (.clk(link_clk), .rst(link_rst), .d(flag_seen), .q(ack_link));
 
     wire [3:0] link_report = flag_core & ~flag_seen;
-    assign host_err = {cmd_uncorrectable, cmd_corrected, 2'b00, link_report};
+    assign host_err = {count_err, cmd_uncorrectable, cmd_corrected, 2'b00, link_report};
 
-    wire unused = &{1'b0, cmd_level, cmd_w_up, cmd_r_up, tel_level, tel_w_up};
+    wire unused = &{1'b0, cmd_level, cmd_w_up, cmd_r_up, tel_w_up};
 endmodule

@@ -37,99 +37,179 @@ module host_framer (
     tmr_vote3 u_vote (.in(rst), .out(reset));
 
     // ------------------------------------------------------------------------
-    // Input stage
+    // Input words
     // ------------------------------------------------------------------------
-    // FIFO words are registered before use, and the ready signals depend only
-    // on registered state, because the FIFO read data arrives late from the
-    // EBR through its SEC-DED decoder.
-    wire        in_packet, source, last_source;
-    wire        staged, staged_source;
-    reg  [60:0] stage;
+    // A FIFO word is loaded into spare and moves to stage, the word that the
+    // fill side works on, once stage is free. Every handshake depends on
+    // registered state only, at the cost of one idle cycle per word. The
+    // source is chosen when a word is loaded, from the packet state seen by
+    // the load side.
+    wire        load_open, load_source;
+    wire        spare_valid, staged;
+    wire        take_done;
+    reg  [61:0] spare, stage;
 
-    // the next word follows the open packet, otherwise the other source
-    // goes first after a packet ends
-    wire        take_done, open_pkt, close;
-    wire        owner      = in_packet ? source : staged_source;
-    wire        continuing = (in_packet || open_pkt) && !close;
-    wire        previous   = close ? owner : last_source;
-    wire        want_tel   = continuing ? owner : (tel_valid && (!ring_valid || !previous));
-    wire        stage_free = !staged || take_done;
-    wire        load       = stage_free && (want_tel ? tel_valid : ring_valid);
+    wire want_tel = load_open ? load_source : (tel_valid && (!ring_valid || !load_source));
+    wire load     = !spare_valid && (want_tel ? tel_valid : ring_valid);
+    wire move     = !staged && spare_valid;
+    wire [60:0] in_word = want_tel ? tel_data : ring_data;
 
     assign ring_ready = load && !want_tel;
     assign tel_ready  = load &&  want_tel;
 
-    always @(posedge clk or posedge reset)
-        if (reset)      stage <= 61'd0;
-        else if (load)  stage <= want_tel ? tel_data : ring_data;
+    // the open packet is given up when its source leaves, because its
+    // remaining words went with the FIFO reset
+    wire load_up        = load_source ? tel_up : ring_up;
+    wire load_open_next = load ? !in_word[59] : (load_open && load_up);
+
+    tmr_reg u_load_open   (.clk(clk), .rst(rst), .en(1'b1), .d(load_open_next),                  .q(load_open));
+    tmr_reg u_load_source (.clk(clk), .rst(rst), .en(load), .d(want_tel),                        .q(load_source));
+    tmr_reg u_spare_valid (.clk(clk), .rst(rst), .en(1'b1), .d((spare_valid && !move) || load),   .q(spare_valid));
+    tmr_reg u_staged      (.clk(clk), .rst(rst), .en(1'b1), .d((staged && !take_done) || move),   .q(staged));
+
+    always @(posedge clk) begin
+        if (load)
+            spare <= {want_tel, in_word};
+        if (move)
+            stage <= spare;
+    end
 
     // ------------------------------------------------------------------------
     // Fill side
     // ------------------------------------------------------------------------
+    wire        in_packet, source, has_bytes, at_limit, closed;
+
+    // The source states are taken a cycle late. A word staged before its
+    // source went down may then still be put, and a packet that it closes
+    // was complete before the reset.
+    wire        tel_live, ring_live;
+    tmr_reg #(.W(2)) u_live (.clk(clk), .rst(rst), .en(1'b1), .d({tel_up, ring_up}), .q({tel_live, ring_live}));
     wire [2:0]  byte_index;
     wire [10:0] write_ptr, commit_ptr, read_ptr;
     wire [8:0]  length;
+    wire        room;
 
-    wire        word_up   = staged_source ? tel_up : ring_up;
+    wire        word_up   = stage[61] ? tel_live : ring_live;
     wire        word_sop  = stage[60];
     wire        word_eop  = stage[59];
     wire [2:0]  word_last = stage[58:56];
 
     // idle: drop words outside a packet, open on a start word
-    wire [10:0] used     = commit_ptr - read_ptr;
-    wire        room     = (used <= 11'd768);
     wire        discard  = !in_packet && staged && !word_sop;
-    assign      open_pkt = !in_packet && staged && word_sop && room;
+    wire        open_pkt = !in_packet && staged && word_sop && room;
 
     // in packet
-    wire        restart   = in_packet && staged && word_sop && (byte_index == 3'd0) && (length != 9'd0);
-    wire        overrun   = in_packet && (length == 9'd256);
-    wire        lost_up   = in_packet && !word_up;
+    wire        restart   = in_packet && staged && word_sop && (byte_index == 3'd0) && has_bytes;
+    wire        overrun   = in_packet && at_limit;
+    wire        lost_up   = in_packet && !(source ? tel_live : ring_live);
     wire        abort     = restart || overrun || lost_up;
-    wire        put       = (open_pkt || in_packet) && staged && word_up && !restart && !overrun;
+    wire        put       = (open_pkt || in_packet) && staged && word_up && !abort;
     wire        word_done = put && (byte_index == word_last);
-    assign      close     = word_done && word_eop;
+    wire        close     = word_done && word_eop;
 
-    assign take_done = discard || word_done || lost_up;
+    assign take_done = discard || word_done || (lost_up && staged && stage[61] == source);
 
-    wire        staged_next     = load || (staged && !take_done);
     wire        in_packet_next  = (open_pkt && !close) || (in_packet && !abort && !close);
-    wire [10:0] write_ptr_next  = abort ? commit_ptr : write_ptr + {10'd0, put};
-    wire [10:0] commit_ptr_next = close ? write_ptr + 1'b1 : commit_ptr;
-    wire [2:0]  byte_next       = (abort || word_done) ? 3'd0 : byte_index + {2'd0, put};
-    wire [8:0]  length_next     = open_pkt ? {8'd0, put} : in_packet ? length + {8'd0, put} : 9'd0;
+    // increments are formed ahead of the late put and only selected by it
+    wire [10:0] write_ptr_step  = write_ptr + 1'b1;
+    wire [2:0]  byte_step       = byte_index + 1'b1;
+    wire [8:0]  length_step     = length + 1'b1;
+    wire [10:0] write_ptr_next  = abort ? commit_ptr : put ? write_ptr_step : write_ptr;
+    wire [10:0] commit_ptr_next = closed ? write_ptr : commit_ptr;
+    wire [2:0]  byte_next       = (abort || word_done) ? 3'd0 : put ? byte_step : byte_index;
+    wire [8:0]  length_next     = open_pkt ? {8'd0, put} : !in_packet ? 9'd0 : put ? length_step : length;
+    wire        has_bytes_next  = open_pkt ? put : in_packet && (put || has_bytes);
+    wire        at_limit_next   = !open_pkt && in_packet && (put ? (length == 9'd255) : at_limit);
 
-    tmr_reg           u_staged        (.clk(clk), .rst(rst), .en(1'b1),     .d(staged_next),     .q(staged));
-    tmr_reg           u_staged_source (.clk(clk), .rst(rst), .en(load),     .d(want_tel),        .q(staged_source));
-    tmr_reg           u_in_packet     (.clk(clk), .rst(rst), .en(1'b1),     .d(in_packet_next),  .q(in_packet));
-    tmr_reg           u_source        (.clk(clk), .rst(rst), .en(open_pkt), .d(staged_source),   .q(source));
-    tmr_reg           u_last_source   (.clk(clk), .rst(rst), .en(close),    .d(staged_source),   .q(last_source));
-    tmr_reg #(.W(3))  u_byte_index    (.clk(clk), .rst(rst), .en(1'b1),     .d(byte_next),       .q(byte_index));
-    tmr_reg #(.W(9))  u_length        (.clk(clk), .rst(rst), .en(1'b1),     .d(length_next),     .q(length));
-    tmr_reg #(.W(11)) u_write_ptr     (.clk(clk), .rst(rst), .en(1'b1),     .d(write_ptr_next),  .q(write_ptr));
-    tmr_reg #(.W(11)) u_commit_ptr    (.clk(clk), .rst(rst), .en(1'b1),     .d(commit_ptr_next), .q(commit_ptr));
+    tmr_reg           u_in_packet  (.clk(clk), .rst(rst), .en(1'b1), .d(in_packet_next),  .q(in_packet));
+    tmr_reg           u_source     (.clk(clk), .rst(rst), .en(open_pkt), .d(stage[61]),    .q(source));
+    tmr_reg #(.W(3))  u_byte_index (.clk(clk), .rst(rst), .en(1'b1), .d(byte_next),       .q(byte_index));
+    tmr_reg #(.W(9))  u_length     (.clk(clk), .rst(rst), .en(1'b1), .d(length_next),     .q(length));
+    tmr_reg           u_has_bytes  (.clk(clk), .rst(rst), .en(1'b1), .d(has_bytes_next),  .q(has_bytes));
+    tmr_reg           u_at_limit   (.clk(clk), .rst(rst), .en(1'b1), .d(at_limit_next),   .q(at_limit));
+    tmr_reg #(.W(11)) u_write_ptr  (.clk(clk), .rst(rst), .en(1'b1), .d(write_ptr_next),  .q(write_ptr));
+
+    // The commit pointer moves a cycle after the close, to the write pointer
+    // that the eop byte has just advanced. No abort can fall in that cycle,
+    // because the fill side is then outside a packet.
+    tmr_reg           u_closed     (.clk(clk), .rst(rst), .en(1'b1), .d(close),           .q(closed));
+    tmr_reg #(.W(11)) u_commit_ptr (.clk(clk), .rst(rst), .en(1'b1), .d(commit_ptr_next), .q(commit_ptr));
+
+    // Room is judged one cycle late from the write pointer, which never lies
+    // below the commit pointer, so a packet of 256 bytes always fits. Length
+    // flags are kept beside the length to keep its compares off the put.
+    wire [10:0] held = write_ptr - read_ptr;
+    tmr_reg           u_room       (.clk(clk), .rst(rst), .en(1'b1), .d(held <= 11'd767), .q(room));
 
     // ------------------------------------------------------------------------
     // Byte buffer, 1024 x {eop, byte} with SEC-DED
     // ------------------------------------------------------------------------
-    // The read address never equals the write address while the read data is
-    // used, because at most 1023 bytes are held, so no collision bypass.
     wire [7:0]  put_byte = stage[55 - 8 * byte_index -: 8];
     wire [13:0] put_word;
     secded_enc #(.K(9)) u_enc (.data({close, put_byte}), .word(put_word));
 
-    reg [13:0] buffer [0:1023];
-    reg [13:0] buffer_q;
+    // buffer write one cycle after the put
+    reg        write_en;
+    reg [9:0]  write_addr;
+    reg [13:0] write_word;
+    always @(posedge clk or posedge reset)
+        if (reset)
+            write_en <= 1'b0;
+        else
+            write_en <= put;
     always @(posedge clk) begin
-        if (put)
-            buffer[write_ptr[9:0]] <= put_word;
-        buffer_q <= buffer[read_ptr[9:0]];
+        write_addr <= write_ptr[9:0];
+        write_word <= put_word;
     end
 
-    wire [8:0] fetched;
-    wire       fetch_corrected, fetch_uncorrectable;
-    secded_dec #(.K(9)) u_dec (.word(buffer_q), .data(fetched), .corrected(fetch_corrected),
-                               .uncorrectable(fetch_uncorrectable));
+    // prefetch, EBR register, fabric register, decode into a byte queue
+    // Whether unread bytes remain is registered, from both outcomes of this
+    // cycle's issue, to keep the pointer compare off the read enable. It sees
+    // the commit pointer a cycle late, so the reader never reads the address
+    // that the delayed write is filling.
+    wire       valid_a, valid_c;
+    wire [2:0] byte_count;
+    wire       fetch;
+    wire       unread;
+    wire       issue = unread && ({1'b0, byte_count} + valid_a + valid_c < 4'd4);
+
+    wire [10:0] read_ptr_step = read_ptr + 1'b1;
+    wire        unread_step   = (read_ptr_step != commit_ptr);
+    wire        unread_stay   = (read_ptr != commit_ptr);
+    tmr_reg #(.W(11)) u_read_ptr (.clk(clk), .rst(rst), .en(issue), .d(read_ptr_step), .q(read_ptr));
+    tmr_reg           u_unread   (.clk(clk), .rst(rst), .en(1'b1),  .d(issue ? unread_step : unread_stay), .q(unread));
+    tmr_reg           u_valid_a  (.clk(clk), .rst(rst), .en(1'b1),  .d(issue),           .q(valid_a));
+    tmr_reg           u_valid_c  (.clk(clk), .rst(rst), .en(1'b1),  .d(valid_a),         .q(valid_c));
+
+    reg [13:0] buffer [0:1023];
+    reg [13:0] buffer_q;
+    reg [13:0] buffer_c;
+    always @(posedge clk) begin
+        if (write_en)
+            buffer[write_addr] <= write_word;
+        if (issue)
+            buffer_q <= buffer[read_ptr[9:0]];
+        buffer_c <= buffer_q;
+    end
+
+    wire [8:0] decoded;
+    wire       decode_corrected, decode_uncorrectable;
+    secded_dec #(.K(9)) u_dec (.word(buffer_c), .data(decoded), .corrected(decode_corrected),
+                               .uncorrectable(decode_uncorrectable));
+
+    wire [1:0] byte_head, byte_tail;
+    tmr_reg #(.W(3)) u_byte_count (.clk(clk), .rst(rst), .en(1'b1),
+                                   .d(byte_count + {2'd0, valid_c} - {2'd0, fetch}), .q(byte_count));
+    tmr_reg #(.W(2)) u_byte_head  (.clk(clk), .rst(rst), .en(fetch),   .d(byte_head + 1'b1), .q(byte_head));
+    tmr_reg #(.W(2)) u_byte_tail  (.clk(clk), .rst(rst), .en(valid_c), .d(byte_tail + 1'b1), .q(byte_tail));
+
+    reg [10:0] byte_queue [0:3];
+    always @(posedge clk)
+        if (valid_c)
+            byte_queue[byte_tail] <= {decode_uncorrectable, decode_corrected, decoded};
+
+    wire [10:0] front   = byte_queue[byte_head];
+    wire [8:0]  fetched = front[8:0];
 
     // ------------------------------------------------------------------------
     // Send side, one byte per two cycles
@@ -141,10 +221,10 @@ module host_framer (
     wire [15:0] event_count;
     reg  [7:0]  current;
 
-    wire available  = (read_ptr != commit_ptr);
+    wire available  = (byte_count != 3'd0);
     wire byte_end   = active && half;
     wire frame_end  = byte_end && !in_sync && (current_eop || !available);
-    wire fetch      = byte_end && !frame_end && (!in_sync || sync_index == 2'd3);
+    assign fetch    = byte_end && !frame_end && (!in_sync || sync_index == 2'd3);
     wire start      = (!active || frame_end) && available;
 
     wire active_next = start || (active && !frame_end);
@@ -158,7 +238,6 @@ module host_framer (
     tmr_reg           u_in_sync     (.clk(clk), .rst(rst), .en(1'b1),  .d(sync_next),       .q(in_sync));
     tmr_reg #(.W(2))  u_sync_index  (.clk(clk), .rst(rst), .en(1'b1),  .d(sync_index_next), .q(sync_index));
     tmr_reg #(.W(9))  u_position    (.clk(clk), .rst(rst), .en(1'b1),  .d(position_next),   .q(position));
-    tmr_reg #(.W(11)) u_read_ptr    (.clk(clk), .rst(rst), .en(fetch), .d(read_ptr + 1'b1), .q(read_ptr));
     tmr_reg           u_current_eop (.clk(clk), .rst(rst), .en(start || fetch), .d(fetch && fetched[8]), .q(current_eop));
 
     // header fields of the packet on the lanes
@@ -178,18 +257,26 @@ module host_framer (
         else if (frame_end)
             current <= 8'd0;
 
-    assign buffer_corrected     = fetch && fetch_corrected;
-    assign buffer_uncorrectable = fetch && fetch_uncorrectable;
+    assign buffer_corrected     = fetch && front[9];
+    assign buffer_uncorrectable = fetch && front[10];
 
     // ------------------------------------------------------------------------
     // Frame and event counters, board reset only
     // ------------------------------------------------------------------------
-    wire sent       = frame_end && current_eop;
-    wire event_pkt  = sent && (kind_head[7:4] == 4'd1);
-    wire [31:0] add_a = (event_pkt && kind_head[3:0] == 4'd0) ? {16'd0, event_count} : 32'd0;
-    wire [31:0] add_b = (event_pkt && kind_head[3:0] == 4'd1) ? {16'd0, event_count} : 32'd0;
+    // A sent frame is counted a cycle later. The flags and the event count
+    // are held on the board reset like the counters, so a link reset in that
+    // cycle loses nothing.
+    wire        sent      = frame_end && current_eop;
+    wire        event_pkt = sent && (kind_head[7:4] == 4'd1);
+    wire [2:0]  sent_flags;
+    wire [15:0] sent_count;
+    tmr_reg #(.W(19)) u_sent (.clk(clk), .rst(brst), .en(1'b1),
+                              .d({event_pkt && kind_head[3:0] == 4'd1, event_pkt && kind_head[3:0] == 4'd0, sent, event_count}),
+                              .q({sent_flags, sent_count}));
+    wire [31:0] add_a = sent_flags[1] ? {16'd0, sent_count} : 32'd0;
+    wire [31:0] add_b = sent_flags[2] ? {16'd0, sent_count} : 32'd0;
 
-    tmr_reg #(.W(32)) u_frames   (.clk(clk), .rst(brst), .en(1'b1), .d(frames + {31'd0, sent}), .q(frames));
+    tmr_reg #(.W(32)) u_frames   (.clk(clk), .rst(brst), .en(1'b1), .d(frames + {31'd0, sent_flags[0]}), .q(frames));
     tmr_reg #(.W(32)) u_events_a (.clk(clk), .rst(brst), .en(1'b1), .d(events_a + add_a),      .q(events_a));
     tmr_reg #(.W(32)) u_events_b (.clk(clk), .rst(brst), .en(1'b1), .d(events_b + add_b),      .q(events_b));
 

@@ -64,7 +64,9 @@ module host_regs (
     input  wire [31:0]  link_events_b,
     input  wire [31:0]  up_bad,
     input  wire [4:0]   err_lost_add,
-    output wire [31:0]  err_lost
+    output wire [31:0]  err_lost,
+    output wire [1:0]   count_err,
+    output wire [4:0]   count_err_slot
 );
     localparam [31:0]  ID_VALUE       = 32'h45535031;
     localparam [11:0]  FILT_DEFAULT   = {4'd1, 8'd32};
@@ -76,13 +78,28 @@ module host_regs (
     localparam [102:0] CFG_DEFAULT    = {DP_DEFAULT, P_DEFAULT, D_DEFAULT, R_DEFAULT, FLICK_DEFAULT, FILT_DEFAULT};
 
     // ------------------------------------------------------------------------
+    // Write port
+    // ------------------------------------------------------------------------
+    // Writes land a cycle after the command, so the address decode and its
+    // fanout start from registers. The strobe is triplicated because a false
+    // one would write a staged register.
+    wire        write;
+    reg  [15:0] write_addr;
+    reg  [31:0] write_data;
+    tmr_reg u_write (.clk(clk), .rst(rst), .en(1'b1), .d(wr_en), .q(write));
+    always @(posedge clk) begin
+        write_addr <= wr_addr;
+        write_data <= wr_data;
+    end
+
+    // ------------------------------------------------------------------------
     // Global registers
     // ------------------------------------------------------------------------
-    wire wr_global = wr_en && (wr_addr[15:8] == 8'h00);
+    wire wr_global = write && (write_addr[15:8] == 8'h00);
     wire [7:0] last_seq;
 
-    tmr_reg #(.W(16), .INIT(88)) u_period (.clk(clk), .rst(rst), .en(wr_global && wr_addr[7:0] == 8'h08),
-                                           .d(wr_data[15:0]), .q(telem_period));
+    tmr_reg #(.W(16), .INIT(88)) u_period (.clk(clk), .rst(rst), .en(wr_global && write_addr[7:0] == 8'h08),
+                                           .d(write_data[15:0]), .q(telem_period));
     tmr_reg #(.W(8)) u_seq (.clk(clk), .rst(rst), .en(seq_en), .d(seq), .q(last_seq));
     tmr_reg #(.W(32)) u_err_lost (.clk(clk), .rst(rst), .en(1'b1), .d(err_lost + {27'd0, err_lost_add}), .q(err_lost));
 
@@ -93,7 +110,9 @@ module host_regs (
     wire [102:0] committed [0:1];
     wire [19:0]  commit_time [0:1];
     wire [1:0]   dirty, in_flight;
-    wire [31:0]  counter [0:31];
+    wire [95:0]  step;
+    wire [31:0]  drop_full [0:1];
+    wire [31:0]  drop_count [0:1];
 
     wire [1:0]   take   = {cfg_take_b, cfg_take_a};
     wire [1:0]   done   = {commit_done_b, commit_done_a};
@@ -102,19 +121,19 @@ module host_regs (
     genvar h, c;
     generate
         for (h = 0; h < 2; h = h + 1) begin : g_head
-            wire       wr_head = wr_en && (wr_addr[15:8] == h + 1);
+            wire       wr_head = write && (write_addr[15:8] == h + 1);
             wire [5:0] wr_field;
             for (c = 0; c < 6; c = c + 1) begin : g_field
-                assign wr_field[c] = wr_head && (wr_addr[7:0] == 4 * c);
+                assign wr_field[c] = wr_head && (write_addr[7:0] == 4 * c);
             end
 
             // staged set
-            tmr_reg #(.W(12), .INIT(FILT_DEFAULT))  u_filt  (.clk(clk), .rst(rst), .en(wr_field[0]), .d(wr_data[11:0]), .q(staged[h][11:0]));
-            tmr_reg #(.W(28), .INIT(FLICK_DEFAULT)) u_flick (.clk(clk), .rst(rst), .en(wr_field[1]), .d(wr_data[27:0]), .q(staged[h][39:12]));
-            tmr_reg #(.W(16), .INIT(R_DEFAULT))     u_r     (.clk(clk), .rst(rst), .en(wr_field[2]), .d(wr_data[15:0]), .q(staged[h][55:40]));
-            tmr_reg #(.W(20), .INIT(D_DEFAULT))     u_d     (.clk(clk), .rst(rst), .en(wr_field[3]), .d(wr_data[19:0]), .q(staged[h][75:56]));
-            tmr_reg #(.W(16), .INIT(P_DEFAULT))     u_p     (.clk(clk), .rst(rst), .en(wr_field[4]), .d(wr_data[15:0]), .q(staged[h][91:76]));
-            tmr_reg #(.W(11), .INIT(DP_DEFAULT))    u_dp    (.clk(clk), .rst(rst), .en(wr_field[5]), .d(wr_data[10:0]), .q(staged[h][102:92]));
+            tmr_reg #(.W(12), .INIT(FILT_DEFAULT))  u_filt  (.clk(clk), .rst(rst), .en(wr_field[0]), .d(write_data[11:0]), .q(staged[h][11:0]));
+            tmr_reg #(.W(28), .INIT(FLICK_DEFAULT)) u_flick (.clk(clk), .rst(rst), .en(wr_field[1]), .d(write_data[27:0]), .q(staged[h][39:12]));
+            tmr_reg #(.W(16), .INIT(R_DEFAULT))     u_r     (.clk(clk), .rst(rst), .en(wr_field[2]), .d(write_data[15:0]), .q(staged[h][55:40]));
+            tmr_reg #(.W(20), .INIT(D_DEFAULT))     u_d     (.clk(clk), .rst(rst), .en(wr_field[3]), .d(write_data[19:0]), .q(staged[h][75:56]));
+            tmr_reg #(.W(16), .INIT(P_DEFAULT))     u_p     (.clk(clk), .rst(rst), .en(wr_field[4]), .d(write_data[15:0]), .q(staged[h][91:76]));
+            tmr_reg #(.W(11), .INIT(DP_DEFAULT))    u_dp    (.clk(clk), .rst(rst), .en(wr_field[5]), .d(write_data[10:0]), .q(staged[h][102:92]));
 
             // commit handshake
             tmr_reg u_dirty  (.clk(clk), .rst(rst), .en(1'b1), .d((|wr_field) || (dirty[h] && !take[h])),  .q(dirty[h]));
@@ -158,32 +177,53 @@ module host_regs (
                                  {2'd0, err_valid[h+4] && err_type[2*h+9:2*h+8]   == 2'd2} +
                                  {2'd0, err_valid[h+6] && err_type[2*h+13:2*h+12] == 2'd2};
 
-            wire [15:0] add [0:12];
-            assign add[0]  = {15'd0, cnt_accepted[h]};
-            assign add[1]  = {15'd0, cnt_drop_filter[h]};
-            assign add[2]  = {15'd0, cnt_drop_flicker[h]};
-            assign add[3]  = {15'd0, cnt_drop_budget[h]};
-            assign add[4]  = cnt_drop_full_add[16*h +: 16];
-            assign add[5]  = {15'd0, cnt_drop_resync[h]};
-            assign add[6]  = cnt_drop_reset_add[16*h +: 16];
-            assign add[7]  = {15'd0, cnt_coded[h]};
-            assign add[8]  = {15'd0, cnt_bad_word[h]};
-            assign add[9]  = {13'd0, sec_add};
-            assign add[10] = {13'd0, ded_add};
-            assign add[11] = {15'd0, cnt_lost[h]};
-            assign add[12] = {15'd0, cnt_packets[h]};
+            // Counters of single events go to the counter RAM. DROP_FULL
+            // takes whole packets and DROP_RESET must survive a core reset,
+            // so both stay in registers.
+            assign step[48*h +: 48] = {9'd0,
+                                       {2'd0, cnt_packets[h]},    {2'd0, cnt_lost[h]},
+                                       ded_add,                   sec_add,
+                                       {2'd0, cnt_bad_word[h]},   {2'd0, cnt_coded[h]},
+                                       3'd0,                      {2'd0, cnt_drop_resync[h]},
+                                       3'd0,                      {2'd0, cnt_drop_budget[h]},
+                                       {2'd0, cnt_drop_flicker[h]}, {2'd0, cnt_drop_filter[h]},
+                                       {2'd0, cnt_accepted[h]}};
 
-            for (c = 13; c < 16; c = c + 1) begin : g_spare
-                assign counter[16*h+c] = 32'd0;
-            end
-
-            // DROP_RESET survives a core reset so that it can count the reset
-            for (c = 0; c < 13; c = c + 1) begin : g_count
-                tmr_reg #(.W(32)) u_count (.clk(clk), .rst((c == 6) ? brst : rst), .en(1'b1),
-                                           .d(counter[16*h+c] + {16'd0, add[c]}), .q(counter[16*h+c]));
-            end
+            tmr_reg #(.W(32)) u_drop_full  (.clk(clk), .rst(rst), .en(1'b1),
+                                            .d(drop_full[h] + {16'd0, cnt_drop_full_add[16*h +: 16]}), .q(drop_full[h]));
+            tmr_reg #(.W(32)) u_drop_reset (.clk(clk), .rst(brst), .en(1'b1),
+                                            .d(drop_count[h] + {16'd0, cnt_drop_reset_add[16*h +: 16]}), .q(drop_count[h]));
         end
     endgenerate
+
+    // ------------------------------------------------------------------------
+    // Counter RAM
+    // ------------------------------------------------------------------------
+    wire [31:0] ram_value;
+    wire        port_corrected, port_uncorrectable;
+    wire        update_corrected, update_uncorrectable;
+    wire [4:0]  update_slot;
+
+    host_count u_count (
+        .clk(clk), .rst(rst), .add(step),
+        .rd_slot({rd_addr[9], rd_addr[5:2]}), .rd_value(ram_value),
+        .rd_corrected(port_corrected), .rd_uncorrectable(port_uncorrectable),
+        .err_corrected(update_corrected), .err_uncorrectable(update_uncorrectable), .err_slot(update_slot)
+    );
+
+    // An error on the read port stays until the pass rewrites the word, so
+    // only its first cycle is reported, a cycle after the decode.
+    reg [1:0] port_flags, port_event;
+    reg [4:0] read_slot, port_slot;
+    always @(posedge clk) begin
+        port_flags <= {port_uncorrectable, port_corrected};
+        port_event <= {port_uncorrectable, port_corrected} & ~port_flags;
+        read_slot  <= {rd_addr[9], rd_addr[5:2]};
+        port_slot  <= read_slot;
+    end
+
+    assign count_err      = {update_uncorrectable, update_corrected} | port_event;
+    assign count_err_slot = (update_uncorrectable || update_corrected) ? update_slot : port_slot;
 
     assign cfg_a         = committed[0];
     assign cfg_b         = committed[1];
@@ -199,8 +239,8 @@ module host_regs (
     always @(posedge clk) begin
         reset_loss_a <= st_lost_a + st_pushed_a - link_events_a;
         reset_loss_b <= st_lost_b + st_pushed_b - link_events_b;
-        drop_reset_a <= counter[6]  + rx_drop_reset_count[31:0];
-        drop_reset_b <= counter[22] + rx_drop_reset_count[63:32];
+        drop_reset_a <= drop_count[0] + rx_drop_reset_count[31:0];
+        drop_reset_b <= drop_count[1] + rx_drop_reset_count[63:32];
     end
     wire [31:0] status = {16'd0, last_seq, 3'd0, st_train_failed, st_full, st_trained, joined[1], joined[0]};
 
@@ -208,53 +248,78 @@ module host_regs (
     wire [7:0]  offset = rd_addr[7:0];
     wire [3:0]  index  = offset[5:2];
 
-    // the read port answers one cycle after the address
-    reg [31:0] value;
-    reg        found;
+    // The read port answers two cycles after the address. The first level
+    // picks within the global block, the head settings and the counters, the
+    // second picks the block.
+    localparam [1:0] BLOCK_NONE    = 2'd0;
+    localparam [1:0] BLOCK_GLOBAL  = 2'd1;
+    localparam [1:0] BLOCK_CONFIG  = 2'd2;
+    localparam [1:0] BLOCK_COUNTER = 2'd3;
+
+    reg [31:0] global_value, config_value, counter_value;
+    reg [1:0]  block;
+    reg        global_found, config_found, counter_ram;
+
     always @(posedge clk) begin
-        rd_data <= value;
-        rd_hit  <= found;
+        global_found <= 1'b1;
+        case (rd_addr[7:0])
+            8'h00:   global_value <= ID_VALUE;
+            8'h04:   global_value <= status;
+            8'h08:   global_value <= {16'd0, telem_period};
+            8'h0C:   global_value <= up_bad;
+            8'h10:   global_value <= st_level;
+            8'h14:   global_value <= st_sec;
+            8'h18:   global_value <= st_ded;
+            8'h1C:   global_value <= link_frames;
+            8'h20:   global_value <= link_events_a;
+            8'h24:   global_value <= link_events_b;
+            8'h28:   global_value <= reset_loss_a;
+            8'h2C:   global_value <= reset_loss_b;
+            8'h30:   global_value <= err_lost;
+            default: begin
+                global_value <= 32'd0;
+                global_found <= 1'b0;
+            end
+        endcase
+
+        config_found <= 1'b1;
+        case (offset)
+            8'h00:   config_value <= {20'd0, staged[head][11:0]};
+            8'h04:   config_value <= {4'd0,  staged[head][39:12]};
+            8'h08:   config_value <= {16'd0, staged[head][55:40]};
+            8'h0C:   config_value <= {12'd0, staged[head][75:56]};
+            8'h10:   config_value <= {16'd0, staged[head][91:76]};
+            8'h14:   config_value <= {21'd0, staged[head][102:92]};
+            8'h18:   config_value <= {dirty[head], 11'd0, commit_time[head]};
+            default: begin
+                config_value <= 32'd0;
+                config_found <= 1'b0;
+            end
+        endcase
+
+        counter_value <= (index == 4'd6) ? (head ? drop_reset_b : drop_reset_a) : drop_full[head];
+        counter_ram   <= (index != 4'd4) && (index != 4'd6);
+
+        if (rd_addr[15:8] == 8'h00)
+            block <= BLOCK_GLOBAL;
+        else if ((rd_addr[15:8] == 8'h01 || rd_addr[15:8] == 8'h02) && offset[7:6] == 2'b01 && offset[1:0] == 2'b00 && index <= 4'd12)
+            block <= BLOCK_COUNTER;
+        else if (rd_addr[15:8] == 8'h01 || rd_addr[15:8] == 8'h02)
+            block <= BLOCK_CONFIG;
+        else
+            block <= BLOCK_NONE;
     end
 
-    always @(*) begin
-        value = 32'd0;
-        found = 1'b1;
-        if (rd_addr[15:8] == 8'h00) begin
-            case (rd_addr[7:0])
-                8'h00:   value = ID_VALUE;
-                8'h04:   value = status;
-                8'h08:   value = {16'd0, telem_period};
-                8'h0C:   value = up_bad;
-                8'h10:   value = st_level;
-                8'h14:   value = st_sec;
-                8'h18:   value = st_ded;
-                8'h1C:   value = link_frames;
-                8'h20:   value = link_events_a;
-                8'h24:   value = link_events_b;
-                8'h28:   value = reset_loss_a;
-                8'h2C:   value = reset_loss_b;
-                8'h30:   value = err_lost;
-                default: found = 1'b0;
-            endcase
-        end else if (rd_addr[15:8] == 8'h01 || rd_addr[15:8] == 8'h02) begin
-            case (offset)
-                8'h00:   value = {20'd0, staged[head][11:0]};
-                8'h04:   value = {4'd0,  staged[head][39:12]};
-                8'h08:   value = {16'd0, staged[head][55:40]};
-                8'h0C:   value = {12'd0, staged[head][75:56]};
-                8'h10:   value = {16'd0, staged[head][91:76]};
-                8'h14:   value = {21'd0, staged[head][102:92]};
-                8'h18:   value = {dirty[head], 11'd0, commit_time[head]};
-                8'h40, 8'h44, 8'h48, 8'h4C, 8'h50, 8'h54, 8'h5C,
-                8'h60, 8'h64, 8'h68, 8'h6C, 8'h70:
-                         value = counter[{head, index}];
-                8'h58:   value = head ? drop_reset_b : drop_reset_a;
-                default: found = 1'b0;
-            endcase
-        end else begin
-            found = 1'b0;
-        end
+    always @(posedge clk) begin
+        case (block)
+            BLOCK_GLOBAL:  rd_data <= global_value;
+            BLOCK_CONFIG:  rd_data <= config_value;
+            BLOCK_COUNTER: rd_data <= counter_ram ? ram_value : counter_value;
+            default:       rd_data <= 32'd0;
+        endcase
+        rd_hit <= (block == BLOCK_COUNTER) || (block == BLOCK_GLOBAL && global_found) ||
+                  (block == BLOCK_CONFIG && config_found);
     end
 
-    wire unused = &{1'b0, wr_data[31:28], err_valid[8], err_type[17:16]};
+    wire unused = &{1'b0, write_data[31:28], err_valid[8], err_type[17:16]};
 endmodule

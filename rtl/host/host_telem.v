@@ -30,11 +30,13 @@ module host_telem (
     input  wire [71:0]  err_ram,
     input  wire [143:0] err_addr,
     input  wire [17:0]  err_type,
-    input  wire [7:0]   host_err,
+    input  wire [9:0]   host_err,
+    input  wire [4:0]   host_err_slot,
 
     // packet words toward the link
     output wire         pkt_valid,
     input  wire         pkt_ready,
+    input  wire [9:0]   pkt_level,
     output wire [60:0]  pkt_data
 );
     localparam [1:0] KIND_STATUS = 2'd0;
@@ -75,26 +77,38 @@ module host_telem (
     // ------------------------------------------------------------------------
     // Command execution
     // ------------------------------------------------------------------------
-    wire [7:0]  cmd_seq  = cmd_data[57:50];
-    wire [1:0]  cmd_op   = cmd_data[49:48];
-    wire [15:0] cmd_addr = cmd_data[47:32];
-    wire [31:0] cmd_wdata = cmd_data[31:0];
+    // A command is taken from the FIFO into a holding register and executed
+    // from there, so the FIFO output never reaches the register file.
+    wire        held;
+    reg  [57:0] command;
+    wire        cmd_fire;
+    assign cmd_ready = !held;
+    tmr_reg u_held (.clk(clk), .rst(rst), .en(1'b1), .d((cmd_valid && !held) || (held && !cmd_fire)), .q(held));
+    always @(posedge clk or posedge reset)
+        if (reset)
+            command <= 58'd0;
+        else if (cmd_valid && !held)
+            command <= cmd_data;
+
+    wire [7:0]  cmd_seq   = command[57:50];
+    wire [1:0]  cmd_op    = command[49:48];
+    wire [15:0] cmd_addr  = command[47:32];
+    wire [31:0] cmd_wdata = command[31:0];
 
     wire [1:0] phase, kind;
     wire       read_pending;
     wire       status_busy = (phase != PHASE_IDLE) && (kind == KIND_STATUS);
     wire       read_done;
 
-    // A read waits two cycles with its address on the read port, because the
-    // address and the data are both registered. The wait restarts after any
-    // pop or status word.
+    // A read waits three cycles with its address on the read port, because
+    // the address, the first mux level and the data are registered. The wait
+    // restarts after any status word.
     wire cmd_is_read = (cmd_op == 2'd2);
-    wire [1:0] addr_held;
-    assign cmd_ready   = !cmd_is_read || (!read_pending && !status_busy && addr_held[1]);
-    wire   cmd_fire    = cmd_valid && cmd_ready;
-    wire   addr_steady = cmd_valid && !status_busy && !cmd_fire;
-    tmr_reg #(.W(2)) u_addr_held (.clk(clk), .rst(rst), .en(1'b1),
-                                  .d({addr_held[0] && addr_steady, addr_steady}), .q(addr_held));
+    wire [2:0] addr_held;
+    assign cmd_fire    = held && (!cmd_is_read || (!read_pending && !status_busy && addr_held[2]));
+    wire   addr_steady = held && cmd_is_read && !status_busy && !cmd_fire;
+    tmr_reg #(.W(3)) u_addr_held (.clk(clk), .rst(rst), .en(1'b1),
+                                  .d({addr_held[1:0] & {2{addr_steady}}, addr_steady}), .q(addr_held));
 
     assign wr_en   = cmd_fire && (cmd_op == 2'd1);
     assign wr_addr = cmd_addr;
@@ -116,26 +130,34 @@ module host_telem (
     localparam SLOTS = 10;
 
     wire        queue_corrected, queue_uncorrectable;
-    // host RAM events are registered to keep the FIFO decoders off the slot logic
-    reg  [7:0]  host_event;
+    // Host RAM events are registered to keep the FIFO decoders off the slot
+    // logic. Only the counter RAM reports an address, its slot.
+    reg  [9:0]  host_event;
+    reg  [4:0]  host_slot;
     always @(posedge clk or posedge reset)
-        if (reset)  host_event <= 8'd0;
-        else        host_event <= host_err | {2'b00, queue_uncorrectable, queue_corrected, 4'b0000};
+        if (reset) begin
+            host_event <= 10'd0;
+            host_slot  <= 5'd0;
+        end else begin
+            host_event <= host_err | {4'b0000, queue_uncorrectable, queue_corrected, 4'b0000};
+            host_slot  <= host_err_slot;
+        end
 
-    reg  [2:0]  host_index;
+    reg  [3:0]  host_index;
     reg  [3:0]  host_count;
     integer e;
     always @(*) begin
-        host_index = 3'd0;
+        host_index = 4'd0;
         host_count = 4'd0;
-        for (e = 7; e >= 0; e = e - 1)
+        for (e = 9; e >= 0; e = e - 1)
             if (host_event[e]) begin
-                host_index = e[2:0];
+                host_index = e[3:0];
                 host_count = host_count + 1'b1;
             end
     end
-    wire [7:0] host_ram  = 8'd144 + {6'd0, host_index[2:1]};
-    wire [1:0] host_type = host_index[0] ? 2'd2 : 2'd1;
+    wire [7:0]  host_ram  = 8'd144 + {5'd0, host_index[3:1]};
+    wire [1:0]  host_type = host_index[0] ? 2'd2 : 2'd1;
+    wire [15:0] host_addr = (host_index[3:1] == 3'd4) ? {11'd0, host_slot} : 16'd0;
 
     wire [SLOTS-1:0]    report = {|host_event, err_valid};
     wire [SLOTS-1:0]    slot_valid;
@@ -147,42 +169,71 @@ module host_telem (
     always @(posedge clk)
         for (u = 0; u < SLOTS; u = u + 1)
             if (report[u] && (!slot_valid[u] || drain[u]))
-                slot_data[28*u +: 28] <= (u == SLOTS - 1) ? {2'd2, host_ram, 16'd0, host_type} :
+                slot_data[28*u +: 28] <= (u == SLOTS - 1) ? {2'd2, host_ram, host_addr, host_type} :
                                          {(u == 8) ? 2'd2 : {1'b0, u[0]}, err_ram[8*u +: 8],
                                           err_addr[16*u +: 16], err_type[2*u +: 2]};
 
-    // lowest valid slot drains first
-    assign drain = queue_ready ? (slot_valid & ~(slot_valid - 1'b1)) : {SLOTS{1'b0}};
+    // Lowest valid slot drains first, into a write register ahead of the
+    // queue, so the queue's encoder and full flag are apart from the slots.
+    // The queue's room is registered from its level a cycle after that is
+    // itself registered. The level can only have grown by the two writes in
+    // flight, so the write register is known to empty whenever queue_room
+    // is set.
+    wire             queue_write, queue_room;
+    wire [9:0]       queue_level, queue_level_seen;
+    reg  [27:0]      queue_in;
+    wire             write_free = !queue_write || queue_room;
+    assign drain = write_free ? (slot_valid & ~(slot_valid - 1'b1)) : {SLOTS{1'b0}};
     wire [SLOTS-1:0] lost      = report & slot_valid & ~drain;
     wire [SLOTS-1:0] slot_next = (slot_valid & ~drain) | report;
-    tmr_reg #(.W(SLOTS)) u_slot_valid (.clk(clk), .rst(rst), .en(1'b1), .d(slot_next), .q(slot_valid));
+    tmr_reg #(.W(SLOTS)) u_slot_valid  (.clk(clk), .rst(rst), .en(1'b1), .d(slot_next), .q(slot_valid));
+    tmr_reg              u_queue_write (.clk(clk), .rst(rst), .en(1'b1), .d((|drain) || !write_free), .q(queue_write));
+    tmr_reg #(.W(10))    u_queue_seen  (.clk(clk), .rst(rst), .en(1'b1), .d(queue_level), .q(queue_level_seen));
+    tmr_reg              u_queue_room  (.clk(clk), .rst(rst), .en(1'b1),
+                                        .d(queue_ready && queue_level_seen <= 10'd509), .q(queue_room));
 
-    reg [27:0] queue_in;
-    reg [4:0]  lost_total;
+    // drain is one-hot, so the slot is picked by an OR of masked slots
+    reg [27:0] drained;
     integer q;
     always @(*) begin
-        queue_in   = 28'd0;
-        lost_total = (host_count == 4'd0) ? 5'd0 : {1'b0, host_count} - 5'd1;
-        for (q = 0; q < SLOTS; q = q + 1) begin
-            if (drain[q])
-                queue_in = slot_data[28*q +: 28];
-            lost_total = lost_total + {4'd0, lost[q]};
-        end
+        drained = 28'd0;
+        for (q = 0; q < SLOTS; q = q + 1)
+            drained = drained | (slot_data[28*q +: 28] & {28{drain[q]}});
     end
-    // the lost count reaches ERR_LOST one cycle late to keep the slot logic
-    // off the counter's carry chain
-    reg [4:0] lost_count;
+    always @(posedge clk)
+        if (|drain)
+            queue_in <= drained;
+
+    integer l;
+
+    // The losses are summed a cycle after they are seen and reach ERR_LOST
+    // two cycles late, to keep the slot logic off the counter's carry chain.
+    reg [SLOTS-1:0] lost_seen;
+    reg [3:0]       host_seen;
+    reg [4:0]       lost_count;
+    reg [4:0]       lost_total;
+    always @(*) begin
+        lost_total = (host_seen == 4'd0) ? 5'd0 : {1'b0, host_seen} - 5'd1;
+        for (l = 0; l < SLOTS; l = l + 1)
+            lost_total = lost_total + {4'd0, lost_seen[l]};
+    end
     always @(posedge clk or posedge reset)
-        if (reset)  lost_count <= 5'd0;
-        else        lost_count <= lost_total;
+        if (reset) begin
+            lost_seen  <= {SLOTS{1'b0}};
+            host_seen  <= 4'd0;
+            lost_count <= 5'd0;
+        end else begin
+            lost_seen  <= lost;
+            host_seen  <= host_count;
+            lost_count <= lost_total;
+        end
     assign err_lost_add = lost_count;
 
     wire        queue_valid, queue_pop;
     wire [27:0] queue_out;
     wire        queue_w_up, queue_r_up;
-    wire [9:0]  queue_level;
     afifo #(.W(28), .AW(9)) u_queue (
-        .wclk(clk), .wrst(rst), .w_valid(|drain), .w_ready(queue_ready), .w_data(queue_in),
+        .wclk(clk), .wrst(rst), .w_valid(queue_write && queue_room), .w_ready(queue_ready), .w_data(queue_in),
         .w_level(queue_level), .w_up(queue_w_up),
         .rclk(clk), .rrst(rst), .r_valid(queue_valid), .r_ready(queue_pop), .r_data(queue_out),
         .r_corrected(queue_corrected), .r_uncorrectable(queue_uncorrectable), .r_up(queue_r_up)
@@ -194,7 +245,6 @@ module host_telem (
     wire [1:0]  last_kind;
     wire [7:0]  count;
     wire [31:0] crc;
-    wire [31:0] stamp;
     wire [15:0] lost_stamp;
     wire [27:0] entry;
     wire [23:0] numbers;
@@ -225,24 +275,25 @@ module host_telem (
     tmr_reg #(.W(8))  u_count     (.clk(clk), .rst(rst), .en(1'b1), .d(count_next), .q(count));
     tmr_reg #(.W(2))  u_kind      (.clk(clk), .rst(rst), .en(start), .d(pick),       .q(kind));
     tmr_reg #(.W(2))  u_last_kind (.clk(clk), .rst(rst), .en(start), .d(pick),       .q(last_kind));
-    tmr_reg #(.W(32)) u_stamp     (.clk(clk), .rst(rst), .en(start), .d(now_us),     .q(stamp));
     tmr_reg #(.W(16)) u_lost      (.clk(clk), .rst(rst), .en(start), .d(err_lost[15:0]), .q(lost_stamp));
     tmr_reg #(.W(28)) u_entry     (.clk(clk), .rst(rst), .en(start), .d(queue_out),      .q(entry));
 
     assign queue_pop = packet_end && (kind == KIND_ERROR);
     assign read_done = packet_end && (kind == KIND_READ);
 
-    // numbers numbers per kind
+    // sequence numbers per kind
     wire [7:0] seq_status = numbers[7:0];
     wire [7:0] seq_error  = numbers[15:8];
     wire [7:0] seq_read   = numbers[23:16];
-    wire [23:0] numbers_next = {seq_read   + {7'd0, packet_end && kind == KIND_READ},
-                                 seq_error  + {7'd0, packet_end && kind == KIND_ERROR},
-                                 seq_status + {7'd0, packet_end && kind == KIND_STATUS}};
+    wire [7:0]  seq_status_step = seq_status + 1'b1;
+    wire [7:0]  seq_error_step  = seq_error + 1'b1;
+    wire [7:0]  seq_read_step   = seq_read + 1'b1;
+    wire [23:0] numbers_next = {(packet_end && kind == KIND_READ)   ? seq_read_step   : seq_read,
+                                (packet_end && kind == KIND_ERROR)  ? seq_error_step  : seq_error,
+                                (packet_end && kind == KIND_STATUS) ? seq_status_step : seq_status};
     tmr_reg #(.W(24)) u_sequence (.clk(clk), .rst(rst), .en(1'b1), .d(numbers_next), .q(numbers));
 
-    // status word prefetch
-    // status word prefetch, address one byte ahead of the load
+    // status word prefetch, address one word ahead of the load
     wire [5:0] word_index = (phase == PHASE_HEADER) ? 6'd0 : count[7:2] + 1'b1;
     reg  [15:0] word_addr;
     always @(*) begin
@@ -260,46 +311,34 @@ module host_telem (
         address <= status_busy ? word_addr : cmd_addr;
     assign rd_addr = address;
 
-    reg [31:0] word;
-    wire word_load = byte_take && (kind == KIND_STATUS) &&
-                     ((phase == PHASE_HEADER && count == 8'd11) || (phase == PHASE_BODY && count[1:0] == 2'd3));
-    always @(posedge clk)
-        if (word_load)
-            word <= rd_data;
+    // Header and body bytes leave from the top of one shift register. It is
+    // loaded with the header at the start, with each status word as that is
+    // due, and with the short body at the end of the header, so no byte is
+    // picked by the byte count.
+    wire [7:0]  pick_code   = (pick == KIND_STATUS) ? 8'h20 : (pick == KIND_ERROR) ? 8'h30 : 8'h40;
+    wire [7:0]  pick_seq    = (pick == KIND_STATUS) ? seq_status : (pick == KIND_ERROR) ? seq_error : seq_read;
+    wire [7:0]  pick_length = (pick == KIND_STATUS) ? STATUS_LENGTH : 8'd8;
+    wire [95:0] header      = {pick_code, pick_seq, 8'd0, pick_length, 32'd0, now_us};
 
-    // byte select
-    wire [7:0] kind_code = (kind == KIND_STATUS) ? 8'h20 : (kind == KIND_ERROR) ? 8'h30 : 8'h40;
-    wire [7:0] kind_seq  = (kind == KIND_STATUS) ? seq_status : (kind == KIND_ERROR) ? seq_error : seq_read;
     wire [63:0] error_body = {6'd0, entry[27:26], entry[25:18], entry[17:2],
                               6'd0, entry[1:0], 8'd0, lost_stamp};
     wire [63:0] read_body  = {response[56:49], 7'd0, response[48], response[47:0]};
     wire [63:0] short_body = (kind == KIND_ERROR) ? error_body : read_body;
 
-    reg [7:0] out_byte;
-    always @(*) begin
-        out_byte = 8'd0;
-        case (phase)
-            PHASE_HEADER: case (count[3:0])
-                4'd0:    out_byte = kind_code;
-                4'd1:    out_byte = kind_seq;
-                4'd3:    out_byte = body_length;
-                4'd8:    out_byte = stamp[31:24];
-                4'd9:    out_byte = stamp[23:16];
-                4'd10:   out_byte = stamp[15:8];
-                4'd11:   out_byte = stamp[7:0];
-                default: out_byte = 8'd0;
-            endcase
-            PHASE_BODY: begin
-                if (kind == KIND_STATUS)
-                    out_byte = word[31 - 8 * count[1:0] -: 8];
-                else
-                    out_byte = short_body[63 - 8 * count[2:0] -: 8];
-            end
-            PHASE_CRC:
-                out_byte = ~crc[31 - 8 * count[1:0] -: 8];
-            default: out_byte = 8'd0;
-        endcase
-    end
+    // the value after a byte is formed ahead of the late byte_take
+    reg  [95:0] shift;
+    wire at_header_end = (phase == PHASE_HEADER) && (count == 8'd11);
+    wire at_word_end   = (kind == KIND_STATUS) && (at_header_end || (phase == PHASE_BODY && count[1:0] == 2'd3));
+    wire [95:0] after_byte = at_word_end   ? {rd_data, 64'd0} :
+                             at_header_end ? {short_body, 32'd0} : {shift[87:0], 8'd0};
+
+    always @(posedge clk)
+        if (start)
+            shift <= header;
+        else if (byte_take)
+            shift <= after_byte;
+
+    wire [7:0] out_byte = (phase == PHASE_CRC) ? ~crc[31 - 8 * count[1:0] -: 8] : shift[95:88];
 
     // CRC-32, reflected, one byte per cycle
     function [31:0] crc32_byte;
@@ -313,8 +352,20 @@ module host_telem (
         end
     endfunction
 
-    wire [31:0] crc_next = start ? 32'hFFFFFFFF :
-                           (byte_take && phase != PHASE_CRC) ? crc32_byte(crc, out_byte) : crc;
+    // The CRC takes each byte a cycle after it is sent, so the first CRC
+    // byte waits one cycle for the last body byte.
+    reg  [7:0]  crc_byte;
+    reg         crc_take;
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            crc_byte <= 8'd0;
+            crc_take <= 1'b0;
+        end else begin
+            crc_byte <= out_byte;
+            crc_take <= byte_take && (phase != PHASE_CRC);
+        end
+
+    wire [31:0] crc_next = start ? 32'hFFFFFFFF : crc_take ? crc32_byte(crc, crc_byte) : crc;
     tmr_reg #(.W(32)) u_crc (.clk(clk), .rst(rst), .en(1'b1), .d(crc_next), .q(crc));
 
     // ------------------------------------------------------------------------
@@ -326,10 +377,16 @@ module host_telem (
     reg  [55:0] pack;
     reg  [60:0] out_word;
 
-    wire byte_valid      = !idle;
+    // The FIFO's room is registered from its level, as for the error queue.
+    wire       pkt_room;
+    wire [9:0] pkt_level_seen;
+    tmr_reg #(.W(10)) u_pkt_seen (.clk(clk), .rst(rst), .en(1'b1), .d(pkt_level), .q(pkt_level_seen));
+    tmr_reg           u_pkt_room (.clk(clk), .rst(rst), .en(1'b1), .d(pkt_ready && pkt_level_seen <= 10'd509), .q(pkt_room));
+
+    wire byte_valid      = !idle && !(phase == PHASE_CRC && crc_take);
     wire packet_end_byte = (phase == PHASE_CRC) && (count == 8'd3);
     wire completes       = (fill == 3'd6) || packet_end_byte;
-    wire out_free   = !out_valid || pkt_ready;
+    wire out_free        = !out_valid || pkt_room;
     assign byte_take = byte_valid && (!completes || out_free);
 
     wire [55:0] pack_with = pack | ({out_byte, 48'd0} >> (8 * fill));
@@ -337,7 +394,7 @@ module host_telem (
 
     tmr_reg #(.W(3)) u_fill      (.clk(clk), .rst(rst), .en(byte_take), .d(push ? 3'd0 : fill + 1'b1), .q(fill));
     tmr_reg #(.INIT(1)) u_first  (.clk(clk), .rst(rst), .en(push), .d(packet_end), .q(first));
-    tmr_reg          u_out_valid (.clk(clk), .rst(rst), .en(1'b1), .d(push || (out_valid && !pkt_ready)), .q(out_valid));
+    tmr_reg          u_out_valid (.clk(clk), .rst(rst), .en(1'b1), .d(push || (out_valid && !pkt_room)), .q(out_valid));
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -350,7 +407,7 @@ module host_telem (
                 out_word <= {first, packet_end, fill, pack_with};
         end
 
-    assign pkt_valid = out_valid && !reset;
+    assign pkt_valid = out_valid && pkt_room && !reset;
     assign pkt_data  = out_word;
 
     wire unused = &{1'b0, queue_level, queue_w_up, queue_r_up, err_lost[31:16]};

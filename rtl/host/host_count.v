@@ -1,0 +1,163 @@
+// ============================================================================
+// host_count.v
+// Head event counters in a SEC-DED RAM
+// ============================================================================
+
+// Each counter keeps a short triplicated pending count of the events seen
+// since its last visit. A sequencer visits one counter a cycle, adds the
+// pending count to the RAM word and writes it back corrected, so every word
+// is also scrubbed once a pass.
+
+module host_count (
+    input  wire         clk,
+    input  wire [2:0]   rst,
+
+    // increments per slot {head, index}, three bits each
+    input  wire [95:0]  add,
+
+    // read port, one cycle after the address
+    input  wire [4:0]   rd_slot,
+    output wire [31:0]  rd_value,
+    output wire         rd_corrected,
+    output wire         rd_uncorrectable,
+
+    // errors of the update path
+    output wire         err_corrected,
+    output wire         err_uncorrectable,
+    output wire [4:0]   err_slot
+);
+    // Slots 4, 6 and 13 to 15 of each head are kept elsewhere and skipped,
+    // so a pass takes 22 cycles. A pending count holds up to 31 events, or
+    // 127 for the two RAM error counters, which add up to four a cycle.
+    localparam LAST_INDEX = 4'd12;
+
+    // ------------------------------------------------------------------------
+    // Sequencer
+    // ------------------------------------------------------------------------
+    wire [4:0] visit;
+    wire [3:0] index = visit[3:0];
+    wire [3:0] index_next = (index == 4'd3)       ? 4'd5 :
+                            (index == 4'd5)       ? 4'd7 :
+                            (index == LAST_INDEX) ? 4'd0 : index + 1'b1;
+    wire [4:0] visit_next = {visit[4] ^ (index == LAST_INDEX), index_next};
+
+    tmr_reg #(.W(5)) u_visit (.clk(clk), .rst(rst), .en(1'b1), .d(visit_next), .q(visit));
+
+    // ------------------------------------------------------------------------
+    // Storage
+    // ------------------------------------------------------------------------
+    reg  [38:0] store [0:31];
+    wire        write_en;
+    wire [4:0]  write_slot;
+    wire [38:0] write_word;
+
+    // The power-up contents are zero, which is a valid codeword.
+    integer i;
+    initial
+        for (i = 0; i < 32; i = i + 1)
+            store[i] = 39'd0;
+
+    always @(posedge clk)
+        if (write_en)
+            store[write_slot] <= write_word;
+
+    // ------------------------------------------------------------------------
+    // Update pipeline
+    // ------------------------------------------------------------------------
+    // The word read is registered as a codeword and its slot and the decoded
+    // value are triplicated, so a single upset anywhere in the loop is
+    // corrected before the next write of that slot.
+    wire [4:0] slot_read, slot_add;
+    wire       valid_read, valid_add;
+    reg [38:0] word_read;
+
+    always @(posedge clk)
+        word_read <= store[visit];
+
+    tmr_reg #(.W(5)) u_slot_read  (.clk(clk), .rst(rst), .en(1'b1), .d(visit),     .q(slot_read));
+    tmr_reg #(.W(5)) u_slot_add   (.clk(clk), .rst(rst), .en(1'b1), .d(slot_read), .q(slot_add));
+    tmr_reg          u_valid_read (.clk(clk), .rst(rst), .en(1'b1), .d(1'b1),      .q(valid_read));
+    tmr_reg          u_valid_add  (.clk(clk), .rst(rst), .en(1'b1), .d(valid_read), .q(valid_add));
+
+    wire [31:0] decoded;
+    wire        corrected, uncorrectable;
+    secded_dec #(.K(32)) u_dec (.word(word_read), .data(decoded), .corrected(corrected),
+                                .uncorrectable(uncorrectable));
+
+    // The first pass after a reset starts every counter from zero. The read
+    // port shows zero until the last write of that pass has landed.
+    wire        sweep, sweep_write;
+    wire        pass_end = valid_read && (slot_read == {1'b1, LAST_INDEX});
+    tmr_reg #(.INIT(1'b1)) u_sweep       (.clk(clk), .rst(rst), .en(1'b1), .d(sweep && !pass_end), .q(sweep));
+    tmr_reg #(.INIT(1'b1)) u_sweep_write (.clk(clk), .rst(rst), .en(1'b1), .d(sweep),              .q(sweep_write));
+
+    wire [31:0] base;
+    tmr_reg #(.W(32)) u_base (.clk(clk), .rst(rst), .en(1'b1), .d(sweep ? 32'd0 : decoded), .q(base));
+
+    // error flags leave registered, a cycle after the decode
+    reg       report_corrected, report_uncorrectable;
+    reg [4:0] report_slot;
+    always @(posedge clk) begin
+        report_corrected     <= valid_read && !sweep && corrected;
+        report_uncorrectable <= valid_read && !sweep && uncorrectable;
+        report_slot          <= slot_read;
+    end
+    assign err_corrected     = report_corrected;
+    assign err_uncorrectable = report_uncorrectable;
+    assign err_slot          = report_slot;
+
+    // ------------------------------------------------------------------------
+    // Pending counts
+    // ------------------------------------------------------------------------
+    wire [6:0] pending [0:31];
+
+    genvar s;
+    generate
+        for (s = 0; s < 32; s = s + 1) begin : g_slot
+            localparam integer SLOT_INDEX = s % 16;
+            if (SLOT_INDEX == 4 || SLOT_INDEX == 6 || SLOT_INDEX > LAST_INDEX) begin : g_none
+                wire unused_step = &{1'b0, add[3*s +: 3]};
+                assign pending[s] = 7'd0;
+            end else begin : g_pending
+                localparam integer PW = (SLOT_INDEX == 9 || SLOT_INDEX == 10) ? 7 : 5;
+                wire [PW-1:0] count;
+                wire [PW-1:0] step = {{(PW - 3){1'b0}}, add[3*s +: 3]};
+                wire          taken = valid_read && (slot_read == s);
+                tmr_reg #(.W(PW)) u_pending (.clk(clk), .rst(rst), .en(1'b1),
+                                             .d(taken ? step : count + step), .q(count));
+                assign pending[s] = {{(7 - PW){1'b0}}, count};
+            end
+        end
+    endgenerate
+
+    // the pending count is taken beside the decode and added a cycle later
+    wire [6:0] pending_taken;
+    tmr_reg #(.W(7)) u_pending_taken (.clk(clk), .rst(rst), .en(1'b1), .d(pending[slot_read]), .q(pending_taken));
+
+    wire [31:0] sum = base + {25'd0, pending_taken};
+
+    assign write_en   = valid_add;
+    assign write_slot = slot_add;
+    secded_enc #(.K(32)) u_enc (.data(sum), .word(write_word));
+
+    // ------------------------------------------------------------------------
+    // Read port
+    // ------------------------------------------------------------------------
+    // A read returns the count as of the slot's last visit, at most one pass
+    // and the pipeline behind, and zero until the first pass has ended.
+    reg [38:0] word_port;
+    reg        port_zero;
+    always @(posedge clk) begin
+        word_port <= store[rd_slot];
+        port_zero <= sweep_write;
+    end
+
+    wire [31:0] port_value;
+    wire        port_corrected, port_uncorrectable;
+    secded_dec #(.K(32)) u_port_dec (.word(word_port), .data(port_value), .corrected(port_corrected),
+                                     .uncorrectable(port_uncorrectable));
+
+    assign rd_value         = port_zero ? 32'd0 : port_value;
+    assign rd_corrected     = !port_zero && port_corrected;
+    assign rd_uncorrectable = !port_zero && port_uncorrectable;
+endmodule
