@@ -429,71 +429,129 @@ module filt #(
     end
 
     // ------------------------------------------------------------------------
-    // s5: error reports, one per class word, repeats within the flight window
-    // are dropped because the younger slot read the word before its repair
+    // s5: error reports
     // ------------------------------------------------------------------------
-    reg [9:0] s5_writes;
-    always @* begin : report_writes
+    // A word is reported when its slot writes it back. A younger slot that
+    // reads the same word inside the flight window finds the same error
+    // before the repair lands, so that repeat is dropped.
+    reg [9:0]  s5_writes, found;
+    reg [29:0] rep_blk;
+    reg [89:0] rep_addr;
+    reg [29:0] rep_age;
+
+    always @* begin : report_find
         integer k;
-        for (k = 0; k < 10; k = k + 1)
+        for (k = 0; k < 10; k = k + 1) begin
             s5_writes[k] = rd_en[5][k] && (st_swp[5] || s5_ded[k] ||
                            (own_v[5] && own_class[5] == k[3:0]));
+            found[k] = s5_writes[k] && (s5_sec[k] || s5_ded[k]) &&
+                       !(rep_age[3*k +: 3] != 3'd0 && rep_blk[3*k +: 3] == rd_blk[5][3*k +: 3] &&
+                         rep_addr[9*k +: 9] == rd_addr[5][9*k +: 9]);
+        end
     end
 
-    reg  [9:0]  rep_pending, rep_double;
-    reg  [29:0] rep_blk;
-    reg  [89:0] rep_addr;
-    reg  [29:0] rep_age;
-    reg         err_v;
-    reg  [7:0]  err_r;
-    reg  [8:0]  err_a;
-    reg  [1:0]  err_t;
-    reg         picked;
-    reg  [9:0]  pick;
+    always @(posedge clk) begin : report_recent
+        integer k;
+        for (k = 0; k < 10; k = k + 1)
+            if (reset)
+                rep_age[3*k +: 3] <= 3'd0;
+            else if (found[k]) begin
+                rep_blk[3*k +: 3]  <= rd_blk[5][3*k +: 3];
+                rep_addr[9*k +: 9] <= rd_addr[5][9*k +: 9];
+                rep_age[3*k +: 3]  <= 3'd5;
+            end else if (rep_age[3*k +: 3] != 3'd0)
+                rep_age[3*k +: 3] <= rep_age[3*k +: 3] - 3'd1;
+    end
 
+    // ------------------------------------------------------------------------
+    // Report queue, one record per slot
+    // ------------------------------------------------------------------------
+    // A record holds every report of one slot, so a slot that finds several
+    // words in error takes one entry and is sent out over several cycles.
+    (* ram_style = "distributed" *) reg [139:0] records [0:15];
+    wire [4:0] queue_head, queue_tail;
+
+    // The record is written from s6, where the slot's addresses and error
+    // types are already registered, to keep the repeat test off the write
+    // enable of the distributed RAM.
+    reg [9:0] s6_found;
+    always @(posedge clk)
+        s6_found <= reset ? 10'd0 : found;
+
+    wire queue_empty = queue_head == queue_tail;
+    wire queue_full  = queue_head == {~queue_tail[4], queue_tail[3:0]};
+    wire push        = |s6_found && !queue_full;
+
+    always @(posedge clk)
+        if (push)
+            records[queue_tail[3:0]] <= {s6_found, s6_ded, rd_blk[6], rd_addr[6]};
+
+    // The record at the head is copied into a register before its reports
+    // are picked, which keeps the distributed RAM read off the pick path.
+    // The next record is copied in the cycle the last report of the held one
+    // goes out, so the queue still sends one report in every cycle.
+    reg         held;
+    reg [139:0] held_record;
+    reg [9:0]   sent;
+
+    wire [9:0]  rec_found  = held_record[139:130];
+    wire [9:0]  rec_double = held_record[129:120];
+    wire [29:0] rec_blk    = held_record[119:90];
+    wire [89:0] rec_addr   = held_record[89:0];
+    wire [9:0]  left       = held ? rec_found & ~sent : 10'd0;
+
+    reg [9:0] pick;
+    reg [9:0] lower;
+    reg       several;
     always @* begin : report_pick
         integer k;
-        picked = 1'b0;
-        pick   = 10'd0;
-        for (k = 0; k < 10; k = k + 1)
-            if (rep_pending[k] && !picked) begin
-                picked  = 1'b1;
+        pick    = 10'd0;
+        lower   = 10'd0;
+        several = 1'b0;
+        for (k = 0; k < 10; k = k + 1) begin
+            if (left[k] && lower == 10'd0)
                 pick[k] = 1'b1;
-            end
+            if (left[k] && lower != 10'd0)
+                several = 1'b1;
+            lower[k] = left[k];
+        end
     end
 
-    always @(posedge clk) begin : report_queue
+    // An empty remainder also frees the register, so an upset in the sent
+    // mask cannot hang the queue.
+    wire finishing = !several;
+    wire pop       = finishing && !queue_empty;
+
+    tmr_reg #(.W(5)) u_queue_tail (.clk(clk), .rst(rst), .en(push),
+                                   .d(queue_tail + 5'd1), .q(queue_tail));
+    tmr_reg #(.W(5)) u_queue_head (.clk(clk), .rst(rst), .en(pop),
+                                   .d(queue_head + 5'd1), .q(queue_head));
+
+    reg       err_v;
+    reg [7:0] err_r;
+    reg [8:0] err_a;
+    reg [1:0] err_t;
+
+    always @(posedge clk) begin : report_out
         integer k;
         if (reset) begin
-            rep_pending <= 10'd0;
-            rep_age     <= 30'd0;
-            err_v       <= 1'b0;
+            held  <= 1'b0;
+            sent  <= 10'd0;
+            err_v <= 1'b0;
         end else begin
-            err_v <= picked;
-            for (k = 0; k < 10; k = k + 1) begin
-                if (pick[k]) begin
-                    err_r <= ram_id(k[3:0], rep_blk[3*k +: 3]);
-                    err_a <= rep_addr[9*k +: 9];
-                    err_t <= rep_double[k] ? 2'd2 : 2'd1;
-                end
-
-                if (s5_writes[k] && (s5_sec[k] || s5_ded[k]) &&
-                    !(rep_age[3*k +: 3] != 3'd0 && rep_blk[3*k +: 3] == rd_blk[5][3*k +: 3] &&
-                      rep_addr[9*k +: 9] == rd_addr[5][9*k +: 9]) &&
-                    !(rep_pending[k] && !pick[k])) begin
-                    rep_pending[k]      <= 1'b1;
-                    rep_double[k]       <= s5_ded[k];
-                    rep_blk[3*k +: 3]   <= rd_blk[5][3*k +: 3];
-                    rep_addr[9*k +: 9]  <= rd_addr[5][9*k +: 9];
-                    rep_age[3*k +: 3]   <= 3'd5;
-                end else begin
-                    if (pick[k])
-                        rep_pending[k] <= 1'b0;
-                    if (rep_age[3*k +: 3] != 3'd0)
-                        rep_age[3*k +: 3] <= rep_age[3*k +: 3] - 3'd1;
-                end
-            end
+            if (finishing)
+                held <= !queue_empty;
+            sent  <= finishing ? 10'd0 : sent | pick;
+            err_v <= |pick;
         end
+        if (pop)
+            held_record <= records[queue_head[3:0]];
+        for (k = 0; k < 10; k = k + 1)
+            if (pick[k]) begin
+                err_r <= ram_id(k[3:0], rec_blk[3*k +: 3]);
+                err_a <= rec_addr[9*k +: 9];
+                err_t <= rec_double[k] ? 2'd2 : 2'd1;
+            end
     end
 
     assign err_valid = err_v;
