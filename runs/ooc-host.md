@@ -30,6 +30,8 @@ on the same FIFO, so the two rows below differ only in the host RTL.
 | 14  | 1    | 86.1  | 90.8  | 109.3 | 275.0 | 9,171 | 8,588 | 4   |
 | 20  | 1    | 127.6 | 140.9 | 119.1 | 290.6 | 8,308 | 7,621 | 4   |
 | 20  | 2    | 121.5 | 132.2 | 111.6 | 302.6 |       |       |     |
+| 20  | 3    | 122.2 | 133.5 | 102.7 | 294.7 |       |       |     |
+| 20  | 4    | 119.7 | 148.0 | 106.1 | 307.1 |       |       |     |
 
 The lines below are from the nextpnr logs of runs 14 and 20 (seed 1).
 
@@ -83,6 +85,8 @@ given below.
 | 19  | Sequence numbers select a formed increment                             | 1    | 122.3 | 138.9 | 104.8 | 8,486 | 7,574 |
 | 20  | Register writes land a cycle after the command                         | 1    | 127.6 | 140.9 | 119.1 | 8,308 | 7,621 |
 | 20  |                                                                        | 2    | 121.5 | 132.2 | 111.6 |       |       |
+| 20  |                                                                        | 3    | 122.2 | 133.5 | 102.7 |       |       |
+| 20  |                                                                        | 4    | 119.7 | 148.0 | 106.1 |       |       |
 
 Run 6 repeated the failures of runs 4 and 5 in new places. The core path ran
 from the command FIFO's output queue through the read wait, the write
@@ -160,14 +164,17 @@ The counter RAM reports its errors as RAM 148 with the counter's slot
 
 ## 6. Open
 
-Run 20 meets every target on seed 1, with 6 % margin on both core and link.
-On seed 2 the core passes at 121.5 MHz and the link misses at 132.2 MHz
-(7.56 ns against 7.52 ns). That path is the fill side's byte recurrence in
-the framer: the put of a byte, the word and packet end it causes, and the
-packet state it updates. Runs 11, 13, 15 and 17 each took a level out of it
-(words in flops, length flags, a head word without a mux, a spare register
-in front of it), and the spread between seeds stays larger than what is
-left. Seeds 3 and 4 were not run.
+Run 20 meets every target on seeds 1 and 3, with 6 % margin on seed 1. Seed
+2 misses the link target at 132.2 MHz (7.56 ns against 7.52 ns) and seed 4
+the core target at 119.7 MHz (8.36 ns against 8.33 ns).
+
+The seed 2 path is the framer's byte recurrence: the put of a byte, the
+word and packet end it causes, and the packet state it updates. Runs 11, 13,
+15 and 17 each took a level out of it (words in flops, length flags, a head
+word without a mux, a spare register in front of it). The seed 4 path runs
+from the telemetry byte count through the byte handshake into the sequence
+numbers. In both, the spread between seeds is larger than what is left, so
+a further level must come out before the unit closes on every seed.
 
 Hold timing and the routed placement of the three copies were not checked.
 The LUT count stays 66 % over the budget of 5,000.
