@@ -206,26 +206,29 @@ below 10^-15 per slip.
 --------------
 
 The rx FIFO holds 512 tokens in two EBR. Its depth is set by the longest
-stall of the filter input. After a JOIN is taken the filter waits 7 cycles
-for its pipeline to empty and then clears the store in 512 cycles, so the
-input stalls for 519 cycles (5.77 us). The first token of a new tick after
-the clear can add the sweep's 200 owed slots (section 6), which stall the
-input for 200 cycles more. At the full word rate of 62.5 Mwords/s the two
-stalls bring 360.4 + 138.9 words, at most 500 tokens. The FIFO is empty
-when the JOIN is written, because the receiver writes nothing while it
-hunts and the core has drained the FIFO before the LOST. The write side
-sees the read pointer through a two-flop Gray synchronizer and may take
-the FIFO for up to four entries fuller than it is. The peak fill is
-therefore 504 entries, which leaves 8 entries to spare. Only one tick
-boundary can fall in the 26 us that the stalls and the drain take, so no
-third stall adds to these.
+stall of the filter input. After a JOIN is taken the filter lets its
+pipeline empty and clears the store, and it takes the next token 521 cycles
+(5.79 us) after the JOIN (section 5.2). If that token starts a new tick,
+its 200 owed sweep slots (section 6) are counted one cycle later, so one
+more token is taken before the input stalls for 200 cycles. From the JOIN
+to the end of that stall are 722 cycles (8.02 us). At the full word rate of
+62.5 Mwords/s that time spans 501.4 word times and holds at most 502 words,
+and the filter takes two of them, so at most 500 tokens wait. The FIFO is
+empty when the JOIN is written, because the receiver writes nothing while
+it hunts and the core has drained the FIFO before the LOST. The write side
+sees the read pointer through a two-flop Gray synchronizer and may take the
+FIFO for up to four entries fuller than it is. The peak fill is therefore
+504 entries, which leaves 8 entries to spare. Only one tick boundary can
+fall in the 26.2 us that the stalls and the drain take, so no third stall
+adds to these.
 
 After the stalls the filter drains the backlog at the core rate less the
-word rate, 27.5 Mtokens/s, which takes 18.2 us. At 51 Mtokens/s the peak
-fill is 412 entries and the drain takes 10.5 us. A second loss and JOIN
-inside the drain can find the FIFO full. The receiver then drops the
-events it cannot write and counts them as DROP_RESET, and it retries the
-JOIN on the next valid time word, so nothing is lost silently.
+word rate, 27.5 Mtokens/s, which takes 18.2 us. At 51 Mtokens/s the 722
+cycles hold at most 410 tokens, two of which are taken, the peak fill is
+412 entries and the drain takes 10.5 us. A second loss and JOIN inside the
+drain can find the FIFO full. The receiver then drops the events it cannot
+write and counts them as DROP_RESET, and it retries the JOIN on the next
+valid time word, so nothing is lost silently.
 
 5. Timestamp Store and Correlation Filter
 =========================================
@@ -249,8 +252,8 @@ to t, whether the event passed or not.
 
 Every write of a word re-ages its three entries: an entry whose age is 256
 or more is set to (t - 256) mod 512. The sweep (section 6) visits every
-word at least once in every 129 ticks, so the largest age ever read is
-256 + 129 = 385, below the wrap of 512. The filter decision therefore
+word often enough that the largest age ever read is 385, below the wrap of
+512. The filter decision therefore
 equals the decision on full timestamps quantized to ticks. The model keeps
 the last event tick of every pixel in full and treats an entry as fresh
 when the tick difference is below W.
@@ -260,10 +263,11 @@ when the tick difference is below W.
 
 A JOIN token clears the head's store: every entry is written with
 (t_join - 256) mod 512, where t_join is the JOIN token's tick. The clear
-starts 7 cycles after the JOIN is taken, when every older slot has
-written, and takes 512 cycles. No token is accepted by the filter until
-the clear is done, 519 cycles after the JOIN, and no token leaves the
-filter behind the JOIN until then.
+starts 8 cycles after the JOIN is taken, when the slot taken just before
+the JOIN has written, and writes one address of all 50 blocks in each of
+512 cycles. The filter takes the next token 521 cycles after the JOIN, so
+that its read follows the last write of the clear, and no token leaves
+the filter behind the JOIN before then.
 
 The clear value makes every entry exactly stale at the join tick. A clear
 to zero, or a clear made before sensor time is known, would leave entries
@@ -271,15 +275,61 @@ that read as fresh whenever the sensor time lies just above a multiple of
 16.384 ms. The 50 blocks of the store are written in parallel, 512 words
 each, which sets the 512 cycles.
 
-5.3 Double-bit errors
----------------------
+5.3 Errors and reports
+----------------------
 
-A word read with an uncorrectable error is reported once with its RAM and
-address. Its three entries are treated as stale for the event that read it,
-and the word is written back with all three entries stale, merged with
-every in-flight update to the word. The model takes a list of injected
-double-bit errors (head, pixel group word, before the k-th token) and marks
-the word's three pixels as never written.
+A word read with an uncorrectable error has its three entries treated as
+stale for the slot that read it, and that slot writes the word back with
+all three entries stale, merged with every in-flight update to the word.
+A corrected word is used with its corrected data.
+
+A word is reported on the error port when the slot that read it writes it
+back, with its RAM number and address (section 5.4) and the type 1 for a
+corrected and 2 for an uncorrectable error. The words that each kind of
+slot reports are given in the following table.
+
+=========== ===================================== ========================
+Slot        Word                                  Reported when
+=========== ===================================== ========================
+EVENT       Its own word                          Corrected or
+                                                  uncorrectable
+EVENT       Every other word of the neighbourhood Uncorrectable
+Sweep       Its word                              Corrected or
+                                                  uncorrectable
+=========== ===================================== ========================
+
+A corrected word that an event reads but does not write is left to the
+sweep, which reaches it within 128 ticks, or to the next event that
+writes it. A younger slot that reads the same word in the flight window
+(section 5.5) finds the same error before the write-back lands, and its
+report is dropped. For this each class keeps its last reported word for
+5 cycles. A report of another word of the same class in those 5 cycles
+replaces the kept word, so a repeat of the first word after it would be
+reported again. That needs two words of one class found in error within
+5 cycles.
+
+Reports wait in a queue of 16 records, and the record being sent is copied
+into a register first. A slot with anything to report writes one record
+holding all its reports, and the queue sends one report per cycle, the
+records in slot order and the reports of a record by rising class. A record
+that finds the queue full is lost without a count, because the error port
+carries no loss flag. The queue never fills while every slot has at most
+one report. A slot has more reports only when an event finds uncorrectable
+words besides its own word, at most five of them. While the register holds
+a record without a break, one report leaves in every cycle and at most one
+record arrives, so the queue holds at most 1 + e records besides the held
+one, where e counts the uncorrectable words beyond the own word found in
+that spell. A record is therefore lost only when e exceeds 14. Any rate of
+single upsets, which give one report per slot at most, and any one event
+with all six of its words in error leave the queue with room to spare.
+
+The model takes a list of injected double-bit errors (head, pixel group
+word, before the k-th token) and marks the word's three pixels as never
+written. A testbench that flips the bits in the array must wait until
+every slot that has read the word has written it, which is 6 cycles after
+the read and 9 cycles after the slot was taken. An error placed earlier
+is overwritten by that write without being read, so it is never found,
+and the store no longer matches the model.
 
 5.4 Store layout
 ----------------
@@ -310,39 +360,46 @@ reported on the error port (Interface Specification, section 8).
 5.5 Pipeline
 ------------
 
-The filter pipeline has eight stages, listed in the following table. A
+The filter pipeline has nine stages, listed in the following table. A
 slot carries a token, a sweep word or nothing, and the pipeline never
 stalls once a slot has entered it.
 
-===== ======================================================
+===== ===========================================================
 Stage Work
-===== ======================================================
+===== ===========================================================
+s0    Column x div 5 and group y div 3
 s1    Neighbourhood map to class, block and address
 s2    Read address, same-address bypass against the write
 s3    Block select at the array output
 s4    SEC-DED decode of the six words
-s5    Merge with the flight table, error reports
-s6    Aging, freshness of each neighbour, re-aged words
-s7    Count against N, encode
-s8    Write and output
-===== ======================================================
+s5    Merge with the flight table, error reports into the queue
+s6    Aging, freshness of each neighbour, re-aged words, W loads
+s7    Count of fresh neighbours, encode
+s8    Write, decision against N, output, N loads
+===== ===========================================================
 
-The read edge ends s2 and the write edge ends s8, so when a slot merges in
-s5 the five older slots in s6 to s10 have read their words but not all of
-them have written. Stages s9 and s10 keep only the own-word update. The
-flight depth is therefore 5. Every slot takes the updates of those five to
-each word it read, oldest first, so the youngest older update wins, and it
-ages the merged entries against W like stored ones. Every write of a word,
-whether an event's own word, a double-bit error write-back or a sweep
-word, is the merged word, so no write can undo a younger update. A read
-and a write of one block address in the same cycle return an undefined
-word from the EBR, so each read port compares its address with its
-block's write address and takes the written word on a match.
+A token leaves the filter 9 cycles after it is taken. The read edge ends
+s2 and the write edge ends s8, so when a slot merges in s5 the five older
+slots in s6 to s10 write their words after it has read them. Stages s9
+and s10 keep only the own-word update. The flight depth is therefore 5.
+Every slot takes the updates of those five to each word it read, oldest
+first, so the youngest older update wins, and it ages the merged entries
+against W like stored ones. Every write of a word, whether an event's own
+word, a double-bit error write-back or a sweep word, is the merged word,
+so no write can undo a younger update. A read and a write of one block
+address in the same cycle return an undefined word from the EBR, so each
+read port compares its address with its block's write address and takes
+the written word on a match.
+
+A commit is taken with its TIME token. W loads at the edge that ends the
+token's s6 and N at the edge that ends its s8, so every slot behind the
+token is judged with the new values and every slot ahead of it with the
+old. A second commit is not taken while the first is in s0 to s8, which
+keeps the staged set on the configuration bus until N has loaded.
 
 The input is refused only during a clear and while the sweep owes slots
 (section 6). A double-bit error write-back goes out with the slot that
-found the error and costs no slot. A token leaves the filter 8 cycles
-after it is taken.
+found the error and costs no slot.
 
 6. Scrub and Aging Sweep
 ========================
@@ -368,23 +425,45 @@ Largest age read            385 ticks
 =========================== ==========================================
 
 Every token that advances the current tick grants 200 slots per tick of
-advance. The sweep takes every idle slot of the filter and, while any
+advance, and an advance of more than 20 ticks grants 4,095, the largest
+owed count. The sweep takes every idle slot of the filter and, while any
 granted slot is still owed, refuses the input until the owed slots are
-paid. Slots taken while nothing is owed move the word pointer but earn no
-credit. A JOIN sets the current tick to the JOIN's tick and clears the
-owed count, because its clear re-ages every word. The sweep runs only
-while the head is joined and outside a clear, so it follows sensor time
-and pauses while the head is lost.
+paid. A JOIN sets the current tick to the JOIN's tick and clears the owed
+count, because its clear re-ages every word. The sweep runs only while the
+head is joined and outside a clear, so it follows sensor time and pauses
+while the head is lost.
 
-Between two visits of one word the pointer moves 25,600 words, and every
-tick boundary grants 200 of them before the next token is taken. A word
-visited in tick k is therefore visited again no later than the first token
-of tick k + 128 and its owed slots, or k + 129 when a time word advances the
-tick by two. The largest age read is 256 + 129 = 385 ticks, 127 below the
-wrap of 512. At the full word rate a tick holds 2,000 tokens and 200 owed
-slots, so 680 of its 2,880 cycles stay idle. Because re-aging never changes
-a decision while every age read stays below 512, the slots need not fall
-at the times that the model uses.
+To keep the owed count off the long paths, a grant and a payment each
+take effect one cycle late. The following table gives the rules.
+
+=========================== ==============================================
+Event                       Effect on the owed count
+=========================== ==============================================
+Token taken                 Its grant is added one cycle later, so the
+                            token behind it can still be taken
+Slot taken while one is due A slot is paid, one cycle later
+Slot taken with none due    No payment, the word pointer still moves
+Count seen by the schedule  The owed count less a slot taken but not yet
+                            paid
+=========================== ==============================================
+
+A slot is due when the count seen by the schedule is above zero. Only a
+due slot is paid, so the count never falls below zero. After a grant of g
+slots the input is refused for exactly g cycles.
+
+Between two visits of one word the pointer moves 25,600 words, which are
+the grants of 128 ticks. A word visited in tick k is therefore visited
+again once the first token of tick k + 128 has had its owed slots, or the
+first token of tick k + 129 when a time word advances the tick by two. The
+token behind that first one can read the store before the slots are paid.
+It was already waiting in the rx FIFO, where no token waits longer than the
+stalls of section 4.4 (about 8 us), so it lies at most one tick later. An
+entry that the visit did not re-age has an age of at most 255, so the
+largest age read is 255 + 130 = 385 ticks, 127 below the wrap of 512. At
+the full word rate a tick holds 2,000 tokens and 200 owed slots, so 680 of
+its 2,880 cycles stay idle. Because re-aging never changes a decision while
+every age read stays below 512, the slots need not fall at the times that
+the model uses.
 
 7. Flicker-Period Detector
 ==========================
@@ -722,26 +801,28 @@ has room for it. When a write and a read are both waiting, the ring
 alternates between them. The bus time of a full burst is given in the
 following table. The device figures are assumed (latency code 6, fixed
 double latency, 4 us tCSM) and are to be checked against the part chosen.
+The capture lag is the figure measured in the ring testbench with its
+HyperRAM model (3 ns clock-to-data and 1 ns of jitter).
 
 =================================== ============ ===========
 Step                                Write clocks Read clocks
 =================================== ============ ===========
 Command and doubled latency         15           15
 Data, 144 words                     144          144
-Capture lag and drain (assumed)     0            15
+Capture lag and drain               0            22
 End of burst, CS# high              5            0
-Total                               164          174
+Total                               164          181
 =================================== ============ ===========
 
 CS# stays low for under 1.7 us, within the 4 us tCSM. A write and a read of
-16 units together use 288 of 338 clocks, 85.2 % of the bus. The ring must
+16 units together use 288 of 345 clocks, 83.5 % of the bus. The ring must
 carry 700 Mb/s of units in and, while the link sends 260-byte frames,
 400 x 256 / 260 = 393.8 Mb/s out, 1,093.8 Mb/s of units or 1,230.6 Mb/s
 stored with the check bytes. That is 76.9 % of the 1,600 Mb/s raw bus,
-8.3 points below what the bursts reach. Reads are limited by the link, so
-they take 33.5 % of the bus time, and writes can use the other 66.5 %,
-830 Mb/s of units. Only while the link FIFO is filling does alternation
-hold the writes to half of the bus, 606 Mb/s, which section 8.2 accounts
+6.6 points below what the bursts reach. Reads are limited by the link, so
+they take 34.8 % of the bus time, and writes can use the other 65.2 %,
+814 Mb/s of units. Only while the link FIFO is filling does alternation
+hold the writes to half of the bus, 594 Mb/s, which section 8.2 accounts
 for.
 
 The requirements give a 70 % efficiency and a 700 Mb/s ring input, and
@@ -754,10 +835,60 @@ instead of the 70 % estimate.
 10.3 Full ring
 --------------
 
-When the ring is full it stops taking packet words, the packet FIFOs fill,
-and the coders drop and count whole packets as DROP_FULL. With the clamps
-of section 8.2 this arises only from a fault. A single flipped bit in a
-waiting unit is corrected on the read and counted in RING_SEC.
+The ring is full when fewer than 16 units are free, and STATUS bit 3 shows
+this. A full ring starts no packet, whatever its length, so the free-space
+test never depends on the staged packet and 15 units of the part go
+unused. The packet FIFOs then fill, and the coders drop and count whole
+packets as DROP_FULL. With the clamps of section 8.2 this arises only from
+a fault. A single flipped bit in a waiting unit is corrected on the read
+and counted in RING_SEC.
+
+10.4 Burst planning
+-------------------
+
+The length, address and permission of the next write and the next read
+burst are computed two cycles ahead from the voted pointers and held in
+triplicated registers, so a burst start only selects between them. The
+plan is current at every start for the following reasons:
+
+1. A write commits its pointers one cycle after its last data word, three
+   cycles before the bus goes idle.
+2. A read moves its pointers only at its own start, and no burst starts
+   while the previous one is running.
+3. A read commit only frees units and leaves lvl - ahead unchanged, so an
+   older plan errs on the safe side.
+4. No burst starts in the two cycles after a read flush.
+
+The link FIFO's ready is replaced in the unpacker by a registered test
+that the FIFO held at most 500 of its 512 words a cycle earlier. A read
+burst starts only with room for all its words, so the test never stops a
+word that the FIFO could take.
+
+10.5 Read capture
+-----------------
+
+An ECP5 I/O logic block takes one clock, and each DQ pin already has an
+ODDRX1F on hram_clk, so read data cannot use an IDDRX1F on cap_clk. DQ
+and RWDS are instead sampled on both edges of cap_clk in fabric
+flip-flops, and the falling-edge sample is moved to the next rising edge.
+At rising edge k the pair holds the bit sampled at rising edge k-1 and the
+bit sampled at the falling edge between, which is the timing of an
+IDDRX1F. The pad-to-flip-flop routing is not timed by the flow. Its
+spread between the nine pins is read from the routed design and must stay
+well inside the window that training finds.
+
+10.6 Packet ownership
+---------------------
+
+A packet belongs to the coder until the ring pops its first word from the
+packet FIFO, and to the ring from then on (Interface Specification,
+section 11). The ring adds the header's event count to its held count in
+the cycle of that pop. From then on every such packet is pushed whole to
+the link FIFO, or discarded and added to RESET_LOSS: when its FIFO goes
+down before its end, when a new start arrives before its end, when it is
+longer than 16 units, on an hram reset, or on a read flush. The ring pops
+no packet start before its read phase is trained, so the packet FIFOs
+stay closed through the 150 us wait and the training after a reset.
 
 11. Host Link and Registers
 ===========================
@@ -862,6 +993,16 @@ COMMIT bit 31 is set while a staged write waits, in flight or not. The
 RESET_LOSS and DROP_RESET sums are registered and lag their terms by one
 cycle.
 
+The 22 single-event head counters (every head counter except DROP_FULL and
+DROP_RESET) are held in a counter RAM (RAM 148) of 32 words of 39 bits,
+32 data bits and 7 SEC-DED check bits, in two distributed-RAM copies. Each
+counter has a small triplicated pending count that collects its events,
+and one adder visits every word in turn, adding the pending count and
+writing the word back, which also scrubs it. A visit comes every 22 core
+cycles, so a read returns a value up to 25 cycles old, and the counters
+read as zero for 25 cycles after a core reset. ERR_LOST lags its events by
+two cycles.
+
 11.6 Telemetry and error reports
 --------------------------------
 
@@ -902,14 +1043,20 @@ RAM  Use                            Size         EBR
 --------------------
 
 Every configuration register, state machine, counter, pointer, timer and
-status register is a triplicated register with a voter in the feedback
-path of each copy, so a single upset is masked and repaired on the next
-clock. This includes the Gray pointers of every FIFO and their
+status register is a triplicated register, so a single upset is masked and
+repaired on the next clock. A copy that is not written reloads the vote of
+all three through its own voter. A copy that is written takes the next
+value, which the logic computes from the voted state, so all three copies
+share one next-state cone and an upset in one copy is outvoted before it
+reaches that cone. This includes the Gray pointers of every FIFO and their
 synchronizers, the clock presence beat, and the reset synchronizers of
-section 13.1. The copies and voters carry keep attributes so that synthesis
-cannot merge them, and the netlist check counts three copies of every
-protected bit. Each unit's copies are placed in three non-overlapping
-regions, which the check of the routed placement confirms.
+section 13.1. Synthesis keeps every flip-flop with an asynchronous reset,
+so copies whose resets share a source are not merged, and the netlist
+check counts three distinct flip-flops for every protected bit. Each
+unit's copies are placed in three adjacent, non-overlapping regions, which
+the check of the routed placement confirms. The host's single-event
+counters are the exception: they are SEC-DED words of a scrubbed counter
+RAM with triplicated pending counts (section 11.5).
 
 Every RAM word carries SEC-DED: the timestamp store, the flicker table, the
 coder's RAM, every FIFO and the ring's EBR on chip, and every ring unit in
@@ -948,10 +1095,12 @@ coder   Token stages, code and byte      One wrong code in a packet with a
         CRC register, reset-loss         events of that packet, one packet
         snapshot and error hold words    lost to a bad CRC, or one wrong
                                          DROP_RESET figure or error report.
-ring    DQ input and output cells,       Bytes of one packet corrupted, and
-        capture stage, data words        the packet lost to a bad CRC.
-        between the ECC coder and the
-        bus
+ring    DQ output cells, capture         Bytes of one packet corrupted, and
+        flip-flops and stage, capture    the packet lost to a bad CRC. A
+        FIFO write register, data words  false strobe or push shifts the
+        between the ECC coder and the    words of one read burst, and a
+        bus                              header that then fails its check
+                                         flushes the ring (RESET_LOSS).
 host    ODDRX1F cells, lane registers,   One downlink frame lost to a bad
         framer input word and byte on    CRC, one uplink frame dropped and
         the lanes, uplink input flop,    counted, one telemetry packet lost
@@ -962,9 +1111,10 @@ host    ODDRX1F cells, lane registers,   One downlink frame lost to a bad
 ======= ================================ ===================================
 
 Every worst effect is confined to one token, one word, one region or one
-packet, except the JOIN made from an upset in a kind field. That one clears
-a head's store and costs the correlated events of up to W ticks (8.2 ms at
-W = 255).
+packet, with two exceptions. The JOIN made from an upset in a kind field
+clears a head's store and costs the correlated events of up to W ticks
+(8.2 ms at W = 255). A false strobe or push in the ring's capture stage can
+flush the ring, and every packet it holds is counted as RESET_LOSS.
 
 13. Resets
 ==========
