@@ -1,44 +1,189 @@
-# Ring out-of-context timing
+# Ring timing and packing
 
-The ring was synthesized with yosys 0.69 (`synth_ecp5 -top ring`) and placed and
-routed with nextpnr-ecp5 0.11.1 (`--85k --package CABGA756 --speed 8
---out-of-context --freq 133 --placer static`) on 2026-12-20, from the working
-tree before its first commit. The HyperRAM pin cells were replaced by plain
-flops for this run, because nextpnr packs IDDRX1F and ODDRX1F only on
-pin-constrained PIOs ("IOLOGIC functionality ... can only be used with
-pin-constrained PIO"). The pin cells are therefore not timed here.
+All runs below were made on 2026-12-20 from the working tree, with yosys 0.69
+and nextpnr-ecp5 0.11.1. Synthesis follows the image flow: `read_verilog
+-defer`, `hierarchy -top ring`, `proc`, `setattr -set keep 1 t:$adff` and
+`synth_ecp5 -top ring -nowidelut`. The out-of-context runs place and route
+with `nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context
+--freq 133 --placer static --seed 1`. nextpnr packs ODDRX1F cells only on
+pin-constrained PIOs, so in these runs the three cell types of the pins are
+replaced by soft models (two flip-flops for an ODDRX1F, a gate for BB) and
+the pin paths are timed only in the pinned runs of section 2.
 
-## 1. Result
+## 1. Packing on the real pins
 
-The run fails its target. The following table gives the figures from the
-nextpnr report.
+The ring was wrapped in a small top level that drives its packet and link
+ports from registered pseudo-random sources, folds its outputs into four
+probe pins in bank 0, and takes its clocks from the two PLLs of the image.
+The HyperRAM lines of the image's pin constraints are copied in unchanged
+(26 lines, bank 4, LVCMOS18). The oscillator is declared at 33.333 MHz, so
+the derived hram, link and capture clocks sit at the 133 MHz target and
+core at 120 MHz. The check is `nextpnr-ecp5 ... --lpf <wrapper lpf>
+--pack-only`.
 
-| Clock     | Target   | Fmax        | Result |
-|-----------|----------|-------------|--------|
-| hram_clk  | 133 MHz  | 67.14 MHz   | fail   |
-| link_clk  | 133 MHz  | 112.04 MHz  | fail   |
-| cap_clk   | 133 MHz  | 111.57 MHz  | fail   |
-| core_clk  | 133 MHz  | 183.42 MHz  | pass   |
+| RTL                          | Pack result                                                                              |
+|------------------------------|------------------------------------------------------------------------------------------|
+| IDDRX1F on cap_clk per DQ    | `ERROR: IOLOGIC 'u_ring.u_phy.g_dq[7].u_pad$IOL' has conflicting clocks 'hram_clk' and 'cap_clk'` |
+| Capture in fabric flip-flops | packs: 19 TRELLIS_IO, 11 SIOLOGIC (8 DQ, CS#, CK, CK#), 2 EHXPLLL, 4 DP16KD              |
 
-Resources after packing were 6,566 TRELLIS_COMB, 4,295 flip-flops, 26 RAMW
-slices (capture FIFO) and 4 DP16KD (staging 2, link FIFO 2). The LUT count is
-more than twice the unit budget of 3,000.
+An I/O logic block has one clock, and the DQ pins carry their ODDRX1F on
+hram_clk. DQ and RWDS are now sampled on both edges of cap_clk in fabric
+flip-flops, and the falling-edge sample is moved to the next rising edge,
+which keeps the exact IDDRX1F timing. The smoke test gives the same trained
+phase (23 of 64) and the same link output as before.
 
-## 2. Cause
+## 2. Pinned place and route
 
-The hram_clk path starts at the voter of the triplicated ring level, runs
-through the free-space, wrap and burst-length arithmetic of the scheduler and
-the unit-to-word address multiply, and ends at the command address register.
-It is one long carry chain after another in a single cycle. The link_clk path
-is the SEC-DED decode of the link FIFO read word, which sits after the RAM
-output register of the shared FIFO and before its consumer. The cap_clk path
-runs from the triplicated push counter through the word-alignment select into
-the capture FIFO write.
+The wrapper was placed and routed in full (`--placer static --seed 1`), which
+times the HyperRAM pin cells and the capture flip-flops.
 
-## 3. Fix not yet made
+| Run | RTL                 | hram_clk   | link_clk   | cap_clk    | core_clk (120) |
+|-----|---------------------|------------|------------|------------|----------------|
+| P1  | after run 1 below   | 70.97 MHz  | 128.24 MHz | 144.47 MHz | 182.18 MHz     |
+| P4  | after run 4 below   | 81.55 MHz  | 133.94 MHz | 173.22 MHz | 204.67 MHz     |
+| P5  | after run 5 below   | 86.72 MHz  | 121.26 MHz | 144.36 MHz | 143.84 MHz     |
 
-The scheduler arithmetic is to be computed a cycle ahead into registers while
-the bus is idle, so the start decision only selects. The capture push counter
-can compare against a registered limit. The link FIFO decode needs a change in
-the shared FIFO (an output register after the decoder). No run has been made
-after these changes.
+The pad-to-flip-flop routing of the read capture is not a constrained path.
+P1 reports its largest value, and P5 was run with the detailed net report,
+which gives every one of the 18 sample flip-flops.
+
+    P1  Max delay <async> -> posedge cap_clk : 3.97 ns  (dq_in[6] (107,95) -> (86,69), 2.90 ns routing)
+    P5  dq_in[0..7] 2.87 to 3.81 ns, rwds_in 2.04 to 2.26 ns, spread 1.77 ns
+
+The placer pulls the capture flip-flops about 25 tiles into the fabric, so
+1.77 ns of the 5 ns bit time is skew between the pins, and RWDS, which
+frames the words, arrives first. The floorplan must place the 18 sample
+flip-flops in the slices next to bank 4 before the trained window can be
+trusted.
+
+## 3. Out-of-context runs
+
+The table gives the routed figures at 133 MHz. Run 0 is the ring before any
+change in this record.
+
+| Run | Change                                         | hram_clk  | link_clk   | cap_clk    | core_clk   | COMB  | FF    |
+|-----|------------------------------------------------|-----------|------------|------------|------------|-------|-------|
+| 0   | none                                           | 65.13 MHz | 115.19 MHz | 139.86 MHz | 178.79 MHz | 6,561 | 4,505 |
+| 1   | capture flops, burst plan, capture push stage  | 71.68 MHz | 110.57 MHz | 123.49 MHz | 260.21 MHz |       |       |
+| 2   | burst stop registered at start                 | 79.71 MHz | 134.79 MHz | 144.13 MHz | 230.57 MHz |       |       |
+| 3   | counter events registered, link room flag      | 87.37 MHz | 131.08 MHz | 127.21 MHz | 206.23 MHz |       |       |
+| 4   | stop values planned, tail counter, push mux    | 86.95 MHz | 116.27 MHz | 177.02 MHz | 208.29 MHz | 6,483 | 5,228 |
+| 5   | registered data window and link-up flag        | 86.39 MHz | 136.86 MHz | 162.15 MHz | 187.97 MHz | 6,420 | 5,234 |
+
+hram_clk, the target of this work, is still short of 133 MHz. link_clk moves
+between 110 and 141 MHz from run to run with the same FIFO logic, so its
+figure is placement noise around a path that has no margin (section 4).
+
+### Run 0
+
+    ERROR: Max frequency for clock 'hram_clk': 65.13 MHz (FAIL at 133.00 MHz)
+    ERROR: Max frequency for clock 'link_clk': 115.19 MHz (FAIL at 133.00 MHz)
+
+The hram_clk path ran from the fetch pointer's voter through the unit
+count to the ring end, the minimum against the units available, the 16-unit
+cap and the wrapped fetch add, 15.35 ns of carry chains in one cycle.
+
+### Run 1
+
+The next write and read bursts are now planned two cycles ahead into
+triplicated registers: the room and near-end flags, the distance to the ring
+end, the available units, the word addresses (9 x unit) and the burst
+lengths. A start only selects. The write commit moved to one cycle after the
+last data word, three cycles before the bus goes idle, so the plan is
+current at every start, and no burst starts for two cycles after a read
+flush. The room test became "16 units free" so that it no longer depends on
+the staged packet. The wrapped add forms both sums at once. The capture
+FIFO write gained a register stage.
+
+    ERROR: Max frequency for clock 'hram_clk': 71.68 MHz (FAIL at 133.00 MHz)
+    from u_ctrl.u_x_words.copy0 to u_count.g_head[0].u_in_ev.copy1 via ring_ctrl.v t_last, w_end, lvl_n
+
+The new path ran from the burst length through the end-of-data compare to
+the write commit and into the event counters.
+
+### Run 2
+
+The end of the data phase (t_stop) is stored at the burst start, and the
+commit is taken from a registered flag one cycle after it.
+
+    ERROR: Max frequency for clock 'hram_clk': 79.71 MHz (FAIL at 133.00 MHz)
+    from u_ctrl.u_x_phase.copy0 to u_count.g_head[0].u_in_ev.copy0 (12.55 ns)
+
+The write commit still fed three chained 18-bit adds of the held count.
+
+### Run 3
+
+The counter module registers its event inputs in triplicated registers
+before summing, and every sum is arranged as two carry chains at most. The
+unpacker's use of the link FIFO's ready, whose full compare is slow, was
+replaced by a registered "at most 500 of 512 words" flag, which is safe
+because a read burst starts only with room for all its words.
+
+    ERROR: Max frequency for clock 'hram_clk': 87.37 MHz (FAIL at 133.00 MHz)
+    from u_ctrl.u_x_phase.copy1 to u_ctrl.u_t_stop.copy0 (11.44 ns): x_done, training start, start_words + T_DATA
+
+### Run 4
+
+The stop time of each planned burst is computed in the plan, a three-bit
+tail counter replaces the compares of t with t_stop + k, and the capture
+counter's increment is formed beside the push decision.
+
+    ERROR: Max frequency for clock 'hram_clk': 86.95 MHz (FAIL at 133.00 MHz)
+    from u_ctrl.u_t.copy1 to u_ctrl.u_ser_u.copy2 (11.50 ns): data window compare, prefetch, ser_u + 1
+    P4: from u_link_fifo.u_rgray_sync reset flop to u_ctrl.u_ahead (12.26 ns): link up, rewind
+
+### Run 5
+
+The write data window is registered a cycle ahead, and the rewind at a link
+reset acts on a registered copy of the link FIFO's up flag. A read starts
+only while both the flag and the FIFO are up.
+
+    ERROR: Max frequency for clock 'hram_clk': 86.39 MHz (FAIL at 133.00 MHz)
+    from u_read.u_remaining.copy0 to u_ctrl.u_ahead.copy0 (11.58 ns): unpacker end of packet, read commit, ahead
+    P5: from the capture FIFO's peer synchronizer through the read word valid to u_read.u_unit_addr (11.53 ns)
+
+Runs 3 to 5 gave the same hram_clk figure, 86 to 87 MHz, with the worst
+path moving from the controller into the read unpacker. The best figure is
+87.37 MHz (run 3), 65 % of the target and short of the real 100 MHz clock.
+
+## 4. What is still open
+
+The hram_clk paths left are spread over three modules, and each run removed
+the worst one without reaching the target. Out of context on its own, the
+read unpacker (ring_read) reaches 95.43 MHz: 13 LUT levels run from the
+remaining byte count through the emit and take decisions to the byte
+shifter of its accumulator. The intake packer (ring_input) alone reaches
+125.17 MHz on the same kind of path. Both need the take decision and byte
+count registered a cycle ahead of the shifter, which has not been done.
+
+The link_clk path lies inside the shared FIFO (the SEC-DED decode of the
+read word, 7.5 to 8.6 ns) and needs a further register in that FIFO.
+
+The pinned runs show the capture flip-flops placed far from their pins,
+which needs a floorplan constraint (section 2).
+
+## 5. Where the LUTs go
+
+The following table splits the run 4 netlist (6,061 LUT4 equivalents, a
+carry cell counted as two, against 6,483 TRELLIS_COMB after packing) by
+block. Protected bits are the triplicated registers, each with three
+flip-flops and at least one voter LUT.
+
+| Block                    | LUTs  | FF    | Protected bits | Main users                                                        |
+|--------------------------|-------|-------|----------------|-------------------------------------------------------------------|
+| Controller (ring_ctrl)   | 1,665 | 1,373 | 360            | pointers, burst plan, training search, 144-bit write serializer   |
+| Read path (ring_read)    | 1,242 | 727   | 86             | 112-bit unpacker with byte shifters, 72-bit SEC-DED decoder (181) |
+| Counters (ring_count)    | 1,240 | 1,369 | 369            | eight 32- and 18-bit event sums, two 32-bit error counts, status  |
+| Intake (ring_input)      | 811   | 346   | 78             | 112-bit packer with byte shifter, SEC-DED encoder (81)            |
+| Link FIFO                | 544   | 561   | 93             | 69-bit SEC-DED decoder (182) and encoder (76), pointers           |
+| Capture and its FIFO     | 296   | 392   | 61             | word alignment, 16-bit FIFO                                        |
+| Top and pins             | 263   | 460   | 0              | staging RAM port, pin registers, capture flip-flops                |
+
+In run 0 the same blocks took 1,635, 1,263, 1,310, 887, 499, 293 and 216
+LUTs, 6,103 in all. The plan added 127 protected bits to the controller
+and the registered events 73 to the counters, which cost 723 flip-flops but
+about no LUTs, because a triplicated register with a constant enable needs
+one voter LUT per bit. The unit estimate of 3,000 LUTs does not cover
+SEC-DED on both sides of the HyperRAM, byte packing in and out, the event
+sums of the reset-loss rule and the read training, each of which is
+required.
