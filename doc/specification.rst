@@ -858,6 +858,8 @@ plan is current at every start for the following reasons:
 3. A read commit only frees units and leaves lvl - ahead unchanged, so an
    older plan errs on the safe side.
 4. No burst starts in the two cycles after a read flush.
+5. The rewind of a link reset acts on a registered copy of the link FIFO's
+   up flag, and a read starts only while both the copy and the flag are up.
 
 The link FIFO's ready is replaced in the unpacker by a registered test
 that the FIFO held at most 500 of its 512 words a cycle earlier. A read

@@ -517,6 +517,25 @@ module filt #(
         end
     end
 
+    reg [3:0] pick_class;
+    reg [2:0] pick_blk;
+    reg [8:0] pick_addr;
+    reg       pick_double;
+    always @* begin : report_select
+        integer k;
+        pick_class  = 4'd0;
+        pick_blk    = 3'd0;
+        pick_addr   = 9'd0;
+        pick_double = 1'b0;
+        for (k = 0; k < 10; k = k + 1)
+            if (pick[k]) begin
+                pick_class  = pick_class | k[3:0];
+                pick_blk    = pick_blk | rec_blk[3*k +: 3];
+                pick_addr   = pick_addr | rec_addr[9*k +: 9];
+                pick_double = pick_double | rec_double[k];
+            end
+    end
+
     // An empty remainder also frees the register, so an upset in the sent
     // mask cannot hang the queue.
     wire finishing = !several;
@@ -532,8 +551,7 @@ module filt #(
     reg [8:0] err_a;
     reg [1:0] err_t;
 
-    always @(posedge clk) begin : report_out
-        integer k;
+    always @(posedge clk) begin
         if (reset) begin
             held  <= 1'b0;
             sent  <= 10'd0;
@@ -546,12 +564,11 @@ module filt #(
         end
         if (pop)
             held_record <= records[queue_head[3:0]];
-        for (k = 0; k < 10; k = k + 1)
-            if (pick[k]) begin
-                err_r <= ram_id(k[3:0], rec_blk[3*k +: 3]);
-                err_a <= rec_addr[9*k +: 9];
-                err_t <= rec_double[k] ? 2'd2 : 2'd1;
-            end
+        if (|pick) begin
+            err_r <= ram_id(pick_class, pick_blk);
+            err_a <= pick_addr;
+            err_t <= pick_double ? 2'd2 : 2'd1;
+        end
     end
 
     assign err_valid = err_v;

@@ -5,16 +5,28 @@
 
 # Timestamp store and filter, out-of-context timing
 
-All runs were made on 2026-12-20 on top of commit 1d191cd with the rtl/filt
-sources of that day (not yet committed), yosys 0.69 (`synth_ecp5 -top filt`)
+Runs 1 to 7 were made on 2026-12-20 on top of commit 1d191cd with the
+rtl/filt sources of that day (not yet committed). Runs 8 to 11 were made
+later the same day on the working tree above commit 7799ab6, where run 7's
+sources are committed. All runs used yosys 0.69 (`synth_ecp5 -top filt`)
 and nextpnr-ecp5 0.11.1 (`--85k --package CABGA756 --speed 8
 --out-of-context --freq 120 --placer static`, default seed). The target is
-120 MHz for the 90 MHz core clock. The unit includes its sweep.
+120 MHz for the 90 MHz core clock. The unit includes its sweep. Runs 8 to
+11 were made with
+
+    yosys -p "read_verilog -Irtl/common rtl/filt/filt.v rtl/filt/filt_map.v \
+        rtl/filt/filt_ram.v rtl/filt/sweep.v rtl/common/tmr.v rtl/common/secded.v; \
+        synth_ecp5 -top filt -json build/filt/ooc-final/filt.json"
+    nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context \
+        --json build/filt/ooc-final/filt.json --freq 120 --placer static \
+        --report build/filt/ooc-final/report.json
 
 ## 1. Runs
 
-Each run fixed the worst path of the one before. LUT4 counts are logic
-cells, CCU2C cells hold two LUTs each. The following table gives every run.
+Runs 2 to 7, 9 and 10 each fixed the worst path of the run before. Run 8
+added the error report queue and run 11 trimmed its output select. LUT4
+counts are logic cells, CCU2C cells hold two LUTs each. The following
+table gives every run.
 
 | Run | Change                                      | LUT4   | CCU2C | FF    | EBR | MULT | Fmax (MHz)  |
 |-----|---------------------------------------------|--------|-------|-------|-----|------|-------------|
@@ -25,9 +37,15 @@ cells, CCU2C cells hold two LUTs each. The following table gives every run.
 | 5   | sweep slot paid one cycle later             | 7,945  | 356   | 4,113 | 50  | 0    | 117.76 FAIL |
 | 6   | N compared in s8                            | 7,905  | 362   | 4,117 | 50  | 0    | 109.29 FAIL |
 | 7   | payment no longer tests the owed count      | 7,958  | 359   | 4,117 | 50  | 0    | 122.70 PASS |
+| 7a  | run 7 again on commit 7799ab6               | 7,958  | 359   | 4,117 | 50  | 0    | 122.70 PASS |
+| 8   | report queue of slot records                | 8,043  | 365   | 4,137 | 50  | 0    | 117.65 FAIL |
+| 9   | head record copied into a register          | 8,194  | 368   | 4,278 | 50  | 0    | 114.03 FAIL |
+| 10  | record written from s6                      | 8,449  | 365   | 4,288 | 50  | 0    | 129.63 PASS |
+| 11  | one RAM number sum after the class select   | 7,940  | 360   | 4,290 | 50  | 0    | 122.58 PASS |
 
 The 50 EBR are DP16KD cells in 512 x 36 mode (one read and one write port
-each), one per block.
+each), one per block. From run 8 the unit also holds 35 TRELLIS_DPR16X4
+cells, the 16 x 140 distributed RAM of the error report queue.
 
 ## 2. Causes and fixes
 
@@ -59,8 +77,54 @@ slot choice into the sweep word pointer:
 The netlist of run 7 holds 86 flip-flops in each of the three copies of the
 triplicated registers, which is every protected bit of the unit.
 
+Run 7a repeats run 7 on the committed sources and gives the same figures,
+so the later runs compare against it directly. Run 8 replaced the
+per-class report slots, which lost a report when its class was still
+waiting, by a queue of one record per slot. The distributed RAM read of
+the head record then fed the class pick and the report registers:
+
+    Info:   clk-to-q  0.40  0.40 Source u_queue_head.copy2_TRELLIS_FF_Q_3.Q
+    Info:      setup  0.00  8.50 Source err_a_TRELLIS_FF_Q_2.M
+    Info: 2.36 ns logic, 6.14 ns routing
+    ERROR: Max frequency for clock 'clk': 117.65 MHz (FAIL at 120.00 MHz)
+
+Run 9 copies the head record into a register and picks from that copy.
+Its worst path then ran from the repeat test of s5 into the write enable
+of the distributed RAM:
+
+    Info:   clk-to-q  0.40  0.40 Source rep_age_TRELLIS_FF_Q.Q
+    Info:      setup  0.27  8.77 Source records.0.12$DPRAM_COMB3.WRE
+    Info: 2.42 ns logic, 6.35 ns routing
+    ERROR: Max frequency for clock 'clk': 114.03 MHz (FAIL at 120.00 MHz)
+
+Run 10 registers the found mask and writes the record from s6, where the
+addresses and error types of the slot are already registered. Run 11 sums
+the RAM number once after the class select instead of once per class. The
+report logic no longer appears in the worst path, which is now in the
+neighbourhood map:
+
+    Info:   clk-to-q  0.40  0.40 Source st_x[1]_TRELLIS_FF_Q_1.Q
+    Info:      setup  0.00  8.16 Source rd_addr[2]_TRELLIS_FF_Q_39.DI
+    Info: 1.84 ns logic, 6.32 ns routing
+    Info: Max frequency for clock 'clk': 122.58 MHz (PASS at 120.00 MHz)
+
+The netlist of run 11 holds 96 flip-flops in each copy, the 86 of run 7
+and the two 5-bit queue pointers. The LUT4 count moves by several hundred
+between runs that change little (runs 9 to 11), so the cost of the queue
+cannot be read from one pair of runs. The figures of run 11 against run 7a
+are given in the following table.
+
+| Figure            | Run 7a | Run 11 |
+|-------------------|--------|--------|
+| LUT4              | 7,958  | 7,940  |
+| CCU2C             | 359    | 360    |
+| TRELLIS_DPR16X4   | 0      | 35     |
+| FF                | 4,117  | 4,290  |
+| FF per TMR copy   | 86     | 96     |
+| Fmax (MHz)        | 122.70 | 122.58 |
+
 ## 3. Not checked
 
-Run 7 was made on the default seed only, with the margin at 2.2 %. The
-placement of the three copies in separate regions is not constrained out of
-context and was not checked.
+Every run was made on the default seed only, and run 11 meets the target
+with a margin of 2.1 %. The placement of the three copies in separate
+regions is not constrained out of context and was not checked.
