@@ -288,9 +288,15 @@ module tok_tb #(
             while (gap_pct > 0 && ($urandom % 100) < gap_pct)
                 @(negedge clk);
 
+            // An injected error must not be overwritten by a write already in
+            // flight, so the pipeline drains first (Functional Specification,
+            // section 5.3).
             foreach (error_token[k])
-                if (error_token[k] == i)
+                if (error_token[k] == i) begin
+                    in_valid = 1'b0;
+                    repeat (12) @(negedge clk);
                     inject_double(error_x[k], error_group[k]);
+                end
 
             // inputs change at the falling edge and ready is read before the
             // rising edge that takes them
