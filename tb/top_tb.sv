@@ -6,9 +6,13 @@
 // Times in uplink.cmds and resets.cmds count from the first sensor word
 // slot. The sensors start once the ring reports trained, so every case sees
 // a settled image. A domain reset is sent as an uplink reset frame, except
-// for the up domain, whose request is forced from here. After the up reset
-// ends an uplink read starts in the first cycle, and the release of every
-// domain reset is logged with the traffic seen in its first cycle. Once the
+// for the up domain, whose request is forced from here. The packet FIFOs
+// and the link FIFO are cleared with the domains on both their sides, so
+// for hram and link the first access is checked in the first cycle that
+// can carry one: the ring opening after its training, and the first word
+// the link takes. The testbench writes the uplink reads it expects answered
+// to reads.expected and the downlink cycle of the case origin to
+// tb_origin.txt, for check_frames.py. Once the
 // sensors and the uplink file are done and the link has drained, the
 // telemetry period is set to 1024 core cycles, so the last telemetry frames
 // carry the final counters, and then to zero, so the capture ends on an idle
@@ -43,6 +47,16 @@ module top_tb;
     real   preroll_ns    = 3000.0;
     int    errors        = 0;
     realtime origin      = 0.0;
+
+    // resets listed and resets that found a packet open, per domain
+    int    listed [6]      = '{0, 0, 0, 0, 0, 0};
+    int    in_packet [6]   = '{0, 0, 0, 0, 0, 0};
+    int    other_drops [2] = '{0, 0};
+    int    listed_up_done  = 0;
+
+    // +fault_check=1 turns every check of this testbench against the run, so
+    // each one is seen to fail once
+    bit    fault_check     = 1'b0;
 
     // ------------------------------------------------------------------------
     // Board
@@ -158,6 +172,7 @@ module top_tb;
                 $fatal(1, "top_tb: cannot parse %s: %s", path, line);
             r.at     = at;
             r.domain = domain;
+            listed[domain_bit(domain)]++;
             resets.push_back(r);
         end
         $fclose(fd);
@@ -227,15 +242,42 @@ module top_tb;
         end
     endgenerate
 
+    // ------------------------------------------------------------------------
+    // Uplink reads whose responses the frame check expects
+    // ------------------------------------------------------------------------
+    // reads.expected: <uplink sequence> <address> <data> <1 answered, 0 lost>
+    int reads_fd = 0;
+
+    task automatic expect_read(input int sequence_number, input int address, input bit answered);
+        $fwrite(reads_fd, "%0d %0d %0d %0d\n", sequence_number & 8'hff, address,
+                (address == 0) ? 32'h45535031 : -1, answered);
+    endtask
+
+    task automatic send_read(input realtime at, input bit answered);
+        u_uplink.queue(at, u_uplink.build(8'(reset_sequence), 8'h02, 16'h0000, 32'd0));
+        expect_read(reset_sequence, 0, answered);
+        reset_sequence++;
+    endtask
+
+    // The up reset is forced while a read frame is partly in, at bit 24 of
+    // the first and 40 bits further at each later one, so that frame must
+    // get no response. The read queued once the reset ends starts in the
+    // first up cycle and must be answered.
+    int cut_bits = 24;
+
     task automatic up_reset_hook();
+        cut_bits = 24 + (40 * listed_up_done) % 72;
+        listed_up_done++;
+        send_read($realtime, 1'b0);
+        @(posedge ul_clk);
+        #(20.0 * cut_bits);
         force dut.req_up = 3'b111;
+        note_place(5, "up", cut_bits, 0);
         #(up_hold_ns);
         release dut.req_up;
-        // first up cycle after the synchronizers release
-        @(negedge dut.up_rst[0] or negedge dut.up_rst[1] or negedge dut.up_rst[2]);
+        wait (dut.up_rst != 3'b000);
         wait (dut.up_rst == 3'b000);
-        u_uplink.queue(0.0, u_uplink.build(8'(reset_sequence), 8'h02, 16'h0000, 32'd0));
-        reset_sequence++;
+        send_read(0.0, 1'b1);
         $display("%t top_tb: up reset released, read queued for the first cycle", $realtime);
     endtask
 
@@ -255,36 +297,265 @@ module top_tb;
         end
     endtask
 
-    // reset releases and the traffic seen in the first cycle after them
-    reg core_in_reset = 1'b0, hram_in_reset = 1'b0, link_in_reset = 1'b0, up_in_reset = 1'b0;
+    // ------------------------------------------------------------------------
+    // Open packets, for the place of each reset inside the traffic
+    // ------------------------------------------------------------------------
+    // Coded events of each head's open packet, and words of the packet in
+    // flight at the packet FIFO and at the link FIFO.
+    int open_events [2] = '{0, 0};
+    int pkt_words   [2] = '{0, 0};
+    int link_words      = 0;
 
-    task automatic log_release(input string name, input bit busy);
-        $display("%t top_tb: %s reset ended, first cycle %s", $realtime, name, busy ? "busy" : "idle");
+    // The core reset clears the coders asynchronously, so the count is held
+    // from the last cycle before it.
+    always @(posedge dut.core_clk)
+        if (dut.core_rst == 3'b000) begin
+            open_events[0] = dut.g_head[0].u_coder.open ? dut.g_head[0].u_coder.events : 0;
+            open_events[1] = dut.g_head[1].u_coder.open ? dut.g_head[1].u_coder.events : 0;
+        end
+
+    always @(posedge dut.hram_clk)
+        for (int h = 0; h < 2; h++)
+            if (dut.pkt_valid[h] && dut.pkt_ready[h])
+                pkt_words[h] = dut.pkt_data[h][59] ? 0 : pkt_words[h] + 1;
+
+    // words the coders have written of the packet they are copying; with
+    // +copy_log=<file> every copy start is listed in ns from the case origin
+    int copy_words [2] = '{0, 0};
+    int copy_fd = 0;
+    always @(posedge dut.core_clk)
+        for (int h = 0; h < 2; h++)
+            if (h == 0 ? (dut.g_head[0].u_coder.fw_valid && dut.g_head[0].u_coder.fifo_ready)
+                       : (dut.g_head[1].u_coder.fw_valid && dut.g_head[1].u_coder.fifo_ready)) begin
+                logic [60:0] word;
+                word = (h == 0) ? dut.g_head[0].u_coder.fw_data : dut.g_head[1].u_coder.fw_data;
+                copy_words[h] = word[59] ? 0 : copy_words[h] + 1;
+                if (word[60] && copy_fd != 0)
+                    $fwrite(copy_fd, "%0d %0.0f\n", h, $realtime - origin);
+            end
+
+    always @(posedge dut.link_clk)
+        if (dut.ring_valid && dut.ring_ready)
+            link_words = dut.ring_data[59] ? 0 : link_words + 1;
+
+    task automatic note_place(input int domain, input string name, input int a, input int b);
+        if (a > 0 || b > 0)
+            in_packet[domain]++;
+        $display("%t top_tb: %s reset asserted %0.0f ns after the origin, packet position %0d and %0d",
+                 $realtime, name, $realtime - origin, a, b);
     endtask
 
+    // ------------------------------------------------------------------------
+    // First cycle after each reset
+    // ------------------------------------------------------------------------
+    // Every release is met by an access on the ports behind the domain, and
+    // its result is checked: rx (a word on the lanes, then JOIN first), core
+    // (words on both heads' lanes, JOIN first on both, and an uplink read
+    // started in that cycle), hram (a packet waiting in the coder's FIFO
+    // when the ring opens, the first word taken a packet start), link (the
+    // first link FIFO words taken are packet starts) and up (a read started
+    // in that cycle).
+    int  join_wait_ns = 8000;
+    int  lost_set_ns  = 3000;
+    int  lost_clear_ns = 4000;
+    bit  await_join [2] = '{1'b0, 1'b0};
+    bit  join_late [2]  = '{1'b0, 1'b0};
+    realtime join_due [2];
+
+    task automatic fail(input string text);
+        errors++;
+        $display("%t top_tb: ERROR %s", $realtime, text);
+    endtask
+
+    function automatic bit lanes_running(input int h);
+        return sensors_on && (h == 0 ? !u_head_a.stopped : !u_head_b.stopped);
+    endfunction
+
+    task automatic expect_join(input int h, input string why);
+        await_join[h] = 1'b1;
+        join_due[h]   = $realtime + join_wait_ns;
+        $display("%t top_tb: %s, head %s JOIN expected first", $realtime, why, h ? "b" : "a");
+    endtask
+
+    // receivers
+    genvar rx_head;
+    generate
+        for (rx_head = 0; rx_head < 2; rx_head = rx_head + 1) begin : g_rx_release
+            reg in_reset = 1'b0;
+            reg was_up   = 1'b0;
+            always @(posedge dut.g_head[rx_head].u_rx.rx_clk) begin
+                if (!in_reset && |dut.g_head[rx_head].u_rx.u_link.rx_rst && was_up)
+                    note_place(rx_head, rx_head ? "rx_b" : "rx_a", open_events[rx_head], 0);
+                if (in_reset && dut.g_head[rx_head].u_rx.u_link.rx_rst == 3'b000) begin
+                    was_up = 1'b1;
+                    if (!lanes_running(rx_head) ^ fault_check)
+                        fail($sformatf("rx_%s released with no word on the lanes", rx_head ? "b" : "a"));
+                    if (origin > 0.0)
+                        expect_join(rx_head, $sformatf("rx_%s reset ended", rx_head ? "b" : "a"));
+                end
+                in_reset <= |dut.g_head[rx_head].u_rx.u_link.rx_rst;
+
+                // first token written into the rx FIFO after the release; a
+                // late JOIN is reported once and still checked for its kind
+                if (await_join[rx_head] && !join_late[rx_head] && $realtime > join_due[rx_head]) begin
+                    join_late[rx_head] = 1'b1;
+                    fail($sformatf("head %s: no JOIN within %0d ns of its release", rx_head ? "b" : "a",
+                                   join_wait_ns));
+                end
+                if (await_join[rx_head] && dut.g_head[rx_head].u_rx.u_link.tok_valid
+                        && dut.g_head[rx_head].u_rx.u_link.u_fifo.w_ready) begin
+                    await_join[rx_head] = 1'b0;
+                    join_late[rx_head]  = 1'b0;
+                    if ((dut.g_head[rx_head].u_rx.u_link.tok_data[39:38] != 2'd3) ^ fault_check)
+                        fail($sformatf("head %s wrote token kind %0d first after its release", rx_head ? "b" : "a",
+                                       dut.g_head[rx_head].u_rx.u_link.tok_data[39:38]));
+                    else
+                        $display("%t top_tb: head %s JOIN written %0.0f ns after the release", $realtime,
+                                 rx_head ? "b" : "a", $realtime - join_due[rx_head] + join_wait_ns);
+                end
+            end
+        end
+    endgenerate
+
+    // core
+    reg core_in_reset = 1'b0;
     always @(posedge dut.core_clk) begin
-        if (core_in_reset && dut.core_rst == 3'b000)
-            log_release("core", dut.g_head[0].rx_valid || dut.g_head[1].rx_valid);
+        if (!core_in_reset && |dut.core_rst && origin > 0.0)
+            note_place(2, "core", open_events[0], open_events[1]);
+        if (core_in_reset && dut.core_rst == 3'b000 && origin > 0.0) begin
+            for (int h = 0; h < 2; h++) begin
+                if (!lanes_running(h) ^ fault_check)
+                    fail($sformatf("core released with no word on head %s's lanes", h ? "b" : "a"));
+                expect_join(h, "core reset ended");
+            end
+            send_read(0.0, 1'b1);
+        end
         core_in_reset <= |dut.core_rst;
     end
 
+    // hram: the packet FIFOs open with the ring after training
+    reg  hram_in_reset = 1'b0;
+    reg  hram_opening  = 1'b0;
+    bit  hram_first [2] = '{1'b0, 1'b0};
     always @(posedge dut.hram_clk) begin
-        if (hram_in_reset && dut.hram_rst == 3'b000)
-            log_release("hram", |dut.pkt_valid);
+        if (!hram_in_reset && |dut.hram_rst && origin > 0.0)
+            note_place(3, "hram", copy_words[0] + pkt_words[0], copy_words[1] + pkt_words[1]);
+        if (hram_in_reset && dut.hram_rst == 3'b000 && origin > 0.0) begin
+            hram_opening = 1'b1;
+            $display("%t top_tb: hram reset ended, packet FIFO valid %b", $realtime, dut.pkt_valid);
+        end
+        if (hram_opening && dut.u_ring.trained) begin
+            hram_opening = 1'b0;
+            if ((dut.pkt_valid == 2'b00) ^ fault_check)
+                fail("ring opened after the hram reset with no packet waiting in either coder FIFO");
+            else
+                $display("%t top_tb: ring open after the hram reset, packet FIFO valid %b", $realtime, dut.pkt_valid);
+            hram_first = '{1'b1, 1'b1};
+        end
+        for (int h = 0; h < 2; h++)
+            if (hram_first[h] && dut.pkt_valid[h] && dut.pkt_ready[h]) begin
+                hram_first[h] = 1'b0;
+                if (!dut.pkt_data[h][60] ^ fault_check)
+                    fail($sformatf("first packet word of head %s after the hram reset is not a packet start",
+                                   h ? "b" : "a"));
+            end
         hram_in_reset <= |dut.hram_rst;
     end
 
+    // link
+    reg link_in_reset = 1'b0;
+    bit link_first = 1'b0, telem_first = 1'b0;
     always @(posedge dut.link_clk) begin
-        if (link_in_reset && dut.link_rst == 3'b000)
-            log_release("link", dut.ring_valid);
+        if (!link_in_reset && |dut.link_rst && origin > 0.0)
+            note_place(4, "link", link_words, dut.ring_valid);
+        if (link_in_reset && dut.link_rst == 3'b000 && origin > 0.0) begin
+            link_first  = 1'b1;
+            telem_first = 1'b1;
+            $display("%t top_tb: link reset ended, link FIFO valid %b", $realtime, dut.ring_valid);
+        end
+        if (link_first && dut.ring_valid && dut.ring_ready) begin
+            link_first = 1'b0;
+            if (!dut.ring_data[60] ^ fault_check)
+                fail("first link FIFO word after the link reset is not a packet start");
+            else
+                $display("%t top_tb: first link FIFO word after the link reset starts a packet", $realtime);
+        end
+        if (telem_first && dut.u_host.tel_valid && dut.u_host.tel_ready) begin
+            telem_first = 1'b0;
+            if (!dut.u_host.tel_data[60] ^ fault_check)
+                fail("first telemetry FIFO word after the link reset is not a packet start");
+        end
         link_in_reset <= |dut.link_rst;
     end
 
-    always @(posedge dut.up_clk) begin
-        if (up_in_reset && dut.up_rst == 3'b000)
-            log_release("up", ul_d);
-        up_in_reset <= |dut.up_rst;
+    // ------------------------------------------------------------------------
+    // Clock loss: lost flag set, cleared after the next time words
+    // ------------------------------------------------------------------------
+    wire [1:0] head_stopped = {u_head_b.stopped, u_head_a.stopped};
+    wire [1:0] head_loss    = {u_head_b.stop_length >= 64, u_head_a.stop_length >= 64};
+    int        head_words [2];
+    always @* begin
+        head_words[0] = ha_words;
+        head_words[1] = hb_words;
     end
+
+    // Waits here poll every 10 ns rather than fork a timer, which keeps the
+    // watchers simple loops.
+    task automatic wait_joined(input int h, input bit value, input realtime limit);
+        while (dut.joined[h] !== value && $realtime < limit)
+            #10;
+    endtask
+
+    task automatic watch_clock_loss(input int h);
+        string   name, other_name;
+        realtime began, back;
+        int      words_back;
+        bit      other;
+        name       = h ? "b" : "a";
+        other_name = h ? "a" : "b";
+        forever begin
+            while (!head_stopped[h])
+                #10;
+            if (!head_loss[h]) begin
+                while (head_stopped[h])
+                    #10;
+                continue;
+            end
+            began = $realtime;
+            other = dut.joined[1 - h];
+            wait_joined(h, 1'b0, began + lost_set_ns);
+            if ((dut.joined[h] !== 1'b0) ^ fault_check)
+                fail($sformatf("head %s still joined %0d ns after its clock stopped", name, lost_set_ns));
+            else
+                $display("%t top_tb: head %s lost flag set %0.0f ns after its clock stopped", $realtime,
+                         name, $realtime - began);
+            while (head_stopped[h] && dut.joined[h] !== 1'b1)
+                #10;
+            if ((dut.joined[h] === 1'b1) ^ fault_check)
+                fail($sformatf("head %s joined again while its clock was stopped", name));
+            while (head_stopped[h])
+                #10;
+            back       = $realtime;
+            words_back = head_words[h];
+            wait_joined(h, 1'b1, back + lost_clear_ns);
+            if ((dut.joined[h] !== 1'b1) ^ fault_check)
+                fail($sformatf("head %s lost flag still set %0d ns after its clock returned", name,
+                               lost_clear_ns));
+            if (dut.joined[h] === 1'b1 && ((head_words[h] - words_back < 2) ^ fault_check))
+                fail($sformatf("head %s lost flag cleared before a time word was confirmed", name));
+            else if (dut.joined[h] === 1'b1)
+                $display("%t top_tb: head %s lost flag cleared %0.0f ns and %0d words after its clock returned",
+                         $realtime, name, $realtime - back, head_words[h] - words_back);
+            if (other && ((dut.joined[1 - h] !== 1'b1 || other_drops[1 - h] != 0) ^ fault_check))
+                fail($sformatf("head %s left joined while head %s's clock was stopped", other_name, name));
+        end
+    endtask
+
+    // the other head must stay joined through the whole loss
+    always @(negedge dut.joined[0])
+        if (u_head_b.stopped) other_drops[0]++;
+    always @(negedge dut.joined[1])
+        if (u_head_a.stopped) other_drops[1]++;
 
     // ------------------------------------------------------------------------
     // Run
@@ -305,6 +576,15 @@ module top_tb;
         commits_fd = $fopen({folder, "/commits.txt"}, "w");
         if (commits_fd == 0)
             $fatal(1, "top_tb: cannot write %s/commits.txt", folder);
+        reads_fd = $fopen({folder, "/reads.expected"}, "w");
+        if (reads_fd == 0)
+            $fatal(1, "top_tb: cannot write %s/reads.expected", folder);
+        void'($value$plusargs("fault_check=%d", fault_check));
+        if (fault_check)
+            join_wait_ns = 0;
+        void'($value$plusargs("join_wait_ns=%d", join_wait_ns));
+        void'($value$plusargs("lost_set_ns=%d", lost_set_ns));
+        void'($value$plusargs("lost_clear_ns=%d", lost_clear_ns));
 
         // board reset, then wait for the ring's training
         #500;
@@ -332,10 +612,20 @@ module top_tb;
         sensors_on = 1'b1;
         #(preroll_ns);
         origin = $realtime;
+        begin
+            int origin_fd;
+            origin_fd = $fopen({folder, "/tb_origin.txt"}, "w");
+            $fwrite(origin_fd, "%0d\n", dl_cycles);
+            $fclose(origin_fd);
+        end
+        if ($value$plusargs("copy_log=%s", path))
+            copy_fd = $fopen(path, "w");
         u_uplink.shift(origin);
         uplink_on  = 1'b1;
         fork
             play_resets();
+            watch_clock_loss(0);
+            watch_clock_loss(1);
         join_none
 
         deadline = origin + max_us * 1000.0;
@@ -368,9 +658,17 @@ module top_tb;
     task automatic finish_run();
         u_downlink.close();
         $fclose(commits_fd);
+        $fclose(reads_fd);
+        if (copy_fd != 0)
+            $fclose(copy_fd);
+        for (int d = 0; d < 6; d++)
+            if (in_packet[d] < ((listed[d] > 1) ? 2 : listed[d]) + fault_check) begin
+                errors++;
+                $display("top_tb: ERROR %0d of %0d resets of domain %0d found a packet open", in_packet[d], listed[d], d);
+            end
         u_hram.report();
         errors += u_hram.errors;
-        if (injected != error_token.size()) begin
+        if (injected != error_token.size() + fault_check) begin
             errors++;
             $display("top_tb: ERROR %0d double-bit errors listed, %0d injected", error_token.size(), injected);
         end

@@ -40,6 +40,10 @@ module sensor_ser #(
     realtime next_edge         = 0.0;
     int      fd;
 
+    // clock loss window for the testbench's lost-flag check
+    bit      stopped      = 1'b0;
+    int      stop_length  = 0;
+
     initial begin
         clk        = 1'b0;
         lanes      = 4'd0;
@@ -109,6 +113,10 @@ module sensor_ser #(
         clk   = 1'b0;
         for (int s = 0; s < slots * 8; s++)
             next_edge = next_edge + bit_time(next_edge);
+        stop_length = slots;
+        stopped     = 1'b1;
+        wait_until(next_edge);
+        stopped     = 1'b0;
     endtask
 
     task automatic fatal_line(input string line);

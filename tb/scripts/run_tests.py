@@ -4,9 +4,10 @@
 # Build and run the unit or top-level testbenches
 # ============================================================================
 
-"""Usage: run_tests.py unit|top [--build DIR] [--only NAME] [--jobs N] [--fault]
+"""Usage: run_tests.py unit|top [--build DIR] [--only NAME,...] [--full] [--jobs N] [--fault]
 
-Every test prints one PASS or FAIL line, and the last line is
+The top level runs the CI set unless --full is given. Every test prints one
+PASS or FAIL line, and the last line is
 "N passed, N failed". The exit status is 1 when anything failed, including a
 build, a missing file or a time-out. --fault runs each check once on a bad
 input instead (a corrupted expected file or an inverted expectation), and
@@ -16,6 +17,7 @@ then every test must FAIL.
 import argparse
 import concurrent.futures
 import glob
+import json
 import os
 import shutil
 import subprocess
@@ -26,6 +28,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 TB = os.path.join(ROOT, "tb")
 RTL = os.path.join(ROOT, "rtl")
 CHECK = [sys.executable, os.path.join(TB, "scripts", "check_stream.py")]
+FRAMES = [sys.executable, os.path.join(TB, "scripts", "check_frames.py")]
 DIRECTED = [sys.executable, os.path.join(TB, "scripts", "directed.py")]
 
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
@@ -63,6 +66,7 @@ TOP_TESTS = [
     ("dr1_rejoin", "rejoin", 3500, [], 200),
     ("dr2_clock_stop", "clockstop", None, [], None),
     ("dr3_resets", "resets", None, [], None),
+    ("dr3_core_resets", "resets_core", None, [], None),
     ("dr4_ded", "ded", None, [], None),
     ("dr5_dense", "bursts", 2000, [], None),
     ("dr6_regwrite", "regwrite", 3200, ["+ul_ppm=-300"], None),
@@ -72,6 +76,10 @@ TOP_TESTS = [
     ("dr12_tckd_4ns", "basic", 600, ["+hram_tckd_ps=4000"], None),
     ("dr12_tckd_7ns", "basic", 600, ["+hram_tckd_ps=7000"], None),
 ]
+
+# Left out of the CI set to keep it near 8 minutes on two jobs; --full runs
+# them too. DR-5 and the flicker rules keep their unit tests in CI.
+FULL_ONLY = {"badwords", "periodic", "dr5_dense", "dr12_tckd_1ns", "dr12_tckd_4ns"}
 
 
 # ----------------------------------------------------------------------------
@@ -340,6 +348,8 @@ def top_run(exe, name, case, duration, plusargs, latency, fault, build_dir):
                           ("ul_cmds", "uplink.cmds"), ("dl_bits", "downlink.bits"),
                           ("ha_timemap", "head_a.timemap"), ("hb_timemap", "head_b.timemap")):
         command.append(f"+{plusarg}={os.path.join(work, path)}")
+    if fault:
+        command.append("+fault_check=1")
     started = time.time()
     code = run(command, log, timeout=1200)
     seconds = time.time() - started
@@ -348,26 +358,63 @@ def top_run(exe, name, case, duration, plusargs, latency, fault, build_dir):
             verdict = handle.read().split()
     except OSError:
         verdict = ["missing"]
-    if code == 0 and verdict[:1] != ["pass"]:
+    if fault and code == 0 and verdict[:1] in (["pass"], ["fail"]):
+        # the testbench's own checks, turned against the run, must fail
+        bench = verdict[0]
+    elif code == 0 and verdict[:1] != ["pass"]:
         code = 1
     if code != 0:
         return Result(name, False, f"simulation ({seconds:.0f} s): " + tail(log), " ".join(command),
                       ran=False)
+    compared = work
     if fault:
         # the compare must notice a link record cut in half
-        bits = os.path.join(work, "downlink.bits")
+        compared = work + "_half"
+        if os.path.exists(compared):
+            shutil.rmtree(compared)
+        shutil.copytree(work, compared)
+        bits = os.path.join(compared, "downlink.bits")
         with open(bits) as handle:
             rows = handle.read().splitlines()
         with open(bits, "w") as handle:
             handle.write("\n".join(rows[: len(rows) // 2]) + "\n")
-    compare = [sys.executable, "-m", "espmodel.compare", work]
+    compare = [sys.executable, "-m", "espmodel.compare", compared]
     code = run(compare, log + ".compare", cwd=os.path.join(ROOT, "model"))
     detail = f"{seconds:.0f} s, compare: " + tail(log + ".compare", 1)
+    frames = run(FRAMES + [work], log + ".frames")
+    detail += ", frames: " + tail(log + ".frames", 1)
+    if fault:
+        # the frame check once with a read listed the other way round, once
+        # with an injected error moved to the next word
+        bad_reads, bad_errors = (os.path.join(compared, name) for name in ("bad.reads", "bad.errors"))
+        with open(os.path.join(work, "reads.expected")) as handle:
+            listed = [line.split() for line in handle if line.split()]
+        first = listed[0] if listed else ["255", "0", "-1", "0"]
+        with open(bad_reads, "w") as handle:
+            handle.writelines(" ".join(row) + "\n" for row in listed)
+            handle.write(" ".join(first[:3] + [str(1 - int(first[3]))]) + "\n")
+        with open(os.path.join(work, "errors.cmds")) as handle:
+            injected = [line.split() for line in handle if line.split() and line[0] != "#"]
+        with open(bad_errors, "w") as handle:
+            for head, x, group, token in injected or [["0", "0", "0", "0"]]:
+                handle.write(f"{head} {int(x) + 5} {group} {token}\n")
+        frames = 0 if run(FRAMES + [work, "--reads", bad_reads], log + ".frames_reads") == 0 else 1
+        if run(FRAMES + [work, "--errors", bad_errors], log + ".frames_errors") == 0:
+            frames = 0
+        detail += ", bad reads: " + tail(log + ".frames_reads", 1)
+        detail += ", bad errors: " + tail(log + ".frames_errors", 1)
+    late = 1
     if latency is not None:
+        # on a bad input the limit becomes 1 us, which no packet meets
         script = os.path.join(TB, "scripts", "check_latency.py")
-        late = run([sys.executable, script, work, str(latency)], log + ".latency")
+        late = run([sys.executable, script, work, str(1 if fault else latency)], log + ".latency")
         detail += ", " + tail(log + ".latency", 1)
-        code = code or late
+    if fault:
+        # each check on its own bad input must fail
+        detail += f", testbench: {bench}"
+        return Result(name, code == 0 or frames == 0 or late == 0 or bench == "pass", detail,
+                      " ".join(command))
+    code = code or frames or (late if latency is not None else 0)
     return Result(name, code == 0, detail, " ".join(command))
 
 
@@ -382,7 +429,20 @@ def top_level(args):
     if exe is None:
         results.append(Result("top build", False, tail(log, 4), ""))
     jobs = [(top_run, (exe, name, case, duration, plus, latency, args.fault, build_dir))
-            for name, case, duration, plus, latency in TOP_TESTS]
+            for name, case, duration, plus, latency in TOP_TESTS
+            if args.full or name not in FULL_ONLY]
+
+    # longest scenes first, so that the two jobs end together
+    def length(job):
+        case, duration = job[1][2], job[1][3]
+        if duration is None:
+            try:
+                with open(os.path.join(ROOT, "tests", "cases", f"{case}.json")) as handle:
+                    duration = json.load(handle).get("duration_us", 3000)
+            except (OSError, ValueError):
+                duration = 0
+        return -duration
+    jobs.sort(key=length)
     return results, jobs
 
 
@@ -429,6 +489,7 @@ def main():
     parser.add_argument("level", choices=("unit", "top"))
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "verif"))
     parser.add_argument("--only", default="")
+    parser.add_argument("--full", action="store_true")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--fault", action="store_true")
     args = parser.parse_args()
@@ -441,7 +502,8 @@ def main():
 
     results, jobs = (unit_level if args.level == "unit" else top_level)(args)
     if args.only:
-        jobs = [j for j in jobs if args.only in j[1][1]]
+        names = args.only.split(",")
+        jobs = [j for j in jobs if any(name in j[1][1] for name in names)]
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
         futures = [pool.submit(function, *arguments) for function, arguments in jobs]
         for future in futures:
