@@ -103,7 +103,9 @@ def _bad(digits, start, end, kind, reason, following):
 def cut_prefix(digits, frame):
     """Packet bytes of a cut frame up to its cut."""
     stream = decode.cycles_to_bytes(np.asarray(digits, dtype=np.uint8))
-    return bytes(stream[frame.start + 8:frame.end:2])
+    # a byte takes two link cycles, so a cut after an odd count leaves half a byte
+    whole = (frame.end - frame.start - 8) // 2
+    return bytes(stream[frame.start + 8:frame.start + 8 + 2 * whole:2])
 
 
 def telemetry(packet):
