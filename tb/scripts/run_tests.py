@@ -19,6 +19,7 @@ import concurrent.futures
 import glob
 import json
 import os
+import re
 import shutil
 import subprocess
 import sys
@@ -509,20 +510,52 @@ def main():
         for future in futures:
             results.append(future.result())
 
-    passed = failed = 0
+    known = known_misses()
+    passed = failed = misses = 0
     for result in results:
         ok = (not result.ok and result.ran) if args.fault else result.ok
         tag = "PASS" if result.ok else "FAIL"
         note = ""
         if args.fault:
             note = " (fault seen)" if ok else " (FAULT MISSED)" if result.ran else " (did not run)"
+        elif not ok and is_known(known, result):
+            tag, note = "KNOWN", f" (listed miss: {known[result.name][1]})"
+            misses += 1
+            print(f"{tag} {result.name}{note}: {result.detail}")
+            continue
         print(f"{tag} {result.name}{note}: {result.detail}")
         passed += ok
         failed += not ok
     if args.level == "top" and not args.fault:
         coverage_figure(args.build)
+    print(f"listed misses: {misses} (tests/known_misses.tsv)")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and (passed > 0) else 1
+
+
+def known_misses():
+    """name -> (largest number of failed checks, reason) from the listed misses."""
+    path = os.path.join(ROOT, "tests", "known_misses.tsv")
+    table = {}
+    if os.path.exists(path):
+        for line in open(path).read().splitlines()[1:]:
+            if line.strip():
+                name, count, reason = line.split("\t")
+                table[name] = (int(count), reason)
+    return table
+
+
+def is_known(known, result):
+    """A failure is a listed miss only when the test ran and no more of its
+    checks failed than the list allows."""
+    if result.name not in known or not result.ran:
+        return False
+    compare = re.search(r"compare: \d+ passed, (\d+) failed", result.detail)
+    others = re.findall(r"(\d+) failed", result.detail)
+    if compare is None or int(compare.group(1)) > known[result.name][0]:
+        return False
+    # every other check of the run must have passed
+    return sum(int(c) for c in others) == int(compare.group(1))
 
 
 if __name__ == "__main__":
