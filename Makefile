@@ -5,6 +5,7 @@
 
 BUILD   ?= build
 SEED    ?= 1
+REGIONS ?= 0
 export TMPDIR ?= /tmp
 
 RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
@@ -58,7 +59,7 @@ pack: $(BUILD)/synth/top.json
 pnr: $(BUILD)/synth/top.json
 	mkdir -p $(BUILD)/pnr-$(SEED)
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $(SEED) \
-	    --placer static --router router2 --pre-place flow/floorplan.py \
+	    --placer static --router router2 $(if $(filter 1,$(REGIONS)),--pre-place flow/floorplan.py) \
 	    --textcfg $(BUILD)/pnr-$(SEED)/top.config \
 	    --write $(BUILD)/pnr-$(SEED)/placed.json \
 	    --report $(BUILD)/pnr-$(SEED)/report.json \

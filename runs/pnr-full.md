@@ -1,0 +1,75 @@
+# Full place and route of the whole image
+
+Netlist: commit 37814c6, synthesized with `make synth` (Yosys 0.69,
+`synth_ecp5 -nowidelut`, every flip-flop with an asynchronous reset kept).
+Device LFE5U-85F-8BG756C, nextpnr-ecp5 0.11.1, constraints/top.lpf.
+
+## Synthesis
+
+| Resource | Used | Device | Unit table estimate |
+|---|---|---|---|
+| LUT4 + 2 x CCU2C | 40,883 + 3,199 = 47,281 | 83,640 | 48,000 |
+| Flip-flops | 34,597 | 83,640 | |
+| EBR | 130 | 208 | 136 |
+| Distributed RAM cells | 277 | | |
+| Multipliers | 0 | 156 | 0 |
+
+The netlist check found 5,237 protected bits, each with three distinct
+flip-flops (copies and reset and level synchronizers included). After
+packing, 51,157 TRELLIS_COMB and 34,597 TRELLIS_FF cells were placed.
+
+## Placement with copy regions: failed
+
+With `--pre-place flow/floorplan.py` (each unit's copies in three boxes of
+constraints/regions.json) neither placer finished:
+
+- The static placer spent over 30 minutes in "Strict legalising 61450
+  cells" and was stopped.
+- The heap placer stopped at once:
+
+      ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_427$CCU2_COMB0'
+
+  The packer places a flip-flop in one cluster with the carry chain or
+  LUT that drives it. Where one next-state cone feeds all three copies of
+  a counter, the cone's cluster is pulled into two or three copy boxes at
+  once. Leaving chain-fed copies free (2,559 flip-flops) moved the failure
+  to a LUT cluster; leaving every copy with a shared cone free left 15,504
+  of about 15,900 copies unconstrained and then failed on a reset
+  synchronizer flip-flop in head B's rx box.
+
+Cause, as far as it was followed: region constraints on single flip-flops
+conflict with the packer's clusters wherever the three copies share one
+next-state cone, which is the case for every triplicated register written
+each cycle. The fix is to give each copy its own next-state cone (a
+per-copy voter or LUT that synthesis cannot share) or to constrain whole
+clusters; neither was tried.
+
+## Placement without regions, then routing: not finished
+
+`make pnr` as committed (seed 1, static placer, router2, no regions)
+placed the design; the placer's estimates before routing were:
+
+| Clock | Target MHz | Estimate MHz | Result |
+|---|---|---|---|
+| core_clk | 90 | 52.3 | missed |
+| hram_clk | 100 | 61.6 | missed |
+| link_clk | 100 | 86.5 | missed |
+| rx_clk head A | 125 | 90.2 | missed |
+| rx_clk head B | 125 | 97.9 | missed |
+| cap_clk | 100 | 100.8 | met |
+| ul_clk | 50 | 87.9 | met |
+| osc_clk | 25 | 177.5 | met |
+
+router2's overuse fell from 27,355 to 925 wires by iteration 33 and then
+rose again, to 3,037 by iteration 58 (about 35 minutes), so the run was
+not routed to completion in this session; a router1 run on seed 2 was
+started as well. No routed figures exist yet, so none are claimed.
+
+The core clock's estimate of 52 to 56 MHz held in every placement tried,
+with and without regions, while every core unit reaches 120 MHz out of
+context (filt 122.6, flick 122.1, rate 131.7, coder 121.5, rx 133.4, host
+127.6 MHz). The limiting paths therefore run between units or through the
+top level; the router's timing report, which names them, was not reached.
+hram_clk is limited inside the ring (86.4 MHz out of context).
+
+The placement picture is pnr-full-placement.png.
