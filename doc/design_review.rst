@@ -35,8 +35,8 @@ Specification is named. A test marked open does not exist yet.
 |       | was never released.                  |          |                                      |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | DR-3  | An hram reset after 100 of 300       | High     | Packet FIFO words carry start and    | murphi/ring_protocol.m (make ring-model, and make        |
-|       | packet bytes clears the FIFO, and    |          | end flags, the producer drops its    | ring-model-contract for the rule it replaced); top test  |
-|       | the other 200 bytes are taken as a   |          | open packet, the consumer discards a | dr3_resets                                               |
+|       | packet bytes clears the FIFO, and    |          | end flags, the producer drops its    | ring-model-contract for the rule it replaced); top tests |
+|       | the other 200 bytes are taken as a   |          | open packet, the consumer discards a | dr3_resets and dr3_core_resets                           |
 |       | header with a garbage length,        |          | packet without its end, ring         |                                                          |
 |       | breaking framing for both heads.     |          | pointers move at packet ends, and    |                                                          |
 |       | Reset losses were counted nowhere.   |          | reset losses are counted (Interface  |                                                          |
@@ -111,7 +111,7 @@ Specification is named. A test marked open does not exist yet.
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | PR-3  | A store cleared before sensor time   | High     | The clear runs at the JOIN and       | Model test test_join_clears_and_errors_forget_words; top |
 |       | was known held entries that read as  |          | writes t_join - 256. It stalls the   | test dr1_rejoin                                          |
-|       | freshly written once sensor time     |          | input for 519 cycles, and with one   |                                                          |
+|       | freshly written once sensor time     |          | input for 521 cycles, and with one   |                                                          |
 |       | arrived.                             |          | tick's 200 sweep slots after it the  |                                                          |
 |       |                                      |          | 512-entry rx FIFO peaks at 504       |                                                          |
 |       |                                      |          | entries (4.4, 5.2).                  |                                                          |
@@ -165,7 +165,7 @@ following table. Each one is settled in the section named.
 |       | short frames per second, would let   |          |                                      |                                                          |
 |       | the ring grow without bound.         |          |                                      |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
-| S-6   | A JOIN clear of 519 cycles followed  | Low      | None needed, the FIFO holds it       | Open                                                     |
+| S-6   | A JOIN clear of 521 cycles followed  | Low      | None needed, the FIFO holds it       | Open                                                     |
 |       | by the sweep's 200 owed slots at the |          | (4.4). Taking owed slots from idle   |                                                          |
 |       | next tick boundary fills the rx FIFO |          | cycles first, and refusing the input |                                                          |
 |       | to 504 of 512 entries at the full    |          | only when a whole tick is owed,      |                                                          |

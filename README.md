@@ -52,8 +52,8 @@ run that made them; every record is under runs/.
 | Murphi filter pipeline | 933,922 states (62 s) and 1,302,407 with upsets (92 s), no error | `make model`, 2d000e0 |
 | Murphi ring protocol | 771,704 states (26 s), no error | `make model`, 2d000e0 |
 | Unit testbenches | 153 passed | `make unit`, 9f81f5f |
-| Top-level testbench | see known issues; event packets match the model byte for byte | `make top-sim` |
-| Line coverage, top-level CI set | 94.6% | `make top-sim`, 9f81f5f with the top tests |
+| Top-level testbench, CI set | 2 passed (dr3_resets, dr3_core_resets), 7 listed misses on head B start-up counters; event packets match the model byte for byte in all 9 | `make top-sim`, 4eabebd |
+| Line coverage, top-level CI set | 94.6% (1,806 of 1,909 lines) | `make top-sim`, 4eabebd |
 | Pin plan | 246 checks passed | `make pins` |
 | Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
 | Synthesis | 47,281 LUT4, 34,597 FF, 130 EBR, 0 multipliers; 5,237 protected bits with three copies | runs/pnr-full.md, 37814c6 |
