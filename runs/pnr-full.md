@@ -72,4 +72,11 @@ context (filt 122.6, flick 122.1, rate 131.7, coder 121.5, rx 133.4, host
 top level; the router's timing report, which names them, was not reached.
 hram_clk is limited inside the ring (86.4 MHz out of context).
 
-The placement picture is pnr-full-placement.png.
+The placement picture, pnr-full-placement.png, is drawn from a second
+run of the same placement with `--no-route --write` (same seed, same
+estimates). Head A's filter (blue) sits along the top and head B's filter
+(red) on the left, where most EBR columns are; head B's receiver (pink)
+is on the right beside bank 3, the ring (green) along the bottom beside
+bank 4 and the host (purple) across the middle and right. Head B's chain
+is therefore not confined to the right half as the architecture's
+floorplan asks.
