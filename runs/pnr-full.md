@@ -61,9 +61,11 @@ placed the design; the placer's estimates before routing were:
 | osc_clk | 25 | 177.5 | met |
 
 router2's overuse fell from 27,355 to 925 wires by iteration 33 and then
-rose again, to 3,037 by iteration 58 (about 35 minutes), so the run was
-not routed to completion in this session; a router1 run on seed 2 was
-started as well. No routed figures exist yet, so none are claimed.
+rose again, to 3,037 by iteration 58 (about 35 minutes), and routing was
+stopped before it completed. A router1 run on seed 2 was started as well
+and had 100,503 arcs left after 193,000 iterations (about 40 minutes),
+while router2's overuse had grown to 7,012 wires by iteration 71. No
+routed figures exist yet, so none are claimed.
 
 The core clock's estimate of 52 to 56 MHz held in every placement tried,
 with and without regions, while every core unit reaches 120 MHz out of
