@@ -171,7 +171,30 @@ also holds the rx domain in reset. The hold is released when the presence
 beat runs again and the rx domain is out of reset. The presence beat is
 reset only by the board reset, so it runs as soon as the clock returns.
 The receiver then hunts for the word boundary, and its first confirmed
-time word produces the JOIN token.
+time word produces the JOIN token. After a sync loss or a failed
+confirmation, hunting resumes at the bit after the word that ended the
+attempt, so a candidate never overlaps that word.
+
+A clock loss also takes the words that are still inside the receiver when
+the clock stops. The capture cells and the check and select stages hold the
+last 32 bit times of every lane (64 ns, four word slots), and they move a
+word on only with rx clock edges. A word whose last bit is followed by fewer
+than 32 bit times before the clock stops, or that the stop cuts, is
+therefore neither written nor counted. The LOST token that follows carries
+the time of the last token written. The loss cannot be avoided by a flush,
+because every stage in front of the FIFO runs on the head's own clock, and a
+count of these words would say no more than the LOST count, because the
+receiver never decodes them. A pause of at most 32 word slots loses
+nothing, because the words move on when the clock returns.
+
+The bad word, resync and reset loss tallies cross into the core as Gray
+counts (section 2.2). The core counts their changes only once it has seen
+three changes of the presence beat while the FIFO path is running, and
+until then it takes the tally values as its reference. A head whose clock
+is absent through the board reset brings its tally registers to their reset
+value only with its first clock edges, and the receiver counts nothing
+before its own reset ends, so the counters read zero until a word is
+counted.
 
 4.3 Misaligned words
 --------------------
@@ -921,6 +944,20 @@ The commit travels with the token, so every unit of the head switches on
 the same token and the model sees the same switch. The domain reset
 operation is carried out by the reset controller of section 13.1.
 
+The register file sits in the middle of the device and each head's chain
+at one side, so every signal between them passes one register stage on the
+way. The take and its time reach the register file a cycle late, and the
+committed set reaches the head's units a cycle after it is loaded, through
+a triplicated stage of its own. The first load of a committed value comes
+when the commit has spent 7 cycles in the filter, so the set is settled 4
+cycles before it is used. A simulation check in the top level fails if any
+unit loads its configuration while the stage still differs from the
+register file. Counter pulses, error reports and ring status words reach
+the register file one cycle late through plain registers, which leaves
+every count unchanged. The token stream from the receiver enters the
+filter through a two-entry skid buffer, so neither its valid nor its
+ready crosses the device as logic.
+
 11.3 Lane timing
 ----------------
 
@@ -1265,7 +1302,9 @@ its snapshot sees an idle packet path. For each head it reads
                + DROP_FULL + RESET_LOSS + DROP_RESET
 
 where delivered is the number of events decoded from the head's event
-frames. LINK_EVENTS must equal that number unless a link reset is listed,
+frames. The same frame must also show the model's BAD_WORDS and DROP_RESYNC
+for every head whose receiver and core are not reset in the case, and a
+DROP_RESET of zero when the case lists no reset at all. LINK_EVENTS must equal that number unless a link reset is listed,
 because a cut frame may or may not have been counted. DROP_RESET also holds
 events that the receiver could not write into its FIFO, and those never
 reached the filter. After an rx reset of the head the coder loses nothing,

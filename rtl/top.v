@@ -156,6 +156,9 @@ module top (
     wire [102:0] cfg          [0:1];
     wire [1:0]   cfg_pending, cfg_take, commit_done;
     wire [19:0]  cfg_take_time [0:1];
+    wire [102:0] head_cfg     [0:1];
+    wire [1:0]   head_pending, head_take;
+    wire [19:0]  head_take_time [0:1];
 
     wire [1:0]  cnt_accepted, cnt_drop_filter, cnt_drop_flicker, cnt_drop_budget, cnt_drop_resync;
     wire [1:0]  cnt_bad_word, cnt_lost, cnt_coded, cnt_packets, joined;
@@ -179,6 +182,12 @@ module top (
             wire [19:0] rx_time;
             wire [8:0]  rx_x;
             wire [7:0]  rx_y;
+
+            wire        fi_valid, fi_ready, fi_pol;
+            wire [1:0]  fi_kind;
+            wire [19:0] fi_time;
+            wire [8:0]  fi_x;
+            wire [7:0]  fi_y;
 
             wire        ft_valid, ft_pol, ft_commit;
             wire [1:0]  ft_kind;
@@ -225,21 +234,43 @@ module top (
                 .err_type        (err_type[h])
             );
 
+            // The receiver sits beside its bank and the filter beside the
+            // EBR columns, so the token stream and the configuration are
+            // registered on the way.
+            skid_buf #(.W(40)) u_rx_skid (
+                .clk      (core_clk),
+                .rst      (core_rst),
+                .in_valid (rx_valid),
+                .in_ready (rx_ready),
+                .in_data  ({rx_kind, rx_time, rx_x, rx_y, rx_pol}),
+                .out_valid(fi_valid),
+                .out_ready(fi_ready),
+                .out_data ({fi_kind, fi_time, fi_x, fi_y, fi_pol})
+            );
+
+            tmr_reg #(.W(103)) u_cfg_pipe  (.clk(core_clk), .rst(core_rst), .en(1'b1),
+                                            .d(cfg[h]), .q(head_cfg[h]));
+            tmr_reg #(.W(1))   u_pend_pipe (.clk(core_clk), .rst(core_rst), .en(1'b1),
+                                            .d(cfg_pending[h]), .q(head_pending[h]));
+            tmr_reg #(.W(21))  u_take_pipe (.clk(core_clk), .rst(core_rst), .en(1'b1),
+                                            .d({head_take[h], head_take_time[h]}),
+                                            .q({cfg_take[h], cfg_take_time[h]}));
+
             // correlation filter
             filt #(.HEAD(h)) u_filt (
                 .clk            (core_clk),
                 .rst            (core_rst),
-                .in_valid       (rx_valid),
-                .in_ready       (rx_ready),
-                .in_kind        (rx_kind),
-                .in_time        (rx_time),
-                .in_x           (rx_x),
-                .in_y           (rx_y),
-                .in_pol         (rx_pol),
-                .cfg_pending    (cfg_pending[h]),
-                .cfg_take       (cfg_take[h]),
-                .cfg_take_time  (cfg_take_time[h]),
-                .cfg            (cfg[h]),
+                .in_valid       (fi_valid),
+                .in_ready       (fi_ready),
+                .in_kind        (fi_kind),
+                .in_time        (fi_time),
+                .in_x           (fi_x),
+                .in_y           (fi_y),
+                .in_pol         (fi_pol),
+                .cfg_pending    (head_pending[h]),
+                .cfg_take       (head_take[h]),
+                .cfg_take_time  (head_take_time[h]),
+                .cfg            (head_cfg[h]),
                 .out_valid      (ft_valid),
                 .out_kind       (ft_kind),
                 .out_time       (ft_time),
@@ -266,7 +297,7 @@ module top (
                 .in_y            (ft_y),
                 .in_pol          (ft_pol),
                 .in_commit       (ft_commit),
-                .cfg             (cfg[h]),
+                .cfg             (head_cfg[h]),
                 .out_valid       (fl_valid),
                 .out_kind        (fl_kind),
                 .out_time        (fl_time),
@@ -281,6 +312,15 @@ module top (
                 .err_type        (err_type[4 + h])
             );
 
+`ifndef SYNTHESIS
+            // The units see the committed configuration one cycle late, so
+            // every load must come at least two cycles after a commit.
+            always @(posedge core_clk)
+                if (core_rst == 3'b000 && (u_filt.st_commit[6] || u_filt.st_cmt8 || u_flick.load_update_cfg || u_flick.load_lock_cfg
+                     || u_rate.s2_load || u_rate.s4_load) && head_cfg[h] !== cfg[h])
+                    $error("head %0d configuration loaded from a stale pipeline", h);
+`endif
+
             // budget
             rate #(.HEAD(h)) u_rate (
                 .clk            (core_clk),
@@ -292,7 +332,7 @@ module top (
                 .in_y           (fl_y),
                 .in_pol         (fl_pol),
                 .in_commit      (fl_commit),
-                .cfg            (cfg[h]),
+                .cfg            (head_cfg[h]),
                 .out_valid      (rt_valid),
                 .out_kind       (rt_kind),
                 .out_time       (rt_time),
@@ -406,6 +446,48 @@ module top (
         end
     endgenerate
 
+    // Counter pulses, error reports and status words cross the device to
+    // the host through one register stage.
+    wire [1:0]   hq_accepted, hq_drop_filter, hq_drop_flicker, hq_drop_budget, hq_drop_resync;
+    wire [1:0]   hq_bad_word, hq_lost, hq_coded, hq_packets, hq_joined, hq_commit_done;
+    wire [31:0]  hq_drop_full_add, hq_drop_reset_add;
+    wire [63:0]  hq_rx_drop_reset;
+    wire [8:0]   hq_err_valid;
+    wire [71:0]  hq_err_ram;
+    wire [143:0] hq_err_addr;
+    wire [17:0]  hq_err_type;
+    wire [31:0]  hq_level, hq_sec, hq_ded, hq_lost_a, hq_lost_b, hq_pushed_a, hq_pushed_b;
+    wire         hq_trained, hq_full, hq_train_failed;
+
+    pipe_reg #(.W(22)) u_pulse_pipe (
+        .clk(core_clk),
+        .d  ({cnt_accepted, cnt_drop_filter, cnt_drop_flicker, cnt_drop_budget, cnt_drop_resync,
+              cnt_bad_word, cnt_lost, cnt_coded, cnt_packets, joined, commit_done}),
+        .q  ({hq_accepted, hq_drop_filter, hq_drop_flicker, hq_drop_budget, hq_drop_resync,
+              hq_bad_word, hq_lost, hq_coded, hq_packets, hq_joined, hq_commit_done})
+    );
+
+    pipe_reg #(.W(128)) u_count_pipe (
+        .clk(core_clk),
+        .d  ({cnt_drop_full_add[1], cnt_drop_full_add[0], cnt_drop_reset_add[1], cnt_drop_reset_add[0],
+              rx_drop_reset_count[1], rx_drop_reset_count[0]}),
+        .q  ({hq_drop_full_add, hq_drop_reset_add, hq_rx_drop_reset})
+    );
+
+    pipe_reg #(.W(243)) u_err_pipe (
+        .clk(core_clk),
+        .d  ({err_valid, err_ram_bus, err_addr_bus, err_type_bus}),
+        .q  ({hq_err_valid, hq_err_ram, hq_err_addr, hq_err_type})
+    );
+
+    pipe_reg #(.W(227)) u_status_pipe (
+        .clk(core_clk),
+        .d  ({st_level, st_sec, st_ded, st_lost_a, st_lost_b, st_pushed_a, st_pushed_b,
+              st_trained, st_full, st_train_failed}),
+        .q  ({hq_level, hq_sec, hq_ded, hq_lost_a, hq_lost_b, hq_pushed_a, hq_pushed_b,
+              hq_trained, hq_full, hq_train_failed})
+    );
+
     host u_host (
         .osc_clk            (osc_clk),
         .board_rst          (board_rst),
@@ -440,34 +522,34 @@ module top (
         .cfg_take_b         (cfg_take[1]),
         .cfg_take_time_a    (cfg_take_time[0]),
         .cfg_take_time_b    (cfg_take_time[1]),
-        .commit_done_a      (commit_done[0]),
-        .commit_done_b      (commit_done[1]),
-        .cnt_accepted       (cnt_accepted),
-        .cnt_drop_filter    (cnt_drop_filter),
-        .cnt_drop_flicker   (cnt_drop_flicker),
-        .cnt_drop_budget    (cnt_drop_budget),
-        .cnt_drop_resync    (cnt_drop_resync),
-        .cnt_bad_word       (cnt_bad_word),
-        .cnt_lost           (cnt_lost),
-        .cnt_coded          (cnt_coded),
-        .cnt_packets        (cnt_packets),
-        .joined             (joined),
-        .cnt_drop_full_add  ({cnt_drop_full_add[1],  cnt_drop_full_add[0]}),
-        .cnt_drop_reset_add ({cnt_drop_reset_add[1], cnt_drop_reset_add[0]}),
-        .rx_drop_reset_count({rx_drop_reset_count[1], rx_drop_reset_count[0]}),
-        .st_level           (st_level),
-        .st_sec             (st_sec),
-        .st_ded             (st_ded),
-        .st_lost_a          (st_lost_a),
-        .st_lost_b          (st_lost_b),
-        .st_pushed_a        (st_pushed_a),
-        .st_pushed_b        (st_pushed_b),
-        .st_trained         (st_trained),
-        .st_full            (st_full),
-        .st_train_failed    (st_train_failed),
-        .err_valid          (err_valid),
-        .err_ram            (err_ram_bus),
-        .err_addr           (err_addr_bus),
-        .err_type           (err_type_bus)
+        .commit_done_a      (hq_commit_done[0]),
+        .commit_done_b      (hq_commit_done[1]),
+        .cnt_accepted       (hq_accepted),
+        .cnt_drop_filter    (hq_drop_filter),
+        .cnt_drop_flicker   (hq_drop_flicker),
+        .cnt_drop_budget    (hq_drop_budget),
+        .cnt_drop_resync    (hq_drop_resync),
+        .cnt_bad_word       (hq_bad_word),
+        .cnt_lost           (hq_lost),
+        .cnt_coded          (hq_coded),
+        .cnt_packets        (hq_packets),
+        .joined             (hq_joined),
+        .cnt_drop_full_add  (hq_drop_full_add),
+        .cnt_drop_reset_add (hq_drop_reset_add),
+        .rx_drop_reset_count(hq_rx_drop_reset),
+        .st_level           (hq_level),
+        .st_sec             (hq_sec),
+        .st_ded             (hq_ded),
+        .st_lost_a          (hq_lost_a),
+        .st_lost_b          (hq_lost_b),
+        .st_pushed_a        (hq_pushed_a),
+        .st_pushed_b        (hq_pushed_b),
+        .st_trained         (hq_trained),
+        .st_full            (hq_full),
+        .st_train_failed    (hq_train_failed),
+        .err_valid          (hq_err_valid),
+        .err_ram            (hq_err_ram),
+        .err_addr           (hq_err_addr),
+        .err_type           (hq_err_type)
     );
 endmodule
