@@ -876,8 +876,8 @@ plan is current at every start for the following reasons:
 
 1. A write commits its pointers one cycle after its last data word, three
    cycles before the bus goes idle.
-2. A read moves its pointers only at its own start, and no burst starts
-   while the previous one is running.
+2. A read moves its pointers in the cycle after its own start, and no
+   burst starts while the previous one is running.
 3. A read commit only frees units and leaves lvl - ahead unchanged, so an
    older plan errs on the safe side.
 4. No burst starts in the two cycles after a read flush.
@@ -888,6 +888,18 @@ The link FIFO's ready is replaced in the unpacker by a registered test
 that the FIFO held at most 500 of its 512 words a cycle earlier. A read
 burst starts only with room for all its words, so the test never stops a
 word that the FIFO could take.
+
+The read unpacker decides from registered state only. It takes a decoded
+half only while fewer than seven bytes wait, so in any cycle it either
+emits a link word or takes a half, and a unit of nine bus words leaves in
+fewer cycles than it arrives in. The SEC-DED check of a half is split over
+two stages (syndrome, then correction), and a header is judged one cycle
+after it is decoded. The link FIFO write, the end-of-packet commit and a
+framing flush are registered, so the controller and the counters see a
+commit or a flush one cycle after the unpacker acts, in their original
+order. A commit only frees units, and a flush and the commit before it
+arrive in the same relative cycles as before, so the plan stays on the
+safe side.
 
 10.5 Read capture
 -----------------
@@ -901,6 +913,12 @@ bit sampled at the falling edge between, which is the timing of an
 IDDRX1F. The pad-to-flip-flop routing is not timed by the flow. Its
 spread between the nine pins is read from the routed design and must stay
 well inside the window that training finds.
+
+The 18 first-stage sample flip-flops are held by a pre-place script in the
+slice rows next to their own pads (one tile either side of the pad
+column). On the pinned ring they sit two rows from the pads, and their
+pad-to-flip-flop routing lies between 0.65 and 0.99 ns, a spread of
+0.34 ns, against 2.04 to 3.81 ns without the constraint.
 
 10.6 Packet ownership
 ---------------------

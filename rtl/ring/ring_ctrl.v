@@ -268,11 +268,12 @@ module ring_ctrl #(
     wire [1:0] calm;
     tmr_reg #(.W(2)) u_calm (.clk(clk), .rst(rst), .en(1'b1), .d({calm[0], !rd_flush}), .q(calm));
 
-    wire write_ok = w_go && (calm == 2'b11);
     // The rewind at a link reset acts on the registered up flag, and a read
     // starts only while both the flag and the FIFO are up.
     wire link_seen;
     tmr_reg #(.W(1)) u_link_seen (.clk(clk), .rst(rst), .en(1'b1), .d(link_up), .q(link_seen));
+
+    wire write_ok = w_go && (calm == 2'b11);
 
     wire read_ok  = r_go && (calm == 2'b11) && link_up && link_seen && !rd_busy;
 
@@ -291,6 +292,43 @@ module ring_ctrl #(
     endfunction
 
     // ------------------------------------------------------------------------
+    // Decisions registered a cycle ahead
+    // ------------------------------------------------------------------------
+    // Each flag is formed from registered state one cycle before it is used.
+    // The counters and results they test hold still for many cycles around
+    // each use, or step by exactly one, so every flag equals the compare it
+    // stands for.
+    wire       x_end, w_end_now, wait_31, wait_init, step_last, best_short, w_last;
+    reg        read_started;
+    wire       run_longer, read_started_q;
+    wire [7:0] run_len_up;
+    wire [6:0] step_pos, move_to;
+    wire [18:0] fetch_after;
+
+    wire [6:0] move_sum = best_start + best_len[7:1];
+
+    tmr_reg #(.W(9)) u_ahead_flags (.clk(clk), .rst(rst), .en(1'b1),
+        .d({x_busy && ((x_phase == X_BUS && !x_read && tail == 3'd3) || (x_phase == X_DRAIN && t == 9'd7)),
+            at_stop && !x_read && !x_train,
+            wait_count == 15'd30,
+            wait_count == INIT_CYCLES[14:0] - 15'd1,
+            step + 8'd1 == {STEPS[6:0], 1'b0},
+            best_len < MIN_WINDOW[7:0],
+            w_done + x_units == slot_units,
+            ((run_len == STEPS[7:0]) ? run_len : run_len + 8'd1) > best_len,
+            read_started}),
+        .q({x_end, w_end_now, wait_31, wait_init, step_last, best_short, w_last,
+            run_longer, read_started_q}));
+    tmr_reg #(.W(22)) u_ahead_values (.clk(clk), .rst(rst), .en(1'b1),
+        .d({(run_len == STEPS[7:0]) ? run_len : run_len + 8'd1,
+            (step >= STEPS[7:0]) ? step[6:0] - STEPS[6:0] : step[6:0],
+            (move_sum >= STEPS[6:0]) ? move_sum - STEPS[6:0] : move_sum}),
+        .q({run_len_up, step_pos, move_to}));
+    // the fetch pointer after a read that starts now, applied a cycle later
+    tmr_reg #(.W(19)) u_fetch_after (.clk(clk), .rst(rst), .en(1'b1),
+        .d(r_wrap ? 19'd0 : fetch + {14'd0, r_count}), .q(fetch_after));
+
+    // ------------------------------------------------------------------------
     // Next state
     // ------------------------------------------------------------------------
     reg        start, start_read, start_train;
@@ -302,9 +340,7 @@ module ring_ctrl #(
     reg [5:0]  ahead_step, lvl_step;
     reg        rx_take, rx_fill;
     reg        commit_write, release_slot, step_pulse_high;
-    reg        read_started;
     wire       rx_match = (cap_word == pattern(rx_count[2:0]));
-    wire [7:0] run_len_inc = (run_len == STEPS[7:0]) ? run_len : run_len + 8'd1;
 
     always @* begin
         mode_n        = mode;
@@ -371,10 +407,8 @@ module ring_ctrl #(
                         if (at_stop)
                             x_phase_n = X_RX;
                     end else begin
-                        if (!x_train && tail == 3'd1)
-                            w_end = 1'b1;
-                        if (tail == 3'd4)
-                            x_done = 1'b1;
+                        w_end  = w_end_now;
+                        x_done = x_end;
                     end
                 end
                 X_RX: begin
@@ -393,8 +427,7 @@ module ring_ctrl #(
                     end
                 end
                 default: begin
-                    if (t == 9'd8)
-                        x_done = 1'b1;
+                    x_done = x_end;
                 end
             endcase
 
@@ -414,14 +447,14 @@ module ring_ctrl #(
         case (mode)
             M_RST: begin
                 wait_count_n = wait_count + 15'd1;
-                if (wait_count == 15'd31) begin
+                if (wait_31) begin
                     mode_n       = M_WAIT;
                     wait_count_n = 15'd0;
                 end
             end
             M_WAIT: begin
                 wait_count_n = wait_count + 15'd1;
-                if (wait_count == INIT_CYCLES[14:0]) begin
+                if (wait_init) begin
                     mode_n      = M_TWRITE;
                     start       = 1'b1;
                     start_train = 1'b1;
@@ -440,14 +473,12 @@ module ring_ctrl #(
             M_TREAD: begin
                 if (x_done) begin
                     if (x_pass) begin
-                        run_len_n = run_len_inc;
+                        run_len_n = run_len_up;
                         if (run_len == 8'd0)
-                            run_start_n = (step >= STEPS[7:0]) ? step[6:0] - STEPS[6:0] : step[6:0];
-                        if (run_len_inc > best_len) begin
-                            best_len_n   = run_len_inc;
-                            best_start_n = (run_len == 8'd0)
-                                ? ((step >= STEPS[7:0]) ? step[6:0] - STEPS[6:0] : step[6:0])
-                                : run_start;
+                            run_start_n = step_pos;
+                        if (run_longer) begin
+                            best_len_n   = run_len_up;
+                            best_start_n = (run_len == 8'd0) ? step_pos : run_start;
                         end
                     end else begin
                         run_len_n = 8'd0;
@@ -459,19 +490,17 @@ module ring_ctrl #(
             M_TSTEP, M_TMOVE: begin
                 wait_count_n    = wait_count + 15'd1;
                 step_pulse_high = (wait_count < 15'd4);
-                if (wait_count == 15'd31) begin
+                if (wait_31) begin
                     wait_count_n = 15'd0;
                     if (mode == M_TSTEP) begin
                         step_n = step + 8'd1;
-                        if (step + 8'd1 == {STEPS[6:0], 1'b0}) begin
-                            if (best_len < MIN_WINDOW[7:0]) begin
+                        if (step_last) begin
+                            if (best_short) begin
                                 mode_n      = M_FAIL;
                                 is_failed_n = 1'b1;
                             end else begin
                                 mode_n      = M_TMOVE;
-                                move_left_n = (best_start + best_len[7:1] >= STEPS[6:0])
-                                    ? best_start + best_len[7:1] - STEPS[6:0]
-                                    : best_start + best_len[7:1];
+                                move_left_n = move_to;
                             end
                         end else begin
                             mode_n      = M_TREAD;
@@ -517,7 +546,7 @@ module ring_ctrl #(
 
         // write completion
         if (w_end) begin
-            if (w_done + x_units == slot_units) begin
+            if (w_last) begin
                 commit_write = 1'b1;
                 release_slot = 1'b1;
                 w_done_n     = 5'd0;
@@ -543,14 +572,14 @@ module ring_ctrl #(
         end
 
         // pointers, with each count's steps summed before the carry chain
-        ahead_step = (read_started ? {1'b0, r_count} : 6'd0)
+        ahead_step = (read_started_q ? {1'b0, x_units} : 6'd0)
                    - (rd_commit ? {1'b0, rd_commit_units} : 6'd0);
         lvl_step   = (commit_write ? {1'b0, slot_units} : 6'd0)
                    - ((rd_commit && !rd_flush) ? {1'b0, rd_commit_units} : 6'd0);
         lvl_n      = (rd_flush ? 19'd0 : lvl) + {{13{lvl_step[5]}}, lvl_step};
 
-        if (read_started)
-            fetch_n = r_wrap ? 19'd0 : fetch + {14'd0, r_count};
+        if (read_started_q)
+            fetch_n = fetch_after;
         if (rd_flush) begin
             rd_n    = wr;
             fetch_n = wr;
@@ -615,7 +644,7 @@ module ring_ctrl #(
     assign wcommit_head   = slot_head;
     assign wcommit_events = slot_events;
 
-    assign rd_start      = read_started && !reset;
+    assign rd_start      = read_started_q && !reset;
     assign rd_start_unit = fetch;
     assign rd_word_valid = (rx_take || rx_fill) && !x_train && !reset;
     assign rd_word       = rx_fill ? 16'd0 : cap_word;

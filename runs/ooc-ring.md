@@ -42,6 +42,8 @@ times the HyperRAM pin cells and the capture flip-flops.
 | P1  | after run 1 below   | 70.97 MHz  | 128.24 MHz | 144.47 MHz | 182.18 MHz     |
 | P4  | after run 4 below   | 81.55 MHz  | 133.94 MHz | 173.22 MHz | 204.67 MHz     |
 | P5  | after run 5 below   | 86.72 MHz  | 121.26 MHz | 144.36 MHz | 143.84 MHz     |
+| P5C | run 5, capture held | 87.25 MHz  | 135.32 MHz | 162.13 MHz | 176.90 MHz     |
+| P7C | run 7F, capture held | 97.24 MHz | 136.13 MHz | 190.62 MHz | 180.05 MHz     |
 
 The pad-to-flip-flop routing of the read capture is not a constrained path.
 P1 reports its largest value, and P5 was run with the detailed net report,
@@ -52,9 +54,26 @@ which gives every one of the 18 sample flip-flops.
 
 The placer pulls the capture flip-flops about 25 tiles into the fabric, so
 1.77 ns of the 5 ns bit time is skew between the pins, and RWDS, which
-frames the words, arrives first. The floorplan must place the 18 sample
-flip-flops in the slices next to bank 4 before the trained window can be
-trusted.
+frames the words, arrives first.
+
+Run P5C (2026-12-20) holds the 18 sample flip-flops beside their pads
+with a pre-place script. For each pad it reads the site that the LOCATE
+line set (the BEL attribute of the pad cell), makes a box one tile either
+side of the pad column in the two rows above it, and constrains both
+samples of that pin to the box (`ctx.createRectangularRegion`,
+`ctx.constrainCellToRegion`). nextpnr 0.11.1 accepts it, and the script
+stops with an error when it does not find all nine pads and 18 flip-flops
+(seen once, when it first looked the pads up by port name). The
+flip-flops were placed at X100 to X110, Y92 to Y93, so one of them
+(hr_dq[6] rising) lies one row outside its box.
+
+    P5   dq/rwds pad to sample: min 2.04 ns  max 3.81 ns  spread 1.77 ns
+    P5C  dq/rwds pad to sample: min 0.65 ns  max 0.99 ns  spread 0.34 ns
+    P7C  dq/rwds pad to sample: min 0.65 ns  max 0.99 ns  spread 0.33 ns
+
+The other clocks of P5C moved with the placement. The capture path is
+still not a constrained path, so these figures come from the detailed net
+report and must be read again after every full-image run.
 
 ## 3. Out-of-context runs
 
@@ -69,6 +88,9 @@ change in this record.
 | 3   | counter events registered, link room flag      | 87.37 MHz | 131.08 MHz | 127.21 MHz | 206.23 MHz |       |       |
 | 4   | stop values planned, tail counter, push mux    | 86.95 MHz | 116.27 MHz | 177.02 MHz | 208.29 MHz | 6,483 | 5,228 |
 | 5   | registered data window and link-up flag        | 86.39 MHz | 136.86 MHz | 162.15 MHz | 187.97 MHz | 6,420 | 5,234 |
+| 6   | read unpacker on registered decisions          | 96.02 MHz | 148.26 MHz | 183.89 MHz | 215.75 MHz | 6,557 | 5,535 |
+| 7   | controller flags one cycle ahead               | 98.23 MHz | 130.84 MHz | 170.85 MHz | 215.24 MHz | 6,654 | 5,685 |
+| 7F  | run 7 logic, final source                      | 95.01 MHz | 151.63 MHz | 181.79 MHz | 217.82 MHz | 6,652 | 5,685 |
 
 hram_clk, the target of this work, is still short of 133 MHz. link_clk moves
 between 110 and 141 MHz from run to run with the same FIFO logic, so its
@@ -146,21 +168,72 @@ Runs 3 to 5 gave the same hram_clk figure, 86 to 87 MHz, with the worst
 path moving from the controller into the read unpacker. The best figure is
 87.37 MHz (run 3), 65 % of the target and short of the real 100 MHz clock.
 
+### Run 6
+
+Run 5 was repeated first from an untouched copy of the source and gave
+the same figures (86.39 MHz). The read unpacker was then rebuilt so that
+each decision comes from registered state. A half is taken only while
+fewer than seven bytes wait, which makes emit and take exclusive and
+removes the emit credit from the take test. The byte shifter is steered
+by an unprotected copy of the byte count, and bytes past the count are
+cleared on the way out instead of on the way in. The SEC-DED check of a
+half is split into a syndrome stage and a correction stage, a header is
+judged one cycle after it is decoded, every pipeline stage loads only
+while the next one was empty, and the bus word input, the link FIFO
+write, the commit and the flush are registered.
+
+    ERROR: Max frequency for clock 'hram_clk': 96.02 MHz (FAIL at 133.00 MHz)
+    from u_ctrl.u_t.copy0 to u_ctrl.u_ser_u.copy0 (10.41 ns): t, end of burst, mode, start, ser_u
+
+The link words of all eleven smoke cases are identical to run 5, word for
+word.
+
+### Run 7
+
+The controller's end of burst (tail and drain count), end of write data,
+wait counter limits, training step and window compares, the write's last
+burst test and the read pointer update were each registered a cycle
+ahead. The read start is passed to the unpacker one cycle late, and the
+fetch pointer and ahead count then move by the burst as it was planned at
+the start.
+
+    ERROR: Max frequency for clock 'hram_clk': 98.23 MHz (FAIL at 133.00 MHz)
+    from u_input.u_cur.copy0 to u_input.acc (10.18 ns): head select, word pick, byte shifter
+    7F: from u_input.u_drain_slot.copy0 to u_ctrl.u_plan_counts (10.52 ns): slot length, ring-end choice, x9
+
+Run 7F is the same logic after a withdrawn attempt was taken out again,
+and its placement gives 95.01 MHz. The smoke link words are again
+identical to run 5, and training ends at the same phase and time.
+
+### Withdrawn attempt
+
+A third register stage was tried in the burst plan (the slot length less
+the units written, and the ring-end compares), with the start permissions
+registered as well. It was withdrawn before timing. The new slot's
+length then reached the plan one cycle after its ready flag, so the first
+burst of a packet could be planned with the previous slot's length, and
+the smoke case with a double error at read 1600 failed because the
+shifted bursts put the error into packet data instead of a header.
+
 ## 4. What is still open
 
-The hram_clk paths left are spread over three modules, and each run removed
-the worst one without reaching the target. Out of context on its own, the
-read unpacker (ring_read) reaches 95.43 MHz: 13 LUT levels run from the
-remaining byte count through the emit and take decisions to the byte
-shifter of its accumulator. The intake packer (ring_input) alone reaches
-125.17 MHz on the same kind of path. Both need the take decision and byte
-count registered a cycle ahead of the shifter, which has not been done.
+hram_clk reaches 95 to 98 MHz out of context (runs 7 and 7F), short of
+133 MHz and of the real 100 MHz clock. The paths left are of three kinds,
+each about 10.2 to 10.5 ns:
 
-The link_clk path lies inside the shared FIFO (the SEC-DED decode of the
-read word, 7.5 to 8.6 ns) and needs a further register in that FIFO.
+1. The intake packer (ring_input): head select, word pick and the byte
+   shifter of its accumulator in one cycle (run 7). It needs the same
+   treatment as the read unpacker, which has not been done.
+2. The burst plan's second stage: slot length, ring-end choice and the
+   nine-words multiply (run 7F). A third stage needs the slot length and
+   the ready flag to move together, which the withdrawn attempt missed.
+3. The controller's pointer adds after a write commit, two carry chains
+   in series.
 
-The pinned runs show the capture flip-flops placed far from their pins,
-which needs a floorplan constraint (section 2).
+The read unpacker (ring_read) no longer appears among the worst paths.
+link_clk moves between 121 and 152 MHz with placement on a path inside the
+shared FIFO (SEC-DED decode of the read word), which needs a register in
+that FIFO.
 
 ## 5. Where the LUTs go
 
