@@ -70,6 +70,24 @@ pnr: $(BUILD)/synth/top.json
 	    | tee $(BUILD)/pnr-$(SEED)/regions.txt
 	python3 flow/timing_summary.py $(BUILD)/pnr-$(SEED)
 
+# one unit out of context, a third above its clock: make ooc-filt, ooc-ring, ...
+OOC_FREQ_rx    := 167
+OOC_FREQ_ring  := 133
+OOC_FREQ_host  := 133
+OOC_FREQ_filt  := 120
+OOC_FREQ_flick := 120
+OOC_FREQ_rate  := 120
+OOC_FREQ_coder := 120
+
+ooc-%: $(RTL)
+	mkdir -p $(BUILD)/ooc-$*
+	yosys -q -l $(BUILD)/ooc-$*/yosys.log -p "read_verilog -Irtl/common $(RTL_COMMON) $(wildcard rtl/$*/*.v); \
+	    synth_ecp5 -nowidelut -top $* -json $(BUILD)/ooc-$*/$*.json"
+	nextpnr-ecp5 $(DEVICE) --out-of-context --json $(BUILD)/ooc-$*/$*.json --freq $(OOC_FREQ_$*) \
+	    --placer static --seed $(SEED) --report $(BUILD)/ooc-$*/report.json \
+	    --log $(BUILD)/ooc-$*/nextpnr.log
+	python3 flow/timing_summary.py $(BUILD)/ooc-$*
+
 bitstream: pnr
 	ecppack $(BUILD)/pnr-$(SEED)/top.config $(BUILD)/pnr-$(SEED)/top.bit
 

@@ -29,7 +29,7 @@ Specification is named. A test marked open does not exist yet.
 |       | gives negative deltas and a bucket   |          | 5.2, 8.1).                           |                                                          |
 |       | reference in the future.             |          |                                      |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
-| DR-2  | The presence flop sat inside the rx  | High     | The presence beat is reset by the    | Top test dr2_clock_stop                                  |
+| DR-2  | The presence flop sat inside the rx  | High     | The presence beat is reset by the    | Top test dr2_clock_stop; unit tests rx_stop and rx_start |
 |       | reset, so after a clock loss it      |          | board reset only, and the rx hold    |                                                          |
 |       | could not toggle and the rx reset    |          | ends when the beat runs again (4.2). |                                                          |
 |       | was never released.                  |          |                                      |                                                          |

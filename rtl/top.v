@@ -315,8 +315,13 @@ module top (
 `ifndef SYNTHESIS
             // The units see the committed configuration one cycle late, so
             // every load must come at least two cycles after a commit.
+            reg cfg_check_armed;
+            always @(posedge core_clk or posedge core_rst[0])
+                if (core_rst[0]) cfg_check_armed <= 1'b0;
+                else             cfg_check_armed <= 1'b1;
+
             always @(posedge core_clk)
-                if (core_rst == 3'b000 && (u_filt.st_commit[6] || u_filt.st_cmt8 || u_flick.load_update_cfg || u_flick.load_lock_cfg
+                if (cfg_check_armed && (u_filt.st_commit[6] || u_filt.st_cmt8 || u_flick.load_update_cfg || u_flick.load_lock_cfg
                      || u_rate.s2_load || u_rate.s4_load) && head_cfg[h] !== cfg[h])
                     $error("head %0d configuration loaded from a stale pipeline", h);
 `endif

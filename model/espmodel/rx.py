@@ -19,6 +19,7 @@ LOSS_COUNT = 4
 TIME_GAP = 64
 PAUSE_MAX_SLOTS = 32       # a shorter stop goes unseen by the core
 LOSS_MIN_SLOTS = 64        # a longer stop always trips the presence check
+STOP_TAIL_BITS = 32        # bit times before a clock loss still in the capture stages
 
 
 @dataclass
@@ -33,9 +34,11 @@ class RxResult:
 def lane_bits(words, directives):
     """Bit columns of the four lanes, with slip bits, and stop positions.
 
-    Slip bits are inserted as zeros. A clock loss is recorded at the bit where
-    the following word starts, and the receiver is reset there. A short
-    pause leaves the bit stream and the receiver untouched.
+    Slip bits are inserted as zeros. A clock loss is recorded as a pair of
+    bits: the receiver takes no word that ends within STOP_TAIL_BITS of the
+    bit where the following word starts, because those bits never leave its
+    capture and check stages, and it is reset at that bit. A short pause
+    leaves the bit stream and the receiver untouched.
     """
     words = np.asarray(words, dtype=np.uint32)
     count = len(words)
@@ -62,7 +65,13 @@ def lane_bits(words, directives):
         if inserts:
             bits = np.insert(bits, np.array(inserts, dtype=np.int64), 0)
         lanes.append(bits)
-    stop_bits = sorted(int(start_bit[position]) for position in stops)
+    stop_bits = []
+    for position in sorted(stops):
+        resume = int(start_bit[position])
+        cut = resume - STOP_TAIL_BITS
+        if stop_bits:
+            cut = max(cut, stop_bits[-1][1])
+        stop_bits.append((cut, resume))
     return lanes, start_bit[:count], stop_bits
 
 
@@ -117,7 +126,7 @@ def receive(words, directives=()):
         return extended
 
     while True:
-        next_stop = stops[stop_index] if stop_index < len(stops) else None
+        next_stop, resume = stops[stop_index] if stop_index < len(stops) else (None, None)
 
         if state == "hunt":
             k = int(np.searchsorted(time_positions, position))
@@ -128,7 +137,7 @@ def receive(words, directives=()):
             if candidate is None or (next_stop is not None and candidate + 8 > next_stop):
                 if next_stop is None:
                     break
-                position = next_stop
+                position = resume
                 stop_index += 1
                 continue
             candidate_time = (seen_list[candidate] >> 8) & MASK
@@ -141,7 +150,7 @@ def receive(words, directives=()):
             if probe >= total:
                 break
             if next_stop is not None and probe + 8 > next_stop:
-                position = next_stop
+                position = resume
                 stop_index += 1
                 state = "hunt"
                 continue
@@ -180,7 +189,7 @@ def receive(words, directives=()):
                 tokens.append((LOST, last_token_time, 0, 0, 0, -1))
                 result.lost += 1
                 joined = False
-            position = next_stop
+            position = resume
             stop_index += 1
             state = "hunt"
             continue

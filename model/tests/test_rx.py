@@ -84,6 +84,17 @@ def test_clock_stop_gives_lost_then_join_at_new_time_base():
     assert ("Z", 31250) == tuple(d[1:] for d in stream.directives if d[1] == "Z")[0]
 
 
+def test_clock_loss_takes_the_words_of_its_last_32_bit_times():
+    words = [sensor.time_word(500)] * 20
+    words += [sensor.event_word(10 * k, 7, 1, 500) for k in range(1, 9)]
+    after = [sensor.time_word(600)] * 20 + [sensor.event_word(3, 4, 0, 600)]
+    result = rx.receive(words + after, [(len(words), "Z", 100)])
+    kept = [t[2] for t in result.tokens if t[0] == EVENT]
+    assert kept == [10, 20, 30, 40, 3]
+    assert [t[0] for t in result.tokens] == [JOIN, 0, 0, 0, 0, LOST, JOIN, 0]
+    assert result.tokens[5][1] == 500 and result.bad_words == 0
+
+
 def test_short_pause_is_not_a_loss():
     events = scene_events()
     stream, result = stream_and_tokens(events, 1500.0, [sensor.Fault("stop", 500.0, duration=0.4)])

@@ -199,10 +199,22 @@ module rx_drain (
     // ------------------------------------------------------------------------
     // Tallies from the rx domain
     // ------------------------------------------------------------------------
+    // The tallies start counting once the core has seen three beats and the
+    // receiver runs. A head clock that is absent through the board reset
+    // leaves the tally registers unsettled until its first edges, and the
+    // receiver counts nothing before its own reset ends, which comes later.
+    wire [1:0] beats;
+    wire       live;
+    wire       beat_seen = presence != presence_last;
+    tmr_reg #(.W(2)) u_beats (.clk(clk), .rst(brst), .en(beat_seen && beats != 2'd3),
+                              .d(beats + 2'd1), .q(beats));
+    tmr_reg #(.W(1)) u_live (.clk(clk), .rst(brst), .en(state == RUN && beats == 2'd3),
+                             .d(1'b1), .q(live));
+
     wire bad_pulse, resync_pulse, reset_pulse;
-    rx_tally_pulse u_bad    (.clk(clk), .rst(brst), .gray_async(bad_gray),    .pulse(bad_pulse));
-    rx_tally_pulse u_resync (.clk(clk), .rst(brst), .gray_async(resync_gray), .pulse(resync_pulse));
-    rx_tally_pulse u_lossr  (.clk(clk), .rst(brst), .gray_async(reset_gray),  .pulse(reset_pulse));
+    rx_tally_pulse u_bad    (.clk(clk), .rst(brst), .arm(live), .gray_async(bad_gray),    .pulse(bad_pulse));
+    rx_tally_pulse u_resync (.clk(clk), .rst(brst), .arm(live), .gray_async(resync_gray), .pulse(resync_pulse));
+    rx_tally_pulse u_lossr  (.clk(clk), .rst(brst), .arm(live), .gray_async(reset_gray),  .pulse(reset_pulse));
 
     assign cnt_bad_word    = bad_pulse && !reset;
     assign cnt_drop_resync = resync_pulse && !reset;

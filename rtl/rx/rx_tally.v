@@ -35,6 +35,7 @@ module rx_tally_pulse #(
 ) (
     input  wire         clk,
     input  wire [2:0]   rst,
+    input  wire         arm,
     input  wire [W-1:0] gray_async,
     output wire         pulse
 );
@@ -49,15 +50,11 @@ module rx_tally_pulse #(
         end
     endgenerate
 
-    // The source tally is not cleared when its clock is absent during a board
-    // reset, so the seen count is loaded from it once the synchronizer has
-    // filled rather than assumed to start at zero.
-    wire [2:0] settle;
-    wire       armed = settle[2];
-    tmr_reg #(.W(3)) u_settle (.clk(clk), .rst(rst), .en(!armed), .d(settle + 3'd1), .q(settle));
-
+    // The seen count follows the source until the receiver has first been
+    // released, because the source value is only settled once its clock has
+    // run with the board reset applied.
     wire [W-1:0] seen;
-    assign pulse = armed && (binary != seen);
-    tmr_reg #(.W(W)) u_seen (.clk(clk), .rst(rst), .en(pulse || !armed),
-                             .d(armed ? seen + {{(W-1){1'b0}}, 1'b1} : binary), .q(seen));
+    assign pulse = arm && (binary != seen);
+    tmr_reg #(.W(W)) u_seen (.clk(clk), .rst(rst), .en(pulse || !arm),
+                             .d(arm ? seen + {{(W-1){1'b0}}, 1'b1} : binary), .q(seen));
 endmodule

@@ -176,15 +176,26 @@ module rx_word (
     reg        hit4;
     reg [1:0]  offset4;
 
+    // After a word ends an attempt, hunting resumes at the bit after it. The
+    // next two words to reach the last stage can start inside that word: the
+    // first always does, the second when its offset lies below the old one.
+    // The word of the slot phase being selected while the attempt ends is
+    // already a candidate, so it is selected as in the hunt.
+    wire [1:0] restart;
+    reg        restart_n;
+    tmr_reg #(.W(2)) u_restart (.clk(clk), .rst(rst), .en(1'b1), .d({restart[0], restart_n}), .q(restart));
+    wire hunt_hit = hit4 && !restart[0] && !(restart[1] && offset4 < lock_offset);
+
     // A hunt hit taken this cycle fixes the offset of the next word of the
     // same phase, which is being selected now.
     wire       hunting    = state[0];
     wire       confirming = state[1];
     wire       locked     = state[2];
 
-    wire       hunt_take = hunting && hit4;
+    wire       hunt_take = hunting && hunt_hit;
     wire [1:0] first_hit = hit2[0] ? 2'd0 : hit2[1] ? 2'd1 : hit2[2] ? 2'd2 : 2'd3;
-    wire [1:0] select    = !hunting ? lock_offset : hunt_take ? offset4 : first_hit;
+    wire       ends_attempt;
+    wire [1:0] select    = hunt_take ? offset4 : (hunting || ends_attempt) ? first_hit : lock_offset;
 
     reg [31:6] word3;
     reg        hit3, event_ok3;
@@ -298,6 +309,7 @@ module rx_word (
     wire three_kept = history[15] ? invalid_count >= 5'd4 : invalid_count >= 5'd3;
     tmr_reg #(.W(1)) u_near_loss (.clk(clk), .rst(rst), .en(1'b1), .d(three_kept), .q(near_loss));
     wire sync_lost = invalid && near_loss;
+    assign ends_attempt = slot && invalid && (confirming || (locked && near_loss));
 
     always @* begin
         state_n         = state;
@@ -320,9 +332,10 @@ module rx_word (
         bad_inc         = 1'b0;
         resync_inc      = 1'b0;
         reset_inc       = 1'b0;
+        restart_n       = 1'b0;
 
         if (hunting) begin
-            if (hit4) begin
+            if (hunt_hit) begin
                 state_n       = CONFIRM;
                 lock_phase_n  = ~phase;
                 lock_offset_n = offset4;
@@ -351,7 +364,8 @@ module rx_word (
                     floor_low_n = time4[6:0];
                     resync_inc  = 1'b1;
                 end else begin
-                    state_n = HUNT;
+                    state_n   = HUNT;
+                    restart_n = 1'b1;
                 end
             end
         end else if (locked) begin
@@ -361,6 +375,7 @@ module rx_word (
                                   (!invalid && history[15]) ? count_down : invalid_count;
                 if (sync_lost) begin
                     state_n         = HUNT;
+                    restart_n       = 1'b1;
                     history_n       = 16'd0;
                     invalid_count_n = 5'd0;
                     joined_n        = 1'b0;

@@ -4,9 +4,9 @@
 # Read responses and error reports on the downlink
 # ============================================================================
 
-"""Usage: check_frames.py <case folder> [--reads FILE] [--errors FILE]
+"""Usage: check_frames.py <case folder> [--reads FILE] [--errors FILE] [--counters SUFFIX]
 
-Reads downlink.bits and checks two kinds of frame against the files that the
+Reads downlink.bits and checks three kinds of frame against the files that the
 testbench and the case left in the folder. reads.expected lists every
 uplink read the testbench sent itself, as "<sequence> <address> <data>
 <answered>" (data -1 for any value). An answered read must get exactly one
@@ -15,8 +15,12 @@ must get none. errors.cmds lists the injected double-bit errors, and each
 must be reported exactly once as uncorrectable with its head, RAM number and
 word address (Functional Specification, section 5.4). No other
 uncorrectable report may appear after the case origin, whose link cycle the
-testbench writes to tb_origin.txt. --reads and --errors take those lists from
-other files. The last line is "N passed, N failed".
+testbench writes to tb_origin.txt. The last telemetry frame must show the
+receiver counters that the model gives in expected_<h>.counters: BAD_WORDS
+and DROP_RESYNC for a head whose receiver and core are never reset in the
+case, and DROP_RESET as well when resets.cmds lists nothing. --reads and
+--errors take those lists from other files, and --counters reads
+expected_<h>.counters<SUFFIX> instead. The last line is "N passed, N failed".
 """
 
 import argparse
@@ -57,6 +61,7 @@ def main(argv):
     parser.add_argument("folder")
     parser.add_argument("--reads")
     parser.add_argument("--errors")
+    parser.add_argument("--counters", default="")
     try:
         args = parser.parse_args(argv)
     except SystemExit:
@@ -75,6 +80,14 @@ def main(argv):
         errors = rows(args.errors or os.path.join(folder, "errors.cmds"), 4) or []
         with open(os.path.join(folder, "tb_origin.txt")) as handle:
             origin = int(handle.read().split()[0])
+        resets = [row.split()[1] for row in open(os.path.join(folder, "resets.cmds"))
+                  if row.split("#")[0].split()]
+        model = []
+        for name in "ab":
+            path = os.path.join(folder, f"expected_{name}.counters{args.counters}")
+            table = dict(row[0:2] for row in (line.split() for line in open(path))
+                         if row and not row[0].startswith("#"))
+            model.append({key: int(value) for key, value in table.items()})
     except (OSError, ValueError, IndexError, decode.DecodeError) as error:
         check("inputs readable", False, str(error))
         print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
@@ -125,6 +138,21 @@ def main(argv):
     extra = [item for item in seen if item not in wanted]
     check(f"uncorrectable reports ({len(seen)})", not extra,
           f"not injected: {extra[:4]}")
+
+    # receiver counters in the last telemetry frame
+    telemetry = [link.telemetry(packet) for packet in good if packet.kind == link.KIND_TELEMETRY]
+    telemetry = [values for values in telemetry if values is not None]
+    for head, name in enumerate("ab"):
+        if f"rx_{name}" in resets or "core" in resets:
+            continue
+        keys = ["BAD_WORDS", "DROP_RESYNC"] + ([] if resets else ["DROP_RESET"])
+        if not telemetry:
+            check(f"head {name} receiver counters", False, "no telemetry frame")
+            continue
+        shown = telemetry[-1]["heads"][head]
+        wrong = [f"{key} {shown[key]} (model {model[head].get(key)})" for key in keys
+                 if shown[key] != model[head].get(key)]
+        check(f"head {name} receiver counters", not wrong, ", ".join(wrong))
 
     print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
     return 0 if all(results) else 1

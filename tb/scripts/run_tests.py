@@ -31,6 +31,7 @@ RTL = os.path.join(ROOT, "rtl")
 CHECK = [sys.executable, os.path.join(TB, "scripts", "check_stream.py")]
 FRAMES = [sys.executable, os.path.join(TB, "scripts", "check_frames.py")]
 DIRECTED = [sys.executable, os.path.join(TB, "scripts", "directed.py")]
+RX_CASE = [sys.executable, os.path.join(TB, "scripts", "rx_case.py")]
 
 VERILATOR = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-TIMESCALEMOD",
@@ -54,6 +55,16 @@ DIRECTED_TESTS = [
     ("dr5", "dr5", ["filt", "flick"]),
     ("dr10", "dr10", ["flick", "rate", "coder"]),
 ]
+
+# receiver from the sensor pins: case, run label, plusargs. The start runs
+# use power-up seeds that left the Gray tallies unsettled before the tallies
+# waited for the receiver; the others step the sensor's bit phase against the
+# divided clock through the pre-roll.
+RX_TESTS = [("start", f"seed{seed}", [f"+verilator+seed+{seed}", "+ready_pct=20"])
+            for seed in (9, 11, 17, 24)]
+RX_TESTS += [(case, f"bit{bit}", [f"+preroll_ns={3000 + 2 * bit}", "+ready_pct=30",
+                                   f"+verilator+seed+{bit + 1}"])
+             for case in ("stop", "slip") for bit in range(4)]
 
 # name, case, scene length in us (None keeps the case's own), plusargs,
 # latency limit in us (None for no check). Drift differs per head, and each
@@ -232,6 +243,61 @@ def coder_run(exe, name, work, head, expected_in, expected_out, plusargs, fault,
     return Result(name, code == 0, tail(log + ".check", 1), " ".join(command))
 
 
+def counter_table(path):
+    table = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split("#", 1)[0].split()
+            if fields:
+                if len(fields) != 2:
+                    raise ValueError(f"{path}: cannot parse '{line.strip()}'")
+                table[fields[0]] = int(fields[1])
+    return table
+
+
+def rx_run(exe, name, folder, plusargs, fault, build_dir):
+    """Receiver tokens and counters against the model's receiver."""
+    log = os.path.join(build_dir, "logs", f"{name}.log")
+    if exe is None:
+        return Result(name, False, "build failed", "")
+    expected_tokens = os.path.join(folder, "rx_out_a.tok")
+    expected_counts = os.path.join(folder, "rx_counts_a.txt")
+    for path in (expected_tokens, expected_counts):
+        if not os.path.exists(path):
+            return Result(name, False, f"missing {path}", "")
+    actual_tokens = os.path.join(folder, f"rx_rtl_{name}.tok")
+    actual_counts = os.path.join(folder, f"rx_rtl_{name}.counts")
+    if fault:
+        # a token changed, and a count one higher
+        bad_tokens = os.path.join(folder, f"rx_bad_{name}.tok")
+        shutil.copy(expected_tokens, bad_tokens)
+        corrupt(bad_tokens)
+        expected_tokens = bad_tokens
+        bad_counts = os.path.join(folder, f"rx_bad_{name}.counts")
+        with open(expected_counts) as source, open(bad_counts, "w") as target:
+            rows = source.read().splitlines()
+            key, value = rows[0].split()
+            target.write("\n".join([f"{key} {int(value) + 1}"] + rows[1:]) + "\n")
+        expected_counts = bad_counts
+    command = [exe, f"+ha_words={os.path.join(folder, 'head_a.words')}", f"+out={actual_tokens}",
+               f"+counts={actual_counts}", "+verilator+rand+reset+2"] + plusargs
+    if run(command, log, timeout=900) != 0:
+        return Result(name, False, "simulation: " + tail(log), " ".join(command), ran=False)
+    tokens_ok = run(CHECK + ["tok", expected_tokens, actual_tokens], log + ".check") == 0
+    detail = "tokens: " + tail(log + ".check", 1)
+    try:
+        want, got = counter_table(expected_counts), counter_table(actual_counts)
+    except (OSError, ValueError) as error:
+        return Result(name, False, f"{detail}, counters: {error}", " ".join(command), ran=False)
+    wrong = [f"{key} {got.get(key)} (model {value})" for key, value in want.items()
+             if got.get(key) != value]
+    detail += ", counters: " + (", ".join(wrong) if wrong else f"{len(want)} match")
+    if fault:
+        # each check must fail on its own bad input
+        return Result(name, tokens_ok or not wrong, detail, " ".join(command))
+    return Result(name, tokens_ok and not wrong, detail, " ".join(command))
+
+
 def self_checking(exe, name, fault, build_dir):
     log = os.path.join(build_dir, "logs", f"{name}.log")
     if exe is None:
@@ -265,6 +331,9 @@ def unit_level(args):
         exes[f"coder{head}"] = build(build_dir, f"coder{head}", "coder_tb",
                                      [os.path.join(TB, "unit", "coder_tb.sv")]
                                      + unit_sources("coder") + COMMON, [f"-GHEAD={head}"])
+    exes["rx"] = build(build_dir, "rx", "rx_tb",
+                       [PRIMS, os.path.join(TB, "models", "sensor_ser.sv")] + unit_sources("rx")
+                       + COMMON + [os.path.join(TB, "unit", "rx_tb.sv")])
 
     results = []
     for name in ("secded", "afifo", "prims"):
@@ -302,6 +371,18 @@ def unit_level(args):
                                                  os.path.join(folder, f"cfg_{head}.txt"),
                                                  os.path.join(folder, "errors.cmds"),
                                                  plus, args.fault, build_dir)))
+
+    # receiver from the pins
+    for case in sorted({case for case, _, _ in RX_TESTS}):
+        folder = os.path.join(build_dir, "rx", case)
+        log = os.path.join(build_dir, "logs", f"rx_case_{case}.log")
+        generated = run(RX_CASE + [case, folder], log) == 0
+        for _, label, plus in (t for t in RX_TESTS if t[0] == case):
+            name = f"rx_{case}_{label}"
+            if not generated:
+                results.append(Result(name, False, "case generation: " + tail(log), ""))
+                continue
+            jobs.append((rx_run, (exes["rx"][0], name, folder, plus, args.fault, build_dir)))
 
     # directed hazards
     for name, case, units in DIRECTED_TESTS:
@@ -404,6 +485,23 @@ def top_run(exe, name, case, duration, plusargs, latency, fault, build_dir):
             frames = 0
         detail += ", bad reads: " + tail(log + ".frames_reads", 1)
         detail += ", bad errors: " + tail(log + ".frames_errors", 1)
+        # and with BAD_WORDS one higher in the model's counters, where a
+        # head's receiver counters are checked at all
+        with open(os.path.join(work, "resets.cmds")) as handle:
+            domains = {row.split()[1] for row in handle if row.split("#")[0].split()}
+        if "core" not in domains and not {"rx_a", "rx_b"} <= domains:
+            for head in "ab":
+                with open(os.path.join(work, f"expected_{head}.counters")) as source:
+                    rows = source.read().splitlines()
+                with open(os.path.join(work, f"expected_{head}.counters.bad"), "w") as target:
+                    for row in rows:
+                        fields = row.split()
+                        if fields and fields[0] == "BAD_WORDS":
+                            row = f"BAD_WORDS {int(fields[1]) + 1}"
+                        target.write(row + "\n")
+            if run(FRAMES + [work, "--counters", ".bad"], log + ".frames_counters") == 0:
+                frames = 0
+            detail += ", bad counters: " + tail(log + ".frames_counters", 1)
     late = 1
     if latency is not None:
         # on a bad input the limit becomes 1 us, which no packet meets
@@ -495,7 +593,7 @@ def main():
     parser.add_argument("--fault", action="store_true")
     args = parser.parse_args()
     args.build = os.path.abspath(args.build)
-    for sub in ("logs", "obj", "unit", "top", "directed"):
+    for sub in ("logs", "obj", "unit", "top", "directed", "rx"):
         os.makedirs(os.path.join(args.build, sub), exist_ok=True)
     if args.level == "top":
         for stale in glob.glob(os.path.join(args.build, "coverage", "*.dat")):

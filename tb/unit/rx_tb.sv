@@ -1,0 +1,157 @@
+// ============================================================================
+// rx_tb.sv
+// Receiver testbench from sensor pins to core tokens
+// ============================================================================
+
+// The head's clock is absent through the board reset and starts +start_us
+// later, as a head that powers up after the image does. Plusargs: +ha_words
+// (word file), +out (core tokens), +counts (receiver counters), +ready_pct
+// (cycles the core refuses a token), +seed, +preroll_ns, +tail_us (run time
+// after the word file ends) and +core_ns (core clock period).
+
+`timescale 1ns / 1ps
+
+// Testbench code: processes update state in order, delays are computed at
+// run time and the core reset is also sampled for the token log.
+/* verilator lint_off BLKSEQ */
+/* verilator lint_off PROCASSINIT */
+/* verilator lint_off INITIALDLY */
+/* verilator lint_off ZERODLY */
+/* verilator lint_off SYNCASYNCNET */
+/* verilator lint_off UNUSEDSIGNAL */
+/* verilator lint_off WIDTHEXPAND */
+/* verilator lint_off WIDTHTRUNC */
+
+module rx_tb;
+    // ------------------------------------------------------------------------
+    // Settings
+    // ------------------------------------------------------------------------
+    string out_path, counts_path;
+    int    ready_pct = 0;
+    int    seed      = 1;
+    int    start_us  = 5;
+    int    tail_us   = 20;
+    real   core_ns   = 11.111;
+
+    initial begin
+        if (!$value$plusargs("out=%s", out_path) || !$value$plusargs("counts=%s", counts_path))
+            $fatal(1, "rx_tb: +out and +counts are needed");
+        void'($value$plusargs("ready_pct=%d", ready_pct));
+        void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("start_us=%d", start_us));
+        void'($value$plusargs("tail_us=%d", tail_us));
+        void'($value$plusargs("core_ns=%f", core_ns));
+    end
+
+    // ------------------------------------------------------------------------
+    // Core clock and board reset
+    // ------------------------------------------------------------------------
+    reg  core_clk = 1'b0;
+    reg  reset_n  = 1'b0;
+    wire board_rst = ~reset_n;
+    initial begin
+        #1;
+        forever #(core_ns / 2.0) core_clk = ~core_clk;
+    end
+
+    wire [2:0] core_rst, core_brst;
+    rst_sync3 u_core_rst  (.clk(core_clk), .arst({3{board_rst}}), .rst(core_rst));
+    rst_sync3 u_core_brst (.clk(core_clk), .arst({3{board_rst}}), .rst(core_brst));
+
+    // ------------------------------------------------------------------------
+    // Head and receiver
+    // ------------------------------------------------------------------------
+    reg        sensor_on = 1'b0;
+    wire       head_clk, head_done;
+    wire [3:0] head_lanes;
+    int        head_words;
+
+    sensor_ser #(.NAME("a")) u_head (.enable(sensor_on), .clk(head_clk), .lanes(head_lanes),
+                                     .done(head_done), .words_sent(head_words));
+
+    wire        out_valid, joined, cnt_bad_word, cnt_drop_resync, cnt_lost, err_valid;
+    reg         out_ready = 1'b1;
+    wire [1:0]  out_kind, err_type;
+    wire [19:0] out_time;
+    wire [8:0]  out_x;
+    wire [7:0]  out_y, err_ram;
+    wire        out_pol;
+    wire [31:0] drop_reset_count;
+    wire [15:0] err_addr;
+
+    rx #(.HEAD(0)) dut (
+        .clk_pad         (head_clk),
+        .lane_pad        (head_lanes),
+        .board_rst       (board_rst),
+        .rx_rst_req      (3'b000),
+        .core_clk        (core_clk),
+        .core_rst        (core_rst),
+        .core_brst       (core_brst),
+        .out_valid       (out_valid),
+        .out_ready       (out_ready),
+        .out_kind        (out_kind),
+        .out_time        (out_time),
+        .out_x           (out_x),
+        .out_y           (out_y),
+        .out_pol         (out_pol),
+        .joined          (joined),
+        .cnt_bad_word    (cnt_bad_word),
+        .cnt_drop_resync (cnt_drop_resync),
+        .cnt_lost        (cnt_lost),
+        .drop_reset_count(drop_reset_count),
+        .err_valid       (err_valid),
+        .err_ram         (err_ram),
+        .err_addr        (err_addr),
+        .err_type        (err_type)
+    );
+
+    // ------------------------------------------------------------------------
+    // Token log and counters
+    // ------------------------------------------------------------------------
+    int out_fd = 0;
+    int bad_words = 0, resync = 0, lost = 0, ram_errors = 0, tokens = 0;
+
+    always @(posedge core_clk) begin
+        // the first edges can fall before the core reset has settled
+        if (core_rst == 3'b000) begin
+            if (out_valid && out_ready && out_fd != 0) begin
+                $fwrite(out_fd, "%0d %0d %0d %0d %0d 0\n", out_kind, out_time, out_x, out_y, out_pol);
+                tokens++;
+            end
+            if (cnt_bad_word)    bad_words++;
+            if (cnt_drop_resync) resync++;
+            if (cnt_lost)        lost++;
+            if (err_valid)       ram_errors++;
+        end
+        out_ready <= ($urandom % 100) >= ready_pct;
+    end
+
+    // ------------------------------------------------------------------------
+    // Run
+    // ------------------------------------------------------------------------
+    initial begin
+        int counts_fd;
+        void'($urandom(seed));
+        out_fd = $fopen(out_path, "w");
+        if (out_fd == 0)
+            $fatal(1, "rx_tb: cannot write %s", out_path);
+
+        #500;
+        reset_n = 1'b1;
+        #(start_us * 1000.0);
+        sensor_on = 1'b1;
+        wait (head_done);
+        #(tail_us * 1000.0);
+
+        $fclose(out_fd);
+        counts_fd = $fopen(counts_path, "w");
+        if (counts_fd == 0)
+            $fatal(1, "rx_tb: cannot write %s", counts_path);
+        $fwrite(counts_fd, "BAD_WORDS %0d\nDROP_RESYNC %0d\nDROP_RESET %0d\nLOST %0d\n",
+                bad_words, resync, drop_reset_count, lost);
+        $fclose(counts_fd);
+        $display("rx_tb: %0d words, %0d tokens, %0d bad words, %0d resync, %0d reset loss, %0d lost, %0d RAM reports",
+                 head_words, tokens, bad_words, resync, drop_reset_count, lost, ram_errors);
+        $finish;
+    end
+endmodule

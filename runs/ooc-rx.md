@@ -105,3 +105,33 @@ The 250 MHz capture path (pad to IDDRX2F) has no input delay constraint and
 was not timed. The crossings between rx and core are reported by nextpnr as
 cross-domain paths of at most 3.43 ns, but no bound is checked. The pinned
 run was made on seed 1 only.
+
+## 5. Pinned run after the start-up and hunt fixes
+
+The pinned wrapper run of section 1 was repeated on 2026-12-20 on the
+working tree over commit 82ac93d, with the tally start rule, the hunt
+restart and the current `afifo` (write pointer kept one write ahead). The
+commands were those of section 1 with seed 1.
+
+| Run                    | Seed | Cells (COMB, FF, EBR, RAMW) | rx clock         | core clock       |
+|------------------------|------|-----------------------------|------------------|------------------|
+| `rx` in pinned wrapper | 1    | 1941, 1676, 2, 11           | 141.72 MHz, FAIL | 151.24 MHz, PASS |
+
+The pointer increment is gone from the critical path. The rx clock now
+fails in the write grant, which runs from the synchronized read pointer
+through the Gray-to-binary chain and the level subtraction inside `afifo`
+into the threshold compare of `rx_word` (`level_ok`), 7.06 ns with 2.42 ns
+of logic.
+
+    clk-to-q 0.40 0.40 u_fifo.u_wbin ... TRELLIS_FF_Q.Q
+    logic    0.35 4.25 u_fifo ... CCU2C_S1$CCU2_COMB1.FCO
+    logic    0.29 4.71 u_fifo ... CCU2C_S1_2$CCU2_COMB1.F
+    logic    0.18 6.22 u_word.level_ok ... PFUMX_Z_ALUT_LUT4_Z.OFX
+    setup    0.00 7.06 u_word.level_ok_TRELLIS_FF_Q.M
+
+The next step is to register `w_level` in `rx_word` before the compare and
+lower the grant threshold by one write (from 508 to 506 entries), which
+still covers the peak fill of 504 entries of the Functional Specification,
+section 4.4. That change was not made or simulated, so 167 MHz is still
+not met.
+
