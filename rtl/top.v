@@ -177,6 +177,19 @@ module top (
     genvar h;
     generate
         for (h = 0; h < 2; h = h + 1) begin : g_head
+            // each unit's own reset stage
+            wire [2:0] rx_core_rst, rx_core_brst, filt_rst, flick_rst, rate_rst;
+            wire [2:0] coder_rst, coder_brst, coder_hram_rst, pipe_rst;
+            rst_stage3 u_rx_core_rst    (.clk(core_clk), .arst(core_rst),  .rst(rx_core_rst));
+            rst_stage3 u_rx_core_brst   (.clk(core_clk), .arst(core_brst), .rst(rx_core_brst));
+            rst_stage3 u_filt_rst       (.clk(core_clk), .arst(core_rst),  .rst(filt_rst));
+            rst_stage3 u_flick_rst      (.clk(core_clk), .arst(core_rst),  .rst(flick_rst));
+            rst_stage3 u_rate_rst       (.clk(core_clk), .arst(core_rst),  .rst(rate_rst));
+            rst_stage3 u_coder_rst      (.clk(core_clk), .arst(core_rst),  .rst(coder_rst));
+            rst_stage3 u_coder_brst     (.clk(core_clk), .arst(core_brst), .rst(coder_brst));
+            rst_stage3 u_coder_hram_rst (.clk(hram_clk), .arst(hram_rst),  .rst(coder_hram_rst));
+            rst_stage3 u_pipe_rst       (.clk(core_clk), .arst(core_rst),  .rst(pipe_rst));
+
             wire        rx_valid, rx_ready, rx_pol;
             wire [1:0]  rx_kind;
             wire [19:0] rx_time;
@@ -214,8 +227,8 @@ module top (
                 .board_rst       (board_rst),
                 .rx_rst_req      (h == 0 ? req_rx_a : req_rx_b),
                 .core_clk        (core_clk),
-                .core_rst        (core_rst),
-                .core_brst       (core_brst),
+                .core_rst        (rx_core_rst),
+                .core_brst       (rx_core_brst),
                 .out_valid       (rx_valid),
                 .out_ready       (rx_ready),
                 .out_kind        (rx_kind),
@@ -239,7 +252,7 @@ module top (
             // registered on the way.
             skid_buf #(.W(40)) u_rx_skid (
                 .clk      (core_clk),
-                .rst      (core_rst),
+                .rst      (pipe_rst),
                 .in_valid (rx_valid),
                 .in_ready (rx_ready),
                 .in_data  ({rx_kind, rx_time, rx_x, rx_y, rx_pol}),
@@ -248,18 +261,18 @@ module top (
                 .out_data ({fi_kind, fi_time, fi_x, fi_y, fi_pol})
             );
 
-            tmr_reg #(.W(103)) u_cfg_pipe  (.clk(core_clk), .rst(core_rst), .en(1'b1),
+            tmr_reg #(.W(103)) u_cfg_pipe  (.clk(core_clk), .rst(pipe_rst), .en(1'b1),
                                             .d(cfg[h]), .q(head_cfg[h]));
-            tmr_reg #(.W(1))   u_pend_pipe (.clk(core_clk), .rst(core_rst), .en(1'b1),
+            tmr_reg #(.W(1))   u_pend_pipe (.clk(core_clk), .rst(pipe_rst), .en(1'b1),
                                             .d(cfg_pending[h]), .q(head_pending[h]));
-            tmr_reg #(.W(21))  u_take_pipe (.clk(core_clk), .rst(core_rst), .en(1'b1),
+            tmr_reg #(.W(21))  u_take_pipe (.clk(core_clk), .rst(pipe_rst), .en(1'b1),
                                             .d({head_take[h], head_take_time[h]}),
                                             .q({cfg_take[h], cfg_take_time[h]}));
 
             // correlation filter
             filt #(.HEAD(h)) u_filt (
                 .clk            (core_clk),
-                .rst            (core_rst),
+                .rst            (filt_rst),
                 .in_valid       (fi_valid),
                 .in_ready       (fi_ready),
                 .in_kind        (fi_kind),
@@ -289,7 +302,7 @@ module top (
             // flicker suppression
             flick #(.HEAD(h)) u_flick (
                 .clk             (core_clk),
-                .rst             (core_rst),
+                .rst             (flick_rst),
                 .in_valid        (ft_valid),
                 .in_kind         (ft_kind),
                 .in_time         (ft_time),
@@ -316,8 +329,8 @@ module top (
             // The units see the committed configuration one cycle late, so
             // every load must come at least two cycles after a commit.
             reg cfg_check_armed;
-            always @(posedge core_clk or posedge core_rst[0])
-                if (core_rst[0]) cfg_check_armed <= 1'b0;
+            always @(posedge core_clk or posedge pipe_rst[0])
+                if (pipe_rst[0]) cfg_check_armed <= 1'b0;
                 else             cfg_check_armed <= 1'b1;
 
             always @(posedge core_clk)
@@ -329,7 +342,7 @@ module top (
             // budget
             rate #(.HEAD(h)) u_rate (
                 .clk            (core_clk),
-                .rst            (core_rst),
+                .rst            (rate_rst),
                 .in_valid       (fl_valid),
                 .in_kind        (fl_kind),
                 .in_time        (fl_time),
@@ -351,8 +364,8 @@ module top (
             // packet coder
             coder #(.HEAD(h)) u_coder (
                 .clk               (core_clk),
-                .rst               (core_rst),
-                .brst              (core_brst),
+                .rst               (coder_rst),
+                .brst              (coder_brst),
                 .in_valid          (rt_valid),
                 .in_kind           (rt_kind),
                 .in_time           (rt_time),
@@ -366,7 +379,7 @@ module top (
                 .cnt_drop_full_add (cnt_drop_full_add[h]),
                 .cnt_drop_reset_add(cnt_drop_reset_add[h]),
                 .hram_clk          (hram_clk),
-                .hram_rst          (hram_rst),
+                .hram_rst          (coder_hram_rst),
                 .pkt_valid         (pkt_valid[h]),
                 .pkt_ready         (pkt_ready[h]),
                 .pkt_data          (pkt_data[h]),
@@ -387,12 +400,18 @@ module top (
     wire [31:0] st_level, st_sec, st_ded, st_lost_a, st_lost_b, st_pushed_a, st_pushed_b;
     wire        st_trained, st_full, st_train_failed;
 
+    wire [2:0] ring_hram_rst, ring_hram_brst, ring_link_rst, ring_core_rst;
+    rst_stage3 u_ring_hram_rst  (.clk(hram_clk), .arst(hram_rst),  .rst(ring_hram_rst));
+    rst_stage3 u_ring_hram_brst (.clk(hram_clk), .arst(hram_brst), .rst(ring_hram_brst));
+    rst_stage3 u_ring_link_rst  (.clk(link_clk), .arst(link_rst),  .rst(ring_link_rst));
+    rst_stage3 u_ring_core_rst  (.clk(core_clk), .arst(core_rst),  .rst(ring_core_rst));
+
     ring u_ring (
         .hram_clk        (hram_clk),
         .hram_clk90      (hram_clk90),
         .cap_clk         (cap_clk),
-        .hram_rst        (hram_rst),
-        .hram_brst       (hram_brst),
+        .hram_rst        (ring_hram_rst),
+        .hram_brst       (ring_hram_brst),
         .pll_phasesel    (pll_phasesel),
         .pll_phasedir    (pll_phasedir),
         .pll_phasestep   (pll_phasestep),
@@ -406,7 +425,7 @@ module top (
         .pkt_b_data      (pkt_data[1]),
         .pkt_b_up        (pkt_up[1]),
         .link_clk        (link_clk),
-        .link_rst        (link_rst),
+        .link_rst        (ring_link_rst),
         .link_valid      (ring_valid),
         .link_ready      (ring_ready),
         .link_data       (ring_data),
@@ -418,7 +437,7 @@ module top (
         .hr_dq           (hr_dq),
         .hr_rwds         (hr_rwds),
         .core_clk        (core_clk),
-        .core_rst        (core_rst),
+        .core_rst        (ring_core_rst),
         .st_level        (st_level),
         .st_sec          (st_sec),
         .st_ded          (st_ded),
@@ -493,6 +512,12 @@ module top (
               hq_trained, hq_full, hq_train_failed})
     );
 
+    wire [2:0] host_core_rst, host_core_brst, host_link_rst, host_link_brst;
+    rst_stage3 u_host_core_rst  (.clk(core_clk), .arst(core_rst),  .rst(host_core_rst));
+    rst_stage3 u_host_core_brst (.clk(core_clk), .arst(core_brst), .rst(host_core_brst));
+    rst_stage3 u_host_link_rst  (.clk(link_clk), .arst(link_rst),  .rst(host_link_rst));
+    rst_stage3 u_host_link_brst (.clk(link_clk), .arst(link_brst), .rst(host_link_brst));
+
     host u_host (
         .osc_clk            (osc_clk),
         .board_rst          (board_rst),
@@ -505,11 +530,11 @@ module top (
         .req_up             (req_up),
         .req_board          (req_board),
         .core_clk           (core_clk),
-        .core_rst           (core_rst),
-        .core_brst          (core_brst),
+        .core_rst           (host_core_rst),
+        .core_brst          (host_core_brst),
         .link_clk           (link_clk),
-        .link_rst           (link_rst),
-        .link_brst          (link_brst),
+        .link_rst           (host_link_rst),
+        .link_brst          (host_link_brst),
         .up_clk             (up_clk),
         .up_rst             (up_rst),
         .ul_d_pad           (ul_d),

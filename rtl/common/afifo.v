@@ -98,15 +98,15 @@ module afifo #(
     wire empty = (rgray == wgray_r);
 
     // The EBR output and a fabric copy of it are both registered ahead of the
-    // decoder, and the decoded word is registered again, so a read is four
-    // cycles deep. Reads are issued only while the output queue has room for
-    // every word still in flight.
-    wire       valid_a, valid_c, valid_d;
+    // decoder, the syndrome and the decoded word are registered again, so a
+    // read is five cycles deep. Reads are issued only while the output queue
+    // has room for every word still in flight.
+    wire       valid_a, valid_c, valid_d, valid_e;
     wire [3:0] out_count;
     wire       r_up_int = !r_reset && r_peer_up;
     wire       pop      = r_up_int && (out_count != 0) && r_ready;
     wire       issue    = r_up_int && !empty &&
-                          (out_count + valid_a + valid_c + valid_d < 4'd8);
+                          (out_count + valid_a + valid_c + valid_d + valid_e < 4'd8);
 
     wire [AW:0] rbin_ahead, rgray_ahead;
     wire [AW:0] rbin_ahead_next = rbin_ahead + 1'b1;
@@ -120,6 +120,7 @@ module afifo #(
     tmr_reg #(.W(1)) u_valid_a (.clk(rclk), .rst(r_rst), .en(1'b1), .d(issue & r_up_int),   .q(valid_a));
     tmr_reg #(.W(1)) u_valid_c (.clk(rclk), .rst(r_rst), .en(1'b1), .d(valid_a & r_up_int), .q(valid_c));
     tmr_reg #(.W(1)) u_valid_d (.clk(rclk), .rst(r_rst), .en(1'b1), .d(valid_c & r_up_int), .q(valid_d));
+    tmr_reg #(.W(1)) u_valid_e (.clk(rclk), .rst(r_rst), .en(1'b1), .d(valid_d & r_up_int), .q(valid_e));
 
     reg [CW-1:0] ram_q;
     reg [CW-1:0] word_c;
@@ -129,18 +130,32 @@ module afifo #(
         word_c <= ram_q;
     end
 
+    wire [R-1:0] syndrome_c;
+    wire         parity_c;
+    secded_syndrome #(.K(W)) u_syndrome (.word(word_c), .syndrome(syndrome_c), .parity(parity_c));
+
+    reg [W-1:0] raw_d;
+    reg [R-1:0] syndrome_d;
+    reg         parity_d;
+    always @(posedge rclk) begin
+        raw_d      <= word_c[W-1:0];
+        syndrome_d <= syndrome_c;
+        parity_d   <= parity_c;
+    end
+
     wire [W-1:0] decoded;
     wire         corrected, uncorrectable;
-    secded_dec #(.K(W)) u_dec (.word(word_c), .data(decoded), .corrected(corrected), .uncorrectable(uncorrectable));
+    secded_correct #(.K(W)) u_correct (.raw(raw_d), .syndrome(syndrome_d), .parity(parity_d),
+                                       .data(decoded), .corrected(corrected), .uncorrectable(uncorrectable));
 
-    reg [W+1:0] word_d;
+    reg [W+1:0] word_e;
     always @(posedge rclk)
-        word_d <= {uncorrectable, corrected, decoded};
+        word_e <= {uncorrectable, corrected, decoded};
 
     // ------------------------------------------------------------------------
     // Output queue
     // ------------------------------------------------------------------------
-    wire       push = valid_d && r_up_int;
+    wire       push = valid_e && r_up_int;
     wire [2:0] head, tail;
     tmr_reg #(.W(4)) u_count (.clk(rclk), .rst(r_rst), .en(1'b1),
                               .d(r_up_int ? out_count + push - pop : 4'd0), .q(out_count));
@@ -150,7 +165,7 @@ module afifo #(
     reg [W+1:0] queue [0:7];
     always @(posedge rclk)
         if (push)
-            queue[tail] <= word_d;
+            queue[tail] <= word_e;
 
     wire [W+1:0] front = queue[head];
 

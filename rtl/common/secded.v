@@ -27,29 +27,41 @@ module secded_enc #(
     assign word = {^{hamming, data}, hamming, data};
 endmodule
 
-module secded_dec #(
+// Syndrome half of the decoder, for a register stage before the fix
+module secded_syndrome #(
     parameter K = 64,
     parameter R = (K <= 4) ? 3 : (K <= 11) ? 4 : (K <= 26) ? 5 : (K <= 57) ? 6 : (K <= 120) ? 7 : 8
 ) (
     input  wire [K+R:0]     word,
-    output wire [K-1:0]     data,
-    output wire             corrected,
-    output wire             uncorrectable
+    output wire [R-1:0]     syndrome,
+    output wire             parity
 );
     `include "secded_masks.vh"
-
-    wire [K-1:0] raw    = word[K-1:0];
-    wire [R-1:0] stored = word[K+R-1:K];
-    wire [R-1:0] syndrome;
-    wire         parity = ^word;
 
     genvar j;
     generate
         for (j = 0; j < R; j = j + 1) begin : g_syndrome
             localparam [255:0] MASK = secded_mask(K, j);
-            assign syndrome[j] = stored[j] ^ ^(raw & MASK[K-1:0]);
+            assign syndrome[j] = word[K + j] ^ ^(word[K-1:0] & MASK[K-1:0]);
         end
     endgenerate
+
+    assign parity = ^word;
+endmodule
+
+// Fix half of the decoder
+module secded_correct #(
+    parameter K = 64,
+    parameter R = (K <= 4) ? 3 : (K <= 11) ? 4 : (K <= 26) ? 5 : (K <= 57) ? 6 : (K <= 120) ? 7 : 8
+) (
+    input  wire [K-1:0]     raw,
+    input  wire [R-1:0]     syndrome,
+    input  wire             parity,
+    output wire [K-1:0]     data,
+    output wire             corrected,
+    output wire             uncorrectable
+);
+    `include "secded_masks.vh"
 
     // flip mask
     wire [K-1:0] flip;
@@ -66,4 +78,20 @@ module secded_dec #(
     assign data          = raw ^ flip;
     assign corrected     = parity && syndrome_valid;
     assign uncorrectable = (!parity && syndrome != 0) || (parity && !syndrome_valid);
+endmodule
+
+module secded_dec #(
+    parameter K = 64,
+    parameter R = (K <= 4) ? 3 : (K <= 11) ? 4 : (K <= 26) ? 5 : (K <= 57) ? 6 : (K <= 120) ? 7 : 8
+) (
+    input  wire [K+R:0]     word,
+    output wire [K-1:0]     data,
+    output wire             corrected,
+    output wire             uncorrectable
+);
+    wire [R-1:0] syndrome;
+    wire         parity;
+    secded_syndrome #(.K(K), .R(R)) u_syndrome (.word(word), .syndrome(syndrome), .parity(parity));
+    secded_correct  #(.K(K), .R(R)) u_correct  (.raw(word[K-1:0]), .syndrome(syndrome), .parity(parity),
+                                                .data(data), .corrected(corrected), .uncorrectable(uncorrectable));
 endmodule

@@ -63,3 +63,23 @@ module sync_level_tmr #(
     (* keep *) sync_level #(.W(W), .INIT(INIT)) u_s2 (.clk(clk), .rst(rst[2]), .d(d), .q(s2));
     assign q = (s0 & s1) | (s1 & s2) | (s0 & s2);
 endmodule
+
+// One more reset stage for a single consumer. A synchronized reset fans out
+// through a stage of its own to each unit, so the units' voters are not
+// merged into one cone that spans the device.
+module rst_stage3 (
+    input  wire       clk,
+    input  wire [2:0] arst,
+    output wire [2:0] rst
+);
+    genvar k;
+    generate
+        for (k = 0; k < 3; k = k + 1) begin : g_copy
+            (* keep *) reg stage;
+            always @(posedge clk or posedge arst[k])
+                if (arst[k]) stage <= 1'b1;
+                else         stage <= 1'b0;
+            assign rst[k] = stage;
+        end
+    endgenerate
+endmodule
