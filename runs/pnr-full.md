@@ -82,3 +82,53 @@ is on the right beside bank 3, the ring (green) along the bottom beside
 bank 4 and the host (purple) across the middle and right. Head B's chain
 is therefore not confined to the right half as the architecture's
 floorplan asks.
+
+## First routed run (netlist of commit 348311e)
+
+The same netlist was placed with the static placer (seed 1) and routed with
+router1 instead of router2. Routing completed after 65 minutes:
+
+    Info: Routing 212994 arcs.
+    Info: Routing complete.
+    ERROR: Max frequency for clock '$glbnet$core_clk': 65.99 MHz (FAIL at 90.00 MHz)
+
+| Clock | Target MHz | Routed MHz | Result |
+|---|---|---|---|
+| core_clk | 90 | 66.0 | missed |
+| hram_clk | 100 | 79.4 | missed |
+| link_clk | 100 | 106.2 | met |
+| rx_clk head A | 125 | 119.8 | missed |
+| rx_clk head B | 125 | 116.7 | missed |
+| cap_clk | 100 | 191.8 | met |
+| ul_clk | 50 | 103.0 | met |
+| osc_clk | 25 | 170.5 | met |
+
+Used: 50,786 TRELLIS_COMB and 34,611 TRELLIS_FF of 83,640, 130 of 208
+DP16KD, 277 distributed RAM cells. nextpnr 0.11.1 makes no hold analysis,
+so no hold figure exists. The placement is pnr-full-routed-348311e.png.
+
+The routed report names the limiting paths:
+
+- core_clk, 15.15 ns of which 1.84 ns is logic. The path starts at one
+  voter of the core reset that synthesis had merged across every unit
+  (named after head A's coder), runs 4.83 ns across the device into head
+  B's filter, through its take logic and back into head B's receiver
+  drain (the filter's ready into the receiver FIFO).
+- hram_clk, 12.59 ns: the ring's read unpacker count into the controller's
+  level and ahead adders. This logic has since been registered out of
+  context.
+- link_clk, 9.41 ns: the read-side SEC-DED decode of the host's telemetry
+  FIFO.
+- rx_clk, about 8.4 ns: the FIFO level compare of the word aligner.
+
+Fixes made after this run: every signal between the register file and the
+head chains passes a register stage and the receiver feeds the filter
+through a skid buffer (commit 82ac93d); each unit takes its reset through
+a stage of its own, so no voter is shared across the device, and the FIFO
+registers its syndrome before the fix (commit 505ce34).
+
+router2 did not finish on this netlist in three attempts: its overuse fell
+to a few hundred wires and rose again, on seed 1 with and without four
+threads and with the heap placer (beta 0.7). Its congestion maps put more
+than 80% of the overused wires on nets of the two filters, near the middle
+of the device around the EBR row at y = 46.
