@@ -253,6 +253,15 @@ drain can find the FIFO full. The receiver then drops the events it cannot
 write and counts them as DROP_RESET, and it retries the JOIN on the next
 valid time word, so nothing is lost silently.
 
+The receiver grants a write from the FIFO level that the write side saw
+three cycles before the write is presented, and only while that level is at
+most 508 entries. Writes come only on word slots, which are two cycles
+apart, and a relock puts at least three cycles between the LOST and the
+JOIN, so at most one other write lands in those three cycles. A granted
+write therefore fills the FIFO to 510 entries at most and never meets the
+full FIFO at 512. The peak fill of 504 entries is always granted, because
+the level seen before its last write is at most 503.
+
 5. Timestamp Store and Correlation Filter
 =========================================
 
@@ -1189,6 +1198,13 @@ two, and it never resets unprotected logic. If one synchronizer fed all
 three copies, one upset would clear all of them at once, and the reset of
 every domain is built this way to avoid that. The synchronizer flops are
 part of the netlist check and of the injection campaign.
+
+Each unit takes its domain's three reset bits through one more triplicated
+stage of its own, placed beside the unit. The stage follows a signal that
+is already synchronous, so every unit of a domain leaves reset in the same
+cycle, one cycle after the synchronizers. Without it, synthesis merges the
+identical voters of all units into one cone whose fanout spans the device,
+and the first routed image was limited by that cone.
 
 The domain reset operation of the uplink sets a mask of domains. The reset
 controller runs on the board oscillator as three independent copies, and

@@ -87,34 +87,28 @@ module rx_word (
 
     // The form flags are reset, so that an unknown syndrome from an unwritten
     // shift register cannot reach the hunt in a four-state simulation.
-    integer j;
-    always @(posedge clk)
-        for (j = 0; j < 4; j = j + 1) begin
-            time_syndrome[8*j +: 8]  <= crc8(early[32*j + 8 +: 24]) ^ early[32*j +: 8];
-            event_syndrome[6*j +: 6] <= crc6(early[32*j + 6 +: 26]) ^ early[32*j +: 6];
-        end
-
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            time_form  <= 4'd0;
-            event_form <= 4'd0;
-        end else begin
-            for (j = 0; j < 4; j = j + 1) begin
-                time_form[j]  <= early[32*j + 31] && early[32*j + 28 +: 3] == 3'b010;
-                event_form[j] <= !early[32*j + 31];
+    genvar o;
+    generate
+        for (o = 0; o < 4; o = o + 1) begin : g_check
+            always @(posedge clk) begin
+                time_syndrome[8*o +: 8]  <= crc8(early[32*o + 8 +: 24]) ^ early[32*o +: 8];
+                event_syndrome[6*o +: 6] <= crc6(early[32*o + 6 +: 26]) ^ early[32*o +: 6];
             end
-        end
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            hit2      <= 4'd0;
-            event_ok2 <= 4'd0;
-        end else begin
-            for (j = 0; j < 4; j = j + 1) begin
-                hit2[j]      <= time_form[j] && time_syndrome[8*j +: 8] == 8'd0;
-                event_ok2[j] <= event_form[j] && event_syndrome[6*j +: 6] == 6'd0;
-            end
+            always @(posedge clk or posedge reset)
+                if (reset) begin
+                    time_form[o]  <= 1'b0;
+                    event_form[o] <= 1'b0;
+                    hit2[o]       <= 1'b0;
+                    event_ok2[o]  <= 1'b0;
+                end else begin
+                    time_form[o]  <= early[32*o + 31] && early[32*o + 28 +: 3] == 3'b010;
+                    event_form[o] <= !early[32*o + 31];
+                    hit2[o]       <= time_form[o] && time_syndrome[8*o +: 8] == 8'd0;
+                    event_ok2[o]  <= event_form[o] && event_syndrome[6*o +: 6] == 6'd0;
+                end
         end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Control state
@@ -136,13 +130,13 @@ module rx_word (
     reg         lock_phase_n;
     reg  [1:0]  lock_offset_n;
     reg         joined_n;
-    reg  [19:0] last_time_n;
-    reg  [6:0]  lag_n;
-    reg  [6:0]  floor_low_n;
-    reg  [19:0] last_forward_n;
-    reg  [19:0] last_token_n;
+    wire [19:0] last_time_n;
+    wire [6:0]  lag_n;
+    wire [6:0]  floor_low_n;
     reg  [15:0] history_n;
-    reg         out_valid_n;
+    wire [19:0] last_forward_n;
+    wire [19:0] last_token_n;
+    wire        out_valid_n;
 
     // Words in the check and compare stages carry the opposite phase of the
     // toggle, the select stage the same phase.
@@ -159,15 +153,25 @@ module rx_word (
     tmr_reg #(.W(16)) u_history      (.clk(clk), .rst(rst), .en(1'b1), .d(history_n),      .q(history));
     tmr_reg #(.W(1))  u_out_valid    (.clk(clk), .rst(rst), .en(1'b1), .d(out_valid_n),    .q(out_valid));
 
-    // A write is granted from the FIFO state taken two cycles early. Writes
-    // come at most every other cycle, so a level of 508 still leaves room for
-    // the writes in flight and the next one. Only a FIFO reset can refuse a
+    // A write is granted from the FIFO state of two cycles earlier. The level
+    // is registered ahead of the compare, which keeps the pointer subtraction
+    // inside afifo on a path of its own. Writes come at most every other
+    // cycle, so one other write can be in flight and a grant at a level of
+    // 508 fills the FIFO to 510 at most. Only a FIFO reset can refuse a
     // granted write, and the write stage below catches that case.
-    reg  level_ok;
-    wire can_write;
+    reg  [9:0] level_seen;
+    reg        up_seen;
+    wire       can_write;
     always @(posedge clk or posedge reset)
-        if (reset) level_ok <= 1'b0;
-        else       level_ok <= fifo_up && !fifo_level[9] && !(&fifo_level[8:2] && (fifo_level[1] || fifo_level[0]));
+        if (reset) begin
+            level_seen <= 10'd0;
+            up_seen    <= 1'b0;
+        end else begin
+            level_seen <= fifo_level;
+            up_seen    <= fifo_up;
+        end
+
+    wire level_ok = up_seen && !level_seen[9] && !(&level_seen[8:2] && (level_seen[1] || level_seen[0]));
     tmr_reg #(.W(1)) u_can_write (.clk(clk), .rst(rst), .en(1'b1), .d(level_ok), .q(can_write));
 
     // ------------------------------------------------------------------------
@@ -225,8 +229,6 @@ module rx_word (
 
     wire [19:0] time_step = word_time - last_time;
     wire [6:0]  low_step  = word_tlow - last_time[6:0];
-    wire [6:0]  time_low  = word_time[6:0] - last_time[6:0];
-    wire [7:0]  lag_left  = {1'b0, lag} - {1'b0, time_low};
 
     // last_time + low_step, built without a carry through the low bits
     wire        low_wraps  = word_tlow < last_time[6:0];
@@ -244,6 +246,11 @@ module rx_word (
     wire time_ok  = hit3 && time_step[19:7] == 13'd0 && time_step[6:0] <= 7'd64;
     wire event_ok = event_ok3 && word_x < 9'd320 && word_y < 8'd240 && in_window;
 
+    // floor_low is always last_time[6:0] + lag modulo 128, with lag at most
+    // 64, so the lead of the floor over a new time word takes one subtraction.
+    // Only a lead of exactly 64 is ambiguous, and lag[6] settles it.
+    wire [6:0] floor_lead = floor_low - word_time[6:0];
+
     // last_forward and lag change only on a slot, so for the next slot word
     // they can be compared one stage early.
     reg        time_ok4, event_ok4, pol4, fresh4, floor_kept4;
@@ -256,8 +263,8 @@ module rx_word (
         time4       <= word3[31] ? word_time : event_time;
         step4       <= low_step;
         fresh4      <= word_time != last_forward;
-        floor_kept4 <= !lag_left[7] && lag_left[6:0] != 7'd0;
-        lag_left4   <= lag_left[6:0];
+        floor_kept4 <= floor_lead[6] ? (floor_lead[5:0] == 6'd0 && lag[6]) : (floor_lead[5:0] != 6'd0);
+        lag_left4   <= floor_lead;
         x4          <= word_x;
         y4          <= word_y;
         pol4        <= word3[30];
@@ -270,29 +277,27 @@ module rx_word (
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            hit4      <= 1'b0;
-            time_ok4  <= 1'b0;
-            event_ok4 <= 1'b0;
-            offset4   <= 2'd0;
-            slot      <= 1'b0;
+            hit4       <= 1'b0;
+            time_ok4   <= 1'b0;
+            event_ok4  <= 1'b0;
+            offset4    <= 2'd0;
+            slot       <= 1'b0;
         end else begin
-            hit4      <= hit3;
-            time_ok4  <= time_ok;
-            event_ok4 <= event_ok;
-            offset4   <= offset3;
-            slot      <= phase == lock_phase && offset3 == lock_offset && !hunt_take;
+            hit4       <= hit3;
+            time_ok4   <= time_ok;
+            event_ok4  <= event_ok;
+            offset4    <= offset3;
+            slot       <= phase == lock_phase && offset3 == lock_offset && !hunt_take;
         end
 
     // ------------------------------------------------------------------------
     // Lock state and token write
     // ------------------------------------------------------------------------
-    reg  [1:0]  out_kind, kind_n;
-    reg  [19:0] out_time, time_n;
-    reg  [8:0]  out_x, x_n;
-    reg  [7:0]  out_y, y_n;
-    reg         out_pol, pol_n;
-
-    reg bad_inc, resync_inc, reset_inc;
+    reg  [1:0]  out_kind;
+    reg  [19:0] out_time;
+    reg  [8:0]  out_x;
+    reg  [7:0]  out_y;
+    reg         out_pol;
 
     wire invalid = !time_ok4 && !event_ok4;
 
@@ -305,33 +310,67 @@ module rx_word (
     wire [4:0] count_down = invalid_count - 5'd1;
     tmr_reg #(.W(5)) u_invalid_count (.clk(clk), .rst(rst), .en(1'b1), .d(invalid_count_n), .q(invalid_count));
 
-    wire near_loss;
     wire three_kept = history[15] ? invalid_count >= 5'd4 : invalid_count >= 5'd3;
-    tmr_reg #(.W(1)) u_near_loss (.clk(clk), .rst(rst), .en(1'b1), .d(three_kept), .q(near_loss));
-    wire sync_lost = invalid && near_loss;
-    assign ends_attempt = slot && invalid && (confirming || (locked && near_loss));
+
+    // Slot modes
+    // The state only changes on a slot or on a hunt hit, and neither can fall
+    // in the cycle before a slot, so the slot decisions are decoded one cycle
+    // early from the state, the loss threshold and joined as it will stand.
+    // This keeps the voted state off the write and select paths.
+    wire joined_kept = joined && fifo_up;
+    wire end_mode, lost_mode, join_mode, fresh_mode, track_mode, lock_mode;
+    tmr_reg #(.W(6)) u_mode (.clk(clk), .rst(rst), .en(1'b1),
+        .d({confirming || (locked && three_kept),
+            !hunting && !confirming && locked && three_kept && joined_kept,
+            !hunting && (confirming || (locked && !joined_kept)),
+            !hunting && !confirming && locked && joined_kept,
+            !hunting && (confirming || locked),
+            !hunting && !confirming && locked}),
+        .q({end_mode, lost_mode, join_mode, fresh_mode, track_mode, lock_mode}));
+
+    wire sync_lost = invalid && end_mode;
+    assign ends_attempt = slot && invalid && end_mode;
+
+    // Time tracking
+    wire time_update  = slot && time_ok4 && track_mode;
+    wire event_update = slot && !time_ok4 && event_ok4 && track_mode;
+    wire floor_kept   = time_update && lock_mode && floor_kept4;
+    assign last_time_n = (hunt_take || time_update) ? time4 : last_time;
+    assign lag_n       = floor_kept ? lag_left4 : event_update ? step4 : (hunt_take || time_update) ? 7'd0 : lag;
+    assign floor_low_n = (hunt_take || event_update || (time_update && !floor_kept)) ? time4[6:0] : floor_low;
+
+    // Token write
+    wire forward_write = can_write && slot && time_ok4 && (join_mode || (fresh_mode && fresh4));
+    wire event_write   = can_write && slot && !time_ok4 && event_ok4 && fresh_mode;
+    wire lost_write    = can_write && slot && invalid && lost_mode;
+    assign out_valid_n    = forward_write || event_write || lost_write;
+    assign last_forward_n = forward_write ? time4 : last_forward;
+    assign last_token_n   = (forward_write || event_write) ? time4 : last_token;
+
+    // Token fields matter only while the token is written.
+    wire        event_fields = !time_ok4 && event_ok4;
+    wire [1:0]  kind_n = invalid ? KIND_LOST : !time_ok4 ? KIND_EVENT : join_mode ? KIND_JOIN : KIND_TIME;
+    wire [19:0] time_n = invalid ? last_token : time4;
+    wire [8:0]  x_n    = event_fields ? x4 : 9'd0;
+    wire [7:0]  y_n    = event_fields ? y4 : 8'd0;
+    wire        pol_n  = event_fields && pol4;
+
+    // Tally increments
+    // A token written last cycle can still meet a FIFO reset, which also
+    // clears joined. Slots come every other cycle, so this never coincides
+    // with a slot's own count.
+    wire bad_inc    = slot && invalid && lock_mode;
+    wire resync_inc = slot && event_fields && track_mode && !lock_mode;
+    wire reset_inc  = (slot && event_fields && lock_mode && !(fresh_mode && can_write)) ||
+                      (out_valid && !fifo_up && out_kind == KIND_EVENT);
 
     always @* begin
         state_n         = state;
         lock_phase_n    = lock_phase;
         lock_offset_n   = lock_offset;
         joined_n        = joined;
-        last_time_n     = last_time;
-        lag_n           = lag;
-        floor_low_n     = floor_low;
-        last_forward_n  = last_forward;
-        last_token_n    = last_token;
         history_n       = history;
         invalid_count_n = invalid_count;
-        out_valid_n     = 1'b0;
-        kind_n          = KIND_EVENT;
-        time_n          = time4;
-        x_n             = 9'd0;
-        y_n             = 8'd0;
-        pol_n           = 1'b0;
-        bad_inc         = 1'b0;
-        resync_inc      = 1'b0;
-        reset_inc       = 1'b0;
         restart_n       = 1'b0;
 
         if (hunting) begin
@@ -339,31 +378,16 @@ module rx_word (
                 state_n       = CONFIRM;
                 lock_phase_n  = ~phase;
                 lock_offset_n = offset4;
-                last_time_n   = time4;
-                lag_n         = 7'd0;
-                floor_low_n   = time4[6:0];
             end
         end else if (confirming) begin
             if (slot) begin
                 if (time_ok4) begin
                     state_n         = LOCK;
-                    last_time_n     = time4;
-                    lag_n           = 7'd0;
-                    floor_low_n     = time4[6:0];
                     history_n       = 16'd0;
                     invalid_count_n = 5'd0;
-                    if (can_write) begin
-                        out_valid_n    = 1'b1;
-                        kind_n         = KIND_JOIN;
-                        joined_n       = 1'b1;
-                        last_forward_n = time4;
-                        last_token_n   = time4;
-                    end
-                end else if (event_ok4) begin
-                    lag_n       = step4;
-                    floor_low_n = time4[6:0];
-                    resync_inc  = 1'b1;
-                end else begin
+                    if (can_write)
+                        joined_n = 1'b1;
+                end else if (!event_ok4) begin
                     state_n   = HUNT;
                     restart_n = 1'b1;
                 end
@@ -379,48 +403,13 @@ module rx_word (
                     history_n       = 16'd0;
                     invalid_count_n = 5'd0;
                     joined_n        = 1'b0;
-                    bad_inc         = 1'b1;
-                    if (joined && can_write) begin
-                        out_valid_n = 1'b1;
-                        kind_n      = KIND_LOST;
-                        time_n      = last_token;
-                    end
-                end else if (time_ok4) begin
-                    last_time_n = time4;
-                    lag_n       = floor_kept4 ? lag_left4 : 7'd0;
-                    floor_low_n = floor_kept4 ? floor_low : time4[6:0];
-                    if (can_write && (!joined || fresh4)) begin
-                        out_valid_n    = 1'b1;
-                        kind_n         = joined ? KIND_TIME : KIND_JOIN;
-                        joined_n       = 1'b1;
-                        last_forward_n = time4;
-                        last_token_n   = time4;
-                    end
-                end else if (event_ok4) begin
-                    lag_n       = step4;
-                    floor_low_n = time4[6:0];
-                    if (joined && can_write) begin
-                        out_valid_n  = 1'b1;
-                        x_n          = x4;
-                        y_n          = y4;
-                        pol_n        = pol4;
-                        last_token_n = time4;
-                    end else begin
-                        reset_inc = 1'b1;
-                    end
-                end else begin
-                    bad_inc = 1'b1;
+                end else if (time_ok4 && can_write && (!joined || fresh4)) begin
+                    joined_n = 1'b1;
                 end
             end
         end else begin
             state_n = HUNT;
         end
-
-        // A token written last cycle can still meet a FIFO reset, which also
-        // clears joined below. Slots come every other cycle, so this never
-        // coincides with a slot's own count.
-        if (out_valid && !fifo_up && out_kind == KIND_EVENT)
-            reset_inc = 1'b1;
 
         if (!fifo_up)
             joined_n = 1'b0;

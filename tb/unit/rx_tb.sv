@@ -127,6 +127,19 @@ module rx_tb;
     end
 
     // ------------------------------------------------------------------------
+    // FIFO grant check
+    // ------------------------------------------------------------------------
+    // A write that the receiver grants must never find the FIFO full. A write
+    // refused while the FIFO is in reset is counted as reset loss instead.
+    int refused = 0, level_peak = 0;
+    always @(posedge dut.u_link.u_fifo.wclk) begin
+        if (dut.u_link.u_fifo.w_valid && dut.u_link.u_fifo.w_up && !dut.u_link.u_fifo.w_ready)
+            refused++;
+        if (dut.u_link.u_fifo.w_up && dut.u_link.u_fifo.w_level > level_peak)
+            level_peak = dut.u_link.u_fifo.w_level;
+    end
+
+    // ------------------------------------------------------------------------
     // Run
     // ------------------------------------------------------------------------
     initial begin
@@ -152,6 +165,9 @@ module rx_tb;
         $fclose(counts_fd);
         $display("rx_tb: %0d words, %0d tokens, %0d bad words, %0d resync, %0d reset loss, %0d lost, %0d RAM reports",
                  head_words, tokens, bad_words, resync, drop_reset_count, lost, ram_errors);
+        $display("rx_tb: FIFO level peak %0d, %0d granted writes refused", level_peak, refused);
+        if (refused != 0)
+            $fatal(1, "rx_tb: %0d granted writes found the FIFO full", refused);
         $finish;
     end
 endmodule

@@ -135,3 +135,104 @@ still covers the peak fill of 504 entries of the Functional Specification,
 section 4.4. That change was not made or simulated, so 167 MHz is still
 not met.
 
+
+## 6. Closing the rx clock in the pinned wrapper
+
+These runs were made on 2026-12-20 on the working tree over commit d32b876,
+with the wrapper, constraints and commands of section 1 (`proc; setattr -set
+keep 1 t:$adff; synth_ecp5`, then nextpnr-ecp5 with the wrapper's LPF and
+`--placer static`), three seeds side by side. Each row is one change to
+`rx_word`, kept in the rows below it unless stated. The rx figure is checked
+against 166.5 MHz (333 MHz through CLKDIVF), the core against 120 MHz.
+
+| Run  | Change                                                                          | rx, seeds 1 / 2 / 3 (MHz) | core, seeds 1 / 2 / 3 (MHz) |
+|------|---------------------------------------------------------------------------------|---------------------------|-----------------------------|
+| base | As in section 5                                                                 | 141.72 / 147.75 / 142.07  | 151.24 / 130.70 / 141.72    |
+| A1   | FIFO level and `w_up` registered, compare moved behind them, threshold kept     | 165.59 / 160.15 / 171.73  | 142.23 / 147.86 / 150.97    |
+| A2   | Floor lead in one subtraction, slot and word flags combined in stage 3          | 161.19 / 160.57 / 164.64  | 151.75 / 148.21 / 151.70    |
+| A3   | Stage 3 flags of A2 removed, time register selects written apart from the FSM   | 160.57 / 173.73 / 163.35  | 159.31 / 144.32 / 153.40    |
+| A4   | Slot modes decoded one cycle early into a TMR register, token fields from flags | 167.95 / 176.80 / 163.19  | 150.35 / 152.91 / 147.89    |
+| A5   | Time, lag and floor updates from the slot modes                                 | 171.12 / 167.73 / 174.06  | 148.83 / 154.06 / 158.78    |
+| A6   | Tally increments from the slot modes (final)                                    | 178.38 / 168.61 / 167.53  | 162.81 / 154.06 / 140.15    |
+| A7   | Hunt offset compare one stage early (reverted)                                  | 174.61 / 164.58 / 165.62  | 141.88 / 155.21 / 147.36    |
+| A8   | A7 with the check syndromes split at the newest nibble (reverted)               | 178.19 / 158.98 / 158.58  | 161.34 / 149.39 / 156.76    |
+
+A6 is kept. It meets both clocks on seeds 1 to 6 (the table below), and the
+wrapper uses 1759 LUT4 (1529 logic, 164 carry, 66 RAM), 1751 FF and 2 EBR,
+against 1873, 1676 and 2 before. The new registers are the registered level
+(11 flip-flops) and the triplicated slot modes (18). The rest of the
+difference of 75 was not traced. A7 and A8 are exact rewrites whose seed spread was worse, so they
+were reverted. In A8 abc still built the held syndromes seven LUTs deep.
+
+**A1.** The fix proposed in section 5 registers `w_level` and keeps the
+compare register as well, which adds one cycle of staleness and needs the
+threshold lowered. The extra cycle can hold exactly one more write, because
+writes come only on slots two cycles apart, so the in-flight count grows
+from one to two. A threshold of 506 would then fill the FIFO to 509 at most,
+and even 508 would stop at 511. Moving the compare behind the register
+instead keeps the grant latency, the threshold of 508 and every token
+unchanged, so the model needs no change. The bound of 510 is derived in the
+Functional Specification, section 4.4.
+
+**A2 and A3.** The floor test subtracted twice in series (`time_low`, then
+`lag_left`). Because `floor_low` always equals `last_time[6:0] + lag` modulo
+128 with `lag` at most 64, one subtraction `floor_low - word_time[6:0]` and
+`lag[6]` for the lead of exactly 64 give the same result. Combining the slot
+and word flags in stage 3 (A2) put one more LUT after the 20-bit time
+compare, which became the worst path (6.20 ns), so A3 removed it.
+
+    A2 s1  logic    0.18 6.09 u_word.time_ok_LUT4_C
+           setup    0.00 6.20 u_word.time_ok_LUT4_C_Z_TRELLIS_FF_DI
+    A3 s1  clk-to-q 0.40 0.40 u_word.u_state.copy0_TRELLIS_FF_Q_2
+           logic    0.18 2.68 u_word.u_near_loss.vote0_LUT4_C_Z_LUT4_Z
+           setup    0.00 6.23 u_word.u_last_token.copy0_TRELLIS_FF_Q_15
+
+**A4 to A6.** The remaining paths started at a voted state, `joined` or loss
+register and ran through the slot decision into a 20-bit time register, the
+word select or a tally. The state changes only on a slot or a hunt hit, and
+neither falls in the cycle before a slot, so the decisions of a slot
+(`end_mode`, `lost_mode`, `join_mode`, `fresh_mode`, `track_mode`,
+`lock_mode`) are decoded one cycle early into a triplicated register, with
+`joined` taken as it will stand (`joined && fifo_up`). Token kind, time and
+address are chosen from the stage 4 word flags alone, since they matter only
+while the token is written. The worst rx path of A6 on seed 1 has 5.61 ns.
+
+    A6 s1  clk-to-q 0.40 0.40 u_word.u_can_write.copy2_TRELLIS_FF_Q
+           logic    0.18 3.63 u_word.fresh_mode_LUT4_A
+           setup    0.00 5.61 u_word.u_last_token.copy0_TRELLIS_FF_Q_17
+
+**Seeds and the image flow.** Single runs move by up to 15 MHz with the
+seed, so A5 to A7 were also run on seeds 4 to 6, and each also with
+`-nowidelut`, which the image synthesis uses. The table below gives the rx
+clock. Every core figure of these runs passes (132.21 MHz at the lowest).
+
+| Sources          | rx, seeds 1 to 6 (MHz)                              | Met  |
+|------------------|-----------------------------------------------------|------|
+| A5               | 171.12, 167.73, 174.06, 173.37, 164.26, 172.00      | 5/6  |
+| A6               | 178.38, 168.61, 167.53, 175.35, 178.48, 178.54      | 6/6  |
+| A7               | 174.61, 164.58, 165.62, 169.84, 164.02, 164.04      | 2/6  |
+| A5, `-nowidelut` | 163.59, 168.58, 163.80, 157.36, 172.12, 163.05      | 2/6  |
+| A6, `-nowidelut` | 164.23, 167.56, 151.26, 167.00, 168.24, 163.21      | 3/6  |
+| A7, `-nowidelut` | 166.20, 165.15, 163.43, 160.93, 161.94, 164.45      | 0/6  |
+
+With `-nowidelut` the worst paths are the `afifo` write side (the full
+compare on the voted Gray pointers into `w_fire`, which selects every
+pointer copy, and the SEC-DED encoder in front of the EBR) and, on some
+seeds, the hunt hit into `last_time` (6.13 ns on seed 6).
+
+    A6n s4 clk-to-q 0.40 0.40 u_fifo.u_wgray.copy1_TRELLIS_FF_Q_9
+           logic    0.18 4.28 u_fifo.u_wbin.en_LUT4_Z
+           setup    0.00 5.99 u_fifo.u_wgray.copy1_TRELLIS_FF_Q_2
+
+**Checks.** The receiver unit tests (12) pass after every step. On the A6
+sources the full unit set passes (165 of 165) and so do the nine tests of
+the top CI set. The upset campaign run with the top set failed one check
+outside the receiver (a corrected word of the ring's link FIFO reported to
+no RAM identifier), and its receiver FIFO upsets passed. The receiver
+testbench now fails when a granted write finds the FIFO full. With the core
+taking a token in only 3% of cycles on the start case (`+ready_pct=97
++tail_us=400`), the level peaked at 510 with no refused write, and the 8110
+events of the model split exactly into 1108 delivered in order and 7002
+counted as DROP_RESET. The same run with the threshold removed refused 7055
+writes and failed. No receiver test in the unit list fills the FIFO, so this
+run is not part of CI. The `-nowidelut` shortfall was not closed.
