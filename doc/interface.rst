@@ -378,9 +378,11 @@ Each unit reports RAM errors as ``err_valid``, ``err_ram`` (8 bits),
 ``err_addr`` (16 bits) and ``err_type`` (1 corrected, 2 uncorrectable),
 one report per cycle at most. RAM identifiers are 0 to 49 for the filter
 blocks (class times 5 plus block), 50 to 52 for the flicker table, 54 to 59
-for the coder, 60 and 61 for the rx FIFO, 128 to 135 for the ring's EBR,
-136 for the HyperRAM and 144 to 148 for the host link (148 is the
-host's counter RAM, whose reports carry the counter slot as the address).
+for the coder, 60 and 61 for the rx FIFO, 128 for the ring's link FIFO,
+129 for its read capture FIFO, 136 for the HyperRAM and 144 to 148 for the
+host link (148 is the host's counter RAM, whose reports carry the counter
+slot as the address). The ring's FIFO reports carry the word's FIFO
+address, and the ring's SEC and DED counts include them.
 
 9. Top-Level Ports
 ==================

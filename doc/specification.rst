@@ -910,6 +910,31 @@ order. A commit only frees units, and a flush and the commit before it
 arrive in the same relative cycles as before, so the plan stays on the
 safe side.
 
+The intake packer also decides from registered state only. Its pops,
+packet flags and byte counts are worked out in one cycle, and the 112-bit
+accumulator, its byte shifter and the staging write follow one cycle
+later, steered by a registered shift count. A staging word therefore
+lands one cycle after its count, and at least two cycles before the
+controller can read the slot. The drain slot's ready flag, length, word
+count (nine bus words per unit) and metadata sit in triplicated registers
+loaded with the values that the slot will hold in the next cycle, so a new
+slot's length always reaches the plan in the same cycle as its ready
+flag.
+
+The plan takes the bus words and stop times of a burst to the ring end
+and of a short read from tables on the five low pointer bits, and the
+rest of a packet split at the ring end from the slot's word count less a
+running count of the words already written. The level and the ahead count
+add and subtract their steps through a carry-save stage into one carry
+chain. A wrapped pointer add uses the step less the ring size, which the
+unpacker sends with each commit and the controller keeps for the drain
+slot, since that slot's length is steady from its ready flag to its
+commit. The burst start is formed for both values of the link FIFO's up
+flag and the unpacker's busy flag, which settle late and only select at
+the end. The bus stop, the read window and the write commit are
+registered a cycle ahead, as their inputs step by one or hold still
+around each use. None of this moves a pin or a packet pop by a cycle.
+
 10.5 Read capture
 -----------------
 

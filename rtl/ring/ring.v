@@ -71,6 +71,7 @@ module ring #(
     reg  [71:0] stage_rdata;
     wire        slot_ready, slot_index, slot_head, slot_release;
     wire [4:0]  slot_units;
+    wire [7:0]  slot_words;
     wire [15:0] slot_events;
     wire        accept_valid, accept_head, discard_valid, discard_head;
     wire [15:0] accept_events, discard_events;
@@ -94,6 +95,7 @@ module ring #(
         .slot_ready    (slot_ready),
         .slot_index    (slot_index),
         .slot_units    (slot_units),
+        .slot_words    (slot_words),
         .slot_head     (slot_head),
         .slot_events   (slot_events),
         .slot_release  (slot_release),
@@ -127,6 +129,7 @@ module ring #(
     wire [15:0] rd_word;
     wire        rd_commit, rd_flush, push_head;
     wire [4:0]  rd_commit_units;
+    wire [19:0] rd_commit_less;
     wire [15:0] push_events;
     wire        wcommit_valid, wcommit_head;
     wire [15:0] wcommit_events;
@@ -160,6 +163,7 @@ module ring #(
         .slot_ready      (slot_ready),
         .slot_index      (slot_index),
         .slot_units      (slot_units),
+        .slot_words      (slot_words),
         .slot_head       (slot_head),
         .slot_events     (slot_events),
         .slot_release    (slot_release),
@@ -173,6 +177,7 @@ module ring #(
         .rd_busy         (rd_busy),
         .rd_commit       (rd_commit),
         .rd_commit_units (rd_commit_units),
+        .rd_commit_less  (rd_commit_less),
         .rd_flush        (rd_flush),
         .link_up         (fifo_w_up),
         .link_level      (fifo_w_level),
@@ -213,6 +218,9 @@ module ring #(
         .hr_rwds   (hr_rwds)
     );
 
+    wire       cap_corrected, cap_uncorrectable;
+    wire [3:0] cap_err_addr;
+
     ring_capture u_capture (
         .cap_clk   (cap_clk),
         .hram_clk  (hram_clk),
@@ -224,17 +232,20 @@ module ring #(
         .rwds_rise (rwds_rise),
         .rwds_fall (rwds_fall),
         .word_valid(cap_valid),
-        .word      (cap_word)
+        .word      (cap_word),
+        .err_corrected    (cap_corrected),
+        .err_uncorrectable(cap_uncorrectable),
+        .err_addr         (cap_err_addr)
     );
 
     // ------------------------------------------------------------------------
     // Read path to link
     // ------------------------------------------------------------------------
-    wire        ram_err_valid;
-    wire [1:0]  ram_err_type;
-    wire [15:0] ram_err_addr;
+    wire        hram_err_valid;
+    wire [1:0]  hram_err_type;
+    wire [15:0] hram_err_addr;
 
-    ring_read u_read (
+    ring_read #(.RING_UNITS(RING_UNITS)) u_read (
         .clk         (hram_clk),
         .rst         (hram_rst),
         .start       (rd_start),
@@ -249,13 +260,16 @@ module ring #(
         .link_data   (fifo_w_data),
         .commit      (rd_commit),
         .commit_units(rd_commit_units),
+        .commit_less (rd_commit_less),
         .push_head   (push_head),
         .push_events (push_events),
         .flush       (rd_flush),
-        .err_valid   (ram_err_valid),
-        .err_type    (ram_err_type),
-        .err_addr    (ram_err_addr)
+        .err_valid   (hram_err_valid),
+        .err_type    (hram_err_type),
+        .err_addr    (hram_err_addr)
     );
+
+    wire link_corrected, link_uncorrectable;
 
     /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(61), .AW(9)) u_link_fifo (
@@ -271,11 +285,71 @@ module ring #(
         .r_valid        (link_valid),
         .r_ready        (link_ready),
         .r_data         (link_data),
-        .r_corrected    (),
-        .r_uncorrectable(),
+        .r_corrected    (link_corrected),
+        .r_uncorrectable(link_uncorrectable),
         .r_up           (link_up)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // ------------------------------------------------------------------------
+    // FIFO error reports
+    // ------------------------------------------------------------------------
+    // The link FIFO's read address is the count of words taken since it came
+    // up. A report is held in a flag until the hram side has seen it, and a
+    // report that finds the flag still up is dropped.
+    wire [8:0] link_addr;
+    wire       link_pop = link_valid && link_ready;
+    tmr_reg #(.W(9)) u_link_addr (.clk(link_clk), .rst(link_rst), .en(1'b1),
+                                  .d(!link_up ? 9'd0 : link_pop ? link_addr + 9'd1 : link_addr), .q(link_addr));
+
+    wire        link_flag, link_ack;
+    wire        link_event = (link_corrected || link_uncorrectable) && !link_flag && !link_ack;
+    reg  [10:0] link_hold;
+    tmr_reg #(.W(1)) u_link_flag (.clk(link_clk), .rst(link_rst), .en(1'b1),
+                                  .d(link_event || (link_flag && !link_ack)), .q(link_flag));
+    always @(posedge link_clk)
+        if (link_event)
+            link_hold <= {link_uncorrectable ? 2'd2 : 2'd1, link_addr};
+
+    wire link_flag_hram, link_seen;
+    sync_level_tmr u_link_flag_sync (.clk(hram_clk), .rst(hram_rst), .d(link_flag), .q(link_flag_hram));
+    tmr_reg #(.W(1)) u_link_seen (.clk(hram_clk), .rst(hram_rst), .en(1'b1), .d(link_flag_hram), .q(link_seen));
+    sync_level_tmr u_link_ack_sync (.clk(link_clk), .rst(link_rst), .d(link_seen), .q(link_ack));
+    wire link_report = link_flag_hram && !link_seen;
+
+    // HyperRAM reports go first. A FIFO report waits one entry deep behind
+    // them and a later one of the same FIFO meanwhile is dropped.
+    reg         cap_wait, lfifo_wait;
+    reg  [5:0]  cap_wait_data;
+    reg  [10:0] lfifo_wait_data;
+    wire        cap_event = cap_corrected || cap_uncorrectable;
+    wire        send_link = !hram_err_valid && lfifo_wait;
+    wire        send_cap  = !hram_err_valid && !lfifo_wait && cap_wait;
+    wire        ram_reset;
+    tmr_vote3 u_ram_reset (.in(hram_rst), .out(ram_reset));
+
+    always @(posedge hram_clk or posedge ram_reset)
+        if (ram_reset) begin
+            cap_wait   <= 1'b0;
+            lfifo_wait <= 1'b0;
+        end else begin
+            cap_wait   <= cap_event || (cap_wait && !send_cap);
+            lfifo_wait <= link_report || (lfifo_wait && !send_link);
+        end
+
+    always @(posedge hram_clk) begin
+        if (cap_event && (!cap_wait || send_cap))
+            cap_wait_data <= {cap_uncorrectable ? 2'd2 : 2'd1, cap_err_addr};
+        if (link_report && (!lfifo_wait || send_link))
+            lfifo_wait_data <= link_hold;
+    end
+
+    wire        ram_err_valid = hram_err_valid || send_link || send_cap;
+    wire [7:0]  ram_err_id    = hram_err_valid ? 8'd136 : send_link ? 8'd128 : 8'd129;
+    wire [1:0]  ram_err_type  = hram_err_valid ? hram_err_type : send_link ? lfifo_wait_data[10:9]
+                                                                           : cap_wait_data[5:4];
+    wire [15:0] ram_err_addr  = hram_err_valid ? hram_err_addr : send_link ? {7'd0, lfifo_wait_data[8:0]}
+                                                                           : {12'd0, cap_wait_data[3:0]};
 
     // ------------------------------------------------------------------------
     // Counters and status
@@ -300,6 +374,7 @@ module ring #(
         .ram_err_valid (ram_err_valid),
         .ram_err_type  (ram_err_type),
         .ram_err_addr  (ram_err_addr),
+        .ram_err_id    (ram_err_id),
         .level         (level),
         .trained       (trained),
         .full          (full),
@@ -317,9 +392,8 @@ module ring #(
         .st_full       (st_full),
         .st_train_failed(st_train_failed),
         .err_valid     (err_valid),
+        .err_ram       (err_ram),
         .err_addr      (err_addr),
         .err_type      (err_type)
     );
-
-    assign err_ram = 8'd136;
 endmodule

@@ -16,7 +16,11 @@ module ring_capture (
     input  wire         rwds_fall,
 
     output wire         word_valid,
-    output wire [15:0]  word
+    output wire [15:0]  word,
+
+    output wire         err_corrected,
+    output wire         err_uncorrectable,
+    output wire [3:0]   err_addr
 );
     wire [2:0] cap_rst;
     rst_sync3 u_cap_rst (.clk(cap_clk), .arst(hram_rst), .rst(cap_rst));
@@ -63,6 +67,8 @@ module ring_capture (
         fifo_word <= push_word;
     end
 
+    wire fifo_up;
+
     /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(16), .AW(4)) u_fifo (
         .wclk           (cap_clk),
@@ -77,9 +83,16 @@ module ring_capture (
         .r_valid        (word_valid),
         .r_ready        (1'b1),
         .r_data         (word),
-        .r_corrected    (),
-        .r_uncorrectable(),
-        .r_up           ()
+        .r_corrected    (err_corrected),
+        .r_uncorrectable(err_uncorrectable),
+        .r_up           (fifo_up)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // Words leave in order from address 0 after every reset of the FIFO, so
+    // a count of them gives the address of a word with an error.
+    wire [3:0] read_addr;
+    tmr_reg #(.W(4)) u_read_addr (.clk(hram_clk), .rst(hram_rst), .en(1'b1),
+                                  .d(!fifo_up ? 4'd0 : word_valid ? read_addr + 4'd1 : read_addr), .q(read_addr));
+    assign err_addr = read_addr;
 endmodule

@@ -25,6 +25,7 @@ module ring_count (
     input  wire         ram_err_valid,
     input  wire [1:0]   ram_err_type,
     input  wire [15:0]  ram_err_addr,
+    input  wire [7:0]   ram_err_id,
 
     input  wire [18:0]  level,
     input  wire         trained,
@@ -44,6 +45,7 @@ module ring_count (
     output reg          st_full,
     output reg          st_train_failed,
     output reg          err_valid,
+    output reg  [7:0]   err_ram,
     output reg  [15:0]  err_addr,
     output reg  [1:0]   err_type
 );
@@ -175,10 +177,10 @@ module ring_count (
     tmr_reg #(.W(1)) u_err_req (.clk(clk), .rst(brst), .en(err_load), .d(~err_req), .q(err_req));
     sync_level_tmr u_err_ack_sync (.clk(clk), .rst(brst), .d(err_ack), .q(err_ack_sync));
 
-    reg [17:0] err_hold;
+    reg [25:0] err_hold;
     always @(posedge clk)
         if (err_load)
-            err_hold <= {ram_err_type, ram_err_addr};
+            err_hold <= {ram_err_id, ram_err_type, ram_err_addr};
 
     wire err_req_sync;
     wire err_copy = (err_req_sync != err_ack);
@@ -188,11 +190,12 @@ module ring_count (
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             err_valid <= 1'b0;
+            err_ram   <= 8'd0;
             err_type  <= 2'd0;
             err_addr  <= 16'd0;
         end else begin
             err_valid <= err_copy;
             if (err_copy)
-                {err_type, err_addr} <= err_hold;
+                {err_ram, err_type, err_addr} <= err_hold;
         end
 endmodule

@@ -32,6 +32,7 @@ module ring_ctrl #(
     input  wire         slot_ready,
     input  wire         slot_index,
     input  wire [4:0]   slot_units,
+    input  wire [7:0]   slot_words,
     input  wire         slot_head,
     input  wire [15:0]  slot_events,
     output wire         slot_release,
@@ -46,6 +47,7 @@ module ring_ctrl #(
     input  wire         rd_busy,
     input  wire         rd_commit,
     input  wire [4:0]   rd_commit_units,
+    input  wire [19:0]  rd_commit_less,
     input  wire         rd_flush,
     input  wire         link_up,
     input  wire [9:0]   link_level,
@@ -92,13 +94,15 @@ module ring_ctrl #(
     wire        x_busy, x_read, x_train;
     wire [1:0]  x_phase;
     wire [8:0]  t;
-    wire [7:0]  x_words, rx_count;
+    wire [7:0]  x_words, rx_left;
     wire [8:0]  t_stop;
     wire [21:0] x_addr;
     wire        x_pass;
     wire [3:0]  ser_j;
     wire [4:0]  ser_u;
     wire [4:0]  w_done, x_units;
+    wire [7:0]  done_words;
+    wire [8:0]  done_stop;
     wire [18:0] wr, rd, fetch, lvl, ahead;
     wire        last_write;
     wire [7:0]  step;
@@ -112,15 +116,16 @@ module ring_ctrl #(
     reg         x_busy_n, x_read_n, x_train_n;
     reg  [1:0]  x_phase_n;
     reg  [8:0]  t_n;
-    reg  [7:0]  x_words_n, rx_count_n;
+    reg  [7:0]  x_words_n, rx_left_n;
     reg  [8:0]  t_stop_n;
     reg  [21:0] x_addr_n;
     reg         x_pass_n;
     reg  [3:0]  ser_j_n;
     reg  [4:0]  ser_u_n;
     reg  [4:0]  w_done_n, x_units_n;
+    reg  [7:0]  done_words_n;
+    reg  [8:0]  done_stop_n;
     reg  [18:0] wr_n, rd_n, fetch_n, lvl_n, ahead_n;
-    reg         last_write_n;
     reg  [7:0]  step_n;
     reg  [6:0]  run_start_n, best_start_n;
     reg  [7:0]  run_len_n, best_len_n;
@@ -129,24 +134,29 @@ module ring_ctrl #(
 
     tmr_reg #(.W(3))  u_mode       (.clk(clk), .rst(rst), .en(1'b1), .d(mode_n),       .q(mode));
     tmr_reg #(.W(15)) u_wait_count (.clk(clk), .rst(rst), .en(1'b1), .d(wait_count_n), .q(wait_count));
-    tmr_reg #(.W(3))  u_x_flags    (.clk(clk), .rst(rst), .en(1'b1), .d({x_busy_n, x_read_n, x_train_n}), .q({x_busy, x_read, x_train}));
-    tmr_reg #(.W(2))  u_x_phase    (.clk(clk), .rst(rst), .en(1'b1), .d(x_phase_n),    .q(x_phase));
-    tmr_reg #(.W(9))  u_t          (.clk(clk), .rst(rst), .en(1'b1), .d(t_n),          .q(t));
-    tmr_reg #(.W(8))  u_x_words    (.clk(clk), .rst(rst), .en(1'b1), .d(x_words_n),    .q(x_words));
-    tmr_reg #(.W(9))  u_t_stop     (.clk(clk), .rst(rst), .en(1'b1), .d(t_stop_n),     .q(t_stop));
-    tmr_reg #(.W(8))  u_rx_count   (.clk(clk), .rst(rst), .en(1'b1), .d(rx_count_n),   .q(rx_count));
-    tmr_reg #(.W(22)) u_x_addr     (.clk(clk), .rst(rst), .en(1'b1), .d(x_addr_n),     .q(x_addr));
-    tmr_reg #(.W(1))  u_x_pass     (.clk(clk), .rst(rst), .en(1'b1), .d(x_pass_n),     .q(x_pass));
-    tmr_reg #(.W(4))  u_ser_j      (.clk(clk), .rst(rst), .en(1'b1), .d(ser_j_n),      .q(ser_j));
-    tmr_reg #(.W(5))  u_ser_u      (.clk(clk), .rst(rst), .en(1'b1), .d(ser_u_n),      .q(ser_u));
+    // registers loaded at a burst start, in the order of the start bundle
+    wire [75:0] burst_d;
+    tmr_reg #(.W(3))  u_x_flags    (.clk(clk), .rst(rst), .en(1'b1), .d(burst_d[75:73]), .q({x_busy, x_read, x_train}));
+    tmr_reg #(.W(2))  u_x_phase    (.clk(clk), .rst(rst), .en(1'b1), .d(burst_d[72:71]), .q(x_phase));
+    tmr_reg #(.W(9))  u_t          (.clk(clk), .rst(rst), .en(1'b1), .d(burst_d[70:62]), .q(t));
+    tmr_reg #(.W(8))  u_x_words    (.clk(clk), .rst(rst), .en(1'b1), .d(burst_d[61:54]), .q(x_words));
+    tmr_reg #(.W(9))  u_t_stop     (.clk(clk), .rst(rst), .en(1'b1), .d(burst_d[53:45]), .q(t_stop));
+    tmr_reg #(.W(8))  u_rx_left    (.clk(clk), .rst(rst), .en(1'b1), .d(burst_d[44:37]), .q(rx_left));
+    tmr_reg #(.W(22)) u_x_addr     (.clk(clk), .rst(rst), .en(1'b1), .d(burst_d[36:15]), .q(x_addr));
+    // x_pass is only read in training, so a run start leaves it alone
+    tmr_reg #(.W(1))  u_x_pass     (.clk(clk), .rst(rst), .en(1'b1), .d(x_pass_n),       .q(x_pass));
+    tmr_reg #(.W(4))  u_ser_j      (.clk(clk), .rst(rst), .en(1'b1), .d(burst_d[14:11]), .q(ser_j));
+    tmr_reg #(.W(5))  u_ser_u      (.clk(clk), .rst(rst), .en(1'b1), .d(burst_d[10:6]),  .q(ser_u));
     tmr_reg #(.W(5))  u_w_done     (.clk(clk), .rst(rst), .en(1'b1), .d(w_done_n),     .q(w_done));
-    tmr_reg #(.W(5))  u_x_units    (.clk(clk), .rst(rst), .en(1'b1), .d(x_units_n),    .q(x_units));
+    tmr_reg #(.W(17), .INIT({8'd0, 9'd0 - T_DATA[8:0]})) u_done_words (.clk(clk), .rst(rst), .en(1'b1),
+        .d({done_words_n, done_stop_n}), .q({done_words, done_stop}));
+    tmr_reg #(.W(5))  u_x_units    (.clk(clk), .rst(rst), .en(1'b1), .d(burst_d[5:1]),   .q(x_units));
     tmr_reg #(.W(19)) u_wr         (.clk(clk), .rst(rst), .en(1'b1), .d(wr_n),         .q(wr));
     tmr_reg #(.W(19)) u_rd         (.clk(clk), .rst(rst), .en(1'b1), .d(rd_n),         .q(rd));
     tmr_reg #(.W(19)) u_fetch      (.clk(clk), .rst(rst), .en(1'b1), .d(fetch_n),      .q(fetch));
     tmr_reg #(.W(19)) u_lvl        (.clk(clk), .rst(rst), .en(1'b1), .d(lvl_n),        .q(lvl));
     tmr_reg #(.W(19)) u_ahead      (.clk(clk), .rst(rst), .en(1'b1), .d(ahead_n),      .q(ahead));
-    tmr_reg #(.W(1))  u_last_write (.clk(clk), .rst(rst), .en(1'b1), .d(last_write_n), .q(last_write));
+    tmr_reg #(.W(1))  u_last_write (.clk(clk), .rst(rst), .en(1'b1), .d(burst_d[0]),     .q(last_write));
     tmr_reg #(.W(8))  u_step       (.clk(clk), .rst(rst), .en(1'b1), .d(step_n),       .q(step));
     tmr_reg #(.W(7))  u_run_start  (.clk(clk), .rst(rst), .en(1'b1), .d(run_start_n),  .q(run_start));
     tmr_reg #(.W(8))  u_run_len    (.clk(clk), .rst(rst), .en(1'b1), .d(run_len_n),    .q(run_len));
@@ -186,7 +196,12 @@ module ring_ctrl #(
 
     // cycles since the data phase ended: a write commits at 1 and ends at 4
     wire [2:0] tail;
-    wire       at_stop = x_busy && x_phase == X_BUS && t == t_stop;
+    // t counts up by one through the bus phase, so the stop is seen a cycle
+    // early. A start clears t and a stop is never at t = 0, so no stale flag
+    // survives into the next burst.
+    wire       at_stop;
+    tmr_reg #(.W(1)) u_at_stop (.clk(clk), .rst(rst), .en(1'b1),
+        .d(x_busy && x_phase == X_BUS && t + 9'd1 == t_stop), .q(at_stop));
     tmr_reg #(.W(3)) u_tail (.clk(clk), .rst(rst), .en(1'b1),
         .d(!x_busy ? 3'd0 : at_stop ? 3'd1 : (tail == 3'd0 || tail == 3'd7) ? tail : tail + 3'd1), .q(tail));
     wire         take = x_busy && !x_read && (x_phase == X_BUS) && in_data;
@@ -226,9 +241,37 @@ module ring_ctrl #(
     // units of the ring and keeps slot_units out of the room test.
     localparam [18:0] NEAR_END = UNITS - 19'd16;
 
+    // Bus words and stop times of a burst to the ring end, or of a short read,
+    // come from tables on five pointer bits, so no multiply follows a carry.
+    function [7:0] end_words;
+        input [4:0] position;
+        reg   [4:0] left;
+        integer     k;
+        begin
+            end_words = 8'd0;
+            for (k = 0; k < 32; k = k + 1)
+                if (position == k[4:0]) begin
+                    left      = UNITS[4:0] - k[4:0];
+                    end_words = {left, 3'd0} + {3'd0, left};
+                end
+        end
+    endfunction
+
+    function [7:0] unit_words;
+        input [4:0] count;
+        integer k;
+        begin
+            unit_words = 8'd0;
+            for (k = 0; k < 32; k = k + 1)
+                if (count == k[4:0])
+                    unit_words = {k[4:0], 3'd0} + {3'd0, k[4:0]};
+        end
+    endfunction
+
     // stage 1: pointer arithmetic
     wire        room, near_w, near_r, avail_any, avail_16, level_ok;
     wire [4:0]  end_w, end_r, avail_low;
+    wire [7:0]  end_w_words, end_r_words, avail_words;
     wire [21:0] wr_word, fetch_word;
     wire [18:0] avail_all = lvl - ahead;
 
@@ -239,55 +282,93 @@ module ring_ctrl #(
     tmr_reg #(.W(15)) u_plan_ends (.clk(clk), .rst(rst), .en(1'b1),
         .d({UNITS[4:0] - wr[4:0], UNITS[4:0] - fetch[4:0], avail_all[4:0]}),
         .q({end_w, end_r, avail_low}));
+    tmr_reg #(.W(24)) u_plan_end_words (.clk(clk), .rst(rst), .en(1'b1),
+        .d({end_words(wr[4:0]), end_words(fetch[4:0]), unit_words(avail_all[4:0])}),
+        .q({end_w_words, end_r_words, avail_words}));
     tmr_reg #(.W(44)) u_plan_words (.clk(clk), .rst(rst), .en(1'b1),
         .d({{wr, 3'd0} + {3'd0, wr}, {fetch, 3'd0} + {3'd0, fetch}}),
         .q({wr_word, fetch_word}));
 
     // stage 2: burst lengths
+    // The rest of a packet split at the ring end is its length less the
+    // words already written, and its stop time is taken against the words
+    // written less T_DATA, which is kept beside w_done.
     wire       w_go, w_cont, r_go, r_wrap;
     wire [4:0] w_count, r_count;
     wire [7:0] w_words, r_words;
     wire [8:0] w_stop, r_stop;
 
+    wire       w_split  = (w_done == 5'd0) && near_w && (end_w < slot_units);
     wire [4:0] w_left   = slot_units - w_done;
-    wire [4:0] w_next   = (w_done == 5'd0 && near_w && end_w < slot_units) ? end_w : w_left;
-    wire [4:0] r_avail  = avail_16 ? 5'd16 : avail_low;
-    wire [4:0] r_next   = (near_r && end_r < r_avail) ? end_r : r_avail;
+    wire [7:0] w_left_words = slot_words - done_words;
+    wire [8:0] w_left_stop  = {1'b0, slot_words} - done_stop;
+    wire       r_short  = near_r && (avail_16 ? (end_r < 5'd16) : (end_r < avail_low));
+    wire       r_to_end = near_r && (avail_16 ? (end_r <= 5'd16) : (end_r <= avail_low));
+
+    wire [4:0] w_next       = w_split ? end_w : w_left;
+    wire [7:0] w_next_words = w_split ? end_w_words : w_left_words;
+    wire [8:0] end_w_stop   = {1'b0, end_w_words} + T_DATA[8:0];
+    wire [8:0] end_r_stop   = {1'b0, end_r_words} + T_DATA[8:0];
+    wire [8:0] avail_stop   = {1'b0, avail_words} + T_DATA[8:0];
+    wire [8:0] w_next_stop  = w_split ? end_w_stop : w_left_stop;
+    wire [4:0] r_next       = r_short ? end_r : avail_16 ? 5'd16 : avail_low;
+    wire [7:0] r_next_words = r_short ? end_r_words : avail_16 ? 8'd144 : avail_words;
+    wire [8:0] r_next_stop  = r_short ? end_r_stop : avail_16 ? 9'd144 + T_DATA[8:0] : avail_stop;
 
     tmr_reg #(.W(4)) u_plan_go (.clk(clk), .rst(rst), .en(1'b1),
-        .d({slot_ready && (w_done != 5'd0 || room), w_done != 5'd0, avail_any && level_ok,
-            near_r && r_next == end_r}),
+        .d({slot_ready && (w_done != 5'd0 || room), w_done != 5'd0, avail_any && level_ok, r_to_end}),
         .q({w_go, w_cont, r_go, r_wrap}));
-    wire [7:0] w_next_words = {w_next, 3'd0} + {3'd0, w_next};
-    wire [7:0] r_next_words = {r_next, 3'd0} + {3'd0, r_next};
     tmr_reg #(.W(44)) u_plan_counts (.clk(clk), .rst(rst), .en(1'b1),
-        .d({w_next, w_next_words, {1'b0, w_next_words} + T_DATA[8:0],
-            r_next, r_next_words, {1'b0, r_next_words} + T_DATA[8:0]}),
+        .d({w_next, w_next_words, w_next_stop,
+            r_next, r_next_words, r_next_stop}),
         .q({w_count, w_words, w_stop, r_count, r_words, r_stop}));
 
-    wire [1:0] calm;
-    tmr_reg #(.W(2)) u_calm (.clk(clk), .rst(rst), .en(1'b1), .d({calm[0], !rd_flush}), .q(calm));
+    // calm is set when neither of the last two cycles saw a read flush
+    wire calm_1, calm;
+    tmr_reg #(.W(2)) u_calm (.clk(clk), .rst(rst), .en(1'b1), .d({calm_1 && !rd_flush, !rd_flush}), .q({calm, calm_1}));
 
     // The rewind at a link reset acts on the registered up flag, and a read
     // starts only while both the flag and the FIFO are up.
     wire link_seen;
     tmr_reg #(.W(1)) u_link_seen (.clk(clk), .rst(rst), .en(1'b1), .d(link_up), .q(link_seen));
 
-    wire write_ok = w_go && (calm == 2'b11);
 
-    wire read_ok  = r_go && (calm == 2'b11) && link_up && link_seen && !rd_busy;
-
-    // A sum past the ring end wraps. Both candidates are formed at once, so
-    // only one carry chain lies in the path.
+    // A sum past the ring end wraps. Both candidates are formed at once from
+    // the step and the step less the ring size, so only one carry chain lies
+    // in the path.
     function [18:0] wrap_add;
         input [18:0] a;
         input [4:0]  b;
+        input [19:0] b_less;
         reg   [18:0] s;
         reg   [19:0] w;
         begin
             s = a + {14'd0, b};
-            w = {1'b0, a} + ({15'd0, b} - {1'b0, UNITS});
+            w = {1'b0, a} + b_less;
             wrap_add = w[19] ? s : w[18:0];
+        end
+    endfunction
+
+    // The drain slot's length is steady from its ready flag to its commit,
+    // many cycles later, so its difference to the ring size can lag a cycle.
+    wire [19:0] slot_less;
+    tmr_reg #(.W(20)) u_slot_less (.clk(clk), .rst(rst), .en(1'b1),
+        .d({15'd0, slot_units} - {1'b0, UNITS}), .q(slot_less));
+
+    // A count that gains one step and loses another in the same cycle is
+    // summed through a carry-save stage, so only one carry chain follows.
+    function [18:0] add_sub;
+        input [18:0] a;
+        input [4:0]  plus;
+        input [4:0]  minus;
+        reg   [18:0] b, c, s;
+        reg   [17:0] carry;
+        begin
+            b = {14'd0, plus};
+            c = ~{14'd0, minus};
+            s = a ^ b ^ c;
+            carry = (a[17:0] & b[17:0]) | (a[17:0] & c[17:0]) | (b[17:0] & c[17:0]);
+            add_sub = s + {carry, 1'b1};
         end
     endfunction
 
@@ -298,8 +379,8 @@ module ring_ctrl #(
     // The counters and results they test hold still for many cycles around
     // each use, or step by exactly one, so every flag equals the compare it
     // stands for.
-    wire       x_end, w_end_now, wait_31, wait_init, step_last, best_short, w_last;
-    reg        read_started;
+    wire       x_end, w_end_now, wait_31, wait_init, step_last, best_short, w_last_now;
+    wire       read_started;
     wire       run_longer, read_started_q;
     wire [7:0] run_len_up;
     wire [6:0] step_pos, move_to;
@@ -314,11 +395,18 @@ module ring_ctrl #(
             wait_count == INIT_CYCLES[14:0] - 15'd1,
             step + 8'd1 == {STEPS[6:0], 1'b0},
             best_len < MIN_WINDOW[7:0],
-            w_done + x_units == slot_units,
+            at_stop && !x_read && !x_train && (w_done + x_units == slot_units),
             ((run_len == STEPS[7:0]) ? run_len : run_len + 8'd1) > best_len,
             read_started}),
-        .q({x_end, w_end_now, wait_31, wait_init, step_last, best_short, w_last,
+        .q({x_end, w_end_now, wait_31, wait_init, step_last, best_short, w_last_now,
             run_longer, read_started_q}));
+
+    // The read window test holds from T_WINDOW to the end of the burst and is
+    // only read outside the drain, where t never restarts. A training burst
+    // can start in the cycle that ends the last one, hence the x_end term.
+    wire       in_window;
+    tmr_reg #(.W(1)) u_in_window (.clk(clk), .rst(rst), .en(1'b1),
+        .d(x_busy && !x_end && t + 9'd1 >= T_WINDOW[8:0]), .q(in_window));
     tmr_reg #(.W(22)) u_ahead_values (.clk(clk), .rst(rst), .en(1'b1),
         .d({(run_len == STEPS[7:0]) ? run_len : run_len + 8'd1,
             (step >= STEPS[7:0]) ? step[6:0] - STEPS[6:0] : step[6:0],
@@ -336,11 +424,10 @@ module ring_ctrl #(
     reg [7:0]  start_words;
     reg [8:0]  start_stop;
     reg [21:0] start_addr;
-    reg        x_done, w_end;
-    reg [5:0]  ahead_step, lvl_step;
+    reg        x_done;
     reg        rx_take, rx_fill;
     reg        commit_write, release_slot, step_pulse_high;
-    wire       rx_match = (cap_word == pattern(rx_count[2:0]));
+    wire       rx_match = (cap_word == pattern(TRAIN_WORDS[2:0] - rx_left[2:0]));
 
     always @* begin
         mode_n        = mode;
@@ -352,19 +439,20 @@ module ring_ctrl #(
         t_n           = t;
         x_words_n     = x_words;
         t_stop_n      = t_stop;
-        rx_count_n    = rx_count;
+        rx_left_n     = rx_left;
         x_addr_n      = x_addr;
         x_pass_n      = x_pass;
         ser_j_n       = ser_j;
         ser_u_n       = ser_u;
         w_done_n      = w_done;
+        done_words_n  = done_words;
+        done_stop_n   = done_stop;
         x_units_n     = x_units;
         wr_n          = wr;
         rd_n          = rd;
         fetch_n       = fetch;
         lvl_n         = lvl;
         ahead_n       = ahead;
-        last_write_n  = last_write;
         step_n        = step;
         run_start_n   = run_start;
         run_len_n     = run_len;
@@ -381,14 +469,14 @@ module ring_ctrl #(
         start_words   = 8'd0;
         start_stop    = TRAIN_STOP;
         start_addr    = TRAIN_ADDR;
-        x_done        = 1'b0;
-        w_end         = 1'b0;
+        // x_end is only ever set for the last cycle of a write's bus phase
+        // or of a read's drain, so it ends the burst as it stands.
+        x_done        = x_end;
         rx_take       = 1'b0;
         rx_fill       = 1'b0;
         commit_write  = 1'b0;
         release_slot  = 1'b0;
         step_pulse_high = 1'b0;
-        read_started  = 1'b0;
 
         // transaction sequencer
         if (x_busy) begin
@@ -398,41 +486,34 @@ module ring_ctrl #(
             if (prefetch1)
                 ser_u_n = ser_u + 5'd1;
 
-            if (x_read && cap_valid && x_phase != X_DRAIN && rx_count != x_words && t >= T_WINDOW[8:0])
+            if (x_read && cap_valid && x_phase != X_DRAIN && rx_left != 8'd0 && in_window)
                 rx_take = 1'b1;
 
             case (x_phase)
                 X_BUS: begin
-                    if (x_read) begin
-                        if (at_stop)
-                            x_phase_n = X_RX;
-                    end else begin
-                        w_end  = w_end_now;
-                        x_done = x_end;
-                    end
+                    if (x_read && at_stop)
+                        x_phase_n = X_RX;
                 end
                 X_RX: begin
-                    if (rx_count == x_words || (rx_take && rx_count + 8'd1 == x_words)) begin
+                    if (rx_left == 8'd0 || (rx_take && rx_left == 8'd1)) begin
                         x_phase_n = X_DRAIN;
                         t_n       = 9'd0;
-                    end else if (t == t_stop + 9'd64) begin
+                    end else if (t == {t_stop[8:6] + 3'd1, t_stop[5:0]}) begin
                         x_phase_n = X_FILL;
                     end
                 end
                 X_FILL: begin
                     rx_fill = !rx_take;
-                    if (rx_count + 8'd1 == x_words) begin
+                    if (rx_left == 8'd1) begin
                         x_phase_n = X_DRAIN;
                         t_n       = 9'd0;
                     end
                 end
-                default: begin
-                    x_done = x_end;
-                end
+                default: ;
             endcase
 
             if (rx_take || rx_fill) begin
-                rx_count_n = rx_count + 8'd1;
+                rx_left_n = rx_left - 8'd1;
                 if (rx_fill || (x_train && !rx_match))
                     x_pass_n = 1'b0;
             end
@@ -520,39 +601,22 @@ module ring_ctrl #(
                     is_trained_n    = 1'b1;
                 end
             end
-            M_RUN: begin
-                if (!x_busy) begin
-                    if (write_ok && (!read_ok || !last_write)) begin
-                        start        = 1'b1;
-                        start_units  = w_count;
-                        start_words  = w_words;
-                        start_stop   = w_stop;
-                        start_addr   = w_cont ? 22'd0 : wr_word;
-                        last_write_n = 1'b1;
-                    end else if (read_ok) begin
-                        start        = 1'b1;
-                        start_read   = 1'b1;
-                        start_units  = r_count;
-                        start_words  = r_words;
-                        start_stop   = r_stop;
-                        start_addr   = fetch_word;
-                        last_write_n = 1'b0;
-                        read_started = 1'b1;
-                    end
-                end
-            end
             default: ;
         endcase
 
         // write completion
-        if (w_end) begin
-            if (w_last) begin
-                commit_write = 1'b1;
-                release_slot = 1'b1;
-                w_done_n     = 5'd0;
-            end else begin
-                w_done_n = w_done + x_units;
-            end
+        // w_end_now and w_last_now are only ever set inside a write burst's
+        // bus phase, so they need no further qualification here.
+        if (w_last_now) begin
+            commit_write = 1'b1;
+            release_slot = 1'b1;
+            w_done_n     = 5'd0;
+            done_words_n = 8'd0;
+            done_stop_n  = 9'd0 - T_DATA[8:0];
+        end else if (w_end_now) begin
+            w_done_n     = w_done + x_units;
+            done_words_n = done_words + x_words;
+            done_stop_n  = done_stop + {1'b0, x_words};
         end
 
         if (start) begin
@@ -565,18 +629,15 @@ module ring_ctrl #(
             t_stop_n   = start_stop;
             x_units_n  = start_units;
             x_addr_n   = start_addr;
-            rx_count_n = 8'd0;
+            rx_left_n  = start_words;
             x_pass_n   = 1'b1;
             ser_j_n    = 4'd0;
             ser_u_n    = w_done;
         end
 
-        // pointers, with each count's steps summed before the carry chain
-        ahead_step = (read_started_q ? {1'b0, x_units} : 6'd0)
-                   - (rd_commit ? {1'b0, rd_commit_units} : 6'd0);
-        lvl_step   = (commit_write ? {1'b0, slot_units} : 6'd0)
-                   - ((rd_commit && !rd_flush) ? {1'b0, rd_commit_units} : 6'd0);
-        lvl_n      = (rd_flush ? 19'd0 : lvl) + {{13{lvl_step[5]}}, lvl_step};
+        // pointers
+        lvl_n = add_sub(rd_flush ? 19'd0 : lvl, commit_write ? slot_units : 5'd0,
+                        (rd_commit && !rd_flush) ? rd_commit_units : 5'd0);
 
         if (read_started_q)
             fetch_n = fetch_after;
@@ -588,13 +649,42 @@ module ring_ctrl #(
             fetch_n = rd;
             ahead_n = 19'd0;
         end else begin
-            ahead_n = ahead + {{13{ahead_step[5]}}, ahead_step};
+            ahead_n = add_sub(ahead, read_started_q ? x_units : 5'd0, rd_commit ? rd_commit_units : 5'd0);
             if (rd_commit)
-                rd_n = wrap_add(rd, rd_commit_units);
+                rd_n = wrap_add(rd, rd_commit_units, rd_commit_less);
         end
         if (commit_write)
-            wr_n = wrap_add(wr, slot_units);
+            wr_n = wrap_add(wr, slot_units, slot_less);
     end
+
+    // ------------------------------------------------------------------------
+    // Burst start
+    // ------------------------------------------------------------------------
+    // The link FIFO's up flag and the unpacker's busy flag settle late, so
+    // the start is worked out for both of their values and they only select
+    // at the end. With both clear a read may start, and a write goes first
+    // unless the last burst was a write and a read is waiting.
+    wire run_idle = (mode == M_RUN) && !x_busy;
+    wire write_ok = w_go && calm;
+    wire read_pre = r_go && calm && link_seen;
+    (* keep *) wire late_ok = link_up && !rd_busy;
+    wire write_a  = run_idle && write_ok && (!last_write || !read_pre);
+    wire read_a   = run_idle && read_pre && !(write_ok && !last_write);
+    wire write_b  = run_idle && write_ok;
+
+    wire [75:0] hold_d  = {x_busy_n, x_read_n, x_train_n, x_phase_n, t_n, x_words_n, t_stop_n,
+                           rx_left_n, x_addr_n, ser_j_n, ser_u_n, x_units_n, last_write};
+    wire [75:0] write_d = {3'b100, X_BUS, 9'd0, w_words, w_stop, w_words, w_cont ? 22'd0 : wr_word,
+                           4'd0, w_done, w_count, 1'b1};
+    wire [75:0] read_d  = {3'b110, X_BUS, 9'd0, r_words, r_stop, r_words, fetch_word,
+                           4'd0, w_done, r_count, 1'b0};
+
+    // The keep attributes stop synthesis from folding the late flags back
+    // into the start logic, so they stay one LUT from each register.
+    (* keep *) wire [75:0] burst_if_ok  = write_a ? write_d : read_a ? read_d : hold_d;
+    (* keep *) wire [75:0] burst_if_not = write_b ? write_d : hold_d;
+    assign burst_d      = late_ok ? burst_if_ok : burst_if_not;
+    assign read_started = late_ok && read_a;
 
     // ------------------------------------------------------------------------
     // Pin registers
@@ -630,7 +720,7 @@ module ring_ctrl #(
     // Outputs
     // ------------------------------------------------------------------------
     assign cap_window = x_busy && x_read && (x_phase == X_BUS || x_phase == X_RX)
-                        && t >= T_WINDOW[8:0] && !reset;
+                        && in_window && !reset;
 
     assign cap_words = x_words;
 

@@ -24,6 +24,7 @@ module ring_input (
     output wire         slot_ready,
     output wire         slot_index,
     output wire [4:0]   slot_units,
+    output wire [7:0]   slot_words,
     output wire         slot_head,
     output wire [15:0]  slot_events,
     input  wire         slot_release,
@@ -53,7 +54,7 @@ module ring_input (
     wire [15:0] cur_events;
     wire        fill_slot, drain_slot;
     wire [1:0]  slot_full;
-    wire [21:0] meta0, meta1;
+    wire [29:0] meta0, meta1;
 
     reg  [1:0]  state_n;
     reg         cur_n, rr_n;
@@ -74,18 +75,27 @@ module ring_input (
     tmr_reg #(.W(1))  u_drain_slot (.clk(clk), .rst(rst), .en(slot_release), .d(~drain_slot), .q(drain_slot));
     tmr_reg #(.W(2))  u_slot_full  (.clk(clk), .rst(rst), .en(1'b1), .d(slot_full_n),  .q(slot_full));
 
-    // slot metadata: units, head, events
-    wire [21:0] meta_d = {half_idx_n[5:1], cur, cur_events};
-    tmr_reg #(.W(22)) u_meta0 (.clk(clk), .rst(rst), .en(meta_we && !fill_slot), .d(meta_d), .q(meta0));
-    tmr_reg #(.W(22)) u_meta1 (.clk(clk), .rst(rst), .en(meta_we &&  fill_slot), .d(meta_d), .q(meta1));
+    // slot metadata: bus words, units, head, events
+    wire [29:0] meta_d = {{half_idx[5:1], 3'd0} + {3'd0, half_idx[5:1]}, half_idx[5:1], cur, cur_events};
+    tmr_reg #(.W(30)) u_meta0 (.clk(clk), .rst(rst), .en(meta_we && !fill_slot), .d(meta_d), .q(meta0));
+    tmr_reg #(.W(30)) u_meta1 (.clk(clk), .rst(rst), .en(meta_we &&  fill_slot), .d(meta_d), .q(meta1));
+
+    // The drain slot's flag, metadata and length in bus words are held in
+    // registers of their own, loaded with the values the slot will have in
+    // the next cycle. The burst plan then reads them without the slot mux,
+    // and a new slot's length always arrives with its ready flag.
+    wire        drain_next = slot_release ? ~drain_slot : drain_slot;
+    wire [29:0] meta0_next = (meta_we && !fill_slot) ? meta_d : meta0;
+    wire [29:0] meta1_next = (meta_we &&  fill_slot) ? meta_d : meta1;
+    wire [29:0] drain_meta;
+    wire        drain_full;
+    tmr_reg #(.W(31)) u_drain (.clk(clk), .rst(rst), .en(1'b1),
+        .d({slot_full_n[drain_next], drain_next ? meta1_next : meta0_next}),
+        .q({drain_full, drain_meta}));
 
     // ------------------------------------------------------------------------
-    // Byte accumulator
+    // Word select
     // ------------------------------------------------------------------------
-    // acc holds up to 14 bytes, oldest byte in 111:104
-    reg  [111:0] acc;
-    reg  [111:0] acc_d;
-
     wire        sel_valid = cur ? b_valid : a_valid;
     wire [60:0] sel_data  = cur ? b_data  : a_data;
     wire        sel_up    = cur ? b_up    : a_up;
@@ -105,9 +115,6 @@ module ring_input (
     reg         emit_zero;
     reg         accept, discard;
     reg  [3:0]  base_n;
-    reg  [111:0] shifted;
-    reg  [111:0] incoming;
-    reg  [111:0] keep;
     reg  [55:0] masked;
     integer     i;
 
@@ -217,41 +224,74 @@ module ring_input (
         if (accept)
             cur_events_n = word[23:8];
 
-        shifted = (emit && !restart) ? {acc[47:0], 64'd0} : (restart ? 112'd0 : acc);
         for (i = 0; i < 7; i = i + 1)
             masked[55 - 8*i -: 8] = (i <= word[58:56]) ? word[55 - 8*i -: 8] : 8'd0;
-        incoming = {masked, 56'd0} >> {base_n, 3'd0};
-        keep     = ~({112{1'b1}} >> {base_n, 3'd0});
-        acc_d    = append ? ((shifted & keep) | incoming) : shifted;
         if (append)
             acc_n_n = base_n + {1'b0, word[58:56]} + 4'd1;
         else if (!(discard && !restart))
             acc_n_n = base_n;
     end
 
+    // ------------------------------------------------------------------------
+    // Byte accumulator
+    // ------------------------------------------------------------------------
+    // The byte counts above decide everything. The bytes follow one cycle
+    // later, so the shifter is steered by a registered count and the staging
+    // write lags the count by one cycle, which the controller never sees
+    // because a slot is read no earlier than two cycles after it is ready.
+    reg          pack_emit, pack_zero, pack_restart, pack_append;
+    reg  [5:0]   pack_addr;
+    reg  [3:0]   pack_base;
+    reg  [55:0]  pack_bytes;
+
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            pack_emit    <= 1'b0;
+            pack_zero    <= 1'b0;
+            pack_restart <= 1'b0;
+            pack_append  <= 1'b0;
+        end else begin
+            pack_emit    <= emit;
+            pack_zero    <= emit_zero;
+            pack_restart <= restart;
+            pack_append  <= append;
+        end
+
+    always @(posedge clk) begin
+        pack_addr  <= {fill_slot, half_idx[4:0]};
+        pack_base  <= base_n;
+        pack_bytes <= masked;
+    end
+
+    // acc holds up to 14 bytes, oldest byte in 111:104
+    reg  [111:0] acc;
+    wire [111:0] shifted  = pack_restart ? 112'd0 : pack_emit ? {acc[47:0], 64'd0} : acc;
+    wire [111:0] incoming = {pack_bytes, 56'd0} >> {pack_base, 3'd0};
+    wire [111:0] keep     = ~({112{1'b1}} >> {pack_base, 3'd0});
+
     always @(posedge clk)
-        acc <= acc_d;
+        acc <= pack_append ? ((shifted & keep) | incoming) : shifted;
 
     // ------------------------------------------------------------------------
     // Staging write
     // ------------------------------------------------------------------------
-    wire [63:0] half = emit_zero ? 64'd0 : acc[111:48];
+    wire [63:0] half = pack_zero ? 64'd0 : acc[111:48];
     wire [71:0] codeword;
     secded_enc #(.K(64)) u_enc (.data(half), .word(codeword));
 
-    assign stage_we    = emit && !reset;
-    assign stage_waddr = {fill_slot, half_idx[4:0]};
+    assign stage_we    = pack_emit && !reset;
+    assign stage_waddr = pack_addr;
     assign stage_wdata = codeword;
 
     // ------------------------------------------------------------------------
     // Outputs
     // ------------------------------------------------------------------------
-    wire [21:0] meta = drain_slot ? meta1 : meta0;
-    assign slot_ready  = slot_full[drain_slot] && !reset;
+    assign slot_ready  = drain_full && !reset;
     assign slot_index  = drain_slot;
-    assign slot_units  = meta[21:17];
-    assign slot_head   = meta[16];
-    assign slot_events = meta[15:0];
+    assign slot_units  = drain_meta[21:17];
+    assign slot_words  = drain_meta[29:22];
+    assign slot_head   = drain_meta[16];
+    assign slot_events = drain_meta[15:0];
 
     assign a_ready = pop && !pop_head && !reset;
     assign b_ready = pop &&  pop_head && !reset;

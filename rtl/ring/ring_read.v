@@ -3,7 +3,9 @@
 // Ring unit decode and packet output to link
 // ============================================================================
 
-module ring_read (
+module ring_read #(
+    parameter RING_UNITS = 466033
+) (
     input  wire         clk,
     input  wire [2:0]   rst,
 
@@ -21,6 +23,7 @@ module ring_read (
 
     output wire         commit,
     output wire [4:0]   commit_units,
+    output wire [19:0]  commit_less,
     output wire         push_head,
     output wire [15:0]  push_events,
     output wire         flush,
@@ -151,10 +154,12 @@ module ring_read (
 
     // The end of a packet and a framing flush reach the controller and the
     // counters one cycle after the unpacker acts, so neither feeds a pointer
-    // add in the cycle it is decided. Both keep their order.
-    wire [21:0] commit_info;
+    // add in the cycle it is decided. Both keep their order. The packet's
+    // units less the ring size go with it, for the controller's wrapped add.
+    wire [41:0] commit_info;
     tmr_reg #(.W(2))  u_report (.clk(clk), .rst(rst), .en(1'b1), .d({emit_end, do_flush}), .q({commit_q, flush_q}));
-    tmr_reg #(.W(22)) u_commit_info (.clk(clk), .rst(rst), .en(1'b1), .d({pkt_units, pkt_head, pkt_events}), .q(commit_info));
+    tmr_reg #(.W(42)) u_commit_info (.clk(clk), .rst(rst), .en(1'b1),
+        .d({{15'd0, pkt_units} - RING_UNITS[19:0], pkt_units, pkt_head, pkt_events}), .q(commit_info));
 
     wire [3:0] body_bytes = rem_ge8 ? 4'd8 : remaining[3:0];
     wire [3:0] body_fill  = acc_n + body_bytes;
@@ -323,6 +328,7 @@ module ring_read (
     assign link_valid   = push && !reset;
     assign link_data    = push_data;
     assign commit       = commit_q && !reset;
+    assign commit_less  = commit_info[41:22];
     assign commit_units = commit_info[21:17];
     assign push_head    = commit_info[16];
     assign push_events  = commit_info[15:0];

@@ -215,27 +215,216 @@ burst of a packet could be planned with the previous slot's length, and
 the smoke case with a double error at read 1600 failed because the
 shifted bursts put the error into packet data instead of a header.
 
-## 4. What is still open
+## 4. Second pass (runs 7R to 14)
 
-hram_clk reaches 95 to 98 MHz out of context (runs 7 and 7F), short of
-133 MHz and of the real 100 MHz clock. The paths left are of three kinds,
-each about 10.2 to 10.5 ns:
+These runs use the same flow and options as section 3, from snapshots of
+the source taken before each run, and each was also placed with seeds 2
+and 3 where the table gives three figures. Runs 7R to 11 were built with
+the shared FIFO before its read decode was split, and runs 7N and 12 to
+14 with the split FIFO, so run 7N is the reference for the final source.
+The hram_clk column lists seed 1, 2 and 3, and the other clocks are those
+of seed 1. COMB and FF are the
+packed TRELLIS_COMB and TRELLIS_FF counts, and every run has 4 DP16KD.
 
-1. The intake packer (ring_input): head select, word pick and the byte
-   shifter of its accumulator in one cycle (run 7). It needs the same
-   treatment as the read unpacker, which has not been done.
-2. The burst plan's second stage: slot length, ring-end choice and the
-   nine-words multiply (run 7F). A third stage needs the slot length and
-   the ready flag to move together, which the withdrawn attempt missed.
-3. The controller's pointer adds after a write commit, two carry chains
-   in series.
+| Run | Change                                          | hram_clk (seeds 1/2/3)       | link_clk   | cap_clk    | core_clk   | COMB  | FF    |
+|-----|-------------------------------------------------|------------------------------|------------|------------|------------|-------|-------|
+| 7R  | run 7F source, placed again                     | 108.93 / 97.44 / 103.15 MHz  | 137.49 MHz | 155.57 MHz | 236.52 MHz | 6,651 | 5,685 |
+| 7N  | run 7F source on the split FIFO                 | 103.22 / 96.31 / 86.67 MHz   | 149.84 MHz | 185.22 MHz | 239.35 MHz | 6,737 | 5,782 |
+| 8   | intake split, plan from tables, drain registers | 105.92 MHz                   | 145.31 MHz | 159.85 MHz | 242.95 MHz | 6,775 | 5,971 |
+| 9   | slot words stored, commit flag, carry-save      | 107.98 / 114.55 / 102.18 MHz | 131.39 MHz | 167.73 MHz | 200.16 MHz | 6,817 | 6,019 |
+| 10  | start for both late flags, wrap difference      | 104.18 / 102.81 MHz          | 142.61 MHz | 175.16 MHz | 185.46 MHz | 6,879 | 6,097 |
+| 11  | start halves kept apart, x_done from x_end      | 109.03 / 102.57 MHz          | 126.61 MHz | 155.01 MHz | 242.37 MHz | 7,030 | 6,097 |
+| 12  | read count down, stop and window a cycle ahead  | 110.45 / 108.34 MHz          | 134.46 MHz | 171.59 MHz | 208.59 MHz | 7,062 | 6,200 |
+| 13  | x_pass out of the start bundle (final)          | 119.03 / 117.48 / 112.37 MHz | 131.84 MHz | 178.09 MHz | 206.44 MHz | 7,071 | 6,200 |
+| 14  | start selected after the hold value (withdrawn) | 109.09 / - / 98.61 MHz       | 133.48 MHz | 159.03 MHz | 214.96 MHz | 6,843 | 6,200 |
 
-The read unpacker (ring_read) no longer appears among the worst paths.
-link_clk moves between 121 and 152 MHz with placement on a path inside the
-shared FIFO (SEC-DED decode of the read word), which needs a register in
-that FIFO.
+Run 7R shows the size of the placement noise. The run 7F source gives
+95.01 MHz in section 3 and 108.93 MHz here on the same seed, where only
+the file paths recorded in the netlist differ, and 97.44 and 103.15 MHz
+on seeds 2 and 3. A change is therefore judged on more than one seed.
 
-## 5. Where the LUTs go
+    7N: from u_input.u_drain_slot to u_ctrl.u_plan_counts (9.69 ns), the path of run 7F
+    7N seed 2: from u_ctrl.u_x_phase to u_ctrl.u_ser_u (10.38 ns)
+
+### Run 8
+
+The intake packer now decides from its byte counts alone. The popped word,
+its byte mask, the emit and restart flags and the shift count are
+registered, and the 112-bit accumulator and the staging write follow one
+cycle later, steered by the registered count. The staging write still
+lands at least two cycles before the controller can read the slot. The
+drain slot's ready flag, length and metadata are held in registers of
+their own, loaded with the values that the slot will have in the next
+cycle, so a new slot's length always arrives with its ready flag and the
+plan reads no slot mux. The plan's second stage takes the bus words and
+stop times of the three read candidates and of a burst to the ring end
+from registered tables on five pointer bits, and the rest of a split
+packet from the slot's stored word count less a running count of words
+written, so no multiply follows a carry chain.
+
+    ERROR: Max frequency for clock 'hram_clk': 105.92 MHz (FAIL at 133.00 MHz)
+    from u_input.u_acc_n.copy2 to u_input.u_drain.copy1 (9.44 ns): meta write, slot mux, x9 of the new length
+
+### Run 9
+
+Each slot stores its word count (9 x units) beside its length, so the
+drain registers load it without an adder. The write commit is one
+registered flag (stop, write, not training and last part, a cycle ahead).
+The level and ahead counts add one step and subtract another through a
+carry-save stage into a single carry chain, and the wrapped pointer add
+takes the step less the ring size from a table.
+
+    ERROR: Max frequency for clock 'hram_clk': 107.98 MHz (FAIL at 133.00 MHz)
+    from u_link_fifo.u_rgray_sync reset flop to u_ctrl.u_x_addr (9.26 ns): link up, read start, address mux
+    seed 2: from u_read.u_commit_info to u_ctrl.u_rd (8.73 ns): commit units, difference table, wrapped add
+
+### Run 10
+
+The burst start is formed for both values of the two late inputs (the
+link FIFO's up flag and the unpacker's busy flag), which then only select.
+The unpacker sends the packet's units less the ring size with each commit,
+and the write side keeps the slot's difference in a register, which is
+exact because the length is steady from the ready flag to the commit.
+
+    ERROR: Max frequency for clock 'hram_clk': 104.18 MHz (FAIL at 133.00 MHz)
+    from u_read.u_in_valid to u_ctrl.u_x_addr (9.60 ns): busy, late flags folded back into the start logic
+
+Synthesis merged the two halves again, so the late flags still passed
+five LUTs.
+
+### Run 11
+
+Keep attributes hold the two halves apart and the late-flag AND on its
+own, and the end of a burst is taken straight from its registered flag
+(x_end is set only in the last cycle of a write's bus phase or a read's
+drain). The read timeout compare adds one to the top three bits of the
+stop time instead of a 9-bit add.
+
+    ERROR: Max frequency for clock 'hram_clk': 109.03 MHz (FAIL at 133.00 MHz)
+    from u_ctrl.u_rx_count to u_ctrl.u_t (9.17 ns): words received, end of read, t reset, start halves
+
+### Run 12
+
+The received-word count runs down from the burst length, so the end tests
+are compares with 0 and 1 instead of an increment and a compare. The bus
+stop and the read window test are registered a cycle ahead, the window
+with an x_end term because a training burst can start in the cycle that
+ends the last one. Without the term the window would open for one cycle
+at the start of the next training read, before any data arrives.
+
+    ERROR: Max frequency for clock 'hram_clk': 110.45 MHz (FAIL at 133.00 MHz)
+    from u_capture.u_fifo.u_head to u_ctrl.u_x_pass (9.05 ns): capture word, training compare, pass flag, start halves
+    seed 2: from u_ctrl.u_link_seen to u_ctrl.u_x_addr (9.23 ns): read permission, start halves
+
+### Run 13
+
+x_pass is read only in training, so a run start no longer loads it and it
+leaves the start bundle.
+
+    ERROR: Max frequency for clock 'hram_clk': 119.03 MHz (FAIL at 133.00 MHz)
+    from u_capture.u_fifo.u_count to u_ctrl.u_rx_left (8.40 ns): capture valid, word taken, hold value, start halves
+    seed 2: from u_ctrl.u_x_phase to u_ctrl.u_ser_u (8.51 ns): sequencer, hold value, start halves
+    seed 3: from u_ctrl.u_rx_left to u_ctrl.u_x_pass (8.90 ns): words left, take decision, pass flag
+
+### Run 14
+
+The kept halves put two LUTs after every hold value. The start bundle is
+now chosen first (write or read) and then selected against the hold value
+by one kept start flag, so a hold value passes one LUT and the late flags
+two.
+
+    ERROR: Max frequency for clock 'hram_clk': 109.09 MHz (FAIL at 133.00 MHz)
+    from u_link_fifo.u_rgray_sync reset flop to u_ctrl.u_x_phase (9.17 ns): link up, late flags, start flag, hold logic
+    seed 3: 98.61 MHz, from the same flop to u_ctrl.u_x_units (10.14 ns)
+
+Synthesis merged the hold logic with the final select, so the start flag
+met four LUTs again, and both seeds came out below run 13. The change was
+withdrawn, and run 13 is the final source. Runs 10, 11 and 14 are three
+attempts on the same start path. The first two each moved the worst path
+elsewhere, and the third lost ground.
+
+### 4.1 Equivalence check
+
+Every run above was checked with the ring testbench's eleven cases, which
+must all pass with link words identical to a reference, and with a trace
+of the HyperRAM pins (CS#, DQ and RWDS on both clock edges) and of the
+packet FIFO pops, sampled a quarter period after each hram_clk edge, which
+must match the reference cycle for cycle.
+
+The shared asynchronous FIFO gained a register stage in its read decode
+during this pass (between runs 11 and 12), which moves the ring's capture
+and link FIFO timing by a cycle. Runs 8 to 11 were built on the earlier
+FIFO and matched the earlier references word for word and cycle for
+cycle. Both references were then made again from the run 7F source on the
+new FIFO, and runs 12 to 14 and the final source match them in all eleven
+cases on both traces. The testbench's valid and ready patterns now draw
+from random streams with their own seeds, so the stimulus no longer
+depends on the order in which the simulator wakes blocks. With the
+earlier testbench and the new FIFO, the run 7F source and the final
+source give identical link words in all eleven cases, and both fail the
+double error case, whose error now falls in packet data instead of a
+header (as in the withdrawn attempt of section 3).
+
+Two planted faults were run to see the checks fail.
+
+| Fault planted                                 | Cases   | Link words | Port trace |
+|-----------------------------------------------|---------|------------|------------|
+| CS# held one cycle longer after each burst    | 11 pass | identical  | 0 of 11    |
+| write burst ends one cycle later              | 10 pass | 0 of 11    | 0 of 11    |
+
+Three other faults left all three checks unchanged: the two calm cycles
+after a read flush shortened to one, the link room limit lowered from 456
+to 400 words, and the window flag without its x_end term. No case starts
+a burst in those cycles, fills the link FIFO that far, or has data on the
+bus in the first cycle of a training read, so these rules rest on the
+reasoning in section 10.4 of the Functional Specification. The ring's
+protocol is unchanged (the port trace is the same cycle for cycle), so
+the Murphi model was not run again.
+
+## 5. What is still open
+
+hram_clk reaches 112.37 to 119.03 MHz out of context on seeds 1 to 3
+(run 13), up from 86.67 to 103.22 MHz for the run 7F source with the same
+shared FIFO and seeds (run 7N). It is above the real 100 MHz clock on
+every seed but short of the 133 MHz target, so the target stays open. The
+three paths named after run 7F are closed: the intake packer, the plan's
+second stage and the pointer adds after a write commit no longer appear
+among the worst paths, and no path is longer than 8.9 ns. The paths left
+are all in the controller's sequencer, each about 8.4 to 8.9 ns:
+
+1. The training pass flag, from the received-word count or the capture
+   FIFO word through the take decision and the pattern compare (run 13
+   seed 3, run 12 seed 1).
+2. The received-word count and the capture FIFO's valid flag through the
+   take decision into the hold value and the start select (seed 1).
+3. The sequencer phase through the hold value into the start select
+   (seed 2), and the link FIFO's up flag through the late-flag select
+   (runs 10 and 14).
+
+The next step is to register the training compare and the take decision
+a cycle ahead, as was done for the bus stop, which also shortens the hold
+value. link_clk clocks only the read side of the shared FIFO in the ring.
+It gives 131.84, 147.60 and 131.01 MHz on seeds 1 to 3 of run 13 and
+149.84 and 144.47 MHz in run 7N with the same FIFO logic, and its worst
+path runs from the read Gray pointer to its binary copy inside that FIFO.
+The figure moves with placement around that path, and a register stage
+there, in the shared FIFO, is the fix. The pinned wrapper of section 2
+was not placed again in this pass.
+
+The top-level CI set was run on the run 13 source (`run_tests.py top
+--jobs 2`, 2026-12-20). Nine runs pass. The upset campaign fails one
+check: a corrected word of the link FIFO reports to no RAM identifier,
+because the ring leaves that FIFO's corrected and uncorrectable flags
+unconnected, as it has since run 0. The flags are in the link domain and
+need a crossing, a RAM identifier and a word address before they can be
+reported.
+
+The final netlist packs into 7,071 TRELLIS_COMB and 6,200 TRELLIS_FF with
+4 DP16KD, against 6,737 and 5,782 for run 7N. The added flip-flops are
+the drain slot and plan registers, the intake stage, the running word
+count and the ring-size differences, most of them triplicated.
+
+## 6. Where the LUTs go
 
 The following table splits the run 4 netlist (6,061 LUT4 equivalents, a
 carry cell counted as two, against 6,483 TRELLIS_COMB after packing) by
