@@ -104,10 +104,10 @@ Specification is named. A test marked open does not exist yet.
 |       | packet's last event.                 |          |                                      |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | PR-2  | One upset in a reset synchronizer    | High     | Three synchronizers per domain with  | Copy count of flow/check_synth.py for triplicated        |
-|       | shared by the three copies reset all |          | copy k reset by bit k, a triplicated | registers. Synchronizer count and injection campaign     |
-|       | of them at once and lost the         |          | reset controller driving one request | open                                                     |
-|       | register's value.                    |          | bit per copy, and these flops in the |                                                          |
-|       |                                      |          | netlist and injection checks (13.1). |                                                          |
+|       | shared by the three copies reset all |          | copy k reset by bit k, a triplicated | registers; top test upset (200 upsets in one run, one    |
+|       | of them at once and lost the         |          | reset controller driving one request | copy of registers, synchronizers and reset stages, and   |
+|       | register's value.                    |          | bit per copy, and these flops in the | single RAM bits); make upset-full. The domain reset      |
+|       |                                      |          | netlist and injection checks (13.1). | synchronizers watched by top_tb are not drawn            |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | PR-3  | A store cleared before sensor time   | High     | The clear runs at the JOIN and       | Model test test_join_clears_and_errors_forget_words; top |
 |       | was known held entries that read as  |          | writes t_join - 256. It stalls the   | test dr1_rejoin                                          |

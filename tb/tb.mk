@@ -6,7 +6,7 @@
 BUILD ?= build
 VERIF ?= $(BUILD)/verif
 
-.PHONY: unit top top-sim top-full unit-fault top-sim-fault top-full-fault
+.PHONY: unit top top-sim top-full unit-fault top-sim-fault top-full-fault upset upset-full upset-fault
 
 # unit testbenches against the model's token vectors and directed hazards
 unit:
@@ -31,3 +31,15 @@ top-sim-fault:
 
 top-full-fault:
 	python3 tb/scripts/run_tests.py top --full --build $(VERIF)/fault --fault
+
+# upset injection into triplicated registers and RAM words: the two runs
+# that top-sim also holds, the larger campaign outside CI, and the runs with
+# two copies flipped, which the comparison must catch
+upset:
+	python3 tb/upset/campaign.py --build $(BUILD)/upset
+
+upset-full:
+	python3 tb/upset/campaign.py --full --build $(BUILD)/upset-full
+
+upset-fault:
+	python3 tb/upset/campaign.py --fault --build $(BUILD)/upset-fault

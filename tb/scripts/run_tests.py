@@ -542,6 +542,11 @@ def top_level(args):
                 duration = 0
         return -duration
     jobs.sort(key=length)
+
+    # upset campaign, built apart around the same testbench (tb/upset)
+    sys.path.insert(0, os.path.join(TB, "upset"))
+    import campaign
+    jobs.insert(0, (campaign.ci_job, (os.path.join(build_dir, "upset"), "upset", args.fault)))
     return results, jobs
 
 

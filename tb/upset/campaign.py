@@ -1,0 +1,262 @@
+#!/usr/bin/env python3
+# ============================================================================
+# campaign.py
+# Upset campaign runs through the top-level testbench
+# ============================================================================
+
+"""Usage: campaign.py [--build DIR] [--full] [--fault] [--only NAME,...] [--jobs N]
+
+Elaborates the image, draws the upsets of each run with a fixed seed, builds
+the top-level testbench inside upset_top with hooks for the drawn sites
+only, and runs it. Each run must pass the comparison of the other top-level
+tests (the model's packets and counters, the frame check) and the upset
+check of check_upsets.py. --full runs the larger campaign outside CI.
+--fault flips two copies of every drawn register instead of one, so the
+comparison must fail. The last line is "N passed, N failed".
+"""
+
+import argparse
+import os
+import random
+import shutil
+import subprocess
+import sys
+from collections import Counter
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "tb", "scripts"))
+sys.path.insert(0, HERE)
+
+import run_tests  # noqa: E402
+import targets  # noqa: E402
+
+# ----------------------------------------------------------------------------
+# Runs
+# ----------------------------------------------------------------------------
+# name, case, scene length in us, register upsets, RAM upsets, seed,
+# plusargs, RAM kinds drawn (None for all). The CI run is about 3 minutes
+# with its build on one job.
+CI_RUNS = [
+    ("upset_flash", "upset_flash", 700, 150, 50, 2,
+     ["+hram_flip_burst=4", "+hram_flip_byte=9", "+hram_flip_bit=2"], None),
+]
+FULL_RUNS = [(f"upset_full{k}", case, 2000, 200, 60, 100 + k, [], None)
+             for k, case in enumerate(("upset", "upset_flash", "upset", "upset_flash"))]
+FULL_RUNS += [("upset_fifo", "upset", 700, 20, 40, 7, [], ("fifo",))]
+
+# The domain synchronizers that top_tb watches as "any of the three bits
+# set" are left out: one upset copy there is masked by the design, but the
+# testbench then expects the JOIN of a domain reset that never happened.
+WATCHED_SYNCHRONIZERS = ("u_core_rst.", "u_hram_rst.", "u_link_rst.", "u_up_rst.", "u_link.u_rx_rst.")
+
+# upsets fall inside the traffic, away from its first and last microseconds
+MARGIN_US = 30
+
+
+def read_sites(build):
+    rows = []
+    with open(os.path.join(build, "targets.tsv")) as handle:
+        for line in handle:
+            kind, path, width, domain, extra = line.rstrip("\n").split("\t")
+            rows.append((kind, path, width, domain, extra))
+    return rows
+
+
+def draw(rows, registers, rams, duration, seed, ram_kinds=None):
+    """Upsets as (time_us, row index, copy, bit, word), in time order."""
+    rng = random.Random(seed)
+    flops = []
+    for index, (kind, path, width, _, _) in enumerate(rows):
+        if any(path.startswith(name) or "." + name in path for name in WATCHED_SYNCHRONIZERS):
+            continue
+        if kind == "tmr":
+            flops.append((index, 3 * int(width)))
+        elif kind == "sync":
+            flops.append((index, 2 * int(width)))
+        elif kind == "rstsync":
+            flops.append((index, int(width)))
+    total = sum(weight for _, weight in flops)
+    picks = []
+    for _ in range(registers):
+        spot = rng.randrange(total)
+        for index, weight in flops:
+            if spot < weight:
+                break
+            spot -= weight
+        kind, width = rows[index][0], int(rows[index][2])
+        if kind == "tmr":
+            picks.append((index, spot // width, spot % width, 0))
+        elif kind == "sync":
+            picks.append((index, spot // width, spot % width, 0))
+        else:
+            picks.append((index, 0, spot, 0))
+
+    # RAM kinds are drawn evenly, then a site of the kind not used yet
+    by_kind = {}
+    for index, row in enumerate(rows):
+        if row[0] not in ("tmr", "sync", "rstsync") and (ram_kinds is None or row[0] in ram_kinds):
+            by_kind.setdefault(row[0], []).append(index)
+    kinds = sorted(by_kind)
+    for _ in range(rams):
+        kind = rng.choice(kinds)
+        free = [i for i in by_kind[kind] if all(p[0] != i for p in picks)] or by_kind[kind]
+        index = rng.choice(free)
+        words, bits = (int(v) for v in rows[index][2].split("x"))
+        picks.append((index, 0, rng.randrange(bits), rng.randrange(words)))
+    times = sorted(rng.uniform(MARGIN_US, duration - MARGIN_US) for _ in picks)
+    rng.shuffle(picks)
+    return [(t,) + p for t, p in zip(times, picks)]
+
+
+def write_plan(path, rows, upsets):
+    with open(path, "w") as handle:
+        handle.write("# upset time_ns site copy bit word domain kind\n")
+        for number, (at, site, copy, bit, word) in enumerate(upsets):
+            kind, _, _, domain, _ = rows[site]
+            clock = targets.DOMAINS.index(domain.split(">")[0])
+            handle.write(f"{number} {at * 1000:.1f} {site} {copy} {bit} {word} {clock} {kind}\n")
+
+
+def unit_of(path):
+    for part in path.split("."):
+        if part[2:] in ("rx", "filt", "flick", "rate", "coder", "ring", "host"):
+            return part[2:]
+    return "top"
+
+
+# ----------------------------------------------------------------------------
+# Build and runs
+# ----------------------------------------------------------------------------
+def prepare(build, runs):
+    """Elaborate, draw every run, build one testbench for the drawn sites."""
+    os.makedirs(os.path.join(build, "logs"), exist_ok=True)
+    log = os.path.join(build, "logs", "targets.log")
+    if run_tests.run([sys.executable, os.path.join(HERE, "targets.py"), build], log) != 0:
+        return None, "elaboration: " + run_tests.tail(log), {}, []
+    rows = read_sites(build)
+    plans = {}
+    used = set()
+    for name, case, duration, registers, rams, seed, _, ram_kinds in runs:
+        plans[name] = draw(rows, registers, rams, duration, seed, ram_kinds)
+        used.update(upset[1] for upset in plans[name])
+
+    # hooks for the drawn sites alone keep the build near that of top_tb
+    kept = sorted(used)
+    renumber = {old: new for new, old in enumerate(kept)}
+    subset = [rows[i] for i in kept]
+    clocks = {}
+    for line in open(os.path.join(build, "clocks.tsv")):
+        domain, net = line.split()
+        clocks[domain] = net
+    with open(os.path.join(build, "upset_sites.svh"), "w") as handle:
+        handle.write(targets.hooks(subset, clocks))
+    with open(os.path.join(build, "sites.tsv"), "w") as handle:
+        for row in subset:
+            handle.write("\t".join(row) + "\n")
+    for name in plans:
+        plans[name] = [(t, renumber[s], c, b, w) for t, s, c, b, w in plans[name]]
+
+    rtl = sorted(run_tests.glob.glob(os.path.join(run_tests.RTL, "*", "*.v")))
+    sources = ([run_tests.PRIMS] + run_tests.MODELS + rtl + [os.path.join(run_tests.RTL, "top.v"),
+               os.path.join(run_tests.TB, "top_tb.sv"), os.path.join(HERE, "upset_top.sv")])
+    exe, log = run_tests.build(build, "upset", "upset_top", sources,
+                               ["-O3", "--x-assign", "fast", "--x-initial", "unique", "-I" + build])
+    if exe is None:
+        return None, "build: " + run_tests.tail(log, 4), plans, subset
+    return exe, "", plans, subset
+
+
+def upset_run(exe, build, spec, plan, sites, fault):
+    name, case, duration, _, _, _, plusargs, _ = spec
+    plan_path = os.path.join(build, f"{name}.plan")
+    write_plan(plan_path, sites, plan)
+    extra = [f"+upset_plan={plan_path}"] + plusargs + (["+upset_double=1"] if fault else [])
+    result = run_tests.top_run(exe, name, case, duration, extra, None, False, build)
+    work = os.path.join(build, "top", name)
+    log = os.path.join(build, "logs", f"top_{name}.log.upsets")
+    flips = 1 if any(p.startswith("+hram_flip_burst") for p in plusargs) else 0
+    command = [sys.executable, os.path.join(HERE, "check_upsets.py"), work,
+               os.path.join(build, "sites.tsv"), plan_path, "--hram-flips", str(flips)]
+    code = run_tests.run(command, log)
+    result.detail += ", upsets: " + run_tests.tail(log, 1)
+    if fault:
+        # flipping two copies must show in the model comparison, which is
+        # run here even when the testbench's own checks failed first
+        compare_log = os.path.join(build, "logs", f"top_{name}.log.compare_fault")
+        run_tests.run([sys.executable, "-m", "espmodel.compare", work], compare_log,
+                      cwd=os.path.join(ROOT, "model"))
+        compare = run_tests.re.search(r"(\d+) passed, (\d+) failed", run_tests.tail(compare_log, 1))
+        seen = compare is not None and int(compare.group(2)) > 0
+        result.ok = not seen
+        result.ran = compare is not None
+        result.detail += ", compare: " + run_tests.tail(compare_log, 1)
+        result.detail += ", double flips " + ("seen by the comparison" if seen else "NOT SEEN")
+        return result
+    result.ok = result.ok and code == 0
+    return result
+
+
+def jobs(args, build):
+    """Results and jobs for run_tests.py: the CI runs, or --full."""
+    runs = FULL_RUNS if args.full else CI_RUNS
+    if args.only:
+        runs = [r for r in runs if any(n in r[0] for n in args.only.split(","))]
+    for sub in ("top", "logs", "obj"):
+        os.makedirs(os.path.join(build, sub), exist_ok=True)
+    prepared = prepare(build, runs)
+    if prepared[0] is None:
+        return [run_tests.Result("upset build", False, prepared[1], "")], []
+    exe, _, plans, sites = prepared
+    summary(build, sites, plans)
+    return [], [(upset_run, (exe, build, spec, plans[spec[0]], sites, args.fault)) for spec in runs]
+
+
+def ci_job(build, name, fault):
+    """The CI runs as one job of run_tests.py, build included."""
+    results, work = jobs(argparse.Namespace(full=False, only="", fault=fault), build)
+    results += [function(*arguments) for function, arguments in work]
+    ok = all(r.ok for r in results) if not fault else any(r.ok for r in results)
+    ran = all(r.ran for r in results)
+    detail = "; ".join(f"{r.name} {'pass' if r.ok else 'fail'}: {r.detail}" for r in results)
+    return run_tests.Result(name, ok, detail, "python3 tb/upset/campaign.py", ran=ran)
+
+
+def summary(build, sites, plans):
+    tally = Counter()
+    for name, plan in plans.items():
+        for _, site, _, _, _ in plan:
+            kind, path, _, domain, _ = sites[site]
+            group = kind if kind in ("tmr", "sync", "rstsync") else "ram"
+            tally[(unit_of(path), domain, group)] += 1
+    with open(os.path.join(build, "drawn.txt"), "w") as handle:
+        handle.write("unit        domain     kind     upsets\n")
+        for (unit, domain, group), count in sorted(tally.items()):
+            handle.write(f"{unit:11s} {domain:10s} {group:8s} {count:6d}\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(prog="campaign.py")
+    parser.add_argument("--build", default=os.path.join(ROOT, "build", "upset"))
+    parser.add_argument("--full", action="store_true")
+    parser.add_argument("--fault", action="store_true")
+    parser.add_argument("--only", default="")
+    parser.add_argument("--jobs", type=int, default=1)
+    args = parser.parse_args()
+    build = os.path.abspath(args.build)
+    results, work = jobs(args, build)
+    for function, arguments in work:
+        results.append(function(*arguments))
+    passed = failed = 0
+    for result in results:
+        ok = (not result.ok and result.ran) if args.fault else result.ok
+        note = (" (fault seen)" if ok else " (FAULT MISSED)") if args.fault else ""
+        print(f"{'PASS' if result.ok else 'FAIL'} {result.name}{note}: {result.detail}")
+        passed += ok
+        failed += not ok
+    print(f"{passed} passed, {failed} failed")
+    return 0 if failed == 0 and passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

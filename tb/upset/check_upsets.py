@@ -1,0 +1,183 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_upsets.py
+# Outcome of each injected upset against the downlink
+# ============================================================================
+
+"""Usage: check_upsets.py <case folder> <sites.tsv> <plan> [--hram-flips N]
+
+Reads the testbench's upsets.txt, the plan it ran and the downlink. Every
+planned upset must have landed: a tmr_reg copy differs from the others
+after its flip and agrees with them after the next edge, and no upset
+falls in a reset. A RAM word that was read before it was written again
+must raise one corrected report with its RAM identifier (and its head and
+word address where the unit reports them), and the head's SEC count or
+RING_SEC must cover the reports. No corrected report may name a RAM that
+took no upset, and none may be uncorrectable. --hram-flips counts the
+HyperRAM bits flipped by the memory model. The last line is "N passed,
+N failed".
+"""
+
+import argparse
+import os
+import re
+import sys
+from collections import Counter
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+from espmodel import decode, link  # noqa: E402
+
+CORRECTED, UNCORRECTABLE = 1, 2
+HRAM = 136
+
+# FIFO path -> RAM identifier reported, None where the FIFO reports nowhere
+FIFO_RAMS = (
+    (r"g_head\[\d\]\.u_rx\.", 60),
+    (r"g_head\[\d\]\.u_coder\.u_fifo", 56),
+    (r"u_host\.u_tel_fifo", 144),
+    (r"u_host\.u_telem\.u_queue", 146),
+    (r"u_host\.u_cmd_fifo", 147),
+    (r"u_ring\.u_link_fifo", 128),
+    (r"u_ring\.u_capture\.u_fifo", 129),
+)
+
+
+def head_of(path):
+    match = re.search(r"g_head\[(\d)\]", path)
+    return int(match.group(1)) if match else None
+
+
+def report_key(kind, path, extra, word):
+    """(head or None, RAM identifier or None, address or None) of an upset."""
+    info = dict(item.split("=") for item in extra.split(",")) if extra != "-" else {}
+    head = head_of(path)
+    if kind == "filt":
+        return head, int(info["ram"]), word
+    if kind == "flick":
+        return head, int(info["ram"]), word
+    if kind == "host_count":
+        return None, 148, word
+    if kind == "coder_body":
+        return head, 54, None
+    if kind == "coder_desc":
+        return head, 55, None
+    if kind in ("ring_stage",):
+        return None, HRAM, None
+    if kind == "framer":
+        return None, 145, None
+    if kind == "fifo":
+        for pattern, ram in FIFO_RAMS:
+            if re.search(pattern, path):
+                return head, ram, None
+        return head, None, None
+    return head, None, None
+
+
+def matches(key, report):
+    head, ram, address = key
+    return (ram == report[1] and (head is None or head == report[0])
+            and (address is None or address == report[2]))
+
+
+def main(argv):
+    parser = argparse.ArgumentParser(prog="check_upsets.py")
+    parser.add_argument("folder")
+    parser.add_argument("sites")
+    parser.add_argument("plan")
+    parser.add_argument("--hram-flips", type=int, default=0)
+    args = parser.parse_args(argv)
+    results = []
+
+    def check(name, ok, detail=""):
+        results.append(ok)
+        print(("PASS " if ok else "FAIL ") + name + ("" if ok or not detail else f": {detail}"))
+
+    try:
+        sites = [line.rstrip("\n").split("\t") for line in open(args.sites)]
+        plan = [line.split() for line in open(args.plan) if line.strip() and line[0] != "#"]
+        done = [line.split() for line in open(os.path.join(args.folder, "upsets.txt")) if line.strip()]
+        digits = decode.read_bits(os.path.join(args.folder, "downlink.bits"))
+        with open(os.path.join(args.folder, "tb_origin.txt")) as handle:
+            origin = int(handle.read().split()[0])
+        if any(len(row) != 8 for row in plan + done) or any(len(s) != 5 for s in sites):
+            raise ValueError("a line of the plan, upsets.txt or the sites does not have its fields")
+    except (OSError, ValueError, IndexError, decode.DecodeError) as error:
+        check("inputs readable", False, str(error))
+        print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
+        return 1
+    check(f"every planned upset reported ({len(plan)})", len(done) == len(plan),
+          f"{len(done)} of {len(plan)} in upsets.txt")
+
+    # registers
+    outcomes = Counter()
+    wrong = []
+    for number, at, kind, site, copy, bit, word, outcome in done:
+        if kind not in ("tmr", "sync", "rstsync"):
+            continue
+        outcomes[outcome] += 1
+        want = "repaired" if kind == "tmr" else "flipped"
+        if outcome != want:
+            wrong.append(f"#{number} {sites[int(site)][1]} copy {copy} bit {bit} at {at} ns: {outcome}")
+    check(f"register upsets landed and repaired ({dict(outcomes)})", not wrong,
+          "; ".join(wrong[:5]))
+
+    # RAM words and their reports
+    found = link.frames(digits)
+    reports = [f.packet.body for f in found if f.packet is not None and f.start >= origin
+               and f.kind == link.KIND_ERROR and len(f.packet.body) == 8]
+    reports = [(b[0], b[1], int.from_bytes(b[2:4], "big"), b[4]) for b in reports]
+    corrected = [r for r in reports if r[3] == CORRECTED]
+    check("no uncorrectable report", all(r[3] != UNCORRECTABLE for r in reports),
+          str([r for r in reports if r[3] == UNCORRECTABLE][:4]))
+
+    read, possible, states = [], [], Counter()
+    for number, at, kind, site, copy, bit, word, outcome in done:
+        if kind in ("tmr", "sync", "rstsync"):
+            continue
+        states[f"{kind} {outcome}"] += 1
+        _, path, _, _, extra = sites[int(site)]
+        key = report_key(kind, path, extra, int(word))
+        possible.append(key)
+        if outcome == "read":
+            read.append((number, path, word, at, key))
+        elif outcome in ("not-reached", "no-write"):
+            check(f"RAM upset #{number} placed", False, f"{path} word {word}: {outcome}")
+    possible += [(None, HRAM, None)] * args.hram_flips
+    print("RAM upsets: " + ", ".join(f"{k} {v}" for k, v in sorted(states.items())))
+
+    missing = []
+    unused = list(corrected)
+    for number, path, word, at, key in read:
+        hit = next((r for r in unused if matches(key, r)), None)
+        if key[1] is None or hit is None:
+            missing.append(f"#{number} {path} word {word} at {at} ns"
+                           + (" (reports to no RAM identifier)" if key[1] is None else ""))
+        else:
+            unused.remove(hit)
+    check(f"corrected report for every RAM word read ({len(read)})", not missing, "; ".join(missing[:5]))
+    stray = [r for r in corrected if not any(matches(key, r) for key in possible if key[1] is not None)]
+    check(f"corrected reports all from upsets ({len(corrected)})", not stray, str(stray[:4]))
+
+    # SEC counters in the last telemetry frame
+    telemetry = [link.telemetry(f.packet) for f in found
+                 if f.packet is not None and f.kind == link.KIND_TELEMETRY]
+    telemetry = [t for t in telemetry if t is not None]
+    if not telemetry:
+        check("SEC counters", False, "no telemetry frame")
+    else:
+        last = telemetry[-1]
+        for head in (0, 1):
+            shown = last["heads"][head]["SEC"]
+            want = sum(1 for r in corrected if r[0] == head and r[1] < 128)
+            check(f"head {'ab'[head]} SEC {shown} covers its {want} corrected reports", shown >= want)
+        want = sum(1 for r in corrected if r[1] == HRAM)
+        check(f"RING_SEC {last['RING_SEC']} covers {want} HyperRAM reports", last["RING_SEC"] >= want)
+
+    print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
+    return 0 if all(results) else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))
