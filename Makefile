@@ -59,7 +59,7 @@ pack: $(BUILD)/synth/top.json
 pnr: $(BUILD)/synth/top.json
 	mkdir -p $(BUILD)/pnr-$(SEED)
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $(SEED) \
-	    --placer static --router router2 --pre-place flow/capture_place.py \
+	    --placer static --router router1 --pre-place flow/capture_place.py \
 	    $(if $(filter 1,$(REGIONS)),--pre-place flow/floorplan.py) \
 	    --textcfg $(BUILD)/pnr-$(SEED)/top.config \
 	    --write $(BUILD)/pnr-$(SEED)/placed.json \

@@ -132,3 +132,43 @@ to a few hundred wires and rose again, on seed 1 with and without four
 threads and with the heap placer (beta 0.7). Its congestion maps put more
 than 80% of the overused wires on nets of the two filters, near the middle
 of the device around the EBR row at y = 46.
+
+## Second routed run (netlist of commit 505ce34)
+
+Same flow (static placer seed 1, router1), with the capture flip-flops
+locked beside bank 4 by flow/capture_place.py. Routing completed after 67
+minutes. A second seed was still routing when this record was written, and
+router2 on the same placement diverged again (overuse 6,046 at iteration
+21, 9,040 at iteration 31), so router1 is now the flow's router.
+
+| Clock | Target MHz | First run | This run | Result |
+|---|---|---|---|---|
+| core_clk | 90 | 66.0 | 74.0 | missed |
+| hram_clk | 100 | 79.4 | 78.4 | missed |
+| link_clk | 100 | 106.2 | 100.7 | met |
+| rx_clk head A | 125 | 119.8 | 122.5 | missed |
+| rx_clk head B | 125 | 116.7 | 121.8 | missed |
+| cap_clk | 100 | 191.8 | 178.7 | met |
+| ul_clk | 50 | 103.0 | 108.3 | met |
+| osc_clk | 25 | 170.5 | 195.3 | met |
+
+Used: 51,395 TRELLIS_COMB and 37,069 TRELLIS_FF of 83,640, 130 of 208
+DP16KD. The placement is pnr-full-routed-505ce34.png.
+
+The shared reset voter is gone from the core's worst paths. The limiting
+paths are now:
+
+- core_clk, 13.52 ns with 2.74 ns of logic: inside the host's telemetry
+  assembler, from the fill count's voter through the first-byte, push,
+  byte-take and start decisions into the read count of the telemetry
+  queue, about ten LUT levels spread over the host's area.
+- hram_clk, 12.76 ns: the ring's reset stage into a synchronous use in the
+  counters, then the read commit into the level and ahead adders of the
+  controller (3.0 and 3.7 ns of routing). This netlist has the ring before
+  its second timing pass.
+- rx_clk, 8.2 ns: the shared FIFO's full compare into the write enable of
+  every pointer copy and the receiver's level test.
+
+A reset stage placed by its unit still drives synchronous logic through a
+voter, so the reset stage itself can become a long net where a unit is
+spread out, as in the ring.
