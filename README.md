@@ -34,7 +34,8 @@ The test command, which CI runs, is:
 | `make test` | Model tests, lint, pin check, unit and top-level testbenches, synthesis, pack, planted faults |
 | `make unit` / `make top-sim` | Unit testbenches against model vectors; top-level runs through the pin models |
 | `make synth` | Synthesis of the whole image with resource and triplication checks |
-| `make pnr SEED=n` | Full place and route with the copy regions, placement picture, region check and timing summary |
+| `make pnr SEED=n` | Full place and route (router1, about 70 min), placement picture, region check and timing summary; `REGIONS=1` adds the copy regions |
+| `make ooc-<unit>` | One unit out of context at a third above its clock |
 | `make model` | Murphi models of the filter pipeline and the ring protocol (outside CI) |
 | `make mutants` | Planted faults of tests/mutants.tsv, each of which its named check must catch |
 
@@ -46,18 +47,34 @@ run that made them; every record is under runs/.
 
 | Item | Result | Source |
 |---|---|---|
-| Model tests | 112 passed | `make model-test`, commit 2d000e0 |
+| Model tests | 113 passed | `make model-test`, commit 2fd3e56 |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
 | Flicker stage | moving targets keep at least 98.3%, periodic sources lose at least 94.9% | runs/model-flicker.md |
 | Murphi filter pipeline | 933,922 states (62 s) and 1,302,407 with upsets (92 s), no error | `make model`, 2d000e0 |
-| Murphi ring protocol | 771,704 states (26 s), no error | `make model`, 2d000e0 |
-| Unit testbenches | 153 passed | `make unit`, 9f81f5f |
-| Top-level testbench, CI set | 2 passed (dr3_resets, dr3_core_resets), 7 listed misses on head B start-up counters; event packets match the model byte for byte in all 9 | `make top-sim`, 4eabebd |
-| Line coverage, top-level CI set | 94.6% (1,806 of 1,909 lines) | `make top-sim`, 4eabebd |
+| Murphi ring protocol | 771,704 states (26 s), no error | `make model`, 247caee |
+| Unit testbenches | 165 passed | `make unit`, 2fd3e56 |
+| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, 2fd3e56 |
+| Upset campaign, CI run | 200 upsets (130 register copies, 20 synchronizer copies, 50 RAM words), output unchanged, every copy repaired, every RAM word read reported | `make top-sim` (test upset), 2fd3e56 |
+| Line coverage, top-level CI set | 95.2% (1,838 of 1,931 lines) | `make top-sim`, 2fd3e56 |
 | Pin plan | 246 checks passed | `make pins` |
 | Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
-| Synthesis | 47,281 LUT4, 34,597 FF, 130 EBR, 0 multipliers; 5,237 protected bits with three copies | runs/pnr-full.md, 37814c6 |
-| Place and route | placed; not routed to completion; no clock met in the core | runs/pnr-full.md |
+| Synthesis | 41,631 LUT4 + 3,212 CCU2C (48,055 LUT4 equivalents), 130 EBR, 0 multipliers; 5,729 protected bits with three copies | `make synth`, 2fd3e56 |
+| CI (`make -j4 -O test`) | all targets pass, 16 min on a loaded machine | clean copy of 2fd3e56 |
+
+Place and route of the whole image, static placer and router1, seed 1
+(runs/pnr-full.md). Both runs routed completely; no hold analysis is made by
+nextpnr 0.11.1.
+
+| Clock | Target MHz | Netlist 348311e | Netlist 505ce34 | Result |
+|---|---|---|---|---|
+| core_clk | 90 | 66.0 | 74.0 | missed |
+| hram_clk | 100 | 79.4 | 78.4 | missed |
+| link_clk | 100 | 106.2 | 100.7 | met |
+| rx_clk head A | 125 | 119.8 | 122.5 | missed |
+| rx_clk head B | 125 | 116.7 | 121.8 | missed |
+| cap_clk | 100 | 191.8 | 178.7 | met |
+| ul_clk | 50 | 103.0 | 108.3 | met |
+| osc_clk | 25 | 170.5 | 195.3 | met |
 
 Out of context, each unit against a third above its clock (runs/ooc-*.md):
 
@@ -65,10 +82,10 @@ Out of context, each unit against a third above its clock (runs/ooc-*.md):
 |---|---|---|---|
 | filt | core | 120 | 122.6 |
 | flick | core | 120 | 122.1 |
-| rate | core | 120 | 131.7 |
+| rate | core | 120 | 131.7 (116.0 with `make ooc-rate`, -nowidelut, seed 1) |
 | coder | core / hram | 120 / 133 | 121.5 / 121.4 (before the FIFO's fourth read stage) |
-| rx | core / rx | 120 / 167 | 133.4 / 149.0 pinned |
-| ring | hram / link / cap | 133 | 86.4 / 136.9 / 162.2 |
+| rx, pinned | core / rx | 120 / 167 | 162.8 / 178.4 (seeds 2, 3: 168.6, 167.5; with -nowidelut 3 of 6 seeds) |
+| ring | hram / link / cap | 133 | 119.0 / 131.8 / 178.1 (hram seeds 2, 3: 117.5, 112.4; before the FIFO error reports) |
 | host (seed 1) | core / link / up | 120 / 133 / 67 | 127.6 / 140.9 / 119.1 |
 
 ## Known issues
@@ -76,37 +93,45 @@ Out of context, each unit against a third above its clock (runs/ooc-*.md):
 Each item is a missed target, a failing test or a part not yet built,
 with its reason.
 
-- Timing is not closed. In the full placement the core clock estimate is
-  52 to 56 MHz against 90 MHz and hram 62 MHz against 100 MHz, and routing
-  did not finish (router2 overuse rose again after iteration 33). The
-  routed report that names the limiting paths was not reached
+- Timing is not closed in the routed image (table above). The core clock
+  is limited inside the host's telemetry assembler (about ten LUT levels
+  spread over the host's area), hram by the ring's reset stage and commit
+  adders (that netlist predates the ring's second timing pass), and rx by
+  the shared FIFO's full compare into every write pointer copy
   (runs/pnr-full.md).
+- Unit timing: the ring's hram clock misses 133 MHz out of context on
+  every seed (best 119.0 MHz; the remaining paths are in the controller's
+  sequencer) and link misses on two of three seeds in the FIFO's pointer
+  decode (runs/ooc-ring.md). The receiver meets 167 MHz on every seed of
+  plain synthesis but on 3 of 6 with -nowidelut, as the image is
+  synthesized. Host seeds 2 and 4 each miss one clock by under 1%.
+- router2 diverged on every full-image attempt (overuse falls to a few
+  hundred wires and rises again); router1 completes in about 65 minutes.
+  More than 80% of router2's overused wires are on nets of the two filters
+  near the middle of the device.
 - The three copies of each protected register are not yet held in their
   own regions: region constraints on flip-flops conflict with the packer's
   clusters wherever the copies share a next-state cone, and placement
   failed (runs/pnr-full.md). `make pnr REGIONS=1` reproduces the failure.
-- The ring's hram clock reaches 86.4 MHz out of context, below its real
-  100 MHz; the read unpacker's take decision is 13 logic levels
-  (runs/ooc-ring.md). The ring's 18 capture flip-flops are not yet placed
-  beside bank 4, so read training cannot be trusted on hardware.
-- rx clock: 149.0 MHz pinned against 167 MHz (runs/ooc-rx.md), measured
-  before the FIFO write pointer was kept one increment ahead.
-- Host: seeds 2 and 4 each miss one clock by under 1% (runs/ooc-host.md).
-- Top-level tests listed in tests/known_misses.tsv fail: head B reports
-  nonzero BAD_WORDS, DROP_RESYNC and DROP_RESET from start-up in every run
-  without an rx reset of head B, while its event packets match the model.
-  The cause is not found. In dr2_clock_stop the last word before a clock
-  stop is lost uncounted, because the receiver's capture stages need clock
-  edges; the specification does not yet allow for it.
+  Region constraints also make the static placer's final legalisation
+  run for over 30 minutes, so the capture flip-flops are locked to sites
+  instead.
 - Planted faults: 9 of the 16 drawn rows did not build or no longer apply,
   so only 7 are live (one in the pin constraints, six in the RTL).
 - An upset in a token's kind field can turn a token into a JOIN and clear a
-  head's store; the kind field is not triplicated.
+  head's store; the kind field is not triplicated. Unprotected flip-flops
+  (pipeline and token stages, skid buffers, boundary registers) are not
+  in the upset campaign.
+- The top-level testbench treats any one of a domain synchronizer's three
+  bits as a domain reset, so those 54 synchronizer flip-flops are left out
+  of the upset draw.
+- FIFO error reports that find the previous report of the same FIFO still
+  crossing are dropped; the SEC and DED counts stay exact.
+- No CI test fills the rx FIFO to its threshold; the fill run of
+  runs/ooc-rx.md was made by hand.
 - The flicker result relies on the same pixel of a blinking source firing
   first in every burst; with a random readout order per burst the periodic
   loss falls to 83.7%, below the 90% target (runs/model-flicker.md).
-- Upset injection into triplicated flip-flops and RAM words at the top level
-  is not built; only unit tests inject RAM errors.
 - Release items not yet done: seed sweeps, hold report, routed crossing
   bounds, gate-level smoke test, four-state run, the hot-pixel mask.
 - The board oscillator of 25 MHz and all HyperRAM timing figures are
