@@ -70,20 +70,16 @@ pnr: $(BUILD)/synth/top.json
 	    | tee $(BUILD)/pnr-$(SEED)/regions.txt
 	python3 flow/timing_summary.py $(BUILD)/pnr-$(SEED)
 
-# one unit out of context, a third above its clock: make ooc-filt, ooc-ring, ...
-OOC_FREQ_rx    := 167
-OOC_FREQ_ring  := 133
-OOC_FREQ_host  := 133
-OOC_FREQ_filt  := 120
-OOC_FREQ_flick := 120
-OOC_FREQ_rate  := 120
-OOC_FREQ_coder := 120
+# one core unit out of context, a third above its clock: make ooc-filt, ...
+# The receiver, ring and host hold I/O cells and are timed through their
+# pinned wrappers (runs/ooc-rx.md, runs/ooc-ring.md, runs/ooc-host.md).
+OOC_UNITS := filt flick rate coder
 
-ooc-%: $(RTL)
+$(addprefix ooc-,$(OOC_UNITS)): ooc-%: $(RTL)
 	mkdir -p $(BUILD)/ooc-$*
 	yosys -q -l $(BUILD)/ooc-$*/yosys.log -p "read_verilog -Irtl/common $(RTL_COMMON) $(wildcard rtl/$*/*.v); \
 	    synth_ecp5 -nowidelut -top $* -json $(BUILD)/ooc-$*/$*.json"
-	nextpnr-ecp5 $(DEVICE) --out-of-context --json $(BUILD)/ooc-$*/$*.json --freq $(OOC_FREQ_$*) \
+	nextpnr-ecp5 $(DEVICE) --out-of-context --json $(BUILD)/ooc-$*/$*.json --freq 120 \
 	    --placer static --seed $(SEED) --report $(BUILD)/ooc-$*/report.json \
 	    --log $(BUILD)/ooc-$*/nextpnr.log
 	python3 flow/timing_summary.py $(BUILD)/ooc-$*

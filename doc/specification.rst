@@ -262,6 +262,11 @@ write therefore fills the FIFO to 510 entries at most and never meets the
 full FIFO at 512. The peak fill of 504 entries is always granted, because
 the level seen before its last write is at most 503.
 
+The FIFO's write side registers its full flag against the read pointer of
+the previous cycle, so a write may wait one cycle longer after space frees.
+The receiver grants from an older level, so a granted write never meets a
+set full flag.
+
 5. Timestamp Store and Correlation Filter
 =========================================
 

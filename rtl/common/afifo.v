@@ -77,7 +77,15 @@ module afifo #(
         end
     endgenerate
 
-    wire full = (wgray == {~rgray_w[AW:AW-1], rgray_w[AW-2:0]});
+    // Full is registered from the pointer a write leaves behind, to keep the
+    // compare off the write enables. It sees the read pointer a cycle late,
+    // so a write can wait one more cycle after space frees but never enters
+    // a full FIFO.
+    wire [AW:0] wgray_full = {~rgray_w[AW:AW-1], rgray_w[AW-2:0]};
+    wire        full;
+    wire        full_next = w_fire ? (wgray_ahead == wgray_full) : (wgray == wgray_full);
+    tmr_reg #(.W(1)) u_full (.clk(wclk), .rst(w_rst), .en(1'b1), .d(full_next), .q(full));
+
     assign w_ready = !w_reset && w_peer_up && !full;
     assign w_level = wbin - rbin_w;
     assign w_up    = !w_reset && w_peer_up;

@@ -278,7 +278,9 @@ module host_telem (
     tmr_reg #(.W(16)) u_lost      (.clk(clk), .rst(rst), .en(start), .d(err_lost[15:0]), .q(lost_stamp));
     tmr_reg #(.W(28)) u_entry     (.clk(clk), .rst(rst), .en(start), .d(queue_out),      .q(entry));
 
-    assign queue_pop = packet_end && (kind == KIND_ERROR);
+    // The error entry is popped the cycle after its packet starts, once it
+    // is held in entry, so no byte logic reaches the queue's read side.
+    tmr_reg           u_queue_pop (.clk(clk), .rst(rst), .en(1'b1), .d(start && (pick == KIND_ERROR)), .q(queue_pop));
     assign read_done = packet_end && (kind == KIND_READ);
 
     // sequence numbers per kind
