@@ -275,8 +275,8 @@ module top_tb;
         note_place(5, "up", cut_bits, 0);
         #(up_hold_ns);
         release dut.req_up;
-        wait (dut.up_rst != 3'b000);
-        wait (dut.up_rst == 3'b000);
+        wait (majority(dut.up_rst));
+        wait (!majority(dut.up_rst));
         send_read(0.0, 1'b1);
         $display("%t top_tb: up reset released, read queued for the first cycle", $realtime);
     endtask
@@ -309,7 +309,7 @@ module top_tb;
     // The core reset clears the coders asynchronously, so the count is held
     // from the last cycle before it.
     always @(posedge dut.core_clk)
-        if (dut.core_rst == 3'b000) begin
+        if (!majority(dut.core_rst)) begin
             open_events[0] = dut.g_head[0].u_coder.open ? dut.g_head[0].u_coder.events : 0;
             open_events[1] = dut.g_head[1].u_coder.open ? dut.g_head[1].u_coder.events : 0;
         end
@@ -362,6 +362,12 @@ module top_tb;
     bit  join_late [2]  = '{1'b0, 1'b0};
     realtime join_due [2];
 
+    // A domain is in reset when two of its three synchronizers say so; one
+    // upset copy is masked by the design and must not look like a reset.
+    function automatic bit majority(input logic [2:0] bits);
+        return (bits[0] & bits[1]) | (bits[1] & bits[2]) | (bits[0] & bits[2]);
+    endfunction
+
     task automatic fail(input string text);
         errors++;
         $display("%t top_tb: ERROR %s", $realtime, text);
@@ -384,16 +390,16 @@ module top_tb;
             reg in_reset = 1'b0;
             reg was_up   = 1'b0;
             always @(posedge dut.g_head[rx_head].u_rx.rx_clk) begin
-                if (!in_reset && |dut.g_head[rx_head].u_rx.u_link.rx_rst && was_up)
+                if (!in_reset && majority(dut.g_head[rx_head].u_rx.u_link.rx_rst) && was_up)
                     note_place(rx_head, rx_head ? "rx_b" : "rx_a", open_events[rx_head], 0);
-                if (in_reset && dut.g_head[rx_head].u_rx.u_link.rx_rst == 3'b000) begin
+                if (in_reset && !majority(dut.g_head[rx_head].u_rx.u_link.rx_rst)) begin
                     was_up = 1'b1;
                     if (!lanes_running(rx_head) ^ fault_check)
                         fail($sformatf("rx_%s released with no word on the lanes", rx_head ? "b" : "a"));
                     if (origin > 0.0)
                         expect_join(rx_head, $sformatf("rx_%s reset ended", rx_head ? "b" : "a"));
                 end
-                in_reset <= |dut.g_head[rx_head].u_rx.u_link.rx_rst;
+                in_reset <= majority(dut.g_head[rx_head].u_rx.u_link.rx_rst);
 
                 // first token written into the rx FIFO after the release; a
                 // late JOIN is reported once and still checked for its kind
@@ -420,9 +426,9 @@ module top_tb;
     // core
     reg core_in_reset = 1'b0;
     always @(posedge dut.core_clk) begin
-        if (!core_in_reset && |dut.core_rst && origin > 0.0)
+        if (!core_in_reset && majority(dut.core_rst) && origin > 0.0)
             note_place(2, "core", open_events[0], open_events[1]);
-        if (core_in_reset && dut.core_rst == 3'b000 && origin > 0.0) begin
+        if (core_in_reset && !majority(dut.core_rst) && origin > 0.0) begin
             for (int h = 0; h < 2; h++) begin
                 if (!lanes_running(h) ^ fault_check)
                     fail($sformatf("core released with no word on head %s's lanes", h ? "b" : "a"));
@@ -430,7 +436,7 @@ module top_tb;
             end
             send_read(0.0, 1'b1);
         end
-        core_in_reset <= |dut.core_rst;
+        core_in_reset <= majority(dut.core_rst);
     end
 
     // hram: the packet FIFOs open with the ring after training
@@ -438,9 +444,9 @@ module top_tb;
     reg  hram_opening  = 1'b0;
     bit  hram_first [2] = '{1'b0, 1'b0};
     always @(posedge dut.hram_clk) begin
-        if (!hram_in_reset && |dut.hram_rst && origin > 0.0)
+        if (!hram_in_reset && majority(dut.hram_rst) && origin > 0.0)
             note_place(3, "hram", copy_words[0] + pkt_words[0], copy_words[1] + pkt_words[1]);
-        if (hram_in_reset && dut.hram_rst == 3'b000 && origin > 0.0) begin
+        if (hram_in_reset && !majority(dut.hram_rst) && origin > 0.0) begin
             hram_opening = 1'b1;
             $display("%t top_tb: hram reset ended, packet FIFO valid %b", $realtime, dut.pkt_valid);
         end
@@ -459,16 +465,16 @@ module top_tb;
                     fail($sformatf("first packet word of head %s after the hram reset is not a packet start",
                                    h ? "b" : "a"));
             end
-        hram_in_reset <= |dut.hram_rst;
+        hram_in_reset <= majority(dut.hram_rst);
     end
 
     // link
     reg link_in_reset = 1'b0;
     bit link_first = 1'b0, telem_first = 1'b0;
     always @(posedge dut.link_clk) begin
-        if (!link_in_reset && |dut.link_rst && origin > 0.0)
+        if (!link_in_reset && majority(dut.link_rst) && origin > 0.0)
             note_place(4, "link", link_words, dut.ring_valid);
-        if (link_in_reset && dut.link_rst == 3'b000 && origin > 0.0) begin
+        if (link_in_reset && !majority(dut.link_rst) && origin > 0.0) begin
             link_first  = 1'b1;
             telem_first = 1'b1;
             $display("%t top_tb: link reset ended, link FIFO valid %b", $realtime, dut.ring_valid);
@@ -485,7 +491,7 @@ module top_tb;
             if (!dut.u_host.tel_data[60] ^ fault_check)
                 fail("first telemetry FIFO word after the link reset is not a packet start");
         end
-        link_in_reset <= |dut.link_rst;
+        link_in_reset <= majority(dut.link_rst);
     end
 
     // ------------------------------------------------------------------------

@@ -45,11 +45,6 @@ FULL_RUNS = [(f"upset_full{k}", case, 2000, 200, 60, 100 + k, [], None)
              for k, case in enumerate(("upset", "upset_flash", "upset", "upset_flash"))]
 FULL_RUNS += [("upset_fifo", "upset", 700, 20, 40, 7, [], ("fifo",))]
 
-# The domain synchronizers that top_tb watches as "any of the three bits
-# set" are left out: one upset copy there is masked by the design, but the
-# testbench then expects the JOIN of a domain reset that never happened.
-WATCHED_SYNCHRONIZERS = ("u_core_rst.", "u_hram_rst.", "u_link_rst.", "u_up_rst.", "u_link.u_rx_rst.")
-
 # upsets fall inside the traffic, away from its first and last microseconds
 MARGIN_US = 30
 
@@ -68,8 +63,6 @@ def draw(rows, registers, rams, duration, seed, ram_kinds=None):
     rng = random.Random(seed)
     flops = []
     for index, (kind, path, width, _, _) in enumerate(rows):
-        if any(path.startswith(name) or "." + name in path for name in WATCHED_SYNCHRONIZERS):
-            continue
         if kind == "tmr":
             flops.append((index, 3 * int(width)))
         elif kind == "sync":
