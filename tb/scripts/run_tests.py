@@ -318,6 +318,8 @@ def unit_level(args):
                             os.path.join(RTL, "common", "secded.v")])
     exes["afifo"] = build(build_dir, "afifo", "afifo_tb",
                           [os.path.join(TB, "unit", "afifo_tb.sv")] + COMMON)
+    exes["afifo_full"] = build(build_dir, "afifo_full", "afifo_full_tb",
+                               [os.path.join(TB, "unit", "afifo_full_tb.sv")] + COMMON)
     exes["prims"] = build(build_dir, "prims", "prims_tb",
                           [PRIMS, os.path.join(TB, "models", "hyperram.sv"),
                            os.path.join(TB, "unit", "prims_tb.sv")])
@@ -336,7 +338,7 @@ def unit_level(args):
                        + COMMON + [os.path.join(TB, "unit", "rx_tb.sv")])
 
     results = []
-    for name in ("secded", "afifo", "prims"):
+    for name in ("secded", "afifo", "afifo_full", "prims"):
         exe, log = exes[name]
         if exe is None:
             results.append(Result(name, False, "build failed: " + tail(log, 2), ""))
