@@ -302,14 +302,24 @@ module ring #(
     tmr_reg #(.W(9)) u_link_addr (.clk(link_clk), .rst(link_rst), .en(1'b1),
                                   .d(!link_up ? 9'd0 : link_pop ? link_addr + 9'd1 : link_addr), .q(link_addr));
 
+    // The FIFO's error outputs follow the host's ready, so they are
+    // registered with their address before the flag logic.
+    reg         link_err_corrected, link_err_uncorrectable;
+    reg  [8:0]  link_err_addr;
+    always @(posedge link_clk) begin
+        link_err_corrected     <= link_corrected;
+        link_err_uncorrectable <= link_uncorrectable;
+        link_err_addr          <= link_addr;
+    end
+
     wire        link_flag, link_ack;
-    wire        link_event = (link_corrected || link_uncorrectable) && !link_flag && !link_ack;
+    wire        link_event = (link_err_corrected || link_err_uncorrectable) && !link_flag && !link_ack;
     reg  [10:0] link_hold;
     tmr_reg #(.W(1)) u_link_flag (.clk(link_clk), .rst(link_rst), .en(1'b1),
                                   .d(link_event || (link_flag && !link_ack)), .q(link_flag));
     always @(posedge link_clk)
         if (link_event)
-            link_hold <= {link_uncorrectable ? 2'd2 : 2'd1, link_addr};
+            link_hold <= {link_err_uncorrectable ? 2'd2 : 2'd1, link_err_addr};
 
     wire link_flag_hram, link_seen;
     sync_level_tmr u_link_flag_sync (.clk(hram_clk), .rst(hram_rst), .d(link_flag), .q(link_flag_hram));
