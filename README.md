@@ -52,29 +52,29 @@ run that made them; every record is under runs/.
 | Flicker stage | moving targets keep at least 98.3%, periodic sources lose at least 94.9% | runs/model-flicker.md |
 | Murphi filter pipeline | 933,922 states (62 s) and 1,302,407 with upsets (92 s), no error | `make model`, 2d000e0 |
 | Murphi ring protocol | 771,704 states (26 s), no error | `make model`, 247caee |
-| Unit testbenches | 165 passed | `make unit`, 2fd3e56 |
+| Unit testbenches | 166 passed | `make unit`, CI run of the final commit |
 | Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, 2fd3e56 |
-| Upset campaign, CI run | 200 upsets (130 register copies, 20 synchronizer copies, 50 RAM words), output unchanged, every copy repaired, every RAM word read reported | `make top-sim` (test upset), 2fd3e56 |
+| Upset campaign, CI run | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported | `make top-sim` (test upset), 7165e37 |
 | Line coverage, top-level CI set | 95.2% (1,838 of 1,931 lines) | `make top-sim`, 2fd3e56 |
 | Pin plan | 246 checks passed | `make pins` |
 | Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
 | Synthesis | 41,631 LUT4 + 3,212 CCU2C (48,055 LUT4 equivalents), 130 EBR, 0 multipliers; 5,729 protected bits with three copies | `make synth`, 2fd3e56 |
 | CI (`make -j4 -O test`) | all targets pass, 16 min on a loaded machine | clean copy of 2fd3e56 |
 
-Place and route of the whole image, static placer and router1, seed 1
-(runs/pnr-full.md). Both runs routed completely; no hold analysis is made by
-nextpnr 0.11.1.
+Place and route of the whole image, static placer and router1
+(runs/pnr-full.md). All three runs routed completely; no hold analysis is
+made by nextpnr 0.11.1. Seeds differ by more than the netlists do.
 
-| Clock | Target MHz | Netlist 348311e | Netlist 505ce34 | Result |
-|---|---|---|---|---|
-| core_clk | 90 | 66.0 | 74.0 | missed |
-| hram_clk | 100 | 79.4 | 78.4 | missed |
-| link_clk | 100 | 106.2 | 100.7 | met |
-| rx_clk head A | 125 | 119.8 | 122.5 | missed |
-| rx_clk head B | 125 | 116.7 | 121.8 | missed |
-| cap_clk | 100 | 191.8 | 178.7 | met |
-| ul_clk | 50 | 103.0 | 108.3 | met |
-| osc_clk | 25 | 170.5 | 195.3 | met |
+| Clock | Target MHz | 348311e, seed 1 | 505ce34, seed 1 | 2fd3e56, seed 3 | Result |
+|---|---|---|---|---|---|
+| core_clk | 90 | 66.0 | 74.0 | 84.2 | missed |
+| hram_clk | 100 | 79.4 | 78.4 | 67.0 | missed |
+| link_clk | 100 | 106.2 | 100.7 | 85.6 | missed |
+| rx_clk head A | 125 | 119.8 | 122.5 | 131.0 | met on the last run |
+| rx_clk head B | 125 | 116.7 | 121.8 | 104.5 | missed |
+| cap_clk | 100 | 191.8 | 178.7 | 154.6 | met |
+| ul_clk | 50 | 103.0 | 108.3 | 112.2 | met |
+| osc_clk | 25 | 170.5 | 195.3 | 174.2 | met |
 
 Out of context, each unit against a third above its clock (runs/ooc-*.md):
 
@@ -93,11 +93,13 @@ Out of context, each unit against a third above its clock (runs/ooc-*.md):
 Each item is a missed target, a failing test or a part not yet built,
 with its reason.
 
-- Timing is not closed in the routed image (table above). The core clock
-  is limited inside the host's telemetry assembler (about ten LUT levels
-  spread over the host's area), hram by the ring's reset stage and commit
-  adders (that netlist predates the ring's second timing pass), and rx by
-  the shared FIFO's full compare into every write pointer copy
+- Timing is not closed in the routed image (table above). On the last run
+  the core clock is limited by the rate controller's stage-5 recurrence,
+  hram by the handshake between head B's coder FIFO and the ring's intake
+  across the device, and link by the host's ready reaching the ring's link
+  FIFO and its error flag (registered since, commit 5104a19). Seeds 1 and
+  2 of that netlist had not finished routing, and the FIFO full-flag and
+  telemetry fixes of commit 7ae9327 have no routed figure yet
   (runs/pnr-full.md).
 - Unit timing: the ring's hram clock misses 133 MHz out of context on
   every seed (best 119.0 MHz; the remaining paths are in the controller's
@@ -122,9 +124,6 @@ with its reason.
   head's store; the kind field is not triplicated. Unprotected flip-flops
   (pipeline and token stages, skid buffers, boundary registers) are not
   in the upset campaign.
-- The top-level testbench treats any one of a domain synchronizer's three
-  bits as a domain reset, so those 54 synchronizer flip-flops are left out
-  of the upset draw.
 - FIFO error reports that find the previous report of the same FIFO still
   crossing are dropped; the SEC and DED counts stay exact.
 - No CI test fills the rx FIFO to its threshold; the fill run of

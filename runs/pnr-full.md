@@ -172,3 +172,41 @@ paths are now:
 A reset stage placed by its unit still drives synchronous logic through a
 voter, so the reset stage itself can become a long net where a unit is
 spread out, as in the ring.
+
+## Third routed run (netlist of commit 2fd3e56)
+
+The netlist after the ring's second timing pass, the receiver's registered
+FIFO level and the ring's FIFO error reports was placed on seeds 1, 2 and 3
+(static placer, router1) side by side. Seed 3 routed completely in 56
+minutes; seeds 1 and 2 still had 77,280 and 119,224 arcs to route after
+43 minutes and are not recorded here.
+
+| Clock | Target MHz | 505ce34, seed 1 | 2fd3e56, seed 3 | Result |
+|---|---|---|---|---|
+| core_clk | 90 | 74.0 | 84.2 | missed |
+| hram_clk | 100 | 78.4 | 67.0 | missed |
+| link_clk | 100 | 100.7 | 85.6 | missed |
+| rx_clk head A | 125 | 122.5 | 131.0 | met |
+| rx_clk head B | 125 | 121.8 | 104.5 | missed |
+| cap_clk | 100 | 178.7 | 154.6 | met |
+| ul_clk | 50 | 108.3 | 112.2 | met |
+| osc_clk | 25 | 195.3 | 174.2 | met |
+
+Used: 51,929 TRELLIS_COMB and 37,637 TRELLIS_FF of 83,640, 130 of 208
+DP16KD. The placement is pnr-full-routed-2fd3e56-s3.png. The seeds differ
+by more than the changes between the netlists, so a single seed does not
+show whether a change helped; the seed sweep is still to be made.
+
+The limiting paths on this seed:
+
+- core_clk, 11.87 ns with 2.38 ns of logic: inside head A's rate
+  controller, the stage-5 recurrence from the peak level through the cap
+  test, the only single-cycle loop of the unit (Functional Specification
+  8.3). The host's telemetry path no longer appears.
+- hram_clk, 14.92 ns with 2.42 ns of logic: from head B's coder FIFO
+  (read-side peer-up synchronizer) through the ring's intake into the
+  coder's read address, with 3.5, 2.1 and 2.6 ns routes. Head B's coder
+  and the ring sit far apart.
+- link_clk, 11.68 ns: from the host's telemetry FIFO through the framer's
+  ready into the ring's link FIFO pop and its new error report flag. The
+  error outputs are now registered before the flag (commit 5104a19).
