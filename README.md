@@ -47,19 +47,19 @@ run that made them; every record is under runs/.
 
 | Item | Result | Source |
 |---|---|---|
-| Model tests | 113 passed | `make model-test`, commit 2fd3e56 |
+| Model tests | 113 passed | `make model-test`, commit 5104a19 |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
 | Flicker stage | moving targets keep at least 98.3%, periodic sources lose at least 94.9% | runs/model-flicker.md |
 | Murphi filter pipeline | 933,922 states (62 s) and 1,302,407 with upsets (92 s), no error | `make model`, 2d000e0 |
 | Murphi ring protocol | 771,704 states (26 s), no error | `make model`, 247caee |
-| Unit testbenches | 166 passed | `make unit`, CI run of the final commit |
-| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, 2fd3e56 |
-| Upset campaign, CI run | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported | `make top-sim` (test upset), 7165e37 |
-| Line coverage, top-level CI set | 95.2% (1,838 of 1,931 lines) | `make top-sim`, 2fd3e56 |
+| Unit testbenches | 166 passed | `make unit`, 5104a19 |
+| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, 5104a19 |
+| Upset campaign, CI run | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported | `make top-sim` (test upset), 5104a19 |
+| Line coverage, top-level CI set | 95.2% (1,843 of 1,936 lines) | `make top-sim`, 5104a19 |
 | Pin plan | 246 checks passed | `make pins` |
 | Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
-| Synthesis | 41,631 LUT4 + 3,212 CCU2C (48,055 LUT4 equivalents), 130 EBR, 0 multipliers; 5,729 protected bits with three copies | `make synth`, 2fd3e56 |
-| CI (`make -j4 -O test`) | all targets pass, 16 min on a loaded machine | clean copy of 2fd3e56 |
+| Synthesis | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 130 EBR, 0 multipliers; 5,739 protected bits with three copies | `make synth`, 5104a19 |
+| CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine | clean copy of 5104a19 |
 
 Place and route of the whole image, static placer and router1
 (runs/pnr-full.md). All three runs routed completely; no hold analysis is
