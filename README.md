@@ -62,19 +62,19 @@ run that made them; every record is under runs/.
 | CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine | clean copy of 5104a19 |
 
 Place and route of the whole image, static placer and router1
-(runs/pnr-full.md). All three runs routed completely; no hold analysis is
+(runs/pnr-full.md). All four runs routed completely; no hold analysis is
 made by nextpnr 0.11.1. Seeds differ by more than the netlists do.
 
-| Clock | Target MHz | 348311e, seed 1 | 505ce34, seed 1 | 2fd3e56, seed 3 | Result |
-|---|---|---|---|---|---|
-| core_clk | 90 | 66.0 | 74.0 | 84.2 | missed |
-| hram_clk | 100 | 79.4 | 78.4 | 67.0 | missed |
-| link_clk | 100 | 106.2 | 100.7 | 85.6 | missed |
-| rx_clk head A | 125 | 119.8 | 122.5 | 131.0 | met on the last run |
-| rx_clk head B | 125 | 116.7 | 121.8 | 104.5 | missed |
-| cap_clk | 100 | 191.8 | 178.7 | 154.6 | met |
-| ul_clk | 50 | 103.0 | 108.3 | 112.2 | met |
-| osc_clk | 25 | 170.5 | 195.3 | 174.2 | met |
+| Clock | Target MHz | 348311e, seed 1 | 505ce34, seed 1 | 2fd3e56, seed 1 | 2fd3e56, seed 3 | Result |
+|---|---|---|---|---|---|---|
+| core_clk | 90 | 66.0 | 74.0 | 78.4 | 84.2 | missed |
+| hram_clk | 100 | 79.4 | 78.4 | 80.6 | 67.0 | missed |
+| link_clk | 100 | 106.2 | 100.7 | 104.5 | 85.6 | met on one seed |
+| rx_clk head A | 125 | 119.8 | 122.5 | 111.0 | 131.0 | met on one seed |
+| rx_clk head B | 125 | 116.7 | 121.8 | 132.7 | 104.5 | met on one seed |
+| cap_clk | 100 | 191.8 | 178.7 | 190.9 | 154.6 | met |
+| ul_clk | 50 | 103.0 | 108.3 | 117.3 | 112.2 | met |
+| osc_clk | 25 | 170.5 | 195.3 | 166.4 | 174.2 | met |
 
 Out of context, each unit against a third above its clock (runs/ooc-*.md):
 
@@ -97,8 +97,8 @@ with its reason.
   the core clock is limited by the rate controller's stage-5 recurrence,
   hram by the handshake between head B's coder FIFO and the ring's intake
   across the device, and link by the host's ready reaching the ring's link
-  FIFO and its error flag (registered since, commit 5104a19). Seeds 1 and
-  2 of that netlist had not finished routing, and the FIFO full-flag and
+  FIFO and its error flag (registered since, commit 5104a19). Seed 2 of
+  that netlist did not finish routing in 78 minutes, and the FIFO full-flag and
   telemetry fixes of commit 7ae9327 have no routed figure yet
   (runs/pnr-full.md).
 - Unit timing: the ring's hram clock misses 133 MHz out of context on

@@ -178,8 +178,8 @@ spread out, as in the ring.
 The netlist after the ring's second timing pass, the receiver's registered
 FIFO level and the ring's FIFO error reports was placed on seeds 1, 2 and 3
 (static placer, router1) side by side. Seed 3 routed completely in 56
-minutes; seeds 1 and 2 still had 77,280 and 119,224 arcs to route after
-43 minutes and are not recorded here.
+minutes and seed 1 in 126 minutes; seed 2 still had 89,825 arcs to route
+after 78 minutes and was stopped.
 
 | Clock | Target MHz | 505ce34, seed 1 | 2fd3e56, seed 3 | Result |
 |---|---|---|---|---|
@@ -210,3 +210,12 @@ The limiting paths on this seed:
 - link_clk, 11.68 ns: from the host's telemetry FIFO through the framer's
   ready into the ring's link FIFO pop and its new error report flag. The
   error outputs are now registered before the flag (commit 5104a19).
+
+Seed 1 of the same netlist (pnr-full-routed-2fd3e56-s1.png) gave core
+78.4, hram 80.6, link 104.5, rx head A 111.0, rx head B 132.7, cap 190.9,
+ul 117.3 and osc 166.4 MHz. Its limiting paths: core in the host's
+telemetry queue room and write decision (12.75 ns), hram from the ring's
+reset stage into head B's coder read address (12.40 ns), head A's rx from
+the FIFO's read pointer synchronizer into the word aligner's output valid
+(9.01 ns), and link from the host's telemetry FIFO count into the ring's
+report flag (9.57 ns, registered since).
