@@ -93,14 +93,14 @@ Out of context, each unit against a third above its clock (runs/ooc-*.md):
 Each item is a missed target, a failing test or a part not yet built,
 with its reason.
 
-- Timing is not closed in the routed image (table above). On the last run
-  the core clock is limited by the rate controller's stage-5 recurrence,
-  hram by the handshake between head B's coder FIFO and the ring's intake
-  across the device, and link by the host's ready reaching the ring's link
-  FIFO and its error flag (registered since, commit 5104a19). Seed 2 of
-  that netlist did not finish routing in 78 minutes, and the FIFO full-flag and
-  telemetry fixes of commit 7ae9327 have no routed figure yet
-  (runs/pnr-full.md).
+- Timing is not closed in the routed image (table above). On the netlist
+  of 2fd3e56 the core clock is limited by the rate controller's stage-5
+  recurrence (seed 3) or the host's telemetry queue decision (seed 1), hram
+  by head B's coder FIFO handshake with the ring's intake across the
+  device, and link by the host's ready reaching the ring's link FIFO and
+  its error flag (registered since, commit 5104a19). Seed 2 did not finish
+  routing in 78 minutes, and the FIFO full-flag and telemetry fixes of
+  commit 7ae9327 have no routed figure yet (runs/pnr-full.md).
 - Unit timing: the ring's hram clock misses 133 MHz out of context on
   every seed (best 119.0 MHz; the remaining paths are in the controller's
   sequencer) and link misses on two of three seeds in the FIFO's pointer
