@@ -1,0 +1,124 @@
+// ============================================================================
+// xing.v
+// Registered stream crossing with credit return
+// ============================================================================
+
+// ----------------------------------------------------------------------------
+// Sender half
+// ----------------------------------------------------------------------------
+module xing_send #(
+    parameter W       = 40,
+    parameter CREDITS = 6
+) (
+    input  wire         clk,
+    input  wire [2:0]   rst,
+    input  wire         in_valid,
+    output wire         in_ready,
+    input  wire [W-1:0] in_data,
+    output reg          link_valid,
+    output reg  [W-1:0] link_data,
+    input  wire         link_credit
+);
+    localparam CW = $clog2(CREDITS + 1);
+
+    wire reset;
+    tmr_vote3 u_reset (.in(rst), .out(reset));
+
+    wire [CW-1:0] credits;
+    wire          send = in_valid && in_ready;
+
+    // Credit returns still in the pipe stages can arrive after a reset has
+    // refilled the counter, so the count is held at CREDITS.
+    localparam [CW:0] FULL = CREDITS;
+
+    wire [CW:0]   credits_sum  = {1'b0, credits} + {{CW{1'b0}}, link_credit} - {{CW{1'b0}}, send};
+    wire [CW-1:0] credits_next = (credits_sum > FULL) ? FULL[CW-1:0] : credits_sum[CW-1:0];
+
+    tmr_reg #(.W(CW), .INIT(CREDITS)) u_credits (.clk(clk), .rst(rst), .en(1'b1),
+                                                 .d(credits_next), .q(credits));
+
+    assign in_ready = !reset && (credits != {CW{1'b0}});
+
+    always @(posedge clk or posedge reset)
+        if (reset) link_valid <= 1'b0;
+        else       link_valid <= send;
+
+    always @(posedge clk)
+        if (send)
+            link_data <= in_data;
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (!reset && credits_sum > FULL)
+            $error("%m: credit returned beyond %0d", CREDITS);
+    /* verilator lint_on SYNCASYNCNET */
+`endif
+endmodule
+
+// ----------------------------------------------------------------------------
+// Receiver half
+// ----------------------------------------------------------------------------
+// A word that finds the buffer empty is offered in its arrival cycle, so a
+// credit comes back three cycles after it left plus the pipe stages.
+module xing_recv #(
+    parameter W     = 40,
+    parameter DEPTH = 6
+) (
+    input  wire         clk,
+    input  wire [2:0]   rst,
+    input  wire         link_valid,
+    input  wire [W-1:0] link_data,
+    output reg          link_credit,
+    output wire         out_valid,
+    input  wire         out_ready,
+    output wire [W-1:0] out_data
+);
+    localparam AW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
+    localparam CW = $clog2(DEPTH + 1);
+
+    wire reset;
+    tmr_vote3 u_reset (.in(rst), .out(reset));
+
+    wire [AW-1:0] head, tail;
+    wire [CW-1:0] count;
+
+    wire arrive   = link_valid && !reset;
+    wire stored   = (count != {CW{1'b0}});
+    wire take     = out_valid && out_ready;
+    wire push     = arrive && !(take && !stored);
+    wire pop      = take && stored;
+
+    // pointers
+    localparam [AW-1:0] LAST = DEPTH - 1;
+    localparam [AW-1:0] STEP = 1;
+    localparam [CW-1:0] ONE  = 1;
+    localparam [CW-1:0] FULL = DEPTH;
+
+    wire [AW-1:0] head_next = (head == LAST) ? {AW{1'b0}} : head + STEP;
+    wire [AW-1:0] tail_next = (tail == LAST) ? {AW{1'b0}} : tail + STEP;
+
+    tmr_reg #(.W(AW)) u_head  (.clk(clk), .rst(rst), .en(pop),  .d(head_next), .q(head));
+    tmr_reg #(.W(AW)) u_tail  (.clk(clk), .rst(rst), .en(push), .d(tail_next), .q(tail));
+    tmr_reg #(.W(CW)) u_count (.clk(clk), .rst(rst), .en(push != pop),
+                               .d(push ? count + ONE : count - ONE), .q(count));
+
+    // buffer
+    reg [W-1:0] buffer [0:DEPTH-1];
+    always @(posedge clk)
+        if (push)
+            buffer[tail] <= link_data;
+
+    assign out_valid = !reset && (stored || link_valid);
+    assign out_data  = stored ? buffer[head] : link_data;
+
+    always @(posedge clk or posedge reset)
+        if (reset) link_credit <= 1'b0;
+        else       link_credit <= take;
+
+`ifndef SYNTHESIS
+    always @(posedge clk)
+        if (push && !pop && count == FULL)
+            $error("%m: word arrived at a full buffer of %0d", DEPTH);
+`endif
+endmodule
