@@ -16,9 +16,16 @@ UNITS = [
 COPY = re.compile(r"\.copy([012])(?!\d)|\.u_s([012])\.|g_copy\[([012])\]")
 
 
+# instances placed in another unit's box, whose copies use that unit's regions
+SHARED = {"g_head[0].u_intake": "u_ring", "g_head[1].u_intake": "u_ring"}
+
+
 def unit_of(name):
     for unit in UNITS:
         if name.startswith(unit + "."):
+            return unit
+    for instance, unit in SHARED.items():
+        if name.startswith(instance + "."):
             return unit
     return None
 

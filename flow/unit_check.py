@@ -35,7 +35,8 @@ def main():
         if unit == "coder":
             exe, log = rt.build(build_dir, f"coder{index}", "coder_tb",
                                 [os.path.join(rt.TB, "unit", "coder_tb.sv")]
-                                + rt.unit_sources("coder") + rt.COMMON, [f"-GHEAD={index}"])
+                                + rt.unit_sources("coder") + [os.path.join(rt.RTL, "ring", "ring_intake_fifo.v")]
+                                + rt.COMMON, [f"-GHEAD={index}"])
         else:
             exe, log = rt.build(build_dir, f"{unit}{index}", "tok_tb",
                                 [os.path.join(rt.TB, "unit", "tok_tb.sv")] + rt.unit_sources(unit)

@@ -179,7 +179,7 @@ module top (
         for (h = 0; h < 2; h = h + 1) begin : g_head
             // each unit's own reset stage
             wire [2:0] rx_core_rst, rx_core_brst, filt_rst, flick_rst, rate_rst;
-            wire [2:0] coder_rst, coder_brst, coder_hram_rst, pipe_rst;
+            wire [2:0] coder_rst, coder_brst, intake_rst, intake_brst, intake_hram_rst, pipe_rst;
             rst_stage3 u_rx_core_rst    (.clk(core_clk), .arst(core_rst),  .rst(rx_core_rst));
             rst_stage3 u_rx_core_brst   (.clk(core_clk), .arst(core_brst), .rst(rx_core_brst));
             rst_stage3 u_filt_rst       (.clk(core_clk), .arst(core_rst),  .rst(filt_rst));
@@ -187,20 +187,16 @@ module top (
             rst_stage3 u_rate_rst       (.clk(core_clk), .arst(core_rst),  .rst(rate_rst));
             rst_stage3 u_coder_rst      (.clk(core_clk), .arst(core_rst),  .rst(coder_rst));
             rst_stage3 u_coder_brst     (.clk(core_clk), .arst(core_brst), .rst(coder_brst));
-            rst_stage3 u_coder_hram_rst (.clk(hram_clk), .arst(hram_rst),  .rst(coder_hram_rst));
+            rst_stage3 u_intake_rst     (.clk(core_clk), .arst(core_rst),  .rst(intake_rst));
+            rst_stage3 u_intake_brst    (.clk(core_clk), .arst(core_brst), .rst(intake_brst));
+            rst_stage3 u_intake_hram_rst(.clk(hram_clk), .arst(hram_rst),  .rst(intake_hram_rst));
             rst_stage3 u_pipe_rst       (.clk(core_clk), .arst(core_rst),  .rst(pipe_rst));
 
-            wire        rx_valid, rx_ready, rx_pol;
+            wire        rx_valid, rx_credit, rx_pol;
             wire [1:0]  rx_kind;
             wire [19:0] rx_time;
             wire [8:0]  rx_x;
             wire [7:0]  rx_y;
-
-            wire        fi_valid, fi_ready, fi_pol;
-            wire [1:0]  fi_kind;
-            wire [19:0] fi_time;
-            wire [8:0]  fi_x;
-            wire [7:0]  fi_y;
 
             wire        ft_valid, ft_pol, ft_commit;
             wire [1:0]  ft_kind;
@@ -230,7 +226,7 @@ module top (
                 .core_rst        (rx_core_rst),
                 .core_brst       (rx_core_brst),
                 .out_valid       (rx_valid),
-                .out_ready       (rx_ready),
+                .out_credit      (rx_credit),
                 .out_kind        (rx_kind),
                 .out_time        (rx_time),
                 .out_x           (rx_x),
@@ -248,19 +244,9 @@ module top (
             );
 
             // The receiver sits beside its bank and the filter beside the
-            // EBR columns, so the token stream and the configuration are
-            // registered on the way.
-            skid_buf #(.W(40)) u_rx_skid (
-                .clk      (core_clk),
-                .rst      (pipe_rst),
-                .in_valid (rx_valid),
-                .in_ready (rx_ready),
-                .in_data  ({rx_kind, rx_time, rx_x, rx_y, rx_pol}),
-                .out_valid(fi_valid),
-                .out_ready(fi_ready),
-                .out_data ({fi_kind, fi_time, fi_x, fi_y, fi_pol})
-            );
-
+            // EBR columns. The token stream crosses between them registered
+            // at both ends with credits, and the configuration is registered
+            // on the way.
             tmr_reg #(.W(103)) u_cfg_pipe  (.clk(core_clk), .rst(pipe_rst), .en(1'b1),
                                             .d(cfg[h]), .q(head_cfg[h]));
             tmr_reg #(.W(1))   u_pend_pipe (.clk(core_clk), .rst(pipe_rst), .en(1'b1),
@@ -273,13 +259,13 @@ module top (
             filt #(.HEAD(h)) u_filt (
                 .clk            (core_clk),
                 .rst            (filt_rst),
-                .in_valid       (fi_valid),
-                .in_ready       (fi_ready),
-                .in_kind        (fi_kind),
-                .in_time        (fi_time),
-                .in_x           (fi_x),
-                .in_y           (fi_y),
-                .in_pol         (fi_pol),
+                .link_valid     (rx_valid),
+                .link_credit    (rx_credit),
+                .link_kind      (rx_kind),
+                .link_time      (rx_time),
+                .link_x         (rx_x),
+                .link_y         (rx_y),
+                .link_pol       (rx_pol),
                 .cfg_pending    (head_pending[h]),
                 .cfg_take       (head_take[h]),
                 .cfg_take_time  (head_take_time[h]),
@@ -362,6 +348,12 @@ module top (
             );
 
             // packet coder
+            wire        word_valid, fifo_up, report_request, report_double, report_seen;
+            wire [60:0] word_data;
+            wire [10:0] fifo_level;
+            wire [15:0] fifo_loss_add;
+            wire [9:0]  report_addr;
+
             coder #(.HEAD(h)) u_coder (
                 .clk               (core_clk),
                 .rst               (coder_rst),
@@ -378,16 +370,42 @@ module top (
                 .commit_done       (commit_done[h]),
                 .cnt_drop_full_add (cnt_drop_full_add[h]),
                 .cnt_drop_reset_add(cnt_drop_reset_add[h]),
-                .hram_clk          (hram_clk),
-                .hram_rst          (coder_hram_rst),
-                .pkt_valid         (pkt_valid[h]),
-                .pkt_ready         (pkt_ready[h]),
-                .pkt_data          (pkt_data[h]),
-                .pkt_up            (pkt_up[h]),
+                .word_valid        (word_valid),
+                .word_data         (word_data),
+                .fifo_level        (fifo_level),
+                .fifo_up           (fifo_up),
+                .fifo_loss_add     (fifo_loss_add),
+                .fifo_report_request(report_request),
+                .fifo_report_addr  (report_addr),
+                .fifo_report_double(report_double),
+                .fifo_report_seen  (report_seen),
                 .err_valid         (err_valid[6 + h]),
                 .err_ram           (err_ram[6 + h]),
                 .err_addr          (err_addr[6 + h]),
                 .err_type          (err_type[6 + h])
+            );
+
+            // The coder's packet FIFO is placed beside the ring, and its word
+            // stream crosses the device registered in the core domain.
+            ring_intake_fifo u_intake (
+                .core_clk      (core_clk),
+                .core_rst      (intake_rst),
+                .core_brst     (intake_brst),
+                .word_valid    (word_valid),
+                .word_data     (word_data),
+                .level         (fifo_level),
+                .up            (fifo_up),
+                .loss_add      (fifo_loss_add),
+                .report_request(report_request),
+                .report_addr   (report_addr),
+                .report_double (report_double),
+                .report_seen   (report_seen),
+                .hram_clk      (hram_clk),
+                .hram_rst      (intake_hram_rst),
+                .pkt_valid     (pkt_valid[h]),
+                .pkt_ready     (pkt_ready[h]),
+                .pkt_data      (pkt_data[h]),
+                .pkt_up        (pkt_up[h])
             );
         end
     endgenerate
@@ -395,7 +413,7 @@ module top (
     // ------------------------------------------------------------------------
     // HyperRAM ring
     // ------------------------------------------------------------------------
-    wire        ring_valid, ring_ready, ring_up;
+    wire        ring_valid, ring_credit, ring_up;
     wire [60:0] ring_data;
     wire [31:0] st_level, st_sec, st_ded, st_lost_a, st_lost_b, st_pushed_a, st_pushed_b;
     wire        st_trained, st_full, st_train_failed;
@@ -427,7 +445,7 @@ module top (
         .link_clk        (link_clk),
         .link_rst        (ring_link_rst),
         .link_valid      (ring_valid),
-        .link_ready      (ring_ready),
+        .link_credit     (ring_credit),
         .link_data       (ring_data),
         .link_up         (ring_up),
         .hr_ck           (hr_ck),
@@ -541,7 +559,7 @@ module top (
         .dl_clk_pad         (dl_clk),
         .dl_d_pad           (dl_d),
         .ring_valid         (ring_valid),
-        .ring_ready         (ring_ready),
+        .ring_credit        (ring_credit),
         .ring_data          (ring_data),
         .ring_up            (ring_up),
         .cfg_a              (cfg[0]),

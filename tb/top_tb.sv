@@ -112,11 +112,11 @@ module top_tb;
     int rx_joins  [2] = '{0, 0};
     int packets_out [2] = '{0, 0};
     always @(posedge dut.core_clk) begin
-        if (dut.g_head[0].rx_valid && dut.g_head[0].rx_ready) begin
+        if (dut.g_head[0].rx_valid) begin
             rx_tokens[0]++;
             if (dut.g_head[0].rx_kind == 2'd3) rx_joins[0]++;
         end
-        if (dut.g_head[1].rx_valid && dut.g_head[1].rx_ready) begin
+        if (dut.g_head[1].rx_valid) begin
             rx_tokens[1]++;
             if (dut.g_head[1].rx_kind == 2'd3) rx_joins[1]++;
         end
@@ -218,7 +218,7 @@ module top_tb;
         for (head = 0; head < 2; head = head + 1) begin : g_errors
             int taken = 0;
             always @(posedge dut.core_clk) begin
-                if (dut.g_head[head].rx_valid && dut.g_head[head].rx_ready)
+                if (dut.g_head[head].rx_valid)
                     taken++;
                 foreach (error_token[k])
                     if (error_head[k] == head && error_token[k] == taken && error_x[k] >= 0) begin
@@ -301,7 +301,8 @@ module top_tb;
     // Open packets, for the place of each reset inside the traffic
     // ------------------------------------------------------------------------
     // Coded events of each head's open packet, and words of the packet in
-    // flight at the packet FIFO and at the link FIFO.
+    // flight at the packet FIFO and at the framer, whose crossing buffer
+    // holds words that have left the link FIFO.
     int open_events [2] = '{0, 0};
     int pkt_words   [2] = '{0, 0};
     int link_words      = 0;
@@ -325,18 +326,17 @@ module top_tb;
     int copy_fd = 0;
     always @(posedge dut.core_clk)
         for (int h = 0; h < 2; h++)
-            if (h == 0 ? (dut.g_head[0].u_coder.fw_valid && dut.g_head[0].u_coder.fifo_ready)
-                       : (dut.g_head[1].u_coder.fw_valid && dut.g_head[1].u_coder.fifo_ready)) begin
+            if (h == 0 ? dut.g_head[0].u_intake.write : dut.g_head[1].u_intake.write) begin
                 logic [60:0] word;
-                word = (h == 0) ? dut.g_head[0].u_coder.fw_data : dut.g_head[1].u_coder.fw_data;
+                word = (h == 0) ? dut.g_head[0].u_intake.in_data : dut.g_head[1].u_intake.in_data;
                 copy_words[h] = word[59] ? 0 : copy_words[h] + 1;
                 if (word[60] && copy_fd != 0)
                     $fwrite(copy_fd, "%0d %0.0f\n", h, $realtime - origin);
             end
 
     always @(posedge dut.link_clk)
-        if (dut.ring_valid && dut.ring_ready)
-            link_words = dut.ring_data[59] ? 0 : link_words + 1;
+        if (dut.u_host.packet_valid && dut.u_host.packet_ready)
+            link_words = dut.u_host.packet_data[59] ? 0 : link_words + 1;
 
     task automatic note_place(input int domain, input string name, input int a, input int b);
         if (a > 0 || b > 0)
@@ -473,15 +473,15 @@ module top_tb;
     bit link_first = 1'b0, telem_first = 1'b0;
     always @(posedge dut.link_clk) begin
         if (!link_in_reset && majority(dut.link_rst) && origin > 0.0)
-            note_place(4, "link", link_words, dut.ring_valid);
+            note_place(4, "link", link_words, dut.u_host.packet_valid);
         if (link_in_reset && !majority(dut.link_rst) && origin > 0.0) begin
             link_first  = 1'b1;
             telem_first = 1'b1;
-            $display("%t top_tb: link reset ended, link FIFO valid %b", $realtime, dut.ring_valid);
+            $display("%t top_tb: link reset ended, link FIFO valid %b", $realtime, dut.u_ring.lfifo_valid);
         end
-        if (link_first && dut.ring_valid && dut.ring_ready) begin
+        if (link_first && dut.u_ring.lfifo_valid && dut.u_ring.lfifo_ready) begin
             link_first = 1'b0;
-            if (!dut.ring_data[60] ^ fault_check)
+            if (!dut.u_ring.lfifo_data[60] ^ fault_check)
                 fail("first link FIFO word after the link reset is not a packet start");
             else
                 $display("%t top_tb: first link FIFO word after the link reset starts a packet", $realtime);

@@ -18,18 +18,21 @@ module coder #(
     input  wire         in_pol,
     input  wire         in_commit,
 
-    output wire         cnt_coded,
-    output wire         cnt_packets,
-    output wire         commit_done,
+    output reg          cnt_coded,
+    output reg          cnt_packets,
+    output reg          commit_done,
     output reg  [15:0]  cnt_drop_full_add,
     output reg  [15:0]  cnt_drop_reset_add,
 
-    input  wire         hram_clk,
-    input  wire [2:0]   hram_rst,
-    output wire         pkt_valid,
-    input  wire         pkt_ready,
-    output wire [60:0]  pkt_data,
-    output wire         pkt_up,
+    output reg          word_valid,
+    output reg  [60:0]  word_data,
+    input  wire [10:0]  fifo_level,
+    input  wire         fifo_up,
+    input  wire [15:0]  fifo_loss_add,
+    input  wire         fifo_report_request,
+    input  wire [9:0]   fifo_report_addr,
+    input  wire         fifo_report_double,
+    output reg          fifo_report_seen,
 
     output reg          err_valid,
     output reg  [7:0]   err_ram,
@@ -270,9 +273,22 @@ module coder #(
     tmr_reg #(.W(3), .INIT(4)) u_free (.clk(clk), .rst(rst), .en(do_open || slot_release),
         .d(free_next), .q(free_slots));
 
+    wire coded_pulse, packet_pulse, commit_pulse;
     tmr_reg #(.W(3)) u_pulses (.clk(clk), .rst(rst), .en(1'b1),
         .d({do_open || append || extend, close, m_valid && (m_kind == TIME) && m_commit}),
-        .q({cnt_coded, cnt_packets, commit_done}));
+        .q({coded_pulse, packet_pulse, commit_pulse}));
+
+    // boundary register towards the host
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            cnt_coded   <= 1'b0;
+            cnt_packets <= 1'b0;
+            commit_done <= 1'b0;
+        end else begin
+            cnt_coded   <= coded_pulse;
+            cnt_packets <= packet_pulse;
+            commit_done <= commit_pulse;
+        end
 
     // ------------------------------------------------------------------------
     // Descriptor RAM
@@ -376,11 +392,7 @@ module coder #(
     wire [7:0]  pkt_seq;
     wire [5:0]  feed;
     wire        second_tail;
-    wire        abandon;
     wire        poison;
-
-    wire        fifo_ready, fifo_up;
-    wire [10:0] fifo_level;
 
     // closed packets waiting for the copy
     wire take = ((state == S_IDLE) || (state == S_DONE)) && (closed != 3'd0);
@@ -455,13 +467,17 @@ module coder #(
             default: crc_start = 32'hF0958FD9;
         endcase
 
-    // The FIFO level passes a Gray decode and a subtraction inside the FIFO,
-    // so the room test is registered and read one state later.
+    // The FIFO stands beside the ring, and its level arrives up to five
+    // cycles late while words go out one a cycle, so the room test keeps
+    // FIFO_SLACK words spare. The test is registered and read one state
+    // later.
+    localparam [10:0] FIFO_SLACK = 11'd8;
+
     reg [10:0] room_limit;
     reg        room_ok;
     always @(posedge clk) begin
         if (state == S_PREP)
-            room_limit <= 11'd1024 - {5'd0, whole_words} - ((over_bytes >= 3'd4) ? 11'd2 : 11'd1);
+            room_limit <= 11'd1024 - FIFO_SLACK - {5'd0, whole_words} - ((over_bytes >= 3'd4) ? 11'd2 : 11'd1);
         room_ok <= (fifo_level <= room_limit);
     end
     wire go_copy  = (state == S_CHECK) && fifo_up && room_ok;
@@ -626,10 +642,17 @@ module coder #(
         end
     end
 
-    wire missed = fw_valid && !fifo_ready;
-    tmr_reg #(.W(1)) u_fw_valid (.clk(clk), .rst(rst), .en(1'b1), .d(fw_next && !abandon && !missed), .q(fw_valid));
+    tmr_reg #(.W(1)) u_fw_valid (.clk(clk), .rst(rst), .en(1'b1), .d(fw_next), .q(fw_valid));
     always @(posedge clk)
         fw_data <= fw_data_next;
+
+    // boundary register towards the intake FIFO beside the ring
+    always @(posedge clk or posedge reset)
+        if (reset) word_valid <= 1'b0;
+        else       word_valid <= fw_valid;
+
+    always @(posedge clk)
+        word_data <= fw_data;
 
     // ------------------------------------------------------------------------
     // Copy pkt_seq
@@ -661,7 +684,7 @@ module coder #(
     tmr_reg #(.W(10)) u_copy_count (.clk(clk), .rst(rst), .en(done),
         .d({copy_slot + 2'd1, pkt_seq + 8'd1}), .q({copy_slot, pkt_seq}));
 
-    // abandon on a FIFO reset, poison the CRC on a bad body word
+    // poison the CRC on a bad body word
     reg       body_fixed, bad_body;
     reg [5:0] body_error_at;
     always @(posedge clk) begin
@@ -669,60 +692,31 @@ module coder #(
         bad_body      <= f2_stored && body_uncorrectable;
         body_error_at <= f2_body;
     end
-    tmr_reg #(.W(2)) u_copy_flags (.clk(clk), .rst(rst), .en(go_copy || missed || bad_body),
-        .d({!go_copy && (abandon || missed), !go_copy && (poison || bad_body)}), .q({abandon, poison}));
+    tmr_reg #(.W(1)) u_copy_flags (.clk(clk), .rst(rst), .en(go_copy || bad_body),
+        .d(!go_copy && (poison || bad_body)), .q(poison));
 
     wire [15:0] full_add  = go_full ? cp_events : 16'd0;
-    wire [15:0] reset_add = (go_reset || (done && (abandon || missed))) ? cp_events : 16'd0;
+    wire [15:0] reset_add = go_reset ? cp_events : 16'd0;
     wire        slot_lost = m_event && slot_drop;
 
     // ------------------------------------------------------------------------
-    // Packets left whole in the FIFO by a reset
+    // Reset losses
     // ------------------------------------------------------------------------
-    // A packet is the coder's until the ring takes its first word. The events
-    // of packets written whole, less those the ring has taken, are pending,
-    // and whatever is pending when the FIFO goes down is lost to the reset.
-    wire        copied, fifo_was_up;
-    wire [23:0] pending, pending_loss;
-    reg  [23:0] taken_seen;
-    wire        snap_request, snap_ack, snap_seen, snap_arrived;
-    reg  [23:0] snap_hold;
-
-    wire delivered = done && copied && !abandon && !missed;
-    tmr_reg #(.W(1)) u_copied (.clk(clk), .rst(rst), .en(go_copy || done), .d(go_copy), .q(copied));
-    tmr_reg #(.W(1)) u_fifo_was_up (.clk(clk), .rst(rst), .en(1'b1), .d(fifo_up), .q(fifo_was_up));
-
-    // two register stages keep the sums off the FIFO status paths
-    reg        delivered_q, fall_q, fall_q2;
-    reg [15:0] delivered_events, reset_add_q, reset_add_q2;
-    reg [23:0] taken_step, net_step, loss_in;
+    // Packets that the intake FIFO lost to its reset are counted there and
+    // added to the packets refused here while the FIFO was down.
+    wire [23:0] pending_loss;
+    reg  [15:0] reset_add_q, fifo_loss_q;
+    reg  [23:0] loss_in;
     always @(posedge clk or posedge reset)
         if (reset) begin
-            delivered_q      <= 1'b0;
-            delivered_events <= 16'd0;
-            fall_q           <= 1'b0;
-            reset_add_q      <= 16'd0;
-            taken_step       <= 24'd0;
-            net_step         <= 24'd0;
-            fall_q2          <= 1'b0;
-            reset_add_q2     <= 16'd0;
-            loss_in          <= 24'd0;
+            reset_add_q <= 16'd0;
+            fifo_loss_q <= 16'd0;
+            loss_in     <= 24'd0;
         end else begin
-            delivered_q      <= delivered;
-            delivered_events <= cp_events;
-            fall_q           <= fifo_was_up && !fifo_up;
-            reset_add_q      <= reset_add;
-            taken_step       <= (fifo_up && snap_arrived != snap_seen) ? snap_hold - taken_seen : 24'd0;
-
-            net_step         <= (delivered_q ? {8'd0, delivered_events} : 24'd0) - taken_step;
-            fall_q2          <= fall_q;
-            reset_add_q2     <= reset_add_q;
-
-            loss_in          <= (fall_q2 ? pending + net_step : 24'd0) + {8'd0, reset_add_q2};
+            reset_add_q <= reset_add;
+            fifo_loss_q <= fifo_loss_add;
+            loss_in     <= {8'd0, reset_add_q} + {8'd0, fifo_loss_q};
         end
-
-    tmr_reg #(.W(24)) u_pending (.clk(clk), .rst(rst), .en(1'b1),
-        .d(fall_q2 ? 24'd0 : pending + net_step), .q(pending));
 
     // reset losses are handed out at most 65,535 events a cycle
     wire        loss_big     = (pending_loss[23:16] != 8'd0);
@@ -739,87 +733,21 @@ module coder #(
             cnt_drop_reset_add <= loss_out;
         end
 
-    // ========================================================================
-    // Packet FIFO
-    // ========================================================================
-    wire fifo_corrected, fifo_uncorrectable;
-
-    afifo #(.W(61), .AW(10)) u_fifo (
-        .wclk(clk), .wrst(rst), .w_valid(fw_valid && !abandon), .w_ready(fifo_ready), .w_data(fw_data),
-        .w_level(fifo_level), .w_up(fifo_up),
-        .rclk(hram_clk), .rrst(hram_rst), .r_valid(pkt_valid), .r_ready(pkt_ready), .r_data(pkt_data),
-        .r_corrected(fifo_corrected), .r_uncorrectable(fifo_uncorrectable), .r_up(pkt_up));
-
-    // Events taken by the ring, summed in the hram domain and handed to the
-    // core by toggle. The core's copy lags by one handover, so a packet taken
-    // within about ten cycles of a FIFO reset is counted by both sides.
-    wire [23:0] taken;
-    reg         start_seen, up_seen;
-    reg  [15:0] start_events;
-    always @(posedge hram_clk) begin
-        start_seen   <= pkt_valid && pkt_ready && pkt_data[60];
-        start_events <= pkt_data[23:8];
-        up_seen      <= pkt_up;
-    end
-    tmr_reg #(.W(24)) u_taken (.clk(hram_clk), .rst(hram_rst), .en(1'b1),
-        .d(!up_seen ? 24'd0 : taken + (start_seen ? {8'd0, start_events} : 24'd0)), .q(taken));
-
-    wire        snap_send = (snap_request == snap_ack);
-    always @(posedge hram_clk)
-        if (snap_send)
-            snap_hold <= taken;
-    tmr_reg #(.W(1)) u_snap_request (.clk(hram_clk), .rst(hram_rst), .en(snap_send),
-        .d(!snap_request), .q(snap_request));
-    sync_level_tmr u_snap_request_sync (.clk(clk), .rst(rst), .d(snap_request), .q(snap_arrived));
-    tmr_reg #(.W(1)) u_snap_seen (.clk(clk), .rst(rst), .en(1'b1), .d(snap_arrived), .q(snap_seen));
-    sync_level_tmr u_snap_ack_sync (.clk(hram_clk), .rst(hram_rst), .d(snap_seen), .q(snap_ack));
-
-    always @(posedge clk)
-        if (!fifo_up)
-            taken_seen <= 24'd0;
-        else if (snap_arrived != snap_seen)
-            taken_seen <= snap_hold;
-
-
-    // FIFO read errors are held in the hram domain and handed over by toggle.
-    // A second error arriving before the first is taken is not reported.
-    wire [9:0] read_addr;
-    tmr_reg #(.W(10)) u_read_addr (.clk(hram_clk), .rst(hram_rst), .en(1'b1),
-        .d(!pkt_up ? 10'd0 : read_addr + {9'd0, pkt_valid && pkt_ready}), .q(read_addr));
-
-    reg  [9:0] seen_addr, hold_addr;
-    reg        seen_type, hold_type;
-    wire       seen_error;
-    tmr_reg #(.W(1)) u_seen (.clk(hram_clk), .rst(hram_rst), .en(1'b1),
-        .d(fifo_corrected || fifo_uncorrectable), .q(seen_error));
-    always @(posedge hram_clk) begin
-        seen_addr <= read_addr;
-        seen_type <= fifo_uncorrectable;
-    end
-
-    wire       hram_request, hram_ack;
-    wire       hram_idle  = (hram_request == hram_ack);
-    wire       hram_error = seen_error && hram_idle;
-    always @(posedge hram_clk)
-        if (hram_error) begin
-            hold_addr <= seen_addr;
-            hold_type <= seen_type;
-        end
-    tmr_reg #(.W(1)) u_hram_request (.clk(hram_clk), .rst(hram_rst), .en(hram_error),
-        .d(!hram_request), .q(hram_request));
-
-    wire core_request, core_seen;
-    // The core side of the handover is reset by the board reset only, so a
-    // core reset alone does not repeat a report.
-    sync_level_tmr u_request_sync (.clk(clk), .rst(brst), .d(hram_request), .q(core_request));
-    sync_level_tmr u_ack_sync (.clk(hram_clk), .rst(hram_rst), .d(core_seen), .q(hram_ack));
-
+    // ------------------------------------------------------------------------
+    // FIFO read errors
+    // ------------------------------------------------------------------------
+    // The intake FIFO holds each read error with its address until the toggle
+    // returned here reaches it.
+    wire core_seen;
     wire fifo_report;
     wire desc_report = desc_fixed || desc_bad;
     wire body_report = body_fixed || bad_body;
     wire fifo_take   = fifo_report && !desc_report && !body_report;
-    tmr_reg #(.W(1)) u_core_seen (.clk(clk), .rst(brst), .en(fifo_take), .d(core_request), .q(core_seen));
-    assign fifo_report = (core_request != core_seen);
+    tmr_reg #(.W(1)) u_core_seen (.clk(clk), .rst(brst), .en(fifo_take), .d(fifo_report_request), .q(core_seen));
+    assign fifo_report = (fifo_report_request != core_seen);
+
+    always @(posedge clk)
+        fifo_report_seen <= core_seen;
 
     // ------------------------------------------------------------------------
     // Error report
@@ -842,8 +770,8 @@ module coder #(
                 err_type <= bad_body ? 2'd2 : 2'd1;
             end else begin
                 err_ram  <= RAM_FIFO;
-                err_addr <= {6'd0, hold_addr};
-                err_type <= hold_type ? 2'd2 : 2'd1;
+                err_addr <= {6'd0, fifo_report_addr};
+                err_type <= fifo_report_double ? 2'd2 : 2'd1;
             end
         end
 

@@ -15,29 +15,29 @@ module filt #(
     input  wire         clk,
     input  wire [2:0]   rst,
 
-    input  wire         in_valid,
-    output wire         in_ready,
-    input  wire [1:0]   in_kind,
-    input  wire [19:0]  in_time,
-    input  wire [8:0]   in_x,
-    input  wire [7:0]   in_y,
-    input  wire         in_pol,
+    input  wire         link_valid,
+    output wire         link_credit,
+    input  wire [1:0]   link_kind,
+    input  wire [19:0]  link_time,
+    input  wire [8:0]   link_x,
+    input  wire [7:0]   link_y,
+    input  wire         link_pol,
 
     input  wire         cfg_pending,
-    output wire         cfg_take,
-    output wire [19:0]  cfg_take_time,
+    output reg          cfg_take,
+    output reg  [19:0]  cfg_take_time,
     input  wire [102:0] cfg,
 
-    output wire         out_valid,
-    output wire [1:0]   out_kind,
-    output wire [19:0]  out_time,
-    output wire [8:0]   out_x,
-    output wire [7:0]   out_y,
-    output wire         out_pol,
-    output wire         out_commit,
+    output reg          out_valid,
+    output reg  [1:0]   out_kind,
+    output reg  [19:0]  out_time,
+    output reg  [8:0]   out_x,
+    output reg  [7:0]   out_y,
+    output reg          out_pol,
+    output reg          out_commit,
 
-    output wire         cnt_accepted,
-    output wire         cnt_drop_filter,
+    output reg          cnt_accepted,
+    output reg          cnt_drop_filter,
 
     output wire         err_valid,
     output wire [7:0]   err_ram,
@@ -55,10 +55,32 @@ module filt #(
         ram_id = {2'd0, class_index, 2'd0} + {4'd0, class_index} + {5'd0, block};
     endfunction
 
+    localparam TOKEN_W = 2 + 20 + 9 + 8 + 1;
+
     wire reset;
     tmr_vote3 u_reset (.in(rst), .out(reset));
 
     wire unused_cfg = ^{cfg[102:12], HEAD[0]};
+
+    // ------------------------------------------------------------------------
+    // Input crossing from the receiver
+    // ------------------------------------------------------------------------
+    wire        in_valid, in_ready, in_pol;
+    wire [1:0]  in_kind;
+    wire [19:0] in_time;
+    wire [8:0]  in_x;
+    wire [7:0]  in_y;
+
+    xing_recv #(.W(TOKEN_W), .DEPTH(6)) u_recv (
+        .clk        (clk),
+        .rst        (rst),
+        .link_valid (link_valid),
+        .link_data  ({link_kind, link_time, link_x, link_y, link_pol}),
+        .link_credit(link_credit),
+        .out_valid  (in_valid),
+        .out_ready  (in_ready),
+        .out_data   ({in_kind, in_time, in_x, in_y, in_pol})
+    );
 
     // ------------------------------------------------------------------------
     // Join clear sequence
@@ -114,8 +136,7 @@ module filt #(
     reg  [7:0] st_commit;
     reg        st_cmt8;
     wire       commit_busy = |st_commit || st_cmt8;
-    assign cfg_take      = take && in_kind == TIME && cfg_pending && !commit_busy;
-    assign cfg_take_time = in_time;
+    wire cfg_taken = take && in_kind == TIME && cfg_pending && !commit_busy;
 
     wire [7:0] window, window_cfg;
     wire [3:0] need, need_cfg;
@@ -154,7 +175,7 @@ module filt #(
         end else begin
             st_tok[0]    <= take;
             st_swp[0]    <= sweep_slot;
-            st_commit[0] <= cfg_take;
+            st_commit[0] <= cfg_taken;
             for (i = 1; i <= 8; i = i + 1) begin
                 st_tok[i] <= st_tok[i-1];
                 st_swp[i] <= st_swp[i-1];
@@ -658,15 +679,28 @@ module filt #(
     wire s8_event = st_kind[8] == EVENT;
     wire s8_pass  = s8_count >= {1'b0, need};
 
-    assign out_valid       = st_tok[8] && (!s8_event || s8_pass);
-    assign out_kind        = st_kind[8];
-    assign out_time        = st_time[8];
-    assign out_x           = st_x[8];
-    assign out_y           = st_y[8];
-    assign out_pol         = st_pol[8];
-    assign out_commit      = st_cmt8;
-    assign cnt_accepted    = s1_event;
-    assign cnt_drop_filter = st_tok[8] && s8_event && !s8_pass;
+    always @(posedge clk)
+        if (reset) begin
+            out_valid       <= 1'b0;
+            cnt_accepted    <= 1'b0;
+            cnt_drop_filter <= 1'b0;
+            cfg_take        <= 1'b0;
+        end else begin
+            out_valid       <= st_tok[8] && (!s8_event || s8_pass);
+            cnt_accepted    <= s1_event;
+            cnt_drop_filter <= st_tok[8] && s8_event && !s8_pass;
+            cfg_take        <= cfg_taken;
+        end
+
+    always @(posedge clk) begin
+        out_kind      <= st_kind[8];
+        out_time      <= st_time[8];
+        out_x         <= st_x[8];
+        out_y         <= st_y[8];
+        out_pol       <= st_pol[8];
+        out_commit    <= st_cmt8;
+        cfg_take_time <= in_time;
+    end
 
     wire unused_stage = ^{rd_en[8], rd_blk[8], rd_addr[8], st_swp[7], st_swp[8]};
 endmodule

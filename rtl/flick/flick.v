@@ -21,15 +21,15 @@ module flick #(
 
     input  wire [102:0] cfg,
 
-    output wire         out_valid,
-    output wire [1:0]   out_kind,
-    output wire [19:0]  out_time,
-    output wire [8:0]   out_x,
-    output wire [7:0]   out_y,
-    output wire         out_pol,
-    output wire         out_commit,
+    output reg          out_valid,
+    output reg  [1:0]   out_kind,
+    output reg  [19:0]  out_time,
+    output reg  [8:0]   out_x,
+    output reg  [7:0]   out_y,
+    output reg          out_pol,
+    output reg          out_commit,
 
-    output wire         cnt_drop_flicker,
+    output reg          cnt_drop_flicker,
 
     output reg          err_valid,
     output reg  [7:0]   err_ram,
@@ -501,14 +501,24 @@ module flick #(
         f_commit <= e_commit;
     end
 
-    assign out_valid        = f_out;
-    assign out_kind         = f_kind;
-    assign out_time         = f_time;
-    assign out_x            = f_x;
-    assign out_y            = f_y;
-    assign out_pol          = f_pol;
-    assign out_commit       = f_commit;
-    assign cnt_drop_flicker = f_drop;
+    // boundary register towards the rate controller
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            out_valid        <= 1'b0;
+            cnt_drop_flicker <= 1'b0;
+        end else begin
+            out_valid        <= f_out;
+            cnt_drop_flicker <= f_drop;
+        end
+
+    always @(posedge clk) begin
+        out_kind   <= f_kind;
+        out_time   <= f_time;
+        out_x      <= f_x;
+        out_y      <= f_y;
+        out_pol    <= f_pol;
+        out_commit <= f_commit;
+    end
 
     // ------------------------------------------------------------------------
     // Clear on reset and JOIN

@@ -29,14 +29,14 @@ module host (
     output wire [1:0]   dl_d_pad,
 
     input  wire         ring_valid,
-    output wire         ring_ready,
+    output wire         ring_credit,
     input  wire [60:0]  ring_data,
     input  wire         ring_up,
 
-    output wire [102:0] cfg_a,
-    output wire [102:0] cfg_b,
-    output wire         cfg_pending_a,
-    output wire         cfg_pending_b,
+    output reg  [102:0] cfg_a,
+    output reg  [102:0] cfg_b,
+    output reg          cfg_pending_a,
+    output reg          cfg_pending_b,
     input  wire         cfg_take_a,
     input  wire         cfg_take_b,
     input  wire [19:0]  cfg_take_time_a,
@@ -132,12 +132,15 @@ module host (
     wire [1:0]  count_err;
     wire [4:0]  count_err_slot;
 
+    wire [102:0] regs_cfg_a, regs_cfg_b;
+    wire         regs_pending_a, regs_pending_b;
+
     host_regs u_regs (
         .clk(core_clk), .rst(core_rst), .brst(core_brst),
         .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
         .rd_addr(rd_addr), .rd_data(rd_data), .rd_hit(rd_hit),
         .seq_en(seq_en), .seq(seq),
-        .cfg_a(cfg_a), .cfg_b(cfg_b), .cfg_pending_a(cfg_pending_a), .cfg_pending_b(cfg_pending_b),
+        .cfg_a(regs_cfg_a), .cfg_b(regs_cfg_b), .cfg_pending_a(regs_pending_a), .cfg_pending_b(regs_pending_b),
         .cfg_take_a(cfg_take_a), .cfg_take_b(cfg_take_b),
         .cfg_take_time_a(cfg_take_time_a), .cfg_take_time_b(cfg_take_time_b),
         .commit_done_a(commit_done_a), .commit_done_b(commit_done_b),
@@ -187,15 +190,40 @@ module host (
         .r_corrected(tel_corrected), .r_uncorrectable(tel_uncorrectable), .r_up(tel_up)
     );
 
+    // configuration towards the head chains
+    always @(posedge core_clk) begin
+        cfg_a         <= regs_cfg_a;
+        cfg_b         <= regs_cfg_b;
+        cfg_pending_a <= regs_pending_a;
+        cfg_pending_b <= regs_pending_b;
+    end
+
     // ------------------------------------------------------------------------
     // Link: framer and counter crossing
     // ------------------------------------------------------------------------
     wire [31:0] frames_link, events_a_link, events_b_link;
     wire        buffer_corrected, buffer_uncorrectable;
 
+    // Ring stream, registered at both ends with credits. Words that left the
+    // link FIFO before its reset are still framed, so the framer sees the
+    // ring as up while any of them waits here.
+    wire        packet_valid, packet_ready;
+    wire [60:0] packet_data;
+    xing_recv #(.W(61), .DEPTH(6)) u_ring_recv (
+        .clk        (link_clk),
+        .rst        (link_rst),
+        .link_valid (ring_valid),
+        .link_data  (ring_data),
+        .link_credit(ring_credit),
+        .out_valid  (packet_valid),
+        .out_ready  (packet_ready),
+        .out_data   (packet_data)
+    );
+    wire packet_up = ring_up || packet_valid;
+
     host_framer u_framer (
         .clk(link_clk), .rst(link_rst), .brst(link_brst),
-        .ring_valid(ring_valid), .ring_ready(ring_ready), .ring_data(ring_data), .ring_up(ring_up),
+        .ring_valid(packet_valid), .ring_ready(packet_ready), .ring_data(packet_data), .ring_up(packet_up),
         .tel_valid(tel_valid), .tel_ready(tel_ready), .tel_data(tel_data), .tel_up(tel_up),
         .dl_clk_pad(dl_clk_pad), .dl_d_pad(dl_d_pad),
         .frames(frames_link), .events_a(events_a_link), .events_b(events_b_link),

@@ -21,7 +21,7 @@ module rate #(
 
     input  wire [102:0] cfg,
 
-    output wire         out_valid,
+    output reg          out_valid,
     output reg  [1:0]   out_kind,
     output reg  [19:0]  out_time,
     output reg  [8:0]   out_x,
@@ -29,7 +29,7 @@ module rate #(
     output reg          out_pol,
     output reg          out_commit,
 
-    output wire         cnt_drop_budget
+    output reg          cnt_drop_budget
 );
     localparam [1:0] EVENT = 2'd0;
     localparam [1:0] TIME  = 2'd1;
@@ -267,16 +267,45 @@ module rate #(
     // ------------------------------------------------------------------------
     // Output
     // ------------------------------------------------------------------------
+    wire        o_valid, o_drop;
+    reg  [1:0]  o_kind;
+    reg  [19:0] o_time;
+    reg  [8:0]  o_x;
+    reg  [7:0]  o_y;
+    reg         o_pol, o_commit;
+
     tmr_reg #(.W(2)) u_out_flags (.clk(clk), .rst(rst), .en(1'b1), .d({s5_valid && !drop, drop}),
-        .q({out_valid, cnt_drop_budget}));
+        .q({o_valid, o_drop}));
 
     always @(posedge clk) begin
-        out_kind   <= s5_kind;
-        out_time   <= s5_time;
-        out_x      <= s5_x;
-        out_y      <= s5_y;
-        out_pol    <= s5_pol;
-        out_commit <= s5_commit;
+        o_kind   <= s5_kind;
+        o_time   <= s5_time;
+        o_x      <= s5_x;
+        o_y      <= s5_y;
+        o_pol    <= s5_pol;
+        o_commit <= s5_commit;
+    end
+
+    // boundary register towards the coder
+    wire reset_out;
+    tmr_vote3 u_reset_out (.in(rst), .out(reset_out));
+
+    always @(posedge clk or posedge reset_out)
+        if (reset_out) begin
+            out_valid       <= 1'b0;
+            cnt_drop_budget <= 1'b0;
+        end else begin
+            out_valid       <= o_valid;
+            cnt_drop_budget <= o_drop;
+        end
+
+    always @(posedge clk) begin
+        out_kind   <= o_kind;
+        out_time   <= o_time;
+        out_x      <= o_x;
+        out_y      <= o_y;
+        out_pol    <= o_pol;
+        out_commit <= o_commit;
     end
 
     wire unused = &{1'b0, cfg[39:0]};

@@ -19,7 +19,7 @@ module ring #(
     input  wire [2:0]   hram_brst,
     output wire [1:0]   pll_phasesel,
     output wire         pll_phasedir,
-    output wire         pll_phasestep,
+    output reg          pll_phasestep,
     output wire         pll_phaseloadreg,
 
     input  wire         pkt_a_valid,
@@ -34,9 +34,9 @@ module ring #(
     input  wire         link_clk,
     input  wire [2:0]   link_rst,
     output wire         link_valid,
-    input  wire         link_ready,
+    input  wire         link_credit,
     output wire [60:0]  link_data,
-    output wire         link_up,
+    output reg          link_up,
 
     output wire         hr_ck,
     output wire         hr_ck_n,
@@ -137,6 +137,11 @@ module ring #(
     wire        fifo_w_valid, fifo_w_up;
     wire [60:0] fifo_w_data;
     wire [9:0]  fifo_w_level;
+    wire        ctrl_phasestep;
+
+    // the step pulse leaves a flip-flop for the PLL
+    always @(posedge hram_clk)
+        pll_phasestep <= ctrl_phasestep;
 
     ring_ctrl #(
         .RING_UNITS (RING_UNITS),
@@ -158,7 +163,7 @@ module ring #(
         .cap_word        (cap_word),
         .pll_phasesel    (pll_phasesel),
         .pll_phasedir    (pll_phasedir),
-        .pll_phasestep   (pll_phasestep),
+        .pll_phasestep   (ctrl_phasestep),
         .pll_phaseloadreg(pll_phaseloadreg),
         .slot_ready      (slot_ready),
         .slot_index      (slot_index),
@@ -270,6 +275,8 @@ module ring #(
     );
 
     wire link_corrected, link_uncorrectable;
+    wire lfifo_valid, lfifo_ready, lfifo_up;
+    wire [60:0] lfifo_data;
 
     /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(61), .AW(9)) u_link_fifo (
@@ -282,14 +289,30 @@ module ring #(
         .w_up           (fifo_w_up),
         .rclk           (link_clk),
         .rrst           (link_rst),
-        .r_valid        (link_valid),
-        .r_ready        (link_ready),
-        .r_data         (link_data),
+        .r_valid        (lfifo_valid),
+        .r_ready        (lfifo_ready),
+        .r_data         (lfifo_data),
         .r_corrected    (link_corrected),
         .r_uncorrectable(link_uncorrectable),
-        .r_up           (link_up)
+        .r_up           (lfifo_up)
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // The host's framer sits beside bank 2, so the stream crosses to it
+    // registered at both ends with credits.
+    xing_send #(.W(61), .CREDITS(6)) u_link_send (
+        .clk        (link_clk),
+        .rst        (link_rst),
+        .in_valid   (lfifo_valid),
+        .in_ready   (lfifo_ready),
+        .in_data    (lfifo_data),
+        .link_valid (link_valid),
+        .link_data  (link_data),
+        .link_credit(link_credit)
+    );
+
+    always @(posedge link_clk)
+        link_up <= lfifo_up;
 
     // ------------------------------------------------------------------------
     // FIFO error reports
@@ -298,12 +321,12 @@ module ring #(
     // up. A report is held in a flag until the hram side has seen it, and a
     // report that finds the flag still up is dropped.
     wire [8:0] link_addr;
-    wire       link_pop = link_valid && link_ready;
+    wire       link_pop = lfifo_valid && lfifo_ready;
     tmr_reg #(.W(9)) u_link_addr (.clk(link_clk), .rst(link_rst), .en(1'b1),
-                                  .d(!link_up ? 9'd0 : link_pop ? link_addr + 9'd1 : link_addr), .q(link_addr));
+                                  .d(!lfifo_up ? 9'd0 : link_pop ? link_addr + 9'd1 : link_addr), .q(link_addr));
 
-    // The FIFO's error outputs follow the host's ready, so they are
-    // registered with their address before the flag logic.
+    // The FIFO's error outputs follow the read, so they are registered with
+    // their address before the flag logic.
     reg         link_err_corrected, link_err_uncorrectable;
     reg  [8:0]  link_err_addr;
     always @(posedge link_clk) begin

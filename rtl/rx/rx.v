@@ -20,24 +20,26 @@ module rx #(
     input  wire [2:0]  core_brst,
 
     output wire        out_valid,
-    input  wire        out_ready,
+    input  wire        out_credit,
     output wire [1:0]  out_kind,
     output wire [19:0] out_time,
     output wire [8:0]  out_x,
     output wire [7:0]  out_y,
     output wire        out_pol,
 
-    output wire        joined,
-    output wire        cnt_bad_word,
-    output wire        cnt_drop_resync,
-    output wire        cnt_lost,
-    output wire [31:0] drop_reset_count,
+    output reg         joined,
+    output reg         cnt_bad_word,
+    output reg         cnt_drop_resync,
+    output reg         cnt_lost,
+    output reg  [31:0] drop_reset_count,
 
-    output wire        err_valid,
-    output wire [7:0]  err_ram,
-    output wire [15:0] err_addr,
-    output wire [1:0]  err_type
+    output reg         err_valid,
+    output reg  [7:0]  err_ram,
+    output reg  [15:0] err_addr,
+    output reg  [1:0]  err_type
 );
+    localparam TOKEN_W = 2 + 20 + 9 + 8 + 1;
+
     // ------------------------------------------------------------------------
     // Clocking and capture
     // ------------------------------------------------------------------------
@@ -64,6 +66,18 @@ module rx #(
         end
     endgenerate
 
+    wire               token_valid, token_ready, token_pol;
+    wire [1:0]         token_kind;
+    wire [19:0]        token_time;
+    wire [8:0]         token_x;
+    wire [7:0]         token_y;
+    wire               link_joined, link_bad_word, link_drop_resync, link_lost;
+    wire [31:0]        link_drop_reset;
+    wire               link_err_valid;
+    wire [7:0]         link_err_ram;
+    wire [15:0]        link_err_addr;
+    wire [1:0]         link_err_type;
+
     rx_link u_link (
         .rx_clk          (rx_clk),
         .nibble          (nibble),
@@ -72,21 +86,49 @@ module rx #(
         .core_clk        (core_clk),
         .core_rst        (core_rst),
         .core_brst       (core_brst),
-        .out_valid       (out_valid),
-        .out_ready       (out_ready),
-        .out_kind        (out_kind),
-        .out_time        (out_time),
-        .out_x           (out_x),
-        .out_y           (out_y),
-        .out_pol         (out_pol),
-        .joined          (joined),
-        .cnt_bad_word    (cnt_bad_word),
-        .cnt_drop_resync (cnt_drop_resync),
-        .cnt_lost        (cnt_lost),
-        .drop_reset_count(drop_reset_count),
-        .err_valid       (err_valid),
-        .err_ram         (err_ram),
-        .err_addr        (err_addr),
-        .err_type        (err_type)
+        .out_valid       (token_valid),
+        .out_ready       (token_ready),
+        .out_kind        (token_kind),
+        .out_time        (token_time),
+        .out_x           (token_x),
+        .out_y           (token_y),
+        .out_pol         (token_pol),
+        .joined          (link_joined),
+        .cnt_bad_word    (link_bad_word),
+        .cnt_drop_resync (link_drop_resync),
+        .cnt_lost        (link_lost),
+        .drop_reset_count(link_drop_reset),
+        .err_valid       (link_err_valid),
+        .err_ram         (link_err_ram),
+        .err_addr        (link_err_addr),
+        .err_type        (link_err_type)
     );
+
+    // ------------------------------------------------------------------------
+    // Boundary registers
+    // ------------------------------------------------------------------------
+    // token stream to the filter
+    xing_send #(.W(TOKEN_W), .CREDITS(6)) u_send (
+        .clk        (core_clk),
+        .rst        (core_rst),
+        .in_valid   (token_valid),
+        .in_ready   (token_ready),
+        .in_data    ({token_kind, token_time, token_x, token_y, token_pol}),
+        .link_valid (out_valid),
+        .link_data  ({out_kind, out_time, out_x, out_y, out_pol}),
+        .link_credit(out_credit)
+    );
+
+    // status, counts and error reports to the host
+    always @(posedge core_clk) begin
+        joined           <= link_joined;
+        cnt_bad_word     <= link_bad_word;
+        cnt_drop_resync  <= link_drop_resync;
+        cnt_lost         <= link_lost;
+        drop_reset_count <= link_drop_reset;
+        err_valid        <= link_err_valid;
+        err_ram          <= link_err_ram;
+        err_addr         <= link_err_addr;
+        err_type         <= link_err_type;
+    end
 endmodule

@@ -332,7 +332,8 @@ def unit_level(args):
     for head in (0, 1):
         exes[f"coder{head}"] = build(build_dir, f"coder{head}", "coder_tb",
                                      [os.path.join(TB, "unit", "coder_tb.sv")]
-                                     + unit_sources("coder") + COMMON, [f"-GHEAD={head}"])
+                                     + unit_sources("coder") + [os.path.join(RTL, "ring", "ring_intake_fifo.v")]
+                                     + COMMON, [f"-GHEAD={head}"])
     exes["rx"] = build(build_dir, "rx", "rx_tb",
                        [PRIMS, os.path.join(TB, "models", "sensor_ser.sv")] + unit_sources("rx")
                        + COMMON + [os.path.join(TB, "unit", "rx_tb.sv")])

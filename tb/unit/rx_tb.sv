@@ -76,6 +76,11 @@ module rx_tb;
     wire [8:0]  out_x;
     wire [7:0]  out_y, err_ram;
     wire        out_pol;
+    wire        link_valid, link_credit, link_pol;
+    wire [1:0]  link_kind;
+    wire [19:0] link_time;
+    wire [8:0]  link_x;
+    wire [7:0]  link_y;
     wire [31:0] drop_reset_count;
     wire [15:0] err_addr;
 
@@ -87,13 +92,13 @@ module rx_tb;
         .core_clk        (core_clk),
         .core_rst        (core_rst),
         .core_brst       (core_brst),
-        .out_valid       (out_valid),
-        .out_ready       (out_ready),
-        .out_kind        (out_kind),
-        .out_time        (out_time),
-        .out_x           (out_x),
-        .out_y           (out_y),
-        .out_pol         (out_pol),
+        .out_valid       (link_valid),
+        .out_credit      (link_credit),
+        .out_kind        (link_kind),
+        .out_time        (link_time),
+        .out_x           (link_x),
+        .out_y           (link_y),
+        .out_pol         (link_pol),
         .joined          (joined),
         .cnt_bad_word    (cnt_bad_word),
         .cnt_drop_resync (cnt_drop_resync),
@@ -103,6 +108,18 @@ module rx_tb;
         .err_ram         (err_ram),
         .err_addr        (err_addr),
         .err_type        (err_type)
+    );
+
+    // the filter's half of the crossing
+    xing_recv #(.W(40), .DEPTH(6)) u_recv (
+        .clk        (core_clk),
+        .rst        (core_rst),
+        .link_valid (link_valid),
+        .link_data  ({link_kind, link_time, link_x, link_y, link_pol}),
+        .link_credit(link_credit),
+        .out_valid  (out_valid),
+        .out_ready  (out_ready),
+        .out_data   ({out_kind, out_time, out_x, out_y, out_pol})
     );
 
     // ------------------------------------------------------------------------

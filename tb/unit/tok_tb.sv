@@ -154,10 +154,22 @@ module tok_tb #(
     wire [15:0] err_addr;
     wire [1:0]  err_type;
 
+    // the receiver's half of the crossing
+    wire        link_valid, link_credit, link_pol;
+    wire [1:0]  link_kind;
+    wire [19:0] link_time;
+    wire [8:0]  link_x;
+    wire [7:0]  link_y;
+    xing_send #(.W(40), .CREDITS(6)) u_send (
+        .clk(clk), .rst(rst), .in_valid(in_valid), .in_ready(in_ready),
+        .in_data({in_kind, in_time, in_x, in_y, in_pol}),
+        .link_valid(link_valid), .link_data({link_kind, link_time, link_x, link_y, link_pol}),
+        .link_credit(link_credit));
+
     filt #(.HEAD(HEAD)) dut (
         .clk(clk), .rst(rst),
-        .in_valid(in_valid), .in_ready(in_ready), .in_kind(in_kind), .in_time(in_time),
-        .in_x(in_x), .in_y(in_y), .in_pol(in_pol),
+        .link_valid(link_valid), .link_credit(link_credit), .link_kind(link_kind), .link_time(link_time),
+        .link_x(link_x), .link_y(link_y), .link_pol(link_pol),
         .cfg_pending(cfg_pending), .cfg_take(cfg_take), .cfg_take_time(cfg_take_time), .cfg(cfg),
         .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
         .out_y(out_y), .out_pol(out_pol), .out_commit(out_commit),
@@ -254,6 +266,14 @@ module tok_tb #(
     // ------------------------------------------------------------------------
     // Stimulus
     // ------------------------------------------------------------------------
+`ifdef UNIT_FILT
+    // wait until every token sent has been taken by the filter
+    task automatic drain_crossing();
+        while (u_send.credits != 3'd6)
+            @(negedge clk);
+    endtask
+`endif
+
     initial begin
         if (!$value$plusargs("in=%s", in_path))   $fatal(1, "tok_tb: +in= missing");
         if (!$value$plusargs("cfg=%s", cfg_path)) $fatal(1, "tok_tb: +cfg= missing");
@@ -294,6 +314,9 @@ module tok_tb #(
             foreach (error_token[k])
                 if (error_token[k] == i) begin
                     in_valid = 1'b0;
+`ifdef UNIT_FILT
+                    drain_crossing();
+`endif
                     repeat (12) @(negedge clk);
                     inject_double(error_x[k], error_group[k]);
                 end
@@ -308,6 +331,13 @@ module tok_tb #(
             in_pol    = t.pol;
             in_commit = t.commit;
 `ifdef UNIT_FILT
+            // every earlier token reaches the filter before a commit is
+            // offered, so the commit lands on its own TIME token
+            if (t.kind == 2'd1 && t.commit) begin
+                in_valid = 1'b0;
+                drain_crossing();
+                in_valid = 1'b1;
+            end
             cfg_pending = (t.kind == 2'd1) && t.commit;
 `endif
             accepted = 0;
@@ -322,11 +352,12 @@ module tok_tb #(
             if (t.kind == 2'd1 && t.commit) begin
                 commits_in++;
 `ifdef UNIT_FILT
-                cfg_pending = 1'b0;
-                repeat (8) begin
+                // the token waits in the crossing while the filter is busy
+                repeat (2000) begin
                     if (takes == commits_in) break;
                     @(negedge clk);
                 end
+                cfg_pending = 1'b0;
                 if (takes != commits_in) begin
                     errors++;
                     $error("tok_tb: filter did not take the commit at token %0d", i);

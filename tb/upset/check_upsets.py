@@ -35,7 +35,7 @@ HRAM = 136
 # FIFO path -> RAM identifier reported, None where the FIFO reports nowhere
 FIFO_RAMS = (
     (r"g_head\[\d\]\.u_rx\.", 60),
-    (r"g_head\[\d\]\.u_coder\.u_fifo", 56),
+    (r"g_head\[\d\]\.u_intake\.u_fifo", 56),
     (r"u_host\.u_tel_fifo", 144),
     (r"u_host\.u_telem\.u_queue", 146),
     (r"u_host\.u_cmd_fifo", 147),
