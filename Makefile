@@ -14,14 +14,14 @@ RTL        := $(RTL_COMMON) $(RTL_UNITS) rtl/top.v
 LPF        := constraints/top.lpf
 DEVICE     := --85k --package CABGA756 --speed 8
 
-.PHONY: all test lint pins model-test synth pack pnr model clean mutants unit-filt unit-flick unit-rate unit-coder
+.PHONY: all test lint pins model-test synth pack pnr model clean mutants boundary boundary-fault unit-filt unit-flick unit-rate unit-coder
 
 all: test
 
 # ----------------------------------------------------------------------------
 # Checks run in CI
 # ----------------------------------------------------------------------------
-test: model-test lint pins unit top-sim synth pack mutants
+test: model-test lint pins unit top-sim synth pack mutants boundary-fault
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-TIMESCALEMOD -Irtl/common \
@@ -39,6 +39,21 @@ unit-filt unit-flick unit-rate unit-coder:
 mutants:
 	python3 flow/mutants.py run
 
+# unit outputs from flip-flops, on a hierarchy-preserving elaboration; make
+# synth runs the same check on its own netlist
+boundary:
+	python3 flow/check_boundary.py --build $(BUILD)/boundary $(RTL)
+
+# the check once on a bad input: it must fail on the gated output, and only
+# on that one
+boundary-fault:
+	mkdir -p $(BUILD)/boundary-fault
+	python3 flow/check_boundary.py --build $(BUILD)/boundary-fault \
+	    --units u_source=left,u_neighbour=left,u_sink=right tests/cases/boundary_bad.v \
+	    > $(BUILD)/boundary-fault/report.txt; test $$? -eq 1
+	grep -q '^FAIL u_source.out_valid\[0\]: driven by' $(BUILD)/boundary-fault/report.txt
+	grep -q '^9 passed, 1 failed$$' $(BUILD)/boundary-fault/report.txt
+
 # ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------
@@ -47,6 +62,7 @@ $(BUILD)/synth/top.json: $(RTL) flow/synth.ys
 	sed -e 's|{SOURCES}|$(RTL)|' -e 's|{OUT}|$(BUILD)/synth|g' flow/synth.ys > $(BUILD)/synth/synth.ys
 	yosys -q -l $(BUILD)/synth/yosys.log $(BUILD)/synth/synth.ys
 	python3 flow/check_synth.py $(BUILD)/synth
+	python3 flow/check_boundary.py --json $(BUILD)/synth/hier.json
 
 synth: $(BUILD)/synth/top.json
 

@@ -12,5 +12,9 @@ hierarchy -top top
 proc
 setattr -set keep 1 t:$adff
 
+# hierarchical netlist for the unit boundary check
+opt_clean
+write_json {OUT}/hier.json
+
 synth_ecp5 -top top -nowidelut -json {OUT}/top.json
 tee -o {OUT}/stat.txt stat
