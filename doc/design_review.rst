@@ -15,8 +15,9 @@ concrete cases through it and recomputing its budgets. The following table
 gives every fault that was shown with a failing case, the fix adopted and
 the test or run that covers it. DR rows come from the architecture review
 and PR rows from the review of the plan's protocol and protection rules.
-Section numbers refer to the Functional Specification unless the Interface
-Specification is named. A test marked open does not exist yet.
+RV rows come from the review of the revisions after the first routed
+image. Section numbers refer to the Functional Specification unless the
+Interface Specification is named. A test marked open does not exist yet.
 
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | ID    | Failing case                         | Severity | Fix                                  | Covered by                                               |
@@ -178,4 +179,12 @@ following table. Each one is settled in the section named.
 |       | need 919 words of a core-to-hram     |          |                                      |                                                          |
 |       | packet FIFO of 512 words, so whole   |          |                                      |                                                          |
 |       | packets were dropped as DROP_FULL.   |          |                                      |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| RV-2  | With valid, data and ready all       | Medium   | Streams between boxes use a          | Unit test tb/unit/xing_tb.sv, refusing on every cycle    |
+|       | registered across a box edge, the    |          | registered crossing with a           | pattern; the top tests of make top-sim with the count    |
+|       | round trip is two cycles longer than |          | triplicated credit counter at the    | identity and the model match; the boundary check of make |
+|       | a two-entry skid buffer, so each     |          | sender and a 6-entry receiver        | synth, seen failing in make boundary-fault               |
+|       | filter refusal at full load loses    |          | buffer, 6 credits against a round    |                                                          |
+|       | three tokens uncounted, about 94,000 |          | trip of 3 cycles. Every unit output  |                                                          |
+|       | events/s per head.                   |          | leaves a flip-flop (2.3, 9.3).       |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+

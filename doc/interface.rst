@@ -384,6 +384,57 @@ host link (148 is the host's counter RAM, whose reports carry the counter
 slot as the address). The ring's FIFO reports carry the word's FIFO
 address, and the ring's SEC and DED counts include them.
 
+Every output of a unit is driven by a flip-flop (Functional
+Specification, section 2.3). A stream between two boxes is carried by a
+registered crossing with credit return. The sending unit keeps its
+``out_valid`` and data ports, which leave the crossing's registers, and
+takes ``out_credit`` in place of ``out_ready``. The receiving unit takes
+``link_valid`` and the data and returns ``link_credit``, one pulse per word
+that it has taken. The stream ports of the units are given in the
+following table.
+
+========================== ====== ===== =====================================
+Port                       Dir    Bits  Function
+========================== ====== ===== =====================================
+rx out_valid, out_kind,    out    40    Token sent on the crossing, one cycle
+out_time, out_x, out_y,                 per token
+out_pol
+rx out_credit              in     1     One pulse per token that filt took
+filt link_valid,           in     40    Token from the crossing
+link_kind, link_time,
+link_x, link_y, link_pol
+filt link_credit           out    1     One pulse per token taken
+coder word_valid,          out    1, 61 Packet FIFO word (section 5), one
+word_data                               cycle per word
+coder fifo_level           in     11    Intake FIFO level, registered there
+coder fifo_up              in     1     Intake FIFO write side up
+coder fifo_loss_add        in     16    Events lost at the intake FIFO, added
+                                        to DROP_RESET
+coder fifo_report_request  in     1     Toggle, a FIFO read error waits
+coder fifo_report_addr,    in     10, 1 Its read address and whether it was
+fifo_report_double                      uncorrectable, held until acknowledged
+coder fifo_report_seen     out    1     Toggle, the error has been reported
+ring link_valid, link_data out    1, 61 Link FIFO word on the crossing
+ring link_credit           in     1     One pulse per word that host took
+ring link_up               out    1     Link FIFO read side up
+host ring_valid, ring_data in     1, 61 Link FIFO word from the crossing
+host ring_credit           out    1     One pulse per word taken
+host ring_up               in     1     Link FIFO read side up
+========================== ====== ===== =====================================
+
+The intake FIFO of each head (``ring_intake_fifo``, instances
+``g_head[0].u_intake`` and ``g_head[1].u_intake``) is placed in the ring's
+box. It takes the coder's words and returns the signals above in the core
+domain, and it offers ``pkt_valid``, ``pkt_ready``, ``pkt_data`` and
+``pkt_up`` to the ring in the hram domain, which before were coder ports.
+The coder no longer has ``hram_clk`` and ``hram_rst``.
+
+The following outputs now leave a register one cycle later than the logic
+that forms them: the token outputs, counter pulses and commit handshake of
+filt (``cfg_take`` and ``cfg_take_time``), flick, rate and coder, the
+status, count and error outputs of rx, the configuration and
+``cfg_pending`` outputs of host, and the ring's ``pll_phasestep``.
+
 9. Top-Level Ports
 ==================
 
@@ -470,14 +521,15 @@ so a domain can count what it discards when it or its peer is reset.
 
 DROP_RESET counts events lost in the core path: events that the receiver
 could not write because its FIFO was held in reset or full, and events of a
-packet that the coder abandons because its packet FIFO entered reset. RESET_LOSS
-is the sum of the events of packets that the ring discards on an hram
-reset or as a partial input packet, and the events that the ring pushed
-toward the link but the link did not send. The second term is exact when
-the link path is idle. A packet belongs to the coder until the ring has
-taken its first word and to the ring from then on, so a packet that sits
-whole in the packet FIFO when that FIFO is reset is counted by the coder
-(Functional Specification, section 13.2).
+packet that the coder or its intake FIFO drops because the FIFO was in
+reset while the packet was written. RESET_LOSS is the sum of the events of
+packets that the ring discards on an hram reset or as a partial input
+packet, and the events that the ring pushed toward the link but the link
+did not send. The second term is exact when the link path is idle. A packet
+belongs to the coder until the ring has taken its first word and to the
+ring from then on, so a packet that sits whole in the packet FIFO when that
+FIFO is reset is counted in DROP_RESET by the intake FIFO (Functional
+Specification, section 13.2).
 
 With these, the events accepted by the filter equal the events sent plus
 every drop counter, across resets of the rx, hram and link domains. A core

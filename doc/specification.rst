@@ -122,6 +122,74 @@ osc         every      Reset requests                  Asynchronous assertion,
             domain                                     three synchronizers
 =========== ========== =============================== ========================
 
+2.3 Unit boundaries
+-------------------
+
+Each unit is placed in a box of its own. The head A chain (rx, filt with
+sweep, flick, rate and coder) lies in the left half, the head B chain in
+the right half, the ring beside bank 4 and the host beside bank 2, so a
+net between two boxes can cross most of the device. Every output of a unit
+is therefore driven by a flip-flop, and the route between boxes starts at a
+register with no logic in front of it. The only exceptions are listed in
+the following table.
+
+=============================== ==================================================
+Outputs                         Reason
+=============================== ==================================================
+ring hr_ck, hr_ck_n, hr_cs_n,   HyperRAM pins, driven by ODDRX1F and tristate I/O
+hr_rst_n, hr_dq, hr_rwds        cells
+host dl_clk_pad, dl_d_pad       Downlink pins, driven by ODDRX1F cells
+host req_*                      Reset requests, asserted asynchronously and
+                                released through each domain's own synchronizer
+Outputs read only inside their  The ring's packet-word ready towards the two
+own box                         intake FIFOs, and their packet words towards the
+                                ring
+=============================== ==================================================
+
+A valid/ready stream between two boxes is carried by a registered crossing
+(xing_send in the source box, xing_recv in the destination box), and only
+flip-flop outputs pass between its halves. The sender keeps a triplicated
+count of free receiver entries, which starts at CREDITS and never leaves
+the range 0 to CREDITS, and it sends a word only against a credit. Its
+ready depends on that count alone. The receiver buffers up to DEPTH words
+(DEPTH >= CREDITS), offers a word in its arrival cycle when the buffer is
+empty, and returns one registered credit pulse for every word taken. A
+refusal at the receiver therefore never costs a word, and no ready path
+runs from one box into another. Register stages may be added on the word
+and on the credit paths. A credit returns 3 + F + C cycles after it was
+spent, with F stages on the word path and C on the credit path (sender
+register, receiver credit register and the counter), so CREDITS >= 3 + F
++ C gives one word per cycle. Every crossing of the image uses 6 credits,
+6 buffer entries and no extra stage, which leaves room for three stages at
+full rate. Both halves are reset by their own stage from the same domain
+reset, and a credit that arrives after the counter was refilled is
+dropped at CREDITS.
+
+The following table lists the streams between boxes.
+
+============= ======= ====== ===== ============================================
+Stream        From    To     Clock Method
+============= ======= ====== ===== ============================================
+Tokens        rx      filt   core  Crossing, 40 bits, 6 credits
+Ring output   ring    host   link  Crossing, 61 bits, 6 credits. The framer
+                                   sees the ring as up while a word that left
+                                   the link FIFO before its reset still waits
+                                   in the receiver.
+Packet words  coder   intake core  Registered words and FIFO level, room test
+              FIFO                 with 8 words of slack (section 9.3)
+============= ======= ====== ===== ============================================
+
+The token streams from filt to flick, flick to rate and rate to coder carry
+no ready, because nothing behind the filter refuses a token. They leave
+registers at the source unit, as do the configuration, the commit
+handshake, the counter pulses, the error reports and the status words. The
+one-stage pipes of the top level remain on the paths to the host.
+
+``make synth`` writes the design after elaboration with its hierarchy kept,
+and flow/check_boundary.py follows every output bit of every unit
+instance back through submodule ports to its driver. The check fails on
+any driver that is not a flip-flop, except as listed above.
+
 3. Pins and Banks
 =================
 
@@ -762,11 +830,17 @@ The body is assembled in 7-byte words, one RAM write per cycle at most, in
 four packet slots of 35 words in two EBR. The header of a closed
 packet goes into a four-entry descriptor RAM. A run byte that completes a
 word holds the word until the run ends. The packet FIFO holds 1,024 words
-(section 8.2), so the coder uses six EBR in all.
+(section 8.2). It is placed beside the ring as the head's intake FIFO
+(ring_intake_fifo), so the coder and its FIFO use six EBR together.
 
 Closed packets are copied in order. A copy reads the descriptor, tests the
 FIFO for room for the whole packet, and then writes one FIFO word per
-cycle. The CRC is computed seven bytes a cycle. Its register starts from a
+cycle. The words leave a register at the coder and enter one at the intake
+FIFO, and the FIFO level returns through a register at the intake FIFO. The
+room test therefore sees the level up to five cycles late: the coder's word
+register, the intake's input register, the write pointer, the level
+register and the room register. It keeps 8 words spare, so a word never
+finds the FIFO full. The CRC is computed seven bytes a cycle. Its register starts from a
 value that stands for p = (7 - L mod 7) mod 7 leading zero bytes, where L is
 the length of header and body, so the last CRC step always takes whole
 words. A packet of 37 FIFO words takes 47 to 51 cycles to copy, against at
@@ -797,17 +871,25 @@ Packet FIFO 56    read count mod   The word goes to the ring as read.
 =========== ===== ================ =========================================
 
 FIFO errors are seen in the hram domain and handed to the core by a toggle
-handshake. An error that arrives while the previous one is still being
-handed over is not reported.
+handshake. The intake FIFO holds the error and its address, and the coder
+returns the toggle once its report has gone out. An error that arrives
+while the previous one is still being handed over is not reported.
 
-When the packet FIFO leaves the up state while a packet is being copied,
-the copy is abandoned and the packet's events are added to DROP_RESET. A
-packet whose copy starts while the FIFO is down is counted the same way.
+The intake FIFO writes a word only into a packet whose start word it has
+written while the FIFO stayed up. A packet that loses a word this way,
+because the FIFO was down or went down during it, is lost whole, and the
+intake FIFO adds its events (from the start word) to DROP_RESET when the
+end word arrives. The words that it did write before a reset went with
+the reset, so the ring never sees a packet without its start. A packet
+whose copy would start while the coder sees the FIFO down is not sent, and
+the coder adds its events to DROP_RESET. The coder sees the FIFO state two
+cycles late, and each packet is counted on exactly one of these two paths.
 Packets that sit whole in the FIFO are found by two sums that restart at
-zero whenever the FIFO is down: the events of packets written whole, kept in
-the core, and the events of packets whose first word the ring has taken,
-kept in the hram domain and handed to the core by a toggle handshake. When
-the FIFO goes down, DROP_RESET takes the difference. The handed-over sum
+zero whenever the FIFO is down: the events of packets written whole, kept
+at the intake FIFO in the core domain, and the events of packets whose
+first word the ring has taken, kept in the hram domain and handed to the
+core by a toggle handshake. When the FIFO goes down, DROP_RESET takes the
+difference. The handed-over sum
 lags by up to about ten cycles, so a packet whose first word is taken that
 close to the reset is counted by both the coder and the ring. Reset losses
 reach the counter at most 65,535 events a cycle.
@@ -1002,18 +1084,19 @@ the same token and the model sees the same switch. The domain reset
 operation is carried out by the reset controller of section 13.1.
 
 The register file sits in the middle of the device and each head's chain
-at one side, so every signal between them passes one register stage on the
-way. The take and its time reach the register file a cycle late, and the
-committed set reaches the head's units a cycle after it is loaded, through
-a triplicated stage of its own. The first load of a committed value comes
-when the commit has spent 7 cycles in the filter, so the set is settled 4
-cycles before it is used. A simulation check in the top level fails if any
-unit loads its configuration while the stage still differs from the
-register file. Counter pulses, error reports and ring status words reach
-the register file one cycle late through plain registers, which leaves
-every count unchanged. The token stream from the receiver enters the
-filter through a two-entry skid buffer, so neither its valid nor its
-ready crosses the device as logic.
+at one side, so every signal between them leaves a register at its unit
+and passes one more register stage on the way (section 2.3). The take and
+its time reach the register file two cycles late, and the committed set
+reaches the head's units two cycles after it is loaded, through the host's
+output register and a triplicated stage of its own. The first load of a
+committed value comes when the commit has spent 7 cycles in the filter, so
+the set is settled 2 cycles before it is used. A simulation check in the
+top level fails if any unit loads its configuration while the stage still
+differs from the host's output. Counter pulses, error reports and ring
+status words reach the register file two cycles late, which leaves every
+count unchanged. The token stream from the receiver enters the filter
+through a registered crossing with credit return, so neither its valid nor
+its ready crosses the device as logic.
 
 11.3 Lane timing
 ----------------
@@ -1204,13 +1287,26 @@ host    ODDRX1F cells, lane registers,   One downlink frame lost to a bad
         slot data, handshake hold and    counter reading wrong until the
         snapshot registers, registered   next handshake (under 20 core
         RESET_LOSS and DROP_RESET sums   cycles).
+links   Crossing word and credit         One token or packet word lost,
+        registers, crossing buffers,     duplicated or altered. A false
+        unit output registers, intake    credit can overwrite one buffered
+        FIFO input register              word. A lost word or credit leaves
+                                         the crossing one credit short until
+                                         its next reset, which costs no rate
+                                         until three are lost. A flip in the
+                                         host's configuration output in the
+                                         cycle that a unit loads it holds
+                                         one wrong setting until the next
+                                         commit.
 ======= ================================ ===================================
 
 Every worst effect is confined to one token, one word, one region or one
-packet, with two exceptions. The JOIN made from an upset in a kind field
+packet, with three exceptions. The JOIN made from an upset in a kind field
 clears a head's store and costs the correlated events of up to W ticks
 (8.2 ms at W = 255). A false strobe or push in the ring's capture stage can
-flush the ring, and every packet it holds is counted as RESET_LOSS.
+flush the ring, and every packet it holds is counted as RESET_LOSS. A flip
+in the host's configuration output register in the cycle that a unit loads
+its settings leaves that unit with one wrong setting until the next commit.
 
 13. Resets
 ==========

@@ -33,7 +33,8 @@ The test command, which CI runs, is:
 |---|---|
 | `make test` | Model tests, lint, pin check, unit and top-level testbenches, synthesis, pack, planted faults |
 | `make unit` / `make top-sim` | Unit testbenches against model vectors; top-level runs through the pin models |
-| `make synth` | Synthesis of the whole image with resource and triplication checks |
+| `make synth` | Synthesis of the whole image with resource, triplication and unit boundary checks |
+| `make boundary` / `make boundary-fault` | Boundary check alone on the RTL; the check on a bad input, which it must fail |
 | `make pnr SEED=n` | Full place and route (router1, about 70 min), placement picture, region check and timing summary; `REGIONS=1` adds the copy regions |
 | `make ooc-<unit>` | One unit out of context at a third above its clock |
 | `make model` | Murphi models of the filter pipeline and the ring protocol (outside CI) |
@@ -52,14 +53,16 @@ run that made them; every record is under runs/.
 | Flicker stage | moving targets keep at least 98.3%, periodic sources lose at least 94.9% | runs/model-flicker.md |
 | Murphi filter pipeline | 933,922 states (62 s) and 1,302,407 with upsets (92 s), no error | `make model`, 2d000e0 |
 | Murphi ring protocol | 771,704 states (26 s), no error | `make model`, 247caee |
-| Unit testbenches | 166 passed | `make unit`, 5104a19 |
-| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, 5104a19 |
+| Unit testbenches | 166 passed | `make unit`, working tree of xing |
+| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, working tree of xing |
 | Upset campaign, CI run | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported | `make top-sim` (test upset), 5104a19 |
-| Line coverage, top-level CI set | 95.2% (1,843 of 1,936 lines) | `make top-sim`, 5104a19 |
+| Line coverage, top-level CI set | 95.6% (1,958 of 2,049 lines) | `make top-sim`, working tree of xing |
 | Pin plan | 246 checks passed | `make pins` |
-| Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
-| Synthesis | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 130 EBR, 0 multipliers; 5,739 protected bits with three copies | `make synth`, 5104a19 |
-| CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine | clean copy of 5104a19 |
+| Planted faults | 8 caught, 1 missed (row 19), 11 void (did not build or no longer apply) | `make mutants` (rows 1 to 16) and `flow/mutants.py run 17 18 19 20`, working tree of xing |
+| Synthesis | 42,214 LUT4 + 3,277 CCU2C (48,768 LUT4 equivalents), 38,963 flip-flops, 130 EBR, 314 distributed RAM, 0 multipliers; 5,855 protected bits with three copies | `make synth`, working tree of xing |
+| Synthesis before the registered unit boundaries | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 37,678 flip-flops, 130 EBR, 278 distributed RAM | `make synth`, 048e440 |
+| Unit boundaries | 1,481 unit output bits driven by flip-flops, 128 read only inside their own box, 28 pin and reset-request bits excepted, none failing | `make synth` (flow/check_boundary.py), working tree of xing; 545 failing when run alone on 048e440 |
+| CI (`make -j4 -O test`) | all targets pass, 33 min on a loaded machine | working tree of xing, before rows 17 to 20 of the planted faults |
 
 Place and route of the whole image, static placer and router1
 (runs/pnr-full.md). All four runs routed completely; no hold analysis is
@@ -101,6 +104,11 @@ with its reason.
   its error flag (registered since, commit 5104a19). Seed 2 did not finish
   routing in 78 minutes, and the FIFO full-flag and telemetry fixes of
   commit 7ae9327 have no routed figure yet (runs/pnr-full.md).
+- The registered unit boundaries, credit crossings and intake FIFOs have
+  been synthesized but not placed or routed, so they have no timing figure
+  yet (runs/synth-boundary.md). The host's configuration output is one
+  plain register per bit, and a flip in it in the cycle that a unit loads
+  its settings leaves one wrong setting until the next commit.
 - Unit timing: the ring's hram clock misses 133 MHz out of context on
   every seed (best 119.0 MHz; the remaining paths are in the controller's
   sequencer) and link misses on two of three seeds in the FIFO's pointer
@@ -118,12 +126,19 @@ with its reason.
   Region constraints also make the static placer's final legalisation
   run for over 30 minutes, so the capture flip-flops are locked to sites
   instead.
-- Planted faults: 9 of the 16 drawn rows did not build or no longer apply,
-  so only 7 are live (one in the pin constraints, six in the RTL).
+- Planted faults: 11 of the 20 drawn rows did not build or no longer apply
+  (rows 3, 7, 13 and 14 lost their lines when the packet FIFO left the
+  coder), so 9 are live (one in the pin constraints, eight in the RTL).
+  Row 19 is missed, so `make mutants` and `make test` fail. It turns the
+  intake FIFO's packet_good into `open_good || write`, which differs only
+  when the FIFO goes down in the idle cycle before a packet's end word, or
+  when a word finds the FIFO full. The coder's unit test never resets the
+  FIFO, and the top-level resets do not fall in that cycle.
 - An upset in a token's kind field can turn a token into a JOIN and clear a
   head's store; the kind field is not triplicated. Unprotected flip-flops
-  (pipeline and token stages, skid buffers, boundary registers) are not
-  in the upset campaign.
+  (pipeline and token stages, crossing buffers and credit pulses, boundary
+  registers) are not in the upset campaign. A lost credit pulse leaves its
+  crossing one credit short until the next reset.
 - FIFO error reports that find the previous report of the same FIFO still
   crossing are dropped; the SEC and DED counts stay exact.
 - No CI test fills the rx FIFO to its threshold; the fill run of
