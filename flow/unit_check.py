@@ -65,6 +65,17 @@ def main():
             print(f"{'PASS' if result.ok else 'FAIL'} {name}: {result.detail}")
             passed += result.ok
             failed += not result.ok
+    if unit == "coder":
+        # the coder's packet FIFO, now beside the ring, across a read-side reset
+        exe, log = rt.build(build_dir, "intake", "intake_tb",
+                            [os.path.join(rt.TB, "unit", "intake_tb.sv"),
+                             os.path.join(rt.RTL, "ring", "ring_intake_fifo.v")] + rt.COMMON)
+        result = rt.self_checking(exe, "intake", False, build_dir)
+        if exe is None:
+            result = rt.Result("intake", False, "build failed: " + rt.tail(log, 2), "")
+        print(f"{'PASS' if result.ok else 'FAIL'} intake: {result.detail}")
+        passed += result.ok
+        failed += not result.ok
     if unit == "rate":
         # both buckets binding, refill intervals up to 50 us
         folder = os.path.join(build_dir, "directed", "budget")

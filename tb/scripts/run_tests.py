@@ -320,6 +320,9 @@ def unit_level(args):
                           [os.path.join(TB, "unit", "afifo_tb.sv")] + COMMON)
     exes["afifo_full"] = build(build_dir, "afifo_full", "afifo_full_tb",
                                [os.path.join(TB, "unit", "afifo_full_tb.sv")] + COMMON)
+    exes["intake"] = build(build_dir, "intake", "intake_tb",
+                           [os.path.join(TB, "unit", "intake_tb.sv"),
+                            os.path.join(RTL, "ring", "ring_intake_fifo.v")] + COMMON)
     exes["prims"] = build(build_dir, "prims", "prims_tb",
                           [PRIMS, os.path.join(TB, "models", "hyperram.sv"),
                            os.path.join(TB, "unit", "prims_tb.sv")])
@@ -339,7 +342,7 @@ def unit_level(args):
                        + COMMON + [os.path.join(TB, "unit", "rx_tb.sv")])
 
     results = []
-    for name in ("secded", "afifo", "afifo_full", "prims"):
+    for name in ("secded", "afifo", "afifo_full", "intake", "prims"):
         exe, log = exes[name]
         if exe is None:
             results.append(Result(name, False, "build failed: " + tail(log, 2), ""))

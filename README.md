@@ -58,7 +58,7 @@ run that made them; every record is under runs/.
 | Upset campaign, CI run | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported | `make top-sim` (test upset), 5104a19 |
 | Line coverage, top-level CI set | 95.6% (1,958 of 2,049 lines) | `make top-sim`, working tree of xing |
 | Pin plan | 246 checks passed | `make pins` |
-| Planted faults | 8 caught, 1 missed (row 19), 11 void (did not build or no longer apply) | `make mutants` (rows 1 to 16) and `flow/mutants.py run 17 18 19 20`, working tree of xing |
+| Planted faults | 9 caught, 11 void (did not build or no longer apply) | `make mutants` (rows 1 to 16) and `flow/mutants.py run 17 18 19 20`; row 19 caught by the intake FIFO test added with it |
 | Synthesis | 42,214 LUT4 + 3,277 CCU2C (48,768 LUT4 equivalents), 38,963 flip-flops, 130 EBR, 314 distributed RAM, 0 multipliers; 5,855 protected bits with three copies | `make synth`, working tree of xing |
 | Synthesis before the registered unit boundaries | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 37,678 flip-flops, 130 EBR, 278 distributed RAM | `make synth`, 048e440 |
 | Unit boundaries | 1,481 unit output bits driven by flip-flops, 128 read only inside their own box, 28 pin and reset-request bits excepted, none failing | `make synth` (flow/check_boundary.py), working tree of xing; 545 failing when run alone on 048e440 |
@@ -129,11 +129,6 @@ with its reason.
 - Planted faults: 11 of the 20 drawn rows did not build or no longer apply
   (rows 3, 7, 13 and 14 lost their lines when the packet FIFO left the
   coder), so 9 are live (one in the pin constraints, eight in the RTL).
-  Row 19 is missed, so `make mutants` and `make test` fail. It turns the
-  intake FIFO's packet_good into `open_good || write`, which differs only
-  when the FIFO goes down in the idle cycle before a packet's end word, or
-  when a word finds the FIFO full. The coder's unit test never resets the
-  FIFO, and the top-level resets do not fall in that cycle.
 - An upset in a token's kind field can turn a token into a JOIN and clear a
   head's store; the kind field is not triplicated. Unprotected flip-flops
   (pipeline and token stages, crossing buffers and credit pulses, boundary
