@@ -27,6 +27,7 @@ class HeadResult:
     head: int
     filt_in: list = field(default_factory=list)
     filt_out: list = field(default_factory=list)
+    flick_in: list = field(default_factory=list)     # filt_out with the fresh count
     flick_out: list = field(default_factory=list)
     rate_out: list = field(default_factory=list)
     configs: list = field(default_factory=list)
@@ -82,19 +83,22 @@ def run_head(head, tokens, commits=None, errors=(), rx_counts=None):
         new_config = commits[index] if commit else None
 
         # correlation filter
+        fresh = 0
         if kind == EVENT:
             counters["ACCEPTED"] += 1
-            if not store.event(tick, x, y, config.W, config.N):
+            fresh = store.fresh(tick, x, y, config.W)
+            if fresh < config.N:
                 counters["DROP_FILTER"] += 1
                 result.fates.append((ref, FATE_FILTER))
                 continue
         elif kind == JOIN:
             store.clear()
         result.filt_out.append(token)
+        result.flick_in.append(token + (fresh,))
 
         # flicker detector
         if kind == EVENT:
-            if flicker.event(tick, x, y, pol, config):
+            if flicker.event(tick, x, y, pol, config, fresh):
                 counters["DROP_FLICKER"] += 1
                 result.fates.append((ref, FATE_FLICKER))
                 continue

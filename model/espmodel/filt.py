@@ -38,15 +38,19 @@ class TickFilter:
         for row in range(3 * group, 3 * group + 3):
             self.last[row * WIDTH + x] = NEVER
 
-    def event(self, tick, x, y, window, need):
+    def fresh(self, tick, x, y, window):
+        """Fresh neighbours of an event, which is then stored."""
         pixel = y * WIDTH + x
         last = self.last
-        fresh = 0
+        count = 0
         for other in NEIGHBOURS[pixel]:
             if tick - last[other] < window:
-                fresh += 1
+                count += 1
         last[pixel] = tick
-        return fresh >= need
+        return count
+
+    def event(self, tick, x, y, window, need):
+        return self.fresh(tick, x, y, window) >= need
 
 
 class NineBitStore:

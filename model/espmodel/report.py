@@ -5,6 +5,7 @@
 
 """Usage: python3 -m espmodel.report pass-rates|flicker <output.md>"""
 
+import concurrent.futures
 import datetime
 import subprocess
 import sys
@@ -15,10 +16,12 @@ from . import analysis, scene
 
 PASS_DURATION_US = 200_000.0
 PASS_SEED = 21
-FLICKER_DURATION_US = 400_000.0
+FLICKER_DURATION_US = 1_000_000.0
+FLICKER_SHORT_US = 400_000.0
 FLICKER_SEED = 31
-FLICKER_NOISE = (0.1, 1.0, 5.0)
+FLICKER_NOISE = (0.01, 0.1, 1.0, 5.0)
 LIMIT_PP = 1.0
+WORKERS = 3
 
 
 def pass_rate_table(duration=PASS_DURATION_US, seed=PASS_SEED, rates=analysis.NOISE_RATES):
@@ -31,17 +34,30 @@ def pass_rate_table(duration=PASS_DURATION_US, seed=PASS_SEED, rates=analysis.NO
     return rows
 
 
-def flicker_table(duration=FLICKER_DURATION_US, seed=FLICKER_SEED, noise=FLICKER_NOISE,
-                  settings=analysis.SHIPPED, ordered=True):
+ARRIVAL_SOURCES = (2, 9)
+
+
+def flicker_scene_rows(job):
+    rate, seed, ordered, duration, settings = job
+    events = analysis.flicker_scene(rate, duration, seed, ordered=ordered)
     rows = []
-    for k, rate in enumerate(noise):
-        events = analysis.flicker_scene(rate, duration, seed + k, ordered=ordered)
-        for window, need in settings:
-            table, result = analysis.survival(events, window, need)
-            periodic_sources = per_source(events, result)
-            rows.append({"noise_hz": rate, "W": window, "N": need, "table": table,
-                         "sources": periodic_sources})
+    for window, need in settings:
+        table, result = analysis.survival(events, window, need)
+        row = {"noise_hz": rate, "W": window, "N": need, "ordered": ordered, "table": table,
+               "sources": per_source(events, result), "arrivals": {}}
+        if window == 32:
+            for source in ARRIVAL_SOURCES:
+                period = analysis.FLICKER_SOURCES[source][2]
+                row["arrivals"][source] = analysis.arrival_rates(events, result, source, period)
+        rows.append(row)
     return rows
+
+
+def flicker_table(duration=FLICKER_DURATION_US, seed=FLICKER_SEED, noise=FLICKER_NOISE,
+                  settings=analysis.SHIPPED, ordered=False):
+    jobs = [(rate, seed + k, ordered, duration, settings) for k, rate in enumerate(noise)]
+    with concurrent.futures.ProcessPoolExecutor(max_workers=WORKERS) as pool:
+        return [row for rows in pool.map(flicker_scene_rows, jobs) for row in rows]
 
 
 def per_source(events, result):
@@ -114,33 +130,16 @@ def write_pass_rates(path):
     return worst
 
 
-def write_flicker(path):
-    command = f"PYTHONPATH=model python3 -m espmodel.report flicker {path}"
-    rows = flicker_table()
-    shuffled = flicker_table(noise=(1.0,), settings=[(32, 1)], ordered=False)
+def stage_figures(row):
+    target = row["table"][scene.SIGNAL]
+    periodic = row["table"][scene.PERIODIC]
+    survive = target[2] / target[1] if target[1] else float("nan")
+    loss = 1 - periodic[2] / periodic[1] if periodic[1] else float("nan")
+    return survive, loss, survive >= 0.95 and loss >= 0.90
+
+
+def survival_lines(rows):
     lines = [
-        "# Model Flicker-Stage and End-to-End Survival",
-        "",
-        run_note(command),
-        "",
-        "## 1. Method",
-        "",
-        f"Each scene covers {FLICKER_DURATION_US / 1000:.0f} ms of one head. Moving points "
-        "and edges run at 80 to 1900 pixels/s, so their pixel period falls inside the "
-        "detector's period range (16 to 400 ticks), and five blinking sources of 1x1 to 4x4 "
-        "pixels have periods of 0.6, 1, 2, 5 and 9 ms. Every pixel of a blinking source "
-        "fires after its own fixed latency, so the first pixel of each burst repeats. "
-        "Survival across the flicker stage is its output over its input for each label. "
-        "End-to-end survival is the coded events over the generated events. The chain "
-        "runs with default flicker and budget settings and the stated filter setting.",
-        "",
-        "The targets are at least 90% loss for periodic sources and at least 95% survival "
-        "for moving targets, both across the flicker stage.",
-        "",
-        "## 2. Results",
-        "",
-        "The following table gives the survival in percent.",
-        "",
         "| Noise (Hz/px) | W | N | Target in | Target flicker survival | Periodic in "
         "| Periodic flicker loss | Target end to end | Periodic end to end | Noise end to end "
         "| Met |",
@@ -151,9 +150,7 @@ def write_flicker(path):
         target = r["table"][scene.SIGNAL]
         periodic = r["table"][scene.PERIODIC]
         noise = r["table"][scene.NOISE]
-        survive = target[2] / target[1] if target[1] else float("nan")
-        loss = 1 - periodic[2] / periodic[1] if periodic[1] else float("nan")
-        met = survive >= 0.95 and loss >= 0.90
+        survive, loss, met = stage_figures(r)
         if not met:
             missed.append(r)
         lines.append(
@@ -161,42 +158,116 @@ def write_flicker(path):
             f"{periodic[1]} | {100 * loss:.2f} | {100 * target[3] / target[0]:.2f} | "
             f"{100 * periodic[3] / periodic[0]:.2f} | {100 * noise[3] / max(noise[0], 1):.2f} | "
             f"{'yes' if met else 'no'} |")
-    lines += ["", "Every row meets both targets." if not missed else
-              f"{len(missed)} rows miss a target.", ""]
-    lines += [
-        "## 3. Per source",
+    return lines, missed
+
+
+def missed_note(missed, label):
+    if not missed:
+        return f"Every row of the {label} meets both targets."
+    names = ", ".join(f"{r['noise_hz']:g} Hz, W = {r['W']}, N = {r['N']}" for r in missed)
+    return f"{len(missed)} rows of the {label} miss a target: {names}."
+
+
+def write_flicker(path):
+    command = f"PYTHONPATH=model python3 -m espmodel.report flicker {path}"
+    rows = flicker_table()
+    fixed = flicker_table(ordered=True)
+    short = flicker_table(duration=FLICKER_SHORT_US, noise=(1.0,))
+    sizes = ", ".join(f"{w}x{h}" for w, h, _, _ in analysis.FLICKER_SOURCES)
+    periods = ", ".join(f"{p / 1000:g}" for _, _, p, _ in analysis.FLICKER_SOURCES)
+    lines = [
+        "# Model Flicker-Stage and End-to-End Survival",
         "",
-        "The following table gives, for W = 32 and N = 1 at 1 Hz per pixel, each blinking "
-        "source's events at the flicker input and the share the detector removes.",
+        run_note(command),
         "",
-        "| Source | Period (ms) | Size | Generated | Flicker in | Flicker loss |",
-        "|---:|---:|---:|---:|---:|---:|",
+        "## 1. Method",
+        "",
+        f"Each scene covers {FLICKER_DURATION_US / 1e6:g} s of one head. Moving points and "
+        "edges run at 80 to 1900 pixels/s, the slowest and fastest speeds always present, so "
+        "their pixel period falls inside the detector's period range. Ten blinking sources "
+        f"have sizes of {sizes} pixels and periods of {periods} ms. One of them straddles a "
+        "vertical region border, and the last two share one 8 x 8 region. In the main scenes "
+        "every pixel of a source fires with a probability of 0.9 at each edge, after a "
+        "random delay of up to one tick (32 us), so the readout order is random in every "
+        "burst. The fixed-order scenes keep the sources, with every pixel firing at each "
+        "edge after its own fixed latency (2 us steps) and 0.5 us of jitter. Survival across "
+        "the flicker stage is its output over its input for each label. End-to-end "
+        "survival is the coded events over the generated events. The chain runs with "
+        "default flicker and budget settings and the stated filter setting.",
+        "",
+        "The targets are at least 90% loss for periodic sources and at least 95% survival "
+        "for moving targets, both across the flicker stage.",
+        "",
+        "## 2. Random readout order",
+        "",
+        "The following table gives the survival in percent for the random-order scenes.",
+        "",
     ]
-    reference = next(r for r in rows if r["noise_hz"] == 1.0 and r["W"] == 32 and r["N"] == 1)
-    for source, (generated, into, passed) in sorted(reference["sources"].items()):
-        period = analysis.FLICKER_PERIODS[source] / 1000
-        size = 1 + source % 4
-        loss = f"{100 * (1 - passed / into):.2f}" if into else "none reach it"
-        lines.append(f"| {source} | {period:g} | {size}x{size} | {generated} | {into} | {loss} |")
-    shuffled_row = shuffled[0]
-    periodic = shuffled_row["table"][scene.PERIODIC]
-    target = shuffled_row["table"][scene.SIGNAL]
+    table, missed = survival_lines(rows)
+    lines += table + ["", missed_note(missed, "random-order table"), ""]
     lines += [
+        "## 3. Fixed readout order",
         "",
-        "## 4. Readout order",
-        "",
-        "The onset place rule needs the same pixel to fire first in every burst. When the "
-        "pixels of a source fire in a random order each period (5 us of jitter, no fixed "
-        "latency), the same scene at W = 32, N = 1 and 1 Hz per pixel gives a periodic "
-        f"flicker-stage loss of {100 * (1 - periodic[2] / max(periodic[1], 1)):.2f}% and a "
-        f"moving-target survival of {100 * target[2] / max(target[1], 1):.2f}%. The 90% "
-        "target is therefore met only for sources whose first pixel repeats, which is an "
-        "assumption about the sensor rather than a property of the detector.",
+        "The following table gives the survival in percent for the fixed-order scenes.",
         "",
     ]
+    table, missed_fixed = survival_lines(fixed)
+    lines += table + ["", missed_note(missed_fixed, "fixed-order table"), ""]
+    lines += [
+        "## 4. Per source",
+        "",
+        "The following table gives, for the random-order scene at 1 Hz per pixel and W = 32, "
+        "each blinking source's events at the flicker input and the share the detector "
+        "removes, at N = 1 and N = 2.",
+        "",
+        "| Source | Period (ms) | Size | Placement | Generated | In, N = 1 | Loss, N = 1 "
+        "| In, N = 2 | Loss, N = 2 |",
+        "|---:|---:|---:|:---|---:|---:|---:|---:|---:|",
+    ]
+    pick = {need: next(r for r in rows if r["noise_hz"] == 1.0 and r["W"] == 32
+                       and r["N"] == need) for need in (1, 2)}
+    for source, (width, height, period, placement) in enumerate(analysis.FLICKER_SOURCES):
+        cells = []
+        for need in (1, 2):
+            generated, into, passed = pick[need]["sources"].get(source, (0, 0, 0))
+            loss = f"{100 * (1 - passed / into):.2f}" if into else "none reach it"
+            cells += [str(into), loss]
+        lines.append(f"| {source} | {period / 1000:g} | {width}x{height} | {placement} | "
+                     f"{pick[1]['sources'].get(source, (0, 0, 0))[0]} | " + " | ".join(cells) + " |")
+    lines += [
+        "",
+        "## 5. Arrival of single pixels",
+        "",
+        "The following table gives, for the same scene and W = 32, the share of bursts in "
+        "which each pixel's ON event passes the correlation filter, for a 3x3 source and for "
+        "the 2x2 source that shares its region. Pixels are listed row by row.",
+        "",
+        "| Source | Size | N | Share of bursts per pixel |",
+        "|---:|---:|---:|:---|",
+    ]
+    for source in ARRIVAL_SOURCES:
+        width, height = analysis.FLICKER_SOURCES[source][:2]
+        for need in (1, 2):
+            rates = pick[need]["arrivals"].get(source, {})
+            ordered_rates = [rates[p] for p in sorted(rates, key=lambda p: (p[1], p[0]))]
+            text = " ".join(f"{r:.2f}" for r in ordered_rates) or "none"
+            lines.append(f"| {source} | {width}x{height} | {need} | {text} |")
+    lines += [
+        "",
+        "## 6. Scene length",
+        "",
+        "A region locks only after its reference has matched K times, so every source loses "
+        "its first K + 2 bursts or more, and a 9 ms source needs at least 45 ms. The "
+        "following table gives the random-order scene at 1 Hz per pixel cut to "
+        f"{FLICKER_SHORT_US / 1000:.0f} ms, where that start takes a larger share.",
+        "",
+    ]
+    table, missed_short = survival_lines(short)
+    lines += table + ["", missed_note(missed_short, f"{FLICKER_SHORT_US / 1000:.0f} ms table"),
+                      ""]
     with open(path, "w") as handle:
         handle.write("\n".join(lines))
-    return missed
+    return missed + missed_fixed
 
 
 def main(argv=None):

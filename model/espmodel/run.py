@@ -163,7 +163,7 @@ def run(folder, commits_file=None):
 
 
 def token_lines(tokens):
-    return [f"{k} {t} {x} {y} {p} {c}" for k, t, x, y, p, c in tokens]
+    return [" ".join(str(value) for value in token) for token in tokens]
 
 
 def write_lines(path, lines, header=None):
@@ -184,8 +184,8 @@ def write_expected(folder, runs):
         write_lines(os.path.join(folder, f"expected_{name}.counters"),
                     [f"{key} {result.counters[key]}" for key in COUNTER_NAMES])
         write_lines(os.path.join(folder, f"filt_in_{name}.tok"), token_lines(result.filt_in))
-        write_lines(os.path.join(folder, f"filt_out_{name}.tok"), token_lines(result.filt_out))
-        write_lines(os.path.join(folder, f"flick_in_{name}.tok"), token_lines(result.filt_out))
+        write_lines(os.path.join(folder, f"filt_out_{name}.tok"), token_lines(result.flick_in))
+        write_lines(os.path.join(folder, f"flick_in_{name}.tok"), token_lines(result.flick_in))
         write_lines(os.path.join(folder, f"flick_out_{name}.tok"), token_lines(result.flick_out))
         write_lines(os.path.join(folder, f"rate_in_{name}.tok"), token_lines(result.flick_out))
         write_lines(os.path.join(folder, f"rate_out_{name}.tok"), token_lines(result.rate_out))

@@ -15,9 +15,12 @@ survival figures. Noise that happens to land on a footprint pixel keeps its
 NOISE label, and nothing is emitted when a target appears or vanishes.
 
 Periodic sources are rectangles that switch on and off with a fixed period.
-Every pixel of the rectangle gives an ON event at each switch-on and an OFF
-event at each switch-off after its own fixed latency, so the readout order
-within a burst repeats. Their events are labelled PERIODIC.
+At each switch-on every pixel of the rectangle gives an ON event, and at each
+switch-off an OFF event, each with the firing probability of the source. A
+pixel fires after its own fixed latency plus a random jitter. With no spread
+and a jitter of one tick (32 us) the readout order is random in every burst,
+and with a spread wider than the jitter it repeats. Their events are labelled
+PERIODIC.
 
 Background noise is a Bernoulli process of the given rate per pixel, each
 event with a random polarity, labelled NOISE.
@@ -94,6 +97,7 @@ class Periodic:
     stop: float = math.inf
     spread: float = 2.0       # latency step between pixels, us
     jitter: float = 0.5       # random latency added per event, us
+    fire: float = 1.0         # probability that a pixel fires at an edge
 
 
 def _samples(target):
@@ -190,8 +194,12 @@ def render_periodic(source, duration, index, rng):
             break
         for edge, polarity in ((on, 1), (off, 0)):
             if source.start <= edge < stop:
-                for (x, y), delay in zip(pixels, latency):
-                    out.append((edge + delay + rng.uniform(0, source.jitter), x, y, polarity))
+                jitter = rng.uniform(0, source.jitter, len(pixels))
+                fired = (rng.uniform(size=len(pixels)) < source.fire if source.fire < 1
+                         else np.ones(len(pixels), dtype=bool))
+                for (x, y), delay, extra, fires in zip(pixels, latency, jitter, fired):
+                    if fires:
+                        out.append((edge + delay + extra, x, y, polarity))
     if not out:
         return Events.empty()
     t, x, y, p = (np.array(column) for column in zip(*out))

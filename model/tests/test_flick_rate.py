@@ -12,6 +12,16 @@ from espmodel.regs import DEFAULT, with_fields
 from espmodel.rx import EVENT, JOIN, TIME
 
 
+def blink(unit, start, count, places, period=40, fresh=4, config=DEFAULT):
+    """ON events of one burst per period, places in the given order."""
+    dropped = []
+    for k in range(count):
+        tick = start + period * k
+        for x, y in places(k):
+            dropped.append(unit.event(tick, x, y, 1, config, fresh))
+    return dropped
+
+
 def test_blinking_place_locks_after_k_matches():
     unit = Flicker()
     unit.clear(0)
@@ -20,9 +30,25 @@ def test_blinking_place_locks_after_k_matches():
         tick = 1000 + 40 * k + (k % 2)
         dropped.append(unit.event(tick, 17, 9, 1, DEFAULT))
         dropped.append(unit.event(tick + 20, 18, 9, 0, DEFAULT))
-    # restart, restart with period, then three matches lock (K = 3)
+    # founding, period measured, then three matches lock (K = 3)
     assert dropped[:8] == [False] * 8
     assert dropped[8:] == [True] * 12
+
+
+def test_reference_found_anywhere_in_the_burst():
+    unit = Flicker()
+    unit.clear(0)
+    # the reference (17, 9) has the most fresh neighbours and fires last
+    # in the founding burst, then at a different position in every burst
+    for k in range(12):
+        tick = 1000 + 40 * k
+        order = [(16, 9, 2), (17, 9, 8), (18, 9, 3)]
+        order = order[k % 3:] + order[:k % 3]
+        for x, y, fresh in order:
+            locked = unit.event(tick, x, y, 1, DEFAULT, fresh)
+    assert locked
+    region = (9 >> 3) * 40 + (17 >> 3)
+    assert unit.place[region] == (9 & 7) * 8 + (17 & 7)
 
 
 def test_moving_onsets_never_lock():
@@ -32,19 +58,69 @@ def test_moving_onsets_never_lock():
         assert not unit.event(1000 + 40 * k, 8 + k % 8, 16, 1, DEFAULT)
 
 
-def test_lock_ends_on_missed_onset_and_ages_out():
+def test_lock_survives_five_misses_and_ends_at_the_sixth():
     unit = Flicker()
     unit.clear(0)
-    for k in range(6):
-        unit.event(1000 + 40 * k, 3, 3, 1, DEFAULT)
-    assert unit.event(1000 + 40 * 5 + 1, 4, 3, 0, DEFAULT)
-    # an OFF event 600 ticks later meets an aged region
-    assert not unit.event(1000 + 40 * 5 + 600, 4, 3, 0, DEFAULT)
+    assert blink(unit, 1000, 5, lambda k: [(3, 3)])[-1]
+    # five bursts led by another place without the reference stay locked
+    assert all(blink(unit, 1200, 5, lambda k: [(4, 3)]))
+    # the sixth burst without it unlocks the region
+    assert not unit.event(1400, 4, 3, 1, DEFAULT)
+
+
+def test_reference_after_another_place_renews_the_lock():
+    unit = Flicker()
     unit.clear(0)
-    for k in range(6):
-        unit.event(1000 + 40 * k, 3, 3, 1, DEFAULT)
-    # onset late beyond the tolerance restarts the pattern
-    assert not unit.event(1000 + 40 * 6 + 3, 3, 3, 1, DEFAULT)
+    blink(unit, 1000, 5, lambda k: [(3, 3)])
+    for k in range(20):
+        tick = 1200 + 40 * k
+        assert unit.event(tick, 4, 3, 1, DEFAULT)
+        if k % 5 != 4:
+            assert unit.event(tick + 1, 3, 3, 1, DEFAULT)
+
+
+def test_unseen_burst_counts_two_misses():
+    unit = Flicker()
+    unit.clear(0)
+    blink(unit, 1000, 5, lambda k: [(3, 3)])
+    # nothing at 1200, another place at 1240: two misses
+    assert unit.event(1240, 4, 3, 1, DEFAULT)
+    assert unit.event(1280, 4, 3, 1, DEFAULT)
+    assert unit.event(1320, 4, 3, 1, DEFAULT)
+    # four misses, then one more unseen burst ends the lock
+    assert not unit.event(1400, 4, 3, 1, DEFAULT)
+
+
+def test_late_onset_ends_the_lock_and_region_ages_out():
+    unit = Flicker()
+    unit.clear(0)
+    blink(unit, 1000, 5, lambda k: [(3, 3)])
+    assert unit.event(1160 + 1, 4, 3, 0, DEFAULT)
+    # an onset between the period and twice the period is ignored
+    assert unit.event(1160 + 60, 5, 3, 1, DEFAULT)
+    # one later than twice the period plus twice the tolerance restarts
+    assert not unit.event(1160 + 85, 3, 3, 1, DEFAULT)
+    unit.clear(0)
+    blink(unit, 1000, 5, lambda k: [(3, 3)])
+    assert unit.event(1160 + 600, 4, 3, 0, DEFAULT)
+    # an OFF event 640 ticks after the last onset meets an aged region
+    assert not unit.event(1160 + 640, 4, 3, 0, DEFAULT)
+
+
+def test_states_fit_the_region_word():
+    rng = np.random.default_rng(3)
+    unit = Flicker()
+    unit.clear(0)
+    tick = 1000
+    for _ in range(20000):
+        tick += int(rng.choice([0, 0, 1, 17, 40, 41]))
+        x = int(rng.integers(0, 16))
+        unit.event(tick, x, int(rng.integers(0, 8)), int(rng.integers(2)), DEFAULT,
+                   int(rng.integers(0, 9)))
+        region = x >> 3
+        assert 0 <= unit.period[region] < 512
+        assert 0 <= unit.phase[region] < 16
+        assert 0 <= tick - unit.onset[region] <= 640
 
 
 def test_disabled_detector_drops_nothing():
