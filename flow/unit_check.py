@@ -64,6 +64,26 @@ def main():
             print(f"{'PASS' if result.ok else 'FAIL'} {name}: {result.detail}")
             passed += result.ok
             failed += not result.ok
+    # random-order blinking sources, and locked regions left idle, which
+    # only aging by read or scrub unlocks
+    for case in ("rv1", "s1") if unit == "flick" else ():
+        folder = os.path.join(build_dir, "directed", case)
+        code = rt.run(rt.DIRECTED + [case, folder],
+                      os.path.join(build_dir, "logs", f"directed_{case}.log"))
+        exe = os.path.join(build_dir, "obj", "flick0", "Vtok_tb")
+        name = f"{case}_flick_a"
+        if code != 0 or not os.path.exists(exe):
+            print(f"FAIL {name}: vector generation or build failed")
+            failed += 1
+            continue
+        result = rt.token_run(exe, name, folder, "flick", "a",
+                              os.path.join(folder, "flick_in_a.tok"),
+                              os.path.join(folder, "flick_out_a.tok"),
+                              os.path.join(folder, "cfg_a.txt"), None,
+                              ["+collide=1"] + rt.DIRECTED_PLUSARGS.get(case, []), False, build_dir)
+        print(f"{'PASS' if result.ok else 'FAIL'} {name}: {result.detail}")
+        passed += result.ok
+        failed += not result.ok
     if unit == "rate":
         # both buckets binding, refill intervals up to 50 us
         folder = os.path.join(build_dir, "directed", "budget")

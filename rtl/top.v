@@ -207,6 +207,7 @@ module top (
             wire [19:0] ft_time;
             wire [8:0]  ft_x;
             wire [7:0]  ft_y;
+            wire [3:0]  ft_fresh;
 
             wire        fl_valid, fl_pol, fl_commit;
             wire [1:0]  fl_kind;
@@ -291,6 +292,7 @@ module top (
                 .out_y          (ft_y),
                 .out_pol        (ft_pol),
                 .out_commit     (ft_commit),
+                .out_fresh      (ft_fresh),
                 .cnt_accepted   (cnt_accepted[h]),
                 .cnt_drop_filter(cnt_drop_filter[h]),
                 .err_valid      (err_valid[2 + h]),
@@ -310,6 +312,7 @@ module top (
                 .in_y            (ft_y),
                 .in_pol          (ft_pol),
                 .in_commit       (ft_commit),
+                .in_fresh        (ft_fresh),
                 .cfg             (head_cfg[h]),
                 .out_valid       (fl_valid),
                 .out_kind        (fl_kind),

@@ -35,6 +35,7 @@ module filt #(
     output wire [7:0]   out_y,
     output wire         out_pol,
     output wire         out_commit,
+    output wire [3:0]   out_fresh,
 
     output wire         cnt_accepted,
     output wire         cnt_drop_filter,
@@ -665,6 +666,7 @@ module filt #(
     assign out_y           = st_y[8];
     assign out_pol         = st_pol[8];
     assign out_commit      = st_cmt8;
+    assign out_fresh       = s8_count[3:0];
     assign cnt_accepted    = s1_event;
     assign cnt_drop_filter = st_tok[8] && s8_event && !s8_pass;
 

@@ -18,6 +18,7 @@ module flick #(
     input  wire [7:0]   in_y,
     input  wire         in_pol,
     input  wire         in_commit,
+    input  wire [3:0]   in_fresh,
 
     input  wire [102:0] cfg,
 
@@ -42,8 +43,14 @@ module flick #(
 
     localparam [8:0] LAST_ADDR = 9'd399;
 
-    // region state {T0[9:0], P[9:0], Q[5:0], C[2:0]}
+    // region state {T0[9:0], P[8:0], Q[5:0], S[3:0]}
     localparam SW = 29;
+
+    // phase codes: founding 0..3 (candidate rank), matching 4..9, locked 10..15
+    localparam [3:0] LOCKED     = 4'd10;
+
+    // T0 of an aged or cleared region, t - 640 modulo 1024
+    localparam [9:0] AGE_BACK = 10'd384;
 
     wire reset;
     tmr_vote3 u_reset (.in(rst), .out(reset));
@@ -57,7 +64,7 @@ module flick #(
     wire [9:0] cfg_tmin_in = cfg[29:20];
     wire [9:0] cfg_pmax_in = cfg[39:30];
 
-    // K and enable act one stage after the update, so they switch one stage later
+    // enable acts one stage after the update, so it switches one stage later
     wire       fl_en;
     wire [2:0] fl_k;
     wire [3:0] fl_tol;
@@ -66,12 +73,11 @@ module flick #(
     wire       load_update_cfg;
     wire       load_lock_cfg;
 
-    tmr_reg #(.W(24), .INIT({4'd2, 10'd16, 10'd400})) u_update_cfg (
+    tmr_reg #(.W(27), .INIT({3'd3, 4'd2, 10'd16, 10'd400})) u_update_cfg (
         .clk(clk), .rst(rst), .en(load_update_cfg),
-        .d({cfg_tol_in, cfg_tmin_in, cfg_pmax_in}), .q({fl_tol, fl_tmin, fl_pmax}));
-    tmr_reg #(.W(4), .INIT({1'b1, 3'd3})) u_lock_cfg (
-        .clk(clk), .rst(rst), .en(load_lock_cfg),
-        .d({cfg_en_in, cfg_k_in}), .q({fl_en, fl_k}));
+        .d({cfg_k_in, cfg_tol_in, cfg_tmin_in, cfg_pmax_in}), .q({fl_k, fl_tol, fl_tmin, fl_pmax}));
+    tmr_reg #(.W(1), .INIT(1'b1)) u_lock_cfg (
+        .clk(clk), .rst(rst), .en(load_lock_cfg), .d(cfg_en_in), .q(fl_en));
 
     // ------------------------------------------------------------------------
     // Region address
@@ -113,7 +119,7 @@ module flick #(
     wire [8:0] scrub_addr;
     wire       clear_active;
     wire [8:0] clear_addr;
-    wire [9:0] clear_tick;
+    wire [9:0] clear_onset;
     wire       join_pending;
 
     wire in_event = in_valid && (in_kind == EVENT);
@@ -142,7 +148,12 @@ module flick #(
     reg  [8:0]  a_addr;
     reg  [9:0]  a_tick;
     reg  [5:0]  a_place;
+    reg  [1:0]  a_rank;
     wire        a_valid, a_op;
+
+    // fresh neighbours in steps of two
+    wire [1:0] in_rank = (in_fresh >= 4'd7) ? 2'd3 : (in_fresh >= 4'd5) ? 2'd2 :
+                         (in_fresh >= 4'd3) ? 2'd1 : 2'd0;
 
     tmr_reg #(.W(2)) u_a_flags (.clk(clk), .rst(rst), .en(1'b1),
         .d({in_valid, issue_event || issue_scrub}), .q({a_valid, a_op}));
@@ -159,6 +170,7 @@ module flick #(
         a_addr   <= issue_event ? in_addr : scrub_addr;
         a_tick   <= issue_event ? in_time[14:5] : cur_tick;
         a_place  <= {in_y[2:0], in_x[2:0]};
+        a_rank   <= in_rank;
     end
 
     // ------------------------------------------------------------------------
@@ -183,6 +195,7 @@ module flick #(
     reg  [8:0]    b_addr;
     reg  [9:0]    b_tick;
     reg  [5:0]    b_place;
+    reg  [1:0]    b_rank;
     reg           b_fwd;
     reg  [SW-1:0] b_fwd_state;
     wire          b_valid, b_op;
@@ -201,6 +214,7 @@ module flick #(
         b_addr      <= a_addr;
         b_tick      <= a_tick;
         b_place     <= a_place;
+        b_rank      <= a_rank;
         b_fwd       <= a_hit;
         b_fwd_state <= e_state;
     end
@@ -217,8 +231,9 @@ module flick #(
     reg           c_pol, c_commit, c_scrub;
     reg  [1:0]    c_block;
     reg  [8:0]    c_addr;
-    reg  [9:0]    c_tick;
+    reg  [9:0]    c_tick, c_back;
     reg  [5:0]    c_place;
+    reg  [1:0]    c_rank;
     reg           c_fwd;
     reg  [SW-1:0] c_fwd_state;
     wire          c_valid, c_op;
@@ -236,7 +251,9 @@ module flick #(
         c_block     <= b_block;
         c_addr      <= b_addr;
         c_tick      <= b_tick;
+        c_back      <= b_tick + AGE_BACK;
         c_place     <= b_place;
+        c_rank      <= b_rank;
         c_fwd       <= b_hit || b_fwd;
         c_fwd_state <= b_hit ? e_state : b_fwd_state;
     end
@@ -248,7 +265,7 @@ module flick #(
     wire [35:0] e_word, clear_word;
 
     secded_enc #(.K(SW)) u_enc_e     (.data(e_state), .word(e_word));
-    secded_enc #(.K(SW)) u_enc_clear (.data({clear_tick ^ 10'h200, 19'd0}), .word(clear_word));
+    secded_enc #(.K(SW)) u_enc_clear (.data({clear_onset, 19'd0}), .word(clear_word));
 
     wire [35:0] ram_q [0:2];
     genvar g;
@@ -281,7 +298,7 @@ module flick #(
     wire c_hit    = e_op && c_op && (e_block == c_block) && (e_addr == c_addr);
     wire c_fresh  = c_op && !c_hit && !c_fwd;
 
-    wire [SW-1:0] reset_state = {c_tick ^ 10'h200, 19'd0};
+    wire [SW-1:0] reset_state = {c_back, 19'd0};
 
     // ------------------------------------------------------------------------
     // Stage D: decoded state and update
@@ -293,8 +310,9 @@ module flick #(
     reg           d_pol, d_commit, d_scrub;
     reg  [1:0]    d_block;
     reg  [8:0]    d_addr;
-    reg  [9:0]    d_tick;
+    reg  [9:0]    d_tick, d_back;
     reg  [5:0]    d_place;
+    reg  [1:0]    d_rank;
     reg  [SW-1:0] d_base;
     reg           d_same;
     wire          d_valid, d_op;
@@ -312,7 +330,9 @@ module flick #(
         d_block  <= c_block;
         d_addr   <= c_addr;
         d_tick   <= c_tick;
+        d_back   <= c_back;
         d_place  <= c_place;
+        d_rank   <= c_rank;
         d_same   <= c_op && d_op && (c_block == d_block) && (c_addr == d_addr);
         if (c_hit)
             d_base <= e_state;
@@ -340,113 +360,49 @@ module flick #(
 
     assign load_update_cfg = d_valid && (d_kind == TIME) && d_commit;
 
-    // A region whose last onset is 512 or more ticks old is aged before the
-    // update, so its interval reads as exactly 512 whenever the scrub came by.
-    // The interval tests run on both candidate states and are chosen after
-    // the carry chains, which keeps the bypass select off the chains.
-    /* verilator lint_off UNUSEDSIGNAL */
-    function [14:0] interval_test;
-        input [19:0]   region;
-        input [9:0]    tick;
-        input [12:0]   long_base;
-        input [12:0]   near_base;
-        input [12:0]   onset_base;
-        input [12:0]   keep_base;
-        input [9:0]    aged_long_limit;
-        input [10:0]   aged_near_limit;
-        input          aged_onset;
-        input          aged_keep;
-        reg   [10:0]   age;
-        reg   [12:0]   onset_tick, period, long_sum, long_carry, near_sum, near_carry;
-        reg   [13:0]   long_wide, near_wide;
-        reg   [12:0]   long_diff, near_diff, onset_diff, keep_diff;
-        reg            wrap, long_set, near_set, onset_set, keep_clear, aged_long;
-        begin
-            age        = {1'b0, tick} - {1'b0, region[19:10]};
-            wrap       = age[10];
-            onset_tick = ~{3'd0, region[19:10]};
-            period     = ~{3'd0, region[9:0]};
-            long_sum   = long_base ^ onset_tick ^ period;
-            long_carry = (long_base & onset_tick) | (long_base & period) | (onset_tick & period);
-            near_sum   = near_base ^ onset_tick ^ period;
-            near_carry = (near_base & onset_tick) | (near_base & period) | (onset_tick & period);
-            long_wide  = {long_sum, 1'b1} + {long_carry[11:0], 2'b11};
-            near_wide  = {near_sum, 1'b1} + {near_carry[11:0], 2'b11};
-            long_diff  = long_wide[13:1];
-            near_diff  = near_wide[13:1];
-            onset_diff = onset_base - {3'd0, region[19:10]};
-            keep_diff  = keep_base - {3'd0, region[19:10]};
-            long_set   = !long_diff[12]  || (wrap && long_diff[12:10] == 3'b111);
-            near_set   = !near_diff[12]  || (wrap && near_diff[12:10] == 3'b111);
-            onset_set  = !onset_diff[12] || (wrap && onset_diff[12:10] == 3'b111);
-            keep_clear = !keep_diff[12]  || (wrap && keep_diff[12:10] == 3'b111);
-            aged_long  = (region[9:0] <= aged_long_limit);
-            if (age[9])
-                interval_test = {1'b1, 10'd512, aged_long, !aged_long && ({1'b0, region[9:0]} <= aged_near_limit),
-                                 aged_onset, aged_keep};
-            else
-                interval_test = {1'b0, age[9:0], long_set, !long_set && near_set, onset_set, !keep_clear};
-        end
-    endfunction
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    // Tick-relative bases for the tests, so that each test is a single carry
-    // chain after one carry-save level: long is I - P - tol - 1 >= 0, near is
-    // I - P + tol >= 0, onset is I - tmin >= 0 and keep is I - pmax - 1 < 0,
-    // with I = t - T0 plus 1024 when t - T0 wraps.
+    // Tick-relative bases, so that each test is a single carry chain after
+    // one carry-save level: near is I - P + tol >= 0, long is I - P - tol - 1
+    // >= 0, skip is I - 2P + 2 tol >= 0, far is I - 2P - 2 tol - 1 >= 0,
+    // onset is I - tmin >= 0 and keep is I - pmax - 1 < 0, with I = t - T0
+    // plus 1024 when t - T0 wraps.
+    wire [2:0]  next_k    = load_update_cfg ? cfg_k_in    : fl_k;
     wire [3:0]  next_tol  = load_update_cfg ? cfg_tol_in  : fl_tol;
     wire [9:0]  next_tmin = load_update_cfg ? cfg_tmin_in : fl_tmin;
     wire [9:0]  next_pmax = load_update_cfg ? cfg_pmax_in : fl_pmax;
-    reg  [12:0] d_long_base, d_near_base, d_onset_base, d_keep_base;
-    reg  [9:0]  d_aged_long_limit;
-    reg  [10:0] d_aged_near_limit;
-    reg         d_aged_onset, d_aged_keep;
+    reg  [12:0] d_near_base, d_long_base, d_skip_base, d_far_base, d_onset_base, d_keep_base;
+    reg         d_aged_inside, d_lock_first;
+    reg  [3:0]  d_lock_phase;
     always @(posedge clk) begin
-        d_long_base       <= {3'd0, c_tick} - {9'd0, next_tol} - 13'd1;
-        d_near_base       <= {3'd0, c_tick} + {9'd0, next_tol};
-        d_onset_base      <= {3'd0, c_tick} - {3'd0, next_tmin};
-        d_keep_base       <= {3'd0, c_tick} - {3'd0, next_pmax} - 13'd1;
-        d_aged_long_limit <= 10'd511 - {6'd0, next_tol};
-        d_aged_near_limit <= 11'd512 + {7'd0, next_tol};
-        d_aged_onset      <= (next_tmin <= 10'd512);
-        d_aged_keep       <= (next_pmax >= 10'd512);
+        d_near_base   <= {3'd0, c_tick} + {9'd0, next_tol};
+        d_long_base   <= {3'd0, c_tick} - {9'd0, next_tol} - 13'd1;
+        d_skip_base   <= {3'd0, c_tick} + {8'd0, next_tol, 1'b0};
+        d_far_base    <= {3'd0, c_tick} - {8'd0, next_tol, 1'b0} - 13'd1;
+        d_onset_base  <= {3'd0, c_tick} - {3'd0, next_tmin};
+        d_keep_base   <= {3'd0, c_tick} - {3'd0, next_pmax} - 13'd1;
+        d_aged_inside <= (next_tmin > 10'd640);
+        d_lock_first  <= (next_k <= 3'd1);
+        d_lock_phase  <= {1'b0, next_k} + 4'd2;
     end
 
-    wire [14:0] test_bypass = interval_test(e_state[28:9], d_tick, d_long_base, d_near_base, d_onset_base,
-        d_keep_base, d_aged_long_limit, d_aged_near_limit, d_aged_onset, d_aged_keep);
-    wire [14:0] test_base   = interval_test(d_base[28:9], d_tick, d_long_base, d_near_base, d_onset_base,
-        d_keep_base, d_aged_long_limit, d_aged_near_limit, d_aged_onset, d_aged_keep);
-    wire [14:0] test        = d_same ? test_bypass : test_base;
+    // Both candidate states are updated in full and the bypass select
+    // comes last, so that it adds one LUT level after the update.
+    wire          on = !d_scrub && d_pol;
+    wire [SW-1:0] next_bypass, next_base;
 
-    wire [SW-1:0] state = d_same ? e_state : d_base;
-    wire [9:0] onset_tick = state[28:19];
-    wire [9:0] period     = state[18:9];
-    wire [5:0] place      = state[8:3];
-    wire [2:0] count      = state[2:0];
+    flick_update u_update_bypass (
+        .state(e_state), .d_tick(d_tick), .d_back(d_back), .d_place(d_place), .d_rank(d_rank),
+        .on(on), .d_near_base(d_near_base), .d_long_base(d_long_base), .d_skip_base(d_skip_base),
+        .d_far_base(d_far_base), .d_onset_base(d_onset_base), .d_keep_base(d_keep_base),
+        .d_aged_inside(d_aged_inside), .d_lock_first(d_lock_first), .d_lock_phase(d_lock_phase),
+        .next_state(next_bypass));
+    flick_update u_update_base (
+        .state(d_base), .d_tick(d_tick), .d_back(d_back), .d_place(d_place), .d_rank(d_rank),
+        .on(on), .d_near_base(d_near_base), .d_long_base(d_long_base), .d_skip_base(d_skip_base),
+        .d_far_base(d_far_base), .d_onset_base(d_onset_base), .d_keep_base(d_keep_base),
+        .d_aged_inside(d_aged_inside), .d_lock_first(d_lock_first), .d_lock_phase(d_lock_phase),
+        .next_state(next_base));
 
-    wire       aged       = test[14];
-    wire [9:0] interval   = test[13:4];
-    wire       is_long    = test[3];
-    wire       is_near    = test[2];
-    wire       is_onset   = test[1];
-    wire       is_keep    = test[0];
-    wire [9:0] aged_tick  = aged ? (d_tick ^ 10'h200) : onset_tick;
-    wire [2:0] aged_count = aged ? 3'd0 : count;
-
-    // The decision is folded into two terms: a moved onset (rules 1 and 2)
-    // and a match (rule 1). Near already excludes long.
-    wire place_match = (d_place == place);
-    wire no_period   = (period == 10'd0);
-    wire onset       = !d_scrub && d_pol && is_onset;
-    wire moved       = onset && (no_period || is_long || (place_match && is_near));
-    wire matched     = onset && !no_period && place_match && is_near;
-    wire [2:0] count_up = (aged_count == 3'd7) ? 3'd7 : aged_count + 3'd1;
-
-    wire [SW-1:0] next_state = {
-        moved ? d_tick : aged_tick,
-        moved ? ((matched || is_keep) ? interval : 10'd0) : period,
-        moved ? d_place : place,
-        matched ? count_up : (moved ? 3'd0 : aged_count)};
+    wire [SW-1:0] next_state = d_same ? next_bypass : next_base;
 
     wire d_event = d_valid && (d_kind == EVENT) && d_op;
 
@@ -477,7 +433,7 @@ module flick #(
 
     assign load_lock_cfg = e_valid && (e_kind == TIME) && e_commit;
 
-    wire drop = e_event && fl_en && (e_state[2:0] >= fl_k);
+    wire drop = e_event && fl_en && (e_state[3:0] >= LOCKED);
 
     // ------------------------------------------------------------------------
     // Output
@@ -522,9 +478,191 @@ module flick #(
         .d(e_join), .q(clear_active));
     tmr_reg #(.W(9)) u_clear_addr (.clk(clk), .rst(rst), .en(e_join || clear_active),
         .d(e_join ? 9'd0 : clear_addr + 9'd1), .q(clear_addr));
-    tmr_reg #(.W(10)) u_clear_tick (.clk(clk), .rst(rst), .en(e_join), .d(e_time[14:5]), .q(clear_tick));
+    tmr_reg #(.W(10)) u_clear_onset (.clk(clk), .rst(rst), .en(e_join), .d(e_time[14:5] + AGE_BACK),
+        .q(clear_onset));
     tmr_reg #(.W(1)) u_join_pending (.clk(clk), .rst(rst), .en(in_join || e_join),
         .d(in_join), .q(join_pending));
 
     wire unused = &{1'b0, cfg[11:0], cfg[102:40]};
+endmodule
+
+// ============================================================================
+// Region update for one candidate state
+// ============================================================================
+
+module flick_update (
+    input  wire [28:0] state,
+    input  wire [9:0]  d_tick,
+    input  wire [9:0]  d_back,
+    input  wire [5:0]  d_place,
+    input  wire [1:0]  d_rank,
+    input  wire        on,
+    input  wire [12:0] d_near_base,
+    input  wire [12:0] d_long_base,
+    input  wire [12:0] d_skip_base,
+    input  wire [12:0] d_far_base,
+    input  wire [12:0] d_onset_base,
+    input  wire [12:0] d_keep_base,
+    input  wire        d_aged_inside,
+    input  wire        d_lock_first,
+    input  wire [3:0]  d_lock_phase,
+    output wire [28:0] next_state
+);
+    localparam SW = 29;
+
+    localparam [3:0] MATCHING   = 4'd4;
+    localparam [3:0] LOCKED     = 4'd10;
+    localparam [3:0] LAST_MISS  = 4'd15;
+    localparam [3:0] SKIP_LIMIT = 4'd14;
+
+    // A region whose last onset is 640 or more ticks old is aged before the
+    // update, so its interval reads as exactly 640 whenever the scrub came by.
+    // The aged case has a short update of its own, chosen last. Each state
+    // that the bypass can select has its own instance, and the select comes
+    // after the whole update.
+    /* verilator lint_off UNUSEDSIGNAL */
+    function automatic ge_zero(input [12:0] diff, input wrap);
+        ge_zero = !diff[12] || (wrap && diff[12:10] == 3'b111);
+    endfunction
+
+    function automatic [12:0] less_two(input [12:0] base, input [12:0] first, input [12:0] second);
+        reg [12:0] sum, carry;
+        reg [13:0] wide;
+        begin
+            sum      = base ^ ~first ^ ~second;
+            carry    = (base & ~first) | (base & ~second) | (~first & ~second);
+            wide     = {sum, 1'b1} + {carry[11:0], 2'b11};
+            less_two = wide[13:1];
+        end
+    endfunction
+
+    function [24:0] region_test;
+        input [18:0]   region;
+        input [9:0]    tick;
+        input [12:0]   near_base, long_base, skip_base, far_base, onset_base, keep_base;
+        reg   [10:0]   age;
+        reg   [12:0]   onset_tick, period, period2, sum, carry;
+        reg   [13:0]   wide;
+        reg   [12:0]   near_diff, long_diff, skip_diff, far_diff, onset_diff, keep_diff, total;
+        reg            wrap, aged, has_period, early, near, skip, late, keep, total_ok;
+        begin
+            age        = {1'b0, tick} - {1'b0, region[18:9]};
+            wrap       = age[10];
+            aged       = age[9] && (age[8] || age[7]);
+            onset_tick = {3'd0, region[18:9]};
+            period     = {4'd0, region[8:0]};
+            period2    = {3'd0, region[8:0], 1'b0};
+            has_period = (region[8:0] != 9'd0);
+            near_diff  = less_two(near_base, onset_tick, period);
+            long_diff  = less_two(long_base, onset_tick, period);
+            skip_diff  = less_two(skip_base, onset_tick, period2);
+            far_diff   = less_two(far_base, onset_tick, period2);
+            onset_diff = onset_base - onset_tick;
+            keep_diff  = keep_base - onset_tick;
+
+            // P + I, which is below 512 when the top bits read 0 (1110 after a wrap)
+            sum        = {3'd0, tick} ^ period ^ ~onset_tick;
+            carry      = ({3'd0, tick} & period) | ({3'd0, tick} & ~onset_tick) | (period & ~onset_tick);
+            wide       = {sum, 1'b1} + {carry[11:0], 2'b01};
+            total      = wide[13:1];
+            total_ok   = wrap ? (total[12:9] == 4'b1110) : (total[12:9] == 4'b0000);
+
+            early      = !ge_zero(onset_diff, wrap);
+            near       = has_period && ge_zero(near_diff, wrap) && !ge_zero(long_diff, wrap);
+            skip       = has_period && ge_zero(skip_diff, wrap) && !ge_zero(far_diff, wrap);
+            late       = !has_period || ge_zero(far_diff, wrap);
+            keep       = !ge_zero(keep_diff, wrap) && !age[9];
+            region_test = {aged, early, near, skip, late, keep, total_ok, age[8:0], total[8:0]};
+        end
+    endfunction
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [24:0] test = region_test(state[28:10], d_tick, d_near_base, d_long_base,
+        d_skip_base, d_far_base, d_onset_base, d_keep_base);
+
+    wire       aged     = test[24];
+    wire       early    = test[23];
+    wire       near     = test[22];
+    wire       skip     = test[21];
+    wire       late     = test[20];
+    wire       keep     = test[19];
+    wire       total_ok = test[18];
+    wire [8:0] interval = test[17:9];
+    wire [8:0] total    = test[8:0];
+
+    wire [9:0] onset_tick = state[28:19];
+    wire [8:0] period     = state[18:10];
+    wire [5:0] place      = state[9:4];
+    wire [3:0] phase      = state[3:0];
+
+    // state flags, ready before the carry chains
+    wire founding   = (phase < MATCHING);
+    wire locked     = (phase >= LOCKED);
+    wire matching   = !founding && !locked;
+    wire pending    = (phase > LOCKED);
+    wire unmeasured = founding && (period == 9'd0);
+    wire same       = (d_place == place);
+    wire better     = (d_rank > phase[1:0]);
+    wire last_miss  = (phase == LAST_MISS);
+    wire skip_limit = (phase >= SKIP_LIMIT);
+    wire lock_now   = locked || (founding ? d_lock_first : (phase >= d_lock_phase));
+    wire [3:0] phase_next = founding ? MATCHING : phase + 4'd1;
+    wire [3:0] phase_two  = phase + 4'd2;
+
+    // Outcomes by state alone, one for each interval class. The carry chain
+    // results (early, near, skip, late, keep, total_ok) only select among
+    // them, which keeps the update a few LUT levels deep after the chains.
+    wire candidate  = unmeasured && better;
+    wire correct    = founding && !unmeasured && same;
+    wire take_early = candidate || correct || (pending && same) || (matching && same);
+    wire take_step  = same || locked;
+    wire found_near = !same && locked && last_miss;
+    wire found_skip = !same && locked && skip_limit;
+
+    wire [3:0] rank_phase  = {2'd0, d_rank};
+    wire [3:0] phase_early = candidate ? rank_phase : (pending && same) ? LOCKED : phase;
+    wire [3:0] phase_near  = same ? (lock_now ? LOCKED : phase_next)
+                           : locked ? (last_miss ? rank_phase : phase_next) : phase;
+    wire [3:0] phase_skip  = same ? (locked ? LOCKED : phase)
+                           : locked ? (skip_limit ? rank_phase : phase_two) : phase;
+
+    // selection by the interval class
+    wire found     = on && !early && (unmeasured ? !keep : near ? found_near : skip ? found_skip : late);
+    wire take_tick = on && (early ? take_early : (unmeasured || ((near || skip) ? take_step : late)));
+    wire use_interval = on && !early && keep && (unmeasured || (near ? same : (skip && same && !locked)));
+    wire use_total    = on && early && correct;
+
+    reg [3:0] next_phase;
+    always @(*) begin
+        if (!on)
+            next_phase = phase;
+        else if (early)
+            next_phase = phase_early;
+        else if (unmeasured)
+            next_phase = keep ? phase : rank_phase;
+        else if (near)
+            next_phase = phase_near;
+        else if (skip)
+            next_phase = phase_skip;
+        else
+            next_phase = late ? rank_phase : phase;
+    end
+
+    wire [8:0] next_period = found        ? 9'd0
+                           : use_interval ? interval
+                           : use_total    ? (total_ok ? total : 9'd0)
+                           : period;
+
+    wire [SW-1:0] live_state = {
+        take_tick ? d_tick : onset_tick,
+        next_period,
+        (found || (on && early && candidate)) ? d_place : place,
+        next_phase};
+
+    // aged: founding with no period, and the interval is 640
+    wire          aged_take  = on && (!d_aged_inside || d_rank != 2'd0);
+    wire [SW-1:0] aged_state = aged_take ? {d_tick, 9'd0, d_place, 2'd0, d_rank}
+                                         : {d_back, 9'd0, place, 4'd0};
+
+    assign next_state = aged ? aged_state : live_state;
 endmodule

@@ -7,7 +7,8 @@
 """Usage: check_stream.py tok|packets <expected> <actual>
 
 Token lines are compared on the fields that the kind carries (time for
-every kind, x, y and pol for events, commit for time tokens). Packet lines
+every kind, x, y and pol for events, commit for time tokens). A seventh
+field, the fresh-neighbour count, is compared for events. Packet lines
 are compared as byte strings. Exit status 1 on the first difference, on a
 missing file or on a line that does not parse.
 """
@@ -27,11 +28,11 @@ def clean(path):
 
 def token_key(text):
     fields = [int(v) for v in text.split()]
-    if len(fields) != 6:
-        raise ValueError("expected 6 fields")
-    kind, time, x, y, pol, commit = fields
+    if len(fields) not in (6, 7):
+        raise ValueError("expected 6 or 7 fields")
+    kind, time, x, y, pol, commit = fields[:6]
     if kind == 0:
-        return (kind, time, x, y, pol)
+        return (kind, time, x, y, pol) + tuple(fields[6:])
     if kind == 1:
         return (kind, time, commit)
     return (kind, time)

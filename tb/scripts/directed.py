@@ -11,7 +11,9 @@ token vectors, cfg and errors.cmds for head a) with the expected outputs
 from the model. Names: dr4 (double-bit error with back-to-back neighbours
 and W = 1 across a tick boundary), dr5 (dense bursts at one event per cycle
 for read and write collisions), dr10 (r,r, r,s,r and r,s,t,r on flicker
-regions).
+regions), rv1 (blinking sources read out in a random order, 200 ms) and
+s1 (locked regions of every block left idle for 700 and 1,100 ticks, and
+one whose reference stops).
 """
 
 import os
@@ -21,7 +23,7 @@ import sys
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, os.path.join(HERE, "..", "..", "model"))
 
-from espmodel import regs                      # noqa: E402
+from espmodel import analysis, regs            # noqa: E402
 from espmodel.chain import run_head            # noqa: E402
 from espmodel.rx import EVENT, TIME, JOIN      # noqa: E402
 
@@ -153,11 +155,53 @@ def dr10():
     return s
 
 
-CASES = {"dr4": dr4, "dr5": dr5, "dr10": dr10}
+def s1():
+    # one region per table block, locked, then left without events so that
+    # only aging, by the read or by the scrub, can end the lock
+    s = Stream(30000)
+    places = [(8 * 5 + 3, 8 * row + 4) for row in (0, 1, 2, 3, 4, 5)]
+    for onset in range(8):
+        time = 30100 + onset * 640
+        for x, y in places:
+            s.event(time, x + 1, y + 1, 0)
+            s.event(time, x, y, 1)
+    last = 30100 + 7 * 640
+
+    # a locked region whose reference stops: another place at exactly
+    # 2P - 2 tol - 1 ticks (outside the skip window), then at every period
+    # until the sixth burst without the reference ends the lock
+    x, y = 8 * 10 + 3, 8 * 2 + 4
+    for onset in range(8):
+        time = 30100 + onset * 640
+        s.event(time, x + 1, y + 1, 0)
+        s.event(time, x, y, 1)
+    base = last // 32
+    for ticks in (35, 40, 60, 80, 100, 120, 140):
+        time = (base + ticks) * 32 + 5
+        s.event(time, x + 2, y + 1, 0)
+        s.event(time, x + 1, y, 1)
+    # 700 ticks for the first three regions, 1,100 for the others
+    for ticks, group in ((700, places[:3]), (1100, places[3:])):
+        s.tick_word(last + ticks * 32)
+        for x, y in group:
+            s.event(last + ticks * 32 + 5, x + 2, y + 1, 0)
+            s.event(last + ticks * 32 + 5, x + 1, y, 0)
+    s.tick_word(last + 1100 * 32 + 200)
+    return s
+
+
+def rv1():
+    events = analysis.flicker_scene(1.0, 200_000.0, 57)
+    s = Stream(0)
+    s.tokens = analysis.direct_tokens(events, start_time=3000)
+    return s
+
+
+CASES = {"dr4": dr4, "dr5": dr5, "dr10": dr10, "rv1": rv1, "s1": s1}
 
 
 def lines(tokens):
-    return [f"{k} {t} {x} {y} {p} {c}" for k, t, x, y, p, c in tokens]
+    return [" ".join(str(value) for value in token) for token in tokens]
 
 
 def write(path, rows):
@@ -175,8 +219,8 @@ def main(argv):
     os.makedirs(folder, exist_ok=True)
     result = run_head(0, stream.tokens, stream.commits, stream.errors)
     write(os.path.join(folder, "filt_in_a.tok"), lines(result.filt_in))
-    write(os.path.join(folder, "filt_out_a.tok"), lines(result.filt_out))
-    write(os.path.join(folder, "flick_in_a.tok"), lines(result.filt_out))
+    write(os.path.join(folder, "filt_out_a.tok"), lines(result.flick_in))
+    write(os.path.join(folder, "flick_in_a.tok"), lines(result.flick_in))
     write(os.path.join(folder, "flick_out_a.tok"), lines(result.flick_out))
     write(os.path.join(folder, "rate_in_a.tok"), lines(result.flick_out))
     write(os.path.join(folder, "rate_out_a.tok"), lines(result.rate_out))

@@ -46,7 +46,7 @@ MODELS = [os.path.join(TB, "models", f) for f in
 # ----------------------------------------------------------------------------
 # Test tables
 # ----------------------------------------------------------------------------
-UNIT_CASES = ["basic", "bursts", "periodic", "regwrite", "rejoin", "badwords"]
+UNIT_CASES = ["basic", "bursts", "periodic", "flicker", "regwrite", "rejoin", "badwords"]
 TOKEN_UNITS = ["filt", "flick", "rate"]
 
 # name, directed case, units it checks
@@ -54,7 +54,12 @@ DIRECTED_TESTS = [
     ("dr4", "dr4", ["filt"]),
     ("dr5", "dr5", ["filt", "flick"]),
     ("dr10", "dr10", ["flick", "rate", "coder"]),
+    ("rv1", "rv1", ["filt", "flick"]),
+    ("s1", "s1", ["flick"]),
 ]
+
+# sensor time paced into core cycles, so that the scrub keeps its rate
+DIRECTED_PLUSARGS = {"s1": ["+pace=90"]}
 
 # receiver from the sensor pins: case, run label, plusargs. The start runs
 # use power-up seeds that left the Gray tallies unsettled before the tallies
@@ -75,6 +80,7 @@ TOP_TESTS = [
     ("basic", "basic", 1500, [], 200),
     ("badwords", "badwords", 2000, [], None),
     ("periodic", "periodic", 1500, [], None),
+    ("rv1_flicker", "flicker", None, [], None),
     ("dr1_rejoin", "rejoin", 3500, [], 200),
     ("dr2_clock_stop", "clockstop", None, [], None),
     ("dr3_resets", "resets", None, [], None),
@@ -90,8 +96,9 @@ TOP_TESTS = [
 ]
 
 # Left out of the CI set to keep it near 8 minutes on two jobs; --full runs
-# them too. DR-5 and the flicker rules keep their unit tests in CI.
-FULL_ONLY = {"badwords", "periodic", "dr5_dense", "dr12_tckd_1ns", "dr12_tckd_4ns"}
+# them too. DR-5 and the flicker rules keep their unit tests in CI, and
+# rv1_flicker alone takes about 9 minutes.
+FULL_ONLY = {"badwords", "periodic", "rv1_flicker", "dr5_dense", "dr12_tckd_1ns", "dr12_tckd_4ns"}
 
 
 # ----------------------------------------------------------------------------
@@ -407,7 +414,8 @@ def unit_level(args):
                                          os.path.join(folder, f"{unit}_out_a.tok"),
                                          os.path.join(folder, "cfg_a.txt"),
                                          os.path.join(folder, "errors.cmds"),
-                                         ["+collide=1"], args.fault, build_dir)))
+                                         ["+collide=1"] + DIRECTED_PLUSARGS.get(case, []),
+                                         args.fault, build_dir)))
     return results, jobs
 
 

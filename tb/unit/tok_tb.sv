@@ -128,6 +128,7 @@ module tok_tb #(
     reg  [7:0]  in_y     = 8'd0;
     reg         in_pol   = 1'b0;
     reg         in_commit = 1'b0;
+    reg  [3:0]  in_fresh  = 4'd0;
     reg [102:0] cfg;
     wire        in_ready;
 
@@ -136,6 +137,7 @@ module tok_tb #(
     wire [19:0] out_time;
     wire [8:0]  out_x;
     wire [7:0]  out_y;
+    wire [3:0]  out_fresh;
 
     int commits_in  = 0;
     int takes       = 0;
@@ -160,7 +162,7 @@ module tok_tb #(
         .in_x(in_x), .in_y(in_y), .in_pol(in_pol),
         .cfg_pending(cfg_pending), .cfg_take(cfg_take), .cfg_take_time(cfg_take_time), .cfg(cfg),
         .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
-        .out_y(out_y), .out_pol(out_pol), .out_commit(out_commit),
+        .out_y(out_y), .out_pol(out_pol), .out_commit(out_commit), .out_fresh(out_fresh),
         .cnt_accepted(cnt_accepted), .cnt_drop_filter(cnt_drop),
         .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type));
 `elsif UNIT_FLICK
@@ -171,10 +173,12 @@ module tok_tb #(
     wire [1:0]  err_type;
     assign in_ready = 1'b1;
 
+    assign out_fresh = 4'd0;
+
     flick #(.HEAD(HEAD)) dut (
         .clk(clk), .rst(rst),
         .in_valid(in_valid), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
-        .in_pol(in_pol), .in_commit(in_commit), .cfg(cfg),
+        .in_pol(in_pol), .in_commit(in_commit), .in_fresh(in_fresh), .cfg(cfg),
         .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
         .out_y(out_y), .out_pol(out_pol), .out_commit(out_commit),
         .cnt_drop_flicker(cnt_drop),
@@ -182,6 +186,7 @@ module tok_tb #(
 `elsif UNIT_RATE
     wire        cnt_drop;
     wire        err_valid = 1'b0;
+    assign out_fresh = 4'd0;
     wire [7:0]  err_ram   = 8'd0;
     wire [15:0] err_addr  = 16'd0;
     wire [1:0]  err_type  = 2'd0;
@@ -218,9 +223,13 @@ module tok_tb #(
     always @(posedge clk) begin
         cycle++;
         if (!rst[0] && out_valid) begin
-            $fwrite(out_fd, "%0d %0d %0d %0d %0d %0d\n", out_kind, out_time,
+            $fwrite(out_fd, "%0d %0d %0d %0d %0d %0d", out_kind, out_time,
                     (out_kind == 2'd0) ? out_x : 9'd0, (out_kind == 2'd0) ? out_y : 8'd0,
                     (out_kind == 2'd0) ? out_pol : 1'b0, (out_kind == 2'd1) ? out_commit : 1'b0);
+`ifdef UNIT_FILT
+            $fwrite(out_fd, " %0d", (out_kind == 2'd0) ? out_fresh : 4'd0);
+`endif
+            $fwrite(out_fd, "\n");
             outputs++;
             last_out_cycle = cycle;
             if (out_kind == 2'd1 && out_commit)
@@ -307,6 +316,7 @@ module tok_tb #(
             in_y      = t.y;
             in_pol    = t.pol;
             in_commit = t.commit;
+            in_fresh  = t.fresh;
 `ifdef UNIT_FILT
             cfg_pending = (t.kind == 2'd1) && t.commit;
 `endif
@@ -343,7 +353,9 @@ module tok_tb #(
 `endif
         end
 
-        // drain
+        // drain, counted from the last input too, because a paced gap can
+        // exceed the drain time
+        last_out_cycle = cycle;
         while (cycle - last_out_cycle < 2000)
             @(negedge clk);
         $fclose(out_fd);
