@@ -134,10 +134,10 @@ following table. Each one is settled in the section named.
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | ID    | Failing case                         | Severity | Fix                                  | Covered by                                               |
 +=======+======================================+==========+======================================+==========================================================+
-| S-1   | A locked region sees no onset for    | Medium   | Aging is applied on every read of a  | Model test test_lock_ends_on_missed_onset_and_ages_out.  |
-|       | 512 ticks, then an OFF event. Aging  |          | region, by event or scrub, in the    | An RTL case with a locked region left for 512 ticks is   |
-|       | by the scrub alone cleared C, so the |          | RTL and the model (7.2, 7.3).        | open                                                     |
-|       | event was dropped before the scrub   |          |                                      |                                                          |
+| S-1   | A locked region sees no onset for    | Medium   | Aging is applied on every read of a  | Model test                                               |
+|       | 512 ticks, then an OFF event. Aging  |          | region, by event or scrub, in the    | test_late_onset_ends_the_lock_and_region_ages_out; unit  |
+|       | by the scrub alone cleared C, so the |          | RTL and the model (7.2, 7.3). The    | test s1_flick, in which locked regions of every block    |
+|       | event was dropped before the scrub   |          | aging limit is 640 ticks.            | are left for 700 and 1,100 ticks at the paced rate       |
 |       | came and passed after, which the     |          |                                      |                                                          |
 |       | model cannot predict.                |          |                                      |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
@@ -178,4 +178,25 @@ following table. Each one is settled in the section named.
 |       | need 919 words of a core-to-hram     |          |                                      |                                                          |
 |       | packet FIFO of 512 words, so whole   |          |                                      |                                                          |
 |       | packets were dropped as DROP_FULL.   |          |                                      |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+
+3. Findings of the Revision Review
+==================================
+
+The revisions made after the first routed image were reviewed again in the
+same way. The following table gives the finding on the flicker detector
+with its fix and the tests that cover it.
+
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| ID    | Failing case                         | Severity | Fix                                  | Covered by                                               |
++=======+======================================+==========+======================================+==========================================================+
+| RV-1  | With a random readout order a        | High     | The reference matches anywhere in    | Random-order and fixed-order flicker records at every    |
+|       | source's pixels reach the detector   |          | its burst, it is the founding        | shipped setting and 0.01 to 5 Hz per pixel in            |
+|       | in 65 % to 80 % of its bursts,       |          | burst's event with the most fresh    | runs/model-flicker.md; model tests                       |
+|       | because the filter drops the first   |          | neighbours (passed by the filter),   | test_flicker_stage_survival, test_fixed_order_sources    |
+|       | events of each burst. A reference    |          | and a lock holds through five bursts | and                                                      |
+|       | matched only as the first event,     |          | in a row without it, sized from the  | test_lock_survives_five_misses_and_ends_at_the_sixth;    |
+|       | with two misses in a row ending the  |          | arrival rate. A burst that never     | unit tests flick_flicker and rv1_flick; top test         |
+|       | lock, left the periodic loss at 83.7 |          | arrives counts two misses (7.1, 7.2, | rv1_flicker (full set only, about 9 minutes)             |
+|       | % against the 90 % target.           |          | 7.5).                                |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+

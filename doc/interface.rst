@@ -125,10 +125,16 @@ Width   Field      Meaning
 8       y          EVENT only
 1       pol        EVENT only
 1       commit     TIME only: the head's staged registers commit here
+4       fresh      Filter output to flicker input only, EVENT only: the
+                   event's count of fresh neighbours, 0 to 8, against
+                   which the filter decided (Functional Specification,
+                   section 5.1)
 ======= ========== ====================================================
 
 The filter tick of a token is time[13:5] (32 us, 9 bits). The flicker tick
-is time[14:5] (32 us, 10 bits).
+is time[14:5] (32 us, 10 bits). The flicker detector takes its reference
+place by the fresh count (Functional Specification, section 7.1). Tokens
+other than EVENT carry an undefined fresh count, which no unit uses.
 
 3. Downlink
 ===========
@@ -317,10 +323,10 @@ staged configuration, the rest are read only.
 Offset Name            Contents
 ====== =============== ========================================================
 0x00   FILT            7:0 W (1 to 255, default 32), 11:8 N (1 to 8, default 1)
-0x04   FLICK           0 enable (default 1), 3:1 K (1 to 7, default 3), 7:4
-                       tolerance in ticks (default 2), 17:8 minimum period in
-                       ticks (default 16), 27:18 maximum period in ticks
-                       (default 400)
+0x04   FLICK           0 enable (default 1), 3:1 K, matches to lock (1 to 7,
+                       default 3), 7:4 tolerance in ticks (default 2), 17:8
+                       burst window and minimum period in ticks (default 16),
+                       27:18 maximum period in ticks (default 400)
 0x08   RATE_R          15:0 sustained rate in 1/256 event per us
 0x0C   RATE_D          19:0 sustained depth in events
 0x10   RATE_P          15:0 peak rate in 1/256 event per us
@@ -354,7 +360,9 @@ Every unit's clock and reset appear on its boundary. A reset input named
 k of a triplicated register is reset by bit k, and unprotected logic is
 reset by the majority of the three. A token port carries the fields of
 section 2 as ``<port>_valid``, ``<port>_kind``, ``<port>_time``,
-``<port>_x``, ``<port>_y``, ``<port>_pol`` and ``<port>_commit``.
+``<port>_x``, ``<port>_y``, ``<port>_pol`` and ``<port>_commit``. The
+filter's output adds ``out_fresh`` and the flicker detector's input adds
+``in_fresh``, 4 bits each.
 
 The per-head configuration bus ``cfg`` is 103 bits wide.
 

@@ -509,38 +509,97 @@ the model uses.
 ----------------
 
 Each head has 1,200 regions of 8 x 8 pixels, region r = (y div 8) * 40 +
-(x div 8). A region holds the onset time T0 (10 bits, flicker ticks of
-32 us, time[14:5]), the period P (10 bits, 0 means none), the onset place Q
-(6 bits, (y mod 8) * 8 + (x mod 8)) and the match count C (3 bits), 29 bits
-in all. With 7 SEC-DED bits a region fills one 36-bit word, and the 1,200
-regions fill three blocks of 400 regions each.
+(x div 8). A region follows the bursts of ON events that a blinking source
+gives, each burst being the events of one switch-on in the order in which
+the sensor reads them out. It keeps one reference place and locks when that
+place recurs at a steady period. The region word holds the fields of the
+following table, 29 bits in all. With 7 SEC-DED bits a region fills one
+36-bit word, and the 1,200 regions fill three blocks of 400 regions each.
+
+====== ===== ====== ======================================================
+Field  Bits  Word   Meaning
+====== ===== ====== ======================================================
+T0     10    28:19  Anchor tick (flicker ticks of 32 us, time[14:5]): the
+                    reference's last firing, or the first event of the
+                    last burst that another place led
+P      9     18:10  Period in ticks, 0 while not yet measured
+Q      6     9:4    Reference place, (y mod 8) * 8 + (x mod 8)
+S      4     3:0    Phase: 0 to 3 founding, with the candidate's rank;
+                    4 to 9 matching, with S - 3 matches; 10 to 15 locked,
+                    with S - 10 bursts in a row without the reference
+====== ===== ====== ======================================================
+
+The rank of an event is its count of fresh neighbours, which the filter
+passes with the token (Interface Specification, section 2), in steps of
+two: 0 for at most 2, 1 for 3 or 4, 2 for 5 or 6 and 3 for 7 or 8. The
+filter drops the first events of nearly every burst, so each pixel of a
+source reaches the detector in only part of its bursts. A pixel whose
+neighbours fired before it in the burst arrives most often, and the rank
+picks such a pixel as the reference.
 
 7.2 Update
 ----------
 
-A region whose age t - T0 is 512 ticks or more is first aged: T0 becomes
-t - 512 and C becomes 0. Only ON events (pol = 1) can be onsets. For an ON
-event at tick t and place q, the interval is I = t - T0 after aging, so I
-is at most 512. The event is a candidate onset when I is at least tmin.
+A region whose age t - T0 is 640 ticks or more is first aged: T0 becomes
+t - 640, P becomes 0 and S becomes 0. Only ON events (pol = 1) change the
+state further. For an ON event at tick t, place q and rank g, the interval
+is I = t - T0 after aging, so I is at most 640. The update uses the tests
+of the following table, with tol, tmin and pmax from the FLICK register.
 
-For a candidate onset:
+======== ==================================================================
+Test     Condition
+======== ==================================================================
+early    I < tmin, the event lies in the burst at T0
+near     P is not zero and P - tol <= I <= P + tol
+skip     P is not zero and 2P - 2 tol <= I <= 2P + 2 tol
+late     P is zero or I > 2P + 2 tol
+keep     I <= pmax and I < 512
+same     q = Q
+======== ==================================================================
 
-1. If q = Q, P is not zero and P - tol <= I <= P + tol, the onset matches:
-   C becomes min(C + 1, 7), T0 becomes t and P becomes I.
-2. Otherwise, if P is zero or I > P + tol, the pattern restarts: C becomes
-   0, T0 becomes t, Q becomes q, and P becomes I when I <= pmax and 0
-   otherwise.
-3. Otherwise the event is ignored.
+A new pattern is founded by setting T0 = t, Q = q, P = 0 and S = g. The
+following table gives the update. The first row that applies is taken,
+and an event that meets no row changes only what aging changes.
 
-An event that is not a candidate onset changes only what aging changes.
-Every event of a region (both polarities) is dropped when C is at least K
+=========================== ==============================================
+Case                        Update
+=========================== ==============================================
+early, S < 4, P = 0         If g > S, the event becomes the candidate:
+                            T0 = t, Q = q, S = g
+early, S < 4, same          The reference after the burst's first event:
+                            T0 = t, and P = P + I when that is below 512,
+                            else P = 0
+early, S > 10, same         The reference of a locked burst that another
+                            place led: T0 = t, S = 10
+early, 4 <= S < 10, same    T0 = t
+early                       No change
+S < 4, P = 0                Second burst: with keep, T0 = t and P = I;
+                            without keep, found a new pattern
+near, same                  A match: T0 = t, P = I with keep. S becomes
+                            10 when the region was locked or this is the
+                            K-th match, and otherwise 4 (first match) or
+                            S + 1
+near, S >= 10               A locked burst led by another place: found a
+                            new pattern when S = 15, else T0 = t and
+                            S = S + 1
+skip, same                  T0 = t. A locked region takes S = 10, and any
+                            other takes P = I with keep
+skip, S >= 10               A burst went by unseen: found a new pattern
+                            when S >= 14, else T0 = t and S = S + 2
+late                        Found a new pattern
+=========================== ==============================================
+
+Every event of a region (both polarities) is dropped when S is 10 or more
 after the update for that event. With fl_en = 0 no event is dropped, and
 the state is still updated.
 
-A target moving between onsets puts them at different places, so rule 2
-restarts the pattern at every onset and the region never locks. A region
-leaves the lock when an onset arrives outside the tolerance or when no
-matching onset arrives for 512 ticks (16.4 ms).
+A locked region thus stays locked through five bursts in a row without its
+reference, and unlocks at the sixth (section 7.5). A burst that reaches the
+detector with no ON event at all counts as two misses at the next one. A
+target moving between onsets never puts one place at a steady period, so
+it never reaches a match and never locks a region. A region also leaves
+the lock when an ON event comes later than twice the period, and when no
+event renews its anchor for 640 ticks (20.5 ms).
 
 7.3 Aging, clear and errors
 ---------------------------
@@ -548,19 +607,16 @@ matching onset arrives for 512 ticks (16.4 ms).
 The RAM stores T0 modulo 1024. Aging is applied on every read, by an event
 or by the scrub, so the decision never depends on when the scrub visits a
 region. Idle cycles scrub every region at least once per 256 ticks, 4.7
-regions per tick or 0.15 Mslots/s, so a true age never exceeds 512 + 256 =
-768 ticks and the 10-bit difference t - T0 always equals the full one.
-Because pmax + tol stays below 512 (section 11.5), an aged interval of 512
-restarts the pattern just as the full interval would, and aging differs
-from full time only in ending a lock that no matching onset has renewed
-for 512 ticks. A
-JOIN token clears every region to T0 = (t_join - 512) mod 1024, P = 0,
-Q = 0 and C = 0. The three blocks are cleared in parallel in 400 cycles,
-within the 512 cycles in which the filter sends no token after the JOIN.
-An uncorrectable word is reported and reset in the same way as a cleared
-region. The EBR output is registered, and decoded region state is
-forwarded from every stage between the update and the RAM write, including
-the cycle in which a read meets the write of the same address.
+regions per tick or 0.15 Mslots/s, so a true age never exceeds 640 + 256 =
+896 ticks and the 10-bit difference t - T0 always equals the full one.
+P never exceeds 511, because it takes an interval only under keep or as a
+sum below 512. A JOIN token clears every region to T0 = (t_join - 640)
+mod 1024, P = 0, Q = 0 and S = 0. The three blocks are cleared in parallel
+in 400 cycles, within the 512 cycles in which the filter sends no token
+after the JOIN. An uncorrectable word is reported and reset in the same way
+as a cleared region. The EBR output is registered, and decoded region state
+is forwarded from every stage between the update and the RAM write,
+including the cycle in which a read meets the write of the same address.
 
 A core reset clears the table with t = 0. The receiver's JOIN, which comes
 before any event after a core reset, clears it again at the true time. The
@@ -607,11 +663,52 @@ F     Output register
 ===== ================================ ==================================
 
 The interval tests of the update are single carry chains on bases
-precomputed from the tick in stage C. Tol, tmin and pmax switch when the
-commit token leaves stage D, and fl_en and K when it leaves stage E, so
-every event is judged with the settings in force when it entered. A word
-read with a correctable error is reported when its data is used, and it is
+precomputed from the tick in stage C. Stage D updates both the forwarded
+state of stage E and the state read for the event, and the bypass select
+chooses between the two results. K, tol, tmin and pmax switch when the
+commit token leaves stage D, and fl_en when it leaves stage E, so every
+event is judged with the settings in force when it entered. A word read
+with a correctable error is reported when its data is used, and it is
 written back corrected by the access that read it.
+
+7.5 Miss tolerance
+------------------
+
+The tolerance of five missed bursts follows from the rate at which the
+reference reaches the detector. The flicker record (runs/model-flicker.md,
+section 5) measures that rate per pixel as the share of bursts whose ON
+event passes the filter, at 1 Hz per pixel and W = 32. The following table
+gives its range over the pixels of two sources. The 3 x 3 source reaches
+the detector in nearly every burst, bounded by the firing probability of
+0.9. The 2 x 2 source, with three neighbours per pixel, misses up to 63 %
+of its bursts at N = 2.
+
+================================ ============ ============
+Source                           N = 1        N = 2
+================================ ============ ============
+3 x 3, 2 ms                      0.88 to 0.92 0.87 to 0.92
+2 x 2, 4 ms, sharing its region  0.61 to 0.70 0.37 to 0.43
+================================ ============ ============
+
+A lock survives a burst unless the reference has missed m bursts in a
+row, so with a miss rate q the lock lasts (1 - q^m) / ((1 - q) q^m) bursts
+on average. Relocking costs at least K + 2 bursts (founding, the period
+measurement and K matches), five at the default K = 3. The following table
+gives the share of bursts lost to relocking, 5 / (run + 5).
+
+=============== ============ ============ ============
+Miss rate q     m = 2        m = 4        m = 5
+=============== ============ ============ ============
+0.20            14.3 %       0.6 %        0.1 %
+0.35            31.2 %       4.7 %        1.7 %
+0.60            52.9 %       22.9 %       14.4 %
+=============== ============ ============ ============
+
+Two misses, the first rule, lose far too much at q = 0.35. Five misses
+keep the common case near 1 % and cut the loss at q = 0.6 from 22.9 % to
+14.4 %. The phase field holds exactly the six locked values that five
+misses need. The flicker record (runs/model-flicker.md) gives the
+resulting loss per source and setting.
 
 8. Rate Controller
 ==================
@@ -1181,8 +1278,8 @@ filt    Token stages, read words after   A wrong timestamp written for up to
                                          field acts as above.
 flick   Token stages, read word,         One region's state written wrong.
         decoded and forwarded region     A false lock drops the region's
-        state, write-back word           events for at most 512 ticks
-                                         (16.4 ms).
+        state, write-back word           events for at most 640 ticks
+                                         (20.5 ms).
 rate    Token stages, refill products    One refill too large, so a bucket
                                          fills to its depth at once. Output
                                          stays within the clamps.

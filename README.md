@@ -47,19 +47,20 @@ run that made them; every record is under runs/.
 
 | Item | Result | Source |
 |---|---|---|
-| Model tests | 113 passed | `make model-test`, commit 5104a19 |
+| Model tests | 120 passed | `make model-test`, working tree of flick |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
-| Flicker stage | moving targets keep at least 98.3%, periodic sources lose at least 94.9% | runs/model-flicker.md |
+| Flicker stage, random readout order | moving targets keep at least 97.92%, periodic sources lose at least 93.23% (1 s scenes, 8 settings, 0.01 to 5 Hz); fixed order at least 97.85% and 96.19% | runs/model-flicker.md, working tree of flick |
 | Murphi filter pipeline | 933,922 states (62 s) and 1,302,407 with upsets (92 s), no error | `make model`, 2d000e0 |
 | Murphi ring protocol | 771,704 states (26 s), no error | `make model`, 247caee |
-| Unit testbenches | 166 passed | `make unit`, 5104a19 |
-| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, 5104a19 |
+| Unit testbenches | 193 passed | `make unit`, working tree of flick |
+| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, working tree of flick |
+| Top-level flicker case, random readout order | passed (rv1_flicker: 220 packet checks, 1,515 flicker drops) | `run_tests.py top --full --only rv1_flicker`, working tree of flick |
 | Upset campaign, CI run | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported | `make top-sim` (test upset), 5104a19 |
-| Line coverage, top-level CI set | 95.2% (1,843 of 1,936 lines) | `make top-sim`, 5104a19 |
+| Line coverage, top-level CI set | 95.3% (1,885 of 1,978 lines) | `make top-sim`, working tree of flick |
 | Pin plan | 246 checks passed | `make pins` |
-| Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
-| Synthesis | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 130 EBR, 0 multipliers; 5,739 protected bits with three copies | `make synth`, 5104a19 |
-| CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine | clean copy of 5104a19 |
+| Planted faults | 8 caught, 12 void (did not build or no longer apply) | `make mutants`, working tree of flick |
+| Synthesis | 42,242 LUT4 + 3,272 CCU2C (48,786 LUT4 equivalents), 130 EBR, 0 multipliers; 5,739 protected bits with three copies | `make synth`, working tree of flick |
+| CI (`make -j4 -O test`) | all targets pass, 30 min on a loaded machine | working tree of flick |
 
 Place and route of the whole image, static placer and router1
 (runs/pnr-full.md). All four runs routed completely; no hold analysis is
@@ -81,7 +82,7 @@ Out of context, each unit against a third above its clock (runs/ooc-*.md):
 | Unit | Clock | Target MHz | Achieved MHz |
 |---|---|---|---|
 | filt | core | 120 | 122.6 |
-| flick | core | 120 | 122.1 |
+| flick | core | 120 | 103.0 (seeds 2, 3: 103.2, 102.2; the first-place rule gave 114.6 built the same way) |
 | rate | core | 120 | 131.7 (116.0 with `make ooc-rate`, -nowidelut, seed 1) |
 | coder | core / hram | 120 / 133 | 121.5 / 121.4 (before the FIFO's fourth read stage) |
 | rx, pinned | core / rx | 120 / 167 | 162.8 / 178.4 (seeds 2, 3: 168.6, 167.5; with -nowidelut 3 of 6 seeds) |
@@ -118,8 +119,8 @@ with its reason.
   Region constraints also make the static placer's final legalisation
   run for over 30 minutes, so the capture flip-flops are locked to sites
   instead.
-- Planted faults: 9 of the 16 drawn rows did not build or no longer apply,
-  so only 7 are live (one in the pin constraints, six in the RTL).
+- Planted faults: 12 of the 20 drawn rows did not build or no longer apply,
+  so only 8 are live (one in the pin constraints, seven in the RTL).
 - An upset in a token's kind field can turn a token into a JOIN and clear a
   head's store; the kind field is not triplicated. Unprotected flip-flops
   (pipeline and token stages, skid buffers, boundary registers) are not
@@ -128,9 +129,16 @@ with its reason.
   crossing are dropped; the SEC and DED counts stay exact.
 - No CI test fills the rx FIFO to its threshold; the fill run of
   runs/ooc-rx.md was made by hand.
-- The flicker result relies on the same pixel of a blinking source firing
-  first in every burst; with a random readout order per burst the periodic
-  loss falls to 83.7%, below the 90% target (runs/model-flicker.md).
+- The flicker detector misses 120 MHz out of context: 103.0 MHz with
+  `make ooc-flick` (seed 1, -nowidelut), against 114.6 MHz for the
+  first-place rule built the same way. The random-order update is eight
+  LUT levels deep after its carry chains (runs/ooc-flick.md).
+- A blinking source loses its first K + 2 bursts or more before its region
+  locks, so scenes shorter than about 1 s show less loss. Cut to 400 ms, the
+  random-order scene at 1 Hz misses the 90% loss at W = 32 and 64 with
+  N = 2 (83.6% and 88.6%, runs/model-flicker.md, section 6).
+- The top-level flicker case (rv1_flicker) takes about 9 minutes and runs
+  only in the full set (`make top-full`).
 - Release items not yet done: seed sweeps, hold report, routed crossing
   bounds, gate-level smoke test, four-state run, the hot-pixel mask.
 - The board oscillator of 25 MHz and all HyperRAM timing figures are
