@@ -35,6 +35,7 @@ module filt #(
     output reg  [7:0]   out_y,
     output reg          out_pol,
     output reg          out_commit,
+    output reg  [3:0]   out_fresh,
 
     output reg          cnt_accepted,
     output reg          cnt_drop_filter,
@@ -699,6 +700,7 @@ module filt #(
         out_y         <= st_y[8];
         out_pol       <= st_pol[8];
         out_commit    <= st_cmt8;
+        out_fresh     <= s8_count[3:0];
         cfg_take_time <= in_time;
     end
 

@@ -48,13 +48,14 @@ run that made them; every record is under runs/.
 
 | Item | Result | Source |
 |---|---|---|
-| Model tests | 113 passed | `make model-test`, commit 5104a19 |
+| Model tests | 120 passed | `make model-test`, working tree of flick |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
-| Flicker stage | moving targets keep at least 98.3%, periodic sources lose at least 94.9% | runs/model-flicker.md |
+| Flicker stage, random readout order | moving targets keep at least 97.92%, periodic sources lose at least 93.23% (1 s scenes, 8 settings, 0.01 to 5 Hz); fixed order at least 97.85% and 96.19% | runs/model-flicker.md, working tree of flick |
 | Murphi filter pipeline | 933,922 states (62 s) and 1,302,407 with upsets (92 s), no error | `make model`, 2d000e0 |
 | Murphi ring protocol | 771,704 states (26 s), no error | `make model`, 247caee |
-| Unit testbenches | 166 passed | `make unit`, working tree of xing |
+| Unit testbenches | 193 passed | `make unit`, working tree of flick |
 | Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, working tree of xing |
+| Top-level flicker case, random readout order | passed (rv1_flicker: 220 packet checks, 1,515 flicker drops) | `run_tests.py top --full --only rv1_flicker`, working tree of flick |
 | Upset campaign, CI run | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported | `make top-sim` (test upset), 5104a19 |
 | Line coverage, top-level CI set | 95.6% (1,958 of 2,049 lines) | `make top-sim`, working tree of xing |
 | Pin plan | 246 checks passed | `make pins` |
@@ -84,7 +85,7 @@ Out of context, each unit against a third above its clock (runs/ooc-*.md):
 | Unit | Clock | Target MHz | Achieved MHz |
 |---|---|---|---|
 | filt | core | 120 | 122.6 |
-| flick | core | 120 | 122.1 |
+| flick | core | 120 | 103.0 (seeds 2, 3: 103.2, 102.2; the first-place rule gave 114.6 built the same way) |
 | rate | core | 120 | 131.7 (116.0 with `make ooc-rate`, -nowidelut, seed 1) |
 | coder | core / hram | 120 / 133 | 121.5 / 121.4 (before the FIFO's fourth read stage) |
 | rx, pinned | core / rx | 120 / 167 | 162.8 / 178.4 (seeds 2, 3: 168.6, 167.5; with -nowidelut 3 of 6 seeds) |
@@ -126,9 +127,8 @@ with its reason.
   Region constraints also make the static placer's final legalisation
   run for over 30 minutes, so the capture flip-flops are locked to sites
   instead.
-- Planted faults: 11 of the 20 drawn rows did not build or no longer apply
-  (rows 3, 7, 13 and 14 lost their lines when the packet FIFO left the
-  coder), so 9 are live (one in the pin constraints, eight in the RTL).
+- Planted faults: several drawn rows did not build or no longer apply
+  after the intake FIFO and flicker changes (see `make mutants`).
 - An upset in a token's kind field can turn a token into a JOIN and clear a
   head's store; the kind field is not triplicated. Unprotected flip-flops
   (pipeline and token stages, crossing buffers and credit pulses, boundary
@@ -138,9 +138,16 @@ with its reason.
   crossing are dropped; the SEC and DED counts stay exact.
 - No CI test fills the rx FIFO to its threshold; the fill run of
   runs/ooc-rx.md was made by hand.
-- The flicker result relies on the same pixel of a blinking source firing
-  first in every burst; with a random readout order per burst the periodic
-  loss falls to 83.7%, below the 90% target (runs/model-flicker.md).
+- The flicker detector misses 120 MHz out of context: 103.0 MHz with
+  `make ooc-flick` (seed 1, -nowidelut), against 114.6 MHz for the
+  first-place rule built the same way. The random-order update is eight
+  LUT levels deep after its carry chains (runs/ooc-flick.md).
+- A blinking source loses its first K + 2 bursts or more before its region
+  locks, so scenes shorter than about 1 s show less loss. Cut to 400 ms, the
+  random-order scene at 1 Hz misses the 90% loss at W = 32 and 64 with
+  N = 2 (83.6% and 88.6%, runs/model-flicker.md, section 6).
+- The top-level flicker case (rv1_flicker) takes about 9 minutes and runs
+  only in the full set (`make top-full`).
 - Release items not yet done: seed sweeps, hold report, routed crossing
   bounds, gate-level smoke test, four-state run, the hot-pixel mask.
 - The board oscillator of 25 MHz and all HyperRAM timing figures are
