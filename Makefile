@@ -14,7 +14,8 @@ RTL        := $(RTL_COMMON) $(RTL_UNITS) rtl/top.v
 LPF        := constraints/top.lpf
 DEVICE     := --85k --package CABGA756 --speed 8
 
-.PHONY: all test lint pins model-test synth pack pnr model clean mutants unit-filt unit-flick unit-rate unit-coder
+.PHONY: all test lint pins model-test synth pack pnr model clean mutants unit-filt unit-flick unit-rate unit-coder \
+        $(addprefix ooc-,filt flick rate coder ring host rx)
 
 all: test
 
@@ -71,8 +72,6 @@ pnr: $(BUILD)/synth/top.json
 	python3 flow/timing_summary.py $(BUILD)/pnr-$(SEED)
 
 # one core unit out of context, a third above its clock: make ooc-filt, ...
-# The receiver, ring and host hold I/O cells and are timed through their
-# pinned wrappers (runs/ooc-rx.md, runs/ooc-ring.md, runs/ooc-host.md).
 OOC_UNITS := filt flick rate coder
 
 $(addprefix ooc-,$(OOC_UNITS)): ooc-%: $(RTL)
@@ -83,6 +82,33 @@ $(addprefix ooc-,$(OOC_UNITS)): ooc-%: $(RTL)
 	    --placer static --seed $(SEED) --report $(BUILD)/ooc-$*/report.json \
 	    --log $(BUILD)/ooc-$*/nextpnr.log
 	python3 flow/timing_summary.py $(BUILD)/ooc-$*
+
+# The ring and the host drive I/O cells, which are replaced by fabric
+# stand-ins out of context, and carry several clocks, each with its own target.
+OOC_CLOCKS_ring := hram_clk:133.33 hram_clk90:133.33 cap_clk:133.33 link_clk:133.33 core_clk:120
+OOC_CLOCKS_host := core_clk:120 link_clk:133.33 up_clk:66.67 osc_clk:33.33
+
+ooc-ring ooc-host: ooc-%: $(RTL) flow/ooc/io_soft.v flow/ooc/clocks.py
+	mkdir -p $(BUILD)/ooc-$*
+	yosys -q -l $(BUILD)/ooc-$*/yosys.log -p "read_verilog -Irtl/common $(RTL_COMMON) $(wildcard rtl/$*/*.v) \
+	    flow/ooc/io_soft.v; hierarchy -top $*; proc; flatten; hierarchy -top $*; setattr -set keep 1 t:\$$adff; \
+	    synth_ecp5 -nowidelut -top $* -json $(BUILD)/ooc-$*/$*.json"
+	OOC_CLOCKS="$(OOC_CLOCKS_$*)" nextpnr-ecp5 $(DEVICE) --out-of-context --json $(BUILD)/ooc-$*/$*.json \
+	    --pre-pack flow/ooc/clocks.py --placer static --seed $(SEED) --report $(BUILD)/ooc-$*/report.json \
+	    --log $(BUILD)/ooc-$*/nextpnr.log
+	python3 flow/timing_summary.py $(BUILD)/ooc-$*
+
+# The receiver's capture cells need their pins, so it is placed in a pinned
+# wrapper on the head A pins, and its clock is derived from the 333 MHz pad.
+ooc-rx: $(RTL) flow/ooc/rx_pinned.v flow/ooc/rx_pinned.lpf
+	mkdir -p $(BUILD)/ooc-rx
+	yosys -q -l $(BUILD)/ooc-rx/yosys.log -p "read_verilog -Irtl/common $(RTL_COMMON) $(wildcard rtl/rx/*.v) \
+	    flow/ooc/rx_pinned.v; hierarchy -top rx_pinned; proc; setattr -set keep 1 t:\$$adff; \
+	    synth_ecp5 -nowidelut -top rx_pinned -json $(BUILD)/ooc-rx/rx.json"
+	nextpnr-ecp5 $(DEVICE) --json $(BUILD)/ooc-rx/rx.json --lpf flow/ooc/rx_pinned.lpf \
+	    --placer static --seed $(SEED) --report $(BUILD)/ooc-rx/report.json \
+	    --log $(BUILD)/ooc-rx/nextpnr.log
+	python3 flow/timing_summary.py $(BUILD)/ooc-rx
 
 bitstream: pnr
 	ecppack $(BUILD)/pnr-$(SEED)/top.config $(BUILD)/pnr-$(SEED)/top.bit
