@@ -185,10 +185,14 @@ module rate #(
     tmr_reg #(.W(31), .INIT({20'd65536, 11'd1024})) u_depths (.clk(clk), .rst(rst), .en(s4_load),
         .d({new_d, new_dp}), .q({depth_s, depth_p}));
 
-    wire [19:0] use_depth_s = (s4_load && new_d < depth_s) ? new_d : depth_s;
-    wire [10:0] use_depth_p = (s4_load && new_dp < depth_p) ? new_dp : depth_p;
-    wire [27:0] cap_s = {use_depth_s, 8'd0};
-    wire [18:0] cap_p = {use_depth_p, 8'd0};
+    wire        lower_s     = s4_load && new_d < depth_s;
+    wire        lower_p     = s4_load && new_dp < depth_p;
+    wire [19:0] use_depth_s = lower_s ? new_d : depth_s;
+    wire [10:0] use_depth_p = lower_p ? new_dp : depth_p;
+    wire [19:0] one_up_s    = lower_s ? new_d + 20'd1 : depth_s + 20'd1;
+    wire [10:0] one_up_p    = lower_p ? new_dp + 11'd1 : depth_p + 11'd1;
+    wire [27:0] cap_s       = {use_depth_s, 8'd0};
+    wire [18:0] cap_p       = {use_depth_p, 8'd0};
 
     // ------------------------------------------------------------------------
     // Stage 5: bucket levels, the only recurrence
@@ -200,69 +204,92 @@ module rate #(
     reg         s5_pol, s5_commit;
     reg  [17:0] s5_add_s, s5_add_p;
     reg  [18:0] s5_take_s, s5_take_p;
-    reg  [28:0] s5_limit_s;
-    reg  [19:0] s5_limit_p;
-    reg  [27:0] s5_cap_s, s5_cap_take_s;
-    reg  [18:0] s5_cap_p, s5_cap_take_p;
+    reg  [28:0] s5_limit_s, s5_limit_take_s;
+    reg  [19:0] s5_limit_p, s5_limit_take_p;
+    reg  [27:0] s5_cap_s;
+    reg  [18:0] s5_cap_p;
     reg         s5_cap_ok_s, s5_cap_ok_p;
-    reg  [8:0]  s5_need_s, s5_need_p;
-    reg         s5_free_s, s5_free_p;
+    reg  [18:0] s5_need_s, s5_need_p, s5_need_take_s, s5_need_take_p;
     wire        s5_valid;
 
     tmr_reg #(.W(1)) u_s5_valid (.clk(clk), .rst(rst), .en(1'b1), .d(s4_valid), .q(s5_valid));
     always @(posedge clk) begin
-        s5_kind       <= s4_kind;
-        s5_time       <= s4_time;
-        s5_x          <= s4_x;
-        s5_y          <= s4_y;
-        s5_pol        <= s4_pol;
-        s5_commit     <= s4_commit;
-        s5_add_s      <= s4_add_s;
-        s5_add_p      <= s4_add_p;
-        s5_take_s     <= {1'b0, s4_add_s} - 19'd256;
-        s5_take_p     <= {1'b0, s4_add_p} - 19'd256;
-        s5_limit_s    <= {1'b0, cap_s} - {11'd0, s4_add_s};
-        s5_limit_p    <= {1'b0, cap_p} - {2'd0, s4_add_p};
-        s5_cap_s      <= cap_s;
-        s5_cap_p      <= cap_p;
-        s5_cap_take_s <= cap_s - 28'd256;
-        s5_cap_take_p <= cap_p - 19'd256;
-        s5_cap_ok_s   <= (use_depth_s != 20'd0);
-        s5_cap_ok_p   <= (use_depth_p != 11'd0);
-        s5_need_s     <= 9'd256 - s4_add_s[8:0];
-        s5_need_p     <= 9'd256 - s4_add_p[8:0];
-        s5_free_s     <= (s4_add_s >= 18'd256);
-        s5_free_p     <= (s4_add_p >= 18'd256);
+        s5_kind         <= s4_kind;
+        s5_time         <= s4_time;
+        s5_x            <= s4_x;
+        s5_y            <= s4_y;
+        s5_pol          <= s4_pol;
+        s5_commit       <= s4_commit;
+        s5_add_s        <= s4_add_s;
+        s5_add_p        <= s4_add_p;
+        s5_take_s       <= {1'b0, s4_add_s} - 19'd256;
+        s5_take_p       <= {1'b0, s4_add_p} - 19'd256;
+        s5_limit_s      <= {1'b0, cap_s} - {11'd0, s4_add_s};
+        s5_limit_p      <= {1'b0, cap_p} - {2'd0, s4_add_p};
+        s5_limit_take_s <= {1'b0, one_up_s, 8'd0} - {11'd0, s4_add_s};
+        s5_limit_take_p <= {1'b0, one_up_p, 8'd0} - {2'd0, s4_add_p};
+        s5_cap_s        <= cap_s;
+        s5_cap_p        <= cap_p;
+        s5_cap_ok_s     <= (use_depth_s != 20'd0);
+        s5_cap_ok_p     <= (use_depth_p != 11'd0);
+        s5_need_s       <= 19'd256 - {1'b0, s4_add_s};
+        s5_need_p       <= 19'd256 - {1'b0, s4_add_p};
+        s5_need_take_s  <= 19'd512 - {1'b0, s4_add_s};
+        s5_need_take_p  <= 19'd512 - {1'b0, s4_add_p};
     end
 
+    // The level registers hold the clamped level before the take of the last
+    // event, and the taken flag says whether 256 is still to come off. Both
+    // outcomes of the flag are formed in parallel, so the pass decision only
+    // loads the flag and never reaches the 47 level bits in the same cycle.
     wire [27:0] level_s;
     wire [18:0] level_p;
+    wire        taken;
 
-    // level plus refill, with and without the 256 taken by a passing event
+    // level plus refill, without and with the pending take
     wire [27:0] sum_s      = level_s + {10'd0, s5_add_s};
     wire [27:0] sum_take_s = level_s + {{9{s5_take_s[18]}}, s5_take_s};
     wire [18:0] sum_p      = level_p + {1'b0, s5_add_p};
     wire [18:0] sum_take_p = level_p + s5_take_p;
 
-    wire over_s = s5_limit_s[28] || ({1'b0, level_s} > s5_limit_s);
-    wire over_p = s5_limit_p[19] || ({1'b0, level_p} > s5_limit_p);
+    // Each test is the sign of one subtraction, which keeps it on a carry
+    // chain. Written as a compare, synthesis built it from five LUT levels.
+    wire [29:0] room_s      = {s5_limit_s[28], s5_limit_s} - {2'd0, level_s};
+    wire [29:0] room_take_s = {s5_limit_take_s[28], s5_limit_take_s} - {2'd0, level_s};
+    wire [20:0] room_p      = {s5_limit_p[19], s5_limit_p} - {2'd0, level_p};
+    wire [20:0] room_take_p = {s5_limit_take_p[19], s5_limit_take_p} - {2'd0, level_p};
 
-    // level plus refill reaches one token, decided on the level alone
-    wire whole_s = s5_free_s || (level_s[27:8] != 20'd0) || ({1'b0, level_s[7:0]} >= s5_need_s);
-    wire whole_p = s5_free_p || (level_p[18:8] != 11'd0) || ({1'b0, level_p[7:0]} >= s5_need_p);
+    wire over_s      = room_s[29];
+    wire over_take_s = room_take_s[29];
+    wire over_p      = room_p[20];
+    wire over_take_p = room_take_p[20];
 
-    wire ok_s = over_s ? s5_cap_ok_s : whole_s;
-    wire ok_p = over_p ? s5_cap_ok_p : whole_p;
+    // refilled level reaches one token, before the clamp: the level is at
+    // least 256 less the refill, or 512 less it with the take
+    wire [29:0] short_s      = {2'd0, level_s} - {{11{s5_need_s[18]}}, s5_need_s};
+    wire [29:0] short_take_s = {2'd0, level_s} - {{11{s5_need_take_s[18]}}, s5_need_take_s};
+    wire [20:0] short_p      = {2'd0, level_p} - {{2{s5_need_p[18]}}, s5_need_p};
+    wire [20:0] short_take_p = {2'd0, level_p} - {{2{s5_need_take_p[18]}}, s5_need_take_p};
+
+    wire whole_s      = !short_s[29];
+    wire whole_take_s = !short_take_s[29];
+    wire whole_p      = !short_p[20];
+    wire whole_take_p = !short_take_p[20];
+
+    // The clamp keeps a whole token exactly when the depth is not zero.
+    wire ok_s = s5_cap_ok_s && (taken ? whole_take_s : whole_s);
+    wire ok_p = s5_cap_ok_p && (taken ? whole_take_p : whole_p);
 
     wire is_event = s5_valid && (s5_kind == EVENT);
     wire pass     = is_event && ok_s && ok_p;
     wire drop     = is_event && !pass;
 
-    wire [27:0] next_s = pass ? (over_s ? s5_cap_take_s : sum_take_s) : (over_s ? s5_cap_s : sum_s);
-    wire [18:0] next_p = pass ? (over_p ? s5_cap_take_p : sum_take_p) : (over_p ? s5_cap_p : sum_p);
+    wire [27:0] next_s = (taken ? over_take_s : over_s) ? s5_cap_s : (taken ? sum_take_s : sum_s);
+    wire [18:0] next_p = (taken ? over_take_p : over_p) ? s5_cap_p : (taken ? sum_take_p : sum_p);
 
     tmr_reg #(.W(28), .INIT(28'd65536 << 8)) u_level_s (.clk(clk), .rst(rst), .en(s5_valid), .d(next_s), .q(level_s));
     tmr_reg #(.W(19), .INIT(19'd1024 << 8))  u_level_p (.clk(clk), .rst(rst), .en(s5_valid), .d(next_p), .q(level_p));
+    tmr_reg #(.W(1))                         u_taken   (.clk(clk), .rst(rst), .en(s5_valid), .d(pass),   .q(taken));
 
     // ------------------------------------------------------------------------
     // Output
@@ -279,5 +306,6 @@ module rate #(
         out_commit <= s5_commit;
     end
 
-    wire unused = &{1'b0, cfg[39:0]};
+    wire unused = &{1'b0, cfg[39:0], room_s[28:0], room_take_s[28:0], room_p[19:0], room_take_p[19:0],
+                         short_s[28:0], short_take_s[28:0], short_p[19:0], short_take_p[19:0]};
 endmodule
