@@ -122,6 +122,14 @@ osc         every      Reset requests                  Asynchronous assertion,
             domain                                     three synchronizers
 =========== ========== =============================== ========================
 
+Every async FIFO registers its full flag on the write side and its empty
+flag on the read side, each from the pointer that a transfer leaves behind
+and against the other side's synchronized pointer of the cycle before. A
+write can therefore wait one cycle longer after space frees, and a word one
+read cycle longer after it arrives, but neither side ever passes the other.
+The read side's extra cycle adds at most one hram cycle to the capture lag
+of section 10.2.
+
 3. Pins and Banks
 =================
 
@@ -710,6 +718,16 @@ the level test, the clamp and the take are one cycle, so back-to-back
 events see each other's take. The rates switch when the commit token leaves
 stage 2 and the depths when it leaves stage 4.
 
+Each level register holds the clamped level before the take of the last
+token, and one taken flag records whether that token passed. Stage 5 forms
+the refill, the clamp test and the whole-token test both with and without
+the pending take of 256, and the taken flag selects. The pass decision
+therefore loads only the taken flag and the output flags. This is exact
+because the clamped level before a take is at least 256 whenever the
+token passes. An event passes when both depths are non-zero and each level,
+less any pending take, plus its refill reaches 256, which equals the test
+of the clamped level against 256.
+
 9. Coder
 ========
 
@@ -852,15 +870,16 @@ Total                               164          181
 =================================== ============ ===========
 
 CS# stays low for under 1.7 us, within the 4 us tCSM. A write and a read of
-16 units together use 288 of 345 clocks, 83.5 % of the bus. The ring must
-carry 700 Mb/s of units in and, while the link sends 260-byte frames,
-400 x 256 / 260 = 393.8 Mb/s out, 1,093.8 Mb/s of units or 1,230.6 Mb/s
-stored with the check bytes. That is 76.9 % of the 1,600 Mb/s raw bus,
+16 units together use 288 of 345 clocks, 83.5 % of the bus. The capture lag
+was measured before the capture FIFO registered its empty flag (section
+2.2), which can add one clock to a read, and 288 of 346 clocks is 83.2 %.
+The ring must carry 700 Mb/s of units in and, while the link sends 260-byte
+frames, 400 x 256 / 260 = 393.8 Mb/s out, 1,093.8 Mb/s of units or 1,230.6
+Mb/s stored with the check bytes. That is 76.9 % of the 1,600 Mb/s raw bus,
 6.6 points below what the bursts reach. Reads are limited by the link, so
-they take 34.8 % of the bus time, and writes can use the other 65.2 %,
-814 Mb/s of units. Only while the link FIFO is filling does alternation
-hold the writes to half of the bus, 594 Mb/s, which section 8.2 accounts
-for.
+they take 34.8 % of the bus time, and writes can use the other 65.2 %, 814
+Mb/s of units. Only while the link FIFO is filling does alternation hold
+the writes to half of the bus, 594 Mb/s, which section 8.2 accounts for.
 
 The requirements give a 70 % efficiency and a 700 Mb/s ring input, and
 with stored check bytes the two cannot both hold: at 70 % the bus carries
@@ -938,7 +957,10 @@ commit. The burst start is formed for both values of the link FIFO's up
 flag and the unpacker's busy flag, which settle late and only select at
 the end. The bus stop, the read window and the write commit are
 registered a cycle ahead, as their inputs step by one or hold still
-around each use. None of this moves a pin or a packet pop by a cycle.
+around each use. A word that fails the training compare clears the pass
+flag one cycle after it is taken, which is exact because the flag is read
+only when the drain ends, eight cycles after the last word. None of this
+moves a pin or a packet pop by a cycle.
 
 10.5 Read capture
 -----------------

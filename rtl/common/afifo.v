@@ -83,7 +83,10 @@ module afifo #(
     // a full FIFO.
     wire [AW:0] wgray_full = {~rgray_w[AW:AW-1], rgray_w[AW-2:0]};
     wire        full;
-    wire        full_next = w_fire ? (wgray_ahead == wgray_full) : (wgray == wgray_full);
+    // Both outcomes are kept apart, so a write only selects between them.
+    (* keep *) wire full_if_write = (wgray_ahead == wgray_full);
+    (* keep *) wire full_if_hold  = (wgray == wgray_full);
+    wire        full_next = w_fire ? full_if_write : full_if_hold;
     tmr_reg #(.W(1)) u_full (.clk(wclk), .rst(w_rst), .en(1'b1), .d(full_next), .q(full));
 
     assign w_ready = !w_reset && w_peer_up && !full;
@@ -103,7 +106,10 @@ module afifo #(
     // ------------------------------------------------------------------------
     sync_level_tmr #(.W(AW+1)) u_wgray_sync (.clk(rclk), .rst(r_rst), .d(wgray), .q(wgray_r));
 
-    wire empty = (rgray == wgray_r);
+    // Empty is registered from the pointer a read leaves behind, to keep the
+    // compare off the read enables. It sees the write pointer a cycle late,
+    // so a word can wait one more cycle but an empty FIFO is never read.
+    wire empty;
 
     // The EBR output and a fabric copy of it are both registered ahead of the
     // decoder, the syndrome and the decoded word are registered again, so a
@@ -124,6 +130,9 @@ module afifo #(
         .d(rbin_ahead_next), .q(rbin_ahead));
     tmr_reg #(.W(AW+1), .INIT({{AW{1'b0}}, 1'b1})) u_rgray_ahead (.clk(rclk), .rst(r_rst), .en(issue),
         .d((rbin_ahead_next >> 1) ^ rbin_ahead_next), .q(rgray_ahead));
+
+    wire empty_next = issue ? (rgray_ahead == wgray_r) : (rgray == wgray_r);
+    tmr_reg #(.W(1), .INIT(1'b1)) u_empty (.clk(rclk), .rst(r_rst), .en(1'b1), .d(empty_next), .q(empty));
 
     tmr_reg #(.W(1)) u_valid_a (.clk(rclk), .rst(r_rst), .en(1'b1), .d(issue & r_up_int),   .q(valid_a));
     tmr_reg #(.W(1)) u_valid_c (.clk(rclk), .rst(r_rst), .en(1'b1), .d(valid_a & r_up_int), .q(valid_c));

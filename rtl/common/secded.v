@@ -24,7 +24,23 @@ module secded_enc #(
         end
     endgenerate
 
-    assign word = {^{hamming, data}, hamming, data};
+    // The overall parity is taken from the data alone, each bit counted once
+    // for itself and once per check bit that covers it. The same parity over
+    // the check bits as well is twice as deep, and sat on the write path of
+    // every FIFO.
+    function [255:0] overall_mask;
+        input integer k;
+        integer i;
+        begin
+            overall_mask = 0;
+            for (i = 0; i < k; i = i + 1)
+                overall_mask[i] = ~^secded_position(i);
+        end
+    endfunction
+
+    localparam [255:0] OVERALL = overall_mask(K);
+
+    assign word = {^(data & OVERALL[K-1:0]), hamming, data};
 endmodule
 
 // Syndrome half of the decoder, for a register stage before the fix

@@ -429,6 +429,13 @@ module ring_ctrl #(
     reg        commit_write, release_slot, step_pulse_high;
     wire       rx_match = (cap_word == pattern(TRAIN_WORDS[2:0] - rx_left[2:0]));
 
+    // A word that fails the training compare clears x_pass a cycle late.
+    // x_pass is read only when the drain ends, eight cycles after the last
+    // word, and a start never falls in between, so the flag is exact.
+    wire       word_missed;
+    tmr_reg #(.W(1)) u_word_missed (.clk(clk), .rst(rst), .en(1'b1),
+        .d((rx_take || rx_fill) && (rx_fill || (x_train && !rx_match))), .q(word_missed));
+
     always @* begin
         mode_n        = mode;
         wait_count_n  = wait_count;
@@ -512,17 +519,17 @@ module ring_ctrl #(
                 default: ;
             endcase
 
-            if (rx_take || rx_fill) begin
+            if (rx_take || rx_fill)
                 rx_left_n = rx_left - 8'd1;
-                if (rx_fill || (x_train && !rx_match))
-                    x_pass_n = 1'b0;
-            end
 
             if (x_done) begin
                 x_busy_n = 1'b0;
                 t_n      = 9'd0;
             end
         end
+
+        if (word_missed)
+            x_pass_n = 1'b0;
 
         // mode sequencer
         case (mode)

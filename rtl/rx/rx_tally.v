@@ -24,7 +24,11 @@ module rx_tally_count #(
     wire [W-1:0] binary_next = binary + {{(W-1){1'b0}}, 1'b1};
     wire [W-1:0] gray_next   = (binary_next >> 1) ^ binary_next;
 
-    tmr_reg #(.W(W)) u_gray (.clk(clk), .rst(rst), .en(inc), .d(gray_next), .q(gray));
+    // The increment is registered before it enables the count, which keeps
+    // the slot decision that forms it off the counter. The tally lags a cycle.
+    wire counted;
+    tmr_reg #(.W(1)) u_inc  (.clk(clk), .rst(rst), .en(1'b1),    .d(inc),       .q(counted));
+    tmr_reg #(.W(W)) u_gray (.clk(clk), .rst(rst), .en(counted), .d(gray_next), .q(gray));
 endmodule
 
 // Core-side recovery: one pulse per source increment. The source rate is

@@ -119,6 +119,8 @@ module rx_word (
     wire [1:0]  lock_offset;
     wire        joined;
     wire [19:0] last_time;
+    wire [19:0] time_top;
+    wire        top_wraps;
     wire [6:0]  lag;
     wire [6:0]  floor_low;
     wire [19:0] last_forward;
@@ -131,6 +133,8 @@ module rx_word (
     reg  [1:0]  lock_offset_n;
     reg         joined_n;
     wire [19:0] last_time_n;
+    wire [19:0] time_top_n;
+    wire        top_wraps_n;
     wire [6:0]  lag_n;
     wire [6:0]  floor_low_n;
     reg  [15:0] history_n;
@@ -146,6 +150,8 @@ module rx_word (
     tmr_reg #(.W(2))  u_lock_offset  (.clk(clk), .rst(rst), .en(1'b1), .d(lock_offset_n),  .q(lock_offset));
     tmr_reg #(.W(1))  u_joined       (.clk(clk), .rst(rst), .en(1'b1), .d(joined_n),       .q(joined));
     tmr_reg #(.W(20)) u_last_time    (.clk(clk), .rst(rst), .en(1'b1), .d(last_time_n),    .q(last_time));
+    tmr_reg #(.W(21), .INIT(21'd64)) u_time_top (.clk(clk), .rst(rst), .en(1'b1),
+        .d({top_wraps_n, time_top_n}), .q({top_wraps, time_top}));
     tmr_reg #(.W(7))  u_lag          (.clk(clk), .rst(rst), .en(1'b1), .d(lag_n),          .q(lag));
     tmr_reg #(.W(7))  u_floor_low    (.clk(clk), .rst(rst), .en(1'b1), .d(floor_low_n),    .q(floor_low));
     tmr_reg #(.W(20)) u_last_forward (.clk(clk), .rst(rst), .en(1'b1), .d(last_forward_n), .q(last_forward));
@@ -179,6 +185,7 @@ module rx_word (
     // ------------------------------------------------------------------------
     reg        hit4;
     reg [1:0]  offset4;
+    reg        below4;
 
     // After a word ends an attempt, hunting resumes at the bit after it. The
     // next two words to reach the last stage can start inside that word: the
@@ -188,7 +195,10 @@ module rx_word (
     wire [1:0] restart;
     reg        restart_n;
     tmr_reg #(.W(2)) u_restart (.clk(clk), .rst(rst), .en(1'b1), .d({restart[0], restart_n}), .q(restart));
-    wire hunt_hit = hit4 && !restart[0] && !(restart[1] && offset4 < lock_offset);
+    // below4 compares with the lock offset of a cycle earlier. That is exact
+    // wherever restart[1] reads it, because the restart[0] cycle before it
+    // takes no hit and so leaves the lock offset alone.
+    wire hunt_hit = hit4 && !restart[0] && !(restart[1] && below4);
 
     // A hunt hit taken this cycle fixes the offset of the next word of the
     // same phase, which is being selected now.
@@ -201,12 +211,19 @@ module rx_word (
     wire       ends_attempt;
     wire [1:0] select    = hunt_take ? offset4 : (hunting || ends_attempt) ? first_hit : lock_offset;
 
+    // Each source of the select is picked in parallel, so the hunt and
+    // attempt flags, which settle late, only choose among the three.
+    (* keep *) wire [27:0] pick_hunt  = {hit2[offset4], event_ok2[offset4], late[32*offset4 + 6 +: 26]};
+    (* keep *) wire [27:0] pick_first = {hit2[first_hit], event_ok2[first_hit], late[32*first_hit + 6 +: 26]};
+    (* keep *) wire [27:0] pick_lock  = {hit2[lock_offset], event_ok2[lock_offset], late[32*lock_offset + 6 +: 26]};
+    wire [27:0] picked = hunt_take ? pick_hunt : (hunting || ends_attempt) ? pick_first : pick_lock;
+
     reg [31:6] word3;
     reg        hit3, event_ok3;
     reg [1:0]  offset3;
 
     always @(posedge clk)
-        word3 <= late[32*select + 6 +: 26];
+        word3 <= picked[25:0];
 
     always @(posedge clk or posedge reset)
         if (reset) begin
@@ -214,8 +231,8 @@ module rx_word (
             event_ok3 <= 1'b0;
             offset3   <= 2'd0;
         end else begin
-            hit3      <= hit2[select];
-            event_ok3 <= event_ok2[select];
+            hit3      <= picked[27];
+            event_ok3 <= picked[26];
             offset3   <= select;
         end
 
@@ -227,7 +244,6 @@ module rx_word (
     wire [7:0]  word_y    = word3[20:13];
     wire [6:0]  word_tlow = word3[12:6];
 
-    wire [19:0] time_step = word_time - last_time;
     wire [6:0]  low_step  = word_tlow - last_time[6:0];
 
     // last_time + low_step, built without a carry through the low bits
@@ -243,7 +259,16 @@ module rx_word (
     wire       below_top   = word_tlow <= ceiling_low;
     wire       in_window   = (floor_low > ceiling_low) ? (above_floor || below_top) : (above_floor && below_top);
 
-    wire time_ok  = hit3 && time_step[19:7] == 13'd0 && time_step[6:0] <= 7'd64;
+    // A time word may lead the last one by 0 to 64 us. The top of that
+    // window and whether it wraps past zero are stored beside last_time, so
+    // both ends are compared at once, each on its own carry chain.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [20:0] from_last  = {1'b0, word_time} - {1'b0, last_time};
+    wire [20:0] to_top     = {1'b0, time_top} - {1'b0, word_time};
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire        past_last  = !from_last[20];
+    wire        before_top = !to_top[20];
+    wire        time_ok    = hit3 && (top_wraps ? (past_last || before_top) : (past_last && before_top));
     wire event_ok = event_ok3 && word_x < 9'd320 && word_y < 8'd240 && in_window;
 
     // floor_low is always last_time[6:0] + lag modulo 128, with lag at most
@@ -281,12 +306,14 @@ module rx_word (
             time_ok4   <= 1'b0;
             event_ok4  <= 1'b0;
             offset4    <= 2'd0;
+            below4     <= 1'b0;
             slot       <= 1'b0;
         end else begin
             hit4       <= hit3;
             time_ok4   <= time_ok;
             event_ok4  <= event_ok;
             offset4    <= offset3;
+            below4     <= offset3 < lock_offset;
             slot       <= phase == lock_phase && offset3 == lock_offset && !hunt_take;
         end
 
@@ -312,6 +339,13 @@ module rx_word (
 
     wire three_kept = history[15] ? invalid_count >= 5'd4 : invalid_count >= 5'd3;
 
+    // The count and the history change only on a slot, so both next counts
+    // are registered in the cycle between slots, like the slot modes below.
+    wire [4:0] count_if_invalid, count_if_valid;
+    tmr_reg #(.W(10)) u_count_next (.clk(clk), .rst(rst), .en(1'b1),
+        .d({history[15] ? invalid_count : count_up, history[15] ? count_down : invalid_count}),
+        .q({count_if_invalid, count_if_valid}));
+
     // Slot modes
     // The state only changes on a slot or on a hunt hit, and neither can fall
     // in the cycle before a slot, so the slot decisions are decoded one cycle
@@ -336,6 +370,7 @@ module rx_word (
     wire event_update = slot && !time_ok4 && event_ok4 && track_mode;
     wire floor_kept   = time_update && lock_mode && floor_kept4;
     assign last_time_n = (hunt_take || time_update) ? time4 : last_time;
+    assign {top_wraps_n, time_top_n} = (hunt_take || time_update) ? {1'b0, time4} + 21'd64 : {top_wraps, time_top};
     assign lag_n       = floor_kept ? lag_left4 : event_update ? step4 : (hunt_take || time_update) ? 7'd0 : lag;
     assign floor_low_n = (hunt_take || event_update || (time_update && !floor_kept)) ? time4[6:0] : floor_low;
 
@@ -395,8 +430,7 @@ module rx_word (
         end else if (locked) begin
             if (slot) begin
                 history_n       = {history[14:0], invalid};
-                invalid_count_n = (invalid && !history[15]) ? count_up :
-                                  (!invalid && history[15]) ? count_down : invalid_count;
+                invalid_count_n = invalid ? count_if_invalid : count_if_valid;
                 if (sync_lost) begin
                     state_n         = HUNT;
                     restart_n       = 1'b1;

@@ -449,3 +449,109 @@ one voter LUT per bit. The unit estimate of 3,000 LUTs does not cover
 SEC-DED on both sides of the HyperRAM, byte packing in and out, the event
 sums of the reset-loss rule and the read training, each of which is
 required.
+
+## 7. One make target and the link FIFO's read decode
+
+### 7.1 Flow
+
+`make ooc-ring SEED=n` now rebuilds the out-of-context figures. The
+ODDRX1F and BB cells are replaced by the fabric stand-ins of the flow (two
+flip-flops and a gate for ODDRX1F, a gate for BB), the design is flattened
+and its flip-flops with an asynchronous reset are kept, and `synth_ecp5
+-nowidelut` follows as in the image. A pre-pack script sets each clock to
+its own target: 120 MHz for core_clk and 133.33 MHz for hram_clk,
+hram_clk90, cap_clk and link_clk. The script stops nextpnr when its list
+of clocks is empty or names a net that the netlist does not hold, which
+was seen once for each case on the rate netlist (exit code 125). The
+figures of sections 3 and 4 were made with `--freq 133` for every clock
+and by hand, so they do not compare one for one with those below. R0 is
+commit 048e440, and R1 and R2 are the working tree of branch ooc above it.
+
+### 7.2 Runs
+
+The committed source was run first, then the source with the changes
+below, on seeds 1 to 3. LUT4, CCU2C and FF are the yosys statistics, and
+every run also holds 27 TRELLIS_DPR16X4 and 4 DP16KD.
+
+| Run | Source                                  | Seed | hram_clk   | link_clk   | cap_clk    | core_clk   | LUT4  | CCU2C | FF    |
+|-----|-----------------------------------------|------|------------|------------|------------|------------|-------|-------|-------|
+| R0  | committed                               | 1    | 116.74 MHz | 129.35 MHz | 161.66 MHz | 206.57 MHz | 5,778 | 474   | 6,307 |
+| R0  | committed                               | 2    | 113.51 MHz | 137.14 MHz | 171.94 MHz | 208.38 MHz |       |       |       |
+| R0  | committed                               | 3    | 120.00 MHz | 137.74 MHz | 164.04 MHz | 218.91 MHz |       |       |       |
+| R1  | FIFO empty registered, encoder parity   | 1    | 109.91 MHz | 169.58 MHz | 155.11 MHz | 215.89 MHz | 5,807 | 474   | 6,313 |
+| R2  | R1, full outcomes apart, pass flag late | 1    | 106.71 MHz | 160.51 MHz | 150.47 MHz | 186.74 MHz | 5,833 | 473   | 6,316 |
+| R2  |                                         | 2    | 119.43 MHz | 154.06 MHz | 156.76 MHz | 174.89 MHz |       |       |       |
+| R2  |                                         | 3    | 115.55 MHz | 149.25 MHz | 161.86 MHz | 230.63 MHz |       |       |       |
+
+link_clk now meets its target on all three seeds, with at least 12 %
+margin, where the committed source missed it on seed 1 and met it by 3 % on
+seeds 2 and 3. hram_clk misses on every seed before and after, between
+106.7 and 120.0 MHz, and R2 is not better than R0 on it (seed 1 lost
+10 MHz to a longer route on the same path).
+
+### 7.3 Link clock
+
+The link clock clocks only the read side of the link FIFO in the ring. Its
+worst path ran from the voted read Gray pointer through the empty compare
+with the synchronized write pointer, the read issue decision and into the
+enables of every read pointer copy, seven LUTs deep.
+
+    R0 s1  clk-to-q 0.40 0.40 u_link_fifo.u_rgray.copy1_TRELLIS_FF_Q_8.Q
+           setup    0.00 7.73 u_link_fifo.u_rgray_ahead.copy0_TRELLIS_FF_Q_4.M
+           1.84 ns logic, 5.90 ns routing
+
+The shared FIFO now registers its empty flag from the pointer that a read
+leaves behind, against the synchronized write pointer of the cycle before,
+as its write side already did for the full flag. A word can wait one read
+cycle longer after it arrives, and an empty FIFO is never read. The
+compare is off the issue path, which now starts at the output queue count.
+
+    R2 s1  clk-to-q 0.40 0.40 u_link_fifo.u_count.copy1_TRELLIS_FF_Q_1.Q
+           setup    0.00 6.23 u_link_fifo.u_rbin_ahead.copy0_TRELLIS_FF_Q_1.M
+           1.48 ns logic, 4.76 ns routing
+
+The change holds for every instance of the FIFO, so the capture FIFO can
+add one hram cycle to each read burst. No pin moves otherwise. R1 also
+holds the SEC-DED encoder change (Sensor link receiver, out-of-context
+timing, section 7), and R2 adds the two outcomes of the full test and the
+late pass flag of section 7.4.
+
+### 7.4 hram clock
+
+The training pass flag is now cleared a cycle after the word that fails
+its compare. The flag is read only at the end of the drain, eight cycles
+after the last word, so the result is unchanged, and the compare of the
+capture word no longer reaches the flag in the same cycle. The training
+compare did not appear among the worst paths of R2, but hram_clk is still
+short of the target on every seed. The worst paths are two families, both
+ending in the start bundle through the hold value and the start select:
+
+1. The training start from the mode sequencer. The voted mode and the
+   wait and step flags form the start, which loads the training burst into
+   the hold value, and the hold value then passes the two select levels of
+   the start bundle (R2 seeds 1 and 3, 9.37 and 8.65 ns, and R0 seed 1).
+2. The write permission of a run start, from the busy flag through the
+   permission and the prefetch terms into the start select (R2 seed 2,
+   8.37 ns), and the capture FIFO's valid flag through the take decision
+   into the hold value (R1 seed 1, 9.10 ns).
+
+    R2 s1  clk-to-q 0.40 0.40 u_ctrl.u_mode.copy2_TRELLIS_FF_Q.Q
+           logic    0.18 5.48 u_ctrl.step_last_LUT4_A.F
+           logic    0.18 8.66 u_ctrl.burst_d_LUT4_Z_60.F
+           setup    0.00 9.37 u_ctrl.u_x_addr.copy0_TRELLIS_FF_Q_4.M
+           2.02 ns logic, 7.36 ns routing
+
+Routing is 75 to 80 % of each path, because the controller's decisions
+and the 76-bit start bundle are spread over the unit. The training start
+can be registered a cycle ahead from the inputs of the flags that form it,
+since the mode holds still in the cycle before every training start, and
+the run start can be selected against a hold value that excludes training
+starts. Neither was tried. The hram target stays open.
+
+### 7.5 Checks
+
+The flow change was checked by the failing runs of section 7.1. The RTL
+changes were run through `make -j4 -O test` (README status), which holds
+the ring in every top-level case, training included. The ring testbench of
+section 4.1 and its port trace were not run again, so the shift of a read
+burst by the capture FIFO's empty flag was not measured.

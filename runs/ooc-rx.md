@@ -236,3 +236,70 @@ events of the model split exactly into 1108 delivered in order and 7002
 counted as DROP_RESET. The same run with the threshold removed refused 7055
 writes and failed. No receiver test in the unit list fills the FIFO, so this
 run is not part of CI. The `-nowidelut` shortfall was not closed.
+
+## 7. Closing the rx clock with `-nowidelut` (`make ooc-rx`)
+
+The wrapper of section 1 is now committed with its constraints, and `make
+ooc-rx SEED=n` rebuilds it with the image's synthesis (`proc; setattr -set
+keep 1 t:$adff; synth_ecp5 -nowidelut`). The clock pad is declared at
+333.34 MHz, so the rx clock is timed at 166.72 MHz, and the core clock
+comes from its own pin at 120 MHz. Its figures are therefore not those of
+the hand-built wrapper of sections 1 to 6. The base row is commit 048e440,
+and the other rows the working tree of branch ooc above it, each keeping
+the changes of the rows above it.
+
+| Run  | Change                                                          | rx, seeds 1 / 2 / 3 (MHz)  | core, seed 1 (MHz) | LUT4  | CCU2C | FF    |
+|------|-----------------------------------------------------------------|----------------------------|--------------------|-------|-------|-------|
+| base | committed source                                                | 149.52 / 159.03 / 157.90   | 146.09             | 1,489 | 85    | 1,773 |
+| X1   | SEC-DED overall parity from the data alone                      | 157.31 / - / -             | 145.84             | 1,477 | 82    | 1,773 |
+| X2   | tally increments registered, FIFO empty flag registered         | 162.87 / 164.64 / -        | 160.77             | 1,509 | 82    | 1,785 |
+| X3   | time word window tested at both ends, FIFO full outcomes apart  | 150.56 / 167.64 / -        | 166.22             | 1,521 | 102   | 1,848 |
+| X4   | hunt restart compare registered                                 | 165.98 / 156.20 / 168.46   | 143.55             | 1,544 | 102   | 1,849 |
+| X5   | the three select sources picked in parallel                     | 155.18 / 167.03 / 168.49   | 158.33             | 1,733 | 105   | 1,849 |
+| X6   | both next loss counts registered between slots (final)          | 173.73 / 175.28 / 175.62   | 147.38             | 1,752 | 105   | 1,879 |
+
+LUT4, CCU2C and FF are the yosys statistics of the wrapper, which also
+holds 11 TRELLIS_DPR16X4 and 2 DP16KD in every run. X6 meets the rx clock
+on seeds 1 to 3, with 4.2 % margin on seed 1, and the core clock passes on
+every seed (136.87 MHz at the lowest). The committed source misses the rx
+clock on all three seeds with this wrapper.
+
+**X1.** The worst path of the committed source ran from the token register
+through the SEC-DED encoder of the FIFO into the EBR, eight LUTs deep,
+because the overall parity was taken over the check bits as well as the
+data. The encoder now takes it from the data alone, each data bit counted
+once for itself and once per check bit that covers it. The code is
+unchanged, and a simulation of 20,000 random words at each of the eight
+widths used gives identical words (a parity over the data alone, planted
+as the fault, differs in about half of them).
+
+    base s1  clk-to-q 0.40 0.40 u_rx.u_link.u_word.out_time_TRELLIS_FF_Q_3.Q
+             logic    0.18 3.67 u_rx.u_link.u_fifo.u_enc.hamming_LUT4_Z_3.F
+             setup    0.18 6.69 u_rx.u_link.u_fifo.mem.0.1.DIA10
+
+**X2.** The FIFO's write-side reset reached the tally of tokens that met a
+FIFO reset through `fifo_up`. Each tally now registers its increment in a
+triplicated flag before it enables the count, so a tally lags its event by
+one rx cycle. The same run carries the registered empty flag of the FIFO
+(Ring timing and packing, section 7), which touches only the core side here.
+
+**X3 to X6.** The remaining paths each started at a voted control register
+and ended in the word select, the time registers or the loss count. The
+time word test now compares the word with both ends of its window, the
+last time and the last time plus 64 stored beside it, each on its own carry
+chain. The hunt restart compares the incoming offset with the lock offset
+a cycle early, which is exact because the cycle before `restart[1]` takes
+no hit. The select stage picks the word for each of its three sources in
+parallel, so the late hunt and attempt flags only choose. The loss count
+and the history change only on a slot, so both next counts are registered
+in the cycle between slots, as the slot modes already were. X3 also keeps
+the two outcomes of the FIFO's full test apart.
+
+    X5 s1  clk-to-q 0.40 0.40 u_rx.u_link.u_word.u_invalid_count.copy2_TRELLIS_FF_Q_1.Q
+           setup    0.00 6.44 u_rx.u_link.u_word.u_invalid_count.copy1_TRELLIS_FF_Q.M
+    X6 s1  clk-to-q 0.40 0.40 u_rx.u_link.u_word.u_restart.copy0_TRELLIS_FF_Q.Q
+           setup    0.00 5.76 u_rx.u_link.u_word.u_lag.copy1_TRELLIS_FF_Q_1.M
+
+Single runs still move by up to 12 MHz with the seed and with small
+changes (X3 and X5 on seed 1), so X2 to X5 were judged on more than one
+seed. The select of X5 costs about 190 LUTs, and X6 was not run without it.
