@@ -35,7 +35,7 @@ The test command, which CI runs, is:
 | `make unit` / `make top-sim` | Unit testbenches against model vectors; top-level runs through the pin models |
 | `make synth` | Synthesis of the whole image with resource and triplication checks |
 | `make pnr SEED=n` | Full place and route (router1, about 70 min), placement picture, region check and timing summary; `REGIONS=1` adds the copy regions |
-| `make ooc-<unit>` | One unit out of context at a third above its clock |
+| `make ooc-<unit>` | One unit out of context at a third above its clock, with the image's synthesis: filt, flick, rate, coder, ring and host alone, rx in a wrapper on the head A pins |
 | `make model` | Murphi models of the filter pipeline and the ring protocol (outside CI) |
 | `make mutants` | Planted faults of tests/mutants.tsv, each of which its named check must catch |
 
@@ -47,19 +47,19 @@ run that made them; every record is under runs/.
 
 | Item | Result | Source |
 |---|---|---|
-| Model tests | 113 passed | `make model-test`, commit 5104a19 |
+| Model tests | 113 passed | `make model-test`, working tree of ooc |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
 | Flicker stage | moving targets keep at least 98.3%, periodic sources lose at least 94.9% | runs/model-flicker.md |
 | Murphi filter pipeline | 933,922 states (62 s) and 1,302,407 with upsets (92 s), no error | `make model`, 2d000e0 |
 | Murphi ring protocol | 771,704 states (26 s), no error | `make model`, 247caee |
-| Unit testbenches | 166 passed | `make unit`, 5104a19 |
-| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, 5104a19 |
+| Unit testbenches | 166 passed | `make unit`, working tree of ooc |
+| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, working tree of ooc |
 | Upset campaign, CI run | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported | `make top-sim` (test upset), 5104a19 |
-| Line coverage, top-level CI set | 95.2% (1,843 of 1,936 lines) | `make top-sim`, 5104a19 |
+| Line coverage, top-level CI set | 95.0% (1,848 of 1,946 lines) | `make top-sim`, working tree of ooc |
 | Pin plan | 246 checks passed | `make pins` |
 | Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
-| Synthesis | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 130 EBR, 0 multipliers; 5,739 protected bits with three copies | `make synth`, 5104a19 |
-| CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine | clean copy of 5104a19 |
+| Synthesis | 42,390 LUT4 + 3,536 CCU2C (49,462 LUT4 equivalents), 130 EBR, 0 multipliers; 5,819 protected bits with three copies | `make synth`, working tree of ooc |
+| CI (`make -j4 -O test`) | all targets pass, 42 min on a loaded machine | working tree of ooc |
 
 Place and route of the whole image, static placer and router1
 (runs/pnr-full.md). All four runs routed completely; no hold analysis is
@@ -76,17 +76,18 @@ made by nextpnr 0.11.1. Seeds differ by more than the netlists do.
 | ul_clk | 50 | 103.0 | 108.3 | 117.3 | 112.2 | met |
 | osc_clk | 25 | 170.5 | 195.3 | 166.4 | 174.2 | met |
 
-Out of context, each unit against a third above its clock (runs/ooc-*.md):
+Out of context, each unit against a third above its clock, from `make
+ooc-<unit> SEED=n` with `synth_ecp5 -nowidelut` on the working tree of
+branch ooc (runs/ooc-*.md). Flick was not run again.
 
-| Unit | Clock | Target MHz | Achieved MHz |
-|---|---|---|---|
-| filt | core | 120 | 122.6 |
-| flick | core | 120 | 122.1 |
-| rate | core | 120 | 131.7 (116.0 with `make ooc-rate`, -nowidelut, seed 1) |
-| coder | core / hram | 120 / 133 | 121.5 / 121.4 (before the FIFO's fourth read stage) |
-| rx, pinned | core / rx | 120 / 167 | 162.8 / 178.4 (seeds 2, 3: 168.6, 167.5; with -nowidelut 3 of 6 seeds) |
-| ring | hram / link / cap | 133 | 119.0 / 131.8 / 178.1 (hram seeds 2, 3: 117.5, 112.4; before the FIFO error reports) |
-| host (seed 1) | core / link / up | 120 / 133 / 67 | 127.6 / 140.9 / 119.1 |
+| Unit | Clock | Target MHz | Seed 1 MHz | Seeds 2, 3 MHz | Result |
+|---|---|---|---|---|---|
+| filt | core | 120 | 108.3 | 119.1, 124.0 | missed (048e440: 115.1, 101.2, 118.3) |
+| rate | core | 120 | 132.0 | 136.9, 138.6 | met (048e440: 116.0, 104.0, 104.1) |
+| coder | core / hram | 120 / 133 | 112.3 / 154.7 | 119.3, 124.3 / 132.2, 144.8 | missed (048e440 core: 118.1, 115.7, 119.8) |
+| rx | rx / core | 167 / 120 | 173.7 / 147.4 | 175.3, 175.6 / 136.9, 157.1 | met (048e440 rx: 149.5, 159.0, 157.9) |
+| ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 106.7 / 160.5 / 150.5 / 186.7 | hram 119.4, 115.6; link 154.1, 149.3 | hram missed (048e440 hram: 116.7, 113.5, 120.0) |
+| host | core / link / up / osc | 120 / 133 / 67 / 33 | 122.4 / 130.5 / 114.8 / 188.5 | not run | link missed (048e440: 111.1 / 113.7 / 110.3 / 188.7) |
 
 ## Known issues
 
@@ -95,18 +96,26 @@ with its reason.
 
 - Timing is not closed in the routed image (table above). On the netlist
   of 2fd3e56 the core clock is limited by the rate controller's stage-5
-  recurrence (seed 3) or the host's telemetry queue decision (seed 1), hram
+  recurrence (seed 3, taken out of the level update since,
+  runs/ooc-rate.md) or the host's telemetry queue decision (seed 1), hram
   by head B's coder FIFO handshake with the ring's intake across the
   device, and link by the host's ready reaching the ring's link FIFO and
   its error flag (registered since, commit 5104a19). Seed 2 did not finish
   routing in 78 minutes, and the FIFO full-flag and telemetry fixes of
   commit 7ae9327 have no routed figure yet (runs/pnr-full.md).
 - Unit timing: the ring's hram clock misses 133 MHz out of context on
-  every seed (best 119.0 MHz; the remaining paths are in the controller's
-  sequencer) and link misses on two of three seeds in the FIFO's pointer
-  decode (runs/ooc-ring.md). The receiver meets 167 MHz on every seed of
-  plain synthesis but on 3 of 6 with -nowidelut, as the image is
-  synthesized. Host seeds 2 and 4 each miss one clock by under 1%.
+  seeds 1 to 3 (106.7 to 119.4 MHz). The worst paths run from the training
+  start and from the run start's write permission through the hold value
+  into the start select, with 75 to 80% of each path in routing
+  (runs/ooc-ring.md, section 7). With the image's `-nowidelut` synthesis
+  the filter and the coder miss the core target on seed 1 (108.3 and
+  112.3 MHz) and on every seed of commit 048e440 as well, in their own
+  paths (the sweep's owed count, the coder's packet control), and the
+  coder's hram clock misses on seed 2 by 0.9%. The host misses its link
+  target on seed 1 (130.5 MHz) in the telemetry FIFO's pop into its output
+  count. The figures of these units in the earlier records were made
+  without `-nowidelut` (runs/ooc-filt.md, runs/ooc-chain.md and
+  runs/ooc-host.md, each in its last section).
 - router2 diverged on every full-image attempt (overuse falls to a few
   hundred wires and rises again); router1 completes in about 65 minutes.
   More than 80% of router2's overused wires are on nets of the two filters
@@ -128,6 +137,16 @@ with its reason.
   crossing are dropped; the SEC and DED counts stay exact.
 - No CI test fills the rx FIFO to its threshold; the fill run of
   runs/ooc-rx.md was made by hand.
+- The image synthesizes to 49,462 LUT4 equivalents, 1,476 more than at
+  commit 5104a19 and above the requirement's estimate of about 48,000. The
+  timing fixes of the rate controllers (about 250 each, runs/ooc-rate.md)
+  and the receivers (about 300 each) make most of the rise. The receiver's
+  wrapper now takes about 2,030 LUT4 equivalents with the FIFO's LUT RAM,
+  against the estimate of 1,800 (runs/ooc-rx.md, section 7).
+- Every async FIFO now registers its empty flag, so a word can wait one
+  read cycle longer. The ring testbench's port trace of runs/ooc-ring.md
+  was not made again, so the shift of each read burst is derived, not
+  measured.
 - The flicker result relies on the same pixel of a blinking source firing
   first in every burst; with a random readout order per burst the periodic
   loss falls to 83.7%, below the 90% target (runs/model-flicker.md).

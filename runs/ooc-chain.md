@@ -112,3 +112,34 @@ The hram-clock figure of the coder is the read path of the shared `afifo`,
 from its EBR through the SEC-DED decoder into its output queue, with no
 logic of the coder on it. Timing of the whole chain in place, with the TMR
 regions of the floorplan, was not run here.
+
+## 4. Coder with the image's synthesis
+
+`make ooc-coder SEED=n` synthesizes with `-nowidelut`, as the image does,
+which the runs above did not. It was run on seeds 1 to 3 on commit 048e440
+and on the working tree of branch ooc above it. The coder's RTL is the same
+in both. The working tree's shared FIFO registers its empty flag and keeps
+the two outcomes of its full test apart, and its SEC-DED encoder takes the
+overall parity from the data alone (the ring and receiver records,
+section 7). `--freq 120` sets both clocks, so the hram figure is checked
+against 133 MHz by hand. The figures are given in the following table.
+
+| Source       | core, seeds 1 / 2 / 3 (MHz) | hram, seeds 1 / 2 / 3 (MHz) |
+|--------------|-----------------------------|-----------------------------|
+| 048e440      | 118.11 / 115.73 / 119.83    | 133.16 / 142.90 / 134.93    |
+| working tree | 112.33 / 119.25 / 124.29    | 154.73 / 132.17 / 144.82    |
+
+The core clock misses 120 MHz with `-nowidelut` on every seed of the
+committed source and on seeds 1 and 2 of the working tree. The worst core
+path is the packet-control recurrence of section 1 on both seeds, so the
+shift between sources is placement. The hram clock meets 133 MHz on every
+seed of the committed source by 0.1 to 7 %, and on seeds 1 and 3 of the
+working tree, where seed 2 misses it by 0.9 %.
+
+    seed 1  clk-to-q 0.40 0.40 u_packet.copy0_TRELLIS_FF_Q_8.Q
+            setup    0.00 8.90 u_packet.copy0_TRELLIS_FF_Q_69.M
+
+The hram path of seed 2 runs inside the shared FIFO, from its read reset
+through the up and valid flags and the pop into the output queue count.
+The host's link clock is limited by the same path in its telemetry FIFO
+(Host link, out-of-context timing, section 7).

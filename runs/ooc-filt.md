@@ -128,3 +128,29 @@ are given in the following table.
 Every run was made on the default seed only, and run 11 meets the target
 with a margin of 2.1 %. The placement of the three copies in separate
 regions is not constrained out of context and was not checked.
+
+## 4. With the image's synthesis
+
+`make ooc-filt SEED=n` synthesizes with `-nowidelut`, as the image does,
+which the runs above did not. It was run on seeds 1 to 3 on commit 048e440
+and on the working tree of branch ooc above it, where the filter's RTL is
+unchanged and the shared SEC-DED encoder takes its overall parity from the
+data alone (Sensor link receiver, out-of-context timing, section 7). The
+figures are given in the following table.
+
+| Source       | Seed 1     | Seed 2     | Seed 3     |
+|--------------|------------|------------|------------|
+| 048e440      | 115.11 MHz | 101.20 MHz | 118.30 MHz |
+| working tree | 108.34 MHz | 119.06 MHz | 123.96 MHz |
+
+The filter misses 120 MHz with `-nowidelut` on seed 1 of both sources and
+meets it only on seed 3 of the working tree. The spread between seeds is
+larger than the difference between the sources, so the encoder change is
+not seen in these figures. The worst paths are the filter's own: the sweep's
+owed count through the slot choice into the block and class registers on
+seed 1, and the pixel address into the view stage on seed 2.
+
+    seed 1  clk-to-q 0.40 0.40 u_sweep.u_owed.copy2_TRELLIS_FF_Q.Q
+            setup    0.00 9.23 u_sweep.u_class.copy1_TRELLIS_FF_Q_2.M
+    seed 2  clk-to-q 0.40 0.40 own_addr[10]_TRELLIS_FF_Q_8.Q
+            setup    0.00 8.40 s6_view_TRELLIS_FF_Q_4.DI

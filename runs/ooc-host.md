@@ -178,3 +178,36 @@ a further level must come out before the unit closes on every seed.
 
 Hold timing and the routed placement of the three copies were not checked.
 The LUT count stays 66 % over the budget of 5,000.
+
+## 7. One make target and the image's synthesis
+
+`make ooc-host SEED=n` now rebuilds the host figures. It replaces the three
+ODDRX1F cells by the fabric stand-ins of the flow, keeps every flip-flop
+with an asynchronous reset, synthesizes with `synth_ecp5 -nowidelut` as the
+image does, and sets the four clocks in a pre-pack script (core 120, link
+133.33, up 66.67 and osc 33.33 MHz). The runs of sections 1 to 6 were
+synthesized without `-nowidelut`. Both runs below were made on seed 1, the
+first on commit 048e440 and the second on the working tree of branch ooc
+above it. The host RTL is the same in both, and the second has the shared
+FIFO's registered empty flag, its separated full outcomes and the SEC-DED
+encoder's shallower parity (Ring timing and packing, section 7, and Sensor
+link receiver, out-of-context timing, section 7).
+
+| Source                 | core       | link       | up         | osc        | LUT4  | CCU2C | FF    |
+|------------------------|------------|------------|------------|------------|-------|-------|-------|
+| committed              | 111.11 MHz | 113.70 MHz | 110.30 MHz | 188.71 MHz | 6,765 | 583   | 8,117 |
+| shared cells changed   | 122.44 MHz | 130.51 MHz | 114.76 MHz | 188.54 MHz | 6,823 | 582   | 8,126 |
+
+With the image's synthesis the host misses the link clock on seed 1, and
+the committed source misses core and link. The worst paths are the
+host's own:
+
+    core  clk-to-q 0.40 0.40 u_telem.u_count.copy0_TRELLIS_FF_Q_1.Q
+          setup    0.00 8.17 u_telem.shift_TRELLIS_FF_Q_32.CE
+    link  clk-to-q 0.40 0.40 u_tel_fifo.u_r_peer.u_s1.rst_TRELLIS_FF_Q.Q
+          setup    0.00 7.66 u_tel_fifo.u_count.copy1_TRELLIS_FF_Q_2.M
+
+The link path runs from the telemetry FIFO's read reset through its up
+flag, the framer's load decision and its pop into the FIFO's output count.
+The core path is the telemetry byte count into the shift register enable.
+No host RTL was changed, and seeds 2 and 3 were not run.
