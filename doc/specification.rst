@@ -1386,6 +1386,57 @@ case with a core reset, and injected errors on a head with an rx or core
 reset, are refused. The place of a reset on the downlink is not checked,
 because the link capture does not record the case time origin.
 
+13.5 Reset tests
+----------------
+
+Each domain's reset is tested alone in the top-level testbench, in
+mid-traffic, and is met by an access in the first cycle after it ends. A
+reset of rx_a, rx_b, core, hram or link is requested by an uplink reset
+frame, the up reset is forced on the request bits while a frame is partly
+received, and the oscillator domain, which only the board reset clears, is
+tested with reset_n. At least two resets of each domain (one for the board
+reset) must fall while a packet of the domain is open, or the run fails.
+The following table gives the test of each domain, from the CI set of
+make top-sim (working tree of verif over commit 048e440).
+
+============ ================== ========================= =========================================
+Domain       Test (case)        Resets in the scene       First access after the release
+============ ================== ========================= =========================================
+rx_a         dr3_resets         300 and 1,400 us          A word is on head A's lanes in the first
+             (resets)                                     rx cycle, and the first token written
+                                                          into the rx FIFO is a JOIN within 8 us.
+rx_b         dr3_resets         500 and 1,600 us          As rx_a, on head B.
+             (resets)
+core         dr3_core_resets    420 and 1,010 us          Words are on both heads' lanes, JOIN is
+             (resets_core)                                the first token of both heads, and an
+                                                          uplink read queued in the first core
+                                                          cycle must be answered.
+hram         dr3_resets         719 and 2,465 us          When the ring opens after its training a
+             (resets)                                     packet must wait in a coder FIFO, and the
+                                                          first word taken must start a packet.
+link         dr3_resets         1,010, 1,830 and          The first link FIFO word and the first
+             (resets)           2,170 us                  telemetry FIFO word taken must start
+                                                          packets.
+up           dr3_resets         150 and 1,100 us, at bit  The cut frame must get no response, and a
+             (resets)           24 and 64 of a read frame read started in the first up cycle must
+                                                          be answered.
+osc, board   dr3_board_reset    637.3 us, reset_n low     Once every domain is released, a read
+             (resets_board)     for 1 us                  started in the first up cycle must be
+                                                          answered, and the rx, core, hram and link
+                                                          checks above apply to their own releases.
+============ ================== ========================= =========================================
+
+The board reset clears every domain at once and the model has no rule of
+its own for it, so the board case lists core, hram and link resets at the
+time of the board reset, and the comparison applies the rules of section
+13.4 for the three together. The receivers also hunt again after a board
+reset, which the core rule covers because it tries every time word as the
+join point. The board test falls inside a packet of every domain, and
+its comparison finds no join point for head A, so it is a listed miss
+with the cause not traced, while its first-access checks pass. The
+clock-loss tests dr1_rejoin and dr2_clock_stop hold the rx domains in
+reset while a head's clock is absent and are not counted here.
+
 14. Event-to-Link Latency
 =========================
 

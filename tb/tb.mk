@@ -5,12 +5,14 @@
 
 BUILD ?= build
 VERIF ?= $(BUILD)/verif
+XING  ?= rtl/common/xing.v
 
 .PHONY: unit top top-sim top-full unit-fault top-sim-fault top-full-fault upset upset-full upset-fault
+.PHONY: full-rate full-rate-fault gate-sim gate-sim-fault xstate xstate-fault
 
 # unit testbenches against the model's token vectors and directed hazards
 unit:
-	python3 tb/scripts/run_tests.py unit --build $(VERIF)
+	python3 tb/scripts/run_tests.py unit --build $(VERIF) --xing $(XING)
 
 # top-level runs through the pin models, with line coverage: the CI set,
 # and every test
@@ -24,7 +26,7 @@ top: top-sim
 
 # every check once on a bad input, each test must fail
 unit-fault:
-	python3 tb/scripts/run_tests.py unit --build $(VERIF)/fault --fault
+	python3 tb/scripts/run_tests.py unit --build $(VERIF)/fault --fault --xing $(XING)
 
 top-sim-fault:
 	python3 tb/scripts/run_tests.py top --build $(VERIF)/fault --fault
@@ -43,3 +45,30 @@ upset-full:
 
 upset-fault:
 	python3 tb/upset/campaign.py --fault --build $(BUILD)/upset-fault
+
+# ----------------------------------------------------------------------------
+# Release runs (outside CI)
+# ----------------------------------------------------------------------------
+# both heads at 50 Mevents/s for 10.6 ms of sensor time, about 20 minutes;
+# the fault run uses the short case and must fail every check
+full-rate:
+	python3 tb/scripts/full_rate.py --build $(BUILD)/full-rate
+
+full-rate-fault:
+	python3 tb/scripts/full_rate.py --case tests/cases/full_rate_short.json \
+	    --build $(BUILD)/full-rate --fault
+
+# smoke case on the synthesized netlist with the Yosys ECP5 cell models
+gate-sim: $(BUILD)/synth/top.json
+	python3 tb/scripts/gate_sim.py $< --build $(BUILD)/gate
+
+gate-sim-fault: $(BUILD)/synth/top.json
+	python3 tb/scripts/gate_sim.py $< --build $(BUILD)/gate-fault --fault
+
+# four-state run of the image under Icarus, the heads clocked once the ring
+# is trained; the fault run forces one X and must fail
+xstate:
+	python3 tb/scripts/xstate.py --build $(BUILD)/xstate
+
+xstate-fault:
+	python3 tb/scripts/xstate.py --build $(BUILD)/xstate --fault

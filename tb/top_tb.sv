@@ -96,11 +96,14 @@ module top_tb;
     // ------------------------------------------------------------------------
     // Commit times, taken where the filter takes the staged set
     // ------------------------------------------------------------------------
+    // Only commits after the case origin are logged. Some power-up seeds give
+    // cfg_take a random value at the first core edge, before the reset
+    // synchronizers have set, and the model would take that for a commit.
     int commits_fd = 0;
     int commits    = 0;
     always @(posedge dut.core_clk)
         for (int h = 0; h < 2; h++)
-            if (dut.cfg_take[h] && commits_fd != 0) begin
+            if (dut.cfg_take[h] && commits_fd != 0 && origin > 0.0) begin
                 $fwrite(commits_fd, "%0d %0d\n", h, dut.cfg_take_time[h]);
                 commits++;
             end
@@ -122,6 +125,50 @@ module top_tb;
         end
         if (dut.cnt_packets[0]) packets_out[0]++;
         if (dut.cnt_packets[1]) packets_out[1]++;
+    end
+
+    // ------------------------------------------------------------------------
+    // Rate log
+    // ------------------------------------------------------------------------
+    // +rate_log=<file> adds a line every 10 us of case time: events taken
+    // from each rx FIFO, packet FIFO words taken by the ring per head, link
+    // FIFO words taken by the host (7 payload bytes each) and the ring level
+    // in 16-byte units.
+    longint events_taken [2] = '{0, 0};
+    longint ring_words [2]   = '{0, 0};
+    longint link_taken       = 0;
+    always @(posedge dut.core_clk) begin
+        if (dut.g_head[0].rx_valid && dut.g_head[0].rx_ready && dut.g_head[0].rx_kind == 2'd0)
+            events_taken[0]++;
+        if (dut.g_head[1].rx_valid && dut.g_head[1].rx_ready && dut.g_head[1].rx_kind == 2'd0)
+            events_taken[1]++;
+    end
+    always @(posedge dut.hram_clk)
+        for (int h = 0; h < 2; h++)
+            if (dut.pkt_valid[h] && dut.pkt_ready[h])
+                ring_words[h]++;
+    always @(posedge dut.link_clk)
+        if (dut.ring_valid && dut.ring_ready)
+            link_taken++;
+
+    initial begin
+        string path;
+        int    rate_fd;
+        if ($value$plusargs("rate_log=%s", path)) begin
+            rate_fd = $fopen(path, "w");
+            if (rate_fd == 0)
+                $fatal(1, "top_tb: cannot write %s", path);
+            $fwrite(rate_fd, "# us events_a events_b ring_words_a ring_words_b link_words ring_level\n");
+            wait (origin > 0.0);
+            $fwrite(rate_fd, "# origin %0.0f ns\n", origin);
+            forever begin
+                $fwrite(rate_fd, "%0.0f %0d %0d %0d %0d %0d %0d\n", ($realtime - origin) / 1000.0,
+                        events_taken[0], events_taken[1], ring_words[0], ring_words[1], link_taken,
+                        dut.u_ring.level);
+                $fflush(rate_fd);
+                #10000;
+            end
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -281,11 +328,43 @@ module top_tb;
         $display("%t top_tb: up reset released, read queued for the first cycle", $realtime);
     endtask
 
+    // +board_reset_ns=<case time> pulls reset_n low for board_hold_ns at that
+    // time. The model has no board reset, so the case lists core, hram and
+    // link resets at the same time, which the board reset performs together
+    // with the rx, up and oscillator domains. Those entries are not sent as
+    // uplink frames. Once every domain is out of reset, an uplink read starts
+    // in the first up cycle and must be answered.
+    longint board_reset_ns = -1;
+    int     board_hold_ns  = 1000;
+    bit     board_active   = 1'b0;
+    bit     board_done     = 1'b0;
+
+    task automatic board_reset();
+        board_active = 1'b1;
+        $display("%t top_tb: board reset", $realtime);
+        reset_n = 1'b0;
+        #(board_hold_ns);
+        reset_n = 1'b1;
+        wait (!majority(dut.core_rst) && !majority(dut.hram_rst) && !majority(dut.link_rst)
+              && !majority(dut.up_rst));
+        @(posedge ul_clk);
+        send_read(0.0, 1'b1);
+        $display("%t top_tb: board reset released in every domain, read queued for the first up cycle",
+                 $realtime);
+        board_active = 1'b0;
+        board_done   = 1'b1;
+    endtask
+
     task automatic play_resets();
         foreach (resets[i]) begin
             realtime at = origin + resets[i].at;
             if (at > $realtime)
                 #(at - $realtime);
+            if (resets[i].at == board_reset_ns) begin
+                if (!board_done && !board_active)
+                    board_reset();
+                continue;
+            end
             $display("%t top_tb: reset %s", $realtime, resets[i].domain);
             if (resets[i].domain == "up") begin
                 up_reset_hook();
@@ -434,7 +513,8 @@ module top_tb;
                     fail($sformatf("core released with no word on head %s's lanes", h ? "b" : "a"));
                 expect_join(h, "core reset ended");
             end
-            send_read(0.0, 1'b1);
+            if (!board_active)
+                send_read(0.0, 1'b1);
         end
         core_in_reset <= majority(dut.core_rst);
     end
@@ -591,6 +671,8 @@ module top_tb;
         void'($value$plusargs("join_wait_ns=%d", join_wait_ns));
         void'($value$plusargs("lost_set_ns=%d", lost_set_ns));
         void'($value$plusargs("lost_clear_ns=%d", lost_clear_ns));
+        void'($value$plusargs("board_reset_ns=%d", board_reset_ns));
+        void'($value$plusargs("board_hold_ns=%d", board_hold_ns));
 
         // board reset, then wait for the ring's training
         #500;

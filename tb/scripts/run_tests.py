@@ -5,6 +5,7 @@
 # ============================================================================
 
 """Usage: run_tests.py unit|top [--build DIR] [--only NAME,...] [--full] [--jobs N] [--fault]
+                    [--xing FILE]
 
 The top level runs the CI set unless --full is given. Every test prints one
 PASS or FAIL line, and the last line is
@@ -66,6 +67,16 @@ RX_TESTS += [(case, f"bit{bit}", [f"+preroll_ns={3000 + 2 * bit}", "+ready_pct=3
                                    f"+verilator+seed+{bit + 1}"])
              for case in ("stop", "slip") for bit in range(4)]
 
+# FIFO fill: the core takes a token in 3% of cycles, so the level must pass
+# the grant threshold of 508 and stop at the bound of 510 (Functional
+# Specification, section 4.4), and the events not written count as DROP_RESET.
+# Delivered events keep the model's order. A TIME token may move against the
+# events around a refused write, so TIME tokens need only be model tokens in
+# time order (20-bit time, modulo its wrap).
+RX_FILL = ("start", "fill", ["+verilator+seed+9", "+ready_pct=97", "+tail_us=400"])
+FILL_THRESHOLD = 508
+FILL_BOUND = 510
+
 # name, case, scene length in us (None keeps the case's own), plusargs,
 # latency limit in us (None for no check). Drift differs per head, and each
 # run uses its own copy of the case folder.
@@ -79,6 +90,7 @@ TOP_TESTS = [
     ("dr2_clock_stop", "clockstop", None, [], None),
     ("dr3_resets", "resets", None, [], None),
     ("dr3_core_resets", "resets_core", None, [], None),
+    ("dr3_board_reset", "resets_board", None, ["+board_reset_ns=637272"], None),
     ("dr4_ded", "ded", None, [], None),
     ("dr5_dense", "bursts", 2000, [], None),
     ("dr6_regwrite", "regwrite", 3200, ["+ul_ppm=-300"], None),
@@ -151,10 +163,14 @@ def unit_sources(unit):
 
 
 def case_folder(build_dir, case, duration=None):
-    """Generate build/cases/<case> from tests/cases/<case>.json when stale."""
+    """Generate build/cases/<case> from tests/cases/<case>.json, or from a
+    definition file given by its path, when stale."""
+    source = os.path.join(ROOT, "tests", "cases", f"{case}.json")
+    if case.endswith(".json"):
+        source = os.path.abspath(case)
+        case = os.path.splitext(os.path.basename(case))[0]
     label = case if duration is None else f"{case}_{duration}us"
     folder = os.path.join(os.path.dirname(build_dir), "cases", label)
-    source = os.path.join(ROOT, "tests", "cases", f"{case}.json")
     stamp = os.path.join(folder, "case.json")
     if not os.path.exists(source):
         return None, f"missing {source}"
@@ -298,6 +314,101 @@ def rx_run(exe, name, folder, plusargs, fault, build_dir):
     return Result(name, tokens_ok and not wrong, detail, " ".join(command))
 
 
+def read_tokens(path):
+    with open(path) as handle:
+        return [tuple(int(v) for v in line.split()) for line in handle if line.split()]
+
+
+def ordered_subset(part, whole):
+    """True when part is whole with some entries left out, order kept."""
+    position = 0
+    for token in part:
+        while position < len(whole) and whole[position] != token:
+            position += 1
+        if position == len(whole):
+            return False
+        position += 1
+    return True
+
+
+def rx_fill_run(exe, name, folder, plusargs, fault, build_dir):
+    """Receiver FIFO filled to its grant threshold with a slow core."""
+    log = os.path.join(build_dir, "logs", f"{name}.log")
+    if exe is None:
+        return Result(name, False, "build failed", "")
+    expected_tokens = os.path.join(folder, "rx_out_a.tok")
+    expected_counts = os.path.join(folder, "rx_counts_a.txt")
+    for path in (expected_tokens, expected_counts):
+        if not os.path.exists(path):
+            return Result(name, False, f"missing {path}", "")
+    actual_tokens = os.path.join(folder, f"rx_rtl_{name}.tok")
+    actual_counts = os.path.join(folder, f"rx_rtl_{name}.counts")
+    command = [exe, f"+ha_words={os.path.join(folder, 'head_a.words')}", f"+out={actual_tokens}",
+               f"+counts={actual_counts}", "+verilator+rand+reset+2"] + plusargs
+    if run(command, log, timeout=900) != 0:
+        return Result(name, False, "simulation: " + tail(log), " ".join(command), ran=False)
+    try:
+        with open(log) as handle:
+            match = re.search(r"FIFO level peak (\d+), (\d+) granted writes refused", handle.read())
+        want, got = counter_table(expected_counts), counter_table(actual_counts)
+        model, delivered = read_tokens(expected_tokens), read_tokens(actual_tokens)
+    except (OSError, ValueError) as error:
+        return Result(name, False, f"unreadable result: {error}", " ".join(command), ran=False)
+    if match is None:
+        return Result(name, False, "no FIFO level line in the log", " ".join(command), ran=False)
+    peak, refused = int(match.group(1)), int(match.group(2))
+
+    lowest = FILL_THRESHOLD + 1
+    if fault:
+        # each check on its own bad input: a peak above the FIFO, one model
+        # event more, and two delivered events swapped
+        lowest = 513
+        want["BAD_WORDS"] += 1
+        model = model + [model[-1]]
+        events = [i for i, t in enumerate(delivered) if t[0] == 0]
+        if len(events) >= 2 and delivered[events[0]] != delivered[events[1]]:
+            delivered[events[0]], delivered[events[1]] = delivered[events[1]], delivered[events[0]]
+    model_events = sum(1 for t in model if t[0] == 0)
+    delivered_events = sum(1 for t in delivered if t[0] == 0)
+    checks = {
+        "level": lowest <= peak <= FILL_BOUND and refused == 0,
+        "order": ordered_subset([t for t in delivered if t[0] == 0], [t for t in model if t[0] == 0])
+                 and set(delivered) <= set(model)
+                 and all((b[1] - a[1]) % (1 << 20) < (1 << 19) for a, b in zip(delivered, delivered[1:])),
+        "count": model_events == delivered_events + got.get("DROP_RESET", -1)
+                 and got.get("DROP_RESET", 0) > 0,
+        "counters": all(got.get(key) == want[key] for key in ("BAD_WORDS", "DROP_RESYNC", "LOST")),
+    }
+    detail = (f"level peak {peak} (threshold {FILL_THRESHOLD}, bound {FILL_BOUND}), {refused} refused, "
+              f"{delivered_events} of {model_events} events delivered, "
+              f"DROP_RESET {got.get('DROP_RESET')}, failed: "
+              + (", ".join(k for k, ok in checks.items() if not ok) or "none"))
+    if fault:
+        return Result(name, any(checks.values()), detail, " ".join(command))
+    return Result(name, all(checks.values()), detail, " ".join(command))
+
+
+def xing_run(exe, name, expect_loss, build_dir):
+    """The crossing testbench; the skid buffer pair must lose words and fail."""
+    log = os.path.join(build_dir, "logs", f"{name}.log")
+    if exe is None:
+        return Result(name, False, "build failed", "")
+    command = [exe]
+    code = run(command, log, timeout=600)
+    with open(log) as handle:
+        text = handle.read()
+    lost = sum(int(n) for n in re.findall(r", (\d+) lost,", text))
+    pairs = len(re.findall(r"xing_tb: pair \d+ .*words,", text))
+    verdict = re.search(r"xing_tb: (pass|fail), (\d+) errors", text)
+    if verdict is None or pairs == 0:
+        return Result(name, False, "no verdict: " + tail(log, 2), " ".join(command), ran=False)
+    detail = f"{pairs} pairs, {lost} words lost, {verdict.group(2)} errors"
+    if expect_loss:
+        return Result(name, code != 0 and verdict.group(1) == "fail" and lost > 0,
+                      detail + " (must fail with lost words)", " ".join(command))
+    return Result(name, code == 0 and verdict.group(1) == "pass", detail, " ".join(command))
+
+
 def self_checking(exe, name, fault, build_dir):
     log = os.path.join(build_dir, "logs", f"{name}.log")
     if exe is None:
@@ -337,7 +448,23 @@ def unit_level(args):
                        [PRIMS, os.path.join(TB, "models", "sensor_ser.sv")] + unit_sources("rx")
                        + COMMON + [os.path.join(TB, "unit", "rx_tb.sv")])
 
+    # registered stream crossing: the design's halves, and the skid buffer
+    # pair that loses words; with --fault the two swap places
+    common_only = [f for f in COMMON if os.path.basename(f) != "xing.v"]
+    crossing = [os.path.abspath(args.xing), os.path.join(TB, "unit", "xing_skid.v")]
+    if args.fault:
+        crossing.reverse()
+    for name, source in zip(("xing", "xing_skid"), crossing):
+        exes[name] = build(build_dir, name, "xing_tb",
+                           [os.path.join(TB, "unit", "xing_tb.sv"), source] + common_only)
+
     results = []
+    for name in ("xing", "xing_skid"):
+        exe, log = exes[name]
+        if exe is None:
+            results.append(Result(name, False, "build failed: " + tail(log, 2), ""))
+        else:
+            jobs.append((xing_run, (exe, name, name == "xing_skid", build_dir)))
     for name in ("secded", "afifo", "afifo_full", "prims"):
         exe, log = exes[name]
         if exe is None:
@@ -385,6 +512,13 @@ def unit_level(args):
                 results.append(Result(name, False, "case generation: " + tail(log), ""))
                 continue
             jobs.append((rx_run, (exes["rx"][0], name, folder, plus, args.fault, build_dir)))
+    case, label, plus = RX_FILL
+    folder = os.path.join(build_dir, "rx", case)
+    if os.path.exists(os.path.join(folder, "head_a.words")):
+        jobs.append((rx_fill_run, (exes["rx"][0], f"rx_{case}_{label}", folder, plus, args.fault,
+                                   build_dir)))
+    else:
+        results.append(Result(f"rx_{case}_{label}", False, "case generation failed", ""))
 
     # directed hazards
     for name, case, units in DIRECTED_TESTS:
@@ -598,6 +732,8 @@ def main():
     parser.add_argument("--full", action="store_true")
     parser.add_argument("--jobs", type=int, default=2)
     parser.add_argument("--fault", action="store_true")
+    parser.add_argument("--xing", default=os.path.join(ROOT, "rtl", "common", "xing.v"),
+                        help="source of the crossing halves for the xing test")
     args = parser.parse_args()
     args.build = os.path.abspath(args.build)
     for sub in ("logs", "obj", "unit", "top", "directed", "rx"):
