@@ -39,6 +39,7 @@ module sensor_ser #(
     real     preroll_ns   = 3000.0;
     realtime next_edge         = 0.0;
     int      fd;
+    int      map_fd            = 0;
 
     // clock loss window for the testbench's lost-flag check
     bit      stopped      = 1'b0;
@@ -86,7 +87,6 @@ module sensor_ser #(
 
     // lane 0 carries bits 31:24
     // time map for the latency check: sensor time against simulation time
-    int      map_fd = 0;
     longint  mapped = -1000;
     task automatic note_time(input [31:8] word);
         longint sensor_us;

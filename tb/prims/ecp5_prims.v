@@ -319,6 +319,9 @@ endmodule
 // ----------------------------------------------------------------------------
 // BB: bidirectional pad, T high releases the pad
 // ----------------------------------------------------------------------------
+// The Yosys cell library has its own BB, so a gate-level build leaves this
+// one out (ECP5_CELLS_SIM).
+`ifndef ECP5_CELLS_SIM
 module BB (
     input  wire I,
     input  wire T,
@@ -328,6 +331,34 @@ module BB (
     assign B = T ? 1'bz : I;
     assign O = B;
 endmodule
+`else
+
+// ----------------------------------------------------------------------------
+// GATE_IO: pad of a gate-level netlist
+// ----------------------------------------------------------------------------
+// The library's TRELLIS_IO tests T for a floating value, which the Verilator
+// build rejects, so the gate-level flow renames every TRELLIS_IO to this model.
+module GATE_IO #(
+    parameter DIR = "INPUT"
+) (
+    inout  wire B,
+    input  wire I,
+    input  wire T,
+    output wire O
+);
+    generate
+        if (DIR == "INPUT") begin : g_input
+            assign O = B;
+        end else if (DIR == "OUTPUT") begin : g_output
+            assign B = T ? 1'bz : I;
+            assign O = 1'b0;
+        end else begin : g_bidir
+            assign B = T ? 1'bz : I;
+            assign O = B;
+        end
+    endgenerate
+endmodule
+`endif
 
 // ----------------------------------------------------------------------------
 // EHXPLLL: frequency synthesis, static phases and dynamic phase steps
