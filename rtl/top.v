@@ -170,6 +170,8 @@ module top (
     wire [7:0]  err_ram  [0:8];
     wire [15:0] err_addr [0:8];
     wire [1:0]  err_type [0:8];
+    wire [1:0]  host_err_ready, filt_err_ready;
+    wire        host_err_high, filt_err_high;
 
     wire [1:0]  pkt_valid, pkt_ready, pkt_up;
     wire [60:0] pkt_data [0:1];
@@ -296,7 +298,9 @@ module top (
                 .err_valid      (err_valid[2 + h]),
                 .err_ram        (err_ram[2 + h]),
                 .err_addr       (err_addr[2 + h]),
-                .err_type       (err_type[2 + h])
+                .err_type       (err_type[2 + h]),
+                .err_ready      (filt_err_ready[h]),
+                .err_high       (filt_err_high)
             );
 
             // flicker suppression
@@ -504,6 +508,13 @@ module top (
         .q  ({hq_err_valid, hq_err_ram, hq_err_addr, hq_err_type})
     );
 
+    // the host's intake room and queue mark, back to the filters
+    pipe_reg #(.W(3)) u_err_back_pipe (
+        .clk(core_clk),
+        .d  ({host_err_ready, host_err_high}),
+        .q  ({filt_err_ready, filt_err_high})
+    );
+
     pipe_reg #(.W(227)) u_status_pipe (
         .clk(core_clk),
         .d  ({st_level, st_sec, st_ded, st_lost_a, st_lost_b, st_pushed_a, st_pushed_b,
@@ -580,6 +591,8 @@ module top (
         .err_valid          (hq_err_valid),
         .err_ram            (hq_err_ram),
         .err_addr           (hq_err_addr),
-        .err_type           (hq_err_type)
+        .err_type           (hq_err_type),
+        .err_ready          (host_err_ready),
+        .err_high           (host_err_high)
     );
 endmodule

@@ -742,13 +742,15 @@ module coder #(
     // ========================================================================
     // Packet FIFO
     // ========================================================================
-    wire fifo_corrected, fifo_uncorrectable;
+    wire       fifo_corrected, fifo_uncorrectable;
+    wire [9:0] fifo_read_addr;
 
     afifo #(.W(61), .AW(10)) u_fifo (
         .wclk(clk), .wrst(rst), .w_valid(fw_valid && !abandon), .w_ready(fifo_ready), .w_data(fw_data),
         .w_level(fifo_level), .w_up(fifo_up),
         .rclk(hram_clk), .rrst(hram_rst), .r_valid(pkt_valid), .r_ready(pkt_ready), .r_data(pkt_data),
-        .r_corrected(fifo_corrected), .r_uncorrectable(fifo_uncorrectable), .r_up(pkt_up));
+        .r_corrected(fifo_corrected), .r_uncorrectable(fifo_uncorrectable), .r_addr(fifo_read_addr),
+        .r_up(pkt_up));
 
     // Events taken by the ring, summed in the hram domain and handed to the
     // core by toggle. The core's copy lags by one handover, so a packet taken
@@ -781,45 +783,32 @@ module coder #(
             taken_seen <= snap_hold;
 
 
-    // FIFO read errors are held in the hram domain and handed over by toggle.
-    // A second error arriving before the first is taken is not reported.
-    wire [9:0] read_addr;
-    tmr_reg #(.W(10)) u_read_addr (.clk(hram_clk), .rst(hram_rst), .en(1'b1),
-        .d(!pkt_up ? 10'd0 : read_addr + {9'd0, pkt_valid && pkt_ready}), .q(read_addr));
+    // FIFO read errors are queued into the core. The core side is reset by
+    // the board reset only, so a core reset alone does not repeat a report.
+    wire        fifo_report;
+    wire [1:0]  fifo_report_type;
+    wire [15:0] fifo_report_addr;
+    wire [7:0]  fifo_report_ram;
+    wire        desc_report = desc_fixed || desc_bad;
+    wire        body_report = body_fixed || bad_body;
+    wire        fifo_take   = fifo_report && !reset && !desc_report && !body_report;
 
-    reg  [9:0] seen_addr, hold_addr;
-    reg        seen_type, hold_type;
-    wire       seen_error;
-    tmr_reg #(.W(1)) u_seen (.clk(hram_clk), .rst(hram_rst), .en(1'b1),
-        .d(fifo_corrected || fifo_uncorrectable), .q(seen_error));
+    reg  [9:0]  seen_addr;
+    reg         seen_corrected, seen_uncorrectable;
     always @(posedge hram_clk) begin
-        seen_addr <= read_addr;
-        seen_type <= fifo_uncorrectable;
+        seen_corrected     <= fifo_corrected;
+        seen_uncorrectable <= fifo_uncorrectable;
+        seen_addr          <= fifo_read_addr;
     end
 
-    wire       hram_request, hram_ack;
-    wire       hram_idle  = (hram_request == hram_ack);
-    wire       hram_error = seen_error && hram_idle;
-    always @(posedge hram_clk)
-        if (hram_error) begin
-            hold_addr <= seen_addr;
-            hold_type <= seen_type;
-        end
-    tmr_reg #(.W(1)) u_hram_request (.clk(hram_clk), .rst(hram_rst), .en(hram_error),
-        .d(!hram_request), .q(hram_request));
-
-    wire core_request, core_seen;
-    // The core side of the handover is reset by the board reset only, so a
-    // core reset alone does not repeat a report.
-    sync_level_tmr u_request_sync (.clk(clk), .rst(brst), .d(hram_request), .q(core_request));
-    sync_level_tmr u_ack_sync (.clk(hram_clk), .rst(hram_rst), .d(core_seen), .q(hram_ack));
-
-    wire fifo_report;
-    wire desc_report = desc_fixed || desc_bad;
-    wire body_report = body_fixed || bad_body;
-    wire fifo_take   = fifo_report && !desc_report && !body_report;
-    tmr_reg #(.W(1)) u_core_seen (.clk(clk), .rst(brst), .en(fifo_take), .d(core_request), .q(core_seen));
-    assign fifo_report = (core_request != core_seen);
+    err_cross #(.ID(8'd57)) u_fifo_reports (
+        .src_clk(hram_clk), .src_rst(hram_rst),
+        .in_valid(seen_corrected || seen_uncorrectable), .in_ram(RAM_FIFO), .in_addr({6'd0, seen_addr}),
+        .in_type(seen_uncorrectable ? 2'd2 : 2'd1),
+        .dst_clk(clk), .dst_rst(brst),
+        .out_valid(fifo_report), .out_ready(fifo_take), .out_ram(fifo_report_ram),
+        .out_addr(fifo_report_addr), .out_type(fifo_report_type)
+    );
 
     // ------------------------------------------------------------------------
     // Error report
@@ -841,9 +830,9 @@ module coder #(
                 err_addr <= {8'd0, copy_slot, body_error_at};
                 err_type <= bad_body ? 2'd2 : 2'd1;
             end else begin
-                err_ram  <= RAM_FIFO;
-                err_addr <= {6'd0, hold_addr};
-                err_type <= hold_type ? 2'd2 : 2'd1;
+                err_ram  <= fifo_report_ram;
+                err_addr <= fifo_report_addr;
+                err_type <= fifo_report_type;
             end
         end
 

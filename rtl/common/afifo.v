@@ -26,6 +26,7 @@ module afifo #(
     output wire [W-1:0]  r_data,
     output wire          r_corrected,
     output wire          r_uncorrectable,
+    output wire [AW-1:0] r_addr,
     output wire          r_up
 );
     localparam R  = (W <= 4) ? 3 : (W <= 11) ? 4 : (W <= 26) ? 5 : (W <= 57) ? 6 : (W <= 120) ? 7 : 8;
@@ -130,12 +131,17 @@ module afifo #(
     tmr_reg #(.W(1)) u_valid_d (.clk(rclk), .rst(r_rst), .en(1'b1), .d(valid_c & r_up_int), .q(valid_d));
     tmr_reg #(.W(1)) u_valid_e (.clk(rclk), .rst(r_rst), .en(1'b1), .d(valid_d & r_up_int), .q(valid_e));
 
+    // read address, carried beside the word for the error flags
     reg [CW-1:0] ram_q;
     reg [CW-1:0] word_c;
+    reg [AW-1:0] addr_a, addr_c, addr_d, addr_e;
     always @(posedge rclk) begin
-        if (issue)
-            ram_q <= mem[rbin[AW-1:0]];
+        if (issue) begin
+            ram_q  <= mem[rbin[AW-1:0]];
+            addr_a <= rbin[AW-1:0];
+        end
         word_c <= ram_q;
+        addr_c <= addr_a;
     end
 
     wire [R-1:0] syndrome_c;
@@ -149,6 +155,7 @@ module afifo #(
         raw_d      <= word_c[W-1:0];
         syndrome_d <= syndrome_c;
         parity_d   <= parity_c;
+        addr_d     <= addr_c;
     end
 
     wire [W-1:0] decoded;
@@ -157,8 +164,10 @@ module afifo #(
                                        .data(decoded), .corrected(corrected), .uncorrectable(uncorrectable));
 
     reg [W+1:0] word_e;
-    always @(posedge rclk)
+    always @(posedge rclk) begin
         word_e <= {uncorrectable, corrected, decoded};
+        addr_e <= addr_d;
+    end
 
     // ------------------------------------------------------------------------
     // Output queue
@@ -170,10 +179,13 @@ module afifo #(
     tmr_reg #(.W(3)) u_head  (.clk(rclk), .rst(r_rst), .en(1'b1), .d(r_up_int ? head + pop  : 3'd0), .q(head));
     tmr_reg #(.W(3)) u_tail  (.clk(rclk), .rst(r_rst), .en(1'b1), .d(r_up_int ? tail + push : 3'd0), .q(tail));
 
-    reg [W+1:0] queue [0:7];
+    reg [W+1:0]  queue      [0:7];
+    reg [AW-1:0] queue_addr [0:7];
     always @(posedge rclk)
-        if (push)
-            queue[tail] <= word_e;
+        if (push) begin
+            queue[tail]      <= word_e;
+            queue_addr[tail] <= addr_e;
+        end
 
     wire [W+1:0] front = queue[head];
 
@@ -182,4 +194,5 @@ module afifo #(
     assign r_data          = front[W-1:0];
     assign r_corrected     = pop && front[W];
     assign r_uncorrectable = pop && front[W+1];
+    assign r_addr          = queue_addr[head];
 endmodule

@@ -42,7 +42,9 @@ module filt #(
     output wire         err_valid,
     output wire [7:0]   err_ram,
     output wire [15:0]  err_addr,
-    output wire [1:0]   err_type
+    output wire [1:0]   err_type,
+    input  wire         err_ready,
+    input  wire         err_high
 );
     localparam [1:0] EVENT = 2'd0;
     localparam [1:0] TIME  = 2'd1;
@@ -94,12 +96,13 @@ module filt #(
     wire [2:0] sweep_block;
     wire [8:0] sweep_addr;
 
+    wire pause;
     assign in_ready = !reset && !busy && !behind;
-    wire sweep_slot = !reset && joined && !busy && (behind || !in_valid);
+    wire sweep_slot = !reset && joined && !busy && !pause && (behind || !in_valid);
 
     sweep u_sweep (
         .clk(clk), .rst(rst),
-        .enable(joined && !busy),
+        .enable(joined && !busy && !pause), .pause(pause),
         .token_taken(take), .join_taken(join_taken), .token_tick(in_time[13:5]),
         .slot_taken(sweep_slot),
         .behind(behind), .tick(cur_tick),
@@ -468,6 +471,8 @@ module filt #(
     // ------------------------------------------------------------------------
     // A record holds every report of one slot, so a slot that finds several
     // words in error takes one entry and is sent out over several cycles.
+    localparam [4:0] QUEUE_HIGH = 5'd4;
+
     (* ram_style = "distributed" *) reg [139:0] records [0:15];
     wire [4:0] queue_head, queue_tail;
 
@@ -478,6 +483,7 @@ module filt #(
     always @(posedge clk)
         s6_found <= reset ? 10'd0 : found;
 
+    wire [4:0] queue_level = queue_tail - queue_head;
     wire queue_empty = queue_head == queue_tail;
     wire queue_full  = queue_head == {~queue_tail[4], queue_tail[3:0]};
     wire push        = |s6_found && !queue_full;
@@ -485,6 +491,16 @@ module filt #(
     always @(posedge clk)
         if (push)
             records[queue_tail[3:0]] <= {s6_found, s6_ded, rd_blk[6], rd_addr[6]};
+
+    // The sweep stops while this queue or the host's is above its mark.
+    // The host's ready and mark arrive registered once more here.
+    reg ready_seen, high_seen, queue_high;
+    always @(posedge clk) begin
+        ready_seen <= err_ready;
+        high_seen  <= err_high;
+        queue_high <= queue_level >= QUEUE_HIGH;
+    end
+    assign pause = high_seen || queue_high;
 
     // The record at the head is copied into a register before its reports
     // are picked, which keeps the distributed RAM read off the pick path.
@@ -509,9 +525,9 @@ module filt #(
         lower   = 10'd0;
         several = 1'b0;
         for (k = 0; k < 10; k = k + 1) begin
-            if (left[k] && lower == 10'd0)
+            if (left[k] && lower == 10'd0 && ready_seen)
                 pick[k] = 1'b1;
-            if (left[k] && lower != 10'd0)
+            if (left[k] && (lower != 10'd0 || !ready_seen))
                 several = 1'b1;
             lower[k] = left[k];
         end
@@ -546,6 +562,56 @@ module filt #(
     tmr_reg #(.W(5)) u_queue_head (.clk(clk), .rst(rst), .en(pop),
                                    .d(queue_head + 5'd1), .q(queue_head));
 
+    // ------------------------------------------------------------------------
+    // Lost records
+    // ------------------------------------------------------------------------
+    // A record that finds the queue full is counted report by report. The
+    // counts leave as reports of type 3 (uncorrectable) and 0 (corrected) in
+    // cycles without a picked report, each type 3 naming the first word lost
+    // since its count was last zero.
+    wire       lost = |s6_found && queue_full;
+    reg  [2:0] lost_ded_add, lost_sec_add;
+    reg  [3:0] lost_class;
+    always @* begin : lost_find
+        integer k;
+        lost_ded_add = 3'd0;
+        lost_sec_add = 3'd0;
+        lost_class   = 4'd0;
+        for (k = 9; k >= 0; k = k - 1)
+            if (s6_found[k] && s6_ded[k]) begin
+                lost_ded_add = lost_ded_add + 3'd1;
+                lost_class   = k[3:0];
+            end else if (s6_found[k])
+                lost_sec_add = lost_sec_add + 3'd1;
+    end
+
+    // The lost record's counts and first word are registered before they
+    // are summed, to keep the count off the report decode.
+    reg        lost_seen;
+    reg  [2:0] lost_ded_seen, lost_sec_seen;
+    reg  [15:0] lost_word;
+    always @(posedge clk) begin
+        lost_seen     <= !reset && lost;
+        lost_ded_seen <= lost_ded_add;
+        lost_sec_seen <= lost_sec_add;
+        lost_word     <= {lost_class, rd_blk[6][3*lost_class +: 3], rd_addr[6][9*lost_class +: 9]};
+    end
+
+    wire [15:0] lost_ded, lost_sec;
+    wire        free_cycle = ready_seen && (left == 10'd0);
+    wire        send_ded   = free_cycle && (lost_ded != 16'd0);
+    wire        send_sec   = free_cycle && (lost_ded == 16'd0) && (lost_sec != 16'd0);
+    wire [16:0] ded_sum    = {1'b0, lost_ded} + (lost_seen ? {14'd0, lost_ded_seen} : 17'd0) - {16'd0, send_ded};
+    wire [16:0] sec_sum    = {1'b0, lost_sec} + (lost_seen ? {14'd0, lost_sec_seen} : 17'd0) - {16'd0, send_sec};
+    tmr_reg #(.W(16)) u_lost_ded (.clk(clk), .rst(rst), .en(1'b1),
+                                  .d(ded_sum[16] ? 16'hFFFF : ded_sum[15:0]), .q(lost_ded));
+    tmr_reg #(.W(16)) u_lost_sec (.clk(clk), .rst(rst), .en(1'b1),
+                                  .d(sec_sum[16] ? 16'hFFFF : sec_sum[15:0]), .q(lost_sec));
+
+    wire [15:0] first_lost;
+    tmr_reg #(.W(16)) u_first_lost (.clk(clk), .rst(rst),
+        .en(lost_seen && lost_ded_seen != 3'd0 && lost_ded == 16'd0), .d(lost_word), .q(first_lost));
+
     reg       err_v;
     reg [7:0] err_r;
     reg [8:0] err_a;
@@ -560,7 +626,7 @@ module filt #(
             if (finishing)
                 held <= !queue_empty;
             sent  <= finishing ? 10'd0 : sent | pick;
-            err_v <= |pick;
+            err_v <= |pick || send_ded || send_sec;
         end
         if (pop)
             held_record <= records[queue_head[3:0]];
@@ -568,6 +634,14 @@ module filt #(
             err_r <= ram_id(pick_class, pick_blk);
             err_a <= pick_addr;
             err_t <= pick_double ? 2'd2 : 2'd1;
+        end else if (send_ded) begin
+            err_r <= ram_id(first_lost[15:12], first_lost[11:9]);
+            err_a <= first_lost[8:0];
+            err_t <= 2'd3;
+        end else begin
+            err_r <= 8'd0;
+            err_a <= 9'd0;
+            err_t <= 2'd0;
         end
     end
 

@@ -5,12 +5,14 @@
 
 // Every tick of token time grants 200 word slots, so a pass of 25,600 words
 // keeps pace with 128 ticks. The sweep takes every idle slot and asks for an
-// input slot while any granted slot is still owed.
+// input slot while any granted slot is still owed. It neither takes nor
+// asks for a slot while the error report queue is above its high-water mark.
 
 module sweep (
     input  wire       clk,
     input  wire [2:0] rst,
     input  wire       enable,
+    input  wire       pause,
     input  wire       token_taken,
     input  wire       join_taken,
     input  wire [8:0] token_tick,
@@ -21,7 +23,8 @@ module sweep (
     output wire [2:0] word_block,
     output wire [8:0] word_addr
 );
-    localparam [11:0] OWED_MAX = 12'd4095;
+    localparam [11:0] OWED_MAX   = 12'd4095;
+    localparam [11:0] PAUSE_OWED = 12'd200;
 
     // ------------------------------------------------------------------------
     // Current tick
@@ -53,7 +56,14 @@ module sweep (
 
     wire [11:0] paid      = owed - {11'd0, slot_unpaid};
     wire [12:0] credited  = {1'b0, paid} + {1'b0, granted};
-    wire [11:0] owed_next = join_taken  ? 12'd0 :
+
+    // A pause keeps one tick of slots owed, and one grant more at most, so
+    // the input is not refused for longer afterwards than after a token. The
+    // sweep falls behind by the length of the pause instead. The clamp tests
+    // the registered count, to keep it off the sum.
+    wire        clamp     = pause && (owed > PAUSE_OWED);
+    wire [11:0] owed_next = join_taken   ? 12'd0 :
+                            clamp        ? PAUSE_OWED :
                             credited[12] ? OWED_MAX : credited[11:0];
 
     tmr_reg #(.W(12)) u_owed (.clk(clk), .rst(rst), .en(1'b1), .d(owed_next), .q(owed));

@@ -72,7 +72,9 @@ module host (
     input  wire [8:0]   err_valid,
     input  wire [71:0]  err_ram,
     input  wire [143:0] err_addr,
-    input  wire [17:0]  err_type
+    input  wire [17:0]  err_type,
+    output wire [1:0]   err_ready,
+    output wire         err_high
 );
     // ------------------------------------------------------------------------
     // Reset controller
@@ -104,6 +106,7 @@ module host (
     wire        cmd_valid, cmd_ready;
     wire [57:0] cmd_data;
     wire        cmd_corrected, cmd_uncorrectable;
+    wire [3:0]  cmd_read_addr;
     wire [4:0]  cmd_level;
     wire        cmd_w_up, cmd_r_up;
 
@@ -111,7 +114,8 @@ module host (
         .wclk(up_clk), .wrst(up_rst), .w_valid(up_cmd_valid), .w_ready(up_cmd_ready), .w_data(up_cmd_data),
         .w_level(cmd_level), .w_up(cmd_w_up),
         .rclk(core_clk), .rrst(core_rst), .r_valid(cmd_valid), .r_ready(cmd_ready), .r_data(cmd_data),
-        .r_corrected(cmd_corrected), .r_uncorrectable(cmd_uncorrectable), .r_up(cmd_r_up)
+        .r_corrected(cmd_corrected), .r_uncorrectable(cmd_uncorrectable), .r_addr(cmd_read_addr),
+        .r_up(cmd_r_up)
     );
 
     host_xfer #(.W(32)) u_up_bad_xfer (
@@ -124,11 +128,10 @@ module host (
     // ------------------------------------------------------------------------
     wire        wr_en, seq_en, rd_hit;
     wire [15:0] wr_addr, rd_addr, telem_period;
-    wire [31:0] wr_data, rd_data, err_lost;
+    wire [31:0] wr_data, rd_data, err_lost, loss_value;
     wire [7:0]  seq;
     wire [4:0]  err_lost_add;
     wire [31:0] link_frames, link_events_a, link_events_b;
-    wire [9:0]  host_err;
     wire [1:0]  count_err;
     wire [4:0]  count_err_slot;
 
@@ -153,8 +156,13 @@ module host (
         .st_trained(st_trained), .st_full(st_full), .st_train_failed(st_train_failed),
         .link_frames(link_frames), .link_events_a(link_events_a), .link_events_b(link_events_b),
         .up_bad(up_bad), .err_lost_add(err_lost_add), .err_lost(err_lost),
-        .count_err(count_err), .count_err_slot(count_err_slot)
+        .count_err(count_err), .count_err_slot(count_err_slot), .loss_value(loss_value)
     );
+
+    wire        link_err_valid, link_err_ready;
+    wire [7:0]  link_err_ram;
+    wire [15:0] link_err_addr;
+    wire [1:0]  link_err_type;
 
     wire        tel_in_valid, tel_in_ready;
     wire [60:0] tel_in_data;
@@ -166,9 +174,13 @@ module host (
         .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
         .rd_addr(rd_addr), .rd_data(rd_data), .rd_hit(rd_hit),
         .seq_en(seq_en), .seq(seq), .telem_period(telem_period),
-        .err_lost(err_lost), .err_lost_add(err_lost_add),
+        .err_lost(err_lost), .err_lost_add(err_lost_add), .loss_value(loss_value),
         .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type),
-        .host_err(host_err), .host_err_slot(count_err_slot),
+        .err_ready(err_ready), .err_high(err_high),
+        .cmd_corrected(cmd_corrected), .cmd_uncorrectable(cmd_uncorrectable), .cmd_addr_read(cmd_read_addr),
+        .count_err(count_err), .count_err_slot(count_err_slot),
+        .link_err_valid(link_err_valid), .link_err_ready(link_err_ready), .link_err_ram(link_err_ram),
+        .link_err_addr(link_err_addr), .link_err_type(link_err_type),
         .pkt_valid(tel_in_valid), .pkt_ready(tel_in_ready), .pkt_level(tel_level), .pkt_data(tel_in_data)
     );
 
@@ -178,13 +190,15 @@ module host (
     wire        tel_valid, tel_ready, tel_up;
     wire [60:0] tel_data;
     wire        tel_corrected, tel_uncorrectable;
+    wire [8:0]  tel_read_addr;
     wire        tel_w_up;
 
     afifo #(.W(61), .AW(9)) u_tel_fifo (
         .wclk(core_clk), .wrst(core_rst), .w_valid(tel_in_valid), .w_ready(tel_in_ready), .w_data(tel_in_data),
         .w_level(tel_level), .w_up(tel_w_up),
         .rclk(link_clk), .rrst(link_rst), .r_valid(tel_valid), .r_ready(tel_ready), .r_data(tel_data),
-        .r_corrected(tel_corrected), .r_uncorrectable(tel_uncorrectable), .r_up(tel_up)
+        .r_corrected(tel_corrected), .r_uncorrectable(tel_uncorrectable), .r_addr(tel_read_addr),
+        .r_up(tel_up)
     );
 
     // ------------------------------------------------------------------------
@@ -192,6 +206,7 @@ module host (
     // ------------------------------------------------------------------------
     wire [31:0] frames_link, events_a_link, events_b_link;
     wire        buffer_corrected, buffer_uncorrectable;
+    wire [9:0]  buffer_addr;
 
     host_framer u_framer (
         .clk(link_clk), .rst(link_rst), .brst(link_brst),
@@ -199,7 +214,8 @@ module host (
         .tel_valid(tel_valid), .tel_ready(tel_ready), .tel_data(tel_data), .tel_up(tel_up),
         .dl_clk_pad(dl_clk_pad), .dl_d_pad(dl_d_pad),
         .frames(frames_link), .events_a(events_a_link), .events_b(events_b_link),
-        .buffer_corrected(buffer_corrected), .buffer_uncorrectable(buffer_uncorrectable)
+        .buffer_corrected(buffer_corrected), .buffer_uncorrectable(buffer_uncorrectable),
+        .buffer_addr(buffer_addr)
     );
 
     host_xfer #(.W(96)) u_link_xfer (
@@ -210,20 +226,47 @@ module host (
     // ------------------------------------------------------------------------
     // Link RAM errors toward the core
     // ------------------------------------------------------------------------
-    // Each event raises a flag held until the core has seen it. An event of the
-    // same kind that arrives while its flag is still up is merged into it.
-    reg  [3:0] link_event;
-    always @(posedge link_clk)
-        link_event <= {buffer_uncorrectable, buffer_corrected, tel_uncorrectable, tel_corrected};
-    wire [3:0] flag, flag_core, flag_seen, ack_link;
+    reg        tel_err_corrected, tel_err_uncorrectable, buffer_err_corrected, buffer_err_uncorrectable;
+    reg [8:0]  tel_err_addr;
+    reg [9:0]  buffer_err_addr;
+    always @(posedge link_clk) begin
+        tel_err_corrected        <= tel_corrected;
+        tel_err_uncorrectable    <= tel_uncorrectable;
+        tel_err_addr             <= tel_read_addr;
+        buffer_err_corrected     <= buffer_corrected;
+        buffer_err_uncorrectable <= buffer_uncorrectable;
+        buffer_err_addr          <= buffer_addr;
+    end
 
-    tmr_reg #(.W(4)) u_flag      (.clk(link_clk), .rst(link_rst), .en(1'b1), .d(~ack_link & (flag | link_event)), .q(flag));
-    sync_level_tmr #(.W(4)) u_flag_sync (.clk(core_clk), .rst(core_rst), .d(flag), .q(flag_core));
-    tmr_reg #(.W(4)) u_flag_seen (.clk(core_clk), .rst(core_rst), .en(1'b1), .d(flag_core), .q(flag_seen));
-    sync_level_tmr #(.W(4)) u_ack_sync  (.clk(link_clk), .rst(link_rst), .d(flag_seen), .q(ack_link));
+    wire        tel_q_valid, buffer_q_valid, buffer_q_ready;
+    wire [7:0]  tel_q_ram, buffer_q_ram;
+    wire [15:0] tel_q_addr, buffer_q_addr;
+    wire [1:0]  tel_q_type, buffer_q_type;
 
-    wire [3:0] link_report = flag_core & ~flag_seen;
-    assign host_err = {count_err, cmd_uncorrectable, cmd_corrected, 2'b00, link_report};
+    err_cross #(.ID(8'd149)) u_tel_reports (
+        .src_clk(link_clk), .src_rst(link_rst),
+        .in_valid(tel_err_corrected || tel_err_uncorrectable), .in_ram(8'd144), .in_addr({7'd0, tel_err_addr}),
+        .in_type(tel_err_uncorrectable ? 2'd2 : 2'd1),
+        .dst_clk(core_clk), .dst_rst(core_rst),
+        .out_valid(tel_q_valid), .out_ready(link_err_ready), .out_ram(tel_q_ram), .out_addr(tel_q_addr),
+        .out_type(tel_q_type)
+    );
+
+    err_cross #(.ID(8'd150)) u_buffer_reports (
+        .src_clk(link_clk), .src_rst(link_rst),
+        .in_valid(buffer_err_corrected || buffer_err_uncorrectable), .in_ram(8'd145),
+        .in_addr({6'd0, buffer_err_addr}), .in_type(buffer_err_uncorrectable ? 2'd2 : 2'd1),
+        .dst_clk(core_clk), .dst_rst(core_rst),
+        .out_valid(buffer_q_valid), .out_ready(buffer_q_ready), .out_ram(buffer_q_ram), .out_addr(buffer_q_addr),
+        .out_type(buffer_q_type)
+    );
+
+    // telemetry FIFO reports first
+    assign buffer_q_ready = link_err_ready && !tel_q_valid;
+    assign link_err_valid = tel_q_valid || buffer_q_valid;
+    assign link_err_ram   = tel_q_valid ? tel_q_ram  : buffer_q_ram;
+    assign link_err_addr  = tel_q_valid ? tel_q_addr : buffer_q_addr;
+    assign link_err_type  = tel_q_valid ? tel_q_type : buffer_q_type;
 
     wire unused = &{1'b0, cmd_level, cmd_w_up, cmd_r_up, tel_w_up};
 endmodule

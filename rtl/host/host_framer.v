@@ -29,7 +29,8 @@ module host_framer (
     output wire [31:0]  events_a,
     output wire [31:0]  events_b,
     output wire         buffer_corrected,
-    output wire         buffer_uncorrectable
+    output wire         buffer_uncorrectable,
+    output wire [9:0]   buffer_addr
 );
     localparam [31:0] SYNC = 32'h1ACFFC1D;
 
@@ -184,12 +185,16 @@ module host_framer (
     reg [13:0] buffer [0:1023];
     reg [13:0] buffer_q;
     reg [13:0] buffer_c;
+    reg [9:0]  addr_q, addr_c;
     always @(posedge clk) begin
         if (write_en)
             buffer[write_addr] <= write_word;
-        if (issue)
+        if (issue) begin
             buffer_q <= buffer[read_ptr[9:0]];
+            addr_q   <= read_ptr[9:0];
+        end
         buffer_c <= buffer_q;
+        addr_c   <= addr_q;
     end
 
     wire [8:0] decoded;
@@ -203,12 +208,12 @@ module host_framer (
     tmr_reg #(.W(2)) u_byte_head  (.clk(clk), .rst(rst), .en(fetch),   .d(byte_head + 1'b1), .q(byte_head));
     tmr_reg #(.W(2)) u_byte_tail  (.clk(clk), .rst(rst), .en(valid_c), .d(byte_tail + 1'b1), .q(byte_tail));
 
-    reg [10:0] byte_queue [0:3];
+    reg [20:0] byte_queue [0:3];
     always @(posedge clk)
         if (valid_c)
-            byte_queue[byte_tail] <= {decode_uncorrectable, decode_corrected, decoded};
+            byte_queue[byte_tail] <= {addr_c, decode_uncorrectable, decode_corrected, decoded};
 
-    wire [10:0] front   = byte_queue[byte_head];
+    wire [20:0] front   = byte_queue[byte_head];
     wire [8:0]  fetched = front[8:0];
 
     // ------------------------------------------------------------------------
@@ -259,6 +264,7 @@ module host_framer (
 
     assign buffer_corrected     = fetch && front[9];
     assign buffer_uncorrectable = fetch && front[10];
+    assign buffer_addr          = front[20:11];
 
     // ------------------------------------------------------------------------
     // Frame and event counters, board reset only

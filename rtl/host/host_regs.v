@@ -66,7 +66,8 @@ module host_regs (
     input  wire [4:0]   err_lost_add,
     output wire [31:0]  err_lost,
     output wire [1:0]   count_err,
-    output wire [4:0]   count_err_slot
+    output wire [4:0]   count_err_slot,
+    input  wire [31:0]  loss_value
 );
     localparam [31:0]  ID_VALUE       = 32'h45535031;
     localparam [11:0]  FILT_DEFAULT   = {4'd1, 8'd32};
@@ -168,14 +169,15 @@ module host_regs (
             tmr_reg #(.W(20))                      u_time (.clk(clk), .rst(rst), .en(take[h]), .d(take_time[20*h +: 20]), .q(commit_time[h]));
 
             // counters
-            wire [2:0] sec_add = {2'd0, err_valid[h]   && err_type[2*h+1:2*h]     == 2'd1} +
-                                 {2'd0, err_valid[h+2] && err_type[2*h+5:2*h+4]   == 2'd1} +
-                                 {2'd0, err_valid[h+4] && err_type[2*h+9:2*h+8]   == 2'd1} +
-                                 {2'd0, err_valid[h+6] && err_type[2*h+13:2*h+12] == 2'd1};
-            wire [2:0] ded_add = {2'd0, err_valid[h]   && err_type[2*h+1:2*h]     == 2'd2} +
-                                 {2'd0, err_valid[h+2] && err_type[2*h+5:2*h+4]   == 2'd2} +
-                                 {2'd0, err_valid[h+4] && err_type[2*h+9:2*h+8]   == 2'd2} +
-                                 {2'd0, err_valid[h+6] && err_type[2*h+13:2*h+12] == 2'd2};
+            // types 0 and 3 are corrected and uncorrectable reports lost upstream
+            wire [2:0] sec_add = {2'd0, err_valid[h]   && !err_type[2*h+1]}  +
+                                 {2'd0, err_valid[h+2] && !err_type[2*h+5]}  +
+                                 {2'd0, err_valid[h+4] && !err_type[2*h+9]}  +
+                                 {2'd0, err_valid[h+6] && !err_type[2*h+13]};
+            wire [2:0] ded_add = {2'd0, err_valid[h]   && err_type[2*h+1]}   +
+                                 {2'd0, err_valid[h+2] && err_type[2*h+5]}   +
+                                 {2'd0, err_valid[h+4] && err_type[2*h+9]}   +
+                                 {2'd0, err_valid[h+6] && err_type[2*h+13]};
 
             // Counters of single events go to the counter RAM. DROP_FULL
             // takes whole packets and DROP_RESET must survive a core reset,
@@ -251,13 +253,14 @@ module host_regs (
     // The read port answers two cycles after the address. The first level
     // picks within the global block, the head settings and the counters, the
     // second picks the block.
-    localparam [1:0] BLOCK_NONE    = 2'd0;
-    localparam [1:0] BLOCK_GLOBAL  = 2'd1;
-    localparam [1:0] BLOCK_CONFIG  = 2'd2;
-    localparam [1:0] BLOCK_COUNTER = 2'd3;
+    localparam [2:0] BLOCK_NONE    = 3'd0;
+    localparam [2:0] BLOCK_GLOBAL  = 3'd1;
+    localparam [2:0] BLOCK_CONFIG  = 3'd2;
+    localparam [2:0] BLOCK_COUNTER = 3'd3;
+    localparam [2:0] BLOCK_LOSS    = 3'd4;
 
     reg [31:0] global_value, config_value, counter_value;
-    reg [1:0]  block;
+    reg [2:0]  block;
     reg        global_found, config_found, counter_ram;
 
     always @(posedge clk) begin
@@ -306,6 +309,8 @@ module host_regs (
             block <= BLOCK_COUNTER;
         else if (rd_addr[15:8] == 8'h01 || rd_addr[15:8] == 8'h02)
             block <= BLOCK_CONFIG;
+        else if (rd_addr[15:8] == 8'h03 && offset < 8'h68 && offset[1:0] == 2'b00)
+            block <= BLOCK_LOSS;
         else
             block <= BLOCK_NONE;
     end
@@ -315,11 +320,12 @@ module host_regs (
             BLOCK_GLOBAL:  rd_data <= global_value;
             BLOCK_CONFIG:  rd_data <= config_value;
             BLOCK_COUNTER: rd_data <= counter_ram ? ram_value : counter_value;
+            BLOCK_LOSS:    rd_data <= loss_value;
             default:       rd_data <= 32'd0;
         endcase
-        rd_hit <= (block == BLOCK_COUNTER) || (block == BLOCK_GLOBAL && global_found) ||
+        rd_hit <= (block == BLOCK_COUNTER) || (block == BLOCK_LOSS) || (block == BLOCK_GLOBAL && global_found) ||
                   (block == BLOCK_CONFIG && config_found);
     end
 
-    wire unused = &{1'b0, write_data[31:28], err_valid[8], err_type[17:16]};
+    wire unused = &{1'b0, write_data[31:28], err_valid[8], err_type};
 endmodule

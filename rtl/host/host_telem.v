@@ -24,14 +24,25 @@ module host_telem (
     input  wire [15:0]  telem_period,
     input  wire [31:0]  err_lost,
     output wire [4:0]   err_lost_add,
+    output reg  [31:0]  loss_value,
 
-    // error reports: 9 unit sources, then host RAM events
+    // error reports: 9 unit sources, then the host's own RAMs
     input  wire [8:0]   err_valid,
     input  wire [71:0]  err_ram,
     input  wire [143:0] err_addr,
     input  wire [17:0]  err_type,
-    input  wire [9:0]   host_err,
-    input  wire [4:0]   host_err_slot,
+    output reg  [1:0]   err_ready,
+    output reg          err_high,
+    input  wire         cmd_corrected,
+    input  wire         cmd_uncorrectable,
+    input  wire [3:0]   cmd_addr_read,
+    input  wire [1:0]   count_err,
+    input  wire [4:0]   count_err_slot,
+    input  wire         link_err_valid,
+    output wire         link_err_ready,
+    input  wire [7:0]   link_err_ram,
+    input  wire [15:0]  link_err_addr,
+    input  wire [1:0]   link_err_type,
 
     // packet words toward the link
     output wire         pkt_valid,
@@ -123,108 +134,171 @@ module host_telem (
                                       .d({cmd_seq, !rd_hit, cmd_addr, rd_data}), .q(response));
 
     // ------------------------------------------------------------------------
-    // Error slots
+    // Error intake
     // ------------------------------------------------------------------------
-    // One slot per source holds a report until the queue takes it. The last
-    // slot is shared by the host RAM events, taken in fixed priority.
-    localparam SLOTS = 10;
+    // Each source has an intake of 8 reports ahead of the queue. Reports of
+    // type 0 and 3 stand for reports lost upstream and are only counted. A
+    // corrected report is refused once its intake holds 4 or the queue is
+    // above its high-water mark, so uncorrectable reports keep the room.
+    localparam SOURCES = 13;
+    localparam [9:0] HIGH_WATER = 10'd256;
 
-    wire        queue_corrected, queue_uncorrectable;
-    // Host RAM events are registered to keep the FIFO decoders off the slot
-    // logic. Only the counter RAM reports an address, its slot.
-    reg  [9:0]  host_event;
-    reg  [4:0]  host_slot;
+    wire       queue_corrected, queue_uncorrectable;
+    wire [8:0] queue_read_addr;
+
+    // host RAM events, registered to keep the decoders off the intake
+    reg        cmd_event, count_event, queue_event;
+    reg [1:0]  cmd_type, count_type, queue_type;
+    reg [3:0]  cmd_where;
+    reg [4:0]  count_where;
+    reg [8:0]  queue_where;
     always @(posedge clk or posedge reset)
         if (reset) begin
-            host_event <= 10'd0;
-            host_slot  <= 5'd0;
+            cmd_event   <= 1'b0;
+            count_event <= 1'b0;
+            queue_event <= 1'b0;
         end else begin
-            host_event <= host_err | {4'b0000, queue_uncorrectable, queue_corrected, 4'b0000};
-            host_slot  <= host_err_slot;
+            cmd_event   <= cmd_corrected || cmd_uncorrectable;
+            count_event <= |count_err;
+            queue_event <= queue_corrected || queue_uncorrectable;
+        end
+    always @(posedge clk) begin
+        cmd_type    <= cmd_uncorrectable ? 2'd2 : 2'd1;
+        count_type  <= count_err[1] ? 2'd2 : 2'd1;
+        queue_type  <= queue_uncorrectable ? 2'd2 : 2'd1;
+        cmd_where   <= cmd_addr_read;
+        count_where <= count_err_slot;
+        queue_where <= queue_read_addr;
+    end
+
+    // record: head, RAM, address, type
+    wire [SOURCES-1:0]    arrive;
+    wire [28*SOURCES-1:0] record;
+    genvar g;
+    generate
+        for (g = 0; g < 9; g = g + 1) begin : g_unit_source
+            assign arrive[g] = err_valid[g];
+            assign record[28*g +: 28] = {(g == 8) ? 2'd2 : {1'b0, g[0]}, err_ram[8*g +: 8],
+                                         err_addr[16*g +: 16], err_type[2*g +: 2]};
+        end
+    endgenerate
+    assign arrive[9]  = cmd_event;
+    assign arrive[10] = queue_event;
+    assign arrive[11] = count_event;
+    assign arrive[12] = link_err_valid && link_err_ready;
+    assign record[28*9  +: 28] = {2'd2, 8'd147, 12'd0, cmd_where, cmd_type};
+    assign record[28*10 +: 28] = {2'd2, 8'd146, 7'd0, queue_where, queue_type};
+    assign record[28*11 +: 28] = {2'd2, 8'd148, 11'd0, count_where, count_type};
+    assign record[28*12 +: 28] = {2'd2, link_err_ram, link_err_addr, link_err_type};
+
+    wire                  queue_write, queue_room, queue_ready;
+    wire [9:0]            queue_level, queue_level_seen;
+    wire                  write_free = !queue_write || queue_room;
+    wire [SOURCES-1:0]    waiting, drain, lost, lost_double;
+    wire [28*SOURCES-1:0] front;
+    wire [4*SOURCES-1:0]  filled;
+    wire [16*SOURCES-1:0] loss_counts;
+    wire [25*SOURCES-1:0] loss_firsts;
+    assign drain = write_free ? (waiting & ~(waiting - 1'b1)) : {SOURCES{1'b0}};
+
+    generate
+        for (g = 0; g < SOURCES; g = g + 1) begin : g_intake
+            wire [1:0] report_type = record[28*g +: 2];
+            wire [3:0] head, tail;
+            wire [3:0] count   = tail - head;
+            wire       refused = (report_type == 2'd1) && (count >= 4'd4 || err_high);
+            wire       store   = arrive[g] && !count[3] && !refused && (report_type == 2'd1 || report_type == 2'd2);
+            assign lost[g]        = arrive[g] && !store;
+            assign lost_double[g] = arrive[g] && report_type[1] && !store;
+            assign waiting[g]     = (count != 4'd0);
+            assign filled[4*g +: 4] = count;
+
+            tmr_reg #(.W(4)) u_tail (.clk(clk), .rst(rst), .en(store),    .d(tail + 4'd1), .q(tail));
+            tmr_reg #(.W(4)) u_head (.clk(clk), .rst(rst), .en(drain[g]), .d(head + 4'd1), .q(head));
+
+            (* ram_style = "distributed" *) reg [27:0] slots [0:7];
+            always @(posedge clk)
+                if (store)
+                    slots[tail[2:0]] <= record[28*g +: 28];
+            assign front[28*g +: 28] = slots[head[2:0]];
+
+            // first lost uncorrectable report and the count of them
+            wire [15:0] losses;
+            wire [24:0] first;
+            tmr_reg #(.W(16)) u_losses (.clk(clk), .rst(rst), .en(lost_double[g] && !(&losses)),
+                                        .d(losses + 16'd1), .q(losses));
+            tmr_reg #(.W(25)) u_first  (.clk(clk), .rst(rst), .en(lost_double[g] && !first[24]),
+                                        .d({1'b1, record[28*g + 2 +: 24]}), .q(first));
+            assign loss_counts[16*g +: 16] = losses;
+            assign loss_firsts[25*g +: 25] = first;
+        end
+    endgenerate
+
+    assign link_err_ready = !filled[4*12 + 3];
+
+    // The filters (sources 2 and 3) hold their reports while their intake
+    // holds more than two. Up to five reports are in flight between this
+    // flag and the intake, so the intake of 8 never overflows.
+    integer r;
+    always @(posedge clk or posedge reset)
+        if (reset) begin
+            err_ready <= 2'd0;
+            err_high  <= 1'b0;
+        end else begin
+            for (r = 0; r < 2; r = r + 1)
+                err_ready[r] <= (filled[4*(r + 2) +: 4] <= 4'd2);
+            err_high <= queue_level_seen >= HIGH_WATER;
         end
 
-    reg  [3:0]  host_index;
-    reg  [3:0]  host_count;
-    integer e;
-    always @(*) begin
-        host_index = 4'd0;
-        host_count = 4'd0;
-        for (e = 9; e >= 0; e = e - 1)
-            if (host_event[e]) begin
-                host_index = e[3:0];
-                host_count = host_count + 1'b1;
-            end
+    // loss registers, read at 0x0300 + 8 * source
+    integer m;
+    always @(posedge clk) begin
+        loss_value <= 32'd0;
+        for (m = 0; m < SOURCES; m = m + 1)
+            if (rd_addr[6:3] == m[3:0])
+                loss_value <= rd_addr[2] ? {16'd0, loss_counts[16*m +: 16]}
+                                         : {loss_firsts[25*m + 24], 7'd0, loss_firsts[25*m +: 24]};
     end
-    wire [7:0]  host_ram  = 8'd144 + {5'd0, host_index[3:1]};
-    wire [1:0]  host_type = host_index[0] ? 2'd2 : 2'd1;
-    wire [15:0] host_addr = (host_index[3:1] == 3'd4) ? {11'd0, host_slot} : 16'd0;
 
-    wire [SLOTS-1:0]    report = {|host_event, err_valid};
-    wire [SLOTS-1:0]    slot_valid;
-    wire [SLOTS-1:0]    drain;
-    wire                queue_ready;
-    reg  [28*SLOTS-1:0] slot_data;
-
-    integer u;
-    always @(posedge clk)
-        for (u = 0; u < SLOTS; u = u + 1)
-            if (report[u] && (!slot_valid[u] || drain[u]))
-                slot_data[28*u +: 28] <= (u == SLOTS - 1) ? {2'd2, host_ram, host_addr, host_type} :
-                                         {(u == 8) ? 2'd2 : {1'b0, u[0]}, err_ram[8*u +: 8],
-                                          err_addr[16*u +: 16], err_type[2*u +: 2]};
-
-    // Lowest valid slot drains first, into a write register ahead of the
-    // queue, so the queue's encoder and full flag are apart from the slots.
     // The queue's room is registered from its level a cycle after that is
     // itself registered. The level can only have grown by the two writes in
     // flight, so the write register is known to empty whenever queue_room
     // is set.
-    wire             queue_write, queue_room;
-    wire [9:0]       queue_level, queue_level_seen;
-    reg  [27:0]      queue_in;
-    wire             write_free = !queue_write || queue_room;
-    assign drain = write_free ? (slot_valid & ~(slot_valid - 1'b1)) : {SLOTS{1'b0}};
-    wire [SLOTS-1:0] lost      = report & slot_valid & ~drain;
-    wire [SLOTS-1:0] slot_next = (slot_valid & ~drain) | report;
-    tmr_reg #(.W(SLOTS)) u_slot_valid  (.clk(clk), .rst(rst), .en(1'b1), .d(slot_next), .q(slot_valid));
+    reg  [27:0] queue_in;
     tmr_reg              u_queue_write (.clk(clk), .rst(rst), .en(1'b1), .d((|drain) || !write_free), .q(queue_write));
     tmr_reg #(.W(10))    u_queue_seen  (.clk(clk), .rst(rst), .en(1'b1), .d(queue_level), .q(queue_level_seen));
     tmr_reg              u_queue_room  (.clk(clk), .rst(rst), .en(1'b1),
                                         .d(queue_ready && queue_level_seen <= 10'd509), .q(queue_room));
 
-    // drain is one-hot, so the slot is picked by an OR of masked slots
+    // drain is one-hot, so the source is picked by an OR of masked fronts
     reg [27:0] drained;
     integer q;
     always @(*) begin
         drained = 28'd0;
-        for (q = 0; q < SLOTS; q = q + 1)
-            drained = drained | (slot_data[28*q +: 28] & {28{drain[q]}});
+        for (q = 0; q < SOURCES; q = q + 1)
+            drained = drained | (front[28*q +: 28] & {28{drain[q]}});
     end
     always @(posedge clk)
         if (|drain)
             queue_in <= drained;
 
-    integer l;
-
     // The losses are summed a cycle after they are seen and reach ERR_LOST
-    // two cycles late, to keep the slot logic off the counter's carry chain.
-    reg [SLOTS-1:0] lost_seen;
-    reg [3:0]       host_seen;
-    reg [4:0]       lost_count;
-    reg [4:0]       lost_total;
+    // two cycles late, to keep the intake off the counter's carry chain.
+    integer l;
+    reg [SOURCES-1:0] lost_seen;
+    reg [4:0]         lost_count;
+    reg [4:0]         lost_total;
     always @(*) begin
-        lost_total = (host_seen == 4'd0) ? 5'd0 : {1'b0, host_seen} - 5'd1;
-        for (l = 0; l < SLOTS; l = l + 1)
+        lost_total = 5'd0;
+        for (l = 0; l < SOURCES; l = l + 1)
             lost_total = lost_total + {4'd0, lost_seen[l]};
     end
     always @(posedge clk or posedge reset)
         if (reset) begin
-            lost_seen  <= {SLOTS{1'b0}};
-            host_seen  <= 4'd0;
+            lost_seen  <= {SOURCES{1'b0}};
             lost_count <= 5'd0;
         end else begin
             lost_seen  <= lost;
-            host_seen  <= host_count;
             lost_count <= lost_total;
         end
     assign err_lost_add = lost_count;
@@ -236,7 +310,8 @@ module host_telem (
         .wclk(clk), .wrst(rst), .w_valid(queue_write && queue_room), .w_ready(queue_ready), .w_data(queue_in),
         .w_level(queue_level), .w_up(queue_w_up),
         .rclk(clk), .rrst(rst), .r_valid(queue_valid), .r_ready(queue_pop), .r_data(queue_out),
-        .r_corrected(queue_corrected), .r_uncorrectable(queue_uncorrectable), .r_up(queue_r_up)
+        .r_corrected(queue_corrected), .r_uncorrectable(queue_uncorrectable), .r_addr(queue_read_addr),
+        .r_up(queue_r_up)
     );
 
     // ------------------------------------------------------------------------
@@ -412,5 +487,5 @@ module host_telem (
     assign pkt_valid = out_valid && pkt_room && !reset;
     assign pkt_data  = out_word;
 
-    wire unused = &{1'b0, queue_level, queue_w_up, queue_r_up, err_lost[31:16]};
+    wire unused = &{1'b0, queue_w_up, queue_r_up, err_lost[31:16]};
 endmodule

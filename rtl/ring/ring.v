@@ -269,7 +269,8 @@ module ring #(
         .err_addr    (hram_err_addr)
     );
 
-    wire link_corrected, link_uncorrectable;
+    wire       link_corrected, link_uncorrectable;
+    wire [8:0] link_addr;
 
     /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(61), .AW(9)) u_link_fifo (
@@ -287,79 +288,92 @@ module ring #(
         .r_data         (link_data),
         .r_corrected    (link_corrected),
         .r_uncorrectable(link_uncorrectable),
+        .r_addr         (link_addr),
         .r_up           (link_up)
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
     // ------------------------------------------------------------------------
-    // FIFO error reports
+    // Error reports
     // ------------------------------------------------------------------------
-    // The link FIFO's read address is the count of words taken since it came
-    // up. A report is held in a flag until the hram side has seen it, and a
-    // report that finds the flag still up is dropped.
-    wire [8:0] link_addr;
-    wire       link_pop = link_valid && link_ready;
-    tmr_reg #(.W(9)) u_link_addr (.clk(link_clk), .rst(link_rst), .en(1'b1),
-                                  .d(!link_up ? 9'd0 : link_pop ? link_addr + 9'd1 : link_addr), .q(link_addr));
-
-    // The FIFO's error outputs follow the host's ready, so they are
-    // registered with their address before the flag logic.
-    reg         link_err_corrected, link_err_uncorrectable;
-    reg  [8:0]  link_err_addr;
+    // Each source has its own queue into the core, so reports of one RAM
+    // never wait behind another's handshake.
+    reg        link_err_corrected, link_err_uncorrectable;
+    reg  [8:0] link_err_addr;
     always @(posedge link_clk) begin
         link_err_corrected     <= link_corrected;
         link_err_uncorrectable <= link_uncorrectable;
         link_err_addr          <= link_addr;
     end
 
-    wire        link_flag, link_ack;
-    wire        link_event = (link_err_corrected || link_err_uncorrectable) && !link_flag && !link_ack;
-    reg  [10:0] link_hold;
-    tmr_reg #(.W(1)) u_link_flag (.clk(link_clk), .rst(link_rst), .en(1'b1),
-                                  .d(link_event || (link_flag && !link_ack)), .q(link_flag));
-    always @(posedge link_clk)
-        if (link_event)
-            link_hold <= {link_err_uncorrectable ? 2'd2 : 2'd1, link_err_addr};
+    wire        q_valid [0:2];
+    wire        q_ready [0:2];
+    wire [7:0]  q_ram   [0:2];
+    wire [15:0] q_addr  [0:2];
+    wire [1:0]  q_type  [0:2];
 
-    wire link_flag_hram, link_seen;
-    sync_level_tmr u_link_flag_sync (.clk(hram_clk), .rst(hram_rst), .d(link_flag), .q(link_flag_hram));
-    tmr_reg #(.W(1)) u_link_seen (.clk(hram_clk), .rst(hram_rst), .en(1'b1), .d(link_flag_hram), .q(link_seen));
-    sync_level_tmr u_link_ack_sync (.clk(link_clk), .rst(link_rst), .d(link_seen), .q(link_ack));
-    wire link_report = link_flag_hram && !link_seen;
+    err_cross #(.ID(8'd130)) u_hram_reports (
+        .src_clk(hram_clk), .src_rst(hram_rst),
+        .in_valid(hram_err_valid), .in_ram(8'd136), .in_addr(hram_err_addr), .in_type(hram_err_type),
+        .dst_clk(core_clk), .dst_rst(core_rst),
+        .out_valid(q_valid[0]), .out_ready(q_ready[0]), .out_ram(q_ram[0]), .out_addr(q_addr[0]), .out_type(q_type[0])
+    );
 
-    // HyperRAM reports go first. A FIFO report waits one entry deep behind
-    // them and a later one of the same FIFO meanwhile is dropped.
-    reg         cap_wait, lfifo_wait;
-    reg  [5:0]  cap_wait_data;
-    reg  [10:0] lfifo_wait_data;
-    wire        cap_event = cap_corrected || cap_uncorrectable;
-    wire        send_link = !hram_err_valid && lfifo_wait;
-    wire        send_cap  = !hram_err_valid && !lfifo_wait && cap_wait;
-    wire        ram_reset;
-    tmr_vote3 u_ram_reset (.in(hram_rst), .out(ram_reset));
+    err_cross #(.ID(8'd131)) u_cap_reports (
+        .src_clk(hram_clk), .src_rst(hram_rst),
+        .in_valid(cap_corrected || cap_uncorrectable), .in_ram(8'd129), .in_addr({12'd0, cap_err_addr}),
+        .in_type(cap_uncorrectable ? 2'd2 : 2'd1),
+        .dst_clk(core_clk), .dst_rst(core_rst),
+        .out_valid(q_valid[1]), .out_ready(q_ready[1]), .out_ram(q_ram[1]), .out_addr(q_addr[1]), .out_type(q_type[1])
+    );
 
-    always @(posedge hram_clk or posedge ram_reset)
-        if (ram_reset) begin
-            cap_wait   <= 1'b0;
-            lfifo_wait <= 1'b0;
+    err_cross #(.ID(8'd132)) u_link_reports (
+        .src_clk(link_clk), .src_rst(link_rst),
+        .in_valid(link_err_corrected || link_err_uncorrectable), .in_ram(8'd128), .in_addr({7'd0, link_err_addr}),
+        .in_type(link_err_uncorrectable ? 2'd2 : 2'd1),
+        .dst_clk(core_clk), .dst_rst(core_rst),
+        .out_valid(q_valid[2]), .out_ready(q_ready[2]), .out_ram(q_ram[2]), .out_addr(q_addr[2]), .out_type(q_type[2])
+    );
+
+    // one report a cycle, HyperRAM first
+    wire [1:0] select = q_valid[0] ? 2'd0 : q_valid[1] ? 2'd1 : 2'd2;
+    wire       any    = q_valid[0] || q_valid[1] || q_valid[2];
+    assign q_ready[0] = 1'b1;
+    assign q_ready[1] = !q_valid[0];
+    assign q_ready[2] = !q_valid[0] && !q_valid[1];
+
+    wire core_reset;
+    tmr_vote3 u_core_reset (.in(core_rst), .out(core_reset));
+
+    reg        report_valid;
+    reg [7:0]  report_ram;
+    reg [15:0] report_addr;
+    reg [1:0]  report_type;
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            report_valid <= 1'b0;
+            report_ram   <= 8'd0;
+            report_addr  <= 16'd0;
+            report_type  <= 2'd0;
         end else begin
-            cap_wait   <= cap_event || (cap_wait && !send_cap);
-            lfifo_wait <= link_report || (lfifo_wait && !send_link);
+            report_valid <= any;
+            report_ram   <= q_ram[select];
+            report_addr  <= q_addr[select];
+            report_type  <= q_type[select];
         end
 
-    always @(posedge hram_clk) begin
-        if (cap_event && (!cap_wait || send_cap))
-            cap_wait_data <= {cap_uncorrectable ? 2'd2 : 2'd1, cap_err_addr};
-        if (link_report && (!lfifo_wait || send_link))
-            lfifo_wait_data <= link_hold;
-    end
+    assign err_valid = report_valid;
+    assign err_ram   = report_ram;
+    assign err_addr  = report_addr;
+    assign err_type  = report_type;
 
-    wire        ram_err_valid = hram_err_valid || send_link || send_cap;
-    wire [7:0]  ram_err_id    = hram_err_valid ? 8'd136 : send_link ? 8'd128 : 8'd129;
-    wire [1:0]  ram_err_type  = hram_err_valid ? hram_err_type : send_link ? lfifo_wait_data[10:9]
-                                                                           : cap_wait_data[5:4];
-    wire [15:0] ram_err_addr  = hram_err_valid ? hram_err_addr : send_link ? {7'd0, lfifo_wait_data[8:0]}
-                                                                           : {12'd0, cap_wait_data[3:0]};
+    // The hram sources are counted where they are found. Link FIFO reports
+    // are counted in the core as they leave their queue.
+    wire [1:0] sec_add = {1'b0, hram_err_valid && hram_err_type == 2'd1} + {1'b0, cap_corrected};
+    wire [1:0] ded_add = {1'b0, hram_err_valid && hram_err_type == 2'd2} + {1'b0, cap_uncorrectable};
+    wire       link_taken = q_valid[2] && q_ready[2];
+    wire       link_sec   = link_taken && !q_type[2][1];
+    wire       link_ded   = link_taken && q_type[2][1];
 
     // ------------------------------------------------------------------------
     // Counters and status
@@ -381,10 +395,10 @@ module ring #(
         .push_head     (push_head),
         .push_events   (push_events),
         .flush         (rd_flush),
-        .ram_err_valid (ram_err_valid),
-        .ram_err_type  (ram_err_type),
-        .ram_err_addr  (ram_err_addr),
-        .ram_err_id    (ram_err_id),
+        .sec_add       (sec_add),
+        .ded_add       (ded_add),
+        .link_sec      (link_sec),
+        .link_ded      (link_ded),
         .level         (level),
         .trained       (trained),
         .full          (full),
@@ -400,10 +414,6 @@ module ring #(
         .st_pushed_b   (st_pushed_b),
         .st_trained    (st_trained),
         .st_full       (st_full),
-        .st_train_failed(st_train_failed),
-        .err_valid     (err_valid),
-        .err_ram       (err_ram),
-        .err_addr      (err_addr),
-        .err_type      (err_type)
+        .st_train_failed(st_train_failed)
     );
 endmodule

@@ -67,8 +67,6 @@ module ring_capture (
         fifo_word <= push_word;
     end
 
-    wire fifo_up;
-
     /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(16), .AW(4)) u_fifo (
         .wclk           (cap_clk),
@@ -85,14 +83,8 @@ module ring_capture (
         .r_data         (word),
         .r_corrected    (err_corrected),
         .r_uncorrectable(err_uncorrectable),
-        .r_up           (fifo_up)
+        .r_addr         (err_addr),
+        .r_up           ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
-
-    // Words leave in order from address 0 after every reset of the FIFO, so
-    // a count of them gives the address of a word with an error.
-    wire [3:0] read_addr;
-    tmr_reg #(.W(4)) u_read_addr (.clk(hram_clk), .rst(hram_rst), .en(1'b1),
-                                  .d(!fifo_up ? 4'd0 : word_valid ? read_addr + 4'd1 : read_addr), .q(read_addr));
-    assign err_addr = read_addr;
 endmodule

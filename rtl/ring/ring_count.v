@@ -22,10 +22,8 @@ module ring_count (
     input  wire [15:0]  push_events,
     input  wire         flush,
 
-    input  wire         ram_err_valid,
-    input  wire [1:0]   ram_err_type,
-    input  wire [15:0]  ram_err_addr,
-    input  wire [7:0]   ram_err_id,
+    input  wire [1:0]   sec_add,
+    input  wire [1:0]   ded_add,
 
     input  wire [18:0]  level,
     input  wire         trained,
@@ -34,6 +32,8 @@ module ring_count (
 
     input  wire         core_clk,
     input  wire [2:0]   core_rst,
+    input  wire         link_sec,
+    input  wire         link_ded,
     output reg  [31:0]  st_level,
     output reg  [31:0]  st_sec,
     output reg  [31:0]  st_ded,
@@ -43,11 +43,7 @@ module ring_count (
     output reg  [31:0]  st_pushed_b,
     output reg          st_trained,
     output reg          st_full,
-    output reg          st_train_failed,
-    output reg          err_valid,
-    output reg  [7:0]   err_ram,
-    output reg  [15:0]  err_addr,
-    output reg  [1:0]   err_type
+    output reg          st_train_failed
 );
     // ------------------------------------------------------------------------
     // Held, lost and pushed events per head (board reset only)
@@ -105,10 +101,8 @@ module ring_count (
     // RAM error counts (domain reset)
     // ------------------------------------------------------------------------
     wire [31:0] sec, ded;
-    wire sec_hit = ram_err_valid && ram_err_type == 2'd1;
-    wire ded_hit = ram_err_valid && ram_err_type == 2'd2;
-    tmr_reg #(.W(32)) u_sec (.clk(clk), .rst(rst), .en(sec_hit), .d(sec + 32'd1), .q(sec));
-    tmr_reg #(.W(32)) u_ded (.clk(clk), .rst(rst), .en(ded_hit), .d(ded + 32'd1), .q(ded));
+    tmr_reg #(.W(32)) u_sec (.clk(clk), .rst(rst), .en(|sec_add), .d(sec + {30'd0, sec_add}), .q(sec));
+    tmr_reg #(.W(32)) u_ded (.clk(clk), .rst(rst), .en(|ded_add), .d(ded + {30'd0, ded_add}), .q(ded));
 
     // ------------------------------------------------------------------------
     // Status snapshot handshake
@@ -144,6 +138,13 @@ module ring_count (
     wire core_reset;
     tmr_vote3 u_core_reset (.in(core_rst), .out(core_reset));
 
+    // link FIFO errors, counted in the core and added at each copy
+    wire [31:0] link_sec_count, link_ded_count;
+    tmr_reg #(.W(32)) u_link_sec (.clk(core_clk), .rst(core_rst), .en(link_sec),
+                                  .d(link_sec_count + 32'd1), .q(link_sec_count));
+    tmr_reg #(.W(32)) u_link_ded (.clk(core_clk), .rst(core_rst), .en(link_ded),
+                                  .d(link_ded_count + 32'd1), .q(link_ded_count));
+
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             st_level        <= 32'd0;
@@ -158,44 +159,12 @@ module ring_count (
             st_train_failed <= 1'b0;
         end else if (snap_copy) begin
             st_level        <= {13'd0, snap_level};
-            st_sec          <= snap_sec;
-            st_ded          <= snap_ded;
+            st_sec          <= snap_sec + link_sec_count;
+            st_ded          <= snap_ded + link_ded_count;
             st_lost_a       <= snap_lost_a;
             st_lost_b       <= snap_lost_b;
             st_pushed_a     <= snap_pushed_a;
             st_pushed_b     <= snap_pushed_b;
             {st_trained, st_full, st_train_failed} <= snap_flags;
-        end
-
-    // ------------------------------------------------------------------------
-    // Error report handshake
-    // ------------------------------------------------------------------------
-    // A report that finds the previous one still crossing is dropped. The
-    // corrected and uncorrectable counts stay exact.
-    wire err_req, err_ack_sync, err_ack;
-    wire err_load = ram_err_valid && (err_ack_sync == err_req);
-    tmr_reg #(.W(1)) u_err_req (.clk(clk), .rst(brst), .en(err_load), .d(~err_req), .q(err_req));
-    sync_level_tmr u_err_ack_sync (.clk(clk), .rst(brst), .d(err_ack), .q(err_ack_sync));
-
-    reg [25:0] err_hold;
-    always @(posedge clk)
-        if (err_load)
-            err_hold <= {ram_err_id, ram_err_type, ram_err_addr};
-
-    wire err_req_sync;
-    wire err_copy = (err_req_sync != err_ack);
-    sync_level_tmr u_err_req_sync (.clk(core_clk), .rst(core_rst), .d(err_req), .q(err_req_sync));
-    tmr_reg #(.W(1)) u_err_ack (.clk(core_clk), .rst(core_rst), .en(err_copy), .d(~err_ack), .q(err_ack));
-
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
-            err_valid <= 1'b0;
-            err_ram   <= 8'd0;
-            err_type  <= 2'd0;
-            err_addr  <= 16'd0;
-        end else begin
-            err_valid <= err_copy;
-            if (err_copy)
-                {err_ram, err_type, err_addr} <= err_hold;
         end
 endmodule

@@ -95,6 +95,7 @@ module rx_link (
         .r_data         (rd_data),
         .r_corrected    (rd_corrected),
         .r_uncorrectable(rd_uncorrectable),
+        .r_addr         (),
         .r_up           (rd_up)
     );
     /* verilator lint_on PINCONNECTEMPTY */
