@@ -185,11 +185,12 @@ module top_tb;
     // block g div 16, address ((g div 2) mod 8, x div 5). The error is placed
     // once the head's filter has taken exactly that many tokens.
     int error_head [$], error_x [$], error_group [$], error_token [$];
-    int   injected = 0;
+    int error_at [2][int][$];
+    int injected = 0;
     event inject_now [2];
-    int   inject_class [2];
-    int   inject_block [2];
-    int   inject_addr [2];
+    int inject_class [2][$];
+    int inject_block [2][$];
+    int inject_addr [2][$];
 
     task automatic load_errors(input string path);
         int    fd;
@@ -205,6 +206,7 @@ module top_tb;
                 continue;
             if ($sscanf(line, "%d %d %d %d", e[0], e[1], e[2], e[3]) != 4 || e[0] < 0 || e[0] > 1)
                 $fatal(1, "top_tb: cannot parse %s: %s", path, line);
+            error_at[e[0]][e[3]].push_back(error_head.size());
             error_head.push_back(e[0]);
             error_x.push_back(e[1]);
             error_group.push_back(e[2]);
@@ -213,6 +215,8 @@ module top_tb;
         $fclose(fd);
     endtask
 
+    // Several errors can fall on one token. They are listed for the cycle
+    // and each block's process flips those of its own RAM.
     genvar head, word_class, word_block;
     generate
         for (head = 0; head < 2; head = head + 1) begin : g_errors
@@ -220,27 +224,59 @@ module top_tb;
             always @(posedge dut.core_clk) begin
                 if (dut.g_head[head].rx_valid && dut.g_head[head].rx_ready)
                     taken++;
-                foreach (error_token[k])
-                    if (error_head[k] == head && error_token[k] == taken && error_x[k] >= 0) begin
-                        inject_class[head] = (error_x[k] % 5) + 5 * (error_group[k] % 2);
-                        inject_block[head] = error_group[k] / 16;
-                        inject_addr[head]  = ((error_group[k] / 2) % 8) * 64 + error_x[k] / 5;
-                        error_x[k] = -1;
-                        -> inject_now[head];
+                inject_class[head].delete();
+                inject_block[head].delete();
+                inject_addr[head].delete();
+                if (error_at[head].exists(taken)) begin
+                    foreach (error_at[head][taken][n]) begin
+                        int k;
+                        k = error_at[head][taken][n];
+                        inject_class[head].push_back((error_x[k] % 5) + 5 * (error_group[k] % 2));
+                        inject_block[head].push_back(error_group[k] / 16);
+                        inject_addr[head].push_back(((error_group[k] / 2) % 8) * 64 + error_x[k] / 5);
                     end
+                    error_at[head].delete(taken);
+                    -> inject_now[head];
+                end
             end
             for (word_class = 0; word_class < 10; word_class = word_class + 1) begin : g_class
                 for (word_block = 0; word_block < 5; word_block = word_block + 1) begin : g_block
                     always @(inject_now[head])
-                        if (inject_class[head] == word_class && inject_block[head] == word_block) begin
-                            dut.g_head[head].u_filt.g_class[word_class].g_block[word_block].u_ram.mem[inject_addr[head]][2]  ^= 1'b1;
-                            dut.g_head[head].u_filt.g_class[word_class].g_block[word_block].u_ram.mem[inject_addr[head]][17] ^= 1'b1;
-                            injected++;
-                        end
+                        foreach (inject_addr[head][n])
+                            if (inject_class[head][n] == word_class && inject_block[head][n] == word_block) begin
+                                dut.g_head[head].u_filt.g_class[word_class].g_block[word_block].u_ram.mem[inject_addr[head][n]][2]  ^= 1'b1;
+                                dut.g_head[head].u_filt.g_class[word_class].g_block[word_block].u_ram.mem[inject_addr[head][n]][17] ^= 1'b1;
+                                injected++;
+                            end
                 end
             end
         end
     endgenerate
+
+    // head A's uncorrectable filter reports, with the core cycle of each
+    longint core_cycles = 0;
+    always @(posedge dut.core_clk) begin
+        core_cycles++;
+        if (dut.err_valid[2] && dut.err_type[2] == 2'd2)
+            $display("top_tb: head a filter report RAM %0d address %0d at core cycle %0d",
+                     dut.err_ram[2], dut.err_addr[2], core_cycles);
+    end
+
+    // cycles in which a filter's sweep waited for the report queue, and the
+    // queue's highest level
+    int paused [2];
+    int queue_peak = 0;
+    int filter_peak [2];
+    always @(posedge dut.core_clk) begin
+        if (int'(dut.g_head[0].u_filt.queue_level) > filter_peak[0])
+            filter_peak[0] = int'(dut.g_head[0].u_filt.queue_level);
+        if (int'(dut.g_head[1].u_filt.queue_level) > filter_peak[1])
+            filter_peak[1] = int'(dut.g_head[1].u_filt.queue_level);
+        if (dut.g_head[0].u_filt.pause) paused[0]++;
+        if (dut.g_head[1].u_filt.pause) paused[1]++;
+        if (int'(dut.u_host.u_telem.queue_level) > queue_peak)
+            queue_peak = int'(dut.u_host.u_telem.queue_level);
+    end
 
     // ------------------------------------------------------------------------
     // Uplink reads whose responses the frame check expects
@@ -251,6 +287,12 @@ module top_tb;
     task automatic expect_read(input int sequence_number, input int address, input bit answered);
         $fwrite(reads_fd, "%0d %0d %0d %0d\n", sequence_number & 8'hff, address,
                 (address == 0) ? 32'h45535031 : -1, answered);
+    endtask
+
+    task automatic send_read_value(input int address, input int data);
+        u_uplink.queue(0.0, u_uplink.build(8'(reset_sequence), 8'h02, 16'(address), 32'd0));
+        $fwrite(reads_fd, "%0d %0d %0d 1\n", reset_sequence & 8'hff, address, data);
+        reset_sequence++;
     endtask
 
     task automatic send_read(input realtime at, input bit answered);
@@ -639,6 +681,14 @@ module top_tb;
             begin
                 wait (ha_done && hb_done && u_uplink.pending.size() == 0);
                 #(drain_us * 1000.0);
+                // no report lost: ERR_LOST and the filters' loss counts
+                if (error_token.size() > 0) begin
+                    send_read_value(16'h0030, 0);
+                    send_read_value(16'h0314, 0);
+                    send_read_value(16'h031C, 0);
+                    wait (u_uplink.pending.size() == 0);
+                    #(20000.0);
+                end
                 // final counters: telemetry every 1024 core cycles once the
                 // packet path is idle
                 u_uplink.queue(0.0, u_uplink.build(8'(reset_sequence), 8'h01, 16'h0008, 32'd1));
@@ -678,6 +728,13 @@ module top_tb;
             errors++;
             $display("top_tb: ERROR %0d double-bit errors listed, %0d injected", error_token.size(), injected);
         end
+        // on a bad input the pause must last longer than the whole run
+        if ($test$plusargs("expect_pause") && paused[0] + paused[1] <= (fault_check ? 32'h7fffffff : 0)) begin
+            errors++;
+            $display("top_tb: ERROR the sweep never paused for the report queue");
+        end
+        $display("top_tb: sweep paused for the report queue %0d cycles (head a), %0d (head b), queue peak %0d, filter queue peaks %0d and %0d",
+                 paused[0], paused[1], queue_peak, filter_peak[0], filter_peak[1]);
         if (u_hram.flips_done > 0 && dut.st_sec == 32'd0) begin
             errors++;
             $display("top_tb: ERROR a HyperRAM bit was flipped but the ring corrected no word");

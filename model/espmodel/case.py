@@ -64,7 +64,11 @@ def uplink_lines(definition):
 
 
 def error_lines(definition, runs):
-    """Injected double-bit errors, placed before the first token at a time."""
+    """Injected double-bit errors, placed before the first token at a time.
+
+    An entry with a count stands for that many words of one RAM in the
+    sweep's order, from the word of x and group on.
+    """
     lines = []
     for entry in definition.get("errors", []):
         head = HEADS.index(entry["head"])
@@ -72,7 +76,14 @@ def error_lines(definition, runs):
         index = next((i for i, token in enumerate(tokens) if token[1] >= entry["time"]), None)
         if index is None:
             raise CaseError(f"error at {entry['time']} us lies after the last token")
-        lines.append(f"{head} {entry['x']} {entry['group']} {index}")
+        x, group = entry["x"], entry["group"]
+        for _ in range(entry.get("count", 1)):
+            if group // 16 != entry["group"] // 16 or group >= 80:
+                raise CaseError(f"error run from x {entry['x']}, group {entry['group']} leaves its RAM")
+            lines.append(f"{head} {x} {group} {index}")
+            x += 5
+            if x >= 320:
+                x, group = x - 320, group + 2
     return lines
 
 

@@ -80,6 +80,7 @@ TOP_TESTS = [
     ("dr3_resets", "resets", None, [], None),
     ("dr3_core_resets", "resets_core", None, [], None),
     ("dr4_ded", "ded", None, [], None),
+    ("rv5_ded_burst", "dedburst", None, ["+expect_pause"], None),
     ("dr5_dense", "bursts", 2000, [], None),
     ("dr6_regwrite", "regwrite", 3200, ["+ul_ppm=-300"], None),
     ("dr11_hram_flip", "basic", 800, ["+hram_flip_burst=3", "+hram_flip_byte=5",
@@ -320,6 +321,8 @@ def unit_level(args):
                           [os.path.join(TB, "unit", "afifo_tb.sv")] + COMMON)
     exes["afifo_full"] = build(build_dir, "afifo_full", "afifo_full_tb",
                                [os.path.join(TB, "unit", "afifo_full_tb.sv")] + COMMON)
+    exes["err_cross"] = build(build_dir, "err_cross", "err_cross_tb",
+                              [os.path.join(TB, "unit", "err_cross_tb.sv")] + COMMON)
     exes["prims"] = build(build_dir, "prims", "prims_tb",
                           [PRIMS, os.path.join(TB, "models", "hyperram.sv"),
                            os.path.join(TB, "unit", "prims_tb.sv")])
@@ -338,7 +341,7 @@ def unit_level(args):
                        + COMMON + [os.path.join(TB, "unit", "rx_tb.sv")])
 
     results = []
-    for name in ("secded", "afifo", "afifo_full", "prims"):
+    for name in ("secded", "afifo", "afifo_full", "err_cross", "prims"):
         exe, log = exes[name]
         if exe is None:
             results.append(Result(name, False, "build failed: " + tail(log, 2), ""))

@@ -39,12 +39,13 @@ module afifo_tb;
     reg          r_ready = 1'b0;
     wire         r_valid, r_corrected, r_uncorrectable, r_up;
     wire [W-1:0] r_data;
+    wire [AW-1:0] r_addr;
 
     afifo #(.W(W), .AW(AW)) dut (
         .wclk(wclk), .wrst(wrst), .w_valid(w_valid), .w_ready(w_ready), .w_data(w_data),
         .w_level(w_level), .w_up(w_up),
         .rclk(rclk), .rrst(rrst), .r_valid(r_valid), .r_ready(r_ready), .r_data(r_data),
-        .r_corrected(r_corrected), .r_uncorrectable(r_uncorrectable), .r_up(r_up));
+        .r_corrected(r_corrected), .r_uncorrectable(r_uncorrectable), .r_addr(r_addr), .r_up(r_up));
 
     logic [W-1:0] expected [$];
     int errors = 0, written = 0, read = 0, corrected = 0, flagged = 0, resets = 0;
@@ -96,6 +97,12 @@ module afifo_tb;
                 if (r_data != want && !r_uncorrectable)
                     fail($sformatf("read %h, expected %h", r_data, want));
             end
+            if (r_corrected || r_uncorrectable) begin
+                if (flipped.size() == 0)
+                    fail("error flag on a word that was not flipped");
+                else if (r_addr != flipped.pop_front() + fault_check)
+                    fail($sformatf("error flag with address %0d", r_addr));
+            end
             if (r_corrected) corrected++;
             if (r_uncorrectable) flagged++;
             read++;
@@ -123,17 +130,23 @@ module afifo_tb;
     // ------------------------------------------------------------------------
     // Flips in stored words
     // ------------------------------------------------------------------------
+    // Each flag must carry the address of its word. Two neighbouring words
+    // flipped at once are read back to back, one read clock apart.
     int flips_single = 0, flips_double = 0;
-    task automatic flip_next(input bit two);
+    int flipped [$];
+    task automatic flip_next(input bit two, input int words);
         int index;
-        wait (w_level >= 3);
+        wait (w_level >= 3 + words);
         @(negedge wclk);
-        index = (dut.rbin[AW-1:0] + 1) % (1 << AW);
-        dut.mem[index][3] = ~dut.mem[index][3];
-        if (two)
-            dut.mem[index][40] = ~dut.mem[index][40];
-        if (two) flips_double++;
-        else     flips_single++;
+        for (int k = 0; k < words; k++) begin
+            index = (dut.rbin[AW-1:0] + 1 + k) % (1 << AW);
+            dut.mem[index][3] = ~dut.mem[index][3];
+            if (two)
+                dut.mem[index][40] = ~dut.mem[index][40];
+            flipped.push_back(index);
+            if (two) flips_double++;
+            else     flips_single++;
+        end
     endtask
 
     initial begin
@@ -168,12 +181,18 @@ module afifo_tb;
         // single and double flips
         r_busy_pct = 20;
         repeat (4) begin
-            flip_next(1'b0);
+            flip_next(1'b0, 1);
             #2000;
         end
         #3000;
-        flip_next(1'b1);
+        flip_next(1'b1, 1);
         #3000;
+        r_busy_pct = 0;
+        flip_next(1'b1, 2);
+        #500;
+        r_busy_pct = 100;
+        #3000;
+        r_busy_pct = 20;
         r_busy_pct = 70;
         #5000;
 
@@ -181,6 +200,8 @@ module afifo_tb;
                  written, read, resets, corrected, flips_single, errors);
         if (corrected == 0)
             fail("no corrected word was reported");
+        if (flipped.size() != 0)
+            fail($sformatf("%0d flipped words never flagged", flipped.size()));
         if (flagged != flips_double)
             fail($sformatf("%0d uncorrectable words reported, %0d double flips", flagged, flips_double));
         if (read < 1000)

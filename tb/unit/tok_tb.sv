@@ -7,7 +7,9 @@
 // +in, +cfg, +out (files), +head, +gap_pct (random idle cycles between
 // tokens), +seed, +join_gap (idle cycles after a JOIN for units behind the
 // filter), +collide (corrupt an EBR read that meets a write) and
-// +expect_reports (RAM error reports due, one per injected double-bit error).
+// +expect_reports (RAM error reports due, one per injected double-bit error)
+// and +report_ready_pct (filter: cycles in which the host takes a report,
+// 60 by default).
 
 `timescale 1ns / 1ps
 
@@ -153,6 +155,10 @@ module tok_tb #(
     wire [7:0]  err_ram;
     wire [15:0] err_addr;
     wire [1:0]  err_type;
+    reg         err_ready = 1'b1;
+    int         report_ready_pct = 60;
+    always @(posedge clk)
+        err_ready <= ($urandom % 100) < report_ready_pct;
 
     filt #(.HEAD(HEAD)) dut (
         .clk(clk), .rst(rst),
@@ -162,7 +168,8 @@ module tok_tb #(
         .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
         .out_y(out_y), .out_pol(out_pol), .out_commit(out_commit),
         .cnt_accepted(cnt_accepted), .cnt_drop_filter(cnt_drop),
-        .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type));
+        .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type),
+        .err_ready(err_ready), .err_high(1'b0));
 `elsif UNIT_FLICK
     wire        cnt_drop;
     wire        err_valid;
@@ -264,6 +271,9 @@ module tok_tb #(
         void'($value$plusargs("join_gap=%d", join_gap));
         void'($value$plusargs("collide=%d", collide));
         void'($value$plusargs("expect_reports=%d", expect_reports));
+`ifdef UNIT_FILT
+        void'($value$plusargs("report_ready_pct=%d", report_ready_pct));
+`endif
         void'($urandom(seed));
         load_files();
         out_fd = $fopen(out_path, "w");

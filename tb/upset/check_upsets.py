@@ -32,8 +32,15 @@ from espmodel import decode, link  # noqa: E402
 CORRECTED, UNCORRECTABLE = 1, 2
 HRAM = 136
 
-# FIFO path -> RAM identifier reported, None where the FIFO reports nowhere
+# FIFO path -> RAM identifier reported, None where the FIFO reports nowhere.
+# The report queues come first, because their paths extend the others'.
 FIFO_RAMS = (
+    (r"g_head\[\d\]\.u_coder\.u_fifo_reports\.", 57),
+    (r"u_ring\.u_hram_reports\.", 130),
+    (r"u_ring\.u_cap_reports\.", 131),
+    (r"u_ring\.u_link_reports\.", 132),
+    (r"u_host\.u_tel_reports\.", 149),
+    (r"u_host\.u_buffer_reports\.", 150),
     (r"g_head\[\d\]\.u_rx\.", 60),
     (r"g_head\[\d\]\.u_coder\.u_fifo", 56),
     (r"u_host\.u_tel_fifo", 144),
@@ -66,11 +73,12 @@ def report_key(kind, path, extra, word):
     if kind in ("ring_stage",):
         return None, HRAM, None
     if kind == "framer":
-        return None, 145, None
+        return None, 145, word
     if kind == "fifo":
+        # every FIFO reports the address of the word it read
         for pattern, ram in FIFO_RAMS:
             if re.search(pattern, path):
-                return head, ram, None
+                return head, ram, word
         return head, None, None
     return head, None, None
 

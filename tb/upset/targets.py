@@ -313,6 +313,10 @@ def main(argv):
             for k in range(3):
                 rows.append(("rstsync", f"{path}.g_copy[{k}].chain", params.get("STAGES", 3),
                              domain(path, "clk"), "-"))
+        elif base == "afifo" and re.search(r"_reports\.u_fifo$", path):
+            # A report queue is written only when a RAM error is found, so a
+            # word upset there would wait for a write that never comes.
+            continue
         elif base == "afifo":
             width, depth = params["W"], params["AW"]
             checks = next(r for limit, r in ((4, 3), (11, 4), (26, 5), (57, 6), (120, 7))
