@@ -179,3 +179,26 @@ following table. Each one is settled in the section named.
 |       | packet FIFO of 512 words, so whole   |          |                                      |                                                          |
 |       | packets were dropped as DROP_FULL.   |          |                                      |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+
+3. Findings of the Revised Plan
+===============================
+
+The plan's revisions after the first routed image were reviewed in the
+same way. The following table gives the findings settled so far.
+
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| ID    | Failing case                         | Severity | Fix                                  | Covered by                                               |
++=======+======================================+==========+======================================+==========================================================+
+| RV-5  | Host RAM reports carried address 0.  | High     | Every FIFO and host RAM reports the  | Unit tests afifo (two neighbouring words flipped at      |
+|       | A second uncorrectable word of one   |          | address of the word it read. Each    | once, flags checked against their addresses),            |
+|       | RAM found within about 40 ns was     |          | RAM read in another domain has a     | err_cross (two reports of one RAM 20 ns apart, a burst   |
+|       | merged or dropped at the handshake   |          | report queue of 25 into the core,    | the queue takes whole, one beyond it with every loss     |
+|       | into the core. A sweep over 2,560    |          | the host an intake of 8 per source,  | counted and the first named) and the filter token runs   |
+|       | bad words lost about 1,300 addresses |          | and corrected reports give way to    | with the host's ready random. Top test rv5_ded_burst:    |
+|       | at the link's 1.79 reports per us,   |          | uncorrectable ones. The sweep pauses | two bad words of one RAM reported one cycle apart, six   |
+|       | and a full filter queue lost records |          | above a high-water mark. Losses      | of one neighbourhood in six RAMs (four reported within   |
+|       | without a count.                     |          | beyond the guaranteed burst are      | 12 cycles), and 712 in two RAMs found by the sweep with  |
+|       |                                      |          | counted per source with the first    | the pause required, each report checked once with its    |
+|       |                                      |          | lost address (11.6, 12.3).           | address, ERR_LOST and the filters' loss counts read as   |
+|       |                                      |          |                                      | 0, and the model match.                                  |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+

@@ -217,7 +217,7 @@ The telemetry body is every register of the status and counter blocks of
 the register map in address order, one 32-bit word each. The error report
 body is 8 bytes: head, RAM identifier, word address (16 bits), error type
 (1 corrected, 2 uncorrectable), 0, and the count of reports lost to a full
-queue (16 bits). The read response body is 8 bytes: uplink sequence number,
+queue (16 bits). Only types 1 and 2 reach the link. The read response body is 8 bytes: uplink sequence number,
 status (0 done, 1 unmapped address), address (16 bits) and data (32 bits).
 
 4. Uplink
@@ -304,7 +304,8 @@ Address Name            Type Contents
 0x0028  RESET_LOSS_A    RO   Head A events in packets lost to a reset of
                              the hram or link domain
 0x002C  RESET_LOSS_B    RO   Same for head B
-0x0030  ERR_LOST        RO   Error reports lost to a full queue
+0x0030  ERR_LOST        RO   Error reports of either type lost to a full
+                             queue or refused at an intake
 ======= =============== ==== =============================================
 
 7.2 Head blocks
@@ -346,6 +347,38 @@ specification (R at most 1152, P at most 1984, D at most 600,000 and DP at
 most 1024), and a value of zero for W or N is taken as 1. The per-head
 defaults are R = 1152, D = 65,536, P = 1984 and DP = 1024.
 
+7.3 Error loss block
+--------------------
+
+Each error report source keeps the first uncorrectable report that it
+lost and the count of uncorrectable reports lost, in two read-only
+registers at 0x0300 + 8s for source s. Both are cleared by a core reset
+and are not part of the telemetry body.
+
+====== ============ ============================================================
+Offset Name         Contents
+====== ============ ============================================================
+0x00   ERR_FIRST_s  31 valid, 23:16 RAM identifier, 15:0 word address of the
+                    first uncorrectable report lost
+0x04   ERR_LOSSES_s 15:0 uncorrectable reports lost, held at 65,535
+====== ============ ============================================================
+
+The sources are numbered as in the following table.
+
+====== ===================================== ================================
+Source Unit                                  RAM identifiers
+====== ===================================== ================================
+0, 1   Receiver, head A and B                60
+2, 3   Filter, head A and B                  0 to 49
+4, 5   Flicker detector, head A and B        50 to 52
+6, 7   Coder, head A and B                   54 to 57
+8      Ring                                  128 to 132, 136
+9      Host command FIFO                     147
+10     Host error report queue               146
+11     Host counter RAM                      148
+12     Host link side                        144, 145, 149, 150
+====== ===================================== ================================
+
 8. Unit Ports
 =============
 
@@ -374,15 +407,62 @@ Bits    Field  Source register
 102:92  DP     RATE_DP
 ======= ====== =========================================
 
-Each unit reports RAM errors as ``err_valid``, ``err_ram`` (8 bits),
-``err_addr`` (16 bits) and ``err_type`` (1 corrected, 2 uncorrectable),
-one report per cycle at most. RAM identifiers are 0 to 49 for the filter
-blocks (class times 5 plus block), 50 to 52 for the flicker table, 54 to 59
-for the coder, 60 and 61 for the rx FIFO, 128 for the ring's link FIFO,
-129 for its read capture FIFO, 136 for the HyperRAM and 144 to 148 for the
-host link (148 is the host's counter RAM, whose reports carry the counter
-slot as the address). The ring's FIFO reports carry the word's FIFO
-address, and the ring's SEC and DED counts include them.
+Each unit reports RAM errors in the core domain on the ports of the
+following table, one report per cycle at most. Every report carries the
+RAM identifier and the address of the word that was read.
+
+============== ===== ========================================================
+Port           Bits  Meaning
+============== ===== ========================================================
+``err_valid``  1     A report in this cycle
+``err_ram``    8     RAM identifier (table below)
+``err_addr``   16    Word address within that RAM
+``err_type``   2     1 corrected, 2 uncorrectable, 0 and 3 a corrected and an
+                     uncorrectable report lost upstream
+``err_ready``  1     Filter only, input: the host's intake takes reports
+``err_high``   1     Filter only, input: the host's queue is above its
+                     high-water mark
+============== ===== ========================================================
+
+A report of type 0 or 3 stands for one report that found a unit's own
+queue full. It is counted like a report of its kind but is not queued. A
+type 3 report carries the RAM and address of the first report lost since
+that unit's loss count was last zero. The filter sends a report only while
+``err_ready`` is set. Every other unit sends its reports unasked.
+
+The RAM identifiers are listed in the following table. Every FIFO reports
+the address of its word in the FIFO's own RAM, which is the count of words
+read since the FIFO came up, modulo its depth.
+
+===== ============================================ ==========================
+Ident RAM                                          Address
+===== ============================================ ==========================
+0-49  Filter store blocks, class times 5 plus      Block address (9 bits)
+      block
+50-52 Flicker table                                Region word
+54    Coder packet body                            Slot times 64 plus word
+55    Coder packet descriptors                     Slot
+56    Coder packet FIFO                            FIFO address (10 bits)
+57    Coder packet FIFO report queue               Queue address (4 bits)
+60    Receiver FIFO                                FIFO address (9 bits)
+128   Ring link FIFO                               FIFO address (9 bits)
+129   Ring read capture FIFO                       FIFO address (4 bits)
+130   Ring HyperRAM report queue                   Queue address (4 bits)
+131   Ring capture FIFO report queue               Queue address (4 bits)
+132   Ring link FIFO report queue                  Queue address (4 bits)
+136   HyperRAM ring                                Ring unit (low 16 bits)
+144   Host telemetry FIFO, core to link            FIFO address (9 bits)
+145   Host downlink byte buffer                    Buffer address (10 bits)
+146   Host error report queue                      Queue address (9 bits)
+147   Host command FIFO, up to core                FIFO address (4 bits)
+148   Host counter RAM                             Counter slot
+149   Host telemetry FIFO report queue             Queue address (4 bits)
+150   Host byte buffer report queue                Queue address (4 bits)
+===== ============================================ ==========================
+
+RING_SEC and RING_DED count the reports of RAMs 128, 129, 132 and 136.
+The head SEC and DED counters count the reports of the head's receiver,
+filter, flicker detector and coder, lost reports included.
 
 9. Top-Level Ports
 ==================

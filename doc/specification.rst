@@ -113,6 +113,9 @@ core        link       Telemetry, error reports, read  Async FIFO
 up          core       Register commands               Async FIFO
 hram        core       Ring level, error and loss      Gray-coded values,
                        counts                          handshake
+hram, link  core       Error reports of the coder,     Async FIFO of 16 SEC-DED
+                       ring and host RAMs              words per RAM, Gray
+                                                       pointers
 HyperRAM    hram       Read data on the trained phase  Small async FIFO
 capture
 up          osc        Domain reset request and mask   Level request held until
@@ -347,18 +350,21 @@ reported again. That needs two words of one class found in error within
 
 Reports wait in a queue of 16 records, and the record being sent is copied
 into a register first. A slot with anything to report writes one record
-holding all its reports, and the queue sends one report per cycle, the
-records in slot order and the reports of a record by rising class. A record
-that finds the queue full is lost without a count, because the error port
-carries no loss flag. The queue never fills while every slot has at most
-one report. A slot has more reports only when an event finds uncorrectable
-words besides its own word, at most five of them. While the register holds
-a record without a break, one report leaves in every cycle and at most one
-record arrives, so the queue holds at most 1 + e records besides the held
-one, where e counts the uncorrectable words beyond the own word found in
-that spell. A record is therefore lost only when e exceeds 14. Any rate of
-single upsets, which give one report per slot at most, and any one event
-with all six of its words in error leave the queue with room to spare.
+holding all its reports, and the queue sends one report per cycle while
+the host's intake takes them (``err_ready``), the records in slot order
+and the reports of a record by rising class. A slot has more than one
+report only when an event finds uncorrectable words besides its own word,
+at most five of them. The sweep stops taking slots while the queue holds
+4 records or more, or while the host's queue is above its high-water mark
+(section 6). At most 7 sweep slots are then still in flight, so the queue
+keeps at least 5 records free for events.
+
+A record that finds the queue full is lost, and its reports are counted.
+The filter keeps a count of lost uncorrectable reports, a count of lost
+corrected ones and the block address of the first uncorrectable word lost
+since its count was last zero. In a cycle without a report to send it
+sends one lost report as type 3 (with that word) or type 0, so the head's
+SEC and DED counters and the host's loss registers count every one.
 
 The model takes a list of injected double-bit errors (head, pixel group
 word, before the k-th token) and marks the word's three pixels as never
@@ -487,6 +493,20 @@ Count seen by the schedule  The owed count less a slot taken but not yet
 A slot is due when the count seen by the schedule is above zero. Only a
 due slot is paid, so the count never falls below zero. After a grant of g
 slots the input is refused for exactly g cycles.
+
+The sweep pauses while the filter's report queue holds 4 records or more
+or the host's report queue holds 256 reports or more, so that a run of bad
+words is reported in full at the link's pace (section 12.3). During a
+pause the sweep takes no slot and does not refuse the input, and an owed
+count above 200 is cut back to 200, so at most 200 slots and the grant of
+the last token taken are owed when it ends. The input is therefore refused
+after a pause no longer than after that token alone, and the sweep falls
+behind its schedule by the length of the pause. A pause of p ticks within one pass
+raises the largest age read to 385 + p ticks, which stays below the wrap of
+512 while the pauses of one pass add up to at most 126 ticks (4.0 ms). At
+the slowest report rate of section 12.3 that is about 700 uncorrectable
+words in one pass, and about 7,200 with the ring empty. Within that bound
+no decision changes, so the model needs no pause and its output matches.
 
 Between two visits of one word the pointer moves 25,600 words, which are
 the grants of 128 ticks. A word visited in tick k is therefore visited
@@ -791,14 +811,15 @@ Body        54    slot * 64 + word The packet is sent with its CRC inverted,
                                    so the ground rejects it.
 Descriptor  55    slot             The packet is discarded. Its event count
                                    is unknown and is not added to a counter.
-Packet FIFO 56    read count mod   The word goes to the ring as read.
-                  1,024 since the
-                  FIFO came up
+Packet FIFO 56    FIFO address,    The word goes to the ring as read.
+                  the read count
+                  mod 1,024 since
+                  the FIFO came up
 =========== ===== ================ =========================================
 
-FIFO errors are seen in the hram domain and handed to the core by a toggle
-handshake. An error that arrives while the previous one is still being
-handed over is not reported.
+FIFO errors are seen in the hram domain and pass to the core through a
+report queue of 16 entries (RAM 57, section 12.3). A report waits there
+while a body or descriptor report takes the coder's error port.
 
 When the packet FIFO leaves the up state while a packet is being copied,
 the copy is abandoned and the packet's events are added to DROP_RESET. A
@@ -1111,15 +1132,16 @@ at 0 after a core reset. The status body holds, in this order, STATUS,
 UP_BAD to ERR_LOST (0x000C to 0x0030), and then for head A and head B the
 COMMIT register and the counters from ACCEPTED to PACKETS.
 
-Each of the nine error sources has a slot that holds one report until the
-queue takes it, and the queue holds 512 reports. A report that finds its
-slot full is lost and counted in ERR_LOST. The host's own RAMs share one
-slot, and a second host RAM event in the same cycle is lost and counted as
-well. The head byte of a report is 0 for head A, 1 for head B and 2 for the
-ring and the host. Host RAM reports carry address 0 because the FIFO
-address is not visible outside the FIFO. A RAM event on the link side
-crosses to the core as a flag held until the core has seen it, and a
-second event of the same RAM and type during that time is merged into it.
+Error reports reach the host from thirteen sources: the nine unit ports
+and four of the host's own (command FIFO, report queue, counter RAM and
+the link side). Each source has an intake of 8 reports, and one write
+register moves a report per core cycle from the lowest source that has
+one into the report queue of 512 reports. The head byte of a report is 0
+for head A, 1 for head B and 2 for the ring and the host. Every host RAM
+report carries its word's address. RAM events of the link side cross to
+the core through two report queues (RAMs 149 and 150) and share one
+intake. Section 12.3 gives the rules for full queues and the burst that
+is delivered in full.
 
 The host RAMs are listed in the following table.
 
@@ -1130,6 +1152,9 @@ RAM  Use                            Size         EBR
 145  Downlink byte buffer           1,024 x 14   1
 146  Error report queue             512 x 35     1
 147  Command FIFO, up to core       16 x 65      0 (distributed RAM)
+148  Counter RAM                    32 x 39      0 (distributed RAM)
+149  Telemetry FIFO report queue    16 x 33      0 (distributed RAM)
+150  Byte buffer report queue       16 x 33      0 (distributed RAM)
 ==== ============================== ============ ======
 
 12. Protection
@@ -1201,7 +1226,7 @@ host    ODDRX1F cells, lane registers,   One downlink frame lost to a bad
         framer input word and byte on    CRC, one uplink frame dropped and
         the lanes, uplink input flop,    counted, one telemetry packet lost
         telemetry word and packer, error or one report wrong, or one
-        slot data, handshake hold and    counter reading wrong until the
+        intake data, handshake hold and  counter reading wrong until the
         snapshot registers, registered   next handshake (under 20 core
         RESET_LOSS and DROP_RESET sums   cycles).
 ======= ================================ ===================================
@@ -1211,6 +1236,78 @@ packet, with two exceptions. The JOIN made from an upset in a kind field
 clears a head's store and costs the correlated events of up to W ticks
 (8.2 ms at W = 255). A false strobe or push in the ring's capture stage can
 flush the ring, and every packet it holds is counted as RESET_LOSS.
+
+12.3 Error reports
+------------------
+
+Every read of a SEC-DED word that finds an error gives one report with the
+RAM identifier and the word's address (Interface Specification, section
+8). A report passes up to three queues. The first is a unit's own: the
+filter's queue of 16 records, or a report queue of 25 reports (16 in its
+RAM, 9 in its output stages) for a RAM read in a domain other than the
+core. The second is the host's intake of 8 reports per source, and the
+third the host's report queue of 512 reports, which the link empties.
+The sizes and rates are given in the following table.
+
+============================================ ==============================
+Quantity                                     Value
+============================================ ==============================
+Host report queue                            512 reports
+High-water mark, sweep pauses above it       256 reports
+Sweep reports arriving after the mark        40 per filter at most
+Host intake per source                       8 reports
+Report queue of a source in another domain   25 reports
+Filter queue                                 16 records, sweep pauses at 4
+Report frame                                 28 bytes
+Longest event frame                          260 bytes
+Link report rate, ring empty                 50 / 28 = 1.79 per us
+Link report rate, worst                      50 / (28 + 260) = 0.174 per us
+============================================ ==============================
+
+The framer takes frames from the ring and from the core in turn, so at
+worst every report frame follows a longest event frame. The queue then
+empties at 0.174 reports per us, one report every 5.76 us, which holds 512
+reports for 2.95 ms. The sweep stops taking slots once the queue is above
+its mark. The mark reaches the filter 4 cycles later, and the reports then
+on their way (4 slots taken meanwhile, 7 in the pipeline, 16 records of the
+filter's queue, 3 output registers and 8 in the intake) add at most 40 per
+filter, so at least 176 entries stay free for other reports. In the top
+test rv5_ded_burst the queue peaked at 273.
+
+The burst that is delivered in full follows from these figures. A run of
+uncorrectable reports is delivered in full, every report once with its RAM
+and address, when two conditions hold, counted from a time at which the
+queue is below its mark:
+
+- in every interval of t us, the reports of all sources other than the
+  sweep number at most 176 + 0.174 t (176 + 1.79 t while the ring is
+  empty), and
+- no source has more reports waiting than its intake and its own queue
+  hold, which is 8, or 33 for a source in another domain.
+
+The host takes one report per core cycle whenever the queue has room, so
+any one source reporting at its full rate while the others are quiet never
+fills its intake, and a burst of at most 8 reports from each source never
+fills any. An event finds at most 6 uncorrectable words, which make one
+record. Once the sweep has paused, the filter's queue keeps 5 records for
+events. The sweep's own reports have no limit, because the sweep waits for
+the queue, at the cost of the age bound given in section 6.
+
+Corrected reports give way to uncorrectable ones. An intake refuses a
+corrected report while it holds 4 reports or more, and every intake
+refuses them while the queue is above its mark. A refused or lost report
+of either type is counted in ERR_LOST, and a report lost in a unit's own
+queue also in its head's SEC or DED counter, so every error is counted.
+
+Beyond the guaranteed burst, an uncorrectable report lost at a unit's own
+queue or refused at an intake is counted per source. The source keeps the
+RAM and address of the first one and the count (ERR_FIRST and ERR_LOSSES,
+Interface Specification, section 7.3). The registers are kept per source,
+not per RAM, so the filter's 50 blocks share one pair and ERR_FIRST names
+the block. A unit's own queue keeps its lost count, held at 65,535, and
+the RAM and address of the first report lost since that count was last
+zero, and passes each lost report on as a report of type 3 or 0 when it
+has room again. The host counts these and does not queue them.
 
 13. Resets
 ==========

@@ -52,14 +52,14 @@ run that made them; every record is under runs/.
 | Flicker stage | moving targets keep at least 98.3%, periodic sources lose at least 94.9% | runs/model-flicker.md |
 | Murphi filter pipeline | 933,922 states (62 s) and 1,302,407 with upsets (92 s), no error | `make model`, 2d000e0 |
 | Murphi ring protocol | 771,704 states (26 s), no error | `make model`, 247caee |
-| Unit testbenches | 166 passed | `make unit`, 5104a19 |
-| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, 5104a19 |
-| Upset campaign, CI run | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported | `make top-sim` (test upset), 5104a19 |
-| Line coverage, top-level CI set | 95.2% (1,843 of 1,936 lines) | `make top-sim`, 5104a19 |
+| Unit testbenches | 167 passed | `make unit`, working tree of errrep |
+| Top-level testbench, CI set | 11 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, working tree of errrep |
+| Upset campaign, CI run | 200 upsets (133 register copies, 17 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported, FIFO words with their addresses | `make top-sim` (test upset), working tree of errrep |
+| Line coverage, top-level CI set | 95.5% (1,892 of 1,981 lines) | `make top-sim`, working tree of errrep |
 | Pin plan | 246 checks passed | `make pins` |
 | Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
-| Synthesis | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 130 EBR, 0 multipliers; 5,739 protected bits with three copies | `make synth`, 5104a19 |
-| CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine | clean copy of 5104a19 |
+| Synthesis | 47,806 LUT4 + 3,695 CCU2C (55,196 LUT4 equivalents), 130 EBR, 0 multipliers; 7,376 protected bits with three copies | `make synth`, working tree of errrep |
+| CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine (37 min for the working tree of errrep at a load average above 25) | clean copy of 5104a19 |
 
 Place and route of the whole image, static placer and router1
 (runs/pnr-full.md). All four runs routed completely; no hold analysis is
@@ -80,7 +80,7 @@ Out of context, each unit against a third above its clock (runs/ooc-*.md):
 
 | Unit | Clock | Target MHz | Achieved MHz |
 |---|---|---|---|
-| filt | core | 120 | 122.6 |
+| filt | core | 120 | 122.6 (115.9 with `make ooc-filt`, -nowidelut, seed 1, working tree of errrep; 115.1 for the filter before it, runs/err-reports.md) |
 | flick | core | 120 | 122.1 |
 | rate | core | 120 | 131.7 (116.0 with `make ooc-rate`, -nowidelut, seed 1) |
 | coder | core / hram | 120 / 133 | 121.5 / 121.4 (before the FIFO's fourth read stage) |
@@ -124,8 +124,23 @@ with its reason.
   head's store; the kind field is not triplicated. Unprotected flip-flops
   (pipeline and token stages, skid buffers, boundary registers) are not
   in the upset campaign.
-- FIFO error reports that find the previous report of the same FIFO still
-  crossing are dropped; the SEC and DED counts stay exact.
+- Error reports beyond the guaranteed burst (Functional Specification,
+  section 12.3) are counted per source, not per RAM: the filter's 50 blocks
+  share one first-lost address and one count.
+- A report queue between domains passes its own corrected words on, and a
+  second corrected word of the queue itself before the first is reported
+  is merged into it.
+- The report queues between domains are left out of the upset campaign,
+  because their words are written only when a RAM error is found; their own
+  SEC-DED path has no test.
+- The error report queues and intakes add about 7,200 LUT4 equivalents
+  (runs/err-reports.md). The host, ring and coder have not been timed out
+  of context since the report queues were added. The filter reaches
+  115.9 MHz with `make ooc-filt` (115.1 before the change), below 120 MHz.
+- The sweep's pause for the report queue keeps every age below the wrap
+  only while the pauses of one pass add up to at most 126 ticks, about 700
+  uncorrectable words per pass at the slowest report rate; beyond that a
+  decision can differ from the model.
 - No CI test fills the rx FIFO to its threshold; the fill run of
   runs/ooc-rx.md was made by hand.
 - The flicker result relies on the same pixel of a blinking source firing
