@@ -170,6 +170,8 @@ module top (
     wire [7:0]  err_ram  [0:8];
     wire [15:0] err_addr [0:8];
     wire [1:0]  err_type [0:8];
+    wire [1:0]  host_err_ready, filt_err_ready;
+    wire        host_err_high, filt_err_high;
 
     wire [1:0]  pkt_valid, pkt_ready, pkt_up;
     wire [60:0] pkt_data [0:1];
@@ -284,7 +286,9 @@ module top (
                 .err_valid      (err_valid[2 + h]),
                 .err_ram        (err_ram[2 + h]),
                 .err_addr       (err_addr[2 + h]),
-                .err_type       (err_type[2 + h])
+                .err_type       (err_type[2 + h]),
+                .err_ready      (filt_err_ready[h]),
+                .err_high       (filt_err_high)
             );
 
             // flicker suppression
@@ -351,11 +355,12 @@ module top (
             );
 
             // packet coder
-            wire        word_valid, fifo_up, report_request, report_double, report_seen;
+            wire        word_valid, fifo_up, report_request, report_seen;
             wire [60:0] word_data;
             wire [10:0] fifo_level;
-            wire [15:0] fifo_loss_add;
-            wire [9:0]  report_addr;
+            wire [15:0] fifo_loss_add, report_addr;
+            wire [7:0]  report_ram;
+            wire [1:0]  report_type;
 
             coder #(.HEAD(h)) u_coder (
                 .clk               (core_clk),
@@ -379,8 +384,9 @@ module top (
                 .fifo_up           (fifo_up),
                 .fifo_loss_add     (fifo_loss_add),
                 .fifo_report_request(report_request),
+                .fifo_report_ram   (report_ram),
                 .fifo_report_addr  (report_addr),
-                .fifo_report_double(report_double),
+                .fifo_report_type  (report_type),
                 .fifo_report_seen  (report_seen),
                 .err_valid         (err_valid[6 + h]),
                 .err_ram           (err_ram[6 + h]),
@@ -400,8 +406,9 @@ module top (
                 .up            (fifo_up),
                 .loss_add      (fifo_loss_add),
                 .report_request(report_request),
+                .report_ram    (report_ram),
                 .report_addr   (report_addr),
-                .report_double (report_double),
+                .report_type   (report_type),
                 .report_seen   (report_seen),
                 .hram_clk      (hram_clk),
                 .hram_rst      (intake_hram_rst),
@@ -525,6 +532,13 @@ module top (
         .q  ({hq_err_valid, hq_err_ram, hq_err_addr, hq_err_type})
     );
 
+    // the host's intake room and queue mark, back to the filters
+    pipe_reg #(.W(3)) u_err_back_pipe (
+        .clk(core_clk),
+        .d  ({host_err_ready, host_err_high}),
+        .q  ({filt_err_ready, filt_err_high})
+    );
+
     pipe_reg #(.W(227)) u_status_pipe (
         .clk(core_clk),
         .d  ({st_level, st_sec, st_ded, st_lost_a, st_lost_b, st_pushed_a, st_pushed_b,
@@ -601,6 +615,8 @@ module top (
         .err_valid          (hq_err_valid),
         .err_ram            (hq_err_ram),
         .err_addr           (hq_err_addr),
-        .err_type           (hq_err_type)
+        .err_type           (hq_err_type),
+        .err_ready          (host_err_ready),
+        .err_high           (host_err_high)
     );
 endmodule

@@ -30,8 +30,9 @@ module coder #(
     input  wire         fifo_up,
     input  wire [15:0]  fifo_loss_add,
     input  wire         fifo_report_request,
-    input  wire [9:0]   fifo_report_addr,
-    input  wire         fifo_report_double,
+    input  wire [7:0]   fifo_report_ram,
+    input  wire [15:0]  fifo_report_addr,
+    input  wire [1:0]   fifo_report_type,
     output reg          fifo_report_seen,
 
     output reg          err_valid,
@@ -46,7 +47,6 @@ module coder #(
 
     localparam [7:0] RAM_BODY = 8'd54;
     localparam [7:0] RAM_DESC = 8'd55;
-    localparam [7:0] RAM_FIFO = 8'd56;
 
     wire reset;
     tmr_vote3 u_reset (.in(rst), .out(reset));
@@ -736,8 +736,8 @@ module coder #(
     // ------------------------------------------------------------------------
     // FIFO read errors
     // ------------------------------------------------------------------------
-    // The intake FIFO holds each read error with its address until the toggle
-    // returned here reaches it.
+    // The intake FIFO offers one queued read error at a time with its address
+    // and RAM, and holds it until the toggle returned here reaches it.
     wire core_seen;
     wire fifo_report;
     wire desc_report = desc_fixed || desc_bad;
@@ -769,9 +769,9 @@ module coder #(
                 err_addr <= {8'd0, copy_slot, body_error_at};
                 err_type <= bad_body ? 2'd2 : 2'd1;
             end else begin
-                err_ram  <= RAM_FIFO;
-                err_addr <= {6'd0, fifo_report_addr};
-                err_type <= fifo_report_double ? 2'd2 : 2'd1;
+                err_ram  <= fifo_report_ram;
+                err_addr <= fifo_report_addr;
+                err_type <= fifo_report_type;
             end
         end
 

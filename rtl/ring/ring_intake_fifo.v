@@ -14,8 +14,9 @@ module ring_intake_fifo (
     output reg          up,
     output reg  [15:0]  loss_add,
     output reg          report_request,
-    output reg  [9:0]   report_addr,
-    output reg          report_double,
+    output reg  [7:0]   report_ram,
+    output reg  [15:0]  report_addr,
+    output reg  [1:0]   report_type,
     input  wire         report_seen,
 
     input  wire         hram_clk,
@@ -132,13 +133,15 @@ module ring_intake_fifo (
     // ------------------------------------------------------------------------
     // Packet FIFO
     // ------------------------------------------------------------------------
-    wire fifo_corrected, fifo_uncorrectable;
+    wire       fifo_corrected, fifo_uncorrectable;
+    wire [9:0] fifo_read_addr;
 
     afifo #(.W(61), .AW(10)) u_fifo (
         .wclk(core_clk), .wrst(core_rst), .w_valid(write), .w_ready(fifo_ready), .w_data(in_data),
         .w_level(fifo_level), .w_up(fifo_up),
         .rclk(hram_clk), .rrst(hram_rst), .r_valid(pkt_valid), .r_ready(pkt_ready), .r_data(pkt_data),
-        .r_corrected(fifo_corrected), .r_uncorrectable(fifo_uncorrectable), .r_up(pkt_up));
+        .r_corrected(fifo_corrected), .r_uncorrectable(fifo_uncorrectable), .r_addr(fifo_read_addr),
+        .r_up(pkt_up));
 
     // Events taken by the ring, summed in the hram domain and handed to the
     // core by toggle. The core's copy lags by one handover, so a packet taken
@@ -173,47 +176,55 @@ module ring_intake_fifo (
     // ------------------------------------------------------------------------
     // FIFO read errors
     // ------------------------------------------------------------------------
-    // Errors are held in the hram domain and handed to the coder's report by
-    // toggle. A second error arriving before the first is taken is not
-    // reported.
-    wire [9:0] read_addr;
-    tmr_reg #(.W(10)) u_read_addr (.clk(hram_clk), .rst(hram_rst), .en(1'b1),
-        .d(!pkt_up ? 10'd0 : read_addr + {9'd0, pkt_valid && pkt_ready}), .q(read_addr));
+    // Read errors are queued into the core, whose side is reset by the board
+    // reset only, so a core reset alone does not repeat a report. The coder
+    // takes one report at a time by toggle, so the queue holds a burst.
+    localparam [7:0] RAM_FIFO  = 8'd56;
+    localparam [7:0] RAM_QUEUE = 8'd57;
 
     reg  [9:0] seen_addr;
-    reg        seen_type;
-    wire       seen_error;
-    tmr_reg #(.W(1)) u_seen (.clk(hram_clk), .rst(hram_rst), .en(1'b1),
-        .d(fifo_corrected || fifo_uncorrectable), .q(seen_error));
+    reg        seen_corrected, seen_uncorrectable;
     always @(posedge hram_clk) begin
-        seen_addr <= read_addr;
-        seen_type <= fifo_uncorrectable;
+        seen_corrected     <= fifo_corrected;
+        seen_uncorrectable <= fifo_uncorrectable;
+        seen_addr          <= fifo_read_addr;
     end
 
-    wire hram_request, hram_ack;
-    wire hram_idle  = (hram_request == hram_ack);
-    wire hram_error = seen_error && hram_idle;
-    always @(posedge hram_clk)
-        if (hram_error) begin
-            report_addr   <= seen_addr;
-            report_double <= seen_type;
-        end
-    tmr_reg #(.W(1)) u_hram_request (.clk(hram_clk), .rst(hram_rst), .en(hram_error),
-        .d(!hram_request), .q(hram_request));
+    wire        queue_valid, queue_ready;
+    wire [7:0]  queue_ram;
+    wire [15:0] queue_addr;
+    wire [1:0]  queue_type;
+    err_cross #(.ID(RAM_QUEUE)) u_reports (
+        .src_clk(hram_clk), .src_rst(hram_rst),
+        .in_valid(seen_corrected || seen_uncorrectable), .in_ram(RAM_FIFO), .in_addr({6'd0, seen_addr}),
+        .in_type(seen_uncorrectable ? 2'd2 : 2'd1),
+        .dst_clk(core_clk), .dst_rst(core_brst),
+        .out_valid(queue_valid), .out_ready(queue_ready), .out_ram(queue_ram),
+        .out_addr(queue_addr), .out_type(queue_type));
 
-    // The core side of the handover is reset by the board reset only, so a
-    // core reset alone does not repeat a report.
-    wire core_request;
-    sync_level_tmr u_request_sync (.clk(core_clk), .rst(core_brst), .d(hram_request), .q(core_request));
-    sync_level_tmr u_ack_sync (.clk(hram_clk), .rst(hram_rst), .d(report_seen), .q(hram_ack));
+    reg  seen_back;
+    wire offered;
+    assign queue_ready = queue_valid && (offered == seen_back);
+    tmr_reg #(.W(1)) u_offered (.clk(core_clk), .rst(core_brst), .en(queue_ready), .d(!offered), .q(offered));
+
+    always @(posedge core_clk)
+        seen_back <= report_seen;
 
     // ------------------------------------------------------------------------
     // Boundary registers
     // ------------------------------------------------------------------------
+    // the report fields are loaded a cycle before the request toggles
     always @(posedge core_clk) begin
         level          <= fifo_level;
         up             <= fifo_up;
         loss_add       <= loss_out;
-        report_request <= core_request;
+        report_request <= offered;
     end
+
+    always @(posedge core_clk)
+        if (queue_ready) begin
+            report_ram  <= queue_ram;
+            report_addr <= queue_addr;
+            report_type <= queue_type;
+        end
 endmodule

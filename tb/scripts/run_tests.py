@@ -98,6 +98,7 @@ TOP_TESTS = [
     ("dr3_core_resets", "resets_core", None, [], None),
     ("dr3_board_reset", "resets_board", None, ["+board_reset_ns=637272"], None),
     ("dr4_ded", "ded", None, [], None),
+    ("rv5_ded_burst", "dedburst", None, ["+expect_pause"], None),
     ("dr5_dense", "bursts", 2000, [], None),
     ("dr6_regwrite", "regwrite", 3200, ["+ul_ppm=-300"], None),
     ("dr11_hram_flip", "basic", 800, ["+hram_flip_burst=3", "+hram_flip_byte=5",
@@ -441,6 +442,8 @@ def unit_level(args):
     exes["intake"] = build(build_dir, "intake", "intake_tb",
                            [os.path.join(TB, "unit", "intake_tb.sv"),
                             os.path.join(RTL, "ring", "ring_intake_fifo.v")] + COMMON)
+    exes["err_cross"] = build(build_dir, "err_cross", "err_cross_tb",
+                              [os.path.join(TB, "unit", "err_cross_tb.sv")] + COMMON)
     exes["prims"] = build(build_dir, "prims", "prims_tb",
                           [PRIMS, os.path.join(TB, "models", "hyperram.sv"),
                            os.path.join(TB, "unit", "prims_tb.sv")])
@@ -476,7 +479,7 @@ def unit_level(args):
             results.append(Result(name, False, "build failed: " + tail(log, 2), ""))
         else:
             jobs.append((xing_run, (exe, name, name == "xing_skid", build_dir)))
-    for name in ("secded", "afifo", "afifo_full", "intake", "prims"):
+    for name in ("secded", "afifo", "afifo_full", "intake", "err_cross", "prims"):
         exe, log = exes[name]
         if exe is None:
             results.append(Result(name, False, "build failed: " + tail(log, 2), ""))

@@ -83,6 +83,14 @@ run that made them; every record is under runs/.
 | Full-rate run | both heads at 50.9 and 51.0 Mevents/s for 10.6 ms, 1,452 comparison checks passed, ring write at most 687.2 Mb/s per 500 us, 5,008 units filled and drained, worst latency with the ring empty 113.5 us | `make full-rate`, working tree of verif over 048e440 (runs/full-rate.md) |
 | Four-state run | fails, unknown link-side handshake from 1.63 us, ring not trained in 400 us | `make xstate`, working tree of verif over 048e440 (runs/xstate.md) |
 | Gate-level smoke test | fails, no frame on the downlink; 21 min build, 520 s run | `make gate-sim`, working tree of verif over 048e440 (runs/gate-sim.md) |
+| Unit testbenches | 167 passed | `make unit`, working tree of errrep |
+| Top-level testbench, CI set | 11 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, working tree of errrep |
+| Upset campaign, CI run | 200 upsets (133 register copies, 17 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported, FIFO words with their addresses | `make top-sim` (test upset), working tree of errrep |
+| Line coverage, top-level CI set | 95.5% (1,892 of 1,981 lines) | `make top-sim`, working tree of errrep |
+| Pin plan | 246 checks passed | `make pins` |
+| Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
+| Synthesis | 47,806 LUT4 + 3,695 CCU2C (55,196 LUT4 equivalents), 130 EBR, 0 multipliers; 7,376 protected bits with three copies | `make synth`, working tree of errrep |
+| CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine (37 min for the working tree of errrep at a load average above 25) | clean copy of 5104a19 |
 
 Place and route of the whole image, static placer and router1
 (runs/pnr-full.md). All four runs routed completely; no hold analysis is
@@ -112,6 +120,15 @@ branch ooc (runs/ooc-*.md). Flick was not run again.
 | rx | rx / core | 167 / 120 | 173.7 / 147.4 | 175.3, 175.6 / 136.9, 157.1 | met (048e440 rx: 149.5, 159.0, 157.9) |
 | ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 106.7 / 160.5 / 150.5 / 186.7 | hram 119.4, 115.6; link 154.1, 149.3 | hram missed (048e440 hram: 116.7, 113.5, 120.0) |
 | host | core / link / up / osc | 120 / 133 / 67 / 33 | 122.4 / 130.5 / 114.8 / 188.5 | not run | link missed (048e440: 111.1 / 113.7 / 110.3 / 188.7) |
+| Unit | Clock | Target MHz | Achieved MHz |
+|---|---|---|---|
+| filt | core | 120 | 122.6 (115.9 with `make ooc-filt`, -nowidelut, seed 1, working tree of errrep; 115.1 for the filter before it, runs/err-reports.md) |
+| flick | core | 120 | 122.1 |
+| rate | core | 120 | 131.7 (116.0 with `make ooc-rate`, -nowidelut, seed 1) |
+| coder | core / hram | 120 / 133 | 121.5 / 121.4 (before the FIFO's fourth read stage) |
+| rx, pinned | core / rx | 120 / 167 | 162.8 / 178.4 (seeds 2, 3: 168.6, 167.5; with -nowidelut 3 of 6 seeds) |
+| ring | hram / link / cap | 133 | 119.0 / 131.8 / 178.1 (hram seeds 2, 3: 117.5, 112.4; before the FIFO error reports) |
+| host (seed 1) | core / link / up | 120 / 133 / 67 | 127.6 / 140.9 / 119.1 |
 
 ## Known issues
 
@@ -165,6 +182,25 @@ with its reason.
   crossing one credit short until the next reset.
 - FIFO error reports that find the previous report of the same FIFO still
   crossing are dropped; the SEC and DED counts stay exact.
+  (pipeline and token stages, skid buffers, boundary registers) are not
+  in the upset campaign.
+- Error reports beyond the guaranteed burst (Functional Specification,
+  section 12.3) are counted per source, not per RAM: the filter's 50 blocks
+  share one first-lost address and one count.
+- A report queue between domains passes its own corrected words on, and a
+  second corrected word of the queue itself before the first is reported
+  is merged into it.
+- The report queues between domains are left out of the upset campaign,
+  because their words are written only when a RAM error is found; their own
+  SEC-DED path has no test.
+- The error report queues and intakes add about 7,200 LUT4 equivalents
+  (runs/err-reports.md). The host, ring and coder have not been timed out
+  of context since the report queues were added. The filter reaches
+  115.9 MHz with `make ooc-filt` (115.1 before the change), below 120 MHz.
+- The sweep's pause for the report queue keeps every age below the wrap
+  only while the pauses of one pass add up to at most 126 ticks, about 700
+  uncorrectable words per pass at the slowest report rate; beyond that a
+  decision can differ from the model.
 - No CI test fills the rx FIFO to its threshold; the fill run of
   runs/ooc-rx.md was made by hand.
 - The flicker detector misses 120 MHz out of context: 103.0 MHz with
