@@ -148,7 +148,7 @@ module top_tb;
             if (dut.pkt_valid[h] && dut.pkt_ready[h])
                 ring_words[h]++;
     always @(posedge dut.link_clk)
-        if (dut.ring_valid && dut.ring_ready)
+        if (dut.ring_valid)
             link_taken++;
 
     initial begin

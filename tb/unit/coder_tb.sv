@@ -58,11 +58,13 @@ module coder_tb #(
     wire        pkt_valid, pkt_up;
     reg         pkt_ready = 1'b0;
     wire [60:0] pkt_data;
-    wire        word_valid, fifo_up, report_request, report_double, report_seen;
+    wire        word_valid, fifo_up, report_request, report_seen;
+    wire  [7:0]  report_ram;
+    wire  [1:0]  report_type;
     wire [60:0] word_data;
     wire [10:0] fifo_level;
     wire [15:0] fifo_loss_add;
-    wire [9:0]  report_addr;
+    wire [15:0] report_addr;
     wire        err_valid;
     wire [7:0]  err_ram;
     wire [15:0] err_addr;
@@ -75,16 +77,16 @@ module coder_tb #(
         .cnt_coded(cnt_coded), .cnt_packets(cnt_packets), .commit_done(commit_done),
         .cnt_drop_full_add(drop_full_add), .cnt_drop_reset_add(drop_reset_add),
         .word_valid(word_valid), .word_data(word_data), .fifo_level(fifo_level), .fifo_up(fifo_up),
-        .fifo_loss_add(fifo_loss_add), .fifo_report_request(report_request), .fifo_report_addr(report_addr),
-        .fifo_report_double(report_double), .fifo_report_seen(report_seen),
+        .fifo_loss_add(fifo_loss_add), .fifo_report_request(report_request), .fifo_report_ram(report_ram), .fifo_report_addr(report_addr),
+        .fifo_report_type(report_type), .fifo_report_seen(report_seen),
         .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type));
 
     // the packet FIFO that stands beside the ring in the image
     ring_intake_fifo u_intake (
         .core_clk(clk), .core_rst(rst), .core_brst(rst),
         .word_valid(word_valid), .word_data(word_data), .level(fifo_level), .up(fifo_up),
-        .loss_add(fifo_loss_add), .report_request(report_request), .report_addr(report_addr),
-        .report_double(report_double), .report_seen(report_seen),
+        .loss_add(fifo_loss_add), .report_request(report_request), .report_ram(report_ram), .report_addr(report_addr),
+        .report_type(report_type), .report_seen(report_seen),
         .hram_clk(hram_clk), .hram_rst(hram_rst),
         .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_data(pkt_data), .pkt_up(pkt_up));
 

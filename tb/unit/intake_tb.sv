@@ -12,9 +12,11 @@ module intake_tb;
     logic        word_valid = 0;
     logic [60:0] word_data = 0;
     wire  [10:0] level;
-    wire         up, report_request, report_double;
+    wire         up, report_request;
+    wire  [7:0]  report_ram;
+    wire  [1:0]  report_type;
     wire  [15:0] loss_add;
-    wire  [9:0]  report_addr;
+    wire  [15:0] report_addr;
     logic        pkt_ready = 0;
     wire         pkt_valid, pkt_up;
     wire  [60:0] pkt_data;
@@ -22,8 +24,8 @@ module intake_tb;
     ring_intake_fifo dut (
         .core_clk(core_clk), .core_rst(core_rst), .core_brst(core_rst),
         .word_valid(word_valid), .word_data(word_data), .level(level), .up(up),
-        .loss_add(loss_add), .report_request(report_request), .report_addr(report_addr),
-        .report_double(report_double), .report_seen(report_request),
+        .loss_add(loss_add), .report_request(report_request), .report_ram(report_ram), .report_addr(report_addr),
+        .report_type(report_type), .report_seen(report_request),
         .hram_clk(hram_clk), .hram_rst(hram_rst), .pkt_valid(pkt_valid), .pkt_ready(pkt_ready),
         .pkt_data(pkt_data), .pkt_up(pkt_up));
 
