@@ -14,7 +14,7 @@ RTL        := $(RTL_COMMON) $(RTL_UNITS) rtl/top.v
 LPF        := constraints/top.lpf
 DEVICE     := --85k --package CABGA756 --speed 8
 
-.PHONY: all test lint pins model-test synth pack pnr model clean mutants unit-filt unit-flick unit-rate unit-coder
+.PHONY: all test lint pins model-test synth pack pnr flow-test model clean mutants unit-filt unit-flick unit-rate unit-coder
 
 all: test
 
@@ -56,6 +56,8 @@ pack: $(BUILD)/synth/top.json
 	    --log $(BUILD)/pack/nextpnr.log
 	python3 flow/check_log.py $(BUILD)/pack/nextpnr.log
 
+# Every check runs and writes its record before the target fails on any of
+# them, so one run gives the regions, crossings and timing together.
 pnr: $(BUILD)/synth/top.json
 	mkdir -p $(BUILD)/pnr-$(SEED)
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $(SEED) \
@@ -63,12 +65,22 @@ pnr: $(BUILD)/synth/top.json
 	    $(if $(filter 1,$(REGIONS)),--pre-place flow/floorplan.py) \
 	    --textcfg $(BUILD)/pnr-$(SEED)/top.config \
 	    --write $(BUILD)/pnr-$(SEED)/placed.json \
-	    --report $(BUILD)/pnr-$(SEED)/report.json \
+	    --report $(BUILD)/pnr-$(SEED)/report.json --detailed-timing-report \
+	    --sdf $(BUILD)/pnr-$(SEED)/top.sdf \
 	    --log $(BUILD)/pnr-$(SEED)/nextpnr.log || true
 	python3 flow/placement_png.py $(BUILD)/pnr-$(SEED)/placed.json $(BUILD)/pnr-$(SEED)/placement.png
+	status=0; \
 	python3 flow/check_regions.py $(BUILD)/pnr-$(SEED)/placed.json constraints/regions.json \
-	    | tee $(BUILD)/pnr-$(SEED)/regions.txt
-	python3 flow/timing_summary.py $(BUILD)/pnr-$(SEED)
+	    > $(BUILD)/pnr-$(SEED)/regions.txt || status=1; \
+	cat $(BUILD)/pnr-$(SEED)/regions.txt; \
+	python3 flow/check_crossings.py $(BUILD)/pnr-$(SEED) > $(BUILD)/pnr-$(SEED)/crossings.txt || status=1; \
+	tail -n 1 $(BUILD)/pnr-$(SEED)/crossings.txt; \
+	python3 flow/timing_summary.py $(BUILD)/pnr-$(SEED) || status=1; \
+	exit $$status
+
+# timing and crossing checks on small routed cases, each seen to fail once
+flow-test:
+	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider flow/tests --basetemp=$(BUILD)/flow-test
 
 # one core unit out of context, a third above its clock: make ooc-filt, ...
 # The receiver, ring and host hold I/O cells and are timed through their
