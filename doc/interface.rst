@@ -388,8 +388,8 @@ address, and the ring's SEC and DED counts include them.
 ==================
 
 The top level is ``top`` in the LFE5U-85F-8BG756C. Differential ports are
-named by their true (P) side. Balls and banks are given by the pin plan
-(section 10).
+named by their true (P) side. Balls and banks are given in the Pin and
+Bank Plan.
 
 =========== ===== ====================================================
 Port        Dir   Function
@@ -415,49 +415,8 @@ hr_rwds     inout HyperRAM read-write data strobe, LVCMOS18
 10. Pin and Bank Plan
 =====================
 
-The board fixes the sides: head A on the left (bank 6), head B and the
-payload link on the right (banks 3 and 2) at 2.5 V, the HyperRAM on the
-bottom (bank 4) at 1.8 V, and the oscillator and reset on bank 0 at 3.3 V.
-Every LVDS port uses the true (A) ball of an A/B pair, and every forwarded
-clock enters on a PCLK true input so that it reaches the edge clock and
-global networks. The table below is printed from the constraint file by
-the pin table script and checked against the device database by the pin
-check. The complement ball is given for differential ports.
-
-======== ==== ===== ==== ======== ==========
-Port     Ball Comp. Bank Standard Function  
-======== ==== ===== ==== ======== ==========
-osc_clk  C17        0    LVCMOS33 PCLKT0_0
-reset_n  A2         0    LVCMOS33
-ha_clk   P5   P4    6    LVDS     PCLKT6_1
-ha_d[0]  R6   T6    6    LVDS     GR_PCLK6_0
-ha_d[1]  R4   T5    6    LVDS
-ha_d[2]  U4   V4    6    LVDS
-ha_d[3]  P2   P3    6    LVDS
-hb_clk   P28  P29   3    LVDS     PCLKT3_1
-hb_d[0]  R27  T27   3    LVDS     GR_PCLK3_0
-hb_d[1]  R29  T28   3    LVDS
-hb_d[2]  U29  V29   3    LVDS
-hb_d[3]  P31  P30   3    LVDS
-dl_clk   H27  H28   2    LVDS
-dl_d[0]  L31  L30   2    LVDS
-dl_d[1]  K31  J32   2    LVDS
-ul_clk   N27  N26   2    LVDS     PCLKT2_1
-ul_d     K27  K26   2    LVDS
-hr_ck    AM28       4    LVCMOS18
-hr_ck_n  AM29       4    LVCMOS18
-hr_cs_n  AL28       4    LVCMOS18
-hr_rst_n AK28       4    LVCMOS18
-hr_rwds  AK32       4    LVCMOS18
-hr_dq[0] AJ32       4    LVCMOS18
-hr_dq[1] AM30       4    LVCMOS18
-hr_dq[2] AL30       4    LVCMOS18
-hr_dq[3] AK31       4    LVCMOS18
-hr_dq[4] AJ31       4    LVCMOS18
-hr_dq[5] AM31       4    LVCMOS18
-hr_dq[6] AL32       4    LVCMOS18
-hr_dq[7] AG28       4    LVCMOS18
-======== ==== ===== ==== ======== ==========
+The ball, bank and I/O standard of every port, and the rules that they
+follow, are given in the Pin and Bank Plan.
 
 11. Counter Ownership and Reset Loss
 ====================================

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ============================================================================
 # pin_table.py
-# Pin plan table for the interface specification
+# Ball table of the pin and bank plan
 # ============================================================================
 """Prints the pin plan of the LPF as a reStructuredText table.
 

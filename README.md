@@ -14,8 +14,10 @@ is triplicated.
 | Document | Contents |
 |---|---|
 | doc/specification.rst | Functional specification, derived rates and budgets, resets, protection |
-| doc/interface.rst | Word, packet and frame formats, register map, ports, pin plan |
+| doc/interface.rst | Word, packet and frame formats, register map, ports |
 | doc/design_review.rst | Review findings, fixes and the tests that cover them |
+| doc/pins.rst | Pin and bank plan |
+| doc/clocks.rst | Clock and reset plan, clock crossings, I/O timing budgets, coverage of the timing analysis |
 | model/README.rst | The bit-exact model, its file formats and rules |
 | runs/ | Records of the runs that decided something |
 
@@ -34,7 +36,8 @@ The test command, which CI runs, is:
 | `make test` | Model tests, lint, pin check, unit and top-level testbenches, synthesis, pack, planted faults |
 | `make unit` / `make top-sim` | Unit testbenches against model vectors; top-level runs through the pin models |
 | `make synth` | Synthesis of the whole image with resource and triplication checks |
-| `make pnr SEED=n` | Full place and route (router1, about 70 min), placement picture, region check and timing summary; `REGIONS=1` adds the copy regions |
+| `make pnr SEED=n` | Full place and route (router1, about 70 min), placement picture, region check, crossing check and timing summary with hold; `REGIONS=1` adds the copy regions |
+| `make flow-test` | Timing summary and crossing check on small routed cases, each also fed a bad input (outside CI, under a minute) |
 | `make ooc-<unit>` | One unit out of context at a third above its clock |
 | `make model` | Murphi models of the filter pipeline and the ring protocol (outside CI) |
 | `make mutants` | Planted faults of tests/mutants.tsv, each of which its named check must catch |
@@ -57,13 +60,17 @@ run that made them; every record is under runs/.
 | Upset campaign, CI run | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported | `make top-sim` (test upset), 5104a19 |
 | Line coverage, top-level CI set | 95.2% (1,843 of 1,936 lines) | `make top-sim`, 5104a19 |
 | Pin plan | 246 checks passed | `make pins` |
+| Hold, full image | 0 violations on all four routed runs below (paths inside one clock) | runs/hold-check.md |
+| Crossings, routed 2fd3e56 seed 1 | 72 Gray synchronizer copies within one period (largest spread 2.74 ns), 50 held-data groups within bound; 162 single-bit synchronizer inputs not driven from a flip-flop | runs/crossings.md |
+| Timing and crossing checks on small cases | 13 passed, each check also failing on its bad input | `make flow-test`, working tree of flowchk |
 | Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
 | Synthesis | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 130 EBR, 0 multipliers; 5,739 protected bits with three copies | `make synth`, 5104a19 |
 | CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine | clean copy of 5104a19 |
 
 Place and route of the whole image, static placer and router1
-(runs/pnr-full.md). All four runs routed completely; no hold analysis is
-made by nextpnr 0.11.1. Seeds differ by more than the netlists do.
+(runs/pnr-full.md). All four runs routed completely. Their logs show no
+hold violation in the post-route analysis, which covers paths inside one
+clock only (runs/hold-check.md). Seeds differ by more than the netlists do.
 
 | Clock | Target MHz | 348311e, seed 1 | 505ce34, seed 1 | 2fd3e56, seed 1 | 2fd3e56, seed 3 | Result |
 |---|---|---|---|---|---|---|
@@ -131,7 +138,20 @@ with its reason.
 - The flicker result relies on the same pixel of a blinking source firing
   first in every burst; with a random readout order per burst the periodic
   loss falls to 83.7%, below the 90% target (runs/model-flicker.md).
-- Release items not yet done: seed sweeps, hold report, routed crossing
-  bounds, gate-level smoke test, four-state run, the hot-pixel mask.
-- The board oscillator of 25 MHz and all HyperRAM timing figures are
-  assumed.
+- Every single-bit synchronizer input is driven by the voter LUT of a
+  triplicated register or by further logic, not straight from a flip-flop,
+  so the crossing check fails on the routed image (162 inputs on the run of
+  2fd3e56, seed 1; Clock and Reset Plan, section 3.4). The Gray-coded
+  buses and the other crossings are within their bounds.
+- nextpnr 0.11.1 reverses the offset between clocks that it relates through
+  LUTs, so it reports a false hold violation for a delayed launch clock and
+  misses a real one for a delayed capture clock (runs/hold-check.md). The
+  image has no such clocks, and the crossing check fails a run that does.
+- The HyperRAM controller counts 64 phase steps to a clock period, while
+  steps of one eighth of the VCO period give 48; the count is not yet
+  settled from the PLL's documentation (Clock and Reset Plan, section 4.3).
+- Release items not yet done: seed sweeps, gate-level smoke test,
+  four-state run, the hot-pixel mask.
+- The board oscillator of 25 MHz, all HyperRAM timing figures and the
+  device and board figures of every I/O budget are assumed (Clock and
+  Reset Plan, section 4).
