@@ -7,6 +7,8 @@
 
 Fails when the netlist is missing, a count cannot be read, the design does
 not fit the device, or a triplicated register does not have three copies.
+Writes protected.tsv beside the netlist, one protected bit a line with its
+three flip-flops, which the region check of the placement reads.
 """
 
 import json
@@ -35,18 +37,43 @@ def main():
         for index, bit in enumerate(net["bits"]):
             names[bit].append((name, index))
     copies = defaultdict(set)
+    slots = defaultdict(dict)
     for cell_name, cell in top["cells"].items():
         if cell["type"] != "TRELLIS_FF":
             continue
         for name, index in names[cell["connections"]["Q"][0]]:
             for pattern in (r"^(.*)\.copy([012])()$",
                             r"^(.*)\.g_copy\[([012])\](\.chain)$",
+                            r"^(.*)\.g_copy\[([012])\](\.stage)$",
                             r"^(.*)\.u_s([012])(\.meta|\.stable)$"):
                 m = re.match(pattern, name)
                 if m:
-                    copies[(m.group(1) + m.group(3), index)].add(cell_name)
+                    key = (m.group(1) + m.group(3), index)
+                    copies[key].add(cell_name)
+                    slots[key][int(m.group(2))] = cell_name
     # three distinct flip-flops per protected bit; merged copies share one cell
-    short = [k for k, v in copies.items() if len(v) != 3]
+    short = [k for k, v in copies.items() if len(v) != 3 or len(slots[k]) != 3]
+
+    # next-state driver of each bit: its own per copy, or one cell shared
+    drivers = {}
+    for cell_name, cell in top["cells"].items():
+        for port, direction in cell["port_directions"].items():
+            if direction == "output":
+                for bit in cell["connections"][port]:
+                    drivers[bit] = cell
+    shared = defaultdict(int)
+    with open(f"{out}/protected.tsv", "w") as table:
+        table.write("bit\tcopy0\tcopy1\tcopy2\tnext_state\n")
+        for (name, index), cells in sorted(slots.items()):
+            if len(cells) != 3:
+                continue
+            inputs = [top["cells"][cells[k]]["connections"]["DI"][0] for k in range(3)]
+            kind = "own"
+            if len(set(inputs)) < 3:
+                source = drivers.get(inputs[0])
+                kind = "carry" if source and source["type"] == "CCU2C" else "lut" if source else "constant"
+            shared[kind] += 1
+            table.write(f"{name}[{index}]\t{cells[0]}\t{cells[1]}\t{cells[2]}\t{kind}\n")
 
     ebr = counts["DP16KD"] + counts["PDPW16KD"]
     luts = counts["LUT4"] + 2 * counts["CCU2C"]
@@ -54,6 +81,8 @@ def main():
     print(f"TRELLIS_FF {counts['TRELLIS_FF']}  EBR {ebr}  MULT18X18D {counts['MULT18X18D']}"
           f"  distributed RAM {counts['TRELLIS_DPR16X4']}")
     print(f"triplicated bits {len(copies)}, with fewer than three copies {len(short)}")
+    print(f"next-state cone per bit: own {shared['own']}, shared LUT {shared['lut']},"
+          f" shared carry {shared['carry']}, constant {shared['constant']}")
     for k in short[:20]:
         print(f"  {k[0]} bit {k[1]}: {len(copies[k])} distinct flip-flops")
 

@@ -1,41 +1,60 @@
 #!/usr/bin/env python3
 # ============================================================================
 # placement_png.py
-# Placement picture coloured by unit and register copy
+# Placement picture coloured by unit with copy boxes
 # ============================================================================
 """Draws the placed design written by nextpnr --write as a small PNG.
 
-Usage: placement_png.py PLACED.json OUT.png
+Usage: placement_png.py PLACED.json OUT.png [REGIONS.json]
 
-Each tile is coloured by the unit that holds most of its cells. Flip-flops of
-triplicated registers are drawn in the copy's shade, so the three regions of
-each head show as bands.
+Each tile is coloured by the unit that holds most of its named cells, and
+flip-flops of register copies are drawn in the copy's shade. With a regions
+file every copy box is outlined in its unit's colour. A legend names the
+colours.
 """
 
 import json
+import os
 import re
 import struct
 import sys
 import zlib
 from collections import Counter, defaultdict
 
-WIDTH, HEIGHT, SCALE = 127, 96, 4
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from regions import copy_of, unit_of  # noqa: E402
 
-UNITS = [
-    (r"^g_head\[0\]\.u_filt", (40, 90, 200)),
-    (r"^g_head\[0\]\.u_flick", (60, 160, 220)),
-    (r"^g_head\[0\]\.u_rate", (90, 200, 230)),
-    (r"^g_head\[0\]\.u_coder", (30, 60, 140)),
-    (r"^g_head\[0\]\.u_rx", (120, 120, 230)),
-    (r"^g_head\[1\]\.u_filt", (210, 70, 50)),
-    (r"^g_head\[1\]\.u_flick", (230, 130, 60)),
-    (r"^g_head\[1\]\.u_rate", (240, 180, 80)),
-    (r"^g_head\[1\]\.u_coder", (150, 40, 30)),
-    (r"^g_head\[1\]\.u_rx", (230, 110, 150)),
-    (r"^u_ring", (40, 160, 70)),
-    (r"^u_host", (140, 70, 160)),
-]
-COPY_SHADE = {"0": 1.25, "1": 1.0, "2": 0.7}
+WIDTH, HEIGHT, SCALE = 127, 96, 4
+LEGEND = 112
+
+COLOURS = {
+    "g_head[0].u_rx":    ("A RX", (120, 120, 230)),
+    "g_head[0].u_filt":  ("A FILT", (40, 90, 200)),
+    "g_head[0].u_flick": ("A FLICK", (60, 160, 220)),
+    "g_head[0].u_rate":  ("A RATE", (90, 200, 230)),
+    "g_head[0].u_coder": ("A CODER", (30, 60, 140)),
+    "g_head[1].u_rx":    ("B RX", (230, 110, 150)),
+    "g_head[1].u_filt":  ("B FILT", (210, 70, 50)),
+    "g_head[1].u_flick": ("B FLICK", (230, 130, 60)),
+    "g_head[1].u_rate":  ("B RATE", (240, 180, 80)),
+    "g_head[1].u_coder": ("B CODER", (150, 40, 30)),
+    "u_ring":            ("RING", (40, 160, 70)),
+    "u_host":            ("HOST", (140, 70, 160)),
+}
+OTHER = ("OTHER", (150, 150, 150))
+SHADE = {0: 1.25, 1: 1.0, 2: 0.7}
+
+# ----------------------------------------------------------------------------
+# 3 x 5 capitals for the legend
+# ----------------------------------------------------------------------------
+GLYPHS = {
+    "A": ".#.#.#####.##.#", "B": "##.#.###.#.###.", "C": ".###..#..#...##",
+    "D": "##.#.##.##.###.", "E": "####..##.#..###", "F": "####..##.#..#..",
+    "G": ".###..#.##.#.##", "H": "#.##.#####.##.#", "I": "###.#..#..#.###",
+    "K": "#.##.###.#.##.#", "L": "#..#..#..#..###", "N": "##.#.##.##.##.#",
+    "O": ".#.#.##.##.#.#.", "R": "##.#.###.#.##.#", "S": ".###...#...###.",
+    "T": "###.#..#..#..#.", "X": "#.##.#.#.#.##.#", " ": "...............",
+}
 
 
 def png(path, pixels, width, height):
@@ -54,29 +73,51 @@ def png(path, pixels, width, height):
 
 def main():
     design = json.load(open(sys.argv[1]))
+    regions = json.load(open(sys.argv[3]))["units"] if len(sys.argv) > 3 else {}
     module = next(iter(design["modules"].values()))
+
+    # tiles
     tiles = defaultdict(Counter)
     for name, cell in module["cells"].items():
-        bel = cell.get("attributes", {}).get("NEXTPNR_BEL", "")
-        m = re.match(r"X(\d+)/Y(\d+)/", bel)
-        if not m:
-            continue
-        x, y = int(m.group(1)), int(m.group(2))
-        unit = next((i for i, (pattern, _) in enumerate(UNITS) if re.search(pattern, name)), None)
-        copy = re.search(r"\.copy([012])", name)
-        tiles[(x, y)][(unit, copy.group(1) if copy else None)] += 1
+        m = re.match(r"X(\d+)/Y(\d+)/", cell.get("attributes", {}).get("NEXTPNR_BEL", ""))
+        if m:
+            tiles[(int(m.group(1)), int(m.group(2)))][(unit_of(name), copy_of(name))] += 1
 
-    width, height = WIDTH * SCALE, HEIGHT * SCALE
+    width, height = WIDTH * SCALE + LEGEND, HEIGHT * SCALE
     pixels = bytearray([245] * (width * height * 3))
+
+    def fill(x0, y0, w, h, colour):
+        for y in range(max(0, y0), min(height, y0 + h)):
+            p = (y * width + x0) * 3
+            pixels[p:p + 3 * w] = bytes(colour) * w
+
     for (x, y), counts in tiles.items():
-        (unit, copy), _ = counts.most_common(1)[0]
-        colour = (128, 128, 128) if unit is None else UNITS[unit][1]
-        shade = COPY_SHADE.get(copy, 1.0)
-        colour = tuple(min(255, int(c * shade)) for c in colour)
-        for dy in range(SCALE - 1):
-            for dx in range(SCALE - 1):
-                p = ((y * SCALE + dy) * width + x * SCALE + dx) * 3
-                pixels[p:p + 3] = bytes(colour)
+        named = Counter({k: v for k, v in counts.items() if k[0] is not None}) or counts
+        (unit, copy), _ = named.most_common(1)[0]
+        colour = COLOURS[unit][1] if unit in COLOURS else OTHER[1]
+        colour = tuple(min(255, int(c * SHADE.get(copy, 1.0))) for c in colour)
+        fill(x * SCALE, y * SCALE, SCALE - 1, SCALE - 1, colour)
+
+    # copy boxes
+    for unit, entry in regions.items():
+        dark = tuple(int(c * 0.45) for c in COLOURS.get(unit, OTHER)[1])
+        for x0, y0, x1, y1 in entry["boxes"]:
+            left, top = x0 * SCALE, y0 * SCALE
+            right, bottom = (x1 + 1) * SCALE - 1, (y1 + 1) * SCALE - 1
+            fill(left, top, right - left + 1, 1, dark)
+            fill(left, bottom, right - left + 1, 1, dark)
+            fill(left, top, 1, bottom - top + 1, dark)
+            fill(right, top, 1, bottom - top + 1, dark)
+
+    # legend
+    for row, (label, colour) in enumerate(list(COLOURS.values()) + [OTHER]):
+        top = 8 + row * 16
+        fill(WIDTH * SCALE + 6, top, 10, 10, colour)
+        for i, char in enumerate(label):
+            bits = GLYPHS[char]
+            for j, bit in enumerate(bits):
+                if bit == "#":
+                    fill(WIDTH * SCALE + 22 + i * 8 + (j % 3) * 2, top + (j // 3) * 2, 2, 2, (20, 20, 20))
     png(sys.argv[2], pixels, width, height)
     print(f"{len(tiles)} tiles drawn to {sys.argv[2]}")
 

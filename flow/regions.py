@@ -11,6 +11,17 @@ UNITS = [
     "u_ring", "u_host",
 ]
 
+# Top-level registers that belong to a unit: its reset stages, and the
+# configuration pipe and reset stage in front of each head's filter. The
+# domain reset synchronizers sit with the host, which raises their requests.
+OWNERS = [
+    (re.compile(r"^g_head\[(\d)\]\.u_(rx|filt|flick|rate|coder)_\w*rst[.\[]"), r"g_head[\1].u_\2"),
+    (re.compile(r"^g_head\[(\d)\]\.u_(pipe_rst|cfg_pipe|pend_pipe|take_pipe|rx_skid)[.\[]"), r"g_head[\1].u_filt"),
+    (re.compile(r"^u_ring_\w+rst[.\[]"), "u_ring"),
+    (re.compile(r"^u_host_\w+rst[.\[]"), "u_host"),
+    (re.compile(r"^u_(core|hram|link|up)_b?rst[.\[]"), "u_host"),
+]
+
 # copy k of a triplicated register, a triplicated synchronizer or a reset
 # synchronizer chain
 COPY = re.compile(r"\.copy([012])(?!\d)|\.u_s([012])\.|g_copy\[([012])\]")
@@ -20,6 +31,10 @@ def unit_of(name):
     for unit in UNITS:
         if name.startswith(unit + "."):
             return unit
+    for pattern, owner in OWNERS:
+        m = pattern.match(name)
+        if m:
+            return m.expand(owner)
     return None
 
 
@@ -32,3 +47,20 @@ def copy_of(name):
 
 def inside(box, x, y):
     return box[0] <= x <= box[2] and box[1] <= y <= box[3]
+
+
+def read_protected(path):
+    """Protected bits of the netlist check: name, three flip-flops, cone."""
+    bits = []
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header[:4] != ["bit", "copy0", "copy1", "copy2"]:
+            raise ValueError(f"{path}: unexpected header {header}")
+        for number, line in enumerate(table, 2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                raise ValueError(f"{path}:{number}: {len(fields)} fields, expected {len(header)}")
+            bits.append((fields[0], fields[1:4], fields[4] if len(fields) > 4 else ""))
+    if not bits:
+        raise ValueError(f"{path}: no protected bits")
+    return bits
