@@ -1,57 +1,117 @@
 # ============================================================================
 # floorplan.py
-# nextpnr pre-place regions for register copies
+# nextpnr pre-place regions for register copies and EBR
 # ============================================================================
 # Run by nextpnr-ecp5 --pre-place, where ctx is the design context. Copy k of
-# every triplicated register of a unit is held in that unit's box k of
-# constraints/regions.json.
+# every protected bit in PROTECTED (the netlist check's list) is held in box
+# k of its unit in constraints/regions.json. Each head's EBR are held in the
+# head's half, and the ring's and the host's in their unit boxes.
+#
+# The packer joins one flip-flop to the LUT or carry cell that drives its
+# data, on the DI input, and feeds every other flip-flop of the same net
+# through its M input. The cluster's root is the LUT, or the head of the
+# whole carry chain, and the heap placer searches sites near the root only,
+# so a free root with a held flip-flop is never legalised. Every LUT and
+# whole carry chain whose DI loads all lie in one copy box is therefore
+# held in that box too. A chain whose DI loads lie in several boxes cannot
+# be held and is counted.
 
 import json
 import os
 import sys
 
 sys.path.insert(0, os.path.join(os.getcwd(), "flow"))
-from regions import copy_of, unit_of  # noqa: E402
+from regions import read_protected, unit_of  # noqa: E402
 
-regions = json.load(open(os.path.join(os.getcwd(), "constraints", "regions.json")))["units"]
+plan = json.load(open(os.environ.get("REGIONS_FILE", os.path.join(os.getcwd(), "constraints", "regions.json"))))
+bits = read_protected(os.environ["PROTECTED"])
 
-for unit, entry in regions.items():
+# regions
+for unit, entry in plan["units"].items():
     for k, box in enumerate(entry["boxes"]):
         ctx.createRectangularRegion(f"{unit}.copy{k}", *box)
+    ctx.createRectangularRegion(f"{unit}.unit", *entry["box"])
+for half, box in plan["halves"].items():
+    ctx.createRectangularRegion(f"half{half}", *box)
 
-
-def shared_next_state(cell):
-    """True when the flip-flop's data comes from a carry chain or from logic
-    that also feeds other flip-flops."""
-    for port in ("DI", "M"):
-        if port not in cell.ports:
+# register copies
+names = set()
+for name, _ in ctx.cells:
+    names.add(name)
+held, missing = {}, []
+for bit, copies, _ in bits:
+    unit = unit_of(bit)
+    assert unit in plan["units"], f"floorplan: {bit} belongs to no unit with copy boxes"
+    for k, cell in enumerate(copies):
+        if cell not in names:
+            missing.append(cell)
             continue
-        net = cell.ports[port].net
-        if net is None or net.driver.cell is None:
-            continue
-        if "CCU2" in net.driver.cell.name or len(net.users) > 1:
-            return True
-    return False
+        region = f"{unit}.copy{k}"
+        ctx.constrainCellToRegion(cell, region)
+        held[region] = held.get(region, 0) + 1
+assert not missing, f"floorplan: {len(missing)} copies not in the packed design, first {missing[0]}"
+
+# clusters
+region_of = {}
+for bit, copies, _ in bits:
+    for k, cell in enumerate(copies):
+        region_of[cell] = f"{unit_of(bit)}.copy{k}"
+
+parent = {}
 
 
-# The packer clusters a flip-flop with the logic that drives it. Where one
-# next-state cone feeds all three copies, that cluster would be pulled into
-# two regions at once, so those flip-flops are left free and counted.
-constrained = {}
-free = 0
+def root(name):
+    while parent.get(name, name) != name:
+        name = parent[name]
+    return name
+
+
+loads = {}
 for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_COMB" and "FCO" in cell.ports and cell.ports["FCO"].net is not None:
+        for user in cell.ports["FCO"].net.users:
+            if user.cell is not None and user.cell.type == "TRELLIS_COMB":
+                parent[root(user.cell.name)] = root(name)
     if cell.type != "TRELLIS_FF":
         continue
-    unit, copy = unit_of(name), copy_of(name)
-    if unit is None or copy is None or unit not in regions:
-        continue
-    if shared_next_state(cell):
-        free += 1
-        continue
-    region = f"{unit}.copy{copy}"
-    ctx.constrainCellToRegion(name, region)
-    constrained[region] = constrained.get(region, 0) + 1
+    net = cell.ports["DI"].net if "DI" in cell.ports else None
+    if net is not None and net.driver.cell is not None and net.driver.cell.type == "TRELLIS_COMB":
+        loads.setdefault(net.driver.cell.name, set()).add(region_of.get(name))
 
-for region, count in sorted(constrained.items()):
-    print(f"floorplan: {count} flip-flops in {region}")
-print(f"floorplan: {free} copy flip-flops with a shared next-state cone left free")
+groups, members = {}, {}
+for name in set(loads) | set(parent) | set(parent.values()):
+    members.setdefault(root(name), set()).add(name)
+    groups.setdefault(root(name), set()).update(r for r in loads.get(name, ()) if r is not None)
+
+# CLUSTERS=0 leaves the roots free, to show the heap placer's failure
+clustered, shared = 0, 0
+for group, regions in groups.items():
+    if os.environ.get("CLUSTERS") == "0":
+        break
+    if len(regions) > 1:
+        shared += 1
+    if len(regions) != 1:
+        continue
+    region = next(iter(regions))
+    for name in members[group]:
+        ctx.constrainCellToRegion(name, region)
+        clustered += 1
+
+# EBR
+ebr = {}
+for name, cell in ctx.cells:
+    if cell.type != "DP16KD":
+        continue
+    unit = unit_of(name)
+    assert unit is not None, f"floorplan: EBR {name} belongs to no unit"
+    region = f"half{unit[7]}" if unit.startswith("g_head[") else f"{unit}.unit"
+    ctx.constrainCellToRegion(name, region)
+    ebr[region] = ebr.get(region, 0) + 1
+
+for region, count in sorted(held.items()):
+    print(f"floorplan: {count:5d} flip-flops in {region}")
+for region, count in sorted(ebr.items()):
+    print(f"floorplan: {count:5d} EBR in {region}")
+print(f"floorplan: {len(bits)} protected bits, {sum(held.values())} copies held")
+print(f"floorplan: {clustered} LUT and carry cells held with the copy packed with them,"
+      f" {shared} clusters with copies of several boxes left free")
