@@ -1,0 +1,261 @@
+.. ===========================================================================
+.. floorplan.rst
+.. Unit boxes and register-copy regions
+.. ===========================================================================
+
+============================
+bampton-esp Image: Floorplan
+============================
+
+1. Design
+=========
+
+Each head's chain (rx, filt with sweep, flick, rate, coder) is placed in its
+own half of the LFE5U-85F, head A on the left beside bank 6 and head B on
+the right beside bank 3. The ring is placed at the bottom right beside
+bank 4 and the host on the right beside bank 2. Every unit has a
+rectangular box, and the box is cut into three copy boxes that hold copy 0,
+1 and 2 of every protected bit of the unit (Functional Specification,
+section 12.1). The flow holds the copies, the logic packed with them and
+the EBR of each half in place and leaves all other cells to the placer.
+
+Coordinates are the tile columns (x) and rows (y) of the nextpnr chip
+database, with y = 0 at the top edge (bank 0) and y = 95 at the bottom edge
+(banks 8 and 4). Boxes are inclusive, written [x0, y0, x1, y1].
+
+2. Device
+=========
+
+2.1 Sites
+---------
+
+The sites were read from the chip database by flow/device_sites.py and
+the package pins from the Trellis database of the LFE5U-85F. The following
+table lists the figures the floorplan rests on.
+
+=========================== =============================================
+Item                        Value
+=========================== =============================================
+Slice columns               x = 2 to 124, 123 columns
+Slice rows                  y = 2 to 93 without 10, 22, 34, 46, 58, 70, 82
+                            (85 rows)
+Logic tiles                 10,455, each with 8 LUT4 and 8 flip-flops
+EBR rows                    y = 22, 46, 70 and 82, 52 EBR each
+EBR columns in every row    4 to 60 (26) and 62 to 120 (26)
+DSP rows                    y = 10, 34 and 58, 52 multipliers each (unused)
+=========================== =============================================
+
+2.2 Banks
+---------
+
+The pins of each interface fix the edge that its unit faces. The following
+table gives the pads of constraints/top.lpf by bank.
+
+============== ==== ============================ ===========================
+Interface      Bank Pads                         Unit placed beside it
+============== ==== ============================ ===========================
+Head A         6    x = 0, y = 47 to 59          Head A rx
+Head B         3    x = 126, y = 47 to 59        Head B rx
+Downlink       2    x = 126, y = 29 to 35        Host
+Uplink         2    x = 126, y = 38 to 44        Host
+HyperRAM       4    y = 95, x = 96 to 110        Ring
+Oscillator     0    y = 0, x = 65                (global clock)
+Board reset    0    y = 0, x = 6                 (synchronized per domain)
+============== ==== ============================ ===========================
+
+Bank 4 spans x = 96 to 121 and bank 2 spans y = 11 to 44.
+
+3. Halves
+=========
+
+Each row of EBR holds 26 blocks at x = 4 to 60 and 26 at x = 62 to 120,
+so a cut between columns 61 and 62 gives each half 104 EBR. The left half
+is [2, 2, 61, 93] with 60 slice columns (5,100 tiles) and the right half
+[62, 2, 124, 93] with 63 columns (5,355 tiles). The right half is the
+larger because it also holds the ring and the host.
+
+The EBR of each head's units are held in the head's half, and those of the
+ring and the host in their own unit boxes, which lie in the right half.
+Within a half the placer chooses the EBR sites. The synthesized netlist
+uses 61 EBR in the left half and 61 + 4 + 4 = 69 in the right half
+(`make regions`, working tree of floor). The two coder output FIFOs,
+four EBR each, will move from the coders into the ring box, which then
+needs 12 of its 26 sites, and the left half keeps 57.
+
+4. Unit Boxes
+=============
+
+4.1 Placement of the units
+--------------------------
+
+The receivers sit against their banks at the height of the sensor pads.
+Each filter takes the top of its half, around the EBR rows at y = 22 and
+y = 46, because it holds 50 of its head's EBR. The flicker detector and
+the rate controller follow below the filter, and the coder takes the bottom
+of the half, so that its output runs along the bottom edge to the ring. In
+the right half the host takes the top right corner beside bank 2 and the
+ring the bottom right corner beside bank 4, and head B's receiver lies
+between them against bank 3.
+
+4.2 Sizes
+---------
+
+A copy box must hold its copies with room for the unit's other flip-flops
+and for the LUTs packed with the copies. The boxes were sized so that no
+copy fills more than 55% of its copy box's flip-flops. The following table
+gives every unit box with the sites it offers and what the unit needs, from
+the netlist of `make synth` and `make regions` (working tree of floor).
+Protected bits are counted once, so each copy box holds that many copies.
+
+=================== ================== ===== ========= ===== ====== ========= ===============
+Unit                Box                Tiles EBR sites EBR   FF     Protected Largest copy
+                                                       used         bits      fill
+=================== ================== ===== ========= ===== ====== ========= ===============
+Head A rx           [2, 46, 25, 69]    528   10        2     1,741  369       26.2%
+Head A filt         [2, 2, 61, 45]     2,460 26        50    4,752  223       3.5%
+Head A flick        [26, 46, 61, 58]   396   16        3     992    84        8.8%
+Head A rate         [26, 59, 61, 69]   396   0         0     936    128       13.3%
+Head A coder        [2, 70, 61, 93]    1,320 52        6     2,953  432       12.3%
+Head B rx           [93, 46, 124, 58]  352   13        2     1,741  369       41.9%
+Head B filt         [62, 2, 87, 45]    1,066 11        50    4,752  223       8.5%
+Head B flick        [62, 46, 92, 58]   341   13        3     992    84        10.0%
+Head B rate         [62, 59, 92, 69]   341   0         0     936    128       15.2%
+Head B coder        [62, 70, 92, 93]   682   26        6     2,953  432       24.5%
+Ring                [93, 59, 124, 93]  1,056 26        4     6,302  1,343     50.9%
+Host                [88, 2, 124, 45]   1,517 15        4     8,019  1,950     49.5%
+=================== ================== ===== ========= ===== ====== ========= ===============
+
+The flip-flop column counts the flip-flops named inside each unit,
+including its reset stages. The filter's configuration pipe and its reset
+stage belong to the filter, and the domain reset synchronizers, whose
+requests the host raises, belong to the host.
+
+Only the copies and their packed LUTs are held in a unit box. The rest of
+a unit can spill past its box, and it must where the box is smaller than
+the unit: the flicker boxes offer 2,728 and 3,168 LUT sites against the
+unit estimate of 3,500, and head B's filter box 8,528 against 10,200.
+Section 7 shows where the placer puts each unit without regions.
+
+5. Copy Boxes
+=============
+
+5.1 Cut
+-------
+
+A unit box [x0, y0, x1, y1] of width w is cut into three copy boxes, so
+that every pair shares an edge and a voter input crosses one box edge at
+most:
+
+- copy 0: [x0, y0, x0 + w/3 - 1, y1], the first third of the columns at
+  full height,
+- copy 1: the remaining columns from y0 to the middle row (y0 + y1) / 2,
+- copy 2: the remaining columns below the middle row to y1.
+
+Divisions are rounded down. flow/derive_regions.py writes the unit and
+copy boxes to constraints/regions.json and fails when a box leaves its
+half, two unit boxes overlap, a protected bit has no unit, or a copy would
+fill more than 55% of a copy box.
+
+5.2 Packed clusters
+-------------------
+
+The ECP5 packer of nextpnr 0.11.1 joins a flip-flop to the LUT or carry
+cell that drives its data input. When that net feeds several flip-flops,
+as the shared next-state cone of a triplicated register does (Functional
+Specification, section 12.1), exactly one of them takes the net on its DI
+input and is packed with the driver, and the others take it on the M input
+of their own slices and stay free. A carry cell brings its whole chain into
+the cluster, whose root is the head of the chain.
+
+A region constraint on a flip-flop alone is honoured by the static placer,
+which tests the region of every member of a cluster. The heap placer
+stops with "Unable to find legal placement" when a cluster's root is free
+and a flip-flop packed with it is held, as the small design of
+tests/cases/regions/cluster.v shows. flow/floorplan.py
+therefore holds every LUT and every whole carry chain whose DI loads are
+copies of one box in that box as well. The following table gives the
+counts of the netlist of `make synth` (working tree of floor) and of the
+pre-place step of `make pnr`.
+
+====================================================== ========
+Item                                                   Count
+====================================================== ========
+Protected bits                                         5,765
+Bits whose copies share a next-state LUT               4,950
+Bits whose copies share a carry output                 680
+Bits whose copies have next-state LUTs of their own    62
+Bits with a constant next state                        73
+Copies held in copy boxes                              17,295
+LUT and carry cells held with the copy packed to them  5,723
+Clusters holding copies of two or more boxes           0
+====================================================== ========
+
+In this netlist the packer joins a shared LUT or chain to copy 2 for nearly
+every protected bit, so the copy 2 boxes hold the shared cones: 5,682 of
+the 5,723 held cells, against 32 in copy 0 and 9 in copy 1 boxes. The copy 2 box of a unit therefore fills its LUT sites
+about as far as its flip-flop sites, while the other two fill their
+flip-flop sites only.
+
+Holding whole clusters costs no LUTs. A driver of its own for every copy of
+a shared cone would cost two LUTs for each LUT-fed bit and three for each
+carry-fed bit, 2 x 4,950 + 3 x 680 = 11,940 LUTs, and a LUT level in every
+protected feedback path. The shared cone stays in one copy's box, so an
+upset in its configuration reaches all three copies, as it does for any
+shared next-state cone.
+
+The carry-fed bits are mostly long-lived counters, which could move into a
+scrubbed SEC-DED counter RAM as the host's single-event counters have. The
+registers of the first six rows of the following table, 562 bits, are
+counters of that kind. The table lists every register with carry-fed bits,
+both heads together where a register exists per head.
+
+===================================================== ==========
+Register                                              Carry-fed
+                                                      bits
+===================================================== ==========
+Ring event counts per head (ring_ev, pushed)          128
+Host drop counts per head (drop_reset, drop_full)     128
+Ring lost count per head                              62
+Coder pending loss per head                           48
+Ring intake event count per head                      36
+Host frame, event and error counts (5 registers)      160
+Ring controller plan words and level                  56
+Host telemetry prescalers and seen counts             31
+Ring controller and read bookkeeping (5 registers)    31
+Total                                                 680
+===================================================== ==========
+
+6. Region Check
+===============
+
+flow/check_regions.py reads the placement written by nextpnr, the regions
+and the list of protected bits that flow/check_synth.py writes beside the
+netlist (protected.tsv). It fails when:
+
+- a protected bit belongs to no unit with copy boxes,
+- a copy is missing from the placement or has no site,
+- a copy lies outside its own copy box,
+- two copies of one bit lie in the same box,
+- copy boxes overlap, leave their unit box, or two unit boxes overlap.
+
+`make regions-test`, part of `make test`, runs the check on a hand-written
+placement in tests/cases/regions that must pass, and on two planted faults
+that must each fail with their own failure class: a copy moved into the box
+of its sibling copy 0 (classes outside and shared), and a protected bit of
+a unit that has no boxes (class unmapped). A crash or any other exit code
+fails the target.
+
+7. Placement
+============
+
+With constraints/regions.json the static placer's strict legalisation did
+not finish within the time of the runs made so far, and the heap placer
+made no first iteration in 23 minutes, so no placement with the regions
+exists yet and the region check has not run on the image. The run record
+gives the timings and what was found of the cause (runs/pnr-floorplan.md).
+No routed placement picture of this floorplan exists for that reason. The
+following picture shows the copy boxes of constraints/regions.json alone,
+drawn by flow/placement_png.py from an empty placement, each outlined in a
+darker shade of its unit's colour.
+
+.. image:: ../runs/pnr-floorplan-boxes.png

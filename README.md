@@ -16,6 +16,7 @@ is triplicated.
 | doc/specification.rst | Functional specification, derived rates and budgets, resets, protection |
 | doc/interface.rst | Word, packet and frame formats, register map, ports, pin plan |
 | doc/design_review.rst | Review findings, fixes and the tests that cover them |
+| doc/floorplan.rst | Device sites, unit boxes, copy boxes, packed clusters, the region check and the placement status |
 | model/README.rst | The bit-exact model, its file formats and rules |
 | runs/ | Records of the runs that decided something |
 
@@ -34,7 +35,9 @@ The test command, which CI runs, is:
 | `make test` | Model tests, lint, pin check, unit and top-level testbenches, synthesis, pack, planted faults |
 | `make unit` / `make top-sim` | Unit testbenches against model vectors; top-level runs through the pin models |
 | `make synth` | Synthesis of the whole image with resource and triplication checks |
-| `make pnr SEED=n` | Full place and route (router1, about 70 min), placement picture, region check and timing summary; `REGIONS=1` adds the copy regions |
+| `make pnr SEED=n` | Full place and route with the copy regions (router1, about 70 min), placement picture, region check and timing summary; `REGIONS=0` places without regions for comparison, `PLACER=heap` selects the heap placer |
+| `make regions` | Unit and copy boxes of constraints/regions.json from the device's sites and the netlist |
+| `make regions-test` | The region check on a hand-written placement and on two planted faults |
 | `make ooc-<unit>` | One unit out of context at a third above its clock |
 | `make model` | Murphi models of the filter pipeline and the ring protocol (outside CI) |
 | `make mutants` | Planted faults of tests/mutants.tsv, each of which its named check must catch |
@@ -58,7 +61,8 @@ run that made them; every record is under runs/.
 | Line coverage, top-level CI set | 95.2% (1,843 of 1,936 lines) | `make top-sim`, 5104a19 |
 | Pin plan | 246 checks passed | `make pins` |
 | Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
-| Synthesis | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 130 EBR, 0 multipliers; 5,739 protected bits with three copies | `make synth`, 5104a19 |
+| Synthesis | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 130 EBR, 0 multipliers; 5,765 protected bits with three copies (reset stages now counted) | `make synth`, working tree of floor on the RTL of 048e440 |
+| Region check, planted faults | a copy moved into its sibling's box and a bit of no unit both caught; free cluster roots refused by the heap placer | `make regions-test` |
 | CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine | clean copy of 5104a19 |
 
 Place and route of the whole image, static placer and router1
@@ -111,13 +115,22 @@ with its reason.
   hundred wires and rises again); router1 completes in about 65 minutes.
   More than 80% of router2's overused wires are on nets of the two filters
   near the middle of the device.
-- The three copies of each protected register are not yet held in their
-  own regions: region constraints on flip-flops conflict with the packer's
-  clusters wherever the copies share a next-state cone, and placement
-  failed (runs/pnr-full.md). `make pnr REGIONS=1` reproduces the failure.
-  Region constraints also make the static placer's final legalisation
-  run for over 30 minutes, so the capture flip-flops are locked to sites
-  instead.
+- No placement with the copy regions exists yet. The floorplan and its
+  copy boxes are derived (doc/floorplan.rst), and the pre-place step holds
+  every copy and the LUT or carry chain packed with it, which removes the
+  packer conflict of the earlier attempt at no LUT cost. But the static
+  placer's strict legalisation with the regions ran for more than 110
+  minutes on seed 1 without finishing, and the heap placer made no first
+  iteration in 23 minutes (runs/pnr-floorplan.md). The cause is not
+  established; many small clock and reset sets per copy box are the
+  likeliest. `make pnr` now places with the regions and therefore does not
+  finish in usable time; `make pnr REGIONS=0` places without them. The
+  region check has run only on hand-written placements and the small
+  design of `make regions-test`, not on the image.
+- The packer joins each shared next-state LUT to copy 2, so the copy 2
+  boxes hold the shared cones of their units, and an upset in a shared
+  cone's configuration reaches all three copies. Synthesis also merges
+  the three voters of a bit into that one LUT.
 - Planted faults: 9 of the 16 drawn rows did not build or no longer apply,
   so only 7 are live (one in the pin constraints, six in the RTL).
 - An upset in a token's kind field can turn a token into a JOIN and clear a
