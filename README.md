@@ -18,6 +18,7 @@ is triplicated.
 | doc/design_review.rst | Review findings, fixes and the tests that cover them |
 | doc/pins.rst | Pin and bank plan |
 | doc/clocks.rst | Clock and reset plan, clock crossings, I/O timing budgets, coverage of the timing analysis |
+| doc/floorplan.rst | Device sites, unit boxes, copy boxes, packed clusters, the region check and the placement status |
 | model/README.rst | The bit-exact model, its file formats and rules |
 | runs/ | Records of the runs that decided something |
 
@@ -42,6 +43,10 @@ The test command, which CI runs, is:
 | `make synth` | Synthesis of the whole image with resource and triplication checks |
 | `make pnr SEED=n` | Full place and route (router1, about 70 min), placement picture, region check, crossing check and timing summary with hold; `REGIONS=1` adds the copy regions |
 | `make flow-test` | Timing summary and crossing check on small routed cases, each also fed a bad input (outside CI, under a minute) |
+| `make synth` | Synthesis of the whole image with resource and triplication checks |
+| `make pnr SEED=n` | Full place and route with the copy regions (router1, about 70 min), placement picture, region check and timing summary; `REGIONS=0` places without regions for comparison, `PLACER=heap` selects the heap placer |
+| `make regions` | Unit and copy boxes of constraints/regions.json from the device's sites and the netlist |
+| `make regions-test` | The region check on a hand-written placement and on two planted faults |
 | `make ooc-<unit>` | One unit out of context at a third above its clock |
 | `make model` | Murphi models of the filter pipeline and the ring protocol (outside CI) |
 | `make mutants` | Planted faults of tests/mutants.tsv, each of which its named check must catch |
@@ -86,7 +91,8 @@ run that made them; every record is under runs/.
 | Crossings, routed 2fd3e56 seed 1 | 72 Gray synchronizer copies within one period (largest spread 2.74 ns), 50 held-data groups within bound; 162 single-bit synchronizer inputs not driven from a flip-flop | runs/crossings.md |
 | Timing and crossing checks on small cases | 13 passed, each check also failing on its bad input | `make flow-test`, working tree of flowchk |
 | Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
-| Synthesis | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 130 EBR, 0 multipliers; 5,739 protected bits with three copies | `make synth`, 5104a19 |
+| Synthesis | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 130 EBR, 0 multipliers; 5,765 protected bits with three copies (reset stages now counted) | `make synth`, working tree of floor on the RTL of 048e440 |
+| Region check, planted faults | a copy moved into its sibling's box and a bit of no unit both caught; free cluster roots refused by the heap placer | `make regions-test` |
 | CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine | clean copy of 5104a19 |
 | CI with the new tests | all targets pass, 29.5 min with about 34 jobs on 15 cores and synthesis already built | working tree of verif over 048e440 (runs/ci-verif.md) |
 | Full-rate run | both heads at 50.9 and 51.0 Mevents/s for 10.6 ms, 1,452 comparison checks passed, ring write at most 687.2 Mb/s per 500 us, 5,008 units filled and drained, worst latency with the ring empty 113.5 us | `make full-rate`, working tree of verif over 048e440 (runs/full-rate.md) |
@@ -185,6 +191,24 @@ with its reason.
   instead.
 - Planted faults: several drawn rows did not build or no longer apply
   after the intake FIFO and flicker changes (see `make mutants`).
+- No placement with the copy regions exists yet. The floorplan and its
+  copy boxes are derived (doc/floorplan.rst), and the pre-place step holds
+  every copy and the LUT or carry chain packed with it, which removes the
+  packer conflict of the earlier attempt at no LUT cost. But the static
+  placer's strict legalisation with the regions ran for more than 110
+  minutes on seed 1 without finishing, and the heap placer made no first
+  iteration in 23 minutes (runs/pnr-floorplan.md). The cause is not
+  established; many small clock and reset sets per copy box are the
+  likeliest. `make pnr` now places with the regions and therefore does not
+  finish in usable time; `make pnr REGIONS=0` places without them. The
+  region check has run only on hand-written placements and the small
+  design of `make regions-test`, not on the image.
+- The packer joins each shared next-state LUT to copy 2, so the copy 2
+  boxes hold the shared cones of their units, and an upset in a shared
+  cone's configuration reaches all three copies. Synthesis also merges
+  the three voters of a bit into that one LUT.
+- Planted faults: 9 of the 16 drawn rows did not build or no longer apply,
+  so only 7 are live (one in the pin constraints, six in the RTL).
 - An upset in a token's kind field can turn a token into a JOIN and clear a
   head's store; the kind field is not triplicated. Unprotected flip-flops
   (pipeline and token stages, crossing buffers and credit pulses, boundary
