@@ -209,6 +209,14 @@ that cover it.
 |       | three tokens uncounted, about 94,000 |          | trip of 3 cycles. Every unit output  |                                                          |
 |       | events/s per head.                   |          | leaves a flip-flop (2.3, 9.3).       |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| RV-3  | Giving every copy of a protected     | Medium   | The packer joins a shared cone to    | Region check of make pnr on the                          |
+|       | bit a next-state driver of its own   |          | one copy only, and the pre-place     | routed image (flow/check_regions.py,                     |
+|       | so that the copies can be placed in  |          | step holds that cone in the box of   | seen failing in make regions-test);                      |
+|       | three regions costs about 11,000     |          | the copy it is packed with, so the   | resource table of the Functional                         |
+|       | LUTs, near 58,500 in all, and adds a |          | regions cost no LUTs. Per-copy       | Specification, section 1.2                               |
+|       | LUT level in each protected feedback |          | drivers (11,940 LUTs) are not built. |                                                          |
+|       | path.                                |          | (1.2; Floorplan, section 5)          |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | RV-5  | Host RAM reports carried address 0.  | High     | Every FIFO and host RAM reports the  | Unit tests afifo (two neighbouring words flipped at      |
 |       | A second uncorrectable word of one   |          | address of the word it read. Each    | once, flags checked against their addresses),            |
 |       | RAM found within about 40 ns was     |          | RAM read in another domain has a     | err_cross (two reports of one RAM 20 ns apart, a burst   |

@@ -163,6 +163,26 @@ osc         every      Reset requests                  Asynchronous assertion,
             domain                                     three synchronizers
 =========== ========== =============================== ========================
 
+Every async FIFO registers its full flag on the write side and its empty
+flag on the read side, each from the pointer that a transfer leaves behind
+and against the other side's synchronized pointer of the cycle before. A
+write can therefore wait one cycle longer after space frees, and a word one
+read cycle longer after it arrives, but neither side ever passes the other.
+The read side's extra cycle adds at most one hram cycle to the capture lag
+of section 10.2.
+
+2.3 Unit boundaries
+-------------------
+
+Each unit is placed in a box of its own. The head A chain (rx, filt with
+sweep, flick, rate and coder) lies in the left half, the head B chain in
+the right half, the ring beside bank 4 and the host beside bank 2, so a
+net between two boxes can cross most of the device. Every output of a unit
+is therefore driven by a flip-flop, and the route between boxes starts at a
+register with no logic in front of it. The only exceptions are listed in
+the following table.
+
+=============================== ==================================================
 Outputs                         Reason
 =============================== ==================================================
 ring hr_ck, hr_ck_n, hr_cs_n,   HyperRAM pins, driven by ODDRX1F and tristate I/O
@@ -218,27 +238,7 @@ one-stage pipes of the top level remain on the paths to the host.
 and flow/check_boundary.py follows every output bit of every unit
 instance back through submodule ports to its driver. The check fails on
 any driver that is not a flip-flop, except as listed above.
-=======
-Every async FIFO registers its full flag on the write side and its empty
-flag on the read side, each from the pointer that a transfer leaves behind
-and against the other side's synchronized pointer of the cycle before. A
-write can therefore wait one cycle longer after space frees, and a word one
-read cycle longer after it arrives, but neither side ever passes the other.
-The read side's extra cycle adds at most one hram cycle to the capture lag
-of section 10.2.
 
-2.3 Unit boundaries
--------------------
-
-Each unit is placed in a box of its own. The head A chain (rx, filt with
-sweep, flick, rate and coder) lies in the left half, the head B chain in
-the right half, the ring beside bank 4 and the host beside bank 2, so a
-net between two boxes can cross most of the device. Every output of a unit
-is therefore driven by a flip-flop, and the route between boxes starts at a
-register with no logic in front of it. The only exceptions are listed in
-the following table.
-
-=============================== ===========================================
 3. Pins and Banks
 =================
 
