@@ -16,7 +16,7 @@ RTL        := $(RTL_COMMON) $(RTL_UNITS) rtl/top.v
 LPF        := constraints/top.lpf
 DEVICE     := --85k --package CABGA756 --speed 8
 
-.PHONY: all test lint pins model-test synth pack pnr flow-test regions regions-test model clean mutants boundary boundary-fault unit-filt unit-flick unit-rate unit-coder \
+.PHONY: all release bitstream test lint pins model-test synth pack pnr flow-test regions regions-test model clean mutants boundary boundary-fault unit-filt unit-flick unit-rate unit-coder \
         $(addprefix ooc-,filt flick rate coder ring host rx)
 
 all: test
@@ -193,8 +193,26 @@ ooc-rx: $(RTL) flow/ooc/rx_pinned.v flow/ooc/rx_pinned.lpf
 	    --log $(BUILD)/ooc-rx/nextpnr.log
 	python3 flow/timing_summary.py $(BUILD)/ooc-rx
 
-bitstream: pnr
+# packs the routed image of SEED, routing it first if it has not been
+bitstream: $(BUILD)/synth/top.json
+	test -s $(PNR)/top.config || $(MAKE) pnr SEED=$(SEED) REGIONS=$(REGIONS) PLACER=$(PLACER)
 	ecppack $(PNR)/top.config $(PNR)/top.bit
+
+# ----------------------------------------------------------------------------
+# Release runs (outside CI)
+# ----------------------------------------------------------------------------
+# Everything a release needs, from a clean checkout: every CI check, the
+# full-rate, gate-level and four-state runs, place and route on the
+# committed seed and three others side by side, and the bitstream of the
+# committed seed. Run it as make -j4 release; each routed seed takes about
+# 70 minutes and one core.
+SEEDS ?= 1 2 3 4
+
+pnr-seed-%: $(BUILD)/synth/top.json
+	$(MAKE) pnr SEED=$* REGIONS=$(REGIONS) PLACER=$(PLACER)
+
+release: test full-rate gate-sim xstate $(addprefix pnr-seed-,$(SEEDS))
+	$(MAKE) bitstream SEED=$(firstword $(SEEDS)) REGIONS=$(REGIONS) PLACER=$(PLACER)
 
 # ----------------------------------------------------------------------------
 # Protocol models (outside CI)
