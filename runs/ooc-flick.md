@@ -26,9 +26,19 @@ runs/ooc-chain.md was synthesized without that option.
 | t - 640 taken from a register of stage C                            | not kept  |      | 3   | 1    | 91.58 MHz  |
 | Outcomes by state alone, selected by the interval class             | not kept  |      | 3   | 1    | 99.51 MHz  |
 | Both candidate states updated in full, bypass select last (final)   | 1707      | 1012 | 3   | 1    | 103.02 MHz |
+| Committed detector, fresh run                                       | 1688      | 1055 | 3   | 1    | 100.20 MHz |
+| Update in fixed LUT levels by keep attributes (reverted)            | 2050      | 1055 | 3   | 1    | 104.95 MHz |
 
 LUT cells are the TRELLIS_COMB count of nextpnr, which includes the carry
 cells.
+
+The last two rows were run on the working tree of the tflick branch. The
+fresh run of the committed detector does not reproduce the figures of the
+row above it (1688 against 1707 LUT cells, 1055 against 1012 flip-flops),
+so the netlist has changed since that run. Its logs are in build/ooc-flick
+(seed 1) and build/ooc-flick-seeds (seeds 2 and 3), and those of the update
+in fixed levels in build/ooc-flick-kept with its patch, which was
+reverted.
 
 ## 2. Cause
 
@@ -57,19 +67,74 @@ multiplexers.
 
 ## 3. Seeds
 
-The final netlist was also placed with seeds 2 and 3 (nextpnr alone on the
-same JSON). The following table gives the three figures.
+Each netlist was also placed with seeds 2 and 3 (nextpnr alone on the same
+JSON). The following table gives the three figures of the recorded final
+netlist, of the fresh run of the committed detector and of the update in
+fixed levels.
 
-| Seed | core clock |
-|------|------------|
-| 1    | 103.02 MHz |
-| 2    | 103.17 MHz |
-| 3    | 102.24 MHz |
+| Seed | Recorded final | Committed, fresh | Fixed levels   |
+|------|----------------|------------------|----------------|
+| 1    | 103.02 MHz     | 100.20 MHz       | 104.95 MHz     |
+| 2    | 103.17 MHz     | 104.83 MHz       | 100.34 MHz     |
+| 3    | 102.24 MHz     | 97.21 MHz        | 100.34 MHz     |
 
-## 4. Not done
+The spread between seeds of one netlist (up to 7.6 MHz) is larger than the
+difference between the two netlists, so the update in fixed levels gains
+nothing that the placement does not hide.
 
-The recurrence was not split further. Closing it needs the class tests
-for the bypass state computed a cycle ahead, from the three anchors the
-previous update can leave, or the wrap of t - T0 registered per candidate,
-which removes one level from every test. Neither was tried. The full image
-was not placed with this detector.
+## 4. Update in fixed LUT levels
+
+A fresh run of the committed detector gives the same limit as section 2,
+now ending at a clock enable that yosys derived for e_state:
+
+    Source d_long_base_TRELLIS_FF_Q_1.Q
+    chain  ... CCU2C_S1$CCU2_COMB1.F               3.12 ns
+    9 LUT levels                                   9.46 ns
+    setup  e_state_TRELLIS_FF_Q_1.CE               9.98 ns (3.07 logic, 6.91 routing)
+
+The update was rewritten as one-hot cases selected in fixed levels: the
+tests one LUT after the chains, the interval class (near, skip, late,
+none) and the first cases (aged, off, early, unmeasured) one level later,
+and three levels of selection among outcomes set by the state alone. Each
+intermediate net carries the keep attribute, because abc9 otherwise merges
+the levels back into a tree as deep as before. The keep test takes its
+I < 512 bound from pmax capped at 511 in stage C, so it needs one LUT. A
+SAT proof in yosys (miter of the committed and the new update over every
+input, each with its own keep base) showed the two equal, and the same
+proof failed once the late class was mutated to read the skip lower bound.
+The quick unit set (`make unit-flick`) passed with 16 of 16 cases. `make
+unit` and `make top-sim` were not run on it.
+
+A delay estimate of the mapped netlist (0.85 ns per LUT, no placement)
+fell from 10.8 to 9.4 ns, but placement did not follow. The likely cause
+is that abc9 maps each kept net as an output that may arrive as late as
+the slowest one, so it builds the state-only cones (place match, P not
+zero, the lock count, the phase candidates) as chains of six to seven
+LUTs ahead of the first selection. The worst path moved from the carry
+chains to these cones at about the same length, and the 362 extra LUT
+cells add routing:
+
+    Source d_base_TRELLIS_FF_Q_7.Q
+    6 LUT levels, state only                       6.49 ns
+    first_pick, case_pick, live, bypass select     9.41 ns
+    setup  e_state_TRELLIS_FF_Q_24.DI              9.53 ns
+
+One placement of an intermediate version (seed 3) ended instead in stage
+C, from c_block through the block select and the SEC-DED decode to d_base
+in ten LUT levels (9.40 ns). Stage C is the same in the committed
+detector, so on that placement a faster update alone would leave it near
+106 MHz.
+
+## 5. Not done
+
+The detector still misses 120 MHz, and the committed update is unchanged.
+Closing it needs both stages shortened. In stage D, the state flags of the
+bypass candidate (place match, P not zero, lock count) can be carried with
+e_state and set from the selected fields in the same level as the P bits,
+so that they need no logic after the recurrence. The class tests for the
+bypass state can be computed a cycle ahead, or the wrap of t - T0
+registered per candidate, which removes one level from every test. In
+stage C, clearing each block's output register unless its block is read
+turns the block select into an OR that the first level of the decoder can
+absorb. None of these was tried. The full image was not placed with this
+detector.
