@@ -19,7 +19,7 @@ module xstate_tb;
     // Board
     // ------------------------------------------------------------------------
     reg osc_clk = 1'b0;
-    reg reset_n = 1'b0;
+    reg reset_n = 1'b1;
     always #20 osc_clk = ~osc_clk;
 
     reg ul_clk = 1'b0;
@@ -52,16 +52,16 @@ module xstate_tb;
     // ------------------------------------------------------------------------
     // Control signals by clock
     // ------------------------------------------------------------------------
-    wire [21:0] core_control = {
+    wire [22:0] core_control = {
         dut.core_rst, dut.pkt_up,
-        dut.g_head[0].rx_valid, dut.g_head[0].rx_ready, dut.g_head[0].fi_valid, dut.g_head[0].fi_ready,
-        dut.g_head[0].ft_valid, dut.g_head[0].fl_valid, dut.g_head[0].rt_valid,
-        dut.g_head[1].rx_valid, dut.g_head[1].rx_ready, dut.g_head[1].fi_valid, dut.g_head[1].fi_ready,
-        dut.g_head[1].ft_valid, dut.g_head[1].fl_valid, dut.g_head[1].rt_valid,
+        dut.g_head[0].rx_valid, dut.g_head[0].rx_credit, dut.g_head[0].ft_valid, dut.g_head[0].fl_valid,
+        dut.g_head[0].rt_valid, dut.g_head[0].word_valid, dut.g_head[0].fifo_up,
+        dut.g_head[1].rx_valid, dut.g_head[1].rx_credit, dut.g_head[1].ft_valid, dut.g_head[1].fl_valid,
+        dut.g_head[1].rt_valid, dut.g_head[1].word_valid, dut.g_head[1].fifo_up,
         dut.joined, dut.st_trained, dut.st_train_failed};
     wire [13:0] hram_control = {dut.hram_rst, dut.pkt_valid, dut.pkt_ready, hr_ck, hr_ck_n, hr_cs_n,
                                 hr_rst_n, dut.u_ring.level[1:0]};
-    wire [10:0] link_control = {dut.link_rst, dut.ring_valid, dut.ring_ready, dut.ring_up, dl_clk, dl_d,
+    wire [10:0] link_control = {dut.link_rst, dut.ring_valid, dut.ring_credit, dut.ring_up, dl_clk, dl_d,
                                 dut.u_host.tel_valid, dut.u_host.tel_up};
     wire [2:0]  up_control   = dut.up_rst;
 
@@ -112,7 +112,14 @@ module xstate_tb;
         if (heads_early != 0)
             sensors_on = 1'b1;
 
-        #500;
+        // The board reset is asserted at 1 ns, not from time zero. A level
+        // present from time zero gives the asynchronous presets no edge in
+        // an event simulator, so a synchronizer whose clock starts only after
+        // the release (the PLL clocks, the head clocks) would keep its X,
+        // while on the device the preset acts on the level.
+        #1;
+        reset_n = 1'b0;
+        #499;
         reset_n = 1'b1;
 
         // every domain out of reset, then the checks start
