@@ -8,7 +8,7 @@ VERIF ?= $(BUILD)/verif
 XING  ?= rtl/common/xing.v
 
 .PHONY: unit top top-sim top-full unit-fault top-sim-fault top-full-fault upset upset-full upset-fault
-.PHONY: full-rate full-rate-fault gate-sim gate-sim-fault xstate xstate-fault
+.PHONY: full-rate full-rate-fault gate-sim gate-sim-fault gate-ram gate-ram-fault xstate xstate-fault
 
 # unit testbenches against the model's token vectors and directed hazards
 unit:
@@ -58,12 +58,19 @@ full-rate-fault:
 	python3 tb/scripts/full_rate.py --case tests/cases/full_rate_short.json \
 	    --build $(BUILD)/full-rate --fault
 
-# smoke case on the synthesized netlist with the Yosys ECP5 cell models
-gate-sim: $(BUILD)/synth/top.json
+# smoke case on the synthesized netlist with the Yosys ECP5 cell models,
+# after the block RAM model has matched the RTL on both RAM shapes
+gate-sim: $(BUILD)/synth/top.json gate-ram
 	python3 tb/scripts/gate_sim.py $< --build $(BUILD)/gate
 
 gate-sim-fault: $(BUILD)/synth/top.json
 	python3 tb/scripts/gate_sim.py $< --build $(BUILD)/gate-fault --fault
+
+gate-ram:
+	python3 tb/scripts/gate_ram.py --build $(BUILD)/gate-ram
+
+gate-ram-fault:
+	python3 tb/scripts/gate_ram.py --build $(BUILD)/gate-ram-fault --fault
 
 # four-state run of the image under Icarus, the heads clocked once the ring
 # is trained; the fault run forces one X and must fail

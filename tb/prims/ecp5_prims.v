@@ -1,6 +1,6 @@
 // ============================================================================
 // ecp5_prims.v
-// Behavioural ECP5 clock and I/O primitives for simulation
+// Behavioural ECP5 clock, I/O and RAM primitives for simulation
 // ============================================================================
 
 // Written from the documented cell behaviour. Input registers check a setup
@@ -357,6 +357,273 @@ module GATE_IO #(
             assign O = B;
         end
     endgenerate
+endmodule
+
+// ----------------------------------------------------------------------------
+// GATE_DP16KD: block RAM of a gate-level netlist
+// ----------------------------------------------------------------------------
+// The installed Yosys library declares DP16KD as an empty black box, whose
+// outputs Verilator leaves at zero, so the gate-level flow renames every
+// DP16KD to this model. It covers the modes that synth_ecp5 maps to: 18-bit
+// true dual port (AD[13:4] word, AD[1:0] byte enables) and 36-bit pseudo dual
+// port (A writes, B reads, AD[13:5] word, AD[3:0] byte enables, data {B, A}),
+// both without output registers. Any other setting stops the run.
+module GATE_DP16KD #(
+    parameter DATA_WIDTH_A        = 18,
+    parameter DATA_WIDTH_B        = 18,
+    parameter REGMODE_A           = "NOREG",
+    parameter REGMODE_B           = "NOREG",
+    parameter RESETMODE           = "SYNC",
+    parameter ASYNC_RESET_RELEASE = "SYNC",
+    parameter CSDECODE_A          = "0b000",
+    parameter CSDECODE_B          = "0b000",
+    parameter WRITEMODE_A         = "NORMAL",
+    parameter WRITEMODE_B         = "NORMAL",
+    parameter CLKAMUX             = "CLKA",
+    parameter CLKBMUX             = "CLKB",
+    parameter GSR                 = "ENABLED",
+    parameter INIT_DATA           = "STATIC",
+    parameter INITVAL_00 = 320'h0,
+    parameter INITVAL_01 = 320'h0,
+    parameter INITVAL_02 = 320'h0,
+    parameter INITVAL_03 = 320'h0,
+    parameter INITVAL_04 = 320'h0,
+    parameter INITVAL_05 = 320'h0,
+    parameter INITVAL_06 = 320'h0,
+    parameter INITVAL_07 = 320'h0,
+    parameter INITVAL_08 = 320'h0,
+    parameter INITVAL_09 = 320'h0,
+    parameter INITVAL_0A = 320'h0,
+    parameter INITVAL_0B = 320'h0,
+    parameter INITVAL_0C = 320'h0,
+    parameter INITVAL_0D = 320'h0,
+    parameter INITVAL_0E = 320'h0,
+    parameter INITVAL_0F = 320'h0,
+    parameter INITVAL_10 = 320'h0,
+    parameter INITVAL_11 = 320'h0,
+    parameter INITVAL_12 = 320'h0,
+    parameter INITVAL_13 = 320'h0,
+    parameter INITVAL_14 = 320'h0,
+    parameter INITVAL_15 = 320'h0,
+    parameter INITVAL_16 = 320'h0,
+    parameter INITVAL_17 = 320'h0,
+    parameter INITVAL_18 = 320'h0,
+    parameter INITVAL_19 = 320'h0,
+    parameter INITVAL_1A = 320'h0,
+    parameter INITVAL_1B = 320'h0,
+    parameter INITVAL_1C = 320'h0,
+    parameter INITVAL_1D = 320'h0,
+    parameter INITVAL_1E = 320'h0,
+    parameter INITVAL_1F = 320'h0,
+    parameter INITVAL_20 = 320'h0,
+    parameter INITVAL_21 = 320'h0,
+    parameter INITVAL_22 = 320'h0,
+    parameter INITVAL_23 = 320'h0,
+    parameter INITVAL_24 = 320'h0,
+    parameter INITVAL_25 = 320'h0,
+    parameter INITVAL_26 = 320'h0,
+    parameter INITVAL_27 = 320'h0,
+    parameter INITVAL_28 = 320'h0,
+    parameter INITVAL_29 = 320'h0,
+    parameter INITVAL_2A = 320'h0,
+    parameter INITVAL_2B = 320'h0,
+    parameter INITVAL_2C = 320'h0,
+    parameter INITVAL_2D = 320'h0,
+    parameter INITVAL_2E = 320'h0,
+    parameter INITVAL_2F = 320'h0,
+    parameter INITVAL_30 = 320'h0,
+    parameter INITVAL_31 = 320'h0,
+    parameter INITVAL_32 = 320'h0,
+    parameter INITVAL_33 = 320'h0,
+    parameter INITVAL_34 = 320'h0,
+    parameter INITVAL_35 = 320'h0,
+    parameter INITVAL_36 = 320'h0,
+    parameter INITVAL_37 = 320'h0,
+    parameter INITVAL_38 = 320'h0,
+    parameter INITVAL_39 = 320'h0,
+    parameter INITVAL_3A = 320'h0,
+    parameter INITVAL_3B = 320'h0,
+    parameter INITVAL_3C = 320'h0,
+    parameter INITVAL_3D = 320'h0,
+    parameter INITVAL_3E = 320'h0,
+    parameter INITVAL_3F = 320'h0
+) (
+    input  wire DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+    input  wire DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0,
+    input  wire ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4,
+    input  wire ADA3, ADA2, ADA1, ADA0,
+    input  wire CEA, OCEA, CLKA, WEA, RSTA, CSA2, CSA1, CSA0,
+    output wire DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+    output wire DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0,
+    input  wire DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+    input  wire DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0,
+    input  wire ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4,
+    input  wire ADB3, ADB2, ADB1, ADB0,
+    input  wire CEB, OCEB, CLKB, WEB, RSTB, CSB2, CSB1, CSB0,
+    output wire DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+    output wire DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0
+);
+    localparam bit WIDE = (DATA_WIDTH_A == 36);
+
+    // pins as buses
+    wire [13:0] addr_a = {ADA13, ADA12, ADA11, ADA10, ADA9, ADA8, ADA7, ADA6, ADA5, ADA4,
+                          ADA3, ADA2, ADA1, ADA0};
+    wire [13:0] addr_b = {ADB13, ADB12, ADB11, ADB10, ADB9, ADB8, ADB7, ADB6, ADB5, ADB4,
+                          ADB3, ADB2, ADB1, ADB0};
+    wire [17:0] data_a = {DIA17, DIA16, DIA15, DIA14, DIA13, DIA12, DIA11, DIA10, DIA9,
+                          DIA8, DIA7, DIA6, DIA5, DIA4, DIA3, DIA2, DIA1, DIA0};
+    wire [17:0] data_b = {DIB17, DIB16, DIB15, DIB14, DIB13, DIB12, DIB11, DIB10, DIB9,
+                          DIB8, DIB7, DIB6, DIB5, DIB4, DIB3, DIB2, DIB1, DIB0};
+    reg  [17:0] out_a, out_b;
+    assign {DOA17, DOA16, DOA15, DOA14, DOA13, DOA12, DOA11, DOA10, DOA9,
+            DOA8, DOA7, DOA6, DOA5, DOA4, DOA3, DOA2, DOA1, DOA0} = out_a;
+    assign {DOB17, DOB16, DOB15, DOB14, DOB13, DOB12, DOB11, DOB10, DOB9,
+            DOB8, DOB7, DOB6, DOB5, DOB4, DOB3, DOB2, DOB1, DOB0} = out_b;
+
+    wire clock_a    = (CLKAMUX == "INV") ? ~CLKA : CLKA;
+    wire clock_b    = (CLKBMUX == "INV") ? ~CLKB : CLKB;
+    wire selected_a = ({CSA2, CSA1, CSA0} == chip_select(CSDECODE_A));
+    wire selected_b = ({CSB2, CSB1, CSB0} == chip_select(CSDECODE_B));
+    wire reset_a    = RSTA && RESETMODE == "ASYNC";
+    wire reset_b    = RSTB && RESETMODE == "ASYNC";
+
+    function automatic [2:0] chip_select(input [8*5-1:0] code);
+        chip_select = {code[23:16] == "1", code[15:8] == "1", code[7:0] == "1"};
+    endfunction
+
+    // 18-bit words, a 36-bit word is the pair {2n + 1, 2n}
+    reg [17:0] words [0:1023];
+
+    function automatic [319:0] slice(input integer index);
+        case (index)
+            'h00: slice = INITVAL_00;
+            'h01: slice = INITVAL_01;
+            'h02: slice = INITVAL_02;
+            'h03: slice = INITVAL_03;
+            'h04: slice = INITVAL_04;
+            'h05: slice = INITVAL_05;
+            'h06: slice = INITVAL_06;
+            'h07: slice = INITVAL_07;
+            'h08: slice = INITVAL_08;
+            'h09: slice = INITVAL_09;
+            'h0A: slice = INITVAL_0A;
+            'h0B: slice = INITVAL_0B;
+            'h0C: slice = INITVAL_0C;
+            'h0D: slice = INITVAL_0D;
+            'h0E: slice = INITVAL_0E;
+            'h0F: slice = INITVAL_0F;
+            'h10: slice = INITVAL_10;
+            'h11: slice = INITVAL_11;
+            'h12: slice = INITVAL_12;
+            'h13: slice = INITVAL_13;
+            'h14: slice = INITVAL_14;
+            'h15: slice = INITVAL_15;
+            'h16: slice = INITVAL_16;
+            'h17: slice = INITVAL_17;
+            'h18: slice = INITVAL_18;
+            'h19: slice = INITVAL_19;
+            'h1A: slice = INITVAL_1A;
+            'h1B: slice = INITVAL_1B;
+            'h1C: slice = INITVAL_1C;
+            'h1D: slice = INITVAL_1D;
+            'h1E: slice = INITVAL_1E;
+            'h1F: slice = INITVAL_1F;
+            'h20: slice = INITVAL_20;
+            'h21: slice = INITVAL_21;
+            'h22: slice = INITVAL_22;
+            'h23: slice = INITVAL_23;
+            'h24: slice = INITVAL_24;
+            'h25: slice = INITVAL_25;
+            'h26: slice = INITVAL_26;
+            'h27: slice = INITVAL_27;
+            'h28: slice = INITVAL_28;
+            'h29: slice = INITVAL_29;
+            'h2A: slice = INITVAL_2A;
+            'h2B: slice = INITVAL_2B;
+            'h2C: slice = INITVAL_2C;
+            'h2D: slice = INITVAL_2D;
+            'h2E: slice = INITVAL_2E;
+            'h2F: slice = INITVAL_2F;
+            'h30: slice = INITVAL_30;
+            'h31: slice = INITVAL_31;
+            'h32: slice = INITVAL_32;
+            'h33: slice = INITVAL_33;
+            'h34: slice = INITVAL_34;
+            'h35: slice = INITVAL_35;
+            'h36: slice = INITVAL_36;
+            'h37: slice = INITVAL_37;
+            'h38: slice = INITVAL_38;
+            'h39: slice = INITVAL_39;
+            'h3A: slice = INITVAL_3A;
+            'h3B: slice = INITVAL_3B;
+            'h3C: slice = INITVAL_3C;
+            'h3D: slice = INITVAL_3D;
+            'h3E: slice = INITVAL_3E;
+            'h3F: slice = INITVAL_3F;
+            default: slice = 320'h0;
+        endcase
+    endfunction
+
+    integer       row, column;
+    reg   [319:0] initial_row;
+    initial begin
+        out_a = 18'd0;
+        out_b = 18'd0;
+        for (row = 0; row < 64; row = row + 1) begin
+            initial_row = slice(row);
+            for (column = 0; column < 16; column = column + 1)
+                words[row * 16 + column] = initial_row[column * 20 +: 18];
+        end
+        if (!((DATA_WIDTH_A == 18 && DATA_WIDTH_B == 18) || (DATA_WIDTH_A == 36 && DATA_WIDTH_B == 36)))
+            $fatal(1, "GATE_DP16KD %m: widths %0d/%0d not modelled", DATA_WIDTH_A, DATA_WIDTH_B);
+        if (REGMODE_A != "NOREG" || REGMODE_B != "NOREG")
+            $fatal(1, "GATE_DP16KD %m: output registers not modelled");
+    end
+
+    // port A: write, and read in 18-bit mode
+    always @(posedge clock_a or posedge reset_a)
+        if (reset_a) begin
+            if (!WIDE) out_a <= 18'd0;
+        end else if (CEA && selected_a) begin
+            if (WIDE) begin
+                if (WEA) begin
+                    if (addr_a[0]) words[{addr_a[13:5], 1'b0}][8:0]  <= data_a[8:0];
+                    if (addr_a[1]) words[{addr_a[13:5], 1'b0}][17:9] <= data_a[17:9];
+                    if (addr_a[2]) words[{addr_a[13:5], 1'b1}][8:0]  <= data_b[8:0];
+                    if (addr_a[3]) words[{addr_a[13:5], 1'b1}][17:9] <= data_b[17:9];
+                end
+            end else if (WEA) begin
+                if (addr_a[0]) words[addr_a[13:4]][8:0]  <= data_a[8:0];
+                if (addr_a[1]) words[addr_a[13:4]][17:9] <= data_a[17:9];
+                if (WRITEMODE_A == "READBEFOREWRITE")
+                    out_a <= words[addr_a[13:4]];
+                else if (WRITEMODE_A == "WRITETHROUGH")
+                    out_a <= data_a;
+            end else begin
+                out_a <= words[addr_a[13:4]];
+            end
+        end
+
+    // port B: read of both halves in 36-bit mode
+    always @(posedge clock_b or posedge reset_b)
+        if (reset_b) begin
+            out_b <= 18'd0;
+            if (WIDE) out_a <= 18'd0;
+        end else if (CEB && selected_b) begin
+            if (WIDE) begin
+                out_a <= words[{addr_b[13:5], 1'b0}];
+                out_b <= words[{addr_b[13:5], 1'b1}];
+            end else if (WEB) begin
+                if (addr_b[0]) words[addr_b[13:4]][8:0]  <= data_b[8:0];
+                if (addr_b[1]) words[addr_b[13:4]][17:9] <= data_b[17:9];
+                if (WRITEMODE_B == "READBEFOREWRITE")
+                    out_b <= words[addr_b[13:4]];
+                else if (WRITEMODE_B == "WRITETHROUGH")
+                    out_b <= data_b;
+            end else begin
+                out_b <= words[addr_b[13:4]];
+            end
+        end
 endmodule
 `endif
 

@@ -9,16 +9,26 @@
 
 `make gate-sim` (tb/scripts/gate_sim.py) takes the netlist of `make synth`
 (build/synth/top.json), writes it as Verilog with Yosys 0.69 (`read_json;
-hierarchy -top top; chtype -map TRELLIS_IO GATE_IO; write_verilog -noattr`)
-and builds it in Verilator 5.046 with the Yosys ECP5 cell models, read in
-place from `yosys-config --datdir`/ecp5/cells_sim.v. The clock and I/O
-cells that the library has only as black boxes (EHXPLLL, ECLKSYNCB,
-CLKDIVF, IDDRX2F, ODDRX1F) come from tb/prims/ecp5_prims.v, as in the RTL
-runs. The library's TRELLIS_IO tests T for a floating value, which
-Verilator rejects ("tristate in top-level IO"), so its nine bidirectional
-HyperRAM pads are renamed to GATE_IO, a pad model of the testbench. The
-netlist has 41,560 LUT4, 37,678 TRELLIS_FF, 3,213 CCU2C, 278
-TRELLIS_DPR16X4 and 130 DP16KD and is 1.08 million lines of Verilog.
+hierarchy -top top; chtype -map TRELLIS_IO GATE_IO; chtype -map DP16KD
+GATE_DP16KD; write_verilog -noattr`) and builds it in Verilator 5.046 with
+the Yosys ECP5 cell models, read in place from `yosys-config
+--datdir`/ecp5/cells_sim.v. The clock and I/O cells that the library has
+only as black boxes (EHXPLLL, ECLKSYNCB, CLKDIVF, IDDRX2F, ODDRX1F) come
+from tb/prims/ecp5_prims.v, as in the RTL runs. Two cells are renamed to
+models of the testbench:
+
+| Library cell | Model       | Reason                                                                          |
+|--------------|-------------|---------------------------------------------------------------------------------|
+| TRELLIS_IO   | GATE_IO     | the library tests T for a floating value, which Verilator rejects ("tristate in top-level IO") |
+| DP16KD       | GATE_DP16KD | the installed library declares DP16KD as an empty black box                      |
+
+Before the build, gate_sim.py fails if any cell of the netlist is still a
+black box of the library. GATE_DP16KD covers the two modes that synth_ecp5
+maps to, 18-bit true dual port and 36-bit pseudo dual port without output
+registers, and stops the run on any other setting. `make gate-ram`
+(tb/scripts/gate_ram.py) checks it first: it synthesizes both shapes
+(tests/cases/gate_ram.v), renames the cells the same way and compares the
+netlist with the RTL under Icarus Verilog (tb/gate_ram_tb.v).
 
 The bench, tb/gate_tb.sv, drives and observes only the pins and the
 top-level net st_trained, with the sequence and output files of the
@@ -28,40 +38,59 @@ tests/cases/basic.json cut to 300 us. The generated C++ is compiled without
 optimization, because at `-Os` single files of up to 3.8 MB took more than
 ten minutes each.
 
-## 2. Result
+## 2. Cause of the first failure
 
-The smoke test fails on the netlist. The runs were made on 2026-12-21 on
-the working tree of branch verif (over commit 048e440), with about 32 jobs
-running on the machine's 15 cores. The build folder is build/gate.
+The first runs (working tree of branch verif over commit 048e440) trained
+the ring, but no packet reached it and both downlink lanes stayed low. The
+Yosys 0.69 library installed here has DP16KD as a `(* blackbox *)` module
+with parameters and ports but no body. With the flow's `-Wno-lint`,
+Verilator builds such a module without a warning and leaves its outputs at
+zero, so every one of the
+image's 130 block RAMs read as zero: the filters' stores (100), the
+flicker detectors, the receivers' and coders' memories, the intake FIFOs,
+the ring's link FIFO and the host's framer and telemetry FIFOs. The ring's
+training uses no block RAM, which is why it still trained at 260.5 us. No
+fault of the netlist or of the design was involved. The block RAM counts
+above are those of the new netlist of section 3.
 
-| Attempt | Verilator and C++ options              | Outcome                                                        |
-|---------|----------------------------------------|----------------------------------------------------------------|
-| 1       | cells_sim.v TRELLIS_IO                 | Verilation stopped: "Unsupported: tristate in top-level IO: 'T'" |
-| 2       | GATE_IO pads, `-O3`, C++ `-Os`, 2 jobs | 3 of about 170 objects after 25 min, stopped                   |
-| 3       | GATE_IO pads, `-O3`, C++ `-Os`, 4 jobs | 7 objects after 25 min, stopped                                |
-| 4       | GATE_IO pads, C++ `-O0`, 2 jobs        | Built in 21 min (verilation 15 min, compile 4 min), run 520 s  |
+## 3. Runs
 
-Attempt 4 is the flow of `make gate-sim`. Verilation needs 3.6 GB. The
-simulation ran at 2.35 us/s, against about 26 us/s for the RTL. The
-testbench's own checks passed and the ring trained at 260.5 us, but no
-packet reached the ring (the HyperRAM model saw 128 reads and 1 write, all
-of training) and both downlink lanes stayed low for the whole run, so no
-frame was found:
+The runs below were made on the working tree of branch xdebug, with the
+build folders build/gate-ram, build/gate-ram-fault and build/gate. The
+netlist was synthesized again from that tree (`make synth`, 43,301 LUT4,
+3,659 CCU2C, 39,425 TRELLIS_FF, 314 TRELLIS_DPR16X4, 130 DP16KD), because
+the registered unit boundaries and intake FIFOs had changed the RTL since
+the first runs. Every figure was made with about 45 jobs running on the
+machine's 15 cores.
 
-    260533333 gate_tb: ring trained
-    hyperram: 128 reads, 1 writes, 129 doubled latency, 0 unknown reads, 0 flips, 0 errors
-    gate_tb: 46874 + 46883 words sent, 2 uplink frames, 101428 link cycles
-    FAIL gate_smoke: 520 s, compare: 2 passed, 20 failed, frames: 1 passed, 2 failed,
-         FAIL latency: no event packet
+| Run                                   | Result                                                           |
+|---------------------------------------|------------------------------------------------------------------|
+| `make gate-ram`                       | pass, 7,141 reads compared, 0 differences                        |
+| `make gate-ram-fault` (library DP16KD) | fault seen, 7,141 reads compared, 7,141 differences              |
+| `gate_sim.py --library-ram` (by hand) | fails as it must, "no behaviour for DP16KD", before the build  |
+| `make gate-sim`                       | pass, compare 30 passed, frames 3 passed, latency 12 packets, worst 55.8 us (a) and 54.3 us (b) |
 
-The same case passes on the RTL in the CI set (test basic, cut to 300 us
-here). The cause was not traced: it may lie in the netlist, in the cell
-models or pad model under Verilator, or in the bench, which sees only the
-pins and st_trained. The two PLLs of the netlist carry the same divider
-settings as the RTL.
+The build took 28 minutes (verilation 17 minutes, compile 11 minutes) and
+the run 933 s for 1 ms of image time (1.43 us/s). The ring trained at
+261.8 us, and the HyperRAM model saw 153 accesses, 24 more than the 129
+of the training alone in the first runs:
 
-## 3. Not run
+    261833333 gate_tb: ring trained
+    hyperram: 140 reads, 13 writes, 153 doubled latency, 0 unknown reads, 0 flips, 0 errors
+    gate_tb: 46874 + 46883 words sent, 2 uplink frames, 101558 link cycles
+    PASS gate_smoke: 934 s, compare: 30 passed, 0 failed, frames: 3 passed, 0 failed,
+         latency: 12 packets, worst 55.8 us (a), 54.3 us (b), limit 200 us
 
-`make gate-sim-fault` was not run, and the failure was not traced to a
-net. Because of its build time, the target is a release target outside CI.
-An Icarus build of the netlist was not tried.
+The RAM model check compares the netlist and the RTL on every read of a
+word that is not being written in the same cycle, so a read and a write
+of the same word on two ports is not checked.
+
+## 4. Not run
+
+`make gate-sim-fault` was not run, because of its build time. The run
+was not repeated on the first netlist (commit 048e440) with the RAM model,
+so that netlist's pass is inferred, not shown. The GATE_DP16KD model has
+no output registers and no synchronous reset, neither of which the image
+uses. An Icarus build of the netlist
+was not tried. Because of its build time, the target is a release target
+outside CI.
