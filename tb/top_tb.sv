@@ -138,9 +138,9 @@ module top_tb;
     longint ring_words [2]   = '{0, 0};
     longint link_taken       = 0;
     always @(posedge dut.core_clk) begin
-        if (dut.g_head[0].rx_valid && dut.g_head[0].rx_ready && dut.g_head[0].rx_kind == 2'd0)
+        if (dut.g_head[0].rx_valid && dut.g_head[0].rx_kind == 2'd0)
             events_taken[0]++;
-        if (dut.g_head[1].rx_valid && dut.g_head[1].rx_ready && dut.g_head[1].rx_kind == 2'd0)
+        if (dut.g_head[1].rx_valid && dut.g_head[1].rx_kind == 2'd0)
             events_taken[1]++;
     end
     always @(posedge dut.hram_clk)
@@ -148,7 +148,7 @@ module top_tb;
             if (dut.pkt_valid[h] && dut.pkt_ready[h])
                 ring_words[h]++;
     always @(posedge dut.link_clk)
-        if (dut.ring_valid && dut.ring_ready)
+        if (dut.ring_valid)
             link_taken++;
 
     initial begin

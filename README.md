@@ -41,8 +41,9 @@ The test command, which CI runs, is:
 | `make mutants` | Planted faults of tests/mutants.tsv, each of which its named check must catch |
 | `make full-rate` | Both heads at 50 Mevents/s for 10.6 ms through the top level in Verilator, with rate, ring and latency checks (outside CI, about 20 min) |
 | `make gate-sim` | Smoke case on the synthesized netlist with the Yosys ECP5 cell models (outside CI) |
+| `make gate-ram` | Block RAM model of the gate-level run against the RTL on the image's two RAM shapes (outside CI, run by `make gate-sim`) |
 | `make xstate` | Four-state run of the image under Icarus Verilog, failing on any unknown control bit (outside CI) |
-| `make <target>-fault` | For unit, top-sim, full-rate, gate-sim and xstate: every check once on a bad input, each of which must fail |
+| `make <target>-fault` | For unit, top-sim, full-rate, gate-sim, gate-ram and xstate: every check once on a bad input, each of which must fail |
 
 `make unit` reads the crossing halves from rtl/common/xing.v; `XING=<file>`
 points the crossing test at another copy.
@@ -81,8 +82,8 @@ run that made them; every record is under runs/.
 | CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine | clean copy of 5104a19 |
 | CI with the new tests | all targets pass, 29.5 min with about 34 jobs on 15 cores and synthesis already built | working tree of verif over 048e440 (runs/ci-verif.md) |
 | Full-rate run | both heads at 50.9 and 51.0 Mevents/s for 10.6 ms, 1,452 comparison checks passed, ring write at most 687.2 Mb/s per 500 us, 5,008 units filled and drained, worst latency with the ring empty 113.5 us | `make full-rate`, working tree of verif over 048e440 (runs/full-rate.md) |
-| Four-state run | fails, unknown link-side handshake from 1.63 us, ring not trained in 400 us | `make xstate`, working tree of verif over 048e440 (runs/xstate.md) |
-| Gate-level smoke test | fails, no frame on the downlink; 21 min build, 520 s run | `make gate-sim`, working tree of verif over 048e440 (runs/gate-sim.md) |
+| Four-state run | passes, 95,540 samples with no unknown control bit, ring trained; the forced X is caught | `make xstate` and `make xstate-fault`, working tree of xdebug (runs/xstate.md) |
+| Gate-level smoke test | passes, 30 comparison checks, 3 frames, worst latency 55.8 us, ring trained at 261.8 us; 28 min build and 933 s run on a loaded machine | `make gate-sim` on a netlist of the same tree, working tree of xdebug (runs/gate-sim.md) |
 
 Place and route of the whole image, static placer and router1
 (runs/pnr-full.md). All four runs routed completely; no hold analysis is
@@ -192,16 +193,17 @@ with its reason.
   loss falls to 83.7%, below the 90% target (runs/model-flicker.md).
 - Release items not yet done: seed sweeps, hold report, routed crossing
   bounds, the hot-pixel mask.
-- The four-state run (`make xstate`) fails: from 1.63 us after the board
-  reset the host's ready to the ring and the telemetry FIFO's valid are
-  unknown. The X enters with the receivers' counter increments at the
-  first core edge, while the heads have no clock, and is held by the
-  telemetry FIFO's pointers. The flip-flop where it starts is not found,
-  and the ring does not train within 400 us in that run (runs/xstate.md).
-- The gate-level smoke test (`make gate-sim`) fails. On the netlist the
-  ring trains, but no packet reaches the ring and both downlink lanes stay
-  low, so no frame is found. The cause is not traced to the netlist, the
-  cell models or the bench (runs/gate-sim.md).
+- The four-state run samples control signals only, so unknown data is not
+  reported, and the run with the heads clocked through the board reset was
+  not made (runs/xstate.md).
+- The gate-level run replaces the installed library's DP16KD, an empty
+  black box, with a block RAM model of the testbench, which covers only
+  the two modes of the image's netlist. `make gate-sim-fault` has not been
+  run (runs/gate-sim.md).
+- Test dr3_resets fails its own coverage check: only 1 of its 2 link
+  resets lands inside a packet since the unit boundaries were registered.
+  It is listed in tests/known_misses.tsv, but the harness counts it as a
+  failure, so `make test` fails in top-sim.
 - Test dr3_board_reset is a listed miss (tests/known_misses.tsv). The model
   has no rule for a board reset, and with the reset inside packets of
   every domain the comparison finds no join point for head A's JOIN
