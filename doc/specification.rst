@@ -308,11 +308,11 @@ The rx FIFO holds 512 tokens in two EBR. Its depth is set by the longest
 stall of the filter input. After a JOIN is taken the filter lets its
 pipeline empty and clears the store, and it takes the next token 521 cycles
 (5.79 us) after the JOIN (section 5.2). If that token starts a new tick,
-its 200 owed sweep slots (section 6) are counted one cycle later, so one
-more token is taken before the input stalls for 200 cycles. From the JOIN
-to the end of that stall are 722 cycles (8.02 us). At the full word rate of
-62.5 Mwords/s that time spans 501.4 word times and holds at most 502 words,
-and the filter takes two of them, so at most 500 tokens wait. The FIFO is
+its 200 owed sweep slots (section 6) are counted two cycles later, so two
+more tokens are taken before the input stalls for 200 cycles. From the JOIN
+to the end of that stall are 723 cycles (8.03 us). At the full word rate of
+62.5 Mwords/s that time spans 502.1 word times and holds at most 503 words,
+and the filter takes three of them, so at most 500 tokens wait. The FIFO is
 empty when the JOIN is written, because the receiver writes nothing while
 it hunts and the core has drained the FIFO before the LOST. The write side
 sees the read pointer through a two-flop Gray synchronizer and may take the
@@ -322,9 +322,9 @@ fall in the 26.2 us that the stalls and the drain take, so no third stall
 adds to these.
 
 After the stalls the filter drains the backlog at the core rate less the
-word rate, 27.5 Mtokens/s, which takes 18.2 us. At 51 Mtokens/s the 722
-cycles hold at most 410 tokens, two of which are taken, the peak fill is
-412 entries and the drain takes 10.5 us. A second loss and JOIN inside the
+word rate, 27.5 Mtokens/s, which takes 18.2 us. At 51 Mtokens/s the 723
+cycles hold at most 410 tokens, three of which are taken, the peak fill is
+411 entries and the drain takes 10.4 us. A second loss and JOIN inside the
 drain can find the FIFO full. The receiver then drops the events it cannot
 write and counts them as DROP_RESET, and it retries the JOIN on the next
 valid time word, so nothing is lost silently.
@@ -546,14 +546,14 @@ count, because its clear re-ages every word. The sweep runs only while the
 head is joined and outside a clear, so it follows sensor time and pauses
 while the head is lost.
 
-To keep the owed count off the long paths, a grant and a payment each
-take effect one cycle late. The following table gives the rules.
+To keep the owed count off the long paths, a grant takes effect two cycles
+late and a payment one cycle late. The following table gives the rules.
 
 =========================== ==============================================
 Event                       Effect on the owed count
 =========================== ==============================================
-Token taken                 Its grant is added one cycle later, so the
-                            token behind it can still be taken
+Token taken                 Its grant is added two cycles later, so the
+                            two tokens behind it can still be taken
 Slot taken while one is due A slot is paid, one cycle later
 Slot taken with none due    No payment, the word pointer still moves
 Count seen by the schedule  The owed count less a slot taken but not yet

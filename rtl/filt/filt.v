@@ -86,13 +86,12 @@ module filt #(
     // ------------------------------------------------------------------------
     // Join clear sequence
     // ------------------------------------------------------------------------
-    wire       joined, join_wait, clear_active;
+    wire       joined, join_wait, clear_active, busy;
     wire [2:0] wait_count;
     wire [8:0] clear_count, clear_tick;
 
     wire take       = in_valid && in_ready;
     wire join_taken = take && in_kind == JOIN;
-    wire busy       = join_wait || clear_active;
     wire wait_done  = join_wait && wait_count == 3'd0;
     wire clear_done = clear_active && clear_count == 9'd511;
 
@@ -105,6 +104,12 @@ module filt #(
                                .d(wait_done), .q(clear_active));
     tmr_reg #(.W(9)) u_clear_count (.clk(clk), .rst(rst), .en(wait_done || clear_active),
                                .d(wait_done ? 9'd0 : clear_count + 9'd1), .q(clear_count));
+
+    // The input and the sweep see the wait or clear through a flag of their
+    // own, because the clear flag is placed near the store it clears.
+    tmr_reg #(.W(1)) u_busy   (.clk(clk), .rst(rst), .en(1'b1),
+                               .d(join_taken || join_wait || (clear_active && !clear_done)), .q(busy));
+
     tmr_reg #(.W(9)) u_clear_tick (.clk(clk), .rst(rst), .en(join_taken),
                                .d(in_time[13:5]), .q(clear_tick));
 
@@ -427,6 +432,18 @@ module filt #(
     reg         hit;
     reg [269:0] s6_view;
     reg [9:0]   s6_ded;
+    reg [9:0]   s5_match [6:LAST];
+
+    // The word compares against the flight table are made one stage early
+    // on the same pipeline values, so only the entry select and the
+    // priority chain remain in s5.
+    always @(posedge clk) begin : flight_match
+        integer f, k;
+        for (f = 6; f <= LAST; f = f + 1)
+            for (k = 0; k < 10; k = k + 1)
+                s5_match[f][k] <= own_class[f-1] == k[3:0] && own_blk[f-1] == rd_blk[4][3*k +: 3] &&
+                                  own_addr[f-1] == rd_addr[4][9*k +: 9];
+    end
 
     always @* begin : flight_merge
         integer j, k, f;
@@ -435,8 +452,7 @@ module filt #(
                 entry_value = s5_ded[k] ? (st_tick[5] ^ 9'h100) : s5_data[27*k + 9*j +: 9];
                 // oldest first, so the youngest older update is applied last
                 for (f = LAST; f >= 6; f = f - 1) begin
-                    hit = own_v[f] && own_class[f] == k[3:0] && own_entry[f] == j[1:0] &&
-                          own_blk[f] == rd_blk[5][3*k +: 3] && own_addr[f] == rd_addr[5][9*k +: 9];
+                    hit = own_v[f] && s5_match[f][k] && own_entry[f] == j[1:0];
                     if (hit)
                         entry_value = own_tick[f];
                 end

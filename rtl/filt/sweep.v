@@ -32,31 +32,49 @@ module sweep (
     // ------------------------------------------------------------------------
     // Owed slots
     // ------------------------------------------------------------------------
+    // The tick step of a token is registered, its grant a cycle later and
+    // the owed sum a cycle after that, so the token's late time from the
+    // receiver, the grant product and the owed sum lie on separate paths.
+    // The owed count is cleared in the cycle of a join and in the cycle
+    // after it, which drops the grants still in these stages.
     wire [11:0] owed, granted;
-    wire [8:0]  step  = token_tick - tick;
+    wire [8:0]  step;
+    wire        stepped, join_last;
+
+    tmr_reg #(.W(1)) u_join_last (.clk(clk), .rst(rst), .en(1'b1), .d(join_taken), .q(join_last));
+
+    tmr_reg #(.W(10)) u_step (.clk(clk), .rst(rst), .en(1'b1),
+                              .d({token_taken && !join_taken, token_tick - tick}), .q({stepped, step}));
+
     wire [11:0] grant = (step > 9'd20) ? OWED_MAX
                                        : {step[4:0], 7'd0} + {1'b0, step[4:0], 6'd0} + {4'd0, step[4:0], 3'd0};
 
-    // The grant of a token is added one cycle later to keep the tick
-    // subtraction and the owed sum on separate paths.
     tmr_reg #(.W(12)) u_granted (.clk(clk), .rst(rst), .en(1'b1),
-                                 .d((token_taken && !join_taken) ? grant : 12'd0), .q(granted));
+                                 .d(stepped ? grant : 12'd0), .q(granted));
 
     // A slot is paid one cycle after it is taken, which keeps the slot
     // decision out of the owed sum. The owed count seen by the schedule
     // discounts the slot still to be paid, and only a slot taken while
     // something is due is paid, so the count never wraps below zero.
-    wire slot_unpaid;
-    wire due = owed > 12'd1 || (owed == 12'd1 && !slot_unpaid);
+    wire slot_unpaid, owed_many;
+    wire due = owed_many || (owed[0] && !slot_unpaid);
     tmr_reg #(.W(1)) u_unpaid (.clk(clk), .rst(rst), .en(1'b1),
                                .d(slot_taken && due && !join_taken), .q(slot_unpaid));
 
-    wire [11:0] paid      = owed - {11'd0, slot_unpaid};
-    wire [12:0] credited  = {1'b0, paid} + {1'b0, granted};
-    wire [11:0] owed_next = join_taken  ? 12'd0 :
+    // The payment is netted with the grant off the owed register, so the
+    // owed sum is one carry chain. The owed count never falls below the
+    // slot still to be paid, so the sum is never negative.
+    wire [12:0] change    = {1'b0, granted} - {12'd0, slot_unpaid};
+    wire [12:0] credited  = {1'b0, owed} + change;
+    wire        clear     = join_taken || join_last;
+    wire [11:0] owed_next = clear        ? 12'd0 :
                             credited[12] ? OWED_MAX : credited[11:0];
 
-    tmr_reg #(.W(12)) u_owed (.clk(clk), .rst(rst), .en(1'b1), .d(owed_next), .q(owed));
+    // owed count above one, kept beside the count for the slot decision
+    wire many_next = !clear && (credited[12] || credited[11:1] != 11'd0);
+
+    tmr_reg #(.W(13)) u_owed (.clk(clk), .rst(rst), .en(1'b1), .d({many_next, owed_next}),
+                              .q({owed_many, owed}));
 
     assign behind = enable && due;
 

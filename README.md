@@ -118,10 +118,15 @@ with its reason.
   start and from the run start's write permission through the hold value
   into the start select, with 75 to 80% of each path in routing
   (runs/ooc-ring.md, section 7). With the image's `-nowidelut` synthesis
-  the filter and the coder miss the core target on seed 1 (108.3 and
-  112.3 MHz) and on every seed of commit 048e440 as well, in their own
-  paths (the sweep's owed count, the coder's packet control), and the
-  coder's hram clock misses on seed 2 by 0.9%. The host misses its link
+  the filter and the coder now meet the core target on seeds 1 to 3
+  (129.5 to 130.9 MHz and 121.6 to 127.6 MHz), the coder by 1.3% on
+  seed 2 (runs/ooc-filt.md and runs/ooc-chain.md, section 5 of each). A
+  sweep grant now reaches the owed count two cycles after its token, which
+  moves the packets of the top-level case dr3_resets so that its second
+  hram reset finds no packet open, and `make top-sim` fails that bench
+  check (tests/known_misses.tsv). The
+  coder's packet FIFO lies outside the unit, so `make ooc-coder` times its
+  core clock only. The host misses its link
   target on seed 1 (130.5 MHz) in the telemetry FIFO's pop into its output
   count. The figures of these units in the earlier records were made
   without `-nowidelut` (runs/ooc-filt.md, runs/ooc-chain.md and

@@ -154,3 +154,79 @@ seed 1, and the pixel address into the view stage on seed 2.
             setup    0.00 9.23 u_sweep.u_class.copy1_TRELLIS_FF_Q_2.M
     seed 2  clk-to-q 0.40 0.40 own_addr[10]_TRELLIS_FF_Q_8.Q
             setup    0.00 8.40 s6_view_TRELLIS_FF_Q_4.DI
+
+## 5. Sweep and slot choice with the image's synthesis
+
+A fresh run of `make ooc-filt SEED=1` on commit 4c8e685 gave 109.87 MHz.
+The worst path no longer ran through the owed count but from the input
+crossing's buffer count, through the token's time (the crossing offers a
+word in its arrival cycle), the tick subtraction and the two adders of the
+grant product into the grant register:
+
+    clk-to-q 0.40 0.40 u_recv.u_count.copy0_TRELLIS_FF_Q.Q
+    logic    0.18 3.65 u_recv.out_data_LUT4_Z_16.F          (in_time[5])
+    logic    0.33 6.96 ... CCU2C                            (grant product)
+    setup    0.00 9.10 u_sweep.u_granted.copy0_TRELLIS_FF_Q_5.M
+    2.97 ns logic, 6.13 ns routing
+
+Seeds 2 and 3 of the same commit ended on the same grant register (110.78
+and 113.47 MHz).
+
+The tick step is now registered with a flag for the token that made it,
+and the grant is formed from that register, so a grant reaches the owed
+count two cycles after its token instead of one (Functional Specification,
+sections 4.4 and 6). This alone gave 120.74 MHz on seed 1, with the
+neighbourhood map next. Three further changes followed the paths of seeds
+1 to 3:
+
+- The owed count is cleared in the cycle of a JOIN and in the cycle after
+  it. The grant register then no longer waits for the JOIN test of the
+  token in the crossing, and the grants of tokens taken just ahead of the
+  JOIN are still dropped, as before.
+- The payment is netted with the grant off the owed register, so the owed
+  sum is one carry chain, and a flag for an owed count above one is kept
+  beside the count. The slot decision reads that flag and bit 0 of the
+  count instead of a 12-bit compare.
+- The wait and clear of a JOIN reach the input and the sweep through a
+  flag of their own (`u_busy`). In the runs before this change the clear
+  flag was placed, on seeds 1 and 3, beside the write port of the store it
+  clears, 2.1 to 2.3 ns of routing away from the slot choice:
+
+      clk-to-q 0.40 0.40 u_clear.copy2_TRELLIS_FF_Q.Q
+      routing  2.13 3.58 clear_active (64,24) -> (64,63)
+      setup    0.00 8.90 u_sweep.u_class.copy0_TRELLIS_FF_Q_2.M
+
+The flight-table compares of s5 (class, block and address of each of the
+five words in flight) are also made one stage early on the same pipeline
+values, because the address into the merge was the worst path of seed 2
+in section 4. Only the entry select and the priority chain remain in s5.
+
+The figures are given in the following table. Every run is `make ooc-filt
+SEED=n`, and LUT4, CCU2C and FF are the yosys statistics.
+
+| Source                        | Seed 1     | Seed 2     | Seed 3     | LUT4  | CCU2C | FF    |
+|-------------------------------|------------|------------|------------|-------|-------|-------|
+| commit 4c8e685                | 109.87 MHz | 110.78 MHz | 113.47 MHz | 7,945 | 360   | 4,365 |
+| tick step registered only     | 120.74 MHz |            |            | 7,954 | 357   | 4,395 |
+| working tree of branch tcore  | 130.12 MHz | 129.52 MHz | 130.94 MHz | 8,061 | 348   | 4,438 |
+
+The worst paths of the final source are the block select after the EBR
+read on seeds 1 and 3 (4.26 ns clock-to-output of the EBR) and the
+neighbourhood map on seed 2:
+
+    seed 1  clk-to-q 4.26 4.26 g_class[1].g_block[2].u_ram.mem.0.0.DOB10
+            setup    0.00 7.68 s4_raw_TRELLIS_FF_Q_358.DI
+    seed 2  clk-to-q 0.40 0.40 st_y[1]_TRELLIS_FF_Q.Q
+            setup    0.00 7.72 rd_addr[2]_TRELLIS_FF_Q_18.DI
+
+`make unit-filt` passes on the final source. The extra grant cycle lets
+one more token in ahead of the stall that follows a JOIN, and the peak
+fill of the rx FIFO stays at 504 entries (Functional Specification,
+section 4.4). No CI test fills the rx FIFO to that peak, so this figure is
+derived and not measured.
+
+`make -j4 -O test` on the final source passes every target but `top-sim`,
+where the case dr3_resets fails the bench's own check that two resets of
+each domain land inside a packet. Its second hram reset finds no packet
+open, which points to the packets moved by the later grant. The cause is
+not traced and the case is not re-timed (tests/known_misses.tsv).
