@@ -139,7 +139,6 @@ module coder #(
     reg  [18:0] m_dt;
     reg  [4:0]  m_dx, m_dy;
     reg  [2:0]  m_len;
-    reg  [7:0]  m_limit;
     wire        m_valid;
 
     tmr_reg #(.W(1)) u_m_valid (.clk(clk), .rst(rst), .en(1'b1), .d(p_valid), .q(m_valid));
@@ -158,7 +157,6 @@ module coder #(
         m_flush_base <= flush_base;
         m_flush_prev <= flush_prev;
         m_len        <= p_len;
-        m_limit      <= 8'd240 - {5'd0, p_len};
     end
 
     wire        open, join_flag, after_join, run_active, opened_last;
@@ -166,7 +164,7 @@ module coder #(
     wire [7:0]  body_bytes;
     wire [15:0] events;
     wire [5:0]  run_len;
-    wire [2:0]  run_lane, fill;
+    wire [2:0]  run_lane, fill, body_over;
     wire [5:0]  word;
     wire [2:0]  free_slots;
     wire        slot_release;
@@ -178,7 +176,9 @@ module coder #(
     wire flush       = open && (opened_last ? m_flush_prev : m_flush_base);
     wire open_now    = open && !flush;
     wire extend      = m_event && open_now && m_follows && run_active && (run_len != 6'd63);
-    wire size_over   = (body_bytes > m_limit);
+    // The size test is held in the packet state as one flag per code length
+    // (1, 2 and 5 bytes), to keep the body length compare off the decision.
+    wire size_over   = m_follows ? body_over[0] : m_fits ? body_over[1] : body_over[2];
     wire append      = m_event && open_now && !extend && !size_over;
     wire size_close  = m_event && open_now && !extend && size_over;
     wire lost_close  = m_lost && open_now;
@@ -206,6 +206,11 @@ module coder #(
     wire [3:0] fill_after = write_word ? total - 4'd7 : total;
     wire [3:0] lane_wrapped = total - 4'd8;
     wire [3:0] lane_kept    = total - 4'd1;
+    wire [5:0] word_after   = word + 6'd1;
+
+    // body length after an append, tested against 240 less each code length
+    wire [7:0] appended_bytes = body_bytes + {5'd0, m_len};
+    wire [2:0] appended_over  = {appended_bytes > 8'd235, appended_bytes > 8'd238, appended_bytes > 8'd239};
 
     reg         next_open, next_join_flag, next_after_join, next_run_active;
     reg  [1:0]  next_slot_d, next_next_slot;
@@ -213,7 +218,7 @@ module coder #(
     reg  [15:0] next_events;
     reg  [19:0] next_base;
     reg  [5:0]  next_run_len;
-    reg  [2:0]  next_run_lane, next_fill;
+    reg  [2:0]  next_run_lane, next_fill, next_over;
     reg  [5:0]  next_word;
 
     always @(*) begin
@@ -221,6 +226,7 @@ module coder #(
         next_slot_d     = slot;
         next_next_slot  = next_slot;
         next_bytes      = body_bytes;
+        next_over       = body_over;
         next_events     = events;
         next_base       = base;
         next_join_flag  = join_flag;
@@ -241,6 +247,7 @@ module coder #(
             next_slot_d     = next_slot;
             next_next_slot  = next_slot + 2'd1;
             next_bytes      = 8'd5;
+            next_over       = 3'd0;
             next_events     = 16'd1;
             next_base       = m_time;
             next_join_flag  = after_join;
@@ -249,24 +256,25 @@ module coder #(
             next_fill       = 3'd5;
             next_word       = 6'd0;
         end else if (append) begin
-            next_bytes      = body_bytes + {5'd0, m_len};
+            next_bytes      = appended_bytes;
+            next_over       = appended_over;
             next_events     = events + 16'd1;
             next_run_active = run_start;
             next_run_len    = 6'd0;
             next_run_lane   = write_word ? lane_wrapped[2:0] : lane_kept[2:0];
             next_fill       = fill_after[2:0];
-            next_word       = word + {5'd0, write_word};
+            next_word       = write_word ? word_after : word;
         end else if (extend) begin
             next_events     = events + 16'd1;
             next_run_len    = run_len + 6'd1;
         end
     end
 
-    tmr_reg #(.W(71), .INIT(71'd0)) u_packet (
+    tmr_reg #(.W(74), .INIT(74'd0)) u_packet (
         .clk(clk), .rst(rst), .en(m_valid),
-        .d({next_open, next_slot_d, next_next_slot, next_bytes, next_events, next_base, next_join_flag,
+        .d({next_open, next_slot_d, next_next_slot, next_bytes, next_over, next_events, next_base, next_join_flag,
             next_after_join, next_run_active, next_run_len, next_run_lane, next_fill, next_word, do_open}),
-        .q({open, slot, next_slot, body_bytes, events, base, join_flag,
+        .q({open, slot, next_slot, body_bytes, body_over, events, base, join_flag,
             after_join, run_active, run_len, run_lane, fill, word, opened_last}));
 
     wire [2:0] free_next = free_slots - {2'd0, do_open} + {2'd0, slot_release};

@@ -143,3 +143,46 @@ The hram path of seed 2 runs inside the shared FIFO, from its read reset
 through the up and valid flags and the pop into the output queue count.
 The host's link clock is limited by the same path in its telemetry FIFO
 (Host link, out-of-context timing, section 7).
+
+## 5. Coder packet control with the image's synthesis
+
+The worst core path of the coder on the working tree above commit 4c8e685
+ran from the body length through its size compare into the close decision
+and on into the packet state. On seed 1 it ended in the run flag, on
+seed 2 in the word count, where the late write decision also entered a
+carry chain as the carry input:
+
+    seed 1  clk-to-q 0.40 0.40 u_packet.copy1_TRELLIS_FF_Q_43.Q  (body_bytes[3])
+            logic    0.35 2.63 size_close ... CCU2C (8-bit compare)
+            setup    0.00 8.15 u_packet.copy0_TRELLIS_FF_Q_32.M
+    seed 2  clk-to-q 0.40 0.40 u_packet.copy0_TRELLIS_FF_Q_12.Q  (body_bytes[1])
+            logic    0.35 6.57 write_word ... CCU2C (word + write_word)
+            setup    0.00 8.41 u_packet.copy0_TRELLIS_FF_Q_57.M
+
+The size test is now held in the packet state as three flags, one for
+each code length of 1, 2 and 5 bytes, each set when the body length is
+above 240 less that length. The flags are formed from the appended length
+beside the decision and cleared when a packet opens, so the decision reads
+one flag chosen by the code kind instead of an 8-bit compare. The word
+count takes the incremented count or the old one by the write decision,
+which keeps that decision out of the carry chain. The packet state grows
+from 71 to 74 protected bits, and the length register of the control stage
+(`m_limit`) is gone.
+
+The remaining worst path is the packet decision itself, ten LUT levels
+with the voter, of which 6.1 ns is routing. The runs were made with `make
+ooc-coder SEED=n`. The figures are given in the following table.
+
+| Source                        | Seed 1     | Seed 2     | Seed 3     | LUT4  | CCU2C | FF    |
+|-------------------------------|------------|------------|------------|-------|-------|-------|
+| commit 4c8e685                | 122.64 MHz | 118.84 MHz | 124.60 MHz | 2,714 | 157   | 1,952 |
+| working tree of branch tcore  | 122.68 MHz | 121.60 MHz | 127.57 MHz | 2,717 | 161   | 1,956 |
+
+LUT4, CCU2C and FF are the yosys statistics of the synthesis. Seeds 1 and
+2 of the working tree were run before two new declarations were folded
+into existing lines and a comment shortened, which leaves the logic as it
+is, and seed 3 on the final text. The coder
+meets 120 MHz on all three seeds, by 1.3 % on seed 2. `make unit-coder`
+passes on the final source. Its outputs hold 23 packets with bodies of
+236 to 240 bytes, within one code of the limit, which points to size
+closes. The closes by kind were not counted.
