@@ -1136,10 +1136,16 @@ commit. The burst start is formed for both values of the link FIFO's up
 flag and the unpacker's busy flag, which settle late and only select at
 the end. The bus stop, the read window and the write commit are
 registered a cycle ahead, as their inputs step by one or hold still
-around each use. A word that fails the training compare clears the pass
-flag one cycle after it is taken, which is exact because the flag is read
-only when the drain ends, eight cycles after the last word. None of this
-moves a pin or a packet pop by a cycle.
+around each use. A training burst starts from a flag registered a cycle
+ahead, which is exact because the mode, the wait count and the step hold
+still in the cycle before every training start. The training start is
+selected last, since it never meets a run start, so the hold value of the
+start select carries no start. A write's staging prefetch reads cycles 1
+and 2 of the burst from flags registered one cycle earlier. A word that
+fails the training compare clears the pass flag one cycle after it is
+taken, which is exact because the flag is read only when the drain ends,
+eight cycles after the last word. None of this moves a pin or a packet
+pop by a cycle.
 
 10.5 Read capture
 -----------------

@@ -49,14 +49,21 @@ module ring_capture (
     // so it is stable when sampled here. Counting stops pushes of a floating
     // strobe after the last word.
     wire [7:0]  pushed;
+    wire        pushed_all;
     wire        even = s_rise && !s_fall;
     wire        odd  = s_fall_last && !s_rise;
-    wire        open = window_cap && (pushed != words);
+    wire        open = window_cap && !pushed_all;
     wire        push = open && (even || odd);
     // the increment is formed beside the push decision, not after it
     wire [7:0]  pushed_next = pushed + 8'd1;
     tmr_reg #(.W(8)) u_pushed (.clk(cap_clk), .rst(cap_rst), .en(1'b1),
                                .d(!window_cap ? 8'd0 : push ? pushed_next : pushed), .q(pushed));
+    // The end test is registered for each outcome of the push. The burst
+    // length holds still from well before the window opens to its close.
+    (* keep *) wire all_if_push = (pushed_next == words);
+    (* keep *) wire all_if_hold = (pushed == words);
+    tmr_reg #(.W(1)) u_pushed_all (.clk(cap_clk), .rst(cap_rst), .en(1'b1),
+        .d(!window_cap ? (words == 8'd0) : push ? all_if_push : all_if_hold), .q(pushed_all));
     wire [15:0] push_word = even ? {d_rise, d_fall} : {d_fall_last, d_rise};
 
     // the FIFO write is registered to keep the strobe decode off its pointers

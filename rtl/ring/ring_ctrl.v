@@ -204,11 +204,12 @@ module ring_ctrl #(
         .d(x_busy && x_phase == X_BUS && t + 9'd1 == t_stop), .q(at_stop));
     tmr_reg #(.W(3)) u_tail (.clk(clk), .rst(rst), .en(1'b1),
         .d(!x_busy ? 3'd0 : at_stop ? 3'd1 : (tail == 3'd0 || tail == 3'd7) ? tail : tail + 3'd1), .q(tail));
+    wire         t_at_1, t_at_2, t_at_3;
     wire         take = x_busy && !x_read && (x_phase == X_BUS) && in_data;
     wire         prefetch0 = x_busy && !x_read && !x_train && (x_phase == X_BUS)
-                             && ((t == 9'd1) || (take && ser_j == 4'd0));
+                             && (t_at_1 || (take && ser_j == 4'd0));
     wire         prefetch1 = x_busy && !x_read && !x_train && (x_phase == X_BUS)
-                             && ((t == 9'd2) || (take && ser_j == 4'd1));
+                             && (t_at_2 || (take && ser_j == 4'd1));
     assign stage_raddr = {slot_index, ser_u[3:0], prefetch1};
 
     always @(posedge clk) begin
@@ -293,7 +294,7 @@ module ring_ctrl #(
     // The rest of a packet split at the ring end is its length less the
     // words already written, and its stop time is taken against the words
     // written less T_DATA, which is kept beside w_done.
-    wire       w_go, w_cont, r_go, r_wrap;
+    wire       w_cont, r_wrap;
     wire [4:0] w_count, r_count;
     wire [7:0] w_words, r_words;
     wire [8:0] w_stop, r_stop;
@@ -315,17 +316,16 @@ module ring_ctrl #(
     wire [7:0] r_next_words = r_short ? end_r_words : avail_16 ? 8'd144 : avail_words;
     wire [8:0] r_next_stop  = r_short ? end_r_stop : avail_16 ? 9'd144 + T_DATA[8:0] : avail_stop;
 
-    tmr_reg #(.W(4)) u_plan_go (.clk(clk), .rst(rst), .en(1'b1),
-        .d({slot_ready && (w_done != 5'd0 || room), w_done != 5'd0, avail_any && level_ok, r_to_end}),
-        .q({w_go, w_cont, r_go, r_wrap}));
+    tmr_reg #(.W(2)) u_plan_go (.clk(clk), .rst(rst), .en(1'b1),
+        .d({w_done != 5'd0, r_to_end}), .q({w_cont, r_wrap}));
     tmr_reg #(.W(44)) u_plan_counts (.clk(clk), .rst(rst), .en(1'b1),
         .d({w_next, w_next_words, w_next_stop,
             r_next, r_next_words, r_next_stop}),
         .q({w_count, w_words, w_stop, r_count, r_words, r_stop}));
 
-    // calm is set when neither of the last two cycles saw a read flush
-    wire calm_1, calm;
-    tmr_reg #(.W(2)) u_calm (.clk(clk), .rst(rst), .en(1'b1), .d({calm_1 && !rd_flush, !rd_flush}), .q({calm, calm_1}));
+    // calm_1 is set when the last cycle saw no read flush
+    wire calm_1;
+    tmr_reg #(.W(1)) u_calm (.clk(clk), .rst(rst), .en(1'b1), .d(!rd_flush), .q(calm_1));
 
     // The rewind at a link reset acts on the registered up flag, and a read
     // starts only while both the flag and the FIFO are up.
@@ -388,8 +388,9 @@ module ring_ctrl #(
 
     wire [6:0] move_sum = best_start + best_len[7:1];
 
+    wire       x_end_d = x_busy && ((x_phase == X_BUS && !x_read && tail == 3'd3) || (x_phase == X_DRAIN && t == 9'd7));
     tmr_reg #(.W(9)) u_ahead_flags (.clk(clk), .rst(rst), .en(1'b1),
-        .d({x_busy && ((x_phase == X_BUS && !x_read && tail == 3'd3) || (x_phase == X_DRAIN && t == 9'd7)),
+        .d({x_end_d,
             at_stop && !x_read && !x_train,
             wait_count == 15'd30,
             wait_count == INIT_CYCLES[14:0] - 15'd1,
@@ -400,6 +401,12 @@ module ring_ctrl #(
             read_started}),
         .q({x_end, w_end_now, wait_31, wait_init, step_last, best_short, w_last_now,
             run_longer, read_started_q}));
+
+    // t = 1, 2 and 3 of a running burst, from t a cycle earlier. Only the
+    // bus phase reads them, where t steps by one from the start.
+    tmr_reg #(.W(3)) u_t_at (.clk(clk), .rst(rst), .en(1'b1),
+        .d({x_busy && !x_end && t == 9'd0, x_busy && !x_end && t == 9'd1, x_busy && !x_end && t == 9'd2}),
+        .q({t_at_1, t_at_2, t_at_3}));
 
     // The read window test holds from T_WINDOW to the end of the burst and is
     // only read outside the drain, where t never restarts. A training burst
@@ -416,14 +423,33 @@ module ring_ctrl #(
     tmr_reg #(.W(19)) u_fetch_after (.clk(clk), .rst(rst), .en(1'b1),
         .d(r_wrap ? 19'd0 : fetch + {14'd0, r_count}), .q(fetch_after));
 
+    // Training starts are decided a cycle ahead. The mode, the wait count
+    // and the step hold still in the cycle before each start, and x_end is
+    // taken from its own input, so the flags match the sequencer's start
+    // conditions cycle for cycle.
+    wire       train_go, train_read;
+    wire       train_write_next = (mode == M_WAIT) && !wait_init && (wait_count == INIT_CYCLES[14:0] - 15'd1);
+    wire       train_after_write = (mode == M_TWRITE) && !x_end && x_end_d;
+    wire       train_after_step  = (mode == M_TSTEP) && !wait_31 && (wait_count == 15'd30)
+                                   && (step + 8'd1 != {STEPS[6:0], 1'b0});
+    tmr_reg #(.W(2)) u_train_go (.clk(clk), .rst(rst), .en(1'b1),
+        .d({train_write_next || train_after_write || train_after_step, train_after_write || train_after_step}),
+        .q({train_go, train_read}));
+
+`ifndef SYNTHESIS
+    // training start against the sequencer's own conditions
+    wire train_now = (mode == M_WAIT && wait_init) || (mode == M_TWRITE && x_end)
+                     || (mode == M_TSTEP && wait_31 && !step_last);
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (!reset && (train_go != train_now || (train_go && train_read != (mode != M_WAIT))))
+            $error("%m: training start flag differs from the sequencer");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
+
     // ------------------------------------------------------------------------
     // Next state
     // ------------------------------------------------------------------------
-    reg        start, start_read, start_train;
-    reg [4:0]  start_units;
-    reg [7:0]  start_words;
-    reg [8:0]  start_stop;
-    reg [21:0] start_addr;
     reg        x_done;
     reg        rx_take, rx_fill;
     reg        commit_write, release_slot, step_pulse_high;
@@ -469,13 +495,6 @@ module ring_ctrl #(
         is_trained_n  = is_trained;
         is_failed_n   = is_failed;
 
-        start         = 1'b0;
-        start_read    = 1'b0;
-        start_train   = 1'b0;
-        start_units   = 5'd0;
-        start_words   = 8'd0;
-        start_stop    = TRAIN_STOP;
-        start_addr    = TRAIN_ADDR;
         // x_end is only ever set for the last cycle of a write's bus phase
         // or of a read's drain, so it ends the burst as it stands.
         x_done        = x_end;
@@ -542,21 +561,12 @@ module ring_ctrl #(
             end
             M_WAIT: begin
                 wait_count_n = wait_count + 15'd1;
-                if (wait_init) begin
-                    mode_n      = M_TWRITE;
-                    start       = 1'b1;
-                    start_train = 1'b1;
-                    start_words = TRAIN_WORDS[7:0];
-                end
+                if (wait_init)
+                    mode_n = M_TWRITE;
             end
             M_TWRITE: begin
-                if (x_done) begin
-                    mode_n      = M_TREAD;
-                    start       = 1'b1;
-                    start_read  = 1'b1;
-                    start_train = 1'b1;
-                    start_words = TRAIN_WORDS[7:0];
-                end
+                if (x_done)
+                    mode_n = M_TREAD;
             end
             M_TREAD: begin
                 if (x_done) begin
@@ -591,11 +601,7 @@ module ring_ctrl #(
                                 move_left_n = move_to;
                             end
                         end else begin
-                            mode_n      = M_TREAD;
-                            start       = 1'b1;
-                            start_read  = 1'b1;
-                            start_train = 1'b1;
-                            start_words = TRAIN_WORDS[7:0];
+                            mode_n = M_TREAD;
                         end
                     end else begin
                         move_left_n = move_left - 7'd1;
@@ -626,21 +632,8 @@ module ring_ctrl #(
             done_stop_n  = done_stop + {1'b0, x_words};
         end
 
-        if (start) begin
-            x_busy_n   = 1'b1;
-            x_read_n   = start_read;
-            x_train_n  = start_train;
-            x_phase_n  = X_BUS;
-            t_n        = 9'd0;
-            x_words_n  = start_words;
-            t_stop_n   = start_stop;
-            x_units_n  = start_units;
-            x_addr_n   = start_addr;
-            rx_left_n  = start_words;
-            x_pass_n   = 1'b1;
-            ser_j_n    = 4'd0;
-            ser_u_n    = w_done;
-        end
+        if (train_go)
+            x_pass_n = 1'b1;
 
         // pointers
         lvl_n = add_sub(rd_flush ? 19'd0 : lvl, commit_write ? slot_units : 5'd0,
@@ -671,9 +664,16 @@ module ring_ctrl #(
     // the start is worked out for both of their values and they only select
     // at the end. With both clear a read may start, and a write goes first
     // unless the last burst was a write and a read is waiting.
-    wire run_idle = (mode == M_RUN) && !x_busy;
-    wire write_ok = w_go && calm;
-    wire read_pre = r_go && calm && link_seen;
+    // The run permissions are ANDed ahead of their register: trained, a
+    // packet staged or units to read, no read flush in the last two cycles,
+    // and for a read the link up. is_trained is set with the step into
+    // M_RUN, which is never left.
+    wire write_ok, read_pre;
+    tmr_reg #(.W(2)) u_run_ok (.clk(clk), .rst(rst), .en(1'b1),
+        .d({is_trained_n && slot_ready && (w_done != 5'd0 || room) && calm_1 && !rd_flush,
+            is_trained_n && avail_any && level_ok && calm_1 && !rd_flush && link_up}),
+        .q({write_ok, read_pre}));
+    wire run_idle = !x_busy;
     (* keep *) wire late_ok = link_up && !rd_busy;
     wire write_a  = run_idle && write_ok && (!last_write || !read_pre);
     wire read_a   = run_idle && read_pre && !(write_ok && !last_write);
@@ -685,12 +685,17 @@ module ring_ctrl #(
                            4'd0, w_done, w_count, 1'b1};
     wire [75:0] read_d  = {3'b110, X_BUS, 9'd0, r_words, r_stop, r_words, fetch_word,
                            4'd0, w_done, r_count, 1'b0};
+    // w_done stays zero through training, since only run writes move it
+    wire [75:0] train_d = {1'b1, train_read, 1'b1, X_BUS, 9'd0, TRAIN_WORDS[7:0], TRAIN_STOP,
+                           TRAIN_WORDS[7:0], TRAIN_ADDR, 4'd0, 5'd0, 5'd0, last_write};
 
     // The keep attributes stop synthesis from folding the late flags back
-    // into the start logic, so they stay one LUT from each register.
+    // into the start logic, so they stay one LUT from each register. A
+    // training start never meets a run start, so it is selected last and the
+    // hold value carries no start at all.
     (* keep *) wire [75:0] burst_if_ok  = write_a ? write_d : read_a ? read_d : hold_d;
     (* keep *) wire [75:0] burst_if_not = write_b ? write_d : hold_d;
-    assign burst_d      = late_ok ? burst_if_ok : burst_if_not;
+    assign burst_d      = train_go ? train_d : late_ok ? burst_if_ok : burst_if_not;
     assign read_started = late_ok && read_a;
 
     // ------------------------------------------------------------------------
@@ -715,11 +720,11 @@ module ring_ctrl #(
             phy_dq_oe   <= bus && (x_read ? t <= 9'd4 : t <= t_cs_end);
             phy_rwds_oe <= bus && !x_read && t >= 9'd10 && t <= t_cs_end;
             case (1'b1)
-                (bus && t == 9'd1): phy_dq <= ca[47:32];
-                (bus && t == 9'd2): phy_dq <= ca[31:16];
-                (bus && t == 9'd3): phy_dq <= ca[15:0];
-                take:                  phy_dq <= write_word;
-                default:               phy_dq <= 16'd0;
+                (bus && t_at_1): phy_dq <= ca[47:32];
+                (bus && t_at_2): phy_dq <= ca[31:16];
+                (bus && t_at_3): phy_dq <= ca[15:0];
+                take:            phy_dq <= write_word;
+                default:         phy_dq <= 16'd0;
             endcase
         end
 
