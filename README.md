@@ -91,7 +91,7 @@ branch ooc (runs/ooc-*.md). Flick was not run again.
 | rate | core | 120 | 132.0 | 136.9, 138.6 | met (048e440: 116.0, 104.0, 104.1) |
 | coder | core / hram | 120 / 133 | 112.3 / 154.7 | 119.3, 124.3 / 132.2, 144.8 | missed (048e440 core: 118.1, 115.7, 119.8) |
 | rx | rx / core | 167 / 120 | 173.7 / 147.4 | 175.3, 175.6 / 136.9, 157.1 | met (048e440 rx: 149.5, 159.0, 157.9) |
-| ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 106.7 / 160.5 / 150.5 / 186.7 | hram 119.4, 115.6; link 154.1, 149.3 | hram missed (048e440 hram: 116.7, 113.5, 120.0) |
+| ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 115.0 / 150.0 / 170.2 / 223.1 | hram 121.4, 117.1; link 148.9, 140.7 | hram missed (4c8e685 hram: 116.9, 109.3, 111.3) |
 | host | core / link / up / osc | 120 / 133 / 67 / 33 | 122.4 / 130.5 / 114.8 / 188.5 | not run | link missed (048e440: 111.1 / 113.7 / 110.3 / 188.7) |
 
 ## Known issues
@@ -114,11 +114,11 @@ with its reason.
   plain register per bit, and a flip in it in the cycle that a unit loads
   its settings leaves one wrong setting until the next commit.
 - Unit timing: the ring's hram clock misses 133 MHz out of context on
-  seeds 1 to 3 (106.7 to 119.4 MHz). The worst paths run from the training
-  start and from the run start's write permission through the hold value
-  into the start select, with 75 to 80% of each path in routing
-  (runs/ooc-ring.md, section 7). With the image's `-nowidelut` synthesis
-  the filter and the coder miss the core target on seed 1 (108.3 and
+  seeds 1 to 3 (115.0, 121.4 and 117.1 MHz). The start
+  select no longer appears among the worst paths, which now lie in the
+  counters' lost count, the intake packer's accept, the plan's nine-word
+  table and the unpacker's header decision (runs/ooc-ring.md, section 8).
+  With the image's `-nowidelut` synthesis the filter and the coder miss the core target on seed 1 (108.3 and
   112.3 MHz) and on every seed of commit 048e440 as well, in their own
   paths (the sweep's owed count, the coder's packet control), and the
   coder's hram clock misses on seed 2 by 0.9%. The host misses its link
@@ -126,6 +126,10 @@ with its reason.
   count. The figures of these units in the earlier records were made
   without `-nowidelut` (runs/ooc-filt.md, runs/ooc-chain.md and
   runs/ooc-host.md, each in its last section).
+- dr3_resets of the top-level CI set fails its reset-placement check: the
+  second hram reset finds no packet open. The committed source 4c8e685
+  fails in the same way (runs/ooc-ring.md, section 8.5), and the cause is
+  not yet known.
 - router2 diverged on every full-image attempt (overuse falls to a few
   hundred wires and rises again); router1 completes in about 65 minutes.
   More than 80% of router2's overused wires are on nets of the two filters

@@ -555,3 +555,148 @@ changes were run through `make -j4 -O test` (README status), which holds
 the ring in every top-level case, training included. The ring testbench of
 section 4.1 and its port trace were not run again, so the shift of a read
 burst by the capture FIFO's empty flag was not measured.
+
+## 8. Start select and training start
+
+### 8.1 Cause
+
+The committed source was placed again first (run S0, commit 4c8e685) with
+`make ooc-ring SEED=n` as in section 7.1. It gives 116.92, 109.27 and
+111.33 MHz on hram_clk for seeds 1 to 3, not the R2 figures of section
+7.2, because the unit fixes merged since then change the netlist. The
+start select of section 7.4 is still the worst path on seed 2, where the
+capture FIFO's valid flag reaches the hold value and passes both select
+levels into t.
+
+    S0 s2  clk-to-q 0.40 0.40 u_capture.u_fifo.u_r_peer.u_s0.rst_TRELLIS_FF_Q.Q
+           logic    0.18 8.61 u_ctrl.burst_d_LUT4_Z_14.F
+           setup    0.00 9.15 u_ctrl.u_t.copy0_TRELLIS_FF_Q_7.M
+           1.84 ns logic, 7.32 ns routing
+
+Every signal that can start a burst fans out to the 76 bits of the start
+bundle, each held in three flip-flops, so each level of logic in front of
+that fan-out costs a long route.
+
+### 8.2 Changes
+
+Both fixes of section 7.4 were made, with three smaller ones found in the
+runs. None of them moves a pin or a packet pop by a cycle.
+
+1. The training start comes from a flag registered a cycle ahead. In the
+   cycle before every training start the mode, the wait count and the step
+   hold still, and the end-of-burst flag is taken from its own input, so
+   the flag equals the sequencer's start condition in every cycle. A
+   simulation check in the controller compares the two.
+2. The training start is selected last, after the run start, because the
+   two never meet (a run start needs M_RUN). The hold value of the start
+   select then carries no start at all. The write count is zero through
+   training, so the training bundle holds only constants and the pass
+   flag.
+3. The run permissions are ANDed ahead of their register. The write
+   permission is trained, a packet staged with room, and no read flush in
+   the last two cycles, and the read permission adds the link's up flag.
+   `is_trained` stands for `mode == M_RUN`, since both are set in the same
+   cycle and never cleared.
+4. Cycles 1, 2 and 3 of a burst come from flags registered a cycle ahead,
+   for the staging prefetch and the command words on DQ. The flags are
+   exact in the bus phase, the only place that reads them.
+5. The capture's end test is registered for each outcome of the push and
+   selected by it. The burst length holds still from well before the
+   window opens to its close (section 1), so the registered test equals
+   the compare it replaces.
+
+### 8.3 Runs
+
+The runs were made on the working tree of branch tring, each from a copy
+of the source taken before the run. S1 holds changes 1 and 2, S2 adds the
+prefetch flags of change 4 and the constant write count, S3 adds change 3,
+and S4 adds the command word flags of change 4 and change 5, which is the
+final source. A run of S4 without change 5 was stopped before routing.
+LUT4, CCU2C and FF are the yosys statistics, and every run also holds 27
+TRELLIS_DPR16X4 and 4 DP16KD.
+
+| Run | Source                           | Seed | hram_clk   | link_clk   | cap_clk    | core_clk   | LUT4  | CCU2C | FF    |
+|-----|----------------------------------|------|------------|------------|------------|------------|-------|-------|-------|
+| S0  | committed                        | 1    | 116.92 MHz | 130.43 MHz | 155.11 MHz | 235.46 MHz | 5,812 | 473   | 6,389 |
+| S0  |                                  | 2    | 109.27 MHz | 140.53 MHz | 151.17 MHz | 208.29 MHz |       |       |       |
+| S0  |                                  | 3    | 111.33 MHz | 139.86 MHz | 143.88 MHz | 207.56 MHz |       |       |       |
+| S1  | training start ahead and last    | 1    | 119.08 MHz | 145.12 MHz | 176.96 MHz | 234.69 MHz | 5,797 | 473   | 6,395 |
+| S1  |                                  | 2    | 117.19 MHz | 154.94 MHz | 144.99 MHz | 203.71 MHz |       |       |       |
+| S2  | S1, prefetch flags               | 1    | 118.53 MHz | 155.40 MHz | 197.32 MHz | 193.42 MHz | 5,813 | 475   | 6,401 |
+| S2  |                                  | 2    | 113.52 MHz | 158.35 MHz | 145.56 MHz | 215.84 MHz |       |       |       |
+| S2  |                                  | 3    | 114.38 MHz | 148.61 MHz | 200.56 MHz | 246.00 MHz |       |       |       |
+| S3  | S2, run permissions registered   | 1    | 122.01 MHz | 160.21 MHz | 133.17 MHz | 240.50 MHz | 5,780 | 477   | 6,398 |
+| S3  |                                  | 2    | 113.10 MHz | 170.36 MHz | 151.40 MHz | 232.18 MHz |       |       |       |
+| S3  |                                  | 3    | 114.36 MHz | 163.16 MHz | 139.55 MHz | 207.34 MHz |       |       |       |
+| S4  | S3, command flags, capture end   | 1    | 114.97 MHz | 149.95 MHz | 170.15 MHz | 223.06 MHz | 5,775 | 474   | 6,404 |
+| S4  |                                  | 2    | 121.37 MHz | 148.90 MHz | 177.40 MHz | 230.57 MHz |       |       |       |
+| S4  |                                  | 3    | 117.05 MHz | 140.65 MHz | 172.29 MHz | 216.97 MHz |       |       |       |
+
+Against S0 the final source gains 12.1 and 5.7 MHz on seeds 2 and 3 and
+loses 1.9 MHz on seed 1, where its worst path is the counters' lost count,
+which these changes do not touch. The lowest seed rises from 109.27 to
+114.97 MHz. hram_clk still misses 133 MHz on every seed, so the target
+stays open. link_clk, cap_clk and core_clk meet their targets on all three
+seeds of S4, where S0 missed link_clk on seed 1.
+
+### 8.4 Paths
+
+Each step removed the start-select path that its run named, and no later
+run shows a path into the start bundle. The worst paths of the runs were
+as follows.
+
+| Run    | From                         | To                              | ns   | Through                                      |
+|--------|------------------------------|---------------------------------|------|----------------------------------------------|
+| S1 s1  | link FIFO write pointer      | u_ctrl.u_plan_flags             | 8.40 | FIFO level, `link_level <= 456`              |
+| S1 s2  | u_ctrl.u_t                   | u_ctrl.u_ser_u                  | 8.53 | t = 2, prefetch, ser_u + 1, start select     |
+| S2 s1  | u_ctrl.u_link_seen           | u_ctrl.u_x_words                | 8.44 | read and write permissions, start select     |
+| S2 s2  | u_ctrl.u_result (trained)    | u_input.u_acc_n                 | 8.81 | intake pick, accept, byte count              |
+| S2 s3  | u_ctrl.u_t                   | u_phy DQ[6] output register     | 8.74 | t = 1, 2, 3 compares, DQ word select         |
+| S3 s1  | u_count.u_event_flags        | u_count.g_head[0].u_lost        | 8.20 | flush event, 32-bit lost count               |
+| S3 s2  | u_ctrl.u_lvl                 | u_ctrl.u_plan_end_words         | 8.84 | lvl - ahead, nine-word table                 |
+| S3 s3  | u_read.u_acc_n               | u_read.u_remaining              | 8.74 | header decision, take, remaining bytes       |
+| S4 s1  | u_count.u_event_flags        | u_count.g_head[1].u_lost        | 8.70 | flush event, 32-bit lost count               |
+| S4 s2  | u_ctrl.u_result (trained)    | u_input.u_acc_n                 | 8.24 | intake pick, accept, byte count              |
+| S4 s3  | u_count.u_event_flags        | u_count.g_head[1].u_in_ev       | 8.54 | event flags, 18-bit event sum                |
+
+S3 seed 1 also missed cap_clk by 0.16 MHz on the capture count, which
+change 5 removes:
+
+    S3 s1  clk-to-q 0.40 0.40 u_capture.u_pushed.copy0_TRELLIS_FF_Q_6.Q
+           logic    0.18 5.13 u_capture.push_LUT4_Z.F
+           setup    0.00 7.51 u_capture.u_pushed.copy1_TRELLIS_FF_Q.M
+
+The paths left are spread over four blocks, and the same path moves by
+0.5 ns between runs whose logic on it is identical (the lost count in S3
+and S4 on seed 1). The counters' lost count is in the report plumbing and
+was not changed here. The plan's nine-word table after `lvl - ahead`, the
+unpacker's header decision, the intake packer's accept and the link FIFO
+level compare are the next paths in the ring's own blocks.
+
+### 8.5 Checks
+
+An equivalence testbench (not part of the tree) ran the committed
+controller and the changed one side by side on the same random inputs,
+with 1,000 ring units, 100 wait cycles and eight training steps, a staged
+packet that holds still until its release, occasional read flushes, link
+drops and resets, and compared every output in every cycle. Forty runs of
+50,000 cycles each matched, each with about 100 to 250 write commits and
+60 to 150 read starts. It failed on three planted faults: the step start
+taken at wait count 29 (cycle 229), the flag for t = 2 taken from t = 2
+(cycle 1,351) and a read allowed in the cycle after a flush (one run of
+three). The same testbench for the capture, with both clocks free-running
+and random strobes, matched on 20 runs of 400 windows and failed at once
+when the end test ignored the push. The controller's simulation check of
+change 1 fired on the wait count fault.
+
+`make -j4 -O test` on the final source passed lint, pins, the model tests
+(120), the unit set (194), the boundary fault run, the mutants (10), the
+synthesis checks and the pack. The top-level CI set passed nine of ten
+runs, and dr3_resets failed its reset-placement check (`1 of 2 resets of
+domain 3 found a packet open`): the second hram reset, at 2,466,877 ns,
+found both packet positions at 0. The committed source (S0) was run on
+the same case with `run_tests.py top --only dr3_resets` and fails in the
+same way, with the same reset times, packet positions, token, packet and
+link cycle counts, so the miss is not caused by these changes. Its cause
+was not looked into. The ring testbench of section 4.1 and the
+pinned runs of section 2 were not run.
