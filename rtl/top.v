@@ -162,6 +162,7 @@ module top (
 
     wire [1:0]  cnt_accepted, cnt_drop_filter, cnt_drop_flicker, cnt_drop_budget, cnt_drop_resync;
     wire [1:0]  cnt_bad_word, cnt_lost, cnt_coded, cnt_packets, joined;
+    wire [5:0]  cnt_drop_token_add;
     wire [15:0] cnt_drop_full_add  [0:1];
     wire [15:0] cnt_drop_reset_add [0:1];
     wire [31:0] rx_drop_reset_count [0:1];
@@ -191,34 +192,45 @@ module top (
             rst_stage3 u_pipe_rst       (.clk(core_clk), .arst(core_rst),  .rst(pipe_rst));
 
             wire        rx_valid, rx_ready, rx_pol;
-            wire [1:0]  rx_kind;
+            wire [5:0]  rx_kind;
             wire [19:0] rx_time;
             wire [8:0]  rx_x;
             wire [7:0]  rx_y;
+            wire [1:0]  rx_check;
 
             wire        fi_valid, fi_ready, fi_pol;
-            wire [1:0]  fi_kind;
+            wire [5:0]  fi_kind;
             wire [19:0] fi_time;
             wire [8:0]  fi_x;
             wire [7:0]  fi_y;
+            wire [1:0]  fi_check;
 
-            wire        ft_valid, ft_pol, ft_commit;
-            wire [1:0]  ft_kind;
+            wire        ft_valid, ft_pol;
+            wire [5:0]  ft_kind;
             wire [19:0] ft_time;
             wire [8:0]  ft_x;
             wire [7:0]  ft_y;
+            wire [1:0]  ft_check;
 
-            wire        fl_valid, fl_pol, fl_commit;
-            wire [1:0]  fl_kind;
+            wire        fl_valid, fl_pol;
+            wire [5:0]  fl_kind;
             wire [19:0] fl_time;
             wire [8:0]  fl_x;
             wire [7:0]  fl_y;
+            wire [1:0]  fl_check;
 
-            wire        rt_valid, rt_pol, rt_commit;
-            wire [1:0]  rt_kind;
+            wire        rt_valid, rt_pol;
+            wire [5:0]  rt_kind;
             wire [19:0] rt_time;
             wire [8:0]  rt_x;
             wire [7:0]  rt_y;
+            wire [1:0]  rt_check;
+
+            // tokens dropped by a failed check, one pulse per unit
+            wire [4:0]  drop_token;
+            assign cnt_drop_token_add[3*h +: 3] = {2'd0, drop_token[0]} + {2'd0, drop_token[1]} +
+                                                  {2'd0, drop_token[2]} + {2'd0, drop_token[3]} +
+                                                  {2'd0, drop_token[4]};
 
             // receiver
             rx #(.HEAD(h)) u_rx (
@@ -236,10 +248,12 @@ module top (
                 .out_x           (rx_x),
                 .out_y           (rx_y),
                 .out_pol         (rx_pol),
+                .out_check       (rx_check),
                 .joined          (joined[h]),
                 .cnt_bad_word    (cnt_bad_word[h]),
                 .cnt_drop_resync (cnt_drop_resync[h]),
                 .cnt_lost        (cnt_lost[h]),
+                .cnt_drop_token  (drop_token[0]),
                 .drop_reset_count(rx_drop_reset_count[h]),
                 .err_valid       (err_valid[h]),
                 .err_ram         (err_ram[h]),
@@ -250,15 +264,15 @@ module top (
             // The receiver sits beside its bank and the filter beside the
             // EBR columns, so the token stream and the configuration are
             // registered on the way.
-            skid_buf #(.W(40)) u_rx_skid (
+            skid_buf #(.W(46)) u_rx_skid (
                 .clk      (core_clk),
                 .rst      (pipe_rst),
                 .in_valid (rx_valid),
                 .in_ready (rx_ready),
-                .in_data  ({rx_kind, rx_time, rx_x, rx_y, rx_pol}),
+                .in_data  ({rx_kind, rx_time, rx_x, rx_y, rx_pol, rx_check}),
                 .out_valid(fi_valid),
                 .out_ready(fi_ready),
-                .out_data ({fi_kind, fi_time, fi_x, fi_y, fi_pol})
+                .out_data ({fi_kind, fi_time, fi_x, fi_y, fi_pol, fi_check})
             );
 
             tmr_reg #(.W(103)) u_cfg_pipe  (.clk(core_clk), .rst(pipe_rst), .en(1'b1),
@@ -280,6 +294,7 @@ module top (
                 .in_x           (fi_x),
                 .in_y           (fi_y),
                 .in_pol         (fi_pol),
+                .in_check       (fi_check),
                 .cfg_pending    (head_pending[h]),
                 .cfg_take       (head_take[h]),
                 .cfg_take_time  (head_take_time[h]),
@@ -290,9 +305,10 @@ module top (
                 .out_x          (ft_x),
                 .out_y          (ft_y),
                 .out_pol        (ft_pol),
-                .out_commit     (ft_commit),
+                .out_check      (ft_check),
                 .cnt_accepted   (cnt_accepted[h]),
                 .cnt_drop_filter(cnt_drop_filter[h]),
+                .cnt_drop_token (drop_token[1]),
                 .err_valid      (err_valid[2 + h]),
                 .err_ram        (err_ram[2 + h]),
                 .err_addr       (err_addr[2 + h]),
@@ -309,7 +325,7 @@ module top (
                 .in_x            (ft_x),
                 .in_y            (ft_y),
                 .in_pol          (ft_pol),
-                .in_commit       (ft_commit),
+                .in_check        (ft_check),
                 .cfg             (head_cfg[h]),
                 .out_valid       (fl_valid),
                 .out_kind        (fl_kind),
@@ -317,8 +333,9 @@ module top (
                 .out_x           (fl_x),
                 .out_y           (fl_y),
                 .out_pol         (fl_pol),
-                .out_commit      (fl_commit),
+                .out_check       (fl_check),
                 .cnt_drop_flicker(cnt_drop_flicker[h]),
+                .cnt_drop_token  (drop_token[2]),
                 .err_valid       (err_valid[4 + h]),
                 .err_ram         (err_ram[4 + h]),
                 .err_addr        (err_addr[4 + h]),
@@ -349,7 +366,7 @@ module top (
                 .in_x           (fl_x),
                 .in_y           (fl_y),
                 .in_pol         (fl_pol),
-                .in_commit      (fl_commit),
+                .in_check       (fl_check),
                 .cfg            (head_cfg[h]),
                 .out_valid      (rt_valid),
                 .out_kind       (rt_kind),
@@ -357,8 +374,9 @@ module top (
                 .out_x          (rt_x),
                 .out_y          (rt_y),
                 .out_pol        (rt_pol),
-                .out_commit     (rt_commit),
-                .cnt_drop_budget(cnt_drop_budget[h])
+                .out_check      (rt_check),
+                .cnt_drop_budget(cnt_drop_budget[h]),
+                .cnt_drop_token (drop_token[3])
             );
 
             // packet coder
@@ -372,10 +390,11 @@ module top (
                 .in_x              (rt_x),
                 .in_y              (rt_y),
                 .in_pol            (rt_pol),
-                .in_commit         (rt_commit),
+                .in_check          (rt_check),
                 .cnt_coded         (cnt_coded[h]),
                 .cnt_packets       (cnt_packets[h]),
                 .commit_done       (commit_done[h]),
+                .cnt_drop_token    (drop_token[4]),
                 .cnt_drop_full_add (cnt_drop_full_add[h]),
                 .cnt_drop_reset_add(cnt_drop_reset_add[h]),
                 .hram_clk          (hram_clk),
@@ -474,6 +493,7 @@ module top (
     // the host through one register stage.
     wire [1:0]   hq_accepted, hq_drop_filter, hq_drop_flicker, hq_drop_budget, hq_drop_resync;
     wire [1:0]   hq_bad_word, hq_lost, hq_coded, hq_packets, hq_joined, hq_commit_done;
+    wire [5:0]   hq_drop_token_add;
     wire [31:0]  hq_drop_full_add, hq_drop_reset_add;
     wire [63:0]  hq_rx_drop_reset;
     wire [8:0]   hq_err_valid;
@@ -483,12 +503,12 @@ module top (
     wire [31:0]  hq_level, hq_sec, hq_ded, hq_lost_a, hq_lost_b, hq_pushed_a, hq_pushed_b;
     wire         hq_trained, hq_full, hq_train_failed;
 
-    pipe_reg #(.W(22)) u_pulse_pipe (
+    pipe_reg #(.W(28)) u_pulse_pipe (
         .clk(core_clk),
         .d  ({cnt_accepted, cnt_drop_filter, cnt_drop_flicker, cnt_drop_budget, cnt_drop_resync,
-              cnt_bad_word, cnt_lost, cnt_coded, cnt_packets, joined, commit_done}),
+              cnt_bad_word, cnt_lost, cnt_coded, cnt_packets, joined, commit_done, cnt_drop_token_add}),
         .q  ({hq_accepted, hq_drop_filter, hq_drop_flicker, hq_drop_budget, hq_drop_resync,
-              hq_bad_word, hq_lost, hq_coded, hq_packets, hq_joined, hq_commit_done})
+              hq_bad_word, hq_lost, hq_coded, hq_packets, hq_joined, hq_commit_done, hq_drop_token_add})
     );
 
     pipe_reg #(.W(128)) u_count_pipe (
@@ -563,6 +583,7 @@ module top (
         .cnt_lost           (hq_lost),
         .cnt_coded          (hq_coded),
         .cnt_packets        (hq_packets),
+        .cnt_drop_token_add (hq_drop_token_add),
         .joined             (hq_joined),
         .cnt_drop_full_add  (hq_drop_full_add),
         .cnt_drop_reset_add (hq_drop_reset_add),

@@ -114,11 +114,11 @@ module top_tb;
     always @(posedge dut.core_clk) begin
         if (dut.g_head[0].rx_valid && dut.g_head[0].rx_ready) begin
             rx_tokens[0]++;
-            if (dut.g_head[0].rx_kind == 2'd3) rx_joins[0]++;
+            if (dut.g_head[0].rx_kind == 6'b110110) rx_joins[0]++;
         end
         if (dut.g_head[1].rx_valid && dut.g_head[1].rx_ready) begin
             rx_tokens[1]++;
-            if (dut.g_head[1].rx_kind == 2'd3) rx_joins[1]++;
+            if (dut.g_head[1].rx_kind == 6'b110110) rx_joins[1]++;
         end
         if (dut.cnt_packets[0]) packets_out[0]++;
         if (dut.cnt_packets[1]) packets_out[1]++;
@@ -412,9 +412,9 @@ module top_tb;
                         && dut.g_head[rx_head].u_rx.u_link.u_fifo.w_ready) begin
                     await_join[rx_head] = 1'b0;
                     join_late[rx_head]  = 1'b0;
-                    if ((dut.g_head[rx_head].u_rx.u_link.tok_data[39:38] != 2'd3) ^ fault_check)
-                        fail($sformatf("head %s wrote token kind %0d first after its release", rx_head ? "b" : "a",
-                                       dut.g_head[rx_head].u_rx.u_link.tok_data[39:38]));
+                    if ((dut.g_head[rx_head].u_rx.u_link.tok_data[43:38] != 6'b110110) ^ fault_check)
+                        fail($sformatf("head %s wrote token kind %b first after its release", rx_head ? "b" : "a",
+                                       dut.g_head[rx_head].u_rx.u_link.tok_data[43:38]));
                     else
                         $display("%t top_tb: head %s JOIN written %0.0f ns after the release", $realtime,
                                  rx_head ? "b" : "a", $realtime - join_due[rx_head] + join_wait_ns);

@@ -17,9 +17,19 @@ EPOCH = 1 << 22
 
 COUNTER_NAMES = ("ACCEPTED", "DROP_FILTER", "DROP_FLICKER", "DROP_BUDGET", "DROP_FULL",
                  "DROP_RESYNC", "DROP_RESET", "CODED", "BAD_WORDS", "SEC", "DED", "LOST",
-                 "PACKETS")
+                 "PACKETS", "DROP_TOKEN")
 
 FATE_FILTER, FATE_FLICKER, FATE_BUDGET, FATE_CODED = 1, 2, 3, 4
+
+# A TIME token that advances sensor time by this much or more past the last
+# TIME or JOIN, or goes back, is rejected at the filter input and counted as
+# DROP_TOKEN (Functional Specification, token integrity).
+TIME_ADVANCE_LIMIT = 256
+
+
+def time_in_range(reference, time):
+    """True when a TIME token at time may follow the reference time."""
+    return reference is None or ((time - reference) & MASK) < TIME_ADVANCE_LIMIT
 
 
 @dataclass
@@ -60,26 +70,40 @@ def run_head(head, tokens, commits=None, errors=(), rx_counts=None):
     for index, x, group in errors:
         pending_errors.setdefault(index, []).append((x, group))
     full = 0
+    reference = None
+    carried = None
 
     for index, (kind, time, x, y, pol, ref) in enumerate(tokens):
         for x_word, group in pending_errors.get(index, ()):
             store.forget_word(x_word, group)
             counters["DED"] += 1
 
+        # A commit staged at a rejected TIME token waits for the next one.
         commit = 0
         if index in commits:
             if kind != TIME:
                 raise ValueError(f"commit at token {index}, which is not a TIME token")
+            carried = commits[index]
+        if kind == TIME and carried is not None and time_in_range(reference, time):
             commit = 1
         token = (kind, time, x, y, pol, commit)
-        result.filt_in.append(token)
+        result.filt_in.append((kind, time, x, y, pol, int(index in commits)))
+
+        # time range at the filter input
+        if kind == TIME and not time_in_range(reference, time):
+            counters["DROP_TOKEN"] += 1
+            continue
+        if kind in (TIME, JOIN):
+            reference = time
 
         if kind == JOIN:
             full = full + EPOCH + ((time - full) & MASK)
         else:
             full = full + ((time - full) & MASK)
         tick = full >> 5
-        new_config = commits[index] if commit else None
+        new_config = carried if commit else None
+        if commit:
+            carried = None
 
         # correlation filter
         if kind == EVENT:

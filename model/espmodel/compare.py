@@ -26,7 +26,7 @@ from .run import HEADS, CaseError, head_writes, read_uplink, write_lines
 # event frame, so that its snapshot is taken with the packet path idle
 IDLE_CYCLES = 1000
 MODEL_COUNTERS = ("ACCEPTED", "DROP_FILTER", "DROP_FLICKER", "DROP_BUDGET", "DROP_FULL",
-                  "CODED", "PACKETS", "LOST")
+                  "CODED", "PACKETS", "LOST", "DROP_TOKEN")
 OTHER_KINDS = ((link.KIND_TELEMETRY, "telemetry"), (link.KIND_ERROR, "error report"),
                (link.KIND_READ, "read response"))
 
@@ -377,27 +377,30 @@ def counts(checks, good, outcomes, head_kinds, losses, link_resets):
         drops = value["DROP_FILTER"] + value["DROP_FLICKER"] + value["DROP_BUDGET"] \
             + value["DROP_FULL"]
         accepted = value["ACCEPTED"]
+        # an event token dropped by its check behind the filter input was
+        # accepted, but DROP_TOKEN counts tokens of every kind
+        slack = value["DROP_TOKEN"]
         if "core" in kinds:
             if losses:
                 continue
             after = len([e for p in outcome.since_core_packets for e in p]) \
                 if outcome.since_core is not None else delivered
             checks.check(f"{label} count identity since the core reset",
-                         accepted == after + drops,
-                         f"ACCEPTED {accepted}, delivered {after} + drops {drops}")
+                         after + drops <= accepted <= after + drops + slack,
+                         f"ACCEPTED {accepted}, delivered {after} + drops {drops}, DROP_TOKEN {slack}")
             continue
         base = delivered + drops + reset_loss
         if "rx" in kinds and losses:
-            ok = base <= accepted <= base + value["DROP_RESET"]
-            detail = f"ACCEPTED {accepted} outside {base} to {base + value['DROP_RESET']}"
+            ok = base <= accepted <= base + value["DROP_RESET"] + slack
+            detail = f"ACCEPTED {accepted} outside {base} to {base + value['DROP_RESET'] + slack}"
         elif "rx" in kinds:
-            ok = accepted == base
+            ok = base <= accepted <= base + slack
             detail = f"ACCEPTED {accepted}, delivered {delivered} + drops {drops} + " \
-                     f"RESET_LOSS {reset_loss}"
+                     f"RESET_LOSS {reset_loss}, DROP_TOKEN {slack}"
         else:
-            ok = accepted == base + value["DROP_RESET"]
+            ok = base + value["DROP_RESET"] <= accepted <= base + value["DROP_RESET"] + slack
             detail = f"ACCEPTED {accepted}, delivered {delivered} + drops {drops} + " \
-                     f"RESET_LOSS {reset_loss} + DROP_RESET {value['DROP_RESET']}"
+                     f"RESET_LOSS {reset_loss} + DROP_RESET {value['DROP_RESET']}, DROP_TOKEN {slack}"
             lost = reset_loss + value["DROP_RESET"] + value["DROP_FULL"]
             checks.check(f"{label} lost events counted", outcome.missing_events == lost,
                          f"{outcome.missing_events} model events missing, counters show {lost}")

@@ -11,16 +11,17 @@ module coder #(
     input  wire [2:0]   brst,
 
     input  wire         in_valid,
-    input  wire [1:0]   in_kind,
+    input  wire [5:0]   in_kind,
     input  wire [19:0]  in_time,
     input  wire [8:0]   in_x,
     input  wire [7:0]   in_y,
     input  wire         in_pol,
-    input  wire         in_commit,
+    input  wire [1:0]   in_check,
 
     output wire         cnt_coded,
     output wire         cnt_packets,
     output wire         commit_done,
+    output wire         cnt_drop_token,
     output reg  [15:0]  cnt_drop_full_add,
     output reg  [15:0]  cnt_drop_reset_add,
 
@@ -36,10 +37,9 @@ module coder #(
     output reg  [15:0]  err_addr,
     output reg  [1:0]   err_type
 );
-    localparam [1:0] EVENT = 2'd0;
-    localparam [1:0] TIME  = 2'd1;
-    localparam [1:0] LOST  = 2'd2;
-    localparam [1:0] JOIN  = 2'd3;
+`include "token.vh"
+    localparam [5:0] EVENT = KIND_EVENT, COMMIT = KIND_COMMIT;
+    localparam [5:0] LOST  = KIND_LOST,  JOIN   = KIND_JOIN;
 
     localparam [7:0] RAM_BODY = 8'd54;
     localparam [7:0] RAM_DESC = 8'd55;
@@ -51,27 +51,29 @@ module coder #(
     // ========================================================================
     // Input register
     // ========================================================================
-    reg  [1:0]  i_kind;
+    reg  [5:0]  i_kind;
     reg  [19:0] i_time;
     reg  [8:0]  i_x;
     reg  [7:0]  i_y;
-    reg         i_pol, i_commit;
+    reg         i_pol;
+    reg  [1:0]  i_check;
     wire        i_valid;
 
     tmr_reg #(.W(1)) u_i_valid (.clk(clk), .rst(rst), .en(1'b1), .d(in_valid), .q(i_valid));
     always @(posedge clk) begin
-        i_kind   <= in_kind;
-        i_time   <= in_time;
+        i_kind   <= token_kind(in_kind);
+        i_time   <= token_time(in_kind, in_check, in_time, in_x, in_y, in_pol);
         i_x      <= in_x;
         i_y      <= in_y;
         i_pol    <= in_pol;
-        i_commit <= in_commit;
+        i_check  <= in_check;
     end
 
     // ========================================================================
     // Code selection against the previous event
     // ========================================================================
-    wire        i_event = i_valid && (i_kind == EVENT);
+    wire        i_keep  = token_good(i_kind, i_check, i_time, i_x, i_y, i_pol);
+    wire        i_event = i_valid && i_keep && (i_kind == EVENT);
     wire [19:0] prev_time;
     wire [8:0]  prev_x;
     wire [7:0]  prev_y;
@@ -86,24 +88,23 @@ module coder #(
     wire        i_same = (i_time == prev_time) && (i_y == prev_y) && (i_pol == prev_pol);
 
     // deltas are registered before the code choice
-    reg  [1:0]  p_kind;
+    reg  [5:0]  p_kind;
     reg  [19:0] p_time;
     reg  [8:0]  p_x;
     reg  [7:0]  p_y;
-    reg         p_pol, p_commit, p_same;
+    reg         p_pol, p_same;
     reg  [19:0] dt;
     reg  [9:0]  dx;
     reg  [8:0]  dy;
     wire        p_valid;
 
-    tmr_reg #(.W(1)) u_p_valid (.clk(clk), .rst(rst), .en(1'b1), .d(i_valid), .q(p_valid));
+    tmr_reg #(.W(1)) u_p_valid (.clk(clk), .rst(rst), .en(1'b1), .d(i_valid && i_keep), .q(p_valid));
     always @(posedge clk) begin
         p_kind   <= i_kind;
         p_time   <= i_time;
         p_x      <= i_x;
         p_y      <= i_y;
         p_pol    <= i_pol;
-        p_commit <= i_commit;
         p_same   <= i_same;
         dt       <= i_dt;
         dx       <= i_dx;
@@ -127,11 +128,11 @@ module coder #(
     // ========================================================================
     // Packet control
     // ========================================================================
-    reg  [1:0]  m_kind;
+    reg  [5:0]  m_kind;
     reg  [19:0] m_time;
     reg  [8:0]  m_x;
     reg  [7:0]  m_y;
-    reg         m_pol, m_commit;
+    reg         m_pol;
     reg         m_follows, m_fits, m_flush_base, m_flush_prev;
     reg  [18:0] m_dt;
     reg  [4:0]  m_dx, m_dy;
@@ -146,7 +147,6 @@ module coder #(
         m_x          <= p_x;
         m_y          <= p_y;
         m_pol        <= p_pol;
-        m_commit     <= p_commit;
         m_follows    <= follows;
         m_fits       <= fits;
         m_dt         <= dt[18:0];
@@ -169,8 +169,8 @@ module coder #(
     wire        slot_release;
 
     wire m_event = m_valid && (m_kind == EVENT);
-    wire m_lost  = m_valid && (m_kind == LOST);
-    wire m_join  = m_valid && (m_kind == JOIN);
+    wire m_lost  = m_valid && kind_is(m_kind, LOST);
+    wire m_join  = m_valid && kind_is(m_kind, JOIN);
 
     wire flush       = open && (opened_last ? m_flush_prev : m_flush_base);
     wire open_now    = open && !flush;
@@ -270,9 +270,9 @@ module coder #(
     tmr_reg #(.W(3), .INIT(4)) u_free (.clk(clk), .rst(rst), .en(do_open || slot_release),
         .d(free_next), .q(free_slots));
 
-    tmr_reg #(.W(3)) u_pulses (.clk(clk), .rst(rst), .en(1'b1),
-        .d({do_open || append || extend, close, m_valid && (m_kind == TIME) && m_commit}),
-        .q({cnt_coded, cnt_packets, commit_done}));
+    tmr_reg #(.W(4)) u_pulses (.clk(clk), .rst(rst), .en(1'b1),
+        .d({do_open || append || extend, close, m_valid && kind_is(m_kind, COMMIT), i_valid && !i_keep}),
+        .q({cnt_coded, cnt_packets, commit_done, cnt_drop_token}));
 
     // ------------------------------------------------------------------------
     // Descriptor RAM

@@ -17,8 +17,8 @@ module pipe_reg #(
 endmodule
 
 // Two-entry skid buffer. Both the ready towards the source and the valid and
-// data towards the sink leave flip-flops, so neither direction carries logic
-// across the boundary.
+// data towards the sink leave flip-flops (the valid flags through their
+// voters), so neither direction carries other logic across the boundary.
 module skid_buf #(
     parameter W = 1
 ) (
@@ -31,22 +31,14 @@ module skid_buf #(
     input  wire         out_ready,
     output wire [W-1:0] out_data
 );
-    wire reset;
-    tmr_vote3 u_reset (.in(rst), .out(reset));
-
-    reg         main_valid, spare_valid;
+    wire        main_valid, spare_valid;
     reg [W-1:0] main_data, spare_data;
 
-    always @(posedge clk or posedge reset)
-        if (reset) begin
-            main_valid  <= 1'b0;
-            spare_valid <= 1'b0;
-        end else if (!main_valid || out_ready) begin
-            main_valid  <= spare_valid || in_valid;
-            spare_valid <= 1'b0;
-        end else if (in_valid && !spare_valid) begin
-            spare_valid <= 1'b1;
-        end
+    // A false or lost valid would add or lose a token, so both are triplicated.
+    wire move = !main_valid || out_ready;
+    tmr_reg #(.W(2)) u_valid (.clk(clk), .rst(rst), .en(1'b1),
+                              .d({move ? spare_valid || in_valid : main_valid, !move && (spare_valid || in_valid)}),
+                              .q({main_valid, spare_valid}));
 
     always @(posedge clk) begin
         if (!main_valid || out_ready)

@@ -17,11 +17,12 @@ module filt #(
 
     input  wire         in_valid,
     output wire         in_ready,
-    input  wire [1:0]   in_kind,
+    input  wire [5:0]   in_kind,
     input  wire [19:0]  in_time,
     input  wire [8:0]   in_x,
     input  wire [7:0]   in_y,
     input  wire         in_pol,
+    input  wire [1:0]   in_check,
 
     input  wire         cfg_pending,
     output wire         cfg_take,
@@ -29,24 +30,28 @@ module filt #(
     input  wire [102:0] cfg,
 
     output wire         out_valid,
-    output wire [1:0]   out_kind,
+    output wire [5:0]   out_kind,
     output wire [19:0]  out_time,
     output wire [8:0]   out_x,
     output wire [7:0]   out_y,
     output wire         out_pol,
-    output wire         out_commit,
+    output wire [1:0]   out_check,
 
     output wire         cnt_accepted,
     output wire         cnt_drop_filter,
+    output wire         cnt_drop_token,
 
     output wire         err_valid,
     output wire [7:0]   err_ram,
     output wire [15:0]  err_addr,
     output wire [1:0]   err_type
 );
-    localparam [1:0] EVENT = 2'd0;
-    localparam [1:0] TIME  = 2'd1;
-    localparam [1:0] JOIN  = 2'd3;
+`include "token.vh"
+
+    localparam [5:0] EVENT  = KIND_EVENT;
+    localparam [5:0] TIME   = KIND_TIME;
+    localparam [5:0] COMMIT = KIND_COMMIT;
+    localparam [5:0] JOIN   = KIND_JOIN;
 
     localparam LAST  = 10;
     localparam [2:0] JOIN_WAIT = 3'd7;
@@ -67,8 +72,11 @@ module filt #(
     wire [2:0] wait_count;
     wire [8:0] clear_count, clear_tick;
 
-    wire take       = in_valid && in_ready;
-    wire join_taken = take && in_kind == JOIN;
+    wire consume, in_keep;
+    wire [5:0]  fixed_kind = token_kind(in_kind);
+    wire [19:0] fixed_time = token_time(in_kind, in_check, in_time, in_x, in_y, in_pol);
+    wire take       = consume && in_keep;
+    wire join_taken = take && fixed_kind == JOIN;
     wire busy       = join_wait || clear_active;
     wire wait_done  = join_wait && wait_count == 3'd0;
     wire clear_done = clear_active && clear_count == 9'd511;
@@ -83,7 +91,7 @@ module filt #(
     tmr_reg #(.W(9)) u_clear_count (.clk(clk), .rst(rst), .en(wait_done || clear_active),
                                .d(wait_done ? 9'd0 : clear_count + 9'd1), .q(clear_count));
     tmr_reg #(.W(9)) u_clear_tick (.clk(clk), .rst(rst), .en(join_taken),
-                               .d(in_time[13:5]), .q(clear_tick));
+                               .d(fixed_time[13:5]), .q(clear_tick));
 
     // ------------------------------------------------------------------------
     // Slot selection
@@ -95,12 +103,31 @@ module filt #(
     wire [8:0] sweep_addr;
 
     assign in_ready = !reset && !busy && !behind;
+    assign consume  = in_valid && in_ready;
+
+    // ------------------------------------------------------------------------
+    // Token check and time range
+    // ------------------------------------------------------------------------
+    // A TIME token more than 255 us after the last TIME or JOIN, or before it,
+    // is rejected like a token that fails its check. A JOIN sets the
+    // reference, because it restarts sensor time.
+    wire        reference_valid;
+    wire [19:0] reference;
+    wire [19:0] advance   = fixed_time - reference;
+    wire        time_kind = fixed_kind == TIME || fixed_kind == COMMIT;
+    wire        in_far    = time_kind && reference_valid && |advance[19:8];
+    wire        unused_advance = ^advance[7:0];
+    assign in_keep        = token_good(in_kind, in_check, in_time, in_x, in_y, in_pol) && !in_far;
+    assign cnt_drop_token = consume && !in_keep;
+
+    tmr_reg #(.W(21)) u_reference (.clk(clk), .rst(rst), .en(take && (time_kind || fixed_kind == JOIN)),
+                                   .d({1'b1, fixed_time}), .q({reference_valid, reference}));
     wire sweep_slot = !reset && joined && !busy && (behind || !in_valid);
 
     sweep u_sweep (
         .clk(clk), .rst(rst),
         .enable(joined && !busy),
-        .token_taken(take), .join_taken(join_taken), .token_tick(in_time[13:5]),
+        .token_taken(take), .join_taken(join_taken), .token_tick(fixed_time[13:5]),
         .slot_taken(sweep_slot),
         .behind(behind), .tick(cur_tick),
         .word_class(sweep_class), .word_block(sweep_block), .word_addr(sweep_addr)
@@ -111,11 +138,14 @@ module filt #(
     // ------------------------------------------------------------------------
     // A new commit waits until the previous one has passed s8, where N is
     // last used, so cfg holds still while both W and N are loaded from it.
-    reg  [7:0] st_commit;
-    reg        st_cmt8;
+    wire [7:0] st_commit;
+    wire       st_cmt8;
     wire       commit_busy = |st_commit || st_cmt8;
-    assign cfg_take      = take && in_kind == TIME && cfg_pending && !commit_busy;
-    assign cfg_take_time = in_time;
+    assign cfg_take      = take && fixed_kind == TIME && cfg_pending && !commit_busy;
+    assign cfg_take_time = fixed_time;
+
+    // a COMMIT carries its time again in the address fields, as JOIN and LOST do
+    wire [17:0] commit_copy = mark_copy(fixed_time);
 
     wire [7:0] window, window_cfg;
     wire [3:0] need, need_cfg;
@@ -130,9 +160,10 @@ module filt #(
     // ------------------------------------------------------------------------
     // Slot descriptor, s1 to s8
     // ------------------------------------------------------------------------
-    reg        st_tok   [0:8];
+    wire [8:0] st_tok;
     reg        st_swp   [0:8];
-    reg [1:0]  st_kind  [0:8];
+    reg [5:0]  st_kind  [0:8];
+    reg [1:0]  st_check [0:8];
     reg [19:0] st_time  [0:8];
     reg [8:0]  st_x     [0:8];
     reg [7:0]  st_y     [0:8];
@@ -142,37 +173,31 @@ module filt #(
     reg [2:0]  s0_sw_block, s1_sw_block;
     reg [8:0]  s0_sw_addr,  s1_sw_addr;
 
+    // A lost or false token or commit flag would lose a mark or a setting,
+    // so these flags are triplicated.
+    tmr_reg #(.W(18)) u_slot_flags (.clk(clk), .rst(rst), .en(1'b1),
+                                    .d({st_tok[7:0], take, st_commit[6:0], cfg_take, st_commit[7]}),
+                                    .q({st_tok, st_commit, st_cmt8}));
+
     always @(posedge clk) begin : slot_valid
         integer i;
         if (reset) begin
-            for (i = 0; i <= 8; i = i + 1) begin
-                st_tok[i] <= 1'b0;
+            for (i = 0; i <= 8; i = i + 1)
                 st_swp[i] <= 1'b0;
-            end
-            st_commit <= 8'd0;
-            st_cmt8   <= 1'b0;
         end else begin
-            st_tok[0]    <= take;
-            st_swp[0]    <= sweep_slot;
-            st_commit[0] <= cfg_take;
-            for (i = 1; i <= 8; i = i + 1) begin
-                st_tok[i] <= st_tok[i-1];
+            st_swp[0] <= sweep_slot;
+            for (i = 1; i <= 8; i = i + 1)
                 st_swp[i] <= st_swp[i-1];
-            end
-            for (i = 1; i <= 7; i = i + 1)
-                st_commit[i] <= st_commit[i-1];
-            st_cmt8 <= st_commit[7];
         end
     end
 
     always @(posedge clk) begin : slot_data
         integer i;
-        st_kind[0] <= in_kind;
-        st_time[0] <= in_time;
-        st_x[0]    <= in_x;
-        st_y[0]    <= in_y;
-        st_pol[0]  <= in_pol;
-        st_tick[0] <= sweep_slot ? cur_tick : in_time[13:5];
+        st_kind[0] <= cfg_take ? COMMIT : fixed_kind;
+        st_check[0] <= cfg_take ? {in_check[1], ^commit_copy} : in_check;
+        st_time[0] <= fixed_time;
+        {st_x[0], st_y[0], st_pol[0]} <= cfg_take ? commit_copy : {in_x, in_y, in_pol};
+        st_tick[0] <= sweep_slot ? cur_tick : fixed_time[13:5];
         s0_sw_class <= sweep_class;
         s0_sw_block <= sweep_block;
         s0_sw_addr  <= sweep_addr;
@@ -181,6 +206,7 @@ module filt #(
         s1_sw_addr  <= s0_sw_addr;
         for (i = 1; i <= 8; i = i + 1) begin
             st_kind[i] <= st_kind[i-1];
+            st_check[i] <= st_check[i-1];
             st_time[i] <= st_time[i-1];
             st_x[i]    <= st_x[i-1];
             st_y[i]    <= st_y[i-1];
@@ -664,7 +690,7 @@ module filt #(
     assign out_x           = st_x[8];
     assign out_y           = st_y[8];
     assign out_pol         = st_pol[8];
-    assign out_commit      = st_cmt8;
+    assign out_check       = st_check[8];
     assign cnt_accepted    = s1_event;
     assign cnt_drop_filter = st_tok[8] && s8_event && !s8_pass;
 

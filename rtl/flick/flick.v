@@ -12,33 +12,32 @@ module flick #(
     input  wire [2:0]   rst,
 
     input  wire         in_valid,
-    input  wire [1:0]   in_kind,
+    input  wire [5:0]   in_kind,
     input  wire [19:0]  in_time,
     input  wire [8:0]   in_x,
     input  wire [7:0]   in_y,
     input  wire         in_pol,
-    input  wire         in_commit,
+    input  wire [1:0]   in_check,
 
     input  wire [102:0] cfg,
 
     output wire         out_valid,
-    output wire [1:0]   out_kind,
+    output wire [5:0]   out_kind,
     output wire [19:0]  out_time,
     output wire [8:0]   out_x,
     output wire [7:0]   out_y,
     output wire         out_pol,
-    output wire         out_commit,
+    output wire [1:0]   out_check,
 
     output wire         cnt_drop_flicker,
+    output wire         cnt_drop_token,
 
     output reg          err_valid,
     output reg  [7:0]   err_ram,
     output reg  [15:0]  err_addr,
     output reg  [1:0]   err_type
 );
-    localparam [1:0] EVENT = 2'd0;
-    localparam [1:0] TIME  = 2'd1;
-    localparam [1:0] JOIN  = 2'd3;
+`include "token.vh"
 
     localparam [8:0] LAST_ADDR = 9'd399;
 
@@ -108,21 +107,22 @@ module flick #(
     // ------------------------------------------------------------------------
     // Scrub, clear and current tick
     // ------------------------------------------------------------------------
-    wire [9:0] cur_tick;
+    wire [9:0] cur_tick, clear_tick;
     wire [1:0] scrub_block;
-    wire [8:0] scrub_addr;
+    wire [8:0] scrub_addr, clear_addr;
     wire       clear_active;
-    wire [8:0] clear_addr;
-    wire [9:0] clear_tick;
     wire       join_pending;
 
-    wire in_event = in_valid && (in_kind == EVENT);
-    wire in_join  = in_valid && (in_kind == JOIN);
+    wire [5:0]  fixed_kind = token_kind(in_kind);
+    wire [19:0] fixed_time = token_time(in_kind, in_check, in_time, in_x, in_y, in_pol);
+    wire        in_keep    = token_good(in_kind, in_check, in_time, in_x, in_y, in_pol);
+    wire in_event = in_valid && in_keep && (fixed_kind == KIND_EVENT);
+    wire in_join  = in_valid && in_keep && (fixed_kind == KIND_JOIN);
     wire hold     = clear_active || join_pending || in_join;
     wire issue_event = in_event && !hold;
     wire issue_scrub = !in_event && !hold;
 
-    tmr_reg #(.W(10)) u_cur_tick (.clk(clk), .rst(rst), .en(in_valid), .d(in_time[14:5]), .q(cur_tick));
+    tmr_reg #(.W(10)) u_cur_tick (.clk(clk), .rst(rst), .en(in_valid && in_keep), .d(fixed_time[14:5]), .q(cur_tick));
 
     wire       scrub_wrap       = (scrub_addr == LAST_ADDR);
     wire [1:0] scrub_block_next = !scrub_wrap ? scrub_block : (scrub_block == 2'd2) ? 2'd0 : scrub_block + 2'd1;
@@ -133,31 +133,31 @@ module flick #(
     // ------------------------------------------------------------------------
     // Stage A: token and RAM read
     // ------------------------------------------------------------------------
-    reg  [1:0]  a_kind;
+    reg  [5:0]  a_kind;
     reg  [19:0] a_time;
     reg  [8:0]  a_x;
     reg  [7:0]  a_y;
-    reg         a_pol, a_commit, a_scrub;
-    reg  [1:0]  a_block;
+    reg         a_pol, a_scrub;
+    reg  [1:0]  a_block, a_check;
     reg  [8:0]  a_addr;
     reg  [9:0]  a_tick;
     reg  [5:0]  a_place;
     wire        a_valid, a_op;
 
-    tmr_reg #(.W(2)) u_a_flags (.clk(clk), .rst(rst), .en(1'b1),
-        .d({in_valid, issue_event || issue_scrub}), .q({a_valid, a_op}));
+    tmr_reg #(.W(3)) u_a_flags (.clk(clk), .rst(rst), .en(1'b1), .q({a_valid, a_op, cnt_drop_token}),
+        .d({in_valid && in_keep, issue_event || issue_scrub, in_valid && !in_keep}));
 
     always @(posedge clk) begin
-        a_kind   <= in_kind;
-        a_time   <= in_time;
+        a_kind   <= fixed_kind;
+        a_time   <= fixed_time;
         a_x      <= in_x;
         a_y      <= in_y;
         a_pol    <= in_pol;
-        a_commit <= in_commit;
+        a_check  <= in_check;
         a_scrub  <= !issue_event;
         a_block  <= issue_event ? in_block : scrub_block;
         a_addr   <= issue_event ? in_addr : scrub_addr;
-        a_tick   <= issue_event ? in_time[14:5] : cur_tick;
+        a_tick   <= issue_event ? fixed_time[14:5] : cur_tick;
         a_place  <= {in_y[2:0], in_x[2:0]};
     end
 
@@ -165,7 +165,7 @@ module flick #(
     // Stage E write port, seen by the forwarding of every earlier stage
     // ------------------------------------------------------------------------
     wire          e_op;
-    reg  [1:0]    e_block;
+    reg  [1:0]    e_block, e_check;
     reg  [8:0]    e_addr;
     reg  [SW-1:0] e_state;
 
@@ -174,12 +174,12 @@ module flick #(
     // ------------------------------------------------------------------------
     // Stage B: EBR read in progress
     // ------------------------------------------------------------------------
-    reg  [1:0]    b_kind;
+    reg  [5:0]    b_kind;
     reg  [19:0]   b_time;
     reg  [8:0]    b_x;
     reg  [7:0]    b_y;
-    reg           b_pol, b_commit, b_scrub;
-    reg  [1:0]    b_block;
+    reg           b_pol, b_scrub;
+    reg  [1:0]    b_block, b_check;
     reg  [8:0]    b_addr;
     reg  [9:0]    b_tick;
     reg  [5:0]    b_place;
@@ -195,7 +195,7 @@ module flick #(
         b_x         <= a_x;
         b_y         <= a_y;
         b_pol       <= a_pol;
-        b_commit    <= a_commit;
+        b_check     <= a_check;
         b_scrub     <= a_scrub;
         b_block     <= a_block;
         b_addr      <= a_addr;
@@ -210,12 +210,12 @@ module flick #(
     // ------------------------------------------------------------------------
     // Stage C: EBR output register
     // ------------------------------------------------------------------------
-    reg  [1:0]    c_kind;
+    reg  [5:0]    c_kind;
     reg  [19:0]   c_time;
     reg  [8:0]    c_x;
     reg  [7:0]    c_y;
-    reg           c_pol, c_commit, c_scrub;
-    reg  [1:0]    c_block;
+    reg           c_pol, c_scrub;
+    reg  [1:0]    c_block, c_check;
     reg  [8:0]    c_addr;
     reg  [9:0]    c_tick;
     reg  [5:0]    c_place;
@@ -231,7 +231,7 @@ module flick #(
         c_x         <= b_x;
         c_y         <= b_y;
         c_pol       <= b_pol;
-        c_commit    <= b_commit;
+        c_check     <= b_check;
         c_scrub     <= b_scrub;
         c_block     <= b_block;
         c_addr      <= b_addr;
@@ -286,12 +286,12 @@ module flick #(
     // ------------------------------------------------------------------------
     // Stage D: decoded state and update
     // ------------------------------------------------------------------------
-    reg  [1:0]    d_kind;
+    reg  [5:0]    d_kind;
     reg  [19:0]   d_time;
     reg  [8:0]    d_x;
     reg  [7:0]    d_y;
-    reg           d_pol, d_commit, d_scrub;
-    reg  [1:0]    d_block;
+    reg           d_pol, d_scrub;
+    reg  [1:0]    d_block, d_check;
     reg  [8:0]    d_addr;
     reg  [9:0]    d_tick;
     reg  [5:0]    d_place;
@@ -307,7 +307,7 @@ module flick #(
         d_x      <= c_x;
         d_y      <= c_y;
         d_pol    <= c_pol;
-        d_commit <= c_commit;
+        d_check  <= c_check;
         d_scrub  <= c_scrub;
         d_block  <= c_block;
         d_addr   <= c_addr;
@@ -338,7 +338,7 @@ module flick #(
             err_type  <= ram_uncorrectable ? 2'd2 : 2'd1;
         end
 
-    assign load_update_cfg = d_valid && (d_kind == TIME) && d_commit;
+    assign load_update_cfg = d_valid && kind_is(d_kind, KIND_COMMIT);
 
     // A region whose last onset is 512 or more ticks old is aged before the
     // update, so its interval reads as exactly 512 whenever the scrub came by.
@@ -448,16 +448,16 @@ module flick #(
         moved ? d_place : place,
         matched ? count_up : (moved ? 3'd0 : aged_count)};
 
-    wire d_event = d_valid && (d_kind == EVENT) && d_op;
+    wire d_event = d_valid && (d_kind == KIND_EVENT) && d_op;
 
     // ------------------------------------------------------------------------
     // Stage E: write back and lock decision
     // ------------------------------------------------------------------------
-    reg  [1:0]  e_kind;
+    reg  [5:0]  e_kind;
     reg  [19:0] e_time;
     reg  [8:0]  e_x;
     reg  [7:0]  e_y;
-    reg         e_pol, e_commit;
+    reg         e_pol;
     wire        e_valid, e_event;
 
     tmr_reg #(.W(3)) u_e_flags (.clk(clk), .rst(rst), .en(1'b1),
@@ -469,24 +469,25 @@ module flick #(
         e_x      <= d_x;
         e_y      <= d_y;
         e_pol    <= d_pol;
-        e_commit <= d_commit;
+        e_check  <= d_check;
         e_block  <= d_block;
         e_addr   <= d_addr;
         e_state  <= next_state;
     end
 
-    assign load_lock_cfg = e_valid && (e_kind == TIME) && e_commit;
+    assign load_lock_cfg = e_valid && kind_is(e_kind, KIND_COMMIT);
 
     wire drop = e_event && fl_en && (e_state[2:0] >= fl_k);
 
     // ------------------------------------------------------------------------
     // Output
     // ------------------------------------------------------------------------
-    reg  [1:0]  f_kind;
+    reg  [5:0]  f_kind;
     reg  [19:0] f_time;
     reg  [8:0]  f_x;
     reg  [7:0]  f_y;
-    reg         f_pol, f_commit;
+    reg         f_pol;
+    reg  [1:0]  f_check;
     wire        f_out, f_drop;
 
     tmr_reg #(.W(2)) u_f_flags (.clk(clk), .rst(rst), .en(1'b1),
@@ -498,7 +499,7 @@ module flick #(
         f_x      <= e_x;
         f_y      <= e_y;
         f_pol    <= e_pol;
-        f_commit <= e_commit;
+        f_check  <= e_check;
     end
 
     assign out_valid        = f_out;
@@ -507,22 +508,23 @@ module flick #(
     assign out_x            = f_x;
     assign out_y            = f_y;
     assign out_pol          = f_pol;
-    assign out_commit       = f_commit;
+    assign out_check        = f_check;
     assign cnt_drop_flicker = f_drop;
 
     // ------------------------------------------------------------------------
     // Clear on reset and JOIN
     // ------------------------------------------------------------------------
     // The clear starts once the JOIN reaches the write stage, when every
-    // earlier table access has been written and none follows it.
-    wire e_join = e_valid && (e_kind == JOIN);
+    // earlier table access has been written and none follows it. Its tick is
+    // taken at the input, where the JOIN has just passed its check.
+    wire e_join = e_valid && kind_is(e_kind, KIND_JOIN);
     wire clear_last = clear_active && (clear_addr == LAST_ADDR);
 
     tmr_reg #(.W(1), .INIT(1)) u_clear_active (.clk(clk), .rst(rst), .en(e_join || clear_last),
         .d(e_join), .q(clear_active));
     tmr_reg #(.W(9)) u_clear_addr (.clk(clk), .rst(rst), .en(e_join || clear_active),
         .d(e_join ? 9'd0 : clear_addr + 9'd1), .q(clear_addr));
-    tmr_reg #(.W(10)) u_clear_tick (.clk(clk), .rst(rst), .en(e_join), .d(e_time[14:5]), .q(clear_tick));
+    tmr_reg #(.W(10)) u_clear_tick (.clk(clk), .rst(rst), .en(in_join), .d(fixed_time[14:5]), .q(clear_tick));
     tmr_reg #(.W(1)) u_join_pending (.clk(clk), .rst(rst), .en(in_join || e_join),
         .d(in_join), .q(join_pending));
 

@@ -26,10 +26,10 @@ module host_count (
     output wire         err_uncorrectable,
     output wire [4:0]   err_slot
 );
-    // Slots 4, 6 and 13 to 15 of each head are kept elsewhere and skipped,
-    // so a pass takes 22 cycles. A pending count holds up to 31 events, or
+    // Slots 4, 6, 14 and 15 of each head are kept elsewhere or unused and
+    // skipped, so a pass takes 24 cycles. A pending count holds up to 31 events, or
     // 127 for the two RAM error counters, which add up to four a cycle.
-    localparam LAST_INDEX = 4'd12;
+    localparam LAST_INDEX = 4'd13;
 
     // ------------------------------------------------------------------------
     // Sequencer

@@ -41,6 +41,7 @@ module host_regs (
     input  wire [1:0]   cnt_lost,
     input  wire [1:0]   cnt_coded,
     input  wire [1:0]   cnt_packets,
+    input  wire [5:0]   cnt_drop_token_add,
     input  wire [1:0]   joined,
     input  wire [31:0]  cnt_drop_full_add,
     input  wire [31:0]  cnt_drop_reset_add,
@@ -180,7 +181,7 @@ module host_regs (
             // Counters of single events go to the counter RAM. DROP_FULL
             // takes whole packets and DROP_RESET must survive a core reset,
             // so both stay in registers.
-            assign step[48*h +: 48] = {9'd0,
+            assign step[48*h +: 48] = {6'd0,                     cnt_drop_token_add[3*h +: 3],
                                        {2'd0, cnt_packets[h]},    {2'd0, cnt_lost[h]},
                                        ded_add,                   sec_add,
                                        {2'd0, cnt_bad_word[h]},   {2'd0, cnt_coded[h]},
@@ -302,7 +303,7 @@ module host_regs (
 
         if (rd_addr[15:8] == 8'h00)
             block <= BLOCK_GLOBAL;
-        else if ((rd_addr[15:8] == 8'h01 || rd_addr[15:8] == 8'h02) && offset[7:6] == 2'b01 && offset[1:0] == 2'b00 && index <= 4'd12)
+        else if ((rd_addr[15:8] == 8'h01 || rd_addr[15:8] == 8'h02) && offset[7:6] == 2'b01 && offset[1:0] == 2'b00 && index <= 4'd13)
             block <= BLOCK_COUNTER;
         else if (rd_addr[15:8] == 8'h01 || rd_addr[15:8] == 8'h02)
             block <= BLOCK_CONFIG;

@@ -48,7 +48,7 @@ module host_telem (
     localparam [1:0] PHASE_BODY   = 2'd2;
     localparam [1:0] PHASE_CRC    = 2'd3;
 
-    localparam [7:0] STATUS_LENGTH = 8'd156;
+    localparam [7:0] STATUS_LENGTH = 8'd164;
 
     wire reset;
     tmr_vote3 u_vote (.in(rst), .out(reset));
@@ -302,10 +302,10 @@ module host_telem (
         case (word_index)
             6'd0:    word_addr = 16'h0004;
             6'd11:   word_addr = 16'h0118;
-            6'd25:   word_addr = 16'h0218;
+            6'd26:   word_addr = 16'h0218;
             default: word_addr = (word_index < 6'd11) ? {8'h00, 6'd2 + word_index, 2'b00} :
-                                 (word_index < 6'd25) ? {8'h01, 6'd4 + word_index, 2'b00} :
-                                                        {8'h02, 6'd54 + word_index, 2'b00};
+                                 (word_index < 6'd26) ? {8'h01, 6'd4 + word_index, 2'b00} :
+                                                        {8'h02, 6'd53 + word_index, 2'b00};
         endcase
     end
     reg [15:0] address;

@@ -12,28 +12,26 @@ module rate #(
     input  wire [2:0]   rst,
 
     input  wire         in_valid,
-    input  wire [1:0]   in_kind,
+    input  wire [5:0]   in_kind,
     input  wire [19:0]  in_time,
     input  wire [8:0]   in_x,
     input  wire [7:0]   in_y,
     input  wire         in_pol,
-    input  wire         in_commit,
+    input  wire [1:0]   in_check,
 
     input  wire [102:0] cfg,
 
     output wire         out_valid,
-    output reg  [1:0]   out_kind,
+    output reg  [5:0]   out_kind,
     output reg  [19:0]  out_time,
     output reg  [8:0]   out_x,
     output reg  [7:0]   out_y,
     output reg          out_pol,
-    output reg          out_commit,
+    output reg  [1:0]   out_check,
 
-    output wire         cnt_drop_budget
+    output wire         cnt_drop_budget, cnt_drop_token
 );
-    localparam [1:0] EVENT = 2'd0;
-    localparam [1:0] TIME  = 2'd1;
-    localparam [1:0] JOIN  = 2'd3;
+`include "token.vh"
 
     localparam [10:0] R_MAX  = 11'd1152;
     localparam [10:0] P_MAX  = 11'd1984;
@@ -56,53 +54,55 @@ module rate #(
     // ------------------------------------------------------------------------
     // Stage 1: elapsed time
     // ------------------------------------------------------------------------
-    reg  [1:0]  s1_kind;
+    reg  [5:0]  s1_kind;
     reg  [19:0] s1_time;
     reg  [8:0]  s1_x;
     reg  [7:0]  s1_y;
-    reg         s1_pol, s1_commit;
+    reg         s1_pol;
+    reg  [1:0]  s1_check, s2_check, s3_check, s4_check, s5_check;
     wire        s1_valid;
     wire [19:0] t_ref;
 
     tmr_reg #(.W(1)) u_s1_valid (.clk(clk), .rst(rst), .en(1'b1), .d(in_valid), .q(s1_valid));
     always @(posedge clk) begin
-        s1_kind   <= in_kind;
-        s1_time   <= in_time;
+        s1_kind   <= token_kind(in_kind);
+        s1_time   <= token_time(in_kind, in_check, in_time, in_x, in_y, in_pol);
         s1_x      <= in_x;
         s1_y      <= in_y;
         s1_pol    <= in_pol;
-        s1_commit <= in_commit;
+        s1_check  <= in_check;
     end
 
-    tmr_reg #(.W(20)) u_t_ref (.clk(clk), .rst(rst), .en(s1_valid), .d(s1_time), .q(t_ref));
+    wire s1_keep = token_good(s1_kind, s1_check, s1_time, s1_x, s1_y, s1_pol);
+    tmr_reg #(.W(20)) u_t_ref (.clk(clk), .rst(rst), .en(s1_valid && s1_keep), .d(s1_time), .q(t_ref));
 
     wire [19:0] elapsed = s1_time - t_ref;
-    wire [6:0]  s1_dt   = (s1_kind == JOIN) ? 7'd0 : (elapsed > 20'd127) ? 7'd127 : elapsed[6:0];
+    wire [6:0]  s1_dt   = kind_is(s1_kind, KIND_JOIN) ? 7'd0 : (elapsed > 20'd127) ? 7'd127 : elapsed[6:0];
 
     // ------------------------------------------------------------------------
     // Stage 2: partial products of rate and dt
     // ------------------------------------------------------------------------
-    reg  [1:0]  s2_kind;
+    reg  [5:0]  s2_kind;
     reg  [19:0] s2_time;
     reg  [8:0]  s2_x;
     reg  [7:0]  s2_y;
-    reg         s2_pol, s2_commit;
+    reg         s2_pol;
     reg  [6:0]  s2_dt;
     wire        s2_valid;
 
-    tmr_reg #(.W(1)) u_s2_valid (.clk(clk), .rst(rst), .en(1'b1), .d(s1_valid), .q(s2_valid));
+    tmr_reg #(.W(2)) u_s2_valid (.clk(clk), .rst(rst), .en(1'b1), .d({s1_valid && s1_keep, s1_valid && !s1_keep}), .q({s2_valid, cnt_drop_token}));
     always @(posedge clk) begin
         s2_kind   <= s1_kind;
         s2_time   <= s1_time;
         s2_x      <= s1_x;
         s2_y      <= s1_y;
         s2_pol    <= s1_pol;
-        s2_commit <= s1_commit;
+        s2_check  <= s1_check;
         s2_dt     <= s1_dt;
     end
 
     // Rates switch after the commit token has taken its own refill at the old rate.
-    wire        s2_load = s2_valid && (s2_kind == TIME) && s2_commit;
+    wire        s2_load = s2_valid && kind_is(s2_kind, KIND_COMMIT);
     wire [10:0] rate_r, rate_p;
     tmr_reg #(.W(22), .INIT({11'd1152, 11'd1984})) u_rates (.clk(clk), .rst(rst), .en(s2_load),
         .d({new_r, new_p}), .q({rate_r, rate_p}));
@@ -132,11 +132,11 @@ module rate #(
     // ------------------------------------------------------------------------
     // Stage 3: refill amounts
     // ------------------------------------------------------------------------
-    reg  [1:0]  s3_kind;
+    reg  [5:0]  s3_kind;
     reg  [19:0] s3_time;
     reg  [8:0]  s3_x;
     reg  [7:0]  s3_y;
-    reg         s3_pol, s3_commit;
+    reg         s3_pol;
     reg  [17:0] s3_r_low, s3_r_high, s3_p_low, s3_p_high;
     wire        s3_valid;
 
@@ -147,7 +147,7 @@ module rate #(
         s3_x      <= s2_x;
         s3_y      <= s2_y;
         s3_pol    <= s2_pol;
-        s3_commit <= s2_commit;
+        s3_check  <= s2_check;
         s3_r_low  <= product_low(rate_r, s2_dt[3:0]);
         s3_r_high <= product_high(rate_r, s2_dt[6:4]);
         s3_p_low  <= product_low(rate_p, s2_dt[3:0]);
@@ -157,11 +157,11 @@ module rate #(
     // ------------------------------------------------------------------------
     // Stage 4: depths and limits
     // ------------------------------------------------------------------------
-    reg  [1:0]  s4_kind;
+    reg  [5:0]  s4_kind;
     reg  [19:0] s4_time;
     reg  [8:0]  s4_x;
     reg  [7:0]  s4_y;
-    reg         s4_pol, s4_commit;
+    reg         s4_pol;
     reg  [17:0] s4_add_s, s4_add_p;
     wire        s4_valid;
 
@@ -172,14 +172,14 @@ module rate #(
         s4_x      <= s3_x;
         s4_y      <= s3_y;
         s4_pol    <= s3_pol;
-        s4_commit <= s3_commit;
+        s4_check  <= s3_check;
         s4_add_s  <= s3_r_low + s3_r_high;
         s4_add_p  <= s3_p_low + s3_p_high;
     end
 
     // The commit token clamps to the smaller of the old and new depths, which
     // equals a refill clamp at the old depth followed by one at the new depth.
-    wire        s4_load = s4_valid && (s4_kind == TIME) && s4_commit;
+    wire        s4_load = s4_valid && kind_is(s4_kind, KIND_COMMIT);
     wire [19:0] depth_s;
     wire [10:0] depth_p;
     tmr_reg #(.W(31), .INIT({20'd65536, 11'd1024})) u_depths (.clk(clk), .rst(rst), .en(s4_load),
@@ -193,11 +193,11 @@ module rate #(
     // ------------------------------------------------------------------------
     // Stage 5: bucket levels, the only recurrence
     // ------------------------------------------------------------------------
-    reg  [1:0]  s5_kind;
+    reg  [5:0]  s5_kind;
     reg  [19:0] s5_time;
     reg  [8:0]  s5_x;
     reg  [7:0]  s5_y;
-    reg         s5_pol, s5_commit;
+    reg         s5_pol;
     reg  [17:0] s5_add_s, s5_add_p;
     reg  [18:0] s5_take_s, s5_take_p;
     reg  [28:0] s5_limit_s;
@@ -216,7 +216,7 @@ module rate #(
         s5_x          <= s4_x;
         s5_y          <= s4_y;
         s5_pol        <= s4_pol;
-        s5_commit     <= s4_commit;
+        s5_check      <= s4_check;
         s5_add_s      <= s4_add_s;
         s5_add_p      <= s4_add_p;
         s5_take_s     <= {1'b0, s4_add_s} - 19'd256;
@@ -254,7 +254,7 @@ module rate #(
     wire ok_s = over_s ? s5_cap_ok_s : whole_s;
     wire ok_p = over_p ? s5_cap_ok_p : whole_p;
 
-    wire is_event = s5_valid && (s5_kind == EVENT);
+    wire is_event = s5_valid && (s5_kind == KIND_EVENT);
     wire pass     = is_event && ok_s && ok_p;
     wire drop     = is_event && !pass;
 
@@ -276,7 +276,7 @@ module rate #(
         out_x      <= s5_x;
         out_y      <= s5_y;
         out_pol    <= s5_pol;
-        out_commit <= s5_commit;
+        out_check  <= s5_check;
     end
 
     wire unused = &{1'b0, cfg[39:0]};

@@ -10,7 +10,7 @@ module rx_drain (
 
     input  wire        fifo_valid,
     output wire        fifo_ready,
-    input  wire [39:0] fifo_data,
+    input  wire [43:0] fifo_data,
     input  wire        fifo_corrected,
     input  wire        fifo_uncorrectable,
     input  wire        fifo_up,
@@ -25,16 +25,18 @@ module rx_drain (
 
     output wire        out_valid,
     input  wire        out_ready,
-    output wire [1:0]  out_kind,
+    output wire [5:0]  out_kind,
     output wire [19:0] out_time,
     output wire [8:0]  out_x,
     output wire [7:0]  out_y,
     output wire        out_pol,
+    output wire [1:0]  out_check,
 
     output wire        joined,
     output wire        cnt_bad_word,
     output wire        cnt_drop_resync,
     output wire        cnt_lost,
+    output wire        cnt_drop_token,
     output wire [31:0] drop_reset_count,
 
     output wire        err_valid,
@@ -42,7 +44,8 @@ module rx_drain (
     output wire [15:0] err_addr,
     output wire [1:0]  err_type
 );
-    localparam [1:0] KIND_LOST = 2'd2, KIND_JOIN = 2'd3;
+`include "token.vh"
+
     localparam [1:0] RUN = 2'd0, DRAIN = 2'd1, MARK = 2'd2, HOLD = 2'd3;
 
     wire reset;
@@ -66,7 +69,9 @@ module rx_drain (
     // ------------------------------------------------------------------------
     // The FIFO word arrives late, after the EBR and the decoder, so it only
     // lands in the capture register. An uncorrectable word is dropped on its
-    // way to the output register.
+    // way to the output register. The receiver writes the kind code, and the
+    // check bits and a mark's copy of its time are formed from the decoded
+    // word as it is captured. Every unit behind checks them before it acts.
     wire [1:0]  state;
     wire [3:0]  timer;
     wire        captured, held;
@@ -74,31 +79,41 @@ module rx_drain (
     wire [19:0] last_time;
     wire [8:0]  read_address;
 
-    reg  [39:0] capture_data, hold_data;
+    reg  [45:0] capture_data, hold_data;
     reg         capture_corrected, capture_double;
     reg  [8:0]  capture_address;
 
+    wire [5:0]  fifo_kind  = token_kind(fifo_data[43:38]);
+    wire [17:0] fifo_place = kind_mark(fifo_data[43:38]) ? mark_copy(fifo_data[37:18]) : fifo_data[17:0];
+    wire [1:0]  fifo_check = token_check(fifo_data[37:18], fifo_place[17:9], fifo_place[8:1], fifo_place[0]);
+    wire [17:0] lost_copy  = mark_copy(last_time);
+
+    wire hold_good = token_good(hold_data[45:40], hold_data[1:0], hold_data[39:20],
+                                hold_data[19:11], hold_data[10:3], hold_data[2]);
+    wire discard   = held && !hold_good;
+    assign cnt_drop_token = discard;
+
     wire accept  = (state == RUN) || (state == DRAIN);
-    wire free    = !held || out_ready;
+    wire free    = !held || out_ready || !hold_good;
     wire advance = captured && (capture_double || free);
     assign fifo_ready = accept && (!captured || advance);
     wire pop     = fifo_valid && fifo_ready;
 
     wire load_lost = (state == MARK) && free && !captured;
     wire load      = advance && !capture_double;
-    wire deliver   = held && out_ready;
+    wire deliver   = held && hold_good && out_ready;
 
     tmr_reg #(.W(1)) u_captured (.clk(clk), .rst(rst), .en(1'b1), .d(pop || (captured && !advance)), .q(captured));
-    tmr_reg #(.W(1)) u_held (.clk(clk), .rst(rst), .en(1'b1), .d(load || load_lost || (held && !out_ready)), .q(held));
+    tmr_reg #(.W(1)) u_held (.clk(clk), .rst(rst), .en(1'b1), .d(load || load_lost || (held && hold_good && !out_ready)), .q(held));
 
     always @(posedge clk or posedge reset)
         if (reset) begin
-            capture_data      <= 40'd0;
+            capture_data      <= 46'd0;
             capture_corrected <= 1'b0;
             capture_double    <= 1'b0;
             capture_address   <= 9'd0;
         end else if (pop) begin
-            capture_data      <= fifo_data;
+            capture_data      <= {fifo_kind, fifo_data[37:18], fifo_place, fifo_check};
             capture_corrected <= fifo_corrected;
             capture_double    <= fifo_uncorrectable;
             capture_address   <= read_address;
@@ -106,18 +121,20 @@ module rx_drain (
 
     always @(posedge clk or posedge reset)
         if (reset)
-            hold_data <= 40'd0;
+            hold_data <= 46'd0;
         else if (load_lost)
-            hold_data <= {KIND_LOST, last_time, 18'd0};
+            hold_data <= {KIND_LOST, last_time, lost_copy, token_check(last_time, lost_copy[17:9], lost_copy[8:1], lost_copy[0])};
         else if (load)
             hold_data <= capture_data;
 
-    assign out_valid = held;
-    assign out_kind  = hold_data[39:38];
-    assign out_time  = hold_data[37:18];
-    assign out_x     = hold_data[17:9];
-    assign out_y     = hold_data[8:1];
-    assign out_pol   = hold_data[0];
+    assign out_valid = held && hold_good;
+    assign out_kind  = token_kind(hold_data[45:40]);
+    assign out_time  = token_time(hold_data[45:40], hold_data[1:0], hold_data[39:20],
+                                  hold_data[19:11], hold_data[10:3], hold_data[2]);
+    assign out_x     = hold_data[19:11];
+    assign out_y     = hold_data[10:3];
+    assign out_pol   = hold_data[2];
+    assign out_check = hold_data[1:0];
 
     wire join_out = deliver && out_kind == KIND_JOIN;
     wire lost_out = deliver && out_kind == KIND_LOST;

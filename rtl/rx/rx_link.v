@@ -15,16 +15,18 @@ module rx_link (
 
     output wire        out_valid,
     input  wire        out_ready,
-    output wire [1:0]  out_kind,
+    output wire [5:0]  out_kind,
     output wire [19:0] out_time,
     output wire [8:0]  out_x,
     output wire [7:0]  out_y,
     output wire        out_pol,
+    output wire [1:0]  out_check,
 
     output wire        joined,
     output wire        cnt_bad_word,
     output wire        cnt_drop_resync,
     output wire        cnt_lost,
+    output wire        cnt_drop_token,
     output wire [31:0] drop_reset_count,
 
     output wire        err_valid,
@@ -53,7 +55,7 @@ module rx_link (
     // ------------------------------------------------------------------------
     wire        tok_valid, fifo_up, presence;
     wire [9:0]  fifo_level;
-    wire [39:0] tok_data;
+    wire [43:0] tok_data;
     wire [3:0]  bad_gray, resync_gray, reset_gray;
 
     rx_word u_word (
@@ -77,10 +79,10 @@ module rx_link (
     // The rx reset alone does not clear the FIFO. The core drains it first
     // and then holds it in reset through fifo_hold.
     wire        rd_valid, rd_ready, rd_corrected, rd_uncorrectable, rd_up;
-    wire [39:0] rd_data;
+    wire [43:0] rd_data;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    afifo #(.W(40), .AW(9)) u_fifo (
+    afifo #(.W(44), .AW(9)) u_fifo (
         .wclk           (rx_clk),
         .wrst           ({3{board_rst | fifo_hold}}),
         .w_valid        (tok_valid),
@@ -123,10 +125,12 @@ module rx_link (
         .out_x             (out_x),
         .out_y             (out_y),
         .out_pol           (out_pol),
+        .out_check         (out_check),
         .joined            (joined),
         .cnt_bad_word      (cnt_bad_word),
         .cnt_drop_resync   (cnt_drop_resync),
         .cnt_lost          (cnt_lost),
+        .cnt_drop_token    (cnt_drop_token),
         .drop_reset_count  (drop_reset_count),
         .err_valid         (err_valid),
         .err_ram           (err_ram),

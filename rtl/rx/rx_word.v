@@ -13,14 +13,14 @@ module rx_word (
     input  wire        fifo_up,
     input  wire [9:0]  fifo_level,
     output wire        tok_valid,
-    output wire [39:0] tok_data,
+    output wire [43:0] tok_data,
 
     output wire [3:0]  bad_gray,
     output wire [3:0]  resync_gray,
     output wire [3:0]  reset_gray,
     output wire        presence
 );
-    localparam [1:0] KIND_EVENT = 2'd0, KIND_TIME = 2'd1, KIND_LOST = 2'd2, KIND_JOIN = 2'd3;
+`include "token.vh"
     localparam [2:0] HUNT = 3'b001, CONFIRM = 3'b010, LOCK = 3'b100;
 
     wire reset;
@@ -293,7 +293,7 @@ module rx_word (
     // ------------------------------------------------------------------------
     // Lock state and token write
     // ------------------------------------------------------------------------
-    reg  [1:0]  out_kind;
+    reg  [5:0]  out_kind;
     reg  [19:0] out_time;
     reg  [8:0]  out_x;
     reg  [7:0]  out_y;
@@ -349,7 +349,7 @@ module rx_word (
 
     // Token fields matter only while the token is written.
     wire        event_fields = !time_ok4 && event_ok4;
-    wire [1:0]  kind_n = invalid ? KIND_LOST : !time_ok4 ? KIND_EVENT : join_mode ? KIND_JOIN : KIND_TIME;
+    wire [5:0]  kind_n = invalid ? KIND_LOST : !time_ok4 ? KIND_EVENT : join_mode ? KIND_JOIN : KIND_TIME;
     wire [19:0] time_n = invalid ? last_token : time4;
     wire [8:0]  x_n    = event_fields ? x4 : 9'd0;
     wire [7:0]  y_n    = event_fields ? y4 : 8'd0;

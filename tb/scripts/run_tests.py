@@ -49,6 +49,13 @@ MODELS = [os.path.join(TB, "models", f) for f in
 UNIT_CASES = ["basic", "bursts", "periodic", "regwrite", "rejoin", "badwords"]
 TOKEN_UNITS = ["filt", "flick", "rate"]
 
+# Token checks: bad tokens inserted ahead of the model's own, on head A. Each
+# must be dropped and counted, and the output must still match the model.
+CHECK_CASES = ["basic", "regwrite", "rejoin"]
+CHECK_PLUSARGS = {"filt": ["+inject_every=5", "+range_every=13", "+collide=1"],
+                  "flick": ["+inject_every=5"], "rate": ["+inject_every=5"],
+                  "coder": ["+inject_every=5", "+pace=90"]}
+
 # name, directed case, units it checks
 DIRECTED_TESTS = [
     ("dr4", "dr4", ["filt"]),
@@ -352,10 +359,12 @@ def unit_level(args):
         os.makedirs(work, exist_ok=True)
         for unit in TOKEN_UNITS + ["coder"]:
             for head_index, head in enumerate("ab"):
-                for mode, plus in (("b2b", ["+collide=1"]),
-                                   ("gaps", ["+gap_pct=30", f"+seed={head_index + 7}",
-                                             "+ready_pct=25"]),
-                                   ("paced", ["+pace=90", "+collide=1"])):
+                modes = [("b2b", ["+collide=1"]),
+                         ("gaps", ["+gap_pct=30", f"+seed={head_index + 7}", "+ready_pct=25"]),
+                         ("paced", ["+pace=90", "+collide=1"])]
+                if case in CHECK_CASES and head == "a":
+                    modes.append(("check", CHECK_PLUSARGS[unit]))
+                for mode, plus in modes:
                     name = f"{unit}_{case}_{head}_{mode}"
                     if folder is None:
                         results.append(Result(name, False, problem, ""))

@@ -6,7 +6,8 @@
 // Tokens enter one per core cycle (or with random gaps). Packet FIFO words
 // are read on an unrelated hram clock with random ready and reassembled into
 // one line of hex bytes per packet. Plusargs: +in, +out, +gap_pct, +seed,
-// +ready_pct.
+// +ready_pct and +inject_every=N (a copy of every Nth token with one port bit
+// flipped goes ahead of it, and the coder must drop and count it).
 
 `timescale 1ns / 1ps
 
@@ -47,13 +48,14 @@ module coder_tb #(
         return (cycles > 5000) ? 5000 : cycles;
     endfunction
 
-    reg         in_valid = 1'b0, in_pol = 1'b0, in_commit = 1'b0;
-    reg  [1:0]  in_kind  = 2'd0;
+    reg         in_valid = 1'b0, in_pol = 1'b0;
+    reg  [5:0]  in_kind  = 6'd0;
+    reg  [1:0]  in_check = 2'd0;
     reg  [19:0] in_time  = 20'd0;
     reg  [8:0]  in_x     = 9'd0;
     reg  [7:0]  in_y     = 8'd0;
 
-    wire        cnt_coded, cnt_packets, commit_done;
+    wire        cnt_coded, cnt_packets, commit_done, cnt_token;
     wire [15:0] drop_full_add, drop_reset_add;
     wire        pkt_valid, pkt_up;
     reg         pkt_ready = 1'b0;
@@ -66,8 +68,9 @@ module coder_tb #(
     coder #(.HEAD(HEAD)) dut (
         .clk(clk), .rst(rst), .brst(rst),
         .in_valid(in_valid), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
-        .in_pol(in_pol), .in_commit(in_commit),
+        .in_pol(in_pol), .in_check(in_check),
         .cnt_coded(cnt_coded), .cnt_packets(cnt_packets), .commit_done(commit_done),
+        .cnt_drop_token(cnt_token),
         .cnt_drop_full_add(drop_full_add), .cnt_drop_reset_add(drop_reset_add),
         .hram_clk(hram_clk), .hram_rst(hram_rst),
         .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_data(pkt_data), .pkt_up(pkt_up),
@@ -78,6 +81,7 @@ module coder_tb #(
     // ------------------------------------------------------------------------
     int    out_fd;
     int    packets = 0, coded = 0, closed = 0, commits_in = 0, commits_done = 0, drops = 0;
+    int    token_drops = 0, inserted = 0, inject_every = 0, marks_flipped = 0;
     int    last_activity = 0, cycle = 0;
     bit    open = 1'b0;
     string line;
@@ -119,6 +123,7 @@ module coder_tb #(
             if (cnt_coded)   coded++;
             if (cnt_packets) closed++;
             if (commit_done) commits_done++;
+            if (cnt_token)   token_drops++;
             drops += drop_full_add;
         end
     end
@@ -130,6 +135,7 @@ module coder_tb #(
         void'($value$plusargs("pace=%d", pace));
         void'($value$plusargs("ready_pct=%d", ready_pct));
         void'($value$plusargs("seed=%d", seed));
+        void'($value$plusargs("inject_every=%d", inject_every));
         void'($urandom(seed));
         load_tokens(in_path);
         out_fd = $fopen(out_path, "w");
@@ -142,28 +148,37 @@ module coder_tb #(
         repeat (4) @(negedge clk);
 
         foreach (tokens[i]) begin
+            bit fault, mark;
             if (pace > 0 && i > 0)
                 repeat (pace_gap(tokens[i - 1].time_us, tokens[i].time_us)) @(negedge clk);
             while (gap_pct > 0 && ($urandom % 100) < gap_pct)
                 @(negedge clk);
-            in_valid  = 1'b1;
-            in_kind   = tokens[i].kind;
-            in_time   = tokens[i].time_us;
-            in_x      = tokens[i].x;
-            in_y      = tokens[i].y;
-            in_pol    = tokens[i].pol;
-            in_commit = tokens[i].commit;
+            in_valid = 1'b1;
+            fault = inject_every > 0 && i % inject_every == inject_every - 1;
+            mark  = kind_mark(port_word(tokens[i]) >> 40);
+            if (fault && !mark) begin
+                {in_kind, in_time, in_x, in_y, in_pol, in_check} = port_word(tokens[i]) ^ (46'd1 << fault_bit(inserted, 1'b0));
+                inserted++;
+                @(negedge clk);
+            end
+            // a mark takes its flip itself and must act unchanged
+            {in_kind, in_time, in_x, in_y, in_pol, in_check} = port_word(tokens[i]) ^
+                ((fault && mark) ? 46'd1 << fault_bit(marks_flipped, 1'b1) : 46'd0);
+            marks_flipped += fault && mark;
             if (tokens[i].kind == 2'd1 && tokens[i].commit)
                 commits_in++;
             @(negedge clk);
-            in_valid  = 1'b0;
-            in_commit = 1'b0;
+            in_valid = 1'b0;
         end
 
         last_activity = cycle;
         while (cycle - last_activity < 3000)
             @(negedge hram_clk);
         $fclose(out_fd);
+        if (token_drops != inserted) begin
+            errors++;
+            $display("coder_tb: ERROR %0d tokens dropped by the check, %0d inserted", token_drops, inserted);
+        end
         if (commits_done != commits_in) begin
             errors++;
             $display("coder_tb: ERROR %0d commits in, %0d done", commits_in, commits_done);
@@ -172,8 +187,8 @@ module coder_tb #(
             errors++;
             $display("coder_tb: ERROR %0d packets closed, %0d delivered", closed, packets);
         end
-        $display("coder_tb: %0d tokens, %0d events coded, %0d packets, %0d events dropped full",
-                 tokens.size(), coded, packets, drops);
+        $display("coder_tb: %0d tokens, %0d events coded, %0d packets, %0d events dropped full, %0d bad tokens dropped, %0d marks flipped",
+                 tokens.size(), coded, packets, drops, token_drops, marks_flipped);
         if (errors != 0)
             $fatal(1, "coder_tb: %0d errors", errors);
         $finish;

@@ -69,9 +69,10 @@ module rx_tb;
     sensor_ser #(.NAME("a")) u_head (.enable(sensor_on), .clk(head_clk), .lanes(head_lanes),
                                      .done(head_done), .words_sent(head_words));
 
-    wire        out_valid, joined, cnt_bad_word, cnt_drop_resync, cnt_lost, err_valid;
+    wire        out_valid, joined, cnt_bad_word, cnt_drop_resync, cnt_lost, cnt_drop_token, err_valid;
     reg         out_ready = 1'b1;
-    wire [1:0]  out_kind, err_type;
+    wire [5:0]  out_kind;
+    wire [1:0]  out_check, err_type;
     wire [19:0] out_time;
     wire [8:0]  out_x;
     wire [7:0]  out_y, err_ram;
@@ -94,10 +95,12 @@ module rx_tb;
         .out_x           (out_x),
         .out_y           (out_y),
         .out_pol         (out_pol),
+        .out_check       (out_check),
         .joined          (joined),
         .cnt_bad_word    (cnt_bad_word),
         .cnt_drop_resync (cnt_drop_resync),
         .cnt_lost        (cnt_lost),
+        .cnt_drop_token  (cnt_drop_token),
         .drop_reset_count(drop_reset_count),
         .err_valid       (err_valid),
         .err_ram         (err_ram),
@@ -109,18 +112,41 @@ module rx_tb;
     // Token log and counters
     // ------------------------------------------------------------------------
     int out_fd = 0;
-    int bad_words = 0, resync = 0, lost = 0, ram_errors = 0, tokens = 0;
+    int bad_words = 0, resync = 0, lost = 0, ram_errors = 0, tokens = 0, errors = 0;
+
+`include "token.vh"
+
+    // file kind of a port code, 9 for a code that is no kind
+    function automatic int file_kind(input logic [5:0] code);
+        case (code)
+            KIND_EVENT: return 0;
+            KIND_TIME:  return 1;
+            KIND_LOST:  return 2;
+            KIND_JOIN:  return 3;
+            default:    return 9;
+        endcase
+    endfunction
 
     always @(posedge core_clk) begin
         // the first edges can fall before the core reset has settled
         if (core_rst == 3'b000) begin
             if (out_valid && out_ready && out_fd != 0) begin
-                $fwrite(out_fd, "%0d %0d %0d %0d %0d 0\n", out_kind, out_time, out_x, out_y, out_pol);
+                $fwrite(out_fd, "%0d %0d %0d %0d %0d 0\n", file_kind(out_kind), out_time,
+                        (out_kind == KIND_EVENT) ? out_x : 9'd0, (out_kind == KIND_EVENT) ? out_y : 8'd0,
+                        (out_kind == KIND_EVENT) && out_pol);
+                if (!token_good(out_kind, out_check, out_time, out_x, out_y, out_pol)) begin
+                    errors++;
+                    $display("rx_tb: ERROR token at %0d leaves with a failing check", out_time);
+                end
                 tokens++;
             end
             if (cnt_bad_word)    bad_words++;
             if (cnt_drop_resync) resync++;
             if (cnt_lost)        lost++;
+            if (cnt_drop_token) begin
+                errors++;
+                $display("rx_tb: ERROR token dropped by its check");
+            end
             if (err_valid)       ram_errors++;
         end
         out_ready <= ($urandom % 100) >= ready_pct;
@@ -168,6 +194,8 @@ module rx_tb;
         $display("rx_tb: FIFO level peak %0d, %0d granted writes refused", level_peak, refused);
         if (refused != 0)
             $fatal(1, "rx_tb: %0d granted writes found the FIFO full", refused);
+        if (errors != 0)
+            $fatal(1, "rx_tb: %0d token errors", errors);
         $finish;
     end
 endmodule

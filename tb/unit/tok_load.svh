@@ -28,6 +28,44 @@
 
     token_t tokens [$];
 
+    // ------------------------------------------------------------------------
+    // Kind codes and check bits of the core token ports
+    // ------------------------------------------------------------------------
+`include "token.vh"
+
+    // a token as it crosses a unit port: {kind, time, x, y, pol, check}
+    function automatic logic [45:0] port_word(input token_t t);
+        logic [5:0]  code;
+        logic [17:0] place;
+        case (t.kind)
+            2'd0:    code = KIND_EVENT;
+            2'd1:    code = t.commit ? KIND_COMMIT : KIND_TIME;
+            2'd2:    code = KIND_LOST;
+            default: code = KIND_JOIN;
+        endcase
+        place = kind_mark(code) ? t.time_us[19:2] : {t.x, t.y, t.pol};
+        return {code, t.time_us, place, token_check(t.time_us, place[17:9], place[8:1], place[0])};
+    endfunction
+
+    // Bit flipped for the nth inserted fault. A mark must survive its flip,
+    // except in time[1:0] (word bits 21:20), which its copy does not hold.
+    function automatic int fault_bit(input int n, input bit mark);
+        int b;
+        b = mark ? (7 * n) % 44 : (7 * n) % 46;
+        return (mark && b >= 20) ? b + 2 : b;
+    endfunction
+
+    // file kind of a port code, 9 for a code that is no kind
+    function automatic int file_kind(input logic [5:0] code);
+        case (code)
+            KIND_EVENT:              return 0;
+            KIND_TIME, KIND_COMMIT:  return 1;
+            KIND_LOST:               return 2;
+            KIND_JOIN:               return 3;
+            default:                 return 9;
+        endcase
+    endfunction
+
     task automatic load_tokens(input string path);
         int    fd, n;
         string line;

@@ -6,8 +6,12 @@
 // Compiled once per unit with UNIT_FILT, UNIT_FLICK or UNIT_RATE. Plusargs:
 // +in, +cfg, +out (files), +head, +gap_pct (random idle cycles between
 // tokens), +seed, +join_gap (idle cycles after a JOIN for units behind the
-// filter), +collide (corrupt an EBR read that meets a write) and
-// +expect_reports (RAM error reports due, one per injected double-bit error).
+// filter), +collide (corrupt an EBR read that meets a write),
+// +expect_reports (RAM error reports due, one per injected double-bit error),
+// +inject_every=N (a copy of every Nth token with one port bit flipped goes
+// ahead of it) and +range_every=N (filter only: a TIME token outside the
+// time range goes ahead of every Nth token). Every inserted token must be
+// dropped and counted, and the output must still match.
 
 `timescale 1ns / 1ps
 
@@ -122,26 +126,33 @@ module tok_tb #(
     // Device under test
     // ------------------------------------------------------------------------
     reg         in_valid = 1'b0;
-    reg  [1:0]  in_kind  = 2'd0;
+    reg  [5:0]  in_kind  = 6'd0;
     reg  [19:0] in_time  = 20'd0;
     reg  [8:0]  in_x     = 9'd0;
     reg  [7:0]  in_y     = 8'd0;
     reg         in_pol   = 1'b0;
-    reg         in_commit = 1'b0;
+    reg  [1:0]  in_check = 2'd0;
     reg [102:0] cfg;
     wire        in_ready;
 
-    wire        out_valid, out_pol, out_commit;
-    wire [1:0]  out_kind;
+    wire        out_valid, out_pol;
+    wire [5:0]  out_kind;
     wire [19:0] out_time;
     wire [8:0]  out_x;
     wire [7:0]  out_y;
+    wire [1:0]  out_check;
+    wire        cnt_token;
 
     int commits_in  = 0;
     int takes       = 0;
     logic [19:0] take_time = 20'd0;
     int commits_out = 0;
     int drops       = 0;
+    int token_drops = 0;
+    int inserted    = 0;
+    int marks_flipped = 0;
+    int inject_every = 0;
+    int range_every  = 0;
     int reports     = 0;
 
 `ifdef UNIT_FILT
@@ -157,11 +168,11 @@ module tok_tb #(
     filt #(.HEAD(HEAD)) dut (
         .clk(clk), .rst(rst),
         .in_valid(in_valid), .in_ready(in_ready), .in_kind(in_kind), .in_time(in_time),
-        .in_x(in_x), .in_y(in_y), .in_pol(in_pol),
+        .in_x(in_x), .in_y(in_y), .in_pol(in_pol), .in_check(in_check),
         .cfg_pending(cfg_pending), .cfg_take(cfg_take), .cfg_take_time(cfg_take_time), .cfg(cfg),
         .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
-        .out_y(out_y), .out_pol(out_pol), .out_commit(out_commit),
-        .cnt_accepted(cnt_accepted), .cnt_drop_filter(cnt_drop),
+        .out_y(out_y), .out_pol(out_pol), .out_check(out_check),
+        .cnt_accepted(cnt_accepted), .cnt_drop_filter(cnt_drop), .cnt_drop_token(cnt_token),
         .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type));
 `elsif UNIT_FLICK
     wire        cnt_drop;
@@ -174,10 +185,10 @@ module tok_tb #(
     flick #(.HEAD(HEAD)) dut (
         .clk(clk), .rst(rst),
         .in_valid(in_valid), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
-        .in_pol(in_pol), .in_commit(in_commit), .cfg(cfg),
+        .in_pol(in_pol), .in_check(in_check), .cfg(cfg),
         .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
-        .out_y(out_y), .out_pol(out_pol), .out_commit(out_commit),
-        .cnt_drop_flicker(cnt_drop),
+        .out_y(out_y), .out_pol(out_pol), .out_check(out_check),
+        .cnt_drop_flicker(cnt_drop), .cnt_drop_token(cnt_token),
         .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type));
 `elsif UNIT_RATE
     wire        cnt_drop;
@@ -190,10 +201,10 @@ module tok_tb #(
     rate #(.HEAD(HEAD)) dut (
         .clk(clk), .rst(rst),
         .in_valid(in_valid), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
-        .in_pol(in_pol), .in_commit(in_commit), .cfg(cfg),
+        .in_pol(in_pol), .in_check(in_check), .cfg(cfg),
         .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
-        .out_y(out_y), .out_pol(out_pol), .out_commit(out_commit),
-        .cnt_drop_budget(cnt_drop));
+        .out_y(out_y), .out_pol(out_pol), .out_check(out_check),
+        .cnt_drop_budget(cnt_drop), .cnt_drop_token(cnt_token));
 `else
     initial $fatal(1, "tok_tb: define UNIT_FILT, UNIT_FLICK or UNIT_RATE");
 `endif
@@ -218,16 +229,22 @@ module tok_tb #(
     always @(posedge clk) begin
         cycle++;
         if (!rst[0] && out_valid) begin
-            $fwrite(out_fd, "%0d %0d %0d %0d %0d %0d\n", out_kind, out_time,
-                    (out_kind == 2'd0) ? out_x : 9'd0, (out_kind == 2'd0) ? out_y : 8'd0,
-                    (out_kind == 2'd0) ? out_pol : 1'b0, (out_kind == 2'd1) ? out_commit : 1'b0);
+            $fwrite(out_fd, "%0d %0d %0d %0d %0d %0d\n", file_kind(out_kind), out_time,
+                    (out_kind == KIND_EVENT) ? out_x : 9'd0, (out_kind == KIND_EVENT) ? out_y : 8'd0,
+                    (out_kind == KIND_EVENT) ? out_pol : 1'b0, (out_kind == KIND_COMMIT) ? 1 : 0);
             outputs++;
             last_out_cycle = cycle;
-            if (out_kind == 2'd1 && out_commit)
+            if (out_kind == KIND_COMMIT)
                 commits_out++;
+            if (!token_good(out_kind, out_check, out_time, out_x, out_y, out_pol)) begin
+                errors++;
+                $error("tok_tb: output token at %0d fails its check", out_time);
+            end
         end
         if (!rst[0] && cnt_drop)
             drops++;
+        if (!rst[0] && cnt_token)
+            token_drops++;
         if (!rst[0] && err_valid) begin
             reports++;
             $display("tok_tb: RAM report %0d: ram %0d address %0d type %0d", reports, err_ram, err_addr, err_type);
@@ -254,6 +271,24 @@ module tok_tb #(
     // ------------------------------------------------------------------------
     // Stimulus
     // ------------------------------------------------------------------------
+    logic [19:0] reference       = 20'd0;
+    bit          reference_known = 0;
+
+    // inputs change at the falling edge and ready is read before the rising
+    // edge that takes them
+    task automatic drive(input logic [45:0] word);
+        bit accepted;
+        in_valid = 1'b1;
+        {in_kind, in_time, in_x, in_y, in_pol, in_check} = word;
+        accepted = 0;
+        while (!accepted) begin
+            #1;
+            accepted = in_ready;
+            @(negedge clk);
+        end
+        in_valid = 1'b0;
+    endtask
+
     initial begin
         if (!$value$plusargs("in=%s", in_path))   $fatal(1, "tok_tb: +in= missing");
         if (!$value$plusargs("cfg=%s", cfg_path)) $fatal(1, "tok_tb: +cfg= missing");
@@ -264,6 +299,8 @@ module tok_tb #(
         void'($value$plusargs("join_gap=%d", join_gap));
         void'($value$plusargs("collide=%d", collide));
         void'($value$plusargs("expect_reports=%d", expect_reports));
+        void'($value$plusargs("inject_every=%d", inject_every));
+        void'($value$plusargs("range_every=%d", range_every));
         void'($urandom(seed));
         load_files();
         out_fd = $fopen(out_path, "w");
@@ -274,8 +311,8 @@ module tok_tb #(
         repeat (4) @(negedge clk);
 
         foreach (tokens[i]) begin
-            token_t t;
-            bit     accepted;
+            token_t t, sent;
+            bit     mark, flip_mark;
             t = tokens[i];
 
             // one commit in flight at a time
@@ -298,26 +335,37 @@ module tok_tb #(
                     inject_double(error_x[k], error_group[k]);
                 end
 
-            // inputs change at the falling edge and ready is read before the
-            // rising edge that takes them
-            in_valid  = 1'b1;
-            in_kind   = t.kind;
-            in_time   = t.time_us;
-            in_x      = t.x;
-            in_y      = t.y;
-            in_pol    = t.pol;
-            in_commit = t.commit;
+            // the filter makes the COMMIT itself, from a TIME token
+            sent = t;
+`ifdef UNIT_FILT
+            sent.commit = 1'b0;
+`endif
+
+            // tokens that the unit must drop and count
+            mark = kind_mark(port_word(sent) >> 40);
+            if (inject_every > 0 && i % inject_every == inject_every - 1 && !mark) begin
+                drive(port_word(sent) ^ (46'd1 << fault_bit(inserted, 1'b0)));
+                inserted++;
+            end
+            if (range_every > 0 && reference_known && i % range_every == range_every - 1) begin
+                token_t far;
+                far         = '{kind: 2'd1, time_us: reference + ((inserted % 2) ? -20'd1 : 20'd256),
+                                x: 9'd0, y: 8'd0, pol: 1'b0, commit: 1'b0};
+                drive(port_word(far));
+                inserted++;
+            end
+
+            // a mark takes its flip itself and must act unchanged
+            flip_mark = inject_every > 0 && i % inject_every == inject_every - 1 && mark;
 `ifdef UNIT_FILT
             cfg_pending = (t.kind == 2'd1) && t.commit;
 `endif
-            accepted = 0;
-            while (!accepted) begin
-                #1;
-                accepted = in_ready;
-                @(negedge clk);
+            drive(port_word(sent) ^ (flip_mark ? 46'd1 << fault_bit(marks_flipped, 1'b1) : 46'd0));
+            marks_flipped += flip_mark;
+            if (t.kind == 2'd1 || t.kind == 2'd3) begin
+                reference       = t.time_us;
+                reference_known = 1;
             end
-            in_valid  = 1'b0;
-            in_commit = 1'b0;
 
             if (t.kind == 2'd1 && t.commit) begin
                 commits_in++;
@@ -355,14 +403,18 @@ module tok_tb #(
             errors++;
             $error("tok_tb: %0d commits in, %0d out", commits_in, commits_out);
         end
+        if (token_drops != inserted) begin
+            errors++;
+            $error("tok_tb: %0d tokens dropped by the check, %0d inserted", token_drops, inserted);
+        end
 `ifdef UNIT_FILT
         if (injected != error_token.size()) begin
             errors++;
             $display("tok_tb: ERROR %0d double-bit errors listed, %0d injected", error_token.size(), injected);
         end
 `endif
-        $display("tok_tb: %0d tokens in, %0d out, %0d dropped, %0d RAM reports, %0d commits, %0d collisions corrupted",
-                 tokens.size(), outputs, drops, reports, commits_out, collisions);
+        $display("tok_tb: %0d tokens in, %0d out, %0d dropped, %0d RAM reports, %0d commits, %0d collisions corrupted, %0d bad tokens inserted and dropped, %0d marks flipped",
+                 tokens.size(), outputs, drops, reports, commits_out, collisions, token_drops, marks_flipped);
         if (errors != 0)
             $fatal(1, "tok_tb: %0d errors", errors);
         $finish;
