@@ -35,15 +35,20 @@ import targets  # noqa: E402
 # Runs
 # ----------------------------------------------------------------------------
 # name, case, scene length in us, register upsets, RAM upsets, seed,
-# plusargs, RAM kinds drawn (None for all). The CI run is about 3 minutes
-# with its build on one job.
+# plusargs, RAM kinds drawn (None for all), token-path upsets. The CI runs
+# are about 3 minutes each with their build on one job. A run with
+# token-path upsets has no other upsets, because its output may change and
+# is classed rather than compared.
 CI_RUNS = [
     ("upset_flash", "upset_flash", 700, 150, 50, 2,
-     ["+hram_flip_burst=4", "+hram_flip_byte=9", "+hram_flip_bit=2"], None),
+     ["+hram_flip_burst=4", "+hram_flip_byte=9", "+hram_flip_bit=2"], None, 0),
+    ("upset_pipe", "upset_flash", 700, 0, 0, 5, [], None, 6),
 ]
-FULL_RUNS = [(f"upset_full{k}", case, 2000, 200, 60, 100 + k, [], None)
+FULL_RUNS = [(f"upset_full{k}", case, 2000, 200, 60, 100 + k, [], None, 0)
              for k, case in enumerate(("upset", "upset_flash", "upset", "upset_flash"))]
-FULL_RUNS += [("upset_fifo", "upset", 700, 20, 40, 7, [], ("fifo",))]
+FULL_RUNS += [("upset_fifo", "upset", 700, 20, 40, 7, [], ("fifo",), 0)]
+FULL_RUNS += [(f"upset_pipe_full{k}", case, 2000, 0, 0, 200 + k, [], None, 18)
+              for k, case in enumerate(("upset", "upset_flash", "upset", "upset_flash"))]
 
 # upsets fall inside the traffic, away from its first and last microseconds
 MARGIN_US = 30
@@ -58,8 +63,27 @@ def read_sites(build):
     return rows
 
 
-def draw(rows, registers, rams, duration, seed, ram_kinds=None):
+def draw_pipe(rows, count, duration, seed):
+    """Token-path upsets, evenly spaced and alternating between the heads."""
+    rng = random.Random(seed)
+    picks = []
+    step = (duration - 2 * MARGIN_US) / max(count, 1)
+    for k in range(count):
+        flops = [(index, int(row[2])) for index, row in enumerate(rows)
+                 if row[0] == "pipe" and f"g_head[{k % 2}]" in row[1]]
+        spot = rng.randrange(sum(width for _, width in flops))
+        for index, width in flops:
+            if spot < width:
+                break
+            spot -= width
+        picks.append((MARGIN_US + step * (k + 0.5), index, 0, spot, 0))
+    return picks
+
+
+def draw(rows, registers, rams, duration, seed, ram_kinds=None, pipe=0):
     """Upsets as (time_us, row index, copy, bit, word), in time order."""
+    if pipe:
+        return draw_pipe(rows, pipe, duration, seed)
     rng = random.Random(seed)
     flops = []
     for index, (kind, path, width, _, _) in enumerate(rows):
@@ -88,7 +112,7 @@ def draw(rows, registers, rams, duration, seed, ram_kinds=None):
     # RAM kinds are drawn evenly, then a site of the kind not used yet
     by_kind = {}
     for index, row in enumerate(rows):
-        if row[0] not in ("tmr", "sync", "rstsync") and (ram_kinds is None or row[0] in ram_kinds):
+        if row[0] not in ("tmr", "sync", "rstsync", "pipe") and (ram_kinds is None or row[0] in ram_kinds):
             by_kind.setdefault(row[0], []).append(index)
     kinds = sorted(by_kind)
     for _ in range(rams):
@@ -130,8 +154,8 @@ def prepare(build, runs):
     rows = read_sites(build)
     plans = {}
     used = set()
-    for name, case, duration, registers, rams, seed, _, ram_kinds in runs:
-        plans[name] = draw(rows, registers, rams, duration, seed, ram_kinds)
+    for name, case, duration, registers, rams, seed, _, ram_kinds, pipe in runs:
+        plans[name] = draw(rows, registers, rams, duration, seed, ram_kinds, pipe)
         used.update(upset[1] for upset in plans[name])
 
     # hooks for the drawn sites alone keep the build near that of top_tb
@@ -161,12 +185,14 @@ def prepare(build, runs):
 
 
 def upset_run(exe, build, spec, plan, sites, fault):
-    name, case, duration, _, _, _, plusargs, _ = spec
+    name, case, duration, _, _, _, plusargs, _, pipe = spec
     plan_path = os.path.join(build, f"{name}.plan")
     write_plan(plan_path, sites, plan)
     extra = [f"+upset_plan={plan_path}"] + plusargs + (["+upset_double=1"] if fault else [])
     result = run_tests.top_run(exe, name, case, duration, extra, None, False, build)
     work = os.path.join(build, "top", name)
+    if pipe:
+        return pipe_run(result, build, name, work, plan_path, fault)
     log = os.path.join(build, "logs", f"top_{name}.log.upsets")
     flips = 1 if any(p.startswith("+hram_flip_burst") for p in plusargs) else 0
     command = [sys.executable, os.path.join(HERE, "check_upsets.py"), work,
@@ -187,6 +213,39 @@ def upset_run(exe, build, spec, plan, sites, fault):
         result.detail += ", double flips " + ("seen by the comparison" if seen else "NOT SEEN")
         return result
     result.ok = result.ok and code == 0
+    return result
+
+
+def pipe_run(result, build, name, work, plan_path, fault):
+    """A run of token-path upsets passes on its outcome classes alone."""
+    compare_log = os.path.join(build, "logs", f"top_{name}.log.compare_pipe")
+    run_tests.run([sys.executable, "-m", "espmodel.compare", work], compare_log,
+                  cwd=os.path.join(ROOT, "model"))
+    log = os.path.join(build, "logs", f"top_{name}.log.upsets")
+    command = [sys.executable, os.path.join(HERE, "check_upsets.py"), work,
+               os.path.join(build, "sites.tsv"), plan_path]
+    code = run_tests.run(command, log)
+    with open(log) as handle:
+        classes = [line.strip() for line in handle if line.startswith("token-path outcomes")]
+    result.detail = (classes[0] if classes else "no outcome classes") + ", upsets: " + run_tests.tail(log, 1)
+    result.ran = bool(classes)
+    result.ok = code == 0
+    if fault:
+        # the classes must notice a downlink record cut in half, which loses
+        # far more than one packet and leaves differences no upset explains
+        half = work + "_half"
+        shutil.rmtree(half, ignore_errors=True)
+        shutil.copytree(work, half)
+        bits = os.path.join(half, "downlink.bits")
+        with open(bits) as handle:
+            rows = handle.read().splitlines()
+        with open(bits, "w") as handle:
+            handle.write("\n".join(rows[: len(rows) // 2]) + "\n")
+        run_tests.run([sys.executable, "-m", "espmodel.compare", half], compare_log + "_half",
+                      cwd=os.path.join(ROOT, "model"))
+        code = run_tests.run(command[:2] + [half] + command[3:], log + "_half")
+        result.ok = code == 0
+        result.detail += ", cut record: " + run_tests.tail(log + "_half", 1)
     return result
 
 

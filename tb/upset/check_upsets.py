@@ -14,11 +14,20 @@ must raise one corrected report with its RAM identifier (and its head and
 word address where the unit reports them), and the head's SEC count or
 RING_SEC must cover the reports. No corrected report may name a RAM that
 took no upset, and none may be uncorrectable. --hram-flips counts the
-HyperRAM bits flipped by the memory model. The last line is "N passed,
-N failed".
+HyperRAM bits flipped by the memory model.
+
+An upset of an unprotected token-path register (kind pipe) may change the
+output, and is classed from the difference between the model's events and
+packets and those decoded from the downlink (received_<h>.events, which
+espmodel.compare writes). Each difference is given to the upset of its head
+whose sensor time lies within WINDOW_US of it. The classes are masked, one
+event changed or lost, one packet lost or changed, and long-lived state
+changed, which also takes every difference that no upset explains. Any
+upset in the last class fails. The last line is "N passed, N failed".
 """
 
 import argparse
+import difflib
 import os
 import re
 import sys
@@ -31,6 +40,14 @@ from espmodel import decode, link  # noqa: E402
 
 CORRECTED, UNCORRECTABLE = 1, 2
 HRAM = 136
+
+# A token-path upset touches tokens in flight, whose times lie within one
+# packet's flush limit (48 us) and one time-word spacing (64 us) of the last
+# token the receiver delivered.
+WINDOW_US = 120
+TIME_MASK = (1 << 20) - 1
+CLASSES = ("masked", "one event changed or lost", "one packet lost or changed",
+           "long-lived state changed")
 
 # FIFO path -> RAM identifier reported, None where the FIFO reports nowhere
 FIFO_RAMS = (
@@ -81,6 +98,74 @@ def matches(key, report):
             and (address is None or address == report[2]))
 
 
+def read_events(path):
+    with open(path) as handle:
+        return [tuple(int(v) for v in line.split()) for line in handle if line.split()]
+
+
+def packet_key(raw):
+    """A packet without its sequence number and CRC, which a lost packet shifts."""
+    return raw[:1] + raw[2:-4]
+
+
+def spans(expected, received, time_of):
+    """Differing runs as (time, expected items, received items)."""
+    out = []
+    matcher = difflib.SequenceMatcher(None, expected, received, autojunk=False)
+    for tag, i1, i2, j1, j2 in matcher.get_opcodes():
+        if tag == "equal":
+            continue
+        first = expected[i1] if i1 < i2 else received[j1]
+        out.append((time_of(first), list(range(i1, i2)), list(range(j1, j2))))
+    return out
+
+
+def classify(folder, sites, pipe, found):
+    """Class of every pipe upset, and the differences that no upset explains."""
+    classes, stray = {}, []
+    for head, name in enumerate("ab"):
+        upsets = [(int(row[0]), int(row[6])) for row in pipe
+                  if f"g_head[{head}]" in sites[int(row[3])][1]]
+        expected = read_events(os.path.join(folder, f"expected_{name}.events"))
+        received = read_events(os.path.join(folder, f"received_{name}.events"))
+        with open(os.path.join(folder, f"expected_{name}.packets")) as handle:
+            model_packets = [bytes.fromhex(line.strip()) for line in handle if line.strip()]
+        owner = []
+        for index, raw in enumerate(model_packets):
+            owner += [index] * int.from_bytes(raw[4:6], "big")
+        sent = [f.packet.raw for f in found if f.packet is not None
+                and f.kind == link.KIND_EVENT and f.packet.head == head]
+        event_spans = spans(expected, received, lambda e: e[0])
+        packet_spans = spans([packet_key(r) for r in model_packets], [packet_key(r) for r in sent],
+                             lambda k: int.from_bytes(k[7:11], "big") & TIME_MASK)
+        found_spans = {number: ([], []) for number, _ in upsets}
+        for which, group in ((0, event_spans), (1, packet_spans)):
+            for time, lost, added in group:
+                near = [(abs(((time - at + (1 << 19)) & TIME_MASK) - (1 << 19)), number)
+                        for number, at in upsets]
+                near = [item for item in near if item[0] <= WINDOW_US]
+                if not near:
+                    stray.append(f"head {name} {'event' if which == 0 else 'packet'} "
+                                 f"difference at {time} us ({len(lost)} lost, {len(added)} added)")
+                    continue
+                found_spans[min(near)[1]][which].append((lost, added))
+        for number, _ in upsets:
+            events, packets = found_spans[number]
+            lost = [i for span_lost, _ in events for i in span_lost]
+            added = sum(len(span_added) for _, span_added in events)
+            if not events and not packets:
+                classes[number] = 0
+            elif len(lost) <= 1 and added <= 1:
+                classes[number] = 1
+            elif added == 0 and len({owner[i] if i < len(owner) else -1 for i in lost}) == 1:
+                classes[number] = 2
+            elif not events and len(packets) == 1 and max(len(packets[0][0]), len(packets[0][1])) <= 2:
+                classes[number] = 2
+            else:
+                classes[number] = 3
+    return classes, stray
+
+
 def main(argv):
     parser = argparse.ArgumentParser(prog="check_upsets.py")
     parser.add_argument("folder")
@@ -114,7 +199,7 @@ def main(argv):
     outcomes = Counter()
     wrong = []
     for number, at, kind, site, copy, bit, word, outcome in done:
-        if kind not in ("tmr", "sync", "rstsync"):
+        if kind not in ("tmr", "sync", "rstsync") or kind == "pipe":
             continue
         outcomes[outcome] += 1
         want = "repaired" if kind == "tmr" else "flipped"
@@ -134,7 +219,7 @@ def main(argv):
 
     read, possible, states = [], [], Counter()
     for number, at, kind, site, copy, bit, word, outcome in done:
-        if kind in ("tmr", "sync", "rstsync"):
+        if kind in ("tmr", "sync", "rstsync", "pipe"):
             continue
         states[f"{kind} {outcome}"] += 1
         _, path, _, _, extra = sites[int(site)]
@@ -174,6 +259,28 @@ def main(argv):
             check(f"head {'ab'[head]} SEC {shown} covers its {want} corrected reports", shown >= want)
         want = sum(1 for r in corrected if r[1] == HRAM)
         check(f"RING_SEC {last['RING_SEC']} covers {want} HyperRAM reports", last["RING_SEC"] >= want)
+
+    # unprotected token-path registers
+    pipe = [row for row in done if row[2] == "pipe"]
+    if pipe:
+        landed = Counter(row[7] for row in pipe)
+        check(f"token-path upsets landed on a token ({dict(landed)})",
+              set(landed) == {"flipped-valid"}, "some found their stage empty")
+        try:
+            classes, stray = classify(args.folder, sites, pipe, found)
+        except (OSError, ValueError, IndexError) as error:
+            check("token-path outcome classes", False, str(error))
+        else:
+            tally = Counter(classes.values())
+            print("token-path outcomes: " + ", ".join(f"{CLASSES[k]} {tally[k]}" for k in range(4)))
+            for row in pipe:
+                _, path, width, _, extra = sites[int(row[3])]
+                group = dict(item.split("=") for item in extra.split(","))["group"]
+                print(f"  #{row[0]} {group:8s} {path} bit {row[5]} at {row[6]} us: "
+                      f"{CLASSES[classes[int(row[0])]]}")
+            check("no token-path upset changed long-lived state", tally[3] == 0,
+                  f"{tally[3]} upsets")
+            check("every output difference follows a token-path upset", not stray, "; ".join(stray[:4]))
 
     print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
     return 0 if all(results) else 1

@@ -9,8 +9,10 @@
 // would meet the design's own non-blocking ones, which Verilator refuses. A tmr_reg copy is
 // checked to differ from the other two after the flip and to agree with them
 // after the next edge. A FIFO upset waits for the next word written, so the
-// word it hits is always read later. The plan and the outcome files sit in
-// the case folder; times count from the case origin.
+// word it hits is always read later. An upset of an unprotected token-path
+// register waits, up to PIPE_WAIT core cycles, until its stage holds a token.
+// The plan and the outcome files sit in the case folder; times count from
+// the case origin.
 
 `timescale 1ns / 1ps
 
@@ -47,6 +49,8 @@ module upset_top;
     realtime ram_at [];
     realtime done_at [];
     bit      double_flip = 1'b0;
+
+    localparam int PIPE_WAIT = 200000;
 
     // ram_state: 0 armed, 1 read, 2 overwritten, 3 not watched
     function automatic void ram_placed(input int upset, input int word);
@@ -109,7 +113,8 @@ module upset_top;
             0:       -> flip_request;
             1:       -> agree_request;
             2:       -> busy_request;
-            default: -> arm_request;
+            3:       -> arm_request;
+            default: -> ready_request;
         endcase
         #0.01;
     endtask
@@ -136,6 +141,21 @@ module upset_top;
                 #(at - $realtime);
             clock_edge(plan[n].domain, 1'b0);
             done_at[n] = $realtime - tb.origin;
+            if (plan[n].kind == "pipe") begin
+                int waited;
+                waited = 0;
+                request(4, plan[n].site, 0, 0, 0, n);
+                while (!site_answer && waited < PIPE_WAIT) begin
+                    clock_edge(plan[n].domain, 1'b0);
+                    request(4, plan[n].site, 0, 0, 0, n);
+                    waited++;
+                end
+                done_at[n]  = $realtime - tb.origin;
+                ram_word[n] = site_time;
+                outcome[n]  = site_answer ? "flipped-valid" : "flipped-idle";
+                request(0, plan[n].site, 0, plan[n].index, 0, n);
+                continue;
+            end
             if (!register_kind(plan[n].kind)) begin
                 outcome[n] = "ram";
                 request(3, plan[n].site, 0, plan[n].index, plan[n].word, n);
@@ -175,7 +195,8 @@ module upset_top;
     // Outcome file
     // ------------------------------------------------------------------------
     // <upset> <ns from origin> <kind> <site> <copy> <bit> <word> <outcome>,
-    // where a RAM outcome is read, overwritten, unread or unwatched
+    // where a RAM outcome is read, overwritten, unread or unwatched, and the
+    // word of a token-path upset is the head's sensor time at the flip
     final begin
         int    fd;
         string text;
