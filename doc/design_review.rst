@@ -13,8 +13,9 @@ bampton-esp Image: Design Review Table
 The architecture plan was reviewed against the requirements by working
 concrete cases through it and recomputing its budgets. The following table
 gives every fault that was shown with a failing case, the fix adopted and
-the test or run that covers it. DR rows come from the architecture review
-and PR rows from the review of the plan's protocol and protection rules.
+the test or run that covers it. DR rows come from the architecture review,
+PR rows from the review of the plan's protocol and protection rules and RV
+rows from the review of the revisions after the first routed image.
 Section numbers refer to the Functional Specification unless the Interface
 Specification is named. A test marked open does not exist yet.
 
@@ -124,6 +125,21 @@ Specification is named. A test marked open does not exist yet.
 |       |                                      |          | words are delivered per slip on      |                                                          |
 |       |                                      |          | average (4.3).                       |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| RV-4  | A flip of time bit 10 of a TIME      | High     | Tokens carry a 6-bit kind code and   | Unit tests <unit>_<case>_a_check for filt, flick, rate   |
+|       | token in the filter's input buffer   |          | two parity bits from the rx FIFO's   | and coder on basic, regwrite and rejoin (bad tokens      |
+|       | grants 4,095 sweep slots, refuses    |          | decoder, checked wherever a unit     | inserted and marks flipped, output against the model,    |
+|       | input for 45.5 us, loses about 1,800 |          | writes state. A failing event or     | drop count checked); model tests in test_tokens.py;      |
+|       | tokens at the receiver and refills   |          | TIME token is dropped and counted    | upset runs upset_pipe (CI) and upset_pipe_full0 to 3     |
+|       | both buckets. Coding only the kind   |          | (DROP_TOKEN). JOIN, LOST and COMMIT  | (make upset-full) on token, pipeline, skid-buffer and    |
+|       | field leaves the time and event      |          | differ from every other code in      | boundary registers, with outcome classes. An upset in    |
+|       | fields free to change long-lived     |          | three bits and carry a copy of their | the time of a JOIN in the receiver's token register      |
+|       | state.                               |          | time, so one upset never loses them. | before the FIFO is not covered (12.2)                    |
+|       |                                      |          | The filter rejects a TIME advance of |                                                          |
+|       |                                      |          | 256 us or more, four time-word       |                                                          |
+|       |                                      |          | spacings. The token valid flags are  |                                                          |
+|       |                                      |          | triplicated (12.2, 12.3; Interface   |                                                          |
+|       |                                      |          | Specification, section 2).           |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 
 2. Findings of the Specification
 ================================
@@ -152,11 +168,10 @@ following table. Each one is settled in the section named.
 |       | FIFO full.                           |          | JOIN is retried on the next time     |                                                          |
 |       |                                      |          | word (4.4).                          |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
-| S-4   | An upset in the kind field of a      | Medium   | None yet. Listed as the worst        | Open                                                     |
-|       | token register can turn an event     |          | unprotected effect (12.2).           |                                                          |
-|       | into a JOIN, clearing a head's store |          | Triplicating the 2-bit kind field in |                                                          |
-|       | and flicker table.                   |          | token stages would confine it to one |                                                          |
-|       |                                      |          | token.                               |                                                          |
+| S-4   | An upset in the kind field of a      | Medium   | Settled with RV-4. A single flip of  | As RV-4                                                  |
+|       | token register can turn an event     |          | a kind code never gives another      |                                                          |
+|       | into a JOIN, clearing a head's store |          | kind, and a code within one bit of a |                                                          |
+|       | and flicker table.                   |          | mark is taken as that mark (12.3).   |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | S-5   | At R = 1152 the sustained link       | Medium   | The link starts a waiting frame in   | Open                                                     |
 |       | demand of both heads is 99.5 % of    |          | the cycle after the previous one     |                                                          |

@@ -113,19 +113,56 @@ lock was kept.
 
 Within the core domain every per-head unit passes one token per cycle at
 most. Only the filter input (the rx FIFO read side) can be stalled. From
-the filter output to the coder there is no back-pressure.
+the filter output to the coder there is no back-pressure. A token holds the
+following fields, 46 bits in all.
 
 ======= ========== ====================================================
 Width   Field      Meaning
 ======= ========== ====================================================
-2       kind       0 EVENT, 1 TIME, 2 LOST, 3 JOIN
-20      time       Sensor time in us (EVENT: event time, TIME: time word,
-                   JOIN: absolute join time, LOST: last known time)
-9       x          EVENT only
-8       y          EVENT only
-1       pol        EVENT only
-1       commit     TIME only: the head's staged registers commit here
+6       kind       Kind code (table below)
+20      time       Sensor time in us (EVENT: event time, TIME and COMMIT:
+                   time word, JOIN: absolute join time, LOST: last known
+                   time)
+9       x          EVENT: column. Marks: time[19:11]
+8       y          EVENT: row. Marks: time[10:3]
+1       pol        EVENT: polarity. Marks: time[2]
+2       check      Bit 1: even parity of time. Bit 0: even parity of x,
+                   y and pol
 ======= ========== ====================================================
+
+The kinds are coded as follows. JOIN, LOST and COMMIT are called marks,
+because each acts on long-lived state. Every two codes differ in at least
+two bits, and each mark differs from every other code in at least three.
+
+====== ======== ==========================================================
+Code   Kind     Meaning
+====== ======== ==========================================================
+000000 EVENT    One sensor event
+000011 TIME     Sensor time advance
+011100 COMMIT   A TIME token at which the head's staged registers commit.
+                The filter turns the TIME token that takes the commit into
+                a COMMIT.
+101101 LOST     The head lost its clock or word sync
+110110 JOIN     The head joined, and sensor time restarts at time
+====== ======== ==========================================================
+
+The check bits are formed from the word that the rx FIFO's SEC-DED decoder
+delivers, and travel with the token to the coder. Every unit that writes
+state from a token checks it first (Functional Specification, section
+12.3):
+
+- An EVENT or TIME token is taken only when its kind is exactly a code and
+  both check bits hold.
+- A mark is taken as the mark whose code lies within one bit of its kind.
+  When its time parity fails and its address parity holds, its time is
+  rebuilt as {x, y, pol, time[1:0]}. It is lost only when both parities
+  fail.
+- At the filter input, a TIME token whose advance (time minus the last
+  TIME, COMMIT or JOIN time, modulo 2^20) is 256 us or more is rejected. A
+  negative advance is one of these. A JOIN restarts the reference, and the
+  first TIME token after a core reset is not tested.
+
+A token that fails is dropped and counted in DROP_TOKEN.
 
 The filter tick of a token is time[13:5] (32 us, 9 bits). The flicker tick
 is time[14:5] (32 us, 10 bits).
@@ -339,6 +376,9 @@ Offset Name            Contents
 0x68   DED             Uncorrectable RAM errors
 0x6C   LOST            LOST marks
 0x70   PACKETS         Event packets closed
+0x74   DROP_TOKEN      Tokens of any kind dropped by a failed token check or
+                       the TIME range rule (section 2), in every unit of the
+                       head
 ====== =============== ========================================================
 
 Rate settings are clamped at the commit to the limits derived in the
@@ -354,7 +394,10 @@ Every unit's clock and reset appear on its boundary. A reset input named
 k of a triplicated register is reset by bit k, and unprotected logic is
 reset by the majority of the three. A token port carries the fields of
 section 2 as ``<port>_valid``, ``<port>_kind``, ``<port>_time``,
-``<port>_x``, ``<port>_y``, ``<port>_pol`` and ``<port>_commit``.
+``<port>_x``, ``<port>_y``, ``<port>_pol`` and ``<port>_check``. Every
+unit that checks tokens (the receiver's core side, filter, flicker
+detector, rate controller and coder) reports each token that it drops on a
+one-cycle output ``cnt_drop_token``.
 
 The per-head configuration bus ``cfg`` is 103 bits wide.
 
@@ -482,4 +525,8 @@ whole in the packet FIFO when that FIFO is reset is counted by the coder
 With these, the events accepted by the filter equal the events sent plus
 every drop counter, across resets of the rx, hram and link domains. A core
 reset restarts the core counters, and the identity then holds for events
-accepted after it.
+accepted after it. DROP_TOKEN stays zero unless an upset hits a token. A
+token dropped behind the filter input can be an accepted event, and
+DROP_TOKEN counts tokens of every kind, so while it is not zero the
+identity is a range: the accepted events lie between the events sent plus
+the drop counters and that sum plus DROP_TOKEN.

@@ -1089,14 +1089,14 @@ COMMIT bit 31 is set while a staged write waits, in flight or not. The
 RESET_LOSS and DROP_RESET sums are registered and lag their terms by one
 cycle.
 
-The 22 single-event head counters (every head counter except DROP_FULL and
+The 24 single-event head counters (every head counter except DROP_FULL and
 DROP_RESET) are held in a counter RAM (RAM 148) of 32 words of 39 bits,
 32 data bits and 7 SEC-DED check bits, in two distributed-RAM copies. Each
 counter has a small triplicated pending count that collects its events,
 and one adder visits every word in turn, adding the pending count and
-writing the word back, which also scrubs it. A visit comes every 22 core
-cycles, so a read returns a value up to 25 cycles old, and the counters
-read as zero for 25 cycles after a core reset. ERR_LOST lags its events by
+writing the word back, which also scrubs it. A visit comes every 24 core
+cycles, so a read returns a value up to 27 cycles old, and the counters
+read as zero for 27 cycles after a core reset. ERR_LOST lags its events by
 two cycles.
 
 11.6 Telemetry and error reports
@@ -1162,55 +1162,143 @@ table by idle cycles. FIFO and ring words are corrected when read.
 12.2 Unprotected registers
 --------------------------
 
-Pipeline data registers and I/O cell registers are not protected. They are
-listed in the following table with the worst effect of a single upset.
+Pipeline data registers and I/O cell registers are not protected. Within a
+head's core chain every token field they hold is covered by the token
+checks of section 12.3, and the valid flags that carry tokens are
+triplicated (the skid buffer's two, the filter's slot and commit flags and
+the stage flags of the other units), so an upset can neither add a stale
+token nor lose one. The following table gives the remaining effect of one
+upset in each group of unprotected registers.
 
-======= ================================ ===================================
-Unit    Unprotected registers            Worst effect of one upset
-======= ================================ ===================================
-rx      IDDRX2F cells, lane shift        One word misread. The checks drop
-        registers, check flags, word,    it, or one valid event is lost or
-        time and token stages, the       altered. A flipped kind field can
-        core-side output token           turn an event into a JOIN, which
-                                         clears the head's store and
-                                         flicker table.
-filt    Token stages, read words after   A wrong timestamp written for up to
-        decode, forwarding table data,   three pixels, changing the decision
-        merge and write-back words       of their neighbours for up to 385
-                                         ticks (12.3 ms). A flipped kind
-                                         field acts as above.
-flick   Token stages, read word,         One region's state written wrong.
-        decoded and forwarded region     A false lock drops the region's
-        state, write-back word           events for at most 512 ticks
-                                         (16.4 ms).
-rate    Token stages, refill products    One refill too large, so a bucket
-                                         fills to its depth at once. Output
-                                         stays within the clamps.
-coder   Token stages, code and byte      One wrong code in a packet with a
-        assembly, header and copy words, valid CRC, which shifts the later
-        CRC register, reset-loss         events of that packet, one packet
-        snapshot and error hold words    lost to a bad CRC, or one wrong
-                                         DROP_RESET figure or error report.
-ring    DQ output cells, capture         Bytes of one packet corrupted, and
-        flip-flops and stage, capture    the packet lost to a bad CRC. A
-        FIFO write register, data words  false strobe or push shifts the
-        between the ECC coder and the    words of one read burst, and a
-        bus                              header that then fails its check
-                                         flushes the ring (RESET_LOSS).
-host    ODDRX1F cells, lane registers,   One downlink frame lost to a bad
-        framer input word and byte on    CRC, one uplink frame dropped and
-        the lanes, uplink input flop,    counted, one telemetry packet lost
-        telemetry word and packer, error or one report wrong, or one
-        slot data, handshake hold and    counter reading wrong until the
-        snapshot registers, registered   next handshake (under 20 core
-        RESET_LOSS and DROP_RESET sums   cycles).
-======= ================================ ===================================
+=========== ================================ ===================================
+Group       Registers                        Remaining effect of one upset
+=========== ================================ ===================================
+Token       Kind, time, x, y, pol and check  The next check drops the token and
+            of every token register from the counts it in DROP_TOKEN. That
+            receiver's capture register to   costs one event, or one TIME token
+            the coder's input register       whose advance the next one makes
+                                             up. A mark is corrected and acts
+                                             unchanged, except that an upset in
+                                             time[1:0] leaves it up to 3 us
+                                             off.
+Skid buffer Main and spare data words        As a token.
+            between receiver and filter
+Boundary    Receiver output register, filter As a token, dropped at the next
+            stage s8, flicker stage F, rate  unit's input.
+            output register
+Pipeline    Words a unit derives from a      filt: one store word (three
+            checked token: store addresses,  pixels) written wrong, changing
+            masks, read, merged and          the decisions of their neighbours
+            write-back words, forwarding     for up to 385 ticks (12.3 ms), or
+            table (filt); region address,    one event decided wrong. flick: one
+            read, decoded and forwarded      region written wrong, and a false
+            state (flick); elapsed time,     lock drops that region's events
+            refill products (rate); deltas,  for at most 512 ticks (16.4 ms).
+            codes, body, header and copy     rate: one refill of at most 127 us
+            words, CRC register (coder)      of tokens. coder: one packet with
+                                             a wrong code or base time under a
+                                             valid CRC, one packet closed early,
+                                             or one packet lost to a bad CRC.
+Receiver    IDDRX2F cells, lane shift        One word misread. The checks drop
+            registers, check flags, word,    it, or one valid event is lost or
+            time and token stages before the altered. A kind flipped in the
+            rx FIFO                          token register is dropped or
+                                             corrected behind the FIFO. A time
+                                             flipped there is not covered by
+                                             the parity (section 12.3).
+Ring        DQ output cells, capture         Bytes of one packet corrupted, and
+            flip-flops and stage, capture    the packet lost to a bad CRC. A
+            FIFO write register, data words  false strobe or push shifts the
+            between the ECC coder and the    words of one read burst, and a
+            bus                              header that then fails its check
+                                             flushes the ring (RESET_LOSS).
+Host        ODDRX1F cells, lane registers,   One downlink frame lost to a bad
+            framer input word and byte on    CRC, one uplink frame dropped and
+            the lanes, uplink input flop,    counted, one telemetry packet lost
+            telemetry word and packer, error or one report wrong, or one
+            slot data, handshake hold and    counter reading wrong until the
+            snapshot registers, registered   next handshake (under 20 core
+            RESET_LOSS and DROP_RESET sums   cycles).
+=========== ================================ ===================================
 
-Every worst effect is confined to one token, one word, one region or one
-packet, with two exceptions. The JOIN made from an upset in a kind field
-clears a head's store and costs the correlated events of up to W ticks
-(8.2 ms at W = 255). A false strobe or push in the ring's capture stage can
-flush the ring, and every packet it holds is counted as RESET_LOSS.
+Every remaining effect is confined to one token, one word, one region or
+one packet, with two exceptions. A false strobe or push in the ring's
+capture stage can flush the ring, and every packet it holds is counted as
+RESET_LOSS. The receiver's token register in front of the rx FIFO holds the
+kind code but no check bits, which are formed behind the FIFO's decoder.
+A flip there of time bit 8 or above of a TIME token is rejected by the
+range rule of section 12.3, and a lower one advances the sweep and the
+buckets by less than 256 us. A flip of the time of a JOIN there gives the
+head a wrong time base until it next joins, which is not bounded.
+
+12.3 Token integrity
+--------------------
+
+Tokens carry two parity bits and a 6-bit kind code (Interface
+Specification, section 2) from the rx FIFO's SEC-DED decoder to the coder.
+The parity bits cover the time (20 bits) and the address (x, y and pol,
+18 bits). They detect every single flip and every odd number of flips in a
+group, and cost two XOR trees of three LUT levels at each check. Two flips
+in one group pass. The kind code detects every single flip by itself.
+
+Every unit that writes state from a token checks it first, as the
+following table shows. A unit forwards the check bits unchanged, so the
+next check covers the registers between two checks. The one exception is
+the COMMIT that the filter makes from a TIME token, whose address fields
+and address parity it fills with the copy of the time.
+
+======== ==================== ==================================================
+Unit     Checked at           State written from the token after the check
+======== ==================== ==================================================
+rx       Output register      Joined flag, last token time (the time of LOST)
+filt     Input (skid buffer   JOIN clear and clear tick, joined flag, sweep
+         output)              tick, TIME reference, commit take, store address
+                              and tick of an event
+flick    Input                Current tick, JOIN clear tick, region address and
+                              tick, settings at COMMIT
+rate     Stage 1 register     Refill reference, refill and bucket levels,
+                              settings and clamps at COMMIT
+coder    Input register       Previous event, packet state, commit done
+======== ==================== ==================================================
+
+An EVENT or TIME token that fails is dropped and counted. Losing one costs
+one event, or nothing lasting for a TIME token, because the next one covers
+its advance. A mark is never dropped for a single upset, because losing one
+would leave long-lived state behind: a lost JOIN keeps the old store,
+table and references, so every TIME token of the restarted time base would
+be rejected; a lost LOST leaves the coder's packet open; and a lost COMMIT
+leaves the units behind it on the old settings with the commit in flight
+for good (section 11.5). The marks differ from every other kind in at
+least three bits, so a kind within one bit of a mark is decoded as that
+mark, wherever a unit decodes it. An event's address is meaningless in a
+mark, so a mark carries time[19:2] in its x, y and pol fields, and a mark
+whose time parity fails while its address parity holds takes its time from
+there. An upset in time[1:0] can be neither told apart from one in the
+parity bit nor corrected, and leaves the mark up to 3 us off. A mark is
+dropped only when both parities fail, which takes two upsets.
+
+The filter also tests the advance of every TIME token, its time minus the
+last TIME, COMMIT or JOIN time taken, modulo 2^20. The receiver writes a
+TIME token only for a valid time word, which lies 0 to 64 us after the
+previous one (Interface Specification, section 1.5), and only when its
+time has changed, so consecutive TIME tokens are 1 to 64 us apart. One
+upset drops at most one of them, which leaves a gap of at most 128 us. The
+limit is set at four time-word spacings: an advance of 256 us or more,
+which includes every negative advance, is rejected and counted in
+DROP_TOKEN like a failed check. The limit leaves room for three TIME
+tokens dropped in a row, and rejects a flip of any of time bits 8 to 19 in
+a TIME token even where its parity would not show it, because such a flip
+moves the advance up by at least 256 us or below zero. A JOIN sets the
+reference to its absolute time, so a head that rejoins with its time base
+moved backwards is taken as it is, and LOST does not move it. After a core
+reset the reference is empty and the first TIME or JOIN sets it. Events are
+not range tested, because the receiver tests every event time against the
+last time word.
+
+Before this rule one flip of time bit 10 of a TIME token in the filter's
+input buffer granted 4,095 sweep slots, refused the input for 45.5 us,
+lost about 1,800 tokens at the receiver and refilled both buckets. It now
+costs that one TIME token.
 
 13. Resets
 ==========

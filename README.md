@@ -47,19 +47,20 @@ run that made them; every record is under runs/.
 
 | Item | Result | Source |
 |---|---|---|
-| Model tests | 113 passed | `make model-test`, commit 5104a19 |
+| Model tests | 121 passed | `make model-test`, working tree of token |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
 | Flicker stage | moving targets keep at least 98.3%, periodic sources lose at least 94.9% | runs/model-flicker.md |
 | Murphi filter pipeline | 933,922 states (62 s) and 1,302,407 with upsets (92 s), no error | `make model`, 2d000e0 |
 | Murphi ring protocol | 771,704 states (26 s), no error | `make model`, 247caee |
-| Unit testbenches | 166 passed | `make unit`, 5104a19 |
-| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, 5104a19 |
-| Upset campaign, CI run | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported | `make top-sim` (test upset), 5104a19 |
-| Line coverage, top-level CI set | 95.2% (1,843 of 1,936 lines) | `make top-sim`, 5104a19 |
+| Unit testbenches | 178 passed, 12 of them inserting bad tokens and flipping marks | `make unit`, working tree of token |
+| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, working tree of token |
+| Upset campaign, CI runs | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported; 6 token-path upsets, all masked | `make top-sim` (test upset), working tree of token |
+| Upset campaign, token-path runs | 72 upsets on token, skid-buffer, boundary and pipeline registers: 59 masked, 13 one event changed or lost, none changing long-lived state (tb/upset/README.rst) | `campaign.py --full --only upset_pipe_full`, working tree of token |
+| Line coverage, top-level CI set | 95.2% (1,846 of 1,939 lines) | `make top-sim`, working tree of token |
 | Pin plan | 246 checks passed | `make pins` |
-| Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants` |
-| Synthesis | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 130 EBR, 0 multipliers; 5,739 protected bits with three copies | `make synth`, 5104a19 |
-| CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine | clean copy of 5104a19 |
+| Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants`, working tree of token |
+| Synthesis | 42,952 LUT4 + 3,410 CCU2C (49,772 LUT4 equivalents), 130 EBR, 0 multipliers; 5,837 protected bits with three copies | `make synth`, working tree of token |
+| CI (`make -j4 -O test`) | all targets pass, 29 min on a loaded machine | working tree of token (not a clean copy) |
 
 Place and route of the whole image, static placer and router1
 (runs/pnr-full.md). All four runs routed completely; no hold analysis is
@@ -120,10 +121,18 @@ with its reason.
   instead.
 - Planted faults: 9 of the 16 drawn rows did not build or no longer apply,
   so only 7 are live (one in the pin constraints, six in the RTL).
-- An upset in a token's kind field can turn a token into a JOIN and clear a
-  head's store; the kind field is not triplicated. Unprotected flip-flops
-  (pipeline and token stages, skid buffers, boundary registers) are not
-  in the upset campaign.
+- Token check bits are formed behind the rx FIFO's decoder, so an upset in
+  the time field of the receiver's token register in front of the FIFO is
+  not detected. In a TIME token the range rule bounds it, but in a JOIN it
+  gives the head a wrong time base until the head next joins (Functional
+  Specification, section 12.2). A mark whose time[1:0] is flipped is taken
+  up to 3 us off, and two flips in one parity group of a token pass.
+- The token-path upset runs class each upset from the downlink alone, so a
+  changed store word or region that never shows in the output within the
+  run is classed as masked. No out-of-context or routed run has been made
+  since the token checks were added to each unit's input, and the Murphi
+  filter pipeline model has not been run again since the filter began to
+  drop tokens at its input.
 - FIFO error reports that find the previous report of the same FIFO still
   crossing are dropped; the SEC and DED counts stay exact.
 - No CI test fills the rx FIFO to its threshold; the fill run of
