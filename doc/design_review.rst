@@ -15,9 +15,8 @@ concrete cases through it and recomputing its budgets. The following table
 gives every fault that was shown with a failing case, the fix adopted and
 the test or run that covers it. DR rows come from the architecture review
 and PR rows from the review of the plan's protocol and protection rules.
-RV rows come from the review of the revisions after the first routed
-image. Section numbers refer to the Functional Specification unless the
-Interface Specification is named. A test marked open does not exist yet.
+Section numbers refer to the Functional Specification unless the Interface
+Specification is named. A test marked open does not exist yet.
 
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | ID    | Failing case                         | Severity | Fix                                  | Covered by                                               |
@@ -153,11 +152,10 @@ following table. Each one is settled in the section named.
 |       | FIFO full.                           |          | JOIN is retried on the next time     |                                                          |
 |       |                                      |          | word (4.4).                          |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
-| S-4   | An upset in the kind field of a      | Medium   | None yet. Listed as the worst        | Open                                                     |
-|       | token register can turn an event     |          | unprotected effect (12.2).           |                                                          |
-|       | into a JOIN, clearing a head's store |          | Triplicating the 2-bit kind field in |                                                          |
-|       | and flicker table.                   |          | token stages would confine it to one |                                                          |
-|       |                                      |          | token.                               |                                                          |
+| S-4   | An upset in the kind field of a      | Medium   | Settled with RV-4. A single flip of  | As RV-4                                                  |
+|       | token register can turn an event     |          | a kind code never gives another      |                                                          |
+|       | into a JOIN, clearing a head's store |          | kind, and a code within one bit of a |                                                          |
+|       | and flicker table.                   |          | mark is taken as that mark (12.4).   |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | S-5   | At R = 1152 the sustained link       | Medium   | The link starts a waiting frame in   | Open                                                     |
 |       | demand of both heads is 99.5 % of    |          | the cycle after the previous one     |                                                          |
@@ -216,6 +214,21 @@ that cover it.
 |       | LUTs, near 58,500 in all, and adds a |          | regions cost no LUTs. Per-copy       | Specification, section 1.2                               |
 |       | LUT level in each protected feedback |          | drivers (11,940 LUTs) are not built. |                                                          |
 |       | path.                                |          | (1.2; Floorplan, section 5)          |                                                          |
++-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
+| RV-4  | A flip of time bit 10 of a TIME      | High     | Tokens carry a 6-bit kind code and   | Unit tests <unit>_<case>_a_check for filt, flick, rate   |
+|       | token in the filter's input buffer   |          | two parity bits from the rx FIFO's   | and coder on basic, regwrite and rejoin (bad tokens      |
+|       | grants 4,095 sweep slots, refuses    |          | decoder, checked wherever a unit     | inserted and marks flipped, output against the model,    |
+|       | input for 45.5 us, loses about 1,800 |          | writes state. A failing event or     | drop count checked); model tests in test_tokens.py;      |
+|       | tokens at the receiver and refills   |          | TIME token is dropped and counted    | upset runs upset_pipe (CI) and upset_pipe_full0 to 3     |
+|       | both buckets. Coding only the kind   |          | (DROP_TOKEN). JOIN, LOST and COMMIT  | (make upset-full) on token, pipeline, crossing-buffer    |
+|       | field leaves the time and event      |          | differ from every other code in      | and boundary registers, with outcome classes. An upset   |
+|       | fields free to change long-lived     |          | three bits and carry a copy of their | in the time of a JOIN in the receiver's token register   |
+|       | state.                               |          | time, so one upset never loses them. | before the FIFO is not covered (12.2)                    |
+|       |                                      |          | The filter rejects a TIME advance of |                                                          |
+|       |                                      |          | 256 us or more, four time-word       |                                                          |
+|       |                                      |          | spacings. The token valid flags are  |                                                          |
+|       |                                      |          | triplicated (12.2, 12.4; Interface   |                                                          |
+|       |                                      |          | Specification, section 2).           |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | RV-5  | Host RAM reports carried address 0.  | High     | Every FIFO and host RAM reports the  | Unit tests afifo (two neighbouring words flipped at      |
 |       | A second uncorrectable word of one   |          | address of the word it read. Each    | once, flags checked against their addresses),            |

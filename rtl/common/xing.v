@@ -77,7 +77,11 @@ module xing_recv #(
     localparam AW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
     localparam CW = $clog2(DEPTH + 1);
 
+    // Lint merges this voter with the enclosing unit's own vote of the same
+    // reset, which that unit uses synchronously.
+    /* verilator lint_off SYNCASYNCNET */
     wire reset;
+    /* verilator lint_on SYNCASYNCNET */
     tmr_vote3 u_reset (.in(rst), .out(reset));
 
     wire [AW-1:0] head, tail;

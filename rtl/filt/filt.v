@@ -17,11 +17,12 @@ module filt #(
 
     input  wire         link_valid,
     output wire         link_credit,
-    input  wire [1:0]   link_kind,
+    input  wire [5:0]   link_kind,
     input  wire [19:0]  link_time,
     input  wire [8:0]   link_x,
     input  wire [7:0]   link_y,
     input  wire         link_pol,
+    input  wire [1:0]   link_check,
 
     input  wire         cfg_pending,
     output reg          cfg_take,
@@ -29,16 +30,17 @@ module filt #(
     input  wire [102:0] cfg,
 
     output reg          out_valid,
-    output reg  [1:0]   out_kind,
+    output reg  [5:0]   out_kind,
     output reg  [19:0]  out_time,
     output reg  [8:0]   out_x,
     output reg  [7:0]   out_y,
     output reg          out_pol,
-    output reg          out_commit,
+    output reg  [1:0]   out_check,
     output reg  [3:0]   out_fresh,
 
     output reg          cnt_accepted,
     output reg          cnt_drop_filter,
+    output reg          cnt_drop_token,
 
     output wire         err_valid,
     output wire [7:0]   err_ram,
@@ -47,9 +49,12 @@ module filt #(
     input  wire         err_ready,
     input  wire         err_high
 );
-    localparam [1:0] EVENT = 2'd0;
-    localparam [1:0] TIME  = 2'd1;
-    localparam [1:0] JOIN  = 2'd3;
+`include "token.vh"
+
+    localparam [5:0] EVENT  = KIND_EVENT;
+    localparam [5:0] TIME   = KIND_TIME;
+    localparam [5:0] COMMIT = KIND_COMMIT;
+    localparam [5:0] JOIN   = KIND_JOIN;
 
     localparam LAST  = 10;
     localparam [2:0] JOIN_WAIT = 3'd7;
@@ -58,7 +63,7 @@ module filt #(
         ram_id = {2'd0, class_index, 2'd0} + {4'd0, class_index} + {5'd0, block};
     endfunction
 
-    localparam TOKEN_W = 2 + 20 + 9 + 8 + 1;
+    localparam TOKEN_W = 6 + 20 + 9 + 8 + 1 + 2;
 
     wire reset;
     tmr_vote3 u_reset (.in(rst), .out(reset));
@@ -69,20 +74,21 @@ module filt #(
     // Input crossing from the receiver
     // ------------------------------------------------------------------------
     wire        in_valid, in_ready, in_pol;
-    wire [1:0]  in_kind;
+    wire [5:0]  in_kind;
     wire [19:0] in_time;
     wire [8:0]  in_x;
     wire [7:0]  in_y;
+    wire [1:0]  in_check;
 
     xing_recv #(.W(TOKEN_W), .DEPTH(6)) u_recv (
         .clk        (clk),
         .rst        (rst),
         .link_valid (link_valid),
-        .link_data  ({link_kind, link_time, link_x, link_y, link_pol}),
+        .link_data  ({link_kind, link_time, link_x, link_y, link_pol, link_check}),
         .link_credit(link_credit),
         .out_valid  (in_valid),
         .out_ready  (in_ready),
-        .out_data   ({in_kind, in_time, in_x, in_y, in_pol})
+        .out_data   ({in_kind, in_time, in_x, in_y, in_pol, in_check})
     );
 
     // ------------------------------------------------------------------------
@@ -92,8 +98,11 @@ module filt #(
     wire [2:0] wait_count;
     wire [8:0] clear_count, clear_tick;
 
-    wire take       = in_valid && in_ready;
-    wire join_taken = take && in_kind == JOIN;
+    wire consume, in_keep;
+    wire [5:0]  fixed_kind = token_kind(in_kind);
+    wire [19:0] fixed_time = token_time(in_kind, in_check, in_time, in_x, in_y, in_pol);
+    wire take       = consume && in_keep;
+    wire join_taken = take && fixed_kind == JOIN;
     wire wait_done  = join_wait && wait_count == 3'd0;
     wire clear_done = clear_active && clear_count == 9'd511;
 
@@ -113,7 +122,7 @@ module filt #(
                                .d(join_taken || join_wait || (clear_active && !clear_done)), .q(busy));
 
     tmr_reg #(.W(9)) u_clear_tick (.clk(clk), .rst(rst), .en(join_taken),
-                               .d(in_time[13:5]), .q(clear_tick));
+                               .d(fixed_time[13:5]), .q(clear_tick));
 
     // ------------------------------------------------------------------------
     // Slot selection
@@ -126,12 +135,31 @@ module filt #(
 
     wire pause;
     assign in_ready = !reset && !busy && !behind;
+    assign consume  = in_valid && in_ready;
+
+    // ------------------------------------------------------------------------
+    // Token check and time range
+    // ------------------------------------------------------------------------
+    // A TIME token more than 255 us after the last TIME or JOIN, or before it,
+    // is rejected like a token that fails its check. A JOIN sets the
+    // reference, because it restarts sensor time.
+    wire        reference_valid;
+    wire [19:0] reference;
+    wire [19:0] advance   = fixed_time - reference;
+    wire        time_kind = fixed_kind == TIME || fixed_kind == COMMIT;
+    wire        in_far    = time_kind && reference_valid && |advance[19:8];
+    wire        unused_advance = ^advance[7:0];
+    wire        dropped   = consume && !in_keep;
+    assign in_keep        = token_good(in_kind, in_check, in_time, in_x, in_y, in_pol) && !in_far;
+
+    tmr_reg #(.W(21)) u_reference (.clk(clk), .rst(rst), .en(take && (time_kind || fixed_kind == JOIN)),
+                                   .d({1'b1, fixed_time}), .q({reference_valid, reference}));
     wire sweep_slot = !reset && joined && !busy && !pause && (behind || !in_valid);
 
     sweep u_sweep (
         .clk(clk), .rst(rst),
         .enable(joined && !busy && !pause), .pause(pause),
-        .token_taken(take), .join_taken(join_taken), .token_tick(in_time[13:5]),
+        .token_taken(take), .join_taken(join_taken), .token_tick(fixed_time[13:5]),
         .slot_taken(sweep_slot),
         .behind(behind), .tick(cur_tick),
         .word_class(sweep_class), .word_block(sweep_block), .word_addr(sweep_addr)
@@ -142,10 +170,13 @@ module filt #(
     // ------------------------------------------------------------------------
     // A new commit waits until the previous one has passed s8, where N is
     // last used, so cfg holds still while both W and N are loaded from it.
-    reg  [7:0] st_commit;
-    reg        st_cmt8;
+    wire [7:0] st_commit;
+    wire       st_cmt8;
     wire       commit_busy = |st_commit || st_cmt8;
-    wire cfg_taken = take && in_kind == TIME && cfg_pending && !commit_busy;
+    wire cfg_taken = take && fixed_kind == TIME && cfg_pending && !commit_busy;
+
+    // a COMMIT carries its time again in the address fields, as JOIN and LOST do
+    wire [17:0] commit_copy = mark_copy(fixed_time);
 
     wire [7:0] window, window_cfg;
     wire [3:0] need, need_cfg;
@@ -160,9 +191,10 @@ module filt #(
     // ------------------------------------------------------------------------
     // Slot descriptor, s1 to s8
     // ------------------------------------------------------------------------
-    reg        st_tok   [0:8];
+    wire [8:0] st_tok;
     reg        st_swp   [0:8];
-    reg [1:0]  st_kind  [0:8];
+    reg [5:0]  st_kind  [0:8];
+    reg [1:0]  st_check [0:8];
     reg [19:0] st_time  [0:8];
     reg [8:0]  st_x     [0:8];
     reg [7:0]  st_y     [0:8];
@@ -172,37 +204,31 @@ module filt #(
     reg [2:0]  s0_sw_block, s1_sw_block;
     reg [8:0]  s0_sw_addr,  s1_sw_addr;
 
+    // A lost or false token or commit flag would lose a mark or a setting,
+    // so these flags are triplicated.
+    tmr_reg #(.W(18)) u_slot_flags (.clk(clk), .rst(rst), .en(1'b1),
+                                    .d({st_tok[7:0], take, st_commit[6:0], cfg_taken, st_commit[7]}),
+                                    .q({st_tok, st_commit, st_cmt8}));
+
     always @(posedge clk) begin : slot_valid
         integer i;
         if (reset) begin
-            for (i = 0; i <= 8; i = i + 1) begin
-                st_tok[i] <= 1'b0;
+            for (i = 0; i <= 8; i = i + 1)
                 st_swp[i] <= 1'b0;
-            end
-            st_commit <= 8'd0;
-            st_cmt8   <= 1'b0;
         end else begin
-            st_tok[0]    <= take;
-            st_swp[0]    <= sweep_slot;
-            st_commit[0] <= cfg_taken;
-            for (i = 1; i <= 8; i = i + 1) begin
-                st_tok[i] <= st_tok[i-1];
+            st_swp[0] <= sweep_slot;
+            for (i = 1; i <= 8; i = i + 1)
                 st_swp[i] <= st_swp[i-1];
-            end
-            for (i = 1; i <= 7; i = i + 1)
-                st_commit[i] <= st_commit[i-1];
-            st_cmt8 <= st_commit[7];
         end
     end
 
     always @(posedge clk) begin : slot_data
         integer i;
-        st_kind[0] <= in_kind;
-        st_time[0] <= in_time;
-        st_x[0]    <= in_x;
-        st_y[0]    <= in_y;
-        st_pol[0]  <= in_pol;
-        st_tick[0] <= sweep_slot ? cur_tick : in_time[13:5];
+        st_kind[0] <= cfg_taken ? COMMIT : fixed_kind;
+        st_check[0] <= cfg_taken ? {in_check[1], ^commit_copy} : in_check;
+        st_time[0] <= fixed_time;
+        {st_x[0], st_y[0], st_pol[0]} <= cfg_taken ? commit_copy : {in_x, in_y, in_pol};
+        st_tick[0] <= sweep_slot ? cur_tick : fixed_time[13:5];
         s0_sw_class <= sweep_class;
         s0_sw_block <= sweep_block;
         s0_sw_addr  <= sweep_addr;
@@ -211,6 +237,7 @@ module filt #(
         s1_sw_addr  <= s0_sw_addr;
         for (i = 1; i <= 8; i = i + 1) begin
             st_kind[i] <= st_kind[i-1];
+            st_check[i] <= st_check[i-1];
             st_time[i] <= st_time[i-1];
             st_x[i]    <= st_x[i-1];
             st_y[i]    <= st_y[i-1];
@@ -775,11 +802,13 @@ module filt #(
             out_valid       <= 1'b0;
             cnt_accepted    <= 1'b0;
             cnt_drop_filter <= 1'b0;
+            cnt_drop_token  <= 1'b0;
             cfg_take        <= 1'b0;
         end else begin
             out_valid       <= st_tok[8] && (!s8_event || s8_pass);
             cnt_accepted    <= s1_event;
             cnt_drop_filter <= st_tok[8] && s8_event && !s8_pass;
+            cnt_drop_token  <= dropped;
             cfg_take        <= cfg_taken;
         end
 
@@ -789,9 +818,9 @@ module filt #(
         out_x         <= st_x[8];
         out_y         <= st_y[8];
         out_pol       <= st_pol[8];
-        out_commit    <= st_cmt8;
+        out_check     <= st_check[8];
         out_fresh     <= s8_count[3:0];
-        cfg_take_time <= in_time;
+        cfg_take_time <= fixed_time;
     end
 
     wire unused_stage = ^{rd_en[8], rd_blk[8], rd_addr[8], st_swp[7], st_swp[8]};

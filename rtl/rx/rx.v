@@ -21,16 +21,18 @@ module rx #(
 
     output wire        out_valid,
     input  wire        out_credit,
-    output wire [1:0]  out_kind,
+    output wire [5:0]  out_kind,
     output wire [19:0] out_time,
     output wire [8:0]  out_x,
     output wire [7:0]  out_y,
     output wire        out_pol,
+    output wire [1:0]  out_check,
 
     output reg         joined,
     output reg         cnt_bad_word,
     output reg         cnt_drop_resync,
     output reg         cnt_lost,
+    output reg         cnt_drop_token,
     output reg  [31:0] drop_reset_count,
 
     output reg         err_valid,
@@ -38,7 +40,7 @@ module rx #(
     output reg  [15:0] err_addr,
     output reg  [1:0]  err_type
 );
-    localparam TOKEN_W = 2 + 20 + 9 + 8 + 1;
+    localparam TOKEN_W = 6 + 20 + 9 + 8 + 1 + 2;
 
     // ------------------------------------------------------------------------
     // Clocking and capture
@@ -67,11 +69,12 @@ module rx #(
     endgenerate
 
     wire               token_valid, token_ready, token_pol;
-    wire [1:0]         token_kind;
+    wire [5:0]         token_kind;
     wire [19:0]        token_time;
     wire [8:0]         token_x;
     wire [7:0]         token_y;
-    wire               link_joined, link_bad_word, link_drop_resync, link_lost;
+    wire [1:0]         token_check;
+    wire               link_joined, link_bad_word, link_drop_resync, link_lost, link_drop_token;
     wire [31:0]        link_drop_reset;
     wire               link_err_valid;
     wire [7:0]         link_err_ram;
@@ -93,10 +96,12 @@ module rx #(
         .out_x           (token_x),
         .out_y           (token_y),
         .out_pol         (token_pol),
+        .out_check       (token_check),
         .joined          (link_joined),
         .cnt_bad_word    (link_bad_word),
         .cnt_drop_resync (link_drop_resync),
         .cnt_lost        (link_lost),
+        .cnt_drop_token  (link_drop_token),
         .drop_reset_count(link_drop_reset),
         .err_valid       (link_err_valid),
         .err_ram         (link_err_ram),
@@ -113,9 +118,9 @@ module rx #(
         .rst        (core_rst),
         .in_valid   (token_valid),
         .in_ready   (token_ready),
-        .in_data    ({token_kind, token_time, token_x, token_y, token_pol}),
+        .in_data    ({token_kind, token_time, token_x, token_y, token_pol, token_check}),
         .link_valid (out_valid),
-        .link_data  ({out_kind, out_time, out_x, out_y, out_pol}),
+        .link_data  ({out_kind, out_time, out_x, out_y, out_pol, out_check}),
         .link_credit(out_credit)
     );
 
@@ -125,6 +130,7 @@ module rx #(
         cnt_bad_word     <= link_bad_word;
         cnt_drop_resync  <= link_drop_resync;
         cnt_lost         <= link_lost;
+        cnt_drop_token   <= link_drop_token;
         drop_reset_count <= link_drop_reset;
         err_valid        <= link_err_valid;
         err_ram          <= link_err_ram;

@@ -15,10 +15,12 @@ generate blocks unrolled) and walks the instance tree from top. Writes
 
 kind is tmr (tmr_reg, three copies of width bits), sync (one copy of a
 sync_level_tmr, meta and stable flops), rstsync (one copy of a rst_sync3
-chain) or one of the RAM kinds (fifo, filt, flick, coder_body, coder_desc,
-ring_stage, host_count, framer). width is the register width or, for a
-RAM, "<words>x<code bits>". extra holds what the hooks need (head, RAM
-identifier, FIFO address bits). The last line of the output is a count.
+chain), pipe (an unprotected token, pipeline, crossing-buffer or boundary
+register of a head's core chain) or one of the RAM kinds (fifo, filt,
+flick, coder_body, coder_desc, ring_stage, host_count, framer). width is the
+register width or, for a RAM, "<words>x<code bits>". extra holds what the
+hooks need (head, RAM identifier, FIFO address bits, the valid flag of a
+pipe register's stage). The last line of the output is a count.
 """
 
 import json
@@ -129,6 +131,43 @@ def first_ref(node):
 
 
 # ----------------------------------------------------------------------------
+# Unprotected registers of the token path
+# ----------------------------------------------------------------------------
+# group, instance below g_head[h], stage valid (a net of that instance, "1"
+# for a register that is its own valid, or an expression in which @ stands
+# for the instance), registers as (name, width)
+TOKEN = (("kind", 6), ("time", 20), ("x", 9), ("y", 8), ("pol", 1), ("check", 2))
+PIPE = [("crossing", "u_rx.u_send", "link_valid", [("link_data", 46)])]
+PIPE += [("crossing", "u_filt.u_recv", f"(({entry}+6-@.head)%6)<@.count", [(f"buffer[{entry}]", 46)])
+         for entry in range(6)]
+PIPE += [("pipeline", "u_rx.u_link.u_drain", "held", [("hold_data", 46)]),
+         ("token", "u_rx.u_link.u_drain", "captured", [("capture_data", 46)])]
+PIPE += [("pipeline", "u_filt", f"st_tok[{stage}]", [(f"st_{name}[{stage}]", width) for name, width in TOKEN])
+         for stage in range(9)]
+PIPE += [("boundary", "u_filt", "out_valid", [(f"out_{name}", width) for name, width in TOKEN + (("fresh", 4),)])]
+PIPE += [("pipeline", "u_flick", "f_out" if stage == "f" else f"{stage}_valid",
+          [(f"{stage}_{name}", width) for name, width in TOKEN]) for stage in "abcdef"]
+PIPE += [("boundary", "u_flick", "out_valid", [(f"out_{name}", width) for name, width in TOKEN])]
+PIPE += [("pipeline", "u_rate", f"s{stage}_valid",
+          [(f"s{stage}_{name}", width) for name, width in TOKEN]) for stage in range(1, 6)]
+PIPE += [("pipeline", "u_rate", "o_valid", [(f"o_{name}", width) for name, width in TOKEN]),
+         ("boundary", "u_rate", "out_valid", [(f"out_{name}", width) for name, width in TOKEN])]
+PIPE += [("token", "u_coder", "i_valid", [(f"i_{name}", width) for name, width in TOKEN]),
+         ("pipeline", "u_coder", "p_valid", [(f"p_{name}", width) for name, width in TOKEN[:5]]),
+         ("pipeline", "u_coder", "m_valid", [(f"m_{name}", width) for name, width in TOKEN[:5]])]
+
+
+def pipe_rows():
+    rows = []
+    for head in (0, 1):
+        for group, unit, valid, registers in PIPE:
+            for name, width in registers:
+                rows.append(("pipe", f"g_head[{head}].{unit}.{name}", width, "core",
+                             f"head={head},group={group},valid={valid}"))
+    return rows
+
+
+# ----------------------------------------------------------------------------
 # Testbench hooks
 # ----------------------------------------------------------------------------
 DOMAINS = ("core", "hram", "link", "cap", "up", "osc", "rx_a", "rx_b")
@@ -203,7 +242,7 @@ def monitor(site, kind, path, extra):
 
 
 def hooks(rows, clocks):
-    flip, agree, busy, arm, watch = [], [], [], [], []
+    flip, agree, busy, arm, watch, ready = [], [], [], [], [], []
     for site, (kind, path, width, where, extra) in enumerate(rows):
         name = f"tb.dut.{path}"
         if kind == "tmr":
@@ -222,6 +261,15 @@ def hooks(rows, clocks):
             busy.append(f"            {site}: site_answer = {name}.rst;")
         elif kind == "rstsync":
             flip.append(f"            {site}: {name}[index_request] <= !{name}[index_request];")
+        elif kind == "pipe":
+            info = fields(extra)
+            instance = f"tb.dut.g_head[{info['head']}]." + path.split(".", 1)[1].rsplit(".", 1)[0]
+            valid = ("1'b1" if info["valid"] == "1" else info["valid"].replace("@", instance)
+                     if "@" in info["valid"] else f"{instance}.{info['valid']}")
+            target = name if int(width) == 1 else f"{name}[index_request]"
+            flip.append(f"            {site}: {target} <= !{target};")
+            ready.append(f"            {site}: begin site_answer = {valid}; site_time = "
+                         f"tb.dut.g_head[{info['head']}].u_rx.u_link.u_drain.last_time; end")
         elif kind == "fifo":
             arm.append(f"            {site}: begin ram_arm_{site} = index_request; "
                        f"ram_upset_{site} = upset_request; site_answer = 1'b1; end")
@@ -249,12 +297,14 @@ def hooks(rows, clocks):
     text = ["// Generated by tb/upset/targets.py from the elaborated image.", "",
             f"    localparam int SITES = {len(rows)};", "",
             "    int   site_request, copy_request, index_request, word_request, upset_request;",
+            "    int   site_time;",
             "    bit   site_answer;",
-            "    event flip_request, agree_request, busy_request, arm_request;", ""]
+            "    event flip_request, agree_request, busy_request, arm_request, ready_request;", ""]
     text += block("flip_request", flip, ";")
     text += block("agree_request", agree, "site_answer = 1'b1;")
     text += block("busy_request", busy, "site_answer = 1'b0;")
     text += block("arm_request", arm, "site_answer = 1'b0;")
+    text += block("ready_request", ready, "site_answer = 1'b0;")
     text += ["    task automatic clock_edge(input int domain, input bit rising);",
              "        case (domain)"] + edges + [
              "            default: $fatal(1, \"upset: no clock for domain %0d\", domain);",
@@ -343,6 +393,7 @@ def main(argv):
         elif base == "host_framer":
             rows.append(("framer", path, "1024x14", domain(path, "clk"), "-"))
 
+    rows += pipe_rows()
     unknown = [row for row in rows if "?" in str(row[3])]
     with open(os.path.join(build, "targets.tsv"), "w") as handle:
         for row in rows:
@@ -354,8 +405,10 @@ def main(argv):
     for (kind, where), count in sorted(tally.items()):
         print(f"{kind:11s} {where:12s} {count:5d}")
     bits = sum(row[2] for row in rows if row[0] == "tmr")
+    pipe_bits = sum(row[2] for row in rows if row[0] == "pipe")
     print(f"{len(rows)} sites, {sum(1 for r in rows if r[0] == 'tmr')} tmr_reg instances "
-          f"holding {bits} protected bits, {len(unknown)} with an unknown clock")
+          f"holding {bits} protected bits, {pipe_bits} unprotected token-path bits, "
+          f"{len(unknown)} with an unknown clock")
     for row in unknown[:10]:
         print("unknown clock:", row[1], row[3])
     return 1 if unknown else 0

@@ -67,7 +67,17 @@ run that made them; every record is under runs/.
 
 | Item | Result | Source |
 |---|---|---|
+| Model tests | 128 passed | `make model-test`, working tree of tmerge |
+| Lint | no warnings | `make lint`, working tree of tmerge |
+| Unit testbenches | 210 passed, 12 of them inserting bad tokens and flipping marks, with the crossing and the error report queues | `make unit`, working tree of tmerge |
+| Top-level testbench, CI set | 10 passed, 1 listed miss (dr3_board_reset), 1 failing (dr3_resets: the second hram reset falls between packets); every compared run matches the model byte for byte; upset CI runs pass (6 token-path upsets, all masked) | `make top-sim` inside `make -j4 -O test`, working tree of tmerge |
+| Line coverage, top-level CI set | 95.5% (2,078 of 2,175 lines) | `make top-sim`, working tree of tmerge |
+| Planted faults | 11 caught, 13 void (did not build or no longer apply) | `make mutants`, working tree of tmerge |
+| CI (`make -j4 -O test`) | every target passes except top-sim (dr3_resets), 31 min at a load average near 47 | working tree of tmerge |
+| Synthesis | 50,514 LUT4 + 4,328 CCU2C (59,170 LUT4 equivalents), 46,593 flip-flops, 130 EBR, 543 distributed RAM, 0 multipliers; 7,677 protected bits with three copies | `make synth`, working tree of tmerge |
+| Unit boundaries | 1,574 unit output bits driven by flip-flops, 128 read only inside their own box, 28 pin and reset-request bits excepted, none failing | `make synth` (flow/check_boundary.py), working tree of tmerge |
 | Model tests | 120 passed | `make model-test`, working tree of flick |
+| Model tests | 121 passed | `make model-test`, working tree of token |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
 | Flicker stage, random readout order | moving targets keep at least 97.92%, periodic sources lose at least 93.23% (1 s scenes, 8 settings, 0.01 to 5 Hz); fixed order at least 97.85% and 96.19% | runs/model-flicker.md, working tree of flick |
 | Murphi filter pipeline | 933,922 states (62 s) and 1,302,407 with upsets (92 s), no error | `make model`, 2d000e0 |
@@ -109,6 +119,15 @@ run that made them; every record is under runs/.
 | CI (`make -j4 -O test`) | all targets pass, 18 min on a loaded machine (37 min for the working tree of errrep at a load average above 25) | clean copy of 5104a19 |
 | Four-state run | passes, 95,540 samples with no unknown control bit, ring trained; the forced X is caught | `make xstate` and `make xstate-fault`, working tree of xdebug (runs/xstate.md) |
 | Gate-level smoke test | passes, 30 comparison checks, 3 frames, worst latency 55.8 us, ring trained at 261.8 us; 28 min build and 933 s run on a loaded machine | `make gate-sim` on a netlist of the same tree, working tree of xdebug (runs/gate-sim.md) |
+| Unit testbenches | 178 passed, 12 of them inserting bad tokens and flipping marks | `make unit`, working tree of token |
+| Top-level testbench, CI set | 10 passed, no listed misses; event packets match the model byte for byte | `make top-sim`, working tree of token |
+| Upset campaign, CI runs | 200 upsets (140 register copies, 10 synchronizer copies, 50 RAM words), output unchanged, every register copy repaired, every RAM word read reported; 6 token-path upsets, all masked | `make top-sim` (test upset), working tree of token |
+| Upset campaign, token-path runs | 72 upsets on token, skid-buffer, boundary and pipeline registers: 59 masked, 13 one event changed or lost, none changing long-lived state (tb/upset/README.rst) | `campaign.py --full --only upset_pipe_full`, working tree of token |
+| Line coverage, top-level CI set | 95.2% (1,846 of 1,939 lines) | `make top-sim`, working tree of token |
+| Pin plan | 246 checks passed | `make pins` |
+| Planted faults | 7 caught, 9 void (did not build or no longer apply) | `make mutants`, working tree of token |
+| Synthesis | 42,952 LUT4 + 3,410 CCU2C (49,772 LUT4 equivalents), 130 EBR, 0 multipliers; 5,837 protected bits with three copies | `make synth`, working tree of token |
+| CI (`make -j4 -O test`) | all targets pass, 29 min on a loaded machine | working tree of token (not a clean copy) |
 
 Place and route of the whole image, static placer and router1
 (runs/pnr-full.md). All four runs routed completely. Their logs show no
@@ -234,10 +253,34 @@ with its reason.
   (pipeline and token stages, crossing buffers and credit pulses, boundary
   registers) are not in the upset campaign. A lost credit pulse leaves its
   crossing one credit short until the next reset.
+- The credit pulses of the crossing between the receiver and the filter
+  are not in the upset campaign. A lost credit pulse leaves its crossing
+  one credit short until the next reset.
+- Token check bits are formed behind the rx FIFO's decoder, so an upset in
+  the time field of the receiver's token register in front of the FIFO is
+  not detected. In a TIME token the range rule bounds it, but in a JOIN it
+  gives the head a wrong time base until the head next joins (Functional
+  Specification, section 12.2). A mark whose time[1:0] is flipped is taken
+  up to 3 us off, and two flips in one parity group of a token pass.
+- The valid flags of the unit boundary registers and of the crossing's
+  sender are single flip-flops, because a unit output must leave a
+  flip-flop. One upset there repeats or loses a token, and a repeated or
+  lost mark repeats or misses a JOIN clear, a LOST or a commit (Functional
+  Specification, section 12.2). These flags are not in the upset campaign.
+- The top-level case dr3_resets fails: its second hram reset lands between
+  packets, so the check that two resets of each domain find a packet open
+  fails and the run stops before its model comparison (tests/known_misses.tsv).
+- The filter's fresh count travels beside the token without a check bit.
+  A flip in it changes the candidate rank of one flicker region entry
+  (Functional Specification, section 12.2).
+- The token-path upset runs class each upset from the downlink alone, so a
+  changed store word or region that never shows in the output within the
+  run is classed as masked. No out-of-context or routed run has been made
+  since the token checks were added to each unit's input, and the Murphi
+  filter pipeline model has not been run again since the filter began to
+  drop tokens at its input.
 - FIFO error reports that find the previous report of the same FIFO still
   crossing are dropped; the SEC and DED counts stay exact.
-  (pipeline and token stages, skid buffers, boundary registers) are not
-  in the upset campaign.
 - Error reports beyond the guaranteed burst (Functional Specification,
   section 12.3) are counted per source, not per RAM: the filter's 50 blocks
   share one first-lost address and one count.
@@ -272,7 +315,10 @@ with its reason.
   timing fixes of the rate controllers (about 250 each, runs/ooc-rate.md)
   and the receivers (about 300 each) make most of the rise. The receiver's
   wrapper now takes about 2,030 LUT4 equivalents with the FIFO's LUT RAM,
-  against the estimate of 1,800 (runs/ooc-rx.md, section 7).
+  against the estimate of 1,800 (runs/ooc-rx.md, section 7). With the
+  error report queues and the token checks together the image takes
+  59,170 LUT4 equivalents (`make synth`, working tree of tmerge), and no
+  unit has been timed out of context in that form.
 - Every async FIFO now registers its empty flag, so a word can wait one
   read cycle longer. The ring testbench's port trace of runs/ooc-ring.md
   was not made again, so the shift of each read burst is derived, not
