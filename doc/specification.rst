@@ -137,6 +137,20 @@ own box                         intake FIFOs, and their packet words towards the
                                 ring
 =============================== ==================================================
 
+Every level synchronizer is triplicated, and chain k samples copy k of its
+source register, so each first stage is fed straight from a flip-flop of
+the source domain and an upset in one source copy reaches only one chain.
+The three chain outputs are voted in the destination domain. Where the
+source is a reset, the chains sample the three reset synchronizer outputs
+themselves. Two sources are not plain registers. The HyperRAM read window
+is registered in hram from the next state of its terms, and the reset
+controller returns copy k of the request flag of its copy k as copy k of
+the acknowledge. Neither adds a cycle, so no crossing latency changes. A
+testbench assertion in the ring controller compares the registered window
+with the window formed from its terms in every cycle outside reset. The
+synthesis run checks that the data input of every first synchronizer stage
+is driven by a flip-flop.
+
 A valid/ready stream between two boxes is carried by a registered crossing
 (xing_send in the source box, xing_recv in the destination box), and only
 flip-flop outputs pass between its halves. The sender keeps a triplicated

@@ -43,15 +43,20 @@ module afifo #(
     tmr_vote3 u_wvote (.in(w_rst), .out(w_reset));
     tmr_vote3 u_rvote (.in(r_rst), .out(r_reset));
 
-    wire w_peer_up, r_peer_up;
-    sync_level_tmr u_w_peer (.clk(wclk), .rst(w_rst), .d(~r_reset), .q(w_peer_up));
-    sync_level_tmr u_r_peer (.clk(rclk), .rst(r_rst), .d(~w_reset), .q(r_peer_up));
+    // Each side samples the other side's reset copies themselves, not their
+    // inverse, so every chain starts at a flip-flop.
+    wire w_peer_down, r_peer_down;
+    sync_level_copies #(.INIT(1)) u_w_peer (.clk(wclk), .rst(w_rst), .d(r_rst), .q(w_peer_down));
+    sync_level_copies #(.INIT(1)) u_r_peer (.clk(rclk), .rst(r_rst), .d(w_rst), .q(r_peer_down));
+    wire w_peer_up = !w_peer_down;
+    wire r_peer_up = !r_peer_down;
 
     // ------------------------------------------------------------------------
     // Write side
     // ------------------------------------------------------------------------
     wire [AW:0] wbin, wgray, rgray_w;
     wire [AW:0] rgray, wgray_r;
+    wire [3*AW+2:0] rgray_copies;
     /* verilator lint_off UNUSEDSIGNAL */
     wire [AW:0] rbin;
     /* verilator lint_on UNUSEDSIGNAL */
@@ -62,13 +67,15 @@ module afifo #(
     wire [AW:0] wbin_ahead, wgray_ahead;
     wire [AW:0] wbin_ahead_next = wbin_ahead + 1'b1;
     tmr_reg #(.W(AW+1)) u_wbin  (.clk(wclk), .rst(w_rst), .en(w_fire), .d(wbin_ahead),  .q(wbin));
-    tmr_reg #(.W(AW+1)) u_wgray (.clk(wclk), .rst(w_rst), .en(w_fire), .d(wgray_ahead), .q(wgray));
+    wire [3*AW+2:0] wgray_copies;
+    tmr_reg_copies #(.W(AW+1)) u_wgray (.clk(wclk), .rst(w_rst), .en(w_fire), .d(wgray_ahead), .q(wgray),
+                                        .copies(wgray_copies));
     tmr_reg #(.W(AW+1), .INIT({{AW{1'b0}}, 1'b1})) u_wbin_ahead (.clk(wclk), .rst(w_rst), .en(w_fire),
         .d(wbin_ahead_next), .q(wbin_ahead));
     tmr_reg #(.W(AW+1), .INIT({{AW{1'b0}}, 1'b1})) u_wgray_ahead (.clk(wclk), .rst(w_rst), .en(w_fire),
         .d((wbin_ahead_next >> 1) ^ wbin_ahead_next), .q(wgray_ahead));
 
-    sync_level_tmr #(.W(AW+1)) u_rgray_sync (.clk(wclk), .rst(w_rst), .d(rgray), .q(rgray_w));
+    sync_level_copies #(.W(AW+1)) u_rgray_sync (.clk(wclk), .rst(w_rst), .d(rgray_copies), .q(rgray_w));
 
     wire [AW:0] rbin_w;
     genvar i;
@@ -105,7 +112,7 @@ module afifo #(
     // ------------------------------------------------------------------------
     // Read side
     // ------------------------------------------------------------------------
-    sync_level_tmr #(.W(AW+1)) u_wgray_sync (.clk(rclk), .rst(r_rst), .d(wgray), .q(wgray_r));
+    sync_level_copies #(.W(AW+1)) u_wgray_sync (.clk(rclk), .rst(r_rst), .d(wgray_copies), .q(wgray_r));
 
     // Empty is registered from the pointer a read leaves behind, to keep the
     // compare off the read enables. It sees the write pointer a cycle late,
@@ -126,7 +133,8 @@ module afifo #(
     wire [AW:0] rbin_ahead, rgray_ahead;
     wire [AW:0] rbin_ahead_next = rbin_ahead + 1'b1;
     tmr_reg #(.W(AW+1)) u_rbin  (.clk(rclk), .rst(r_rst), .en(issue), .d(rbin_ahead),  .q(rbin));
-    tmr_reg #(.W(AW+1)) u_rgray (.clk(rclk), .rst(r_rst), .en(issue), .d(rgray_ahead), .q(rgray));
+    tmr_reg_copies #(.W(AW+1)) u_rgray (.clk(rclk), .rst(r_rst), .en(issue), .d(rgray_ahead), .q(rgray),
+                                        .copies(rgray_copies));
     tmr_reg #(.W(AW+1), .INIT({{AW{1'b0}}, 1'b1})) u_rbin_ahead (.clk(rclk), .rst(r_rst), .en(issue),
         .d(rbin_ahead_next), .q(rbin_ahead));
     tmr_reg #(.W(AW+1), .INIT({{AW{1'b0}}, 1'b1})) u_rgray_ahead (.clk(rclk), .rst(r_rst), .en(issue),

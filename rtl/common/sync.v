@@ -30,7 +30,10 @@ module sync_level #(
     parameter INIT = 0
 ) (
     input  wire         clk,
+    // A peer synchronizer samples the other domain's reset copies as data.
+    /* verilator lint_off SYNCASYNCNET */
     input  wire         rst,
+    /* verilator lint_on SYNCASYNCNET */
     input  wire [W-1:0] d,
     output wire [W-1:0] q
 );
@@ -62,6 +65,62 @@ module sync_level_tmr #(
     (* keep *) sync_level #(.W(W), .INIT(INIT)) u_s1 (.clk(clk), .rst(rst[1]), .d(d), .q(s1));
     (* keep *) sync_level #(.W(W), .INIT(INIT)) u_s2 (.clk(clk), .rst(rst[2]), .d(d), .q(s2));
     assign q = (s0 & s1) | (s1 & s2) | (s0 & s2);
+endmodule
+
+// Triplicated two-flop synchronizer fed copy by copy. Copy k samples bits
+// [k*W +: W] of d, which must be flip-flop outputs of the source domain, so
+// no chain starts at a voter and one upset stays within one chain.
+module sync_level_copies #(
+    parameter W    = 1,
+    parameter INIT = 0
+) (
+    input  wire           clk,
+    input  wire [2:0]     rst,
+    input  wire [3*W-1:0] d,
+    output wire [W-1:0]   q
+);
+    wire [W-1:0] s0, s1, s2;
+    (* keep *) sync_level #(.W(W), .INIT(INIT)) u_s0 (.clk(clk), .rst(rst[0]), .d(d[0 +: W]),   .q(s0));
+    (* keep *) sync_level #(.W(W), .INIT(INIT)) u_s1 (.clk(clk), .rst(rst[1]), .d(d[W +: W]),   .q(s1));
+    (* keep *) sync_level #(.W(W), .INIT(INIT)) u_s2 (.clk(clk), .rst(rst[2]), .d(d[2*W +: W]), .q(s2));
+    assign q = (s0 & s1) | (s1 & s2) | (s0 & s2);
+endmodule
+
+// Triplicated register as tmr_reg, with its three copies also brought out
+// ({copy2, copy1, copy0}) for a synchronizer in another clock domain
+module tmr_reg_copies #(
+    parameter         W    = 1,
+    parameter [W-1:0] INIT = {W{1'b0}}
+) (
+    input  wire           clk,
+    input  wire [2:0]     rst,
+    input  wire           en,
+    input  wire [W-1:0]   d,
+    output wire [W-1:0]   q,
+    output wire [3*W-1:0] copies
+);
+    (* keep *) reg [W-1:0] copy0;
+    (* keep *) reg [W-1:0] copy1;
+    (* keep *) reg [W-1:0] copy2;
+
+    (* keep *) wire [W-1:0] vote0 = (copy0 & copy1) | (copy1 & copy2) | (copy0 & copy2);
+    (* keep *) wire [W-1:0] vote1 = (copy0 & copy1) | (copy1 & copy2) | (copy0 & copy2);
+    (* keep *) wire [W-1:0] vote2 = (copy0 & copy1) | (copy1 & copy2) | (copy0 & copy2);
+
+    always @(posedge clk or posedge rst[0])
+        if (rst[0])  copy0 <= INIT;
+        else         copy0 <= en ? d : vote0;
+
+    always @(posedge clk or posedge rst[1])
+        if (rst[1])  copy1 <= INIT;
+        else         copy1 <= en ? d : vote1;
+
+    always @(posedge clk or posedge rst[2])
+        if (rst[2])  copy2 <= INIT;
+        else         copy2 <= en ? d : vote2;
+
+    assign q      = vote0;
+    assign copies = {copy2, copy1, copy0};
 endmodule
 
 // One more reset stage for a single consumer. A synchronized reset fans out

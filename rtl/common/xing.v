@@ -77,7 +77,10 @@ module xing_recv #(
     localparam AW = (DEPTH > 1) ? $clog2(DEPTH) : 1;
     localparam CW = $clog2(DEPTH + 1);
 
+    // The reset also gates the output valid, which the credit register samples.
+    /* verilator lint_off SYNCASYNCNET */
     wire reset;
+    /* verilator lint_on SYNCASYNCNET */
     tmr_vote3 u_reset (.in(rst), .out(reset));
 
     wire [AW-1:0] head, tail;

@@ -79,7 +79,7 @@ module host (
     // ------------------------------------------------------------------------
     // Reset controller
     // ------------------------------------------------------------------------
-    wire       reset_req, reset_ack;
+    wire [2:0] reset_req, reset_ack;
     wire [5:0] reset_mask;
 
     host_reset u_reset (

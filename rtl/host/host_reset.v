@@ -14,9 +14,9 @@ module host_reset #(
     input  wire       board_rst,
     input  wire       pll_locked,
 
-    input  wire       up_req,
+    input  wire [2:0] up_req,
     input  wire [5:0] up_mask,
-    output wire       up_ack,
+    output wire [2:0] up_ack,
 
     output wire [2:0] req_rx_a,
     output wire [2:0] req_rx_b,
@@ -39,11 +39,15 @@ module host_reset #(
         for (c = 0; c < 3; c = c + 1) begin : g_ctrl
 
             // request edge
-            wire req_sync, req_prev;
-            sync_level_tmr u_req_sync (.clk(osc_clk), .rst(osc_rst), .d(up_req), .q(req_sync));
-            tmr_reg u_prev (.clk(osc_clk), .rst(osc_rst), .en(1'b1), .d(req_sync), .q(req_prev));
+            wire       req_sync, req_prev;
+            /* verilator lint_off UNUSEDSIGNAL */
+            wire [2:0] prev_copies;
+            /* verilator lint_on UNUSEDSIGNAL */
+            sync_level_copies u_req_sync (.clk(osc_clk), .rst(osc_rst), .d(up_req), .q(req_sync));
+            tmr_reg_copies u_prev (.clk(osc_clk), .rst(osc_rst), .en(1'b1), .d(req_sync), .q(req_prev),
+                                   .copies(prev_copies));
             wire start = req_sync && !req_prev;
-            assign seen[c] = req_prev;
+            assign seen[c] = prev_copies[c];
 
             // stretch timers
             for (d = 0; d < 6; d = d + 1) begin : g_domain
@@ -56,8 +60,9 @@ module host_reset #(
         end
     endgenerate
 
-    // ack is monotone in each copy, so the vote cannot glitch
-    tmr_vote3 u_ack (.in(seen), .out(up_ack));
+    // Controller k returns copy k of its own request flag, so each copy of the
+    // acknowledge comes straight from a flip-flop and is voted in up_clk.
+    assign up_ack = seen;
 
     // requests
     wire hold = board_rst || !pll_locked;

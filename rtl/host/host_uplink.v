@@ -12,9 +12,9 @@ module host_uplink (
     input  wire        cmd_ready,
     output wire [57:0] cmd_data,
 
-    output wire        reset_req,
+    output wire [2:0]  reset_req,
     output wire [5:0]  reset_mask,
-    input  wire        reset_ack,
+    input  wire [2:0]  reset_ack,
 
     output wire [31:0] bad_frames
 );
@@ -69,9 +69,9 @@ module host_uplink (
     wire        op_read  = (op == 8'h02);
     wire        op_reset = (op == 8'h03);
 
-    wire ack_sync;
-    sync_level_tmr u_ack_sync (.clk(up_clk), .rst(up_rst), .d(reset_ack), .q(ack_sync));
-    wire reset_idle = !reset_req && !ack_sync;
+    wire reset_pending, ack_sync;
+    sync_level_copies u_ack_sync (.clk(up_clk), .rst(up_rst), .d(reset_ack), .q(ack_sync));
+    wire reset_idle = !reset_pending && !ack_sync;
 
     wire accept_access = last_bit && crc_good && (op_write || op_read) && cmd_ready;
     wire accept_reset  = last_bit && crc_good && op_reset && reset_idle;
@@ -81,8 +81,9 @@ module host_uplink (
     assign cmd_data  = {shift[63:56], op[1:0], shift[47:0]};
 
     // domain reset request, held until acknowledged
-    wire req_next = accept_reset || (reset_req && !ack_sync);
-    tmr_reg         u_req  (.clk(up_clk), .rst(up_rst), .en(1'b1),         .d(req_next),    .q(reset_req));
+    wire req_next = accept_reset || (reset_pending && !ack_sync);
+    tmr_reg_copies  u_req  (.clk(up_clk), .rst(up_rst), .en(1'b1),         .d(req_next),    .q(reset_pending),
+                            .copies(reset_req));
     tmr_reg #(.W(6)) u_mask (.clk(up_clk), .rst(up_rst), .en(accept_reset), .d(shift[5:0]),  .q(reset_mask));
 
     // dropped frames

@@ -23,9 +23,10 @@ module host_xfer #(
     tmr_vote3 u_dst_vote (.in(dst_rst), .out(dst_reset));
 
     // source side
-    wire req, ack_sync;
-    wire load = (ack_sync == req);
-    tmr_reg u_req (.clk(src_clk), .rst(src_rst), .en(1'b1), .d(req ^ load), .q(req));
+    wire       req, ack_sync;
+    wire [2:0] req_copies;
+    wire       load = (ack_sync == req);
+    tmr_reg_copies u_req (.clk(src_clk), .rst(src_rst), .en(1'b1), .d(req ^ load), .q(req), .copies(req_copies));
 
     reg [W-1:0] hold;
     always @(posedge src_clk or posedge src_reset)
@@ -33,11 +34,12 @@ module host_xfer #(
         else if (load)  hold <= src_data;
 
     // destination side
-    wire ack, req_sync;
-    sync_level_tmr u_req_sync (.clk(dst_clk), .rst(dst_rst), .d(req), .q(req_sync));
-    sync_level_tmr u_ack_sync (.clk(src_clk), .rst(src_rst), .d(ack), .q(ack_sync));
-    wire take = (req_sync != ack);
-    tmr_reg u_ack (.clk(dst_clk), .rst(dst_rst), .en(1'b1), .d(req_sync), .q(ack));
+    wire       ack, req_sync;
+    wire [2:0] ack_copies;
+    sync_level_copies u_req_sync (.clk(dst_clk), .rst(dst_rst), .d(req_copies), .q(req_sync));
+    sync_level_copies u_ack_sync (.clk(src_clk), .rst(src_rst), .d(ack_copies), .q(ack_sync));
+    wire       take = (req_sync != ack);
+    tmr_reg_copies u_ack (.clk(dst_clk), .rst(dst_rst), .en(1'b1), .d(req_sync), .q(ack), .copies(ack_copies));
 
     always @(posedge dst_clk or posedge dst_reset)
         if (dst_reset)  dst_data <= {W{1'b0}};

@@ -121,7 +121,8 @@ module ring #(
     // ------------------------------------------------------------------------
     wire        phy_rst_n, phy_cs_n, phy_ck_run, phy_dq_oe, phy_rwds_oe;
     wire [15:0] phy_dq;
-    wire        cap_window, cap_valid;
+    wire [2:0]  cap_window;
+    wire        cap_valid;
     wire [7:0]  cap_words;
     wire [15:0] cap_word;
     wire        rd_start, rd_word_valid, rd_word_bad, rd_busy;

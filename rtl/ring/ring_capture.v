@@ -8,7 +8,7 @@ module ring_capture (
     input  wire         hram_clk,
     input  wire [2:0]   hram_rst,
 
-    input  wire         window,
+    input  wire [2:0]   window,
     input  wire [7:0]   words,
     input  wire [7:0]   dq_rise,
     input  wire [7:0]   dq_fall,
@@ -26,7 +26,7 @@ module ring_capture (
     rst_sync3 u_cap_rst (.clk(cap_clk), .arst(hram_rst), .rst(cap_rst));
 
     wire window_cap;
-    sync_level_tmr u_window (.clk(cap_clk), .rst(cap_rst), .d(window), .q(window_cap));
+    sync_level_copies u_window (.clk(cap_clk), .rst(cap_rst), .d(window), .q(window_cap));
 
     // ------------------------------------------------------------------------
     // Word alignment

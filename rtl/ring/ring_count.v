@@ -49,11 +49,8 @@ module ring_count (
     // Held, lost and pushed events per head (board reset only)
     // ------------------------------------------------------------------------
     // The domain reset is sampled as a level here, on purpose.
-    /* verilator lint_off SYNCASYNCNET */
-    wire domain_reset, domain_reset_seen;
-    /* verilator lint_on SYNCASYNCNET */
-    tmr_vote3 u_domain_reset (.in(rst), .out(domain_reset));
-    sync_level_tmr u_domain_seen (.clk(clk), .rst(brst), .d(domain_reset), .q(domain_reset_seen));
+    wire domain_reset_seen;
+    sync_level_copies u_domain_seen (.clk(clk), .rst(brst), .d(rst), .q(domain_reset_seen));
 
     // Events are registered before they are summed, so no sum follows the
     // controller's decisions in the same cycle.
@@ -109,10 +106,12 @@ module ring_count (
     // ------------------------------------------------------------------------
     // The snapshot is held while a request is open, so the core side copies a
     // stable word. An upset in either copy lasts until the next snapshot.
-    wire snap_req, snap_ack_sync, snap_ack;
-    wire snap_take = (snap_ack_sync == snap_req);
-    tmr_reg #(.W(1)) u_snap_req (.clk(clk), .rst(brst), .en(snap_take), .d(~snap_req), .q(snap_req));
-    sync_level_tmr u_snap_ack_sync (.clk(clk), .rst(brst), .d(snap_ack), .q(snap_ack_sync));
+    wire       snap_req, snap_ack_sync, snap_ack;
+    wire [2:0] snap_req_copies, snap_ack_copies;
+    wire       snap_take = (snap_ack_sync == snap_req);
+    tmr_reg_copies u_snap_req (.clk(clk), .rst(brst), .en(snap_take), .d(~snap_req), .q(snap_req),
+                               .copies(snap_req_copies));
+    sync_level_copies u_snap_ack_sync (.clk(clk), .rst(brst), .d(snap_ack_copies), .q(snap_ack_sync));
 
     reg [18:0] snap_level;
     reg [31:0] snap_sec, snap_ded;
@@ -132,8 +131,9 @@ module ring_count (
 
     wire snap_req_sync;
     wire snap_copy = (snap_req_sync != snap_ack);
-    sync_level_tmr u_snap_req_sync (.clk(core_clk), .rst(core_rst), .d(snap_req), .q(snap_req_sync));
-    tmr_reg #(.W(1)) u_snap_ack (.clk(core_clk), .rst(core_rst), .en(snap_copy), .d(~snap_ack), .q(snap_ack));
+    sync_level_copies u_snap_req_sync (.clk(core_clk), .rst(core_rst), .d(snap_req_copies), .q(snap_req_sync));
+    tmr_reg_copies u_snap_ack (.clk(core_clk), .rst(core_rst), .en(snap_copy), .d(~snap_ack), .q(snap_ack),
+                               .copies(snap_ack_copies));
 
     wire core_reset;
     tmr_vote3 u_core_reset (.in(core_rst), .out(core_reset));

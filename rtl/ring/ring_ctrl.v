@@ -19,7 +19,7 @@ module ring_ctrl #(
     output reg          phy_dq_oe,
     output reg  [15:0]  phy_dq,
     output reg          phy_rwds_oe,
-    output wire         cap_window,
+    output wire [2:0]   cap_window,
     output wire [7:0]   cap_words,
     input  wire         cap_valid,
     input  wire [15:0]  cap_word,
@@ -405,8 +405,8 @@ module ring_ctrl #(
     // only read outside the drain, where t never restarts. A training burst
     // can start in the cycle that ends the last one, hence the x_end term.
     wire       in_window;
-    tmr_reg #(.W(1)) u_in_window (.clk(clk), .rst(rst), .en(1'b1),
-        .d(x_busy && !x_end && t + 9'd1 >= T_WINDOW[8:0]), .q(in_window));
+    wire       in_window_n = x_busy && !x_end && t + 9'd1 >= T_WINDOW[8:0];
+    tmr_reg #(.W(1)) u_in_window (.clk(clk), .rst(rst), .en(1'b1), .d(in_window_n), .q(in_window));
     tmr_reg #(.W(22)) u_ahead_values (.clk(clk), .rst(rst), .en(1'b1),
         .d({(run_len == STEPS[7:0]) ? run_len : run_len + 8'd1,
             (step >= STEPS[7:0]) ? step[6:0] - STEPS[6:0] : step[6:0],
@@ -726,8 +726,22 @@ module ring_ctrl #(
     // ------------------------------------------------------------------------
     // Outputs
     // ------------------------------------------------------------------------
-    assign cap_window = x_busy && x_read && (x_phase == X_BUS || x_phase == X_RX)
-                        && in_window && !reset;
+    // The capture window crosses into cap_clk, so it is formed from the next
+    // state of its terms and registered here. It matches the combined window
+    // of the same cycle, with no added latency.
+    wire window_n = burst_d[75] && burst_d[74] && (burst_d[72:71] == X_BUS || burst_d[72:71] == X_RX)
+                    && in_window_n;
+    wire window_q;
+    tmr_reg_copies u_cap_window (.clk(clk), .rst(rst), .en(1'b1), .d(window_n), .q(window_q),
+                                 .copies(cap_window));
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (!reset && window_q != (x_busy && x_read && (x_phase == X_BUS || x_phase == X_RX) && in_window))
+            $error("%m: registered capture window differs from its terms");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     assign cap_words = x_words;
 

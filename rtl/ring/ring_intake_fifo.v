@@ -161,11 +161,13 @@ module ring_intake_fifo (
     always @(posedge hram_clk)
         if (snap_send)
             snap_hold <= taken;
-    tmr_reg #(.W(1)) u_snap_request (.clk(hram_clk), .rst(hram_rst), .en(snap_send),
-        .d(!snap_request), .q(snap_request));
-    sync_level_tmr u_snap_request_sync (.clk(core_clk), .rst(core_rst), .d(snap_request), .q(snap_arrived));
-    tmr_reg #(.W(1)) u_snap_seen (.clk(core_clk), .rst(core_rst), .en(1'b1), .d(snap_arrived), .q(snap_seen));
-    sync_level_tmr u_snap_ack_sync (.clk(hram_clk), .rst(hram_rst), .d(snap_seen), .q(snap_ack));
+    wire [2:0] snap_request_copies, snap_seen_copies;
+    tmr_reg_copies u_snap_request (.clk(hram_clk), .rst(hram_rst), .en(snap_send),
+        .d(!snap_request), .q(snap_request), .copies(snap_request_copies));
+    sync_level_copies u_snap_request_sync (.clk(core_clk), .rst(core_rst), .d(snap_request_copies), .q(snap_arrived));
+    tmr_reg_copies u_snap_seen (.clk(core_clk), .rst(core_rst), .en(1'b1), .d(snap_arrived), .q(snap_seen),
+        .copies(snap_seen_copies));
+    sync_level_copies u_snap_ack_sync (.clk(hram_clk), .rst(hram_rst), .d(snap_seen_copies), .q(snap_ack));
 
     always @(posedge core_clk)
         if (!fifo_up)

@@ -17,11 +17,11 @@ module rx_drain (
     output wire        fifo_hold,
     output wire        rx_hold,
 
-    input  wire        presence_async,
-    input  wire        rx_down_async,
-    input  wire [3:0]  bad_gray,
-    input  wire [3:0]  resync_gray,
-    input  wire [3:0]  reset_gray,
+    input  wire [2:0]  presence_async,
+    input  wire [2:0]  rx_down_async,
+    input  wire [11:0] bad_gray,
+    input  wire [11:0] resync_gray,
+    input  wire [11:0] reset_gray,
 
     output wire        out_valid,
     input  wire        out_ready,
@@ -52,8 +52,8 @@ module rx_drain (
     // Clock presence and rx reset state
     // ------------------------------------------------------------------------
     wire presence, presence_last, rx_down;
-    sync_level_tmr u_presence (.clk(clk), .rst(rst), .d(presence_async), .q(presence));
-    sync_level_tmr u_rx_down  (.clk(clk), .rst(rst), .d(rx_down_async),  .q(rx_down));
+    sync_level_copies u_presence (.clk(clk), .rst(rst), .d(presence_async), .q(presence));
+    sync_level_copies u_rx_down  (.clk(clk), .rst(rst), .d(rx_down_async),  .q(rx_down));
     tmr_reg #(.W(1)) u_presence_last (.clk(clk), .rst(rst), .en(1'b1), .d(presence), .q(presence_last));
 
     wire [6:0] quiet;

@@ -42,19 +42,17 @@ module rx_link (
     rst_sync3 u_rx_rst  (.clk(rx_clk), .arst(rx_rst_req | {3{board_rst | rx_hold}}), .rst(rx_rst));
     rst_sync3 u_rx_brst (.clk(rx_clk), .arst({3{board_rst}}), .rst(rx_brst));
 
-    // The core samples the rx reset itself to learn when the domain is back.
-    /* verilator lint_off SYNCASYNCNET */
-    wire rx_down;
-    /* verilator lint_on SYNCASYNCNET */
-    tmr_vote3 u_rx_down (.in(rx_rst), .out(rx_down));
+    // The core samples the rx reset copies themselves to learn when the
+    // domain is back.
 
     // ------------------------------------------------------------------------
     // Word decoding
     // ------------------------------------------------------------------------
-    wire        tok_valid, fifo_up, presence;
+    wire        tok_valid, fifo_up;
+    wire [2:0]  presence;
     wire [9:0]  fifo_level;
     wire [39:0] tok_data;
-    wire [3:0]  bad_gray, resync_gray, reset_gray;
+    wire [11:0] bad_gray, resync_gray, reset_gray;
 
     rx_word u_word (
         .clk        (rx_clk),
@@ -113,7 +111,7 @@ module rx_link (
         .fifo_hold         (fifo_hold),
         .rx_hold           (rx_hold),
         .presence_async    (presence),
-        .rx_down_async     (rx_down),
+        .rx_down_async     (rx_rst),
         .bad_gray          (bad_gray),
         .resync_gray       (resync_gray),
         .reset_gray        (reset_gray),

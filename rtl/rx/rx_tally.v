@@ -10,9 +10,10 @@ module rx_tally_count #(
 ) (
     input  wire         clk,
     input  wire [2:0]   rst,
-    input  wire         inc,
-    output wire [W-1:0] gray
+    input  wire           inc,
+    output wire [3*W-1:0] gray_copies
 );
+    wire [W-1:0] gray;
     wire [W-1:0] binary;
     genvar i;
     generate
@@ -28,7 +29,8 @@ module rx_tally_count #(
     // the slot decision that forms it off the counter. The tally lags a cycle.
     wire counted;
     tmr_reg #(.W(1)) u_inc  (.clk(clk), .rst(rst), .en(1'b1),    .d(inc),       .q(counted));
-    tmr_reg #(.W(W)) u_gray (.clk(clk), .rst(rst), .en(counted), .d(gray_next), .q(gray));
+    tmr_reg_copies #(.W(W)) u_gray (.clk(clk), .rst(rst), .en(counted), .d(gray_next), .q(gray),
+                                    .copies(gray_copies));
 endmodule
 
 // Core-side recovery: one pulse per source increment. The source rate is
@@ -39,12 +41,12 @@ module rx_tally_pulse #(
 ) (
     input  wire         clk,
     input  wire [2:0]   rst,
-    input  wire         arm,
-    input  wire [W-1:0] gray_async,
-    output wire         pulse
+    input  wire           arm,
+    input  wire [3*W-1:0] gray_async,
+    output wire           pulse
 );
     wire [W-1:0] gray_sync;
-    sync_level_tmr #(.W(W)) u_sync (.clk(clk), .rst(rst), .d(gray_async), .q(gray_sync));
+    sync_level_copies #(.W(W)) u_sync (.clk(clk), .rst(rst), .d(gray_async), .q(gray_sync));
 
     wire [W-1:0] binary;
     genvar i;

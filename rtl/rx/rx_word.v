@@ -15,10 +15,10 @@ module rx_word (
     output wire        tok_valid,
     output wire [39:0] tok_data,
 
-    output wire [3:0]  bad_gray,
-    output wire [3:0]  resync_gray,
-    output wire [3:0]  reset_gray,
-    output wire        presence
+    output wire [11:0] bad_gray,
+    output wire [11:0] resync_gray,
+    output wire [11:0] reset_gray,
+    output wire [2:0]  presence
 );
     localparam [1:0] KIND_EVENT = 2'd0, KIND_TIME = 2'd1, KIND_LOST = 2'd2, KIND_JOIN = 2'd3;
     localparam [2:0] HUNT = 3'b001, CONFIRM = 3'b010, LOCK = 3'b100;
@@ -463,13 +463,17 @@ module rx_word (
     // ------------------------------------------------------------------------
     // Tallies and clock presence
     // ------------------------------------------------------------------------
-    rx_tally_count u_bad    (.clk(clk), .rst(brst), .inc(bad_inc),    .gray(bad_gray));
-    rx_tally_count u_resync (.clk(clk), .rst(brst), .inc(resync_inc), .gray(resync_gray));
-    rx_tally_count u_lossr  (.clk(clk), .rst(brst), .inc(reset_inc),  .gray(reset_gray));
+    rx_tally_count u_bad    (.clk(clk), .rst(brst), .inc(bad_inc),    .gray_copies(bad_gray));
+    rx_tally_count u_resync (.clk(clk), .rst(brst), .inc(resync_inc), .gray_copies(resync_gray));
+    rx_tally_count u_lossr  (.clk(clk), .rst(brst), .inc(reset_inc),  .gray_copies(reset_gray));
 
     // The presence bit changes every fourth cycle, slow enough for the core
     // to see every change whatever the ratio of the two clocks.
     wire [2:0] beat;
-    tmr_reg #(.W(3)) u_beat (.clk(clk), .rst(brst), .en(1'b1), .d(beat + 3'd1), .q(beat));
-    assign presence = beat[2];
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [8:0] beat_copies;
+    /* verilator lint_on UNUSEDSIGNAL */
+    tmr_reg_copies #(.W(3)) u_beat (.clk(clk), .rst(brst), .en(1'b1), .d(beat + 3'd1), .q(beat),
+                                    .copies(beat_copies));
+    assign presence = {beat_copies[8], beat_copies[5], beat_copies[2]};
 endmodule
