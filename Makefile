@@ -14,7 +14,7 @@ RTL        := $(RTL_COMMON) $(RTL_UNITS) rtl/top.v
 LPF        := constraints/top.lpf
 DEVICE     := --85k --package CABGA756 --speed 8
 
-.PHONY: all test lint pins model-test synth pack pnr model clean mutants boundary boundary-fault unit-filt unit-flick unit-rate unit-coder \
+.PHONY: all test lint pins model-test synth pack pnr model clean mutants boundary boundary-fault unit-filt unit-flick unit-rate unit-coder sync-inputs-fault \
         $(addprefix ooc-,filt flick rate coder ring host rx)
 
 all: test
@@ -22,7 +22,7 @@ all: test
 # ----------------------------------------------------------------------------
 # Checks run in CI
 # ----------------------------------------------------------------------------
-test: model-test lint pins unit top-sim synth pack mutants boundary-fault
+test: model-test lint pins unit top-sim synth pack mutants boundary-fault sync-inputs-fault
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-TIMESCALEMOD -Irtl/common \
@@ -55,6 +55,20 @@ boundary-fault:
 	grep -q '^FAIL u_source.out_valid\[0\]: driven by' $(BUILD)/boundary-fault/report.txt
 	grep -q '^9 passed, 1 failed$$' $(BUILD)/boundary-fault/report.txt
 
+# the synchronizer input check once on a bad input: four first stages behind
+# a voter or a gate must fail, the three fed copy by copy must pass
+sync-inputs-fault:
+	mkdir -p $(BUILD)/sync-inputs-fault
+	yosys -q -l $(BUILD)/sync-inputs-fault/yosys.log -p "read_verilog -Irtl/common rtl/common/sync.v \
+	    rtl/common/tmr.v tests/cases/sync_inputs_bad.v; hierarchy -top sync_inputs_bad; proc; \
+	    setattr -set keep 1 t:\$$adff; synth_ecp5 -top sync_inputs_bad -nowidelut \
+	    -json $(BUILD)/sync-inputs-fault/top.json"
+	python3 flow/check_sync_inputs.py $(BUILD)/sync-inputs-fault/top.json --top sync_inputs_bad \
+	    > $(BUILD)/sync-inputs-fault/report.txt; test $$? -eq 1
+	grep -q '^FAIL u_bad_sync.u_s0.meta\[0\]: driven by LUT4' $(BUILD)/sync-inputs-fault/report.txt
+	grep -q '^FAIL u_gated_sync.meta\[0\]: driven by LUT4' $(BUILD)/sync-inputs-fault/report.txt
+	grep -q '^3 passed, 4 failed$$' $(BUILD)/sync-inputs-fault/report.txt
+
 # ----------------------------------------------------------------------------
 # Implementation
 # ----------------------------------------------------------------------------
@@ -64,6 +78,8 @@ $(BUILD)/synth/top.json: $(RTL) flow/synth.ys
 	yosys -q -l $(BUILD)/synth/yosys.log $(BUILD)/synth/synth.ys
 	python3 flow/check_synth.py $(BUILD)/synth
 	python3 flow/check_boundary.py --json $(BUILD)/synth/hier.json
+	python3 flow/check_sync_inputs.py $(BUILD)/synth/top.json > $(BUILD)/synth/sync_inputs.txt; \
+	    status=$$?; tail -n 3 $(BUILD)/synth/sync_inputs.txt; exit $$status
 
 synth: $(BUILD)/synth/top.json
 

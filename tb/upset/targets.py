@@ -13,8 +13,8 @@ generate blocks unrolled) and walks the instance tree from top. Writes
 
     <kind> <path> <width> <domain> <extra>
 
-kind is tmr (tmr_reg, three copies of width bits), sync (one copy of a
-sync_level_tmr, meta and stable flops), rstsync (one copy of a rst_sync3
+kind is tmr (tmr_reg or tmr_reg_copies, three copies of width bits), sync
+(one copy of a sync_level_tmr or sync_level_copies, meta and stable flops), rstsync (one copy of a rst_sync3
 chain) or one of the RAM kinds (fifo, filt, flick, coder_body, coder_desc,
 ring_stage, host_count, framer). width is the register width or, for a
 RAM, "<words>x<code bits>". extra holds what the hooks need (head, RAM
@@ -304,9 +304,9 @@ def main(argv):
     for path, module, pins, parent, _ in instances:
         base = module.get("origName", module["name"])
         params = design.params(module)
-        if base == "tmr_reg":
+        if base in ("tmr_reg", "tmr_reg_copies"):
             rows.append(("tmr", path, params["W"], domain(path, "clk"), "-"))
-        elif base == "sync_level_tmr":
+        elif base in ("sync_level_tmr", "sync_level_copies"):
             for k in range(3):
                 rows.append(("sync", f"{path}.u_s{k}", params["W"], domain(path, "clk"), "-"))
         elif base == "rst_sync3":
