@@ -33,8 +33,9 @@ The test command, which CI runs, is:
 |---|---|
 | `make test` | Model tests, lint, pin check, unit and top-level testbenches, synthesis, pack, planted faults |
 | `make unit` / `make top-sim` | Unit testbenches against model vectors; top-level runs through the pin models |
-| `make synth` | Synthesis of the whole image with resource, triplication and unit boundary checks |
+| `make synth` | Synthesis of the whole image with resource, triplication, unit boundary and synchronizer input checks |
 | `make boundary` / `make boundary-fault` | Boundary check alone on the RTL; the check on a bad input, which it must fail |
+| `make sync-inputs-fault` | Synchronizer input check on a small netlist with voted and gated inputs, which it must fail |
 | `make pnr SEED=n` | Full place and route (router1, about 70 min), placement picture, region check and timing summary; `REGIONS=1` adds the copy regions |
 | `make ooc-<unit>` | One unit out of context at a third above its clock, with the image's synthesis: filt, flick, rate, coder, ring and host alone, rx in a wrapper on the head A pins |
 | `make model` | Murphi models of the filter pipeline and the ring protocol (outside CI) |
@@ -70,6 +71,7 @@ run that made them; every record is under runs/.
 | Synthesis | 42,214 LUT4 + 3,277 CCU2C (48,768 LUT4 equivalents), 38,963 flip-flops, 130 EBR, 314 distributed RAM, 0 multipliers; 5,855 protected bits with three copies | `make synth`, working tree of xing |
 | Synthesis before the registered unit boundaries | 41,560 LUT4 + 3,213 CCU2C (47,986 LUT4 equivalents), 37,678 flip-flops, 130 EBR, 278 distributed RAM | `make synth`, 048e440 |
 | Unit boundaries | 1,481 unit output bits driven by flip-flops, 128 read only inside their own box, 28 pin and reset-request bits excepted, none failing | `make synth` (flow/check_boundary.py), working tree of xing; 545 failing when run alone on 048e440 |
+| Synchronizer inputs | 930 first-stage bits, every one driven by a flip-flop of its source domain; all 930 driven by LUTs on d44c701 | `make synth` (flow/check_sync_inputs.py), working tree of xsync (runs/sync-inputs.md) |
 | CI (`make -j4 -O test`) | all targets pass, 33 min on a loaded machine | working tree of xing, before rows 17 to 20 of the planted faults |
 | Unit testbenches | 169 passed, including the receiver FIFO fill and the registered stream crossing (runs/xing-unit.md) | `make unit`, working tree of verif over 048e440 (runs/ci-verif.md) |
 | Top-level testbench, CI set | 10 passed, 1 listed miss (dr3_board_reset); event packets match the model byte for byte | `make top-sim`, working tree of verif over 048e440 (runs/ci-verif.md) |
@@ -173,6 +175,17 @@ with its reason.
   Region constraints also make the static placer's final legalisation
   run for over 30 minutes, so the capture flip-flops are locked to sites
   instead.
+- The reset requests of the reset controller (hold or a running timer)
+  are formed in LUTs and reach the asynchronous set inputs of every
+  domain's reset synchronizers. The synchronizer input check covers only
+  the data inputs of level synchronizers, so these paths are not checked,
+  and the changed synchronizer inputs have no routed crossing figure yet
+  (runs/sync-inputs.md).
+- Test dr3_resets fails: its second hram reset finds no packet open at
+  either head, so the case's coverage check fails, on d44c701 as well. It
+  is in tests/known_misses.tsv, but the runner accepts only failed
+  comparisons as listed misses, so `make top-sim` exits 1
+  (runs/sync-inputs.md, section 4).
 - Planted faults: several drawn rows did not build or no longer apply
   after the intake FIFO and flicker changes (see `make mutants`).
 - An upset in a token's kind field can turn a token into a JOIN and clear a
