@@ -78,7 +78,8 @@ module xing_recv #(
     localparam CW = $clog2(DEPTH + 1);
 
     // Lint merges this voter with the enclosing unit's own vote of the same
-    // reset, which that unit uses synchronously.
+    // reset, which that unit uses synchronously. The reset also gates the
+    // output valid, which the credit register samples.
     /* verilator lint_off SYNCASYNCNET */
     wire reset;
     /* verilator lint_on SYNCASYNCNET */
