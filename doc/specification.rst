@@ -62,37 +62,44 @@ word rate. The ring, HyperRAM and downlink figures are derived in sections
 
 The following table gives the resources of the synthesized image against
 the device and the unit estimates of the architecture. The figures are from
-`make synth` on the RTL of commit 048e440 (Yosys 0.69, `synth_ecp5
+`make synth` on the RTL of commit 54b6e92 (Yosys 0.69, `synth_ecp5
 -nowidelut`). The estimates are neither padded nor cut to match.
 
 ========================== ========= ======= ========
 Resource                   Used      Device  Estimate
 ========================== ========= ======= ========
-LUT4                       41,560
-CCU2C (2 LUT4 each)        3,213
-LUT4 equivalent            47,986    83,640  48,000
-Flip-flops                 37,678    83,640
+LUT4                       50,872
+CCU2C (2 LUT4 each)        4,313
+LUT4 equivalent            59,498    83,640  48,000
+Flip-flops                 46,765    83,640
 EBR                        130       208     136
-Distributed RAM (16 x 4)   278
+Distributed RAM (16 x 4)   543
 Multipliers                0         156     0
 ========================== ========= ======= ========
 
-Protection adds the following cost to the figures above. The 5,765
-protected bits have 17,295 copy flip-flops, which the flip-flop count
-includes. The copies share one next-state cone (section 12.1), and the
-placement holds each cone in the box of the copy that the packer joins to
-it, so placing the copies in their own regions costs no LUTs. No placement
-with the regions has completed yet (Floorplan, section 7). A next-state
-driver of its own for every copy would cost 11,940 LUTs (two for each of
-4,950 LUT-fed bits, three for each of 680 carry-fed bits), which the flow
-avoids. The counts are derived in the Floorplan, section 5.2.
+The image exceeds the estimate by 11,498 LUT4 equivalents. Each change
+that the estimate did not foresee was measured alone against commit
+048e440 (47,986): the error report queues and intakes of section 12.3
+added 7,210 (runs/err-reports.md), the token checks of section 12.4 1,786,
+the registered unit boundaries and crossings of section 2.3 782
+(runs/synth-boundary.md), and the timing fixes of the rate controllers
+and receivers 1,476 (runs/ooc-rx.md, section 7).
+
+Protection adds the following cost to the figures above. The 7,745
+protected bits have 23,235 copy flip-flops, which the flip-flop count
+includes. The copies of a bit share one next-state cone (section 12.1),
+and the placement holds each cone in the box of the copy that the packer
+joins to it, so placing the copies in their own regions costs no LUTs. A
+next-state driver of its own for every copy would cost 15,318 LUTs (two
+for each of 6,444 LUT-fed bits, three for each of 810 carry-fed bits),
+which the flow avoids. The method is given in the Floorplan, section 5.2.
 
 ============================================ ==========
 Protection item                              LUT4
 ============================================ ==========
 Voters and load muxes, shared per bit        included
 Copy regions, clusters held whole            0
-Per-copy next-state drivers (not built)      11,940
+Per-copy next-state drivers (not built)      15,318
 ============================================ ==========
 
 2. Clocks and Crossings
