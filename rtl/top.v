@@ -337,10 +337,19 @@ module top (
 `ifndef SYNTHESIS
             // The units see the committed configuration one cycle late, so
             // every load must come at least two cycles after a commit.
-            reg cfg_check_armed;
-            always @(posedge core_clk or posedge pipe_rst[0])
-                if (pipe_rst[0]) cfg_check_armed <= 1'b0;
-                else             cfg_check_armed <= 1'b1;
+            // The check arms only once the unit reset has been seen on a
+            // clock edge and released, because a reset held from time zero
+            // gives the asynchronous clear no edge in simulation.
+            /* verilator lint_off PROCASSINIT */
+            /* verilator lint_off SYNCASYNCNET */
+            reg cfg_check_reset = 1'b0, cfg_check_armed = 1'b0;
+            always @(posedge core_clk) begin
+                if (pipe_rst[0])
+                    cfg_check_reset <= 1'b1;
+                cfg_check_armed <= cfg_check_reset && !pipe_rst[0];
+            end
+            /* verilator lint_on SYNCASYNCNET */
+            /* verilator lint_on PROCASSINIT */
 
             always @(posedge core_clk)
                 if (cfg_check_armed && (u_filt.st_commit[6] || u_filt.st_cmt8 || u_flick.load_update_cfg || u_flick.load_lock_cfg
