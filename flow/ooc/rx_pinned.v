@@ -16,13 +16,14 @@ module rx_pinned (
     rst_sync3 u_core_rst  (.clk(core_clk), .arst(board), .rst(core_rst));
     rst_sync3 u_core_brst (.clk(core_clk), .arst(board), .rst(core_brst));
 
-    // ready pattern
+    // credit pattern
     reg [15:0] pattern = 16'hace1;
     always @(posedge core_clk)
         pattern <= {pattern[14:0], pattern[15] ^ pattern[13] ^ pattern[12] ^ pattern[10]};
 
-    wire        out_valid, out_pol, joined, cnt_bad_word, cnt_drop_resync, cnt_lost, err_valid;
-    wire [1:0]  out_kind, err_type;
+    wire        out_valid, out_pol, joined, cnt_bad_word, cnt_drop_resync, cnt_lost, cnt_drop_token, err_valid;
+    wire [5:0]  out_kind;
+    wire [1:0]  out_check, err_type;
     wire [19:0] out_time;
     wire [8:0]  out_x;
     wire [7:0]  out_y, err_ram;
@@ -38,16 +39,18 @@ module rx_pinned (
         .core_rst        (core_rst),
         .core_brst       (core_brst),
         .out_valid       (out_valid),
-        .out_ready       (pattern[0]),
+        .out_credit      (pattern[0]),
         .out_kind        (out_kind),
         .out_time        (out_time),
         .out_x           (out_x),
         .out_y           (out_y),
         .out_pol         (out_pol),
+        .out_check       (out_check),
         .joined          (joined),
         .cnt_bad_word    (cnt_bad_word),
         .cnt_drop_resync (cnt_drop_resync),
         .cnt_lost        (cnt_lost),
+        .cnt_drop_token  (cnt_drop_token),
         .drop_reset_count(drop_reset_count),
         .err_valid       (err_valid),
         .err_ram         (err_ram),
@@ -57,8 +60,8 @@ module rx_pinned (
 
     // outputs folded onto the probe pins
     always @(posedge core_clk)
-        probe <= {^{out_valid, out_kind, out_time, out_x, out_y, out_pol},
-                  ^{joined, cnt_bad_word, cnt_drop_resync, cnt_lost},
+        probe <= {^{out_valid, out_kind, out_time, out_x, out_y, out_pol, out_check},
+                  ^{joined, cnt_bad_word, cnt_drop_resync, cnt_lost, cnt_drop_token},
                   ^drop_reset_count,
                   ^{err_valid, err_ram, err_addr, err_type}};
 endmodule
