@@ -125,3 +125,24 @@ The latency check covers only packets whose life falls while the ring
 holds at most 32 units, as the requirement states; 1,725 us was the worst
 with the ring filled. Upsets, resets and clock drift beyond the CI set's
 were not part of this run.
+
+## 3. Run on the merged image
+
+`make full-rate` was run again on the RTL of commit 788598b (token checks,
+error report queues, registered boundaries and the new flicker rule
+merged), on an otherwise idle share of the machine. The first attempt on
+commit 32c4a89 stopped at 1.3 us on the stale-configuration check, which
+had been armed without a reset edge; commit 788598b arms it only after a
+seen unit reset. Every check then passed:
+
+    PASS top-level checks: 776 s, compare: 1452 passed, 0 failed, frames: 3 passed, 0 failed
+    PASS event rate: head a 50.91, head b 51.01 Mevents/s, at least 50
+    PASS losses: head a: DROP_FILTER 12134, DROP_FLICKER 548, DROP_BUDGET 490488, CODED 34466; head b: DROP_FILTER 12228, DROP_FLICKER 331, DROP_BUDGET 491685, CODED 34464, no other loss
+    PASS ring budget: peak 687.2 Mb/s over 500 us (limit 700), 766.1 Mb/s over 100 us
+    PASS ring fill: level peak 5008 units at 5020 us, ring write rate 289.7 Mb/s above the link rate before it
+    PASS ring drain: level 16 units at 8020 us, 0 at the scene end
+    PASS latency: 177 + 178 packets with the ring empty, worst 118.2 us (a), 121.4 us (b), limit 200 us; 0 late, 0 not placed; worst of all packets 1725.9 us
+
+The flicker drops rose (84 and 37 before, 548 and 331 now) with the
+random-order rule of the detector, which the model predicts event for
+event. `make full-rate-fault` was not run again.

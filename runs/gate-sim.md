@@ -94,3 +94,14 @@ no output registers and no synchronous reset, neither of which the image
 uses. An Icarus build of the netlist
 was not tried. Because of its build time, the target is a release target
 outside CI.
+
+## Run on the merged image
+
+`make gate-sim` was run on the netlist of commit 54b6e92 (`make synth`,
+59,498 LUT4 equivalents), whose RTL is that of commit 788598b apart from a
+simulation-only check, and passed:
+
+    PASS gate_ram: 7141 reads compared, 0 differences
+    PASS gate_smoke: 887 s, compare: 30 passed, 0 failed, frames: 3 passed, 0 failed, latency: 12 packets, worst 55.8 us (a), 54.3 us (b), limit 200 us
+
+`make gate-sim-fault` was not run.

@@ -103,3 +103,12 @@ unknown enable, and on the device those registers start from zero, so no
 write is made. The run with the heads clocked through the board reset
 (`+heads_early=1`) was not made, because it simulates less than 10 us in
 7 minutes.
+
+## Run on the merged image
+
+`make xstate` was run on commit 32c4a89 (token checks, error report
+queues, registered boundaries and synchronizer inputs merged) and passed:
+
+    PASS xstate_late: 95540 samples, 0 unknown
+
+`make xstate-fault` was not run again on this commit.
