@@ -1650,9 +1650,10 @@ and address parity it fills with the copy of the time.
 Unit     Checked at           State written from the token after the check
 ======== ==================== ==================================================
 rx       Output register      Joined flag, last token time (the time of LOST)
-filt     Input (crossing      JOIN clear and clear tick, joined flag, sweep
-         receiver output)     tick, TIME reference, commit take, store address
-                              and tick of an event
+filt     Crossing receiver    JOIN clear and clear tick, joined flag, sweep
+         output, ahead of a   tick, TIME reference, commit take, store address
+         two-entry input      and tick of an event
+         stage
 flick    Input                Current tick, JOIN clear onset, region address and
                               tick, settings at COMMIT
 rate     Stage 1 register     Refill reference, refill and bucket levels,

@@ -73,12 +73,12 @@ module filt #(
     // ------------------------------------------------------------------------
     // Input crossing from the receiver
     // ------------------------------------------------------------------------
-    wire        in_valid, in_ready, in_pol;
-    wire [5:0]  in_kind;
-    wire [19:0] in_time;
-    wire [8:0]  in_x;
-    wire [7:0]  in_y;
-    wire [1:0]  in_check;
+    wire        recv_valid, recv_ready, recv_pol;
+    wire [5:0]  recv_kind;
+    wire [19:0] recv_time;
+    wire [8:0]  recv_x;
+    wire [7:0]  recv_y;
+    wire [1:0]  recv_check;
 
     xing_recv #(.W(TOKEN_W), .DEPTH(6)) u_recv (
         .clk        (clk),
@@ -86,10 +86,53 @@ module filt #(
         .link_valid (link_valid),
         .link_data  ({link_kind, link_time, link_x, link_y, link_pol, link_check}),
         .link_credit(link_credit),
-        .out_valid  (in_valid),
-        .out_ready  (in_ready),
-        .out_data   ({in_kind, in_time, in_x, in_y, in_pol, in_check})
+        .out_valid  (recv_valid),
+        .out_ready  (recv_ready),
+        .out_data   ({recv_kind, recv_time, recv_x, recv_y, recv_pol, recv_check})
     );
+
+    // ------------------------------------------------------------------------
+    // Input stage
+    // ------------------------------------------------------------------------
+    // The token is checked and corrected as it leaves the receiver and held
+    // in a two-entry stage, so the buffer read does not reach the decision.
+    // The receiver is only read while the spare entry is empty, which keeps
+    // its ready off the decision too.
+    localparam STAGE_W = 1 + 6 + 2 + 20 + 9 + 8 + 1;
+
+    wire [STAGE_W-1:0] recv_entry = {
+        token_good(recv_kind, recv_check, recv_time, recv_x, recv_y, recv_pol),
+        token_kind(recv_kind), recv_check,
+        token_time(recv_kind, recv_check, recv_time, recv_x, recv_y, recv_pol),
+        recv_x, recv_y, recv_pol};
+
+    wire               in_valid, in_ready, spare_valid;
+    reg  [STAGE_W-1:0] head_entry, spare_entry;
+    wire               in_good, in_pol;
+    wire [5:0]         fixed_kind;
+    wire [1:0]         in_check;
+    wire [19:0]        fixed_time;
+    wire [8:0]         in_x;
+    wire [7:0]         in_y;
+
+    wire consume  = in_valid && in_ready;
+    wire shift    = !in_valid || consume;
+    wire load     = recv_valid && recv_ready;
+    assign recv_ready = !reset && !spare_valid;
+
+    tmr_reg #(.W(2)) u_stage_valid (.clk(clk), .rst(rst), .en(1'b1),
+                                    .d({shift ? (spare_valid || load) : 1'b1,
+                                        !shift && (spare_valid || load)}),
+                                    .q({in_valid, spare_valid}));
+
+    always @(posedge clk) begin
+        if (shift)
+            head_entry <= spare_valid ? spare_entry : recv_entry;
+        if (load && !shift)
+            spare_entry <= recv_entry;
+    end
+
+    assign {in_good, fixed_kind, in_check, fixed_time, in_x, in_y, in_pol} = head_entry;
 
     // ------------------------------------------------------------------------
     // Join clear sequence
@@ -98,9 +141,7 @@ module filt #(
     wire [2:0] wait_count;
     wire [8:0] clear_count, clear_tick;
 
-    wire consume, in_keep;
-    wire [5:0]  fixed_kind = token_kind(in_kind);
-    wire [19:0] fixed_time = token_time(in_kind, in_check, in_time, in_x, in_y, in_pol);
+    wire in_keep;
     wire take       = consume && in_keep;
     wire join_taken = take && fixed_kind == JOIN;
     wire wait_done  = join_wait && wait_count == 3'd0;
@@ -135,7 +176,6 @@ module filt #(
 
     wire pause;
     assign in_ready = !reset && !busy && !behind;
-    assign consume  = in_valid && in_ready;
 
     // ------------------------------------------------------------------------
     // Token check and time range
@@ -150,7 +190,7 @@ module filt #(
     wire        in_far    = time_kind && reference_valid && |advance[19:8];
     wire        unused_advance = ^advance[7:0];
     wire        dropped   = consume && !in_keep;
-    assign in_keep        = token_good(in_kind, in_check, in_time, in_x, in_y, in_pol) && !in_far;
+    assign in_keep        = in_good && !in_far;
 
     tmr_reg #(.W(21)) u_reference (.clk(clk), .rst(rst), .en(take && (time_kind || fixed_kind == JOIN)),
                                    .d({1'b1, fixed_time}), .q({reference_valid, reference}));
