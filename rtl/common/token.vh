@@ -17,11 +17,14 @@
         token_check = {^time_value, ^{x, y, pol}};
     endfunction
 
+    // At most one bit differs. Written as compares because differ - 1 is
+    // mapped to a carry chain, which sat on the filter's input path.
     function kind_is(input [5:0] kind, input [5:0] code);
         reg [5:0] differ;
         begin
             differ  = kind ^ code;
-            kind_is = (differ & (differ - 6'd1)) == 6'd0;
+            kind_is = differ == 6'd0  || differ == 6'd1  || differ == 6'd2  || differ == 6'd4 ||
+                      differ == 6'd8  || differ == 6'd16 || differ == 6'd32;
         end
     endfunction
 
