@@ -230,3 +230,71 @@ where the case dr3_resets fails the bench's own check that two resets of
 each domain land inside a packet. Its second hram reset finds no packet
 open, which points to the packets moved by the later grant. The cause is
 not traced and the case is not re-timed (tests/known_misses.tsv).
+
+## 6. Token check off the crossing buffer
+
+With the token checks of section 12.4 of the Functional Specification in
+place, `make ooc-filt SEED=1` gave 71.42 MHz. The worst path ran from the
+head pointer of the crossing receiver through its distributed RAM read,
+the kind compares and time correction of the check, the corrected kind,
+the COMMIT copy and the TIME range subtraction into the input state,
+about 14 ns. The kind compare (at most one bit off a mark code) was
+written as `differ & (differ - 1)`, which yosys maps to a carry chain:
+
+    clk-to-q 0.40 0.40 u_recv.u_head.copy0_TRELLIS_FF_Q_2.Q
+    logic    0.18 2.15 u_recv.buffer.0.10$DPRAM_COMB1.F
+    logic    0.35 4.22 ... CCU2C                            (token.vh kind compare)
+    ERROR: Max frequency for clock 'clk': 71.42 MHz (FAIL at 120.00 MHz)
+
+The filter now checks and corrects the token as it leaves the receiver
+and holds the result (good flag, corrected kind and time, address fields
+and the received check bits) in a two-entry input stage. The receiver is
+read only while the stage's spare entry is empty, so its ready comes from
+a register and not from the decision. The stage holds both valid flags in
+a triplicated register. A token is decided one cycle later than before and
+nothing else changes, and the credit scheme of the crossing is untouched.
+With the stage alone the worst path still ran from the receiver's head
+pointer through the kind compare carry chain, now ending at the stage
+register (115.30 MHz). The kind compare is therefore written as seven
+equality compares, which gives the same result on all 64 x 64 pairs of
+kind and code and maps to LUTs only. The compare is shared by every unit
+that checks tokens.
+
+The figures are given in the following table. Every run is `make
+ooc-filt SEED=n`, and LUT4, CCU2C, DPR16X4 and FF are the yosys statistics.
+
+| Source                                | Seed 1     | Seed 2     | Seed 3     | LUT4  | CCU2C | DPR16X4 | FF    |
+|---------------------------------------|------------|------------|------------|-------|-------|---------|-------|
+| with token checks, before this change | 71.42 MHz  |            |            | 8,583 | 392   | 47      | 4,768 |
+| input stage only                      | 115.30 MHz |            |            |       |       |         |       |
+| working tree of branch tfilt          | 118.15 MHz | 118.25 MHz | 119.05 MHz | 8,625 | 396   | 47      | 4,868 |
+
+The input path no longer appears in the worst path of the final source.
+Seed 1 now ends in the error report queue, from the registered ready of
+the report interface through the record's remaining-report select into
+the triplicated count of lost reports (`u_lost_sec`):
+
+    clk-to-q 0.40 0.40 ready_seen_TRELLIS_FF_Q.Q
+    logic    0.18 3.33 several_LUT4_Z_B_LUT4_Z.F
+    logic    0.33 6.81 ... CCU2C                            (u_lost_sec sum)
+    setup    0.00 8.46 u_lost_sec.copy0_TRELLIS_FF_Q_6.M
+    2.73 ns logic, 5.73 ns routing
+    ERROR: Max frequency for clock 'clk': 118.15 MHz (FAIL at 120.00 MHz)
+
+Seed 2 ends on the same lost-report count (from `held_record`). Seed 3
+ends on the input decision, from the TIME reference through the range
+subtraction and the JOIN test into the wait flag:
+
+    clk-to-q 0.40 0.40 u_reference.copy0_TRELLIS_FF_Q_2.Q
+    setup    0.00 8.40 u_wait.copy1_TRELLIS_FF_Q.M
+    2.69 ns logic, 5.70 ns routing
+
+The unit still misses 120 MHz on every seed, by 0.8 % to 1.5 %. Seeds 2
+and 3 ran nextpnr with the make target's options on the netlist of the
+seed 1 run. The seeds before this change other than seed 1 were not run. The statistics of the stage-only run were not kept.
+`make unit-filt` passes on the final source (14 cases, every record
+matches). The check result sits in the input stage for one or two cycles
+before it is used, and an upset of the stage's good flag or corrected
+time in that window is not detected by the filter itself. The other units
+that use the shared kind compare (rx, flick, rate, coder) were not timed
+again out of context.
