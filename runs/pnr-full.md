@@ -219,3 +219,42 @@ reset stage into head B's coder read address (12.40 ns), head A's rx from
 the FIFO's read pointer synchronizer into the word aligner's output valid
 (9.01 ns), and link from the host's telemetry FIFO count into the ring's
 report flag (9.57 ns, registered since).
+
+## Fifth attempt: merged image of 54b6e92, four seeds and the regions
+
+Netlist: `make synth` on commit 54b6e92 (token checks, error report
+queues, registered unit boundaries and crossings, the new flicker rule and
+the synchronizer inputs merged): 50,872 LUT4 + 4,313 CCU2C (59,498 LUT4
+equivalents), 46,765 flip-flops, 130 EBR. After packing the image takes
+65,638 of 83,640 TRELLIS_COMB sites (78%), against 51,929 (62%) for the
+netlist of 2fd3e56. `make pnr SEED=n REGIONS=0` ran for seeds 1 to 4 side
+by side, with `make pnr SEED=1` (copy regions on) beside them, all started
+at 05:08 UTC.
+
+| Run | Strict legalisation of 79,905 cells | Placer estimate (core / hram / link / rx A / rx B MHz) | Routing |
+|---|---|---|---|
+| seed 1, no regions | not finished after 55 min | none | not reached |
+| seed 2, no regions | not finished after 55 min | none | not reached |
+| seed 3, no regions | not finished after 55 min | none | not reached |
+| seed 4, no regions | finished in about 25 min; HPWL 521,338 before, 1,497,235 after | 36.1 / 37.5 / 42.7 / 78.3 / 50.4 | 266,452 overused wires after 90,000 iterations (06:03), not finished |
+| seed 1, regions | not finished after 55 min | none | not reached |
+
+Seed 4's legaliser moved cells so far from the analytic solution that the
+wirelength nearly tripled, and the annealer brought it back only to
+1,236,128, about twice the 639,956 of the netlist of 6230a0c. The
+placement picture (pnr-full-placed-54b6e92-s4.png) shows why: without the
+regions nothing holds a unit in its box, and head B's filter lies across
+the upper left while head A's lies at the lower left, with the host spread
+over the whole device.
+
+Cause, as far as it was read: the error report queues (7,210 LUT4
+equivalents, runs/err-reports.md) and the token checks raised the
+packed fill from 62% to 78%, at which the static placer's spreading
+leaves large overlaps for its legaliser. Next steps: cut the area of the
+report queues (one queue per domain into the core instead of one per RAM,
+held in distributed RAM), and place with the unit boxes held as regions
+once the copy-region legalisation is solved.
+
+No routed figure, no hold result, no crossing check and no bitstream come
+from this netlist by 06:03 UTC. The four-seed table of the README therefore has no
+routed entry for it.
