@@ -220,6 +220,40 @@ the FIFO's read pointer synchronizer into the word aligner's output valid
 (9.01 ns), and link from the host's telemetry FIFO count into the ring's
 report flag (9.57 ns, registered since).
 
+## Routed run of 048e440, seed 2
+
+The netlist of commit 048e440 (the registered FIFO full flag, the
+telemetry pop and the link FIFO's registered error outputs, before the
+unit boundaries were registered) was placed and routed on seeds 1 and 2
+with `--sdf` and `--detailed-timing-report`, static placer and router1.
+Seed 2 routed in 65 min 46 s; seed 1 still had 7,403 overused wires after
+115 minutes and was stopped.
+
+| Clock | Target MHz | 2fd3e56 seed 1 | 2fd3e56 seed 3 | 048e440 seed 2 |
+|---|---|---|---|---|
+| core_clk | 90 | 78.4 | 84.2 | 78.6 |
+| hram_clk | 100 | 80.6 | 67.0 | 77.2 |
+| link_clk | 100 | 104.5 | 85.6 | 91.1 |
+| rx_clk head A | 125 | 111.0 | 131.0 | 132.5 |
+| rx_clk head B | 125 | 132.7 | 104.5 | 146.2 |
+| cap_clk | 100 | 190.9 | 154.6 | 175.0 |
+| ul_clk | 50 | 117.3 | 112.2 | 99.6 |
+| osc_clk | 25 | 166.4 | 174.2 | 179.2 |
+
+The post-route analysis reports no hold violation. The limiting paths:
+
+    core  12.73 ns  u_host.u_telem.u_count -> u_telem.u_sequence (telemetry byte take, 10.5 ns of routing)
+    hram  12.96 ns  g_head[1].u_coder.u_fifo reset peer -> u_ring.u_input append -> g_head[1].u_coder.u_read_addr
+    link  10.98 ns  u_host.u_framer.u_byte_index -> u_framer.u_in_packet (put, close)
+
+The crossing check on this run (flow/check_crossings.py, SDF and
+detailed report) found the 72 Gray synchronizer copies within bound
+(largest spread 2.81 ns against 10 ns) and all 162 single-bit
+synchronizer inputs driven by a voter LUT, which led to the copy-by-copy
+synchronizers of sync.v. The hram path led to the intake FIFO beside the
+ring, and the core and link paths remain in the host. Placement picture:
+pnr-full-routed-048e440-s2.png.
+
 ## Fifth attempt: merged image of 54b6e92, four seeds and the regions
 
 Netlist: `make synth` on commit 54b6e92 (token checks, error report
