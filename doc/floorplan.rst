@@ -78,7 +78,7 @@ The EBR of each head's units are held in the head's half, and those of the
 ring and the host in their own unit boxes, which lie in the right half.
 Within a half the placer chooses the EBR sites. The synthesized netlist
 uses 61 EBR in the left half and 61 + 4 + 4 = 69 in the right half
-(`make regions`, working tree of floor). The two coder output FIFOs,
+(`make regions`, tree of commit 28f289c). The two coder output FIFOs,
 four EBR each, will move from the coders into the ring box, which then
 needs 12 of its 26 sites, and the left half keeps 57.
 
@@ -104,7 +104,7 @@ A copy box must hold its copies with room for the unit's other flip-flops
 and for the LUTs packed with the copies. The boxes were sized so that no
 copy fills more than 55% of its copy box's flip-flops. The following table
 gives every unit box with the sites it offers and what the unit needs, from
-the netlist of `make synth` and `make regions` (working tree of floor).
+the netlist of `make synth` and `make regions` (tree of commit 28f289c).
 Protected bits are counted once, so each copy box holds that many copies.
 
 =================== ================== ===== ========= ===== ====== ========= ===============
@@ -174,7 +174,7 @@ and a flip-flop packed with it is held, as the small design of
 tests/cases/regions/cluster.v shows. flow/floorplan.py
 therefore holds every LUT and every whole carry chain whose DI loads are
 copies of one box in that box as well. The following table gives the
-counts of the netlist of `make synth` (working tree of floor) and of the
+counts of the netlist of `make synth` (tree of commit 28f289c) and of the
 pre-place step of `make pnr`.
 
 ====================================================== ========

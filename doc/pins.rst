@@ -94,7 +94,7 @@ every top-level port has a ball in the package and the I/O standard of its
 bank plan, that each bank has one VCCIO, that LVDS ports sit on bonded
 true balls, that the clock inputs are PCLK true inputs, that no ball is
 used twice and that the constraint file holds no unknown port or unparsed
-line. On the working tree of branch flowchk it gives 246 passed, 0 failed.
+line. On the tree of commit 849eb40 it gives 246 passed, 0 failed.
 The planted fault in the downlink clock's I/O standard (the first row of
 the planted-fault table) is caught by this check in ``make mutants`` on the
 same tree.

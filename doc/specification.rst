@@ -1885,7 +1885,7 @@ received, and the oscillator domain, which only the board reset clears, is
 tested with reset_n. At least two resets of each domain (one for the board
 reset) must fall while a packet of the domain is open, or the run fails.
 The following table gives the test of each domain, from the CI set of
-make top-sim (working tree of verif over commit 048e440).
+make top-sim (tree of commit 2453d0f over commit 048e440).
 
 ============ ================== ========================= =========================================
 Domain       Test (case)        Resets in the scene       First access after the release

@@ -8,9 +8,9 @@
 ## 1. Run
 
 `make -j4 -O test XING=build/xing-copy/xing.v` was run on 2026-12-21 from
-02:48 to 03:18 UTC on the working tree of branch verif (over commit
+02:48 to 03:18 UTC on the tree of commit 2453d0f (over commit
 048e440). XING pointed the crossing test at a copy of rtl/common/xing.v
-from the crossing's own working tree, because this tree has none yet. The
+as committed later in 3f4f509, because this tree has none. The
 synthesis netlist of the same RTL was already built (`make synth`, 17 min
 from 01:23 UTC), so synthesis and its checks did not run again, and pack
 used that netlist. The machine ran about 34 jobs on 15 cores throughout.

@@ -5,8 +5,8 @@
 
 # Clock crossings in the routed image
 
-Runs of 2026-12-21 with `flow/check_crossings.py` from the working tree of
-branch flowchk. The rules and the crossing table are in the Clock and
+Runs of 2026-12-21 with `flow/check_crossings.py` from the tree of commit
+849eb40. The rules and the crossing table are in the Clock and
 Reset Plan, section 3.
 
 ## 1. Run on 2fd3e56, seed 1

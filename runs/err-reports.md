@@ -5,8 +5,8 @@
 
 # Error reports, queues and losses
 
-Every run was made on the working tree of branch errrep, except the timing
-of the unchanged filter, which used the branch's last commit. The unit runs
+Every run was made on the tree of commit cf13764, except the timing
+of the unchanged filter, which used commit 048e440. The unit runs
 used `make unit` or the unit testbench built alone with the flags of
 tb/scripts/run_tests.py, and the top-level runs used `make -j4 -O test` or
 `tb/scripts/run_tests.py top --only rv5_ded_burst`.
@@ -68,7 +68,7 @@ after the change (`make synth`).
 | Run | LUT4 | CCU2C | LUT4 equivalents | FF | EBR | Triplicated bits |
 |-----|------|-------|------------------|----|-----|------------------|
 | Before (commit 5104a19, README) | 41,560 | 3,213 | 47,986 | not recorded | 130 | 5,739 |
-| After, working tree of errrep | 47,806 | 3,695 | 55,196 | 44,149 | 130 | 7,376 |
+| After, tree of commit cf13764 | 47,806 | 3,695 | 55,196 | 44,149 | 130 | 7,376 |
 
 Most of the 7,210 LUT4 equivalents go to the seven report queues (each
 507 LUT4 and 38 CCU2C when synthesized alone, of which the FIFO is the
@@ -90,11 +90,11 @@ next run was limited by the sweep's owed count through the pause into the
 input ready (109.8 MHz), so the pause now joins the sweep's enable, which
 is formed from registers, and the owed clamp tests the registered count.
 The last run is limited by the filter's own neighbourhood map, as the
-unchanged filter of the branch's last commit is on the same flow:
+unchanged filter of commit 048e440 is on the same flow:
 
 | Run (`make ooc-filt`, seed 1) | Fmax (MHz) | Limiting path |
 |-------------------------------|------------|---------------|
-| Last commit of the branch, unchanged filter | 115.11 | |
+| Commit 048e440, unchanged filter | 115.11 | |
 | First error queue | 107.37 | lost-report count |
 | Lost counts registered | 109.84 | owed count, pause, input ready |
 | Pause in the enable, final | 115.85 | neighbourhood map into the block select |

@@ -7,7 +7,7 @@
 
 ## 1. Case and checks
 
-`make full-rate` was run on 2026-12-21 on the working tree of branch verif
+`make full-rate` was run on 2026-12-21 on the tree of commit 2453d0f
 (over commit 048e440). It builds the top-level testbench in Verilator 5.046
 without coverage (`-O3`) and plays tests/cases/full_rate.json through the
 pins: 10.6 ms of scene per head, noise at 660 Hz per pixel (50.7 Mevents/s)

@@ -40,7 +40,7 @@ ten minutes each.
 
 ## 2. Cause of the first failure
 
-The first runs (working tree of branch verif over commit 048e440) trained
+The first runs (tree of commit 2453d0f over commit 048e440) trained
 the ring, but no packet reached it and both downlink lanes stayed low. The
 Yosys 0.69 library installed here has DP16KD as a `(* blackbox *)` module
 with parameters and ports but no body. With the flow's `-Wno-lint`,
@@ -55,7 +55,7 @@ above are those of the new netlist of section 3.
 
 ## 3. Runs
 
-The runs below were made on the working tree of branch xdebug, with the
+The runs below were made on the tree of commit 43141b6, with the
 build folders build/gate-ram, build/gate-ram-fault and build/gate. The
 netlist was synthesized again from that tree (`make synth`, 43,301 LUT4,
 3,659 CCU2C, 39,425 TRELLIS_FF, 314 TRELLIS_DPR16X4, 130 DP16KD), because

@@ -5,7 +5,7 @@
 
 # Hold analysis of nextpnr-ecp5 0.11.1
 
-Runs of 2026-12-21 on the working tree of branch flowchk, made by
+Runs of 2026-12-21 on the tree of commit 849eb40, made by
 `make flow-test` (flow/tests/test_timing_checks.py). The case is
 tests/cases/hold_race.v on the pins of tests/cases/hold_race.lpf (100 MHz
 clock on C17), synthesized with `synth_ecp5 -nowidelut` and placed and

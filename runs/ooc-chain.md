@@ -117,7 +117,7 @@ regions of the floorplan, was not run here.
 
 `make ooc-coder SEED=n` synthesizes with `-nowidelut`, as the image does,
 which the runs above did not. It was run on seeds 1 to 3 on commit 048e440
-and on the working tree of branch ooc above it. The coder's RTL is the same
+and on the tree of commit b906f9a above it. The coder's RTL is the same
 in both. The working tree's shared FIFO registers its empty flag and keeps
 the two outcomes of its full test apart, and its SEC-DED encoder takes the
 overall parity from the data alone (the ring and receiver records,
@@ -176,7 +176,7 @@ ooc-coder SEED=n`. The figures are given in the following table.
 | Source                        | Seed 1     | Seed 2     | Seed 3     | LUT4  | CCU2C | FF    |
 |-------------------------------|------------|------------|------------|-------|-------|-------|
 | commit 4c8e685                | 122.64 MHz | 118.84 MHz | 124.60 MHz | 2,714 | 157   | 1,952 |
-| working tree of branch tcore  | 122.68 MHz | 121.60 MHz | 127.57 MHz | 2,717 | 161   | 1,956 |
+| tree of commit 7d999d6  | 122.68 MHz | 121.60 MHz | 127.57 MHz | 2,717 | 161   | 1,956 |
 
 LUT4, CCU2C and FF are the yosys statistics of the synthesis. Seeds 1 and
 2 of the working tree were run before two new declarations were folded

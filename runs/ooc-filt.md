@@ -133,7 +133,7 @@ regions is not constrained out of context and was not checked.
 
 `make ooc-filt SEED=n` synthesizes with `-nowidelut`, as the image does,
 which the runs above did not. It was run on seeds 1 to 3 on commit 048e440
-and on the working tree of branch ooc above it, where the filter's RTL is
+and on the tree of commit b906f9a above it, where the filter's RTL is
 unchanged and the shared SEC-DED encoder takes its overall parity from the
 data alone (Sensor link receiver, out-of-context timing, section 7). The
 figures are given in the following table.
@@ -208,7 +208,7 @@ SEED=n`, and LUT4, CCU2C and FF are the yosys statistics.
 |-------------------------------|------------|------------|------------|-------|-------|-------|
 | commit 4c8e685                | 109.87 MHz | 110.78 MHz | 113.47 MHz | 7,945 | 360   | 4,365 |
 | tick step registered only     | 120.74 MHz |            |            | 7,954 | 357   | 4,395 |
-| working tree of branch tcore  | 130.12 MHz | 129.52 MHz | 130.94 MHz | 8,061 | 348   | 4,438 |
+| tree of commit 7d999d6  | 130.12 MHz | 129.52 MHz | 130.94 MHz | 8,061 | 348   | 4,438 |
 
 The worst paths of the final source are the block select after the EBR
 read on seeds 1 and 3 (4.26 ns clock-to-output of the EBR) and the
@@ -267,7 +267,7 @@ ooc-filt SEED=n`, and LUT4, CCU2C, DPR16X4 and FF are the yosys statistics.
 |---------------------------------------|------------|------------|------------|-------|-------|---------|-------|
 | with token checks, before this change | 71.42 MHz  |            |            | 8,583 | 392   | 47      | 4,768 |
 | input stage only                      | 115.30 MHz |            |            |       |       |         |       |
-| working tree of branch tfilt          | 118.15 MHz | 118.25 MHz | 119.05 MHz | 8,625 | 396   | 47      | 4,868 |
+| tree of commit 468f98a          | 118.15 MHz | 118.25 MHz | 119.05 MHz | 8,625 | 396   | 47      | 4,868 |
 
 The input path no longer appears in the worst path of the final source.
 Seed 1 now ends in the error report queue, from the registered ready of

@@ -5,11 +5,11 @@
 
 # Flicker detector with the random-order rule, out-of-context timing
 
-All runs use `make ooc-flick` on the working tree of the flick branch
+All runs use `make ooc-flick` on the tree of commit dd01b26
 (yosys 0.69 `synth_ecp5 -nowidelut`, nextpnr-ecp5 0.11.1 `--out-of-context
 --freq 120 --placer static`, seed 1 unless stated). The target is 120 MHz,
 a third above the 90 MHz core clock. The logs are in build/ooc-flick of
-that worktree and are not committed.
+that tree and are not committed.
 
 ## 1. Result
 
@@ -32,7 +32,7 @@ runs/ooc-chain.md was synthesized without that option.
 LUT cells are the TRELLIS_COMB count of nextpnr, which includes the carry
 cells.
 
-The last two rows were run on the working tree of the tflick branch. The
+The last two rows were run on the tree of commit 52a8eb8. The
 fresh run of the committed detector does not reproduce the figures of the
 row above it (1688 against 1707 LUT cells, 1055 against 1012 flip-flops),
 so the netlist has changed since that run. Its logs are in build/ooc-flick

@@ -187,7 +187,7 @@ with an asynchronous reset, synthesizes with `synth_ecp5 -nowidelut` as the
 image does, and sets the four clocks in a pre-pack script (core 120, link
 133.33, up 66.67 and osc 33.33 MHz). The runs of sections 1 to 6 were
 synthesized without `-nowidelut`. Both runs below were made on seed 1, the
-first on commit 048e440 and the second on the working tree of branch ooc
+first on commit 048e440 and the second on the tree of commit b906f9a
 above it. The host RTL is the same in both, and the second has the shared
 FIFO's registered empty flag, its separated full outcomes and the SEC-DED
 encoder's shallower parity (Ring timing and packing, section 7, and Sensor

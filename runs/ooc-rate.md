@@ -7,7 +7,7 @@
 
 Every run below is `make ooc-rate SEED=n` (yosys 0.69 with `synth_ecp5
 -nowidelut`, nextpnr-ecp5 0.11.1 with `--out-of-context --freq 120 --placer
-static`) on the working tree of branch ooc above commit 048e440, and run 0
+static`) on the tree of commit b906f9a above commit 048e440, and run 0
 is that commit itself. The target is 120 MHz for the 90 MHz core clock. Earlier figures of this unit, made without
 `-nowidelut`, are in the record of the flicker, rate and coder runs.
 

@@ -465,7 +465,7 @@ of clocks is empty or names a net that the netlist does not hold, which
 was seen once for each case on the rate netlist (exit code 125). The
 figures of sections 3 and 4 were made with `--freq 133` for every clock
 and by hand, so they do not compare one for one with those below. R0 is
-commit 048e440, and R1 and R2 are the working tree of branch ooc above it.
+commit 048e440, and R1 and R2 are the tree of commit b906f9a above it.
 
 ### 7.2 Runs
 
@@ -607,7 +607,7 @@ runs. None of them moves a pin or a packet pop by a cycle.
 
 ### 8.3 Runs
 
-The runs were made on the working tree of branch tring, each from a copy
+The runs were made on the tree of commit 679fe79, each from a copy
 of the source taken before the run. S1 holds changes 1 and 2, S2 adds the
 prefetch flags of change 4 and the constant write count, S3 adds change 3,
 and S4 adds the command word flags of change 4 and change 5, which is the

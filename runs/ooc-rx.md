@@ -245,7 +245,7 @@ keep 1 t:$adff; synth_ecp5 -nowidelut`). The clock pad is declared at
 333.34 MHz, so the rx clock is timed at 166.72 MHz, and the core clock
 comes from its own pin at 120 MHz. Its figures are therefore not those of
 the hand-built wrapper of sections 1 to 6. The base row is commit 048e440,
-and the other rows the working tree of branch ooc above it, each keeping
+and the other rows the tree of commit b906f9a above it, each keeping
 the changes of the rows above it.
 
 | Run  | Change                                                          | rx, seeds 1 / 2 / 3 (MHz)  | core, seed 1 (MHz) | LUT4  | CCU2C | FF    |

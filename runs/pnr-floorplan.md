@@ -1,6 +1,6 @@
 # Place and route with the unit floorplan and copy regions
 
-Netlist: `make synth` on the RTL of commit 048e440 (working tree of floor,
+Netlist: `make synth` on the RTL of commit 048e440 (tree of commit 28f289c,
 which changes only the flow, the constraints and the documents). Yosys 0.69,
 `synth_ecp5 -nowidelut`, 41,560 LUT4, 3,213 CCU2C, 37,678 flip-flops, 130
 EBR, 5,765 protected bits. Device LFE5U-85F-8BG756C, nextpnr-ecp5 0.11.1,

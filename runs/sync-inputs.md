@@ -21,7 +21,7 @@ flip-flop. The following table gives its results on two netlists made by
 | Netlist | First stage bits | From a flip-flop | From a LUT |
 |---|---|---|---|
 | d44c701 (before) | 930 | 0 | 930 |
-| working tree of xsync | 930 | 930 | 0 |
+| tree of commit 6434000 | 930 | 930 | 0 |
 
 The 930 bits are 156 single-bit first stages (52 synchronizers) and 774
 bits of Gray-coded buses. On d44c701, 150 of the single-bit stages were
@@ -65,7 +65,7 @@ assertion in the first training burst:
 
 Yosys reported the following cells for the two netlists.
 
-| Figure | d44c701 | working tree of xsync | Change |
+| Figure | d44c701 | tree of commit 6434000 | Change |
 |---|---|---|---|
 | LUT4 | 49,417 | 49,487 | +70 |
 | CCU2C | 4,139 | 4,137 | -2 |
@@ -80,7 +80,7 @@ window's next-state term.
 
 ## 4. Results and what was not run
 
-`make -j4 -O test` on the working tree of xsync gave the results in the
+`make -j4 -O test` on the tree of commit 6434000 gave the results in the
 following table.
 
 | Target | Result |

@@ -4,11 +4,11 @@ Every unit output now leaves a flip-flop, the receiver-to-filter and
 ring-to-host streams cross on credits, and each coder's packet FIFO stands
 beside the ring as its intake FIFO (Functional Specification, sections 2.3
 and 9.3). Both runs are `make synth` with the committed flow/synth.ys: the
-first on 048e440, the second on the working tree of xing.
+first on 048e440, the second on the tree of commit 129ef11.
 
 Yosys reported the following cells.
 
-| Figure | 048e440 | working tree of xing | Change |
+| Figure | 048e440 | tree of commit 129ef11 | Change |
 |---|---|---|---|
 | LUT4 | 41,560 | 42,214 | +654 |
 | CCU2C | 3,213 | 3,277 | +64 |

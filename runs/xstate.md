@@ -74,7 +74,7 @@ elaborate.
 
 ## 4. Result
 
-The runs below were made on the working tree of branch xdebug, with the
+The runs below were made on the tree of commit 43141b6, with the
 build folder build/xstate. The two hand runs used the previous bench
 (reset held from time zero) with a watch of the ring sequencer's mode.
 
