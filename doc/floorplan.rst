@@ -262,10 +262,10 @@ darker shade of its unit's colour.
 
 The merged netlist of commit 54b6e92 was placed again with the regions
 beside four seeds without them, and its strict legalisation had still not
-finished after 55 minutes. Seed 4 without the regions placed, and the
-following picture shows it with the copy boxes outlined. Without the
-regions no unit keeps to its box: head B's filter lies across the upper
-left and the host spreads over the whole device, which is what the unit
-boxes are meant to prevent (runs/pnr-full.md, fifth attempt).
+finished after 87 minutes, when it was stopped. Seed 4 without the regions
+placed, and the following picture shows it with the copy boxes outlined.
+Without the regions no unit keeps to its box: head B's filter lies across
+the upper left and the host spreads over the whole device, which is what
+the unit boxes are meant to prevent (runs/pnr-full.md, fifth attempt).
 
 .. image:: ../runs/pnr-full-placed-54b6e92-s4.png

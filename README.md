@@ -96,9 +96,9 @@ its measured figure and the run that made it.
 No routed figure exists for the merged netlist. On the netlist of commit
 54b6e92 the four seeds and the region run started side by side at 05:08
 UTC; three seeds and the region run were still in the static placer's
-strict legalisation 55 minutes later, and seed 4 placed at twice the
-earlier wirelength and was still routing (runs/pnr-full.md, fifth
-attempt). The routed figures below are the latest that exist, from
+strict legalisation 87 minutes later, when all five were stopped, and
+seed 4 had placed at twice the earlier wirelength and was still routing
+(runs/pnr-full.md, fifth attempt). The routed figures below are the latest that exist, from
 netlists before the token checks and error report queues. Every routed
 run reports no hold violation in nextpnr's post-route analysis, which
 covers paths inside one clock (runs/hold-check.md).

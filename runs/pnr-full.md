@@ -267,11 +267,11 @@ at 05:08 UTC.
 
 | Run | Strict legalisation of 79,905 cells | Placer estimate (core / hram / link / rx A / rx B MHz) | Routing |
 |---|---|---|---|
-| seed 1, no regions | not finished after 55 min | none | not reached |
-| seed 2, no regions | not finished after 55 min | none | not reached |
-| seed 3, no regions | not finished after 55 min | none | not reached |
-| seed 4, no regions | finished in about 25 min; HPWL 521,338 before, 1,497,235 after | 36.1 / 37.5 / 42.7 / 78.3 / 50.4 | 266,452 overused wires after 90,000 iterations (06:03), not finished |
-| seed 1, regions | not finished after 55 min | none | not reached |
+| seed 1, no regions | not finished after 87 min | none | not reached |
+| seed 2, no regions | not finished after 87 min | none | not reached |
+| seed 3, no regions | not finished after 87 min | none | not reached |
+| seed 4, no regions | finished in about 25 min; HPWL 521,338 before, 1,497,235 after | 36.1 / 37.5 / 42.7 / 78.3 / 50.4 | 263,908 overused wires after 123,000 iterations, not finished |
+| seed 1, regions | not finished after 87 min | none | not reached |
 
 Seed 4's legaliser moved cells so far from the analytic solution that the
 wirelength nearly tripled, and the annealer brought it back only to
@@ -290,5 +290,6 @@ held in distributed RAM), and place with the unit boxes held as regions
 once the copy-region legalisation is solved.
 
 No routed figure, no hold result, no crossing check and no bitstream come
-from this netlist by 06:03 UTC. The four-seed table of the README therefore has no
-routed entry for it.
+from this netlist. All five runs were stopped at 06:35 UTC, 87 minutes
+after they started, and the four-seed table of the README has no routed
+entry for it.
