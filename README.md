@@ -146,7 +146,7 @@ merged RTL were not read.
 The following table gives the results of `make -j4 -O test` as CI runs it
 (`.ci/run` on a clean clone of 585217a with an empty HOME, 30 min 51 s on a
 machine also running five place-and-route jobs; 28 min 16 s for 788598b
-the same way).
+the same way, and 27 min 48 s for e8eb8e6 on an otherwise idle machine).
 
 | Item | Result |
 |---|---|
@@ -289,4 +289,6 @@ not yet built, with its reason.
   not been run.
 - The Murphi filter pipeline model was not run again after the filter
   began to drop tokens at its input and pause its sweep.
+- CI takes about 28 minutes on an idle machine, above its aim of twenty;
+  the top-level set and the unit set take most of it.
 - The hot-pixel mask belongs to the next release and is not built.
