@@ -8,8 +8,9 @@
 // fall-through with the EBR output register as its output stage.
 
 module afifo #(
-    parameter W  = 61,
-    parameter AW = 9
+    parameter W          = 61,
+    parameter AW         = 9,
+    parameter LEVEL_LATE = 0
 ) (
     input  wire          wclk,
     input  wire [2:0]    wrst,
@@ -98,8 +99,24 @@ module afifo #(
     tmr_reg #(.W(1)) u_full (.clk(wclk), .rst(w_rst), .en(1'b1), .d(full_next), .q(full));
 
     assign w_ready = !w_reset && w_peer_up && !full;
-    assign w_level = wbin - rbin_w;
     assign w_up    = !w_reset && w_peer_up;
+
+    // With LEVEL_LATE set, w_level is formed from both pointers as they stood
+    // a cycle earlier, so the Gray conversion of the synchronized read pointer
+    // and the subtraction fall in separate cycles. It then takes the place of
+    // a level register in the writer.
+    generate
+        if (LEVEL_LATE != 0) begin : g_level_late
+            reg [AW:0] wbin_last, rbin_last;
+            always @(posedge wclk) begin
+                wbin_last <= wbin;
+                rbin_last <= rbin_w;
+            end
+            assign w_level = wbin_last - rbin_last;
+        end else begin : g_level
+            assign w_level = wbin - rbin_w;
+        end
+    endgenerate
 
     wire [CW-1:0] w_word;
     secded_enc #(.K(W)) u_enc (.data(w_data), .word(w_word));

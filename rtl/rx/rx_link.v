@@ -80,7 +80,7 @@ module rx_link (
     wire [43:0] rd_data;
 
     /* verilator lint_off PINCONNECTEMPTY */
-    afifo #(.W(44), .AW(9)) u_fifo (
+    afifo #(.W(44), .AW(9), .LEVEL_LATE(1)) u_fifo (
         .wclk           (rx_clk),
         .wrst           ({3{board_rst | fifo_hold}}),
         .w_valid        (tok_valid),

@@ -55,6 +55,32 @@ module rx_word (
         end
     endfunction
 
+    // Word bits that feed syndrome bit j. Both codes are linear, so the mask
+    // is built from the code of each single data bit.
+    function [31:0] time_mask(input integer j);
+        integer i;
+        reg [7:0] code;
+        begin
+            time_mask = 32'd1 << j;
+            for (i = 0; i < 24; i = i + 1) begin
+                code = crc8(24'd1 << i);
+                time_mask[i + 8] = code[j];
+            end
+        end
+    endfunction
+
+    function [31:0] event_mask(input integer j);
+        integer i;
+        reg [5:0] code;
+        begin
+            event_mask = 32'd1 << j;
+            for (i = 0; i < 26; i = i + 1) begin
+                code = crc6(26'd1 << i);
+                event_mask[i + 6] = code[j];
+            end
+        end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Lane shift registers
     // ------------------------------------------------------------------------
@@ -85,16 +111,35 @@ module rx_word (
     reg [3:0]  time_form, event_form;
     reg [3:0]  hit2, event_ok2;
 
-    // The form flags are reset, so that an unknown syndrome from an unwritten
-    // shift register cannot reach the hunt in a four-state simulation.
-    genvar o;
+    // Each syndrome bit is the parity of its masked word, taken per lane byte
+    // in a net of its own and then over the four lanes. Synthesis otherwise
+    // shares terms between the syndromes and builds them eight LUTs deep.
+    genvar o, j, b;
     generate
         for (o = 0; o < 4; o = o + 1) begin : g_check
-            always @(posedge clk) begin
-                time_syndrome[8*o +: 8]  <= crc8(early[32*o + 8 +: 24]) ^ early[32*o +: 8];
-                event_syndrome[6*o +: 6] <= crc6(early[32*o + 6 +: 26]) ^ early[32*o +: 6];
+            for (j = 0; j < 8; j = j + 1) begin : g_time_bit
+                localparam [31:0] MASK = time_mask(j);
+                (* keep *) wire [3:0] lane_parts;
+                for (b = 0; b < 4; b = b + 1) begin : g_lane
+                    assign lane_parts[b] = ^(early[32*o + 8*b +: 8] & MASK[8*b +: 8]);
+                end
+                always @(posedge clk)
+                    time_syndrome[8*o + j] <= ^lane_parts;
             end
 
+            for (j = 0; j < 6; j = j + 1) begin : g_event_bit
+                localparam [31:0] MASK = event_mask(j);
+                (* keep *) wire [3:0] lane_parts;
+                for (b = 0; b < 4; b = b + 1) begin : g_lane
+                    assign lane_parts[b] = ^(early[32*o + 8*b +: 8] & MASK[8*b +: 8]);
+                end
+                always @(posedge clk)
+                    event_syndrome[6*o + j] <= ^lane_parts;
+            end
+
+            // The form flags are reset, so that an unknown syndrome from an
+            // unwritten shift register cannot reach the hunt in a four-state
+            // simulation.
             always @(posedge clk or posedge reset)
                 if (reset) begin
                     time_form[o]  <= 1'b0;
@@ -159,25 +204,22 @@ module rx_word (
     tmr_reg #(.W(16)) u_history      (.clk(clk), .rst(rst), .en(1'b1), .d(history_n),      .q(history));
     tmr_reg #(.W(1))  u_out_valid    (.clk(clk), .rst(rst), .en(1'b1), .d(out_valid_n),    .q(out_valid));
 
-    // A write is granted from the FIFO state of two cycles earlier. The level
-    // is registered ahead of the compare, which keeps the pointer subtraction
-    // inside afifo on a path of its own. Writes come at most every other
-    // cycle, so one other write can be in flight and a grant at a level of
-    // 508 fills the FIFO to 510 at most. Only a FIFO reset can refuse a
-    // granted write, and the write stage below catches that case.
-    reg  [9:0] level_seen;
-    reg        up_seen;
-    wire       can_write;
+    // A write is granted from the FIFO state of two cycles earlier. The FIFO
+    // gives its level a cycle late (LEVEL_LATE), from pointers registered
+    // ahead of the subtraction, and up is registered here to match. Writes
+    // come at most every other cycle, so one other write can be in flight and
+    // a grant at a level of 508 fills the FIFO to 510 at most. Only a FIFO
+    // reset can refuse a granted write, and the write stage below catches
+    // that case. The threshold compare is kept on a carry chain of its own
+    // behind the subtraction.
+    reg  up_seen;
+    wire can_write;
     always @(posedge clk or posedge reset)
-        if (reset) begin
-            level_seen <= 10'd0;
-            up_seen    <= 1'b0;
-        end else begin
-            level_seen <= fifo_level;
-            up_seen    <= fifo_up;
-        end
+        if (reset) up_seen <= 1'b0;
+        else       up_seen <= fifo_up;
 
-    wire level_ok = up_seen && !level_seen[9] && !(&level_seen[8:2] && (level_seen[1] || level_seen[0]));
+    (* keep *) wire level_low = fifo_level < 10'd509;
+    wire            level_ok  = up_seen && level_low;
     tmr_reg #(.W(1)) u_can_write (.clk(clk), .rst(rst), .en(1'b1), .d(level_ok), .q(can_write));
 
     // ------------------------------------------------------------------------
@@ -253,11 +295,14 @@ module rx_word (
 
     // An event must lie between the previous event (floor) and the last time
     // word plus 64 us. Both bounds are known modulo 128 from registers, so
-    // the window test is two compares in parallel on a circle.
-    wire [6:0] ceiling_low = {~last_time[6], last_time[5:0]};
-    wire       above_floor = word_tlow >= floor_low;
-    wire       below_top   = word_tlow <= ceiling_low;
-    wire       in_window   = (floor_low > ceiling_low) ? (above_floor || below_top) : (above_floor && below_top);
+    // the window test is two compares in parallel on a circle. The compares
+    // and the address test below are kept as nets of their own, because
+    // synthesis otherwise folds them into one cone eight LUTs deep.
+    wire [6:0]      ceiling_low  = {~last_time[6], last_time[5:0]};
+    (* keep *) wire above_floor  = word_tlow >= floor_low;
+    (* keep *) wire below_top    = word_tlow <= ceiling_low;
+    (* keep *) wire window_wraps = floor_low > ceiling_low;
+    wire            in_window    = window_wraps ? (above_floor || below_top) : (above_floor && below_top);
 
     // A time word may lead the last one by 0 to 64 us. The top of that
     // window and whether it wraps past zero are stored beside last_time, so
@@ -269,7 +314,8 @@ module rx_word (
     wire        past_last  = !from_last[20];
     wire        before_top = !to_top[20];
     wire        time_ok    = hit3 && (top_wraps ? (past_last || before_top) : (past_last && before_top));
-    wire event_ok = event_ok3 && word_x < 9'd320 && word_y < 8'd240 && in_window;
+    (* keep *) wire place_ok = word_x < 9'd320 && word_y < 8'd240;
+    wire            event_ok = event_ok3 && place_ok && in_window;
 
     // floor_low is always last_time[6:0] + lag modulo 128, with lag at most
     // 64, so the lead of the floor over a new time word takes one subtraction.
