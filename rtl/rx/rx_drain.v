@@ -83,18 +83,43 @@ module rx_drain (
     reg         capture_corrected, capture_double;
     reg  [8:0]  capture_address;
 
-    wire [5:0]  fifo_kind  = token_kind(fifo_data[43:38]);
-    wire [17:0] fifo_place = kind_mark(fifo_data[43:38]) ? mark_copy(fifo_data[37:18]) : fifo_data[17:0];
-    wire [1:0]  fifo_check = token_check(fifo_data[37:18], fifo_place[17:9], fifo_place[8:1], fifo_place[0]);
-    wire [17:0] lost_copy  = mark_copy(last_time);
+    // The check bits of the FIFO word and the check of the held token
+    // (token_check and token_good) are built from parity groups of at most
+    // four bits, each kept as a net of its own, with the mark decision last.
+    // Synthesis otherwise chains the parities behind the kind decode and the
+    // output queue read.
+    (* keep *) wire       fifo_mark    = kind_mark(fifo_data[43:38]);
+    (* keep *) wire [4:0] copy_groups  = {^fifo_data[37:36], ^fifo_data[35:32], ^fifo_data[31:28],
+                                          ^fifo_data[27:24], ^fifo_data[23:20]};
+    (* keep *) wire [4:0] place_groups = {^fifo_data[17:16], ^fifo_data[15:12], ^fifo_data[11:8],
+                                          ^fifo_data[7:4],   ^fifo_data[3:0]};
 
-    wire hold_good = token_good(hold_data[45:40], hold_data[1:0], hold_data[39:20],
-                                hold_data[19:11], hold_data[10:3], hold_data[2]);
-    wire discard   = held && !hold_good;
+    wire [5:0]  fifo_kind   = token_kind(fifo_data[43:38]);
+    wire [17:0] fifo_place  = fifo_mark ? mark_copy(fifo_data[37:18]) : fifo_data[17:0];
+    wire        copy_parity = ^copy_groups;
+    wire [1:0]  fifo_check  = {copy_parity ^ fifo_data[19] ^ fifo_data[18],
+                               fifo_mark ? copy_parity : ^place_groups};
+    wire [17:0] lost_copy   = mark_copy(last_time);
+
+    (* keep *) wire       hold_mark   = kind_mark(hold_data[45:40]);
+    (* keep *) wire       hold_plain  = hold_data[45:40] == KIND_EVENT || hold_data[45:40] == KIND_TIME;
+    (* keep *) wire [4:0] hold_times  = {^hold_data[39:36], ^hold_data[35:32], ^hold_data[31:28],
+                                         ^hold_data[27:24], ^hold_data[23:20]};
+    (* keep *) wire [4:0] hold_places = {^hold_data[19:16], ^hold_data[15:12], ^hold_data[11:8],
+                                         ^hold_data[7:4],   ^hold_data[3:2]};
+
+    wire hold_time_ok  = ^hold_times == hold_data[1];
+    wire hold_place_ok = ^hold_places == hold_data[0];
+    wire hold_good     = hold_mark ? (hold_time_ok || hold_place_ok) : (hold_plain && hold_time_ok && hold_place_ok);
+
+    wire discard = held && !hold_good;
     assign cnt_drop_token = discard;
 
+    // A held token that fails its check is dropped at once, but its stage
+    // counts as free only from the next cycle. This keeps the check off the
+    // FIFO read, at the cost of one cycle per dropped token.
     wire accept  = (state == RUN) || (state == DRAIN);
-    wire free    = !held || out_ready || !hold_good;
+    wire free    = !held || out_ready;
     wire advance = captured && (capture_double || free);
     assign fifo_ready = accept && (!captured || advance);
     wire pop     = fifo_valid && fifo_ready;
