@@ -303,3 +303,113 @@ the two outcomes of the FIFO's full test apart.
 Single runs still move by up to 12 MHz with the seed and with small
 changes (X3 and X5 on seed 1), so X2 to X5 were judged on more than one
 seed. The select of X5 costs about 190 LUTs, and X6 was not run without it.
+
+## 8. Both clocks on the merged RTL (`make ooc-rx`)
+
+On the merged RTL the wrapper of section 7 missed the rx clock on seeds 1
+and 2 and passed the core clock by 1 % on seed 1. The rx domain's sources
+are those of 788598b, apart from a token.vh function that it does not use,
+so the loss came from the synthesis and placement of the whole wrapper.
+The runs below were made on 2026-12-21 on the working tree of rxfix over
+commit 330d79d. The final row, the base row on seeds 1 and 2 and row Z1
+are `make ooc-rx SEED=n`. The other figures ran the same yosys and nextpnr
+commands on copies of the sources (the base on seed 3 on those of
+330d79d). Each row keeps the changes of the rows above it.
+
+| Run  | Change                                                          | rx, seeds 1 / 2 / 3 (MHz) | core, seeds 1 / 2 / 3 (MHz) | LUT4  | CCU2C | FF    |
+|------|-----------------------------------------------------------------|---------------------------|-----------------------------|-------|-------|-------|
+| base | merged source, commit 330d79d                                   | 158.55 / 152.86 / 168.95  | 121.20 / 122.37 / 126.21    | 1,898 | 102   | 2,011 |
+| Z1   | FIFO level from registered pointers, drain freed before check   | 163.85 / 158.25 / -       | 121.86 / 133.30 / -         | 1,896 | 102   | 2,021 |
+| Z2   | level threshold, event window and address tests as kept nets    | 170.33 / 170.85 / 170.82  | 125.19 / 120.85 / 124.84    | 1,888 | 107   | 2,021 |
+| Z3   | drain check bits and output check from kept parity groups       | 174.37 / 173.88 / 181.69  | 132.14 / 140.77 / 136.00    | 1,887 | 107   | 2,021 |
+| Z4   | syndromes per lane byte (final)                                 | 181.29 / 174.95 / 173.82  | 130.82 / 134.93 / 142.94    | 1,920 | 107   | 2,015 |
+
+LUT4, CCU2C and FF are the yosys statistics of the wrapper, which also
+holds 12 TRELLIS_DPR16X4 and 2 DP16KD in every run. Z4 meets both clocks
+on seeds 1 to 3, with 8.7 % rx margin and 9.0 % core margin on seed 1. On
+seeds 4 to 6 it gives rx 179.12, 174.86 and 165.76 MHz and core 142.80,
+148.54 and 138.24 MHz, so seed 6 misses the rx clock by 0.6 %.
+
+**Cause.** The worst rx path of the base ran from the synchronized read
+pointer through the Gray-to-binary conversion, six LUTs in a chain, and the
+level subtraction into the level register of `rx_word`. This is the path
+from the read pointer synchronizer that limited head A in the routed image
+of 2fd3e56. The other near paths were each seven or eight LUTs deep, though
+their logic needs three or four: the CRC syndromes, the event window test
+and the threshold compare behind the subtraction. abc9 maps the wrapper
+for its shortest depth (5,496 ps in its own model, ten LUT levels, set by
+the drain) and then recovers area on every other cone up to that depth.
+The core clock met its target, but its paths ran from the output queue
+through the kind decode and the parities into the capture register, and
+from the output check through the drain's free flag into the FIFO read.
+
+    base s1 rx    clk-to-q 0.40 0.40 u_rx.u_link.u_word.fifo_level_CCU2C_S1_2_B1_LUT4_Z_1_D_TRELLIS_FF_Q_2.Q
+                  logic    0.18 4.29 u_rx.u_link.u_word.fifo_level_CCU2C_S1_3_B0_LUT4_Z.F
+                  setup    0.00 6.31 u_rx.u_link.u_word.fifo_up_TRELLIS_FF_DI_Q_TRELLIS_FF_Q.DI
+    base s1 core  clk-to-q 0.40 0.40 u_rx.u_link.u_drain.out_kind_LUT4_Z_1_B_TRELLIS_FF_Q.Q
+                  logic    0.18 6.04 u_rx.u_link.u_drain.pop_LUT4_Z.F
+                  setup    0.00 8.25 u_rx.u_link.u_fifo.u_head.copy0_TRELLIS_FF_Q_2.M
+
+**Z1.** `afifo` has a new parameter, LEVEL_LATE (default 0, which leaves
+every other FIFO as it was). When it is set, `w_level` is formed from the
+write pointer and the converted read pointer as they stood a cycle earlier,
+so the conversion and the subtraction fall in separate cycles. The
+receiver sets it and drops its own level register, so the level reaching
+the grant compare is the same value in the same cycle as before, and the
+grant, the threshold of 508 and the bound of 510 are unchanged. The old
+level register was reset with the rx domain, but the compare is masked by
+`up_seen`, which is reset with it. The drain's output stage now counts as
+free only from the cycle after a token that fails its check is dropped, so
+the check is off the FIFO read. This costs one cycle per dropped token and
+changes nothing while tokens pass their checks.
+
+**Z2 to Z4.** The compares and parities named in the table are written as
+nets with the keep attribute, which bounds each cone: the threshold is a
+compare on a carry chain of its own behind the subtraction, each window
+compare and the address test a net of its own, each check parity a
+group of at most four bits with the mark decision last, and each syndrome
+bit the parity of four lane bytes. The mapped depth of the wrapper fell to
+eight LUT levels (4,743 ps). Six syndrome flip-flops of Z4 held the same
+function as others and were merged by synthesis. The rewritten check bits,
+output check, threshold and syndromes were each proven equal to the former
+expressions by a yosys SAT miter (`miter -equiv`, `sat -prove-asserts`).
+The same miter found a counterexample for each planted fault: one bit left
+out of a parity group (in the FIFO word and in the held token), a threshold
+of 508, the mask of the next syndrome bit, and one lane byte cut to seven
+bits.
+
+    Z4 s1 rx    clk-to-q 0.40 0.40 u_rx.u_link.u_fifo.rbin_w_LUT4_Z_D_LUT4_Z_D_TRELLIS_FF_Q.Q
+                logic    0.18 4.46 u_rx.u_link.u_fifo.full_if_write_LUT4_Z.F
+                setup    0.00 5.52 u_rx.u_link.u_fifo.u_full.copy1_TRELLIS_FF_Q.M
+    Z4 s3 rx    clk-to-q 0.40 0.40 u_rx.u_link.u_word.event_ok_TRELLIS_FF_DI.Q
+                setup    0.00 5.75 u_rx.u_link.u_word.u_state.copy1_TRELLIS_FF_Q_2.M
+    Z4 s1 core  clk-to-q 0.40 0.40 u_rx.u_link.u_drain.out_kind_LUT4_Z_3_B_TRELLIS_FF_Q_1.Q
+                setup    0.00 7.64 u_rx.u_send.u_credits.copy0_TRELLIS_FF_Q_1.M
+
+**Placement spread.** The Z3 sources with two kept nets renamed and their
+comments rewritten, which synthesis maps to the same cell counts, gave rx
+162.92 MHz on seed 1 against 174.37, limited by the FIFO's full compare
+(6.14 ns). That compare is the worst rx path of Z4 on seeds 1, 2 and 4,
+five LUTs from the voted pointers into the full flag. Writing it over bit pairs with
+a kept read pointer vote moved it off the worst paths (rx 171.00, 185.70,
+164.53, 167.67, 175.50 and 175.32 MHz on seeds 1 to 6, without the
+syndrome change), but it changes every FIFO of the image, so it was not
+kept.
+
+**Checks.** The receiver unit tests, the FIFO tests and the FIFO fill test
+pass on the final sources: 15 of 15, with the fill peaking at 510 (bound
+510), no granted write refused, and 1,107 of 8,110 events delivered in
+order with 7,003 counted as DROP_RESET. `make -j2 -O test` passes on the
+final tree (37 min 45 s on a shared machine), with 210 unit tests, 11
+top-level tests and the listed miss dr3_board_reset. The image synthesizes
+to 50,976 LUT4, 4,143 CCU2C and 46,973 flip-flops, which is 51 LUT4 and 8
+flip-flops more and 9 CCU2C fewer than 585217a. The line coverage of the
+top-level set fell from 95.5 % to 94.1 % (2,063 of 2,192 lines), because
+the CRC and mask functions of `rx_word` now run only at elaboration, and
+their 30 lines count as never executed.
+
+The image was not placed and routed, so the depth that abc9 gives these
+cones inside the image, whose deepest cone lies elsewhere, is not known.
+`make gate-sim`, `make xstate`, `make full-rate` and the upset campaign
+outside CI were not run. The one-cycle pause after a dropped token was not
+simulated, because no receiver test drops a token at the drain.
