@@ -82,11 +82,14 @@ Specification is named. A test marked open does not exist yet.
 |       | most of it and 95 % survival cannot  |          | End-to-end survival is reported      |                                                          |
 |       | be reached.                          |          | beside them.                         |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
-| DR-10 | The flicker read, decode, update and | High     | The EBR output is registered and     | Unit tests dr10_flick, dr10_rate and dr10_coder.         |
-|       | encode add to about 12 ns against    |          | decoded state is forwarded from      | Out-of-context run of flick at 120 MHz open              |
-|       | 11.1 ns, and with one bypass the     |          | every stage between update and       |                                                          |
-|       | sequence r, s, r updates r from      |          | write, including the collision cycle |                                                          |
-|       | stale state.                         |          | (7.3).                               |                                                          |
+| DR-10 | The flicker read, decode, update and | High     | The selected EBR word is registered  | Unit tests dr10_flick, adjacent_flick, dr10_rate and     |
+|       | encode add to about 12 ns against    |          | before the decode, and state is      | dr10_coder. Out-of-context run of flick at 120 MHz       |
+|       | 11.1 ns, and with one bypass the     |          | forwarded from the write to every    | (make ooc-flick), met on seeds 1 to 3                    |
+|       | sequence r, s, r updates r from      |          | earlier stage, including the         |                                                          |
+|       | stale state.                         |          | collision cycle. The update spans    |                                                          |
+|       |                                      |          | two stages, and an event behind its  |                                                          |
+|       |                                      |          | own region takes the test set of     |                                                          |
+|       |                                      |          | that region's outcome (7.3, 7.4).    |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | DR-11 | A packet waits up to 0.2 s in the    | Medium   | Ring units carry SEC-DED check bytes | Top test dr11_hram_flip                                  |
 |       | HyperRAM, and one flipped bit there  |          | in the HyperRAM, and the efficiency  |                                                          |

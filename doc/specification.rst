@@ -769,9 +769,10 @@ sum below 512. A JOIN token clears every region to T0 = (t_join - 640)
 mod 1024, P = 0, Q = 0 and S = 0. The three blocks are cleared in parallel
 in 400 cycles, within the 512 cycles in which the filter sends no token
 after the JOIN. An uncorrectable word is reported and reset in the same way
-as a cleared region. The EBR output is registered, and decoded region state
-is forwarded from every stage between the update and the RAM write,
-including the cycle in which a read meets the write of the same address.
+as a cleared region. The selected EBR word is registered before the
+decode, and region state is forwarded from the RAM write to every earlier
+stage, including the cycle in which a read meets the write of the same
+address (section 7.4).
 
 A core reset clears the table with t = 0. The receiver's JOIN, which comes
 before any event after a core reset, clears it again at the true time. The
@@ -797,8 +798,9 @@ Every cycle without an EVENT at the input carries one table access for the
 scrub, which walks the 1,200 regions in block and address order. A TIME,
 LOST or JOIN token therefore costs no scrub slot. The scrub uses the tick
 of the last token seen. No scrub access is issued from the cycle a JOIN
-enters until its clear is done, and the clear starts when the JOIN reaches
-the write stage, after every earlier access has been written.
+enters until its clear is done. The JOIN reaches stage E in the cycle in
+which stage F writes the last earlier access, and the clear starts in the
+next cycle.
 
 The pipeline has six stages, listed in the following table. An EVENT leaves
 the detector six cycles after it enters, and every token keeps its order.
@@ -806,25 +808,53 @@ the detector six cycles after it enters, and every token keeps its order.
 ===== ================================ ==================================
 Stage Work                             Forwarding
 ===== ================================ ==================================
-A     Input register, region address,  Write of stage E in the same cycle
+A     Input register, region address,  Write of stage F in the same cycle
       RAM read                         (the collision cycle) is captured
-B     EBR read                         Write of stage E is captured
-C     EBR output register, SEC-DED     Write of stage E is captured
+B     EBR read, block select           Write of stage F is captured
+C     Selected word register, SEC-DED  Write of stage F is captured
       decode
-D     Update of the region state       State of stage E when it holds the
-                                       same region (one-cycle recurrence)
-E     RAM write, lock decision         Source of all forwarding
-F     Output register                  
+D     State of the region, interval    State of stage F for the same
+      tests                            region; for the same region in
+                                       stage E, one test set for each
+                                       outcome of its update
+E     Update of the region state       Outcome of the previous event,
+                                       when it held the same region,
+                                       picks the test set
+F     RAM write, lock decision         Source of all forwarding
 ===== ================================ ==================================
 
-The interval tests of the update are single carry chains on bases
-precomputed from the tick in stage C. Stage D updates both the forwarded
-state of stage E and the state read for the event, and the bypass select
-chooses between the two results. K, tol, tmin and pmax switch when the
-commit token leaves stage D, and fl_en when it leaves stage E, so every
-event is judged with the settings in force when it entered. A word read
-with a correctable error is reported when its data is used, and it is
-written back corrected by the access that read it.
+The interval tests are single carry chains on bases precomputed from the
+tick in stage C, and the update after them spans stages D and E. An event
+whose predecessor in stage E holds the same region cannot wait for that
+update, because the detector cannot stall. The update leaves T0 and P in
+one of six ways, given in the following table, and stage D forms the test
+set of each from the state, tick and tests of stage E. Stage E then takes
+the set named by the outcome that it registered for the predecessor, so
+the one-cycle recurrence holds only the case selection, and the carry
+chains stay in stage D.
+
+======== ================= ==============================================
+Outcome  T0 and P after    Cases of section 7.2
+======== ================= ==============================================
+keep     T0, P             Neither T0 nor P changes
+zero     t, 0              A new pattern, a sum of 512 or more, or aging
+                           that the event renews
+interval t, I              P = I with keep
+total    t, P + I          The reference after the burst's first event,
+                           with a sum below 512
+tick     t, P              Every other update that takes T0 = t
+back     t - 640, 0        Aging that the event does not renew
+======== ================= ==============================================
+
+Every case that changes P also takes T0 = t, so no other pair occurs.
+Stage E also carries a flag for P = 0 beside the state. K, tol, tmin and
+pmax switch when the commit token leaves stage D, and fl_en when it
+leaves stage F, so every event is judged with the settings in force when
+it entered. A word read with a correctable error is reported unless a
+state forwarded from stage E or F replaces it, and it is written back
+corrected by the access that read it. An event that directly follows an
+access to its own region reports the word again, although the test sets
+of stage D do not use it.
 
 7.5 Miss tolerance
 ------------------

@@ -63,7 +63,7 @@ module flick #(
     wire [9:0] cfg_tmin_in = cfg[29:20];
     wire [9:0] cfg_pmax_in = cfg[39:30];
 
-    // enable acts one stage after the update, so it switches one stage later
+    // enable acts at the lock decision in stage F, so it switches two stages later
     wire       fl_en;
     wire [2:0] fl_k;
     wire [3:0] fl_tol;
@@ -176,14 +176,16 @@ module flick #(
     end
 
     // ------------------------------------------------------------------------
-    // Stage E write port, seen by the forwarding of every earlier stage
+    // Later stages seen by the forwarding
     // ------------------------------------------------------------------------
-    wire          e_op;
-    reg  [1:0]    e_block, e_check;
-    reg  [8:0]    e_addr;
-    reg  [SW-1:0] e_state;
+    wire          d_op, e_op, f_op;
+    reg  [1:0]    d_block, e_block, f_block;
+    reg  [8:0]    d_addr, e_addr, f_addr;
+    reg  [9:0]    e_tick, e_back;
+    reg  [SW-1:0] e_base, f_state;
+    reg           e_base_unset, f_unset;
 
-    wire a_hit = e_op && a_op && (e_block == a_block) && (e_addr == a_addr);
+    wire a_hit = f_op && a_op && (f_block == a_block) && (f_addr == a_addr);
 
     // ------------------------------------------------------------------------
     // Stage B: EBR read in progress
@@ -218,14 +220,43 @@ module flick #(
         b_place     <= a_place;
         b_rank      <= a_rank;
         b_fwd       <= a_hit;
-        b_fwd_state <= e_state;
+        b_fwd_state <= f_state;
     end
 
-    wire b_hit = e_op && b_op && (e_block == b_block) && (e_addr == b_addr);
+    wire b_hit = f_op && b_op && (f_block == b_block) && (f_addr == b_addr);
 
     // ------------------------------------------------------------------------
-    // Stage C: EBR output register
+    // Table RAM, three PDPW16KD blocks
     // ------------------------------------------------------------------------
+    wire [35:0] f_word, clear_word;
+
+    secded_enc #(.K(SW)) u_enc_f     (.data(f_state), .word(f_word));
+    secded_enc #(.K(SW)) u_enc_clear (.data({clear_onset, 19'd0}), .word(clear_word));
+
+    wire [35:0] ram_q [0:2];
+    genvar g;
+    generate
+        for (g = 0; g < 3; g = g + 1) begin : g_ram
+            reg [35:0] mem [0:511];
+            reg [35:0] read_word;
+
+            wire       write    = clear_active || (f_op && (f_block == g[1:0]));
+            wire [8:0] write_at = clear_active ? clear_addr : f_addr;
+
+            always @(posedge clk) begin
+                if (write)
+                    mem[write_at] <= clear_active ? clear_word : f_word;
+                read_word <= mem[a_addr];
+            end
+            assign ram_q[g] = read_word;
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Stage C: selected EBR word and SEC-DED decode
+    // ------------------------------------------------------------------------
+    // The block select sits ahead of the register of stage C, which leaves
+    // stage C the decode alone.
     reg  [5:0]    c_kind;
     reg  [19:0]   c_time;
     reg  [8:0]    c_x;
@@ -238,6 +269,7 @@ module flick #(
     reg  [1:0]    c_rank;
     reg           c_fwd;
     reg  [SW-1:0] c_fwd_state;
+    reg  [35:0]   c_word;
     wire          c_valid, c_op;
 
     tmr_reg #(.W(2)) u_c_flags (.clk(clk), .rst(rst), .en(1'b1), .d({b_valid, b_op}), .q({c_valid, c_op}));
@@ -257,93 +289,64 @@ module flick #(
         c_place     <= b_place;
         c_rank      <= b_rank;
         c_fwd       <= b_hit || b_fwd;
-        c_fwd_state <= b_hit ? e_state : b_fwd_state;
+        c_fwd_state <= b_hit ? f_state : b_fwd_state;
+        c_word      <= (b_block == 2'd0) ? ram_q[0] : (b_block == 2'd1) ? ram_q[1] : ram_q[2];
     end
-
-    // ------------------------------------------------------------------------
-    // Table RAM, three PDPW16KD blocks
-    // ------------------------------------------------------------------------
-    wire [35:0] ram_word;
-    wire [35:0] e_word, clear_word;
-
-    secded_enc #(.K(SW)) u_enc_e     (.data(e_state), .word(e_word));
-    secded_enc #(.K(SW)) u_enc_clear (.data({clear_onset, 19'd0}), .word(clear_word));
-
-    wire [35:0] ram_q [0:2];
-    genvar g;
-    generate
-        for (g = 0; g < 3; g = g + 1) begin : g_ram
-            reg [35:0] mem [0:511];
-            reg [35:0] read_word;
-            reg [35:0] read_q;
-
-            wire       write    = clear_active || (e_op && (e_block == g[1:0]));
-            wire [8:0] write_at = clear_active ? clear_addr : e_addr;
-
-            always @(posedge clk) begin
-                if (write)
-                    mem[write_at] <= clear_active ? clear_word : e_word;
-                read_word <= mem[a_addr];
-                read_q    <= read_word;
-            end
-            assign ram_q[g] = read_q;
-        end
-    endgenerate
-
-    assign ram_word = (c_block == 2'd0) ? ram_q[0] : (c_block == 2'd1) ? ram_q[1] : ram_q[2];
 
     wire [SW-1:0] ram_state;
     wire          ram_corrected, ram_uncorrectable;
-    secded_dec #(.K(SW)) u_dec (.word(ram_word), .data(ram_state),
+    secded_dec #(.K(SW)) u_dec (.word(c_word), .data(ram_state),
         .corrected(ram_corrected), .uncorrectable(ram_uncorrectable));
 
-    wire c_hit    = e_op && c_op && (e_block == c_block) && (e_addr == c_addr);
-    wire c_fresh  = c_op && !c_hit && !c_fwd;
-
-    wire [SW-1:0] reset_state = {c_back, 19'd0};
+    // Same region one stage ahead (adjacent), two stages ahead (near) and
+    // at the write port three stages ahead.
+    wire c_adjacent = c_op && d_op && (d_block == c_block) && (d_addr == c_addr);
+    wire c_near     = c_op && e_op && (e_block == c_block) && (e_addr == c_addr);
+    wire c_hit      = c_op && f_op && (f_block == c_block) && (f_addr == c_addr);
+    wire c_fresh    = c_op && !c_near && !c_hit && !c_fwd;
 
     // ------------------------------------------------------------------------
-    // Stage D: decoded state and update
+    // Stage D: region state and its tests
     // ------------------------------------------------------------------------
     reg  [5:0]    d_kind;
     reg  [19:0]   d_time;
     reg  [8:0]    d_x;
     reg  [7:0]    d_y;
     reg           d_pol, d_scrub;
-    reg  [1:0]    d_block, d_check;
-    reg  [8:0]    d_addr;
+    reg  [1:0]    d_check;
     reg  [9:0]    d_tick, d_back;
     reg  [5:0]    d_place;
     reg  [1:0]    d_rank;
-    reg  [SW-1:0] d_base;
-    reg           d_same;
-    wire          d_valid, d_op;
+    reg  [SW-1:0] d_ram, d_fwd_state;
+    reg           d_uncorrectable;
+    reg           d_adjacent, d_use_f, d_use_e, d_use_fwd, d_use_ram, d_commit;
+    wire          d_valid;
 
     tmr_reg #(.W(2)) u_d_flags (.clk(clk), .rst(rst), .en(1'b1), .d({c_valid, c_op}), .q({d_valid, d_op}));
 
     always @(posedge clk) begin
-        d_kind   <= c_kind;
-        d_time   <= c_time;
-        d_x      <= c_x;
-        d_y      <= c_y;
-        d_pol    <= c_pol;
-        d_check  <= c_check;
-        d_scrub  <= c_scrub;
-        d_block  <= c_block;
-        d_addr   <= c_addr;
-        d_tick   <= c_tick;
-        d_back   <= c_back;
-        d_place  <= c_place;
-        d_rank   <= c_rank;
-        d_same   <= c_op && d_op && (c_block == d_block) && (c_addr == d_addr);
-        if (c_hit)
-            d_base <= e_state;
-        else if (c_fwd)
-            d_base <= c_fwd_state;
-        else if (ram_uncorrectable)
-            d_base <= reset_state;
-        else
-            d_base <= ram_state;
+        d_kind          <= c_kind;
+        d_time          <= c_time;
+        d_x             <= c_x;
+        d_y             <= c_y;
+        d_pol           <= c_pol;
+        d_check         <= c_check;
+        d_scrub         <= c_scrub;
+        d_block         <= c_block;
+        d_addr          <= c_addr;
+        d_tick          <= c_tick;
+        d_back          <= c_back;
+        d_place         <= c_place;
+        d_rank          <= c_rank;
+        d_ram           <= ram_state;
+        d_uncorrectable <= ram_uncorrectable;
+        d_fwd_state     <= c_hit ? f_state : c_fwd_state;
+        d_adjacent      <= c_adjacent;
+        d_use_f         <= c_adjacent ? d_adjacent : c_near;
+        d_use_e         <= c_adjacent && !d_adjacent;
+        d_use_fwd       <= !c_adjacent && !c_near && (c_hit || c_fwd);
+        d_use_ram       <= !c_adjacent && !c_near && !c_hit && !c_fwd;
+        d_commit        <= c_valid && kind_is(c_kind, KIND_COMMIT);
     end
 
     // error report
@@ -362,15 +365,19 @@ module flick #(
 
     assign load_update_cfg = d_valid && kind_is(d_kind, KIND_COMMIT);
 
+    // The bases take the settings of a commit in stage D from a plain copy
+    // of its flag, which keeps the vote and kind compare off the adders. An
+    // upset of the copy changes the bases of one token only.
+    //
     // Tick-relative bases, so that each test is a single carry chain after
     // one carry-save level: near is I - P + tol >= 0, long is I - P - tol - 1
     // >= 0, skip is I - 2P + 2 tol >= 0, far is I - 2P - 2 tol - 1 >= 0,
     // onset is I - tmin >= 0 and keep is I - pmax - 1 < 0, with I = t - T0
     // plus 1024 when t - T0 wraps.
-    wire [2:0]  next_k    = load_update_cfg ? cfg_k_in    : fl_k;
-    wire [3:0]  next_tol  = load_update_cfg ? cfg_tol_in  : fl_tol;
-    wire [9:0]  next_tmin = load_update_cfg ? cfg_tmin_in : fl_tmin;
-    wire [9:0]  next_pmax = load_update_cfg ? cfg_pmax_in : fl_pmax;
+    wire [2:0]  next_k    = d_commit ? cfg_k_in    : fl_k;
+    wire [3:0]  next_tol  = d_commit ? cfg_tol_in  : fl_tol;
+    wire [9:0]  next_tmin = d_commit ? cfg_tmin_in : fl_tmin;
+    wire [9:0]  next_pmax = d_commit ? cfg_pmax_in : fl_pmax;
     reg  [12:0] d_near_base, d_long_base, d_skip_base, d_far_base, d_onset_base, d_keep_base;
     reg         d_aged_inside, d_lock_first;
     reg  [3:0]  d_lock_phase;
@@ -386,59 +393,115 @@ module flick #(
         d_lock_phase  <= {1'b0, next_k} + 4'd2;
     end
 
-    // Both candidate states are updated in full and the bypass select
-    // comes last, so that it adds one LUT level after the update.
-    wire          on = !d_scrub && d_pol;
-    wire [SW-1:0] next_bypass, next_base;
+    // State read for the event, with the write port and the stages ahead
+    // forwarded, selected one-hot to keep two LUT levels ahead of the carry
+    // chains. The state of stage E itself is not known yet when the event is
+    // adjacent to it, so stage D then tests every state that the update of
+    // stage E can leave, and stage E picks one by its outcome.
+    wire [SW-1:0] e_in;
+    wire [24:0]   e_test;
+    wire [SW-1:0] d_read  = d_uncorrectable ? {d_back, 19'd0} : d_ram;
+    wire [SW-1:0] d_state = ({SW{d_use_f}}   & f_state)     | ({SW{d_use_e}}   & e_base)
+                          | ({SW{d_use_fwd}} & d_fwd_state) | ({SW{d_use_ram}} & d_read);
 
-    flick_update u_update_bypass (
-        .state(e_state), .d_tick(d_tick), .d_back(d_back), .d_place(d_place), .d_rank(d_rank),
-        .on(on), .d_near_base(d_near_base), .d_long_base(d_long_base), .d_skip_base(d_skip_base),
-        .d_far_base(d_far_base), .d_onset_base(d_onset_base), .d_keep_base(d_keep_base),
-        .d_aged_inside(d_aged_inside), .d_lock_first(d_lock_first), .d_lock_phase(d_lock_phase),
-        .next_state(next_bypass));
-    flick_update u_update_base (
-        .state(d_base), .d_tick(d_tick), .d_back(d_back), .d_place(d_place), .d_rank(d_rank),
-        .on(on), .d_near_base(d_near_base), .d_long_base(d_long_base), .d_skip_base(d_skip_base),
-        .d_far_base(d_far_base), .d_onset_base(d_onset_base), .d_keep_base(d_keep_base),
-        .d_aged_inside(d_aged_inside), .d_lock_first(d_lock_first), .d_lock_phase(d_lock_phase),
-        .next_state(next_base));
+    // one test set per outcome of stage E
+    wire [24:0] test_keep, test_zero, test_interval, test_total, test_tick, test_back;
 
-    wire [SW-1:0] next_state = d_same ? next_bypass : next_base;
+    flick_test u_test_keep (.region(d_state[28:10]), .tick(d_tick), .near_base(d_near_base),
+        .long_base(d_long_base), .skip_base(d_skip_base), .far_base(d_far_base),
+        .onset_base(d_onset_base), .keep_base(d_keep_base), .test(test_keep));
+    flick_test u_test_zero (.region({e_tick, 9'd0}), .tick(d_tick), .near_base(d_near_base),
+        .long_base(d_long_base), .skip_base(d_skip_base), .far_base(d_far_base),
+        .onset_base(d_onset_base), .keep_base(d_keep_base), .test(test_zero));
+    flick_test u_test_interval (.region({e_tick, e_test[17:9]}), .tick(d_tick), .near_base(d_near_base),
+        .long_base(d_long_base), .skip_base(d_skip_base), .far_base(d_far_base),
+        .onset_base(d_onset_base), .keep_base(d_keep_base), .test(test_interval));
+    flick_test u_test_total (.region({e_tick, e_test[8:0]}), .tick(d_tick), .near_base(d_near_base),
+        .long_base(d_long_base), .skip_base(d_skip_base), .far_base(d_far_base),
+        .onset_base(d_onset_base), .keep_base(d_keep_base), .test(test_total));
+    flick_test u_test_tick (.region({e_tick, e_in[18:10]}), .tick(d_tick), .near_base(d_near_base),
+        .long_base(d_long_base), .skip_base(d_skip_base), .far_base(d_far_base),
+        .onset_base(d_onset_base), .keep_base(d_keep_base), .test(test_tick));
+    flick_test u_test_back (.region({e_back, 9'd0}), .tick(d_tick), .near_base(d_near_base),
+        .long_base(d_long_base), .skip_base(d_skip_base), .far_base(d_far_base),
+        .onset_base(d_onset_base), .keep_base(d_keep_base), .test(test_back));
 
     wire d_event = d_valid && (d_kind == KIND_EVENT) && d_op;
 
     // ------------------------------------------------------------------------
-    // Stage E: write back and lock decision
+    // Stage E: region update
     // ------------------------------------------------------------------------
-    reg  [5:0]  e_kind;
-    reg  [19:0] e_time;
-    reg  [8:0]  e_x;
-    reg  [7:0]  e_y;
-    reg         e_pol;
-    wire        e_valid, e_event;
+    reg  [5:0]    e_kind;
+    reg  [19:0]   e_time;
+    reg  [8:0]    e_x;
+    reg  [7:0]    e_y;
+    reg           e_pol, e_scrub;
+    reg  [1:0]    e_check;
+    reg  [5:0]    e_place;
+    reg  [1:0]    e_rank;
+    reg           e_adjacent;
+    reg  [24:0]   e_test_keep, e_test_zero, e_test_interval, e_test_total, e_test_tick, e_test_back;
+    reg  [5:0]    e_pick;
+    reg           e_aged_inside, e_lock_first;
+    reg  [3:0]    e_lock_phase;
+    wire          e_valid, e_event;
 
     tmr_reg #(.W(3)) u_e_flags (.clk(clk), .rst(rst), .en(1'b1),
         .d({d_valid, d_event, d_op}), .q({e_valid, e_event, e_op}));
 
+    // Outcomes of the update, one-hot in the order keep, zero, interval,
+    // total, tick and back: T0 and P kept, T0 = t with P = 0, I, P + I or P
+    // kept, or the aged T0 = t - 640 with P = 0. An event that does not
+    // follow its own region directly takes the keep set.
+    localparam [5:0] OUTCOME_KEEP = 6'b000001;
+
+    wire [5:0] outcome;
+
     always @(posedge clk) begin
-        e_kind   <= d_kind;
-        e_time   <= d_time;
-        e_x      <= d_x;
-        e_y      <= d_y;
-        e_pol    <= d_pol;
-        e_check  <= d_check;
-        e_block  <= d_block;
-        e_addr   <= d_addr;
-        e_state  <= next_state;
+        e_kind          <= d_kind;
+        e_time          <= d_time;
+        e_x             <= d_x;
+        e_y             <= d_y;
+        e_pol           <= d_pol;
+        e_check         <= d_check;
+        e_scrub         <= d_scrub;
+        e_block         <= d_block;
+        e_addr          <= d_addr;
+        e_tick          <= d_tick;
+        e_back          <= d_back;
+        e_place         <= d_place;
+        e_rank          <= d_rank;
+        e_base          <= d_state;
+        e_base_unset    <= (d_state[18:10] == 9'd0);
+        e_adjacent      <= d_adjacent;
+        e_test_keep     <= test_keep;
+        e_test_zero     <= test_zero;
+        e_test_interval <= test_interval;
+        e_test_total    <= test_total;
+        e_test_tick     <= test_tick;
+        e_test_back     <= test_back;
+        e_pick          <= d_adjacent ? outcome : OUTCOME_KEEP;
+        e_aged_inside   <= d_aged_inside;
+        e_lock_first    <= d_lock_first;
+        e_lock_phase    <= d_lock_phase;
     end
 
-    assign load_lock_cfg = e_valid && kind_is(e_kind, KIND_COMMIT);
+    assign e_in   = e_adjacent ? f_state : e_base;
+    assign e_test = ({25{e_pick[0]}} & e_test_keep)     | ({25{e_pick[1]}} & e_test_zero)
+                  | ({25{e_pick[2]}} & e_test_interval) | ({25{e_pick[3]}} & e_test_total)
+                  | ({25{e_pick[4]}} & e_test_tick)     | ({25{e_pick[5]}} & e_test_back);
 
-    wire drop = e_event && fl_en && (e_state[3:0] >= LOCKED);
+    wire [SW-1:0] next_state;
+    wire          next_unset;
+
+    flick_step u_step (
+        .state(e_in), .unset(e_adjacent ? f_unset : e_base_unset), .test(e_test), .tick(e_tick),
+        .back(e_back), .place(e_place), .rank(e_rank), .on(!e_scrub && e_pol),
+        .aged_inside(e_aged_inside), .lock_first(e_lock_first), .lock_phase(e_lock_phase),
+        .next_state(next_state), .next_unset(next_unset), .outcome(outcome));
 
     // ------------------------------------------------------------------------
-    // Output
+    // Stage F: write back and lock decision
     // ------------------------------------------------------------------------
     reg  [5:0]  f_kind;
     reg  [19:0] f_time;
@@ -446,10 +509,10 @@ module flick #(
     reg  [7:0]  f_y;
     reg         f_pol;
     reg  [1:0]  f_check;
-    wire        f_out, f_drop;
+    wire        f_valid, f_event;
 
-    tmr_reg #(.W(2)) u_f_flags (.clk(clk), .rst(rst), .en(1'b1),
-        .d({e_valid && !drop, drop}), .q({f_out, f_drop}));
+    tmr_reg #(.W(3)) u_f_flags (.clk(clk), .rst(rst), .en(1'b1),
+        .d({e_valid, e_event, e_op}), .q({f_valid, f_event, f_op}));
 
     always @(posedge clk) begin
         f_kind   <= e_kind;
@@ -458,7 +521,16 @@ module flick #(
         f_y      <= e_y;
         f_pol    <= e_pol;
         f_check  <= e_check;
+        f_block  <= e_block;
+        f_addr   <= e_addr;
+        f_state  <= next_state;
+        f_unset  <= next_unset;
     end
+
+    assign load_lock_cfg = f_valid && kind_is(f_kind, KIND_COMMIT);
+
+    wire drop  = f_event && fl_en && (f_state[3:0] >= LOCKED);
+    wire f_out = f_valid && !drop;
 
     // boundary register towards the rate controller
     always @(posedge clk or posedge reset)
@@ -468,7 +540,7 @@ module flick #(
             cnt_drop_token   <= 1'b0;
         end else begin
             out_valid        <= f_out;
-            cnt_drop_flicker <= f_drop;
+            cnt_drop_flicker <= drop;
             cnt_drop_token   <= a_drop_token;
         end
 
@@ -484,9 +556,10 @@ module flick #(
     // ------------------------------------------------------------------------
     // Clear on reset and JOIN
     // ------------------------------------------------------------------------
-    // The clear starts once the JOIN reaches the write stage, when every
-    // earlier table access has been written and none follows it. Its tick is
-    // taken at the input, where the JOIN has just passed its check.
+    // The clear starts once the JOIN reaches stage E. The last earlier table
+    // access is written from stage F in that cycle, and none follows the
+    // JOIN. Its tick is taken at the input, where the JOIN has just passed
+    // its check.
     wire e_join = e_valid && kind_is(e_kind, KIND_JOIN);
     wire clear_last = clear_active && (clear_addr == LAST_ADDR);
 
@@ -503,39 +576,20 @@ module flick #(
 endmodule
 
 // ============================================================================
-// Region update for one candidate state
+// Interval tests of one candidate region state
 // ============================================================================
 
-module flick_update (
-    input  wire [28:0] state,
-    input  wire [9:0]  d_tick,
-    input  wire [9:0]  d_back,
-    input  wire [5:0]  d_place,
-    input  wire [1:0]  d_rank,
-    input  wire        on,
-    input  wire [12:0] d_near_base,
-    input  wire [12:0] d_long_base,
-    input  wire [12:0] d_skip_base,
-    input  wire [12:0] d_far_base,
-    input  wire [12:0] d_onset_base,
-    input  wire [12:0] d_keep_base,
-    input  wire        d_aged_inside,
-    input  wire        d_lock_first,
-    input  wire [3:0]  d_lock_phase,
-    output wire [28:0] next_state
+module flick_test (
+    input  wire [18:0] region,
+    input  wire [9:0]  tick,
+    input  wire [12:0] near_base,
+    input  wire [12:0] long_base,
+    input  wire [12:0] skip_base,
+    input  wire [12:0] far_base,
+    input  wire [12:0] onset_base,
+    input  wire [12:0] keep_base,
+    output wire [24:0] test
 );
-    localparam SW = 29;
-
-    localparam [3:0] MATCHING   = 4'd4;
-    localparam [3:0] LOCKED     = 4'd10;
-    localparam [3:0] LAST_MISS  = 4'd15;
-    localparam [3:0] SKIP_LIMIT = 4'd14;
-
-    // A region whose last onset is 640 or more ticks old is aged before the
-    // update, so its interval reads as exactly 640 whenever the scrub came by.
-    // The aged case has a short update of its own, chosen last. Each state
-    // that the bypass can select has its own instance, and the select comes
-    // after the whole update.
     /* verilator lint_off UNUSEDSIGNAL */
     function automatic ge_zero(input [12:0] diff, input wrap);
         ge_zero = !diff[12] || (wrap && diff[12:10] == 3'b111);
@@ -552,49 +606,64 @@ module flick_update (
         end
     endfunction
 
-    function [24:0] region_test;
-        input [18:0]   region;
-        input [9:0]    tick;
-        input [12:0]   near_base, long_base, skip_base, far_base, onset_base, keep_base;
-        reg   [10:0]   age;
-        reg   [12:0]   onset_tick, period, period2, sum, carry;
-        reg   [13:0]   wide;
-        reg   [12:0]   near_diff, long_diff, skip_diff, far_diff, onset_diff, keep_diff, total;
-        reg            wrap, aged, has_period, early, near, skip, late, keep, total_ok;
-        begin
-            age        = {1'b0, tick} - {1'b0, region[18:9]};
-            wrap       = age[10];
-            aged       = age[9] && (age[8] || age[7]);
-            onset_tick = {3'd0, region[18:9]};
-            period     = {4'd0, region[8:0]};
-            period2    = {3'd0, region[8:0], 1'b0};
-            has_period = (region[8:0] != 9'd0);
-            near_diff  = less_two(near_base, onset_tick, period);
-            long_diff  = less_two(long_base, onset_tick, period);
-            skip_diff  = less_two(skip_base, onset_tick, period2);
-            far_diff   = less_two(far_base, onset_tick, period2);
-            onset_diff = onset_base - onset_tick;
-            keep_diff  = keep_base - onset_tick;
+    // A region whose last onset is 640 or more ticks old is aged before the
+    // update, so its interval reads as exactly 640 whenever the scrub came by.
+    wire [10:0] age        = {1'b0, tick} - {1'b0, region[18:9]};
+    wire        wrap       = age[10];
+    wire        aged       = age[9] && (age[8] || age[7]);
+    wire [12:0] onset_tick = {3'd0, region[18:9]};
+    wire [12:0] period     = {4'd0, region[8:0]};
+    wire [12:0] period2    = {3'd0, region[8:0], 1'b0};
+    wire        has_period = (region[8:0] != 9'd0);
 
-            // P + I, which is below 512 when the top bits read 0 (1110 after a wrap)
-            sum        = {3'd0, tick} ^ period ^ ~onset_tick;
-            carry      = ({3'd0, tick} & period) | ({3'd0, tick} & ~onset_tick) | (period & ~onset_tick);
-            wide       = {sum, 1'b1} + {carry[11:0], 2'b01};
-            total      = wide[13:1];
-            total_ok   = wrap ? (total[12:9] == 4'b1110) : (total[12:9] == 4'b0000);
+    wire [12:0] near_diff  = less_two(near_base, onset_tick, period);
+    wire [12:0] long_diff  = less_two(long_base, onset_tick, period);
+    wire [12:0] skip_diff  = less_two(skip_base, onset_tick, period2);
+    wire [12:0] far_diff   = less_two(far_base, onset_tick, period2);
+    wire [12:0] onset_diff = onset_base - onset_tick;
+    wire [12:0] keep_diff  = keep_base - onset_tick;
 
-            early      = !ge_zero(onset_diff, wrap);
-            near       = has_period && ge_zero(near_diff, wrap) && !ge_zero(long_diff, wrap);
-            skip       = has_period && ge_zero(skip_diff, wrap) && !ge_zero(far_diff, wrap);
-            late       = !has_period || ge_zero(far_diff, wrap);
-            keep       = !ge_zero(keep_diff, wrap) && !age[9];
-            region_test = {aged, early, near, skip, late, keep, total_ok, age[8:0], total[8:0]};
-        end
-    endfunction
+    // P + I, which is below 512 when the top bits read 0 (1110 after a wrap)
+    wire [12:0] sum      = {3'd0, tick} ^ period ^ ~onset_tick;
+    wire [12:0] carry    = ({3'd0, tick} & period) | ({3'd0, tick} & ~onset_tick) | (period & ~onset_tick);
+    wire [13:0] wide     = {sum, 1'b1} + {carry[11:0], 2'b01};
+    wire [12:0] total    = wide[13:1];
+    wire        total_ok = wrap ? (total[12:9] == 4'b1110) : (total[12:9] == 4'b0000);
+
+    wire early = !ge_zero(onset_diff, wrap);
+    wire near  = has_period && ge_zero(near_diff, wrap) && !ge_zero(long_diff, wrap);
+    wire skip  = has_period && ge_zero(skip_diff, wrap) && !ge_zero(far_diff, wrap);
+    wire late  = !has_period || ge_zero(far_diff, wrap);
+    wire keep  = !ge_zero(keep_diff, wrap) && !age[9];
+
+    assign test = {aged, early, near, skip, late, keep, total_ok, age[8:0], total[8:0]};
     /* verilator lint_on UNUSEDSIGNAL */
+endmodule
 
-    wire [24:0] test = region_test(state[28:10], d_tick, d_near_base, d_long_base,
-        d_skip_base, d_far_base, d_onset_base, d_keep_base);
+// ============================================================================
+// Region update from the state and its tests
+// ============================================================================
+
+module flick_step (
+    input  wire [28:0] state,
+    input  wire        unset,
+    input  wire [24:0] test,
+    input  wire [9:0]  tick,
+    input  wire [9:0]  back,
+    input  wire [5:0]  place,
+    input  wire [1:0]  rank,
+    input  wire        on,
+    input  wire        aged_inside,
+    input  wire        lock_first,
+    input  wire [3:0]  lock_phase,
+    output wire [28:0] next_state,
+    output wire        next_unset,
+    output wire [5:0]  outcome
+);
+    localparam [3:0] MATCHING   = 4'd4;
+    localparam [3:0] LOCKED     = 4'd10;
+    localparam [3:0] LAST_MISS  = 4'd15;
+    localparam [3:0] SKIP_LIMIT = 4'd14;
 
     wire       aged     = test[24];
     wire       early    = test[23];
@@ -606,28 +675,26 @@ module flick_update (
     wire [8:0] interval = test[17:9];
     wire [8:0] total    = test[8:0];
 
-    wire [9:0] onset_tick = state[28:19];
-    wire [8:0] period     = state[18:10];
-    wire [5:0] place      = state[9:4];
-    wire [3:0] phase      = state[3:0];
+    wire [9:0] onset_tick   = state[28:19];
+    wire [8:0] period       = state[18:10];
+    wire [5:0] region_place = state[9:4];
+    wire [3:0] phase        = state[3:0];
 
-    // state flags, ready before the carry chains
+    // state flags
     wire founding   = (phase < MATCHING);
     wire locked     = (phase >= LOCKED);
     wire matching   = !founding && !locked;
     wire pending    = (phase > LOCKED);
-    wire unmeasured = founding && (period == 9'd0);
-    wire same       = (d_place == place);
-    wire better     = (d_rank > phase[1:0]);
+    wire unmeasured = founding && unset;
+    wire same       = (place == region_place);
+    wire better     = (rank > phase[1:0]);
     wire last_miss  = (phase == LAST_MISS);
     wire skip_limit = (phase >= SKIP_LIMIT);
-    wire lock_now   = locked || (founding ? d_lock_first : (phase >= d_lock_phase));
+    wire lock_now   = locked || (founding ? lock_first : (phase >= lock_phase));
     wire [3:0] phase_next = founding ? MATCHING : phase + 4'd1;
     wire [3:0] phase_two  = phase + 4'd2;
 
-    // Outcomes by state alone, one for each interval class. The carry chain
-    // results (early, near, skip, late, keep, total_ok) only select among
-    // them, which keeps the update a few LUT levels deep after the chains.
+    // outcomes by state alone, one for each interval class
     wire candidate  = unmeasured && better;
     wire correct    = founding && !unmeasured && same;
     wire take_early = candidate || correct || (pending && same) || (matching && same);
@@ -635,7 +702,7 @@ module flick_update (
     wire found_near = !same && locked && last_miss;
     wire found_skip = !same && locked && skip_limit;
 
-    wire [3:0] rank_phase  = {2'd0, d_rank};
+    wire [3:0] rank_phase  = {2'd0, rank};
     wire [3:0] phase_early = candidate ? rank_phase : (pending && same) ? LOCKED : phase;
     wire [3:0] phase_near  = same ? (lock_now ? LOCKED : phase_next)
                            : locked ? (last_miss ? rank_phase : phase_next) : phase;
@@ -643,8 +710,8 @@ module flick_update (
                            : locked ? (skip_limit ? rank_phase : phase_two) : phase;
 
     // selection by the interval class
-    wire found     = on && !early && (unmeasured ? !keep : near ? found_near : skip ? found_skip : late);
-    wire take_tick = on && (early ? take_early : (unmeasured || ((near || skip) ? take_step : late)));
+    wire found        = on && !early && (unmeasured ? !keep : near ? found_near : skip ? found_skip : late);
+    wire take_tick    = on && (early ? take_early : (unmeasured || ((near || skip) ? take_step : late)));
     wire use_interval = on && !early && keep && (unmeasured || (near ? same : (skip && same && !locked)));
     wire use_total    = on && early && correct;
 
@@ -664,21 +731,36 @@ module flick_update (
             next_phase = late ? rank_phase : phase;
     end
 
-    wire [8:0] next_period = found        ? 9'd0
-                           : use_interval ? interval
-                           : use_total    ? (total_ok ? total : 9'd0)
-                           : period;
-
-    wire [SW-1:0] live_state = {
-        take_tick ? d_tick : onset_tick,
-        next_period,
-        (found || (on && early && candidate)) ? d_place : place,
-        next_phase};
-
     // aged: founding with no period, and the interval is 640
-    wire          aged_take  = on && (!d_aged_inside || d_rank != 2'd0);
-    wire [SW-1:0] aged_state = aged_take ? {d_tick, 9'd0, d_place, 2'd0, d_rank}
-                                         : {d_back, 9'd0, place, 4'd0};
+    wire aged_take = on && (!aged_inside || rank != 2'd0);
 
-    assign next_state = aged ? aged_state : live_state;
+    // Every update that changes P also takes the tick, so T0 and P leave by
+    // one of six outcomes, which the next event's test sets follow.
+    wire out_keep     = !aged && !take_tick;
+    wire out_interval = !aged && take_tick && !found && use_interval;
+    wire out_total    = !aged && take_tick && !found && !use_interval && use_total && total_ok;
+    wire out_tick     = !aged && take_tick && !found && !use_interval && !use_total;
+    wire out_back     = aged && !aged_take;
+    wire out_zero     = !out_keep && !out_interval && !out_total && !out_tick && !out_back;
+
+    assign outcome = {out_back, out_tick, out_total, out_interval, out_zero, out_keep};
+
+    wire [9:0] next_onset  = out_keep ? onset_tick : out_back ? back : tick;
+    wire [8:0] next_period = out_interval ? interval
+                           : out_total    ? total
+                           : (out_keep || out_tick) ? period
+                           : 9'd0;
+
+    // P = 0 of the next state, carried beside it to keep the zero test out
+    // of the next update
+    assign next_unset = out_interval ? (interval == 9'd0)
+                      : out_total    ? (total == 9'd0)
+                      : (out_keep || out_tick) ? unset
+                      : 1'b1;
+
+    wire [5:0] next_place = aged ? (aged_take ? place : region_place)
+                          : (found || (on && early && candidate)) ? place : region_place;
+    wire [3:0] aged_phase = aged_take ? rank_phase : 4'd0;
+
+    assign next_state = {next_onset, next_period, next_place, aged ? aged_phase : next_phase};
 endmodule
