@@ -76,9 +76,9 @@ def main():
         print(f"{'PASS' if result.ok else 'FAIL'} intake: {result.detail}")
         passed += result.ok
         failed += not result.ok
-    # random-order blinking sources, and locked regions left idle, which
-    # only aging by read or scrub unlocks
-    for case in ("rv1", "s1") if unit == "flick" else ():
+    # random-order blinking sources, locked regions left idle, which only
+    # aging by read or scrub unlocks, and one region in consecutive tokens
+    for case in ("rv1", "s1", "adjacent") if unit == "flick" else ():
         folder = os.path.join(build_dir, "directed", case)
         code = rt.run(rt.DIRECTED + [case, folder],
                       os.path.join(build_dir, "logs", f"directed_{case}.log"))

@@ -11,9 +11,10 @@ token vectors, cfg and errors.cmds for head a) with the expected outputs
 from the model. Names: dr4 (double-bit error with back-to-back neighbours
 and W = 1 across a tick boundary), dr5 (dense bursts at one event per cycle
 for read and write collisions), dr10 (r,r, r,s,r and r,s,t,r on flicker
-regions), rv1 (blinking sources read out in a random order, 200 ms) and
+regions), rv1 (blinking sources read out in a random order, 200 ms),
 s1 (locked regions of every block left idle for 700 and 1,100 ticks, and
-one whose reference stops).
+one whose reference stops) and adjacent (bursts that keep one flicker
+region in consecutive tokens, at spacings that reach every update case).
 """
 
 import os
@@ -190,6 +191,81 @@ def s1():
     return s
 
 
+def adjacent():
+    # Each burst is a 3 x 3 patch inside one region, so that its events
+    # reach the detector in consecutive cycles. The spacing is mostly the
+    # region's period, else doubled, a few ticks off, within the burst's
+    # own tick or long enough to age the region. A burst may cross a tick
+    # boundary, and tmin down to 0 makes consecutive events of one burst
+    # meet the interval tests instead of the early case.
+    rng = random.Random(13)
+    s = Stream(1000)
+    regions = [((5, 3), 17), ((12, 4), 20), ((20, 5), 36), ((27, 6), 50), ((33, 7), 64), ((38, 8), 24)]
+    origin = {index: (2, 3) for index in range(len(regions))}
+    due = [1100 + 7 * index for index in range(len(regions))]
+    for burst in range(900):
+        index = min(range(len(regions)), key=lambda i: due[i])
+        (column, row), period = regions[index]
+        time = max(due[index], s.time)
+        if burst % 150 == 75:
+            s.tick_word(time, regs.with_fields(regs.DEFAULT, K=rng.randint(1, 4), tol=rng.randint(0, 4),
+                                               tmin=rng.choice((0, 1, 2, 8, 16)),
+                                               pmax=rng.choice((200, 400, 511))))
+        if rng.random() < 0.25:
+            origin[index] = (rng.randrange(6), rng.randrange(6))
+        left, top = origin[index]
+        patch = [(column * 8 + left + dx, row * 8 + top + dy) for dy in range(3) for dx in range(3)]
+        rng.shuffle(patch)
+        for x, y in patch:
+            s.event(time, x, y, int(rng.random() < 0.85))
+            time += rng.choice((0, 0, 1, 5))
+        pick = rng.random()
+        if pick < 0.55:
+            ticks = period
+        elif pick < 0.70:
+            ticks = 2 * period
+        elif pick < 0.90:
+            ticks = period + rng.choice((-6, -4, -3, 3, 4, 6))
+        elif pick < 0.97:
+            ticks = rng.randint(0, 1)
+        else:
+            ticks = 700
+        due[index] = due[index] + 32 * ticks + rng.randrange(32)
+    s.tick_word(max(due) + 100)
+
+    # Then every event passes the filter (N = 0) and runs of one region
+    # follow each other with no TIME word between, a few ticks apart, so
+    # that consecutive events meet each other's period tests. One run in
+    # five founds a pattern, sets P = pmax, keeps it through a skip beyond
+    # pmax and then matches, which locks only if the match sees the period
+    # set two events earlier.
+    time = s.time + 100
+    settings = regs.DEFAULT
+    for run in range(1300):
+        if run % 260 == 0:
+            settings = regs.with_fields(regs.DEFAULT, N=0, K=rng.randint(1, 3), tol=rng.randint(0, 1),
+                                        tmin=0, pmax=rng.choice((3, 4, 6)))
+            s.tick_word(time, settings)
+        column, row = rng.choice(((6, 9), (14, 10), (22, 11)))
+        if rng.random() < 0.2:
+            period = settings.pmax
+            gaps = [2 * period + 4, period, 2 * period] + [period] * rng.randint(1, 3)
+            places = [(2, 3)] * len(gaps)
+        else:
+            gaps = [rng.choice((0, 0, 1, 1, 2, 2, 3, 4, 6)) for _ in range(rng.randint(2, 8))]
+            places = [(2, 3) if rng.random() < 0.6 else (rng.randrange(8), rng.randrange(8)) for _ in gaps]
+        for gap, (left, top) in zip(gaps, places):
+            time += 32 * gap + rng.randrange(4)
+            s.tokens.append((EVENT, time, column * 8 + left, row * 8 + top, int(rng.random() < 0.9), s.events))
+            s.events += 1
+        s.time = time
+        s.last_time_word = time
+    s.tick_word(time + 100)
+    if s.time >= 1 << 20:
+        raise ValueError(f"adjacent: time {s.time} beyond the 20-bit time field")
+    return s
+
+
 def rv1():
     events = analysis.flicker_scene(1.0, 200_000.0, 57)
     s = Stream(0)
@@ -197,7 +273,7 @@ def rv1():
     return s
 
 
-CASES = {"dr4": dr4, "dr5": dr5, "dr10": dr10, "rv1": rv1, "s1": s1}
+CASES = {"dr4": dr4, "dr5": dr5, "dr10": dr10, "rv1": rv1, "s1": s1, "adjacent": adjacent}
 
 
 def lines(tokens):

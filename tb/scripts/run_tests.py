@@ -64,6 +64,7 @@ DIRECTED_TESTS = [
     ("dr10", "dr10", ["flick", "rate", "coder"]),
     ("rv1", "rv1", ["filt", "flick"]),
     ("s1", "s1", ["flick"]),
+    ("adjacent", "adjacent", ["flick"]),
 ]
 
 # sensor time paced into core cycles, so that the scrub keeps its rate
