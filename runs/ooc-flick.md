@@ -138,3 +138,116 @@ stage C, clearing each block's output register unless its block is read
 turns the block select into an OR that the first level of the decoder can
 absorb. None of these was tried. The full image was not placed with this
 detector.
+
+## 6. Update over two stages
+
+The runs of this section use `make ooc-flick` on the working tree of
+branch flickfix, which starts from commit 330d79d, with seeds 2 and 3
+placed by nextpnr alone on the JSON of seed 1. The logs are in
+build/ooc-flick-base-s1 to -s3 (330d79d) and build/ooc-flick-final-s1 to
+-s3 (final RTL) of that tree and are not committed.
+
+### Cause
+
+On 330d79d the limit of seed 1 was stage C rather than the update. The
+block select, the SEC-DED decode and the forwarding select fed d_base in
+ten LUT levels:
+
+    Source c_block_TRELLIS_FF_Q.Q
+    block select, syndrome, flip mask, forwarding select
+    setup  d_base_TRELLIS_FF_Q_24.DI            9.95 ns (7.24 routing)
+
+The update of sections 2 and 4, eight LUT levels behind a carry chain,
+was the next limit. It could not take a second register stage as it was,
+because the state of an event is the update of the event just ahead of it
+when both hold the same region, and the detector cannot stall its input.
+
+### Fix
+
+The block is selected into one fabric register behind the EBR, where the
+three per-block output registers were, and stage C decodes from it. The
+decoded word, the uncorrectable flag and the forwarding choice are
+registered, and stage D selects the state one-hot in two LUT levels.
+
+The update now spans stages D and E, and the write moves to stage F. Stage
+D runs the interval tests and stage E the case selection. The update
+leaves T0 and P in one of six ways (keep, zero, interval, total, tick and
+back, Functional Specification, section 7.4). For an event whose
+predecessor in stage E holds the same region, stage D forms one test set
+for each from the predecessor's state, tick and tests, and stage E picks
+one with the outcome that it registered for the predecessor. The loop
+between two events of one region keeps the pick, the state flags and the
+case selection, but no carry chain. A flag for P = 0 travels beside the
+state, so that the founding test needs no 9-bit compare in the loop, and
+the bases take a commit's settings through a plain copy of its flag,
+which removed the vote and kind compare ahead of the adders (8.05 ns on
+seed 3 of the first version). The lock decision in stage F feeds the
+boundary register directly, so the latency of six cycles and every port
+are unchanged.
+
+### Results
+
+The following table gives each step with the yosys cell counts and the
+three seeds.
+
+| RTL                                   | LUT4  | CCU2C | LUT4 equivalent | FF    | DPR16X4 | EBR | Seed 1     | Seed 2     | Seed 3     |
+|---------------------------------------|-------|-------|-----------------|-------|---------|-----|------------|------------|------------|
+| Commit 330d79d                        | 1,326 | 166   | 1,658           | 1,094 | 0       | 3   | 100.51 MHz | 100.10 MHz | 100.59 MHz |
+| Update over two stages, test sets     | 1,531 | 240   | 2,011           | 1,235 | 0       | 3   | 125.72 MHz | 126.73 MHz | 124.27 MHz |
+| P = 0 flag, copy of the commit flag   | 1,564 | 243   | 2,050           | 1,238 | 0       | 3   | 131.56 MHz | 133.64 MHz | 125.74 MHz |
+| One-hot state select (final)          | 1,575 | 240   | 2,055           | 1,239 | 0       | 3   | 135.76 MHz | 135.32 MHz | 134.70 MHz |
+
+The unit grows by 397 LUT4 equivalents and 145 flip-flops per head, most
+of it in the five extra test sets. nextpnr places 2,221 TRELLIS_COMB
+cells against 1,776, within the 2,728 and 3,168 LUT sites of the flicker
+boxes. The region state stays in the three EBR.
+
+The limiting paths of the final RTL lie in three different stages:
+
+    seed 1  e_pick -> set select, carry chain of the interval set -> e_test_interval   7.37 ns
+    seed 2  c_word -> syndrome, uncorrectable -> d_uncorrectable                        7.39 ns
+    seed 3  e_adjacent -> state flags, case selection, next P -> f_state                7.42 ns
+
+### Checks
+
+A SAT miter in yosys compared the update of commit 330d79d with the new
+tests followed by the case selection over every input, the P = 0 flag
+included, and found them equal. It failed once the tick outcome was left
+out of the select that keeps P.
+
+A testbench outside the tree (build/eq, not committed) ran the detector
+of 330d79d and the new one side by side, cycle for cycle, on random
+streams with runs of one region, tick steps that give every interval
+class, commits, JOINs, bad tokens, random read data in every read-write
+collision and single and double bit flips in the table. On 20 seeds (21.1
+million cycles, 15.7 million output tokens, 16,779 drops and 37,252 error
+reports) the outputs, drop counts and error reports were equal, and every
+outcome occurred for adjacent events. A mutant that forms the tick set
+from the base of stage E instead of its forwarded state differed on seeds
+1 and 3 (not on seed 2), and the unit set missed it. The directed case
+adjacent was added for it: bursts of one region in consecutive tokens,
+then runs with every event passing the filter (N = 0) and no TIME word
+between, including a period that a skip keeps and a match then uses. Its
+unit test adjacent_flick_a fails on that mutant alone, and mutant rows 26
+to 31 of tests/mutants.tsv plant faults in the new selection logic. In
+the fault mode of the unit set (`run_tests.py unit --fault --only
+adjacent`) the case fails on its corrupted expected file, as it must.
+
+`make -j2 -O test` on the same tree passed in 39 minutes. The unit set
+gave 211 passed, adjacent_flick included, and the top-level CI set 11
+passed with the listed miss dr3_board_reset and every compared run equal
+to the model. The model tests gave 128 passed. The planted faults gave 17
+caught and 14 void: rows 26 to 31 were caught, and rows 21, 22 and 24 are
+void because their lines moved. The top-level case rv1_flicker, run
+alone, passed with 220 comparisons and 3 frames. `make synth` within
+that run gave 59,960 LUT4 equivalents, 47,255 flip-flops and 7,751
+protected bits for the image.
+
+### Not checked
+
+The full image was not placed with this detector, so its place in the
+routed timing is unknown. `make full-rate`, `make gate-sim` and the upset
+campaign beyond the CI runs of `make top-sim` were not run. An event that
+directly follows an access to its own region still reports a corrected
+word that the access has already reported, as before. The SAT miter and
+the side-by-side testbench are not part of `make test`.
