@@ -293,3 +293,61 @@ No routed figure, no hold result, no crossing check and no bitstream come
 from this netlist. All five runs were stopped at 06:35 UTC, 87 minutes
 after they started, and the four-seed table of the README has no routed
 entry for it.
+
+## Sixth attempt: control sets in the logic tiles
+
+The stalls of the fifth attempt were traced to the logic tile's rules in
+nextpnr 0.11.1: the eight flip-flops of a tile must share one clock and
+one LSR net (and its mode, asynchronous or synchronous), and the two of a
+slice one clock enable. The static placer's spreading counts flip-flop
+sites but not these sets, so its analytic solution puts the three copies
+of every triplicated register side by side, each with the LSR of its own
+reset synchronizer, next to datapath flip-flops without any. The strict
+legaliser then has to move most of them to tiles of their own set, far
+from where the solver put them.
+
+Four placements (`--placer static --seed 1 --no-route`, no copy regions,
+without the capture pre-place script) were made of the netlist of 330d79d
+and of variants of it, two of them side by side at 08:00 UTC.
+
+| Netlist | LSR nets | Flip-flops with LSR | HPWL before / after strict legalisation | Wirelength after refinement | Placer estimate core / hram / link / rx A / rx B MHz |
+|---|---|---|---|---|---|
+| 330d79d (make synth) | 438 | 26,854 | 432,520 / 1,235,457 | 1,048,384 | 32.0 / 40.4 / 52.2 / 66.4 / 86.3 |
+| 330d79d with every LSR tied low (experiment only) | 0 | 0 | 466,050 / 541,899 | 420,048 | 61.2 / 47.5 / 70.8 / 187.8 / 177.5 |
+| b2d7491 (synchronous resets in the LUTs) | 302 | 25,719 | 492,997 / 1,421,168 | 1,246,544 | 37.8 / 36.3 / 45.4 / 100.8 / 49.8 |
+
+The second row is not a design: it only shows that the control sets,
+not the fill, make the legaliser stall and triple the wirelength. Of the
+438 LSR nets of 330d79d, 136 were logic signals that yosys had used as
+synchronous resets on 1,135 flip-flops, 87 of them on one or two
+flip-flops each, so each held a tile alone. Commit b2d7491 maps those
+resets into the LUTs (555 more LUT4) and removes them, but the placement
+of the third row is as poor as the first, so the remaining cause is the
+triplicated registers: 23,253 of the 25,719 flip-flops with an LSR are
+register copies, three LSR nets per unit and clock domain.
+
+A fourth variant gave every register copy a synchronous reset from its
+own synchronizer, which leaves only the synchronizers with an LSR (3,877
+flip-flops, 239 nets). Yosys then builds a next-state cone per copy
+(7,675 bits with their own cone against 400), and the LUT4 count rises
+from 51,480 to 69,912, which with 4,314 CCU2C fills 94% of the device.
+It was not placed and not kept.
+
+The copy regions separate the three LSR nets of a unit by box, which is
+what the tile rule asks for, but with them the static placer reached
+1,037,213 of HPWL before its strict legalisation (the voters read all
+three boxes) and did not finish that legalisation in 31 minutes
+(b2d7491, seed 1, stopped). The heap placer, whose spreading knows the
+control sets, made no first iteration on the earlier netlist in 36
+minutes, with or without the regions, after failing at its default limit
+of 10,000 attempts a cell (the limit printed for 80,000 cells is the
+floor of an overflowed product; `--placer-heap-cell-placement-timeout 0`
+lifts it). The picture pnr-full-placed-b2d7491-s1.png shows the free
+placement of the third row: head B's filter at the top left and the host
+spread across both halves.
+
+Open: a placement that keeps each unit in its box with copies held apart
+and legalises near the solver's positions. Lower fill (the report queues
+and the filter are the largest blocks, runs/err-reports.md) and fewer
+distinct reset nets per box are the two levers; no routed figure comes
+from these netlists.
