@@ -306,9 +306,11 @@ reset synchronizer, next to datapath flip-flops without any. The strict
 legaliser then has to move most of them to tiles of their own set, far
 from where the solver put them.
 
-Four placements (`--placer static --seed 1 --no-route`, no copy regions,
-without the capture pre-place script) were made of the netlist of 330d79d
-and of variants of it, two of them side by side at 08:00 UTC.
+The first two rows below were placed with `nextpnr-ecp5 --placer static
+--seed 1 --no-route`, without copy regions or the capture pre-place
+script, side by side at 08:00 UTC. The third is `make pnr SEED=1
+REGIONS=0` on the netlist of b2d7491, stopped in routing once its
+estimate was read.
 
 | Netlist | LSR nets | Flip-flops with LSR | HPWL before / after strict legalisation | Wirelength after refinement | Placer estimate core / hram / link / rx A / rx B MHz |
 |---|---|---|---|---|---|
