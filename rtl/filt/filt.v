@@ -63,6 +63,17 @@ module filt #(
         ram_id = {2'd0, class_index, 2'd0} + {4'd0, class_index} + {5'd0, block};
     endfunction
 
+    // the same number as a table of constants, for a class known at elaboration
+    function [7:0] class_ram(input [3:0] class_index, input [2:0] block);
+        integer b;
+        begin
+            class_ram = 8'd0;
+            for (b = 0; b < 8; b = b + 1)
+                if (block == b[2:0])
+                    class_ram = ram_id(class_index, b[2:0]);
+        end
+    endfunction
+
     localparam TOKEN_W = 6 + 20 + 9 + 8 + 1 + 2;
 
     wire reset;
@@ -94,28 +105,32 @@ module filt #(
     // ------------------------------------------------------------------------
     // Input stage
     // ------------------------------------------------------------------------
-    // The token is checked and corrected as it leaves the receiver and held
-    // in a two-entry stage, so the buffer read does not reach the decision.
-    // The receiver is only read while the spare entry is empty, which keeps
-    // its ready off the decision too.
-    localparam STAGE_W = 1 + 6 + 2 + 20 + 9 + 8 + 1;
+    // The token is checked as it leaves the receiver and held in a two-entry
+    // stage, so the buffer read does not reach the decision. The receiver is
+    // only read while the spare entry is empty, which keeps its ready off the
+    // decision too. The stage holds the received time with the select of the
+    // mark's time copy, and the corrected time is formed after the register,
+    // where its select stands level with the reference voter ahead of the
+    // range compare.
+    localparam STAGE_W = 1 + 1 + 6 + 2 + 20 + 9 + 8 + 1;
+
+    wire recv_copy = kind_mark(recv_kind) && ^recv_time != recv_check[1] &&
+                     ^{recv_x, recv_y, recv_pol} == recv_check[0];
 
     wire [STAGE_W-1:0] recv_entry = {
-        token_good(recv_kind, recv_check, recv_time, recv_x, recv_y, recv_pol),
-        token_kind(recv_kind), recv_check,
-        token_time(recv_kind, recv_check, recv_time, recv_x, recv_y, recv_pol),
-        recv_x, recv_y, recv_pol};
+        token_good(recv_kind, recv_check, recv_time, recv_x, recv_y, recv_pol), recv_copy,
+        token_kind(recv_kind), recv_check, recv_time, recv_x, recv_y, recv_pol};
 
     wire               in_valid, in_ready, spare_valid;
     reg  [STAGE_W-1:0] head_entry, spare_entry;
-    wire               in_good, in_pol;
+    wire               in_good, in_copy, in_pol;
     wire [5:0]         fixed_kind;
     wire [1:0]         in_check;
-    wire [19:0]        fixed_time;
+    wire [19:0]        in_time, fixed_time;
     wire [8:0]         in_x;
     wire [7:0]         in_y;
 
-    wire consume  = in_valid && in_ready;
+    (* keep *) wire consume = in_valid && in_ready;
     wire shift    = !in_valid || consume;
     wire load     = recv_valid && recv_ready;
     assign recv_ready = !reset && !spare_valid;
@@ -132,7 +147,8 @@ module filt #(
             spare_entry <= recv_entry;
     end
 
-    assign {in_good, fixed_kind, in_check, fixed_time, in_x, in_y, in_pol} = head_entry;
+    assign {in_good, in_copy, fixed_kind, in_check, in_time, in_x, in_y, in_pol} = head_entry;
+    assign fixed_time = in_copy ? {in_x, in_y, in_pol, in_time[1:0]} : in_time;
 
     // ------------------------------------------------------------------------
     // Join clear sequence
@@ -141,9 +157,11 @@ module filt #(
     wire [2:0] wait_count;
     wire [8:0] clear_count, clear_tick;
 
+    // A JOIN skips the range compare, which keeps it off the wait and clear
+    // flags. Consume and take are kept nets, so the range flag ends the take.
     wire in_keep;
-    wire take       = consume && in_keep;
-    wire join_taken = take && fixed_kind == JOIN;
+    (* keep *) wire take = consume && in_keep;
+    wire join_taken = consume && in_good && fixed_kind == JOIN;
     wire wait_done  = join_wait && wait_count == 3'd0;
     wire clear_done = clear_active && clear_count == 9'd511;
 
@@ -183,17 +201,32 @@ module filt #(
     // A TIME token more than 255 us after the last TIME or JOIN, or before it,
     // is rejected like a token that fails its check. A JOIN sets the
     // reference, because it restarts sensor time.
+    //
+    // The upper 12 time bits are compared with the reference's and with the
+    // reference's plus one, which is stored beside it, so the test needs no
+    // 20-bit subtraction. The two compares and the kind test are kept as
+    // nets of their own, so that the out-of-range flag is one LUT after them
+    // and the low-byte order.
     wire        reference_valid;
     wire [19:0] reference;
-    wire [19:0] advance   = fixed_time - reference;
+    wire [11:0] reference_next;
     wire        time_kind = fixed_kind == TIME || fixed_kind == COMMIT;
-    wire        in_far    = time_kind && reference_valid && |advance[19:8];
-    wire        unused_advance = ^advance[7:0];
+    wire        low_ahead = fixed_time[7:0] >= reference[7:0];
+    (* keep *) wire same_high    = fixed_time[19:8] == reference[19:8];
+    (* keep *) wire next_high    = fixed_time[19:8] == reference_next;
+    (* keep *) wire range_tested = time_kind && reference_valid;
+    (* keep *) wire in_far       = range_tested && !(same_high && low_ahead || next_high && !low_ahead);
     wire        dropped   = consume && !in_keep;
     assign in_keep        = in_good && !in_far;
 
-    tmr_reg #(.W(21)) u_reference (.clk(clk), .rst(rst), .en(take && (time_kind || fixed_kind == JOIN)),
-                                   .d({1'b1, fixed_time}), .q({reference_valid, reference}));
+    // Every good TIME, COMMIT or JOIN enables the reference, which keeps its
+    // value for one out of range, so the range test stays off the enable.
+    wire        reference_load = consume && in_good && (time_kind || fixed_kind == JOIN);
+    wire [32:0] reference_word;
+    tmr_reg #(.W(33)) u_reference (.clk(clk), .rst(rst), .en(reference_load),
+                                   .d(in_far ? reference_word : {1'b1, fixed_time, fixed_time[19:8] + 12'd1}),
+                                   .q(reference_word));
+    assign {reference_valid, reference, reference_next} = reference_word;
     wire sweep_slot = !reset && joined && !busy && !pause && (behind || !in_valid);
 
     sweep u_sweep (
@@ -215,8 +248,10 @@ module filt #(
     wire       commit_busy = |st_commit || st_cmt8;
     wire cfg_taken = take && fixed_kind == TIME && cfg_pending && !commit_busy;
 
-    // a COMMIT carries its time again in the address fields, as JOIN and LOST do
-    wire [17:0] commit_copy = mark_copy(fixed_time);
+    // A COMMIT carries its time again in the address fields, as JOIN and LOST
+    // do. The kind and fields are replaced from s0 to s1 on the registered
+    // commit flag, which keeps the commit decision off the slot data.
+    wire [17:0] commit_copy = mark_copy(st_time[0]);
 
     wire [7:0] window, window_cfg;
     wire [3:0] need, need_cfg;
@@ -264,10 +299,10 @@ module filt #(
 
     always @(posedge clk) begin : slot_data
         integer i;
-        st_kind[0] <= cfg_taken ? COMMIT : fixed_kind;
-        st_check[0] <= cfg_taken ? {in_check[1], ^commit_copy} : in_check;
+        st_kind[0] <= fixed_kind;
+        st_check[0] <= in_check;
         st_time[0] <= fixed_time;
-        {st_x[0], st_y[0], st_pol[0]} <= cfg_taken ? commit_copy : {in_x, in_y, in_pol};
+        {st_x[0], st_y[0], st_pol[0]} <= {in_x, in_y, in_pol};
         st_tick[0] <= sweep_slot ? cur_tick : fixed_time[13:5];
         s0_sw_class <= sweep_class;
         s0_sw_block <= sweep_block;
@@ -275,14 +310,19 @@ module filt #(
         s1_sw_class <= s0_sw_class;
         s1_sw_block <= s0_sw_block;
         s1_sw_addr  <= s0_sw_addr;
+        st_kind[1]  <= st_commit[0] ? COMMIT : st_kind[0];
+        st_check[1] <= st_commit[0] ? {st_check[0][1], ^commit_copy} : st_check[0];
+        {st_x[1], st_y[1], st_pol[1]} <= st_commit[0] ? commit_copy : {st_x[0], st_y[0], st_pol[0]};
         for (i = 1; i <= 8; i = i + 1) begin
-            st_kind[i] <= st_kind[i-1];
-            st_check[i] <= st_check[i-1];
             st_time[i] <= st_time[i-1];
-            st_x[i]    <= st_x[i-1];
-            st_y[i]    <= st_y[i-1];
-            st_pol[i]  <= st_pol[i-1];
             st_tick[i] <= st_tick[i-1];
+        end
+        for (i = 2; i <= 8; i = i + 1) begin
+            st_kind[i]  <= st_kind[i-1];
+            st_check[i] <= st_check[i-1];
+            st_x[i]     <= st_x[i-1];
+            st_y[i]     <= st_y[i-1];
+            st_pol[i]   <= st_pol[i-1];
         end
     end
 
@@ -307,12 +347,17 @@ module filt #(
     reg [2:0] s1_col_mod;
     reg [6:0] s1_grp;
     reg [1:0] s1_row_mod;
+    reg       s1_first_col, s1_last_col, s1_first_row, s1_last_row;
 
     always @(posedge clk) begin
-        s1_col_div <= x_scaled[15:10];
-        s1_col_mod <= col_rem[2:0];
-        s1_grp     <= y_scaled[15:9];
-        s1_row_mod <= row_rem[1:0];
+        s1_col_div   <= x_scaled[15:10];
+        s1_col_mod   <= col_rem[2:0];
+        s1_grp       <= y_scaled[15:9];
+        s1_row_mod   <= row_rem[1:0];
+        s1_first_col <= st_x[0] == 9'd0;
+        s1_last_col  <= st_x[0] == 9'd319;
+        s1_first_row <= st_y[0] == 8'd0;
+        s1_last_row  <= st_y[0] == 8'd239;
     end
 
     // ------------------------------------------------------------------------
@@ -327,7 +372,7 @@ module filt #(
     wire [8:0]  map_own_addr;
 
     filt_map u_map (
-        .x(st_x[1]), .y(st_y[1]),
+        .first_col(s1_first_col), .last_col(s1_last_col), .first_row(s1_first_row), .last_row(s1_last_row),
         .col_div(s1_col_div), .col_mod(s1_col_mod), .grp(s1_grp), .row_mod(s1_row_mod),
         .rd_en(map_en), .rd_blk(map_blk), .rd_addr(map_addr), .mask(map_mask),
         .own_class(map_class), .own_entry(map_entry),
@@ -621,37 +666,31 @@ module filt #(
     wire [89:0] rec_addr   = held_record[89:0];
     wire [9:0]  left       = held ? rec_found & ~sent : 10'd0;
 
+    // The lowest remaining report is picked. The tests are written as wide
+    // reductions, because a running OR over the classes was mapped as a
+    // chain, which also carried the free-cycle test of the lost counts.
     reg [9:0] pick;
-    reg [9:0] lower;
     reg       several;
     always @* begin : report_pick
         integer k;
-        pick    = 10'd0;
-        lower   = 10'd0;
-        several = 1'b0;
-        for (k = 0; k < 10; k = k + 1) begin
-            if (left[k] && lower == 10'd0 && ready_seen)
-                pick[k] = 1'b1;
-            if (left[k] && (lower != 10'd0 || !ready_seen))
-                several = 1'b1;
-            lower[k] = left[k];
-        end
+        for (k = 0; k < 10; k = k + 1)
+            pick[k] = ready_seen && left[k] && (left & ((10'd1 << k) - 10'd1)) == 10'd0;
+        several = ready_seen ? |(left & ~pick) : |left;
     end
 
-    reg [3:0] pick_class;
-    reg [2:0] pick_blk;
+    // The RAM number of every class is formed from the held record beside
+    // the pick, so no adder follows the pick.
+    reg [7:0] pick_ram;
     reg [8:0] pick_addr;
     reg       pick_double;
     always @* begin : report_select
         integer k;
-        pick_class  = 4'd0;
-        pick_blk    = 3'd0;
+        pick_ram    = 8'd0;
         pick_addr   = 9'd0;
         pick_double = 1'b0;
         for (k = 0; k < 10; k = k + 1)
             if (pick[k]) begin
-                pick_class  = pick_class | k[3:0];
-                pick_blk    = pick_blk | rec_blk[3*k +: 3];
+                pick_ram    = pick_ram | class_ram(k[3:0], rec_blk[3*k +: 3]);
                 pick_addr   = pick_addr | rec_addr[9*k +: 9];
                 pick_double = pick_double | rec_double[k];
             end
@@ -703,15 +742,28 @@ module filt #(
     end
 
     wire [15:0] lost_ded, lost_sec;
-    wire        free_cycle = ready_seen && (left == 10'd0);
+    wire        free_cycle = ready_seen && !(|left);
     wire        send_ded   = free_cycle && (lost_ded != 16'd0);
     wire        send_sec   = free_cycle && (lost_ded == 16'd0) && (lost_sec != 16'd0);
-    wire [16:0] ded_sum    = {1'b0, lost_ded} + (lost_seen ? {14'd0, lost_ded_seen} : 17'd0) - {16'd0, send_ded};
-    wire [16:0] sec_sum    = {1'b0, lost_sec} + (lost_seen ? {14'd0, lost_sec_seen} : 17'd0) - {16'd0, send_sec};
+
+    // Both sums are formed from registers and the send picks one, so the
+    // report decision does not enter the carry chains. A count is sent
+    // only when it is above zero, so the sum less one never wraps.
+    wire [16:0] ded_add  = lost_seen ? {14'd0, lost_ded_seen} : 17'd0;
+    wire [16:0] sec_add  = lost_seen ? {14'd0, lost_sec_seen} : 17'd0;
+    wire [16:0] ded_kept = {1'b0, lost_ded} + ded_add;
+    wire [16:0] sec_kept = {1'b0, lost_sec} + sec_add;
+    wire [16:0] ded_sent = {1'b0, lost_ded} + (ded_add - 17'd1);
+    wire [16:0] sec_sent = {1'b0, lost_sec} + (sec_add - 17'd1);
+    (* keep *) wire [15:0] ded_held = ded_kept[16] ? 16'hFFFF : ded_kept[15:0];
+    (* keep *) wire [15:0] sec_held = sec_kept[16] ? 16'hFFFF : sec_kept[15:0];
+    (* keep *) wire [15:0] ded_less = ded_sent[16] ? 16'hFFFF : ded_sent[15:0];
+    (* keep *) wire [15:0] sec_less = sec_sent[16] ? 16'hFFFF : sec_sent[15:0];
+
     tmr_reg #(.W(16)) u_lost_ded (.clk(clk), .rst(rst), .en(1'b1),
-                                  .d(ded_sum[16] ? 16'hFFFF : ded_sum[15:0]), .q(lost_ded));
+                                  .d(send_ded ? ded_less : ded_held), .q(lost_ded));
     tmr_reg #(.W(16)) u_lost_sec (.clk(clk), .rst(rst), .en(1'b1),
-                                  .d(sec_sum[16] ? 16'hFFFF : sec_sum[15:0]), .q(lost_sec));
+                                  .d(send_sec ? sec_less : sec_held), .q(lost_sec));
 
     wire [15:0] first_lost;
     tmr_reg #(.W(16)) u_first_lost (.clk(clk), .rst(rst),
@@ -736,7 +788,7 @@ module filt #(
         if (pop)
             held_record <= records[queue_head[3:0]];
         if (|pick) begin
-            err_r <= ram_id(pick_class, pick_blk);
+            err_r <= pick_ram;
             err_a <= pick_addr;
             err_t <= pick_double ? 2'd2 : 2'd1;
         end else if (send_ded) begin

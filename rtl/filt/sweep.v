@@ -99,10 +99,15 @@ module sweep (
     wire [2:0] block_next = last_block ? 3'd0 : word_block + 3'd1;
     wire [3:0] class_next = last_class ? 4'd0 : word_class + 4'd1;
 
+    // The wrap tests are kept as nets of their own, so that the slot
+    // decision, which arrives late, enters each enable in its last LUT.
+    (* keep *) wire block_wrap = last_addr;
+    (* keep *) wire class_wrap = last_addr && last_block;
+
     tmr_reg #(.W(9)) u_addr  (.clk(clk), .rst(rst), .en(slot_taken),
                               .d(addr_next), .q(word_addr));
-    tmr_reg #(.W(3)) u_block (.clk(clk), .rst(rst), .en(slot_taken && last_addr),
+    tmr_reg #(.W(3)) u_block (.clk(clk), .rst(rst), .en(slot_taken && block_wrap),
                               .d(block_next), .q(word_block));
-    tmr_reg #(.W(4)) u_class (.clk(clk), .rst(rst), .en(slot_taken && last_addr && last_block),
+    tmr_reg #(.W(4)) u_class (.clk(clk), .rst(rst), .en(slot_taken && class_wrap),
                               .d(class_next), .q(word_class));
 endmodule

@@ -298,3 +298,136 @@ before it is used, and an upset of the stage's good flag or corrected
 time in that window is not detected by the filter itself. The other units
 that use the shared kind compare (rx, flick, rate, coder) were not timed
 again out of context.
+
+## 7. Report queue, range decision and input stage
+
+On the working tree of branch filtcoder above commit 330d79d, whose filter
+sources are those of section 6, `make ooc-filt SEED=1` gave 118.15 MHz, as
+in section 6. The first fixes follow the three paths of that section.
+
+The lost counts of the report queue now form both sums from registers,
+the count plus the lost record's additions and the same less one, and the
+send decision picks one of them after the carry chains. A count is sent
+only when it is above zero, so the sum less one never wraps. A JOIN is
+taken without the range test, which it never has, so the time compare no
+longer reaches the wait and clear flags. The TIME range test compares the
+upper 12 time bits with those of the reference and with the same bits plus
+one, which are stored in the reference's triplicated register beside it,
+and orders the low bytes. The 20-bit subtraction is gone. The reference is
+enabled by every good TIME, COMMIT or JOIN and reloads its own value for
+one out of range, so the range test reaches it only through its data.
+
+These changes moved the worst paths to the report pick and the input
+stage. The RAM number of a picked report was the sum 5 x class + block
+after the pick, and it is now a table of constants per class, formed from
+the held record beside the pick. The input stage now holds the received
+time with the select of the mark's time copy, and the corrected time is
+formed after the stage register, where its select stands level with the
+reference voter ahead of the range compare. The runs that followed ended
+in the neighbourhood map and in the sweep's word pointer. The map's frame
+edge tests now come registered from s0, and each class word selects its
+one column and one group directly instead of through a priority over the
+nine neighbours. The three column residues always differ and the rows of
+one group parity all hold the same group, so the select is unique. A SAT
+miter of the old and the new map over every input (yosys `sat -prove`)
+found no difference, and the same miter with the row select changed fails.
+The select also saves about 650 LUT4. The sweep's block and class wrap
+tests are kept as nets of their own, so the slot decision enters each
+enable in its last LUT. The report pick is written as wide reductions,
+because the running OR over the classes had been mapped as a chain that
+also carried the free-cycle test of the lost counts, and the four
+saturated sums of the lost counts are kept as nets.
+
+The decision itself was then limited by ABC's mapping of the range test
+and the take, which put five LUTs between the low-byte carry chain and the
+out-of-range flag, and the commit decision into the slot data:
+
+    clk-to-q 0.40 0.40 in_pol_TRELLIS_FF_Q.Q
+    logic    0.33 2.94 $nextpnr_CCU2C_19                  (low-byte order)
+    logic    0.18 5.89 in_far_LUT4_Z.F
+    logic    0.18 7.96 take_LUT4_D_Z_LUT4_Z_1.F
+    setup    0.00 8.69 u_sweep.u_tick.copy1_TRELLIS_FF_Q_7.M
+    ERROR: Max frequency for clock 'clk': 115.13 MHz (FAIL at 120.00 MHz)
+
+The two upper compares, the kind test, the out-of-range flag, the consume
+and the take are now kept as nets (`keep` attributes), so the flag is one
+LUT after the compares and the take one LUT after the flag. A COMMIT's kind
+and fields are replaced from s0 to s1 on the registered commit flag
+instead of at the s0 load, which keeps the commit decision off the slot
+data. The outputs are the same in every cycle. Only the s0 register of a
+commit slot holds the TIME token's fields one cycle longer, and the map
+results of that slot are not used.
+
+The runs are given in the following table. Every run is `make ooc-filt
+SEED=n` on the working tree at that step, and LUT4, CCU2C and FF are the
+yosys statistics (DPR16X4 stays at 47).
+
+| Step                                             | Seed 1 | Seed 2 | Seed 3 | LUT4  | CCU2C | FF    |
+|--------------------------------------------------|--------|--------|--------|-------|-------|-------|
+| merged RTL, section 6                            | 118.15 | 118.25 | 119.05 | 8,625 | 396   | 4,868 |
+| lost sums, JOIN take                             | 116.62 |        |        | 8,664 | 405   | 4,868 |
+| range compare on the reference plus one          | 126.68 | 119.90 | 119.63 | 8,680 | 405   | 4,904 |
+| RAM number table                                 | 118.93 | 118.55 |        | 8,673 | 399   | 4,904 |
+| time corrected after the stage                   | 115.90 | 113.95 |        | 8,699 | 399   | 4,906 |
+| map select, edge flags, wrap nets, pick          | 108.40 |        |        | 8,124 | 399   | 4,910 |
+| kept consume, take and flag                      | 121.17 | 116.51 | 126.33 | 8,161 | 399   | 4,910 |
+| commit replaced from s0 to s1                    | 115.13 |        | 116.78 | 8,116 | 402   | 4,910 |
+| kept range compares (final)                      | 121.29 | 127.21 | 125.22 | 8,185 | 399   | 4,910 |
+
+Figures are in MHz. A variant that formed the neighbour columns and rows
+in s0 instead of the direct select reached 122.10 and 120.88 MHz on seeds 1
+and 2 at 8,773 LUT4 and was not kept. Between neighbouring steps the same
+path moves by more than 10 MHz with the placement, so a step's own gain cannot
+be read from one seed.
+
+The final source meets 120 MHz on seeds 1, 2 and 3. Its worst path on seed 1
+runs from the held record through the pick's remainder test into the
+report queue's head pointer, and on seed 2 from an EBR output through the
+block select, a path of the filter before the merge:
+
+    seed 1  clk-to-q 0.40 0.40 held_record_TRELLIS_FF_Q_20.Q
+            logic    0.18 5.60 several_LUT4_Z.F
+            setup    0.00 8.24 u_queue_head.copy1_TRELLIS_FF_Q_2.M
+    seed 2  clk-to-q 4.26 4.26 g_class[9].g_block[4].u_ram.mem.0.0.DOB16
+            setup    0.00 7.86 s4_raw_TRELLIS_FF_Q_347.DI
+
+The figures of the merged RTL and the final source are given in the
+following table.
+
+| Figure            | Merged RTL | Final  |
+|-------------------|------------|--------|
+| LUT4              | 8,625      | 8,185  |
+| CCU2C             | 396        | 399    |
+| TRELLIS_DPR16X4   | 47         | 47     |
+| FF                | 4,868      | 4,910  |
+| FF per TMR copy   | 207        | 219    |
+| Fmax seed 1 (MHz) | 118.15     | 121.29 |
+| Fmax seed 2 (MHz) | 118.25     | 127.21 |
+| Fmax seed 3 (MHz) | 119.05     | 125.22 |
+
+The 12 added flip-flops per copy are the stored upper reference bits plus
+one. The final source is 440 LUT4 smaller, most of it from the map's
+direct select.
+
+A testbench outside the project's sets ran the committed filter and the
+final one side by side on the same random token stream (marks, far and
+backward TIME tokens, flipped kind, time and check bits, RAM upsets of one
+and two bits, and long stretches with the report interface not ready) and
+compared every output in every cycle. In 5,632,237 cycles with 100,000
+tokens, 991 commits, 1,094 reports and 45 lost-count reports no output
+differed. The same run with the sum less one of the lost counts
+changed to less two fails. `make unit-filt` passes on the final source.
+
+Still open: the margins are 1.1 % on seed 1, 6.0 % on seed 2 and 4.4 %
+on seed 3. The seed 1 path and the input stage's check path (the
+crossing's count through the buffer read and the parity trees into the
+stage, about nine LUT levels) remain within a few tenths of a nanosecond
+of the target. Out of context the crossing's link inputs are ports without
+timing, so the path of a word offered in its arrival cycle, from the
+receiver's link register across the device through the token check into
+the stage, is not timed here. The lost-record additions are three bits
+wide and count the found words of one slot modulo 8, as the source always
+has. The stage now holds the copy select where it held the corrected
+time, and an upset of either in the one or two cycles before use is, as in
+section 6, not detected by the filter itself. The full image was not
+placed with these sources.
