@@ -131,7 +131,7 @@ module coder #(
     // ========================================================================
     // Packet control
     // ========================================================================
-    reg  [5:0]  m_kind;
+    reg         m_is_event, m_is_lost, m_is_join, m_is_commit;
     reg  [19:0] m_time;
     reg  [8:0]  m_x;
     reg  [7:0]  m_y;
@@ -144,7 +144,10 @@ module coder #(
 
     tmr_reg #(.W(1)) u_m_valid (.clk(clk), .rst(rst), .en(1'b1), .d(p_valid), .q(m_valid));
     always @(posedge clk) begin
-        m_kind       <= p_kind;
+        m_is_event   <= p_kind == EVENT;
+        m_is_lost    <= kind_is(p_kind, LOST);
+        m_is_join    <= kind_is(p_kind, JOIN);
+        m_is_commit  <= kind_is(p_kind, COMMIT);
         m_time       <= p_time;
         m_x          <= p_x;
         m_y          <= p_y;
@@ -169,13 +172,15 @@ module coder #(
     wire [2:0]  free_slots;
     wire        slot_release;
 
-    wire m_event = m_valid && (m_kind == EVENT);
-    wire m_lost  = m_valid && kind_is(m_kind, LOST);
-    wire m_join  = m_valid && kind_is(m_kind, JOIN);
+    wire m_event = m_valid && m_is_event;
+    wire m_lost  = m_valid && m_is_lost;
+    wire m_join  = m_valid && m_is_join;
 
     wire flush       = open && (opened_last ? m_flush_prev : m_flush_base);
     wire open_now    = open && !flush;
-    wire extend      = m_event && open_now && m_follows && run_active && (run_len != 6'd63);
+    // The run flag drops when the run length reaches 63, so extend needs no
+    // length compare.
+    wire extend      = m_event && open_now && m_follows && run_active;
     // The size test is held in the packet state as one flag per code length
     // (1, 2 and 5 bytes), to keep the body length compare off the decision.
     wire size_over   = m_follows ? body_over[0] : m_fits ? body_over[1] : body_over[2];
@@ -267,6 +272,7 @@ module coder #(
         end else if (extend) begin
             next_events     = events + 16'd1;
             next_run_len    = run_len + 6'd1;
+            next_run_active = run_len != 6'd62;
         end
     end
 
@@ -283,7 +289,7 @@ module coder #(
 
     wire coded_pulse, packet_pulse, commit_pulse, drop_token_pulse;
     tmr_reg #(.W(4)) u_pulses (.clk(clk), .rst(rst), .en(1'b1),
-        .d({do_open || append || extend, close, m_valid && kind_is(m_kind, COMMIT), i_valid && !i_keep}),
+        .d({do_open || append || extend, close, m_valid && m_is_commit, i_valid && !i_keep}),
         .q({coded_pulse, packet_pulse, commit_pulse, drop_token_pulse}));
 
     // boundary register towards the host

@@ -186,3 +186,55 @@ meets 120 MHz on all three seeds, by 1.3 % on seed 2. `make unit-coder`
 passes on the final source. Its outputs hold 23 packets with bodies of
 236 to 240 bytes, within one code of the limit, which points to size
 closes. The closes by kind were not counted.
+
+## 6. Coder packet control after the token checks
+
+On the working tree of branch filtcoder above commit 330d79d, where the
+coder checks its input tokens (Functional Specification, section 12.4),
+`make ooc-coder SEED=1` gave 118.81 MHz. The worst path ran from the run
+length in the packet state through the extend test (`run_len != 63`), the
+size close and the open decision into the packet state, ten LUT levels
+with the voter:
+
+    clk-to-q 0.40 0.40 u_packet.copy0_TRELLIS_FF_Q_11.Q       (run_len[0])
+    logic    0.18 1.98 run_active_LUT4_D_Z_LUT4_Z.F
+    logic    0.18 4.38 size_close_LUT4_Z.F
+    logic    0.18 5.78 do_open_LUT4_Z.F
+    setup    0.00 8.42 u_packet.copy1_TRELLIS_FF_Q_59.M
+    ERROR: Max frequency for clock 'clk': 118.81 MHz (FAIL at 120.00 MHz)
+
+The kind tests of the control stage, which the token checks had turned
+into one-bit-off compares of the mark codes, are now made a stage early
+and registered as four flags (event, LOST, JOIN and COMMIT) in place of
+the 6-bit kind. The run flag now drops when a run reaches 63 bytes, which
+the extend test used to check against the run length, so extend reads
+the flag alone. The packet state keeps its 74 protected bits.
+
+The figures are given in the following table. Every run is `make
+ooc-coder SEED=n`, and LUT4, CCU2C and FF are the yosys statistics
+(DPR16X4 stays at 14 and EBR at 2).
+
+| Source              | Seed 1     | Seed 2     | Seed 3     | LUT4  | CCU2C | FF    |
+|---------------------|------------|------------|------------|-------|-------|-------|
+| merged RTL          | 118.81 MHz | 128.70 MHz | 131.48 MHz | 2,827 | 161   | 1,981 |
+| working tree        | 131.94 MHz | 128.12 MHz | 125.13 MHz | 2,810 | 161   | 1,979 |
+
+The merged RTL missed on seed 1 only. The coder now meets 120 MHz on all
+three seeds, by 4.3 % on seed 3, which lost 6.35 MHz against the merged
+RTL while seed 1 gained 13.13 MHz. Its worst paths end in the descriptor register of the copy on seed 1 and in
+the packet state on seeds 2 and 3:
+
+    seed 1  clk-to-q 0.40 0.40 desc_q_TRELLIS_FF_Q_19.Q
+            setup    0.00 7.58 u_cp_desc.copy0_TRELLIS_FF_Q_18.M
+    seed 3  clk-to-q 0.40 0.40 u_packet.copy2_TRELLIS_FF_Q.Q
+            setup    0.00 7.99 u_packet.copy1_TRELLIS_FF_Q_40.M
+
+A testbench outside the project's sets ran the committed coder and this
+one side by side on the same random token stream (runs of up to 100
+neighbours on a row, marks, flipped kind, time and check bits, body and
+descriptor RAM upsets, random FIFO levels, resets and read error
+requests) and compared every output in every cycle. In 490,176 cycles
+with 300,000 tokens, 6,035 packets and runs up to the 63-byte limit no
+output differed. The same run with the run flag dropped at 62 instead of 63 fails. `make unit-coder`
+passes. The rows of the planted-fault table on the coder's moved lines
+are void, and rows 32 to 35 plant the same faults on their new lines.
