@@ -35,26 +35,48 @@ module err_cross #(
     // ------------------------------------------------------------------------
     wire        w_ready;
     wire [15:0] lost_ded, lost_sec;
-    wire        lost      = in_valid && !w_ready;
-    wire        lost_d    = lost && in_type[1];
-    wire        lost_s    = lost && !in_type[1];
-    wire        send_ded  = !in_valid && w_ready && (lost_ded != 16'd0);
-    wire        send_sec  = !in_valid && w_ready && (lost_ded == 16'd0) && (lost_sec != 16'd0);
+    wire        ded_any, sec_any;
+    wire        lost_d = in_valid && !w_ready && in_type[1];
 
-    // counts stop at their largest value
-    wire [15:0] ded_next = (lost_d && !(&lost_ded)) ? lost_ded + 16'd1 :
-                           send_ded                 ? lost_ded - 16'd1 : lost_ded;
-    wire [15:0] sec_next = (lost_s && !(&lost_sec)) ? lost_sec + 16'd1 :
-                           send_sec                 ? lost_sec - 16'd1 : lost_sec;
-    tmr_reg #(.W(16)) u_lost_ded (.clk(src_clk), .rst(src_rst), .en(1'b1), .d(ded_next), .q(lost_ded));
-    tmr_reg #(.W(16)) u_lost_sec (.clk(src_clk), .rst(src_rst), .en(1'b1), .d(sec_next), .q(lost_sec));
+    // A report that finds the queue full is counted, and with room a lost
+    // record goes out when no report arrives. Each count moves by a step
+    // chosen from the registered input, and the queue's ready flag only
+    // enables it, so the flag stays two LUTs from the count registers.
+    // Counts stop at their largest value.
+    wire        ded_if_full  = in_valid && in_type[1] && !(&lost_ded);
+    wire        sec_if_full  = in_valid && !in_type[1] && !(&lost_sec);
+    wire        ded_if_ready = !in_valid && ded_any;
+    wire        sec_if_ready = !in_valid && !ded_any && sec_any;
+    (* keep *) wire ded_step = w_ready ? ded_if_ready : ded_if_full;
+    (* keep *) wire sec_step = w_ready ? sec_if_ready : sec_if_full;
+
+    (* keep *) wire [16:0] ded_moved = in_valid ? {1'b1, lost_ded + 16'd1} : {lost_ded != 16'd1, lost_ded - 16'd1};
+    (* keep *) wire [16:0] sec_moved = in_valid ? {1'b1, lost_sec + 16'd1} : {lost_sec != 16'd1, lost_sec - 16'd1};
+
+    wire [16:0] ded_next = ded_step ? ded_moved : {ded_any, lost_ded};
+    wire [16:0] sec_next = sec_step ? sec_moved : {sec_any, lost_sec};
+    tmr_reg #(.W(16)) u_lost_ded (.clk(src_clk), .rst(src_rst), .en(1'b1), .d(ded_next[15:0]), .q(lost_ded));
+    tmr_reg #(.W(16)) u_lost_sec (.clk(src_clk), .rst(src_rst), .en(1'b1), .d(sec_next[15:0]), .q(lost_sec));
+    tmr_reg #(.W(2))  u_any      (.clk(src_clk), .rst(src_rst), .en(1'b1), .d({ded_next[16], sec_next[16]}),
+                                  .q({ded_any, sec_any}));
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge src_clk)
+        if (src_rst == 3'b000 && (ded_any != (lost_ded != 16'd0) || sec_any != (lost_sec != 16'd0)))
+            $error("%m: lost count flag differs from its count");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     wire [23:0] first;
-    tmr_reg #(.W(24)) u_first (.clk(src_clk), .rst(src_rst), .en(lost_d && lost_ded == 16'd0),
+    tmr_reg #(.W(24)) u_first (.clk(src_clk), .rst(src_rst), .en(lost_d && !ded_any),
                                .d({in_ram, in_addr}), .q(first));
 
-    wire [25:0] w_data = in_valid ? {in_type, in_ram, in_addr} :
-                         send_ded ? {LOST_DED, first} : {LOST_SEC, 24'd0};
+    // The queue writes only with room, so a lost record is offered whenever
+    // one is pending and no report arrives.
+    wire        w_valid = in_valid || ded_any || sec_any;
+    wire [25:0] w_data  = in_valid ? {in_type, in_ram, in_addr} :
+                          ded_any  ? {LOST_DED, first} : {LOST_SEC, 24'd0};
 
     // ------------------------------------------------------------------------
     // Queue
@@ -66,7 +88,7 @@ module err_cross #(
 
     /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(26), .AW(4)) u_fifo (
-        .wclk(src_clk), .wrst(src_rst), .w_valid(in_valid || send_ded || send_sec), .w_ready(w_ready),
+        .wclk(src_clk), .wrst(src_rst), .w_valid(w_valid), .w_ready(w_ready),
         .w_data(w_data), .w_level(), .w_up(),
         .rclk(dst_clk), .rrst(dst_rst), .r_valid(r_valid), .r_ready(take), .r_data(r_data),
         .r_corrected(r_corrected), .r_uncorrectable(r_uncorrectable), .r_addr(r_addr), .r_up()
