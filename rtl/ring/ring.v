@@ -137,7 +137,7 @@ module ring #(
     wire [18:0] level;
     wire        fifo_w_valid, fifo_w_up;
     wire [60:0] fifo_w_data;
-    wire [9:0]  fifo_w_level;
+    wire [9:0]  fifo_w_level, link_level;
     wire        ctrl_phasestep;
 
     // the step pulse leaves a flip-flop for the PLL
@@ -186,7 +186,7 @@ module ring #(
         .rd_commit_less  (rd_commit_less),
         .rd_flush        (rd_flush),
         .link_up         (fifo_w_up),
-        .link_level      (fifo_w_level),
+        .link_level      (link_level),
         .wcommit_valid   (wcommit_valid),
         .wcommit_head    (wcommit_head),
         .wcommit_events  (wcommit_events),
@@ -195,6 +195,11 @@ module ring #(
         .level           (level),
         .full            (full)
     );
+
+    // The link FIFO's level comes from a pointer difference, so it is
+    // registered before its compares. Both limits leave room for the words
+    // written in the cycles it lags.
+    tmr_reg #(.W(10)) u_link_level (.clk(hram_clk), .rst(hram_rst), .en(1'b1), .d(fifo_w_level), .q(link_level));
 
     // ------------------------------------------------------------------------
     // Pins and read capture
@@ -261,7 +266,7 @@ module ring #(
         .word_bad    (rd_word_bad),
         .busy        (rd_busy),
         .link_up     (fifo_w_up),
-        .link_level  (fifo_w_level),
+        .link_level  (link_level),
         .link_valid  (fifo_w_valid),
         .link_data   (fifo_w_data),
         .commit      (rd_commit),

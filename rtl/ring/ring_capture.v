@@ -59,8 +59,19 @@ module ring_capture (
     tmr_reg #(.W(8)) u_pushed (.clk(cap_clk), .rst(cap_rst), .en(1'b1),
                                .d(!window_cap ? 8'd0 : push ? pushed_next : pushed), .q(pushed));
     // The end test is registered for each outcome of the push. The burst
-    // length holds still from well before the window opens to its close.
-    (* keep *) wire all_if_push = (pushed_next == words);
+    // length holds still from well before the window opens to its close, so
+    // its registered copy less one stands for it.
+    wire [7:0]  words_less;
+    tmr_reg #(.W(8)) u_words_less (.clk(cap_clk), .rst(cap_rst), .en(1'b1), .d(words - 8'd1), .q(words_less));
+    (* keep *) wire all_if_push = (pushed == words_less);
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge cap_clk)
+        if (cap_rst == 3'b000 && window_cap && words_less != words - 8'd1)
+            $error("%m: burst length changed inside the capture window");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
     (* keep *) wire all_if_hold = (pushed == words);
     tmr_reg #(.W(1)) u_pushed_all (.clk(cap_clk), .rst(cap_rst), .en(1'b1),
         .d(!window_cap ? (words == 8'd0) : push ? all_if_push : all_if_hold), .q(pushed_all));
@@ -74,6 +85,10 @@ module ring_capture (
         fifo_word <= push_word;
     end
 
+    wire        out_valid, out_corrected, out_uncorrectable;
+    wire [15:0] out_word;
+    wire [3:0]  out_addr;
+
     /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(16), .AW(4)) u_fifo (
         .wclk           (cap_clk),
@@ -85,13 +100,36 @@ module ring_capture (
         .w_up           (),
         .rclk           (hram_clk),
         .rrst           (hram_rst),
-        .r_valid        (word_valid),
+        .r_valid        (out_valid),
         .r_ready        (1'b1),
-        .r_data         (word),
-        .r_corrected    (err_corrected),
-        .r_uncorrectable(err_uncorrectable),
-        .r_addr         (err_addr),
+        .r_data         (out_word),
+        .r_corrected    (out_corrected),
+        .r_uncorrectable(out_uncorrectable),
+        .r_addr         (out_addr),
         .r_up           ()
     );
     /* verilator lint_on PINCONNECTEMPTY */
+
+    // ------------------------------------------------------------------------
+    // Output register
+    // ------------------------------------------------------------------------
+    // The FIFO's word and flags come from its queue read, so they are
+    // registered before the controller's training compare and the error
+    // reports. Every read word arrives one hram cycle later.
+    tmr_reg #(.W(1)) u_word_valid (.clk(hram_clk), .rst(hram_rst), .en(1'b1), .d(out_valid), .q(word_valid));
+
+    reg        corrected_q, uncorrectable_q;
+    reg [15:0] word_q;
+    reg [3:0]  addr_q;
+    always @(posedge hram_clk) begin
+        word_q          <= out_word;
+        corrected_q     <= out_corrected;
+        uncorrectable_q <= out_uncorrectable;
+        addr_q          <= out_addr;
+    end
+
+    assign word              = word_q;
+    assign err_corrected     = corrected_q;
+    assign err_uncorrectable = uncorrectable_q;
+    assign err_addr          = addr_q;
 endmodule

@@ -133,15 +133,47 @@ module ring_intake_fifo (
     // ------------------------------------------------------------------------
     // Packet FIFO
     // ------------------------------------------------------------------------
-    wire       fifo_corrected, fifo_uncorrectable;
-    wire [9:0] fifo_read_addr;
+    wire        fifo_corrected, fifo_uncorrectable;
+    wire [9:0]  fifo_read_addr;
+    wire        out_valid, out_ready, out_up;
+    wire [60:0] out_data;
 
     afifo #(.W(61), .AW(10)) u_fifo (
         .wclk(core_clk), .wrst(core_rst), .w_valid(write), .w_ready(fifo_ready), .w_data(in_data),
         .w_level(fifo_level), .w_up(fifo_up),
-        .rclk(hram_clk), .rrst(hram_rst), .r_valid(pkt_valid), .r_ready(pkt_ready), .r_data(pkt_data),
+        .rclk(hram_clk), .rrst(hram_rst), .r_valid(out_valid), .r_ready(out_ready), .r_data(out_data),
         .r_corrected(fifo_corrected), .r_uncorrectable(fifo_uncorrectable), .r_addr(fifo_read_addr),
-        .r_up(pkt_up));
+        .r_up(out_up));
+
+    // ------------------------------------------------------------------------
+    // Two-word output stage
+    // ------------------------------------------------------------------------
+    // The ring's intake decides on the front word, and the FIFO is read only
+    // while the spare word is free, so no path runs from the FIFO through the
+    // intake and back into the FIFO's read pointers.
+    wire        front_valid, spare_valid, front_up;
+    reg  [60:0] front_data, spare_data;
+    wire        front_free = !front_valid || pkt_ready;
+    wire        out_fire   = out_valid && out_ready;
+
+    assign out_ready = !spare_valid;
+
+    tmr_reg #(.W(3)) u_stage (.clk(hram_clk), .rst(hram_rst), .en(1'b1),
+        .d({out_up && (front_free ? (spare_valid || out_fire) : 1'b1),
+            out_up && !front_free && (spare_valid || out_fire),
+            out_up}),
+        .q({front_valid, spare_valid, front_up}));
+
+    always @(posedge hram_clk) begin
+        if (front_free)
+            front_data <= spare_valid ? spare_data : out_data;
+        if (!spare_valid)
+            spare_data <= out_data;
+    end
+
+    assign pkt_valid = front_valid;
+    assign pkt_data  = front_data;
+    assign pkt_up    = front_up;
 
     // Events taken by the ring, summed in the hram domain and handed to the
     // core by toggle. The core's copy lags by one handover, so a packet taken
