@@ -65,6 +65,18 @@ module ring_count (
         .d({accept_events, discard_events, commit_events, push_events}),
         .q({e_accept_events, e_discard_events, e_commit_events, e_push_events}));
 
+    // three operands through a carry-save stage into one carry chain
+    function [31:0] carry_save_sum;
+        input [31:0] a, b, c;
+        reg   [31:0] s;
+        reg   [30:0] carry;
+        begin
+            s     = a ^ b ^ c;
+            carry = (a[30:0] & b[30:0]) | (a[30:0] & c[30:0]) | (b[30:0] & c[30:0]);
+            carry_save_sum = s + {carry, 1'b0};
+        end
+    endfunction
+
     wire [17:0] in_ev     [0:1];
     wire [31:0] ring_ev   [0:1];
     wire [31:0] lost      [0:1];
@@ -81,15 +93,24 @@ module ring_count (
             // a domain reset loses everything held, a flush loses the ring part
             wire [17:0] in_base   = domain_reset_seen ? 18'd0 : in_ev[h];
             wire [31:0] ring_base = (domain_reset_seen || e_flush) ? 32'd0 : ring_ev[h];
-            wire [31:0] in_loss   = domain_reset_seen ? {14'd0, in_ev[h]} : 32'd0;
+            wire [17:0] in_loss   = domain_reset_seen ? in_ev[h] : 18'd0;
             wire [31:0] ring_loss = (domain_reset_seen || e_flush) ? ring_ev[h] : 32'd0;
 
             tmr_reg #(.W(18)) u_in_ev   (.clk(clk), .rst(brst), .en(1'b1),
                                          .d((in_base - sub_commit) + (add_accept - sub_discard)), .q(in_ev[h]));
             tmr_reg #(.W(32)) u_ring_ev (.clk(clk), .rst(brst), .en(1'b1),
                                          .d(ring_base + ({14'd0, sub_commit} - sub_push)), .q(ring_ev[h]));
-            tmr_reg #(.W(32)) u_lost    (.clk(clk), .rst(brst), .en(1'b1),
-                                         .d((lost[h] + {14'd0, sub_discard}) + (in_loss + ring_loss)), .q(lost[h]));
+
+            // The losses of a cycle are registered in two parts, the ring
+            // part without an add, and summed into the count a cycle later,
+            // so the lost count lags by one cycle.
+            wire [18:0] loss_in;
+            wire [31:0] loss_ring;
+            tmr_reg #(.W(19)) u_loss_in   (.clk(clk), .rst(brst), .en(1'b1),
+                                           .d({1'b0, in_loss} + {3'd0, sub_discard[15:0]}), .q(loss_in));
+            tmr_reg #(.W(32)) u_loss_ring (.clk(clk), .rst(brst), .en(1'b1), .d(ring_loss), .q(loss_ring));
+            tmr_reg #(.W(32)) u_lost      (.clk(clk), .rst(brst), .en(1'b1),
+                                           .d(carry_save_sum(lost[h], {13'd0, loss_in}, loss_ring)), .q(lost[h]));
             tmr_reg #(.W(32)) u_pushed  (.clk(clk), .rst(brst), .en(1'b1), .d(pushed[h] + sub_push), .q(pushed[h]));
         end
     endgenerate

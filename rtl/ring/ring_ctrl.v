@@ -181,6 +181,30 @@ module ring_ctrl #(
         endcase
     endfunction
 
+    // Pattern words indexed by t on the way out and by the words left on
+    // the way in, as tables, so that no carry chain lies in front of them.
+    function [15:0] pattern_out;
+        input [2:0] count;
+        integer     k;
+        begin
+            pattern_out = 16'd0;
+            for (k = 0; k < 8; k = k + 1)
+                if (count == k[2:0])
+                    pattern_out = pattern(k[2:0] - T_DATA[2:0]);
+        end
+    endfunction
+
+    function [15:0] pattern_in;
+        input [2:0] left;
+        integer     k;
+        begin
+            pattern_in = 16'd0;
+            for (k = 0; k < 8; k = k + 1)
+                if (left == k[2:0])
+                    pattern_in = pattern(TRAIN_WORDS[2:0] - k[2:0]);
+        end
+    endfunction
+
     // ------------------------------------------------------------------------
     // Write serializer
     // ------------------------------------------------------------------------
@@ -258,14 +282,16 @@ module ring_ctrl #(
         end
     endfunction
 
+    // A short read has fewer than 16 units, so four bits of its count are
+    // enough and each word bit is one LUT.
     function [7:0] unit_words;
-        input [4:0] count;
+        input [3:0] count;
         integer k;
         begin
             unit_words = 8'd0;
-            for (k = 0; k < 32; k = k + 1)
-                if (count == k[4:0])
-                    unit_words = {k[4:0], 3'd0} + {3'd0, k[4:0]};
+            for (k = 0; k < 16; k = k + 1)
+                if (count == k[3:0])
+                    unit_words = {1'b0, k[3:0], 3'd0} + {4'd0, k[3:0]};
         end
     endfunction
 
@@ -284,7 +310,7 @@ module ring_ctrl #(
         .d({UNITS[4:0] - wr[4:0], UNITS[4:0] - fetch[4:0], avail_all[4:0]}),
         .q({end_w, end_r, avail_low}));
     tmr_reg #(.W(24)) u_plan_end_words (.clk(clk), .rst(rst), .en(1'b1),
-        .d({end_words(wr[4:0]), end_words(fetch[4:0]), unit_words(avail_all[4:0])}),
+        .d({end_words(wr[4:0]), end_words(fetch[4:0]), unit_words(avail_all[3:0])}),
         .q({end_w_words, end_r_words, avail_words}));
     tmr_reg #(.W(44)) u_plan_words (.clk(clk), .rst(rst), .en(1'b1),
         .d({{wr, 3'd0} + {3'd0, wr}, {fetch, 3'd0} + {3'd0, fetch}}),
@@ -388,7 +414,13 @@ module ring_ctrl #(
 
     wire [6:0] move_sum = best_start + best_len[7:1];
 
-    wire       x_end_d = x_busy && ((x_phase == X_BUS && !x_read && tail == 3'd3) || (x_phase == X_DRAIN && t == 9'd7));
+    // t = 7 of the drain, from t = 6 a cycle earlier. t steps by one through
+    // the drain, which only x_end leaves.
+    wire       drain_at_7;
+    tmr_reg #(.W(1)) u_drain_at_7 (.clk(clk), .rst(rst), .en(1'b1), .d(x_busy && x_phase == X_DRAIN && t == 9'd6),
+                                   .q(drain_at_7));
+    wire       x_end_d = x_busy && ((x_phase == X_BUS && !x_read && tail == 3'd3) || drain_at_7);
+    wire       w_last_d = at_stop && !x_read && !x_train && (w_done + x_units == slot_units);
     tmr_reg #(.W(9)) u_ahead_flags (.clk(clk), .rst(rst), .en(1'b1),
         .d({x_end_d,
             at_stop && !x_read && !x_train,
@@ -396,11 +428,17 @@ module ring_ctrl #(
             wait_count == INIT_CYCLES[14:0] - 15'd1,
             step + 8'd1 == {STEPS[6:0], 1'b0},
             best_len < MIN_WINDOW[7:0],
-            at_stop && !x_read && !x_train && (w_done + x_units == slot_units),
+            w_last_d,
             ((run_len == STEPS[7:0]) ? run_len : run_len + 8'd1) > best_len,
             read_started}),
         .q({x_end, w_end_now, wait_31, wait_init, step_last, best_short, w_last_now,
             run_longer, read_started_q}));
+
+    // The units a write commit adds to the level, zero in every other cycle.
+    // The slot's length holds still from its ready flag to its commit.
+    wire [4:0] commit_units;
+    tmr_reg #(.W(5)) u_commit_units (.clk(clk), .rst(rst), .en(1'b1), .d(w_last_d ? slot_units : 5'd0),
+                                     .q(commit_units));
 
     // t = 1, 2 and 3 of a running burst, from t a cycle earlier. Only the
     // bus phase reads them, where t steps by one from the start.
@@ -437,6 +475,17 @@ module ring_ctrl #(
         .q({train_go, train_read}));
 
 `ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (!reset && ((!rd_commit && rd_commit_units != 5'd0) || (rd_commit && rd_flush)
+                       || commit_units != (commit_write ? slot_units : 5'd0)))
+            $error("%m: commit steps differ from their flags");
+
+    always @(posedge clk)
+        if (!reset && drain_at_7 != (x_busy && x_phase == X_DRAIN && t == 9'd7))
+            $error("%m: drain end flag differs from t");
+    /* verilator lint_on SYNCASYNCNET */
+
     // training start against the sequencer's own conditions
     wire train_now = (mode == M_WAIT && wait_init) || (mode == M_TWRITE && x_end)
                      || (mode == M_TSTEP && wait_31 && !step_last);
@@ -453,14 +502,36 @@ module ring_ctrl #(
     reg        x_done;
     reg        rx_take, rx_fill;
     reg        commit_write, release_slot, step_pulse_high;
-    wire       rx_match = (cap_word == pattern(TRAIN_WORDS[2:0] - rx_left[2:0]));
+    wire       rx_match = (cap_word == pattern_in(rx_left[2:0]));
+
+    // rx_left = 0 and rx_left = 1, registered from the count and its step.
+    // A burst start loads the count without them, so they are stale in the
+    // first cycle of a burst, where the window is still shut and the phase
+    // is X_BUS, and nothing reads them there.
+    wire       rx_step = rx_take || rx_fill;
+    wire       rx_zero, rx_one;
+    tmr_reg #(.W(2)) u_rx_flags (.clk(clk), .rst(rst), .en(1'b1),
+        .d(rx_step ? {rx_left == 8'd1, rx_left == 8'd2} : {rx_left == 8'd0, rx_left == 8'd1}),
+        .q({rx_zero, rx_one}));
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (!reset && (in_window || (x_busy && x_phase != X_BUS))
+            && (rx_zero != (rx_left == 8'd0) || rx_one != (rx_left == 8'd1)))
+            $error("%m: received-word flags differ from the count");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     // A word that fails the training compare clears x_pass a cycle late.
     // x_pass is read only when the drain ends, eight cycles after the last
     // word, and a start never falls in between, so the flag is exact.
-    wire       word_missed;
-    tmr_reg #(.W(1)) u_word_missed (.clk(clk), .rst(rst), .en(1'b1),
-        .d((rx_take || rx_fill) && (rx_fill || (x_train && !rx_match))), .q(word_missed));
+    // The step, the fill and the compare are registered apart and joined
+    // after the register, so the compare never meets the take decision.
+    wire       word_stepped, word_filled, word_differs;
+    tmr_reg #(.W(3)) u_word_check (.clk(clk), .rst(rst), .en(1'b1),
+        .d({rx_step, rx_fill, x_train && !rx_match}), .q({word_stepped, word_filled, word_differs}));
+    wire       word_missed = word_stepped && (word_filled || word_differs);
 
     always @* begin
         mode_n        = mode;
@@ -512,7 +583,7 @@ module ring_ctrl #(
             if (prefetch1)
                 ser_u_n = ser_u + 5'd1;
 
-            if (x_read && cap_valid && x_phase != X_DRAIN && rx_left != 8'd0 && in_window)
+            if (x_read && cap_valid && x_phase != X_DRAIN && !rx_zero && in_window)
                 rx_take = 1'b1;
 
             case (x_phase)
@@ -521,7 +592,7 @@ module ring_ctrl #(
                         x_phase_n = X_RX;
                 end
                 X_RX: begin
-                    if (rx_left == 8'd0 || (rx_take && rx_left == 8'd1)) begin
+                    if (rx_zero || (rx_take && rx_one)) begin
                         x_phase_n = X_DRAIN;
                         t_n       = 9'd0;
                     end else if (t == {t_stop[8:6] + 3'd1, t_stop[5:0]}) begin
@@ -530,7 +601,7 @@ module ring_ctrl #(
                 end
                 X_FILL: begin
                     rx_fill = !rx_take;
-                    if (rx_left == 8'd1) begin
+                    if (rx_one) begin
                         x_phase_n = X_DRAIN;
                         t_n       = 9'd0;
                     end
@@ -636,8 +707,9 @@ module ring_ctrl #(
             x_pass_n = 1'b1;
 
         // pointers
-        lvl_n = add_sub(rd_flush ? 19'd0 : lvl, commit_write ? slot_units : 5'd0,
-                        (rd_commit && !rd_flush) ? rd_commit_units : 5'd0);
+        // The unpacker sends zero units outside a commit, and a commit never
+        // meets a flush, so the steps need no select here.
+        lvl_n = add_sub(rd_flush ? 19'd0 : lvl, commit_units, rd_commit_units);
 
         if (read_started_q)
             fetch_n = fetch_after;
@@ -649,7 +721,7 @@ module ring_ctrl #(
             fetch_n = rd;
             ahead_n = 19'd0;
         end else begin
-            ahead_n = add_sub(ahead, read_started_q ? x_units : 5'd0, rd_commit ? rd_commit_units : 5'd0);
+            ahead_n = add_sub(ahead, read_started_q ? x_units : 5'd0, rd_commit_units);
             if (rd_commit)
                 rd_n = wrap_add(rd, rd_commit_units, rd_commit_less);
         end
@@ -689,21 +761,37 @@ module ring_ctrl #(
     wire [75:0] train_d = {1'b1, train_read, 1'b1, X_BUS, 9'd0, TRAIN_WORDS[7:0], TRAIN_STOP,
                            TRAIN_WORDS[7:0], TRAIN_ADDR, 4'd0, 5'd0, 5'd0, last_write};
 
+    // A burst starts only while the controller is idle or in the last cycle
+    // of a burst. The hold value there is the registered state with x_busy
+    // and t cleared, so the start halves are formed against that, and the
+    // sequencer's hold value passes one LUT, selected by an early flag.
+    wire        can_start = !x_busy || x_end;
+    wire [75:0] idle_d    = {1'b0, x_read, x_train, x_phase, 9'd0, x_words, t_stop,
+                             rx_left, x_addr, ser_j, ser_u, x_units, last_write};
+
     // The keep attributes stop synthesis from folding the late flags back
-    // into the start logic, so they stay one LUT from each register. A
-    // training start never meets a run start, so it is selected last and the
-    // hold value carries no start at all.
-    (* keep *) wire [75:0] burst_if_ok  = write_a ? write_d : read_a ? read_d : hold_d;
-    (* keep *) wire [75:0] burst_if_not = write_b ? write_d : hold_d;
-    assign burst_d      = train_go ? train_d : late_ok ? burst_if_ok : burst_if_not;
+    // into the start logic, so they stay two LUTs from each register. A
+    // training start never meets a run start, so it needs no priority.
+    (* keep *) wire [75:0] burst_if_ok  = write_a ? write_d : read_a ? read_d : idle_d;
+    (* keep *) wire [75:0] burst_if_not = write_b ? write_d : idle_d;
+    (* keep *) wire [75:0] burst_start  = train_go ? train_d : late_ok ? burst_if_ok : burst_if_not;
+    assign burst_d      = can_start ? burst_start : hold_d;
     assign read_started = late_ok && read_a;
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (!reset && ((can_start && hold_d != idle_d) || (!can_start && train_go)))
+            $error("%m: burst start outside an idle or last cycle");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     // ------------------------------------------------------------------------
     // Pin registers
     // ------------------------------------------------------------------------
     wire [8:0] t_cs_end = t_stop;
     wire       bus      = x_busy && (x_phase == X_BUS);
-    wire [15:0] write_word = x_train ? pattern(t[2:0] - T_DATA[2:0]) : ser_cur[143:128];
+    wire [15:0] write_word = x_train ? pattern_out(t[2:0]) : ser_cur[143:128];
 
     always @(posedge clk or posedge reset)
         if (reset) begin

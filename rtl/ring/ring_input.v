@@ -93,6 +93,24 @@ module ring_input (
         .d({slot_full_n[drain_next], drain_next ? meta1_next : meta0_next}),
         .q({drain_full, drain_meta}));
 
+    // The intake is open and the fill slot free, registered from the next
+    // slot state. open is taken a cycle late, which only delays the first
+    // packet after training.
+    wire idle_room;
+    tmr_reg #(.W(1)) u_idle_room (.clk(clk), .rst(rst), .en(1'b1), .d(open && !slot_full_n[fill_slot_n]),
+                                  .q(idle_room));
+
+`ifndef SYNTHESIS
+    reg open_before;
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk) begin
+        open_before <= open;
+        if (!reset && idle_room != (open_before && !slot_full[fill_slot]))
+            $error("%m: intake room flag differs from the slot state");
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
+
     // ------------------------------------------------------------------------
     // Word select
     // ------------------------------------------------------------------------
@@ -144,7 +162,7 @@ module ring_input (
         case (state)
             // no packet is taken before the read phase is trained
             IDLE: begin
-                if (open && !slot_full[fill_slot] && pick_valid) begin
+                if (idle_room && pick_valid) begin
                     pop      = 1'b1;
                     pop_head = pick;
                     word     = pick_data;

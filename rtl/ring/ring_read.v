@@ -134,8 +134,20 @@ module ring_read #(
     // cycle in the decode stage before it is judged.
     wire [8:0]  hdr_total  = dec_data[40:32] + 9'd16;
 
-    wire acc_ge7  = acc_n >= 4'd7;
-    wire acc_zero = acc_n == 4'd0;
+    // acc_n = 0 and acc_n >= 7 are registered beside the count, each formed
+    // for every outcome below and selected with it.
+    wire acc_zero, acc_ge7;
+    reg  acc_zero_n, acc_ge7_n;
+    tmr_reg #(.W(2), .INIT(2'b10)) u_acc_flags (.clk(clk), .rst(rst), .en(1'b1),
+        .d({acc_zero_n, acc_ge7_n}), .q({acc_zero, acc_ge7}));
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (!reset && (acc_zero != (acc_n == 4'd0) || acc_ge7 != (acc_n >= 4'd7)))
+            $error("%m: byte count flags differ from the count");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
     wire rem_ge8  = |remaining[8:3];
     wire rem_gt8  = |remaining[8:4] || (remaining[3] && |remaining[2:0]);
 
@@ -155,11 +167,13 @@ module ring_read #(
     // The end of a packet and a framing flush reach the controller and the
     // counters one cycle after the unpacker acts, so neither feeds a pointer
     // add in the cycle it is decided. Both keep their order. The packet's
-    // units less the ring size go with it, for the controller's wrapped add.
+    // units less the ring size go with it, for the controller's wrapped add,
+    // and all of it is zero outside a commit.
     wire [41:0] commit_info;
     tmr_reg #(.W(2))  u_report (.clk(clk), .rst(rst), .en(1'b1), .d({emit_end, do_flush}), .q({commit_q, flush_q}));
     tmr_reg #(.W(42)) u_commit_info (.clk(clk), .rst(rst), .en(1'b1),
-        .d({{15'd0, pkt_units} - RING_UNITS[19:0], pkt_units, pkt_head, pkt_events}), .q(commit_info));
+        .d(emit_end ? {{15'd0, pkt_units} - RING_UNITS[19:0], pkt_units, pkt_head, pkt_events} : 42'd0),
+        .q(commit_info));
 
     wire [3:0] body_bytes = rem_ge8 ? 4'd8 : remaining[3:0];
     wire [3:0] body_fill  = acc_n + body_bytes;
@@ -186,6 +200,8 @@ module ring_read #(
         code_valid_n  = code_valid;
         dec_valid_n   = dec_valid;
         acc_n_n       = acc_n;
+        acc_zero_n    = acc_zero;
+        acc_ge7_n     = acc_ge7;
         in_pkt_n      = in_pkt;
         sop_pending_n = sop_pending;
         discard_n     = discard;
@@ -239,12 +255,23 @@ module ring_read #(
             remaining_n = body_left;
             rem_zero_n  = !rem_gt8;
         end
-        if (take_head)
-            acc_n_n = 4'd8;
-        if (take_body)
-            acc_n_n = body_fill;
+        if (take_head) begin
+            acc_n_n    = 4'd8;
+            acc_zero_n = 1'b0;
+            acc_ge7_n  = 1'b1;
+        end
+        // A body half always adds bytes, since fewer than seven wait and the
+        // packet has some left. An emit leaves acc_n - 7 when seven or more
+        // wait, and nothing otherwise.
+        if (take_body) begin
+            acc_n_n    = body_fill;
+            acc_zero_n = 1'b0;
+            acc_ge7_n  = rem_ge8 || ({1'b0, acc_n[2:0]} + {1'b0, remaining[2:0]} >= 4'd7);
+        end
         if (emit) begin
             acc_n_n       = emit_fill;
+            acc_zero_n    = !acc_ge7 || (acc_n == 4'd7);
+            acc_ge7_n     = (acc_n >= 4'd14);
             sop_pending_n = 1'b0;
             if (eop)
                 in_pkt_n = 1'b0;
@@ -264,6 +291,8 @@ module ring_read #(
             code_valid_n  = 1'b0;
             dec_valid_n   = 1'b0;
             acc_n_n       = 4'd0;
+            acc_zero_n    = 1'b1;
+            acc_ge7_n     = 1'b0;
             in_pkt_n      = 1'b0;
             sop_pending_n = 1'b0;
             remaining_n   = 9'd0;
@@ -333,7 +362,25 @@ module ring_read #(
     assign push_head    = commit_info[16];
     assign push_events  = commit_info[15:0];
     assign flush        = flush_q && !reset;
-    assign busy         = in_valid || (word_idx != 4'd0) || hold_valid || code_valid || dec_valid;
+    // Busy is registered, so it falls a cycle late and a read start can wait
+    // one cycle more. It rises only with the words of a read, eight cycles
+    // or more before that read's own burst ends, so it is never late there.
+    wire busy_now = in_valid || (word_idx != 4'd0) || hold_valid || code_valid || dec_valid;
+    wire busy_q;
+    tmr_reg #(.W(1)) u_busy (.clk(clk), .rst(rst), .en(1'b1), .d(busy_now), .q(busy_q));
+    assign busy = busy_q;
+
+`ifndef SYNTHESIS
+    // the start was decided in the cycle before it arrives here
+    reg busy_before;
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk) begin
+        busy_before <= busy_now;
+        if (!reset && start && busy_before === 1'b1)
+            $error("%m: read started while the unpacker was busy");
+    end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     reg        err_pending;
     reg [1:0]  err_kind;

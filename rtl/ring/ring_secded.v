@@ -49,7 +49,10 @@ module ring_correct #(
         end
     endgenerate
 
-    wire syndrome_valid = (syndrome == 0) || (|flip) || secded_is_power({{(16-R){1'b0}}, syndrome});
+    // Check bits sit at the powers of two and data bits at every other
+    // position in order, so each syndrome up to K + R names one bit. The
+    // bound stands for the decode of all the positions, which is slow.
+    wire syndrome_valid = (syndrome <= K + R);
 
     assign data          = raw ^ flip;
     assign corrected     = parity && syndrome_valid;
