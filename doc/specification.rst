@@ -930,11 +930,11 @@ The burst line starts from a full peak bucket with events arriving at
 passes 1,212 events, at most 26 packets of at most 37 FIFO words (256
 bytes at 7 bytes a word), 962 words. While the link FIFO still has room
 the ring alternates write and read bursts (section 10.2), so each head's
-FIFO is drained at 303 Mb/s, 5.4 words/us, which removes 132 words in the
+FIFO is drained at 295 Mb/s, 5.3 words/us, which removes 128 words in the
 burst. The heads then go on at the peak rate, 335.8 Mb/s each, against the
-same 303 Mb/s until the link FIFO and the framer's buffer are full, about
-150 us later, which adds 89 words. The coder copies a packet only when the
-FIFO has room for the whole of it, so 919 words must fit in 1,024 - 37 =
+same 295 Mb/s until the link FIFO and the framer's buffer are full, about
+150 us later, which adds 109 words. The coder copies a packet only when the
+FIFO has room for the whole of it, so 943 words must fit in 1,024 - 37 =
 987.
 
 The core-to-hram packet FIFO must therefore hold 1,024 words, four EBR at
@@ -1129,17 +1129,20 @@ End of burst, CS# high              5            0
 Total                               164          181
 =================================== ============ ===========
 
-CS# stays low for under 1.7 us, within the 4 us tCSM. A write and a read of
-16 units together use 288 of 345 clocks, 83.5 % of the bus. The capture lag
-was measured before the capture FIFO registered its empty flag (section
-2.2), which can add one clock to a read, and 288 of 346 clocks is 83.2 %.
-The ring must carry 700 Mb/s of units in and, while the link sends 260-byte
-frames, 400 x 256 / 260 = 393.8 Mb/s out, 1,093.8 Mb/s of units or 1,230.6
-Mb/s stored with the check bytes. That is 76.9 % of the 1,600 Mb/s raw bus,
-6.6 points below what the bursts reach. Reads are limited by the link, so
-they take 34.8 % of the bus time, and writes can use the other 65.2 %, 814
-Mb/s of units. Only while the link FIFO is filling does alternation hold
-the writes to half of the bus, 594 Mb/s, which section 8.2 accounts for.
+CS# stays low for under 1.7 us, within the 4 us tCSM. A write and a read
+of 16 units together use 288 of 345 clocks, 83.5 % of the bus. The capture
+lag was measured before the capture FIFO registered its empty flag
+(section 2.2) and its output word (section 10.4), which add two clocks to
+a read, so the pair takes 347 clocks and 83.0 %. A read that follows
+another read can also wait one clock for the unpacker's registered busy
+flag. The ring must carry 700 Mb/s of units in and, while the link sends
+260-byte frames, 400 x 256 / 260 = 393.8 Mb/s out, 1,093.8 Mb/s of units
+or 1,230.6 Mb/s stored with the check bytes. That is 76.9 % of the 1,600
+Mb/s raw bus, 6.1 points below what the bursts reach. Reads are limited by
+the link, so they take 35.2 % of the bus time, and writes can use the
+other 64.8 %, 809 Mb/s of units. Only while the link FIFO is filling does
+alternation hold the writes to half of the bus, 590 Mb/s, which section
+8.2 accounts for.
 
 The requirements give a 70 % efficiency and a 700 Mb/s ring input, and
 with stored check bytes the two cannot both hold: at 70 % the bus carries
@@ -1177,56 +1180,82 @@ plan is current at every start for the following reasons:
 5. The rewind of a link reset acts on a registered copy of the link FIFO's
    up flag, and a read starts only while both the copy and the flag are up.
 
-The link FIFO's ready is replaced in the unpacker by a registered test
-that the FIFO held at most 500 of its 512 words a cycle earlier. A read
-burst starts only with room for all its words, so the test never stops a
-word that the FIFO could take.
+The link FIFO's level is registered where it leaves the FIFO, and the
+unpacker replaces the FIFO's ready by a registered test that this level
+is at most 500 of its 512 words. The test sees the FIFO two cycles late,
+when at most three more words can have been written. A read burst starts
+only with room for all its words, so the test never stops a word that the
+FIFO could take.
 
 The read unpacker decides from registered state only. It takes a decoded
 half only while fewer than seven bytes wait, so in any cycle it either
 emits a link word or takes a half, and a unit of nine bus words leaves in
 fewer cycles than it arrives in. The SEC-DED check of a half is split over
 two stages (syndrome, then correction), and a header is judged one cycle
-after it is decoded. The link FIFO write, the end-of-packet commit and a
-framing flush are registered, so the controller and the counters see a
-commit or a flush one cycle after the unpacker acts, in their original
-order. A commit only frees units, and a flush and the commit before it
+after it is decoded. The byte count's tests for zero and for seven or
+more are registered beside the count. The link FIFO write, the
+end-of-packet commit and a framing flush are registered, so the
+controller and the counters see a commit or a flush one cycle after the
+unpacker acts, in their original order. The commit's unit count is zero
+outside a commit, so the level and the ahead count add it without a
+select. A commit only frees units, and a flush and the commit before it
 arrive in the same relative cycles as before, so the plan stays on the
-safe side.
+safe side. The unpacker's busy flag is registered, so a read that waits
+for it starts one cycle later. It rises only with the words of a read,
+eight or more cycles before that read's own burst ends.
 
-The intake packer also decides from registered state only. Its pops,
-packet flags and byte counts are worked out in one cycle, and the 112-bit
-accumulator, its byte shifter and the staging write follow one cycle
-later, steered by a registered shift count. A staging word therefore
+Each packet FIFO ends in a two-word output stage, whose front word is the
+packer's input. The FIFO is read only while the second word is free, so no
+path runs from the FIFO through the packer and back into the FIFO's read
+pointers, and a packet pop comes one cycle later than the FIFO alone would
+give it. The intake packer also decides from registered state only. Its
+pops, packet flags and byte counts are worked out in one cycle, and the
+112-bit accumulator, its byte shifter and the staging write follow one
+cycle later, steered by a registered shift count. A staging word therefore
 lands one cycle after its count, and at least two cycles before the
 controller can read the slot. The drain slot's ready flag, length, word
 count (nine bus words per unit) and metadata sit in triplicated registers
 loaded with the values that the slot will hold in the next cycle, so a new
-slot's length always reaches the plan in the same cycle as its ready
-flag.
+slot's length always reaches the plan in the same cycle as its ready flag.
 
-The plan takes the bus words and stop times of a burst to the ring end
-and of a short read from tables on the five low pointer bits, and the
-rest of a packet split at the ring end from the slot's word count less a
-running count of the words already written. The level and the ahead count
-add and subtract their steps through a carry-save stage into one carry
-chain. A wrapped pointer add uses the step less the ring size, which the
-unpacker sends with each commit and the controller keeps for the drain
-slot, since that slot's length is steady from its ready flag to its
-commit. The burst start is formed for both values of the link FIFO's up
-flag and the unpacker's busy flag, which settle late and only select at
-the end. The bus stop, the read window and the write commit are
-registered a cycle ahead, as their inputs step by one or hold still
-around each use. A training burst starts from a flag registered a cycle
-ahead, which is exact because the mode, the wait count and the step hold
-still in the cycle before every training start. The training start is
-selected last, since it never meets a run start, so the hold value of the
-start select carries no start. A write's staging prefetch reads cycles 1
-and 2 of the burst from flags registered one cycle earlier. A word that
-fails the training compare clears the pass flag one cycle after it is
-taken, which is exact because the flag is read only when the drain ends,
-eight cycles after the last word. None of this moves a pin or a packet
-pop by a cycle.
+The plan takes the bus words and stop times of a burst to the ring end and
+of a short read from tables on the five low pointer bits, and the rest of
+a packet split at the ring end from the slot's word count less a running
+count of the words already written. The level and the ahead count add and
+subtract their steps through a carry-save stage into one carry chain. A
+wrapped pointer add uses the step less the ring size, which the unpacker
+sends with each commit and the controller keeps for the drain slot, since
+that slot's length is steady from its ready flag to its commit. The burst
+start is formed for both values of the link FIFO's up flag and the
+unpacker's busy flag, which only select at the end. A burst starts only
+while the controller is idle or in the last cycle of a burst, where the
+hold value equals the registered state with the busy flag and t cleared.
+The start select is formed against that value, and the sequencer's own
+hold value passes one select on an early flag. The bus stop, the read
+window and the write commit are registered a cycle ahead, as their inputs
+step by one or hold still around each use, and so are the received-word
+count's tests for zero and one and the drain's last cycle. A training
+burst starts from a flag registered a cycle ahead, which is exact because
+the mode, the wait count and the step hold still in the cycle before every
+training start. The training start is selected last, since it never meets
+a run start. A write's staging prefetch reads cycles 1 and 2 of the burst
+from flags registered one cycle earlier. A word that fails the training
+compare clears the pass flag one cycle after it is taken, which is exact
+because the flag is read only when the drain ends, eight cycles after the
+last word. The training patterns are taken from tables on three bits of t
+and of the words left. The capture FIFO's word and error flags are
+registered before the controller and the error reports, and the SEC-DED
+decoder of the unpacker takes a syndrome above K + R as uncorrectable
+instead of decoding every position, since every smaller syndrome names one
+bit.
+
+Four of these changes move the ring's timing by a cycle, and none changes
+its protocol: a packet pop comes one cycle later, every read word one
+cycle later, a read that waits for the unpacker one cycle later, and the
+first packet after training one cycle later, since the packer's open flag
+is registered with the fill slot's free flag. The ring's lost counts add
+each cycle's losses one cycle later. A simulation check compares every
+flag registered ahead with the test that it stands for.
 
 10.5 Read capture
 -----------------
@@ -1251,14 +1280,16 @@ pad-to-flip-flop routing lies between 0.65 and 0.99 ns, a spread of
 ---------------------
 
 A packet belongs to the coder until the ring pops its first word from the
-packet FIFO, and to the ring from then on (Interface Specification,
-section 11). The ring adds the header's event count to its held count in
-the cycle of that pop. From then on every such packet is pushed whole to
-the link FIFO, or discarded and added to RESET_LOSS: when its FIFO goes
-down before its end, when a new start arrives before its end, when it is
-longer than 16 units, on an hram reset, or on a read flush. The ring pops
-no packet start before its read phase is trained, so the packet FIFOs
-stay closed through the 150 us wait and the training after a reset.
+packet FIFO's output stage, and to the ring from then on (Interface
+Specification, section 11). Words in the output stage still belong to the
+FIFO and go with a FIFO reset. The ring adds the header's event count to
+its held count in the cycle of that pop. From then on every such packet is
+pushed whole to the link FIFO, or discarded and added to RESET_LOSS: when
+its FIFO goes down before its end, when a new start arrives before its
+end, when it is longer than 16 units, on an hram reset, or on a read
+flush. The ring pops no packet start before its read phase is trained, so
+the packet FIFOs stay closed through the 150 us wait and the training
+after a reset.
 
 11. Host Link and Registers
 ===========================

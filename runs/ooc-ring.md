@@ -700,3 +700,208 @@ same way, with the same reset times, packet positions, token, packet and
 link cycle counts, so the miss is not caused by these changes. Its cause
 was not looked into. The ring testbench of section 4.1 and the
 pinned runs of section 2 were not run.
+
+## 9. Report queues, capture and intake registers
+
+### 9.1 Cause
+
+The committed source (run T0, commit 788598b) was placed again first with
+`make ooc-ring SEED=n`. hram_clk gives 100.83, 93.23 and 99.73 MHz on
+seeds 1 to 3 and link_clk 129.95, 121.74 and 119.20 MHz, so both miss
+133.33 MHz on every seed. The error report queues added since section 8
+put two new paths at the top. In hram_clk the capture FIFO's error flags
+leave its output queue read without a register and reach the write
+pointers of their report queue. In link_clk the report queue compares its
+16-bit lost count with zero in front of its own write enables.
+
+    T0 s1  hram  u_capture.u_fifo.u_w_peer -> u_cap_reports.u_fifo.u_wbin_ahead  9.92 ns (1.65 logic, 8.26 routing)
+    T0 s1  link  u_link_reports.u_lost_ded -> u_link_reports.u_fifo.u_wbin_ahead  7.70 ns (1.65 logic, 6.04 routing)
+
+Once these were registered, each run named another path of 8 to 9 ns,
+among them the three of section 8.4 (the counters' lost count, the intake
+packer's accept and the plan table) and the unpacker's header and byte
+count decisions, the start select, the training compare, the link FIFO
+level compare, the unpacker's SEC-DED flag and the DQ word select. Every
+path was 75 to 85 % routing.
+
+### 9.2 Changes
+
+The changes are listed by block. Items 1, 2, 3 and 10 move the ring's
+timing by one cycle, items 4 and 6 delay a count and a level by one
+cycle, and none changes the ring's protocol. Every flag registered ahead
+has a simulation check against the test it stands for.
+
+1. Capture. The capture FIFO's word, valid flag and error flags are
+   registered before the controller and the error reports, so every read
+   word arrives one hram cycle later. The capture count's end test
+   compares the count with a registered copy of the burst length less
+   one, instead of the incremented count with the length.
+2. Packet FIFO. Each packet FIFO ends in a two-word output stage whose
+   front word is the intake packer's input. The FIFO is read only while
+   the second word is free, so the path of the routed image from head B's
+   coder FIFO through the intake into the FIFO's read address is now cut
+   by registers at the intake, and a packet pop comes one cycle later.
+3. Intake. The packer's open flag and the fill slot's free flag are
+   registered together, which delays the first packet after training by
+   one cycle.
+4. Counters. The losses of a cycle are registered in two parts (the held
+   part with the discards, and the ring part without an add) and summed
+   into the lost count a cycle later through a carry-save stage. The lost
+   counts therefore lag by one cycle.
+5. Report queue (rtl/common/err_cross.v, shared). Nonzero flags of the
+   two lost counts are registered beside them. Each count moves by a step
+   chosen from the registered input, and the queue's ready flag only
+   enables that step. The queue is offered a write whenever a report
+   arrives or a lost record waits, which writes exactly as before because
+   the FIFO writes only with room. Ports and cycle behaviour are unchanged.
+6. Plan. The short-read word table takes four bits of `lvl - ahead`, since
+   a short read has fewer than 16 units. The link FIFO level is registered
+   where it leaves the FIFO, so the plan's 456-word limit and the
+   unpacker's 500-word limit see it one cycle later.
+7. Controller. The received-word count's tests for zero and one, the
+   drain's last cycle and the write commit's unit step are registered a
+   cycle ahead. The training compare is registered apart from the take
+   decision and joined after the register. The start select is formed
+   against the registered state with x_busy and t cleared, which is the
+   hold value in every cycle where a burst can start, and the sequencer's
+   hold value passes one select on `!x_busy || x_end`. The training
+   patterns come from tables on three bits of t and of the words left,
+   which removes a carry chain from the DQ word select.
+8. Unpacker. The byte count's tests for zero and for seven or more are
+   registered beside the count. The commit's unit count is zero outside a
+   commit, so the level and ahead sums add it without a select.
+9. Unpacker SEC-DED. A syndrome above K + R is taken as uncorrectable,
+   which equals the decode of every position, because check bits sit at
+   the powers of two and data bits at every other position in order.
+10. Unpacker busy. The busy flag is registered, so a read that waits for
+    it starts one cycle later.
+
+### 9.3 Runs
+
+The intermediate steps were run on copies of the working tree of ringfix
+taken before each run, with seed 1 and mostly seed 2. The hram_clk figures
+show that no single step decides the result. Step F lost 14 MHz on seed 1
+against step E, and its worst path lay in the training compare, which F
+did not touch.
+
+| Step | Adds                                                   | hram_clk s1 | hram_clk s2 | link_clk s1 |
+|------|--------------------------------------------------------|-------------|-------------|-------------|
+| A    | capture flags, loss stage, queue flags, FIFO stage     | 112.31 MHz  | 115.71 MHz  | 134.55 MHz  |
+| B    | intake room flag, four-bit plan table                  | 103.20 MHz  |             | 114.90 MHz  |
+| C    | capture output register, received-word flags           | 113.73 MHz  |             | 129.30 MHz  |
+| D    | queue counts formed for both ready values              | 121.46 MHz  |             | 154.97 MHz  |
+| E    | byte count flags, commit unit steps                    | 123.21 MHz  |             | 140.33 MHz  |
+| F    | unpacker busy registered                               | 108.92 MHz  | 119.22 MHz  | 149.32 MHz  |
+| G    | queue step form, training compare split, start on idle | 123.38 MHz  | 123.20 MHz  | 155.98 MHz  |
+| H    | start bundle kept as one select                        | 120.03 MHz  | 110.27 MHz  | 144.05 MHz  |
+| I    | link level registered, drain flag                      | 126.68 MHz  | 114.90 MHz  | 143.62 MHz  |
+| J    | SEC-DED bound                                          | 124.16 MHz  | 121.60 MHz  | 159.74 MHz  |
+| K    | pattern tables, capture length less one, flag terms    | 119.26 MHz  | 118.53 MHz  | 149.28 MHz  |
+| T1   | loss sum in two registered parts (final)               | 126.36 MHz  | 123.35 MHz  | 122.46 MHz  |
+
+A lost record registered from the next values of its terms was tried
+after T1 and withdrawn. It made the record depend on the queue's ready
+flag and gave link_clk 113.46 MHz on seed 1.
+
+The committed source and the final source compare as follows. LUT4, CCU2C,
+DPR16X4 and FF are the yosys statistics, and both hold 4 DP16KD.
+hram_clk90 has no path of its own clock in these runs, so nextpnr gives
+it no figure.
+
+| Run | Source    | Seed | hram_clk   | link_clk   | cap_clk    | core_clk   | LUT4  | CCU2C | DPR16X4 | FF    |
+|-----|-----------|------|------------|------------|------------|------------|-------|-------|---------|-------|
+| T0  | committed | 1    | 100.83 MHz | 129.95 MHz | 153.78 MHz | 145.88 MHz | 7,324 | 650   | 79      | 8,337 |
+| T0  |           | 2    | 93.23 MHz  | 121.74 MHz | 154.82 MHz | 131.93 MHz |       |       |         |       |
+| T0  |           | 3    | 99.73 MHz  | 119.20 MHz | 154.23 MHz | 128.40 MHz |       |       |         |       |
+| T1  | final     | 1    | 126.36 MHz | 122.46 MHz | 172.09 MHz | 157.85 MHz | 7,569 | 668   | 79      | 8,782 |
+| T1  |           | 2    | 123.35 MHz | 150.53 MHz | 200.16 MHz | 155.50 MHz |       |       |         |       |
+| T1  |           | 3    | 111.79 MHz | 153.94 MHz | 181.59 MHz | 158.18 MHz |       |       |         |       |
+
+hram_clk rises by 12 to 30 MHz on every seed but still misses 133.33 MHz,
+so the target stays open. link_clk meets it on seeds 2 and 3 and misses it
+on seed 1 by 8 %, and cap_clk and core_clk meet theirs on every seed. The final
+source adds 245 LUT4, 18 CCU2C and 445 flip-flops (3.3, 2.8 and 5.3 %),
+most of the flip-flops in the triplicated loss parts, flags and output
+registers.
+
+The worst paths of T1 are these:
+
+    T1 s1  hram  u_read.u_hold -> u_read.code_parity  7.91 ns (half select, syndrome tree, parity; 6.08 routing)
+    T1 s1  link  u_link_reports.u_any -> u_link_reports.u_fifo.mem (WD)  8.17 ns (lost record select, SEC-DED encoder; 6.33 routing)
+    T1 s2  hram  u_count.u_event_flags -> u_count.g_head[1].u_in_ev  8.06 ns (discard select, 18-bit held sum; 5.86 routing)
+    T1 s3  hram  u_count.u_event_flags -> u_count.g_head[1].u_ring_ev  8.94 ns (push select, 32-bit ring sum; 6.34 routing)
+
+The paths left lie in five blocks, each 7.9 to 8.9 ns with one to three
+routes of 1.5 to 3.2 ns. The unpacker's half select and syndrome, the
+counters' held and ring event sums, the report queue's write data into
+its distributed RAM, the start select after the link FIFO's up flag, and
+the intake packer's byte count are the next paths. The event sums take
+their head and event selects after the registered event flags, and a
+carry-save form of them, as used for the lost count, is the next step.
+
+### 9.4 Checks
+
+Each simulation check added here was seen to fail once. The ring checks
+were run on a copy of the source in which each fault is armed by a
+plusarg, with the dr1_rejoin case, and the unarmed copy passed the whole
+case with no check firing. The report queue was checked with its own
+testbench and against the committed queue.
+
+| Check                                          | Fault planted                               | Result               |
+|------------------------------------------------|---------------------------------------------|----------------------|
+| received-word flags (ring_ctrl)                | rx_one loaded from rx_left == 3             | fires                |
+| start outside idle or last cycle (ring_ctrl)   | can_start forced at t = 20                  | fires                |
+| drain end flag (ring_ctrl)                     | flag loaded at t = 5                        | fires                |
+| commit steps (ring_ctrl)                       | commit units sent outside a commit          | fires                |
+| byte count flags (ring_read)                   | seven-or-more test at six                   | fires                |
+| read started while busy (ring_read)            | busy held low and the unpacker kept busy    | fires                |
+| burst length in the window (ring_capture)      | length copy less two                        | fires                |
+| intake room flag (ring_input)                  | flag taken from the other slot              | fires                |
+| lost count flags (err_cross)                   | flag after a send taken from count != 2     | fires (err_cross_tb) |
+
+The report queue's testbench passes, and a testbench (not part of the
+tree) that runs the committed and the changed queue side by side on random traffic with a
+random core-side ready (40 phases of 2,000 cycles, 13,540 lost records)
+found no difference in any output or count. With the lost SEC record's
+address changed to 1 it found differences at once. The unpacker's SEC-DED
+bound was compared with the shared decoder (secded_correct), whose
+position decode the ring's decoder used before, for all 256 values of
+syndrome and parity with no difference, and with the bound lowered by one
+it differed in one. The intake FIFO testbench passes with the output
+stage and fails in its fault mode.
+
+The boundary check (flow/check_boundary.py) was run with the intake FIFOs
+and the ring in boxes of their own. pkt_data leaves flip-flops, pkt_valid
+and pkt_up leave the voters of triplicated flip-flops, and the ring's
+pkt_a_ready and pkt_b_ready stay combinational, ending at the output
+stage. The committed source was not run this way.
+
+`make -j2 -O test` on the final source passed lint, pins, the model tests
+(128), the flow tests, the region test, the unit set, the synthesis checks
+and the mutants (13 caught, 12 void, none missed). top-sim passed ten
+cases and the listed miss dr3_board_reset, with 95.6 % line coverage, and
+failed dr3_resets on the testbench's own reset-placement check (`1 of 3
+resets of domain 4 found a packet open`). Two of its three link resets,
+at 1,012.1 and 2,172.1 us after the origin, now find no packet open on the
+link, since the case keeps reset times tuned to the earlier packet timing.
+The model comparison of the same run passes its 24 checks, and the case
+is listed in tests/known_misses.tsv. make stops after that failure, so
+pack, boundary-fault and sync-inputs-fault were run after it with
+`make -j2 -O pack boundary-fault sync-inputs-fault`, and all three passed.
+The packed image holds 65,517 of 83,640 TRELLIS_COMB (78 %), 47,696
+TRELLIS_FF and 130 DP16KD. The committed source was not packed in this
+work, so the image's growth is not measured.
+
+### 9.5 Not checked
+
+The full image was not placed with these changes, so the intake path of
+section 9.2 item 2 is shown by the netlist and not by a routed figure. The
+pinned runs of section 2 and the ring testbench of section 4.1 were not
+run. The Murphi ring model was not run again, since the packet handshake
+and its order are unchanged and only the cycle of each pop moves. The lag
+of the link FIFO level (500 and 456 words of 512, at most three more
+written in the lag) and of the lost counts rest on the reasoning of the
+Functional Specification, section 10.4, and no case fills the link FIFO
+to its limit. The unpacker busy check rests on a planted fault that keeps
+the unpacker busy, because no case starts a read while the unpacker is
+still working.
