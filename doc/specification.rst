@@ -1532,11 +1532,13 @@ Ring        DQ output cells, capture         Bytes of one packet corrupted, and
 Host        ODDRX1F cells, lane registers,   One downlink frame lost to a bad
             framer input word and byte on    CRC, one uplink frame dropped and
             the lanes, uplink input flop,    counted, one telemetry packet lost
-            telemetry word and packer, error or one report wrong, or one
-            intake data, handshake hold and  counter reading wrong until the
-            snapshot registers, registered   next handshake (under 20 core
-            RESET_LOSS and DROP_RESET sums,  cycles). A flip in the
-            configuration output register    configuration output in the cycle
+            telemetry word and packer, error or one report wrong, one counter
+            intake data, handshake hold and  reading wrong until the next
+            snapshot registers, registered   handshake (under 20 core cycles),
+            RESET_LOSS and DROP_RESET sums,  or one read of the counter RAM
+            counter RAM read port data and   wrong or falsely reported as
+            syndrome, configuration output   corrected. A flip in the
+            register                         configuration output in the cycle
                                              that a unit loads it holds one
                                              wrong setting until the next
                                              commit.

@@ -256,16 +256,17 @@ module host (
     // ------------------------------------------------------------------------
     // Link RAM errors toward the core
     // ------------------------------------------------------------------------
-    reg        tel_err_corrected, tel_err_uncorrectable, buffer_err_corrected, buffer_err_uncorrectable;
+    reg        tel_err_valid, buffer_err_valid;
+    reg [1:0]  tel_err_type, buffer_err_type;
     reg [8:0]  tel_err_addr;
     reg [9:0]  buffer_err_addr;
     always @(posedge link_clk) begin
-        tel_err_corrected        <= tel_corrected;
-        tel_err_uncorrectable    <= tel_uncorrectable;
-        tel_err_addr             <= tel_read_addr;
-        buffer_err_corrected     <= buffer_corrected;
-        buffer_err_uncorrectable <= buffer_uncorrectable;
-        buffer_err_addr          <= buffer_addr;
+        tel_err_valid    <= tel_corrected || tel_uncorrectable;
+        tel_err_type     <= tel_uncorrectable ? 2'd2 : 2'd1;
+        tel_err_addr     <= tel_read_addr;
+        buffer_err_valid <= buffer_corrected || buffer_uncorrectable;
+        buffer_err_type  <= buffer_uncorrectable ? 2'd2 : 2'd1;
+        buffer_err_addr  <= buffer_addr;
     end
 
     wire        tel_q_valid, buffer_q_valid, buffer_q_ready;
@@ -275,8 +276,7 @@ module host (
 
     err_cross #(.ID(8'd149)) u_tel_reports (
         .src_clk(link_clk), .src_rst(link_rst),
-        .in_valid(tel_err_corrected || tel_err_uncorrectable), .in_ram(8'd144), .in_addr({7'd0, tel_err_addr}),
-        .in_type(tel_err_uncorrectable ? 2'd2 : 2'd1),
+        .in_valid(tel_err_valid), .in_ram(8'd144), .in_addr({7'd0, tel_err_addr}), .in_type(tel_err_type),
         .dst_clk(core_clk), .dst_rst(core_rst),
         .out_valid(tel_q_valid), .out_ready(link_err_ready), .out_ram(tel_q_ram), .out_addr(tel_q_addr),
         .out_type(tel_q_type)
@@ -284,8 +284,7 @@ module host (
 
     err_cross #(.ID(8'd150)) u_buffer_reports (
         .src_clk(link_clk), .src_rst(link_rst),
-        .in_valid(buffer_err_corrected || buffer_err_uncorrectable), .in_ram(8'd145),
-        .in_addr({6'd0, buffer_err_addr}), .in_type(buffer_err_uncorrectable ? 2'd2 : 2'd1),
+        .in_valid(buffer_err_valid), .in_ram(8'd145), .in_addr({6'd0, buffer_err_addr}), .in_type(buffer_err_type),
         .dst_clk(core_clk), .dst_rst(core_rst),
         .out_valid(buffer_q_valid), .out_ready(buffer_q_ready), .out_ram(buffer_q_ram), .out_addr(buffer_q_addr),
         .out_type(buffer_q_type)

@@ -145,17 +145,27 @@ module host_count (
     // ------------------------------------------------------------------------
     // A read returns the count as of the slot's last visit, at most one pass
     // and the pipeline behind, and zero until the first pass has ended.
-    reg [38:0] word_port;
+    wire [38:0] word_port = store[rd_slot];
+    wire [5:0]  syndrome_port;
+    wire        parity_port;
+    secded_syndrome #(.K(32)) u_port_syndrome (.word(word_port), .syndrome(syndrome_port), .parity(parity_port));
+
+    reg [31:0] raw_held;
+    reg [5:0]  syndrome_held;
+    reg        parity_held;
     reg        port_zero;
     always @(posedge clk) begin
-        word_port <= store[rd_slot];
-        port_zero <= sweep_write;
+        raw_held      <= word_port[31:0];
+        syndrome_held <= syndrome_port;
+        parity_held   <= parity_port;
+        port_zero     <= sweep_write;
     end
 
     wire [31:0] port_value;
     wire        port_corrected, port_uncorrectable;
-    secded_dec #(.K(32)) u_port_dec (.word(word_port), .data(port_value), .corrected(port_corrected),
-                                     .uncorrectable(port_uncorrectable));
+    secded_correct #(.K(32)) u_port_correct (.raw(raw_held), .syndrome(syndrome_held), .parity(parity_held),
+                                             .data(port_value), .corrected(port_corrected),
+                                             .uncorrectable(port_uncorrectable));
 
     assign rd_value         = port_zero ? 32'd0 : port_value;
     assign rd_corrected     = !port_zero && port_corrected;

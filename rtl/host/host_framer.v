@@ -43,34 +43,39 @@ module host_framer (
     // A FIFO word is loaded into spare and moves to stage, the word that the
     // fill side works on, once stage is free. Every handshake depends on
     // registered state only, at the cost of one idle cycle per word. The
-    // source is chosen when a word is loaded, from the packet state seen by
-    // the load side.
-    wire        load_open, load_source;
+    // source to load from is chosen a cycle ahead, from the packet state and
+    // the words offered in the cycle before, so a change of source can cost
+    // a cycle.
+    wire        load_open, load_source, take_tel;
     wire        spare_valid, staged;
     wire        take_done;
     reg  [61:0] spare, stage;
 
-    wire want_tel = load_open ? load_source : (tel_valid && (!ring_valid || !load_source));
-    wire load     = !spare_valid && (want_tel ? tel_valid : ring_valid);
-    wire move     = !staged && spare_valid;
-    wire [60:0] in_word = want_tel ? tel_data : ring_data;
+    assign ring_ready = !spare_valid && !take_tel;
+    assign tel_ready  = !spare_valid &&  take_tel;
 
-    assign ring_ready = load && !want_tel;
-    assign tel_ready  = load &&  want_tel;
+    wire        load    = take_tel ? (tel_ready && tel_valid) : (ring_ready && ring_valid);
+    wire        move    = !staged && spare_valid;
+    wire [60:0] in_word = take_tel ? tel_data : ring_data;
 
     // the open packet is given up when its source leaves, because its
     // remaining words went with the FIFO reset
-    wire load_up        = load_source ? tel_up : ring_up;
-    wire load_open_next = load ? !in_word[59] : (load_open && load_up);
+    wire load_up          = load_source ? tel_up : ring_up;
+    wire load_open_next   = load ? !in_word[59] : (load_open && load_up);
+    wire load_source_next = load ? take_tel : load_source;
+
+    // outside a packet the ring and the core take turns
+    wire take_tel_next = load_open_next ? load_source_next : (tel_valid && (!ring_valid || !load_source_next));
 
     tmr_reg u_load_open   (.clk(clk), .rst(rst), .en(1'b1), .d(load_open_next),                  .q(load_open));
-    tmr_reg u_load_source (.clk(clk), .rst(rst), .en(load), .d(want_tel),                        .q(load_source));
+    tmr_reg u_load_source (.clk(clk), .rst(rst), .en(1'b1), .d(load_source_next),                .q(load_source));
+    tmr_reg u_take_tel    (.clk(clk), .rst(rst), .en(1'b1), .d(take_tel_next),                   .q(take_tel));
     tmr_reg u_spare_valid (.clk(clk), .rst(rst), .en(1'b1), .d((spare_valid && !move) || load),   .q(spare_valid));
     tmr_reg u_staged      (.clk(clk), .rst(rst), .en(1'b1), .d((staged && !take_done) || move),   .q(staged));
 
     always @(posedge clk) begin
         if (load)
-            spare <= {want_tel, in_word};
+            spare <= {take_tel, in_word};
         if (move)
             stage <= spare;
     end
@@ -78,19 +83,19 @@ module host_framer (
     // ------------------------------------------------------------------------
     // Fill side
     // ------------------------------------------------------------------------
-    wire        in_packet, source, has_bytes, at_limit, closed;
+    wire        in_packet, source, has_bytes, at_limit, closed, byte_zero, byte_last;
 
     // The source states are taken a cycle late. A word staged before its
     // source went down may then still be put, and a packet that it closes
-    // was complete before the reset.
-    wire        tel_live, ring_live;
-    tmr_reg #(.W(2)) u_live (.clk(clk), .rst(rst), .en(1'b1), .d({tel_up, ring_up}), .q({tel_live, ring_live}));
+    // was complete before the reset. The states of the staged word's source
+    // and of the open packet's source are registered as such, each for the
+    // word and the packet of the next cycle.
+    wire        word_up, source_up;
     wire [2:0]  byte_index;
     wire [10:0] write_ptr, commit_ptr, read_ptr;
     wire [8:0]  length;
     wire        room;
 
-    wire        word_up   = stage[61] ? tel_live : ring_live;
     wire        word_sop  = stage[60];
     wire        word_eop  = stage[59];
     wire [2:0]  word_last = stage[58:56];
@@ -100,17 +105,21 @@ module host_framer (
     wire        open_pkt = !in_packet && staged && word_sop && room;
 
     // in packet
-    wire        restart   = in_packet && staged && word_sop && (byte_index == 3'd0) && has_bytes;
+    wire        restart   = in_packet && staged && word_sop && byte_zero && has_bytes;
     wire        overrun   = in_packet && at_limit;
-    wire        lost_up   = in_packet && !(source ? tel_live : ring_live);
+    wire        lost_up   = in_packet && !source_up;
     wire        abort     = restart || overrun || lost_up;
     wire        put       = (open_pkt || in_packet) && staged && word_up && !abort;
-    wire        word_done = put && (byte_index == word_last);
+    wire        word_done = put && byte_last;
     wire        close     = word_done && word_eop;
 
     assign take_done = discard || word_done || (lost_up && staged && stage[61] == source);
 
-    wire        in_packet_next  = (open_pkt && !close) || (in_packet && !abort && !close);
+    // The packet state takes its close from registered terms rather than
+    // from put. Wherever a packet opens or stays open, put is just a staged
+    // word whose source is up, so the result is the same.
+    wire        word_ends       = staged && word_up && byte_last && word_eop;
+    wire        in_packet_next  = (open_pkt || (in_packet && !abort)) && !word_ends;
     // increments are formed ahead of the late put and only selected by it
     wire [10:0] write_ptr_step  = write_ptr + 1'b1;
     wire [2:0]  byte_step       = byte_index + 1'b1;
@@ -122,6 +131,11 @@ module host_framer (
     wire        has_bytes_next  = open_pkt ? put : in_packet && (put || has_bytes);
     wire        at_limit_next   = !open_pkt && in_packet && (put ? (length == 9'd255) : at_limit);
 
+    wire        next_word_tel   = move ? spare[61] : stage[61];
+    wire        next_source_tel = open_pkt ? stage[61] : source;
+    tmr_reg #(.W(2))  u_live       (.clk(clk), .rst(rst), .en(1'b1),
+                                    .d({next_word_tel ? tel_up : ring_up, next_source_tel ? tel_up : ring_up}),
+                                    .q({word_up, source_up}));
     tmr_reg           u_in_packet  (.clk(clk), .rst(rst), .en(1'b1), .d(in_packet_next),  .q(in_packet));
     tmr_reg           u_source     (.clk(clk), .rst(rst), .en(open_pkt), .d(stage[61]),    .q(source));
     tmr_reg #(.W(3))  u_byte_index (.clk(clk), .rst(rst), .en(1'b1), .d(byte_next),       .q(byte_index));
@@ -129,6 +143,17 @@ module host_framer (
     tmr_reg           u_has_bytes  (.clk(clk), .rst(rst), .en(1'b1), .d(has_bytes_next),  .q(has_bytes));
     tmr_reg           u_at_limit   (.clk(clk), .rst(rst), .en(1'b1), .d(at_limit_next),   .q(at_limit));
     tmr_reg #(.W(11)) u_write_ptr  (.clk(clk), .rst(rst), .en(1'b1), .d(write_ptr_next),  .q(write_ptr));
+
+    // The compares of the byte index are registered beside it. Each is formed
+    // for every outcome of this cycle's put, and the word that follows a move
+    // is compared before it is staged.
+    wire [2:0]  next_word_last = move ? spare[58:56] : word_last;
+    wire        zero_next      = (abort || word_done) || (!put && byte_zero) || (put && byte_index == 3'd7);
+    wire        last_next      = (abort || word_done) ? (next_word_last == 3'd0) :
+                                 put                  ? (byte_step == word_last) :
+                                                        (byte_index == next_word_last);
+    tmr_reg #(.INIT(1'b1)) u_byte_zero (.clk(clk), .rst(rst), .en(1'b1), .d(zero_next), .q(byte_zero));
+    tmr_reg                u_byte_last (.clk(clk), .rst(rst), .en(1'b1), .d(last_next), .q(byte_last));
 
     // The commit pointer moves a cycle after the close, to the write pointer
     // that the eop byte has just advanced. No abort can fall in that cycle,
@@ -174,10 +199,13 @@ module host_framer (
     wire       unread;
     wire       issue = unread && ({1'b0, byte_count} + valid_a + valid_c < 4'd4);
 
-    wire [10:0] read_ptr_step = read_ptr + 1'b1;
+    // the incremented pointer is kept one issue ahead, so an issue only
+    // selects it
+    wire [10:0] read_ptr_step;
     wire        unread_step   = (read_ptr_step != commit_ptr);
     wire        unread_stay   = (read_ptr != commit_ptr);
-    tmr_reg #(.W(11)) u_read_ptr (.clk(clk), .rst(rst), .en(issue), .d(read_ptr_step), .q(read_ptr));
+    tmr_reg #(.W(11))               u_read_ptr  (.clk(clk), .rst(rst), .en(issue), .d(read_ptr_step),        .q(read_ptr));
+    tmr_reg #(.W(11), .INIT(11'd1)) u_read_step (.clk(clk), .rst(rst), .en(issue), .d(read_ptr_step + 1'b1), .q(read_ptr_step));
     tmr_reg           u_unread   (.clk(clk), .rst(rst), .en(1'b1),  .d(issue ? unread_step : unread_stay), .q(unread));
     tmr_reg           u_valid_a  (.clk(clk), .rst(rst), .en(1'b1),  .d(issue),           .q(valid_a));
     tmr_reg           u_valid_c  (.clk(clk), .rst(rst), .en(1'b1),  .d(valid_a),         .q(valid_c));
@@ -245,10 +273,16 @@ module host_framer (
     tmr_reg #(.W(9))  u_position    (.clk(clk), .rst(rst), .en(1'b1),  .d(position_next),   .q(position));
     tmr_reg           u_current_eop (.clk(clk), .rst(rst), .en(start || fetch), .d(fetch && fetched[8]), .q(current_eop));
 
-    // header fields of the packet on the lanes
-    tmr_reg #(.W(8)) u_kind_head (.clk(clk), .rst(rst), .en(fetch && position == 9'd0), .d(fetched[7:0]), .q(kind_head));
-    tmr_reg #(.W(8)) u_count_hi  (.clk(clk), .rst(rst), .en(fetch && position == 9'd4), .d(fetched[7:0]), .q(event_count[15:8]));
-    tmr_reg #(.W(8)) u_count_lo  (.clk(clk), .rst(rst), .en(fetch && position == 9'd5), .d(fetched[7:0]), .q(event_count[7:0]));
+    // Header fields of the packet on the lanes, taken from current a cycle
+    // after their fetch. The frame ends two cycles after its last fetch at
+    // the earliest, so every field is in place before the frame is counted.
+    wire [2:0] header_taken;
+    tmr_reg #(.W(3)) u_header_taken (.clk(clk), .rst(rst), .en(1'b1),
+                                     .d({fetch && position == 9'd5, fetch && position == 9'd4, fetch && position == 9'd0}),
+                                     .q(header_taken));
+    tmr_reg #(.W(8)) u_kind_head (.clk(clk), .rst(rst), .en(header_taken[0]), .d(current), .q(kind_head));
+    tmr_reg #(.W(8)) u_count_hi  (.clk(clk), .rst(rst), .en(header_taken[1]), .d(current), .q(event_count[15:8]));
+    tmr_reg #(.W(8)) u_count_lo  (.clk(clk), .rst(rst), .en(header_taken[2]), .d(current), .q(event_count[7:0]));
 
     always @(posedge clk or posedge reset)
         if (reset)

@@ -113,11 +113,14 @@ module host_telem (
 
     // A read waits three cycles with its address on the read port, because
     // the address, the first mux level and the data are registered. The wait
-    // restarts after any status word.
+    // restarts after any status word. The port's address follows status_busy
+    // a cycle late, so the wait is judged from a registered copy of it.
     wire cmd_is_read = (cmd_op == 2'd2);
     wire [2:0] addr_held;
-    assign cmd_fire    = held && (!cmd_is_read || (!read_pending && !status_busy && addr_held[2]));
-    wire   addr_steady = held && cmd_is_read && !status_busy && !cmd_fire;
+    wire       status_seen;
+    tmr_reg u_status_seen (.clk(clk), .rst(rst), .en(1'b1), .d(status_busy), .q(status_seen));
+    assign cmd_fire    = held && (!cmd_is_read || (!read_pending && !status_seen && addr_held[2]));
+    wire   addr_steady = held && cmd_is_read && !status_seen && !cmd_fire;
     tmr_reg #(.W(3)) u_addr_held (.clk(clk), .rst(rst), .en(1'b1),
                                   .d({addr_held[1:0] & {2{addr_steady}}, addr_steady}), .q(addr_held));
 
@@ -199,28 +202,61 @@ module host_telem (
     wire [4*SOURCES-1:0]  filled;
     wire [16*SOURCES-1:0] loss_counts;
     wire [25*SOURCES-1:0] loss_firsts;
-    assign drain = write_free ? (waiting & ~(waiting - 1'b1)) : {SOURCES{1'b0}};
 
+    // Fixed priority, lowest source first, found in groups of four. The
+    // first waiting source of each group and the first group with one are
+    // found side by side.
+    localparam GROUPS = (SOURCES + 3) / 4;
+
+    wire [4*GROUPS-1:0] padded = {{(4*GROUPS - SOURCES){1'b0}}, waiting};
+    wire [4*GROUPS-1:0] group_first, first_waiting;
+    wire [GROUPS-1:0]   group_any, group_pick;
+    generate
+        for (g = 0; g < GROUPS; g = g + 1) begin : g_group
+            wire [3:0] w = padded[4*g +: 4];
+            assign group_any[g]          = |w;
+            assign group_first[4*g +: 4] = {w[3] && w[2:0] == 3'd0, w[2] && w[1:0] == 2'd0, w[1] && !w[0], w[0]};
+            if (g == 0) begin : g_lowest
+                assign group_pick[g] = group_any[g];
+            end else begin : g_higher
+                assign group_pick[g] = group_any[g] && group_any[g-1:0] == {g{1'b0}};
+            end
+        end
+        for (g = 0; g < 4*GROUPS; g = g + 1) begin : g_first
+            assign first_waiting[g] = group_first[g] && group_pick[g/4];
+        end
+    endgenerate
+    assign drain = write_free ? first_waiting[SOURCES-1:0] : {SOURCES{1'b0}};
+
+    // The fill of each intake and whether it holds a report are kept in
+    // registers of their own beside the pointers, so the store decision and
+    // the drain start from flip-flops.
     generate
         for (g = 0; g < SOURCES; g = g + 1) begin : g_intake
             wire [1:0] report_type = record[28*g +: 2];
-            wire [3:0] head, tail;
-            wire [3:0] count   = tail - head;
-            wire       refused = (report_type == 2'd1) && (count >= 4'd4 || err_high);
+            wire [2:0] head, tail;
+            wire [3:0] count;
+            wire       refused = (report_type == 2'd1) && (count[3] || count[2] || err_high);
             wire       store   = arrive[g] && !count[3] && !refused && (report_type == 2'd1 || report_type == 2'd2);
-            assign lost[g]        = arrive[g] && !store;
-            assign lost_double[g] = arrive[g] && report_type[1] && !store;
-            assign waiting[g]     = (count != 4'd0);
+            assign lost[g] = arrive[g] && !store;
+
+            // only a full intake refuses an uncorrectable report, so its loss
+            // is known without the store decision
+            assign lost_double[g] = arrive[g] && report_type[1] && (report_type[0] || count[3]);
             assign filled[4*g +: 4] = count;
 
-            tmr_reg #(.W(4)) u_tail (.clk(clk), .rst(rst), .en(store),    .d(tail + 4'd1), .q(tail));
-            tmr_reg #(.W(4)) u_head (.clk(clk), .rst(rst), .en(drain[g]), .d(head + 4'd1), .q(head));
+            tmr_reg #(.W(3)) u_tail    (.clk(clk), .rst(rst), .en(store),    .d(tail + 3'd1), .q(tail));
+            tmr_reg #(.W(3)) u_head    (.clk(clk), .rst(rst), .en(drain[g]), .d(head + 3'd1), .q(head));
+            tmr_reg #(.W(4)) u_count   (.clk(clk), .rst(rst), .en(store != drain[g]),
+                                        .d(store ? count + 4'd1 : count - 4'd1), .q(count));
+            tmr_reg          u_waiting (.clk(clk), .rst(rst), .en(1'b1),
+                                        .d(store || (waiting[g] && !(drain[g] && count == 4'd1))), .q(waiting[g]));
 
             (* ram_style = "distributed" *) reg [27:0] slots [0:7];
             always @(posedge clk)
                 if (store)
-                    slots[tail[2:0]] <= record[28*g +: 28];
-            assign front[28*g +: 28] = slots[head[2:0]];
+                    slots[tail] <= record[28*g +: 28];
+            assign front[28*g +: 28] = slots[head];
 
             // first lost uncorrectable report and the count of them
             wire [15:0] losses;
@@ -265,21 +301,27 @@ module host_telem (
     // flight, so the write register is known to empty whenever queue_room
     // is set.
     reg  [27:0] queue_in;
-    tmr_reg              u_queue_write (.clk(clk), .rst(rst), .en(1'b1), .d((|drain) || !write_free), .q(queue_write));
+    tmr_reg              u_queue_write (.clk(clk), .rst(rst), .en(1'b1), .d((|waiting) || !write_free), .q(queue_write));
     tmr_reg #(.W(10))    u_queue_seen  (.clk(clk), .rst(rst), .en(1'b1), .d(queue_level), .q(queue_level_seen));
     tmr_reg              u_queue_room  (.clk(clk), .rst(rst), .en(1'b1),
                                         .d(queue_ready && queue_level_seen <= 10'd509), .q(queue_room));
 
-    // drain is one-hot, so the source is picked by an OR of masked fronts
+    // The pick is one-hot, so the report is an OR of masked fronts, taken
+    // within each group and then between the groups.
+    reg [27:0] group_report [0:GROUPS-1];
     reg [27:0] drained;
-    integer q;
+    integer q, j;
     always @(*) begin
         drained = 28'd0;
-        for (q = 0; q < SOURCES; q = q + 1)
-            drained = drained | (front[28*q +: 28] & {28{drain[q]}});
+        for (q = 0; q < GROUPS; q = q + 1) begin
+            group_report[q] = 28'd0;
+            for (j = 4 * q; j < 4 * q + 4 && j < SOURCES; j = j + 1)
+                group_report[q] = group_report[q] | (front[28*j +: 28] & {28{group_first[j]}});
+            drained = drained | (group_report[q] & {28{group_pick[q]}});
+        end
     end
     always @(posedge clk)
-        if (|drain)
+        if (write_free)
             queue_in <= drained;
 
     // The losses are summed a cycle after they are seen and reach ERR_LOST
@@ -327,16 +369,27 @@ module host_telem (
 
     wire [7:0] body_length = (kind == KIND_STATUS) ? STATUS_LENGTH : 8'd8;
     wire       idle        = (phase == PHASE_IDLE);
-    wire       phase_last  = (phase == PHASE_HEADER) ? (count == 8'd11) :
-                             (phase == PHASE_BODY)   ? (count == body_length - 1'b1) :
-                             (count == 8'd3);
+
+    // The last byte of a phase is flagged a byte ahead, from the count and
+    // the phase alone, so the byte handshake does not wait for a compare.
+    wire       phase_last;
+    wire       before_last = (phase == PHASE_HEADER) ? (count == 8'd10) :
+                             (phase == PHASE_BODY)   ? (count == body_length - 8'd2) :
+                             (count == 8'd2);
+
+    // The error queue's output is seen a cycle late. It empties only by the
+    // pop in the second cycle of an error packet, so it cannot start a
+    // packet for an entry that has gone.
+    wire queue_waiting;
+    tmr_reg u_queue_waiting (.clk(clk), .rst(rst), .en(1'b1), .d(queue_valid), .q(queue_waiting));
 
     // round robin after the last kind sent
-    wire [2:0] want   = {read_pending, queue_valid, status_due};
+    wire [2:0] want   = {read_pending, queue_waiting, status_due};
     wire [1:0] second = (last_kind == 2'd2) ? 2'd0 : last_kind + 1'b1;
     wire [1:0] third  = (second == 2'd2)    ? 2'd0 : second + 1'b1;
     wire [1:0] pick   = want[second] ? second : want[third] ? third : last_kind;
-    wire       start  = idle && (|want);
+    wire       ended;
+    wire       start  = idle && (|want) && !ended;
 
     assign status_start = start && (pick == KIND_STATUS);
 
@@ -348,15 +401,21 @@ module host_telem (
 
     tmr_reg #(.W(2))  u_phase     (.clk(clk), .rst(rst), .en(1'b1), .d(phase_next), .q(phase));
     tmr_reg #(.W(8))  u_count     (.clk(clk), .rst(rst), .en(1'b1), .d(count_next), .q(count));
+    tmr_reg           u_last      (.clk(clk), .rst(rst), .en(byte_take), .d(!phase_last && before_last), .q(phase_last));
     tmr_reg #(.W(2))  u_kind      (.clk(clk), .rst(rst), .en(start), .d(pick),       .q(kind));
     tmr_reg #(.W(2))  u_last_kind (.clk(clk), .rst(rst), .en(start), .d(pick),       .q(last_kind));
     tmr_reg #(.W(16)) u_lost      (.clk(clk), .rst(rst), .en(start), .d(err_lost[15:0]), .q(lost_stamp));
     tmr_reg #(.W(28)) u_entry     (.clk(clk), .rst(rst), .en(start), .d(queue_out),      .q(entry));
 
+    // The end of a packet is acted on a cycle later, when the read request
+    // is cleared and the sequence number of its kind steps. No packet starts
+    // in that cycle, so the next header sees the stepped number.
+    tmr_reg           u_ended     (.clk(clk), .rst(rst), .en(1'b1), .d(packet_end), .q(ended));
+
     // The error entry is popped the cycle after its packet starts, once it
     // is held in entry, so no byte logic reaches the queue's read side.
     tmr_reg           u_queue_pop (.clk(clk), .rst(rst), .en(1'b1), .d(start && (pick == KIND_ERROR)), .q(queue_pop));
-    assign read_done = packet_end && (kind == KIND_READ);
+    assign read_done = ended && (kind == KIND_READ);
 
     // sequence numbers per kind
     wire [7:0] seq_status = numbers[7:0];
@@ -365,24 +424,44 @@ module host_telem (
     wire [7:0]  seq_status_step = seq_status + 1'b1;
     wire [7:0]  seq_error_step  = seq_error + 1'b1;
     wire [7:0]  seq_read_step   = seq_read + 1'b1;
-    wire [23:0] numbers_next = {(packet_end && kind == KIND_READ)   ? seq_read_step   : seq_read,
-                                (packet_end && kind == KIND_ERROR)  ? seq_error_step  : seq_error,
-                                (packet_end && kind == KIND_STATUS) ? seq_status_step : seq_status};
+    wire [23:0] numbers_next = {(ended && kind == KIND_READ)   ? seq_read_step   : seq_read,
+                                (ended && kind == KIND_ERROR)  ? seq_error_step  : seq_error,
+                                (ended && kind == KIND_STATUS) ? seq_status_step : seq_status};
     tmr_reg #(.W(24)) u_sequence (.clk(clk), .rst(rst), .en(1'b1), .d(numbers_next), .q(numbers));
 
-    // status word prefetch, address one word ahead of the load
-    wire [5:0] word_index = (phase == PHASE_HEADER) ? 6'd0 : count[7:2] + 1'b1;
-    reg  [15:0] word_addr;
-    always @(*) begin
-        case (word_index)
-            6'd0:    word_addr = 16'h0004;
-            6'd11:   word_addr = 16'h0118;
-            6'd26:   word_addr = 16'h0218;
-            default: word_addr = (word_index < 6'd11) ? {8'h00, 6'd2 + word_index, 2'b00} :
-                                 (word_index < 6'd26) ? {8'h01, 6'd4 + word_index, 2'b00} :
-                                                        {8'h02, 6'd53 + word_index, 2'b00};
-        endcase
-    end
+    // Status word prefetch, address one word ahead of the load. The address
+    // steps with the words instead of being formed from the byte count, so
+    // no adder lies between the count and the read port. It is a page and a
+    // word offset, and jumps between the register blocks of the status body.
+    // The word after it is kept ready beside it, so a step only selects it.
+    function [7:0] word_step;
+        input [7:0] word;
+        begin
+            case (word)
+                {2'd0, 6'd1}:  word_step = {2'd0, 6'd3};
+                {2'd0, 6'd12}: word_step = {2'd1, 6'd6};
+                {2'd1, 6'd6}:  word_step = {2'd1, 6'd16};
+                {2'd1, 6'd29}: word_step = {2'd2, 6'd6};
+                {2'd2, 6'd6}:  word_step = {2'd2, 6'd16};
+                default:       word_step = {word[7:6], word[5:0] + 6'd1};
+            endcase
+        end
+    endfunction
+
+    localparam [7:0] FIRST_WORD  = {2'd0, 6'd1};
+    localparam [7:0] SECOND_WORD = {2'd0, 6'd3};
+
+    wire [1:0] word_page;
+    wire [5:0] word_offset;
+    wire [7:0] word_ahead;
+    wire       word_advance = byte_take && ((phase == PHASE_HEADER) ? phase_last :
+                                            (phase == PHASE_BODY && count[1:0] == 2'd3));
+    tmr_reg #(.W(8), .INIT(FIRST_WORD))  u_word       (.clk(clk), .rst(rst), .en(start || word_advance),
+                                                       .d(start ? FIRST_WORD : word_ahead), .q({word_page, word_offset}));
+    tmr_reg #(.W(8), .INIT(SECOND_WORD)) u_word_ahead (.clk(clk), .rst(rst), .en(start || word_advance),
+                                                       .d(start ? SECOND_WORD : word_step(word_ahead)), .q(word_ahead));
+    wire [15:0] word_addr = {6'd0, word_page, word_offset, 2'b00};
+
     reg [15:0] address;
     always @(posedge clk)
         address <= status_busy ? word_addr : cmd_addr;
@@ -404,7 +483,7 @@ module host_telem (
 
     // the value after a byte is formed ahead of the late byte_take
     reg  [95:0] shift;
-    wire at_header_end = (phase == PHASE_HEADER) && (count == 8'd11);
+    wire at_header_end = (phase == PHASE_HEADER) && phase_last;
     wire at_word_end   = (kind == KIND_STATUS) && (at_header_end || (phase == PHASE_BODY && count[1:0] == 2'd3));
     wire [95:0] after_byte = at_word_end   ? {rd_data, 64'd0} :
                              at_header_end ? {short_body, 32'd0} : {shift[87:0], 8'd0};
@@ -461,7 +540,7 @@ module host_telem (
     tmr_reg           u_pkt_room (.clk(clk), .rst(rst), .en(1'b1), .d(pkt_ready && pkt_level_seen <= 10'd509), .q(pkt_room));
 
     wire byte_valid      = !idle && !(phase == PHASE_CRC && crc_take);
-    wire packet_end_byte = (phase == PHASE_CRC) && (count == 8'd3);
+    wire packet_end_byte = (phase == PHASE_CRC) && phase_last;
     wire completes       = (fill == 3'd6) || packet_end_byte;
     wire out_free        = !out_valid || pkt_room;
     assign byte_take = byte_valid && (!completes || out_free);
@@ -487,5 +566,5 @@ module host_telem (
     assign pkt_valid = out_valid && pkt_room && !reset;
     assign pkt_data  = out_word;
 
-    wire unused = &{1'b0, queue_w_up, queue_r_up, err_lost[31:16]};
+    wire unused = &{1'b0, queue_w_up, queue_r_up, err_lost[31:16], first_waiting[4*GROUPS-1:SOURCES]};
 endmodule
