@@ -211,3 +211,146 @@ The link path runs from the telemetry FIFO's read reset through its up
 flag, the framer's load decision and its pop into the FIFO's output count.
 The core path is the telemetry byte count into the shift register enable.
 No host RTL was changed, and seeds 2 and 3 were not run.
+
+## 8. Merged RTL with the report queues and token checks
+
+The runs below used `make ooc-host` on the working tree of branch hostfix,
+on top of commit 330d79d, with the installed tools of section 7. The error
+report queues and the token checks were merged after run 20.
+
+### 8.1 Cause
+
+On the merged RTL the host missed core and link on seed 1. Both worst paths
+ran through logic that the report queues added.
+
+    ERROR: Max frequency for clock 'core_clk': 106.17 MHz (FAIL at 120.00 MHz)
+    ERROR: Max frequency for clock 'link_clk': 123.76 MHz (FAIL at 133.33 MHz)
+    core  clk-to-q 0.40 0.40 u_telem.g_intake[8].u_head.copy2_TRELLIS_FF_Q_1.Q
+          setup    0.00 9.42 u_telem.g_intake[8].u_first.copy1_TRELLIS_FF_Q_21.M
+    link  clk-to-q 0.40 0.40 u_tel_reports.u_lost_ded.copy0_TRELLIS_FF_Q_8.Q
+          setup    0.00 8.08 u_tel_reports.u_lost_ded.copy1_TRELLIS_FF_Q_3.M
+
+The core path formed an intake's fill as tail minus head, then the store
+decision, the loss flags and the enable of the first-loss register, in
+eight LUTs. The link path compared a report queue's 16-bit lost count with
+zero, decided a send and selected the next count. In the routed full image
+of 048e440 (Full place and route of the whole image, routed run of 048e440)
+the worst core path ran from the telemetry byte count into the sequence
+numbers (12.7 ns) and the worst link path from the framer's byte index into
+its packet state (11.0 ns). A LUT-depth count of the netlist found further
+paths of nine and ten levels: the priority pick of the intakes, the error
+queue's valid into the packet start and header, the status word address
+formed by adders from the byte count, and the counter RAM's read port
+decoder.
+
+### 8.2 Fix
+
+Each path was cut where a compare or a decision could be taken from a
+register. No port of the unit changed.
+
+| Block                | Change                                                                                  |
+|----------------------|-----------------------------------------------------------------------------------------|
+| Error intake         | Fill and a waiting flag registered per source beside the pointers, a lost uncorrectable report known from the fill alone, the source picked in groups of four, the write register loaded on every free cycle |
+| Packet generator     | Last byte of a phase flagged a byte ahead, end of packet acted on a cycle later, error queue output seen a cycle late, status word address stepped by a page and offset register with the next word kept beside it, read wait judged from a registered copy of the status flag |
+| Counter RAM          | Read port registers the data bits and the syndrome instead of the codeword               |
+| Framer               | Byte index compares registered, source states of the staged word and the open packet registered, packet state closed from registered terms, read pointer kept one issue ahead, header fields taken a cycle after their fetch, source of the next load chosen a cycle ahead |
+| Link RAM reports     | Valid and type of each report registered before the report queue                        |
+| Report queue (shared)| Whether each lost count is above zero registered beside it, both outcomes of the queue's ready formed ahead, a waiting count offered to the queue without its ready |
+
+The counter RAM's update path keeps its codeword register, because a
+register of data bits behind the syndrome would let one upset be written
+back as a valid word. The shared report queue behaves as before cycle for
+cycle. A testbench outside the project ran the old and the new queue side
+by side for 2.4 million source cycles with the reader held off for long
+stretches, reached the saturated counts and a source reset, and found no
+difference in the output or the counts. The same bench failed on a copy
+with the saturation term removed.
+
+The following latencies were added, each on a path that no test checks
+cycle by cycle.
+
+| Change                                    | Added latency                     |
+|-------------------------------------------|-----------------------------------|
+| Error packet after its entry reaches the queue output | 1 core cycle          |
+| Gap between two telemetry packets         | 1 core cycle                      |
+| Read request cleared after its response   | 1 core cycle                      |
+| Read after a status packet                | 1 core cycle                      |
+| Frame source change at a packet boundary  | up to 1 link cycle                |
+| Frame header fields for LINK_FRAMES and LINK_EVENTS | 1 link cycle, before the frame is counted |
+
+### 8.3 Result
+
+The final RTL is that of run 31 below. The following table gives its
+post-route maximum frequencies in MHz beside those of the merged RTL, with
+the yosys statistics. The LUT column counts LUT4 + 2 x CCU2C + 6 x
+TRELLIS_DPR16X4, as in section 1.
+
+| Source     | Seed | core   | link   | up     | osc    | LUT4   | CCU2C | DPR16X4 | FF     | LUT    |
+|------------|------|--------|--------|--------|--------|--------|-------|---------|--------|--------|
+| merged RTL | 1    | 106.17 | 123.76 | 124.64 | 182.62 | 10,002 | 770   | 248     | 11,328 | 13,030 |
+| merged RTL | 2    | 106.16 | 109.39 | 108.10 | 183.35 |        |       |         |        |        |
+| run 31     | 1    | 121.02 | 136.50 | 114.36 | 191.42 | 10,121 | 748   | 248     | 11,570 | 13,105 |
+| run 31     | 2    | 127.60 | 133.48 | 96.11  | 174.79 |        |       |         |        |        |
+| run 31     | 3    | 113.51 | 103.59 | 90.48  | 173.25 |        |       |         |        |        |
+
+Run 31 meets every target on seeds 1 and 2, and `make ooc-host` passes,
+with no hold violation in the post-route analysis. The margin is 0.8 % on
+the core clock of seed 1 and 0.1 % on the link clock of seed 2. Seed 3
+misses both. Its link path runs from the telemetry report queue's full flag
+through the loss decision into the enable of its first-loss register, with
+8.36 ns of its 9.65 ns in routing, and its core path is the counter RAM's
+adder and encoder into the distributed RAM (8.81 ns). The unit grows by 75
+LUTs and 242 flip-flops, most of them the triplicated flags and counts of
+the error intake.
+
+    Info: Max frequency for clock 'core_clk': 121.02 MHz (PASS at 120.00 MHz)
+    Info: Max frequency for clock 'link_clk': 136.50 MHz (PASS at 133.33 MHz)
+    seed 1  core  u_regs.u_count.u_slot_read  -> u_regs.u_count.u_pending_taken  8.26 ns
+            link  u_framer.u_half             -> u_framer.u_sent                 7.33 ns
+    seed 2  core  u_telem.u_fill              -> u_telem.u_word_ahead            7.84 ns
+            link  u_ring_recv.u_count         -> u_framer.u_take_tel             7.49 ns
+    seed 3  core  u_regs.u_count.u_pending_taken -> u_regs.u_count.store         8.81 ns
+            link  u_tel_reports.u_fifo.u_full -> u_tel_reports.u_first           9.65 ns
+
+The steps of this work are given in the following table as runs 21 to 31,
+each adding its change to the one before. Run 25 met both targets on seeds
+1 and 3. It also registered the counter RAM's update path behind the
+syndrome, which run 26 withdrew for the reason of section 8.2. The worst
+paths moved between runs and seeds among the framer's fill side, the report
+queues' write sides inside the shared FIFO, the counter RAM's pending-count
+mux and the telemetry byte handshake, with routes of 1 to 2 ns between LUTs
+across the unit's spread over four clock domains.
+
+| Run | Change before the run                                                        | Seed 1 core / link | Seed 2 core / link | Seed 3 core / link |
+|-----|------------------------------------------------------------------------------|--------------------|--------------------|--------------------|
+| 21  | Intake fill registered, phase end flag, error queue seen late, counter RAM syndromes registered, byte index compares, read pointer ahead | 108.23 / 128.45 | | |
+| 22  | Lost uncorrectable report from the fill, status addresses as a table         | 112.30 / 125.94    | 114.03 / 120.99    |                    |
+| 23  | Waiting flags and a prefix pick, header fields from current, report valid and type registered, lost counts' zero flags, address adders restored | 114.93 / 137.25 | 111.09 / 117.98 | 115.27 / 123.93 |
+| 24  | Status address stepped by a register, end of packet a cycle later            | 115.09 / 117.86    | 118.86 / 133.01    |                    |
+| 25  | Source picked in groups of four, waiting count offered without ready         | 121.55 / 136.15    | 114.89 / 120.26    | 123.11 / 137.48    |
+| 26  | Read wait from a registered status flag, update path back to its codeword    | 121.02 / 128.30    |                    |                    |
+| 27  | Packet state closed from registered terms                                    | 115.37 / 121.40    |                    |                    |
+| 28  | Report queue counts selected by the ready                                    | 125.99 / 123.38    | 118.75 / 132.19    | 127.96 / 115.14    |
+| 29  | Next load source chosen a cycle ahead                                        | 110.99 / 130.46    | 117.90 / 133.73    |                    |
+| 30  | Next status word kept beside the address                                     | 121.70 / 126.10    | 114.97 / 131.27    |                    |
+| 31  | Source states of the staged word and the open packet registered as such     | 121.02 / 136.50    | 127.60 / 133.48    | 113.51 / 103.59    |
+
+### 8.4 Behaviour at the ports
+
+`make -j2 -O test` ran on the final RTL. The unit testbenches gave 210
+passed, including the report queue's own testbench, and the top-level CI
+set 11 passed with dr3_board_reset as its listed miss. Every compared
+top-level run matched the model byte for byte, the upset runs were masked
+and repaired, and line coverage was 95.5 % (2,093 of 2,191 lines), so the
+added latencies of section 8.2 change nothing that the tests check.
+
+### 8.5 Not checked
+
+Seed 3 of the merged RTL was not run. The margins of run 31 are smaller
+than the spread between seeds, as seed 3 shows, so a further change in the
+unit or its shared cells can move either clock below its target again. The
+report queues' paths inside the shared FIFO and the counter RAM's write
+path are the likeliest to need a further register. Hold timing beyond nextpnr's own analysis, the full image and
+the placement of the copies were not checked, and the routed full image's
+paths of section 8.1 were not timed again. The shared FIFO's own paths,
+its write enable fan-out and its read issue count, were not changed.
