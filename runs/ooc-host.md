@@ -354,3 +354,20 @@ path are the likeliest to need a further register. Hold timing beyond nextpnr's 
 the placement of the copies were not checked, and the routed full image's
 paths of section 8.1 were not timed again. The shared FIFO's own paths,
 its write enable fan-out and its read issue count, were not changed.
+
+### 8.6 With the ring's report queue
+
+The report queue of runs 21 to 31 and the ring's version of the same
+change (runs/ooc-ring.md, section 9) were written side by side, and the
+merged tree keeps the ring's. Both take the lost-count compares off the
+queue's write and behave as before cycle for cycle. `make ooc-host` on
+the merged tree (commit of this section) gave the following figures in
+MHz.
+
+| Seed | core   | link   | up     | osc    |
+|------|--------|--------|--------|--------|
+| 1    | 120.55 | 149.50 | 127.19 | 181.72 |
+| 2    | 121.09 | 124.52 | 119.09 | 192.90 |
+
+Seed 1 meets every clock, and seed 2 misses the link clock by 6.6%. The
+paths of seed 2 were not read.
