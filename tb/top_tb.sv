@@ -455,9 +455,15 @@ module top_tb;
                     $fwrite(copy_fd, "%0d %0.0f\n", h, $realtime - origin);
             end
 
+    // with +link_log=<file> the first and last word of every packet the
+    // host takes are listed in ns from the case origin
+    int link_fd = 0;
     always @(posedge dut.link_clk)
-        if (dut.u_host.packet_valid && dut.u_host.packet_ready)
+        if (dut.u_host.packet_valid && dut.u_host.packet_ready) begin
+            if (link_fd != 0 && (link_words == 0 || dut.u_host.packet_data[59]))
+                $fwrite(link_fd, "%s %0.0f\n", dut.u_host.packet_data[59] ? "last" : "first", $realtime - origin);
             link_words = dut.u_host.packet_data[59] ? 0 : link_words + 1;
+        end
 
     task automatic note_place(input int domain, input string name, input int a, input int b);
         if (a > 0 || b > 0)
@@ -750,6 +756,8 @@ module top_tb;
         end
         if ($value$plusargs("copy_log=%s", path))
             copy_fd = $fopen(path, "w");
+        if ($value$plusargs("link_log=%s", path))
+            link_fd = $fopen(path, "w");
         u_uplink.shift(origin);
         uplink_on  = 1'b1;
         fork
@@ -799,6 +807,8 @@ module top_tb;
         $fclose(reads_fd);
         if (copy_fd != 0)
             $fclose(copy_fd);
+        if (link_fd != 0)
+            $fclose(link_fd);
         for (int d = 0; d < 6; d++)
             if (in_packet[d] < ((listed[d] > 1) ? 2 : listed[d]) + fault_check) begin
                 errors++;
