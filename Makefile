@@ -134,14 +134,32 @@ pack: $(BUILD)/synth/top.json
 # the run. PLACER=heap selects the heap placer, and PNR_FLAGS adds nextpnr
 # options. The placement is also written before routing, so that the
 # picture and the region check run when routing does not finish.
-PNR := $(BUILD)/pnr-$(PLACER)-$(SEED)$(if $(filter 1,$(REGIONS)),,-free)
+#
+# With SEEDED=1 the netlist is first placed with its LSR nets removed,
+# which the static placer legalises near its solver positions, and every
+# cell of the real netlist that fits its tile's clock and LSR set is seated
+# there, or moved to the nearest tile of its set, before the real placement
+# (runs/pnr-full.md, sixth attempt). It is off by default until a seeded
+# run has placed and routed.
+SEEDED ?= 0
+PNR := $(BUILD)/pnr-$(PLACER)-$(SEED)$(if $(filter 1,$(REGIONS)),,-free)$(if $(filter 1,$(SEEDED)),-seeded)
+REGION_FLAGS := $(if $(filter 1,$(REGIONS)),--pre-place flow/floorplan.py)
 
 pnr: $(BUILD)/synth/top.json
 	mkdir -p $(PNR)
+	if [ $(SEEDED) = 1 ]; then \
+	    python3 flow/relax_lsr.py $< $(PNR)/relaxed.json && \
+	    PROTECTED=$(BUILD)/synth/protected.tsv \
+	    nextpnr-ecp5 $(DEVICE) --json $(PNR)/relaxed.json --lpf $(LPF) --seed $(SEED) \
+	        --placer $(PLACER) $(PNR_FLAGS) --pre-place flow/capture_place.py $(REGION_FLAGS) \
+	        --no-route --write $(PNR)/relaxed-placed.json --log $(PNR)/relaxed.log; \
+	fi
 	PROTECTED=$(BUILD)/synth/protected.tsv PLACED=$(PNR)/placed-pre-route.json \
+	SEED_PLACED=$(PNR)/relaxed-placed.json \
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $(SEED) \
 	    --placer $(PLACER) --router router1 $(PNR_FLAGS) --pre-place flow/capture_place.py \
-	    $(if $(filter 1,$(REGIONS)),--pre-place flow/floorplan.py) --pre-route flow/dump_place.py \
+	    $(REGION_FLAGS) $(if $(filter 1,$(SEEDED)),--pre-place flow/seed_place.py) \
+	    --pre-route flow/dump_place.py \
 	    --textcfg $(PNR)/top.config \
 	    --write $(PNR)/placed.json \
 	    --report $(PNR)/report.json --detailed-timing-report \

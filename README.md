@@ -37,7 +37,7 @@ The test command, which CI runs, is:
 | `make test` | Model tests, lint, pin check, flow and region checks on small cases, unit and top-level testbenches, synthesis with its netlist checks, pack, planted faults, and the boundary and synchronizer checks on bad inputs |
 | `make unit` / `make top-sim` | Unit testbenches against model vectors; top-level runs through the pin models |
 | `make synth` | Synthesis of the whole image with resource, triplication, unit boundary and synchronizer input checks |
-| `make pnr SEED=n` | Full place and route with the copy regions (router1), placement picture, region check, crossing check and timing summary with hold; `REGIONS=0` places without the regions for comparison |
+| `make pnr SEED=n` | Full place and route with the copy regions (router1), placement picture, region check, crossing check and timing summary with hold; `REGIONS=0` places without the regions for comparison, and `SEEDED=1` seats the cells on a placement of the netlist without its LSR nets first |
 | `make bitstream SEED=n` | Packs the routed image of a seed |
 | `make ooc-<unit>` | One unit out of context at a third above its clock with the image's synthesis (filt, flick, rate, coder, ring, host, and rx on the head A pins) |
 | `make full-rate` | Both heads at 50 Mevents/s for 10.6 ms through the top level in Verilator, with rate, ring and latency checks |
@@ -56,11 +56,12 @@ Every unit of the architecture is built at full size in Verilog and runs
 in the top level from sensor pins to downlink pins. Release 1.0 is not yet
 named, because the four-seed routed table that it rests on does not exist:
 timing closure, the copy regions and a routed bitstream are not met
-(below). Unless a row names another run, the figures come from
-commit 585217a: the test figures from `.ci/run` on a clean clone with an
-empty HOME, and the release runs from their make targets on the RTL of
-788598b, which differs from 585217a only in the filter's input stage and
-the kind compare of the token checks.
+(below). Unless a row names another run, the test and synthesis figures
+come from `.ci/run` on a clean clone of commit 4ce828f with an empty HOME,
+and the out-of-context figures from `make ooc-<unit>` on the same tree.
+The release runs (full rate, gate level, four-state) were last made on
+earlier commits, named in their rows, and have not been made again on the
+units retimed since.
 
 ### Targets of the specification
 
@@ -69,7 +70,7 @@ its measured figure and the run that made it.
 
 | Target | Measured | Run | Result |
 |---|---|---|---|
-| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` (runs/full-rate.md, section 3) | met |
+| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on 788598b (runs/full-rate.md, section 3) | met on 788598b, not run since |
 | Ring write within 700 Mb/s during a burst above the link rate, ring drains afterwards | peak 687.2 Mb/s over 500 us, level 5,008 units then 16 | `make full-rate` | met |
 | Event-to-link latency under 200 us with the ring empty | worst 121.4 us (355 packets) | `make full-rate` | met |
 | Filter pass rates within one point of floating point, every shipped setting, 0.01 to 5 Hz | within 0.36 point | runs/model-pass-rates.md | met |
@@ -79,26 +80,35 @@ its measured figure and the run that made it.
 | Double-bit errors reported with their address | every FIFO and host RAM reports its address; 712-word sweep delivered in full | `make top-sim` (rv5_ded_burst), runs/err-reports.md | met |
 | Budget never exceeded, every drop counted | count identity holds in every top-level run and the full-rate run | `make top-sim`, `make full-rate` | met |
 | Each domain reset alone in mid-traffic, first access after it | rx_a, rx_b, hram, link and up in dr3_resets, core in dr3_core_resets, board in dr3_board_reset | `make top-sim` (Functional Specification, section 13.5) | met, board case a listed miss |
-| Every clock meets its target, hold too, on the committed seed and one of three others | no routed figure of the merged netlist; before it, core 84.2 and hram 80.6 MHz at best against 90 and 100, no hold violation | `make pnr SEED=1..4 REGIONS=0` (runs/pnr-full.md) | not met |
-| Three copies of each protected register, each in its own region | no placement with the regions completed | `make pnr SEED=1` (runs/pnr-floorplan.md) | not met |
+| Every clock meets its target, hold too, on the committed seed and one of three others | no routed figure of the merged netlist; its placements stall in legalisation because a logic tile's flip-flops share one LSR net; before the merge, core 84.2 and hram 80.6 MHz at best against 90 and 100, no hold violation | `make pnr SEED=1..4 REGIONS=0` (runs/pnr-full.md, fifth and sixth attempts) | not met |
+| Three copies of each protected register, each in its own region | no placement with the regions completed; the unit boxes of head B's filter, the ring and the host hold less than their units need | `make pnr SEED=1` (runs/pnr-full.md, sixth attempt) | not met |
 | Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst; 930 of 930 first synchronizer stages fed by a flip-flop in the netlist; routed Gray spreads within bound on 048e440 (2.81 ns against 10 ns), no routed check of the merged netlist | `make synth`, flow/check_crossings.py | not shown on the merged netlist |
 | Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked | doc/clocks.rst, section 4 | met |
 | Every port has its pin and I/O standard | 246 checks passed | `make pins` | met |
-| Line coverage of the top-level testbench at least 90% | 95.5% (2,076 of 2,173 lines) | `make top-sim` | met |
-| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` (runs/gate-sim.md) | met |
+| Line coverage of the top-level testbench at least 90% | 94.2% (2,163 of 2,295 lines) | `make top-sim` | met |
+| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlist of 54b6e92 (runs/gate-sim.md) | met on 54b6e92, not run since |
 | No unknown control output after reset in a four-state run | 95,540 samples, 0 unknown | `make xstate` on 32c4a89 (runs/xstate.md) | met |
 | The bitstream packs | the synthesized image packs (`make pack`); no routed image of the merged netlist to pack | `make pack`, `make bitstream` | not met |
-| About 48,000 LUTs (an estimate) | 59,229 LUT4 equivalents, 130 EBR, 0 multipliers | `make synth` | above the estimate |
+| About 48,000 LUTs (an estimate) | 60,249 LUT4 equivalents (51,557 LUT4 + 4,346 CCU2C), 130 EBR, 0 multipliers; packed to 66,257 of 83,640 logic sites (79%) | `make synth`, `make pack` | above the estimate |
 | Hot-pixel mask | not built | | next release |
 
 ### Routed timing
 
-No routed figure exists for the merged netlist. On the netlist of commit
-54b6e92 the four seeds and the region run started side by side at 05:08
-UTC; three seeds and the region run were still in the static placer's
-strict legalisation 87 minutes later, when all five were stopped, and
-seed 4 had placed at twice the earlier wirelength and was still routing
-(runs/pnr-full.md, fifth attempt). The routed figures below are the latest that exist, from
+No routed figure exists for the merged netlist. Its placements stall in
+the static placer's strict legalisation or leave it at two to three
+times the wirelength of the solver (runs/pnr-full.md, fifth and sixth
+attempts). The cause was found by placing one netlist with and without
+its LSR nets: a logic tile's eight flip-flops must share one clock and
+one LSR net, and the three copies of every triplicated register, each
+reset by its own synchronizer, lie side by side in the solver's
+placement. Without the LSR nets the same netlist legalised with 76,000 of
+added wirelength instead of 803,000. Logic-derived synchronous resets now
+stay in the LUTs (136 fewer LSR nets), a seeded placement that keeps each
+cell on the relaxed placement when its tile allows is in the flow
+(`SEEDED=1`) but has not finished a run, and with the copy regions even
+the netlist without LSR nets kept an FF overlap of 19.7% at
+legalisation; the boxes of head B's filter, the ring and the host are
+smaller than their units. The routed figures below are the latest that exist, from
 netlists before the token checks and error report queues. Every routed
 run reports no hold violation in nextpnr's post-route analysis, which
 covers paths inside one clock (runs/hold-check.md).
@@ -123,30 +133,26 @@ but has no routed check yet.
 ### Units out of context
 
 Each unit against a third above its clock, with `synth_ecp5 -nowidelut`
-and seed 1 unless stated (`make ooc-<unit> SEED=n`, runs/ooc-*.md).
+(`make ooc-<unit> SEED=n`, runs/ooc-*.md). The seed 1 column is `make
+ooc-<unit> SEED=1` on commit 4ce828f; the other seeds come from the unit's
+run record on the working tree of its change, before the merge.
 
-| Unit | Clock | Target MHz | Merged RTL | Before the token and report merge, seeds 1 / 2 / 3 | Result |
+| Unit | Clock | Target MHz | 4ce828f, seed 1 | Seeds 2 / 3 (run record) | Result |
 |---|---|---|---|---|---|
-| rx | rx / core | 167 / 120 | 158.6 / 121.2 | 173.7, 175.3, 175.6 / 147.4, 136.9, 157.1 (390844c) | rx missed on the merged RTL |
-| filt | core | 120 | 118.2 | 130.1, 129.5, 130.9 (89a6785) | missed |
-| flick | core | 120 | 100.5 | 100.2, 104.8, 97.2 (4c8e685) | missed |
-| rate | core | 120 | 131.2 | 132.0, 136.9, 138.6 (76c6df0) | met |
-| coder | core | 120 | 118.8 | 122.7, 121.6, 127.6 (7d999d6) | missed |
-| ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 100.8 / 130.0 / 153.8 / 145.9 (788598b) | hram 115.0, 121.4, 117.1; link 150.0, 148.9, 140.7 (2e5a5d3) | hram and link missed |
-| host | core / link / up / osc | 120 / 133 / 67 / 33 | 106.2 / 123.8 / 124.6 / 182.6 (788598b) | 122.4 / 130.5 / 114.8 / 188.5, seed 1 only (b906f9a) | core and link missed |
-
-The merged RTL column is commit 585217a unless stated. Of its critical
-paths, those of the filter and the receiver's core side were read: both
-ran through the new token checks (the filter's was 71.4 MHz on 788598b,
-before its input stage). The paths of the coder, ring and host on the
-merged RTL were not read.
+| rx | rx / core | 167 / 120 | 180.6 / 137.0 | 175.0, 173.8 / 134.9, 142.9 (ooc-rx.md, section 8) | met |
+| filt | core | 120 | 121.3 | 127.2, 125.2 (ooc-filt.md) | met, 1.1% margin on seed 1 |
+| flick | core | 120 | 135.8 | 135.3, 134.7 (ooc-flick.md, section 6) | met |
+| rate | core | 120 | 131.2 | 136.9, 138.6 (76c6df0) | met |
+| coder | core | 120 | 131.9 | 128.1, 125.1 (ooc-chain.md) | met |
+| ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 112.1 / 139.7 / 193.2 / 142.9 | hram 123.4, 111.8; link 150.5, 153.9 (ooc-ring.md, section 9) | hram missed |
+| host | core / link / up / osc | 120 / 133 / 67 / 33 | 120.6 / 149.5 / 127.2 / 181.7 | seed 2 on 4ce828f: 121.1 / 124.5 / 119.1 / 192.9 (ooc-host.md, section 8.6) | met on seed 1, link missed on seed 2 |
 
 ### Tests and checks
 
 The following table gives the results of `make -j4 -O test` as CI runs it
-(`.ci/run` on a clean clone of 585217a with an empty HOME, 30 min 51 s on a
-machine also running five place-and-route jobs; 28 min 16 s for 788598b
-the same way, and 27 min 48 s for e8eb8e6 on an otherwise idle machine).
+(`.ci/run` on a clean clone of 4ce828f with an empty HOME, 29 min 5 s on a
+machine also running five to eight place-and-route jobs; 27 min 48 s for
+e8eb8e6 on an otherwise idle machine).
 
 | Item | Result |
 |---|---|
@@ -154,14 +160,14 @@ the same way, and 27 min 48 s for e8eb8e6 on an otherwise idle machine).
 | Lint, pin plan | no warnings; 246 pin checks passed |
 | Timing and crossing checks on small cases | 13 passed, each check also failing on its bad input (`make flow-test`) |
 | Region check on planted faults | a copy moved into its sibling's box and a bit of no unit both caught; free cluster roots refused (`make regions-test`) |
-| Unit testbenches | 210 passed, including bad-token insertion in every unit, the crossing under every refusal pattern of up to 8 cycles (a two-entry skid buffer beside it loses 48,710 words and fails, as it must), the intake FIFO across a read-side reset, the error report queue and the rx FIFO filled to its threshold (peak 510 of 512) |
+| Unit testbenches | 211 passed, including bad-token insertion in every unit, the crossing under every refusal pattern of up to 8 cycles (a two-entry skid buffer beside it loses 48,710 words and fails, as it must), the intake FIFO across a read-side reset, the error report queue and the rx FIFO filled to its threshold (peak 510 of 512) |
 | Top-level testbench, CI set | 11 passed, 1 listed miss (dr3_board_reset); every compared run matches the model byte for byte |
 | Upset campaign, CI runs | 200 upsets (150 register and synchronizer copies, 50 RAM words): output unchanged, the register upsets landed and were repaired, every RAM word read reported; 6 token-path upsets, all masked |
-| Line coverage, top-level CI set | 95.5% (2,076 of 2,173 lines) |
-| Synthesis | 50,925 LUT4 + 4,152 CCU2C (59,229 LUT4 equivalents), 46,965 flip-flops, 130 EBR, 543 distributed RAM, 0 multipliers |
-| Netlist checks | 7,749 protected bits, each with three copies; 1,574 unit output bits driven by flip-flops (28 pin and reset-request bits excepted); 930 of 930 first synchronizer stages fed by a flip-flop |
-| Planted faults | 13 caught, 12 void (their lines are gone); the boundary and synchronizer-input checks fail on their bad inputs |
-| Pack | passes |
+| Line coverage, top-level CI set | 94.2% (2,163 of 2,295 lines) |
+| Synthesis | 51,557 LUT4 + 4,346 CCU2C (60,249 LUT4 equivalents), 48,304 flip-flops, 130 EBR, 543 distributed RAM, 0 multipliers |
+| Netlist checks | 8,006 protected bits, each with three copies; 1,574 unit output bits driven by flip-flops (28 pin and reset-request bits excepted); 930 of 930 first synchronizer stages fed by a flip-flop |
+| Planted faults | 16 caught, 19 void (their lines are gone); the boundary and synchronizer-input checks fail on their bad inputs |
+| Pack | passes, 66,257 of 83,640 logic sites (79%) |
 
 The release runs gave the following results.
 
@@ -184,37 +190,44 @@ not yet built, with its reason.
 
 - Timing is not closed. No routed figure of the merged netlist exists
   (routed timing above), and on earlier netlists core and hram missed on
-  every run. The merged image packs to 78% of the slice LUT sites, where
-  the static placer's legalisation moves cells far from its analytic
-  solution (runs/pnr-full.md, fifth attempt); the error report queues are
-  the largest addition and the first area to cut.
-- Units out of context (table above): on the merged RTL the filter
-  (118.2 MHz), coder (118.8), flicker detector (100.5), the receiver's rx
-  clock (158.6 against 167 on seed 1, 167.1 on 788598b), the ring's hram
-  and link clocks and the host's core and link clocks miss. The filter's
-  remaining paths are its report queue's lost count and the reference
-  range decision (runs/ooc-filt.md, section 6); the flicker detector's
-  update is eight LUT levels deep, and one restructuring proven equal by a
-  SAT miter gave no gain (runs/ooc-flick.md); the ring's hram paths lie in
-  the counters' lost count, the intake packer's accept and the plan table
-  (runs/ooc-ring.md, section 8).
-- No placement with the copy regions has completed. The pre-place step
-  holds every copy with the LUT or carry chain packed to it, which removes
-  the packer conflict of the first attempt at no LUT cost, but the static
-  placer's strict legalisation ran for more than 110 minutes without
-  finishing and the heap placer made no first iteration in 23 minutes
-  (runs/pnr-floorplan.md). Many small clock and reset sets per copy box are
-  the likeliest cause; it is not established. `make pnr` places with the
-  regions and so does not finish in usable time; `REGIONS=0` places
-  without them, and the region check has run only on the cases of `make
-  regions-test`.
+  every run. The placements of the merged netlist stall in the static
+  placer's strict legalisation or triple its wirelength, because a logic
+  tile's flip-flops share one LSR net and the copies of each triplicated
+  register, each with its own reset, lie together in the solver's
+  placement (runs/pnr-full.md, sixth attempt). A synchronous reset per
+  copy would remove those nets at 18,400 more LUT4 and was not kept. The
+  seeded placement (`SEEDED=1`) moved 11,387 of 15,248 displaced clusters
+  to tiles of their own set on seed 1; it had not finished a placement
+  when this record was written. The heap placer made no first iteration
+  in 36 minutes.
+- Units out of context (table above): the ring's hram clock misses on
+  every seed (112.1 MHz on 4ce828f against 133; the unpacker's half select
+  and syndrome, the counters' sums and the report queue's write data,
+  runs/ooc-ring.md, section 9), the host's link clock misses on seed 2
+  (124.5), the filter meets by 1.1% on seed 1 and the receiver's rx clock
+  missed on one of six seeds (165.8). Margins move by about 10 MHz between
+  seeds and between netlists that differ only in names.
+- No placement with the copy regions has completed. With the regions the
+  relaxed netlist (no LSR nets) still had an FF overlap of 19.7% when
+  the strict legalisation began, against 2.8% without them, so the
+  regions stall for a reason of their own. The boxes were drawn for a
+  smaller ring and host: head B's filter, the ring and the host need
+  110%, 112% and 104% of their boxes' LUT sites and the ring 104% of its
+  flip-flop sites, the ring's and host's copies alone fill half of their
+  copy boxes' flip-flops, and the right half carries about 40,400 of its
+  41,800 LUT sites while head A's boxes are less than half full. Which of
+  these holds the legaliser was not established. The floorplan of the
+  revision (head A in the left half, head B, the ring and the host in the
+  right) leaves the right half nearly full on the merged image; moving
+  the boundary between the heads is not done. `make pnr` places with the
+  regions and so does not finish; `REGIONS=0` places without them, and
+  the region check has run only on the cases of `make regions-test`.
 - The packer joins each shared next-state LUT to copy 2, so the copy 2
   boxes hold the shared cones, and an upset in a shared cone's LUT
   configuration reaches all three copies. Synthesis also merges the three
   voters of a bit into that one LUT.
 - router2 diverged on every full-image attempt; router1 takes 65 minutes
-  or more. On the merged netlist the static placer's strict legalisation
-  alone took over 25 minutes without regions.
+  or more.
 - nextpnr 0.11.1 analyses hold only inside one clock and reverses the
   offset between clocks related through LUTs (runs/hold-check.md). The
   image has no such clocks. Crossings, pads and DDR cells are bounded in
@@ -255,7 +268,7 @@ not yet built, with its reason.
 - The host's configuration output is one plain register per bit; a flip
   in the cycle that a unit loads its settings leaves one wrong setting
   until the next commit.
-- The image synthesizes to 59,229 LUT4 equivalents against the estimate of
+- The image synthesizes to 60,249 LUT4 equivalents against the estimate of
   48,000 (Functional Specification, section 1.2 gives the cost of each
   change on the netlist of 54b6e92).
 - The HyperRAM controller counts 64 phase steps to a clock period, while
@@ -270,9 +283,10 @@ not yet built, with its reason.
   no board-reset rule, and the comparison finds no join point for head A's
   JOIN packet. The testbench's own first-access checks pass.
 - dr3_resets places its resets at fixed case times, tuned to the packet
-  timing of the current image from its copy log; a change of pipeline
-  latency can move a reset out of its packet again, which the bench then
-  reports.
+  timing of the current image from its copy and link logs (the second
+  hram reset and the first and third link resets were moved after
+  latency changes); a change of pipeline latency can move a reset out of
+  its packet again, which the bench then reports.
 - A blinking source loses its first K + 2 bursts before its region locks,
   so at 400 ms the random-order scene at 1 Hz misses the 90% loss at
   W = 32 and 64 with N = 2 (83.6% and 88.6%, runs/model-flicker.md,
@@ -281,14 +295,15 @@ not yet built, with its reason.
 - The model assigns a register write to a time word sent after the write;
   at full load the image can commit at an earlier word, so the full-rate
   case keeps its writes away from the sweep stall (runs/full-rate.md).
-- Planted faults: 12 of the 25 drawn rows no longer apply; 13 are live,
-  one of them in the pin constraints.
+- Planted faults: 19 of the 35 drawn rows no longer apply because their
+  lines moved in the timing changes; 16 are live, one of them in the pin
+  constraints.
 - The four-state run samples control signals only. The gate-level run
   replaces the installed library's DP16KD, an empty black box, with a
   model that covers the image's two RAM modes. `make gate-sim-fault` has
   not been run.
 - The Murphi filter pipeline model was not run again after the filter
   began to drop tokens at its input and pause its sweep.
-- CI takes about 28 minutes on an idle machine, above its aim of twenty;
+- CI takes 28 to 29 minutes, above its aim of twenty;
   the top-level set and the unit set take most of it.
 - The hot-pixel mask belongs to the next release and is not built.

@@ -353,3 +353,71 @@ and legalises near the solver's positions. Lower fill (the report queues
 and the filter are the largest blocks, runs/err-reports.md) and fewer
 distinct reset nets per box are the two levers; no routed figure comes
 from these netlists.
+
+### Capacity of the unit boxes
+
+The copy regions stall for a reason of their own: the relaxed netlist of the merged tree (relax_lsr.py on
+`make synth` of 4ce828f) placed with `flow/floorplan.py`, seed 1, still
+had an FF overlap of 19.7% when the static placer began its strict
+legalisation, against 2.8% without regions. The boxes were drawn for an
+earlier, smaller ring and host. The following table gives each unit's
+need on the merged netlist beside its box (8 LUT4 and 8 flip-flop sites a
+tile, LUT4 equivalents counting CCU2C twice and a distributed RAM six
+times).
+
+| Unit | Tiles | Flip-flops | Share of sites | LUT4 equivalents | Share of sites |
+|---|---|---|---|---|---|
+| head A rx | 528 | 1,976 | 46.8% | 2,191 | 51.9% |
+| head A filt | 2,460 | 4,911 | 25.0% | 9,352 | 47.5% |
+| head A flick | 396 | 1,247 | 39.4% | 1,980 | 62.5% |
+| head A rate | 396 | 1,092 | 34.5% | 1,520 | 48.0% |
+| head A coder | 1,320 | 1,950 | 18.5% | 3,251 | 30.8% |
+| head B rx | 352 | 1,975 | 70.1% | 2,193 | 77.9% |
+| head B filt | 1,066 | 4,911 | 57.6% | 9,340 | 109.5% |
+| head B flick | 341 | 1,247 | 45.7% | 2,016 | 73.9% |
+| head B rate | 341 | 1,092 | 40.0% | 1,517 | 55.6% |
+| head B coder | 682 | 1,982 | 36.3% | 3,273 | 60.0% |
+| ring | 1,056 | 8,765 | 103.8% | 9,472 | 112.1% |
+| host | 1,517 | 11,464 | 94.5% | 12,638 | 104.1% |
+
+Head B's filter, the ring and the host need more than their boxes hold,
+while head A's boxes are less than half full. Only the copies and their
+packed cells are held in a box and the rest of a unit may spill past it
+(Floorplan, section 4.2), but the ring's and the host's copies alone fill
+about half of their copy boxes' flip-flops. Which of these holds the
+legaliser was not established. The right half carries head
+B's chain, the ring and the host, about 40,400 LUT4 equivalents against
+the half's 41,800 sites, so the floorplan of the revision (head A in the
+left half, head B, the ring and the host in the right) does not fit the
+merged image. The boundary between the heads has to move left of the
+device's centre, or the host and the ring have to give up area, before
+the regions can place; derive_regions.py checks only that the copies fill
+at most 55% of a copy box's flip-flops and so did not catch this.
+
+### Seeded placement
+
+Since the relaxed netlist legalises well, its placement can seat the real
+netlist. `make pnr SEEDED=1` places the relaxed netlist first (flow/
+relax_lsr.py), then seats every cell of the real netlist on its relaxed
+site before the static placer runs (flow/seed_place.py). In each tile
+the flip-flops of the set held by a carry chain, or else of the largest
+clock and LSR set, keep their seats; every other flip-flop, alone or with
+the LUT on its DI input, moves to the nearest tile of its own set or
+without flip-flops, and what cannot move is left to the placer. Seated
+cells are bound weakly, which the static placer treats as fixed.
+
+The relaxed placements of the merged tree (4ce828f) on seeds 1 to 4
+legalised with 80,754, 83,513, 84,877 and 82,046 of added wirelength
+(HPWL 507,911, 503,904, 619,278 and 539,944 after legalisation), and seed
+1 refined to 380,718 with a placer estimate of 59.6 MHz for core, 73.5
+for hram, 96.7 for link and 196.9 and 117.7 for the two rx clocks.
+
+| Seeding rule, seed 1 | Clusters off their tile | Moved by the seed step | Left to the placer | Placer's strict legalisation |
+|---|---|---|---|---|
+| Largest set keeps the tile, the rest left to the placer | 15,171 | 0 | 15,171 (18,673 cells) | not finished after 12 minutes, stopped |
+| Moves within 12 tiles | 15,171 | 11,596 | 3,575 | not finished after 5 minutes, stopped |
+| Chains keep their tiles, moves within 12 tiles | 15,248 | 11,387 | 3,861 (3,859 found no tile of their set within 12 tiles) | not finished after 5 minutes, stopped |
+| Chains keep their tiles, moves within 47 tiles | 15,248 | see below | | |
+
+The flow keeps `SEEDED=0` as its default until a seeded run has placed
+and routed.
