@@ -210,13 +210,13 @@ that cover it.
 |       | three tokens uncounted, about 94,000 |          | trip of 3 cycles. Every unit output  |                                                          |
 |       | events/s per head.                   |          | leaves a flip-flop (2.3, 9.3).       |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
-| RV-3  | Giving every copy of a protected     | Medium   | The packer joins a shared cone to    | Region check of make pnr on the                          |
-|       | bit a next-state driver of its own   |          | one copy only, and the pre-place     | routed image (flow/check_regions.py,                     |
-|       | so that the copies can be placed in  |          | step holds that cone in the box of   | seen failing in make regions-test);                      |
-|       | three regions costs about 11,000     |          | the copy it is packed with, so the   | resource table of the Functional                         |
-|       | LUTs, near 58,500 in all, and adds a |          | regions cost no LUTs. Per-copy       | Specification, section 1.2                               |
-|       | LUT level in each protected feedback |          | drivers (11,940 LUTs) are not built. |                                                          |
-|       | path.                                |          | (1.2; Floorplan, section 5)          |                                                          |
+| RV-3  | Giving every copy of a protected     | Medium   | The packer joins a shared cone to    | Region check of make pnr                                 |
+|       | bit a next-state driver of its own   |          | one copy only, and the pre-place     | (flow/check_regions.py, seen failing in                  |
+|       | so that the copies can be placed in  |          | step holds that cone in the box of   | make regions-test), not yet run on a                     |
+|       | three regions costs about 11,000     |          | the copy it is packed with, so the   | full placement, since none with the                      |
+|       | LUTs, near 58,500 in all, and adds a |          | regions cost no LUTs. Per-copy       | regions has finished; resource table                     |
+|       | LUT level in each protected feedback |          | drivers (11,940 LUTs) are not built. | of the Functional Specification,                         |
+|       | path.                                |          | (1.2; Floorplan, section 5)          | section 1.2                                              |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | RV-4  | A flip of time bit 10 of a TIME      | High     | Tokens carry a 6-bit kind code and   | Unit tests <unit>_<case>_a_check for filt, flick, rate   |
 |       | token in the filter's input buffer   |          | two parity bits from the rx FIFO's   | and coder on basic, regwrite and rejoin (bad tokens      |
