@@ -86,6 +86,11 @@ def tile(site):
     return (x, y)
 
 
+def tile_xy(site):
+    x, y, _ = site.split("/", 2)
+    return (int(x[1:]), int(y[1:]))
+
+
 sets = defaultdict(Counter)
 ff_set = {}
 for name, cell in cells.items():
@@ -129,7 +134,7 @@ for name, cell in cells.items():
     ctx.bindBel(bels[site], cell, STRENGTH_WEAK)
     used[site] = name
     if name in ff_set:
-        tile_set[tile(site)] = ff_set[name]
+        tile_set[tile_xy(site)] = ff_set[name]
     bound += 1
 for site in taken:
     used[site] = "capture"
@@ -162,13 +167,20 @@ def try_seat(group, tile_xy, target_set):
                 used[ff_site] = ff_name
                 if comb:
                     used[comb_site] = comb[0]
-                tile_set[(f"X{x}", f"Y{y}")] = target_set
+                tile_set[(x, y)] = target_set
                 return True
             ctx.unbindBel(bels[ff_site])
             if comb:
                 ctx.unbindBel(bels[comb_site])
     return False
 
+
+# tiles with a free flip-flop site
+free_ff = Counter()
+for site in bels:
+    if ".FF" in site and site not in used:
+        free_ff[tile_xy(site)] += 1
+open_tiles = [t for t, n in free_ff.items() if n > 0]
 
 moved, unmoved = 0, 0
 kept_back = Counter()
@@ -186,21 +198,12 @@ for root in sorted(dropped):
         continue
     target_set = ff_set[ff_name]
     x0, y0 = (int(part[1:]) for part in tile(seat[ff_name]))
+    candidates = [t for t in open_tiles if tile_set.get(t) in (None, target_set)]
+    candidates.sort(key=lambda t: max(abs(t[0] - x0), abs(t[1] - y0)))
     done = False
-    for radius in range(0, 48):
-        for x in range(x0 - radius, x0 + radius + 1):
-            for y in range(y0 - radius, y0 + radius + 1):
-                if max(abs(x - x0), abs(y - y0)) != radius:
-                    continue
-                current = tile_set.get((f"X{x}", f"Y{y}"))
-                if current is not None and current != target_set:
-                    continue
-                if try_seat(group, (x, y), target_set):
-                    done = True
-                    break
-            if done:
-                break
-        if done:
+    for x, y in candidates:
+        if try_seat(group, (x, y), target_set):
+            done = True
             break
     if done:
         moved += 1

@@ -196,10 +196,11 @@ not yet built, with its reason.
   register, each with its own reset, lie together in the solver's
   placement (runs/pnr-full.md, sixth attempt). A synchronous reset per
   copy would remove those nets at 18,400 more LUT4 and was not kept. The
-  seeded placement (`SEEDED=1`) moved 11,387 of 15,248 displaced clusters
-  to tiles of their own set on seed 1; it had not finished a placement
-  when this record was written. The heap placer made no first iteration
-  in 36 minutes.
+  seeded placement (`SEEDED=1`) moved 13,502 of 15,248 displaced
+  clusters to tiles of their own set on seed 1, but far from their seats
+  (wirelength 1,175,395 against 380,718 for the relaxed placement), and
+  the placer's legalisation of the remaining 1,813 cells did not finish
+  in 8 minutes. The heap placer made no first iteration in 36 minutes.
 - Units out of context (table above): the ring's hram clock misses on
   every seed (112.1 MHz on 4ce828f against 133; the unpacker's half select
   and syndrome, the counters' sums and the report queue's write data,

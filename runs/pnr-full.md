@@ -417,7 +417,17 @@ for hram, 96.7 for link and 196.9 and 117.7 for the two rx clocks.
 | Largest set keeps the tile, the rest left to the placer | 15,171 | 0 | 15,171 (18,673 cells) | not finished after 12 minutes, stopped |
 | Moves within 12 tiles | 15,171 | 11,596 | 3,575 | not finished after 5 minutes, stopped |
 | Chains keep their tiles, moves within 12 tiles | 15,248 | 11,387 | 3,861 (3,859 found no tile of their set within 12 tiles) | not finished after 5 minutes, stopped |
-| Chains keep their tiles, moves within 47 tiles | 15,248 | see below | | |
+| Chains keep their tiles, moves to the nearest tile of the set anywhere | 15,248 | 13,502 | 1,746 (1,744 found no tile of their set or without flip-flops that took them) | not finished after 8 minutes, stopped |
+
+In the last row the wirelength of the seated design, before the placer's
+legalisation of the 1,813 cells left to it, was already 1,175,395 against
+380,718 for the relaxed placement: the displaced flip-flops and their
+LUTs moved far, because near their seats the tiles of their own set are
+full and tiles without flip-flops are rare at 79% of the logic sites in
+use. Seating does not make room that the relaxed placement did not leave,
+so a placement that spreads by control set (as the heap placer's
+spreading does, which made no first iteration here) or fewer, larger
+control sets per region is still needed. No seeded run reached routing.
 
 The flow keeps `SEEDED=0` as its default until a seeded run has placed
 and routed.
