@@ -216,8 +216,10 @@ not yet built, with its reason.
   110%, 112% and 104% of their boxes' LUT sites and the ring 104% of its
   flip-flop sites, the ring's and host's copies alone fill half of their
   copy boxes' flip-flops, and the right half carries about 40,400 of its
-  41,800 LUT sites while head A's boxes are less than half full. Which of
-  these holds the legaliser was not established. The floorplan of the
+  41,800 LUT sites while head A's boxes are less than half full. A trial
+  with larger boxes for the ring, the host and head B (not committed)
+  lowered the overlap only to 17.1% and did not legalise in 13 minutes,
+  so box capacity is not the main cause either. The floorplan of the
   revision (head A in the left half, head B, the ring and the host in the
   right) leaves the right half nearly full on the merged image; moving
   the boundary between the heads is not done. `make pnr` places with the
