@@ -348,15 +348,6 @@ lifts it). The picture pnr-full-placed-b2d7491-s1.png shows the free
 placement of the third row: head B's filter at the top left and the host
 spread across both halves.
 
-A trial with resized boxes (not committed: the heads split at x = 40/41,
-the host at [80, 2, 124, 45], the ring at [80, 59, 124, 93], the copy
-boxes cut by derive_regions.py's rule, given to flow/floorplan.py through
-REGIONS_FILE) placed the relaxed netlist of 4ce828f on seed 1: the FF
-overlap at the start of strict legalisation fell only from 19.7% to
-17.1%, and the legalisation did not finish in 13 minutes (stopped). Box
-capacity is therefore not the main cause either; the copy boxes
-themselves, each a third of its unit, hold the flip-flops densely.
-
 Open: a placement that keeps each unit in its box with copies held apart
 and legalises near the solver's positions. Lower fill (the report queues
 and the filter are the largest blocks, runs/err-reports.md) and fewer
@@ -399,9 +390,18 @@ B's chain, the ring and the host, about 40,400 LUT4 equivalents against
 the half's 41,800 sites, so the floorplan of the revision (head A in the
 left half, head B, the ring and the host in the right) does not fit the
 merged image. The boundary between the heads has to move left of the
-device's centre, or the host and the ring have to give up area, before
-the regions can place; derive_regions.py checks only that the copies fill
-at most 55% of a copy box's flip-flops and so did not catch this.
+device's centre, or the host and the ring have to give up area;
+derive_regions.py checks only that the copies fill at most 55% of a copy
+box's flip-flops and so did not catch this.
+
+A trial with resized boxes (not committed: the heads split at x = 40/41,
+the host at [80, 2, 124, 45], the ring at [80, 59, 124, 93], the copy
+boxes cut by derive_regions.py's rule, given to flow/floorplan.py through
+REGIONS_FILE) placed the relaxed netlist of 4ce828f on seed 1: the FF
+overlap at the start of strict legalisation fell only from 19.7% to
+17.1%, and the legalisation did not finish in 13 minutes (stopped). Box
+capacity is therefore not the main cause either; the copy boxes
+themselves, each a third of its unit, hold the flip-flops densely.
 
 ### Seeded placement
 
