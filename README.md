@@ -151,8 +151,11 @@ run record on the working tree of its change, before the merge.
 
 The following table gives the results of `make -j4 -O test` as CI runs it
 (`.ci/run` on a clean clone of 4ce828f with an empty HOME, 29 min 5 s on a
-machine also running five to eight place-and-route jobs; 27 min 48 s for
-e8eb8e6 on an otherwise idle machine).
+machine also running five to eight place-and-route jobs). `.ci/run` on a
+clean clone of 539198f, whose changes since 4ce828f lie in the place and
+route flow and the documents, passed with the same figures in 29 min 17 s
+beside one or two place-and-route jobs; the commits after it change only
+documents and run records.
 
 | Item | Result |
 |---|---|
