@@ -248,11 +248,6 @@ module filt #(
     wire       commit_busy = |st_commit || st_cmt8;
     wire cfg_taken = take && fixed_kind == TIME && cfg_pending && !commit_busy;
 
-    // A COMMIT carries its time again in the address fields, as JOIN and LOST
-    // do. The kind and fields are replaced from s0 to s1 on the registered
-    // commit flag, which keeps the commit decision off the slot data.
-    wire [17:0] commit_copy = mark_copy(st_time[0]);
-
     wire [7:0] window, window_cfg;
     wire [3:0] need, need_cfg;
     assign window_cfg = (cfg[7:0] == 8'd0)  ? 8'd1 : cfg[7:0];
@@ -278,6 +273,11 @@ module filt #(
     reg [3:0]  s0_sw_class, s1_sw_class;
     reg [2:0]  s0_sw_block, s1_sw_block;
     reg [8:0]  s0_sw_addr,  s1_sw_addr;
+
+    // A COMMIT carries its time again in the address fields, as JOIN and LOST
+    // do. The kind and fields are replaced from s0 to s1 on the registered
+    // commit flag, which keeps the commit decision off the slot data.
+    wire [17:0] commit_copy = mark_copy(st_time[0]);
 
     // A lost or false token or commit flag would lose a mark or a setting,
     // so these flags are triplicated.

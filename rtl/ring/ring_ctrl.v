@@ -474,6 +474,10 @@ module ring_ctrl #(
         .d({train_write_next || train_after_write || train_after_step, train_after_write || train_after_step}),
         .q({train_go, train_read}));
 
+    reg        x_done;
+    reg        rx_take, rx_fill;
+    reg        commit_write, release_slot, step_pulse_high;
+
 `ifndef SYNTHESIS
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge clk)
@@ -499,9 +503,6 @@ module ring_ctrl #(
     // ------------------------------------------------------------------------
     // Next state
     // ------------------------------------------------------------------------
-    reg        x_done;
-    reg        rx_take, rx_fill;
-    reg        commit_write, release_slot, step_pulse_high;
     wire       rx_match = (cap_word == pattern_in(rx_left[2:0]));
 
     // rx_left = 0 and rx_left = 1, registered from the count and its step.
