@@ -692,7 +692,7 @@ def top_level(args):
             for name, case, duration, plus, latency in TOP_TESTS
             if args.full or name not in FULL_ONLY]
 
-    # longest scenes first, so that the two jobs end together
+    # longest scenes first, so that the jobs end together
     def length(job):
         case, duration = job[1][2], job[1][3]
         if duration is None:
@@ -755,7 +755,7 @@ def main():
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "verif"))
     parser.add_argument("--only", default="")
     parser.add_argument("--full", action="store_true")
-    parser.add_argument("--jobs", type=int, default=2)
+    parser.add_argument("--jobs", type=int, default=max(2, min(6, (os.cpu_count() or 2) // 3)))
     parser.add_argument("--fault", action="store_true")
     parser.add_argument("--xing", default=os.path.join(ROOT, "rtl", "common", "xing.v"),
                         help="source of the crossing halves for the xing test")
