@@ -59,9 +59,8 @@ timing closure, the copy regions and a routed bitstream are not met
 (below). Unless a row names another run, the test and synthesis figures
 come from `.ci/run` on a clean clone of commit 4ce828f with an empty HOME,
 and the out-of-context figures from `make ooc-<unit>` on the same tree.
-The release runs (full rate, gate level, four-state) were last made on
-earlier commits, named in their rows, and have not been made again on the
-units retimed since.
+The release runs (full rate, gate level, four-state) were made on
+a50fa8a and 059b7c2, whose RTL is that of the retimed units.
 
 ### Targets of the specification
 
@@ -70,7 +69,7 @@ its measured figure and the run that made it.
 
 | Target | Measured | Run | Result |
 |---|---|---|---|
-| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on 788598b (runs/full-rate.md, section 3) | met on 788598b, not run since |
+| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on a50fa8a (runs/full-rate.md, section 7) | met on a50fa8a |
 | Ring write within 700 Mb/s during a burst above the link rate, ring drains afterwards | peak 687.2 Mb/s over 500 us, level 5,008 units then 16 | `make full-rate` | met |
 | Event-to-link latency under 200 us with the ring empty | worst 121.4 us (355 packets) | `make full-rate` | met |
 | Filter pass rates within one point of floating point, every shipped setting, 0.01 to 5 Hz | within 0.36 point | runs/model-pass-rates.md | met |
@@ -86,8 +85,8 @@ its measured figure and the run that made it.
 | Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked | doc/clocks.rst, section 4 | met |
 | Every port has its pin and I/O standard | 246 checks passed | `make pins` | met |
 | Line coverage of the top-level testbench at least 90% | 94.2% (2,163 of 2,295 lines) | `make top-sim` | met |
-| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlist of 54b6e92 (runs/gate-sim.md) | met on 54b6e92, not run since |
-| No unknown control output after reset in a four-state run | 95,540 samples, 0 unknown | `make xstate` on 32c4a89 (runs/xstate.md) | met |
+| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlist of a50fa8a (runs/gate-sim.md) | met on a50fa8a |
+| No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2 (runs/xstate.md) | met |
 | The bitstream packs | the synthesized image packs (`make pack`); no routed image of the merged netlist to pack | `make pack`, `make bitstream` | not met |
 | About 48,000 LUTs (an estimate) | 60,249 LUT4 equivalents (51,557 LUT4 + 4,346 CCU2C), 130 EBR, 0 multipliers; packed to 66,257 of 83,640 logic sites (79%) | `make synth`, `make pack` | above the estimate |
 | Hot-pixel mask | not built | | next release |
@@ -176,9 +175,9 @@ The release runs gave the following results.
 
 | Run | Result | Source |
 |---|---|---|
-| `make full-rate` | both heads at 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks, only filter, flicker and budget losses, ring write at most 687.2 Mb/s per 500 us, ring filled to 5,008 units and drained, worst latency with the ring empty 121.4 us | RTL of 788598b (runs/full-rate.md, section 3) |
-| `make gate-sim` | 30 comparison checks and 3 frames passed on the synthesized netlist | netlist of 54b6e92 (runs/gate-sim.md) |
-| `make xstate` | 95,540 samples, no unknown control bit | 32c4a89 (runs/xstate.md) |
+| `make full-rate` | both heads at 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks, only filter, flicker and budget losses, ring write at most 687.2 Mb/s per 500 us, ring filled to 5,008 units and drained, worst latency with the ring empty 121.4 us | RTL of a50fa8a (runs/full-rate.md, section 7) |
+| `make gate-sim` | 30 comparison checks and 3 frames passed on the synthesized netlist | netlist of a50fa8a (runs/gate-sim.md) |
+| `make xstate` | 95,880 samples, no unknown control bit | 059b7c2 (runs/xstate.md) |
 | Flicker record | random readout order: periodic sources lose at least 93.23%, moving targets keep at least 97.92% (1 s scenes, 8 settings, 0.01 to 5 Hz) | runs/model-flicker.md |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
 | Murphi filter pipeline and ring protocol | 933,922 and 1,302,407 states (with upsets), 771,704 states, no error | `make model` on 2d000e0 and 247caee (runs/murphi-*.md) |

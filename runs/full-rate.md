@@ -126,7 +126,7 @@ holds at most 32 units, as the requirement states; 1,725 us was the worst
 with the ring filled. Upsets, resets and clock drift beyond the CI set's
 were not part of this run.
 
-## 3. Run on the merged image
+## 6. Run on the merged image
 
 `make full-rate` was run again on the RTL of commit 788598b (token checks,
 error report queues, registered boundaries and the new flicker rule
@@ -146,3 +146,20 @@ seen unit reset. Every check then passed:
 The flicker drops rose (84 and 37 before, 548 and 331 now) with the
 random-order rule of the detector, which the model predicts event for
 event. `make full-rate-fault` was not run again.
+
+## 7. Run on the retimed units
+
+`make full-rate` was run on the RTL of commit a50fa8a, after the
+receiver, filter, flicker, ring and host retiming, beside place-and-route
+and test jobs. Every check passed with the same figures as on 788598b,
+which shows that the retiming changed no event, packet or ring level of
+this scene:
+
+    PASS top-level checks: 887 s, compare: 1452 passed, 0 failed, frames: 3 passed, 0 failed
+    PASS event rate: head a 50.91, head b 51.01 Mevents/s, at least 50
+    PASS ring budget: peak 687.2 Mb/s over 500 us (limit 700), 766.1 Mb/s over 100 us
+    PASS ring fill: level peak 5008 units at 5020 us, ring write rate 289.7 Mb/s above the link rate before it
+    PASS latency: 177 + 178 packets with the ring empty, worst 118.2 us (a), 121.4 us (b), limit 200 us; 0 late, 0 not placed; worst of all packets 1725.9 us
+
+The loss and drain lines are those of section 6. `make full-rate-fault`
+was not run again.

@@ -105,3 +105,14 @@ simulation-only check, and passed:
     PASS gate_smoke: 887 s, compare: 30 passed, 0 failed, frames: 3 passed, 0 failed, latency: 12 packets, worst 55.8 us (a), 54.3 us (b), limit 200 us
 
 `make gate-sim-fault` was not run.
+
+## Run on the retimed units
+
+`make gate-sim` was run on the netlist of commit a50fa8a (`make synth`,
+60,249 LUT4 equivalents), after the receiver, filter, flicker, ring and
+host retiming, and passed:
+
+    PASS gate_ram: 7141 reads compared, 0 differences
+    PASS gate_smoke: 970 s, compare: 30 passed, 0 failed, frames: 3 passed, 0 failed, latency: 12 packets, worst 55.8 us (a), 54.4 us (b), limit 200 us
+
+`make gate-sim-fault` was not run.

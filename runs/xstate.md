@@ -112,3 +112,15 @@ queues, registered boundaries and synchronizer inputs merged) and passed:
     PASS xstate_late: 95540 samples, 0 unknown
 
 `make xstate-fault` was not run again on this commit.
+
+## Run on the retimed units
+
+Icarus no longer elaborated the image of a50fa8a: the filter read its
+commit copy from the slot time array, and the ring's sequencer checked its
+commit flag, before either was declared. Verilator accepts this, Icarus
+does not. Commit 059b7c2 moves both declarations up. `make xstate` on it
+passed:
+
+    PASS xstate_late: 95880 samples, 0 unknown
+
+`make xstate-fault` was not run again on this commit.
