@@ -136,29 +136,29 @@ pack: $(BUILD)/synth/top.json
 # picture and the region check run when routing does not finish.
 #
 # With SEEDED=1 the netlist is first placed with its LSR nets removed,
-# which the static placer legalises near its solver positions, and every
-# cell of the real netlist that fits its tile's clock and LSR set is seated
-# there, or moved to the nearest tile of its set, before the real placement
-# (runs/pnr-full.md, sixth attempt). It is off by default until a seeded
-# run has placed and routed.
+# which the static placer legalises near its solver positions. Then
+# flow/legalise_sets.py deals the logic cells of every window of tiles out
+# again, one clock and LSR set a tile, and binds every cell weakly before
+# the placer's refinement (runs/pnr-full.md, seventh attempt).
 SEEDED ?= 0
 PNR := $(BUILD)/pnr-$(PLACER)-$(SEED)$(if $(filter 1,$(REGIONS)),,-free)$(if $(filter 1,$(SEEDED)),-seeded)
 REGION_FLAGS := $(if $(filter 1,$(REGIONS)),--pre-place flow/floorplan.py)
 
-pnr: $(BUILD)/synth/top.json
+$(PNR)/relaxed-placed.json: $(BUILD)/synth/top.json flow/relax_lsr.py flow/capture_place.py
 	mkdir -p $(PNR)
-	if [ $(SEEDED) = 1 ]; then \
-	    python3 flow/relax_lsr.py $< $(PNR)/relaxed.json && \
-	    PROTECTED=$(BUILD)/synth/protected.tsv \
-	    nextpnr-ecp5 $(DEVICE) --json $(PNR)/relaxed.json --lpf $(LPF) --seed $(SEED) \
-	        --placer $(PLACER) $(PNR_FLAGS) --pre-place flow/capture_place.py $(REGION_FLAGS) \
-	        --no-route --write $(PNR)/relaxed-placed.json --log $(PNR)/relaxed.log; \
-	fi
+	python3 flow/relax_lsr.py $< $(PNR)/relaxed.json
+	PROTECTED=$(BUILD)/synth/protected.tsv \
+	nextpnr-ecp5 $(DEVICE) --json $(PNR)/relaxed.json --lpf $(LPF) --seed $(SEED) \
+	    --placer $(PLACER) $(PNR_FLAGS) --pre-place flow/capture_place.py $(REGION_FLAGS) \
+	    --no-route --write $(PNR)/relaxed-placed.json --log $(PNR)/relaxed.log
+
+pnr: $(BUILD)/synth/top.json $(if $(filter 1,$(SEEDED)),$(PNR)/relaxed-placed.json)
+	mkdir -p $(PNR)
 	PROTECTED=$(BUILD)/synth/protected.tsv PLACED=$(PNR)/placed-pre-route.json \
 	SEED_PLACED=$(PNR)/relaxed-placed.json \
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $(SEED) \
 	    --placer $(PLACER) --router router1 $(PNR_FLAGS) --pre-place flow/capture_place.py \
-	    $(REGION_FLAGS) $(if $(filter 1,$(SEEDED)),--pre-place flow/seed_place.py) \
+	    $(REGION_FLAGS) $(if $(filter 1,$(SEEDED)),--pre-place flow/legalise_sets.py) \
 	    --pre-route flow/dump_place.py \
 	    --textcfg $(PNR)/top.config \
 	    --write $(PNR)/placed.json \

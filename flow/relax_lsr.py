@@ -5,7 +5,7 @@
 # ============================================================================
 """Writes a copy of a synthesized netlist in which every TRELLIS_FF has its
 LSR input tied low. The copy is placed only to seed the placement of the
-real netlist (flow/seed_place.py) and is never routed or packed."""
+real netlist (flow/legalise_sets.py) and is never routed or packed."""
 
 import json
 import sys
