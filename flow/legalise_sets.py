@@ -11,6 +11,12 @@
 # seat as the window allows. Carry and RAM slices keep their seats and fix
 # their tile's set. Every cell is bound weakly, so the placer's refinement
 # may still move it.
+#
+# The packer numbers the carry feed cells it adds ($nextpnr_CCU2C_n) in a
+# different order for the two netlists, and pairs a flip-flop with the LUT
+# on its DI input only where their sets allow. Feed cells are therefore
+# matched by what they connect to, and every pair is taken from the real
+# netlist.
 
 import json
 import os
@@ -45,8 +51,51 @@ def split_site(site):
     return int(x[1:]), int(y[1:]), rest
 
 
-seed = json.load(open(os.environ["SEED_PLACED"]))["modules"]["top"]["cells"]
-seat = {name: entry["attributes"].get("NEXTPNR_BEL") for name, entry in seed.items()}
+def stable(net):
+    return "$nextpnr_" not in net
+
+
+def signature(kind, connections, members):
+    tokens = []
+    for port, net in connections:
+        if net is None:
+            continue
+        if stable(net):
+            tokens.append((port, net))
+        else:
+            tokens.append((port, tuple(sorted(m for m in members.get(net, ()) if stable(m[0])))))
+    return (kind, tuple(sorted(tokens)))
+
+
+# ----------------------------------------------------------------------------
+# Relaxed seats
+# ----------------------------------------------------------------------------
+relaxed = json.load(open(os.environ["SEED_PLACED"]))["modules"]["top"]
+bit_net = {}
+for net, entry in relaxed["netnames"].items():
+    for bit in entry["bits"]:
+        if isinstance(bit, int):
+            bit_net.setdefault(bit, net)
+relaxed_seat = {}
+feed_bits = set()
+for name, entry in relaxed["cells"].items():
+    relaxed_seat[name] = entry["attributes"].get("NEXTPNR_BEL")
+    if name.startswith("$nextpnr_"):
+        for bits in entry["connections"].values():
+            feed_bits.update(b for b in bits if isinstance(b, int))
+relaxed_members = defaultdict(list)
+for name, entry in relaxed["cells"].items():
+    for port, bits in entry["connections"].items():
+        for b in bits:
+            if b in feed_bits:
+                relaxed_members[bit_net[b]].append((name, port))
+relaxed_feed = defaultdict(list)
+for name, entry in relaxed["cells"].items():
+    if name.startswith("$nextpnr_"):
+        connections = [(port, bit_net.get(bits[0]) if bits and isinstance(bits[0], int) else None)
+                       for port, bits in entry["connections"].items()]
+        members = {net: [m for m in relaxed_members[net] if m[0] != name] for _, net in connections if net}
+        relaxed_feed[signature(entry["type"], connections, members)].append(name)
 
 bel_names = set()
 for bel in ctx.getBels():
@@ -62,21 +111,34 @@ for name, cell in cells.items():
         bound[str(cell.attrs["BEL"])] = name
 prebound = set(bound.values())
 
-# ----------------------------------------------------------------------------
-# Cells of every slice in the relaxed placement
-# ----------------------------------------------------------------------------
-slices = defaultdict(dict)
-other = []
+# feed cells of the real netlist matched to the relaxed ones
+seat = {}
+unmatched = []
 for name, cell in cells.items():
-    if name in prebound:
+    if not name.startswith("$nextpnr_"):
+        seat[name] = relaxed_seat.get(name)
         continue
-    site = seat.get(name)
-    assert site is not None and site in bel_names, f"legalise_sets: no relaxed seat for {name}"
-    x, y, rest = split_site(site)
-    if rest.startswith("SLICE") and str(cell.type) in ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW"):
-        slices[(x, y, rest[5])][rest[7:]] = name
+    connections = []
+    members = {}
+    for port, info in ports(cell):
+        net = str(info.net.name) if info.net is not None else None
+        connections.append((port, net))
+        if net is not None and not stable(net):
+            found = []
+            if info.net.driver.cell is not None and str(info.net.driver.cell.name) != name:
+                found.append((str(info.net.driver.cell.name), str(info.net.driver.port)))
+            for user in info.net.users:
+                if user.cell is not None and str(user.cell.name) != name:
+                    found.append((str(user.cell.name), str(user.port)))
+            members[net] = found
+    candidates = relaxed_feed.get(signature(str(cell.type), connections, members))
+    if candidates:
+        seat[name] = relaxed_seat[candidates.pop()]
     else:
-        other.append((name, site))
+        unmatched.append(name)
+assert not unmatched, f"legalise_sets: {len(unmatched)} feed cells without a relaxed match, first {unmatched[0]}"
+missing = [name for name in cells if name not in prebound and seat.get(name) not in bel_names]
+assert not missing, f"legalise_sets: no relaxed seat for {missing[0]}"
 
 
 def tile_key(name):
@@ -97,26 +159,40 @@ def driver_of(name, port):
     return None
 
 
-# A flip-flop in a carry or RAM slice that its own LC's cell does not drive
-# is free to leave that slice.
-def detach(content):
-    free = []
+# ----------------------------------------------------------------------------
+# Pairs of the real netlist and the anchored slices
+# ----------------------------------------------------------------------------
+# A flip-flop on the DI input of a LUT or carry cell shares its LC.
+paired = {}
+for name, cell in cells.items():
+    if str(cell.type) == "TRELLIS_FF" and name not in prebound:
+        source = driver_of(name, "DI")
+        if source is not None and str(cells[source].type) == "TRELLIS_COMB":
+            paired.setdefault(source, name)
+
+
+def anchored_cell(name):
+    cell = cells[name]
+    return str(cell.type) == "TRELLIS_RAMW" or \
+        (str(cell.type) == "TRELLIS_COMB" and param(cell, "MODE", "LOGIC") != "LOGIC")
+
+
+slices = defaultdict(dict)
+other = []
+for name, cell in cells.items():
+    if name in prebound:
+        continue
+    x, y, rest = split_site(seat[name])
+    if rest.startswith("SLICE") and anchored_cell(name):
+        slices[(x, y, rest[5])][rest[7:]] = name
+    elif not rest.startswith("SLICE"):
+        other.append((name, seat[name]))
+for key, content in slices.items():
     for lc in (0, 1):
-        ff = content.get(f"FF{lc}")
-        if ff is not None and driver_of(ff, "DI") != content.get(f"K{lc}"):
-            free.append(content.pop(f"FF{lc}"))
-    return free
-
-
-def anchored(content):
-    for bel, name in content.items():
-        cell = cells[name]
-        if str(cell.type) == "TRELLIS_RAMW":
-            return True
-        if str(cell.type) == "TRELLIS_COMB" and param(cell, "MODE", "LOGIC") != "LOGIC":
-            return True
-    return False
-
+        comb = content.get(f"K{lc}")
+        if comb is not None and comb in paired:
+            content[f"FF{lc}"] = paired[comb]
+anchored_names = set(name for content in slices.values() for name in content.values())
 
 # every logic tile of the device, and the slices held before this script
 logic_tiles = defaultdict(set)
@@ -134,7 +210,7 @@ for site, name in bound.items():
             tile_fixed.setdefault((x, y), tile_key(name))
 
 # Carry and RAM slices form clusters: carry cells joined by their carry
-# nets, RAM cells by their tile, and the flip-flops of each slice with them.
+# nets, RAM cells by their tile.
 parent = {}
 
 
@@ -151,13 +227,9 @@ def union(a, b):
         parent[ra] = rb
 
 
-anchor_slices = [key for key, content in slices.items() if anchored(content)]
-detached = []
-for key in anchor_slices:
-    detached.extend((key[:2], name) for name in detach(slices[key]))
 carry_slice = {}
-for key in anchor_slices:
-    for bel, name in slices[key].items():
+for key, content in slices.items():
+    for bel, name in content.items():
         cell = cells[name]
         if str(cell.type) == "TRELLIS_COMB" and param(cell, "MODE", "LOGIC") == "CCU2":
             for port in ("FCI", "FCO"):
@@ -166,19 +238,18 @@ for key in anchor_slices:
                     if net in carry_slice:
                         union(key, carry_slice[net])
                     carry_slice[net] = key
-        elif str(cell.type) == "TRELLIS_RAMW" or param(cell, "MODE", "LOGIC") == "DPRAM":
+        elif str(cell.type) != "TRELLIS_FF":
             union(key, ("ram", key[0], key[1]))
 clusters = defaultdict(list)
-for key in anchor_slices:
+for key in slices:
     clusters[find(key)].append(key)
 
 
-def cluster_sets(members):
+def slice_sets(key):
     found = Counter()
-    for key in members:
-        for bel, name in slices[key].items():
-            if str(cells[name].type) == "TRELLIS_FF":
-                found[tile_key(name)] += 1
+    for bel, name in slices[key].items():
+        if str(cells[name].type) == "TRELLIS_FF":
+            found[tile_key(name)] += 1
     return found
 
 
@@ -190,37 +261,30 @@ tile_clusters = defaultdict(set)
 for root, members in clusters.items():
     for key in members:
         tile_clusters[key[:2]].add(root)
-        for bel, name in slices[key].items():
-            if str(cells[name].type) == "TRELLIS_FF":
-                tile_sets[key[:2]][tile_key(name)] += 1
+        tile_sets[key[:2]].update(slice_sets(key))
 to_move = set()
 for t, counts in tile_sets.items():
+    if not counts:
+        continue
     keep = tile_fixed.get(t) or counts.most_common(1)[0][0]
     for root in tile_clusters[t]:
-        sets_here = Counter()
         for key in clusters[root]:
-            if key[:2] == t:
-                for bel, name in slices[key].items():
-                    if str(cells[name].type) == "TRELLIS_FF":
-                        sets_here[tile_key(name)] += 1
-        if any(k != keep for k in sets_here):
-            to_move.add(root)
+            if key[:2] == t and any(k != keep for k in slice_sets(key)):
+                to_move.add(root)
 
-anchor_at = {}
 for root, members in clusters.items():
     if root in to_move:
         continue
     for key in members:
-        anchor_at[key] = root
         tile_used[key[:2]].add(key[2])
-    for k, t in ((k, key[:2]) for key in members for k in cluster_sets([key])):
-        tile_fixed.setdefault(t, k)
+        for k in slice_sets(key):
+            tile_fixed.setdefault(key[:2], k)
 
 relocated, stuck = 0, []
 shift = {}
 for root in sorted(to_move, key=lambda r: -len(clusters[r])):
     members = clusters[root]
-    sets_of = {key: cluster_sets([key]) for key in members}
+    sets_of = {key: slice_sets(key) for key in members}
     if any(len(c) > 1 for c in sets_of.values()):
         stuck.append(root)
         continue
@@ -245,7 +309,6 @@ for root in sorted(to_move, key=lambda r: -len(clusters[r])):
             for key in members:
                 t = (key[0] + dx, key[1] + dy)
                 tile_used[t].add(key[2])
-                anchor_at[(t[0], t[1], key[2])] = root
                 if sets_of[key]:
                     tile_fixed.setdefault(t, next(iter(sets_of[key])))
             shift[root] = (dx, dy)
@@ -260,33 +323,29 @@ for root in sorted(to_move, key=lambda r: -len(clusters[r])):
 
 placement = {}
 for root, members in clusters.items():
+    if root in stuck:
+        continue
     dx, dy = shift.get(root, (0, 0))
     for x, y, letter in members:
         for bel, name in slices[(x, y, letter)].items():
             placement[name] = f"X{x + dx}/Y{y + dy}/SLICE{letter}.{bel}"
-for root in stuck:
-    for key in clusters[root]:
-        for name in slices[key].values():
-            placement.pop(name, None)
 stuck_cells = sum(len(slices[key]) for root in stuck for key in clusters[root])
 
-# Every other slice gives two logic cells (LCs), a LUT and the flip-flop
-# beside it.
+# Every other LUT forms an LC with the flip-flop on its DI input, if any,
+# and every other flip-flop an LC of its own.
 lcs = []
-for (x, y, letter), content in slices.items():
-    if anchored(content):
+for name, cell in cells.items():
+    if name in prebound or name in anchored_names or not seat[name].split("/")[2].startswith("SLICE"):
         continue
-    for lc in (0, 1):
-        comb, ff = content.get(f"K{lc}"), content.get(f"FF{lc}")
-        if ff is not None and comb is not None and driver_of(ff, "DI") == comb:
-            lcs.append({"comb": comb, "ff": ff, "home": (x, y), "tkey": tile_key(ff), "skey": slice_key(ff)})
-            continue
-        if ff is not None:
-            lcs.append({"comb": None, "ff": ff, "home": (x, y), "tkey": tile_key(ff), "skey": slice_key(ff)})
-        if comb is not None:
-            lcs.append({"comb": comb, "ff": None, "home": (x, y), "tkey": None, "skey": None})
-for home, ff in detached:
-    lcs.append({"comb": None, "ff": ff, "home": home, "tkey": tile_key(ff), "skey": slice_key(ff)})
+    home = split_site(seat[name])[:2]
+    if str(cell.type) == "TRELLIS_COMB":
+        ff = paired.get(name)
+        lcs.append({"comb": name, "ff": ff, "home": home,
+                    "tkey": tile_key(ff) if ff else None, "skey": slice_key(ff) if ff else None})
+    elif str(cell.type) == "TRELLIS_FF" and paired.get(driver_of(name, "DI")) != name:
+        lcs.append({"comb": None, "ff": name, "home": home, "tkey": tile_key(name), "skey": slice_key(name)})
+    elif str(cell.type) != "TRELLIS_FF":
+        other.append((name, seat[name]))
 
 
 def free_slices(tile):
