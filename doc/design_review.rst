@@ -221,17 +221,21 @@ that cover it.
 | RV-4  | A flip of time bit 10 of a TIME      | High     | Tokens carry a 6-bit kind code and   | Unit tests <unit>_<case>_a_check for filt, flick, rate   |
 |       | token in the filter's input buffer   |          | two parity bits from the rx FIFO's   | and coder on basic, regwrite and rejoin (bad tokens      |
 |       | grants 4,095 sweep slots, refuses    |          | decoder, checked wherever a unit     | inserted and marks flipped, output against the model,    |
-|       | input for 45.5 us, loses about 1,800 |          | writes state. A failing event or     | drop count checked); model tests in test_tokens.py;      |
-|       | tokens at the receiver and refills   |          | TIME token is dropped and counted    | upset runs upset_pipe (CI) and upset_pipe_full0 to 3     |
-|       | both buckets. Coding only the kind   |          | (DROP_TOKEN). JOIN, LOST and COMMIT  | (make upset-full) on token, pipeline, crossing-buffer    |
-|       | field leaves the time and event      |          | differ from every other code in      | and boundary registers, with outcome classes. An upset   |
-|       | fields free to change long-lived     |          | three bits and carry a copy of their | in the time of a JOIN in the receiver's token register   |
-|       | state.                               |          | time, so one upset never loses them. | before the FIFO is not covered (12.2)                    |
-|       |                                      |          | The filter rejects a TIME advance of |                                                          |
-|       |                                      |          | 256 us or more, four time-word       |                                                          |
-|       |                                      |          | spacings. The token valid flags are  |                                                          |
-|       |                                      |          | triplicated (12.2, 12.4; Interface   |                                                          |
-|       |                                      |          | Specification, section 2).           |                                                          |
+|       | input for 45.5 us, loses about 1,800 |          | writes state. A failing event or     | drop count checked), and <unit>_<case>_a_flags on the    |
+|       | tokens at the receiver and refills   |          | TIME token is dropped and counted    | same runs with one copy of every boundary valid, credit  |
+|       | both buckets. Coding only the kind   |          | (DROP_TOKEN). JOIN, LOST and COMMIT  | and commit flag upset in every cycle; unit test          |
+|       | field leaves the time and event      |          | differ from every other code in      | xing_flags, the same upsets of the crossing's flags in   |
+|       | fields free to change long-lived     |          | three bits and carry a copy of their | every refusal pattern, and xing_flags_single, one flag   |
+|       | state.                               |          | time, so one upset never loses them. | flip-flop, which must repeat or lose words; model tests  |
+|       |                                      |          | The filter rejects a TIME advance of | in test_tokens.py; upset runs upset_pipe (CI) and        |
+|       |                                      |          | 256 us or more, four time-word       | upset_pipe_full0 to 3 (make upset-full) on token,        |
+|       |                                      |          | spacings. The token valid flags are  | pipeline, crossing-buffer and boundary registers, with   |
+|       |                                      |          | triplicated, and every valid, credit | outcome classes, and 16 flag copy upsets in upset_flash  |
+|       |                                      |          | and commit flag between units leaves | (CI). An upset in the time of a JOIN in the receiver's   |
+|       |                                      |          | as three flip-flops that the         | token register before the FIFO is not covered (12.2)     |
+|       |                                      |          | receiving side votes (12.2, 12.4;    |                                                          |
+|       |                                      |          | Interface Specification, sections 2  |                                                          |
+|       |                                      |          | and 8).                              |                                                          |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | RV-5  | Host RAM reports carried address 0.  | High     | Every FIFO and host RAM reports the  | Unit tests afifo (two neighbouring words flipped at      |
 |       | A second uncorrectable word of one   |          | address of the word it read. Each    | once, flags checked against their addresses),            |

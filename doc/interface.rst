@@ -434,9 +434,10 @@ Every unit's clock and reset appear on its boundary. A reset input named
 k of a triplicated register is reset by bit k, and unprotected logic is
 reset by the majority of the three. A token port carries the fields of
 section 2 as ``<port>_valid``, ``<port>_kind``, ``<port>_time``,
-``<port>_x``, ``<port>_y``, ``<port>_pol`` and ``<port>_check``. The
-filter's output adds ``out_fresh`` and the flicker detector's input adds
-``in_fresh``, 4 bits each. Every unit that checks tokens (the receiver's
+``<port>_x``, ``<port>_y``, ``<port>_pol`` and ``<port>_check``, with
+``<port>_valid`` 3 bits wide (below). The filter's output adds
+``out_fresh`` and the flicker detector's input adds ``in_fresh``, 4 bits
+each. Every unit that checks tokens (the receiver's
 core side, filter, flicker detector, rate controller and coder) reports
 each token that it drops on a one-cycle output ``cnt_drop_token``.
 
@@ -515,6 +516,36 @@ RING_SEC and RING_DED count the reports of RAMs 128, 129, 132 and 136.
 The head SEC and DED counters count the reports of the head's receiver,
 filter, flicker detector and coder, lost reports included.
 
+Every flag that carries a token, a credit or a commit from one unit to
+another is a 3-bit port. Bit k is copy k of the flag, a flip-flop of its
+own that bit k of the unit's reset clears, and the three bits are equal
+except for an upset. The receiving side takes the majority of the three
+before any use (Functional Specification, section 12.2). These ports are
+listed in the following table.
+
+====== ============= === ==================================================
+Unit   Port          Dir Flag
+====== ============= === ==================================================
+rx     out_valid     out Token on the crossing to filt
+rx     out_credit    in  Credit returned by filt
+filt   link_valid    in  Token on the crossing from rx
+filt   link_credit   out Credit for one token taken
+filt   out_valid     out Token to flick
+filt   cfg_take      out Commit taken with a TIME token, carried one
+                         stage by the top level and voted in front of
+                         the host
+flick  in_valid      in  Token from filt
+flick  out_valid     out Token to rate
+rate   in_valid      in  Token from flick
+rate   out_valid     out Token to coder
+coder  in_valid      in  Token from rate
+coder  commit_done   out COMMIT coded, carried and voted as cfg_take
+ring   link_valid    out Word on the crossing to host
+ring   link_credit   in  Credit returned by host
+host   ring_valid    in  Word on the crossing from ring
+host   ring_credit   out Credit for one word taken
+====== ============= === ==================================================
+
 Every output of a unit is driven by a flip-flop (Functional
 Specification, section 2.3). A stream between two boxes is carried by a
 registered crossing with credit return. The sending unit keeps its
@@ -527,15 +558,15 @@ following table.
 ========================== ====== ===== =====================================
 Port                       Dir    Bits  Function
 ========================== ====== ===== =====================================
-rx out_valid, out_kind,    out    46    Token sent on the crossing, one cycle
+rx out_valid, out_kind,    out    3, 46 Token sent on the crossing, one cycle
 out_time, out_x, out_y,                 per token
 out_pol, out_check
-rx out_credit              in     1     One pulse per token that filt took
-filt link_valid,           in     46    Token from the crossing
+rx out_credit              in     3     One pulse per token that filt took
+filt link_valid,           in     3, 46 Token from the crossing
 link_kind, link_time,
 link_x, link_y, link_pol,
 link_check
-filt link_credit           out    1     One pulse per token taken
+filt link_credit           out    3     One pulse per token taken
 coder word_valid,          out    1, 61 Packet FIFO word (section 5), one
 word_data                               cycle per word
 coder fifo_level           in     11    Intake FIFO level, registered there
@@ -547,11 +578,11 @@ coder fifo_report_ram,     in     8, 16 Its RAM identifier, read address and
 fifo_report_addr,                 2     report type, held until acknowledged
 fifo_report_type
 coder fifo_report_seen     out    1     Toggle, the error has been reported
-ring link_valid, link_data out    1, 61 Link FIFO word on the crossing
-ring link_credit           in     1     One pulse per word that host took
+ring link_valid, link_data out    3, 61 Link FIFO word on the crossing
+ring link_credit           in     3     One pulse per word that host took
 ring link_up               out    1     Link FIFO read side up
-host ring_valid, ring_data in     1, 61 Link FIFO word from the crossing
-host ring_credit           out    1     One pulse per word taken
+host ring_valid, ring_data in     3, 61 Link FIFO word from the crossing
+host ring_credit           out    3     One pulse per word taken
 host ring_up               in     1     Link FIFO read side up
 ========================== ====== ===== =====================================
 

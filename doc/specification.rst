@@ -1521,13 +1521,23 @@ table by idle cycles. FIFO and ring words are corrected when read.
 
 Pipeline data registers and I/O cell registers are not protected. Within a
 head's core chain every token field they hold is covered by the token
-checks of section 12.4. The valid flags that carry tokens inside a unit
-are triplicated (the filter's slot and commit flags and the stage flags of
-the other units), so an upset there can neither add a stale token nor lose
-one. The valid flags of the unit boundary registers and of the crossing's
-sender register are single flip-flops, because every unit output must
-leave a flip-flop (section 2.3). The following table gives the remaining
-effect of one upset in each group of unprotected registers.
+checks of section 12.4. Every flag that carries a token, a credit or a
+commit is triplicated, so an upset there can neither add a stale token nor
+lose one. Inside a unit these are the filter's slot and commit flags and
+the stage flags of the other units. Between units they are the valid
+flags of the boundary registers of filt, flick and rate and of each
+crossing's sender, each crossing receiver's credit pulse, the filter's
+commit take and the coder's commit done. Such a flag leaves its unit as
+three flip-flops, copy k reset by bit k of the unit's reset, and the
+receiving side votes the three before use. Every copy is a flip-flop
+output, so the rule of section 2.3 holds, and every copy is loaded in
+every cycle, so an upset changes one copy for one cycle and is outvoted.
+The top level carries the two commit flags to the host through a stage of
+three copies and votes them there. The netlist check counts these copies
+with the protected bits (section 12.1).
+
+The following table gives the remaining effect of one upset in each group
+of unprotected registers.
 
 =========== ================================ ===================================
 Group       Registers                        Remaining effect of one upset
@@ -1543,8 +1553,8 @@ Token       Kind, time, x, y, pol and check  The next check drops the token and
 Crossing    Sender word register and the six As a token.
             receiver buffer words between
             receiver and filter
-Boundary    Token output registers of filt,  As a token, dropped at the next
-            flick and rate                   unit's input.
+Boundary    Token data registers of the      As a token, dropped at the next
+            filt, flick and rate outputs     unit's input.
 Fresh count The filter's 4-bit fresh count   One flicker region entry takes a
             output, which has no check bit   wrong candidate rank when the event
                                              founds or replaces the region's
@@ -1553,15 +1563,6 @@ Fresh count The filter's 4-bit fresh count   One flicker region entry takes a
                                              its old one. The effect is that of
                                              one region written wrong (flick in
                                              the pipeline group).
-Valid       Valid flags of the filt, flick   One token repeated or lost. A
-            and rate output registers, the   repeated or lost mark repeats or
-            crossing's sender valid, credit  misses a JOIN clear, a LOST or a
-            pulse and receiver credit        commit in the units behind. A lost
-            register                         word or credit leaves the crossing
-                                             one credit short until its next
-                                             reset, which costs no rate until
-                                             three are lost. A false credit can
-                                             overwrite one buffered word.
 Pipeline    Words a unit derives from a      filt: one store word (three
             checked token: store addresses,  pixels) written wrong, changing
             masks, read, merged and          the decisions of their neighbours
@@ -1589,7 +1590,8 @@ Ring        DQ output cells, capture         Bytes of one packet corrupted, and
             FIFO write register, data words  false strobe or push shifts the
             between the ECC coder and the    words of one read burst, and a
             bus, intake FIFO input register  header that then fails its check
-                                             flushes the ring (RESET_LOSS).
+            and the coder's packet word      flushes the ring (RESET_LOSS).
+            valid in front of it
 Host        ODDRX1F cells, lane registers,   One downlink frame lost to a bad
             framer input word and byte on    CRC, one uplink frame dropped and
             the lanes, uplink input flop,    counted, one telemetry packet lost
@@ -1606,16 +1608,13 @@ Host        ODDRX1F cells, lane registers,   One downlink frame lost to a bad
 =========== ================================ ===================================
 
 Every remaining effect is confined to one token, one word, one region or
-one packet, with four exceptions. A false strobe or push in the ring's
+one packet, with three exceptions. A false strobe or push in the ring's
 capture stage can flush the ring, and every packet it holds is counted as
 RESET_LOSS. A flip in the host's configuration output register in the
 cycle that a unit loads its settings leaves that unit with one wrong
-setting until the next commit. A flip of a boundary valid flag that
-repeats or loses a mark repeats or misses a JOIN clear, which costs the
-correlated events of up to W ticks (8.2 ms at W = 255), a LOST or a commit,
-and a missed commit leaves the units behind on the old settings until the
-next one. The receiver's token register in front of the rx FIFO holds the
-kind code but no check bits, which are formed behind the FIFO's decoder.
+setting until the next commit. The receiver's token register in front of
+the rx FIFO holds the kind code but no check bits, which are formed behind
+the FIFO's decoder.
 A flip there of time bit 8 or above of a TIME token is rejected by the
 range rule of section 12.4, and a lower one advances the sweep and the
 buckets by less than 256 us. A flip of the time of a JOIN there gives the

@@ -154,10 +154,10 @@ module top (
     // Per-head chains
     // ------------------------------------------------------------------------
     wire [102:0] cfg          [0:1];
-    wire [1:0]   cfg_pending, cfg_take, commit_done;
+    wire [1:0]   cfg_pending, cfg_take, hq_commit_done;
     wire [19:0]  cfg_take_time [0:1];
     wire [102:0] head_cfg     [0:1];
-    wire [1:0]   head_pending, head_take;
+    wire [1:0]   head_pending;
     wire [19:0]  head_take_time [0:1];
 
     wire [1:0]  cnt_accepted, cnt_drop_filter, cnt_drop_flicker, cnt_drop_budget, cnt_drop_resync;
@@ -195,14 +195,16 @@ module top (
             rst_stage3 u_intake_hram_rst(.clk(hram_clk), .arst(hram_rst),  .rst(intake_hram_rst));
             rst_stage3 u_pipe_rst       (.clk(core_clk), .arst(core_rst),  .rst(pipe_rst));
 
-            wire        rx_valid, rx_credit, rx_pol;
+            wire [2:0]  rx_valid, rx_credit;
+            wire        rx_pol;
             wire [5:0]  rx_kind;
             wire [19:0] rx_time;
             wire [8:0]  rx_x;
             wire [7:0]  rx_y;
             wire [1:0]  rx_check;
 
-            wire        ft_valid, ft_pol;
+            wire [2:0]  ft_valid, head_take_copies;
+            wire        ft_pol;
             wire [5:0]  ft_kind;
             wire [19:0] ft_time;
             wire [8:0]  ft_x;
@@ -210,14 +212,16 @@ module top (
             wire [1:0]  ft_check;
             wire [3:0]  ft_fresh;
 
-            wire        fl_valid, fl_pol;
+            wire [2:0]  fl_valid;
+            wire        fl_pol;
             wire [5:0]  fl_kind;
             wire [19:0] fl_time;
             wire [8:0]  fl_x;
             wire [7:0]  fl_y;
             wire [1:0]  fl_check;
 
-            wire        rt_valid, rt_pol;
+            wire [2:0]  rt_valid, commit_done_copies;
+            wire        rt_pol;
             wire [5:0]  rt_kind;
             wire [19:0] rt_time;
             wire [8:0]  rt_x;
@@ -267,9 +271,18 @@ module top (
                                             .d(cfg[h]), .q(head_cfg[h]));
             tmr_reg #(.W(1))   u_pend_pipe (.clk(core_clk), .rst(pipe_rst), .en(1'b1),
                                             .d(cfg_pending[h]), .q(head_pending[h]));
-            tmr_reg #(.W(21))  u_take_pipe (.clk(core_clk), .rst(pipe_rst), .en(1'b1),
-                                            .d({head_take[h], head_take_time[h]}),
-                                            .q({cfg_take[h], cfg_take_time[h]}));
+            tmr_reg #(.W(20))  u_take_pipe (.clk(core_clk), .rst(pipe_rst), .en(1'b1),
+                                            .d(head_take_time[h]), .q(cfg_take_time[h]));
+
+            // The commit handshake flags cross copy by copy and are voted in
+            // front of the host, so one upset neither makes nor loses a commit.
+            wire [2:0] take_copies, done_copies;
+            pipe_copies u_take_flag_pipe (.clk(core_clk), .rst(pipe_rst), .d(head_take_copies),
+                                          .q(take_copies));
+            tmr_vote3   u_take_vote      (.in(take_copies), .out(cfg_take[h]));
+            pipe_copies u_done_flag_pipe (.clk(core_clk), .rst(pipe_rst), .d(commit_done_copies),
+                                          .q(done_copies));
+            tmr_vote3   u_done_vote      (.in(done_copies), .out(hq_commit_done[h]));
 
             // correlation filter
             filt #(.HEAD(h)) u_filt (
@@ -284,7 +297,7 @@ module top (
                 .link_pol       (rx_pol),
                 .link_check     (rx_check),
                 .cfg_pending    (head_pending[h]),
-                .cfg_take       (head_take[h]),
+                .cfg_take       (head_take_copies),
                 .cfg_take_time  (head_take_time[h]),
                 .cfg            (head_cfg[h]),
                 .out_valid      (ft_valid),
@@ -401,7 +414,7 @@ module top (
                 .in_check          (rt_check),
                 .cnt_coded         (cnt_coded[h]),
                 .cnt_packets       (cnt_packets[h]),
-                .commit_done       (commit_done[h]),
+                .commit_done       (commit_done_copies),
                 .cnt_drop_token    (drop_token[4]),
                 .cnt_drop_full_add (cnt_drop_full_add[h]),
                 .cnt_drop_reset_add(cnt_drop_reset_add[h]),
@@ -450,7 +463,8 @@ module top (
     // ------------------------------------------------------------------------
     // HyperRAM ring
     // ------------------------------------------------------------------------
-    wire        ring_valid, ring_credit, ring_up;
+    wire [2:0]  ring_valid, ring_credit;
+    wire        ring_up;
     wire [60:0] ring_data;
     wire [31:0] st_level, st_sec, st_ded, st_lost_a, st_lost_b, st_pushed_a, st_pushed_b;
     wire        st_trained, st_full, st_train_failed;
@@ -528,7 +542,7 @@ module top (
     // Counter pulses, error reports and status words cross the device to
     // the host through one register stage.
     wire [1:0]   hq_accepted, hq_drop_filter, hq_drop_flicker, hq_drop_budget, hq_drop_resync;
-    wire [1:0]   hq_bad_word, hq_lost, hq_coded, hq_packets, hq_joined, hq_commit_done;
+    wire [1:0]   hq_bad_word, hq_lost, hq_coded, hq_packets, hq_joined;
     wire [5:0]   hq_drop_token_add;
     wire [31:0]  hq_drop_full_add, hq_drop_reset_add;
     wire [63:0]  hq_rx_drop_reset;
@@ -539,12 +553,12 @@ module top (
     wire [31:0]  hq_level, hq_sec, hq_ded, hq_lost_a, hq_lost_b, hq_pushed_a, hq_pushed_b;
     wire         hq_trained, hq_full, hq_train_failed;
 
-    pipe_reg #(.W(28)) u_pulse_pipe (
+    pipe_reg #(.W(26)) u_pulse_pipe (
         .clk(core_clk),
         .d  ({cnt_accepted, cnt_drop_filter, cnt_drop_flicker, cnt_drop_budget, cnt_drop_resync,
-              cnt_bad_word, cnt_lost, cnt_coded, cnt_packets, joined, commit_done, cnt_drop_token_add}),
+              cnt_bad_word, cnt_lost, cnt_coded, cnt_packets, joined, cnt_drop_token_add}),
         .q  ({hq_accepted, hq_drop_filter, hq_drop_flicker, hq_drop_budget, hq_drop_resync,
-              hq_bad_word, hq_lost, hq_coded, hq_packets, hq_joined, hq_commit_done, hq_drop_token_add})
+              hq_bad_word, hq_lost, hq_coded, hq_packets, hq_joined, hq_drop_token_add})
     );
 
     pipe_reg #(.W(128)) u_count_pipe (

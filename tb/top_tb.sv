@@ -115,11 +115,11 @@ module top_tb;
     int rx_joins  [2] = '{0, 0};
     int packets_out [2] = '{0, 0};
     always @(posedge dut.core_clk) begin
-        if (dut.g_head[0].rx_valid) begin
+        if (majority(dut.g_head[0].rx_valid)) begin
             rx_tokens[0]++;
             if (dut.g_head[0].rx_kind == 6'b110110) rx_joins[0]++;
         end
-        if (dut.g_head[1].rx_valid) begin
+        if (majority(dut.g_head[1].rx_valid)) begin
             rx_tokens[1]++;
             if (dut.g_head[1].rx_kind == 6'b110110) rx_joins[1]++;
         end
@@ -138,9 +138,9 @@ module top_tb;
     longint ring_words [2]   = '{0, 0};
     longint link_taken       = 0;
     always @(posedge dut.core_clk) begin
-        if (dut.g_head[0].rx_valid && dut.g_head[0].rx_kind == 6'd0)
+        if (majority(dut.g_head[0].rx_valid) && dut.g_head[0].rx_kind == 6'd0)
             events_taken[0]++;
-        if (dut.g_head[1].rx_valid && dut.g_head[1].rx_kind == 6'd0)
+        if (majority(dut.g_head[1].rx_valid) && dut.g_head[1].rx_kind == 6'd0)
             events_taken[1]++;
     end
     always @(posedge dut.hram_clk)
@@ -148,7 +148,7 @@ module top_tb;
             if (dut.pkt_valid[h] && dut.pkt_ready[h])
                 ring_words[h]++;
     always @(posedge dut.link_clk)
-        if (dut.ring_valid)
+        if (majority(dut.ring_valid))
             link_taken++;
 
     initial begin
@@ -269,7 +269,7 @@ module top_tb;
         for (head = 0; head < 2; head = head + 1) begin : g_errors
             int taken = 0;
             always @(posedge dut.core_clk) begin
-                if (dut.g_head[head].rx_valid)
+                if (majority(dut.g_head[head].rx_valid))
                     taken++;
                 inject_class[head].delete();
                 inject_block[head].delete();

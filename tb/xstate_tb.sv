@@ -52,7 +52,7 @@ module xstate_tb;
     // ------------------------------------------------------------------------
     // Control signals by clock
     // ------------------------------------------------------------------------
-    wire [22:0] core_control = {
+    wire [42:0] core_control = {
         dut.core_rst, dut.pkt_up,
         dut.g_head[0].rx_valid, dut.g_head[0].rx_credit, dut.g_head[0].ft_valid, dut.g_head[0].fl_valid,
         dut.g_head[0].rt_valid, dut.g_head[0].word_valid, dut.g_head[0].fifo_up,
@@ -61,7 +61,7 @@ module xstate_tb;
         dut.joined, dut.st_trained, dut.st_train_failed};
     wire [13:0] hram_control = {dut.hram_rst, dut.pkt_valid, dut.pkt_ready, hr_ck, hr_ck_n, hr_cs_n,
                                 hr_rst_n, dut.u_ring.level[1:0]};
-    wire [10:0] link_control = {dut.link_rst, dut.ring_valid, dut.ring_credit, dut.ring_up, dl_clk, dl_d,
+    wire [14:0] link_control = {dut.link_rst, dut.ring_valid, dut.ring_credit, dut.ring_up, dl_clk, dl_d,
                                 dut.u_host.tel_valid, dut.u_host.tel_up};
     wire [2:0]  up_control   = dut.up_rst;
 

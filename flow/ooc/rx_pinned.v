@@ -21,7 +21,8 @@ module rx_pinned (
     always @(posedge core_clk)
         pattern <= {pattern[14:0], pattern[15] ^ pattern[13] ^ pattern[12] ^ pattern[10]};
 
-    wire        out_valid, out_pol, joined, cnt_bad_word, cnt_drop_resync, cnt_lost, cnt_drop_token, err_valid;
+    wire [2:0]  out_valid;
+    wire        out_pol, joined, cnt_bad_word, cnt_drop_resync, cnt_lost, cnt_drop_token, err_valid;
     wire [5:0]  out_kind;
     wire [1:0]  out_check, err_type;
     wire [19:0] out_time;
@@ -39,7 +40,7 @@ module rx_pinned (
         .core_rst        (core_rst),
         .core_brst       (core_brst),
         .out_valid       (out_valid),
-        .out_credit      (pattern[0]),
+        .out_credit      ({3{pattern[0]}}),
         .out_kind        (out_kind),
         .out_time        (out_time),
         .out_x           (out_x),

@@ -10,7 +10,7 @@ module coder #(
     input  wire [2:0]   rst,
     input  wire [2:0]   brst,
 
-    input  wire         in_valid,
+    input  wire [2:0]   in_valid,
     input  wire [5:0]   in_kind,
     input  wire [19:0]  in_time,
     input  wire [8:0]   in_x,
@@ -20,7 +20,7 @@ module coder #(
 
     output reg          cnt_coded,
     output reg          cnt_packets,
-    output reg          commit_done,
+    output wire [2:0]   commit_done,
     output reg          cnt_drop_token,
     output reg  [15:0]  cnt_drop_full_add,
     output reg  [15:0]  cnt_drop_reset_add,
@@ -48,8 +48,8 @@ module coder #(
     localparam [7:0] RAM_BODY = 8'd54;
     localparam [7:0] RAM_DESC = 8'd55;
 
-    wire reset;
-    tmr_vote3 u_reset (.in(rst), .out(reset));
+    wire reset, in_valid_vote;
+    tmr_vote3 u_reset (.in(rst), .out(reset)), u_in_valid_vote (.in(in_valid), .out(in_valid_vote));
 
     // ========================================================================
     // Input register
@@ -62,7 +62,7 @@ module coder #(
     reg  [1:0]  i_check;
     wire        i_valid;
 
-    tmr_reg #(.W(1)) u_i_valid (.clk(clk), .rst(rst), .en(1'b1), .d(in_valid), .q(i_valid));
+    tmr_reg #(.W(1)) u_i_valid (.clk(clk), .rst(rst), .en(1'b1), .d(in_valid_vote), .q(i_valid));
     always @(posedge clk) begin
         i_kind   <= token_kind(in_kind);
         i_time   <= token_time(in_kind, in_check, in_time, in_x, in_y, in_pol);
@@ -293,16 +293,16 @@ module coder #(
         .q({coded_pulse, packet_pulse, commit_pulse, drop_token_pulse}));
 
     // boundary register towards the host
+    pipe_copies u_commit_done (.clk(clk), .rst(rst), .d({3{commit_pulse}}), .q(commit_done));
+
     always @(posedge clk or posedge reset)
         if (reset) begin
             cnt_coded      <= 1'b0;
             cnt_packets    <= 1'b0;
-            commit_done    <= 1'b0;
             cnt_drop_token <= 1'b0;
         end else begin
             cnt_coded      <= coded_pulse;
             cnt_packets    <= packet_pulse;
-            commit_done    <= commit_pulse;
             cnt_drop_token <= drop_token_pulse;
         end
 

@@ -15,14 +15,14 @@ module xing_send #(
     input  wire         in_valid,
     output wire         in_ready,
     input  wire [W-1:0] in_data,
-    output reg          link_valid,
+    output wire [2:0]   link_valid,
     output reg  [W-1:0] link_data,
-    input  wire         link_credit
+    input  wire [2:0]   link_credit
 );
     localparam CW = $clog2(CREDITS + 1);
 
-    wire reset;
-    tmr_vote3 u_reset (.in(rst), .out(reset));
+    wire reset, credit;
+    tmr_vote3 u_reset (.in(rst), .out(reset)), u_credit_vote (.in(link_credit), .out(credit));
 
     wire [CW-1:0] credits;
     wire          send = in_valid && in_ready;
@@ -31,7 +31,7 @@ module xing_send #(
     // refilled the counter, so the count is held at CREDITS.
     localparam [CW:0] FULL = CREDITS;
 
-    wire [CW:0]   credits_sum  = {1'b0, credits} + {{CW{1'b0}}, link_credit} - {{CW{1'b0}}, send};
+    wire [CW:0]   credits_sum  = {1'b0, credits} + {{CW{1'b0}}, credit} - {{CW{1'b0}}, send};
     wire [CW-1:0] credits_next = (credits_sum > FULL) ? FULL[CW-1:0] : credits_sum[CW-1:0];
 
     tmr_reg #(.W(CW), .INIT(CREDITS)) u_credits (.clk(clk), .rst(rst), .en(1'b1),
@@ -39,9 +39,7 @@ module xing_send #(
 
     assign in_ready = !reset && (credits != {CW{1'b0}});
 
-    always @(posedge clk or posedge reset)
-        if (reset) link_valid <= 1'b0;
-        else       link_valid <= send;
+    pipe_copies u_valid (.clk(clk), .rst(rst), .d({3{send}}), .q(link_valid));
 
     always @(posedge clk)
         if (send)
@@ -67,9 +65,9 @@ module xing_recv #(
 ) (
     input  wire         clk,
     input  wire [2:0]   rst,
-    input  wire         link_valid,
+    input  wire [2:0]   link_valid,
     input  wire [W-1:0] link_data,
-    output reg          link_credit,
+    output wire [2:0]   link_credit,
     output wire         out_valid,
     input  wire         out_ready,
     output wire [W-1:0] out_data
@@ -83,12 +81,14 @@ module xing_recv #(
     /* verilator lint_off SYNCASYNCNET */
     wire reset;
     /* verilator lint_on SYNCASYNCNET */
-    tmr_vote3 u_reset (.in(rst), .out(reset));
+    wire valid;
+    tmr_vote3 u_reset      (.in(rst), .out(reset));
+    tmr_vote3 u_valid_vote (.in(link_valid), .out(valid));
 
     wire [AW-1:0] head, tail;
     wire [CW-1:0] count;
 
-    wire arrive   = link_valid && !reset;
+    wire arrive   = valid && !reset;
     wire stored   = (count != {CW{1'b0}});
     wire take     = out_valid && out_ready;
     wire push     = arrive && !(take && !stored);
@@ -114,12 +114,10 @@ module xing_recv #(
         if (push)
             buffer[tail] <= link_data;
 
-    assign out_valid = !reset && (stored || link_valid);
+    assign out_valid = !reset && (stored || valid);
     assign out_data  = stored ? buffer[head] : link_data;
 
-    always @(posedge clk or posedge reset)
-        if (reset) link_credit <= 1'b0;
-        else       link_credit <= take;
+    pipe_copies u_credit (.clk(clk), .rst(rst), .d({3{take}}), .q(link_credit));
 
 `ifndef SYNTHESIS
     always @(posedge clk)

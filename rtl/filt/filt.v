@@ -15,8 +15,8 @@ module filt #(
     input  wire         clk,
     input  wire [2:0]   rst,
 
-    input  wire         link_valid,
-    output wire         link_credit,
+    input  wire [2:0]   link_valid,
+    output wire [2:0]   link_credit,
     input  wire [5:0]   link_kind,
     input  wire [19:0]  link_time,
     input  wire [8:0]   link_x,
@@ -25,11 +25,11 @@ module filt #(
     input  wire [1:0]   link_check,
 
     input  wire         cfg_pending,
-    output reg          cfg_take,
+    output wire [2:0]   cfg_take,
     output reg  [19:0]  cfg_take_time,
     input  wire [102:0] cfg,
 
-    output reg          out_valid,
+    output wire [2:0]   out_valid,
     output reg  [5:0]   out_kind,
     output reg  [19:0]  out_time,
     output reg  [8:0]   out_x,
@@ -889,19 +889,19 @@ module filt #(
     wire s8_event = st_kind[8] == EVENT;
     wire s8_pass  = s8_count >= {1'b0, need};
 
+    pipe_copies u_out_valid (.clk(clk), .rst(rst), .d({3{st_tok[8] && (!s8_event || s8_pass)}}),
+                             .q(out_valid));
+    pipe_copies u_cfg_take  (.clk(clk), .rst(rst), .d({3{cfg_taken}}), .q(cfg_take));
+
     always @(posedge clk)
         if (reset) begin
-            out_valid       <= 1'b0;
             cnt_accepted    <= 1'b0;
             cnt_drop_filter <= 1'b0;
             cnt_drop_token  <= 1'b0;
-            cfg_take        <= 1'b0;
         end else begin
-            out_valid       <= st_tok[8] && (!s8_event || s8_pass);
             cnt_accepted    <= s1_event;
             cnt_drop_filter <= st_tok[8] && s8_event && !s8_pass;
             cnt_drop_token  <= dropped;
-            cfg_take        <= cfg_taken;
         end
 
     always @(posedge clk) begin

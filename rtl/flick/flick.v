@@ -11,7 +11,7 @@ module flick #(
     input  wire         clk,
     input  wire [2:0]   rst,
 
-    input  wire         in_valid,
+    input  wire [2:0]   in_valid,
     input  wire [5:0]   in_kind,
     input  wire [19:0]  in_time,
     input  wire [8:0]   in_x,
@@ -22,7 +22,7 @@ module flick #(
 
     input  wire [102:0] cfg,
 
-    output reg          out_valid,
+    output wire [2:0]   out_valid,
     output reg  [5:0]   out_kind,
     output reg  [19:0]  out_time,
     output reg  [8:0]   out_x,
@@ -51,8 +51,8 @@ module flick #(
     // T0 of an aged or cleared region, t - 640 modulo 1024
     localparam [9:0] AGE_BACK = 10'd384;
 
-    wire reset;
-    tmr_vote3 u_reset (.in(rst), .out(reset));
+    wire reset, in_valid_vote;
+    tmr_vote3 u_reset (.in(rst), .out(reset)), u_in_valid_vote (.in(in_valid), .out(in_valid_vote));
 
     // ------------------------------------------------------------------------
     // Configuration
@@ -123,13 +123,13 @@ module flick #(
     wire [5:0]  fixed_kind = token_kind(in_kind);
     wire [19:0] fixed_time = token_time(in_kind, in_check, in_time, in_x, in_y, in_pol);
     wire        in_keep    = token_good(in_kind, in_check, in_time, in_x, in_y, in_pol);
-    wire in_event = in_valid && in_keep && (fixed_kind == KIND_EVENT);
-    wire in_join  = in_valid && in_keep && (fixed_kind == KIND_JOIN);
+    wire in_event = in_valid_vote && in_keep && (fixed_kind == KIND_EVENT);
+    wire in_join  = in_valid_vote && in_keep && (fixed_kind == KIND_JOIN);
     wire hold     = clear_active || join_pending || in_join;
     wire issue_event = in_event && !hold;
     wire issue_scrub = !in_event && !hold;
 
-    tmr_reg #(.W(10)) u_cur_tick (.clk(clk), .rst(rst), .en(in_valid && in_keep), .d(fixed_time[14:5]), .q(cur_tick));
+    tmr_reg #(.W(10)) u_cur_tick (.clk(clk), .rst(rst), .en(in_valid_vote && in_keep), .d(fixed_time[14:5]), .q(cur_tick));
 
     wire       scrub_wrap       = (scrub_addr == LAST_ADDR);
     wire [1:0] scrub_block_next = !scrub_wrap ? scrub_block : (scrub_block == 2'd2) ? 2'd0 : scrub_block + 2'd1;
@@ -158,7 +158,7 @@ module flick #(
 
     wire a_drop_token;
     tmr_reg #(.W(3)) u_a_flags (.clk(clk), .rst(rst), .en(1'b1), .q({a_valid, a_op, a_drop_token}),
-        .d({in_valid && in_keep, issue_event || issue_scrub, in_valid && !in_keep}));
+        .d({in_valid_vote && in_keep, issue_event || issue_scrub, in_valid_vote && !in_keep}));
 
     always @(posedge clk) begin
         a_kind   <= fixed_kind;
@@ -533,13 +533,13 @@ module flick #(
     wire f_out = f_valid && !drop;
 
     // boundary register towards the rate controller
+    pipe_copies u_out_valid (.clk(clk), .rst(rst), .d({3{f_out}}), .q(out_valid));
+
     always @(posedge clk or posedge reset)
         if (reset) begin
-            out_valid        <= 1'b0;
             cnt_drop_flicker <= 1'b0;
             cnt_drop_token   <= 1'b0;
         end else begin
-            out_valid        <= f_out;
             cnt_drop_flicker <= drop;
             cnt_drop_token   <= a_drop_token;
         end

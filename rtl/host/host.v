@@ -28,8 +28,8 @@ module host (
     output wire         dl_clk_pad,
     output wire [1:0]   dl_d_pad,
 
-    input  wire         ring_valid,
-    output wire         ring_credit,
+    input  wire [2:0]   ring_valid,
+    output wire [2:0]   ring_credit,
     input  wire [60:0]  ring_data,
     input  wire         ring_up,
 

@@ -11,7 +11,7 @@ module rate #(
     input  wire         clk,
     input  wire [2:0]   rst,
 
-    input  wire         in_valid,
+    input  wire [2:0]   in_valid,
     input  wire [5:0]   in_kind,
     input  wire [19:0]  in_time,
     input  wire [8:0]   in_x,
@@ -21,7 +21,7 @@ module rate #(
 
     input  wire [102:0] cfg,
 
-    output reg          out_valid,
+    output wire [2:0]   out_valid,
     output reg  [5:0]   out_kind,
     output reg  [19:0]  out_time,
     output reg  [8:0]   out_x,
@@ -61,10 +61,10 @@ module rate #(
     reg  [7:0]  s1_y;
     reg         s1_pol;
     reg  [1:0]  s1_check, s2_check, s3_check, s4_check, s5_check;
-    wire        s1_valid;
+    wire        s1_valid, in_valid_vote;
     wire [19:0] t_ref;
-
-    tmr_reg #(.W(1)) u_s1_valid (.clk(clk), .rst(rst), .en(1'b1), .d(in_valid), .q(s1_valid));
+    tmr_vote3        u_in_valid_vote (.in(in_valid), .out(in_valid_vote));
+    tmr_reg #(.W(1)) u_s1_valid (.clk(clk), .rst(rst), .en(1'b1), .d(in_valid_vote), .q(s1_valid));
     always @(posedge clk) begin
         s1_kind   <= token_kind(in_kind);
         s1_time   <= token_time(in_kind, in_check, in_time, in_x, in_y, in_pol);
@@ -320,13 +320,13 @@ module rate #(
     wire reset_out;
     tmr_vote3 u_reset_out (.in(rst), .out(reset_out));
 
+    pipe_copies u_out_valid (.clk(clk), .rst(rst), .d({3{o_valid}}), .q(out_valid));
+
     always @(posedge clk or posedge reset_out)
         if (reset_out) begin
-            out_valid       <= 1'b0;
             cnt_drop_budget <= 1'b0;
             cnt_drop_token  <= 1'b0;
         end else begin
-            out_valid       <= o_valid;
             cnt_drop_budget <= o_drop;
             cnt_drop_token  <= s2_drop_token;
         end

@@ -33,8 +33,8 @@ module ring #(
 
     input  wire         link_clk,
     input  wire [2:0]   link_rst,
-    output wire         link_valid,
-    input  wire         link_credit,
+    output wire [2:0]   link_valid,
+    input  wire [2:0]   link_credit,
     output wire [60:0]  link_data,
     output reg          link_up,
 

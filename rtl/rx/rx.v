@@ -19,8 +19,8 @@ module rx #(
     input  wire [2:0]  core_rst,
     input  wire [2:0]  core_brst,
 
-    output wire        out_valid,
-    input  wire        out_credit,
+    output wire [2:0]  out_valid,
+    input  wire [2:0]  out_credit,
     output wire [5:0]  out_kind,
     output wire [19:0] out_time,
     output wire [8:0]  out_x,

@@ -57,6 +57,12 @@ CHECK_PLUSARGS = {"filt": ["+inject_every=5", "+range_every=13", "+collide=1"],
                   "flick": ["+inject_every=5"], "rate": ["+inject_every=5"],
                   "coder": ["+inject_every=5", "+pace=90"]}
 
+# Boundary flag upsets on the same cases and head: one copy of every valid,
+# credit and commit flag at the unit's boundary flipped in every cycle, back
+# to back, and the output must still match the model token for token.
+FLAG_PLUSARGS = {"filt": ["+flags", "+collide=1"], "flick": ["+flags", "+collide=1"],
+                 "rate": ["+flags", "+collide=1"], "coder": ["+flags"]}
+
 # name, directed case, units it checks
 DIRECTED_TESTS = [
     ("dr4", "dr4", ["filt"]),
@@ -425,6 +431,35 @@ def xing_run(exe, name, expect_loss, build_dir):
     return Result(name, code == 0 and verdict.group(1) == "pass", detail, " ".join(command))
 
 
+def flag_run(exe, name, expect_catch, build_dir):
+    """The crossing under flag upsets; with one flag copy it must repeat or
+    lose words, or overrun the receiver's buffer."""
+    log = os.path.join(build_dir, "logs", f"{name}.log")
+    if exe is None:
+        return Result(name, False, "build failed", "")
+    command = [exe, "+flags"]
+    code = run(command, log, timeout=600)
+    with open(log) as handle:
+        text = handle.read()
+    pairs = re.findall(r"xing_tb: pair \d+ .*: (\d+) words, (\d+) lost, (\d+) repeated, (\d+) flag upsets", text)
+    verdict = re.search(r"xing_tb: (pass|fail), (\d+) errors", text)
+    harm = len(re.findall(r"ERROR word .*(delivered again|words lost)|word arrived at a full buffer", text))
+    if expect_catch:
+        caught = code != 0 and harm > 0
+        return Result(name, caught, f"{harm} words repeated, lost or overrun before the run stopped "
+                      "(must fail)", " ".join(command), ran=bool(harm) or verdict is not None)
+    if harm > 0 and verdict is None:
+        return Result(name, False, f"{harm} words repeated, lost or overrun before the run stopped",
+                      " ".join(command))
+    if verdict is None or len(pairs) == 0:
+        return Result(name, False, "no verdict: " + tail(log, 2), " ".join(command), ran=False)
+    upsets = sum(int(p[3]) for p in pairs)
+    lost = sum(int(p[1]) + int(p[2]) for p in pairs)
+    detail = f"{len(pairs)} pairs, {upsets} flag upsets, {lost} words lost or repeated, {verdict.group(2)} errors"
+    ok = code == 0 and verdict.group(1) == "pass" and lost == 0 and all(int(p[3]) > 0 for p in pairs)
+    return Result(name, ok, detail, " ".join(command))
+
+
 def self_checking(exe, name, fault, build_dir):
     log = os.path.join(build_dir, "logs", f"{name}.log")
     if exe is None:
@@ -480,6 +515,17 @@ def unit_level(args):
         exes[name] = build(build_dir, name, "xing_tb",
                            [os.path.join(TB, "unit", "xing_tb.sv"), source] + common_only)
 
+    # the crossing under flag upsets: the design's flag registers, and the
+    # single flag copy that must fail; with --fault the two swap places
+    no_pipe = [f for f in common_only if os.path.basename(f) != "pipe.v"]
+    flag_registers = [os.path.join(RTL, "common", "pipe.v"), os.path.join(TB, "unit", "pipe_single.v")]
+    if args.fault:
+        flag_registers.reverse()
+    for name, source in zip(("xing_flags", "xing_flags_single"), flag_registers):
+        exes[name] = build(build_dir, name, "xing_tb",
+                           [os.path.join(TB, "unit", "xing_tb.sv"), os.path.abspath(args.xing), source]
+                           + no_pipe)
+
     results = []
     for name in ("xing", "xing_skid"):
         exe, log = exes[name]
@@ -487,6 +533,12 @@ def unit_level(args):
             results.append(Result(name, False, "build failed: " + tail(log, 2), ""))
         else:
             jobs.append((xing_run, (exe, name, name == "xing_skid", build_dir)))
+    for name in ("xing_flags", "xing_flags_single"):
+        exe, log = exes[name]
+        if exe is None:
+            results.append(Result(name, False, "build failed: " + tail(log, 2), ""))
+        else:
+            jobs.append((flag_run, (exe, name, name == "xing_flags_single", build_dir)))
     for name in ("secded", "afifo", "afifo_full", "intake", "err_cross", "prims"):
         exe, log = exes[name]
         if exe is None:
@@ -506,6 +558,7 @@ def unit_level(args):
                          ("paced", ["+pace=90", "+collide=1"])]
                 if case in CHECK_CASES and head == "a":
                     modes.append(("check", CHECK_PLUSARGS[unit]))
+                    modes.append(("flags", FLAG_PLUSARGS[unit]))
                 for mode, plus in modes:
                     name = f"{unit}_{case}_{head}_{mode}"
                     if folder is None:

@@ -6,8 +6,10 @@
 // Tokens enter one per core cycle (or with random gaps). Packet FIFO words
 // are read on an unrelated hram clock with random ready and reassembled into
 // one line of hex bytes per packet. Plusargs: +in, +out, +gap_pct, +seed,
-// +ready_pct and +inject_every=N (a copy of every Nth token with one port bit
-// flipped goes ahead of it, and the coder must drop and count it).
+// +ready_pct, +inject_every=N (a copy of every Nth token with one port bit
+// flipped goes ahead of it, and the coder must drop and count it) and +flags
+// (one copy of the input valid and of the commit done flag upset in every
+// cycle).
 
 `timescale 1ns / 1ps
 
@@ -54,8 +56,12 @@ module coder_tb #(
     reg  [19:0] in_time  = 20'd0;
     reg  [8:0]  in_x     = 9'd0;
     reg  [7:0]  in_y     = 8'd0;
+    logic [2:0] in_upset = 3'b000;
+    bit         flags    = 1'b0;
+    int         flag_cycle = 0;
 
-    wire        cnt_coded, cnt_packets, commit_done, cnt_token;
+    wire        cnt_coded, cnt_packets, cnt_token;
+    wire [2:0]  done_copies;
     wire [15:0] drop_full_add, drop_reset_add;
     wire        pkt_valid, pkt_up;
     reg         pkt_ready = 1'b0;
@@ -74,9 +80,9 @@ module coder_tb #(
 
     coder #(.HEAD(HEAD)) dut (
         .clk(clk), .rst(rst), .brst(rst),
-        .in_valid(in_valid), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
+        .in_valid({3{in_valid}} ^ in_upset), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
         .in_pol(in_pol), .in_check(in_check),
-        .cnt_coded(cnt_coded), .cnt_packets(cnt_packets), .commit_done(commit_done),
+        .cnt_coded(cnt_coded), .cnt_packets(cnt_packets), .commit_done(done_copies),
         .cnt_drop_token(cnt_token),
         .cnt_drop_full_add(drop_full_add), .cnt_drop_reset_add(drop_reset_add),
         .word_valid(word_valid), .word_data(word_data), .fifo_level(fifo_level), .fifo_up(fifo_up),
@@ -92,6 +98,33 @@ module coder_tb #(
         .report_addr(report_addr), .report_type(report_type), .report_seen(report_seen),
         .hram_clk(hram_clk), .hram_rst(hram_rst),
         .pkt_valid(pkt_valid), .pkt_ready(pkt_ready), .pkt_data(pkt_data), .pkt_up(pkt_up));
+
+    // ------------------------------------------------------------------------
+    // Boundary flag upsets
+    // ------------------------------------------------------------------------
+    // With +flags one copy of the input valid, as the rate controller's
+    // boundary register would show it, and one flip-flop copy of the commit
+    // done flag are upset in every cycle, the copy moving on each cycle. The
+    // host side votes the done copies as the image does.
+    function automatic bit majority(input logic [2:0] bits);
+        return (bits[0] & bits[1]) | (bits[1] & bits[2]) | (bits[0] & bits[2]);
+    endfunction
+
+    wire commit_done = majority(done_copies);
+
+    always @(negedge clk)
+        in_upset <= (flags && rst == 3'b000) ? 3'b001 << (flag_cycle % 3) : 3'b000;
+
+    always @(posedge clk)
+        if (flags && rst == 3'b000) begin
+            #2;
+            case (flag_cycle % 3)
+                0:       dut.u_commit_done.copy1 <= !dut.u_commit_done.copy1;
+                1:       dut.u_commit_done.copy2 <= !dut.u_commit_done.copy2;
+                default: dut.u_commit_done.copy0 <= !dut.u_commit_done.copy0;
+            endcase
+            flag_cycle++;
+        end
 
     // ------------------------------------------------------------------------
     // Packet reassembly on the hram side
@@ -153,6 +186,7 @@ module coder_tb #(
         void'($value$plusargs("ready_pct=%d", ready_pct));
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("inject_every=%d", inject_every));
+        flags = $test$plusargs("flags");
         void'($urandom(seed));
         load_tokens(in_path);
         out_fd = $fopen(out_path, "w");
@@ -204,8 +238,12 @@ module coder_tb #(
             errors++;
             $display("coder_tb: ERROR %0d packets closed, %0d delivered", closed, packets);
         end
-        $display("coder_tb: %0d tokens, %0d events coded, %0d packets, %0d events dropped full, %0d bad tokens dropped, %0d marks flipped",
-                 tokens.size(), coded, packets, drops, token_drops, marks_flipped);
+        if (flags && flag_cycle == 0) begin
+            errors++;
+            $display("coder_tb: ERROR +flags given and no flag upset");
+        end
+        $display("coder_tb: %0d tokens, %0d events coded, %0d packets, %0d events dropped full, %0d bad tokens dropped, %0d marks flipped, %0d cycles of flag upsets",
+                 tokens.size(), coded, packets, drops, token_drops, marks_flipped, flag_cycle);
         if (errors != 0)
             $fatal(1, "coder_tb: %0d errors", errors);
         $finish;

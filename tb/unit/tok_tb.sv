@@ -10,9 +10,11 @@
 // +expect_reports (RAM error reports due, one per injected double-bit error),
 // +report_ready_pct (filter: cycles in which the host takes a report, 60 by
 // default), +inject_every=N (a copy of every Nth token with one port bit
-// flipped goes ahead of it) and +range_every=N (filter only: a TIME token
-// outside the time range goes ahead of every Nth token). Every inserted token
-// must be dropped and counted, and the output must still match.
+// flipped goes ahead of it), +range_every=N (filter only: a TIME token
+// outside the time range goes ahead of every Nth token) and +flags (one copy
+// of every valid, credit and take flag at the unit's boundary upset in
+// every cycle). Every inserted token must be dropped and counted, and the
+// output must still match.
 
 `timescale 1ns / 1ps
 
@@ -137,6 +139,7 @@ module tok_tb #(
     reg [102:0] cfg;
     wire        in_ready;
 
+    wire [2:0]  out_copies;
     wire        out_valid, out_pol;
     wire [5:0]  out_kind;
     wire [19:0] out_time;
@@ -158,9 +161,30 @@ module tok_tb #(
     int range_every  = 0;
     int reports     = 0;
 
+    // ------------------------------------------------------------------------
+    // Boundary flag upsets
+    // ------------------------------------------------------------------------
+    // Each flag leaves its unit as three flip-flops that the next unit votes.
+    // With +flags the testbench upsets one copy of every such flag in every
+    // cycle, the copy moving on each cycle: the copy of the input valid that
+    // the unit reads (as an upset in the unit in front would show) and, 2 ns
+    // after the edge, one flip-flop copy of the unit's output valid, and for
+    // the filter of the crossing's sender valid, the filter's credit and its
+    // commit take. Outputs are voted here as the next unit votes them.
+    bit       flags = 1'b0;
+    int       flag_cycle = 0;
+    logic [2:0] in_upset = 3'b000;
+
+    function automatic bit majority(input logic [2:0] bits);
+        return (bits[0] & bits[1]) | (bits[1] & bits[2]) | (bits[0] & bits[2]);
+    endfunction
+
+    assign out_valid = majority(out_copies);
+
 `ifdef UNIT_FILT
     reg         cfg_pending = 1'b0;
-    wire        cfg_take;
+    wire [2:0]  take_copies;
+    wire        cfg_take = majority(take_copies);
     wire [19:0] cfg_take_time;
     wire        cnt_accepted, cnt_drop;
     wire        err_valid;
@@ -173,7 +197,8 @@ module tok_tb #(
         err_ready <= ($urandom % 100) < report_ready_pct;
 
     // the receiver's half of the crossing
-    wire        link_valid, link_credit, link_pol;
+    wire [2:0]  link_valid, link_credit;
+    wire        link_pol;
     wire [5:0]  link_kind;
     wire [19:0] link_time;
     wire [8:0]  link_x;
@@ -189,8 +214,8 @@ module tok_tb #(
         .clk(clk), .rst(rst),
         .link_valid(link_valid), .link_credit(link_credit), .link_kind(link_kind), .link_time(link_time),
         .link_x(link_x), .link_y(link_y), .link_pol(link_pol), .link_check(link_check),
-        .cfg_pending(cfg_pending), .cfg_take(cfg_take), .cfg_take_time(cfg_take_time), .cfg(cfg),
-        .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
+        .cfg_pending(cfg_pending), .cfg_take(take_copies), .cfg_take_time(cfg_take_time), .cfg(cfg),
+        .out_valid(out_copies), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
         .out_y(out_y), .out_pol(out_pol), .out_check(out_check), .out_fresh(out_fresh),
         .cnt_accepted(cnt_accepted), .cnt_drop_filter(cnt_drop), .cnt_drop_token(cnt_token),
         .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type),
@@ -207,9 +232,9 @@ module tok_tb #(
 
     flick #(.HEAD(HEAD)) dut (
         .clk(clk), .rst(rst),
-        .in_valid(in_valid), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
+        .in_valid({3{in_valid}} ^ in_upset), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
         .in_pol(in_pol), .in_check(in_check), .in_fresh(in_fresh), .cfg(cfg),
-        .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
+        .out_valid(out_copies), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
         .out_y(out_y), .out_pol(out_pol), .out_check(out_check),
         .cnt_drop_flicker(cnt_drop), .cnt_drop_token(cnt_token),
         .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type));
@@ -224,14 +249,52 @@ module tok_tb #(
 
     rate #(.HEAD(HEAD)) dut (
         .clk(clk), .rst(rst),
-        .in_valid(in_valid), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
+        .in_valid({3{in_valid}} ^ in_upset), .in_kind(in_kind), .in_time(in_time), .in_x(in_x), .in_y(in_y),
         .in_pol(in_pol), .in_check(in_check), .cfg(cfg),
-        .out_valid(out_valid), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
+        .out_valid(out_copies), .out_kind(out_kind), .out_time(out_time), .out_x(out_x),
         .out_y(out_y), .out_pol(out_pol), .out_check(out_check),
         .cnt_drop_budget(cnt_drop), .cnt_drop_token(cnt_token));
 `else
     initial $fatal(1, "tok_tb: define UNIT_FILT, UNIT_FLICK or UNIT_RATE");
 `endif
+
+    // The input copy changes at the falling edge with the inputs, and the
+    // flip-flop copies are flipped after the rising edge and reloaded on the
+    // next one.
+    always @(negedge clk)
+        in_upset <= (flags && !rst[0]) ? 3'b001 << (flag_cycle % 3) : 3'b000;
+
+    always @(posedge clk)
+        if (flags && !rst[0]) begin
+            #2;
+            case (flag_cycle % 3)
+                0: begin
+                    dut.u_out_valid.copy0     <= !dut.u_out_valid.copy0;
+`ifdef UNIT_FILT
+                    u_send.u_valid.copy1      <= !u_send.u_valid.copy1;
+                    dut.u_recv.u_credit.copy2 <= !dut.u_recv.u_credit.copy2;
+                    dut.u_cfg_take.copy0      <= !dut.u_cfg_take.copy0;
+`endif
+                end
+                1: begin
+                    dut.u_out_valid.copy1     <= !dut.u_out_valid.copy1;
+`ifdef UNIT_FILT
+                    u_send.u_valid.copy2      <= !u_send.u_valid.copy2;
+                    dut.u_recv.u_credit.copy0 <= !dut.u_recv.u_credit.copy0;
+                    dut.u_cfg_take.copy1      <= !dut.u_cfg_take.copy1;
+`endif
+                end
+                default: begin
+                    dut.u_out_valid.copy2     <= !dut.u_out_valid.copy2;
+`ifdef UNIT_FILT
+                    u_send.u_valid.copy0      <= !u_send.u_valid.copy0;
+                    dut.u_recv.u_credit.copy1 <= !dut.u_recv.u_credit.copy1;
+                    dut.u_cfg_take.copy2      <= !dut.u_cfg_take.copy2;
+`endif
+                end
+            endcase
+            flag_cycle++;
+        end
 
     // ------------------------------------------------------------------------
     // EBR collision hook
@@ -340,6 +403,7 @@ module tok_tb #(
 `endif
         void'($value$plusargs("inject_every=%d", inject_every));
         void'($value$plusargs("range_every=%d", range_every));
+        flags = $test$plusargs("flags");
         void'($urandom(seed));
         load_files();
         out_fd = $fopen(out_path, "w");
@@ -463,8 +527,12 @@ module tok_tb #(
             $display("tok_tb: ERROR %0d double-bit errors listed, %0d injected", error_token.size(), injected);
         end
 `endif
-        $display("tok_tb: %0d tokens in, %0d out, %0d dropped, %0d RAM reports, %0d commits, %0d collisions corrupted, %0d bad tokens inserted and dropped, %0d marks flipped",
-                 tokens.size(), outputs, drops, reports, commits_out, collisions, token_drops, marks_flipped);
+        if (flags && flag_cycle == 0) begin
+            errors++;
+            $error("tok_tb: +flags given and no flag upset");
+        end
+        $display("tok_tb: %0d tokens in, %0d out, %0d dropped, %0d RAM reports, %0d commits, %0d collisions corrupted, %0d bad tokens inserted and dropped, %0d marks flipped, %0d cycles of flag upsets",
+                 tokens.size(), outputs, drops, reports, commits_out, collisions, token_drops, marks_flipped, flag_cycle);
         if (errors != 0)
             $fatal(1, "tok_tb: %0d errors", errors);
         $finish;

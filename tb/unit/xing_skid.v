@@ -19,19 +19,14 @@ module xing_send #(
     input  wire         in_valid,
     output wire         in_ready,
     input  wire [W-1:0] in_data,
-    output reg          link_valid,
+    output wire [2:0]   link_valid,
     output reg  [W-1:0] link_data,
-    input  wire         link_credit
+    input  wire [2:0]   link_credit
 );
-    wire reset = (rst[0] & rst[1]) | (rst[1] & rst[2]) | (rst[0] & rst[2]);
+    assign in_ready = (link_credit[0] & link_credit[1]) | (link_credit[1] & link_credit[2]) |
+                      (link_credit[0] & link_credit[2]);
 
-    assign in_ready = link_credit;
-
-    always @(posedge clk or posedge reset)
-        if (reset)
-            link_valid <= 1'b0;
-        else
-            link_valid <= in_valid && in_ready;
+    pipe_copies u_valid (.clk(clk), .rst(rst), .d({3{in_valid && in_ready}}), .q(link_valid));
 
     always @(posedge clk)
         link_data <= in_data;
@@ -43,14 +38,16 @@ module xing_recv #(
 ) (
     input  wire         clk,
     input  wire [2:0]   rst,
-    input  wire         link_valid,
+    input  wire [2:0]   link_valid,
     input  wire [W-1:0] link_data,
-    output reg          link_credit,
+    output wire [2:0]   link_credit,
     output wire         out_valid,
     input  wire         out_ready,
     output wire [W-1:0] out_data
 );
     wire reset = (rst[0] & rst[1]) | (rst[1] & rst[2]) | (rst[0] & rst[2]);
+    wire valid = (link_valid[0] & link_valid[1]) | (link_valid[1] & link_valid[2]) |
+                 (link_valid[0] & link_valid[2]);
 
     // two entries: the output word and one spare
     reg         main_valid, spare_valid;
@@ -61,15 +58,13 @@ module xing_recv #(
         if (reset) begin
             main_valid  <= 1'b0;
             spare_valid <= 1'b0;
-            link_credit <= 1'b0;
         end else begin
             if (advance) begin
-                main_valid  <= spare_valid || link_valid;
+                main_valid  <= spare_valid || valid;
                 spare_valid <= 1'b0;
-            end else if (link_valid && !spare_valid) begin
+            end else if (valid && !spare_valid) begin
                 spare_valid <= 1'b1;
             end
-            link_credit <= !(spare_valid || (link_valid && !advance));
         end
 
     always @(posedge clk) begin
@@ -78,6 +73,10 @@ module xing_recv #(
         if (!spare_valid)
             spare_data <= link_data;
     end
+
+    // registered ready, returned as a level on the credit copies
+    pipe_copies u_credit (.clk(clk), .rst(rst), .d({3{!(spare_valid || (valid && !advance))}}),
+                          .q(link_credit));
 
     assign out_valid = main_valid;
     assign out_data  = main_data;

@@ -27,6 +27,7 @@ module xing_pair #(
     parameter RANDOM  = 20000
 ) (
     input  wire clk,
+    input  bit  flags,
     output int  errors,
     output bit  done
 );
@@ -42,7 +43,7 @@ module xing_pair #(
     wire         in_ready, out_valid;
     wire [W-1:0] out_data;
 
-    wire         send_valid, recv_valid, send_credit, recv_credit;
+    wire [2:0]   send_valid, recv_valid, send_credit, recv_credit;
     wire [W-1:0] send_data, recv_data;
 
     xing_send #(.W(W), .CREDITS(CREDITS)) u_send (
@@ -56,23 +57,58 @@ module xing_pair #(
         .out_valid(out_valid), .out_ready(out_ready), .out_data(out_data));
 
     // extra stages between the halves
-    wire [W:0] forward_tap [0:FORWARD];
-    wire       credit_tap  [0:CREDIT];
+    wire [W+2:0] forward_tap [0:FORWARD];
+    wire [2:0]   credit_tap  [0:CREDIT];
     assign forward_tap[0] = {send_valid, send_data};
     assign credit_tap[0]  = recv_credit;
 
     genvar s;
     generate
         for (s = 0; s < FORWARD; s = s + 1) begin : g_forward
-            pipe_reg #(.W(W + 1)) u_stage (.clk(clk), .d(forward_tap[s]), .q(forward_tap[s + 1]));
+            pipe_reg #(.W(W + 3)) u_stage (.clk(clk), .d(forward_tap[s]), .q(forward_tap[s + 1]));
         end
         for (s = 0; s < CREDIT; s = s + 1) begin : g_credit
-            pipe_reg #(.W(1)) u_stage (.clk(clk), .d(credit_tap[s]), .q(credit_tap[s + 1]));
+            pipe_reg #(.W(3)) u_stage (.clk(clk), .d(credit_tap[s]), .q(credit_tap[s + 1]));
         end
     endgenerate
 
     assign {recv_valid, recv_data} = forward_tap[FORWARD];
     assign send_credit             = credit_tap[CREDIT];
+
+    // ------------------------------------------------------------------------
+    // Flag upsets
+    // ------------------------------------------------------------------------
+    // With +flags, one copy of the sender's valid register and one of the
+    // receiver's credit register are flipped 2 ns after every rising edge,
+    // the copy moving on each cycle, so every cycle of every pattern below
+    // sees an upset of each flag. Each copy is reloaded on the next edge,
+    // which makes the flip a single upset of that cycle. The flip stays
+    // clear of the falling edge, where step() samples the link signals.
+    int flips = 0;
+
+    function automatic bit majority(input logic [2:0] bits);
+        return (bits[0] & bits[1]) | (bits[1] & bits[2]) | (bits[0] & bits[2]);
+    endfunction
+
+    always @(posedge clk)
+        if (flags && rst == 3'b000) begin
+            #2;
+            case (flips % 3)
+                0: begin
+                    u_send.u_valid.copy0  <= !u_send.u_valid.copy0;
+                    u_recv.u_credit.copy1 <= !u_recv.u_credit.copy1;
+                end
+                1: begin
+                    u_send.u_valid.copy1  <= !u_send.u_valid.copy1;
+                    u_recv.u_credit.copy2 <= !u_recv.u_credit.copy2;
+                end
+                default: begin
+                    u_send.u_valid.copy2  <= !u_send.u_valid.copy2;
+                    u_recv.u_credit.copy0 <= !u_recv.u_credit.copy0;
+                end
+            endcase
+            flips++;
+        end
 
     // ------------------------------------------------------------------------
     // Scoreboard
@@ -118,8 +154,8 @@ module xing_pair #(
             end
 
             // credits seen at the sender's boundary and words held at the receiver's
-            in_flight += send_valid - send_credit;
-            held      += recv_valid - (out_valid && out_ready);
+            in_flight += majority(send_valid) - majority(send_credit);
+            held      += majority(recv_valid) - (out_valid && out_ready);
             if (in_flight < 0 || in_flight > CREDITS)
                 fail($sformatf("%0d words sent and not credited back, credits %0d", in_flight, CREDITS));
             if (held > DEPTH)
@@ -136,7 +172,7 @@ module xing_pair #(
     // in_ready, must hold its value across that change, because each one
     // leaves a flip-flop.
     task automatic step(input bit valid, input bit ready);
-        logic [W+2:0] snapshot;
+        logic [W+6:0] snapshot;
         @(negedge clk);
         snapshot    = {in_ready, send_valid, send_data, recv_credit};
         in_valid  = valid;
@@ -246,8 +282,8 @@ module xing_pair #(
         throughput("after the random patterns");
         drain();
 
-        $display("xing_tb: pair %0d (forward %0d, credit %0d, credits %0d, depth %0d): %0d words, %0d lost, %0d repeated, %0d errors",
-                 ID, FORWARD, CREDIT, CREDITS, DEPTH, sent, lost + (sent - received), repeated, errors);
+        $display("xing_tb: pair %0d (forward %0d, credit %0d, credits %0d, depth %0d): %0d words, %0d lost, %0d repeated, %0d flag upsets, %0d errors",
+                 ID, FORWARD, CREDIT, CREDITS, DEPTH, sent, lost + (sent - received), repeated, flips, errors);
         done = 1'b1;
     end
 endmodule
@@ -263,16 +299,18 @@ module xing_tb;
 
     int errors [PAIRS];
     bit done   [PAIRS];
+    bit flags  = 1'b0;
+    initial flags = $test$plusargs("flags");
 
     // forward stages, credit stages, credits above the round trip, depth above the credits
-    xing_pair #(.ID(0), .FORWARD(0), .CREDIT(0), .SLACK(0), .EXTRA(0)) u_pair0 (.clk(clk), .errors(errors[0]), .done(done[0]));
-    xing_pair #(.ID(1), .FORWARD(1), .CREDIT(0), .SLACK(0), .EXTRA(0)) u_pair1 (.clk(clk), .errors(errors[1]), .done(done[1]));
-    xing_pair #(.ID(2), .FORWARD(0), .CREDIT(1), .SLACK(0), .EXTRA(0)) u_pair2 (.clk(clk), .errors(errors[2]), .done(done[2]));
-    xing_pair #(.ID(3), .FORWARD(2), .CREDIT(3), .SLACK(0), .EXTRA(0)) u_pair3 (.clk(clk), .errors(errors[3]), .done(done[3]));
-    xing_pair #(.ID(4), .FORWARD(3), .CREDIT(1), .SLACK(0), .EXTRA(0)) u_pair4 (.clk(clk), .errors(errors[4]), .done(done[4]));
-    xing_pair #(.ID(5), .FORWARD(1), .CREDIT(4), .SLACK(0), .EXTRA(0)) u_pair5 (.clk(clk), .errors(errors[5]), .done(done[5]));
-    xing_pair #(.ID(6), .FORWARD(1), .CREDIT(1), .SLACK(2), .EXTRA(3)) u_pair6 (.clk(clk), .errors(errors[6]), .done(done[6]));
-    xing_pair #(.ID(7), .FORWARD(2), .CREDIT(2), .SLACK(-3), .EXTRA(0)) u_pair7 (.clk(clk), .errors(errors[7]), .done(done[7]));
+    xing_pair #(.ID(0), .FORWARD(0), .CREDIT(0), .SLACK(0), .EXTRA(0)) u_pair0 (.clk(clk), .flags(flags), .errors(errors[0]), .done(done[0]));
+    xing_pair #(.ID(1), .FORWARD(1), .CREDIT(0), .SLACK(0), .EXTRA(0)) u_pair1 (.clk(clk), .flags(flags), .errors(errors[1]), .done(done[1]));
+    xing_pair #(.ID(2), .FORWARD(0), .CREDIT(1), .SLACK(0), .EXTRA(0)) u_pair2 (.clk(clk), .flags(flags), .errors(errors[2]), .done(done[2]));
+    xing_pair #(.ID(3), .FORWARD(2), .CREDIT(3), .SLACK(0), .EXTRA(0)) u_pair3 (.clk(clk), .flags(flags), .errors(errors[3]), .done(done[3]));
+    xing_pair #(.ID(4), .FORWARD(3), .CREDIT(1), .SLACK(0), .EXTRA(0)) u_pair4 (.clk(clk), .flags(flags), .errors(errors[4]), .done(done[4]));
+    xing_pair #(.ID(5), .FORWARD(1), .CREDIT(4), .SLACK(0), .EXTRA(0)) u_pair5 (.clk(clk), .flags(flags), .errors(errors[5]), .done(done[5]));
+    xing_pair #(.ID(6), .FORWARD(1), .CREDIT(1), .SLACK(2), .EXTRA(3)) u_pair6 (.clk(clk), .flags(flags), .errors(errors[6]), .done(done[6]));
+    xing_pair #(.ID(7), .FORWARD(2), .CREDIT(2), .SLACK(-3), .EXTRA(0)) u_pair7 (.clk(clk), .flags(flags), .errors(errors[7]), .done(done[7]));
 
     initial begin
         int total;

@@ -35,19 +35,22 @@ import targets  # noqa: E402
 # Runs
 # ----------------------------------------------------------------------------
 # name, case, scene length in us, register upsets, RAM upsets, seed,
-# plusargs, RAM kinds drawn (None for all), token-path upsets. The CI runs
-# are about 3 minutes each with their build on one job. A run with
-# token-path upsets has no other upsets, because its output may change and
-# is classed rather than compared.
+# plusargs, RAM kinds drawn (None for all), token-path upsets, boundary flag
+# upsets. The CI runs are about 3 minutes each with their build on one job.
+# A run with token-path upsets has no other upsets, because its output may
+# change and is classed rather than compared. Flag upsets are drawn over the
+# copies of the valid, credit and commit flags between units alone, and
+# every second one waits until its flag is set, so that it removes a token
+# or a credit rather than adding one.
 CI_RUNS = [
     ("upset_flash", "upset_flash", 700, 150, 50, 2,
-     ["+hram_flip_burst=4", "+hram_flip_byte=9", "+hram_flip_bit=2"], None, 0),
-    ("upset_pipe", "upset_flash", 700, 0, 0, 5, [], None, 6),
+     ["+hram_flip_burst=4", "+hram_flip_byte=9", "+hram_flip_bit=2"], None, 0, 16),
+    ("upset_pipe", "upset_flash", 700, 0, 0, 5, [], None, 6, 0),
 ]
-FULL_RUNS = [(f"upset_full{k}", case, 2000, 200, 60, 100 + k, [], None, 0)
+FULL_RUNS = [(f"upset_full{k}", case, 2000, 200, 60, 100 + k, [], None, 0, 40)
              for k, case in enumerate(("upset", "upset_flash", "upset", "upset_flash"))]
-FULL_RUNS += [("upset_fifo", "upset", 700, 20, 40, 7, [], ("fifo",), 0)]
-FULL_RUNS += [(f"upset_pipe_full{k}", case, 2000, 0, 0, 200 + k, [], None, 18)
+FULL_RUNS += [("upset_fifo", "upset", 700, 20, 40, 7, [], ("fifo",), 0, 0)]
+FULL_RUNS += [(f"upset_pipe_full{k}", case, 2000, 0, 0, 200 + k, [], None, 18, 0)
               for k, case in enumerate(("upset", "upset_flash", "upset", "upset_flash"))]
 
 # upsets fall inside the traffic, away from its first and last microseconds
@@ -80,8 +83,9 @@ def draw_pipe(rows, count, duration, seed):
     return picks
 
 
-def draw(rows, registers, rams, duration, seed, ram_kinds=None, pipe=0):
-    """Upsets as (time_us, row index, copy, bit, word), in time order."""
+def draw(rows, registers, rams, duration, seed, ram_kinds=None, pipe=0, flags=0):
+    """Upsets as (time_us, row index, copy, bit, word), in time order. The
+    word of a flag upset is 1 when it waits for its flag to be set."""
     if pipe:
         return draw_pipe(rows, pipe, duration, seed)
     rng = random.Random(seed)
@@ -123,7 +127,20 @@ def draw(rows, registers, rams, duration, seed, ram_kinds=None, pipe=0):
         picks.append((index, 0, rng.randrange(bits), rng.randrange(words)))
     times = sorted(rng.uniform(MARGIN_US, duration - MARGIN_US) for _ in picks)
     rng.shuffle(picks)
-    return [(t,) + p for t, p in zip(times, picks)]
+    upsets = [(t,) + p for t, p in zip(times, picks)]
+
+    # Flag upsets take a generator of their own, so the other draws of a run
+    # stay as they were. The commit flags are set only at a commit, so only
+    # token and credit flags wait.
+    flag_rng = random.Random(seed + 1000)
+    flag_rows = [index for index, row in enumerate(rows) if row[0] == "tmr" and row[4] == "flag=1"]
+    busy_rows = [index for index in flag_rows if not any(name in rows[index][1] for name in ("take", "done"))]
+    for k in range(flags):
+        wait = k % 2
+        index = flag_rng.choice(busy_rows if wait else flag_rows)
+        at = flag_rng.uniform(MARGIN_US, duration - MARGIN_US)
+        upsets.append((at, index, flag_rng.randrange(3), flag_rng.randrange(int(rows[index][2])), wait))
+    return sorted(upsets)
 
 
 def write_plan(path, rows, upsets):
@@ -154,8 +171,8 @@ def prepare(build, runs):
     rows = read_sites(build)
     plans = {}
     used = set()
-    for name, case, duration, registers, rams, seed, _, ram_kinds, pipe in runs:
-        plans[name] = draw(rows, registers, rams, duration, seed, ram_kinds, pipe)
+    for name, case, duration, registers, rams, seed, _, ram_kinds, pipe, flags in runs:
+        plans[name] = draw(rows, registers, rams, duration, seed, ram_kinds, pipe, flags)
         used.update(upset[1] for upset in plans[name])
 
     # hooks for the drawn sites alone keep the build near that of top_tb
@@ -185,7 +202,7 @@ def prepare(build, runs):
 
 
 def upset_run(exe, build, spec, plan, sites, fault):
-    name, case, duration, _, _, _, plusargs, _, pipe = spec
+    name, case, duration, _, _, _, plusargs, _, pipe, _ = spec
     plan_path = os.path.join(build, f"{name}.plan")
     write_plan(plan_path, sites, plan)
     extra = [f"+upset_plan={plan_path}"] + plusargs + (["+upset_double=1"] if fault else [])

@@ -13,7 +13,8 @@ generate blocks unrolled) and walks the instance tree from top. Writes
 
     <kind> <path> <width> <domain> <extra>
 
-kind is tmr (tmr_reg or tmr_reg_copies, three copies of width bits), sync
+kind is tmr (tmr_reg, tmr_reg_copies or the pipe_copies flag registers,
+three copies of width bits, extra flag=1 for a flag register), sync
 (one copy of a sync_level_tmr or sync_level_copies, meta and stable flops),
 rstsync (one copy of a rst_sync3 chain), pipe (an unprotected token,
 pipeline, crossing-buffer or boundary register of a head's core chain) or
@@ -138,21 +139,29 @@ def first_ref(node):
 # for a register that is its own valid, or an expression in which @ stands
 # for the instance), registers as (name, width)
 TOKEN = (("kind", 6), ("time", 20), ("x", 9), ("y", 8), ("pol", 1), ("check", 2))
-PIPE = [("crossing", "u_rx.u_send", "link_valid", [("link_data", 46)])]
+
+
+def vote(flag):
+    """Majority of a three-copy flag of the instance @."""
+    bit = [f"@.{flag}[{k}]" for k in range(3)]
+    return f"({bit[0]}&{bit[1]})|({bit[1]}&{bit[2]})|({bit[0]}&{bit[2]})"
+
+
+PIPE = [("crossing", "u_rx.u_send", vote("link_valid"), [("link_data", 46)])]
 PIPE += [("crossing", "u_filt.u_recv", f"(({entry}+6-@.head)%6)<@.count", [(f"buffer[{entry}]", 46)])
          for entry in range(6)]
 PIPE += [("pipeline", "u_rx.u_link.u_drain", "held", [("hold_data", 46)]),
          ("token", "u_rx.u_link.u_drain", "captured", [("capture_data", 46)])]
 PIPE += [("pipeline", "u_filt", f"st_tok[{stage}]", [(f"st_{name}[{stage}]", width) for name, width in TOKEN])
          for stage in range(9)]
-PIPE += [("boundary", "u_filt", "out_valid", [(f"out_{name}", width) for name, width in TOKEN + (("fresh", 4),)])]
+PIPE += [("boundary", "u_filt", vote("out_valid"), [(f"out_{name}", width) for name, width in TOKEN + (("fresh", 4),)])]
 PIPE += [("pipeline", "u_flick", "f_out" if stage == "f" else f"{stage}_valid",
           [(f"{stage}_{name}", width) for name, width in TOKEN]) for stage in "abcdef"]
-PIPE += [("boundary", "u_flick", "out_valid", [(f"out_{name}", width) for name, width in TOKEN])]
+PIPE += [("boundary", "u_flick", vote("out_valid"), [(f"out_{name}", width) for name, width in TOKEN])]
 PIPE += [("pipeline", "u_rate", f"s{stage}_valid",
           [(f"s{stage}_{name}", width) for name, width in TOKEN]) for stage in range(1, 6)]
 PIPE += [("pipeline", "u_rate", "o_valid", [(f"o_{name}", width) for name, width in TOKEN]),
-         ("boundary", "u_rate", "out_valid", [(f"out_{name}", width) for name, width in TOKEN])]
+         ("boundary", "u_rate", vote("out_valid"), [(f"out_{name}", width) for name, width in TOKEN])]
 PIPE += [("token", "u_coder", "i_valid", [(f"i_{name}", width) for name, width in TOKEN]),
          ("pipeline", "u_coder", "p_valid", [(f"p_{name}", width) for name, width in TOKEN[:5]]),
          ("pipeline", "u_coder", "m_valid", [(f"m_{name}", width) for name, width in TOKEN[:5]])]
@@ -255,6 +264,10 @@ def hooks(rows, clocks):
             agree.append(f"            {site}: site_answer = {name}.copy0 == {name}.copy1 && "
                          f"{name}.copy1 == {name}.copy2;")
             busy.append(f"            {site}: site_answer = {name}.rst != 3'b000;")
+            if "flag=1" in extra:
+                copies = [f"{name}.copy{k}[index_request]" for k in range(3)]
+                ready.append(f"            {site}: begin site_answer = ({copies[0]} & {copies[1]}) | "
+                             f"({copies[1]} & {copies[2]}) | ({copies[0]} & {copies[2]}); site_time = 0; end")
         elif kind == "sync":
             meta, stable = f"{name}.meta[index_request]", f"{name}.stable[index_request]"
             flip.append(f"            {site}: if (copy_request == 0) {meta} <= !{meta}; "
@@ -357,6 +370,8 @@ def main(argv):
         params = design.params(module)
         if base in ("tmr_reg", "tmr_reg_copies"):
             rows.append(("tmr", path, params["W"], domain(path, "clk"), "-"))
+        elif base == "pipe_copies":
+            rows.append(("tmr", path, params.get("W", 1), domain(path, "clk"), "flag=1"))
         elif base in ("sync_level_tmr", "sync_level_copies"):
             for k in range(3):
                 rows.append(("sync", f"{path}.u_s{k}", params["W"], domain(path, "clk"), "-"))
@@ -406,10 +421,11 @@ def main(argv):
     for (kind, where), count in sorted(tally.items()):
         print(f"{kind:11s} {where:12s} {count:5d}")
     bits = sum(row[2] for row in rows if row[0] == "tmr")
+    flag_bits = sum(row[2] for row in rows if row[0] == "tmr" and row[4] == "flag=1")
     pipe_bits = sum(row[2] for row in rows if row[0] == "pipe")
     print(f"{len(rows)} sites, {sum(1 for r in rows if r[0] == 'tmr')} tmr_reg instances "
-          f"holding {bits} protected bits, {pipe_bits} unprotected token-path bits, "
-          f"{len(unknown)} with an unknown clock")
+          f"holding {bits} protected bits ({flag_bits} of them boundary flags), "
+          f"{pipe_bits} unprotected token-path bits, {len(unknown)} with an unknown clock")
     for row in unknown[:10]:
         print("unknown clock:", row[1], row[3])
     return 1 if unknown else 0

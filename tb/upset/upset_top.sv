@@ -10,7 +10,8 @@
 // checked to differ from the other two after the flip and to agree with them
 // after the next edge. A FIFO upset waits for the next word written, so the
 // word it hits is always read later. An upset of an unprotected token-path
-// register waits, up to PIPE_WAIT core cycles, until its stage holds a token.
+// register waits, up to PIPE_WAIT core cycles, until its stage holds a token,
+// and so does every second upset of a boundary flag until the flag is set.
 // The plan and the outcome files sit in the case folder; times count from
 // the case origin.
 
@@ -167,6 +168,19 @@ module upset_top;
                 end
                 continue;
             end
+            // a flag upset with word 1 waits until its flag is set
+            if (plan[n].kind == "tmr" && plan[n].word == 1) begin
+                int waited;
+                waited = 0;
+                request(4, plan[n].site, 0, plan[n].index, 0, n);
+                while (!site_answer && waited < PIPE_WAIT) begin
+                    clock_edge(plan[n].domain, 1'b0);
+                    request(4, plan[n].site, 0, plan[n].index, 0, n);
+                    waited++;
+                end
+                done_at[n] = $realtime - tb.origin;
+            end
+
             request(2, plan[n].site, 0, 0, 0, n);
             if (site_answer) begin
                 outcome[n] = "in-reset";
