@@ -78,21 +78,38 @@ for name, cell in ctx.cells:
     if net is not None and net.driver.cell is not None and net.driver.cell.type == "TRELLIS_COMB":
         loads.setdefault(net.driver.cell.name, set()).add(region_of.get(name))
 
-groups, members = {}, {}
+groups, members, votes = {}, {}, {}
 for name in set(loads) | set(parent) | set(parent.values()):
     members.setdefault(root(name), set()).add(name)
     groups.setdefault(root(name), set()).update(r for r in loads.get(name, ()) if r is not None)
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_FF" and name in region_of and "DI" in cell.ports and cell.ports["DI"].net is not None:
+        driver = cell.ports["DI"].net.driver.cell
+        if driver is not None and driver.type == "TRELLIS_COMB":
+            votes.setdefault(root(driver.name), []).append((region_of[name], name))
 
 # CLUSTERS=0 leaves the roots free, to show the heap placer's failure
 clustered, shared = 0, 0
+released = []
 for group, regions in groups.items():
     if os.environ.get("CLUSTERS") == "0":
         break
-    if len(regions) > 1:
-        shared += 1
-    if len(regions) != 1:
+    if not regions:
         continue
     region = next(iter(regions))
+    # A cluster whose flip-flops belong to several boxes cannot be split,
+    # so it follows the box of most of them and the others are released,
+    # which the region check then reports.
+    if len(regions) > 1:
+        shared += 1
+        tally = {}
+        for held_region, _ in votes.get(group, []):
+            tally[held_region] = tally.get(held_region, 0) + 1
+        region = max(sorted(tally), key=lambda r: tally[r])
+        for held_region, name in votes.get(group, []):
+            if held_region != region:
+                released.append(name)
+                ctx.constrainCellToRegion(name, region)
     for name in members[group]:
         ctx.constrainCellToRegion(name, region)
         clustered += 1
@@ -114,4 +131,4 @@ for region, count in sorted(ebr.items()):
     print(f"floorplan: {count:5d} EBR in {region}")
 print(f"floorplan: {len(bits)} protected bits, {sum(held.values())} copies held")
 print(f"floorplan: {clustered} LUT and carry cells held with the copy packed with them,"
-      f" {shared} clusters with copies of several boxes left free")
+      f" {shared} clusters with copies of several boxes held in the box of most, {len(released)} copies released")

@@ -243,12 +243,12 @@ not yet built, with its reason.
 
 ### Function and protection
 
-- The valid flags of the unit boundary registers and of the crossing's
-  sender are single flip-flops, because a unit output must leave a
-  flip-flop. One upset there repeats or loses a token, and a repeated or
-  lost JOIN, LOST or commit acts on long-lived state (Functional
-  Specification, section 12.2). This falls short of the token-integrity
-  rule, and these flags are not in the upset campaign.
+- The valid flag of the coder's packet word into the ring's intake FIFO
+  and that FIFO's input register are single flip-flops; a false push
+  there can flush the ring (Functional Specification, section 12.2), and
+  they are not in the upset campaign. Every other flag that carries a
+  token, credit or commit between units is triplicated and voted by its
+  receiver.
 - Token check bits are formed behind the rx FIFO's decoder, so an upset in
   the time field of a JOIN in the receiver's token register in front of
   the FIFO gives the head a wrong time base until it next joins. A mark
