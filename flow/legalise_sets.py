@@ -89,13 +89,31 @@ for name, entry in relaxed["cells"].items():
         for b in bits:
             if b in feed_bits:
                 relaxed_members[bit_net[b]].append((name, port))
-relaxed_feed = defaultdict(list)
+relaxed_cell_sig = {}
 for name, entry in relaxed["cells"].items():
     if name.startswith("$nextpnr_"):
         connections = [(port, bit_net.get(bits[0]) if bits and isinstance(bits[0], int) else None)
                        for port, bits in entry["connections"].items()]
         members = {net: [m for m in relaxed_members[net] if m[0] != name] for _, net in connections if net}
-        relaxed_feed[signature(entry["type"], connections, members)].append(name)
+        relaxed_cell_sig[name] = signature(entry["type"], connections, members)
+
+
+# The two halves of a carry feed cell share a slice, so they are matched
+# together by the name the packer gave the pair.
+def feed_group(name):
+    return "$" + name.split("$", 2)[1] if name.count("$") >= 2 else name
+
+
+def group_signatures(cell_sig):
+    groups = defaultdict(list)
+    for name, sig in cell_sig.items():
+        groups[feed_group(name)].append((name[len(feed_group(name)) + 1:], sig))
+    return {group: tuple(sorted(parts)) for group, parts in groups.items()}
+
+
+relaxed_feed = defaultdict(list)
+for group, sig in group_signatures(relaxed_cell_sig).items():
+    relaxed_feed[sig].append(group)
 
 bel_names = set()
 for bel in ctx.getBels():
@@ -113,7 +131,7 @@ prebound = set(bound.values())
 
 # feed cells of the real netlist matched to the relaxed ones
 seat = {}
-unmatched = []
+real_cell_sig = {}
 for name, cell in cells.items():
     if not name.startswith("$nextpnr_"):
         seat[name] = relaxed_seat.get(name)
@@ -131,11 +149,17 @@ for name, cell in cells.items():
                 if user.cell is not None and str(user.cell.name) != name:
                     found.append((str(user.cell.name), str(user.port)))
             members[net] = found
-    candidates = relaxed_feed.get(signature(str(cell.type), connections, members))
-    if candidates:
-        seat[name] = relaxed_seat[candidates.pop()]
-    else:
-        unmatched.append(name)
+    real_cell_sig[name] = signature(str(cell.type), connections, members)
+unmatched = []
+for group, sig in group_signatures(real_cell_sig).items():
+    candidates = relaxed_feed.get(sig)
+    if not candidates:
+        unmatched.append(group)
+        continue
+    match = candidates.pop()
+    for name in real_cell_sig:
+        if feed_group(name) == group:
+            seat[name] = relaxed_seat[match + name[len(group):]]
 assert not unmatched, f"legalise_sets: {len(unmatched)} feed cells without a relaxed match, first {unmatched[0]}"
 missing = [name for name in cells if name not in prebound and seat.get(name) not in bel_names]
 assert not missing, f"legalise_sets: no relaxed seat for {missing[0]}"
@@ -460,9 +484,8 @@ def commit(result):
             placement[lc["ff"]] = f"X{x}/Y{y}/SLICE{letter}.FF{i}"
 
 
-# Windows of WINDOW x WINDOW tiles in rows; what spills from one window is
-# dealt again with the next one to its right, and at a row's end with the
-# window below it.
+# Windows of WINDOW x WINDOW tiles. What does not fit its window is placed
+# afterwards on the nearest free sites that its sets allow.
 by_window = defaultdict(list)
 for lc in lcs:
     by_window[(lc["home"][0] // WINDOW, lc["home"][1] // WINDOW)].append(lc)
@@ -470,21 +493,84 @@ windows = defaultdict(list)
 for t in logic_tiles:
     windows[(t[0] // WINDOW, t[1] // WINDOW)].append(t)
 
-carried = []
-spilled_total = 0
-occupied = defaultdict(set)
-for wy in range(0, max(w[1] for w in windows) + 1):
-    row = sorted((w for w in windows if w[1] == wy), reverse=bool(wy % 2))
-    for w in row:
-        tiles = windows[w]
-        result, carried = deal(tiles, by_window.pop(w, []) + carried)
-        spilled_total += len(carried)
-        commit(result)
-        for lc, t, letter, i in result:
-            occupied[t].add(letter)
-        for t in tiles:
-            tile_used[t] |= occupied[t]
-left_over = carried + [lc for rest in by_window.values() for lc in rest]
+spilled = []
+for w in sorted(windows):
+    result, rest = deal(windows[w], by_window.pop(w, []))
+    spilled.extend(rest)
+    commit(result)
+spilled.extend(lc for rest in by_window.values() for lc in rest)
+
+# sites taken so far, and the set of every tile and clock enable of every
+# slice
+taken_sites = set(bound) | set(placement.values())
+owner_of = dict(tile_fixed)
+enable_of = {}
+for name, site in placement.items():
+    if str(cells[name].type) == "TRELLIS_FF":
+        x, y, rest = split_site(site)
+        owner_of[(x, y)] = tile_key(name)
+        enable_of[(x, y, rest[5])] = slice_key(name)
+for site, name in bound.items():
+    if "/SLICE" in site and str(cells[name].type) == "TRELLIS_FF":
+        x, y, rest = split_site(site)
+        enable_of[(x, y, rest[5])] = slice_key(name)
+anchor_slices = set()
+for name, site in placement.items():
+    if name in anchored_names:
+        x, y, rest = split_site(site)
+        anchor_slices.add((x, y, rest[5]))
+
+
+def fits(lc, t):
+    if lc["ff"] is not None and owner_of.get(t, lc["tkey"]) != lc["tkey"]:
+        return None
+    for letter in sorted(logic_tiles[t]):
+        if (t[0], t[1], letter) in anchor_slices:
+            continue
+        if lc["ff"] is not None and enable_of.get((t[0], t[1], letter), lc["skey"]) != lc["skey"]:
+            continue
+        for i in (0, 1):
+            comb_site = f"X{t[0]}/Y{t[1]}/SLICE{letter}.K{i}"
+            ff_site = f"X{t[0]}/Y{t[1]}/SLICE{letter}.FF{i}"
+            if lc["comb"] is not None and comb_site in taken_sites:
+                continue
+            if lc["ff"] is not None and ff_site in taken_sites:
+                continue
+            return letter, i
+    return None
+
+
+late = 0
+left_over = []
+for lc in sorted(spilled, key=lambda lc: lc["ff"] is None):
+    x0, y0 = lc["home"]
+    spot = None
+    for radius in range(0, 60):
+        for dx in range(-radius, radius + 1):
+            for dy in (-(radius - abs(dx)), radius - abs(dx)):
+                t = (x0 + dx, y0 + dy)
+                if t in logic_tiles:
+                    found = fits(lc, t)
+                    if found:
+                        spot = (t, found)
+                        break
+            if spot:
+                break
+        if spot:
+            break
+    if spot is None:
+        left_over.append(lc)
+        continue
+    t, (letter, i) = spot
+    commit([(lc, t, letter, i)])
+    if lc["comb"] is not None:
+        taken_sites.add(f"X{t[0]}/Y{t[1]}/SLICE{letter}.K{i}")
+    if lc["ff"] is not None:
+        taken_sites.add(f"X{t[0]}/Y{t[1]}/SLICE{letter}.FF{i}")
+        owner_of[t] = lc["tkey"]
+        enable_of[(t[0], t[1], letter)] = lc["skey"]
+    late += 1
+spilled_total = len(spilled)
 
 # ----------------------------------------------------------------------------
 # Bind
@@ -511,8 +597,30 @@ print(f"legalise_sets: {count} cells bound, tile distance from the relaxed seat 
       f"{dict(sorted(steps.items()))} (9 = 9 or more)")
 print(f"legalise_sets: {len(to_move)} carry or RAM clusters off a tile of another set, "
       f"{relocated} moved, {len(stuck)} left to the placer ({stuck_cells} cells)")
-print(f"legalise_sets: {spilled_total} LC spills between windows, {len(left_over)} LCs left to the placer, "
+print(f"legalise_sets: {spilled_total} LCs did not fit their window, {late} of them placed nearby, "
+      f"{len(left_over)} left to the placer, "
       f"{len(invalid)} invalid tiles")
+# every carry input driven from the LC before it
+order = "ABCD"
+broken = []
+for name, cell in cells.items():
+    if str(cell.type) != "TRELLIS_COMB" or param(cell, "MODE", "LOGIC") != "CCU2" or name not in placement:
+        continue
+    source = driver_of(name, "FCI")
+    if source is None or source not in placement or str(cells[source].type) != "TRELLIS_COMB":
+        continue
+    x, y, rest = split_site(placement[name])
+    sx, sy, srest = split_site(placement[source])
+    letter, lc = rest[5], int(rest[-1])
+    if lc == 1:
+        expected = (x, y, letter, 0)
+    elif letter != "A":
+        expected = (x, y, order[order.index(letter) - 1], 1)
+    else:
+        expected = (x - 1, y, "D", 1)
+    if (sx, sy, srest[5], int(srest[-1])) != expected:
+        broken.append(name)
+print(f"legalise_sets: {len(broken)} carry inputs not fed from the LC before them")
 for t in invalid[:4]:
     for letter in "ABCD":
         for bel in ("K0", "K1", "FF0", "FF1", "RAMW"):
@@ -522,4 +630,5 @@ for t in invalid[:4]:
             cell = cells[name]
             detail = (tile_key(name), slice_key(name)) if str(cell.type) == "TRELLIS_FF" else param(cell, "MODE", "LOGIC")
             print(f"legalise_sets: X{t[0]}/Y{t[1]} {letter}.{bel} {str(cell.type)} {detail}")
+assert not broken, f"legalise_sets: carry input of {broken[0]} not fed from the LC before it"
 assert not invalid, f"legalise_sets: invalid tile X{invalid[0][0]}/Y{invalid[0][1]}"
