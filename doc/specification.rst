@@ -1445,8 +1445,8 @@ DROP_RESET) are held in a counter RAM (RAM 148) of 32 words of 39 bits,
 counter has a small triplicated pending count that collects its events,
 and one adder visits every word in turn, adding the pending count and
 writing the word back, which also scrubs it. A visit comes every 24 core
-cycles, so a read returns a value up to 27 cycles old, and the counters
-read as zero for 27 cycles after a core reset. ERR_LOST lags its events by
+cycles, so a read returns a value up to 28 cycles old, and the counters
+read as zero for 28 cycles after a core reset. ERR_LOST lags its events by
 two cycles.
 
 11.6 Telemetry and error reports

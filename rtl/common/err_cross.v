@@ -43,8 +43,9 @@ module err_cross #(
     // chosen from the registered input, and the queue's ready flag only
     // enables it, so the flag stays two LUTs from the count registers.
     // Counts stop at their largest value.
-    wire        ded_if_full  = in_valid && in_type[1] && !(&lost_ded);
-    wire        sec_if_full  = in_valid && !in_type[1] && !(&lost_sec);
+    wire        ded_top, sec_top;
+    wire        ded_if_full  = in_valid && in_type[1] && !ded_top;
+    wire        sec_if_full  = in_valid && !in_type[1] && !sec_top;
     wire        ded_if_ready = !in_valid && ded_any;
     wire        sec_if_ready = !in_valid && !ded_any && sec_any;
     (* keep *) wire ded_step = w_ready ? ded_if_ready : ded_if_full;
@@ -60,10 +61,19 @@ module err_cross #(
     tmr_reg #(.W(2))  u_any      (.clk(src_clk), .rst(src_rst), .en(1'b1), .d({ded_next[16], sec_next[16]}),
                                   .q({ded_any, sec_any}));
 
+    // Whether a count stands at its largest value is registered beside it,
+    // formed for a step either way, to keep the 16-bit compare off the step.
+    wire ded_top_if_step = in_valid ? (lost_ded == 16'hFFFE) : (lost_ded == 16'd0);
+    wire sec_top_if_step = in_valid ? (lost_sec == 16'hFFFE) : (lost_sec == 16'd0);
+    tmr_reg #(.W(2))  u_top      (.clk(src_clk), .rst(src_rst), .en(1'b1),
+                                  .d({ded_step ? ded_top_if_step : ded_top, sec_step ? sec_top_if_step : sec_top}),
+                                  .q({ded_top, sec_top}));
+
 `ifndef SYNTHESIS
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge src_clk)
-        if (src_rst == 3'b000 && (ded_any != (lost_ded != 16'd0) || sec_any != (lost_sec != 16'd0)))
+        if (src_rst == 3'b000 && (ded_any != (lost_ded != 16'd0) || sec_any != (lost_sec != 16'd0) ||
+                                  ded_top != (&lost_ded) || sec_top != (&lost_sec)))
             $error("%m: lost count flag differs from its count");
     /* verilator lint_on SYNCASYNCNET */
 `endif
@@ -73,10 +83,30 @@ module err_cross #(
                                .d({in_ram, in_addr}), .q(first));
 
     // The queue writes only with room, so a lost record is offered whenever
-    // one is pending and no report arrives.
+    // one is pending and no report arrives. The record's terms are copied
+    // from the next state of first and ded_any into plain flip-flops, so
+    // each bit of the record is one LUT from registers. They are reloaded
+    // every cycle from triplicated state, so an upset in them lasts one
+    // cycle, as in the registered inputs of the queue.
+    reg  [23:0] lost_first;
+    reg         lost_double;
+    always @(posedge src_clk) begin
+        lost_first  <= (lost_d && !ded_any) ? {in_ram, in_addr} : first;
+        lost_double <= ded_next[16];
+    end
+
     wire        w_valid = in_valid || ded_any || sec_any;
-    wire [25:0] w_data  = in_valid ? {in_type, in_ram, in_addr} :
-                          ded_any  ? {LOST_DED, first} : {LOST_SEC, 24'd0};
+    wire [25:0] w_data  = in_valid    ? {in_type, in_ram, in_addr} :
+                          lost_double ? {LOST_DED, lost_first} : {LOST_SEC, 24'd0};
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge src_clk)
+        if (src_rst == 3'b000 && !in_valid && (ded_any || sec_any) &&
+            (lost_double != ded_any || (ded_any && lost_first != first)))
+            $error("%m: lost record terms differ from their registers");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     // ------------------------------------------------------------------------
     // Queue

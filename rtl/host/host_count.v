@@ -75,6 +75,10 @@ module host_count (
         word_read <= store[visit];
 
     tmr_reg #(.W(5)) u_slot_read  (.clk(clk), .rst(rst), .en(1'b1), .d(visit),     .q(slot_read));
+
+    // the slot read, also as one-hot flags for the pending counts
+    wire [31:0] reading;
+    tmr_reg #(.W(32), .INIT(32'd1)) u_reading (.clk(clk), .rst(rst), .en(1'b1), .d(32'd1 << visit), .q(reading));
     tmr_reg #(.W(5)) u_slot_add   (.clk(clk), .rst(rst), .en(1'b1), .d(slot_read), .q(slot_add));
     tmr_reg          u_valid_read (.clk(clk), .rst(rst), .en(1'b1), .d(1'b1),      .q(valid_read));
     tmr_reg          u_valid_add  (.clk(clk), .rst(rst), .en(1'b1), .d(valid_read), .q(valid_add));
@@ -86,10 +90,11 @@ module host_count (
 
     // The first pass after a reset starts every counter from zero. The read
     // port shows zero until the last write of that pass has landed.
-    wire        sweep, sweep_write;
+    wire        sweep, sweep_add, sweep_write;
     wire        pass_end = valid_read && (slot_read == {1'b1, LAST_INDEX});
     tmr_reg #(.INIT(1'b1)) u_sweep       (.clk(clk), .rst(rst), .en(1'b1), .d(sweep && !pass_end), .q(sweep));
-    tmr_reg #(.INIT(1'b1)) u_sweep_write (.clk(clk), .rst(rst), .en(1'b1), .d(sweep),              .q(sweep_write));
+    tmr_reg #(.INIT(1'b1)) u_sweep_add   (.clk(clk), .rst(rst), .en(1'b1), .d(sweep),              .q(sweep_add));
+    tmr_reg #(.INIT(1'b1)) u_sweep_write (.clk(clk), .rst(rst), .en(1'b1), .d(sweep_add),          .q(sweep_write));
 
     wire [31:0] base;
     tmr_reg #(.W(32)) u_base (.clk(clk), .rst(rst), .en(1'b1), .d(sweep ? 32'd0 : decoded), .q(base));
@@ -109,36 +114,66 @@ module host_count (
     // ------------------------------------------------------------------------
     // Pending counts
     // ------------------------------------------------------------------------
-    wire [6:0] pending [0:31];
+    wire [6:0]   pending [0:31];
+    wire [223:0] pending_picked;
 
     genvar s;
     generate
         for (s = 0; s < 32; s = s + 1) begin : g_slot
             localparam integer SLOT_INDEX = s % 16;
             if (SLOT_INDEX == 4 || SLOT_INDEX == 6 || SLOT_INDEX > LAST_INDEX) begin : g_none
-                wire unused_step = &{1'b0, add[3*s +: 3]};
+                wire unused_step = &{1'b0, add[3*s +: 3], reading[s]};
                 assign pending[s] = 7'd0;
+                assign pending_picked[7*s +: 7] = 7'd0;
             end else begin : g_pending
                 localparam integer PW = (SLOT_INDEX == 9 || SLOT_INDEX == 10) ? 7 : 5;
                 wire [PW-1:0] count;
                 wire [PW-1:0] step = {{(PW - 3){1'b0}}, add[3*s +: 3]};
-                wire          taken = valid_read && (slot_read == s);
+                wire          taken = valid_read && reading[s];
                 tmr_reg #(.W(PW)) u_pending (.clk(clk), .rst(rst), .en(1'b1),
                                              .d(taken ? step : count + step), .q(count));
                 assign pending[s] = {{(7 - PW){1'b0}}, count};
+                assign pending_picked[7*s +: 7] = pending[s] & {7{reading[s]}};
             end
         end
     endgenerate
 
     // the pending count is taken beside the decode and added a cycle later
+    reg  [6:0] pending_read;
+    integer p;
+    always @(*) begin
+        pending_read = 7'd0;
+        for (p = 0; p < 32; p = p + 1)
+            pending_read = pending_read | pending_picked[7*p +: 7];
+    end
+
     wire [6:0] pending_taken;
-    tmr_reg #(.W(7)) u_pending_taken (.clk(clk), .rst(rst), .en(1'b1), .d(pending[slot_read]), .q(pending_taken));
+    tmr_reg #(.W(7)) u_pending_taken (.clk(clk), .rst(rst), .en(1'b1), .d(pending_read), .q(pending_taken));
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (rst == 3'b000 && reading != (32'd1 << slot_read))
+            $error("%m: one-hot slot differs from the slot read");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     wire [31:0] sum = base + {25'd0, pending_taken};
+    wire [38:0] sum_word;
+    secded_enc #(.K(32)) u_enc (.data(sum), .word(sum_word));
 
-    assign write_en   = valid_add;
-    assign write_slot = slot_add;
-    secded_enc #(.K(32)) u_enc (.data(sum), .word(write_word));
+    // The new word is held a cycle as a codeword before its write, so the
+    // adder and the encoder stay off the RAM's write port. An upset there is
+    // a single-bit error that the next visit corrects. The slot and the
+    // enable are triplicated, because a false one would write a valid word
+    // into another counter.
+    reg [38:0] word_held;
+    always @(posedge clk)
+        word_held <= sum_word;
+
+    tmr_reg #(.W(5)) u_slot_write  (.clk(clk), .rst(rst), .en(1'b1), .d(slot_add),  .q(write_slot));
+    tmr_reg          u_valid_write (.clk(clk), .rst(rst), .en(1'b1), .d(valid_add), .q(write_en));
+    assign write_word = word_held;
 
     // ------------------------------------------------------------------------
     // Read port

@@ -171,13 +171,12 @@ module host_framer (
     // Byte buffer, 1024 x {eop, byte} with SEC-DED
     // ------------------------------------------------------------------------
     wire [7:0]  put_byte = stage[55 - 8 * byte_index -: 8];
-    wire [13:0] put_word;
-    secded_enc #(.K(9)) u_enc (.data({close, put_byte}), .word(put_word));
 
-    // buffer write one cycle after the put
-    reg        write_en;
-    reg [9:0]  write_addr;
-    reg [13:0] write_word;
+    // buffer write one cycle after the put, encoded after its register
+    reg         write_en;
+    reg  [9:0]  write_addr;
+    reg  [8:0]  write_data;
+    wire [13:0] write_word;
     always @(posedge clk or posedge reset)
         if (reset)
             write_en <= 1'b0;
@@ -185,8 +184,9 @@ module host_framer (
             write_en <= put;
     always @(posedge clk) begin
         write_addr <= write_ptr[9:0];
-        write_word <= put_word;
+        write_data <= {close, put_byte};
     end
+    secded_enc #(.K(9)) u_enc (.data(write_data), .word(write_word));
 
     // prefetch, EBR register, fabric register, decode into a byte queue
     // Whether unread bytes remain is registered, from both outcomes of this
@@ -197,7 +197,14 @@ module host_framer (
     wire [2:0] byte_count;
     wire       fetch;
     wire       unread;
-    wire       issue = unread && ({1'b0, byte_count} + valid_a + valid_c < 4'd4);
+    wire       queue_room;
+    wire       issue = unread && queue_room;
+
+    // Room in the byte queue for one more read is registered, from every
+    // outcome of this cycle's issue and fetch.
+    wire [3:0] queued     = {1'b0, byte_count} + valid_a + valid_c;
+    wire       room_after = (issue == fetch) ? (queued < 4'd4) : issue ? (queued < 4'd3) : (queued < 4'd5);
+    tmr_reg #(.INIT(1'b1)) u_queue_room (.clk(clk), .rst(rst), .en(1'b1), .d(room_after), .q(queue_room));
 
     // the incremented pointer is kept one issue ahead, so an issue only
     // selects it
@@ -256,9 +263,18 @@ module host_framer (
 
     wire available  = (byte_count != 3'd0);
     wire byte_end   = active && half;
-    wire frame_end  = byte_end && !in_sync && (current_eop || !available);
-    assign fetch    = byte_end && !frame_end && (!in_sync || sync_index == 2'd3);
+    wire frame_end;
     wire start      = (!active || frame_end) && available;
+
+    // A byte ends only in the second half of its two cycles, so whether it
+    // ends the frame or fetches the next is formed in the first half and
+    // registered. Nothing that the decision reads can change in between but
+    // the byte count, which can only grow.
+    wire available_ahead = available || valid_c;
+    wire end_ahead       = active && !half && !in_sync && (current_eop || !available_ahead);
+    wire fetch_ahead     = active && !half && !end_ahead && (!in_sync || sync_index == 2'd3);
+    tmr_reg u_frame_end (.clk(clk), .rst(rst), .en(1'b1), .d(end_ahead),   .q(frame_end));
+    tmr_reg u_fetch     (.clk(clk), .rst(rst), .en(1'b1), .d(fetch_ahead), .q(fetch));
 
     wire active_next = start || (active && !frame_end);
     wire half_next   = active_next && !half && active;
@@ -295,6 +311,16 @@ module host_framer (
             current <= fetched[7:0];
         else if (frame_end)
             current <= 8'd0;
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (rst == 3'b000 && (queue_room != (queued < 4'd4) ||
+                              frame_end != (byte_end && !in_sync && (current_eop || !available)) ||
+                              fetch != (byte_end && !frame_end && (!in_sync || sync_index == 2'd3))))
+            $error("%m: byte end flag differs from its terms");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     assign buffer_corrected     = fetch && front[9];
     assign buffer_uncorrectable = fetch && front[10];

@@ -82,25 +82,33 @@ module host_regs (
     // ------------------------------------------------------------------------
     // Write port
     // ------------------------------------------------------------------------
-    // Writes land a cycle after the command, so the address decode and its
-    // fanout start from registers. The strobe is triplicated because a false
-    // one would write a staged register.
-    wire        write;
-    reg  [15:0] write_addr;
+    // Writes land a cycle after the command. The strobe of each field is
+    // decoded from the command's address and registered, so the staged
+    // registers and the commit flags are enabled from flip-flops. The strobes
+    // are triplicated because a false one would write a staged register.
     reg  [31:0] write_data;
-    tmr_reg u_write (.clk(clk), .rst(rst), .en(1'b1), .d(wr_en), .q(write));
-    always @(posedge clk) begin
-        write_addr <= wr_addr;
+    always @(posedge clk)
         write_data <= wr_data;
-    end
+
+    wire       write_period;
+    wire [5:0] write_field [0:1];
+    tmr_reg u_write_period (.clk(clk), .rst(rst), .en(1'b1), .d(wr_en && wr_addr == 16'h0008), .q(write_period));
+    genvar f;
+    generate
+        for (f = 0; f < 6; f = f + 1) begin : g_strobe
+            tmr_reg #(.W(2)) u_write_field (.clk(clk), .rst(rst), .en(1'b1),
+                                            .d({wr_en && wr_addr == {8'h02, 8'd4 * f[7:0]},
+                                                wr_en && wr_addr == {8'h01, 8'd4 * f[7:0]}}),
+                                            .q({write_field[1][f], write_field[0][f]}));
+        end
+    endgenerate
 
     // ------------------------------------------------------------------------
     // Global registers
     // ------------------------------------------------------------------------
-    wire wr_global = write && (write_addr[15:8] == 8'h00);
     wire [7:0] last_seq;
 
-    tmr_reg #(.W(16), .INIT(88)) u_period (.clk(clk), .rst(rst), .en(wr_global && write_addr[7:0] == 8'h08),
+    tmr_reg #(.W(16), .INIT(88)) u_period (.clk(clk), .rst(rst), .en(write_period),
                                            .d(write_data[15:0]), .q(telem_period));
     tmr_reg #(.W(8)) u_seq (.clk(clk), .rst(rst), .en(seq_en), .d(seq), .q(last_seq));
     tmr_reg #(.W(32)) u_err_lost (.clk(clk), .rst(rst), .en(1'b1), .d(err_lost + {27'd0, err_lost_add}), .q(err_lost));
@@ -120,14 +128,10 @@ module host_regs (
     wire [1:0]   done   = {commit_done_b, commit_done_a};
     wire [39:0]  take_time = {cfg_take_time_b, cfg_take_time_a};
 
-    genvar h, c;
+    genvar h;
     generate
         for (h = 0; h < 2; h = h + 1) begin : g_head
-            wire       wr_head = write && (write_addr[15:8] == h + 1);
-            wire [5:0] wr_field;
-            for (c = 0; c < 6; c = c + 1) begin : g_field
-                assign wr_field[c] = wr_head && (write_addr[7:0] == 4 * c);
-            end
+            wire [5:0] wr_field = write_field[h];
 
             // staged set
             tmr_reg #(.W(12), .INIT(FILT_DEFAULT))  u_filt  (.clk(clk), .rst(rst), .en(wr_field[0]), .d(write_data[11:0]), .q(staged[h][11:0]));
@@ -327,6 +331,27 @@ module host_regs (
         rd_hit <= (block == BLOCK_COUNTER) || (block == BLOCK_LOSS) || (block == BLOCK_GLOBAL && global_found) ||
                   (block == BLOCK_CONFIG && config_found);
     end
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    reg        write;
+    reg [15:0] write_addr;
+    integer    e;
+    always @(posedge clk) begin
+        write      <= wr_en;
+        write_addr <= wr_addr;
+    end
+    always @(posedge clk)
+        if (rst == 3'b000) begin
+            if (write_period != (write && write_addr == 16'h0008))
+                $error("%m: period strobe differs from the write");
+            for (e = 0; e < 6; e = e + 1)
+                if (write_field[0][e] != (write && {16'd0, write_addr} == 32'h0100 + 4 * e) ||
+                    write_field[1][e] != (write && {16'd0, write_addr} == 32'h0200 + 4 * e))
+                    $error("%m: field strobe differs from the write");
+        end
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     wire unused = &{1'b0, write_data[31:28], err_valid[8], err_type};
 endmodule

@@ -67,17 +67,25 @@ module host_telem (
     // ------------------------------------------------------------------------
     // Time base and telemetry period
     // ------------------------------------------------------------------------
+    // Each tick is registered from the count a cycle before it. The period
+    // compare is registered too. The count it reads moves only at a period
+    // tick, so only a TELEM_PERIOD write that lands in the tick's own cycle
+    // is seen one period later.
     wire [6:0]  us_prescale;
     wire [31:0] now_us;
-    wire        us_tick = (us_prescale == 7'd89);
+    wire        us_tick;
     tmr_reg #(.W(7))  u_us_prescale (.clk(clk), .rst(rst), .en(1'b1), .d(us_tick ? 7'd0 : us_prescale + 1'b1), .q(us_prescale));
+    tmr_reg           u_us_tick     (.clk(clk), .rst(rst), .en(1'b1), .d(!us_tick && us_prescale == 7'd88), .q(us_tick));
     tmr_reg #(.W(32)) u_now         (.clk(clk), .rst(rst), .en(us_tick), .d(now_us + 1'b1), .q(now_us));
 
     wire [9:0]  period_prescale;
     wire [15:0] period_count;
     wire        status_due;
-    wire        period_tick = (period_prescale == 10'd1023);
-    wire        period_end  = period_tick && (telem_period != 16'd0) && (period_count + 1'b1 >= telem_period);
+    wire        period_tick, period_reached;
+    wire        period_end  = period_tick && period_reached;
+    tmr_reg           u_period_tick     (.clk(clk), .rst(rst), .en(1'b1), .d(period_prescale == 10'd1022), .q(period_tick));
+    tmr_reg           u_period_reached  (.clk(clk), .rst(rst), .en(1'b1),
+                                         .d((telem_period != 16'd0) && (period_count + 1'b1 >= telem_period)), .q(period_reached));
     wire        status_start;
     tmr_reg #(.W(10)) u_period_prescale (.clk(clk), .rst(rst), .en(1'b1), .d(period_prescale + 1'b1), .q(period_prescale));
     tmr_reg #(.W(16)) u_period_count    (.clk(clk), .rst(rst), .en(period_tick),
@@ -453,13 +461,18 @@ module host_telem (
 
     wire [1:0] word_page;
     wire [5:0] word_offset;
-    wire [7:0] word_ahead;
+    wire [7:0] word_ahead, word_after;
     wire       word_advance = byte_take && ((phase == PHASE_HEADER) ? phase_last :
                                             (phase == PHASE_BODY && count[1:0] == 2'd3));
     tmr_reg #(.W(8), .INIT(FIRST_WORD))  u_word       (.clk(clk), .rst(rst), .en(start || word_advance),
                                                        .d(start ? FIRST_WORD : word_ahead), .q({word_page, word_offset}));
     tmr_reg #(.W(8), .INIT(SECOND_WORD)) u_word_ahead (.clk(clk), .rst(rst), .en(start || word_advance),
-                                                       .d(start ? SECOND_WORD : word_step(word_ahead)), .q(word_ahead));
+                                                       .d(start ? SECOND_WORD : word_after), .q(word_ahead));
+
+    // The step after word_ahead is formed in the cycle after each change of
+    // it. Advances are at least four bytes apart, so it is always in place.
+    tmr_reg #(.W(8), .INIT(8'd0))        u_word_after (.clk(clk), .rst(rst), .en(1'b1),
+                                                       .d(word_step(word_ahead)), .q(word_after));
     wire [15:0] word_addr = {6'd0, word_page, word_offset, 2'b00};
 
     reg [15:0] address;
@@ -536,17 +549,25 @@ module host_telem (
     // The FIFO's room is registered from its level, as for the error queue.
     wire       pkt_room;
     wire [9:0] pkt_level_seen;
+    wire       pkt_room_next = pkt_ready && pkt_level_seen <= 10'd509;
     tmr_reg #(.W(10)) u_pkt_seen (.clk(clk), .rst(rst), .en(1'b1), .d(pkt_level), .q(pkt_level_seen));
-    tmr_reg           u_pkt_room (.clk(clk), .rst(rst), .en(1'b1), .d(pkt_ready && pkt_level_seen <= 10'd509), .q(pkt_room));
+    tmr_reg           u_pkt_room (.clk(clk), .rst(rst), .en(1'b1), .d(pkt_room_next), .q(pkt_room));
 
-    wire byte_valid      = !idle && !(phase == PHASE_CRC && crc_take);
-    wire packet_end_byte = (phase == PHASE_CRC) && phase_last;
-    wire completes       = (fill == 3'd6) || packet_end_byte;
-    wire out_free        = !out_valid || pkt_room;
+    // Whether a byte is offered, whether it completes a word and whether the
+    // output word is free are kept in registers of their own, each formed
+    // for both outcomes of this cycle's byte_take, so the handshake is one
+    // LUT behind them.
+    wire byte_valid, completes, out_free;
     assign byte_take = byte_valid && (!completes || out_free);
 
     wire [55:0] pack_with = pack | ({out_byte, 48'd0} >> (8 * fill));
     wire        push      = byte_take && completes;
+
+    wire valid_if_take     = (phase == PHASE_HEADER) || !phase_last;
+    wire completes_if_take = (!completes && fill == 3'd5) || (phase == PHASE_CRC && !phase_last && before_last);
+    tmr_reg                u_byte_valid (.clk(clk), .rst(rst), .en(1'b1), .d(byte_take ? valid_if_take : (start || !idle)), .q(byte_valid));
+    tmr_reg                u_completes  (.clk(clk), .rst(rst), .en(1'b1), .d(byte_take ? completes_if_take : completes),  .q(completes));
+    tmr_reg #(.INIT(1'b1)) u_out_free   (.clk(clk), .rst(rst), .en(1'b1), .d((out_free && !push) || pkt_room_next),       .q(out_free));
 
     tmr_reg #(.W(3)) u_fill      (.clk(clk), .rst(rst), .en(byte_take), .d(push ? 3'd0 : fill + 1'b1), .q(fill));
     tmr_reg #(.INIT(1)) u_first  (.clk(clk), .rst(rst), .en(push), .d(packet_end), .q(first));
@@ -565,6 +586,24 @@ module host_telem (
 
     assign pkt_valid = out_valid && pkt_room && !reset;
     assign pkt_data  = out_word;
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (rst == 3'b000 && word_advance && word_after != word_step(word_ahead))
+            $error("%m: status word step not in place");
+
+    always @(posedge clk)
+        if (rst == 3'b000 && (us_tick != (us_prescale == 7'd89) || period_tick != (period_prescale == 10'd1023)))
+            $error("%m: tick flag differs from its count");
+
+    always @(posedge clk)
+        if (rst == 3'b000 && (byte_valid != (!idle && !(phase == PHASE_CRC && crc_take)) ||
+                              completes  != (fill == 3'd6 || (phase == PHASE_CRC && phase_last)) ||
+                              out_free   != (!out_valid || pkt_room)))
+            $error("%m: byte handshake flag differs from its terms");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     wire unused = &{1'b0, queue_w_up, queue_r_up, err_lost[31:16], first_waiting[4*GROUPS-1:SOURCES]};
 endmodule

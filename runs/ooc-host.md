@@ -371,3 +371,242 @@ MHz.
 
 Seed 1 meets every clock, and seed 2 misses the link clock by 6.6%. The
 paths of seed 2 were not read.
+
+## 9. Four seeds of the merged RTL
+
+The runs below used `make ooc-host SEED=n BUILD=build/<run>/s<n>` on the
+working tree of this section, on top of the tree of section 8.6, with the
+installed tools of section 7. The four seeds of a run were made side by
+side from the same sources, and run 37 on a copy of the tree that held its
+framer change. Runs 32 to 35 each add their change to the one before, and
+runs 36 and 37 each tried one more change on top of run 35. Both were
+withdrawn, so the final RTL is that of run 35.
+
+### 9.1 Cause
+
+The tree of section 8.6 met every clock on seed 1 only, with 0.5 % margin
+on the core clock. Seeds 2 and 3 missed the link clock and seed 4 both.
+
+    seed 1  Info: Max frequency for clock 'core_clk': 120.55 MHz (PASS at 120.00 MHz)
+    seed 2  ERROR: Max frequency for clock 'link_clk': 124.52 MHz (FAIL at 133.33 MHz)
+    seed 3  ERROR: Max frequency for clock 'link_clk': 130.38 MHz (FAIL at 133.33 MHz)
+    seed 4  ERROR: Max frequency for clock 'core_clk': 108.35 MHz (FAIL at 120.00 MHz)
+    seed 4  ERROR: Max frequency for clock 'link_clk': 126.04 MHz (FAIL at 133.33 MHz)
+
+The worst paths of the four seeds are given in the following table.
+
+| Seed | Clock | From                          | To                               | Delay   | Routing |
+|------|-------|-------------------------------|----------------------------------|---------|---------|
+| 1    | core  | u_regs.u_count.u_pending_taken | u_regs.u_count.store (write data) | 8.29 ns | 5.99 ns |
+| 2    | core  | u_regs.u_count.u_pending_taken | u_regs.u_count.store (write data) | 8.26 ns | 5.81 ns |
+| 2    | link  | u_buffer_reports.u_any        | u_buffer_reports.u_fifo.mem      | 8.03 ns | 6.38 ns |
+| 3    | link  | u_tel_fifo.u_count            | u_tel_fifo.u_count (through the framer's load) | 7.68 ns | 5.84 ns |
+| 4    | core  | u_telem.u_fill                | u_telem.u_word_ahead             | 9.23 ns | 7.39 ns |
+| 4    | link  | u_buffer_reports.u_any        | u_buffer_reports.u_fifo.mem      | 7.93 ns | 6.28 ns |
+
+Seeds 2 and 4 were routed again with `--detailed-timing-report` to list
+every late endpoint. Besides the paths above, the late link endpoints were
+the lost counts of both report queues (9 on seed 2, 22 on seed 4) and the
+framer's byte count and frame flags, and the late core endpoints on seed 4
+were the counter RAM's pending count and the status word. Within 10 % of
+the period lay many more, in the error intakes, the period counter, the
+commit flags, the framer's load decision and its byte head. Every one of
+these paths passed six to eight LUTs, counting the voter of each
+triplicated register, and 75 to 80 % of its delay was routing, at 0.7 to
+1.5 ns a net across the unit's spread. The spread moves with the seed, so
+any path of that depth can lead on some seed.
+
+### 9.2 Fix
+
+Each path was cut where a decision could be formed a cycle ahead from
+registers, or where a stage could be added without a change at the ports.
+The changes are listed in the following table.
+
+| Block               | Change                                                                                  | Behaviour at the ports |
+|---------------------|-----------------------------------------------------------------------------------------|------------------------|
+| Counter RAM         | New word held a cycle as a codeword before its write, with the slot and the enable triplicated | Counts a cycle older |
+| Counter RAM         | Pending count picked by one-hot flags of the slot read                                  | Unchanged |
+| Packet generator    | Byte offered, word completed and output free kept as flags, formed for both outcomes of the byte handshake | Unchanged |
+| Packet generator    | Status word step formed in the cycle after each change of the word ahead                | Unchanged |
+| Packet generator    | Microsecond and period ticks registered from the count, period compare registered      | One case, below |
+| Register file       | Field strobes decoded from the command's address and registered beside the write       | Unchanged |
+| Framer              | Buffer byte encoded after its register                                                  | Unchanged |
+| Framer              | Frame end and fetch formed in the first half of each byte, room in the byte queue registered | Unchanged |
+| Report queue (shared) | Saturated counts flagged beside the counts, lost record terms copied into flip-flops | Unchanged |
+
+An upset in the held codeword of the counter RAM is a single-bit error
+that the next visit of the slot corrects and reports, as for any word of
+the RAM. The lost record terms of the report queue are plain flip-flops
+reloaded every cycle from triplicated state, so an upset lasts one cycle,
+as in the registered inputs of the queue. The report queue is shared with
+the ring (its link, capture and HyperRAM report queues and its intake), so
+the change reaches the ring unit as well. The first form of the lost
+record (run 33) was mapped with its select on the flip-flops' LSR inputs,
+and that path led the link clock on seeds 2 to 4 of run 33. Run 34 copies
+the terms instead.
+
+The counter RAM's read port returns a count up to 28 core cycles old
+instead of 27 and reads as zero for one cycle longer after a core reset,
+and the specification gives the new figures. A TELEM_PERIOD write that
+lands in the cycle of a period tick is seen one period (1,024 core cycles)
+later. No other output changes in any cycle.
+
+### 9.3 Equivalence
+
+Each registered flag has a check in the RTL, ignored by synthesis, that
+reports an error in any cycle in which the flag differs from the terms that
+it replaces. The unit and top-level testbenches run with these checks.
+Each changed module was also run side by side with its RTL of section 8.6
+in a Verilator testbench outside the project, with random stimulus, resets
+and stalls, and every output compared in every cycle. The SAT check used
+yosys `sat -tempinduct` on the framer, with the byte buffer's read data as
+a free input and every triplicated register starting at its reset value.
+
+| Check                         | Stimulus                                          | Result |
+|-------------------------------|---------------------------------------------------|--------|
+| Packet generator side by side | 4,000,000 cycles, 505,059 packet words            | 0 differences |
+| Framer side by side           | 3,000,000 cycles, 22,939 frames                   | 0 differences |
+| Report queue side by side     | 3,000,000 source cycles, 691,448 records of which 456,667 lost records, saturated counts reached | 0 differences |
+| Counter RAM side by side      | 1,000,000 cycles, 271 planted single-bit upsets, 201 reports | RAM equal to the old RAM an edge earlier at every compared edge, read port zero flag a cycle later, error reports equal |
+| Framer SAT induction          | Frame end, fetch and byte queue room equal to their terms, byte queue bound | Proven at induction length 1 |
+
+The packet generator bench keeps TELEM_PERIOD writes out of the tick's
+cycle. An earlier build of the bench that allowed them diverged at cycle
+1,960,046, 46 cycles after such a write, as expected. The counter RAM bench
+compares after the sweep of each reset, because a write in flight at a
+reset is dropped by the new RAM and landed by the old one, and the sweep
+rewrites every word before the read port shows it.
+
+Every check was seen to fail on a planted fault, listed in the following
+table. The register file's check ran in a small bench of random writes
+that passes on the final RTL (20,000 cycles, 9,876 writes).
+
+| Planted fault                                            | Check that caught it |
+|----------------------------------------------------------|----------------------|
+| Completion flag formed from the wrong fill               | Packet generator bench, 49,974 differences, and the handshake check |
+| Status word step not formed                              | Step check |
+| Microsecond tick a count early                           | Tick check |
+| Fetch formed without the half byte                       | Framer flag check |
+| Byte queue room counting an issue as none                | Framer flag check |
+| Write slot of the counter RAM taken a cycle early        | Counter RAM bench, 7,194,160 differences |
+| One-hot slot shifted by one                              | One-hot check |
+| Saturation compare at 0xFFFE replaced by 0xFFFD          | Report queue flag check |
+| Lost record flag copied from the current flag            | Lost record check |
+| Field strobe of head 1 decoded at the next field         | Strobe check |
+| Incoming byte left out of the frame end                  | SAT check, not proven at induction lengths 1 to 3 |
+
+The framer bench did not catch the last fault, because its traffic never
+lets the byte queue run empty inside a packet.
+
+`make lint`, `make unit` and `make top-sim` passed on the final RTL. The
+unit set gave 211 passed and 0 failed. The top-level CI set gave 11 passed
+and 0 failed, with dr3_board_reset as its listed miss, every compared run
+matching the model, the upset runs masked and repaired, and line coverage
+of 94.3 % (2,194 of 2,326 lines). No check in the RTL fired in these runs.
+
+### 9.4 Result
+
+The following table gives the post-route maximum frequencies in MHz of the
+tree of section 8.6 and of run 35 on seeds 1 to 4, with the yosys
+statistics. The LUT column counts LUT4 + 2 x CCU2C + 6 x TRELLIS_DPR16X4,
+as in section 1.
+
+| Source       | Seed | core   | link   | up     | osc    | Result              |
+|--------------|------|--------|--------|--------|--------|---------------------|
+| Section 8.6  | 1    | 120.55 | 149.50 | 127.19 | 181.72 | met                 |
+| Section 8.6  | 2    | 121.09 | 124.52 | 119.09 | 192.90 | link missed         |
+| Section 8.6  | 3    | 127.58 | 130.38 | 118.46 | 195.27 | link missed         |
+| Section 8.6  | 4    | 108.35 | 126.04 | 104.40 | 176.65 | core, link missed   |
+| Run 35       | 1    | 123.21 | 136.99 | 99.63  | 182.42 | met                 |
+| Run 35       | 2    | 125.83 | 130.34 | 110.88 | 189.54 | link missed         |
+| Run 35       | 3    | 119.85 | 124.44 | 87.09  | 200.60 | core, link missed   |
+| Run 35       | 4    | 121.37 | 130.12 | 100.01 | 180.44 | link missed         |
+
+| Source      | LUT4   | CCU2C | DPR16X4 | FF     | LUT    | EBR |
+|-------------|--------|-------|---------|--------|--------|-----|
+| Section 8.6 | 9,995  | 748   | 248     | 11,570 | 12,979 | 4   |
+| Run 35      | 10,150 | 754   | 248     | 11,854 | 13,146 | 4   |
+
+    seed 1  Info: Max frequency for clock 'core_clk': 123.21 MHz (PASS at 120.00 MHz)
+    seed 1  Info: Max frequency for clock 'link_clk': 136.99 MHz (PASS at 133.33 MHz)
+    seed 2  ERROR: Max frequency for clock 'link_clk': 130.34 MHz (FAIL at 133.33 MHz)
+    seed 3  ERROR: Max frequency for clock 'core_clk': 119.85 MHz (FAIL at 120.00 MHz)
+    seed 3  ERROR: Max frequency for clock 'link_clk': 124.44 MHz (FAIL at 133.33 MHz)
+    seed 4  ERROR: Max frequency for clock 'link_clk': 130.12 MHz (FAIL at 133.33 MHz)
+
+Run 35 meets every clock on seed 1, with 2.7 % margin on both the core and
+the link clock, and does not meet the target of this section. Seeds 2 and
+4 miss the link clock by 2.2 and 2.4 %, and seed 3 misses the core clock
+by 0.1 % and the link clock by 6.7 %. The core clock now meets its target
+on seeds 1, 2 and 4, with 1.1 to 4.9 % margin. The up clock fell on every
+seed, to 87.09 MHz at worst, which is still 31 % above its target. No
+uplink logic was changed, so the fall comes from the placement. The
+post-route analysis found no hold violation on any seed of run 35
+(`flow/timing_summary.py`, run again by hand on seeds 2 to 4 because
+nextpnr stops the make target on a missed clock).
+
+The worst paths of run 35 are given in the following table. Most of them
+now start inside the shared FIFO, at its reset synchronizers or its output
+count, or run through the framer's fill side and load decision.
+
+| Seed | Clock | From                                | To                              | Delay   | Routing |
+|------|-------|-------------------------------------|---------------------------------|---------|---------|
+| 1    | core  | u_cmd_fifo.u_count                  | u_cmd_fifo.u_count (through pop) | 8.11 ns | 6.46 ns |
+| 1    | link  | u_tel_fifo read reset synchronizer  | u_framer.u_take_tel             | 7.29 ns | 5.64 ns |
+| 2    | core  | u_telem.u_queue read reset synchronizer | u_telem.u_queue.u_count     | 7.95 ns | 6.11 ns |
+| 2    | link  | u_framer.u_byte_zero                | u_framer.u_byte_index           | 7.67 ns | 6.02 ns |
+| 3    | core  | u_buffer_reports.u_fifo read reset synchronizer | u_buffer_reports.u_fifo.u_count | 8.35 ns | 6.51 ns |
+| 3    | link  | u_framer.u_staged                   | u_framer.u_byte_last            | 8.03 ns | 6.38 ns |
+| 4    | core  | u_regs.u_count.u_pending_taken      | u_regs.u_count.word_held        | 8.24 ns | 6.04 ns |
+| 4    | link  | u_tel_fifo read reset synchronizer  | u_framer.u_take_tel             | 7.68 ns | 6.03 ns |
+
+The steps are given in the following table, with the core and link
+figures in MHz of each seed.
+
+| Run | Change before the run                                                        | Seed 1 core / link | Seed 2 core / link | Seed 3 core / link | Seed 4 core / link |
+|-----|------------------------------------------------------------------------------|--------------------|--------------------|--------------------|--------------------|
+| 32  | Counter RAM word held before its write, byte handshake flags, buffer byte encoded after its register | 119.60 / 119.90 | 119.60 / 120.85 | 119.12 / 118.37 | 119.67 / 139.26 |
+| 33  | Frame end and fetch a half byte ahead, report queue saturation flags and lost record register, status word step ahead, one-hot pending pick | 118.53 / 101.10 | 125.47 / 138.10 | 113.30 / 107.34 | 124.61 / 132.98 |
+| 34  | Lost record terms copied, ticks and period compare registered                | 116.13 / 110.82    | 133.14 / 131.56    | 120.11 / 122.40    | 123.02 / 137.59    |
+| 35  | Field strobes registered, byte queue room registered (final)                 | 123.21 / 136.99    | 125.83 / 130.34    | 119.85 / 124.44    | 121.37 / 130.12    |
+| 36  | Report address taken on every cycle without a pending lost report (withdrawn) | 121.68 / 127.86   | 116.89 / 128.67    | 123.12 / 126.98    | 118.15 / 129.32    |
+| 37  | Framer's put written out from the registers, next load source formed for a load and for none (withdrawn) | 114.67 / 128.12 | 126.02 / 130.62 | 120.38 / 124.75 | 125.44 / 138.43 |
+
+Each step shortened the paths that it aimed at, and each moved the worst
+path of some seed to another path of about the same depth. Run 36 took the
+queue's ready flag off 72 enables of the report address and lost the link
+clock on every seed, seed 1 included. Run 37 changed only the framer's
+logic between the same registers, which `equiv_simple` and `equiv_induct`
+proved equal to run 35 (3,156 of 3,156 equivalence points, and 2 left
+unproven on a planted fault), and it met every clock on seed 4 but lost
+both on seed 1. Both were withdrawn. Between runs the result moved by up to
+20 % on one seed, more than the margins that any run reached.
+
+### 9.5 Not checked
+
+The target of this section is not met. A further level must come out of
+the paths of the table above, and several of them lie in the shared FIFO
+(the read side's reset and output count, which feed every pop) and in the
+framer's fill recurrence and load decision. The read-mux paths of the
+register file (the read address into the global and head blocks) and the
+error intakes' priority pick into their counts were also close on some
+seeds and were not changed.
+
+Run 35 was timed out of context only. The full image, the placement of
+the copies and hold beyond nextpnr's own analysis were not checked. The
+ring was run out of context once, on seed 1, with and without the changed
+report queue, and the figures in MHz are given in the following table.
+Both miss hram_clk, as the ring's own record reports for its tree, and no
+clock that met its target misses it with the change. Seeds 2 to 4 of the
+ring were not run.
+
+| Report queue  | hram_clk | link_clk | cap_clk | core_clk |
+|---------------|----------|----------|---------|----------|
+| Section 8.6   | 112.07   | 139.70   | 193.20  | 142.88   |
+| Run 35        | 125.39   | 148.61   | 162.21  | 143.72   |
+
+The side-by-side benches ran outside the project and are not part of
+`make test`, but the checks in the RTL are. The SAT proof covers the
+framer's send side only, and the other retimed flags rest on the benches
+and the checks in the RTL. The register file's field strobes were checked
+by their check in the RTL only, in the small bench and the top-level runs.
