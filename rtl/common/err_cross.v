@@ -50,14 +50,22 @@ module err_cross #(
     (* keep *) wire ded_step = w_ready ? ded_if_ready : ded_if_full;
     (* keep *) wire sec_step = w_ready ? sec_if_ready : sec_if_full;
 
-    (* keep *) wire [16:0] ded_moved = in_valid ? {1'b1, lost_ded + 16'd1} : {lost_ded != 16'd1, lost_ded - 16'd1};
-    (* keep *) wire [16:0] sec_moved = in_valid ? {1'b1, lost_sec + 16'd1} : {lost_sec != 16'd1, lost_sec - 16'd1};
+    (* keep *) wire [15:0] ded_moved = in_valid ? lost_ded + 16'd1 : lost_ded - 16'd1;
+    (* keep *) wire [15:0] sec_moved = in_valid ? lost_sec + 16'd1 : lost_sec - 16'd1;
 
-    wire [16:0] ded_next = ded_step ? ded_moved : {ded_any, lost_ded};
-    wire [16:0] sec_next = sec_step ? sec_moved : {sec_any, lost_sec};
-    tmr_reg #(.W(16)) u_lost_ded (.clk(src_clk), .rst(src_rst), .en(1'b1), .d(ded_next[15:0]), .q(lost_ded));
-    tmr_reg #(.W(16)) u_lost_sec (.clk(src_clk), .rst(src_rst), .en(1'b1), .d(sec_next[15:0]), .q(lost_sec));
-    tmr_reg #(.W(2))  u_any      (.clk(src_clk), .rst(src_rst), .en(1'b1), .d({ded_next[16], sec_next[16]}),
+    tmr_reg #(.W(16)) u_lost_ded (.clk(src_clk), .rst(src_rst), .en(1'b1), .d(ded_step ? ded_moved : lost_ded),
+                                  .q(lost_ded));
+    tmr_reg #(.W(16)) u_lost_sec (.clk(src_clk), .rst(src_rst), .en(1'b1), .d(sec_step ? sec_moved : lost_sec),
+                                  .q(lost_sec));
+
+    // The pending flags are formed for both values of the ready flag, which
+    // then only selects.
+    (* keep *) wire ded_any_if_ready = in_valid ? ded_any : ded_any && (lost_ded != 16'd1);
+    (* keep *) wire sec_any_if_ready = in_valid ? sec_any : sec_any && (ded_any || lost_sec != 16'd1);
+    (* keep *) wire ded_any_if_full  = ded_any || ded_if_full;
+    (* keep *) wire sec_any_if_full  = sec_any || sec_if_full;
+    tmr_reg #(.W(2))  u_any      (.clk(src_clk), .rst(src_rst), .en(1'b1),
+                                  .d(w_ready ? {ded_any_if_ready, sec_any_if_ready} : {ded_any_if_full, sec_any_if_full}),
                                   .q({ded_any, sec_any}));
 
 `ifndef SYNTHESIS

@@ -327,12 +327,14 @@ module ring #(
     // ------------------------------------------------------------------------
     // Each source has its own queue into the core, so reports of one RAM
     // never wait behind another's handshake.
-    reg        link_err_corrected, link_err_uncorrectable;
+
+    // link FIFO report, registered as its queue takes it
+    reg        link_err_valid, link_err_ded;
     reg  [8:0] link_err_addr;
     always @(posedge link_clk) begin
-        link_err_corrected     <= link_corrected;
-        link_err_uncorrectable <= link_uncorrectable;
-        link_err_addr          <= link_addr;
+        link_err_valid <= link_corrected || link_uncorrectable;
+        link_err_ded   <= link_uncorrectable;
+        link_err_addr  <= link_addr;
     end
 
     wire        q_valid [0:2];
@@ -348,18 +350,29 @@ module ring #(
         .out_valid(q_valid[0]), .out_ready(q_ready[0]), .out_ram(q_ram[0]), .out_addr(q_addr[0]), .out_type(q_type[0])
     );
 
+    // The capture reports are registered beside their queue, because the
+    // capture FIFO sits by the pins. The queue crosses to the core, so the
+    // extra cycle only shifts a report against the core clock.
+    reg       cap_report_valid, cap_report_ded;
+    reg [3:0] cap_report_addr;
+    always @(posedge hram_clk) begin
+        cap_report_valid <= cap_corrected || cap_uncorrectable;
+        cap_report_ded   <= cap_uncorrectable;
+        cap_report_addr  <= cap_err_addr;
+    end
+
     err_cross #(.ID(8'd131)) u_cap_reports (
         .src_clk(hram_clk), .src_rst(hram_rst),
-        .in_valid(cap_corrected || cap_uncorrectable), .in_ram(8'd129), .in_addr({12'd0, cap_err_addr}),
-        .in_type(cap_uncorrectable ? 2'd2 : 2'd1),
+        .in_valid(cap_report_valid), .in_ram(8'd129), .in_addr({12'd0, cap_report_addr}),
+        .in_type(cap_report_ded ? 2'd2 : 2'd1),
         .dst_clk(core_clk), .dst_rst(core_rst),
         .out_valid(q_valid[1]), .out_ready(q_ready[1]), .out_ram(q_ram[1]), .out_addr(q_addr[1]), .out_type(q_type[1])
     );
 
     err_cross #(.ID(8'd132)) u_link_reports (
         .src_clk(link_clk), .src_rst(link_rst),
-        .in_valid(link_err_corrected || link_err_uncorrectable), .in_ram(8'd128), .in_addr({7'd0, link_err_addr}),
-        .in_type(link_err_uncorrectable ? 2'd2 : 2'd1),
+        .in_valid(link_err_valid), .in_ram(8'd128), .in_addr({7'd0, link_err_addr}),
+        .in_type(link_err_ded ? 2'd2 : 2'd1),
         .dst_clk(core_clk), .dst_rst(core_rst),
         .out_valid(q_valid[2]), .out_ready(q_ready[2]), .out_ram(q_ram[2]), .out_addr(q_addr[2]), .out_type(q_type[2])
     );

@@ -77,6 +77,12 @@ module ring_count (
         end
     endfunction
 
+    // The clear terms are registered with the operands below, so a domain
+    // reset or a flush meets the same events as before, one cycle later.
+    wire in_clear, ring_clear;
+    tmr_reg #(.W(2)) u_clear (.clk(clk), .rst(brst), .en(1'b1),
+        .d({domain_reset_seen, domain_reset_seen || e_flush}), .q({in_clear, ring_clear}));
+
     wire [17:0] in_ev     [0:1];
     wire [31:0] ring_ev   [0:1];
     wire [31:0] lost      [0:1];
@@ -85,21 +91,42 @@ module ring_count (
     genvar h;
     generate
         for (h = 0; h < 2; h = h + 1) begin : g_head
-            wire [17:0] add_accept  = (e_accept  && e_head[3] == h) ? {2'd0, e_accept_events}  : 18'd0;
-            wire [17:0] sub_discard = (e_discard && e_head[2] == h) ? {2'd0, e_discard_events} : 18'd0;
-            wire [17:0] sub_commit  = (e_commit  && e_head[1] == h) ? {2'd0, e_commit_events}  : 18'd0;
-            wire [31:0] sub_push    = (e_push    && e_head[0] == h) ? {16'd0, e_push_events}   : 32'd0;
+            // Each head's operands are selected and registered, and accepted
+            // less discarded is formed there, so every sum below is one
+            // carry chain after one level of logic.
+            wire [15:0] add_accept  = (e_accept  && e_head[3] == h) ? e_accept_events  : 16'd0;
+            wire [15:0] sub_discard = (e_discard && e_head[2] == h) ? e_discard_events : 16'd0;
+            wire [15:0] sub_commit  = (e_commit  && e_head[1] == h) ? e_commit_events  : 16'd0;
+            wire [15:0] sub_push    = (e_push    && e_head[0] == h) ? e_push_events    : 16'd0;
+
+            wire [17:0] net_in;
+            wire [15:0] commit_ev, discard_ev, push_ev;
+            tmr_reg #(.W(66)) u_operands (.clk(clk), .rst(brst), .en(1'b1),
+                .d({{2'd0, add_accept} - {2'd0, sub_discard}, sub_commit, sub_discard, sub_push}),
+                .q({net_in, commit_ev, discard_ev, push_ev}));
 
             // a domain reset loses everything held, a flush loses the ring part
-            wire [17:0] in_base   = domain_reset_seen ? 18'd0 : in_ev[h];
-            wire [31:0] ring_base = (domain_reset_seen || e_flush) ? 32'd0 : ring_ev[h];
-            wire [17:0] in_loss   = domain_reset_seen ? in_ev[h] : 18'd0;
-            wire [31:0] ring_loss = (domain_reset_seen || e_flush) ? ring_ev[h] : 32'd0;
+            wire [17:0] in_base   = in_clear ? 18'd0 : in_ev[h];
+            wire [31:0] ring_base = ring_clear ? 32'd0 : ring_ev[h];
+            wire [17:0] in_loss   = in_clear ? in_ev[h] : 18'd0;
+            wire [31:0] ring_loss = ring_clear ? ring_ev[h] : 32'd0;
+
+            // base - commit + net and base + commit - push, each through a
+            // carry-save stage, with the two's complement ones in the carry
+            wire [17:0] commit_neg = ~{2'd0, commit_ev};
+            wire [31:0] push_neg   = ~{16'd0, push_ev};
+            wire [31:0] commit_pos = {16'd0, commit_ev};
+            wire [17:0] in_sum     = in_base ^ commit_neg ^ net_in;
+            wire [16:0] in_carry   = (in_base[16:0] & commit_neg[16:0]) | (in_base[16:0] & net_in[16:0])
+                                   | (commit_neg[16:0] & net_in[16:0]);
+            wire [31:0] ring_sum   = ring_base ^ commit_pos ^ push_neg;
+            wire [30:0] ring_carry = (ring_base[30:0] & commit_pos[30:0]) | (ring_base[30:0] & push_neg[30:0])
+                                   | (commit_pos[30:0] & push_neg[30:0]);
 
             tmr_reg #(.W(18)) u_in_ev   (.clk(clk), .rst(brst), .en(1'b1),
-                                         .d((in_base - sub_commit) + (add_accept - sub_discard)), .q(in_ev[h]));
+                                         .d(in_sum + {in_carry, 1'b1}), .q(in_ev[h]));
             tmr_reg #(.W(32)) u_ring_ev (.clk(clk), .rst(brst), .en(1'b1),
-                                         .d(ring_base + ({14'd0, sub_commit} - sub_push)), .q(ring_ev[h]));
+                                         .d(ring_sum + {ring_carry, 1'b1}), .q(ring_ev[h]));
 
             // The losses of a cycle are registered in two parts, the ring
             // part without an add, and summed into the count a cycle later,
@@ -107,11 +134,11 @@ module ring_count (
             wire [18:0] loss_in;
             wire [31:0] loss_ring;
             tmr_reg #(.W(19)) u_loss_in   (.clk(clk), .rst(brst), .en(1'b1),
-                                           .d({1'b0, in_loss} + {3'd0, sub_discard[15:0]}), .q(loss_in));
+                                           .d({1'b0, in_loss} + {3'd0, discard_ev}), .q(loss_in));
             tmr_reg #(.W(32)) u_loss_ring (.clk(clk), .rst(brst), .en(1'b1), .d(ring_loss), .q(loss_ring));
             tmr_reg #(.W(32)) u_lost      (.clk(clk), .rst(brst), .en(1'b1),
                                            .d(carry_save_sum(lost[h], {13'd0, loss_in}, loss_ring)), .q(lost[h]));
-            tmr_reg #(.W(32)) u_pushed  (.clk(clk), .rst(brst), .en(1'b1), .d(pushed[h] + sub_push), .q(pushed[h]));
+            tmr_reg #(.W(32)) u_pushed  (.clk(clk), .rst(brst), .en(1'b1), .d(pushed[h] + {16'd0, push_ev}), .q(pushed[h]));
         end
     endgenerate
 

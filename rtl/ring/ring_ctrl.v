@@ -325,11 +325,11 @@ module ring_ctrl #(
     wire [7:0] w_words, r_words;
     wire [8:0] w_stop, r_stop;
 
-    wire       w_split  = (w_done == 5'd0) && near_w && (end_w < slot_units);
+    (* keep *) wire w_split = (w_done == 5'd0) && near_w && (end_w < slot_units);
     wire [4:0] w_left   = slot_units - w_done;
     wire [7:0] w_left_words = slot_words - done_words;
     wire [8:0] w_left_stop  = {1'b0, slot_words} - done_stop;
-    wire       r_short  = near_r && (avail_16 ? (end_r < 5'd16) : (end_r < avail_low));
+    (* keep *) wire r_short = near_r && (avail_16 ? (end_r < 5'd16) : (end_r < avail_low));
     wire       r_to_end = near_r && (avail_16 ? (end_r <= 5'd16) : (end_r <= avail_low));
 
     wire [4:0] w_next       = w_split ? end_w : w_left;
@@ -338,9 +338,13 @@ module ring_ctrl #(
     wire [8:0] end_r_stop   = {1'b0, end_r_words} + T_DATA[8:0];
     wire [8:0] avail_stop   = {1'b0, avail_words} + T_DATA[8:0];
     wire [8:0] w_next_stop  = w_split ? end_w_stop : w_left_stop;
-    wire [4:0] r_next       = r_short ? end_r : avail_16 ? 5'd16 : avail_low;
-    wire [7:0] r_next_words = r_short ? end_r_words : avail_16 ? 8'd144 : avail_words;
-    wire [8:0] r_next_stop  = r_short ? end_r_stop : avail_16 ? 9'd144 + T_DATA[8:0] : avail_stop;
+    // the read without a ring-end cut is formed apart, so r_short selects last
+    (* keep *) wire [4:0] r_full       = avail_16 ? 5'd16 : avail_low;
+    (* keep *) wire [7:0] r_full_words = avail_16 ? 8'd144 : avail_words;
+    (* keep *) wire [8:0] r_full_stop  = avail_16 ? 9'd144 + T_DATA[8:0] : avail_stop;
+    wire [4:0] r_next       = r_short ? end_r : r_full;
+    wire [7:0] r_next_words = r_short ? end_r_words : r_full_words;
+    wire [8:0] r_next_stop  = r_short ? end_r_stop : r_full_stop;
 
     tmr_reg #(.W(2)) u_plan_go (.clk(clk), .rst(rst), .en(1'b1),
         .d({w_done != 5'd0, r_to_end}), .q({w_cont, r_wrap}));
@@ -421,6 +425,9 @@ module ring_ctrl #(
                                    .q(drain_at_7));
     wire       x_end_d = x_busy && ((x_phase == X_BUS && !x_read && tail == 3'd3) || drain_at_7);
     wire       w_last_d = at_stop && !x_read && !x_train && (w_done + x_units == slot_units);
+    // run_longer compares the registered run_len_up, so it lags the run
+    // lengths by two cycles. Both change only at the end of a training
+    // read, and the flag is next read at the end of the next one.
     tmr_reg #(.W(9)) u_ahead_flags (.clk(clk), .rst(rst), .en(1'b1),
         .d({x_end_d,
             at_stop && !x_read && !x_train,
@@ -429,7 +436,7 @@ module ring_ctrl #(
             step + 8'd1 == {STEPS[6:0], 1'b0},
             best_len < MIN_WINDOW[7:0],
             w_last_d,
-            ((run_len == STEPS[7:0]) ? run_len : run_len + 8'd1) > best_len,
+            run_len_up > best_len,
             read_started}),
         .q({x_end, w_end_now, wait_31, wait_init, step_last, best_short, w_last_now,
             run_longer, read_started_q}));
@@ -474,6 +481,14 @@ module ring_ctrl #(
         .d({train_write_next || train_after_write || train_after_step, train_after_write || train_after_step}),
         .q({train_go, train_read}));
 
+    // ------------------------------------------------------------------------
+    // Next state
+    // ------------------------------------------------------------------------
+    reg        x_done;
+    reg        rx_take, rx_fill;
+    reg        commit_write, release_slot, step_pulse_high;
+    wire       rx_match = (cap_word == pattern_in(rx_left[2:0]));
+
 `ifndef SYNTHESIS
     /* verilator lint_off SYNCASYNCNET */
     always @(posedge clk)
@@ -484,6 +499,11 @@ module ring_ctrl #(
     always @(posedge clk)
         if (!reset && drain_at_7 != (x_busy && x_phase == X_DRAIN && t == 9'd7))
             $error("%m: drain end flag differs from t");
+
+    always @(posedge clk)
+        if (!reset && mode == M_TREAD && x_end && x_pass
+            && run_longer != (((run_len == STEPS[7:0]) ? run_len : run_len + 8'd1) > best_len))
+            $error("%m: longer-run flag differs from the run lengths");
     /* verilator lint_on SYNCASYNCNET */
 
     // training start against the sequencer's own conditions
@@ -495,14 +515,6 @@ module ring_ctrl #(
             $error("%m: training start flag differs from the sequencer");
     /* verilator lint_on SYNCASYNCNET */
 `endif
-
-    // ------------------------------------------------------------------------
-    // Next state
-    // ------------------------------------------------------------------------
-    reg        x_done;
-    reg        rx_take, rx_fill;
-    reg        commit_write, release_slot, step_pulse_high;
-    wire       rx_match = (cap_word == pattern_in(rx_left[2:0]));
 
     // rx_left = 0 and rx_left = 1, registered from the count and its step.
     // A burst start loads the count without them, so they are stale in the

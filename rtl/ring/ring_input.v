@@ -51,7 +51,7 @@ module ring_input (
     wire        cur, rr;
     wire [5:0]  half_idx;
     wire [3:0]  acc_n;
-    wire [15:0] cur_events;
+    wire [15:0] cur_events, cur_events_d;
     wire        fill_slot, drain_slot;
     wire [1:0]  slot_full;
     wire [29:0] meta0, meta1;
@@ -59,18 +59,22 @@ module ring_input (
     reg  [1:0]  state_n;
     reg         cur_n, rr_n;
     reg  [5:0]  half_idx_n;
-    reg  [3:0]  acc_n_n;
-    reg  [15:0] cur_events_n;
     reg         fill_slot_n;
     reg  [1:0]  slot_full_n;
-    reg         meta_we;
+    reg  [3:0]  acc_next;
+
+    // The slot write at the end of a flush comes from a flag registered a
+    // cycle ahead. A packet enters FLUSH with at least one byte waiting, so
+    // the flag only has to follow the count and the half index through
+    // FLUSH, where both depend on registered state alone.
+    wire meta_we;
 
     tmr_reg #(.W(2))  u_state      (.clk(clk), .rst(rst), .en(1'b1), .d(state_n),      .q(state));
     tmr_reg #(.W(1))  u_cur        (.clk(clk), .rst(rst), .en(1'b1), .d(cur_n),        .q(cur));
     tmr_reg #(.W(1))  u_rr         (.clk(clk), .rst(rst), .en(1'b1), .d(rr_n),         .q(rr));
     tmr_reg #(.W(6))  u_half_idx   (.clk(clk), .rst(rst), .en(1'b1), .d(half_idx_n),   .q(half_idx));
-    tmr_reg #(.W(4))  u_acc_n      (.clk(clk), .rst(rst), .en(1'b1), .d(acc_n_n),      .q(acc_n));
-    tmr_reg #(.W(16)) u_cur_events (.clk(clk), .rst(rst), .en(1'b1), .d(cur_events_n), .q(cur_events));
+    tmr_reg #(.W(4))  u_acc_n      (.clk(clk), .rst(rst), .en(1'b1), .d(acc_next),     .q(acc_n));
+    tmr_reg #(.W(16)) u_cur_events (.clk(clk), .rst(rst), .en(1'b1), .d(cur_events_d), .q(cur_events));
     tmr_reg #(.W(1))  u_fill_slot  (.clk(clk), .rst(rst), .en(1'b1), .d(fill_slot_n),  .q(fill_slot));
     tmr_reg #(.W(1))  u_drain_slot (.clk(clk), .rst(rst), .en(slot_release), .d(~drain_slot), .q(drain_slot));
     tmr_reg #(.W(2))  u_slot_full  (.clk(clk), .rst(rst), .en(1'b1), .d(slot_full_n),  .q(slot_full));
@@ -80,17 +84,34 @@ module ring_input (
     tmr_reg #(.W(30)) u_meta0 (.clk(clk), .rst(rst), .en(meta_we && !fill_slot), .d(meta_d), .q(meta0));
     tmr_reg #(.W(30)) u_meta1 (.clk(clk), .rst(rst), .en(meta_we &&  fill_slot), .d(meta_d), .q(meta1));
 
+    wire flush_emit  = (acc_n != 4'd0) || half_idx[0];
+    wire flush_cut   = flush_emit && (half_idx == 6'd32);
+    wire flush_empty = !(acc_n[3] && (half_idx != 6'd32)) || (acc_n[2:0] == 3'd0);
+    wire flush_even  = flush_emit ? half_idx[0] : !half_idx[0];
+    tmr_reg #(.W(1)) u_meta_we (.clk(clk), .rst(rst), .en(1'b1),
+        .d((state == FLUSH) && !meta_we && !flush_cut && flush_empty && flush_even), .q(meta_we));
+
+`ifndef SYNTHESIS
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (!reset && meta_we != ((state == FLUSH) && (acc_n == 4'd0) && !half_idx[0]))
+            $error("%m: slot write flag differs from the flush state");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
+
     // The drain slot's flag, metadata and length in bus words are held in
     // registers of their own, loaded with the values the slot will have in
     // the next cycle. The burst plan then reads them without the slot mux,
     // and a new slot's length always arrives with its ready flag.
     wire        drain_next = slot_release ? ~drain_slot : drain_slot;
-    wire [29:0] meta0_next = (meta_we && !fill_slot) ? meta_d : meta0;
-    wire [29:0] meta1_next = (meta_we &&  fill_slot) ? meta_d : meta1;
+    wire [1:0]  slot_left  = slot_full & ~({slot_release && drain_slot, slot_release && !drain_slot});
+    (* keep *) wire        drain_fill  = meta_we && (drain_next == fill_slot);
+    (* keep *) wire        drain_kept  = slot_left[drain_next];
+    (* keep *) wire [29:0] drain_stays = drain_next ? meta1 : meta0;
     wire [29:0] drain_meta;
     wire        drain_full;
     tmr_reg #(.W(31)) u_drain (.clk(clk), .rst(rst), .en(1'b1),
-        .d({slot_full_n[drain_next], drain_next ? meta1_next : meta0_next}),
+        .d({drain_kept || drain_fill, drain_fill ? meta_d : drain_stays}),
         .q({drain_full, drain_meta}));
 
     // The intake is open and the fill slot free, registered from the next
@@ -126,14 +147,15 @@ module ring_input (
     // ------------------------------------------------------------------------
     reg         pop;
     reg         pop_head;
+    /* verilator lint_off UNUSEDSIGNAL */
     reg  [60:0] word;
+    /* verilator lint_on UNUSEDSIGNAL */
     reg         append;
     reg         restart;
     reg         emit;
     reg         emit_zero;
     reg         accept, discard;
     reg  [3:0]  base_n;
-    reg  [55:0] masked;
     integer     i;
 
     always @* begin
@@ -141,11 +163,8 @@ module ring_input (
         cur_n        = cur;
         rr_n         = rr;
         half_idx_n   = half_idx;
-        acc_n_n      = acc_n;
-        cur_events_n = cur_events;
         fill_slot_n  = fill_slot;
         slot_full_n  = slot_full;
-        meta_we      = 1'b0;
         pop          = 1'b0;
         pop_head     = cur;
         word         = sel_data;
@@ -203,17 +222,14 @@ module ring_input (
             end
 
             default: begin
-                if (acc_n != 4'd0) begin
-                    emit = 1'b1;
-                end else if (half_idx[0]) begin
-                    emit      = 1'b1;
-                    emit_zero = 1'b1;
-                end else begin
-                    meta_we                = 1'b1;
+                if (meta_we) begin
                     slot_full_n[fill_slot] = 1'b1;
                     fill_slot_n            = ~fill_slot;
                     rr_n                   = ~cur;
                     state_n                = IDLE;
+                end else begin
+                    emit      = 1'b1;
+                    emit_zero = (acc_n == 4'd0);
                 end
             end
         endcase
@@ -226,10 +242,8 @@ module ring_input (
             state_n = (state == FLUSH || (pop && word[59])) ? IDLE : SKIP;
         end
 
-        if (discard && !restart) begin
-            acc_n_n    = 4'd0;
+        if (discard && !restart)
             half_idx_n = 6'd0;
-        end
 
         // accumulator bookkeeping
         base_n = emit ? ((acc_n >= 4'd8) ? acc_n - 4'd8 : 4'd0) : acc_n;
@@ -239,15 +253,63 @@ module ring_input (
         end else if (emit) begin
             half_idx_n = half_idx + 6'd1;
         end
-        if (accept)
-            cur_events_n = word[23:8];
+    end
 
-        for (i = 0; i < 7; i = i + 1)
-            masked[55 - 8*i -: 8] = (i <= word[58:56]) ? word[55 - 8*i -: 8] : 8'd0;
-        if (append)
-            acc_n_n = base_n + {1'b0, word[58:56]} + 4'd1;
-        else if (!(discard && !restart))
-            acc_n_n = base_n;
+    // The bytes of both heads' words are masked to their counts ahead of the
+    // head select, so the popped word only picks one of them.
+    (* keep *) reg [55:0] masked_a, masked_b;
+    always @* begin
+        for (i = 0; i < 7; i = i + 1) begin
+            masked_a[55 - 8*i -: 8] = (i <= a_data[58:56]) ? a_data[55 - 8*i -: 8] : 8'd0;
+            masked_b[55 - 8*i -: 8] = (i <= b_data[58:56]) ? b_data[55 - 8*i -: 8] : 8'd0;
+        end
+    end
+    wire [55:0] masked = pop_head ? masked_b : masked_a;
+
+    // The event count of a packet start is taken with its own copy of the
+    // accept test, formed from a start flag per head.
+    (* keep *) wire first_a = a_valid && a_data[60];
+    (* keep *) wire first_b = b_valid && b_data[60];
+    wire        idle_take    = (state == IDLE) && idle_room && (pick ? first_b : first_a);
+    wire        run_take     = (state == FILL || state == SKIP) && sel_up && (cur ? first_b : first_a);
+    wire        take_head    = (state == IDLE) ? pick : cur;
+    assign cur_events_d = (idle_take || run_take) ? (take_head ? b_data[23:8] : a_data[23:8]) : cur_events;
+
+    // ------------------------------------------------------------------------
+    // Byte count
+    // ------------------------------------------------------------------------
+    // The count after each outcome of the cycle is formed for both heads'
+    // words, and the decisions above only select, so the word select and the
+    // start test never meet an adder.
+    wire       over_8    = acc_n[3];
+    wire       at_limit  = (half_idx == 6'd32);
+    wire [3:0] emit_base = over_8 ? {1'b0, acc_n[2:0]} : acc_n;
+    (* keep *) wire [3:0] start_a = {1'b0, a_data[58:56]} + 4'd1;
+    (* keep *) wire [3:0] start_b = {1'b0, b_data[58:56]} + 4'd1;
+    (* keep *) wire [3:0] cont_a  = emit_base + {1'b0, a_data[58:56]} + 4'd1;
+    (* keep *) wire [3:0] cont_b  = emit_base + {1'b0, b_data[58:56]} + 4'd1;
+    wire [3:0] start_pick = pick ? start_b : start_a;
+    wire [3:0] start_sel  = cur ? start_b : start_a;
+    wire [3:0] cont_sel   = cur ? cont_b : cont_a;
+
+    always @* begin
+        case (state)
+            IDLE:
+                acc_next = (idle_room && pick_valid && pick_data[60]) ? start_pick : acc_n;
+            FILL:
+                if (!sel_up)
+                    acc_next = 4'd0;
+                else if (sel_valid && sel_data[60])
+                    acc_next = start_sel;
+                else if (over_8 && at_limit)
+                    acc_next = 4'd0;
+                else
+                    acc_next = sel_valid ? cont_sel : emit_base;
+            SKIP:
+                acc_next = (sel_up && sel_valid && sel_data[60]) ? start_sel : acc_n;
+            default:
+                acc_next = (over_8 && !at_limit) ? {1'b0, acc_n[2:0]} : 4'd0;
+        endcase
     end
 
     // ------------------------------------------------------------------------

@@ -109,12 +109,33 @@ module ring_read #(
     // ------------------------------------------------------------------------
     // Half decode
     // ------------------------------------------------------------------------
-    // The syndrome is registered with the half, and the correction follows
-    // in the next stage.
-    wire [71:0] half_word = hold_half ? {hold[7:0], hold[71:8]} : {hold[79:72], hold[143:80]};
-    wire [6:0]  half_syndrome;
-    wire        half_parity;
-    ring_syndrome #(.K(64)) u_syndrome (.word(half_word), .syndrome(half_syndrome), .parity(half_parity));
+    // The syndromes of both halves are formed from the bus words and held
+    // beside the unit, so the half select only picks a result. The
+    // correction follows in the next stage.
+    wire [143:0] unit_word = {shift, in_word};
+    wire [6:0]   first_syndrome, second_syndrome;
+    wire         first_parity, second_parity;
+    ring_syndrome #(.K(64)) u_syndrome_first (.word({unit_word[79:72], unit_word[143:80]}),
+                                              .syndrome(first_syndrome), .parity(first_parity));
+    ring_syndrome #(.K(64)) u_syndrome_second (.word({unit_word[7:0], unit_word[71:8]}),
+                                               .syndrome(second_syndrome), .parity(second_parity));
+
+    reg  [7:0]  hold_check_first, hold_check_second;
+    wire [63:0] half_raw   = hold_half ? hold[71:8] : hold[143:80];
+    wire [7:0]  half_check = hold_half ? hold_check_second : hold_check_first;
+
+`ifndef SYNTHESIS
+    wire [6:0] held_syndrome;
+    wire       held_parity;
+    ring_syndrome #(.K(64)) u_syndrome_check (
+        .word(hold_half ? {hold[7:0], hold[71:8]} : {hold[79:72], hold[143:80]}),
+        .syndrome(held_syndrome), .parity(held_parity));
+    /* verilator lint_off SYNCASYNCNET */
+    always @(posedge clk)
+        if (!reset && code_load && half_check !== {held_parity, held_syndrome})
+            $error("%m: held syndrome differs from the held half");
+    /* verilator lint_on SYNCASYNCNET */
+`endif
 
     wire [63:0] half_data;
     wire        half_corrected, half_uncorrectable;
@@ -151,17 +172,23 @@ module ring_read #(
     wire rem_ge8  = |remaining[8:3];
     wire rem_gt8  = |remaining[8:4] || (remaining[3] && |remaining[2:0]);
 
+    // The link FIFO's up flag settles late, so it only gates the push and
+    // the commit. Everything else that an emit moves is cleared by the
+    // link-down restart below in the same cycle.
     wire emit_want = acc_ge7 || (in_pkt && rem_zero && !acc_zero);
-    wire emit      = emit_want && link_room && link_up && !reset;
+    wire emit_ok   = emit_want && link_room && !reset;
+    wire emit      = emit_ok && link_up;
     wire eop       = rem_zero && (acc_n <= 4'd7);
-    wire emit_end  = emit && eop;
+    wire end_ok    = emit_ok && eop;
+    wire emit_end  = end_ok && link_up;
 
+    // take decisions kept whole, each reaching the count once
     wire half_live  = dec_valid && !discard && !flush_q;
     wire drop_half  = half_live && !dec_first && (!in_pkt || rem_zero);
     wire head_ready = half_live && !dec_fresh && dec_first && !in_pkt && acc_zero;
-    wire take_head  = head_ready && !head_bad;
+    (* keep *) wire take_head = head_ready && !head_bad;
     wire do_flush   = head_ready && head_bad && !reset;
-    wire take_body  = half_live && in_pkt && !rem_zero && !acc_ge7;
+    (* keep *) wire take_body = half_live && in_pkt && !rem_zero && !acc_ge7;
     wire take_half  = take_head || take_body;
 
     // The end of a packet and a framing flush reach the controller and the
@@ -185,6 +212,9 @@ module ring_read #(
     // Next state
     // ------------------------------------------------------------------------
     wire unit_done = in_valid && !discard && (word_idx == 4'd8);
+
+    // one restart net, so the link FIFO's late up flag has few loads here
+    (* keep *) wire restart = flush_q || !link_up;
     assign dec_load  = code_valid && !dec_valid;
     assign code_load = hold_valid && !code_valid;
 
@@ -268,7 +298,7 @@ module ring_read #(
             acc_zero_n = 1'b0;
             acc_ge7_n  = rem_ge8 || ({1'b0, acc_n[2:0]} + {1'b0, remaining[2:0]} >= 4'd7);
         end
-        if (emit) begin
+        if (emit_ok) begin
             acc_n_n       = emit_fill;
             acc_zero_n    = !acc_ge7 || (acc_n == 4'd7);
             acc_ge7_n     = (acc_n >= 4'd14);
@@ -284,7 +314,7 @@ module ring_read #(
             collect_bad_n = 1'b0;
             unit_addr_n   = start_unit;
         end
-        if (flush_q || !link_up) begin
+        if (restart) begin
             discard_n     = !start;
             word_idx_n    = 4'd0;
             hold_valid_n  = 1'b0;
@@ -306,12 +336,15 @@ module ring_read #(
     always @(posedge clk) begin
         if (in_valid)
             shift <= {shift[111:0], in_word};
-        if (unit_done)
-            hold <= {shift, in_word};
+        if (unit_done) begin
+            hold              <= unit_word;
+            hold_check_first  <= {first_parity, first_syndrome};
+            hold_check_second <= {second_parity, second_syndrome};
+        end
         if (code_load) begin
-            code_raw      <= half_word[63:0];
-            code_syndrome <= half_syndrome;
-            code_parity   <= half_parity;
+            code_raw      <= half_raw;
+            code_syndrome <= half_check[6:0];
+            code_parity   <= half_check[7];
             code_first    <= !hold_half;
             code_bad      <= hold_bad;
         end

@@ -905,3 +905,209 @@ Functional Specification, section 10.4, and no case fills the link FIFO
 to its limit. The unpacker busy check rests on a planted fault that keeps
 the unpacker busy, because no case starts a read while the unpacker is
 still working.
+
+## 10. Unpacker, counters, intake and report queues
+
+### 10.1 Cause
+
+The committed source (run U0, commit a50fa8a) was placed first with `make
+ooc-ring SEED=n`. hram_clk gives 112.07, 121.82 and 118.19 MHz on seeds 1
+to 3, and the other clocks meet their targets. Seed 1 ends in the
+unpacker's commit, where the link FIFO's up flag passes the emit, the
+packet end and the 42-bit commit select. Seeds 2 and 3 end in the
+counters, where the registered event flags select each head's operands
+and three LUTs and two carry chains follow before the held count.
+
+    U0 s1  u_link_fifo.u_r_peer -> u_read.u_commit_info  8.92 ns (1.48 logic, 7.45 routing)
+    U0 s2  u_count.u_event_flags -> u_count.g_head[1].u_in_ev  8.21 ns (2.26 logic, 5.95 routing)
+    U0 s3  u_count.u_event_flags -> u_count.g_head[0].u_in_ev  8.46 ns (2.15 logic, 6.32 routing)
+
+As in section 9, each fix moved the worst path to another block at 7.5 to
+8.8 ns, 75 to 85 % of it routing. Twelve steps were placed on three to six
+seeds each, and the paths they named lay in the half decode, the counters,
+the intake packer's slot write, byte count, byte mask and event count, the
+capture and link report queues, the plan's second stage, the training
+search and the start select.
+
+### 10.2 Changes
+
+Items 3 and 9 move a count or a report by one hram cycle. Every other item
+keeps the ring cycle for cycle.
+
+1. Half decode. The syndrome and parity of both halves are formed from
+   the bus words and registered with the unit, so the half select only
+   picks an 8-bit result ahead of the correction stage.
+2. Unpacker. The link FIFO's up flag gates only the push, the commit and
+   one kept restart net. The byte count and packet flags move on the emit
+   test without it, because the link-down restart overrides them in the
+   same cycle. The take decisions are kept whole.
+3. Counters. Each head's accepted less discarded events and its commit,
+   discard and push operands are registered, with the reset and flush
+   clear terms beside them. Each held count is then one carry-save stage
+   and one carry chain, and every count moves one cycle later than in the
+   committed source.
+4. Intake slot write. The write at the end of FLUSH comes from a flag
+   registered a cycle ahead. A packet enters FLUSH with at least one byte
+   waiting, so the flag only follows the count and the half index through
+   FLUSH. The drain registers take the slot write last.
+5. Intake byte count. The count after each outcome is formed for both
+   heads' words (start and continuation), and the state only selects.
+6. Intake bytes and event count. The byte mask is applied to both heads'
+   words ahead of the head select, and the event count of a start word
+   has its own accept test from a start flag per head.
+7. Report queue (rtl/common/err_cross.v, shared). The pending flags of the
+   lost counts are formed for both values of the queue's ready flag,
+   which then only selects. Ports and cycle behaviour are unchanged.
+8. Link reports. The link FIFO's report flags are registered as valid and
+   type, so the link queue's write data starts at a flip-flop.
+9. Capture reports. The capture FIFO's report is registered again beside
+   its queue. The queue crosses to the core, so the cycle only shifts a
+   report against the core clock. The SEC and DED counts are taken where
+   the report is found, as before.
+10. Controller. The longer-run flag of the training search compares the
+    registered run length plus one with the best length, which holds
+    still for many cycles around its use at the end of a training read.
+    The plan's short-read test and write split test are kept as single
+    nets, and the full-length read candidates are selected before them.
+
+### 10.3 Runs
+
+The steps were placed from copies of the working tree taken before each
+run, with `make ooc-ring SEED=n BUILD=<folder>`, several seeds side by
+side. The table gives hram_clk for each seed.
+
+| Step | Adds                                                  | s1     | s2     | s3     | s4     | s5     | s6     |
+|------|-------------------------------------------------------|--------|--------|--------|--------|--------|--------|
+| U0   | committed source                                      | 112.07 | 121.82 | 118.19 |        |        |        |
+| A    | items 1, 2 (commit part) and 3                        | 117.21 | 126.97 | 133.39 | 123.90 |        |        |
+| B    | drain registers take the slot write last              | 117.52 | 124.32 | 127.11 | 121.85 |        |        |
+| C    | items 7 and 10 (run flag), take decisions kept        | 127.49 | 113.77 | 124.16 | 128.37 | 136.48 | 128.07 |
+| D    | items 4, 5 and 9, short-read test kept                | 120.44 | 131.30 | 134.16 | 133.03 | 117.23 | 131.49 |
+| E1   | write split test kept, restart net                    | 128.93 | 130.72 | 128.11 | 123.59 |        |        |
+| E2   | E1, up flag selects the start last (withdrawn)        | 122.17 | 129.68 | 119.63 | 125.96 |        |        |
+| F    | E1, full-length read candidates, commit data gated    | 132.15 | 133.35 | 129.85 | 126.86 |        |        |
+| G    | F, item 6 byte mask                                   | 133.37 | 127.88 | 126.49 | 126.10 |        |        |
+| H    | G, commit select as in U0, byte masks kept            | 135.78 | 114.57 | 130.63 | 130.82 |        |        |
+| I    | H, item 6 event count                                 | 120.48 | 123.69 | 129.89 | 128.87 |        |        |
+| J    | I, item 8 (final)                                     | 131.93 | 125.17 | 133.39 |        |        |        |
+| K    | J, read start on the registered up flag (withdrawn)   | 126.57 | 131.32 | 135.01 | 128.92 |        |        |
+
+Keep attributes preserve a net but do not make its loads use it. In step
+F the commit data was gated with the up flag ahead of the end decision,
+and synthesis still formed each bit from the shared end-and-up net, while
+the 42 kept gating LUTs stayed on as loads of the up flag. Step H
+returned the commit select to its committed form.
+
+Run K let a read start in the cycle the link FIFO's up flag falls and
+took the flag from the read permission alone. It removed the start-select
+path from seeds 1 and 2, but seed 1 then ended in another block at
+126.57 MHz, and it changes a rule of the Functional Specification,
+section 10.4, so it was withdrawn. Run J is the final source.
+
+The committed and the final source compare as follows. LUT4, CCU2C and FF
+are the yosys statistics, and both hold 79 TRELLIS_DPR16X4 and 4 DP16KD.
+
+| Run | Source    | Seed | hram_clk   | link_clk   | cap_clk    | core_clk   | LUT4  | CCU2C | FF    |
+|-----|-----------|------|------------|------------|------------|------------|-------|-------|-------|
+| U0  | committed | 1    | 112.07 MHz | 139.70 MHz | 193.20 MHz | 142.88 MHz | 7,465 | 667   | 8,782 |
+| U0  |           | 2    | 121.82 MHz | 157.04 MHz | 180.64 MHz | 147.56 MHz |       |       |       |
+| U0  |           | 3    | 118.19 MHz | 146.26 MHz | 183.55 MHz | 141.02 MHz |       |       |       |
+| J   | final     | 1    | 131.93 MHz | 159.01 MHz | 170.59 MHz | 137.93 MHz | 7,833 | 685   | 9,193 |
+| J   |           | 2    | 125.17 MHz | 144.20 MHz | 166.69 MHz | 127.58 MHz |       |       |       |
+| J   |           | 3    | 133.39 MHz | 152.11 MHz | 190.08 MHz | 143.27 MHz |       |       |       |
+
+hram_clk rises by 20, 3 and 15 MHz and meets 133.33 MHz on seed 3 only,
+so the target stays open. Seed 1 misses it by 1.1 %. link_clk, cap_clk and
+core_clk meet their targets on every seed, and no seed has a hold
+violation (the timing summary was run by hand on seeds 1 and 2, where make
+stops at the nextpnr error). The final source adds 368 LUT4, 18 CCU2C and
+411 flip-flops (4.9, 2.7 and 4.7 %), most of the flip-flops in the
+counters' operand registers. Across the steps from F on, seed 1 reached 133.37 and
+135.78 MHz and seeds 2 and 3 reached 133.35 and 135.01 MHz, but no source
+met seed 1 and one of seeds 2 and 3 together. A small change can move a
+seed by 15 MHz (H and I on seed 1, where I only changes the intake's
+event count select).
+
+The worst paths of the final source are these:
+
+    J s1  u_link_fifo.u_r_peer -> u_ctrl.u_x_phase  7.58 ns (up flag, late_ok, start select; 6.11 routing)
+    J s2  u_count.u_snap_req -> u_count.snap_ded  7.99 ns (snapshot enable to 214 flip-flops; 7.23 routing)
+    J s3  u_ctrl.u_x_phase -> u_ctrl.u_ser_u  7.50 ns (t = 2 flag, prefetch, start select; 5.84 routing)
+
+The link FIFO's up flag reached the start select on four of the last
+eight seeds that missed. It comes from the FIFO's own synchronizers, and
+the only cut inside the ring is the rule change of run K. The status
+snapshot's enable needs a registered copy of its take flag, which moves
+the snapshot against the core side's handshake and was not tried.
+
+### 10.4 Checks
+
+Each retimed or restructured block was compared with the committed
+source. The yosys runs read both sources, flatten them, match them with
+`equiv_make` and prove the matched signals with `equiv_simple` and
+`equiv_induct`, and each was seen to fail on a planted fault.
+
+| Block      | Compared with                              | Result                        | Planted fault                          | Result          |
+|------------|--------------------------------------------|-------------------------------|----------------------------------------|-----------------|
+| ring_input | committed                                  | 2,482 of 2,482 proven         | slot write flag, half index inverted   | 47 unproven     |
+| ring_read  | committed with item 1 only                 | 2,306 of 2,306 proven         | restart without the up flag            | 26 unproven     |
+| ring_ctrl  | committed with the run flag of item 10     | 6,263 of 6,263 proven         | short-read test at 16 units or fewer   | 1 unproven      |
+| err_cross  | committed                                  | 2,962 of 2,962 proven         | sec flag ready term without ded_any    | 1 unproven      |
+
+The slot write flag is registered where the committed source decides
+combinationally, so its proof rests on induction over the flag, and it
+holds without a reachability bound. The proof of ring_read against the
+committed source itself did not finish in 40 minutes of `equiv_simple`,
+so item 1 rests on a simulation check instead.
+
+The counters were run in a testbench (not part of the tree) beside the
+committed module on random events with flushes and domain resets, and the
+new held, ring, lost and pushed counts equal the committed ones one cycle
+later in 1,599,992 comparisons on each of four seeds (46 to 71 domain
+resets and 736 to 812 flushes). The comparison failed at once with the
+carry-save constant wrong and with the flush term left out of the ring
+clear.
+
+Three simulation checks were added, and each fired in the basic case
+(`run_tests.py top --only basic`) with a fault planted in a copy of the
+working tree at step F or G, where the checks are those of the final
+source.
+
+| Check                                        | Fault planted                             | Result |
+|----------------------------------------------|-------------------------------------------|--------|
+| held syndrome and held half (ring_read)      | first half's syndrome from the wrong byte | fires  |
+| longer-run flag and run lengths (ring_ctrl)  | flag from the run length without the step | fires  |
+| slot write flag and flush state (ring_input) | half index test inverted                  | fires  |
+
+The half select of the syndromes swapped between halves passed the basic
+case, because both halves of an error-free unit have a zero syndrome. Only
+a case with a HyperRAM upset (dr11_hram_flip) can show that fault.
+
+The controller's existing commit check read commit_write before its
+declaration, which Icarus rejects, so the controller's checks now follow
+the next-state declarations. The ring then compiles under Icarus without
+SYNTHESIS defined, and the proof of ring_ctrl above was run after the
+move.
+
+`make lint` passes on the final source, and `make unit` passed 211 tests
+with none failed, on the final source and on run J. The top-level set was
+run on a copy of run J, which differs from the final source only in that
+move, the place of one declaration in the intake and comments. It
+(`run_tests.py top --jobs 4`, the command of `make top-sim` with four
+jobs) passed 11 cases with none failed, and dr3_board_reset is the listed
+miss. Line coverage is 94.1 % (2,186 of 2,323 lines). dr3_resets passes
+its reset-placement check in this run. The final source was placed again
+on seeds 1 to 3 and gives the figures of run J to the hundredth of a MHz.
+
+### 10.5 Not checked
+
+The full image was neither synthesized nor placed with these changes, so
+the triplication count of the new operand, clear and slot write registers
+and the boundary checks were not run, and `make test`, the fault modes of
+the unit and top-level sets, the gate-level and four-state runs were not
+made. The pinned runs of section 2 and the ring testbench of section 4.1
+were not run, so the port trace was not compared cycle for cycle. The
+one-cycle lag of the counts (item 3) and of the capture reports (item 9)
+rest on the reasoning above and on the top-level cases. The Murphi ring
+model was not run again, since no packet handshake, pointer or burst
+moves. Seeds beyond 3 were placed only for the intermediate steps.
