@@ -100,7 +100,7 @@ module err_cross #(
     reg         lost_double;
     always @(posedge src_clk) begin
         lost_first  <= (lost_d && !ded_any) ? {in_ram, in_addr} : first;
-        lost_double <= ded_next[16];
+        lost_double <= w_ready ? ded_any_if_ready : ded_any_if_full;
     end
 
     wire        w_valid = in_valid || ded_any || sec_any;
