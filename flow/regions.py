@@ -13,11 +13,13 @@ UNITS = [
 
 # Top-level registers that belong to a unit: its reset stages, and the
 # configuration pipe and reset stage in front of each head's filter. The
-# domain reset synchronizers sit with the host, which raises their requests.
+# domain reset synchronizers sit with the host, which raises their requests,
+# and so do the stages of the commit flags, which the host votes.
 OWNERS = [
     (re.compile(r"^g_head\[(\d)\]\.u_(rx|filt|flick|rate|coder)_\w*rst[.\[]"), r"g_head[\1].u_\2"),
     (re.compile(r"^g_head\[(\d)\]\.u_(pipe_rst|cfg_pipe|pend_pipe|take_pipe|rx_skid)[.\[]"), r"g_head[\1].u_filt"),
     (re.compile(r"^g_head\[\d\]\.u_intake_\w*rst[.\[]"), "u_ring"),
+    (re.compile(r"^g_head\[\d\]\.u_(take|done)_flag_pipe[.\[]"), "u_host"),
     (re.compile(r"^u_ring_\w+rst[.\[]"), "u_ring"),
     (re.compile(r"^u_host_\w+rst[.\[]"), "u_host"),
     (re.compile(r"^u_(core|hram|link|up)_b?rst[.\[]"), "u_host"),

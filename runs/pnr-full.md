@@ -440,3 +440,100 @@ control sets per region is still needed. No seeded run reached routing.
 
 The flow keeps `SEEDED=0` as its default until a seeded run has placed
 and routed.
+
+## Seventh attempt: cells dealt out by control set
+
+The relaxed netlist (flow/relax_lsr.py) legalises close to the solver's
+positions because no LSR net constrains its tiles. flow/legalise_sets.py
+(`make pnr SEEDED=1`) now builds the real placement from it in three
+steps, all before the static placer runs:
+
+1. Carry and RAM slices keep their relaxed seats. A tile whose anchored
+   flip-flops held several sets would move its smaller clusters whole; on
+   the merged netlist no tile needed it once the flip-flops that a carry
+   slice only hosts are released.
+2. Every other LUT forms an LC with the flip-flop on its DI input, and
+   every other flip-flop an LC of its own. Within each window of 8 x 8
+   tiles the LCs are dealt out again: tiles go to clock and LSR sets by
+   how many of a set's LCs they held, flip-flop LCs are paired into
+   slices by clock enable, and LUT-only LCs fill the rest, nearest first.
+3. What does not fit its window goes to the nearest sites that its sets
+   allow. Every cell is bound weakly, and the static placer's refinement
+   then moves them under the tile rules.
+
+Two faults were found on the way. The packer numbers the carry feed cells
+that it adds ($nextpnr_CCU2C_n) in a different order for the two
+netlists, so matching them by name put 3,553 cells on the seat of another
+cell, and the placer's estimate fell to 34.4 MHz for core. Matching them
+by their connections still paired the two halves of some feed cells
+wrongly, and seed 1 to 4 of the netlist of 760ffe6 stopped in routing on
+a wire that two chains shared:
+
+    ERROR: Wire X41/Y19/FCID1_SLICE is used as source and sink in different nets: $nextpnr_CCU2C_145$CCU2_FCI_INT vs $nextpnr_CCU2C_1264$CCU2_FCI_INT (0)
+
+Both halves of a feed cell are now matched together, and the script
+checks that every carry input is fed from the LC before it. That check
+finds 1,367 broken carry inputs with the per-half matching (netlist of
+a50fa8a, seed 1) and none with the pair matching.
+
+The window size and the spill rule were chosen from placements of the
+netlist of a50fa8a on seed 1, made before the pair matching (so with some
+carry inputs broken) and stopped after placement:
+
+| Window | LCs past their window | Cells 9 or more tiles from their relaxed seat | Placer estimate core / hram / link / rx A / rx B / cap MHz |
+|---|---|---|---|
+| 8 x 8, spill carried to the next window | 3,332 carries | 1,596 | 40.8 / 64.8 / 51.1 / 61.1 / 112.0 / 70.8 |
+| 8 x 8, spill to the nearest fit | 1,005 | 1,436 | 55.5 / 67.1 / 85.9 / 133.5 / 92.7 / 150.9 |
+| 6 x 6, spill to the nearest fit | 1,961 | 1,247 | not run to the end |
+| 4 x 4, spill to the nearest fit | 3,947 | 2,051 | not run to the end |
+| relaxed netlist (no LSR, not a design) | | | 59.6 / 73.5 / 96.7 / 196.9 / 117.7 / 202.1 |
+
+### First routed run of the merged netlist
+
+`make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 760ffe6 (the
+merged units before the triplicated flags, 51,557 LUT4 + 4,346 CCU2C,
+48,304 flip-flops), seeds 1 to 4 side by side on a shared machine. The
+relaxed placements legalised with 80,754 to 84,877 of added wirelength.
+The dealing bound all 115,216 cells on every seed with no invalid tile,
+and placed 1,011 to 1,472 LCs past their window. Seed 1 refined to a
+wirelength of 464,559 (the relaxed placement alone refined to 380,498),
+and router1 finished in 1,788 s:
+
+    Info: Routing complete.
+    Info: Router1 time 1787.86s
+    ERROR: Max frequency for clock              '$glbnet$hram_clk': 84.12 MHz (FAIL at 100.00 MHz)
+    ERROR: Max frequency for clock              '$glbnet$core_clk': 72.15 MHz (FAIL at 90.00 MHz)
+
+| Clock | Target MHz | Relaxed placement, estimate | Dealt, estimate | Routed, seed 1 |
+|---|---|---|---|---|
+| core_clk | 90 | 59.6 | 54.2 | 72.2 |
+| hram_clk | 100 | 73.5 | 66.4 | 84.1 |
+| link_clk | 100 | 96.7 | 91.2 | 119.9 |
+| rx_clk head A | 125 | 196.9 | 133.3 | 155.6 |
+| rx_clk head B | 125 | 117.7 | 112.0 | 141.6 |
+| cap_clk | 100 | 202.1 | 146.9 | 165.4 |
+| ul_clk | 50 | | 93.0 | 109.3 |
+| osc_clk | 25 | | 124.1 | 146.4 |
+
+The post-route analysis found no hold violation. The routed crossing
+check passed all 313 of its checks (every Gray synchronizer copy within
+bound, the largest spread 1.32 ns against 10 ns, and every single-bit
+synchronizer input driven from a flip-flop). `ecppack` packed the routed
+image of seed 1. The placement without the regions
+(pnr-full-routed-760ffe6-s1.png) keeps the floorplan only where the
+relaxed placement happened to: head B's filter lies at the top left.
+
+The two missed clocks have different causes. The hram path (11.89 ns,
+9.87 ns of it routing) starts at head B's intake stage, placed at (53,55)
+beside head B's coder, and crosses to the ring's input at (98,52) and
+back twice; nothing holds the intake beside the ring without the unit
+boxes. The core path (13.86 ns, 12.20 ns routing) runs through one LUT of
+head A's receiver loss-count synchronizer that the relaxed placement had
+already put at (53,55), fifty tiles from the rest of its cone at (4,90),
+because it also feeds a register far away. Both point to the floorplan:
+the unit boxes are what would keep these cells together.
+
+Seeds 2 and 3 were still routing slowly after 60 minutes (router1
+reported over 230,000 and 180,000 arcs left) and seed 4 had 69,000 left;
+their results are in the section below if they finished.
+
