@@ -537,3 +537,54 @@ Seeds 2 and 3 were still routing slowly after 60 minutes (router1
 reported over 230,000 and 180,000 arcs left) and seed 4 had 69,000 left;
 their results are in the section below if they finished.
 
+### Copy regions with the heap placer on the relaxed netlist
+
+Without LSR nets the heap placer's control-set spreading has only clocks
+and clock enables to separate, so the relaxed netlist of a50fa8a was
+placed with the heap placer and the copy regions of constraints/
+regions.json (`--placer heap --placer-heap-cell-placement-timeout 1000`,
+seed 1, no routing). It stopped at once on a carry chain whose packed
+flip-flops belonged to two copy boxes, which no box can hold:
+
+    ERROR: Unable to find legal placement for cell '$nextpnr_CCU2C_2$CCU2_COMB0' of type 'TRELLIS_COMB' after 409880 attempts
+
+flow/floorplan.py now holds such a cluster in the box of most of its
+flip-flops and releases the others, which the region check reports (one
+cluster and 8 copies on this netlist, two clusters and 5 copies on the
+final one). The next run stopped on a LUT held in the ring's copy boxes,
+which need 107% of their flip-flop sites for the ring's copies alone:
+
+    ERROR: Unable to find legal placement for cell 'g_head[0].u_intake.u_pending.d_LUT4_Z_19' of type 'TRELLIS_COMB' after 409880 attempts
+
+A trial floorplan (not committed) moved the boundary between the heads
+to x = 45/46 and gave the ring [80, 53, 124, 93] and the host
+[80, 2, 124, 45]. The heap placer made no iteration of its main
+analytical placer in 25 minutes with it, and the static placer with every
+cell of a unit held in its unit box overfilled the ring's box, so both
+were stopped.
+
+The following table gives each unit's need on the final netlist
+(`make synth` on 91db8c7, LUT4 equivalents counting CCU2C twice and a
+distributed RAM six times), with the tiles it takes at 80% fill.
+
+| Unit | LUT4 equivalents | Flip-flops | Tiles at 80% |
+|---|---|---|---|
+| rx, per head | 2,213 / 2,190 | 1,984 | 346 / 342 |
+| filt, per head | 9,468 / 9,481 | 5,295 / 5,294 | 1,479 / 1,481 |
+| flick, per head | 1,997 / 2,015 | 1,252 | 312 / 315 |
+| rate, per head | 1,519 / 1,510 | 1,097 | 237 / 236 |
+| coder, per head | 3,272 / 3,289 | 1,958 / 1,990 | 511 / 514 |
+| ring with both intakes | 13,972 | 13,491 | 2,183 |
+| host | 12,905 | 11,840 | 2,016 |
+| top level | 272 | 650 | 102 |
+
+The units need about 10,060 of the device's 10,455 logic tiles at 80%
+fill, so every unit box has to run at about that fill, and head B, the
+ring and the host together need 68% of the device against the half that
+the floorplan of the revision gives them. The boxes therefore have to be
+drawn from these needs (the head boundary near x = 36), and the copy
+boxes of the ring and the host cannot stay under the 55% flip-flop fill
+that derive_regions.py asks for. `make regions` on the final netlist
+reports exactly that (ring 106.9%, host 76.2%). A smaller image is the
+other lever: the specification's estimate was 48,000 LUTs.
+
