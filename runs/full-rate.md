@@ -161,5 +161,7 @@ this scene:
     PASS ring fill: level peak 5008 units at 5020 us, ring write rate 289.7 Mb/s above the link rate before it
     PASS latency: 177 + 178 packets with the ring empty, worst 118.2 us (a), 121.4 us (b), limit 200 us; 0 late, 0 not placed; worst of all packets 1725.9 us
 
-The loss and drain lines are those of section 6. `make full-rate-fault`
-was not run again.
+The loss and drain lines are those of section 6. The run was repeated on
+commit 91db8c7, after the triplicated boundary flags and the host and
+ring retiming, with the same figures on every line (651 s of simulation).
+`make full-rate-fault` was not run again.

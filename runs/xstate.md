@@ -123,4 +123,6 @@ passed:
 
     PASS xstate_late: 95880 samples, 0 unknown
 
-`make xstate-fault` was not run again on this commit.
+The run on commit 91db8c7, with the triplicated boundary flags and the
+host and ring retiming, gave the same line. `make xstate-fault` was not
+run again on either commit.
