@@ -269,3 +269,20 @@ the upper left and the host spreads over the whole device, which is what
 the unit boxes are meant to prevent (runs/pnr-full.md, fifth attempt).
 
 .. image:: ../runs/pnr-full-placed-54b6e92-s4.png
+
+The first routed placement of the merged image (netlist of commit 760ffe6,
+seed 1) was made without the regions, from a placement of the netlist
+with its LSR nets removed that flow/legalise_sets.py dealt out again by
+control set (`make pnr SEEDED=1 REGIONS=0`). The following picture shows
+it with the copy boxes outlined. The routed critical paths of core_clk
+and hram_clk both cross between cells that the unit boxes would have kept
+together (runs/pnr-full.md, seventh attempt).
+
+.. image:: ../runs/pnr-full-routed-760ffe6-s1.png
+
+The boxes of section 4.2 no longer fit the image. On the netlist of
+commit 91db8c7 the units need about 10,060 of the 10,455 logic tiles at
+80% fill, head B, the ring and the host need 68% of the device, and the
+copies of the ring and the host fill 107% and 76% of their copy boxes'
+flip-flops (`make regions`). The boxes have to be drawn again from these
+needs, with the boundary between the heads left of the centre.
