@@ -133,18 +133,18 @@ but has no routed check yet.
 
 Each unit against a third above its clock, with `synth_ecp5 -nowidelut`
 (`make ooc-<unit> SEED=n`, runs/ooc-*.md). The seed 1 column is `make
-ooc-<unit> SEED=1` on commit 4ce828f; the other seeds come from the unit's
-run record on the working tree of its change, before the merge.
+ooc-<unit> SEED=1` on commit 91db8c7; the other seeds come from the
+unit's run record on the working tree of its change, before the merge.
 
-| Unit | Clock | Target MHz | 4ce828f, seed 1 | Seeds 2 / 3 (run record) | Result |
+| Unit | Clock | Target MHz | 91db8c7, seed 1 | Other seeds (run record) | Result |
 |---|---|---|---|---|---|
-| rx | rx / core | 167 / 120 | 180.6 / 137.0 | 175.0, 173.8 / 134.9, 142.9 (ooc-rx.md, section 8) | met |
-| filt | core | 120 | 121.3 | 127.2, 125.2 (ooc-filt.md) | met, 1.1% margin on seed 1 |
-| flick | core | 120 | 135.8 | 135.3, 134.7 (ooc-flick.md, section 6) | met |
-| rate | core | 120 | 131.2 | 136.9, 138.6 (76c6df0) | met |
-| coder | core | 120 | 131.9 | 128.1, 125.1 (ooc-chain.md) | met |
-| ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 112.1 / 139.7 / 193.2 / 142.9 | hram 123.4, 111.8; link 150.5, 153.9 (ooc-ring.md, section 9) | hram missed |
-| host | core / link / up / osc | 120 / 133 / 67 / 33 | 120.6 / 149.5 / 127.2 / 181.7 | seed 2 on 4ce828f: 121.1 / 124.5 / 119.1 / 192.9 (ooc-host.md, section 8.6) | met on seed 1, link missed on seed 2 |
+| rx | rx / core | 167 / 120 | 176.4 / 141.0 | seeds 2, 3: 175.0, 173.8 / 134.9, 142.9 (ooc-rx.md, section 8) | met |
+| filt | core | 120 | 120.5 | seeds 2, 3: 127.2, 125.2 (ooc-filt.md) | met, 0.4% margin on seed 1 |
+| flick | core | 120 | 131.4 | seeds 2, 3: 135.3, 134.7 (ooc-flick.md, section 6) | met |
+| rate | core | 120 | 133.5 | seeds 2, 3: 136.9, 138.6 (76c6df0) | met |
+| coder | core | 120 | 123.5 | seeds 2, 3: 128.1, 125.1 (ooc-chain.md) | met |
+| ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 124.1 / 139.9 / 194.6 / 155.6 | hram seeds 1 to 3 on the unit's tree 131.9, 125.2, 133.4 (ooc-ring.md, section 10) | hram missed |
+| host | core / link / up / osc | 120 / 133 / 67 / 33 | 130.1 / 144.4 / 113.5 / 187.7 | seeds 2 to 4 on the unit's tree: link 130.3, 124.4, 130.1, core 119.9 on seed 3 (ooc-host.md, section 9) | met on seed 1, link missed on seeds 2 to 4 |
 
 ### Tests and checks
 

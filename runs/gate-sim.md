@@ -116,3 +116,10 @@ host retiming, and passed:
     PASS gate_smoke: 970 s, compare: 30 passed, 0 failed, frames: 3 passed, 0 failed, latency: 12 packets, worst 55.8 us (a), 54.4 us (b), limit 200 us
 
 `make gate-sim-fault` was not run.
+
+The run was repeated on the netlist of commit 91db8c7 (`make synth`,
+52,183 LUT4 + 4,331 CCU2C, triplicated boundary flags and the host and
+ring retiming) and passed:
+
+    PASS gate_ram: 7141 reads compared, 0 differences
+    PASS gate_smoke: 824 s, compare: 30 passed, 0 failed, frames: 3 passed, 0 failed, latency: 12 packets, worst 55.8 us (a), 54.4 us (b), limit 200 us
