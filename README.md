@@ -53,14 +53,15 @@ Everything but `make test` runs outside CI.
 ## Status
 
 Every unit of the architecture is built at full size in Verilog and runs
-in the top level from sensor pins to downlink pins. Release 1.0 is not yet
-named, because the four-seed routed table that it rests on does not exist:
-timing closure, the copy regions and a routed bitstream are not met
-(below). Unless a row names another run, the test and synthesis figures
-come from `.ci/run` on a clean clone of commit 4ce828f with an empty HOME,
-and the out-of-context figures from `make ooc-<unit>` on the same tree.
-The release runs (full rate, gate level, four-state) were made on
-a50fa8a and 059b7c2, whose RTL is that of the retimed units.
+in the top level from sensor pins to downlink pins. The merged image now
+places, routes and packs, with core_clk and hram_clk below their targets
+and without the copy regions, so release 1.0 is not yet named: its
+four-seed table does not meet every clock (below). Unless a row names
+another run, the test and synthesis figures come from `.ci/run` on a
+clean clone of commit f29e31c with an empty HOME, and the out-of-context
+figures from `make ooc-<unit>` on commit 91db8c7, whose RTL is that of
+f29e31c. The release runs (full rate, gate level, four-state) were made
+on 91db8c7 too.
 
 ### Targets of the specification
 
@@ -69,7 +70,7 @@ its measured figure and the run that made it.
 
 | Target | Measured | Run | Result |
 |---|---|---|---|
-| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on a50fa8a (runs/full-rate.md, section 7) | met on a50fa8a |
+| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on a50fa8a and 91db8c7 (runs/full-rate.md, section 7) | met |
 | Ring write within 700 Mb/s during a burst above the link rate, ring drains afterwards | peak 687.2 Mb/s over 500 us, level 5,008 units then 16 | `make full-rate` | met |
 | Event-to-link latency under 200 us with the ring empty | worst 121.4 us (355 packets) | `make full-rate` | met |
 | Filter pass rates within one point of floating point, every shipped setting, 0.01 to 5 Hz | within 0.36 point | runs/model-pass-rates.md | met |
@@ -79,55 +80,52 @@ its measured figure and the run that made it.
 | Double-bit errors reported with their address | every FIFO and host RAM reports its address; 712-word sweep delivered in full | `make top-sim` (rv5_ded_burst), runs/err-reports.md | met |
 | Budget never exceeded, every drop counted | count identity holds in every top-level run and the full-rate run | `make top-sim`, `make full-rate` | met |
 | Each domain reset alone in mid-traffic, first access after it | rx_a, rx_b, hram, link and up in dr3_resets, core in dr3_core_resets, board in dr3_board_reset | `make top-sim` (Functional Specification, section 13.5) | met, board case a listed miss |
-| Every clock meets its target, hold too, on the committed seed and one of three others | no routed figure of the merged netlist; its placements stall in legalisation because a logic tile's flip-flops share one LSR net; before the merge, core 84.2 and hram 80.6 MHz at best against 90 and 100, no hold violation | `make pnr SEED=1..4 REGIONS=0` (runs/pnr-full.md, fifth and sixth attempts) | not met |
-| Three copies of each protected register, each in its own region | no placement with the regions completed; the unit boxes of head B's filter, the ring and the host hold less than their units need | `make pnr SEED=1` (runs/pnr-full.md, sixth attempt) | not met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst; 930 of 930 first synchronizer stages fed by a flip-flop in the netlist; routed Gray spreads within bound on 048e440 (2.81 ns against 10 ns), no routed check of the merged netlist | `make synth`, flow/check_crossings.py | not shown on the merged netlist |
+| Every clock meets its target, hold too, on the committed seed and one of three others | core 72.4 and hram 84.1 MHz at best against 90 and 100 on the routed seeds; every other clock met on every routed seed; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` (runs/pnr-full.md, seventh attempt) | not met |
+| Three copies of each protected register, each in its own region | no placement with the regions; the unit boxes hold less than the units need at 80% fill, and the ring's copies alone need 107% of its copy boxes' flip-flops | `make regions`, runs/pnr-full.md, seventh attempt | not met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst; 313 of 313 routed checks passed on each routed seed (largest Gray spread 1.32 ns against 10 ns); 930 of 930 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met on the routed seeds |
 | Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked | doc/clocks.rst, section 4 | met |
 | Every port has its pin and I/O standard | 246 checks passed | `make pins` | met |
-| Line coverage of the top-level testbench at least 90% | 94.2% (2,163 of 2,295 lines) | `make top-sim` | met |
-| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlist of a50fa8a (runs/gate-sim.md) | met on a50fa8a |
-| No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2 (runs/xstate.md) | met |
-| The bitstream packs | the synthesized image packs (`make pack`); no routed image of the merged netlist to pack | `make pack`, `make bitstream` | not met |
-| About 48,000 LUTs (an estimate) | 60,249 LUT4 equivalents (51,557 LUT4 + 4,346 CCU2C), 130 EBR, 0 multipliers; packed to 66,257 of 83,640 logic sites (79%) | `make synth`, `make pack` | above the estimate |
+| Line coverage of the top-level testbench at least 90% | 94.2% (2,210 of 2,347 lines) | `make top-sim` | met |
+| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlists of a50fa8a and 91db8c7 (runs/gate-sim.md) | met |
+| No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2 and 91db8c7 (runs/xstate.md) | met |
+| The bitstream packs | the routed image of seed 1 of 760ffe6 packs | `ecppack` on that run's routed configuration, the command of `make bitstream` | met on 760ffe6 |
+| About 48,000 LUTs (an estimate) | 60,845 LUT4 equivalents (52,183 LUT4 + 4,331 CCU2C), 130 EBR, 0 multipliers; packed to 66,849 of 83,640 logic sites (79%) | `make synth`, `make pack` | above the estimate |
 | Hot-pixel mask | not built | | next release |
 
 ### Routed timing
 
-No routed figure exists for the merged netlist. Its placements stall in
-the static placer's strict legalisation or leave it at two to three
-times the wirelength of the solver (runs/pnr-full.md, fifth and sixth
-attempts). The cause was found by placing one netlist with and without
-its LSR nets: a logic tile's eight flip-flops must share one clock and
-one LSR net, and the three copies of every triplicated register, each
-reset by its own synchronizer, lie side by side in the solver's
-placement. Without the LSR nets the same netlist legalised with 76,000 of
-added wirelength instead of 803,000. Logic-derived synchronous resets now
-stay in the LUTs (136 fewer LSR nets), a seeded placement that keeps each
-cell on the relaxed placement when its tile allows is in the flow
-(`SEEDED=1`) but has not finished a run, and with the copy regions even
-the netlist without LSR nets kept an FF overlap of 19.7% at
-legalisation; the boxes of head B's filter, the ring and the host are
-smaller than their units. The routed figures below are the latest that exist, from
-netlists before the token checks and error report queues. Every routed
-run reports no hold violation in nextpnr's post-route analysis, which
-covers paths inside one clock (runs/hold-check.md).
+The merged netlist routes only through `make pnr SEEDED=1 REGIONS=0`: the
+netlist with its LSR nets removed is placed first, flow/legalise_sets.py
+deals the cells of every window of tiles out again so that each tile holds
+one clock and LSR set, and the static placer refines the result before
+router1 (runs/pnr-full.md, seventh attempt). The static placer's own
+legalisation of the real netlist stalls, because a logic tile's
+flip-flops share one LSR net and the copies of each triplicated register,
+each reset by its own synchronizer, lie together in its solver's
+placement (sixth attempt). No placement with the copy regions exists
+(known issues). Every routed run reports no hold violation in nextpnr's
+post-route analysis, which covers paths inside one clock
+(runs/hold-check.md). The following table gives the routed runs of the
+merged netlist beside the best earlier figures.
 
-| Clock | Target MHz | 348311e seed 1 | 505ce34 seed 1 | 2fd3e56 seed 1 | 2fd3e56 seed 3 | 048e440 seed 2 | Result |
-|---|---|---|---|---|---|---|---|
-| core_clk | 90 | 66.0 | 74.0 | 78.4 | 84.2 | 78.6 | missed on every run |
-| hram_clk | 100 | 79.4 | 78.4 | 80.6 | 67.0 | 77.2 | missed on every run |
-| link_clk | 100 | 106.2 | 100.7 | 104.5 | 85.6 | 91.1 | met on three runs |
-| rx_clk head A | 125 | 119.8 | 122.5 | 111.0 | 131.0 | 132.5 | met on two runs |
-| rx_clk head B | 125 | 116.7 | 121.8 | 132.7 | 104.5 | 146.2 | met on two runs |
-| cap_clk | 100 | 191.8 | 178.7 | 190.9 | 154.6 | 175.0 | met on every run |
-| ul_clk | 50 | 103.0 | 108.3 | 117.3 | 112.2 | 99.6 | met on every run |
-| osc_clk | 25 | 170.5 | 195.3 | 166.4 | 174.2 | 179.2 | met on every run |
+| Clock | Target MHz | 760ffe6 seed 1 | 760ffe6 seed 4 | 2fd3e56 seed 3 (before the merge) | Result on the merged netlist |
+|---|---|---|---|---|---|
+| core_clk | 90 | 72.2 | 72.4 | 84.2 | missed |
+| hram_clk | 100 | 84.1 | 78.2 | 67.0 | missed |
+| link_clk | 100 | 119.9 | 118.5 | 85.6 | met on both seeds |
+| rx_clk head A | 125 | 155.6 | 160.6 | 131.0 | met on both seeds |
+| rx_clk head B | 125 | 141.6 | 143.6 | 104.5 | met on both seeds |
+| cap_clk | 100 | 165.4 | 158.1 | 154.6 | met on both seeds |
+| ul_clk | 50 | 109.3 | 105.8 | 112.2 | met on both seeds |
+| osc_clk | 25 | 146.4 | 142.9 | 174.2 | met on both seeds |
 
-The crossing check on the routed run of 048e440 found every Gray
-synchronizer copy within bound (72 copies, largest spread 2.81 ns against
-10 ns) and all 162 single-bit synchronizer inputs behind a voter LUT; the
-merged netlist feeds all 930 first stages from flip-flops (`make synth`),
-but has no routed check yet.
+Seeds 2 and 3 of 760ffe6 did not finish routing in 60 minutes.
+
+The routed crossing check passed on every routed run of the merged
+netlist: every Gray synchronizer copy within bound (largest spread 1.32 ns
+against 10 ns on seed 1 of 760ffe6) and every single-bit synchronizer
+input driven from a flip-flop (313 checks). `ecppack` packed the routed
+image of seed 1 of 760ffe6.
 
 ### Units out of context
 
@@ -149,12 +147,10 @@ unit's run record on the working tree of its change, before the merge.
 ### Tests and checks
 
 The following table gives the results of `make -j4 -O test` as CI runs it
-(`.ci/run` on a clean clone of 4ce828f with an empty HOME, 29 min 5 s on a
-machine also running five to eight place-and-route jobs). `.ci/run` on a
-clean clone of 539198f, whose changes since 4ce828f lie in the place and
-route flow and the documents, passed with the same figures in 29 min 17 s
-beside one or two place-and-route jobs; the commits after it change only
-documents and run records.
+(`.ci/run` on a clean clone of f29e31c with an empty HOME, 17 min 30 s on
+a machine also running five place-and-route jobs). The unit and
+top-level tests run on a third of the machine's cores, up to six. The
+commits after f29e31c change only documents and run records.
 
 | Item | Result |
 |---|---|
@@ -162,22 +158,22 @@ documents and run records.
 | Lint, pin plan | no warnings; 246 pin checks passed |
 | Timing and crossing checks on small cases | 13 passed, each check also failing on its bad input (`make flow-test`) |
 | Region check on planted faults | a copy moved into its sibling's box and a bit of no unit both caught; free cluster roots refused (`make regions-test`) |
-| Unit testbenches | 211 passed, including bad-token insertion in every unit, the crossing under every refusal pattern of up to 8 cycles (a two-entry skid buffer beside it loses 48,710 words and fails, as it must), the intake FIFO across a read-side reset, the error report queue and the rx FIFO filled to its threshold (peak 510 of 512) |
+| Unit testbenches | 225 passed, including bad-token insertion in every unit, the crossing under every refusal pattern of up to 8 cycles (a two-entry skid buffer beside it loses 48,710 words and fails, as it must), the crossing and the units' output flags with one copy flipped in every cycle pattern (the same crossing with one flag register fails, as it must), the intake FIFO across a read-side reset, the error report queue and the rx FIFO filled to its threshold (peak 510 of 512) |
 | Top-level testbench, CI set | 11 passed, 1 listed miss (dr3_board_reset); every compared run matches the model byte for byte |
-| Upset campaign, CI runs | 200 upsets (150 register and synchronizer copies, 50 RAM words): output unchanged, the register upsets landed and were repaired, every RAM word read reported; 6 token-path upsets, all masked |
-| Line coverage, top-level CI set | 94.2% (2,163 of 2,295 lines) |
-| Synthesis | 51,557 LUT4 + 4,346 CCU2C (60,249 LUT4 equivalents), 48,304 flip-flops, 130 EBR, 543 distributed RAM, 0 multipliers |
-| Netlist checks | 8,006 protected bits, each with three copies; 1,574 unit output bits driven by flip-flops (28 pin and reset-request bits excepted); 930 of 930 first synchronizer stages fed by a flip-flop |
+| Upset campaign, CI runs | 216 upsets over register, synchronizer and boundary-flag copies (16 on flags) and RAM words: output unchanged, the register upsets landed and were repaired, every RAM word read reported; 6 token-path upsets, all masked, none changing long-lived state |
+| Line coverage, top-level CI set | 94.2% (2,210 of 2,347 lines) |
+| Synthesis | 52,183 LUT4 + 4,331 CCU2C (60,845 LUT4 equivalents), 49,184 flip-flops, 130 EBR, 543 distributed RAM, 0 multipliers |
+| Netlist checks | 8,241 protected bits, each with three copies; 1,606 unit output bits driven by flip-flops (28 pin and reset-request bits excepted); 930 of 930 first synchronizer stages fed by a flip-flop |
 | Planted faults | 16 caught, 19 void (their lines are gone); the boundary and synchronizer-input checks fail on their bad inputs |
-| Pack | passes, 66,257 of 83,640 logic sites (79%) |
+| Pack | passes, 66,849 of 83,640 logic sites (79%) |
 
 The release runs gave the following results.
 
 | Run | Result | Source |
 |---|---|---|
-| `make full-rate` | both heads at 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks, only filter, flicker and budget losses, ring write at most 687.2 Mb/s per 500 us, ring filled to 5,008 units and drained, worst latency with the ring empty 121.4 us | RTL of a50fa8a (runs/full-rate.md, section 7) |
-| `make gate-sim` | 30 comparison checks and 3 frames passed on the synthesized netlist | netlist of a50fa8a (runs/gate-sim.md) |
-| `make xstate` | 95,880 samples, no unknown control bit | 059b7c2 (runs/xstate.md) |
+| `make full-rate` | both heads at 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks, only filter, flicker and budget losses, ring write at most 687.2 Mb/s per 500 us, ring filled to 5,008 units and drained, worst latency with the ring empty 121.4 us | RTL of a50fa8a and 91db8c7 (runs/full-rate.md, section 7) |
+| `make gate-sim` | 30 comparison checks and 3 frames passed on the synthesized netlist | netlists of a50fa8a and 91db8c7 (runs/gate-sim.md) |
+| `make xstate` | 95,880 samples, no unknown control bit | 059b7c2 and 91db8c7 (runs/xstate.md) |
 | Flicker record | random readout order: periodic sources lose at least 93.23%, moving targets keep at least 97.92% (1 s scenes, 8 settings, 0.01 to 5 Hz) | runs/model-flicker.md |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
 | Murphi filter pipeline and ring protocol | 933,922 and 1,302,407 states (with upsets), 771,704 states, no error | `make model` on 2d000e0 and 247caee (runs/murphi-*.md) |
@@ -190,49 +186,58 @@ not yet built, with its reason.
 
 ### Timing and placement
 
-- Timing is not closed. No routed figure of the merged netlist exists
-  (routed timing above), and on earlier netlists core and hram missed on
-  every run. The placements of the merged netlist stall in the static
-  placer's strict legalisation or triple its wirelength, because a logic
-  tile's flip-flops share one LSR net and the copies of each triplicated
-  register, each with its own reset, lie together in the solver's
-  placement (runs/pnr-full.md, sixth attempt). A synchronous reset per
-  copy would remove those nets at 18,400 more LUT4 and was not kept. The
-  seeded placement (`SEEDED=1`) moved 13,502 of 15,248 displaced
-  clusters to tiles of their own set on seed 1, but far from their seats
-  (wirelength 1,175,395 against 380,718 for the relaxed placement), and
-  the placer's legalisation of the remaining 1,813 cells did not finish
-  in 8 minutes. The heap placer made no first iteration in 36 minutes.
+- Timing is not closed. On the merged netlist core_clk and hram_clk miss
+  on every routed run (72.2 and 84.1 MHz at best against 90 and 100,
+  routed timing above). Both critical paths cross between cells that the
+  unit boxes would keep together: head B's intake stage placed beside
+  head B's coder and read by the ring across the device, and one LUT of
+  head A's receiver loss count put in the middle of the device by the
+  relaxed placement (runs/pnr-full.md, seventh attempt). The relaxed
+  placement alone estimates core at 53 to 62 MHz on four seeds, so the
+  static placer's result at 79% fill limits core before any control-set
+  rule does.
+- Routed runs place only without the copy regions and only through
+  `SEEDED=1`: the netlist without its LSR nets is placed first and
+  flow/legalise_sets.py deals its cells out again by clock and LSR set
+  (runs/pnr-full.md, seventh attempt). The static placer's own strict
+  legalisation of the real netlist stalls or triples the wirelength,
+  because a logic tile's flip-flops share one LSR net and the copies of
+  each triplicated register lie together in its solver's placement
+  (sixth attempt). The dealt placement costs about 20% of wirelength over
+  the relaxed one (464,559 against 380,498 on seed 1 of 760ffe6). On
+  760ffe6, router1 finished seed 1 in 30 minutes, but seeds 2 and 3 were
+  still routing after 60 minutes, with more than 180,000 arcs left.
 - Units out of context (table above): the ring's hram clock misses on
-  every seed (112.1 MHz on 4ce828f against 133; the unpacker's half select
-  and syndrome, the counters' sums and the report queue's write data,
-  runs/ooc-ring.md, section 9), the host's link clock misses on seed 2
-  (124.5), the filter meets by 1.1% on seed 1 and the receiver's rx clock
-  missed on one of six seeds (165.8). Margins move by about 10 MHz between
-  seeds and between netlists that differ only in names.
-- No placement with the copy regions has completed. With the regions the
-  relaxed netlist (no LSR nets) still had an FF overlap of 19.7% when
-  the strict legalisation began, against 2.8% without them, so the
-  regions stall for a reason of their own. The boxes were drawn for a
-  smaller ring and host: head B's filter, the ring and the host need
-  110%, 112% and 104% of their boxes' LUT sites and the ring 104% of its
-  flip-flop sites, the ring's and host's copies alone fill half of their
-  copy boxes' flip-flops, and the right half carries about 40,400 of its
-  41,800 LUT sites while head A's boxes are less than half full. A trial
-  with larger boxes for the ring, the host and head B (not committed)
-  lowered the overlap only to 17.1% and did not legalise in 13 minutes,
-  so box capacity is not the main cause either. The floorplan of the
-  revision (head A in the left half, head B, the ring and the host in the
-  right) leaves the right half nearly full on the merged image; moving
-  the boundary between the heads is not done. `make pnr` places with the
-  regions and so does not finish; `REGIONS=0` places without them, and
-  the region check has run only on the cases of `make regions-test`.
+  the final tree (124.1 MHz on seed 1 against 133; on the unit's own tree
+  131.9, 125.2 and 133.4 on seeds 1 to 3, with the link FIFO's up flag
+  into the burst start select, the counters' snapshot enable and the
+  burst start select as the worst paths, runs/ooc-ring.md, section 10).
+  The host's link clock misses on seeds 2 to 4 by 2% to 7%, the filter
+  meets by 0.4% on seed 1 (the voted crossing valid adds a LUT level),
+  and the receiver's rx clock missed on one of six seeds (165.8). Margins
+  move by about 10 MHz between seeds and between netlists that differ
+  only in names.
+- No placement with the copy regions has completed. The unit boxes no
+  longer fit the image: on the final netlist the units need about 10,060
+  of the device's 10,455 logic tiles at 80% fill, head B, the ring and the
+  host need 68% of the device against the half that the floorplan of the
+  revision gives them, and the ring's and the host's copies fill 107% and
+  76% of their copy boxes' flip-flops, which `make regions` reports as
+  failures. With the regions the relaxed netlist kept an FF overlap of
+  19.7% in the static placer's legalisation, and the heap placer stopped
+  on a LUT held in the ring's overfull copy box; with a trial floorplan
+  that moved the head boundary to x = 45/46 the heap placer made no
+  iteration in 25 minutes (runs/pnr-full.md, seventh attempt). The boxes
+  have to be drawn again from the units' needs, or the image made
+  smaller. `make pnr` places with the regions and so does not finish;
+  the region check has run only on the cases of `make regions-test`, and
+  on the unconstrained routed runs, which it fails as expected.
 - The packer joins each shared next-state LUT to copy 2, so the copy 2
   boxes hold the shared cones, and an upset in a shared cone's LUT
   configuration reaches all three copies. Synthesis also merges the three
   voters of a bit into that one LUT.
-- router2 diverged on every full-image attempt; router1 takes 65 minutes
-  or more.
+- router2 diverged on every full-image attempt; router1 takes 30 minutes
+  on the best seeds and did not finish two others in 60 minutes.
 - nextpnr 0.11.1 analyses hold only inside one clock and reverses the
   offset between clocks related through LUTs (runs/hold-check.md). The
   image has no such clocks. Crossings, pads and DDR cells are bounded in
@@ -309,6 +314,7 @@ not yet built, with its reason.
   not been run.
 - The Murphi filter pipeline model was not run again after the filter
   began to drop tokens at its input and pause its sweep.
-- CI takes 28 to 29 minutes, above its aim of twenty;
-  the top-level set and the unit set take most of it.
+- CI took 17 min 30 s on f29e31c beside five place-and-route jobs; the
+  top-level set and the unit set take most of it, and on a machine with
+  fewer cores they run on two jobs and take longer.
 - The hot-pixel mask belongs to the next release and is not built.

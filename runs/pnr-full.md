@@ -533,9 +533,11 @@ already put at (53,55), fifty tiles from the rest of its cone at (4,90),
 because it also feeds a register far away. Both point to the floorplan:
 the unit boxes are what would keep these cells together.
 
-Seeds 2 and 3 were still routing slowly after 60 minutes (router1
-reported over 230,000 and 180,000 arcs left) and seed 4 had 69,000 left;
-their results are in the section below if they finished.
+Seed 4 routed in 3,955 s: core 72.4, hram 78.2, link 118.5, rx A 160.6,
+rx B 143.6, cap 158.1, ul 105.8 and osc 142.9 MHz, no hold violation, and
+313 of 313 crossing checks passed. Seeds 2 and 3 were stopped after 60
+minutes of routing with more than 230,000 and 180,000 arcs left; router1
+made almost no progress on them in the last 20 minutes.
 
 ### Copy regions with the heap placer on the relaxed netlist
 
