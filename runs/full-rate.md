@@ -164,4 +164,7 @@ this scene:
 The loss and drain lines are those of section 6. The run was repeated on
 commit 91db8c7, after the triplicated boundary flags and the host and
 ring retiming, with the same figures on every line (651 s of simulation).
-`make full-rate-fault` was not run again.
+`make full-rate-fault` on commit f593ff1 (the same RTL) ended with every
+check failing on its bad input, as it must:
+
+    7 of 7 checks failed on their bad input

@@ -124,5 +124,7 @@ passed:
     PASS xstate_late: 95880 samples, 0 unknown
 
 The run on commit 91db8c7, with the triplicated boundary flags and the
-host and ring retiming, gave the same line. `make xstate-fault` was not
-run again on either commit.
+host and ring retiming, gave the same line. `make xstate-fault` on commit
+f593ff1 (the same RTL) saw its forced unknown, as it must:
+
+    FAIL xstate_forced (fault seen): 95887 samples, 1 unknown, first on the core clock (001000000000000000011110)
