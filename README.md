@@ -278,9 +278,10 @@ not yet built, with its reason.
 - The host's configuration output is one plain register per bit; a flip
   in the cycle that a unit loads its settings leaves one wrong setting
   until the next commit.
-- The image synthesizes to 60,249 LUT4 equivalents against the estimate of
+- The image synthesizes to 60,845 LUT4 equivalents against the estimate of
   48,000 (Functional Specification, section 1.2 gives the cost of each
-  change on the netlist of 54b6e92).
+  change on the netlist of 54b6e92), and at 79% of the logic sites the
+  unit boxes of the floorplan cannot hold it.
 - The HyperRAM controller counts 64 phase steps to a clock period, while
   steps of one eighth of the VCO period give 48 (Clock and Reset Plan,
   section 4.3). The board oscillator of 25 MHz, all HyperRAM timing
