@@ -311,8 +311,7 @@ not yet built, with its reason.
   constraints.
 - The four-state run samples control signals only. The gate-level run
   replaces the installed library's DP16KD, an empty black box, with a
-  model that covers the image's two RAM modes. `make gate-sim-fault` has
-  not been run.
+  model that covers the image's two RAM modes.
 - The Murphi filter pipeline model was not run again after the filter
   began to drop tokens at its input and pause its sweep.
 - CI took 17 min 30 s on f29e31c beside five place-and-route jobs; the

@@ -123,3 +123,8 @@ ring retiming) and passed:
 
     PASS gate_ram: 7141 reads compared, 0 differences
     PASS gate_smoke: 824 s, compare: 30 passed, 0 failed, frames: 3 passed, 0 failed, latency: 12 packets, worst 55.8 us (a), 54.4 us (b), limit 200 us
+
+`make gate-sim-fault` on commit f593ff1 (the same RTL as 91db8c7) saw
+its planted faults, as it must:
+
+    PASS gate_smoke (fault seen): 769 s, compare: 10 passed, 12 failed, frames: 3 passed, 0 failed, bad reads: 3 passed, 1 failed, bad errors: 3 passed, 1 failed, bad counters: 1 passed, 2 failed
