@@ -80,7 +80,7 @@ its measured figure and the run that made it.
 | Double-bit errors reported with their address | every FIFO and host RAM reports its address; 712-word sweep delivered in full | `make top-sim` (rv5_ded_burst), runs/err-reports.md | met |
 | Budget never exceeded, every drop counted | count identity holds in every top-level run and the full-rate run | `make top-sim`, `make full-rate` | met |
 | Each domain reset alone in mid-traffic, first access after it | rx_a, rx_b, hram, link and up in dr3_resets, core in dr3_core_resets, board in dr3_board_reset | `make top-sim` (Functional Specification, section 13.5) | met, board case a listed miss |
-| Every clock meets its target, hold too, on the committed seed and one of three others | core 72.4 and hram 84.1 MHz at best against 90 and 100 on the routed seeds; every other clock met on every routed seed; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` (runs/pnr-full.md, seventh attempt) | not met |
+| Every clock meets its target, hold too, on the committed seed and one of three others | core 89.0 and hram 96.9 MHz against 90 and 100 on seed 2 of 91db8c7, the only finished seed of the final netlist; every other clock met on every routed seed; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` (runs/pnr-full.md, seventh attempt) | not met |
 | Three copies of each protected register, each in its own region | no placement with the regions; the unit boxes hold less than the units need at 80% fill, and the ring's copies alone need 107% of its copy boxes' flip-flops | `make regions`, runs/pnr-full.md, seventh attempt | not met |
 | Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst; 313 of 313 routed checks passed on each routed seed (largest Gray spread 1.32 ns against 10 ns); 930 of 930 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met on the routed seeds |
 | Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked | doc/clocks.rst, section 4 | met |
@@ -88,7 +88,7 @@ its measured figure and the run that made it.
 | Line coverage of the top-level testbench at least 90% | 94.2% (2,210 of 2,347 lines) | `make top-sim` | met |
 | Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlists of a50fa8a and 91db8c7 (runs/gate-sim.md) | met |
 | No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2 and 91db8c7 (runs/xstate.md) | met |
-| The bitstream packs | the routed image of seed 1 of 760ffe6 packs | `ecppack` on that run's routed configuration, the command of `make bitstream` | met on 760ffe6 |
+| The bitstream packs | the routed images of seed 1 of 760ffe6 and seed 2 of 91db8c7 pack | `ecppack` on those runs' routed configurations, the command of `make bitstream` | met |
 | About 48,000 LUTs (an estimate) | 60,845 LUT4 equivalents (52,183 LUT4 + 4,331 CCU2C), 130 EBR, 0 multipliers; packed to 66,849 of 83,640 logic sites (79%) | `make synth`, `make pack` | above the estimate |
 | Hot-pixel mask | not built | | next release |
 
@@ -108,24 +108,26 @@ post-route analysis, which covers paths inside one clock
 (runs/hold-check.md). The following table gives the routed runs of the
 merged netlist beside the best earlier figures.
 
-| Clock | Target MHz | 760ffe6 seed 1 | 760ffe6 seed 4 | 2fd3e56 seed 3 (before the merge) | Result on the merged netlist |
-|---|---|---|---|---|---|
-| core_clk | 90 | 72.2 | 72.4 | 84.2 | missed |
-| hram_clk | 100 | 84.1 | 78.2 | 67.0 | missed |
-| link_clk | 100 | 119.9 | 118.5 | 85.6 | met on both seeds |
-| rx_clk head A | 125 | 155.6 | 160.6 | 131.0 | met on both seeds |
-| rx_clk head B | 125 | 141.6 | 143.6 | 104.5 | met on both seeds |
-| cap_clk | 100 | 165.4 | 158.1 | 154.6 | met on both seeds |
-| ul_clk | 50 | 109.3 | 105.8 | 112.2 | met on both seeds |
-| osc_clk | 25 | 146.4 | 142.9 | 174.2 | met on both seeds |
+| Clock | Target MHz | 91db8c7 seed 2 | 760ffe6 seed 1 | 760ffe6 seed 4 | 2fd3e56 seed 3 (before the merge) | Result on the merged netlist |
+|---|---|---|---|---|---|---|
+| core_clk | 90 | 89.0 | 72.2 | 72.4 | 84.2 | missed, by 1.1% on 91db8c7 |
+| hram_clk | 100 | 96.9 | 84.1 | 78.2 | 67.0 | missed, by 3.1% on 91db8c7 |
+| link_clk | 100 | 113.6 | 119.9 | 118.5 | 85.6 | met on every routed seed |
+| rx_clk head A | 125 | 161.4 | 155.6 | 160.6 | 131.0 | met on every routed seed |
+| rx_clk head B | 125 | 143.9 | 141.6 | 143.6 | 104.5 | met on every routed seed |
+| cap_clk | 100 | 148.1 | 165.4 | 158.1 | 154.6 | met on every routed seed |
+| ul_clk | 50 | 84.1 | 109.3 | 105.8 | 112.2 | met on every routed seed |
+| osc_clk | 25 | 178.9 | 146.4 | 142.9 | 174.2 | met on every routed seed |
 
-Seeds 2 and 3 of 760ffe6 did not finish routing in 60 minutes.
+The netlist of 91db8c7 is that of f29e31c. Its seeds 1, 3 and 4, and
+seeds 2 and 3 of 760ffe6, did not finish routing; router1 stalled on
+them with tens of thousands of arcs left.
 
 The routed crossing check passed on every routed run of the merged
 netlist: every Gray synchronizer copy within bound (largest spread 1.32 ns
-against 10 ns on seed 1 of 760ffe6) and every single-bit synchronizer
-input driven from a flip-flop (313 checks). `ecppack` packed the routed
-image of seed 1 of 760ffe6.
+against 10 ns, 2.72 ns on seed 2 of 91db8c7) and every single-bit
+synchronizer input driven from a flip-flop (313 checks). `ecppack` packed
+the routed images of seed 1 of 760ffe6 and seed 2 of 91db8c7.
 
 ### Units out of context
 
@@ -187,8 +189,10 @@ not yet built, with its reason.
 ### Timing and placement
 
 - Timing is not closed. On the merged netlist core_clk and hram_clk miss
-  on every routed run (72.2 and 84.1 MHz at best against 90 and 100,
-  routed timing above). Both critical paths cross between cells that the
+  on every routed run (89.0 and 96.9 MHz at best, on seed 2 of 91db8c7,
+  against 90 and 100; routed timing above), and router1 finished only
+  one of four seeds of the final netlist. On 760ffe6 both critical paths
+  cross between cells that the
   unit boxes would keep together: head B's intake stage placed beside
   head B's coder and read by the ring across the device, and one LUT of
   head A's receiver loss count put in the middle of the device by the

@@ -590,3 +590,34 @@ that derive_regions.py asks for. `make regions` on the final netlist
 reports exactly that (ring 106.9%, host 76.2%). A smaller image is the
 other lever: the specification's estimate was 48,000 LUTs.
 
+### Routed runs of the final netlist
+
+`make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 91db8c7 (the RTL
+of f29e31c: triplicated boundary flags, host and ring retiming; 52,183
+LUT4 + 4,331 CCU2C, 49,184 flip-flops), seeds 1 to 4 side by side. The
+dealing bound all 116,688 cells on each seed with no invalid tile and no
+broken carry input. Seed 2 routed in 6,134 s:
+
+    ERROR: Max frequency for clock              '$glbnet$hram_clk': 96.88 MHz (FAIL at 100.00 MHz)
+    ERROR: Max frequency for clock              '$glbnet$core_clk': 88.98 MHz (FAIL at 90.00 MHz)
+
+| Clock | Target MHz | Placer estimate | Routed, seed 2 |
+|---|---|---|---|
+| core_clk | 90 | 70.5 | 89.0 |
+| hram_clk | 100 | 76.5 | 96.9 |
+| link_clk | 100 | 84.1 | 113.6 |
+| rx_clk head A | 125 | 127.1 | 161.4 |
+| rx_clk head B | 125 | 97.8 | 143.9 |
+| cap_clk | 100 | 120.4 | 148.1 |
+| ul_clk | 50 | 71.6 | 84.1 |
+| osc_clk | 25 | 136.7 | 178.9 |
+
+No hold violation, 313 of 313 crossing checks passed (largest Gray spread
+2.72 ns), and `ecppack` packed the routed image. The hram path (10.32 ns,
+8.67 ns of it routing) starts at the link FIFO's read-side pointer
+synchronizer, and the core path (11.24 ns, 6.43 ns routing) at an EBR
+output of head B's filter. Core misses by 1.1% and hram by 3.1%; the
+placement picture is pnr-full-routed-91db8c7-s2.png. Seeds 1 and 3 made
+no routing progress for over an hour (217,000 and 133,000 arcs left) and
+seed 4 had 65,000 arcs left when the runs were stopped at the end of the
+session.
