@@ -192,14 +192,13 @@ not yet built, with its reason.
   on every routed run (89.0 and 96.9 MHz at best, on seed 2 of 91db8c7,
   against 90 and 100; routed timing above), and router1 finished only
   one of four seeds of the final netlist. On 760ffe6 both critical paths
-  cross between cells that the
-  unit boxes would keep together: head B's intake stage placed beside
-  head B's coder and read by the ring across the device, and one LUT of
-  head A's receiver loss count put in the middle of the device by the
-  relaxed placement (runs/pnr-full.md, seventh attempt). The relaxed
-  placement alone estimates core at 53 to 62 MHz on four seeds, so the
-  static placer's result at 79% fill limits core before any control-set
-  rule does.
+  cross between cells that the unit boxes would keep together: head B's
+  intake stage placed beside head B's coder and read by the ring across
+  the device, and one LUT of head A's receiver loss count put in the
+  middle of the device by the relaxed placement (runs/pnr-full.md,
+  seventh attempt). On 91db8c7 the hram path starts at the link FIFO's
+  read-side pointer synchronizer and the core path at an EBR output of
+  head B's filter.
 - Routed runs place only without the copy regions and only through
   `SEEDED=1`: the netlist without its LSR nets is placed first and
   flow/legalise_sets.py deals its cells out again by clock and LSR set
