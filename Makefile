@@ -140,16 +140,20 @@ pack: $(BUILD)/synth/top.json
 # flow/legalise_sets.py deals the logic cells of every window of tiles out
 # again, one clock and LSR set a tile, and binds every cell weakly before
 # the placer's refinement (runs/pnr-full.md, seventh attempt).
+# EBR_PLAN=1 (the default) fixes every EBR at the site that the floorplan
+# document's EBR plan gives it (flow/ebr_place.py).
 SEEDED ?= 0
+EBR_PLAN ?= 1
+EBR_FLAGS := $(if $(filter 1,$(EBR_PLAN)),--pre-place flow/ebr_place.py)
 PNR := $(BUILD)/pnr-$(PLACER)-$(SEED)$(if $(filter 1,$(REGIONS)),,-free)$(if $(filter 1,$(SEEDED)),-seeded)
 REGION_FLAGS := $(if $(filter 1,$(REGIONS)),--pre-place flow/floorplan.py)
 
-$(PNR)/relaxed-placed.json: $(BUILD)/synth/top.json flow/relax_lsr.py flow/capture_place.py
+$(PNR)/relaxed-placed.json: $(BUILD)/synth/top.json flow/relax_lsr.py flow/capture_place.py flow/ebr_place.py
 	mkdir -p $(PNR)
 	python3 flow/relax_lsr.py $< $(PNR)/relaxed.json
 	PROTECTED=$(BUILD)/synth/protected.tsv \
 	nextpnr-ecp5 $(DEVICE) --json $(PNR)/relaxed.json --lpf $(LPF) --seed $(SEED) \
-	    --placer $(PLACER) $(PNR_FLAGS) --pre-place flow/capture_place.py $(REGION_FLAGS) \
+	    --placer $(PLACER) $(PNR_FLAGS) --pre-place flow/capture_place.py $(EBR_FLAGS) $(REGION_FLAGS) \
 	    --no-route --write $(PNR)/relaxed-placed.json --log $(PNR)/relaxed.log
 
 pnr: $(BUILD)/synth/top.json $(if $(filter 1,$(SEEDED)),$(PNR)/relaxed-placed.json)
@@ -158,7 +162,7 @@ pnr: $(BUILD)/synth/top.json $(if $(filter 1,$(SEEDED)),$(PNR)/relaxed-placed.js
 	SEED_PLACED=$(PNR)/relaxed-placed.json \
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $(SEED) \
 	    --placer $(PLACER) --router router1 $(PNR_FLAGS) --pre-place flow/capture_place.py \
-	    $(REGION_FLAGS) $(if $(filter 1,$(SEEDED)),--pre-place flow/legalise_sets.py) \
+	    $(EBR_FLAGS) $(REGION_FLAGS) $(if $(filter 1,$(SEEDED)),--pre-place flow/legalise_sets.py) \
 	    --pre-route flow/dump_place.py \
 	    --textcfg $(PNR)/top.config \
 	    --write $(PNR)/placed.json \

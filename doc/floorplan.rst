@@ -286,3 +286,45 @@ commit 91db8c7 the units need about 10,060 of the 10,455 logic tiles at
 copies of the ring and the host fill 107% and 76% of their copy boxes'
 flip-flops (`make regions`). The boxes have to be drawn again from these
 needs, with the boundary between the heads left of the centre.
+
+8. EBR Plan
+===========
+
+Without regions the placer chooses the EBR sites, and it legalises the
+EBR of a whole row at once. On the netlist of commit 91db8c7 (seed 2) it
+spread the five blocks of one filter class of head B over 83 columns of
+row 22, and split the two blocks of one word of head B's receiver FIFO
+and of the ring's link FIFO across the device. The routed core_clk path
+then ran from a block of head B's filter at (91, 22) to its class's read
+select at (10, 21). flow/ebr_place.py therefore fixes every EBR at the
+site of the plan below before placement, with or without the regions
+(`make pnr EBR_PLAN=1`, the default).
+
+The plan follows the needs of section 7 rather than the halves. Head B,
+the ring and the host together need more than the right half, so head B's
+filter takes the lower left of the device and head A's filter the upper
+left. The flicker detectors and coders of both heads lie in the middle,
+between the filters and the ring, and every receiver keeps its FIFO beside
+its own pads. A filter class takes five adjacent sites of one row, in
+class order, and the two blocks of a FIFO word are adjacent. The following
+table gives the sites, with the EBR columns of section 2.1.
+
+=================== ==== ===== ============================== ============
+Unit                EBR  Row y Columns x                      Beside
+=================== ==== ===== ============================== ============
+Head A filt         25   22    4 to 58                        classes 0-4
+Head A filt         20   46    8 to 51                        classes 5-8
+Head A filt         5    46/22 53 to 60, and 60 in row 22     class 9
+Head A rx           2    46    4, 6                           bank 6 pads
+Head A flick        3    46    62, 64, 69
+Head A coder        2    46    71, 73
+Head B filt         50   70/82 4 to 58 in each row            classes 0-4, 5-9
+Head B flick        3    70    60, 62, 64
+Head B coder        2    82    60, 62
+Head B rx           2    46    118, 120                       bank 3 pads
+Head A intake       4    70    87 to 93                       ring
+Head B intake       4    82    87 to 93                       ring
+Ring stage memory   2    82    105, 107                       bank 4 pads
+Ring link FIFO      2    70    109, 111
+Host                4    22    111 to 118                     bank 2 pads
+=================== ==== ===== ============================== ============

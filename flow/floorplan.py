@@ -117,7 +117,7 @@ for group, regions in groups.items():
 # EBR
 ebr = {}
 for name, cell in ctx.cells:
-    if cell.type != "DP16KD":
+    if cell.type != "DP16KD" or "BEL" in cell.attrs:
         continue
     unit = unit_of(name)
     assert unit is not None, f"floorplan: EBR {name} belongs to no unit"
