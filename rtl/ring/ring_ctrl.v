@@ -357,10 +357,13 @@ module ring_ctrl #(
     wire calm_1;
     tmr_reg #(.W(1)) u_calm (.clk(clk), .rst(rst), .en(1'b1), .d(!rd_flush), .q(calm_1));
 
-    // The rewind at a link reset acts on the registered up flag, and a read
+    // The link FIFO's up flag comes from across the device, so it is
+    // registered once on entry and the controller acts on that copy only.
+    // The rewind at a link reset acts on it registered again, and a read
     // starts only while both the flag and the FIFO are up.
-    wire link_seen;
-    tmr_reg #(.W(1)) u_link_seen (.clk(clk), .rst(rst), .en(1'b1), .d(link_up), .q(link_seen));
+    wire link_up_q, link_seen;
+    tmr_reg #(.W(1)) u_link_up   (.clk(clk), .rst(rst), .en(1'b1), .d(link_up),   .q(link_up_q));
+    tmr_reg #(.W(1)) u_link_seen (.clk(clk), .rst(rst), .en(1'b1), .d(link_up_q), .q(link_seen));
 
 
     // A sum past the ring end wraps. Both candidates are formed at once from
@@ -744,9 +747,8 @@ module ring_ctrl #(
     // ------------------------------------------------------------------------
     // Burst start
     // ------------------------------------------------------------------------
-    // The link FIFO's up flag and the unpacker's busy flag settle late, so
-    // the start is worked out for both of their values and they only select
-    // at the end. With both clear a read may start, and a write goes first
+    // The unpacker's busy flag settles late, so the start is worked out for
+    // both of its values and it only selects at the end. With both clear a read may start, and a write goes first
     // unless the last burst was a write and a read is waiting.
     // The run permissions are ANDed ahead of their register: trained, a
     // packet staged or units to read, no read flush in the last two cycles,
@@ -755,10 +757,10 @@ module ring_ctrl #(
     wire write_ok, read_pre;
     tmr_reg #(.W(2)) u_run_ok (.clk(clk), .rst(rst), .en(1'b1),
         .d({is_trained_n && slot_ready && (w_done != 5'd0 || room) && calm_1 && !rd_flush,
-            is_trained_n && avail_any && level_ok && calm_1 && !rd_flush && link_up}),
+            is_trained_n && avail_any && level_ok && calm_1 && !rd_flush && link_up_q}),
         .q({write_ok, read_pre}));
     wire run_idle = !x_busy;
-    (* keep *) wire late_ok = link_up && !rd_busy;
+    (* keep *) wire late_ok = link_up_q && !rd_busy;
     wire write_a  = run_idle && write_ok && (!last_write || !read_pre);
     wire read_a   = run_idle && read_pre && !(write_ok && !last_write);
     wire write_b  = run_idle && write_ok;
