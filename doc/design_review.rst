@@ -223,19 +223,22 @@ that cover it.
 |       | grants 4,095 sweep slots, refuses    |          | decoder, checked wherever a unit     | inserted and marks flipped, output against the model,    |
 |       | input for 45.5 us, loses about 1,800 |          | writes state. A failing event or     | drop count checked), and <unit>_<case>_a_flags on the    |
 |       | tokens at the receiver and refills   |          | TIME token is dropped and counted    | same runs with one copy of every boundary valid, credit  |
-|       | both buckets. Coding only the kind   |          | (DROP_TOKEN). JOIN, LOST and COMMIT  | and commit flag upset in every cycle; unit test          |
-|       | field leaves the time and event      |          | differ from every other code in      | xing_flags, the same upsets of the crossing's flags in   |
-|       | fields free to change long-lived     |          | three bits and carry a copy of their | every refusal pattern, and xing_flags_single, one flag   |
-|       | state.                               |          | time, so one upset never loses them. | flip-flop, which must repeat or lose words; model tests  |
-|       |                                      |          | The filter rejects a TIME advance of | in test_tokens.py; upset runs upset_pipe (CI) and        |
-|       |                                      |          | 256 us or more, four time-word       | upset_pipe_full0 to 3 (make upset-full) on token,        |
-|       |                                      |          | spacings. The token valid flags are  | pipeline, crossing-buffer and boundary registers, with   |
-|       |                                      |          | triplicated, and every valid, credit | outcome classes, and 16 flag copy upsets in upset_flash  |
-|       |                                      |          | and commit flag between units leaves | (CI). An upset in the time of a JOIN in the receiver's   |
-|       |                                      |          | as three flip-flops that the         | token register before the FIFO is not covered (12.2)     |
-|       |                                      |          | receiving side votes (12.2, 12.4;    |                                                          |
-|       |                                      |          | Interface Specification, sections 2  |                                                          |
-|       |                                      |          | and 8).                              |                                                          |
+|       | both buckets. Coding only the kind   |          | (DROP_TOKEN). JOIN, LOST and COMMIT  | and commit flag upset in every cycle, and                |
+|       | field leaves the time and event      |          | differ from every other code in      | coder_<case>_a_word_flags with one copy of the packet    |
+|       | fields free to change long-lived     |          | three bits and carry a copy of their | word valid and one of the intake FIFO's input valid      |
+|       | state.                               |          | time, so one upset never loses them. | upset in every cycle from the first packet word; unit    |
+|       |                                      |          | The filter rejects a TIME advance of | test xing_flags, the same upsets of the crossing's flags |
+|       |                                      |          | 256 us or more, four time-word       | in every refusal pattern, and xing_flags_single, one     |
+|       |                                      |          | spacings. The token valid flags are  | flag flip-flop, which must repeat or lose words, and     |
+|       |                                      |          | triplicated, and every valid, credit | coder_word_flags_single and intake_single, the same with |
+|       |                                      |          | and commit flag between units leaves | a single word valid or input valid flip-flop; model      |
+|       |                                      |          | as three flip-flops that the         | tests in test_tokens.py; upset runs upset_pipe (CI) and  |
+|       |                                      |          | receiving side votes (12.2, 12.4;    | upset_pipe_full0 to 3 (make upset-full) on token,        |
+|       |                                      |          | Interface Specification, sections 2  | pipeline, crossing-buffer and boundary registers, with   |
+|       |                                      |          | and 8).                              | outcome classes, 16 flag copy upsets and 12 upsets of    |
+|       |                                      |          |                                      | the word valid and input valid copies in upset_flash     |
+|       |                                      |          |                                      | (CI). An upset in the time of a JOIN in the receiver's   |
+|       |                                      |          |                                      | token register before the FIFO is not covered (12.2)     |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | RV-5  | Host RAM reports carried address 0.  | High     | Every FIFO and host RAM reports the  | Unit tests afifo (two neighbouring words flipped at      |
 |       | A second uncorrectable word of one   |          | address of the word it read. Each    | once, flags checked against their addresses),            |

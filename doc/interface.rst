@@ -540,6 +540,9 @@ rate   in_valid      in  Token from flick
 rate   out_valid     out Token to coder
 coder  in_valid      in  Token from rate
 coder  commit_done   out COMMIT coded, carried and voted as cfg_take
+coder  word_valid    out Packet word to the intake FIFO
+intake word_valid    in  Packet word from the coder, voted into the
+                         triplicated input valid register
 ring   link_valid    out Word on the crossing to host
 ring   link_credit   in  Credit returned by host
 host   ring_valid    in  Word on the crossing from ring
@@ -567,7 +570,7 @@ link_kind, link_time,
 link_x, link_y, link_pol,
 link_check
 filt link_credit           out    3     One pulse per token taken
-coder word_valid,          out    1, 61 Packet FIFO word (section 5), one
+coder word_valid,          out    3, 61 Packet FIFO word (section 5), one
 word_data                               cycle per word
 coder fifo_level           in     11    Intake FIFO level, registered there
 coder fifo_up              in     1     Intake FIFO write side up
@@ -588,10 +591,11 @@ host ring_up               in     1     Link FIFO read side up
 
 The intake FIFO of each head (``ring_intake_fifo``, instances
 ``g_head[0].u_intake`` and ``g_head[1].u_intake``) is placed in the ring's
-box. It takes the coder's words and returns the signals above in the core
-domain, and it offers ``pkt_valid``, ``pkt_ready``, ``pkt_data`` and
-``pkt_up`` to the ring in the hram domain, which before were coder ports.
-The coder no longer has ``hram_clk`` and ``hram_rst``.
+box. It takes the coder's words (``word_valid`` 3 bits, ``word_data`` 61
+bits) and returns the signals above in the core domain, and it offers
+``pkt_valid``, ``pkt_ready``, ``pkt_data`` and ``pkt_up`` to the ring in
+the hram domain, which before were coder ports. The coder no longer has
+``hram_clk`` and ``hram_rst``.
 
 The following outputs now leave a register one cycle later than the logic
 that forms them: the token outputs, counter pulses and commit handshake of

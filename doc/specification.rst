@@ -1527,14 +1527,16 @@ lose one. Inside a unit these are the filter's slot and commit flags and
 the stage flags of the other units. Between units they are the valid
 flags of the boundary registers of filt, flick and rate and of each
 crossing's sender, each crossing receiver's credit pulse, the filter's
-commit take and the coder's commit done. Such a flag leaves its unit as
-three flip-flops, copy k reset by bit k of the unit's reset, and the
-receiving side votes the three before use. Every copy is a flip-flop
-output, so the rule of section 2.3 holds, and every copy is loaded in
-every cycle, so an upset changes one copy for one cycle and is outvoted.
-The top level carries the two commit flags to the host through a stage of
-three copies and votes them there. The netlist check counts these copies
-with the protected bits (section 12.1).
+commit take, the coder's commit done and the coder's packet word valid
+towards the intake FIFO. Such a flag leaves its unit as three flip-flops,
+copy k reset by bit k of the unit's reset, and the receiving side votes
+the three before use. Every copy is a flip-flop output, so the rule of
+section 2.3 holds, and every copy is loaded in every cycle, so an upset
+changes one copy for one cycle and is outvoted. The intake FIFO votes
+the word valid into a triplicated input valid register. The top level
+carries the two commit flags to the host through a stage of three copies
+and votes them there. The netlist check counts these copies with the
+protected bits (section 12.1).
 
 The following table gives the remaining effect of one upset in each group
 of unprotected registers.
@@ -1589,9 +1591,9 @@ Ring        DQ output cells, capture         Bytes of one packet corrupted, and
             flip-flops and stage, capture    the packet lost to a bad CRC. A
             FIFO write register, data words  false strobe or push shifts the
             between the ECC coder and the    words of one read burst, and a
-            bus, intake FIFO input register  header that then fails its check
-            and the coder's packet word      flushes the ring (RESET_LOSS).
-            valid in front of it
+            bus, the coder's packet word     header that then fails its check
+            data and the intake FIFO's input flushes the ring (RESET_LOSS).
+            data register
 Host        ODDRX1F cells, lane registers,   One downlink frame lost to a bad
             framer input word and byte on    CRC, one uplink frame dropped and
             the lanes, uplink input flop,    counted, one telemetry packet lost

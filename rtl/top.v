@@ -394,7 +394,8 @@ module top (
             );
 
             // packet coder
-            wire        word_valid, fifo_up, report_request, report_seen;
+            wire [2:0]  word_valid;
+            wire        fifo_up, report_request, report_seen;
             wire [60:0] word_data;
             wire [10:0] fifo_level;
             wire [15:0] fifo_loss_add, report_addr;

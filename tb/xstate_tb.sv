@@ -52,7 +52,7 @@ module xstate_tb;
     // ------------------------------------------------------------------------
     // Control signals by clock
     // ------------------------------------------------------------------------
-    wire [42:0] core_control = {
+    wire [46:0] core_control = {
         dut.core_rst, dut.pkt_up,
         dut.g_head[0].rx_valid, dut.g_head[0].rx_credit, dut.g_head[0].ft_valid, dut.g_head[0].fl_valid,
         dut.g_head[0].rt_valid, dut.g_head[0].word_valid, dut.g_head[0].fifo_up,

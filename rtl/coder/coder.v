@@ -25,7 +25,7 @@ module coder #(
     output reg  [15:0]  cnt_drop_full_add,
     output reg  [15:0]  cnt_drop_reset_add,
 
-    output reg          word_valid,
+    output wire [2:0]   word_valid,
     output reg  [60:0]  word_data,
     input  wire [10:0]  fifo_level,
     input  wire         fifo_up,
@@ -663,9 +663,7 @@ module coder #(
         fw_data <= fw_data_next;
 
     // boundary register towards the intake FIFO beside the ring
-    always @(posedge clk or posedge reset)
-        if (reset) word_valid <= 1'b0;
-        else       word_valid <= fw_valid;
+    pipe_copies u_word_valid (.clk(clk), .rst(rst), .d({3{fw_valid}}), .q(word_valid));
 
     always @(posedge clk)
         word_data <= fw_data;

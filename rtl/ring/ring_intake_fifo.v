@@ -8,7 +8,7 @@ module ring_intake_fifo (
     input  wire [2:0]   core_rst,
     input  wire [2:0]   core_brst,
 
-    input  wire         word_valid,
+    input  wire [2:0]   word_valid,
     input  wire [60:0]  word_data,
     output reg  [10:0]  level,
     output reg          up,
@@ -32,11 +32,11 @@ module ring_intake_fifo (
     // ------------------------------------------------------------------------
     // Input register
     // ------------------------------------------------------------------------
-    reg        in_valid;
-    reg [60:0] in_data;
-    always @(posedge core_clk or posedge reset)
-        if (reset) in_valid <= 1'b0;
-        else       in_valid <= word_valid;
+    wire        word_valid_vote, in_valid;
+    reg  [60:0] in_data;
+    tmr_vote3 u_word_valid_vote (.in(word_valid), .out(word_valid_vote));
+    tmr_reg #(.W(1)) u_in_valid (.clk(core_clk), .rst(core_rst), .en(1'b1),
+        .d(word_valid_vote), .q(in_valid));
 
     always @(posedge core_clk)
         in_data <= word_data;

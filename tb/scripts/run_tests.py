@@ -63,6 +63,13 @@ CHECK_PLUSARGS = {"filt": ["+inject_every=5", "+range_every=13", "+collide=1"],
 FLAG_PLUSARGS = {"filt": ["+flags", "+collide=1"], "flick": ["+flags", "+collide=1"],
                  "rate": ["+flags", "+collide=1"], "coder": ["+flags"]}
 
+# Packet word upsets on the same cases: one copy of the coder's word valid
+# and one of the intake's input valid flipped in every cycle from the first
+# packet word on. The coder built with a single word valid flip-flop, and
+# the intake testbench with single valid registers, must lose or repeat words.
+WORD_FLAG_PLUSARGS = ["+word_flags"]
+WORD_SINGLE_CASE = "basic"
+
 # name, directed case, units it checks
 DIRECTED_TESTS = [
     ("dr4", "dr4", ["filt"]),
@@ -460,6 +467,22 @@ def flag_run(exe, name, expect_catch, build_dir):
     return Result(name, ok, detail, " ".join(command))
 
 
+def single_run(exe, name, plusargs, harm_pattern, build_dir):
+    """A testbench built with a single valid flip-flop under valid upsets; it
+    must stop with words lost or repeated."""
+    log = os.path.join(build_dir, "logs", f"{name}.log")
+    if exe is None:
+        return Result(name, False, "build failed", "")
+    command = [exe] + plusargs
+    code = run(command, log, timeout=900)
+    with open(log) as handle:
+        text = handle.read()
+    harm = len(re.findall(harm_pattern, text))
+    return Result(name, code != 0 and harm > 0,
+                  f"{harm} word losses or repeats reported, exit {code} (must fail)", " ".join(command),
+                  ran=harm > 0 or code == 0)
+
+
 def self_checking(exe, name, fault, build_dir):
     log = os.path.join(build_dir, "logs", f"{name}.log")
     if exe is None:
@@ -482,9 +505,16 @@ def unit_level(args):
                           [os.path.join(TB, "unit", "afifo_tb.sv")] + COMMON)
     exes["afifo_full"] = build(build_dir, "afifo_full", "afifo_full_tb",
                                [os.path.join(TB, "unit", "afifo_full_tb.sv")] + COMMON)
-    exes["intake"] = build(build_dir, "intake", "intake_tb",
+    # the intake with its voted valid registers, and with single ones that
+    # must fail; with --fault the two swap places
+    no_tmr = [f for f in COMMON if os.path.basename(f) != "tmr.v"]
+    valid_registers = [os.path.join(RTL, "common", "tmr.v"), os.path.join(TB, "unit", "tmr_single.v")]
+    if args.fault:
+        valid_registers.reverse()
+    for name, source in zip(("intake", "intake_single"), valid_registers):
+        exes[name] = build(build_dir, name, "intake_tb",
                            [os.path.join(TB, "unit", "intake_tb.sv"),
-                            os.path.join(RTL, "ring", "ring_intake_fifo.v")] + COMMON)
+                            os.path.join(RTL, "ring", "ring_intake_fifo.v"), source] + no_tmr)
     exes["err_cross"] = build(build_dir, "err_cross", "err_cross_tb",
                               [os.path.join(TB, "unit", "err_cross_tb.sv")] + COMMON)
     exes["prims"] = build(build_dir, "prims", "prims_tb",
@@ -501,6 +531,13 @@ def unit_level(args):
                                      [os.path.join(TB, "unit", "coder_tb.sv")]
                                      + unit_sources("coder") + [os.path.join(RTL, "ring", "ring_intake_fifo.v")]
                                      + COMMON, [f"-GHEAD={head}"])
+    # head A's coder with a single word valid flip-flop; with --fault the
+    # design's flag registers instead
+    word_registers = os.path.join(RTL, "common", "pipe.v") if args.fault else os.path.join(TB, "unit", "pipe_single.v")
+    exes["coder_word_single"] = build(build_dir, "coder_word_single", "coder_tb",
+                                      [os.path.join(TB, "unit", "coder_tb.sv")] + unit_sources("coder")
+                                      + [os.path.join(RTL, "ring", "ring_intake_fifo.v"), word_registers]
+                                      + [f for f in COMMON if os.path.basename(f) != "pipe.v"], ["-GHEAD=0"])
     exes["rx"] = build(build_dir, "rx", "rx_tb",
                        [PRIMS, os.path.join(TB, "models", "sensor_ser.sv")] + unit_sources("rx")
                        + COMMON + [os.path.join(TB, "unit", "rx_tb.sv")])
@@ -545,6 +582,13 @@ def unit_level(args):
             results.append(Result(name, False, "build failed: " + tail(log, 2), ""))
         else:
             jobs.append((self_checking, (exe, name, args.fault, build_dir)))
+    exe, log = exes["intake_single"]
+    if exe is None:
+        results.append(Result("intake_single", False, "build failed: " + tail(log, 2), ""))
+    else:
+        jobs.append((single_run, (exe, "intake_single", [],
+                                  r"words lost or repeated under valid upsets|without (a start|the previous end)"
+                                  r"|word \d+ read, \d+ expected", build_dir)))
 
     # model token vectors
     for case in UNIT_CASES:
@@ -559,6 +603,8 @@ def unit_level(args):
                 if case in CHECK_CASES and head == "a":
                     modes.append(("check", CHECK_PLUSARGS[unit]))
                     modes.append(("flags", FLAG_PLUSARGS[unit]))
+                    if unit == "coder":
+                        modes.append(("word_flags", WORD_FLAG_PLUSARGS))
                 for mode, plus in modes:
                     name = f"{unit}_{case}_{head}_{mode}"
                     if folder is None:
@@ -577,6 +623,20 @@ def unit_level(args):
                                                  os.path.join(folder, f"cfg_{head}.txt"),
                                                  os.path.join(folder, "errors.cmds"),
                                                  plus, args.fault, build_dir)))
+
+    folder, problem = case_folder(build_dir, WORD_SINGLE_CASE)
+    exe, log = exes["coder_word_single"]
+    if folder is None or exe is None:
+        results.append(Result("coder_word_flags_single", False, problem if folder is None
+                              else "build failed: " + tail(log, 2), ""))
+    else:
+        work = os.path.join(build_dir, "unit", WORD_SINGLE_CASE)
+        jobs.append((single_run, (exe, "coder_word_flags_single",
+                                  [f"+in={os.path.join(folder, 'coder_in_a.tok')}",
+                                   f"+out={os.path.join(work, 'coder_rtl_a_word_single.packets')}"]
+                                  + WORD_FLAG_PLUSARGS,
+                                  r"coder_tb: ERROR (\d+ packet words (lost|repeated)|start flag inside an open packet"
+                                  r"|word outside a packet|short word without end flag)", build_dir)))
 
     # receiver from the pins
     for case in sorted({case for case, _, _ in RX_TESTS}):

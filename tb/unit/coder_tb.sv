@@ -7,9 +7,10 @@
 // are read on an unrelated hram clock with random ready and reassembled into
 // one line of hex bytes per packet. Plusargs: +in, +out, +gap_pct, +seed,
 // +ready_pct, +inject_every=N (a copy of every Nth token with one port bit
-// flipped goes ahead of it, and the coder must drop and count it) and +flags
+// flipped goes ahead of it, and the coder must drop and count it), +flags
 // (one copy of the input valid and of the commit done flag upset in every
-// cycle).
+// cycle) and +word_flags (one copy of the packet word valid and one of the
+// intake's input valid upset in every cycle from the first packet word on).
 
 `timescale 1ns / 1ps
 
@@ -58,7 +59,9 @@ module coder_tb #(
     reg  [7:0]  in_y     = 8'd0;
     logic [2:0] in_upset = 3'b000;
     bit         flags    = 1'b0;
+    bit         word_flags = 1'b0;
     int         flag_cycle = 0;
+    int         word_flag_cycle = 0;
 
     wire        cnt_coded, cnt_packets, cnt_token;
     wire [2:0]  done_copies;
@@ -66,7 +69,8 @@ module coder_tb #(
     wire        pkt_valid, pkt_up;
     reg         pkt_ready = 1'b0;
     wire [60:0] pkt_data;
-    wire        word_valid, fifo_up, report_request, report_seen;
+    wire [2:0]  word_valid;
+    wire        fifo_up, report_request, report_seen;
     wire [60:0] word_data;
     wire [10:0] fifo_level;
     wire [15:0] fifo_loss_add;
@@ -126,6 +130,31 @@ module coder_tb #(
             flag_cycle++;
         end
 
+    // Packet word upsets start with the first word the coder sends and go on
+    // to the end of the run. The coder's copy and the intake's copy move on
+    // each cycle and are never the same index.
+    bit word_window = 1'b0;
+    always @(posedge clk)
+        if (word_flags && rst == 3'b000 && (word_window || dut.fw_valid)) begin
+            word_window = 1'b1;
+            #2;
+            case (word_flag_cycle % 3)
+                0: begin
+                    dut.u_word_valid.copy0 <= !dut.u_word_valid.copy0;
+                    u_intake.u_in_valid.copy1 <= !u_intake.u_in_valid.copy1;
+                end
+                1: begin
+                    dut.u_word_valid.copy1 <= !dut.u_word_valid.copy1;
+                    u_intake.u_in_valid.copy2 <= !u_intake.u_in_valid.copy2;
+                end
+                default: begin
+                    dut.u_word_valid.copy2 <= !dut.u_word_valid.copy2;
+                    u_intake.u_in_valid.copy0 <= !u_intake.u_in_valid.copy0;
+                end
+            endcase
+            word_flag_cycle++;
+        end
+
     // ------------------------------------------------------------------------
     // Packet reassembly on the hram side
     // ------------------------------------------------------------------------
@@ -133,6 +162,7 @@ module coder_tb #(
     int    packets = 0, coded = 0, closed = 0, commits_in = 0, commits_done = 0, drops = 0;
     int    token_drops = 0, inserted = 0, inject_every = 0, marks_flipped = 0;
     int    last_activity = 0, cycle = 0;
+    int    words_sent = 0, words_read = 0;
     bit    open = 1'b0;
     string line;
 
@@ -140,6 +170,7 @@ module coder_tb #(
         cycle++;
         if (pkt_valid && pkt_ready) begin
             int count;
+            words_read++;
             count = pkt_data[58:56] + 1;
             if (pkt_data[60]) begin
                 if (open) begin
@@ -174,6 +205,7 @@ module coder_tb #(
             if (cnt_packets) closed++;
             if (commit_done) commits_done++;
             if (cnt_token)   token_drops++;
+            if (dut.fw_valid) words_sent++;
             drops += drop_full_add;
         end
     end
@@ -187,6 +219,7 @@ module coder_tb #(
         void'($value$plusargs("seed=%d", seed));
         void'($value$plusargs("inject_every=%d", inject_every));
         flags = $test$plusargs("flags");
+        word_flags = $test$plusargs("word_flags");
         void'($urandom(seed));
         load_tokens(in_path);
         out_fd = $fopen(out_path, "w");
@@ -242,8 +275,24 @@ module coder_tb #(
             errors++;
             $display("coder_tb: ERROR +flags given and no flag upset");
         end
+        if (words_read > words_sent) begin
+            errors++;
+            $display("coder_tb: ERROR %0d packet words repeated (%0d sent, %0d read)",
+                     words_read - words_sent, words_sent, words_read);
+        end
+        if (words_read < words_sent) begin
+            errors++;
+            $display("coder_tb: ERROR %0d packet words lost (%0d sent, %0d read)",
+                     words_sent - words_read, words_sent, words_read);
+        end
+        if (word_flags && word_flag_cycle == 0) begin
+            errors++;
+            $display("coder_tb: ERROR +word_flags given and no word valid upset");
+        end
         $display("coder_tb: %0d tokens, %0d events coded, %0d packets, %0d events dropped full, %0d bad tokens dropped, %0d marks flipped, %0d cycles of flag upsets",
                  tokens.size(), coded, packets, drops, token_drops, marks_flipped, flag_cycle);
+        $display("coder_tb: %0d packet words sent, %0d read, %0d cycles of word valid upsets",
+                 words_sent, words_read, word_flag_cycle);
         if (errors != 0)
             $fatal(1, "coder_tb: %0d errors", errors);
         $finish;

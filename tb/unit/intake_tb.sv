@@ -10,6 +10,7 @@ module intake_tb;
 
     logic [2:0]  core_rst = 3'b111, hram_rst = 3'b111;
     logic        word_valid = 0;
+    logic [2:0]  word_upset = 3'b000;
     logic [60:0] word_data = 0;
     wire  [10:0] level;
     wire         up, report_request;
@@ -23,14 +24,14 @@ module intake_tb;
 
     ring_intake_fifo dut (
         .core_clk(core_clk), .core_rst(core_rst), .core_brst(core_rst),
-        .word_valid(word_valid), .word_data(word_data), .level(level), .up(up),
+        .word_valid({3{word_valid}} ^ word_upset), .word_data(word_data), .level(level), .up(up),
         .loss_add(loss_add), .report_request(report_request), .report_ram(report_ram),
         .report_addr(report_addr), .report_type(report_type), .report_seen(report_request),
         .hram_clk(hram_clk), .hram_rst(hram_rst), .pkt_valid(pkt_valid), .pkt_ready(pkt_ready),
         .pkt_data(pkt_data), .pkt_up(pkt_up));
 
     int errors = 0, fault_check = 0, read_pct = 0;
-    int loss_total = 0, packets_read = 0;
+    int loss_total = 0, packets_read = 0, words_read = 0;
     logic [31:0] serial = 0;
 
     // ------------------------------------------------------------------------
@@ -60,6 +61,7 @@ module intake_tb;
             expect_valid  <= 1'b1;
             in_packet     <= !pkt_data[59];
             packets_read  <= packets_read + pkt_data[59];
+            words_read    <= words_read + 1;
         end
         if (!pkt_up)
             in_packet <= 1'b0;
@@ -85,6 +87,42 @@ module intake_tb;
 
     task automatic settle(input int cycles);
         repeat (cycles) @(posedge core_clk);
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Valid copy upsets
+    // ------------------------------------------------------------------------
+    // While upsets are on, one copy of the incoming word valid and another
+    // copy of the input valid register are flipped in every cycle. Copy k of
+    // the input valid is never flipped in the cycle after copy k of the word
+    // valid, because with single registers the second upset would restore
+    // the word that the first one lost.
+    bit upsets = 1'b0;
+    int upset_cycles = 0;
+    always @(posedge core_clk)
+        if (upsets) begin
+            word_upset <= 3'b001 << (upset_cycles % 3);
+            #2;
+            case (upset_cycles % 3)
+                0:       dut.u_in_valid.copy1 <= !dut.u_in_valid.copy1;
+                1:       dut.u_in_valid.copy2 <= !dut.u_in_valid.copy2;
+                default: dut.u_in_valid.copy0 <= !dut.u_in_valid.copy0;
+            endcase
+            upset_cycles++;
+        end else
+            word_upset <= 3'b000;
+
+    // packets of one to five words, one word a cycle
+    task automatic stream(input int packets, input logic [15:0] events);
+        for (int p = 0; p < packets; p++)
+            for (int i = 0; i <= p % 5; i++) begin
+                @(posedge core_clk);
+                word_valid <= 1'b1;
+                word_data  <= {i == 0, i == p % 5, 3'd6, serial, events, 8'd0};
+                serial     <= serial + 1;
+            end
+        @(posedge core_clk);
+        word_valid <= 1'b0;
     endtask
 
     initial begin
@@ -134,8 +172,26 @@ module intake_tb;
             $display("after reset: %0d packets read, %0d lost", packets_read, loss_total);
         end
 
-        $display("intake_tb: %0d packets read, %0d events lost, %0d errors",
-                 packets_read, loss_total, errors);
+        // back-to-back packets under valid copy upsets, none lost or repeated
+        begin
+            int packets_before, words_before;
+            packets_before = packets_read;
+            words_before   = words_read;
+            read_pct       = 100;
+            upsets         = 1'b1;
+            stream(60, 16'd3);
+            settle(20);
+            upsets = 1'b0;
+            settle(200);
+            if (words_read - words_before != 180 || packets_read - packets_before != 60) begin
+                errors++;
+                $display("intake_tb: ERROR words lost or repeated under valid upsets: %0d words and %0d packets read, 180 and 60 sent",
+                         words_read - words_before, packets_read - packets_before);
+            end
+        end
+
+        $display("intake_tb: %0d packets read, %0d events lost, %0d cycles of valid upsets, %0d errors",
+                 packets_read, loss_total, upset_cycles, errors);
         if (errors != 0)
             $fatal(1, "intake_tb: failed");
         $finish;

@@ -56,6 +56,9 @@ FULL_RUNS += [(f"upset_pipe_full{k}", case, 2000, 0, 0, 200 + k, [], None, 18, 0
 # upsets fall inside the traffic, away from its first and last microseconds
 MARGIN_US = 30
 
+# drawn by name in every run with flag upsets, each copy of each head once
+NAMED_SITES = ("u_coder.u_word_valid", "u_intake.u_in_valid")
+
 
 def read_sites(build):
     rows = []
@@ -140,6 +143,16 @@ def draw(rows, registers, rams, duration, seed, ram_kinds=None, pipe=0, flags=0)
         index = flag_rng.choice(busy_rows if wait else flag_rows)
         at = flag_rng.uniform(MARGIN_US, duration - MARGIN_US)
         upsets.append((at, index, flag_rng.randrange(3), flag_rng.randrange(int(rows[index][2])), wait))
+
+    # The packet word valid and the intake's input valid are two bits among
+    # thousands, so a random draw would rarely reach them. Copies 0 and 2 of
+    # the word valid wait for a word, so that their upsets remove one.
+    if flags:
+        for index, row in enumerate(rows):
+            if row[0] == "tmr" and row[1].endswith(NAMED_SITES):
+                for copy in range(3):
+                    at = flag_rng.uniform(MARGIN_US, duration - MARGIN_US)
+                    upsets.append((at, index, copy, 0, int(row[4] == "flag=1" and copy != 1)))
     return sorted(upsets)
 
 
