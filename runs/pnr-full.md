@@ -621,3 +621,67 @@ placement picture is pnr-full-routed-91db8c7-s2.png. Seeds 1 and 3 made
 no routing progress for over an hour (217,000 and 133,000 arcs left) and
 seed 4 had 65,000 arcs left when the runs were stopped at the end of the
 session.
+
+## Eighth attempt: EBR fixed by plan
+
+### Cause
+
+The placements of the seventh attempt left the EBR sites to the static
+placer, which legalises the blocks of a whole EBR row at once. On seed 2
+of 91db8c7 the five blocks of each of head B's filter classes were spread
+over up to 83 columns of row 22 (class 3 at x = 8, 10, 13, 91 and 93), and
+the two blocks of one FIFO word were split across the device (head B's
+receiver FIFO at (64, 22) and (120, 22), the ring's link FIFO at (62, 22)
+and (89, 46)). The routed core_clk path ran from a block at (91, 22) to its
+class's read select at (10, 21), and the hram path from the link FIFO's
+write side to the ring controller.
+
+### Fix
+
+flow/ebr_place.py fixes every EBR at the site of the EBR plan of the
+floorplan document (section 8) before the relaxed placement and again
+before the real one: each filter class on five adjacent sites, each FIFO
+word on two adjacent sites, the units laid out by their needs. The ring
+controller now also registers the link FIFO's up flag on entry (commit
+bf9c72c, in the next netlist, not in this run).
+
+### Result
+
+`make pnr SEEDED=1 REGIONS=0 SEED=n BUILD=...` on the netlist of 91db8c7
+with the plan (commit a1c25dc), seeds 1 to 4 side by side. Every seed
+routed, in 1,293 to 1,552 s against 6,134 s for the one seed of the
+seventh attempt that finished, and the placer's final wirelength fell
+from 535,089 to 399,681-407,122.
+
+    Info: Routing complete.
+    Info: Router1 time 1327.18s
+    Info: Max frequency for clock              '$glbnet$hram_clk': 123.75 MHz (PASS at 100.00 MHz)
+    Info: Max frequency for clock              '$glbnet$core_clk': 92.46 MHz (PASS at 90.00 MHz)
+
+| Clock | Target MHz | Seventh, seed 2 | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|---|
+| core_clk | 90 | 89.0 | 90.1 | 87.7 | 90.9 | 92.5 |
+| hram_clk | 100 | 96.9 | 119.3 | 113.5 | 119.2 | 123.8 |
+| link_clk | 100 | 113.6 | 100.4 | 112.1 | 104.3 | 114.9 |
+| rx_clk head A | 125 | 161.4 | 173.3 | 162.5 | 174.2 | 178.6 |
+| rx_clk head B | 125 | 143.9 | 165.1 | 169.1 | 150.7 | 157.2 |
+| cap_clk | 100 | 148.1 | 164.3 | 173.6 | 181.5 | 157.8 |
+| ul_clk | 50 | 84.1 | 93.4 | 86.5 | 86.5 | 84.1 |
+| osc_clk | 25 | 178.9 | 191.0 | 180.2 | 182.7 | 169.4 |
+| Placer estimate, core / hram | | 70.5 / 76.5 | 66.4 / 92.7 | 67.3 / 86.8 | 69.0 / 89.1 | 69.0 / 96.6 |
+
+Seeds 1, 3 and 4 meet every clock; seed 2 misses core_clk by 2.5%. No
+seed has a hold violation, and the routed crossing check passed 313 of 313
+on each (largest Gray spread 1.41 to 1.68 ns against 8 to 10 ns). The
+placement of seed 4 follows the plan: head A's filter upper left, head B's
+filter lower left, the host upper right and the ring lower right
+(pnr-full-routed-91db8c7-ebr-s4.png).
+
+The remaining core paths are long logic, not long wires, except on seed 2.
+Seed 2's path (11.40 ns, 9.93 ns routing) is the recurrence of head B's
+receiver loss tally, whose pulse LUT also enables a 32-bit counter: that
+LUT was placed at (72, 28), 48 columns from the rest of its cone at
+(117-123, 38-53). The pulse now leaves the tally registered (next
+netlist). Seed 1's path is head A's flicker state update (11.10 ns, 14
+LUT levels, all within 17 rows), and seed 3's is the error register of
+head A's filter (11.01 ns).
