@@ -60,7 +60,11 @@ module rx_tally_pulse #(
     // released, because the source value is only settled once its clock has
     // run with the board reset applied.
     wire [W-1:0] seen;
-    assign pulse = arm && (binary != seen);
-    tmr_reg #(.W(W)) u_seen (.clk(clk), .rst(rst), .en(pulse || !arm),
+    wire         step = arm && (binary != seen);
+    tmr_reg #(.W(W)) u_seen (.clk(clk), .rst(rst), .en(step || !arm),
                              .d(arm ? seen + {{(W-1){1'b0}}, 1'b1} : binary), .q(seen));
+
+    // The pulse leaves registered, so the counter that it enables, wherever
+    // it is placed, never shares a LUT with the seen count's recurrence.
+    tmr_reg #(.W(1)) u_pulse (.clk(clk), .rst(rst), .en(1'b1), .d(step), .q(pulse));
 endmodule
