@@ -9,11 +9,15 @@ SITES.json holds the device's slice and EBR sites (flow/device_sites.py).
 NETLIST_DIR is a synthesis run with top.json and protected.tsv. The unit
 boxes below are the floorplan; this script cuts each into three copy boxes,
 counts what every box offers against what its unit needs, and writes
-REGIONS.json. It fails when a box leaves its half, two unit boxes overlap,
-or copies would fill more than 55% of a copy box's flip-flops.
+REGIONS.json. It fails when the boxes overlap or leave part of the device
+uncovered, a box misses an EBR site that flow/ebr_place.py plans for its
+unit, a unit needs more than 85% of its box, or copies would fill more than
+55% of a copy box's flip-flops.
 """
 
+import ast
 import json
+import math
 import os
 import sys
 from collections import Counter, defaultdict
@@ -22,30 +26,30 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from regions import UNITS, read_protected, unit_of  # noqa: E402
 
 # ----------------------------------------------------------------------------
-# Halves and unit boxes, [x0, y0, x1, y1] inclusive
+# Unit boxes, [x0, y0, x1, y1] inclusive
 # ----------------------------------------------------------------------------
-HALVES = {0: [2, 2, 61, 93], 1: [62, 2, 124, 93]}
-
 BOXES = {
-    "g_head[0].u_rx":    [2, 46, 25, 69],
-    "g_head[0].u_filt":  [2, 2, 61, 45],
-    "g_head[0].u_flick": [26, 46, 61, 58],
-    "g_head[0].u_rate":  [26, 59, 61, 69],
-    "g_head[0].u_coder": [2, 70, 61, 93],
-    "g_head[1].u_rx":    [93, 46, 124, 58],
-    "g_head[1].u_filt":  [62, 2, 87, 45],
-    "g_head[1].u_flick": [62, 46, 92, 58],
-    "g_head[1].u_rate":  [62, 59, 92, 69],
-    "g_head[1].u_coder": [62, 70, 92, 93],
-    "u_ring":            [93, 59, 124, 93],
-    "u_host":            [88, 2, 124, 45],
+    "g_head[0].u_rx":    [2, 47, 24, 62],
+    "g_head[0].u_filt":  [2, 2, 60, 46],
+    "g_head[0].u_flick": [61, 2, 69, 54],
+    "g_head[0].u_rate":  [25, 47, 60, 54],
+    "g_head[0].u_coder": [70, 2, 78, 54],
+    "g_head[1].u_rx":    [79, 42, 124, 49],
+    "g_head[1].u_filt":  [2, 63, 58, 93],
+    "g_head[1].u_flick": [59, 55, 78, 70],
+    "g_head[1].u_rate":  [25, 55, 58, 62],
+    "g_head[1].u_coder": [59, 71, 78, 93],
+    "u_ring":            [79, 50, 124, 93],
+    "u_host":            [79, 2, 124, 41],
 }
 
+LUTS_PER_TILE = 8
 FF_PER_TILE = 8
+UNIT_FILL = 0.85
+COPY_FILL = 0.55
 
-
-def half_of(unit):
-    return 0 if unit.startswith("g_head[0]") else 1
+# LUT4 sites taken by one cell of each kind
+LUT_SITES = {"LUT4": 1, "CCU2C": 2, "TRELLIS_DPR16X4": 6}
 
 
 def copy_boxes(box):
@@ -57,16 +61,37 @@ def copy_boxes(box):
     return [[x0, y0, cut, y1], [cut + 1, y0, x1, middle], [cut + 1, middle + 1, x1, y1]]
 
 
-def count(box, sites):
+def tiles(box, sites):
     x0, y0, x1, y1 = box
     columns = [x for x in sites["slice_columns"] if x0 <= x <= x1]
     rows = [y for y in sites["slice_rows"] if y0 <= y <= y1]
-    ebr = [p for p in sites["ebr"] if x0 <= p[0] <= x1 and y0 <= p[1] <= y1]
-    return len(columns) * len(rows), len(ebr)
+    return len(columns) * len(rows)
+
+
+def inside(box, x, y):
+    return box[0] <= x <= box[2] and box[1] <= y <= box[3]
 
 
 def overlap(a, b):
     return not (a[2] < b[0] or b[2] < a[0] or a[3] < b[1] or b[3] < a[1])
+
+
+# The EBR plan is read from the pre-place script itself, whose statements up
+# to its first use of the nextpnr context only build the table.
+def ebr_plan():
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "ebr_place.py")
+    tree = ast.parse(open(path).read())
+    body = []
+    for node in tree.body:
+        if any(isinstance(n, ast.Name) and n.id == "ctx" for n in ast.walk(node)):
+            break
+        body.append(node)
+    scope = {}
+    exec(compile(ast.Module(body=body, type_ignores=[]), path, "exec"), scope)
+    planned = defaultdict(list)
+    for instance, places in scope["plan"].items():
+        planned[unit_of(instance + ".")].extend(places)
+    return planned
 
 
 def main():
@@ -74,54 +99,78 @@ def main():
     netlist = json.load(open(os.path.join(sys.argv[2], "top.json")))
     bits = read_protected(os.path.join(sys.argv[2], "protected.tsv"))
     cells = netlist["modules"]["top"]["cells"]
+    planned = ebr_plan()
 
+    # needs
     need = defaultdict(Counter)
     for name, cell in cells.items():
-        unit = unit_of(name)
-        if unit is not None and cell["type"] in ("TRELLIS_FF", "DP16KD"):
-            need[unit][cell["type"]] += 1
+        unit = unit_of(name) or "top level"
+        kind = cell["type"]
+        need[unit]["luts"] += LUT_SITES.get(kind, 0)
+        need[unit]["ff"] += kind == "TRELLIS_FF"
+        need[unit]["ebr"] += kind == "DP16KD"
     for name, _, _ in bits:
         need[unit_of(name)]["copies"] += 1
+    for unit, counts in need.items():
+        counts["tiles"] = math.ceil(max(counts["luts"] / LUTS_PER_TILE, counts["ff"] / FF_PER_TILE) / 0.8)
 
     failed = 0
     regions = {}
-    print(f"{'unit':20s} {'box':>18s} {'tiles':>6s} {'EBR':>4s} {'need':>5s}"
-          f" {'FF':>6s} {'copies':>6s} {'copy box tiles':>16s} {'copy fill':>9s}")
+    print(f"{'unit':18s} {'box':>18s} {'tiles':>5s} {'need':>5s} {'fill':>6s} {'LUT4':>6s} {'FF':>6s}"
+          f" {'EBR':>3s} {'plan':>4s} {'copies':>6s} {'copy box tiles':>16s} {'copy fill':>9s}")
     for unit in UNITS:
         box = BOXES[unit]
-        tiles, ebr = count(box, sites)
+        counts = need[unit]
+        offered = tiles(box, sites)
+        fill = counts["tiles"] * 0.8 / offered
         boxes = copy_boxes(box)
-        copy_tiles = [count(b, sites)[0] for b in boxes]
-        copies = need[unit]["copies"]
-        fill = copies / (min(copy_tiles) * FF_PER_TILE)
-        print(f"{unit:20s} {str(box):>18s} {tiles:6d} {ebr:4d} {need[unit]['DP16KD']:5d}"
-              f" {need[unit]['TRELLIS_FF']:6d} {copies:6d} {str(copy_tiles):>16s} {fill:9.1%}")
-        half = HALVES[half_of(unit)]
-        if not (half[0] <= box[0] and half[1] <= box[1] and box[2] <= half[2] and box[3] <= half[3]):
-            print(f"FAIL {unit} leaves its half")
+        copy_tiles = [tiles(b, sites) for b in boxes]
+        copy_fill = counts["copies"] / (min(copy_tiles) * FF_PER_TILE)
+        print(f"{unit:18s} {str(box):>18s} {offered:5d} {counts['tiles']:5d} {fill:6.1%} {counts['luts']:6d}"
+              f" {counts['ff']:6d} {counts['ebr']:3d} {len(planned[unit]):4d} {counts['copies']:6d}"
+              f" {str(copy_tiles):>16s} {copy_fill:9.1%}")
+        outside = [place for place in planned[unit] if not inside(box, *place)]
+        if outside:
+            print(f"FAIL {unit} box misses {len(outside)} of its planned EBR sites, first {outside[0]}")
             failed += 1
-        if fill > 0.55:
-            print(f"FAIL {unit} copies fill more than 55% of a copy box")
+        if len(planned[unit]) < counts["ebr"]:
+            print(f"FAIL {unit} has {counts['ebr']} EBR and {len(planned[unit])} planned sites")
+            failed += 1
+        if fill > UNIT_FILL:
+            print(f"FAIL {unit} needs {fill:.1%} of its box")
+            failed += 1
+        if copy_fill > COPY_FILL:
+            print(f"FAIL {unit} copies fill more than {COPY_FILL:.0%} of a copy box")
             failed += 1
         regions[unit] = {"box": box, "boxes": boxes}
+
+    # cover
     for i, a in enumerate(UNITS):
         for b in UNITS[i + 1:]:
             if overlap(BOXES[a], BOXES[b]):
                 print(f"FAIL {a} and {b} overlap")
                 failed += 1
+    device = [min(sites["slice_columns"]), min(sites["slice_rows"]),
+              max(sites["slice_columns"]), max(sites["slice_rows"])]
+    covered = sum(tiles(box, sites) for box in BOXES.values())
+    total = tiles(device, sites)
+    within = all(device[0] <= box[0] and device[1] <= box[1] and box[2] <= device[2] and box[3] <= device[3]
+                 for box in BOXES.values())
+    if covered != total or not within:
+        print(f"FAIL the unit boxes cover {covered} of the device's {total} logic tiles")
+        failed += 1
     unmapped = sum(1 for name, _, _ in bits if unit_of(name) is None)
     if unmapped:
         print(f"FAIL {unmapped} protected bits belong to no unit")
         failed += 1
-
-    for h, half in HALVES.items():
-        _, ebr = count(half, sites)
-        used = sum(need[u]["DP16KD"] for u in UNITS if half_of(u) == h)
-        print(f"half {h} {half}: {ebr} EBR sites, {used} EBR used by its units")
+    top = need["top level"]
+    print(f"top level, in no box: {top['luts']} LUT4, {top['ff']} FF, {top['tiles']} tiles at 80%")
+    print(f"device {device}: {total} logic tiles, units and top level need {sum(c['tiles'] for c in need.values())}"
+          f" at 80%")
 
     with open(sys.argv[3], "w") as out:
-        json.dump({"generated_by": "flow/derive_regions.py", "halves": {str(h): b for h, b in HALVES.items()},
-                   "units": regions}, out, indent=1)
+        json.dump({"generated_by": "flow/derive_regions.py", "units": regions}, out, indent=1)
+    print("PASS" if failed == 0 else f"FAIL {failed}")
     return 1 if failed else 0
 
 

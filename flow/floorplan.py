@@ -4,8 +4,8 @@
 # ============================================================================
 # Run by nextpnr-ecp5 --pre-place, where ctx is the design context. Copy k of
 # every protected bit in PROTECTED (the netlist check's list) is held in box
-# k of its unit in constraints/regions.json. Each head's EBR are held in the
-# head's half, and the ring's and the host's in their unit boxes.
+# k of its unit in constraints/regions.json. An EBR that flow/ebr_place.py
+# has not fixed is held in its unit's box.
 #
 # The packer joins one flip-flop to the LUT or carry cell that drives its
 # data, on the DI input, and feeds every other flip-flop of the same net
@@ -13,8 +13,8 @@
 # whole carry chain, and the heap placer searches sites near the root only,
 # so a free root with a held flip-flop is never legalised. Every LUT and
 # whole carry chain whose DI loads all lie in one copy box is therefore
-# held in that box too. A chain whose DI loads lie in several boxes cannot
-# be held and is counted.
+# held in that box too. A cluster whose DI loads lie in several boxes
+# follows the box of most of them, and is counted.
 
 import json
 import os
@@ -26,13 +26,20 @@ from regions import read_protected, unit_of  # noqa: E402
 plan = json.load(open(os.environ.get("REGIONS_FILE", os.path.join(os.getcwd(), "constraints", "regions.json"))))
 bits = read_protected(os.environ["PROTECTED"])
 
+
+# Every held cell also carries its region's name in the attribute REGION,
+# so that flow/legalise_regions.py keeps it there and the written placement
+# shows what was held.
+def hold(name, region):
+    ctx.constrainCellToRegion(name, region)
+    ctx.cells[name].setAttr("REGION", region)
+
+
 # regions
 for unit, entry in plan["units"].items():
     for k, box in enumerate(entry["boxes"]):
         ctx.createRectangularRegion(f"{unit}.copy{k}", *box)
     ctx.createRectangularRegion(f"{unit}.unit", *entry["box"])
-for half, box in plan["halves"].items():
-    ctx.createRectangularRegion(f"half{half}", *box)
 
 # register copies
 names = set()
@@ -47,7 +54,7 @@ for bit, copies, _ in bits:
             missing.append(cell)
             continue
         region = f"{unit}.copy{k}"
-        ctx.constrainCellToRegion(cell, region)
+        hold(cell, region)
         held[region] = held.get(region, 0) + 1
 assert not missing, f"floorplan: {len(missing)} copies not in the packed design, first {missing[0]}"
 
@@ -109,9 +116,9 @@ for group, regions in groups.items():
         for held_region, name in votes.get(group, []):
             if held_region != region:
                 released.append(name)
-                ctx.constrainCellToRegion(name, region)
+                hold(name, region)
     for name in members[group]:
-        ctx.constrainCellToRegion(name, region)
+        hold(name, region)
         clustered += 1
 
 # EBR
@@ -120,9 +127,9 @@ for name, cell in ctx.cells:
     if cell.type != "DP16KD" or "BEL" in cell.attrs:
         continue
     unit = unit_of(name)
-    assert unit is not None, f"floorplan: EBR {name} belongs to no unit"
-    region = f"half{unit[7]}" if unit.startswith("g_head[") else f"{unit}.unit"
-    ctx.constrainCellToRegion(name, region)
+    assert unit in plan["units"], f"floorplan: EBR {name} belongs to no unit with a box"
+    region = f"{unit}.unit"
+    hold(name, region)
     ebr[region] = ebr.get(region, 0) + 1
 
 for region, count in sorted(held.items()):
