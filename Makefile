@@ -148,13 +148,34 @@ EBR_FLAGS := $(if $(filter 1,$(EBR_PLAN)),--pre-place flow/ebr_place.py)
 PNR := $(BUILD)/pnr-$(PLACER)-$(SEED)$(if $(filter 1,$(REGIONS)),,-free)$(if $(filter 1,$(SEEDED)),-seeded)
 REGION_FLAGS := $(if $(filter 1,$(REGIONS)),--pre-place flow/floorplan.py)
 
+# With the regions the relaxed netlist is placed twice, because the static
+# placer does not legalise it with the regions held: first without them,
+# then with only the held cells dealt into their boxes from that placement
+# (flow/legalise_regions.py, HELD_ONLY=1) and the rest placed around them
+# (runs/pnr-regions.md).
+LEGALISE := $(if $(filter 1,$(REGIONS)),flow/legalise_regions.py,flow/legalise_sets.py)
+
+ifeq ($(REGIONS),1)
+$(PNR)/relaxed-placed.json: $(BUILD)/synth/top.json flow/relax_lsr.py flow/capture_place.py flow/ebr_place.py \
+                            flow/floorplan.py flow/legalise_regions.py constraints/regions.json
+	mkdir -p $(PNR)
+	python3 flow/relax_lsr.py $< $(PNR)/relaxed.json
+	nextpnr-ecp5 $(DEVICE) --json $(PNR)/relaxed.json --lpf $(LPF) --seed $(SEED) \
+	    --placer $(PLACER) $(PNR_FLAGS) --pre-place flow/capture_place.py $(EBR_FLAGS) \
+	    --no-route --write $(PNR)/relaxed-free.json --log $(PNR)/relaxed-free.log
+	PROTECTED=$(BUILD)/synth/protected.tsv SEED_PLACED=$(PNR)/relaxed-free.json HELD_ONLY=1 \
+	nextpnr-ecp5 $(DEVICE) --json $(PNR)/relaxed.json --lpf $(LPF) --seed $(SEED) \
+	    --placer $(PLACER) $(PNR_FLAGS) --pre-place flow/capture_place.py $(EBR_FLAGS) \
+	    --pre-place flow/floorplan.py --pre-place flow/legalise_regions.py \
+	    --no-route --write $(PNR)/relaxed-placed.json --log $(PNR)/relaxed.log
+else
 $(PNR)/relaxed-placed.json: $(BUILD)/synth/top.json flow/relax_lsr.py flow/capture_place.py flow/ebr_place.py
 	mkdir -p $(PNR)
 	python3 flow/relax_lsr.py $< $(PNR)/relaxed.json
-	PROTECTED=$(BUILD)/synth/protected.tsv \
 	nextpnr-ecp5 $(DEVICE) --json $(PNR)/relaxed.json --lpf $(LPF) --seed $(SEED) \
-	    --placer $(PLACER) $(PNR_FLAGS) --pre-place flow/capture_place.py $(EBR_FLAGS) $(REGION_FLAGS) \
+	    --placer $(PLACER) $(PNR_FLAGS) --pre-place flow/capture_place.py $(EBR_FLAGS) \
 	    --no-route --write $(PNR)/relaxed-placed.json --log $(PNR)/relaxed.log
+endif
 
 pnr: $(BUILD)/synth/top.json $(if $(filter 1,$(SEEDED)),$(PNR)/relaxed-placed.json)
 	mkdir -p $(PNR)
@@ -162,7 +183,7 @@ pnr: $(BUILD)/synth/top.json $(if $(filter 1,$(SEEDED)),$(PNR)/relaxed-placed.js
 	SEED_PLACED=$(PNR)/relaxed-placed.json \
 	nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $(SEED) \
 	    --placer $(PLACER) --router router1 $(PNR_FLAGS) --pre-place flow/capture_place.py \
-	    $(EBR_FLAGS) $(REGION_FLAGS) $(if $(filter 1,$(SEEDED)),--pre-place flow/legalise_sets.py) \
+	    $(EBR_FLAGS) $(REGION_FLAGS) $(if $(filter 1,$(SEEDED)),--pre-place $(LEGALISE)) \
 	    --pre-route flow/dump_place.py \
 	    --textcfg $(PNR)/top.config \
 	    --write $(PNR)/placed.json \
@@ -190,7 +211,7 @@ regions: $(BUILD)/synth/top.json
 	DEVICE_SITES=$(BUILD)/regions/sites.json nextpnr-ecp5 $(DEVICE) --run flow/device_sites.py \
 	    --log $(BUILD)/regions/sites.log
 	python3 flow/derive_regions.py $(BUILD)/regions/sites.json $(BUILD)/synth constraints/regions.json \
-	    | tee $(BUILD)/regions/derive.txt
+	    > $(BUILD)/regions/derive.txt; status=$$?; cat $(BUILD)/regions/derive.txt; exit $$status
 
 # one core unit out of context, a third above its clock: make ooc-filt, ...
 OOC_UNITS := filt flick rate coder
