@@ -212,11 +212,13 @@ that cover it.
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | RV-3  | Giving every copy of a protected     | Medium   | The packer joins a shared cone to    | Region check of make pnr                                 |
 |       | bit a next-state driver of its own   |          | one copy only, and the pre-place     | (flow/check_regions.py, seen failing in                  |
-|       | so that the copies can be placed in  |          | step holds that cone in the box of   | make regions-test), not yet run on a                     |
-|       | three regions costs about 11,000     |          | the copy it is packed with, so the   | full placement, since none with the                      |
-|       | LUTs, near 58,500 in all, and adds a |          | regions cost no LUTs. Per-copy       | regions has finished; resource table                     |
-|       | LUT level in each protected feedback |          | drivers (11,940 LUTs) are not built. | of the Functional Specification,                         |
-|       | path.                                |          | (1.2; Floorplan, section 5)          | section 1.2                                              |
+|       | so that the copies can be placed in  |          | step holds that cone in the box of   | make regions-test); passed on one                        |
+|       | three regions costs about 11,000     |          | the copy it is packed with, so the   | placement of the full image with the                     |
+|       | LUTs, near 58,500 in all, and adds a |          | regions cost no LUTs. Per-copy       | regions (24,723 copies in their boxes,                   |
+|       | LUT level in each protected feedback |          | drivers (11,940 LUTs) are not built. | run record "Place and route with the copy                |
+|       | path.                                |          | (1.2; Floorplan, section 5)          | regions of the EBR-plan floorplan"),                     |
+|       |                                      |          |                                      | which did not route; resource table of                   |
+|       |                                      |          |                                      | the Functional Specification, section 1.2                |
 +-------+--------------------------------------+----------+--------------------------------------+----------------------------------------------------------+
 | RV-4  | A flip of time bit 10 of a TIME      | High     | Tokens carry a 6-bit kind code and   | Unit tests <unit>_<case>_a_check for filt, flick, rate   |
 |       | token in the filter's input buffer   |          | two parity bits from the rx FIFO's   | and coder on basic, regwrite and rejoin (bad tokens      |

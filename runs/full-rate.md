@@ -168,3 +168,12 @@ ring retiming, with the same figures on every line (651 s of simulation).
 check failing on its bad input, as it must:
 
     7 of 7 checks failed on their bad input
+
+The run was repeated on commit 6dd2013, with the RTL of release 1.0
+(79d71bb: registered link up flag in the ring controller, triplicated
+packet word valid, registered receiver tally pulse), again with the same
+figures on every line and 707 s of simulation:
+
+    PASS top-level checks: 707 s, compare: 1452 passed, 0 failed, frames: 3 passed, 0 failed
+    PASS ring drain: level 16 units at 8020 us, 0 at the scene end
+    7 passed, 0 failed

@@ -1111,3 +1111,30 @@ one-cycle lag of the counts (item 3) and of the capture reports (item 9)
 rest on the reasoning above and on the top-level cases. The Murphi ring
 model was not run again, since no packet handshake, pointer or burst
 moves. Seeds beyond 3 were placed only for the intermediate steps.
+
+## 11. Registered link up flag
+
+The link FIFO's up flag reached the controller's burst start select
+straight from the FIFO's synchronizer, which the full image places beside
+the FIFO's EBR (routed hram path of 91db8c7 seed 2, runs/pnr-full.md).
+The controller now registers the flag on entry and acts only on that copy
+(bf9c72c); the rewind acts on it registered again, so the order of start
+and rewind is unchanged and the whole controller sees the flag one cycle
+later, as if the synchronizer had one more stage. The top-level CI set
+passed 11 cases with the change (`run_tests.py top --jobs 4`), dr3_resets
+included.
+
+`make ooc-ring SEED=n`, hram_clk against 133.33 MHz:
+
+| Tree | Seed 1 | Seed 2 |
+|---|---|---|
+| 91db8c7 (README table before) | 124.1 | |
+| bf9c72c | 122.6 | 134.4 |
+| 79d71bb | 122.6 | |
+
+On seed 1 the worst path (8.16 ns against 7.50 ns) is now the write
+commit: the commit flag leaves the controller, releases the input's
+staging slot and selects the drain register's next value, five LUTs with
+6.86 ns of routing across 30 rows. link, cap and core meet with 22%, 43%
+and 25% margin. In the full image hram met by 17% to 23% on the seeds of
+79d71bb that routed.

@@ -273,8 +273,10 @@ before routing:
 | osc_clk | 25 | 63.8 |
 
 Router1 started as slowly as on the other two placements (277,666 of
-283,805 arcs left after 26,000 arcs and 58 s), and it was still routing
-when this record was written.
+283,805 arcs left after 26,000 arcs and 58 s). Its log ends after 91 s of
+routing with 276,848 arcs left, where the run was stopped.
+
+    Info:      33000 |    16657      16342 |  519   481 |    276848|       6.78      91.14|
 
 ## Why the wirelength grows
 

@@ -128,3 +128,6 @@ host and ring retiming, gave the same line. `make xstate-fault` on commit
 f593ff1 (the same RTL) saw its forced unknown, as it must:
 
     FAIL xstate_forced (fault seen): 95887 samples, 1 unknown, first on the core clock (001000000000000000011110)
+
+The run on commit 6dd2013 (the RTL of release 1.0, 79d71bb) gave the same
+line. The fault run was not repeated on it.
