@@ -128,3 +128,11 @@ ring retiming) and passed:
 its planted faults, as it must:
 
     PASS gate_smoke (fault seen): 769 s, compare: 10 passed, 12 failed, frames: 3 passed, 0 failed, bad reads: 3 passed, 1 failed, bad errors: 3 passed, 1 failed, bad counters: 1 passed, 2 failed
+
+The run on the netlist of release 1.0 (`make synth` on 79d71bb, run from
+commit 6dd2013) passed with the same figures:
+
+    PASS gate_ram: 7141 reads compared, 0 differences
+    PASS gate_smoke: 713 s, compare: 30 passed, 0 failed, frames: 3 passed, 0 failed, latency: 12 packets, worst 55.8 us (a), 54.4 us (b), limit 200 us
+
+The fault run was not repeated on it.
