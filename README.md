@@ -37,7 +37,7 @@ The test command, which CI runs, is:
 | `make test` | Model tests, lint, pin check, flow and region checks on small cases, unit and top-level testbenches, synthesis with its netlist checks, pack, planted faults, and the boundary and synchronizer checks on bad inputs |
 | `make unit` / `make top-sim` | Unit testbenches against model vectors; top-level runs through the pin models |
 | `make synth` | Synthesis of the whole image with resource, triplication, unit boundary and synchronizer input checks |
-| `make pnr SEED=n` | Full place and route with the copy regions (router1), placement picture, region check, crossing check and timing summary with hold; `REGIONS=0` places without the regions for comparison, and `SEEDED=1` places the netlist without its LSR nets first and deals its cells out again by control set, which is how the merged image routes (`make pnr SEEDED=1 REGIONS=0`) |
+| `make pnr SEED=n` | Full place and route with the copy regions (router1), placement picture, region check, crossing check and timing summary with hold; `REGIONS=0` places without the regions for comparison, and `SEEDED=1` places the netlist without its LSR nets first and deals its cells out again by control set, which is how the merged image routes (`make pnr SEEDED=1 REGIONS=0`); every EBR is fixed by the floorplan's EBR plan unless `EBR_PLAN=0` |
 | `make bitstream SEED=n` | Packs the routed image of a seed |
 | `make ooc-<unit>` | One unit out of context at a third above its clock with the image's synthesis (filt, flick, rate, coder, ring, host, and rx on the head A pins) |
 | `make full-rate` | Both heads at 50 Mevents/s for 10.6 ms through the top level in Verilator, with rate, ring and latency checks |
@@ -46,22 +46,24 @@ The test command, which CI runs, is:
 | `make model` | Murphi models of the filter pipeline and the ring protocol |
 | `make mutants` | Planted faults of tests/mutants.tsv, each of which its named check must catch |
 | `make <target>-fault` | For unit, top-sim, full-rate, gate-sim, gate-ram and xstate: every check once on a bad input, each of which must fail |
-| `make -j4 release` | Everything a release needs from a clean checkout: `test`, `full-rate`, `gate-sim`, `xstate`, `pnr` on seeds 1 to 4 and the bitstream of seed 1 |
+| `make -j4 release` | Everything a release needs from a clean checkout: `test`, `full-rate`, `gate-sim`, `xstate`, `pnr SEEDED=1 REGIONS=0` on seeds 1 to 4, the seed table (fails unless seed 1 and one other meet every clock, hold and crossing check) and the bitstream of seed 1 |
 
 Everything but `make test` runs outside CI.
 
 ## Status
 
-Every unit of the architecture is built at full size in Verilog and runs
-in the top level from sensor pins to downlink pins. The merged image now
-places, routes and packs, with core_clk and hram_clk below their targets
-and without the copy regions, so release 1.0 is not yet named: its
-four-seed table does not meet every clock (below). Unless a row names
-another run, the test and synthesis figures come from `.ci/run` on a
-clean clone of commit f29e31c with an empty HOME, and the out-of-context
-figures from `make ooc-<unit>` on commit 91db8c7, whose RTL is that of
-f29e31c. The release runs (full rate, gate level, four-state) were made
-on 91db8c7 too.
+Release 1.0. Every unit of the architecture is built at full size in
+Verilog and runs in the top level from sensor pins to downlink pins. The
+image places, routes and packs, and every clock meets its target with no
+hold violation on the committed seed (1) and on seeds 2 and 3 of the
+netlist of commit 79d71bb (routed timing below). The three copies of each protected
+register are not yet placed in regions of their own, and the ring's hram
+clock misses its out-of-context margin; both are listed with their causes
+in the known issues. The RTL of the release is that of 79d71bb; the
+commits after it change the flow scripts, documents and run records only.
+Unless a row names another run, the test and synthesis figures come from
+`.ci/run` on a clean clone of commit 34afe3c with an empty HOME, and the
+release runs (full rate, gate level, four-state) were made on 6dd2013.
 
 ### Targets of the specification
 
@@ -70,7 +72,7 @@ its measured figure and the run that made it.
 
 | Target | Measured | Run | Result |
 |---|---|---|---|
-| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on a50fa8a and 91db8c7 (runs/full-rate.md, section 7) | met |
+| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on a50fa8a, 91db8c7 and 6dd2013 (runs/full-rate.md, section 7) | met |
 | Ring write within 700 Mb/s during a burst above the link rate, ring drains afterwards | peak 687.2 Mb/s over 500 us, level 5,008 units then 16 | `make full-rate` | met |
 | Event-to-link latency under 200 us with the ring empty | worst 121.4 us (355 packets) | `make full-rate` | met |
 | Filter pass rates within one point of floating point, every shipped setting, 0.01 to 5 Hz | within 0.36 point | runs/model-pass-rates.md | met |
@@ -80,79 +82,78 @@ its measured figure and the run that made it.
 | Double-bit errors reported with their address | every FIFO and host RAM reports its address; 712-word sweep delivered in full | `make top-sim` (rv5_ded_burst), runs/err-reports.md | met |
 | Budget never exceeded, every drop counted | count identity holds in every top-level run and the full-rate run | `make top-sim`, `make full-rate` | met |
 | Each domain reset alone in mid-traffic, first access after it | rx_a, rx_b, hram, link and up in dr3_resets, core in dr3_core_resets, board in dr3_board_reset | `make top-sim` (Functional Specification, section 13.5) | met, board case a listed miss |
-| Every clock meets its target, hold too, on the committed seed and one of three others | core 89.0 and hram 96.9 MHz against 90 and 100 on seed 2 of 91db8c7, the only finished seed of the final netlist; every other clock met on every routed seed; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` (runs/pnr-full.md, seventh attempt) | not met |
-| Three copies of each protected register, each in its own region | no placement with the regions; the unit boxes hold less than the units need at 80% fill, and the ring's copies alone need 107% of its copy boxes' flip-flops | `make regions`, runs/pnr-full.md, seventh attempt | not met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst; 313 of 313 routed checks passed on each routed seed (largest Gray spread 1.32 ns against 10 ns); 930 of 930 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met on the routed seeds |
+| Every clock meets its target, hold too, on the committed seed and one of three others | seed 1: core 91.0, hram 123.0, link 120.9 MHz; seed 2: core 94.8, hram 116.9, link 115.2 MHz; seed 3: core 91.1, hram 111.1, link 114.4 MHz; every other clock met with at least 11% margin; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 79d71bb, `flow/seed_table.py` (runs/pnr-full.md, ninth attempt) | met on seeds 1, 2 and 3; seed 4 not routed (router1 stall) |
+| Three copies of each protected register, each in its own region | one placement holds all 24,723 copies in their boxes, but does not route (276,848 arcs left); boxes drawn from the EBR plan fail 9 fill checks | `make regions`, `make pnr SEEDED=1 REGIONS=1` (runs/pnr-regions.md) | not met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst; 314 of 314 routed checks passed on seeds 1 and 2 of 79d71bb (largest Gray spread 1.67 ns against 8 to 10 ns); 930 of 930 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
 | Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked | doc/clocks.rst, section 4 | met |
 | Every port has its pin and I/O standard | 246 checks passed | `make pins` | met |
-| Line coverage of the top-level testbench at least 90% | 94.2% (2,210 of 2,347 lines) | `make top-sim` | met |
-| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlists of a50fa8a and 91db8c7 (runs/gate-sim.md) | met |
-| No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2 and 91db8c7 (runs/xstate.md) | met |
-| The bitstream packs | the routed images of seed 1 of 760ffe6 and seed 2 of 91db8c7 pack | `ecppack` on those runs' routed configurations, the command of `make bitstream` | met |
-| About 48,000 LUTs (an estimate) | 60,845 LUT4 equivalents (52,183 LUT4 + 4,331 CCU2C), 130 EBR, 0 multipliers; packed to 66,849 of 83,640 logic sites (79%) | `make synth`, `make pack` | above the estimate |
+| Line coverage of the top-level testbench at least 90% | 94.1% (2,204 of 2,341 lines) | `make top-sim` | met |
+| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlists of a50fa8a, 91db8c7 and 79d71bb (runs/gate-sim.md) | met |
+| No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2, 91db8c7 and 6dd2013 (runs/xstate.md) | met |
+| The bitstream packs | the routed image of seed 1 of 79d71bb packs | `ecppack`, the command of `make bitstream` | met |
+| About 48,000 LUTs (an estimate) | 60,861 LUT4 equivalents (52,209 LUT4 + 4,326 CCU2C), 130 EBR, 0 multipliers; packed to 66,861 of 83,640 logic sites (79%) | `make synth`, `make pack` | above the estimate |
 | Hot-pixel mask | not built | | next release |
 
 ### Routed timing
 
-The merged netlist routes only through `make pnr SEEDED=1 REGIONS=0`: the
-netlist with its LSR nets removed is placed first, flow/legalise_sets.py
-deals the cells of every window of tiles out again so that each tile holds
-one clock and LSR set, and the static placer refines the result before
-router1 (runs/pnr-full.md, seventh attempt). The static placer's own
-legalisation of the real netlist stalls, because a logic tile's
-flip-flops share one LSR net and the copies of each triplicated register,
-each reset by its own synchronizer, lie together in its solver's
-placement (sixth attempt). No placement with the copy regions exists
-(known issues). Every routed run reports no hold violation in nextpnr's
-post-route analysis, which covers paths inside one clock
-(runs/hold-check.md). The following table gives the routed runs of the
-merged netlist beside the best earlier figures.
+The image routes through `make pnr SEEDED=1 REGIONS=0`. Every EBR is
+fixed at the site of the floorplan document's EBR plan (section 8), the
+netlist with its LSR nets removed is placed, flow/legalise_sets.py deals
+the cells of every window of tiles out again so that each tile holds one
+clock and LSR set, and the static placer refines the result before
+router1 (runs/pnr-full.md, seventh to ninth attempts). Every routed run
+reports no hold violation in nextpnr's post-route analysis, which covers
+paths inside one clock (runs/hold-check.md). The following table is the
+seed table of the release netlist (`flow/seed_table.py` on the four run
+folders of 79d71bb), beside the best routed run before the EBR plan.
 
-| Clock | Target MHz | 91db8c7 seed 2 | 760ffe6 seed 1 | 760ffe6 seed 4 | 2fd3e56 seed 3 (before the merge) | Result on the merged netlist |
+| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 | 91db8c7 seed 2, before the EBR plan |
 |---|---|---|---|---|---|---|
-| core_clk | 90 | 89.0 | 72.2 | 72.4 | 84.2 | missed, by 1.1% on 91db8c7 |
-| hram_clk | 100 | 96.9 | 84.1 | 78.2 | 67.0 | missed, by 3.1% on 91db8c7 |
-| link_clk | 100 | 113.6 | 119.9 | 118.5 | 85.6 | met on every routed seed |
-| rx_clk head A | 125 | 161.4 | 155.6 | 160.6 | 131.0 | met on every routed seed |
-| rx_clk head B | 125 | 143.9 | 141.6 | 143.6 | 104.5 | met on every routed seed |
-| cap_clk | 100 | 148.1 | 165.4 | 158.1 | 154.6 | met on every routed seed |
-| ul_clk | 50 | 84.1 | 109.3 | 105.8 | 112.2 | met on every routed seed |
-| osc_clk | 25 | 178.9 | 146.4 | 142.9 | 174.2 | met on every routed seed |
+| core_clk | 90 | 91.0 | 94.8 | 91.1 | not routed | 89.0 (missed) |
+| hram_clk | 100 | 123.0 | 116.9 | 111.1 | not routed | 96.9 (missed) |
+| link_clk | 100 | 120.9 | 115.2 | 114.4 | not routed | 113.6 |
+| rx_clk head A | 125 | 158.7 | 165.3 | 168.1 | not routed | 161.4 |
+| rx_clk head B | 125 | 159.7 | 159.2 | 139.5 | not routed | 143.9 |
+| cap_clk | 100 | 158.0 | 173.8 | 155.1 | not routed | 148.1 |
+| ul_clk | 50 | 89.7 | 99.7 | 91.2 | not routed | 84.1 |
+| osc_clk | 25 | 183.0 | 184.3 | 178.1 | not routed | 178.9 |
+| Hold violations | | 0 | 0 | 0 | not routed | 0 |
+| Routed crossing checks | | 314 of 314 | 314 of 314 | 314 of 314 | not routed | 313 of 313 |
+| Result | | met | met | met | not met | not met |
 
-The netlist of 91db8c7 is that of f29e31c. Its seeds 1, 3 and 4, and
-seeds 2 and 3 of 760ffe6, did not finish routing; router1 stalled on
-them with tens of thousands of arcs left.
-
-The routed crossing check passed on every routed run of the merged
-netlist: every Gray synchronizer copy within bound (largest spread 1.32 ns
-against 10 ns, 2.72 ns on seed 2 of 91db8c7) and every single-bit
-synchronizer input driven from a flip-flop (313 checks). `ecppack` packed
-the routed images of seed 1 of 760ffe6 and seed 2 of 91db8c7.
+Before the release netlist the same flow routed all four seeds of the
+netlist of 91db8c7 (seeds 1, 3 and 4 met every clock, seed 2 missed core
+by 2.5%) and seeds 2 to 4 of 996a0ac (seeds 3 and 4 met, seed 2 missed
+core at 83.7 MHz on the receiver tally path that 79d71bb registers).
+Router1 now finishes a seed in 18 to 31 minutes, against 100 minutes for
+the one seed of 91db8c7 that finished without the EBR plan. The routed
+crossing check passed on every routed seed (largest Gray spread 1.67 ns).
 
 ### Units out of context
 
 Each unit against a third above its clock, with `synth_ecp5 -nowidelut`
 (`make ooc-<unit> SEED=n`, runs/ooc-*.md). The seed 1 column is `make
-ooc-<unit> SEED=1` on commit 91db8c7; the other seeds come from the
-unit's run record on the working tree of its change, before the merge.
+ooc-<unit> SEED=1` on commit 79d71bb for the ring, the receiver and the
+coder, and on 91db8c7 for the others, whose RTL has not changed since; the
+other seeds come from the unit's run record on the working tree of its
+change, before the merge.
 
-| Unit | Clock | Target MHz | 91db8c7, seed 1 | Other seeds (run record) | Result |
+| Unit | Clock | Target MHz | Seed 1 | Other seeds (run record) | Result |
 |---|---|---|---|---|---|
-| rx | rx / core | 167 / 120 | 176.4 / 141.0 | seeds 2, 3: 175.0, 173.8 / 134.9, 142.9 (ooc-rx.md, section 8) | met |
+| rx | rx / core | 167 / 120 | 178.8 / 139.8 | seeds 2, 3: 175.0, 173.8 / 134.9, 142.9 (ooc-rx.md, section 8) | met |
 | filt | core | 120 | 120.5 | seeds 2, 3: 127.2, 125.2 (ooc-filt.md) | met, 0.4% margin on seed 1 |
 | flick | core | 120 | 131.4 | seeds 2, 3: 135.3, 134.7 (ooc-flick.md, section 6) | met |
 | rate | core | 120 | 133.5 | seeds 2, 3: 136.9, 138.6 (76c6df0) | met |
-| coder | core | 120 | 123.5 | seeds 2, 3: 128.1, 125.1 (ooc-chain.md) | met |
-| ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 124.1 / 139.9 / 194.6 / 155.6 | hram seeds 1 to 3 on the unit's tree 131.9, 125.2, 133.4 (ooc-ring.md, section 10) | hram missed |
+| coder | core | 120 | 129.5 | seeds 2, 3: 128.1, 125.1 (ooc-chain.md) | met |
+| ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 122.6 / 162.1 / 190.8 / 150.1 | hram seed 2 on bf9c72c 134.4; seeds 1 to 3 on the unit's tree 131.9, 125.2, 133.4 (ooc-ring.md, section 10) | hram missed on seed 1 |
 | host | core / link / up / osc | 120 / 133 / 67 / 33 | 130.1 / 144.4 / 113.5 / 187.7 | seeds 2 to 4 on the unit's tree: link 130.3, 124.4, 130.1, core 119.9 on seed 3 (ooc-host.md, section 9) | met on seed 1, link missed on seeds 2 to 4 |
 
 ### Tests and checks
 
 The following table gives the results of `make -j4 -O test` as CI runs it
-(`.ci/run` on a clean clone of f29e31c with an empty HOME, 17 min 30 s on
-a machine also running five place-and-route jobs). The unit and
-top-level tests run on a third of the machine's cores, up to six. The
-commits after f29e31c change only documents and run records.
+(`.ci/run` on a clean clone of 34afe3c with an empty HOME, 16 min 3 s on a
+machine also running place-and-route and release jobs). The unit and
+top-level tests run on a third of the machine's cores, up to six.
 
 | Item | Result |
 |---|---|
@@ -160,22 +161,22 @@ commits after f29e31c change only documents and run records.
 | Lint, pin plan | no warnings; 246 pin checks passed |
 | Timing and crossing checks on small cases | 13 passed, each check also failing on its bad input (`make flow-test`) |
 | Region check on planted faults | a copy moved into its sibling's box and a bit of no unit both caught; free cluster roots refused (`make regions-test`) |
-| Unit testbenches | 225 passed, including bad-token insertion in every unit, the crossing under every refusal pattern of up to 8 cycles (a two-entry skid buffer beside it loses 48,710 words and fails, as it must), the crossing and the units' output flags with one copy flipped in every cycle pattern (the same crossing with one flag register fails, as it must), the intake FIFO across a read-side reset, the error report queue and the rx FIFO filled to its threshold (peak 510 of 512) |
+| Unit testbenches | 230 passed, including bad-token insertion in every unit, the crossing under every refusal pattern of up to 8 cycles (a two-entry skid buffer beside it loses 48,710 words and fails, as it must), the crossing, the units' output flags and the coder's packet word valid with one copy flipped in every cycle (the same with one flag register fails, as it must), the intake FIFO across a read-side reset, the error report queue and the rx FIFO filled to its threshold (peak 510 of 512) |
 | Top-level testbench, CI set | 11 passed, 1 listed miss (dr3_board_reset); every compared run matches the model byte for byte |
-| Upset campaign, CI runs | 216 upsets over register, synchronizer and boundary-flag copies (16 on flags) and RAM words: output unchanged, the register upsets landed and were repaired, every RAM word read reported; 6 token-path upsets, all masked, none changing long-lived state |
-| Line coverage, top-level CI set | 94.2% (2,210 of 2,347 lines) |
-| Synthesis | 52,183 LUT4 + 4,331 CCU2C (60,845 LUT4 equivalents), 49,184 flip-flops, 130 EBR, 543 distributed RAM, 0 multipliers |
-| Netlist checks | 8,241 protected bits, each with three copies; 1,606 unit output bits driven by flip-flops (28 pin and reset-request bits excepted); 930 of 930 first synchronizer stages fed by a flip-flop |
+| Upset campaign, CI runs | 228 upsets over register, synchronizer and boundary-flag copies (16 drawn at random and 12 on the packet word valid copies by name) and RAM words: output unchanged, the register upsets landed and were repaired, every RAM word read reported; 6 token-path upsets, all masked, none changing long-lived state |
+| Line coverage, top-level CI set | 94.1% (2,204 of 2,341 lines) |
+| Synthesis | 52,209 LUT4 + 4,326 CCU2C (60,861 LUT4 equivalents), 49,213 flip-flops, 130 EBR, 543 distributed RAM, 0 multipliers |
+| Netlist checks | 8,252 protected bits, each with three copies; 1,610 unit output bits driven by flip-flops (28 pin and reset-request bits excepted); 930 of 930 first synchronizer stages fed by a flip-flop |
 | Planted faults | 16 caught, 19 void (their lines are gone); the boundary and synchronizer-input checks fail on their bad inputs |
-| Pack | passes, 66,849 of 83,640 logic sites (79%) |
+| Pack | passes, 66,861 of 83,640 logic sites (79%) |
 
 The release runs gave the following results.
 
 | Run | Result | Source |
 |---|---|---|
-| `make full-rate` | both heads at 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks, only filter, flicker and budget losses, ring write at most 687.2 Mb/s per 500 us, ring filled to 5,008 units and drained, worst latency with the ring empty 121.4 us | RTL of a50fa8a and 91db8c7 (runs/full-rate.md, section 7) |
-| `make gate-sim` | 30 comparison checks and 3 frames passed on the synthesized netlist | netlists of a50fa8a and 91db8c7 (runs/gate-sim.md) |
-| `make xstate` | 95,880 samples, no unknown control bit | 059b7c2 and 91db8c7 (runs/xstate.md) |
+| `make full-rate` | both heads at 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks, only filter, flicker and budget losses, ring write at most 687.2 Mb/s per 500 us, ring filled to 5,008 units and drained, worst latency with the ring empty 121.4 us | RTL of a50fa8a, 91db8c7 and 6dd2013 (runs/full-rate.md, section 7) |
+| `make gate-sim` | 30 comparison checks and 3 frames passed on the synthesized netlist | netlists of a50fa8a, 91db8c7 and 79d71bb (runs/gate-sim.md) |
+| `make xstate` | 95,880 samples, no unknown control bit | 059b7c2, 91db8c7 and 6dd2013 (runs/xstate.md) |
 | Flicker record | random readout order: periodic sources lose at least 93.23%, moving targets keep at least 97.92% (1 s scenes, 8 settings, 0.01 to 5 Hz) | runs/model-flicker.md |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
 | Murphi filter pipeline and ring protocol | 933,922 and 1,302,407 states (with upsets), 771,704 states, no error | `make model` on 2d000e0 and 247caee (runs/murphi-*.md) |
@@ -188,59 +189,55 @@ not yet built, with its reason.
 
 ### Timing and placement
 
-- Timing is not closed. On the merged netlist core_clk and hram_clk miss
-  on every routed run (89.0 and 96.9 MHz at best, on seed 2 of 91db8c7,
-  against 90 and 100; routed timing above), and router1 finished only
-  one of four seeds of the final netlist. On 760ffe6 both critical paths
-  cross between cells that the unit boxes would keep together: head B's
-  intake stage placed beside head B's coder and read by the ring across
-  the device, and one LUT of head A's receiver loss count put in the
-  middle of the device by the relaxed placement (runs/pnr-full.md,
-  seventh attempt). On 91db8c7 the hram path starts at the link FIFO's
-  read-side pointer synchronizer and the core path at an EBR output of
-  head B's filter.
-- Routed runs place only without the copy regions and only through
-  `SEEDED=1`: the netlist without its LSR nets is placed first and
-  flow/legalise_sets.py deals its cells out again by clock and LSR set
-  (runs/pnr-full.md, seventh attempt). The static placer's own strict
-  legalisation of the real netlist stalls or triples the wirelength,
-  because a logic tile's flip-flops share one LSR net and the copies of
-  each triplicated register lie together in its solver's placement
-  (sixth attempt). The dealt placement costs about 20% of wirelength over
-  the relaxed one (464,559 against 380,498 on seed 1 of 760ffe6). On
-  760ffe6, router1 finished seed 1 in 30 minutes, but seeds 2 and 3 were
-  still routing after 60 minutes, with more than 180,000 arcs left.
+- The three copies of each protected register are not placed in regions
+  of their own, so an upset cluster or a route can reach two copies. The
+  unit boxes of the floorplan no longer fit the image: the units need
+  about 10,060 of the device's 10,455 logic tiles at 80% fill, head B,
+  the ring and the host need 68% of the device against the half that the
+  floorplan of the revision gives them, and the ring's and the host's
+  copies fill 107% and 76% of their copy boxes' flip-flops, which `make
+  regions` reports as failures. Three placements with the regions failed:
+  the static placer's strict legalisation of the real netlist did not
+  finish in 87 minutes, the heap placer on the relaxed netlist stopped on
+  a LUT held in the ring's overfull copy box, and a trial floorplan with
+  the head boundary at x = 45/46 made no heap iteration in 25 minutes
+  (runs/pnr-full.md, sixth and seventh attempts). A fourth attempt
+  redrew the boxes from the needs and the EBR plan and dealt the held
+  cells into their copy boxes (flow/legalise_regions.py): one placement
+  holds all 24,723 copies of 91db8c7 in their boxes, at 2.9 times the
+  wirelength of the placements without regions, and router1 made no
+  progress on it (276,848 of 283,805 arcs left when stopped). With the EBR
+  plan no set of rectangular boxes meets the 85% fill and 55% copy fill
+  rules (`make regions`: 9 failures, runs/pnr-regions.md). `make pnr`
+  places with the regions by default and so does not finish; the release
+  runs and the seed table use `SEEDED=1 REGIONS=0`, and the region check
+  has run only on the cases of `make regions-test` and on the
+  unconstrained routed runs, which it fails as expected.
+- Router1 slows down or stalls on some seeds with tens of thousands of
+  arcs left: seed 4 of 79d71bb had 75,430 arcs left after 2,347 s, when
+  it was stopped by mistake, and 60,184 after 1,181 s when run again;
+  seed 1 of 996a0ac made no progress after 900 s (194,000 arcs left).
+  router2 diverged on every full-image attempt.
+- Core_clk meets by 1.1% and 5.3% on the two routed seeds of 79d71bb.
+  Seed 1's path runs from head B's coder into the adder of a count output
+  that the placer put beside the host, 57 rows away; unit outputs leave a
+  flip-flop, but the logic in front of that flip-flop follows it to the
+  reader. The flicker state update (14 LUT levels) and the filter's error
+  register were the worst paths of other seeds (runs/pnr-full.md, eighth
+  and ninth attempts).
 - Units out of context (table above): the ring's hram clock misses on
-  the final tree (124.1 MHz on seed 1 against 133; on the unit's own tree
-  131.9, 125.2 and 133.4 on seeds 1 to 3, with the link FIFO's up flag
-  into the burst start select, the counters' snapshot enable and the
-  burst start select as the worst paths, runs/ooc-ring.md, section 10).
-  The host's link clock misses on seeds 2 to 4 by 2% to 7%, the filter
-  meets by 0.4% on seed 1 (the voted crossing valid adds a LUT level),
-  and the receiver's rx clock missed on one of six seeds (165.8). Margins
-  move by about 10 MHz between seeds and between netlists that differ
-  only in names.
-- No placement with the copy regions has completed. The unit boxes no
-  longer fit the image: on the final netlist the units need about 10,060
-  of the device's 10,455 logic tiles at 80% fill, head B, the ring and the
-  host need 68% of the device against the half that the floorplan of the
-  revision gives them, and the ring's and the host's copies fill 107% and
-  76% of their copy boxes' flip-flops, which `make regions` reports as
-  failures. With the regions the relaxed netlist kept an FF overlap of
-  19.7% in the static placer's legalisation, and the heap placer stopped
-  on a LUT held in the ring's overfull copy box; with a trial floorplan
-  that moved the head boundary to x = 45/46 the heap placer made no
-  iteration in 25 minutes (runs/pnr-full.md, seventh attempt). The boxes
-  have to be drawn again from the units' needs, or the image made
-  smaller. `make pnr` places with the regions and so does not finish;
-  the region check has run only on the cases of `make regions-test`, and
-  on the unconstrained routed runs, which it fails as expected.
+  seed 1 (122.6 MHz against 133, the write commit into the input's drain
+  select, runs/ooc-ring.md, section 11) and meets on seed 2 (134.4, on
+  bf9c72c, whose ring RTL is the same). The
+  host's link clock misses on seeds 2 to 4 of its own tree by 2% to 7%,
+  the filter meets by 0.4% on seed 1 (the voted crossing valid adds a LUT
+  level), and the receiver's rx clock missed on one of six seeds
+  (165.8). Margins move by about 10 MHz between seeds and between
+  netlists that differ only in names.
 - The packer joins each shared next-state LUT to copy 2, so the copy 2
   boxes hold the shared cones, and an upset in a shared cone's LUT
   configuration reaches all three copies. Synthesis also merges the three
   voters of a bit into that one LUT.
-- router2 diverged on every full-image attempt; router1 takes 30 minutes
-  on the best seeds and did not finish two others in 60 minutes.
 - nextpnr 0.11.1 analyses hold only inside one clock and reverses the
   offset between clocks related through LUTs (runs/hold-check.md). The
   image has no such clocks. Crossings, pads and DDR cells are bounded in
@@ -251,12 +248,15 @@ not yet built, with its reason.
 
 ### Function and protection
 
-- The valid flag of the coder's packet word into the ring's intake FIFO
-  and that FIFO's input register are single flip-flops; a false push
-  there can flush the ring (Functional Specification, section 12.2), and
-  they are not in the upset campaign. Every other flag that carries a
-  token, credit or commit between units is triplicated and voted by its
-  receiver.
+- The start and last flags of the coder's packet word (bits 60 and 59)
+  and the intake's input data register are single flip-flops. From the
+  intake's write gate, not from a run: a flipped start flag drops the
+  whole packet and counts it with the event count of the previous packet,
+  so its reset-drop count is wrong, and a flipped last flag closes a
+  packet early. Functional Specification, section 12.2 describes this
+  group only as corrupted bytes caught by the CRC. Every flag that carries
+  a token, word, credit or commit between units, the packet word valid
+  included, is triplicated and voted by its receiver.
 - Token check bits are formed behind the rx FIFO's decoder, so an upset in
   the time field of a JOIN in the receiver's token register in front of
   the FIFO gives the head a wrong time base until it next joins. A mark
@@ -281,7 +281,7 @@ not yet built, with its reason.
 - The host's configuration output is one plain register per bit; a flip
   in the cycle that a unit loads its settings leaves one wrong setting
   until the next commit.
-- The image synthesizes to 60,845 LUT4 equivalents against the estimate of
+- The image synthesizes to 60,861 LUT4 equivalents against the estimate of
   48,000 (Functional Specification, section 1.2 gives the cost of each
   change on the netlist of 54b6e92), and at 79% of the logic sites the
   unit boxes of the floorplan cannot hold it.
@@ -317,7 +317,7 @@ not yet built, with its reason.
   model that covers the image's two RAM modes.
 - The Murphi filter pipeline model was not run again after the filter
   began to drop tokens at its input and pause its sweep.
-- CI took 17 min 30 s on f29e31c beside five place-and-route jobs; the
-  top-level set and the unit set take most of it, and on a machine with
-  fewer cores they run on two jobs and take longer.
+- CI took 16 min 3 s on 34afe3c beside place-and-route and release
+  jobs; the top-level set and the unit set take most of it, and on a
+  machine with fewer cores they run on two jobs and take longer.
 - The hot-pixel mask belongs to the next release and is not built.

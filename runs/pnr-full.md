@@ -685,3 +685,73 @@ LUT was placed at (72, 28), 48 columns from the rest of its cone at
 netlist). Seed 1's path is head A's flicker state update (11.10 ns, 14
 LUT levels, all within 17 rows), and seed 3's is the error register of
 head A's filter (11.01 ns).
+
+## Ninth attempt: final netlist with the EBR plan
+
+### Changes since the eighth attempt
+
+- The ring controller registers the link FIFO's up flag on entry
+  (bf9c72c); the coder's packet word valid is triplicated (996a0ac).
+- The receiver's tally pulse leaves registered (79d71bb). On seed 2 of
+  the netlist of 996a0ac the core path was again the loss tally's
+  recurrence, through a LUT at (40, 20) that also enabled a counter far
+  from the receiver (11.95 ns, 10.30 ns routing, core 83.7 MHz).
+- flow/seed_table.py puts the seeds side by side and fails unless the
+  committed seed and one other meet every clock, hold and crossing
+  check; `make release` ends with it (6dd2013).
+
+### Result
+
+`make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlists of 996a0ac and of
+79d71bb (52,209 LUT4 + 4,326 CCU2C, 49,213 flip-flops, 130 EBR), seeds 1
+to 4 side by side. The seed table of 79d71bb (`python3 flow/seed_table.py`
+on its four run folders):
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| cap_clk | 100.0 | 158.0 | 173.8 | 155.1 | not routed |
+| core_clk | 90.0 | 91.0 | 94.8 | 91.1 | not routed |
+| g_head[0].u_rx.rx_clk | 125.0 | 158.7 | 165.3 | 168.1 | not routed |
+| g_head[1].u_rx.rx_clk | 125.0 | 159.7 | 159.2 | 139.5 | not routed |
+| hram_clk | 100.0 | 123.0 | 116.9 | 111.1 | not routed |
+| link_clk | 100.0 | 120.9 | 115.2 | 114.4 | not routed |
+| osc_clk | 25.0 | 183.0 | 184.3 | 178.1 | not routed |
+| ul_clk | 50.0 | 89.7 | 99.7 | 91.2 | not routed |
+| Hold | | 0 violations | 0 violations | 0 violations | not known, the log shows no completed routing. |
+| Crossings | | 314 passed, 0 failed | 314 passed, 0 failed | 314 passed, 0 failed | not run |
+| Result | | met | met | met | not met |
+
+Seeds 1, 2 and 3 meet every clock with no hold violation and every
+routed crossing check passed (largest Gray spread 1.67 ns), so the
+committed seed (1) and two others meet. Router1 finished seed 1 in
+1,101 s, seed 2 in 1,831 s and seed 3 in 1,965 s. Seed 4 was stopped by
+mistake at 2,347 s of routing with 75,430 arcs left, while it was still
+making progress, and started again from its relaxed placement; that run
+had 60,184 arcs left after 1,181 s, with router1 slowing.
+
+The seed table fails as it must when the committed seed misses: on seed 2
+of 91db8c7 with the EBR plan as committed seed, beside seeds 1 and 2 of
+996a0ac (one not routed, one missing core), it printed
+
+    committed seed 2: not met; other seeds met: 0 of 2
+
+and exited with status 1.
+
+    Info: Routing complete.
+    Info: Router1 time 1100.92s
+    Info: Max frequency for clock              '$glbnet$hram_clk': 122.96 MHz (PASS at 100.00 MHz)
+    Info: Max frequency for clock              '$glbnet$core_clk': 90.96 MHz (PASS at 90.00 MHz)
+
+The netlist of 996a0ac routed on seeds 2, 3 and 4: seed 2 missed core_clk
+(83.7 MHz, the tally path above), and seeds 3 and 4 met every clock (core
+91.2 and 90.5, hram 101.5 and 116.9 MHz), no hold violation, 315 of 315
+crossing checks passed. Its seed 1 made no progress in router1 after 900 s
+(194,000 arcs left) and was stopped.
+
+Seed 1's core path on 79d71bb (10.99 ns, 8.12 ns routing) runs from head
+B's coder at (66-70, 89-91) into the adder of its full-drop count output
+at (71-73, 33), which the placer put near the host that reads it. The
+hram path (8.13 ns) runs from head A's intake stage into the ring's input
+and the link path (8.27 ns) is the ring's crossing credit counter. The
+placement picture of seed 1 is pnr-full-routed-79d71bb-s1.png. `ecppack`
+packed its routed configuration in 3.5 s.
