@@ -62,7 +62,7 @@ clock misses its out-of-context margin; both are listed with their causes
 in the known issues. The RTL of the release is that of 79d71bb; the
 commits after it change the flow scripts, documents and run records only.
 Unless a row names another run, the test and synthesis figures come from
-`.ci/run` on a clean clone of commit 34afe3c with an empty HOME, and the
+`.ci/run` on a clean clone of commit bd9bbae with an empty HOME, and the
 release runs (full rate, gate level, four-state) were made on 6dd2013.
 
 ### Targets of the specification
@@ -82,9 +82,9 @@ its measured figure and the run that made it.
 | Double-bit errors reported with their address | every FIFO and host RAM reports its address; 712-word sweep delivered in full | `make top-sim` (rv5_ded_burst), runs/err-reports.md | met |
 | Budget never exceeded, every drop counted | count identity holds in every top-level run and the full-rate run | `make top-sim`, `make full-rate` | met |
 | Each domain reset alone in mid-traffic, first access after it | rx_a, rx_b, hram, link and up in dr3_resets, core in dr3_core_resets, board in dr3_board_reset | `make top-sim` (Functional Specification, section 13.5) | met, board case a listed miss |
-| Every clock meets its target, hold too, on the committed seed and one of three others | seed 1: core 91.0, hram 123.0, link 120.9 MHz; seed 2: core 94.8, hram 116.9, link 115.2 MHz; seed 3: core 91.1, hram 111.1, link 114.4 MHz; every other clock met with at least 11% margin; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 79d71bb, `flow/seed_table.py` (runs/pnr-full.md, ninth attempt) | met on seeds 1, 2 and 3; seed 4 not routed (router1 stall) |
+| Every clock meets its target, hold too, on the committed seed and one of three others | seed 1: core 91.0, hram 123.0, link 120.9 MHz; seed 2: core 94.8, hram 116.9, link 115.2 MHz; seed 3: core 91.1, hram 111.1, link 114.4 MHz; every other clock met with at least 11% margin; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 79d71bb, `flow/seed_table.py` (runs/pnr-full.md, ninth attempt) | met on seeds 1, 2 and 3; seed 4 misses core_clk by 2.7% |
 | Three copies of each protected register, each in its own region | one placement holds all 24,723 copies in their boxes, but does not route (276,848 arcs left); boxes drawn from the EBR plan fail 9 fill checks | `make regions`, `make pnr SEEDED=1 REGIONS=1` (runs/pnr-regions.md) | not met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst; 314 of 314 routed checks passed on seeds 1 and 2 of 79d71bb (largest Gray spread 1.67 ns against 8 to 10 ns); 930 of 930 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst; 314 of 314 routed checks passed on every seed of 79d71bb (largest Gray spread 1.67 ns against 8 to 10 ns); 930 of 930 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
 | Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked | doc/clocks.rst, section 4 | met |
 | Every port has its pin and I/O standard | 246 checks passed | `make pins` | met |
 | Line coverage of the top-level testbench at least 90% | 94.1% (2,204 of 2,341 lines) | `make top-sim` | met |
@@ -109,23 +109,23 @@ folders of 79d71bb), beside the best routed run before the EBR plan.
 
 | Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 | 91db8c7 seed 2, before the EBR plan |
 |---|---|---|---|---|---|---|
-| core_clk | 90 | 91.0 | 94.8 | 91.1 | not routed | 89.0 (missed) |
-| hram_clk | 100 | 123.0 | 116.9 | 111.1 | not routed | 96.9 (missed) |
-| link_clk | 100 | 120.9 | 115.2 | 114.4 | not routed | 113.6 |
-| rx_clk head A | 125 | 158.7 | 165.3 | 168.1 | not routed | 161.4 |
-| rx_clk head B | 125 | 159.7 | 159.2 | 139.5 | not routed | 143.9 |
-| cap_clk | 100 | 158.0 | 173.8 | 155.1 | not routed | 148.1 |
-| ul_clk | 50 | 89.7 | 99.7 | 91.2 | not routed | 84.1 |
-| osc_clk | 25 | 183.0 | 184.3 | 178.1 | not routed | 178.9 |
-| Hold violations | | 0 | 0 | 0 | not routed | 0 |
-| Routed crossing checks | | 314 of 314 | 314 of 314 | 314 of 314 | not routed | 313 of 313 |
+| core_clk | 90 | 91.0 | 94.8 | 91.1 | 87.6 (missed) | 89.0 (missed) |
+| hram_clk | 100 | 123.0 | 116.9 | 111.1 | 118.3 | 96.9 (missed) |
+| link_clk | 100 | 120.9 | 115.2 | 114.4 | 114.6 | 113.6 |
+| rx_clk head A | 125 | 158.7 | 165.3 | 168.1 | 161.4 | 161.4 |
+| rx_clk head B | 125 | 159.7 | 159.2 | 139.5 | 158.0 | 143.9 |
+| cap_clk | 100 | 158.0 | 173.8 | 155.1 | 189.6 | 148.1 |
+| ul_clk | 50 | 89.7 | 99.7 | 91.2 | 104.0 | 84.1 |
+| osc_clk | 25 | 183.0 | 184.3 | 178.1 | 175.0 | 178.9 |
+| Hold violations | | 0 | 0 | 0 | 0 | 0 |
+| Routed crossing checks | | 314 of 314 | 314 of 314 | 314 of 314 | 314 of 314 | 313 of 313 |
 | Result | | met | met | met | not met | not met |
 
 Before the release netlist the same flow routed all four seeds of the
 netlist of 91db8c7 (seeds 1, 3 and 4 met every clock, seed 2 missed core
 by 2.5%) and seeds 2 to 4 of 996a0ac (seeds 3 and 4 met, seed 2 missed
 core at 83.7 MHz on the receiver tally path that 79d71bb registers).
-Router1 now finishes a seed in 18 to 31 minutes, against 100 minutes for
+Router1 now finishes a seed in 18 to 38 minutes, against 100 minutes for
 the one seed of 91db8c7 that finished without the EBR plan. The routed
 crossing check passed on every routed seed (largest Gray spread 1.67 ns).
 
@@ -151,8 +151,8 @@ change, before the merge.
 ### Tests and checks
 
 The following table gives the results of `make -j4 -O test` as CI runs it
-(`.ci/run` on a clean clone of 34afe3c with an empty HOME, 16 min 3 s on a
-machine also running place-and-route and release jobs). The unit and
+(`.ci/run` on a clean clone of bd9bbae with an empty HOME, 14 min 53 s on a
+machine also running one place-and-route job). The unit and
 top-level tests run on a third of the machine's cores, up to six.
 
 | Item | Result |
@@ -210,16 +210,17 @@ not yet built, with its reason.
   plan no set of rectangular boxes meets the 85% fill and 55% copy fill
   rules (`make regions`: 9 failures, runs/pnr-regions.md). `make pnr`
   places with the regions by default and so does not finish; the release
-  runs and the seed table use `SEEDED=1 REGIONS=0`, and the region check
-  has run only on the cases of `make regions-test` and on the
-  unconstrained routed runs, which it fails as expected.
-- Router1 slows down or stalls on some seeds with tens of thousands of
-  arcs left: seed 4 of 79d71bb had 75,430 arcs left after 2,347 s, when
-  it was stopped by mistake, and 60,184 after 1,181 s when run again;
-  seed 1 of 996a0ac made no progress after 900 s (194,000 arcs left).
-  router2 diverged on every full-image attempt.
-- Core_clk meets by 1.1% and 5.3% on the two routed seeds of 79d71bb.
-  Seed 1's path runs from head B's coder into the adder of a count output
+  runs and the seed table use `SEEDED=1 REGIONS=0`. The region check
+  passed on the one placement with the regions (not routed) and on the
+  cases of `make regions-test`, and fails on the routed runs without the
+  regions, as expected.
+- Router1 slows down or stalls on some seeds: seed 4 of 79d71bb took
+  2,246 s, and seed 1 of 996a0ac made no progress after 900 s (194,000
+  arcs left) and was stopped. router2 diverged on every full-image
+  attempt.
+- Core_clk meets by 1.1%, 5.3% and 1.2% on seeds 1 to 3 of 79d71bb and
+  misses by 2.7% on seed 4 (87.6 MHz), whose path is head A's flicker
+  state update (11.41 ns, 8.50 ns of it routing). Seed 1's path runs from head B's coder into the adder of a count output
   that the placer put beside the host, 57 rows away; unit outputs leave a
   flip-flop, but the logic in front of that flip-flop follows it to the
   reader. The flicker state update (14 LUT levels) and the filter's error
@@ -317,7 +318,6 @@ not yet built, with its reason.
   model that covers the image's two RAM modes.
 - The Murphi filter pipeline model was not run again after the filter
   began to drop tokens at its input and pause its sweep.
-- CI took 16 min 3 s on 34afe3c beside place-and-route and release
-  jobs; the top-level set and the unit set take most of it, and on a
+- CI took 14 min 53 s on bd9bbae beside a place-and-route job; the top-level set and the unit set take most of it, and on a
   machine with fewer cores they run on two jobs and take longer.
 - The hot-pixel mask belongs to the next release and is not built.

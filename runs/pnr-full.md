@@ -709,16 +709,16 @@ on its four run folders):
 
 | Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
 |---|---|---|---|---|---|
-| cap_clk | 100.0 | 158.0 | 173.8 | 155.1 | not routed |
-| core_clk | 90.0 | 91.0 | 94.8 | 91.1 | not routed |
-| g_head[0].u_rx.rx_clk | 125.0 | 158.7 | 165.3 | 168.1 | not routed |
-| g_head[1].u_rx.rx_clk | 125.0 | 159.7 | 159.2 | 139.5 | not routed |
-| hram_clk | 100.0 | 123.0 | 116.9 | 111.1 | not routed |
-| link_clk | 100.0 | 120.9 | 115.2 | 114.4 | not routed |
-| osc_clk | 25.0 | 183.0 | 184.3 | 178.1 | not routed |
-| ul_clk | 50.0 | 89.7 | 99.7 | 91.2 | not routed |
-| Hold | | 0 violations | 0 violations | 0 violations | not known, the log shows no completed routing. |
-| Crossings | | 314 passed, 0 failed | 314 passed, 0 failed | 314 passed, 0 failed | not run |
+| cap_clk | 100.0 | 158.0 | 173.8 | 155.1 | 189.6 |
+| core_clk | 90.0 | 91.0 | 94.8 | 91.1 | 87.6 (missed) |
+| g_head[0].u_rx.rx_clk | 125.0 | 158.7 | 165.3 | 168.1 | 161.4 |
+| g_head[1].u_rx.rx_clk | 125.0 | 159.7 | 159.2 | 139.5 | 158.0 |
+| hram_clk | 100.0 | 123.0 | 116.9 | 111.1 | 118.3 |
+| link_clk | 100.0 | 120.9 | 115.2 | 114.4 | 114.6 |
+| osc_clk | 25.0 | 183.0 | 184.3 | 178.1 | 175.0 |
+| ul_clk | 50.0 | 89.7 | 99.7 | 91.2 | 104.0 |
+| Hold | | 0 violations | 0 violations | 0 violations | 0 violations |
+| Crossings | | 314 passed, 0 failed | 314 passed, 0 failed | 314 passed, 0 failed | 314 passed, 0 failed |
 | Result | | met | met | met | not met |
 
 Seeds 1, 2 and 3 meet every clock with no hold violation and every
@@ -726,8 +726,10 @@ routed crossing check passed (largest Gray spread 1.67 ns), so the
 committed seed (1) and two others meet. Router1 finished seed 1 in
 1,101 s, seed 2 in 1,831 s and seed 3 in 1,965 s. Seed 4 was stopped by
 mistake at 2,347 s of routing with 75,430 arcs left, while it was still
-making progress, and started again from its relaxed placement; that run
-had 60,184 arcs left after 1,181 s, with router1 slowing.
+making progress, and run again from its relaxed placement; router1 then
+finished it in 2,246 s. It misses core_clk by 2.7% (87.6 MHz) on head A's
+flicker state update (11.41 ns, 2.91 ns logic, 8.50 ns routing), the path
+that limited seed 1 of the eighth attempt.
 
 The seed table fails as it must when the committed seed misses: on seed 2
 of 91db8c7 with the EBR plan as committed seed, beside seeds 1 and 2 of
