@@ -84,7 +84,7 @@ its measured figure and the run that made it.
 | Each domain reset alone in mid-traffic, first access after it | rx_a, rx_b, hram, link and up in dr3_resets, core in dr3_core_resets, board in dr3_board_reset | `make top-sim` (Functional Specification, section 13.5) | met, board case a listed miss |
 | Every clock meets its target, hold too, on the committed seed and one of three others | seed 1: core 91.0, hram 123.0, link 120.9 MHz; seed 2: core 94.8, hram 116.9, link 115.2 MHz; seed 3: core 91.1, hram 111.1, link 114.4 MHz; every other clock met with at least 11% margin; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 79d71bb, `flow/seed_table.py` (runs/pnr-full.md, ninth attempt) | met on seeds 1, 2 and 3; seed 4 misses core_clk by 2.7% |
 | Three copies of each protected register, each in its own region | one placement holds all 24,723 copies in their boxes, but does not route (276,848 arcs left); boxes drawn from the EBR plan fail 9 fill checks | `make regions`, `make pnr SEEDED=1 REGIONS=1` (runs/pnr-regions.md) | not met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst; 314 of 314 routed checks passed on every seed of 79d71bb (largest Gray spread 1.67 ns against 8 to 10 ns); 930 of 930 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst; 314 of 314 routed checks passed on every seed of 79d71bb (largest Gray spread 2.43 ns against 8 to 10 ns); 930 of 930 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
 | Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked | doc/clocks.rst, section 4 | met |
 | Every port has its pin and I/O standard | 246 checks passed | `make pins` | met |
 | Line coverage of the top-level testbench at least 90% | 94.1% (2,204 of 2,341 lines) | `make top-sim` | met |
@@ -127,7 +127,7 @@ by 2.5%) and seeds 2 to 4 of 996a0ac (seeds 3 and 4 met, seed 2 missed
 core at 83.7 MHz on the receiver tally path that 79d71bb registers).
 Router1 now finishes a seed in 18 to 38 minutes, against 100 minutes for
 the one seed of 91db8c7 that finished without the EBR plan. The routed
-crossing check passed on every routed seed (largest Gray spread 1.67 ns).
+crossing check passed on every routed seed (largest Gray spread 2.43 ns, seed 4 of 79d71bb).
 
 ### Units out of context
 

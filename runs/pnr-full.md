@@ -722,7 +722,7 @@ on its four run folders):
 | Result | | met | met | met | not met |
 
 Seeds 1, 2 and 3 meet every clock with no hold violation and every
-routed crossing check passed (largest Gray spread 1.67 ns), so the
+routed crossing check passed (largest Gray spread 1.70 ns; 2.43 ns on seed 4), so the
 committed seed (1) and two others meet. Router1 finished seed 1 in
 1,101 s, seed 2 in 1,831 s and seed 3 in 1,965 s. Seed 4 was stopped by
 mistake at 2,347 s of routing with 75,430 arcs left, while it was still
