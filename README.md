@@ -191,12 +191,9 @@ not yet built, with its reason.
 
 - The three copies of each protected register are not placed in regions
   of their own, so an upset cluster or a route can reach two copies. The
-  unit boxes of the floorplan no longer fit the image: the units need
-  about 10,060 of the device's 10,455 logic tiles at 80% fill, head B,
-  the ring and the host need 68% of the device against the half that the
-  floorplan of the revision gives them, and the ring's and the host's
-  copies fill 107% and 76% of their copy boxes' flip-flops, which `make
-  regions` reports as failures. Three placements with the regions failed:
+  units need about 10,080 of the device's 10,455 logic tiles at 80% fill,
+  and head B, the ring and the host need 68% of the device against the
+  half that the floorplan of the revision gives them. Three placements with the regions failed:
   the static placer's strict legalisation of the real netlist did not
   finish in 87 minutes, the heap placer on the relaxed netlist stopped on
   a LUT held in the ring's overfull copy box, and a trial floorplan with
@@ -208,7 +205,9 @@ not yet built, with its reason.
   wirelength of the placements without regions, and router1 made no
   progress on it (276,848 of 283,805 arcs left when stopped). With the EBR
   plan no set of rectangular boxes meets the 85% fill and 55% copy fill
-  rules (`make regions`: 9 failures, runs/pnr-regions.md). `make pnr`
+  rules: the units right of column 58 need 6,198 tiles against 5,566, and
+  the ring's and the host's copies fill 57.3% and 67.7% of their copy
+  boxes' flip-flops (`make regions`: 9 failures, runs/pnr-regions.md). `make pnr`
   places with the regions by default and so does not finish; the release
   runs and the seed table use `SEEDED=1 REGIONS=0`. The region check
   passed on the one placement with the regions (not routed) and on the
@@ -219,18 +218,17 @@ not yet built, with its reason.
   arcs left) and was stopped. router2 diverged on every full-image
   attempt.
 - Core_clk meets by 1.1%, 5.3% and 1.2% on seeds 1 to 3 of 79d71bb and
-  misses by 2.7% on seed 4 (87.6 MHz), whose path is head A's flicker
-  state update (11.41 ns, 8.50 ns of it routing). Seed 1's path runs from head B's coder into the adder of a count output
-  that the placer put beside the host, 57 rows away; unit outputs leave a
-  flip-flop, but the logic in front of that flip-flop follows it to the
-  reader. The flicker state update (14 LUT levels) and the filter's error
-  register were the worst paths of other seeds (runs/pnr-full.md, eighth
-  and ninth attempts).
+  misses by 2.7% on seed 4 (87.6 MHz). Seed 4's path is head A's flicker
+  state update (11.41 ns, 14 LUT levels, 8.50 ns of it routing), which
+  also limited seed 1 of 91db8c7. Seed 1's path runs from head B's coder
+  into the adder of a count output that the placer put beside the host,
+  57 rows away: unit outputs leave a flip-flop, but the logic in front of
+  that flip-flop follows it to the reader (runs/pnr-full.md, eighth and
+  ninth attempts).
 - Units out of context (table above): the ring's hram clock misses on
   seed 1 (122.6 MHz against 133, the write commit into the input's drain
   select, runs/ooc-ring.md, section 11) and meets on seed 2 (134.4, on
-  bf9c72c, whose ring RTL is the same). The
-  host's link clock misses on seeds 2 to 4 of its own tree by 2% to 7%,
+  bf9c72c, whose ring RTL is the same). The host's link clock misses on seeds 2 to 4 of its own tree by 2% to 7%,
   the filter meets by 0.4% on seed 1 (the voted crossing valid adds a LUT
   level), and the receiver's rx clock missed on one of six seeds
   (165.8). Margins move by about 10 MHz between seeds and between
