@@ -310,3 +310,19 @@ ring, the host and head B's units out of their boxes.
 - The cause of the escapes inside the refinement was not found in the
   placer's source; that the held cells it moves are those packed with a
   LUT or carry cell is a guess.
+
+## Two-pass relaxed placement through make
+
+The two passes now run as the relaxed-placement target of `make pnr
+SEEDED=1 REGIONS=1` (commit 9bac0e1). On the netlist of release 1.0
+(`make synth` on 79d71bb, 8,252 protected bits) the target
+`make <build>/pnr-static-1-seeded/relaxed-placed.json SEEDED=1 REGIONS=1
+SEED=1` placed the first pass in about 17 minutes and the second in about
+12, beside no other place-and-route job:
+
+    floorplan: 8252 protected bits, 24756 copies held
+    floorplan: 7689 LUT and carry cells held with the copy packed with them, 2 clusters with copies of several boxes held in the box of most, 5 copies released
+    legalise_regions: 0 carry inputs not fed from the LC before them
+    legalise_regions: 23864 LCs held in a box, 20002 of them seated outside it in the relaxed placement, 0 cells bound outside their box
+
+The real netlist was not placed or routed from it in this run.
