@@ -644,7 +644,9 @@ Each counter of the register map is kept in the domain where its events
 are seen and crossed into the core for reading. Counters that record a
 loss caused by a reset (DROP_RESET, RESET_LOSS_A and RESET_LOSS_B) are
 cleared only by the board reset, never by the reset of their own domain,
-so a domain can count what it discards when it or its peer is reset.
+so a domain can count what it discards when it or its peer is reset. The
+sums that feed them are kept on the board reset as well, so the losses of
+a core reset reach DROP_RESET while the core is still held.
 
 DROP_RESET counts events lost in the core path: events that the receiver
 could not write because its FIFO was held in reset or full, and events of a
@@ -652,7 +654,13 @@ packet that the coder or its intake FIFO drops because the FIFO was in
 reset while the packet was written. RESET_LOSS is the sum of the events of
 packets that the ring discards on an hram reset or as a partial input
 packet, and the events that the ring pushed toward the link but the link
-did not send. The second term is exact when the link path is idle. A packet
+did not send. The second term is taken only while the link path is quiet,
+that is while the ring is untrained or its link FIFO write side is down,
+and the framer holds no word, no packet and no frame. Events on their way
+to the link are therefore never counted, and a loss of the link path is
+added once the path has emptied after the hram or link reset that caused
+it: during the hold of a link reset, or after an hram reset once the
+framer has sent what it held. A packet
 belongs to the coder until the ring has taken its first word and to the
 ring from then on, so a packet that sits whole in the packet FIFO when that
 FIFO is reset is counted in DROP_RESET by the intake FIFO (Functional

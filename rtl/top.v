@@ -468,7 +468,7 @@ module top (
     wire        ring_up;
     wire [60:0] ring_data;
     wire [31:0] st_level, st_sec, st_ded, st_lost_a, st_lost_b, st_pushed_a, st_pushed_b;
-    wire        st_trained, st_full, st_train_failed;
+    wire        st_trained, st_full, st_train_failed, st_link_quiet;
 
     wire [2:0] ring_hram_rst, ring_hram_brst, ring_link_rst, ring_core_rst;
     rst_stage3 u_ring_hram_rst  (.clk(hram_clk), .arst(hram_rst),  .rst(ring_hram_rst));
@@ -518,6 +518,7 @@ module top (
         .st_trained      (st_trained),
         .st_full         (st_full),
         .st_train_failed (st_train_failed),
+        .st_link_quiet   (st_link_quiet),
         .err_valid       (err_valid[8]),
         .err_ram         (err_ram[8]),
         .err_addr        (err_addr[8]),
@@ -552,7 +553,7 @@ module top (
     wire [143:0] hq_err_addr;
     wire [17:0]  hq_err_type;
     wire [31:0]  hq_level, hq_sec, hq_ded, hq_lost_a, hq_lost_b, hq_pushed_a, hq_pushed_b;
-    wire         hq_trained, hq_full, hq_train_failed;
+    wire         hq_trained, hq_full, hq_train_failed, hq_link_quiet;
 
     pipe_reg #(.W(26)) u_pulse_pipe (
         .clk(core_clk),
@@ -582,12 +583,12 @@ module top (
         .q  ({filt_err_ready, filt_err_high})
     );
 
-    pipe_reg #(.W(227)) u_status_pipe (
+    pipe_reg #(.W(228)) u_status_pipe (
         .clk(core_clk),
         .d  ({st_level, st_sec, st_ded, st_lost_a, st_lost_b, st_pushed_a, st_pushed_b,
-              st_trained, st_full, st_train_failed}),
+              st_trained, st_full, st_train_failed, st_link_quiet}),
         .q  ({hq_level, hq_sec, hq_ded, hq_lost_a, hq_lost_b, hq_pushed_a, hq_pushed_b,
-              hq_trained, hq_full, hq_train_failed})
+              hq_trained, hq_full, hq_train_failed, hq_link_quiet})
     );
 
     wire [2:0] host_core_rst, host_core_brst, host_link_rst, host_link_brst;
@@ -656,6 +657,7 @@ module top (
         .st_trained         (hq_trained),
         .st_full            (hq_full),
         .st_train_failed    (hq_train_failed),
+        .st_link_quiet      (hq_link_quiet),
         .err_valid          (hq_err_valid),
         .err_ram            (hq_err_ram),
         .err_addr           (hq_err_addr),

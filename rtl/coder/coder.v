@@ -717,12 +717,15 @@ module coder #(
     // Reset losses
     // ------------------------------------------------------------------------
     // Packets that the intake FIFO lost to its reset are counted there and
-    // added to the packets refused here while the FIFO was down.
+    // added to the packets refused here while the FIFO was down. This path is
+    // kept on the board reset, so the losses of a core reset still arrive.
+    wire        board_reset;
     wire [23:0] pending_loss;
     reg  [15:0] reset_add_q, fifo_loss_q;
     reg  [23:0] loss_in;
-    always @(posedge clk or posedge reset)
-        if (reset) begin
+    tmr_vote3 u_board_reset (.in(brst), .out(board_reset));
+    always @(posedge clk or posedge board_reset)
+        if (board_reset) begin
             reset_add_q <= 16'd0;
             fifo_loss_q <= 16'd0;
             loss_in     <= 24'd0;
@@ -736,16 +739,19 @@ module coder #(
     wire        loss_big     = (pending_loss[23:16] != 8'd0);
     wire [15:0] loss_out     = loss_big ? 16'hFFFF : pending_loss[15:0];
     wire [23:0] loss_left    = loss_big ? pending_loss - 24'h00FFFF : 24'd0;
-    tmr_reg #(.W(24)) u_pending_loss (.clk(clk), .rst(rst), .en(1'b1), .d(loss_left + loss_in), .q(pending_loss));
+    tmr_reg #(.W(24)) u_pending_loss (.clk(clk), .rst(brst), .en(1'b1), .d(loss_left + loss_in), .q(pending_loss));
 
     always @(posedge clk or posedge reset)
-        if (reset) begin
-            cnt_drop_full_add  <= 16'd0;
+        if (reset)
+            cnt_drop_full_add <= 16'd0;
+        else
+            cnt_drop_full_add <= full_add + {15'd0, slot_lost};
+
+    always @(posedge clk or posedge board_reset)
+        if (board_reset)
             cnt_drop_reset_add <= 16'd0;
-        end else begin
-            cnt_drop_full_add  <= full_add + {15'd0, slot_lost};
+        else
             cnt_drop_reset_add <= loss_out;
-        end
 
     // ------------------------------------------------------------------------
     // FIFO read errors

@@ -69,6 +69,7 @@ module host (
     input  wire         st_trained,
     input  wire         st_full,
     input  wire         st_train_failed,
+    input  wire         st_link_quiet,
 
     input  wire [8:0]   err_valid,
     input  wire [71:0]  err_ram,
@@ -93,13 +94,13 @@ module host (
     // ------------------------------------------------------------------------
     // Uplink and command crossing
     // ------------------------------------------------------------------------
-    wire        up_cmd_valid, up_cmd_ready;
+    wire        up_cmd_valid, up_cmd_ready, cmd_taken;
     wire [57:0] up_cmd_data;
     wire [31:0] up_bad_up, up_bad;
 
     host_uplink u_uplink (
         .up_clk(up_clk), .up_rst(up_rst), .ul_d(ul_d_pad),
-        .cmd_valid(up_cmd_valid), .cmd_ready(up_cmd_ready), .cmd_data(up_cmd_data),
+        .cmd_valid(up_cmd_valid), .cmd_ready(up_cmd_ready), .cmd_data(up_cmd_data), .cmd_taken(cmd_taken),
         .reset_req(reset_req), .reset_mask(reset_mask), .reset_ack(reset_ack),
         .bad_frames(up_bad_up)
     );
@@ -111,9 +112,9 @@ module host (
     wire [4:0]  cmd_level;
     wire        cmd_w_up, cmd_r_up;
 
-    afifo #(.W(58), .AW(4)) u_cmd_fifo (
+    afifo #(.W(58), .AW(4), .TAKEN(1)) u_cmd_fifo (
         .wclk(up_clk), .wrst(up_rst), .w_valid(up_cmd_valid), .w_ready(up_cmd_ready), .w_data(up_cmd_data),
-        .w_level(cmd_level), .w_up(cmd_w_up),
+        .w_level(cmd_level), .w_up(cmd_w_up), .w_taken(cmd_taken),
         .rclk(core_clk), .rrst(core_rst), .r_valid(cmd_valid), .r_ready(cmd_ready), .r_data(cmd_data),
         .r_corrected(cmd_corrected), .r_uncorrectable(cmd_uncorrectable), .r_addr(cmd_read_addr),
         .r_up(cmd_r_up)
@@ -133,6 +134,7 @@ module host (
     wire [7:0]  seq;
     wire [4:0]  err_lost_add;
     wire [31:0] link_frames, link_events_a, link_events_b;
+    wire        link_quiet;
     wire [1:0]  count_err;
     wire [4:0]  count_err_slot;
 
@@ -158,8 +160,9 @@ module host (
         .err_valid(err_valid), .err_type(err_type),
         .st_level(st_level), .st_sec(st_sec), .st_ded(st_ded),
         .st_lost_a(st_lost_a), .st_lost_b(st_lost_b), .st_pushed_a(st_pushed_a), .st_pushed_b(st_pushed_b),
-        .st_trained(st_trained), .st_full(st_full), .st_train_failed(st_train_failed),
+        .st_trained(st_trained), .st_full(st_full), .st_train_failed(st_train_failed), .st_link_quiet(st_link_quiet),
         .link_frames(link_frames), .link_events_a(link_events_a), .link_events_b(link_events_b),
+        .link_quiet(link_quiet),
         .up_bad(up_bad), .err_lost_add(err_lost_add), .err_lost(err_lost),
         .count_err(count_err), .count_err_slot(count_err_slot), .loss_value(loss_value)
     );
@@ -198,13 +201,15 @@ module host (
     wire [8:0]  tel_read_addr;
     wire        tel_w_up;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(61), .AW(9)) u_tel_fifo (
         .wclk(core_clk), .wrst(core_rst), .w_valid(tel_in_valid), .w_ready(tel_in_ready), .w_data(tel_in_data),
-        .w_level(tel_level), .w_up(tel_w_up),
+        .w_level(tel_level), .w_up(tel_w_up), .w_taken(),
         .rclk(link_clk), .rrst(link_rst), .r_valid(tel_valid), .r_ready(tel_ready), .r_data(tel_data),
         .r_corrected(tel_corrected), .r_uncorrectable(tel_uncorrectable), .r_addr(tel_read_addr),
         .r_up(tel_up)
     );
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // configuration towards the head chains
     always @(posedge core_clk) begin
@@ -218,6 +223,7 @@ module host (
     // Link: framer and counter crossing
     // ------------------------------------------------------------------------
     wire [31:0] frames_link, events_a_link, events_b_link;
+    wire        quiet_link;
     wire        buffer_corrected, buffer_uncorrectable;
     wire [9:0]  buffer_addr;
 
@@ -243,14 +249,14 @@ module host (
         .ring_valid(packet_valid), .ring_ready(packet_ready), .ring_data(packet_data), .ring_up(packet_up),
         .tel_valid(tel_valid), .tel_ready(tel_ready), .tel_data(tel_data), .tel_up(tel_up),
         .dl_clk_pad(dl_clk_pad), .dl_d_pad(dl_d_pad),
-        .frames(frames_link), .events_a(events_a_link), .events_b(events_b_link),
+        .frames(frames_link), .events_a(events_a_link), .events_b(events_b_link), .quiet(quiet_link),
         .buffer_corrected(buffer_corrected), .buffer_uncorrectable(buffer_uncorrectable),
         .buffer_addr(buffer_addr)
     );
 
-    host_xfer #(.W(96)) u_link_xfer (
-        .src_clk(link_clk), .src_rst(link_brst), .src_data({events_b_link, events_a_link, frames_link}),
-        .dst_clk(core_clk), .dst_rst(core_rst), .dst_data({link_events_b, link_events_a, link_frames})
+    host_xfer #(.W(97)) u_link_xfer (
+        .src_clk(link_clk), .src_rst(link_brst), .src_data({quiet_link, events_b_link, events_a_link, frames_link}),
+        .dst_clk(core_clk), .dst_rst(core_rst), .dst_data({link_quiet, link_events_b, link_events_a, link_frames})
     );
 
     // ------------------------------------------------------------------------

@@ -28,6 +28,7 @@ module host_framer (
     output wire [31:0]  frames,
     output wire [31:0]  events_a,
     output wire [31:0]  events_b,
+    output wire         quiet,
     output wire         buffer_corrected,
     output wire         buffer_uncorrectable,
     output wire [9:0]   buffer_addr
@@ -345,6 +346,16 @@ module host_framer (
     tmr_reg #(.W(32)) u_frames   (.clk(clk), .rst(brst), .en(1'b1), .d(frames + {31'd0, sent_flags[0]}), .q(frames));
     tmr_reg #(.W(32)) u_events_a (.clk(clk), .rst(brst), .en(1'b1), .d(events_a + add_a),      .q(events_a));
     tmr_reg #(.W(32)) u_events_b (.clk(clk), .rst(brst), .en(1'b1), .d(events_b + add_b),      .q(events_b));
+
+    // Quiet while no word waits at the input or in the stages, the buffer is
+    // empty and the lanes are idle. It follows the event counters by a
+    // cycle, so a quiet snapshot never carries a count that misses a frame.
+    wire empty_now;
+    tmr_reg #(.W(1), .INIT(1'b1)) u_empty_now (.clk(clk), .rst(rst), .en(1'b1),
+        .d(!ring_valid && !spare_valid && !staged && !in_packet && !load_open && held == 11'd0 &&
+           !valid_a && !valid_c && byte_count == 3'd0 && !active),
+        .q(empty_now));
+    tmr_reg #(.W(1), .INIT(1'b1)) u_quiet (.clk(clk), .rst(rst), .en(1'b1), .d(empty_now), .q(quiet));
 
     // ------------------------------------------------------------------------
     // Lane serializers

@@ -60,9 +60,11 @@ module host_regs (
     input  wire         st_trained,
     input  wire         st_full,
     input  wire         st_train_failed,
+    input  wire         st_link_quiet,
     input  wire [31:0]  link_frames,
     input  wire [31:0]  link_events_a,
     input  wire [31:0]  link_events_b,
+    input  wire         link_quiet,
     input  wire [31:0]  up_bad,
     input  wire [4:0]   err_lost_add,
     output wire [31:0]  err_lost,
@@ -238,14 +240,28 @@ module host_regs (
     assign cfg_pending_b = dirty[1] && !in_flight[1];
 
     // ------------------------------------------------------------------------
+    // Link path losses
+    // ------------------------------------------------------------------------
+    // Events pushed toward the link and never sent are lost only once the
+    // path has emptied, so their count is taken while both ends report the
+    // path quiet, the ring untrained or its link FIFO down and the framer
+    // empty. Each flag crosses in the same snapshot as its count.
+    wire [31:0] link_lost_a, link_lost_b;
+    wire        link_path_quiet = st_link_quiet && link_quiet;
+    tmr_reg #(.W(32)) u_link_lost_a (.clk(clk), .rst(brst), .en(link_path_quiet),
+                                     .d(st_pushed_a - link_events_a), .q(link_lost_a));
+    tmr_reg #(.W(32)) u_link_lost_b (.clk(clk), .rst(brst), .en(link_path_quiet),
+                                     .d(st_pushed_b - link_events_b), .q(link_lost_b));
+
+    // ------------------------------------------------------------------------
     // Read mux
     // ------------------------------------------------------------------------
     // sums are registered to keep adders out of the read path, so they lag
     // their inputs by one cycle
     reg [31:0] reset_loss_a, reset_loss_b, drop_reset_a, drop_reset_b;
     always @(posedge clk) begin
-        reset_loss_a <= st_lost_a + st_pushed_a - link_events_a;
-        reset_loss_b <= st_lost_b + st_pushed_b - link_events_b;
+        reset_loss_a <= st_lost_a + link_lost_a;
+        reset_loss_b <= st_lost_b + link_lost_b;
         drop_reset_a <= drop_count[0] + rx_drop_reset_count[31:0];
         drop_reset_b <= drop_count[1] + rx_drop_reset_count[63:32];
     end

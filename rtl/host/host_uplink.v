@@ -12,6 +12,8 @@ module host_uplink (
     input  wire        cmd_ready,
     output wire [57:0] cmd_data,
 
+    input  wire        cmd_taken,
+
     output wire [2:0]  reset_req,
     output wire [5:0]  reset_mask,
     input  wire [2:0]  reset_ack,
@@ -80,10 +82,21 @@ module host_uplink (
     assign cmd_valid = accept_access || (accept_reset && cmd_ready);
     assign cmd_data  = {shift[63:56], op[1:0], shift[47:0]};
 
-    // domain reset request, held until acknowledged
-    wire req_next = accept_reset || (reset_pending && !ack_sync);
-    tmr_reg_copies  u_req  (.clk(up_clk), .rst(up_rst), .en(1'b1),         .d(req_next),    .q(reset_pending),
-                            .copies(reset_req));
+    // Domain reset request, held until acknowledged. The request waits until
+    // the core has taken the reset frame from the command FIFO, or for 64
+    // clocks, because a reset of the up domain clears that FIFO and would
+    // otherwise race the core for the frame's sequence number.
+    wire       requested;
+    wire [5:0] wait_count;
+    wire       wait_over = (wait_count == 6'd63);
+    wire       pending_next = accept_reset || (reset_pending && !ack_sync);
+    wire       request_next = reset_pending && !ack_sync && (requested || cmd_taken || wait_over);
+    tmr_reg          u_pending (.clk(up_clk), .rst(up_rst), .en(1'b1), .d(pending_next), .q(reset_pending));
+    tmr_reg #(.W(6)) u_wait    (.clk(up_clk), .rst(up_rst), .en(1'b1),
+                                .d((reset_pending && !requested && !wait_over) ? wait_count + 1'b1 : 6'd0),
+                                .q(wait_count));
+    tmr_reg_copies   u_req     (.clk(up_clk), .rst(up_rst), .en(1'b1), .d(request_next), .q(requested),
+                                .copies(reset_req));
     tmr_reg #(.W(6)) u_mask (.clk(up_clk), .rst(up_rst), .en(accept_reset), .d(shift[5:0]),  .q(reset_mask));
 
     // dropped frames

@@ -57,6 +57,7 @@ module ring #(
     output wire         st_trained,
     output wire         st_full,
     output wire         st_train_failed,
+    output wire         st_link_quiet,
     output wire         err_valid,
     output wire [7:0]   err_ram,
     output wire [15:0]  err_addr,
@@ -294,6 +295,7 @@ module ring #(
         .w_data         (fifo_w_data),
         .w_level        (fifo_w_level),
         .w_up           (fifo_w_up),
+        .w_taken        (),
         .rclk           (link_clk),
         .rrst           (link_rst),
         .r_valid        (lfifo_valid),
@@ -445,6 +447,7 @@ module ring #(
         .trained       (trained),
         .full          (full),
         .train_failed  (train_failed),
+        .link_down     (!fifo_w_up),
         .core_clk      (core_clk),
         .core_rst      (core_rst),
         .st_level      (st_level),
@@ -456,6 +459,7 @@ module ring #(
         .st_pushed_b   (st_pushed_b),
         .st_trained    (st_trained),
         .st_full       (st_full),
-        .st_train_failed(st_train_failed)
+        .st_train_failed(st_train_failed),
+        .st_link_quiet (st_link_quiet)
     );
 endmodule

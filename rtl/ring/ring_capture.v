@@ -98,6 +98,7 @@ module ring_capture (
         .w_data         (fifo_word),
         .w_level        (),
         .w_up           (),
+        .w_taken        (),
         .rclk           (hram_clk),
         .rrst           (hram_rst),
         .r_valid        (out_valid),

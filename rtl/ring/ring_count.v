@@ -29,6 +29,7 @@ module ring_count (
     input  wire         trained,
     input  wire         full,
     input  wire         train_failed,
+    input  wire         link_down,
 
     input  wire         core_clk,
     input  wire [2:0]   core_rst,
@@ -43,7 +44,8 @@ module ring_count (
     output reg  [31:0]  st_pushed_b,
     output reg          st_trained,
     output reg          st_full,
-    output reg          st_train_failed
+    output reg          st_train_failed,
+    output reg          st_link_quiet
 );
     // ------------------------------------------------------------------------
     // Held, lost and pushed events per head (board reset only)
@@ -164,7 +166,7 @@ module ring_count (
     reg [18:0] snap_level;
     reg [31:0] snap_sec, snap_ded;
     reg [31:0] snap_lost_a, snap_lost_b, snap_pushed_a, snap_pushed_b;
-    reg [2:0]  snap_flags;
+    reg [3:0]  snap_flags;
     always @(posedge clk)
         if (snap_take) begin
             snap_level    <= level;
@@ -174,7 +176,7 @@ module ring_count (
             snap_lost_b   <= lost[1];
             snap_pushed_a <= pushed[0];
             snap_pushed_b <= pushed[1];
-            snap_flags    <= {trained, full, train_failed};
+            snap_flags    <= {trained, full, train_failed, !trained || link_down};
         end
 
     wire snap_req_sync;
@@ -205,6 +207,7 @@ module ring_count (
             st_trained      <= 1'b0;
             st_full         <= 1'b0;
             st_train_failed <= 1'b0;
+            st_link_quiet   <= 1'b0;
         end else if (snap_copy) begin
             st_level        <= {13'd0, snap_level};
             st_sec          <= snap_sec + link_sec_count;
@@ -213,6 +216,6 @@ module ring_count (
             st_lost_b       <= snap_lost_b;
             st_pushed_a     <= snap_pushed_a;
             st_pushed_b     <= snap_pushed_b;
-            {st_trained, st_full, st_train_failed} <= snap_flags;
+            {st_trained, st_full, st_train_failed, st_link_quiet} <= snap_flags;
         end
 endmodule

@@ -26,8 +26,8 @@ module ring_intake_fifo (
     output wire [60:0]  pkt_data,
     output wire         pkt_up
 );
-    wire reset;
-    tmr_vote3 u_reset (.in(core_rst), .out(reset));
+    wire reset, board_reset;
+    tmr_vote3 u_reset (.in(core_rst), .out(reset)), u_board_reset (.in(core_brst), .out(board_reset));
 
     // ------------------------------------------------------------------------
     // Input register
@@ -83,20 +83,22 @@ module ring_intake_fifo (
     // A packet is the coder's until the ring takes its first word. The events
     // of packets written whole, less those the ring has taken, are pending,
     // and whatever is pending when the FIFO goes down is lost to the reset.
+    // The sums are kept on the board reset, because a core reset takes the
+    // FIFO down too and must find them intact.
     wire        fifo_was_up;
     wire [23:0] pending, pending_loss;
     reg  [23:0] taken_seen;
     wire        snap_request, snap_ack, snap_seen, snap_arrived;
     reg  [23:0] snap_hold;
 
-    tmr_reg #(.W(1)) u_fifo_was_up (.clk(core_clk), .rst(core_rst), .en(1'b1), .d(fifo_up), .q(fifo_was_up));
+    tmr_reg #(.W(1)) u_fifo_was_up (.clk(core_clk), .rst(core_brst), .en(1'b1), .d(fifo_up), .q(fifo_was_up));
 
     // two register stages keep the sums off the FIFO status paths
     reg        delivered_q, dropped_q, fall_q, fall_q2;
     reg [15:0] packet_events, dropped_q2;
     reg [23:0] taken_step, net_step, loss_in;
-    always @(posedge core_clk or posedge reset)
-        if (reset) begin
+    always @(posedge core_clk or posedge board_reset)
+        if (board_reset) begin
             delivered_q   <= 1'b0;
             dropped_q     <= 1'b0;
             packet_events <= 16'd0;
@@ -120,14 +122,14 @@ module ring_intake_fifo (
             loss_in       <= (fall_q2 ? pending + net_step : 24'd0) + {8'd0, dropped_q2};
         end
 
-    tmr_reg #(.W(24)) u_pending (.clk(core_clk), .rst(core_rst), .en(1'b1),
+    tmr_reg #(.W(24)) u_pending (.clk(core_clk), .rst(core_brst), .en(1'b1),
         .d(fall_q2 ? 24'd0 : pending + net_step), .q(pending));
 
     // losses are handed out at most 65,535 events a cycle
     wire        loss_big  = (pending_loss[23:16] != 8'd0);
     wire [15:0] loss_out  = loss_big ? 16'hFFFF : pending_loss[15:0];
     wire [23:0] loss_left = loss_big ? pending_loss - 24'h00FFFF : 24'd0;
-    tmr_reg #(.W(24)) u_pending_loss (.clk(core_clk), .rst(core_rst), .en(1'b1),
+    tmr_reg #(.W(24)) u_pending_loss (.clk(core_clk), .rst(core_brst), .en(1'b1),
         .d(loss_left + loss_in), .q(pending_loss));
 
     // ------------------------------------------------------------------------
@@ -138,12 +140,14 @@ module ring_intake_fifo (
     wire        out_valid, out_ready, out_up;
     wire [60:0] out_data;
 
+    /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(61), .AW(10)) u_fifo (
         .wclk(core_clk), .wrst(core_rst), .w_valid(write), .w_ready(fifo_ready), .w_data(in_data),
-        .w_level(fifo_level), .w_up(fifo_up),
+        .w_level(fifo_level), .w_up(fifo_up), .w_taken(),
         .rclk(hram_clk), .rrst(hram_rst), .r_valid(out_valid), .r_ready(out_ready), .r_data(out_data),
         .r_corrected(fifo_corrected), .r_uncorrectable(fifo_uncorrectable), .r_addr(fifo_read_addr),
         .r_up(out_up));
+    /* verilator lint_on PINCONNECTEMPTY */
 
     // ------------------------------------------------------------------------
     // Two-word output stage
