@@ -1814,7 +1814,9 @@ core   All core units, the register   Both rx FIFOs are emptied and    Each rece
        file (settings return to       events count as DROP_RESET. The  on its next valid time
        their defaults) and the core   open packets are discarded by    word without hunting, and
        counters. Both stores and      the ring and counted as          both stores and tables
-       flicker tables are cleared.    RESET_LOSS.                      are cleared.
+       flicker tables are cleared.    RESET_LOSS. Whole packets left   are cleared.
+       Both packet FIFOs are held.    in the packet FIFOs count as
+                                      DROP_RESET.
 hram   Ring pointers and level, the   Packets the ring has started to  HyperRAM reset, 150 us
        HyperRAM controller and its    take, in the ring or in its      wait, read phase trained
        training. Both packet FIFOs    FIFOs, count as RESET_LOSS.      again, then the packet
