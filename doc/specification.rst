@@ -1976,6 +1976,16 @@ osc, board   dr3_board_reset    637.3 us, reset_n low     Once every domain is r
              (resets_board)     for 1 us                  started in the first up cycle must be
                                                           answered, and the rx, core, hram and link
                                                           checks above apply to their own releases.
+none         dr3_loss_in_flight No reset, 3,008 events a  RESET_LOSS_A and RESET_LOSS_B must read
+             (loss_in_flight)   head from 20 to 91 us     zero over the uplink, every 3 us in turn,
+                                                          and in every telemetry frame.
+core after   dr3_closed_fifos   hram at 20 us, core at    As hram and core above. DROP_RESET of each
+hram         (closed_fifos)     140 us, between packets,  head must equal the events of the packets
+                                while the packet FIFOs    closed before the core reset that never
+                                are still closed          reach the link.
+up by frame  dr3_up_status      Eight up reset frames     The first telemetry frame that starts
+             (up_status)        from 20 us, 31 to 33 us   15 us after each frame must show its
+                                apart                     sequence number in STATUS 15:8.
 ============ ================== ========================= =========================================
 
 The board reset clears every domain at once and the model has no rule of

@@ -115,6 +115,7 @@ module gate_tb;
 
         // the frame check reads these; no register read and no commit is expected
         touch({folder, "/reads.expected"}, "");
+        touch({folder, "/telemetry.expected"}, "");
         touch({folder, "/commits.txt"}, "");
 
         // board reset, then the ring's training

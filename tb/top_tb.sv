@@ -11,12 +11,12 @@
 // for hram and link the first access is checked in the first cycle that
 // can carry one: the ring opening after its training, and the first word
 // the link takes. The testbench writes the uplink reads it expects answered
-// to reads.expected and the downlink cycle of the case origin to
-// tb_origin.txt, for check_frames.py. Once the
-// sensors and the uplink file are done and the link has drained, the
-// telemetry period is set to 1024 core cycles, so the last telemetry frames
-// carry the final counters, and then to zero, so the capture ends on an idle
-// link.
+// to reads.expected, the telemetry values it expects to telemetry.expected
+// and the downlink cycle of the case origin to tb_origin.txt, for
+// check_frames.py. Once the sensors and the uplink file are done and the
+// link has drained, the telemetry period is set to 1024 core cycles, so the
+// last telemetry frames carry the final counters, and then to zero, so the
+// capture ends on an idle link.
 
 `timescale 1ns / 1ps
 
@@ -47,12 +47,21 @@ module top_tb;
     real   preroll_ns    = 3000.0;
     int    errors        = 0;
     realtime origin      = 0.0;
+    int    origin_cycles = 0;
 
     // resets listed and resets that found a packet open, per domain
     int    listed [6]      = '{0, 0, 0, 0, 0, 0};
     int    in_packet [6]   = '{0, 0, 0, 0, 0, 0};
     int    other_drops [2] = '{0, 0};
     int    listed_up_done  = 0;
+
+    // +resets_between_packets: the case places its resets outside packets on
+    // purpose, so none of them need find a packet open
+    bit    resets_between_packets = 1'b0;
+
+    // +drop_reset_check: at a core reset the packets closed so far by each
+    // coder are listed for the DROP_RESET check
+    bit    drop_reset_check = 1'b0;
 
     // +fault_check=1 turns every check of this testbench against the run, so
     // each one is seen to fail once
@@ -348,6 +357,85 @@ module top_tb;
         reset_sequence++;
     endtask
 
+    // ------------------------------------------------------------------------
+    // Telemetry values that the frame check expects
+    // ------------------------------------------------------------------------
+    // telemetry.expected, link cycles as in tb_origin.txt:
+    //   every <from> <to> <register> <value>  every frame starting in between
+    //   first <cycle> <register> <value>      the first frame from that cycle
+    //   lost <head> <packets>                 DROP_RESET after a core reset
+    int  telemetry_fd    = 0;
+    int  telem_period    = -1;
+    int  loss_poll_ns    = 0;
+    int  up_status_count = 0;
+    bit  poll_done       = 1'b0;
+    int  sequences_busy  = 0;
+
+    // +telem_period=<n> sets TELEM_PERIOD at the case origin
+    task automatic write_telem_period(input int period);
+        u_uplink.queue(0.0, u_uplink.build(8'(reset_sequence), 8'h01, 16'h0008, 32'(period)));
+        reset_sequence++;
+    endtask
+
+    // +loss_poll_ns=<ns> reads RESET_LOSS_A and RESET_LOSS_B in turn at that
+    // spacing until the link has drained. No domain is reset, so both reads
+    // and every telemetry frame of the run must show zero.
+    initial begin
+        int turn = 0;
+        wait (origin > 0.0);
+        if (loss_poll_ns > 0) begin
+            sequences_busy++;
+            while (!poll_done) begin
+                send_read_value(turn ? 16'h002C : 16'h0028, 0);
+                turn = 1 - turn;
+                #(loss_poll_ns);
+            end
+            sequences_busy--;
+        end
+    end
+
+    // +up_status_resets=<n> sends that many up domain reset frames, each
+    // with its own sequence number, and the first telemetry frame that
+    // starts 15 us after each must carry it in STATUS 15:8. Before frame k
+    // the uplink clock is stretched so that one rising edge falls 5k ns after
+    // an oscillator rising edge, and the frame starts at the next falling
+    // edge, so the last bits of the eight frames sweep the oscillator period.
+    // The frames are 30 us plus 1 to 3 us apart, which also moves them
+    // against the core clock.
+    real up_status_gap_us [8] = '{1.0, 2.3, 1.6, 2.9, 1.2, 2.6, 1.9, 2.2};
+
+    initial begin
+        int      sent;
+        realtime osc_edge;
+        real     shift;
+        wait (origin > 0.0);
+        if (up_status_count > 0) begin
+            sequences_busy++;
+            #(20000.0);
+            for (int k = 0; k < up_status_count; k++) begin
+                wait (u_uplink.pending.size() == 0);
+                @(posedge osc_clk);
+                osc_edge = $realtime;
+                @(posedge ul_clk);
+                shift = 5.0 * (k % 8) - ($realtime - osc_edge) - 20.0;
+                while (shift < 0.0)
+                    shift += 40.0;
+                u_uplink.stretch(shift);
+                @(posedge ul_clk);
+                $display("%t top_tb: uplink edge %0.1f ns after the oscillator edge", $realtime,
+                         $realtime - osc_edge - 40.0 * $floor(($realtime - osc_edge) / 40.0));
+                sent = ul_frames;
+                u_uplink.queue(0.0, u_uplink.build(8'(reset_sequence), 8'h03, 16'h0000, 32'h20));
+                wait (ul_frames == sent + 1);
+                $fwrite(telemetry_fd, "first %0d STATUS[15:8] %0d\n", dl_cycles + 1500, reset_sequence & 8'hff);
+                $display("%t top_tb: up reset frame %0d sent", $realtime, reset_sequence & 8'hff);
+                reset_sequence++;
+                #((30.0 + up_status_gap_us[k % 8]) * 1000.0);
+            end
+            sequences_busy--;
+        end
+    end
+
     // The up reset is forced while a read frame is partly in, at bit 24 of
     // the first and 40 bits further at each later one, so that frame must
     // get no response. The read queued once the reset ends starts in the
@@ -553,8 +641,12 @@ module top_tb;
     // core
     reg core_in_reset = 1'b0;
     always @(posedge dut.core_clk) begin
-        if (!core_in_reset && majority(dut.core_rst) && origin > 0.0)
+        if (!core_in_reset && majority(dut.core_rst) && origin > 0.0) begin
             note_place(2, "core", open_events[0], open_events[1]);
+            if (drop_reset_check)
+                for (int h = 0; h < 2; h++)
+                    $fwrite(telemetry_fd, "lost %0d %0d\n", h, packets_out[h]);
+        end
         if (core_in_reset && !majority(dut.core_rst) && origin > 0.0) begin
             for (int h = 0; h < 2; h++) begin
                 if (!lanes_running(h) ^ fault_check)
@@ -721,6 +813,14 @@ module top_tb;
         void'($value$plusargs("lost_clear_ns=%d", lost_clear_ns));
         void'($value$plusargs("board_reset_ns=%d", board_reset_ns));
         void'($value$plusargs("board_hold_ns=%d", board_hold_ns));
+        void'($value$plusargs("telem_period=%d", telem_period));
+        void'($value$plusargs("loss_poll_ns=%d", loss_poll_ns));
+        void'($value$plusargs("up_status_resets=%d", up_status_count));
+        resets_between_packets = $test$plusargs("resets_between_packets");
+        drop_reset_check       = $test$plusargs("drop_reset_check");
+        telemetry_fd = $fopen({folder, "/telemetry.expected"}, "w");
+        if (telemetry_fd == 0)
+            $fatal(1, "top_tb: cannot write %s/telemetry.expected", folder);
 
         // board reset, then wait for the ring's training
         #500;
@@ -753,6 +853,7 @@ module top_tb;
             origin_fd = $fopen({folder, "/tb_origin.txt"}, "w");
             $fwrite(origin_fd, "%0d\n", dl_cycles);
             $fclose(origin_fd);
+            origin_cycles = dl_cycles;
         end
         if ($value$plusargs("copy_log=%s", path))
             copy_fd = $fopen(path, "w");
@@ -760,6 +861,8 @@ module top_tb;
             link_fd = $fopen(path, "w");
         u_uplink.shift(origin);
         uplink_on  = 1'b1;
+        if (telem_period >= 0)
+            write_telem_period(telem_period);
         fork
             play_resets();
             watch_clock_loss(0);
@@ -771,6 +874,8 @@ module top_tb;
             begin
                 wait (ha_done && hb_done && u_uplink.pending.size() == 0);
                 #(drain_us * 1000.0);
+                poll_done = 1'b1;
+                wait (sequences_busy == 0 && u_uplink.pending.size() == 0);
                 // no report lost: ERR_LOST and the filters' loss counts
                 if (error_token.size() > 0) begin
                     send_read_value(16'h0030, 0);
@@ -809,8 +914,13 @@ module top_tb;
             $fclose(copy_fd);
         if (link_fd != 0)
             $fclose(link_fd);
+        if (loss_poll_ns > 0)
+            for (int h = 0; h < 2; h++)
+                $fwrite(telemetry_fd, "every %0d %0d RESET_LOSS_%s 0\n", origin_cycles, dl_cycles, h ? "B" : "A");
+        $fclose(telemetry_fd);
         for (int d = 0; d < 6; d++)
-            if (in_packet[d] < ((listed[d] > 1) ? 2 : listed[d]) + fault_check) begin
+            if (in_packet[d] < ((resets_between_packets || listed[d] == 0) ? 0 : (listed[d] > 1) ? 2 : 1)
+                               + fault_check) begin
                 errors++;
                 $display("top_tb: ERROR %0d of %0d resets of domain %0d found a packet open", in_packet[d], listed[d], d);
             end

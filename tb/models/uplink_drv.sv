@@ -106,14 +106,25 @@ module uplink_drv (
         end
     end
 
+    // stretch() lengthens the next low phase, which moves every later edge
+    // against the other clocks of the board
+    real stretch_ns = 0.0;
+
+    function automatic void stretch(input real ns);
+        stretch_ns += ns;
+    endfunction
+
     // free-running clock
     initial begin
+        real extra;
         #(period_ns / 2.0);
         forever begin
             clk = 1'b1;
             #(period_ns / 2.0);
             clk = 1'b0;
-            #(period_ns / 2.0);
+            extra      = stretch_ns;
+            stretch_ns = 0.0;
+            #(period_ns / 2.0 + extra);
         end
     end
 

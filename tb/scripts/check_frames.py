@@ -5,6 +5,7 @@
 # ============================================================================
 
 """Usage: check_frames.py <case folder> [--reads FILE] [--errors FILE] [--counters SUFFIX]
+                       [--telemetry FILE]
 
 Reads downlink.bits and checks three kinds of frame against the files that the
 testbench and the case left in the folder. reads.expected lists every
@@ -18,13 +19,23 @@ uncorrectable report may appear after the case origin, whose link cycle the
 testbench writes to tb_origin.txt. The last telemetry frame must show the
 receiver counters that the model gives in expected_<h>.counters: BAD_WORDS
 and DROP_RESYNC for a head whose receiver and core are never reset in the
-case, and DROP_RESET as well when resets.cmds lists nothing. --reads and
---errors take those lists from other files, and --counters reads
-expected_<h>.counters<SUFFIX> instead. The last line is "N passed, N failed".
+case, and DROP_RESET as well when resets.cmds lists nothing.
+telemetry.expected, also written by the testbench, lists telemetry values
+by link cycle. "every <from> <to> <register> <value>" holds for every
+telemetry frame that starts between the two cycles, and "first <cycle>
+<register> <value>" for the first frame that starts at or after the
+cycle. A register may be given as bits of one, as in STATUS[15:8].
+"lost <head> <packets>" follows a core reset that found that many packets
+closed by the head's coder since the origin. DROP_RESET in the last frame
+must then equal the events of those of the model's first packets that never
+appear on the link. --reads, --errors and --telemetry take those lists
+from other files, and --counters reads expected_<h>.counters<SUFFIX>
+instead. The last line is "N passed, N failed".
 """
 
 import argparse
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "model"))
@@ -32,6 +43,13 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 from espmodel import decode, link  # noqa: E402
 
 TYPE_UNCORRECTABLE = 2
+
+# register names by address, for the read messages
+REGISTERS = {0x0000: "ID", 0x0004: "STATUS", 0x0008: "TELEM_PERIOD"}
+REGISTERS.update({0x000C + 4 * i: name for i, name in enumerate(link.GLOBAL_NAMES[1:])})
+for source in range(13):
+    REGISTERS[0x0300 + 8 * source] = f"ERR_FIRST_{source}"
+    REGISTERS[0x0304 + 8 * source] = f"ERR_LOSSES_{source}"
 
 
 def rows(path, columns):
@@ -49,6 +67,44 @@ def rows(path, columns):
     return table
 
 
+def telemetry_rows(path):
+    """Rows of telemetry.expected, or None when the file is missing."""
+    if not os.path.exists(path):
+        return None
+    table = []
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            text = line.split("#")[0].split()
+            if not text:
+                continue
+            try:
+                if text[0] == "every" and len(text) == 5 and register_field(text[3]):
+                    table.append(("every", int(text[1]), int(text[2]), text[3], int(text[4])))
+                elif text[0] == "first" and len(text) == 4 and register_field(text[2]):
+                    table.append(("first", int(text[1]), text[2], int(text[3])))
+                elif text[0] == "lost" and len(text) == 3 and text[1] in ("0", "1"):
+                    table.append(("lost", int(text[1]), int(text[2])))
+                else:
+                    raise ValueError
+            except ValueError:
+                raise ValueError(f"{path}:{number}: cannot parse: {line.strip()}") from None
+    return table
+
+
+def register_field(name):
+    """(register, high bit, low bit) of a name such as STATUS[15:8]."""
+    match = re.fullmatch(r"([A-Z_]+)(?:\[(\d+):(\d+)\])?", name)
+    if match is None or match.group(1) not in link.GLOBAL_NAMES:
+        return None
+    high, low = (int(match.group(2)), int(match.group(3))) if match.group(2) else (31, 0)
+    return match.group(1), high, low
+
+
+def field_value(values, name):
+    register, high, low = register_field(name)
+    return (values[register] >> low) & ((1 << (high - low + 1)) - 1)
+
+
 def filter_word(x, group):
     """RAM number and address of the store word of column x and group g."""
     word_class = x % 5 + 5 * (group % 2)
@@ -62,6 +118,7 @@ def main(argv):
     parser.add_argument("--reads")
     parser.add_argument("--errors")
     parser.add_argument("--counters", default="")
+    parser.add_argument("--telemetry")
     try:
         args = parser.parse_args(argv)
     except SystemExit:
@@ -88,6 +145,12 @@ def main(argv):
             table = dict(row[0:2] for row in (line.split() for line in open(path))
                          if row and not row[0].startswith("#"))
             model.append({key: int(value) for key, value in table.items()})
+        expected = telemetry_rows(args.telemetry or os.path.join(folder, "telemetry.expected"))
+        model_packets = []
+        for name in "ab":
+            with open(os.path.join(folder, f"expected_{name}.packets")) as handle:
+                model_packets.append([decode.parse_packet(bytes.fromhex(line.strip()))
+                                      for line in handle if line.strip() and line[0] != "#"])
     except (OSError, ValueError, IndexError, decode.DecodeError) as error:
         check("inputs readable", False, str(error))
         print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
@@ -95,6 +158,9 @@ def main(argv):
     if reads is None:
         check("reads.expected present", False, "the testbench wrote no reads.expected")
         reads = []
+    if expected is None:
+        check("telemetry.expected present", False, "the testbench wrote no telemetry.expected")
+        expected = []
 
     found = link.frames(digits)
     good = [f.packet for f in found if f.packet is not None]
@@ -114,6 +180,8 @@ def main(argv):
         if not answered:
             check(name, not got, f"{len(got)} responses")
             continue
+        register = REGISTERS.get(address, f"{address:#06x}")
+        name = f"read {sequence} of {register} (answered)"
         if len(got) != 1:
             check(name, False, f"{len(got)} responses")
             continue
@@ -122,7 +190,8 @@ def main(argv):
         value_address = int.from_bytes(body[2:4], "big")
         value = int.from_bytes(body[4:8], "big")
         ok = status == 0 and value_address == address and (data < 0 or value == data)
-        check(name, ok, f"status {status}, address {value_address:#x}, data {value:#010x}")
+        check(name, ok, f"{register} expected {'any value' if data < 0 else data}, read {value} "
+              f"(status {status}, address {value_address:#06x})")
 
     # injected double-bit errors
     wanted = []
@@ -153,6 +222,53 @@ def main(argv):
         wrong = [f"{key} {shown[key]} (model {model[head].get(key)})" for key in keys
                  if shown[key] != model[head].get(key)]
         check(f"head {name} receiver counters", not wrong, ", ".join(wrong))
+
+    # telemetry values listed by the testbench
+    frames = [(f.start, link.telemetry(f.packet)) for f in found
+              if f.packet is not None and f.kind == link.KIND_TELEMETRY]
+    frames = [(start, values) for start, values in frames if values is not None]
+    for row in (r for r in expected if r[0] == "every"):
+        _, first, last, register, value = row
+        name = f"{register} {value} in every telemetry frame from cycle {first} to {last}"
+        shown = [(start, field_value(values, register)) for start, values in frames
+                 if first <= start <= last]
+        wrong = [(start, got) for start, got in shown if got != value]
+        if not shown:
+            check(name, False, "no telemetry frame in that span")
+            continue
+        check(f"{name} ({len(shown)})", not wrong,
+              f"expected {value}, read {wrong[0][1]} in the frame at cycle {wrong[0][0]}, "
+              f"{len(wrong)} of {len(shown)} frames differ, largest {max(g for _, g in wrong)}"
+              if wrong else "")
+    for row in (r for r in expected if r[0] == "first"):
+        _, cycle, register, value = row
+        name = f"{register} in the first telemetry frame from cycle {cycle}"
+        later = [(start, values) for start, values in frames if start >= cycle]
+        if not later:
+            check(name, False, "no telemetry frame starts that late")
+            continue
+        start, values = later[0]
+        got = field_value(values, register)
+        check(name, got == value, f"expected {value}, read {got} in the frame at cycle {start}")
+    lost = [r for r in expected if r[0] == "lost"]
+    for head, name in enumerate("ab"):
+        mine = [packets for _, h, packets in lost if h == head]
+        if not mine:
+            continue
+        rule = (f"head {name} DROP_RESET equals the events of the packets closed before the "
+                "core reset that never reach the link")
+        if len(mine) > 1 or not frames:
+            check(rule, False, f"{len(mine)} core resets listed, one allowed" if frames
+                  else "no telemetry frame")
+            continue
+        sent = {packet.raw for packet in good if packet.kind == link.KIND_EVENT and packet.head == head}
+        closed = model_packets[head][:mine[0]]
+        missing = [packet for packet in closed if packet.raw not in sent]
+        want = sum(packet.count for packet in missing)
+        got = frames[-1][1]["heads"][head]["DROP_RESET"]
+        check(rule, len(closed) == mine[0] and got == want,
+              f"expected {want} ({len(missing)} of {mine[0]} packets missing, model has "
+              f"{len(model_packets[head])}), read {got}")
 
     print(f"{sum(results)} passed, {len(results) - sum(results)} failed")
     return 0 if all(results) else 1

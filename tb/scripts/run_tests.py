@@ -127,6 +127,9 @@ TOP_TESTS = [
     ("dr12_tckd_1ns", "basic", 600, ["+hram_tckd_ps=1000"], None),
     ("dr12_tckd_4ns", "basic", 600, ["+hram_tckd_ps=4000"], None),
     ("dr12_tckd_7ns", "basic", 600, ["+hram_tckd_ps=7000"], None),
+    ("dr3_loss_in_flight", "loss_in_flight", None, ["+telem_period=1", "+loss_poll_ns=3000"], None),
+    ("dr3_closed_fifos", "closed_fifos", None, ["+resets_between_packets", "+drop_reset_check"], None),
+    ("dr3_up_status", "up_status", None, ["+telem_period=1", "+up_status_resets=8"], None),
 ]
 
 # Left out of the CI set to keep it near 8 minutes on two jobs; --full runs
@@ -759,6 +762,26 @@ def top_run(exe, name, case, duration, plusargs, latency, fault, build_dir):
             frames = 0
         detail += ", bad reads: " + tail(log + ".frames_reads", 1)
         detail += ", bad errors: " + tail(log + ".frames_errors", 1)
+        # and, where the testbench lists telemetry values, with each value
+        # one higher and each lost count given to the other head, whose
+        # packets differ in the case
+        try:
+            with open(os.path.join(work, "telemetry.expected")) as handle:
+                listed = [line.split() for line in handle if line.split()]
+        except OSError:
+            listed = []
+        if listed:
+            bad_telemetry = os.path.join(compared, "bad.telemetry")
+            with open(bad_telemetry, "w") as handle:
+                for row in listed:
+                    if row[0] == "lost":
+                        row = ["lost", str(1 - int(row[1])), row[2]]
+                    else:
+                        row = row[:-1] + [str(int(row[-1]) + 1)]
+                    handle.write(" ".join(row) + "\n")
+            if run(FRAMES + [work, "--telemetry", bad_telemetry], log + ".frames_telemetry") == 0:
+                frames = 0
+            detail += ", bad telemetry: " + tail(log + ".frames_telemetry", 1)
         # and with BAD_WORDS one higher in the model's counters, where a
         # head's receiver counters are checked at all
         with open(os.path.join(work, "resets.cmds")) as handle:
