@@ -98,58 +98,120 @@ own cycles.
 3.1 Crossing table
 ------------------
 
-Every crossing is asynchronous. None relies on a phase relation between
-two PLL outputs, except the HyperRAM clock enable of section 3.2. Each
-crossing is listed in the following table with its synchronizer and the
+Every crossing except the HyperRAM clock enable of section 3.2 is
+asynchronous, and that one relies on the fixed phase between two outputs
+of PLL 2. Each crossing uses one of the mechanisms listed in the following table, which also gives the
 bound that its routed delays must meet. T is the period of the faster of
-the two clocks, Td the period of the destination clock.
+the two clocks and Td the period of the destination clock.
 
-============ ========== ====================================== ============================ ==============================
-From         To         Signals                                Synchronizer                 Bound
-============ ========== ====================================== ============================ ==============================
-rx_a, rx_b   core       Tokens, 512 x 40 bits                  Async FIFO (u_fifo), 10-bit  Gray spread < T (8.0 ns)
-                                                               Gray pointers
-core         rx_a, rx_b FIFO read pointer                      Same FIFO                    Gray spread < T (8.0 ns)
-rx_a, rx_b   core       Clock presence beat, rx reset state    Two-flop level, per copy     Input from a flip-flop
-rx_a, rx_b   core       Bad word, resync and reset loss        4-bit Gray tallies           Gray spread < T (8.0 ns)
-                        tallies
-core         rx_a, rx_b FIFO hold and rx hold                  Reset request, section 2.2   Release after three cycles
-core         hram       Packet words, 1,024 x 61 bits per      Async FIFO, 11-bit Gray      Gray spread < T (10.0 ns)
-                        head                                   pointers both ways
-hram         core       Taken events (24 bits), FIFO error     Toggle request and           Request input from a flip-flop,
-                        address and type                       acknowledge, data held       data arrival < 2 Td
-hram         link       Ring output, 512 x 61 bits             Async FIFO                   Gray spread < T (10.0 ns)
-link         hram       Link FIFO error flag and address       Flag and acknowledge, data   Flag input from a flip-flop,
-                                                               held                         data arrival < 2 Td
-core         link       Telemetry, reports, read responses,    Async FIFO                   Gray spread < T (10.0 ns)
-                        512 x 61 bits
-link         core       Four RAM error flags, frame and event  Flags with acknowledge,      Flag input from a flip-flop,
-                        counts (96 bits)                       handshake transfer           data arrival < 2 Td
-up           core       Register commands, 16 x 58 bits        Async FIFO in LUT RAM        Gray spread < T (11.1 ns)
-up           core       Bad frame count (32 bits)              Handshake transfer           Data arrival < 2 Td
-hram         core       Ring level, error counts, losses,      Snapshot request and         Request input from a flip-flop,
-                        pushed events, flags (Functional       acknowledge, snapshot held   data arrival < 2 Td
-                        Specification, section 10)
-hram         core       Ring error reports (26 bits)           Request and acknowledge      Same
-cap          hram       Read words, 16 x 16 bits               Async FIFO in LUT RAM        Gray spread < T (10.0 ns)
-hram         cap        Read window, burst length              Two-flop level, length held  Input from a flip-flop, length
-                                                               a whole window ahead         arrival < 2 Td
-up           osc        Domain reset request and mask          Two-flop level, mask held    Input from a flip-flop, mask
-                                                               until acknowledged           arrival < 2 Td
-osc          up         Reset acknowledge                      Two-flop level               Input from a flip-flop
-osc          every      Reset requests                         rst_sync3, section 2.2       Release after three cycles
-hram         hram_clk90 HyperRAM clock enable                  None, fixed phase            Arrival < 7.5 ns
-pads         rx, cap,   Sensor lanes, HyperRAM read data,      Capture cells or sample      Section 4
-             up         uplink data                            flip-flops
-============ ========== ====================================== ============================ ==============================
+=================== ==================================================== ================================
+Mechanism           Operation                                            Bound
+=================== ==================================================== ================================
+Gray pointers       An async FIFO (afifo) or error report queue          Spread of routed delays < T
+                    (err_cross, an afifo of 16 words) keeps each
+                    pointer in Gray code in a triplicated register and
+                    passes its write pointer to the read side and its
+                    read pointer back through sync_level_copies. The rx
+                    tallies are Gray counts and cross the same way.
+Held snapshot       The source loads a hold register and toggles its     Request and acknowledge inputs
+                    request in one cycle, and only while the             from a flip-flop, data arrival
+                    acknowledge matches the request. Request and         < 2 Td
+                    acknowledge each cross through sync_level_copies,
+                    and the destination copies the hold register when
+                    the synchronized request differs from its
+                    acknowledge.
+Level synchronizer  sync_level_copies on a level, or on a flag that is   Input from a flip-flop, held
+copies              held until the other side acknowledges it. A value   value arrival < 2 Td
+                    that goes with the flag is set no later than the
+                    flag and held until the flag falls.
+Reset synchronizer  rst_sync3, asserted asynchronously and released on   None, release after three
+                    the destination clock (section 2.2)                  destination cycles
+Fixed phase         Section 3.2                                          Arrival < 7.5 ns
+Pad capture         IDDRX2F cells or sample flip-flops beside the pads   Budgets of section 4
+=================== ==================================================== ================================
 
-Every synchronizer is a triplicated two-flop synchronizer (sync_level_tmr),
-whose three copies take the same input and are voted after the second
-stage. A FIFO's data is read from its RAM only after the write pointer
-that covers it has passed the synchronizer, at least two destination
-cycles after the write, so the RAM itself needs no bound beyond the
-pointer's. The telemetry queue of the host is an async FIFO with both
-sides on core_clk and is not a crossing.
+The crossings of the image are listed in the following table with the
+module and instance that carry them. Instances in rx_link, rx_drain and
+ring_intake_fifo exist once per head.
+
+========== ========== ====================================== ====================== ==============================
+From       To         What crosses                           Mechanism              Module and instance
+========== ========== ====================================== ====================== ==============================
+rx_a, rx_b core       Tokens, 512 x 44 bits                  Gray pointers, 10 bits rx_link u_fifo
+rx_a, rx_b core       Clock presence beat                    Level synchronizer     rx_drain u_presence
+                                                             copies
+rx_a, rx_b core       rx reset state, the rx reset           Level synchronizer     rx_drain u_rx_down
+                      synchronizer's own flip-flops          copies
+rx_a, rx_b core       Bad word, resync and reset loss        Gray counts, 4 bits    rx_drain u_bad, u_resync,
+                      tallies                                                       u_lossr
+core       rx_a, rx_b FIFO hold                              Reset synchronizer     rx_link u_fifo (u_wrst,
+                                                                                    u_rrst)
+core       rx_a, rx_b rx hold                                Reset synchronizer     rx_link u_rx_rst
+core       hram       Packet words, 1,024 x 61 bits          Gray pointers, 11 bits ring_intake_fifo u_fifo
+hram       core       Events taken by the ring from the      Held snapshot          ring_intake_fifo
+                      packet FIFO (24 bits)                                         u_snap_request_sync,
+                                                                                    u_snap_ack_sync
+hram       core       Packet FIFO error reports (RAM 56)     Gray pointers, 5 bits  ring_intake_fifo u_reports
+hram       core       Ring status: level, SEC and DED        Held snapshot          ring_count u_snap_req_sync,
+                      counts, lost and pushed events per                            u_snap_ack_sync
+                      head, and the flags trained, full,
+                      training failed and link quiet
+hram       core       HyperRAM error reports (RAM 136)       Gray pointers, 5 bits  ring u_hram_reports
+hram       core       Capture FIFO error reports (RAM 129)   Gray pointers, 5 bits  ring u_cap_reports
+hram       link       Ring output, 512 x 61 bits             Gray pointers, 10 bits ring u_link_fifo
+link       core       Link FIFO error reports (RAM 128)      Gray pointers, 5 bits  ring u_link_reports
+core       link       Telemetry, error reports and read      Gray pointers, 10 bits host u_tel_fifo
+                      responses, 512 x 61 bits
+link       core       Telemetry FIFO and byte buffer error   Gray pointers, 5 bits  host u_tel_reports,
+                      reports (RAMs 144 and 145)                                    u_buffer_reports
+link       core       Frame and event counts (96 bits) and   Held snapshot          host u_link_xfer
+                      the flag that the framer holds no                             (host_xfer)
+                      packet data
+up         core       Register commands, 16 x 58 bits        Gray pointers, 5 bits  host u_cmd_fifo
+core       up         Count of words taken from the          Gray pointer, 5 bits   host u_cmd_fifo, second
+                      command FIFO's output                                         read pointer
+up         core       Bad frame count (32 bits)              Held snapshot          host u_up_bad_xfer
+                                                                                    (host_xfer)
+up         osc        Domain reset request, and its mask     Level synchronizer     host_reset u_req_sync, one
+                      (6 bits) held until acknowledged       copies                 per controller copy
+osc        up         Reset acknowledge                      Level synchronizer     host_uplink u_ack_sync
+                                                             copies
+osc, pad   every      Reset requests, with the board reset   Reset synchronizer     Section 2.1
+           domain     and the PLL lock
+hram       cap        Reset                                  Reset synchronizer     ring_capture u_cap_rst
+hram       cap        Read window, and the burst length (8   Level synchronizer     ring_capture u_window
+                      bits) set a whole window ahead         copies
+cap        hram       Read words, 16 x 16 bits               Gray pointers, 5 bits  ring_capture u_fifo
+Each side  Other side Reset of either side and the peer's    Reset synchronizer,    afifo u_wrst, u_rrst,
+of a FIFO             reset state, in every FIFO and queue   level synchronizer     u_w_peer, u_r_peer
+                      above                                  copies
+hram       hram_clk90 HyperRAM clock enable                  Fixed phase            ring_phy ck_run_fall
+pads       rx, cap,   Sensor lanes, HyperRAM read data,      Pad capture            rx u_iddr, ring_phy
+           up         uplink data                                                   sample_rise and
+                                                                                    sample_fall, host_uplink
+                                                                                    sample
+========== ========== ====================================== ====================== ==============================
+
+Every level synchronizer is sync_level_copies, three two-flop chains
+voted after the second stage. Chain k samples copy k of its source, which
+is a triplicated register that brings out its copies (tmr_reg_copies) or
+a reset synchronizer's own flip-flop, so every chain starts at a flip-flop
+and one upset stays within one chain. sync_level_tmr, which gives one
+voted input to all three chains, is not used.
+
+A FIFO's data is read from its RAM only after the write pointer that
+covers it has passed the synchronizer, at least two destination cycles
+after the write, so the RAM itself needs no bound beyond the pointer's.
+The command FIFO has a second read pointer, which counts the words that
+the core has taken from its output queue and crosses back into the up
+domain. The uplink holds a domain reset request until that pointer shows
+that the core has taken the reset frame, or for 64 uplink clocks at most.
+
+Three structures use the same cells without crossing a clock. The
+telemetry queue of the host (host_telem u_queue) is an afifo with both
+sides on core_clk. ring_count u_domain_seen samples the ring's own reset
+copies on hram_clk. xing_send and xing_recv carry tokens and ring words
+between units on one clock, registered at both ends with credits.
 
 3.2 HyperRAM clock enable
 -------------------------
@@ -165,62 +227,58 @@ against 7.5 ns.
 ------------------
 
 flow/check_crossings.py reads the routed placed.json, the SDF and the
-detailed timing report of a run and checks four rules. For every
-Gray-coded bus, the spread of routed delays from the source flip-flops to
-the first stage of each synchronizer copy must stay under one period of
-the faster clock. It is taken as the largest maximum less the least
-minimum over the bus's bits, once from the SDF (clock pin of the source
-to data pin of the first stage) and once from the report's arrival times,
-which add the launching clock's routing. Every other synchronizer input
-must be driven straight from a flip-flop, since logic between the source
-register and the first stage can glitch and be sampled as a false edge.
-Every other flip-flop or output cell that takes data launched on another
-clock is listed with its largest routed arrival, which must stay under two
-destination periods (7.5 ns for the clock enable). No clock net may be
-driven by a LUT.
+detailed timing report of a run and checks four rules. It finds every
+synchronizer by its first stage, a flip-flop that drives a net named
+``<instance>.meta``, and recognizes a Gray-coded bus by its synchronizer's
+name (u_wgray_sync, u_rgray_sync, u_tgray_sync, and u_sync in the rx tallies). Every
+other first stage is checked as a single-bit input.
 
-The check runs in ``make pnr`` after routing and writes crossings.md in
-the run folder. ``make flow-test`` routes tests/cases/crossing_case.v
-and shows it failing on a toggle passed through a LUT, on a Gray bit
-delayed through twelve LUTs (5.70 ns spread against 4.00 ns), on a report
-without detailed timing, on a run without its SDF and on a netlist
-without synchronizers.
+For every Gray-coded bus, the spread of routed delays from the source
+flip-flops to the first stage of each synchronizer copy must stay under
+one period of the faster clock. It is taken as the largest maximum less
+the least minimum over the bus's bits, once from the SDF (clock pin of the
+source to data pin of the first stage) and once from the report's arrival
+times, which add the launching clock's routing. Every single-bit
+synchronizer input must be driven straight from a flip-flop, since logic
+between the source register and the first stage can glitch and be sampled
+as a false edge. Every other flip-flop or output cell whose data or clock
+enable input has a flip-flop of another clock in its fan-in is listed
+with its largest routed arrival, which must stay under two destination
+periods (7.5 ns for the clock enable). No clock net may be driven by
+anything other than a clock cell. The check does not trace data through
+RAM cells, so a FIFO's data rests on its pointers (section 3.1), and it
+does not compare the synchronizers that it finds with the table of
+section 3.1.
+
+The check runs in ``make pnr`` after routing, writes crossings.md in the
+run folder and fails the run on any failure or on an input it cannot read.
+``make flow-test`` routes tests/cases/crossing_case.v and shows it failing
+on a toggle passed through a LUT, on a Gray bit delayed through twelve
+LUTs (5.70 ns spread against 4.00 ns), on a report without detailed
+timing, on a run without its SDF and on a netlist without synchronizers.
 
 3.4 Results
 -----------
 
-The check was run on the routed netlist of commit 2fd3e56, seed 1, with
-the SDF that nextpnr wrote from that run's routing (the run predates the
-detailed timing report, so only the SDF spreads were checked). Its
-results are given in the following table.
+The release runs the check on every routed seed of ``make release``
+(seeds 1 to 4 of the release netlist), and the seed table counts a seed as
+met only when its check reports no failure. Each run's crossings.md holds
+four tables: the Gray buses with both spreads, the single-bit inputs by
+clocks and driver, the other cross-clock registers with their largest
+arrival, and the pads sampled straight into fabric flip-flops, whose
+cap_clk spread enters the read budget of section 4.3. The check counts one
+result for each Gray synchronizer copy, each single-bit first stage and
+each group of other cross-clock registers, and a clock net driven by a LUT
+adds a failure.
 
-===================================== ======= ================================
-Rule                                  Checked Result
-===================================== ======= ================================
-Gray spread, synchronizer copies      72      All within bound (66 across
-                                              clocks, 6 in the host's
-                                              same-clock queue), largest
-                                              2.74 ns (telemetry FIFO read
-                                              pointer, link to core, 10 ns)
-Single-bit input from a flip-flop     162     None. 156 inputs are driven by
-                                              the voter LUT of a triplicated
-                                              register, 6 by further logic
-Other cross-clock registers           50      All within bound, largest
-                                              9.19 ns (reset controller
-                                              timers, mask from up, 80 ns)
-Clock nets driven by a LUT            9       None
-===================================== ======= ================================
+The netlist check of ``make synth`` (flow/check_sync_inputs.py) finds the
+same first stages in the synthesized netlist and fails every one whose
+data input is not the output of a flip-flop. ``make sync-inputs-fault``
+shows it failing on first stages behind a voter and behind a gate.
 
-The single-bit rule fails on every synchronizer of the image, because
-tmr_reg presents the vote of its three copies, a LUT, as its output, and
-every request, flag and peer state enters its synchronizer from that
-output. The vote of three copies of one register changes once when the
-copies change together, so it is monotone in normal operation, but a LUT
-output is not a guaranteed glitch-free source and the rule is not met.
-Feeding copy k of each synchronizer from copy k of its source register
-would meet the rule and keep the triplication. The six inputs driven by
-further logic are the three copies each of the ring's read window into
-cap_clk and of the reset acknowledge into up_clk.
+The results of the release run are given in the following table.
+
+FIGURES
 
 4. I/O Timing Budgets
 =====================

@@ -135,37 +135,56 @@ divided clock.
 2.2 Crossings
 -------------
 
-Every crossing is asynchronous, and none relies on a phase relation between
-two PLL outputs. The crossings are listed in the following table.
+Every crossing except the HyperRAM clock enable is asynchronous. That one
+relies on the fixed phase between two outputs of PLL 2, and the Clock and
+Reset Plan, section 3.2, bounds it. The crossings are listed in the
+following table, and the Clock and Reset Plan, section 3.1, gives each
+one's instance and the bound on its routed delays.
 
 =========== ========== =============================== ========================
 From        To         Payload                         Method
 =========== ========== =============================== ========================
-rx_a, rx_b  core       Tokens, 512 x 40 bits           Async FIFO, Gray
+rx_a, rx_b  core       Tokens, 512 x 44 bits           Async FIFO, Gray
                                                        pointers, SEC-DED words
 rx_a, rx_b  core       Clock presence beat             Bit toggling every fourth
                                                        rx cycle, triplicated
                                                        two-flop synchronizer
+rx_a, rx_b  core       rx reset state                  Triplicated two-flop
+                                                       synchronizer
 rx_a, rx_b  core       Bad word, resync and reset loss Gray-coded 4-bit tallies
                        tallies
 core        rx_a, rx_b FIFO hold and rx hold           Asynchronous reset
                                                        assertion, synchronized
                                                        release
 core        hram       Packet words, one FIFO per head Async FIFO
+hram        core       Events taken from each packet   Snapshot held under a
+                       FIFO                            request and acknowledge
 hram        link       Ring output                     Async FIFO
 core        link       Telemetry, error reports, read  Async FIFO
                        responses
 up          core       Register commands               Async FIFO
-hram        core       Ring level, error and loss      Gray-coded values,
-                       counts                          handshake
-hram, link  core       Error reports of the coder,     Async FIFO of 16 SEC-DED
-                       ring and host RAMs              words per RAM, Gray
+core        up         Words taken from the command    Second read pointer of
+                       FIFO's output                   the same FIFO, Gray
+                                                       coded
+up          core       Bad frame count                 Snapshot held under a
+                                                       request and acknowledge
+hram        core       Ring level, error, loss and     Snapshot held under a
+                       push counts, status flags       request and acknowledge
+link        core       Frame and event counts, framer  Snapshot held under a
+                       empty flag                      request and acknowledge
+hram, link  core       Error reports of the packet     Async FIFO of 16 SEC-DED
+                       FIFOs, ring and host RAMs       words per RAM, Gray
                                                        pointers
 HyperRAM    hram       Read data on the trained phase  Small async FIFO
 capture
+hram        HyperRAM   Read window and burst length    Triplicated two-flop
+            capture                                    synchronizer, length
+                                                       held
 up          osc        Domain reset request and mask   Level request held until
                                                        acknowledged, mask
                                                        stable meanwhile
+osc         up         Reset acknowledge               Triplicated two-flop
+                                                       synchronizer
 osc         every      Reset requests                  Asynchronous assertion,
             domain                                     three synchronizers
 =========== ========== =============================== ========================
