@@ -245,10 +245,11 @@ ABS     5      39:37 = 3'b110, 36 = pol, 35:27 = x, 26:19 = y, 18:0 = dt
 
 An event extends the pending run when it has the previous event's y, time
 and polarity and x one higher. A run holds 1 to 64 events and its byte is
-reserved in the body when the run starts. Otherwise the coder uses SHORT
-when dt, dx and dy fit and ABS when they do not. An event whose code (or
-run byte) would take the body past 240 bytes closes the packet first and
-opens the next one.
+reserved in the body when the run starts. An event that would extend a run
+starts a new run when none is pending or the pending one holds 64 events.
+Any other event is coded as SHORT when dt, dx and dy fit and as ABS when
+they do not. An event whose code (or run byte) would take the body past 240 bytes
+closes the packet first and opens the next one.
 
 A packet closes at the size limit, at a LOST mark, and when a token
 arrives whose time is at least the packet's base time plus the flush
@@ -257,12 +258,16 @@ limit (48 us). The token is checked before it is coded.
 3.4 Telemetry, error report and read response bodies
 -----------------------------------------------------
 
-The telemetry body is every register of the status and counter blocks of
-the register map in address order, one 32-bit word each. The error report
-body is 8 bytes: head, RAM identifier, word address (16 bits), error type
-(1 corrected, 2 uncorrectable), 0, and the count of reports lost to a full
-queue (16 bits). Only types 1 and 2 reach the link. The read response body is 8 bytes: uplink sequence number,
-status (0 done, 1 unmapped address), address (16 bits) and data (32 bits).
+The telemetry body is 41 registers of the register map, one 32-bit word
+each (164 bytes), in the following order: STATUS, UP_BAD to ERR_LOST
+(0x000C to 0x0030), and then for head A and head B COMMIT and ACCEPTED to
+DROP_TOKEN (offsets 0x18 and 0x40 to 0x74). A telemetry frame is therefore
+4 + 12 + 164 + 4 = 184 bytes long. The error report body is 8 bytes: head,
+RAM identifier, word address (16 bits), error type (1 corrected,
+2 uncorrectable), 0, and the count of reports lost to a full queue
+(16 bits). Only types 1 and 2 reach the link. The read response body is
+8 bytes: uplink sequence number, status (0 done, 1 unmapped or unaligned
+address), address (16 bits) and data (32 bits).
 
 4. Uplink
 =========
@@ -324,7 +329,8 @@ configuration registers are staged: a write is held and the head's whole
 set commits when that head's next TIME token enters the filter, and a
 commit waits while an earlier commit of the same head is still in the
 pipeline. Global registers take effect at once. Reads of unmapped
-addresses return status 1 and data 0.
+addresses, and of addresses that are not a multiple of 4, return status 1
+and data 0.
 
 7.1 Global block
 ----------------
@@ -377,7 +383,7 @@ Offset Name            Contents
 0x4C   DROP_BUDGET     Events without a sustained or peak token
 0x50   DROP_FULL       Events in packets that found the packet FIFO full
 0x54   DROP_RESYNC     Valid events dropped during lock confirmation
-0x58   DROP_RESET      Events lost in the core to a reset of the rx domain
+0x58   DROP_RESET      Events lost in the core path to a reset (section 11)
 0x5C   CODED           Events written into packets
 0x60   BAD_WORDS       Invalid sensor words
 0x64   SEC             Corrected single-bit RAM errors

@@ -935,22 +935,23 @@ meet. Rates are in events per microsecond per head.
 Setting  Clamp     Condition                    Worst case                   Spare
 ======== ========= ============================ ============================ =====
 R        1152      Sustained link demand of     2 x 24.79 + 0.18 telemetry   0.5 %
-         (4.5/us)  both heads within 50 B/us    = 49.76 B/us
+         (4.5/us)  both heads within 50 B/us    = 49.77 B/us
 P        1984      Ring input of both heads     2 x 41.98 B/us               4.0 %
          (7.75/us) within 700 Mb/s              = 671.7 Mb/s
-DP       1024      Peak burst within the        962 words in, 132 out, 89    7 %
+DP       1024      Peak burst within the        962 words in, 127 out, 116   3 %
                    1,024-word core-to-hram FIFO more while the link FIFO
-                                                fills, 919 held of 987
+                                                fills, 951 held of 979
 D        600,000   Full sustained burst of both 2 x 600,000 x 5.333 B        14 %
                    heads within the ring        = 6.40 MB of 7.46 MB
 ======== ========= ============================ ============================ =====
 
 The sustained line takes n = 4.5T in the link bound, 24.79 B/us per head,
-and adds one 176-byte telemetry frame per 1.0012 ms. It leaves 0.24 B/us,
-which carries about 8,500 error reports or read responses (28 bytes each)
-per second. The link must start a waiting frame in the cycle after the
-last byte of the previous one, because even one idle byte between frames
-would use half of that spare.
+and adds one 184-byte telemetry frame per 1.0012 ms (0.18 B/us). It leaves
+50 - 49.77 = 0.23 B/us, which carries about 8,300 error reports or read
+responses (28 bytes each) per second. The link must start a waiting frame
+in the cycle after the last byte of the previous one, because at the bound
+of 0.23 frames per us even one idle byte between frames would use nearly
+all of that spare.
 
 The peak line takes n = 7.75T in the ring bound, 41.98 B/us or 335.8 Mb/s
 per head.
@@ -960,12 +961,13 @@ The burst line starts from a full peak bucket with events arriving at
 passes 1,212 events, at most 26 packets of at most 37 FIFO words (256
 bytes at 7 bytes a word), 962 words. While the link FIFO still has room
 the ring alternates write and read bursts (section 10.2), so each head's
-FIFO is drained at 295 Mb/s, 5.3 words/us, which removes 128 words in the
-burst. The heads then go on at the peak rate, 335.8 Mb/s each, against the
-same 295 Mb/s until the link FIFO and the framer's buffer are full, about
-150 us later, which adds 109 words. The coder copies a packet only when the
-FIFO has room for the whole of it, so 943 words must fit in 1,024 - 37 =
-987.
+FIFO is drained at 585 / 2 = 292.6 Mb/s, 5.22 words/us, which removes 127
+words in the burst. The heads then go on at the peak rate, 335.8 Mb/s
+each, against the same 292.6 Mb/s until the link FIFO and the framer's
+buffer are full, about 150 us later, which adds 116 words. The coder
+copies a packet only when the level of the FIFO's RAM leaves room for the
+whole of it and 8 words more (section 9.3), so 962 - 127 + 116 = 951 words
+must fit in 1,016 - 37 = 979.
 
 The core-to-hram packet FIFO must therefore hold 1,024 words, four EBR at
 72 bits. A FIFO of 512 words would hold a peak depth of at most 384
@@ -1063,10 +1065,16 @@ cycle. The words leave a register at the coder and enter one at the intake
 FIFO, and the FIFO level returns through a register at the intake FIFO. The
 room test therefore sees the level up to five cycles late: the coder's word
 register, the intake's input register, the write pointer, the level
-register and the room register. It keeps 8 words spare, so a word never
-finds the FIFO full. The CRC is computed seven bytes a cycle. Its register starts from a
-value that stands for p = (7 - L mod 7) mod 7 leading zero bytes, where L is
-the length of header and body, so the last CRC step always takes whole
+register and the room register. It reads the level of the FIFO's RAM (the
+write pointer less the synchronized read pointer) and passes a packet of w
+words while that level is at most 1,016 - w. The 8 words left spare cover
+the words still on their way, so a word never finds the FIFO full. Up to
+10 words lie outside that level, 8 in the FIFO's read stages and output
+queue and 2 in the intake's output stage (section 10.4), so packets of up
+to 1,026 words in all are held before one is dropped as DROP_FULL. The CRC
+is computed seven bytes a cycle. Its register starts from a value that
+stands for p = (7 - L mod 7) mod 7 leading zero bytes, where L is the
+length of header and body, so the last CRC step always takes whole
 words. A packet of 37 FIFO words takes 47 to 51 cycles to copy, against at
 least 48 cycles in which a packet can fill at one event per cycle. The copy
 therefore falls behind by at most 3 cycles a packet, and over the peak
@@ -1143,36 +1151,44 @@ the staging slots, and starts as soon as the packet is staged, so no
 burst timeout is used. A read burst takes up to 16 of the units written
 so far and may span packet ends, and it starts only while the link FIFO
 has room for it. When a write and a read are both waiting, the ring
-alternates between them. The bus time of a full burst is given in the
-following table. The device figures are assumed (latency code 6, fixed
-double latency, 4 us tCSM) and are to be checked against the part chosen.
-The capture lag is the figure measured in the ring testbench with its
-HyperRAM model (3 ns clock-to-data and 1 ns of jitter).
+alternates between them. The device figures are assumed (latency code 6,
+fixed double latency, 4 us tCSM) and are to be checked against the part
+chosen. CS# falls one clock before the first CK clock and rises one clock
+after the last. CA takes CK clocks 1 to 3, the doubled latency of
+2 x 6 = 12 clocks is counted from the third CA clock, and the first data
+word is driven or taken on the rising CK edge of clock 3 + 12 = 15. The bus
+time of a full burst is given in the following table.
 
 =================================== ============ ===========
 Step                                Write clocks Read clocks
 =================================== ============ ===========
-Command and doubled latency         15           15
-Data, 144 words                     144          144
-Capture lag and drain               0            22
-End of burst, CS# high              5            0
-Total                               164          181
+CS# low ahead of CK clock 1         1            1
+CA and latency, CK clocks 1 to 14   14           14
+Data, CK clocks 15 to 158           144          144
+CS# low after the last CK clock     1            1
+CS# low in all                      160          160
+CS# high until the next burst       5            25
+Burst period                        165          185
 =================================== ============ ===========
 
-CS# stays low for under 1.7 us, within the 4 us tCSM. A write and a read
-of 16 units together use 288 of 345 clocks, 83.5 % of the bus. The capture
-lag was measured before the capture FIFO registered its empty flag
-(section 2.2) and its output word (section 10.4), which add two clocks to
-a read, so the pair takes 347 clocks and 83.0 %. A read that follows
-another read can also wait one clock for the unpacker's registered busy
-flag. The ring must carry 700 Mb/s of units in and, while the link sends
+CS# stays low for 1.6 us, within the 4 us tCSM. After a write the
+controller commits the pointers before the next burst can start, and after
+a read it waits for the capture lag and the drain of the read path. The
+gaps are the shortest seen on CS# between full bursts in the top-level
+testbench on the short full-rate case, with the HyperRAM model at its
+5 ns clock-to-data. A write and a read of 16 units together use 288 of
+350 clocks, 82.3 % of the bus. A read that follows another read can also
+wait one clock for the unpacker's registered busy flag.
+
+The ring must carry 700 Mb/s of units in and, while the link sends
 260-byte frames, 400 x 256 / 260 = 393.8 Mb/s out, 1,093.8 Mb/s of units
-or 1,230.6 Mb/s stored with the check bytes. That is 76.9 % of the 1,600
-Mb/s raw bus, 6.1 points below what the bursts reach. Reads are limited by
-the link, so they take 35.2 % of the bus time, and writes can use the
-other 64.8 %, 809 Mb/s of units. Only while the link FIFO is filling does
-alternation hold the writes to half of the bus, 590 Mb/s, which section
-8.2 accounts for.
+or 1,230.6 Mb/s stored with the check bytes. That is 76.9 % of the
+1,600 Mb/s raw bus, 5.4 points below what the bursts reach. Reads are
+limited by the link to 393.8 / 2,048 = 0.1923 bursts of 16 units per us,
+so they take 0.1923 x 1.85 = 35.6 % of the bus time, and writes can use
+the other 64.4 %, 0.644 / 1.65 x 2,048 = 799 Mb/s of units. Only while the
+link FIFO is filling does alternation hold the writes to one burst per
+pair, 2,048 bits per 3.50 us or 585 Mb/s, which section 8.2 accounts for.
 
 The requirements give a 70 % efficiency and a 700 Mb/s ring input, and
 with stored check bytes the two cannot both hold: at 70 % the bus carries
@@ -1329,15 +1345,16 @@ after a reset.
 
 The downlink sends 400 Mb/s, 50 bytes per microsecond, on two lanes. Each
 frame is a sync word and one packet, and between frames the lanes carry
-zero. Event frames come from the ring. Telemetry frames (176 bytes, 39
-status and counter words, every 90,112 core cycles or 1.0012 ms by
-default), error reports and read responses (28 bytes each) come from the
-core and are sent between event frames, so a full ring never holds them
-back. The framer copies every packet whole into a 1,024-byte buffer before
-it sends it, taking packets from the ring and from the core in turn, so a
-packet cut short by a reset of its source never reaches the lanes. A
-waiting frame starts in the cycle after the previous one ends, because the
-sustained budget of section 8.2 leaves no room for idle bytes.
+zero. Event frames come from the ring. Telemetry frames (184 bytes, with
+the body of the Interface Specification, section 3.4, every 90,112 core
+cycles or 1.0012 ms by default), error reports and read responses
+(28 bytes each) come from the core and are sent between event frames, so
+a full ring never holds them back. The framer copies every packet whole
+into a 1,024-byte buffer before it sends it, taking packets from the ring
+and from the core in turn, so a packet cut short by a reset of its source
+never reaches the lanes. A waiting frame starts in the cycle after the
+previous one ends, because the sustained budget of section 8.2 leaves no
+room for idle bytes.
 
 11.2 Uplink and commits
 -----------------------
@@ -1395,8 +1412,9 @@ so frames may follow each other with no gap.
 
 A good frame is executed in the order of arrival. The sequence number is
 not checked. It is kept as STATUS 15:8 when the command reaches the
-register file and is returned in the read response. The outcome of each
-kind of frame is given in the following table.
+register file and is returned in the read response. A read of STATUS
+returns the number of the command before it. The outcome of each kind of
+frame is given in the following table.
 
 ============================== =====================================================
 Frame                          Outcome
@@ -1405,10 +1423,17 @@ CRC or operation bad           Dropped and counted in UP_BAD
 Write or read, no room         Dropped and counted in UP_BAD. The 16-entry command
                                FIFO also takes nothing while the core or up domain
                                is in reset.
-Domain reset, one still held   Dropped and counted in UP_BAD
-Domain reset                   Passed to the reset controller directly, so it works
-                               while the core is in reset. It also enters the
-                               command FIFO, when there is room, to update STATUS.
+Domain reset                   Written into the command FIFO when there is room.
+                               Its request goes to the reset controller once the
+                               core has taken that frame, and every word before it,
+                               from the command FIFO, or 64 uplink clocks (1.28 us)
+                               after the frame ends, whichever comes first. While
+                               the core is held in reset the request goes at once.
+Domain reset, an earlier one   Carried out. Each domain is held for 2.56 us from
+still held                     its latest request (section 13.1).
+Domain reset, the previous     Dropped and counted in UP_BAD. This can happen only
+request not yet handed over    while the core has not taken the previous reset
+and acknowledged               frame from the command FIFO.
 Write to a read-only address   Ignored, with no response. Unmapped addresses and
                                addresses not a multiple of 4 are treated alike.
 Read                           One read response. A second read waits in the
@@ -1457,9 +1482,8 @@ the oldest error report and a waiting read response in turn, and sends it
 into the telemetry FIFO one byte per cycle. The time field of these
 packets is the core time in microseconds (90 core cycles) since the core
 reset, modulo 2^32, taken when the packet starts. Sequence numbers start
-at 0 after a core reset. The status body holds, in this order, STATUS,
-UP_BAD to ERR_LOST (0x000C to 0x0030), and then for head A and head B the
-COMMIT register and the counters from ACCEPTED to PACKETS.
+at 0 after a core reset. The status body holds the 41 registers listed in
+the Interface Specification, section 3.4.
 
 Error reports reach the host from thirteen sources: the nine unit ports
 and four of the host's own (command FIFO, report queue, counter RAM and
@@ -1694,6 +1718,11 @@ the RAM and address of the first report lost since that count was last
 zero, and passes each lost report on as a report of type 3 or 0 when it
 has room again. The host counts these and does not queue them.
 
+A packet read from the HyperRAM with an uncorrectable half is reported
+(RAM 136, type 2, with its unit address), counted in RING_DED and sent as
+read, so its frame fails its CRC at the receiver. When that half holds the
+start of the packet's header, the ring is flushed instead (section 10.6).
+
 12.4 Token integrity
 --------------------
 
@@ -1791,9 +1820,10 @@ and the first routed image was limited by that cone.
 The domain reset operation of the uplink sets a mask of domains. The reset
 controller runs on the board oscillator as three independent copies, and
 copy k drives request bit k of every domain, so an upset in one copy
-reaches only one synchronizer of each domain. Each copy holds its requests
-for 64 oscillator cycles (2.56 us). Counters that record reset losses, and
-the clock presence beat, are reset only by the board reset.
+reaches only one synchronizer of each domain. Each copy holds every
+requested domain for 64 oscillator cycles (2.56 us) from its latest
+request. Counters that record reset losses, and the clock presence beat,
+are reset only by the board reset.
 
 13.2 Reset of one domain
 ------------------------
@@ -1854,10 +1884,12 @@ domain in the case bounds what is allowed.
 
 The following rules hold with or without resets.
 
-* Every frame passes its CRC. The only exception is a frame cut by a link
-  reset. At most one cut frame is allowed per link reset, its lanes must
-  stay idle for at least 200 link cycles from the cut, and its bytes before
-  the cut must begin a packet that the model allows.
+* Every frame passes its CRC, except a frame cut by a link reset and an
+  event frame whose packet held an uncorrectable word of the coder's body
+  RAM or of the HyperRAM (sections 9.4 and 12.3). At most one cut frame is
+  allowed per link reset, its lanes must stay idle for at least 200 link
+  cycles from the cut, and its bytes before the cut must begin a packet
+  that the model allows.
 * Every event packet decodes to the event count of its header and equals a
   packet of the applicable model run byte for byte, so no partial packet is
   ever accepted.
@@ -1866,7 +1898,8 @@ The following rules hold with or without resets.
   reset. Telemetry, error report and read response numbers start at 0, may
   restart at 0 once per core reset and skip once per link reset, and their
   head field is 0.
-* Every telemetry frame holds the 39 words of section 11.6.
+* Every telemetry frame holds the 41 words of the Interface Specification,
+  section 3.4.
 
 What the comparison requires of each head after a reset of each domain is
 given in the following table.
@@ -2010,24 +2043,29 @@ Closing token's wait in the rx FIFO     6.1 us    512 tokens at 83.75 Mslots/s
 Core pipeline to the coder              0.7 us    64 core cycles, of which filt
                                                   takes 8, flick 6 and rate 6
 Packet copy out of the coder            0.5 us    37 words and the crossing
-Ring staging and write                  7.2 us    Staging (0.4 us), the burst
+Ring staging and write                  7.3 us    Staging (0.4 us), the burst
                                                   in progress, one read and the
                                                   other head's write, then its
                                                   own write
-Ring read and framer buffer             6.0 us    The burst in progress, the
+Ring read and framer buffer             6.1 us    The burst in progress, the
                                                   read, the end of the copy
                                                   into the framer
-Downlink                                20.2 us   Frame on the wire (5.2 us),
-                                                  telemetry (3.5 us), the other
+Downlink                                20.4 us   Frame on the wire (5.2 us),
+                                                  telemetry (3.7 us), the other
                                                   head's frame (5.2 us), two
                                                   short frames (1.1 us), its
                                                   own frame (5.2 us)
-Total                                   152.8 us  47.2 us below the bound
+Total                                   153.2 us  46.8 us below the bound
 ======================================= ========= ==============================
 
 A head that stops sending closes its packet with the LOST token, which
 follows 0.71 us of clock absence and the drain of the FIFO, so its events
 are sent well within the same bound.
+
+After a board or hram reset the packet FIFOs stay closed through the
+150 us wait and the training (section 10.6), and the events accepted
+meanwhile leave back to back once the ring has trained. The bound holds
+from the end of the training once that backlog has left.
 
 15. Protocol Models
 ===================
