@@ -314,16 +314,33 @@ confirmation, hunting resumes at the bit after the word that ended the
 attempt, so a candidate never overlaps that word.
 
 A clock loss also takes the words that are still inside the receiver when
-the clock stops. The capture cells and the check and select stages hold the
-last 32 bit times of every lane (64 ns, four word slots), and they move a
-word on only with rx clock edges. A word whose last bit is followed by fewer
-than 32 bit times before the clock stops, or that the stop cuts, is
-therefore neither written nor counted. The LOST token that follows carries
-the time of the last token written. The loss cannot be avoided by a flush,
-because every stage in front of the FIFO runs on the head's own clock, and a
-count of these words would say no more than the LOST count, because the
-receiver never decodes them. A pause of at most 32 word slots loses
-nothing, because the words move on when the clock returns.
+the clock stops, because the capture cells and the check and select stages
+move a word on only with rx clock edges. The first rx clock edge at or
+after a word's last bit takes that bit from the capture cell. The word's
+token is written at the eighth edge counted from that one, and an invalid
+word or a resync event is counted at the seventh. The gearing phase set at
+the lock places the first edge 0 to 3 bit times after the last bit. The
+following table gives the bit times that must follow a word's last bit
+before the clock stops.
+
+=================================== ============ =============
+Result                              Every phase  No phase
+=================================== ============ =============
+Token written                       31 or more   Fewer than 28
+Counted in BAD_WORDS or DROP_RESYNC 27 or more   Fewer than 24
+=================================== ============ =============
+
+In between, a word is written when at least 28 bit times plus the phase
+follow it and counted when at least 24 plus the phase follow it, so either
+outcome is allowed there. A stop at a word boundary loses the last four
+words at every phase and writes the word before them. Of the four, only an
+invalid word 24 bit times before the stop can be counted, and only at
+phase 0. The LOST token that follows carries the time of the last token
+written. The loss cannot be avoided by a flush, because every stage in
+front of the FIFO runs on the head's own clock. Valid words lost this way
+are not counted, because a count would say no more than the LOST count. A
+pause of at most 32 word slots loses nothing, because the words move on
+when the clock returns.
 
 The bad word, resync and reset loss tallies cross into the core as Gray
 counts (section 2.2). The core counts their changes only once it has seen

@@ -19,7 +19,29 @@ LOSS_COUNT = 4
 TIME_GAP = 64
 PAUSE_MAX_SLOTS = 32       # a shorter stop goes unseen by the core
 LOSS_MIN_SLOTS = 64        # a longer stop always trips the presence check
-STOP_TAIL_BITS = 32        # bit times before a clock loss still in the capture stages
+
+# Bit times that must follow a word's last bit before a clock loss, at
+# gearing phase 0, for its token to be written or its tally to count. Each
+# step of the phase (0 to 3) adds one bit time.
+WRITE_TAIL_BITS = 28
+COUNT_TAIL_BITS = 24
+PHASES = 4
+
+
+class PhaseError(ValueError):
+    """A word's fate at a clock loss depends on a gearing phase not given."""
+
+
+def reaches(tail, least, phase):
+    """Whether a word followed by `tail` bit times is seen, or None if that
+    depends on a phase that is not known."""
+    if tail >= least + PHASES - 1:
+        return True
+    if tail < least:
+        return False
+    if phase is None:
+        return None
+    return tail >= least + phase
 
 
 @dataclass
@@ -32,26 +54,27 @@ class RxResult:
 
 
 def lane_bits(words, directives):
-    """Bit columns of the four lanes, with slip bits, and stop positions.
+    """Bit columns of the four lanes, with slip bits, and clock losses.
 
-    Slip bits are inserted as zeros. A clock loss is recorded as a pair of
-    bits: the receiver takes no word that ends within STOP_TAIL_BITS of the
-    bit where the following word starts, because those bits never leave its
-    capture and check stages, and it is reset at that bit. A short pause
+    Slip bits are inserted as zeros. A clock loss is recorded as the bit at
+    which the clock stops, which is also where the receiver hunts again.
+    Slip bits listed ahead of a stop are sent before it. A short pause
     leaves the bit stream and the receiver untouched.
     """
     words = np.asarray(words, dtype=np.uint32)
     count = len(words)
     inserts = []
     stops = []
+    inserted = 0
     extra_before = np.zeros(count + 1, dtype=np.int64)
     for position, kind, value in sorted(directives, key=lambda d: d[0]):
         if kind == "K":
             inserts.extend([8 * position] * value)
             extra_before[position] += value
+            inserted += value
         elif kind == "Z":
             if value >= LOSS_MIN_SLOTS:
-                stops.append(position)
+                stops.append(8 * position + inserted)
             elif value > PAUSE_MAX_SLOTS:
                 raise ValueError(f"clock stop of {value} slots is neither a pause nor a loss")
         else:
@@ -65,14 +88,7 @@ def lane_bits(words, directives):
         if inserts:
             bits = np.insert(bits, np.array(inserts, dtype=np.int64), 0)
         lanes.append(bits)
-    stop_bits = []
-    for position in sorted(stops):
-        resume = int(start_bit[position])
-        cut = resume - STOP_TAIL_BITS
-        if stop_bits:
-            cut = max(cut, stop_bits[-1][1])
-        stop_bits.append((cut, resume))
-    return lanes, start_bit[:count], stop_bits
+    return lanes, start_bit[:count], stops
 
 
 def window_words(lanes):
@@ -89,7 +105,14 @@ def window_words(lanes):
     return out
 
 
-def receive(words, directives=()):
+def receive(words, directives=(), phases=None):
+    """Tokens and tallies of the receiver for a word stream.
+
+    phases gives the gearing phase at each clock loss in turn (0 to 3 bit
+    times from a word's last bit to the next rx clock edge), or one phase
+    for every loss. Without it, a word whose fate at a loss depends on the
+    phase raises PhaseError.
+    """
     lanes, start_bit, stops = lane_bits(words, directives)
     seen = window_words(lanes)
     total = len(seen)
@@ -104,6 +127,27 @@ def receive(words, directives=()):
     def word_index(position):
         j = int(np.searchsorted(start_bit, position, side="right")) - 1
         return j if j >= 0 and start_bit[j] == position else -1
+
+    def phase_at(index):
+        if phases is None or isinstance(phases, int):
+            return phases
+        if index >= len(phases):
+            raise ValueError(f"no gearing phase given for clock loss {index}")
+        return phases[index]
+
+    def seen_before_stop(position, least):
+        """Whether the word at position is written (or counted) before the
+        clock stops, least being the bit times that suffice at phase 0."""
+        if resume is None:
+            return True
+        tail = resume - position - 8
+        fate = reaches(tail, least, phase_at(stop_index))
+        if fate is None:
+            what = "written" if least == WRITE_TAIL_BITS else "counted"
+            raise PhaseError(f"word {word_index(position)} is followed by {tail} bit times before "
+                             f"clock loss {stop_index}, so whether it is {what} depends on the "
+                             f"gearing phase")
+        return fate
 
     result = RxResult()
     tokens = result.tokens
@@ -126,16 +170,13 @@ def receive(words, directives=()):
         return extended
 
     while True:
-        next_stop, resume = stops[stop_index] if stop_index < len(stops) else (None, None)
+        resume = stops[stop_index] if stop_index < len(stops) else None
 
         if state == "hunt":
             k = int(np.searchsorted(time_positions, position))
-            if k >= len(time_positions):
-                candidate = None
-            else:
-                candidate = int(time_positions[k])
-            if candidate is None or (next_stop is not None and candidate + 8 > next_stop):
-                if next_stop is None:
+            candidate = int(time_positions[k]) if k < len(time_positions) else None
+            if candidate is None or (resume is not None and candidate + 8 > resume):
+                if resume is None:
                     break
                 position = resume
                 stop_index += 1
@@ -149,7 +190,7 @@ def receive(words, directives=()):
         if state == "confirm":
             if probe >= total:
                 break
-            if next_stop is not None and probe + 8 > next_stop:
+            if resume is not None and resume - probe - 8 < COUNT_TAIL_BITS:
                 position = resume
                 stop_index += 1
                 state = "hunt"
@@ -158,6 +199,11 @@ def receive(words, directives=()):
             if is_time_list[probe]:
                 value = (word >> 8) & MASK
                 if ((value - candidate_time) & MASK) <= TIME_GAP:
+                    if not seen_before_stop(probe, WRITE_TAIL_BITS):
+                        position = resume
+                        stop_index += 1
+                        state = "hunt"
+                        continue
                     last_time = previous_event = value
                     tokens.append((JOIN, value, 0, 0, 0, word_index(probe)))
                     last_token_time = value
@@ -175,6 +221,10 @@ def receive(words, directives=()):
             if extended is None:
                 position = probe + 8
                 state = "hunt"
+            elif not seen_before_stop(probe, COUNT_TAIL_BITS):
+                position = resume
+                stop_index += 1
+                state = "hunt"
             else:
                 result.resync += 1
                 previous_event = extended
@@ -184,7 +234,26 @@ def receive(words, directives=()):
         # locked
         if position >= total:
             break
-        if next_stop is not None and position + 8 > next_stop:
+        word = seen_list[position]
+        time_value = extended = None
+        if is_time_list[position]:
+            value = (word >> 8) & MASK
+            if ((value - last_time) & MASK) <= TIME_GAP:
+                time_value = value
+        elif event_ok_list[position]:
+            extended = event_time(word, last_time, previous_event)
+        valid = time_value is not None or extended is not None
+        writes = extended is not None or (time_value is not None and time_value != last_time)
+
+        # A word that ends close to a clock loss is only seen when enough rx
+        # clock edges follow it. A LOST for a sync loss that is not written
+        # comes from the core instead, so the token stream is the same.
+        lose = resume is not None and resume - position - 8 < COUNT_TAIL_BITS
+        if not lose and writes:
+            lose = not seen_before_stop(position, WRITE_TAIL_BITS)
+        elif not lose and not valid:
+            lose = not seen_before_stop(position, COUNT_TAIL_BITS)
+        if lose:
             if joined:
                 tokens.append((LOST, last_token_time, 0, 0, 0, -1))
                 result.lost += 1
@@ -193,24 +262,17 @@ def receive(words, directives=()):
             stop_index += 1
             state = "hunt"
             continue
-        word = seen_list[position]
-        valid = False
-        if is_time_list[position]:
-            value = (word >> 8) & MASK
-            if ((value - last_time) & MASK) <= TIME_GAP:
-                valid = True
-                if value != last_time:
-                    tokens.append((TIME, value, 0, 0, 0, word_index(position)))
-                    last_token_time = value
-                last_time = value
-        elif event_ok_list[position]:
-            extended = event_time(word, last_time, previous_event)
-            if extended is not None:
-                valid = True
-                previous_event = extended
-                tokens.append((EVENT, extended, (word >> 21) & 0x1FF, (word >> 13) & 0xFF,
-                               (word >> 30) & 1, word_index(position)))
-                last_token_time = extended
+
+        if time_value is not None:
+            if writes:
+                tokens.append((TIME, time_value, 0, 0, 0, word_index(position)))
+                last_token_time = time_value
+            last_time = time_value
+        elif extended is not None:
+            previous_event = extended
+            tokens.append((EVENT, extended, (word >> 21) & 0x1FF, (word >> 13) & 0xFF,
+                           (word >> 30) & 1, word_index(position)))
+            last_token_time = extended
         window.append(not valid)
         invalid_in_window += not valid
         if len(window) > WINDOW:

@@ -95,6 +95,56 @@ def test_clock_loss_takes_the_words_of_its_last_32_bit_times():
     assert result.tokens[5][1] == 500 and result.bad_words == 0
 
 
+def stop_inside_a_word(extra, corrupt=None):
+    """Eight events, extra bit times and a clock loss. Event k (1 to 8) ends
+    8 * (8 - k) + extra bit times before the clock stops."""
+    words = [sensor.time_word(500)] * 20
+    words += [sensor.event_word(10 * k, 7, 1, 500) for k in range(1, 9)]
+    if corrupt is not None:
+        words[19 + corrupt] ^= 1
+    after = [sensor.time_word(600)] * 20 + [sensor.event_word(3, 4, 0, 600)]
+    directives = [(28, "K", extra)] if extra else []
+    return words + after, directives + [(28, "Z", 100)]
+
+
+@pytest.mark.parametrize("phase", range(4))
+@pytest.mark.parametrize("extra", range(8))
+def test_clock_loss_writes_a_word_from_28_bit_times_plus_the_phase(extra, phase):
+    words, directives = stop_inside_a_word(extra)
+    result = rx.receive(words, directives, phase)
+    kept = [t[2] for t in result.tokens if t[0] == EVENT]
+    assert kept == [10 * k for k in range(1, 9) if 8 * (8 - k) + extra >= 28 + phase] + [3]
+    assert [t[0] for t in result.tokens].count(LOST) == 1
+
+
+@pytest.mark.parametrize("phase", range(4))
+@pytest.mark.parametrize("extra", range(8))
+def test_clock_loss_counts_a_bad_word_from_24_bit_times_plus_the_phase(extra, phase):
+    words, directives = stop_inside_a_word(extra, corrupt=5)
+    result = rx.receive(words, directives, [phase])
+    assert result.bad_words == (24 + extra >= 24 + phase)
+    assert 50 not in [t[2] for t in result.tokens if t[0] == EVENT]
+
+
+def test_clock_loss_outcome_without_the_phase():
+    # 31 bit times write a word and 27 count a bad one at every phase
+    words, directives = stop_inside_a_word(7)
+    assert [t[2] for t in rx.receive(words, directives).tokens if t[0] == EVENT] == [
+        10, 20, 30, 40, 50, 3]
+    words, directives = stop_inside_a_word(3, corrupt=5)
+    assert rx.receive(words, directives).bad_words == 1
+
+    # a stop at a word boundary decides every word
+    words, directives = stop_inside_a_word(0)
+    assert len({tuple(rx.receive(words, directives, phase).tokens) for phase in range(4)}) == 1
+
+    # 28 to 30 bit times leave a word's write to the phase
+    for extra in (4, 5, 6):
+        words, directives = stop_inside_a_word(extra)
+        with pytest.raises(rx.PhaseError):
+            rx.receive(words, directives)
+
+
 def test_short_pause_is_not_a_loss():
     events = scene_events()
     stream, result = stream_and_tokens(events, 1500.0, [sensor.Fault("stop", 500.0, duration=0.4)])

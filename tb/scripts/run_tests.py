@@ -93,6 +93,12 @@ RX_TESTS += [(case, f"bit{bit}", [f"+preroll_ns={3000 + 2 * bit}", "+ready_pct=3
                                    f"+verilator+seed+{bit + 1}"])
              for case in ("stop", "slip") for bit in range(4)]
 
+# Clock losses inside a word at the four gearing phases. The case folder
+# knows its pre-roll, because the model's prediction depends on the phase.
+RX_TESTS += [(f"cut{bit}", "phase", [f"+preroll_ns={3000 + 2 * bit}", "+ready_pct=30",
+                                     f"+verilator+seed+{bit + 1}"])
+             for bit in range(4)]
+
 # FIFO fill: the core takes a token in 3% of cycles, so the level must pass
 # the grant threshold of 508 and stop at the bound of 510 (Functional
 # Specification, section 4.4), and the events not written count as DROP_RESET.
