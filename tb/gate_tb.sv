@@ -118,11 +118,14 @@ module gate_tb;
         touch({folder, "/telemetry.expected"}, "");
         touch({folder, "/commits.txt"}, "");
 
-        // board reset, then the ring's training
+        // board reset, then the ring's training, seen low before high
         #500;
         reset_n = 1'b1;
         fork
-            wait (dut.st_trained === 1'b1);
+            begin
+                wait (dut.st_trained === 1'b0);
+                wait (dut.st_trained === 1'b1);
+            end
             #(train_us * 1000.0);
         join_any
         disable fork;

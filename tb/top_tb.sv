@@ -822,11 +822,14 @@ module top_tb;
         if (telemetry_fd == 0)
             $fatal(1, "top_tb: cannot write %s/telemetry.expected", folder);
 
-        // board reset, then wait for the ring's training
+        // Board reset, then wait for the ring's training. The status flags
+        // hold their random initial values until the core clock runs and its
+        // reset reaches them, so the flag must be seen low before high.
         #500;
         reset_n = 1'b1;
         fork
             begin
+                wait (dut.st_trained === 1'b0);
                 wait (dut.st_trained === 1'b1);
             end
             begin
