@@ -24,7 +24,8 @@ all: test
 # ----------------------------------------------------------------------------
 # Checks run in CI
 # ----------------------------------------------------------------------------
-test: model-test lint pins flow-test regions-test unit top-sim synth pack mutants boundary-fault sync-inputs-fault
+test: model-test lint pins flow-test regions-test unit top-sim synth pack mutants boundary-fault sync-inputs-fault \
+      coverage-fault
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-TIMESCALEMOD -Irtl/common \
@@ -197,7 +198,7 @@ pnr: $(BUILD)/synth/top.json $(if $(filter 1,$(SEEDED)),$(PNR)/relaxed-placed.js
 	    > $(PNR)/regions.txt || [ $(REGIONS) = 0 ] || status=1; \
 	tail -16 $(PNR)/regions.txt; \
 	python3 flow/check_crossings.py $(PNR) > $(PNR)/crossings.txt || status=1; \
-	tail -n 1 $(PNR)/crossings.txt; \
+	sed -n '/^Failures:/,$$p' $(PNR)/crossings.txt | grep -v '^$$' || tail -n 1 $(PNR)/crossings.txt; \
 	python3 flow/timing_summary.py $(PNR) || status=1; \
 	exit $$status
 

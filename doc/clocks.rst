@@ -314,9 +314,11 @@ Phase step, 0.21 (a)                                    -0.21
 Margin                                                  0.58
 ======================================================= ========
 
-The routing spread is the only term the flow measures. It is reported for
-every routed run by the crossing check, and it must stay below the margin
-left by the other terms.
+The routing spread is the only term the flow measures. The crossing check
+takes the other terms from this table and fails a routed run in which the
+spread from the nine pads to their sample flip-flops reaches what those
+terms leave. It also fails when it cannot find each pad with a rising and a
+falling sample, or when the rows of the table do not add up to the margin.
 
 4.4 Downlink
 ------------

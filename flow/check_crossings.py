@@ -5,14 +5,17 @@
 # ============================================================================
 """Checks the synchronizers of a routed run and writes crossings.md.
 
-    check_crossings.py RUN [--no-sdf] [--no-report]
+    check_crossings.py RUN [--no-sdf] [--no-report] [--budget RST]
 
 RUN holds placed.json, report.json (with --detailed-timing-report) and
 top.sdf. Every Gray-coded bus must reach the first stage of each of its
 synchronizer copies with a spread of routed delays below one period of the
 faster clock, and every other synchronizer input must be driven straight from
 a flip-flop of another clock. Clock nets must not be driven by fabric logic.
-Exits non-zero on any failure or on an input it cannot read.
+The routed spread from the HyperRAM read pads to their sample flip-flops
+must stay below what the other terms of the read budget leave, which is
+taken from the Clock and Reset Plan, section 4.3 (--budget). Exits non-zero
+on any failure or on an input it cannot read.
 """
 
 import argparse
@@ -23,6 +26,8 @@ import re
 import sys
 
 sys.setrecursionlimit(100000)
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 
 # First stages are the flip-flops driving a net named <instance>.meta
 META = re.compile(r"^(?P<inst>.+)\.meta(\[(?P<bit>\d+)\])?$")
@@ -43,6 +48,11 @@ IO_DATA = re.compile(r"^(TXDATA|TSDATA)\d$")
 # taken by the cells on hram_clk90 7.5 ns later. Both come from one PLL with
 # a fixed phase, which nextpnr does not relate.
 RELATED_BOUND = {("hram_clk", "hram_clk90"): 7.5}
+
+# HyperRAM read pads, found by their port, and the budget that bounds them
+READ_PADS = [f"hr_dq[{i}]" for i in range(8)] + ["hr_rwds"]
+READ_BUDGET = os.path.join(ROOT, "doc", "clocks.rst")
+READ_SECTION = "4.3 HyperRAM read"
 
 
 # ----------------------------------------------------------------------------
@@ -250,12 +260,86 @@ def foreign_endpoints(netlist, first_stages):
     return found
 
 
+# ----------------------------------------------------------------------------
+# HyperRAM read budget
+# ----------------------------------------------------------------------------
+def read_remainder(path):
+    """What the terms of the read budget leave for the routed spread: every
+    row but the margin and the routed (r) term."""
+    where = f"Clock and Reset Plan, section {READ_SECTION.split()[0]}"
+    lines = open(path).read().splitlines()
+    heading = re.compile(r"^[-=]{3,}\s*$")
+    start = next((i for i, line in enumerate(lines[:-1])
+                  if line.strip() == READ_SECTION and heading.match(lines[i + 1])), None)
+    if start is None:
+        raise ValueError(f"{path}: no section {READ_SECTION}")
+    end = next((i for i in range(start + 2, len(lines) - 1)
+                if lines[i].strip() and heading.match(lines[i + 1])), len(lines))
+    section = lines[start + 2:end]
+
+    border = re.compile(r"^=+ +(?==+\s*$)")
+    borders = [i for i, line in enumerate(section) if border.match(line)]
+    if len(borders) < 3:
+        raise ValueError(f"{where}: no budget table")
+    column = border.match(section[borders[0]]).end()
+
+    terms = []
+    for line in section[borders[1] + 1:borders[2]]:
+        name, value = line[:column].strip(), line[column:].strip()
+        if not value:
+            if not terms or not name:
+                raise ValueError(f"{where}: unparsed row '{line}'")
+            terms[-1][0] += " " + name
+            continue
+        try:
+            terms.append([name, float(value)])
+        except ValueError:
+            raise ValueError(f"{where}: unparsed row '{line}'") from None
+
+    routed = [t for t in terms if t[0].endswith("(r)")]
+    margin = [t for t in terms if t[0] == "Margin"]
+    if len(routed) != 1 or len(margin) != 1:
+        raise ValueError(f"{where}: {len(routed)} routed (r) terms and {len(margin)} margin rows, "
+                         "one of each expected")
+    others = [t for t in terms if t is not routed[0] and t is not margin[0]]
+    if abs(sum(v for _, v in others) + routed[0][1] - margin[0][1]) > 0.005:
+        raise ValueError(f"{where}: the terms do not add up to the margin of {margin[0][1]:.2f} ns")
+    remainder = sum(v for _, v in others)
+    if remainder <= 0:
+        raise ValueError(f"{where}: the other terms leave {remainder:.2f} ns")
+    return remainder
+
+
+def read_samples(netlist):
+    """Pad cell and fabric flip-flops fed straight from it, by read pad."""
+    pads = {}
+    for cell, data in netlist.cells.items():
+        if data["type"] != "TRELLIS_IO":
+            continue
+        pad = netlist.bit(cell, "B")
+        ports = {name if width == 1 else f"{name}[{index}]" for name, index, width in netlist.names.get(pad, [])}
+        for port in ports & set(READ_PADS):
+            pads[port] = (cell, netlist.bit(cell, "O"))
+
+    loads = collections.defaultdict(list)
+    for cell, data in netlist.cells.items():
+        if data["type"] == "TRELLIS_FF":
+            for pin in FF_DATA:
+                bit = netlist.bit(cell, pin)
+                if bit is not None:
+                    loads[bit].append((cell, pin))
+    return {port: (cell, loads.get(output, []) if output is not None else [])
+            for port, (cell, output) in pads.items()}
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("run")
     parser.add_argument("--no-sdf", action="store_true", help="skip the SDF delays (reported as not checked)")
     parser.add_argument("--no-report", action="store_true",
                         help="skip the timing report's arrivals (reported as not checked)")
+    parser.add_argument("--budget", default=READ_BUDGET,
+                        help="Clock and Reset Plan source holding the HyperRAM read budget")
     args = parser.parse_args()
 
     failures = []
@@ -441,6 +525,52 @@ def main():
             clock = clock_label(netlist, netlist.clock_of(sink), fmax)
             pad_rows[clock].append((low, high, source))
 
+    # HyperRAM read pads against their budget
+    read_row = None
+    checked += 1
+    read_failures = []
+    try:
+        remainder = read_remainder(args.budget)
+    except (OSError, ValueError) as error:
+        remainder = None
+        read_failures.append(f"HyperRAM read budget: {error}")
+    samples = read_samples(netlist)
+    missing = [port for port in READ_PADS if port not in samples]
+    if len(missing) == len(READ_PADS):
+        read_failures.append("HyperRAM read pads: none of " + ", ".join(READ_PADS) + " found")
+    elif missing:
+        read_failures.append("HyperRAM read pads: " + ", ".join(missing) + " not found")
+    delays, clocks = [], set()
+    for port in READ_PADS:
+        if port not in samples:
+            continue
+        pad, loads = samples[port]
+        edges = {netlist.cells[cell]["parameters"].get("CLKMUX", "CLK").strip() for cell, _ in loads}
+        for edge, name in (("CLK", "rising"), ("INV", "falling")):
+            if edge not in edges:
+                read_failures.append(f"HyperRAM read pads: {port} has no {name}-edge sample flip-flop"
+                                     " fed straight from its pad")
+        for cell, pin in loads:
+            clocks.add(clock_label(netlist, netlist.clock_of(cell), fmax))
+            wire = arrival.wires.get((pad, "O", cell, pin)) if arrival is not None else None
+            if wire is None and arrival is not None:
+                read_failures.append(f"HyperRAM read pads: no routed delay {pad}.O -> {cell}.{pin}")
+            elif wire is not None:
+                delays.append(wire)
+    if len(clocks) > 1:
+        read_failures.append("HyperRAM read pads: sampled on " + ", ".join(sorted(clocks)))
+    if arrival is None:
+        read_failures.append("HyperRAM read pads: spread not measured without the SDF")
+    elif delays:
+        low, high = min(d[0] for d in delays), max(d[1] for d in delays)
+        read_row = (len(samples), len(delays), ", ".join(sorted(clocks)), low, high, remainder)
+        if remainder is not None and high - low >= remainder:
+            read_failures.append(f"HyperRAM read pads: routed spread {high - low:.2f} ns ({low:.2f} to"
+                                 f" {high:.2f} ns) reaches the {remainder:.2f} ns that the other terms"
+                                 " of the read budget leave")
+    failures += read_failures
+    missed += 1 if read_failures else 0
+
     # ------------------------------------------------------------------------
     # Record
     # ------------------------------------------------------------------------
@@ -485,6 +615,16 @@ def main():
         low, high = min(r[0] for r in samples), max(r[1] for r in samples)
         pads = len({r[2] for r in samples})
         lines.append(f"| {clock} | {pads} | {len(samples)} | {low:.2f} | {high:.2f} | {high - low:.2f} |")
+    lines.append("")
+    lines.append("HyperRAM read pads (hr_dq, hr_rwds) into their sample flip-flops, against the remainder of"
+                 " the read budget (Clock and Reset Plan, section 4.3):")
+    lines.append("")
+    lines.append("| Pads | Flip-flops | Clock | Least ns | Largest ns | Spread ns | Remainder ns |")
+    lines.append("|---|---|---|---|---|---|---|")
+    if read_row is not None:
+        pads, flops, clock, low, high, remainder = read_row
+        shown = f"{remainder:.2f}" if remainder is not None else "not read"
+        lines.append(f"| {pads} | {flops} | {clock} | {low:.2f} | {high:.2f} | {high - low:.2f} | {shown} |")
     lines.append("")
     lines += notes and ["Notes:", ""] + [f"- {n}" for n in notes] + [""] or []
     lines += failures and ["Failures:", ""] + [f"- {f}" for f in failures] + [""] or []

@@ -7,7 +7,7 @@ BUILD ?= build
 VERIF ?= $(BUILD)/verif
 XING  ?= rtl/common/xing.v
 
-.PHONY: unit top top-sim top-full unit-fault top-sim-fault top-full-fault upset upset-full upset-fault
+.PHONY: unit top top-sim top-full unit-fault top-sim-fault top-full-fault coverage-fault upset upset-full upset-fault
 .PHONY: full-rate full-rate-fault gate-sim gate-sim-fault gate-ram gate-ram-fault xstate xstate-fault
 
 # unit testbenches against the model's token vectors and directed hazards
@@ -33,6 +33,37 @@ top-sim-fault:
 
 top-full-fault:
 	python3 tb/scripts/run_tests.py top --full --build $(VERIF)/fault --fault
+
+# The coverage judgement once on each bad input, every one of which must
+# fail: the CI set with the ring's lines never reached, no data, an empty
+# data file, a file cut short, and the CI set without its RTL lines. The
+# inputs are copies of the data that top-sim leaves, so it runs after
+# top-sim.
+COVERAGE_FAULT := $(VERIF)/coverage-fault
+
+coverage-fault: top-sim
+	rm -rf $(COVERAGE_FAULT)
+	for input in unreached none blank cut testbench; do mkdir -p $(COVERAGE_FAULT)/$$input/coverage; done
+	for data in $(VERIF)/coverage/*.dat; do \
+	    name=$$(basename $$data); \
+	    sed -e "/\/rtl\/ring\//s/' [0-9]*$$/' 0/" $$data > $(COVERAGE_FAULT)/unreached/coverage/$$name; \
+	    cp $$data $(COVERAGE_FAULT)/blank/coverage/$$name; \
+	    cp $$data $(COVERAGE_FAULT)/cut/coverage/$$name; \
+	    grep -v -F /rtl/ $$data > $(COVERAGE_FAULT)/testbench/coverage/$$name; \
+	done
+	first=$$(ls $(VERIF)/coverage/*.dat | head -n 1); name=$$(basename $$first); \
+	: > $(COVERAGE_FAULT)/blank/coverage/$$name; \
+	{ head -n 500 $$first; sed -n 501p $$first | cut -c 1-40; } > $(COVERAGE_FAULT)/cut/coverage/$$name
+	for fault in 'unreached:.*below the target' 'none:no figure, no coverage data' \
+	             'blank:no figure, .* is not a coverage data file' 'cut:no figure, unparsed line' \
+	             'testbench:no figure, no RTL lines'; do \
+	    input=$${fault%%:*}; \
+	    python3 tb/scripts/run_tests.py coverage --build $(COVERAGE_FAULT)/$$input > $(COVERAGE_FAULT)/$$input.txt; \
+	    rc=$$?; \
+	    if [ $$rc -ne 1 ] || ! grep -q "^FAIL coverage: $${fault#*:}" $(COVERAGE_FAULT)/$$input.txt; then \
+	        echo "coverage-fault: $$input not caught (exit $$rc)"; cat $(COVERAGE_FAULT)/$$input.txt; exit 1; fi; \
+	    echo "coverage-fault: $$input caught, $$(grep '^FAIL coverage:' $(COVERAGE_FAULT)/$$input.txt)"; \
+	done
 
 # upset injection into triplicated registers and RAM words: the two runs
 # that top-sim also holds, the larger campaign outside CI, and the runs with

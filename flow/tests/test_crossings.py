@@ -1,6 +1,6 @@
 # ============================================================================
 # test_crossings.py
-# Crossing check on a routed two-clock case and on damaged inputs
+# Crossing and read budget checks on routed and damaged inputs
 # ============================================================================
 
 import json
@@ -16,6 +16,7 @@ CASE = os.path.join(ROOT, "tests", "cases", "crossing_case.v")
 LPF = os.path.join(ROOT, "tests", "cases", "crossing_case.lpf")
 SYNC = os.path.join(ROOT, "rtl", "common", "sync.v")
 CHECK = os.path.join(ROOT, "flow", "check_crossings.py")
+CLOCKS = os.path.join(ROOT, "doc", "clocks.rst")
 
 
 def route(folder, mode):
@@ -42,7 +43,7 @@ def check(folder, *options):
 @pytest.fixture(scope="module")
 def runs(tmp_path_factory):
     base = tmp_path_factory.mktemp("crossing")
-    return {mode: route(str(base / f"mode{mode}"), mode) for mode in (0, 1, 2)}
+    return {mode: route(str(base / f"mode{mode}"), mode) for mode in (0, 1, 2, 3)}
 
 
 def test_clean_case_passes(runs):
@@ -50,6 +51,7 @@ def test_clean_case_passes(runs):
     assert code == 0, text
     assert "| u_wgray_sync.u_s0 | 4 |" in text
     assert "flip-flop" in text
+    assert "| 9 | 18 | $glbnet$cap_clk" in text
 
 
 def test_toggle_through_a_lut_fails(runs):
@@ -63,6 +65,13 @@ def test_skewed_gray_bus_fails(runs):
     assert code != 0
     assert "u_wgray_sync.u_s0: sdf spread" in text
     assert "u_wgray_sync.u_s0: report spread" in text
+
+
+def test_far_read_sample_fails(runs):
+    code, text = check(runs[3])
+    assert code != 0
+    assert "HyperRAM read pads: routed spread" in text
+    assert "that the other terms of the read budget leave" in text
 
 
 def copy_run(source, target):
@@ -96,3 +105,32 @@ def test_netlist_without_synchronizers_fails(runs, tmp_path):
     code, text = check(str(tmp_path))
     assert code != 0
     assert "no synchronizer first stages" in text
+
+
+def test_run_without_read_pads_fails(runs, tmp_path):
+    copy_run(runs[0], tmp_path)
+    placed = json.load(open(tmp_path / "placed.json"))
+    for module in placed["modules"].values():
+        module["netnames"] = {name.replace("hr_", "hb_"): net for name, net in module["netnames"].items()}
+    json.dump(placed, open(tmp_path / "placed.json", "w"))
+    code, text = check(str(tmp_path))
+    assert code != 0
+    assert "HyperRAM read pads: none of hr_dq[0]" in text
+
+
+# the read budget table with a figure mistyped, its section renamed, and a
+# term changed without its margin
+@pytest.mark.parametrize("damage, message", [
+    (("-0.30\n", "-0.3O\n"), "unparsed row"),
+    (("4.3 HyperRAM read\n", "4.3 HyperRAM reads\n"), "no section 4.3 HyperRAM read"),
+    (("-0.21\n", "-0.11\n"), "do not add up to the margin"),
+])
+def test_damaged_read_budget_fails(runs, tmp_path, damage, message):
+    text = open(CLOCKS).read()
+    assert damage[0] in text
+    budget = tmp_path / "clocks.rst"
+    budget.write_text(text.replace(damage[0], damage[1]))
+    copy_run(runs[0], tmp_path)
+    code, text = check(str(tmp_path), "--budget", str(budget))
+    assert code != 0
+    assert message in text

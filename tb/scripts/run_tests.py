@@ -4,8 +4,8 @@
 # Build and run the unit or top-level testbenches
 # ============================================================================
 
-"""Usage: run_tests.py unit|top [--build DIR] [--only NAME,...] [--full] [--jobs N] [--fault]
-                    [--xing FILE]
+"""Usage: run_tests.py unit|top|coverage [--build DIR] [--only NAME,...] [--full] [--jobs N]
+                    [--fault] [--xing FILE]
 
 The top level runs the CI set unless --full is given. Every test prints one
 PASS or FAIL line, and the last line is
@@ -13,6 +13,11 @@ PASS or FAIL line, and the last line is
 build, a missing file or a time-out. --fault runs each check once on a bad
 input instead (a corrupted expected file or an inverted expectation), and
 then every test must FAIL.
+
+A top-level run also judges the RTL line coverage merged over its runs,
+which fails below 90% or when no figure can be formed. With --only the
+figure is printed but not judged. The coverage level judges the data files
+in DIR/coverage alone.
 """
 
 import argparse
@@ -824,32 +829,55 @@ def top_level(args):
     return results, jobs
 
 
+COVERAGE_TARGET = 90.0
+POINT_LINE = re.compile(r"^C '[^']*' \d+$")
+INFO_LINE = re.compile(r"^(TN|SF|FN|FNDA|FNF|FNH|BRDA|BRF|BRH|LF|LH):|^DA:\d+,\d+(,\S*)?$|^end_of_record$")
+
+
 def coverage_figure(build_dir):
+    """RTL line coverage merged over build_dir/coverage/*.dat, as a percentage,
+    or None and the reason when no figure can be formed."""
     data = sorted(glob.glob(os.path.join(build_dir, "coverage", "*.dat")))
     if not data:
-        print("coverage: no data")
-        return
+        return None, "no coverage data in " + os.path.join(build_dir, "coverage")
+
+    # verilator_coverage takes a cut or garbled file without complaint
+    for path in data:
+        with open(path, errors="replace") as handle:
+            lines = handle.read().splitlines()
+        name = os.path.basename(path)
+        if not lines or not lines[0].startswith("# SystemC::Coverage-"):
+            return None, f"{name} is not a coverage data file"
+        if len(lines) < 2:
+            return None, f"{name} holds no coverage points"
+        bad = next((number for number, line in enumerate(lines[1:], 2) if not POINT_LINE.match(line)), None)
+        if bad is not None:
+            return None, f"unparsed line {bad} of {name}: {lines[bad - 1][:60]!r}"
+
     info = os.path.join(build_dir, "coverage", "merged.info")
     log = os.path.join(build_dir, "logs", "coverage.log")
+    if os.path.exists(info):
+        os.remove(info)
     if run(["verilator_coverage", "--write-info", info] + data, log) != 0:
-        print("coverage: merge failed, " + tail(log))
-        return
+        return None, "merge failed, " + tail(log)
     hit = {}
     current = None
     with open(info) as handle:
-        for line in handle:
+        for number, line in enumerate(handle, 1):
+            line = line.strip()
+            if not line:
+                continue
+            if not INFO_LINE.match(line):
+                return None, f"unparsed line {number} of {info}: {line[:60]}"
             if line.startswith("SF:"):
-                current = os.path.abspath(line[3:].strip())
+                current = os.path.abspath(line[3:])
             elif line.startswith("DA:") and current and current.startswith(RTL + os.sep):
-                number, count = line[3:].split(",")[:2]
-                key = (current, int(number))
+                line_number, count = line[3:].split(",")[:2]
+                key = (current, int(line_number))
                 hit[key] = hit.get(key, 0) + int(count)
     if not hit:
-        print("coverage: no RTL lines")
-        return
-    covered = sum(1 for count in hit.values() if count > 0)
-    print(f"RTL line coverage: {covered}/{len(hit)} = {100.0 * covered / len(hit):.1f}% "
-          f"(target 90%)")
+        return None, f"no RTL lines in {len(data)} data files"
+
     by_file = {}
     for (path, _), count in hit.items():
         total, done = by_file.get(path, (0, 0))
@@ -857,6 +885,29 @@ def coverage_figure(build_dir):
     for path in sorted(by_file):
         total, done = by_file[path]
         print(f"  {os.path.relpath(path, ROOT):32s} {done:5d}/{total:<5d} {100.0 * done / total:5.1f}%")
+    covered = sum(1 for count in hit.values() if count > 0)
+    runs = f"{len(data)} run" + ("s" if len(data) > 1 else "")
+    return 100.0 * covered / len(hit), f"{covered}/{len(hit)} lines over {runs}"
+
+
+def coverage_result(build_dir, judged=True):
+    """Prints the figure and its verdict; returns whether it meets the
+    target, or None when a partial set only reports it."""
+    percent, detail = coverage_figure(build_dir)
+    shown = f"{percent:.1f}% ({detail})" if percent is not None else detail
+    if not judged:
+        print(f"RTL line coverage: {shown}, not judged because --only runs part of the set; "
+              f"the {COVERAGE_TARGET:.0f}% target applies to the whole set")
+        return None
+    ok = percent is not None and percent >= COVERAGE_TARGET
+    if percent is None:
+        verdict = "no figure, " + detail
+    elif ok:
+        verdict = f"{shown}, target {COVERAGE_TARGET:.0f}%"
+    else:
+        verdict = f"{shown}, below the target of {COVERAGE_TARGET:.0f}%"
+    print(f"{'PASS' if ok else 'FAIL'} coverage: {verdict}")
+    return ok
 
 
 # ----------------------------------------------------------------------------
@@ -864,7 +915,7 @@ def coverage_figure(build_dir):
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(prog="run_tests.py")
-    parser.add_argument("level", choices=("unit", "top"))
+    parser.add_argument("level", choices=("unit", "top", "coverage"))
     parser.add_argument("--build", default=os.path.join(ROOT, "build", "verif"))
     parser.add_argument("--only", default="")
     parser.add_argument("--full", action="store_true")
@@ -874,6 +925,11 @@ def main():
                         help="source of the crossing halves for the xing test")
     args = parser.parse_args()
     args.build = os.path.abspath(args.build)
+    if args.level == "coverage":
+        os.makedirs(os.path.join(args.build, "logs"), exist_ok=True)
+        ok = coverage_result(args.build)
+        print(f"{int(ok)} passed, {int(not ok)} failed")
+        return 0 if ok else 1
     for sub in ("logs", "obj", "unit", "top", "directed", "rx"):
         os.makedirs(os.path.join(args.build, sub), exist_ok=True)
     if args.level == "top":
@@ -906,7 +962,10 @@ def main():
         passed += ok
         failed += not ok
     if args.level == "top" and not args.fault:
-        coverage_figure(args.build)
+        coverage = coverage_result(args.build, judged=not args.only)
+        if coverage is not None:
+            passed += coverage
+            failed += not coverage
     print(f"listed misses: {misses} (tests/known_misses.tsv)")
     print(f"{passed} passed, {failed} failed")
     return 0 if failed == 0 and (passed > 0) else 1

@@ -1,11 +1,13 @@
 // ============================================================================
 // crossing_case.v
-// Gray bus and toggle crossing between two clocks
+// Gray bus, toggle crossing and HyperRAM read pads
 // ============================================================================
 
 // MODE 0 crosses straight from flip-flops. MODE 1 passes the toggle through
 // a LUT before its synchronizer, and MODE 2 delays Gray bit 0 through twelve
 // kept LUT buffers, about twice the routed spread that the faster clock allows.
+// MODE 3 adds a sample flip-flop of hr_dq[0] fixed in the far corner of the
+// device, which widens the read pads' routed spread past the read budget.
 
 module crossing_case #(
     parameter MODE = 0
@@ -14,7 +16,12 @@ module crossing_case #(
     input  wire dst_clk,
     input  wire step,
     input  wire mask,
-    output reg  seen
+    output reg  seen,
+
+    input  wire       cap_clk,
+    input  wire [7:0] hr_dq,
+    input  wire       hr_rwds,
+    output reg        read_parity
 );
     // ------------------------------------------------------------------------
     // Source side
@@ -57,4 +64,27 @@ module crossing_case #(
         gray_last <= gray_dst;
         seen      <= (gray_last != gray_dst) ^ toggle_dst;
     end
+
+    // ------------------------------------------------------------------------
+    // Read pads sampled on both edges
+    // ------------------------------------------------------------------------
+    reg [8:0] sample_rise, sample_fall;
+    always @(posedge cap_clk)
+        sample_rise <= {hr_rwds, hr_dq};
+    always @(negedge cap_clk)
+        sample_fall <= {hr_rwds, hr_dq};
+
+    wire far;
+    generate
+        if (MODE == 3) begin : g_far
+            (* keep, BEL = "X4/Y4/SLICEA.FF0" *)
+            TRELLIS_FF #(.GSR("DISABLED"), .CEMUX("1"), .CLKMUX("CLK"), .LSRMUX("LSR"), .REGSET("RESET"))
+                u_far (.CLK(cap_clk), .LSR(1'b0), .CE(1'b1), .DI(hr_dq[0]), .Q(far));
+        end else begin : g_near
+            assign far = 1'b0;
+        end
+    endgenerate
+
+    always @(posedge cap_clk)
+        read_parity <= ^{sample_rise, sample_fall, far};
 endmodule

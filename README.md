@@ -34,10 +34,11 @@ The test command, which CI runs, is:
 
 | Target | What it does |
 |---|---|
-| `make test` | Model tests, lint, pin check, flow and region checks on small cases, unit and top-level testbenches, synthesis with its netlist checks, pack, planted faults, and the boundary and synchronizer checks on bad inputs |
-| `make unit` / `make top-sim` | Unit testbenches against model vectors; top-level runs through the pin models |
+| `make test` | Model tests, lint, pin check, flow and region checks on small cases, unit and top-level testbenches, synthesis with its netlist checks, pack, planted faults, and the boundary, synchronizer and coverage checks on bad inputs |
+| `make unit` / `make top-sim` | Unit testbenches against model vectors; top-level runs through the pin models, which fail below 90% RTL line coverage or when the figure cannot be formed (tb/scripts/run_tests.py with `--only` prints the figure without judging it) |
+| `make coverage-fault` | The coverage judgement on the data of one short run, an empty data folder, a damaged data file and data without RTL lines, each of which must fail; it reuses the data of `make top-sim` and runs after it |
 | `make synth` | Synthesis of the whole image with resource, triplication, unit boundary and synchronizer input checks |
-| `make pnr SEED=n` | Full place and route with the copy regions (router1), placement picture, region check, crossing check and timing summary with hold; `REGIONS=0` places without the regions for comparison, and `SEEDED=1` places the netlist without its LSR nets first and deals its cells out again by control set, which is how the merged image routes (`make pnr SEEDED=1 REGIONS=0`); every EBR is fixed by the floorplan's EBR plan unless `EBR_PLAN=0` |
+| `make pnr SEED=n` | Full place and route with the copy regions (router1), placement picture, region check, crossing check with the HyperRAM read pads' routed spread against their budget, and timing summary with hold; `REGIONS=0` places without the regions for comparison, and `SEEDED=1` places the netlist without its LSR nets first and deals its cells out again by control set, which is how the merged image routes (`make pnr SEEDED=1 REGIONS=0`); every EBR is fixed by the floorplan's EBR plan unless `EBR_PLAN=0` |
 | `make bitstream SEED=n` | Packs the routed image of a seed |
 | `make ooc-<unit>` | One unit out of context at a third above its clock with the image's synthesis (filt, flick, rate, coder, ring, host, and rx on the head A pins) |
 | `make full-rate` | Both heads at 50 Mevents/s for 10.6 ms through the top level in Verilator, with rate, ring and latency checks |
