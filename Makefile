@@ -204,6 +204,7 @@ pnr: $(BUILD)/synth/top.json $(if $(filter 1,$(SEEDED)),$(PNR)/relaxed-placed.js
 
 # timing and crossing checks on small routed cases, each seen to fail once
 flow-test:
+	mkdir -p $(BUILD)
 	PYTHONDONTWRITEBYTECODE=1 python3 -m pytest -q -p no:cacheprovider flow/tests --basetemp=$(BUILD)/flow-test
 
 # Unit and copy boxes from the device's sites and the synthesized netlist

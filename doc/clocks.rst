@@ -227,7 +227,7 @@ against 7.5 ns.
 ------------------
 
 flow/check_crossings.py reads the routed placed.json, the SDF and the
-detailed timing report of a run and checks four rules. It finds every
+detailed timing report of a run and checks five rules. It finds every
 synchronizer by its first stage, a flip-flop that drives a net named
 ``<instance>.meta``, and recognizes a Gray-coded bus by its synchronizer's
 name (u_wgray_sync, u_rgray_sync, u_tgray_sync, and u_sync in the rx tallies). Every
@@ -245,7 +245,8 @@ as a false edge. Every other flip-flop or output cell whose data or clock
 enable input has a flip-flop of another clock in its fan-in is listed
 with its largest routed arrival, which must stay under two destination
 periods (7.5 ns for the clock enable). No clock net may be driven by
-anything other than a clock cell. The check does not trace data through
+anything other than a clock cell. The spread of the HyperRAM read pads is
+judged against its budget (section 4.3). The check does not trace data through
 RAM cells, so a FIFO's data rests on its pointers (section 3.1), and it
 does not compare the synchronizers that it finds with the table of
 section 3.1.
@@ -254,8 +255,10 @@ The check runs in ``make pnr`` after routing, writes crossings.md in the
 run folder and fails the run on any failure or on an input it cannot read.
 ``make flow-test`` routes tests/cases/crossing_case.v and shows it failing
 on a toggle passed through a LUT, on a Gray bit delayed through twelve
-LUTs (5.70 ns spread against 4.00 ns), on a report without detailed
-timing, on a run without its SDF and on a netlist without synchronizers.
+LUTs (over 4.00 ns of spread), on a read sample flip-flop placed far from
+its pad, on missing read pads, on a budget table that does not parse or
+does not add up, on a report without detailed timing, on a run without
+its SDF and on a netlist without synchronizers.
 
 3.4 Results
 -----------
@@ -276,9 +279,20 @@ same first stages in the synthesized netlist and fails every one whose
 data input is not the output of a flip-flop. ``make sync-inputs-fault``
 shows it failing on first stages behind a voter and behind a gate.
 
-The results of the release run are given in the following table.
+The results of the release run, the four seeds of the netlist of the RTL
+of commit 74f11c6 (``make pnr SEEDED=1 REGIONS=0 SEED=1`` to ``4``), are given in
+the following table.
 
-FIGURES
+============================================ ======= ======= ======= =======
+Result                                       Seed 1  Seed 2  Seed 3  Seed 4
+============================================ ======= ======= ======= =======
+Checks passed, of 319                        319     319     319     319
+Largest Gray spread, SDF or report (ns)      1.80    1.87    1.59    1.60
+HyperRAM read pad spread (ns), bound 1.19    0.45    0.40    0.41    0.46
+Clock nets driven by logic                   0       0       0       0
+============================================ ======= ======= ======= =======
+
+Every Gray bus is bounded by one period of its faster clock, 8 to 10 ns.
 
 4. I/O Timing Budgets
 =====================
@@ -286,7 +300,8 @@ FIGURES
 The pad paths are not timed by nextpnr (section 5), so each external
 interface has a budget. Figures marked (a) are assumed and must be
 replaced by the data sheet of the part that is chosen. Figures marked (r)
-are routed delays from the SDF of commit 2fd3e56, seed 1.
+are routed delays from the SDF of commit 2fd3e56, seed 1, unless the row
+names another run.
 
 4.1 Sensor lanes
 ----------------
@@ -365,11 +380,11 @@ voltage (a)
 Jitter of CK, its data and cap_clk, as in the ring      -1.00
 testbench's HyperRAM model (a)
 Board skew between the nine pins (a)                    -0.10
-Pad-to-flip-flop routing spread of the 18 sample        -0.61
-flip-flops, 0.59 to 1.20 ns (r)
+Pad-to-flip-flop routing spread of the 18 sample        -0.46
+flip-flops, 0.59 to 1.04 ns, release seed 4 (r)
 Sample flip-flop setup plus hold (a)                    -0.30
 Phase step, 0.21 (a)                                    -0.21
-Margin                                                  0.58
+Margin                                                  0.73
 ======================================================= ========
 
 The routing spread is the only term the flow measures. The crossing check
