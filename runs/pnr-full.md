@@ -757,3 +757,66 @@ hram path (8.13 ns) runs from head A's intake stage into the ring's input
 and the link path (8.27 ns) is the ring's crossing credit counter. The
 placement picture of seed 1 is pnr-full-routed-79d71bb-s1.png. `ecppack`
 packed its routed configuration in 3.5 s.
+
+## Tenth attempt: netlist with the reset-loss and up-reset mends
+
+### Changes since the ninth attempt
+
+- The RESET_LOSS link term is taken only while the link path is quiet,
+  the intake FIFO's and the coder's reset-loss sums are on the board
+  reset, and the up-side reset request waits for the core to take its
+  frame from the command FIFO, which gains a Gray pointer of words taken
+  (74f11c6). These add two status flags to existing snapshots and one
+  Gray synchronizer of 5 bits.
+- The crossing check judges the HyperRAM read pads' spread against the
+  rest of the read budget (Clock and Reset Plan, section 4.3), which adds
+  one check per run (8a4a012).
+- The flow is unchanged: `make pnr SEEDED=1 REGIONS=0 SEED=n`, with the
+  EBR plan, seeds 1 to 4 side by side.
+
+### Result
+
+The netlist of the RTL of 74f11c6 (52,316 LUT4 + 4,362 CCU2C, 130 EBR;
+67,052 of 83,640 logic cells and 49,497 flip-flops after packing). The
+seed table (`python3 flow/seed_table.py` on the four run folders, the
+crossing check run again with the read budget check of 8dca9f8):
+
+| Clock | Target MHz | Seed 1 | Seed 2 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| cap_clk | 100.0 | 170.6 | 151.3 | 172.2 | 169.6 |
+| core_clk | 90.0 | 93.5 | 96.2 | 90.0 | 93.7 |
+| g_head[0].u_rx.rx_clk | 125.0 | 165.2 | 183.5 | 171.3 | 169.3 |
+| g_head[1].u_rx.rx_clk | 125.0 | 157.4 | 152.6 | 142.5 | 150.6 |
+| hram_clk | 100.0 | 121.9 | 120.8 | 116.5 | 120.6 |
+| link_clk | 100.0 | 104.9 | 123.2 | 104.0 | 111.3 |
+| osc_clk | 25.0 | 188.7 | 185.8 | 182.2 | 178.1 |
+| ul_clk | 50.0 | 99.8 | 105.7 | 96.9 | 107.1 |
+| Hold | | 0 violations | 0 violations | 0 violations | 0 violations |
+| Crossings | | 319 passed, 0 failed | 319 passed, 0 failed | 319 passed, 0 failed | 319 passed, 0 failed |
+| Result | | met | met | met | met |
+
+    committed seed 1: met; other seeds met: 3 of 3
+
+All four seeds meet every clock with no hold violation. Router1 took
+2,056, 2,748, 2,930 and 2,944 s, against 1,101 to 2,246 s in the ninth
+attempt; seed 4 stood near 6,000 iterations with over 950 overused wires
+for about ten minutes before it moved on. The largest Gray spreads are
+1.80, 1.87, 1.59 and 1.60 ns, and the HyperRAM read pads spread 0.45,
+0.40, 0.41 and 0.46 ns against the 1.19 ns left by the other terms of
+the read budget. The routed image of seed 1 packs with ecppack.
+
+Core_clk meets by 0.06% on seed 3, on head B's flicker state update
+(11.10 ns, 2.91 ns logic, 8.19 ns routing), the path that limited seed 4
+of the ninth attempt. On seed 1 the core path is the count of head B's
+receiver FIFO (10.70 ns, 8.86 ns routing). Link_clk fell to 104.9 and
+104.0 MHz on seeds 1 and 3 (120.9 and 114.4 on the ninth attempt): the
+paths run from the host's crossing credit count at (119,56) to the
+framer's source select 21 rows away, and from the link FIFO's read-side
+reset copy into the ring's credit counter, with 7.8 to 7.9 ns of routing
+each.
+
+    Info: Router1 time 2055.83s
+    Info: Max frequency for clock              '$glbnet$core_clk': 93.46 MHz (PASS at 90.00 MHz)
+    Info: Max frequency for clock              '$glbnet$link_clk': 104.94 MHz (PASS at 100.00 MHz)
+
+The placement of seed 1 is in pnr-full-routed-74f11c6-s1.png.
