@@ -238,3 +238,14 @@ with 300,000 tokens, 6,035 packets and runs up to the 63-byte limit no
 output differed. The same run with the run flag dropped at 62 instead of 63 fails. `make unit-coder`
 passes. The rows of the planted-fault table on the coder's moved lines
 are void, and rows 32 to 35 plant the same faults on their new lines.
+
+## 7. Coder reset-loss path on the board reset
+
+`make ooc-coder SEED=n` on 74f11c6, whose reset-loss hand-out to
+DROP_RESET is on the board reset. Seed 1 gave 112.8 MHz against 120
+(missed), seeds 2 and 3 133.3 and 121.5. Seed 1's path is the packet
+state of section 6 (the open packet's last flag through the flush and
+extend decisions into the packet register, 10 LUT levels, 8.87 ns, 6.67 ns
+routing), which the change does not touch; on 79d71bb the same seed gave
+129.5. In the full image on the same RTL core_clk met on four seeds
+(pnr-full.md, tenth attempt).

@@ -610,3 +610,23 @@ The side-by-side benches ran outside the project and are not part of
 framer's send side only, and the other retimed flags rest on the benches
 and the checks in the RTL. The register file's field strobes were checked
 by their check in the RTL only, in the small bench and the top-level runs.
+
+## 10. Command FIFO with its taken pointer
+
+`make ooc-host SEED=n` on 74f11c6, whose command FIFO counts the words
+taken at its output in a second Gray pointer, the uplink holding a reset
+request until the core has taken the reset frame, and whose framer and
+register file form the RESET_LOSS link term from two quiet flags.
+
+| Seed | core (120) | link (133.3) | up (66.7) | osc (33.3) |
+|---|---|---|---|---|
+| 1 | 118.6 (missed) | 144.7 | 101.3 | 149.8 |
+| 2 | 127.0 | 123.6 (missed) | 92.2 | 194.4 |
+| 3 | 125.7 | 132.6 (missed) | 110.7 | 181.1 |
+
+Seed 1's core path runs from the command FIFO's output count through its
+voter back into the count (8.43 ns, 6.95 ns of it routing). The pop that
+moves the count now also enables the taken pointer, so its fan-out grew
+by the pointer's copies. The link clock misses on seeds 2 and 3 as it did
+on seeds 2 to 4 of section 9. In the full image on the same RTL every
+clock met on four seeds (pnr-full.md, tenth attempt).

@@ -1138,3 +1138,12 @@ staging slot and selects the drain register's next value, five LUTs with
 6.86 ns of routing across 30 rows. link, cap and core meet with 22%, 43%
 and 25% margin. In the full image hram met by 17% to 23% on the seeds of
 79d71bb that routed.
+
+## 12. Link quiet flag in the status snapshot
+
+`make ooc-ring SEED=1` on 74f11c6, whose status snapshot carries the
+link-quiet flag and whose intake FIFOs keep their reset-loss sums on the
+board reset: hram 135.9, link 143.7, cap 179.4 and core 145.9 MHz against
+133.3, 133.3, 133.3 and 120, all met. Seed 1 missed hram on 79d71bb
+(122.6 MHz, section 11); the change adds no logic to that path, so the
+difference is the placement's.
