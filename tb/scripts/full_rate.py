@@ -215,7 +215,7 @@ def main():
     plusargs = [f"+rate_log={os.path.join(work, 'rates.txt')}", "+max_us=40000", "+drain_us=3000",
                 "+verilator+seed+3"]
     result = run_tests.top_run(exe, name, os.path.abspath(args.case), None, plusargs, None,
-                               args.fault, build_dir)
+                               args.fault, build_dir, timeout=3600)
     print(("PASS" if result.ok else "FAIL") + f" top-level checks: {result.detail}")
     if not result.ran:
         return 1

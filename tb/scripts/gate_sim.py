@@ -106,8 +106,10 @@ def main():
         print("FAIL build: " + run_tests.tail(log, 4))
         return 1
 
+    # the netlist runs near 1,000 s on an idle machine, so it gets its own
+    # time-out rather than the top-level one
     result = run_tests.top_run(exe, "gate_smoke", "basic", args.duration, [], 200, args.fault,
-                               build_dir)
+                               build_dir, timeout=3600)
     if args.fault:
         seen = not result.ok and result.ran
         print(("PASS" if seen else "FAIL") + f" gate_smoke (fault {'seen' if seen else 'missed'}): "

@@ -700,7 +700,7 @@ def unit_level(args):
 # ----------------------------------------------------------------------------
 # Top level
 # ----------------------------------------------------------------------------
-def top_run(exe, name, case, duration, plusargs, latency, fault, build_dir):
+def top_run(exe, name, case, duration, plusargs, latency, fault, build_dir, timeout=1200):
     log = os.path.join(build_dir, "logs", f"top_{name}.log")
     if exe is None:
         return Result(name, False, "build failed", "")
@@ -721,7 +721,7 @@ def top_run(exe, name, case, duration, plusargs, latency, fault, build_dir):
     if fault:
         command.append("+fault_check=1")
     started = time.time()
-    code = run(command, log, timeout=1200)
+    code = run(command, log, timeout=timeout)
     seconds = time.time() - started
     try:
         with open(os.path.join(work, "tb_status.txt")) as handle:
