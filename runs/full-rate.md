@@ -177,3 +177,16 @@ figures on every line and 707 s of simulation:
     PASS top-level checks: 707 s, compare: 1452 passed, 0 failed, frames: 3 passed, 0 failed
     PASS ring drain: level 16 units at 8020 us, 0 at the scene end
     7 passed, 0 failed
+
+The run was repeated on commit d4022ed, with the RTL of release 1.1
+(74f11c6: RESET_LOSS link term taken while the link path is quiet,
+reset-loss sums on the board reset, up reset held until the core takes
+its frame), again with the same figures on every line and 915 s of
+simulation. A first run on the same RTL failed at 500 ns with "ring
+training failed": the bench took the random initial value of the trained
+and failed flags for the ring's state before the core reset reached
+them; the bench now waits for the trained flag to fall before it rises.
+
+    PASS top-level checks: 915 s, compare: 1452 passed, 0 failed, frames: 3 passed, 0 failed
+    PASS latency: 177 + 178 packets with the ring empty, worst 118.2 us (a), 121.4 us (b), limit 200 us; 0 late, 0 not placed; worst of all packets 1725.9 us
+    7 passed, 0 failed
