@@ -53,18 +53,21 @@ Everything but `make test` runs outside CI.
 
 ## Status
 
-Release 1.0. Every unit of the architecture is built at full size in
+Release 1.1. Every unit of the architecture is built at full size in
 Verilog and runs in the top level from sensor pins to downlink pins. The
 image places, routes and packs, and every clock meets its target with no
-hold violation on the committed seed (1) and on seeds 2 and 3 of the
-netlist of commit 79d71bb (routed timing below). The three copies of each protected
-register are not yet placed in regions of their own, and the ring's hram
-clock misses its out-of-context margin; both are listed with their causes
-in the known issues. The RTL of the release is that of 79d71bb; the
-commits after it change the flow scripts, documents and run records only.
-Unless a row names another run, the test and synthesis figures come from
-`.ci/run` on a clean clone of commit bd9bbae with an empty HOME, and the
-release runs (full rate, gate level, four-state) were made on 6dd2013.
+hold violation on all four seeds of the netlist of commit 74f11c6 (routed
+timing below). Release 1.1 counts reset losses only where a reset
+discards them (RESET_LOSS, and DROP_RESET over a core reset) and holds an
+up-domain reset until the core has taken its frame (runs/reset-counting.md).
+The three copies of each protected register are not yet placed in regions
+of their own; this and the other open items are listed with their causes
+in the known issues. The RTL of the release is that of 74f11c6; the
+commits after it change testbenches, flow scripts, documents and run
+records only. Unless a row names another run, the test and synthesis
+figures come from `.ci/run` on a clean clone of commit CICOMMIT with an
+empty HOME, and the release runs (full rate, gate level, four-state) were
+made on the RTL of 74f11c6.
 
 ### Targets of the specification
 
@@ -73,7 +76,7 @@ its measured figure and the run that made it.
 
 | Target | Measured | Run | Result |
 |---|---|---|---|
-| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on a50fa8a, 91db8c7 and 6dd2013 (runs/full-rate.md, section 7) | met |
+| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on a50fa8a, 91db8c7, 6dd2013 and d4022ed (runs/full-rate.md, section 7) | met |
 | Ring write within 700 Mb/s during a burst above the link rate, ring drains afterwards | peak 687.2 Mb/s over 500 us, level 5,008 units then 16 | `make full-rate` | met |
 | Event-to-link latency under 200 us with the ring empty | worst 121.4 us (355 packets) | `make full-rate` | met |
 | Filter pass rates within one point of floating point, every shipped setting, 0.01 to 5 Hz | within 0.36 point | runs/model-pass-rates.md | met |
@@ -81,17 +84,17 @@ its measured figure and the run that made it.
 | RTL matches the model event for event | every compared top-level run byte for byte; unit vectors record for record | `make top-sim`, `make unit` | met |
 | Single upsets in protected state masked | CI upset runs: output unchanged, every copy repaired, every RAM word read reported; token-path upsets all masked | `make top-sim` (upset) | met in the runs made; see known issues for unprotected flags |
 | Double-bit errors reported with their address | every FIFO and host RAM reports its address; 712-word sweep delivered in full | `make top-sim` (rv5_ded_burst), runs/err-reports.md | met |
-| Budget never exceeded, every drop counted | count identity holds in every top-level run and the full-rate run | `make top-sim`, `make full-rate` | met |
-| Each domain reset alone in mid-traffic, first access after it | rx_a, rx_b, hram, link and up in dr3_resets, core in dr3_core_resets, board in dr3_board_reset | `make top-sim` (Functional Specification, section 13.5) | met, board case a listed miss |
-| Every clock meets its target, hold too, on the committed seed and one of three others | seed 1: core 91.0, hram 123.0, link 120.9 MHz; seed 2: core 94.8, hram 116.9, link 115.2 MHz; seed 3: core 91.1, hram 111.1, link 114.4 MHz; every other clock met with at least 11% margin; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 79d71bb, `flow/seed_table.py` (runs/pnr-full.md, ninth attempt) | met on seeds 1, 2 and 3; seed 4 misses core_clk by 2.7% |
+| Budget never exceeded, every drop counted | count identity holds in every top-level run and the full-rate run; RESET_LOSS reads 0 throughout traffic with no reset, and DROP_RESET counts the whole packets that a core reset takes from the packet FIFOs | `make top-sim` (dr3_loss_in_flight, dr3_closed_fifos), `make full-rate` | met |
+| Each domain reset alone in mid-traffic, first access after it | rx_a, rx_b, hram, link and up in dr3_resets, core in dr3_core_resets and dr3_closed_fifos, board in dr3_board_reset; eight up resets across the oscillator phase each reach STATUS (dr3_up_status) | `make top-sim` (Functional Specification, section 13.5) | met, board case a listed miss |
+| Every clock meets its target, hold too, on the committed seed and one of three others | seed 1: core 93.5, hram 121.9, link 104.9 MHz; seed 2: core 96.2, hram 120.8, link 123.2 MHz; seed 3: core 90.0, hram 116.5, link 104.0 MHz; seed 4: core 93.7, hram 120.6, link 111.3 MHz; every other clock met with at least 14% margin; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 74f11c6, `flow/seed_table.py` (runs/pnr-full.md, tenth attempt) | met on all four seeds |
 | Three copies of each protected register, each in its own region | one placement holds all 24,723 copies in their boxes, but does not route (276,848 arcs left); boxes drawn from the EBR plan fail 9 fill checks | `make regions`, `make pnr SEEDED=1 REGIONS=1` (runs/pnr-regions.md) | not met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst; 314 of 314 routed checks passed on every seed of 79d71bb (largest Gray spread 2.43 ns against 8 to 10 ns); 930 of 930 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
-| Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked | doc/clocks.rst, section 4 | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst, rebuilt from the RTL; 319 of 319 routed checks passed on every seed of 74f11c6 (largest Gray spread 1.87 ns against 8 to 10 ns); SYNCFIRST first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
+| Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked; the HyperRAM read pads spread 0.40 to 0.46 ns on the four seeds against the 1.19 ns left by the other terms, which the crossing check judges | doc/clocks.rst, section 4; flow/check_crossings.py | met |
 | Every port has its pin and I/O standard | 246 checks passed | `make pins` | met |
-| Line coverage of the top-level testbench at least 90% | 94.1% (2,204 of 2,341 lines) | `make top-sim` | met |
-| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlists of a50fa8a, 91db8c7 and 79d71bb (runs/gate-sim.md) | met |
-| No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2, 91db8c7 and 6dd2013 (runs/xstate.md) | met |
-| The bitstream packs | the routed image of seed 1 of 79d71bb packs | `ecppack`, the command of `make bitstream` | met |
+| Line coverage of the top-level testbench at least 90% | COVERAGE; the top-level run fails below 90% or without a figure, seen failing on five bad inputs | `make top-sim`, `make coverage-fault` | met |
+| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlists of a50fa8a, 91db8c7, 79d71bb and 74f11c6 (runs/gate-sim.md) | met |
+| No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2, 91db8c7, 6dd2013 and the RTL of 74f11c6 (runs/xstate.md) | met |
+| The bitstream packs | the routed image of seed 1 of 74f11c6 packs | `make bitstream SEED=1 SEEDED=1 REGIONS=0` | met |
 | About 48,000 LUTs (an estimate) | 60,861 LUT4 equivalents (52,209 LUT4 + 4,326 CCU2C), 130 EBR, 0 multipliers; packed to 66,861 of 83,640 logic sites (79%) | `make synth`, `make pack` | above the estimate |
 | Hot-pixel mask | not built | | next release |
 
@@ -106,38 +109,36 @@ router1 (runs/pnr-full.md, seventh to ninth attempts). Every routed run
 reports no hold violation in nextpnr's post-route analysis, which covers
 paths inside one clock (runs/hold-check.md). The following table is the
 seed table of the release netlist (`flow/seed_table.py` on the four run
-folders of 79d71bb), beside the best routed run before the EBR plan.
+folders of 74f11c6, runs/pnr-full.md, tenth attempt), beside the seed table
+of release 1.0.
 
-| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 | 91db8c7 seed 2, before the EBR plan |
+| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 | 79d71bb seeds 1 to 4 (release 1.0) |
 |---|---|---|---|---|---|---|
-| core_clk | 90 | 91.0 | 94.8 | 91.1 | 87.6 (missed) | 89.0 (missed) |
-| hram_clk | 100 | 123.0 | 116.9 | 111.1 | 118.3 | 96.9 (missed) |
-| link_clk | 100 | 120.9 | 115.2 | 114.4 | 114.6 | 113.6 |
-| rx_clk head A | 125 | 158.7 | 165.3 | 168.1 | 161.4 | 161.4 |
-| rx_clk head B | 125 | 159.7 | 159.2 | 139.5 | 158.0 | 143.9 |
-| cap_clk | 100 | 158.0 | 173.8 | 155.1 | 189.6 | 148.1 |
-| ul_clk | 50 | 89.7 | 99.7 | 91.2 | 104.0 | 84.1 |
-| osc_clk | 25 | 183.0 | 184.3 | 178.1 | 175.0 | 178.9 |
-| Hold violations | | 0 | 0 | 0 | 0 | 0 |
-| Routed crossing checks | | 314 of 314 | 314 of 314 | 314 of 314 | 314 of 314 | 313 of 313 |
-| Result | | met | met | met | not met | not met |
+| core_clk | 90 | 93.5 | 96.2 | 90.0 | 93.7 | 91.0, 94.8, 91.1, 87.6 (missed) |
+| hram_clk | 100 | 121.9 | 120.8 | 116.5 | 120.6 | 123.0, 116.9, 111.1, 118.3 |
+| link_clk | 100 | 104.9 | 123.2 | 104.0 | 111.3 | 120.9, 115.2, 114.4, 114.6 |
+| rx_clk head A | 125 | 165.2 | 183.5 | 171.3 | 169.3 | 158.7, 165.3, 168.1, 161.4 |
+| rx_clk head B | 125 | 157.4 | 152.6 | 142.5 | 150.6 | 159.7, 159.2, 139.5, 158.0 |
+| cap_clk | 100 | 170.6 | 151.3 | 172.2 | 169.6 | 158.0, 173.8, 155.1, 189.6 |
+| ul_clk | 50 | 99.8 | 105.7 | 96.9 | 107.1 | 89.7, 99.7, 91.2, 104.0 |
+| osc_clk | 25 | 188.7 | 185.8 | 182.2 | 178.1 | 183.0, 184.3, 178.1, 175.0 |
+| Hold violations | | 0 | 0 | 0 | 0 | 0 on each |
+| Routed crossing checks | | 319 of 319 | 319 of 319 | 319 of 319 | 319 of 319 | 314 of 314 on each |
+| Result | | met | met | met | met | seeds 1 to 3 met |
 
-Before the release netlist the same flow routed all four seeds of the
-netlist of 91db8c7 (seeds 1, 3 and 4 met every clock, seed 2 missed core
-by 2.5%) and seeds 2 to 4 of 996a0ac (seeds 3 and 4 met, seed 2 missed
-core at 83.7 MHz on the receiver tally path that 79d71bb registers).
-Router1 now finishes a seed in 18 to 38 minutes, against 100 minutes for
-the one seed of 91db8c7 that finished without the EBR plan. The routed
-crossing check passed on every routed seed (largest Gray spread 2.43 ns, seed 4 of 79d71bb).
+Router1 finished the four seeds in 34 to 49 minutes. The routed image of
+seed 1 packs with ecppack. The crossing count rose from 314 to 319 with
+the command FIFO's taken pointer and the read budget check.
 
 ### Units out of context
 
 Each unit against a third above its clock, with `synth_ecp5 -nowidelut`
 (`make ooc-<unit> SEED=n`, runs/ooc-*.md). The seed 1 column is `make
-ooc-<unit> SEED=1` on commit 79d71bb for the ring, the receiver and the
-coder, and on 91db8c7 for the others, whose RTL has not changed since; the
-other seeds come from the unit's run record on the working tree of its
-change, before the merge.
+ooc-<unit> SEED=1` on commit 74f11c6 for the ring, the host and the coder,
+on 79d71bb for the receiver and on 91db8c7 for the others, whose logic has
+not changed since. The other seeds of the ring, host and coder are from
+74f11c6; the rest come from the unit's run record on the working tree of
+its change, before the merge.
 
 | Unit | Clock | Target MHz | Seed 1 | Other seeds (run record) | Result |
 |---|---|---|---|---|---|
@@ -145,9 +146,9 @@ change, before the merge.
 | filt | core | 120 | 120.5 | seeds 2, 3: 127.2, 125.2 (ooc-filt.md) | met, 0.4% margin on seed 1 |
 | flick | core | 120 | 131.4 | seeds 2, 3: 135.3, 134.7 (ooc-flick.md, section 6) | met |
 | rate | core | 120 | 133.5 | seeds 2, 3: 136.9, 138.6 (76c6df0) | met |
-| coder | core | 120 | 129.5 | seeds 2, 3: 128.1, 125.1 (ooc-chain.md) | met |
-| ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 122.6 / 162.1 / 190.8 / 150.1 | hram seed 2 on bf9c72c 134.4; seeds 1 to 3 on the unit's tree 131.9, 125.2, 133.4 (ooc-ring.md, section 10) | hram missed on seed 1 |
-| host | core / link / up / osc | 120 / 133 / 67 / 33 | 130.1 / 144.4 / 113.5 / 187.7 | seeds 2 to 4 on the unit's tree: link 130.3, 124.4, 130.1, core 119.9 on seed 3 (ooc-host.md, section 9) | met on seed 1, link missed on seeds 2 to 4 |
+| coder | core | 120 | 112.8 | seeds 2, 3: 133.3, 121.5 (ooc-chain.md, section 7) | missed on seed 1 |
+| ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 135.9 / 143.7 / 179.4 / 145.9 | seed 1 on 79d71bb: hram 122.6 (ooc-ring.md, sections 11 and 12) | met |
+| host | core / link / up / osc | 120 / 133 / 67 / 33 | 118.6 / 144.7 / 101.3 / 149.8 | seeds 2, 3: core 127.0, 125.7, link 123.6, 132.6 (ooc-host.md, section 10) | core missed on seed 1, link on seeds 2 and 3 |
 
 ### Tests and checks
 
@@ -214,26 +215,28 @@ not yet built, with its reason.
   passed on the one placement with the regions (not routed) and on the
   cases of `make regions-test`, and fails on the routed runs without the
   regions, as expected.
-- Router1 slows down or stalls on some seeds: seed 4 of 79d71bb took
-  2,246 s, and seed 1 of 996a0ac made no progress after 900 s (194,000
-  arcs left) and was stopped. router2 diverged on every full-image
-  attempt.
-- Core_clk meets by 1.1%, 5.3% and 1.2% on seeds 1 to 3 of 79d71bb and
-  misses by 2.7% on seed 4 (87.6 MHz). Seed 4's path is head A's flicker
-  state update (11.41 ns, 14 LUT levels, 8.50 ns of it routing), which
-  also limited seed 1 of 91db8c7. Seed 1's path runs from head B's coder
-  into the adder of a count output that the placer put beside the host,
-  57 rows away: unit outputs leave a flip-flop, but the logic in front of
-  that flip-flop follows it to the reader (runs/pnr-full.md, eighth and
-  ninth attempts).
-- Units out of context (table above): the ring's hram clock misses on
-  seed 1 (122.6 MHz against 133, the write commit into the input's drain
-  select, runs/ooc-ring.md, section 11) and meets on seed 2 (134.4, on
-  bf9c72c, whose ring RTL is the same). The host's link clock misses on seeds 2 to 4 of its own tree by 2% to 7%,
-  the filter meets by 0.4% on seed 1 (the voted crossing valid adds a LUT
-  level), and the receiver's rx clock missed on one of six seeds
-  (165.8). Margins move by about 10 MHz between seeds and between
-  netlists that differ only in names.
+- Router1 slows down or stalls on some seeds: the seeds of 74f11c6 took
+  2,056 to 2,944 s, seed 4 standing near its start with over 950 overused
+  wires for about ten minutes, and seed 1 of 996a0ac made no progress
+  after 900 s (194,000 arcs left) and was stopped. router2 diverged on
+  every full-image attempt.
+- Core_clk meets by 3.8%, 6.8%, 0.06% and 4.1% on seeds 1 to 4 of
+  74f11c6. Seed 3's path is head B's flicker state update (11.10 ns,
+  8.19 ns of it routing), which missed by 2.7% on seed 4 of 79d71bb; seed
+  1's is the output count of head B's receiver FIFO. Link_clk meets by
+  4.9% and 4.0% on seeds 1 and 3, on the host's crossing credit count into
+  the framer's source select, 21 rows apart (runs/pnr-full.md, tenth
+  attempt).
+- Units out of context (table above): the coder misses on seed 1 (112.8
+  MHz against 120, its packet state, 10 LUT levels, which the mend does
+  not touch; 129.5 on 79d71bb), the host's core clock on seed 1 (118.6,
+  the command FIFO's output count, whose pop now also enables the taken
+  pointer) and its link clock on seeds 2 and 3 by 7% and 0.5%, and the
+  filter meets by 0.4% on seed 1 (the voted crossing valid adds a LUT
+  level). The receiver's rx clock missed on one of six seeds (165.8).
+  Margins move by about 10 MHz between seeds and between netlists that
+  differ only in names; the ring, which missed hram on seed 1 of 79d71bb,
+  meets on seed 1 of 74f11c6 (135.9).
 - The packer joins each shared next-state LUT to copy 2, so the copy 2
   boxes hold the shared cones, and an upset in a shared cone's LUT
   configuration reaches all three copies. Synthesis also merges the three
@@ -278,6 +281,19 @@ not yet built, with its reason.
   into the first. The sweep's pause keeps every age below the wrap only
   while the pauses of one pass add up to at most 126 ticks, about 700
   uncorrectable words at the slowest report rate.
+- RESET_LOSS takes the loss of the link path only once the path has
+  emptied after the hram or link reset that caused it (Interface
+  Specification, section 11), so it can lag such a loss by up to the
+  framer's drain after an hram reset. If the core does not take a reset
+  frame from the command FIFO within 64 uplink clocks (it waits behind a
+  read whose response finds no room), the request goes anyway and an up
+  reset can still clear the frame before STATUS sees it; no case of the
+  testbench holds the core that long.
+- Head register writes sent 2 and 4 us after the case origin, while the
+  filter was still clearing after the first JOIN, were each committed
+  twice, and the model refused the run ("commit times do not fit"). Seen
+  while writing dr3_closed_fifos, whose writes were moved to 8 and 11 us;
+  the cause is not traced.
 - The host's configuration output is one plain register per bit; a flip
   in the cycle that a unit loads its settings leaves one wrong setting
   until the next commit.
@@ -297,10 +313,18 @@ not yet built, with its reason.
   no board-reset rule, and the comparison finds no join point for head A's
   JOIN packet. The testbench's own first-access checks pass.
 - dr3_resets places its resets at fixed case times, tuned to the packet
-  timing of the current image from its copy and link logs (the second
-  hram reset and the first and third link resets were moved after
-  latency changes); a change of pipeline latency can move a reset out of
-  its packet again, which the bench then reports.
+  timing of the current image from its copy and link logs (the hram
+  resets and the first and third link resets were moved after latency
+  changes, the first hram reset by 200 ns when the up reset began to wait
+  for the core, runs/reset-counting.md); a change of pipeline latency can
+  move a reset out of its packet again, which the bench then reports.
+- After a clock loss the receiver starts hunting when its reset is
+  released, a few word slots after the clock returns, while the model
+  hunts from the first bit. A time word that changes in those slots, or
+  idle time words that hold a valid-looking word at another bit offset,
+  give a different JOIN time. The receiver's clock-loss unit cases choose
+  their stop lengths to avoid this, and the top-level cases do not meet
+  it.
 - A blinking source loses its first K + 2 bursts before its region locks,
   so at 400 ms the random-order scene at 1 Hz misses the 90% loss at
   W = 32 and 64 with N = 2 (83.6% and 88.6%, runs/model-flicker.md,

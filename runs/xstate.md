@@ -132,8 +132,8 @@ f593ff1 (the same RTL) saw its forced unknown, as it must:
 The run on commit 6dd2013 (the RTL of release 1.0, 79d71bb) gave the same
 line. The fault run was not repeated on it.
 
-The run on the RTL of release 1.1 (74f11c6, run from commit d4022ed's
-parent tree, whose four-state bench is unchanged) gave the same line:
+The run on the RTL of release 1.1 (74f11c6, run from the tree of commit
+989cb4d) gave the same line:
 
     PASS xstate_late: 95880 samples, 0 unknown
 
