@@ -65,7 +65,7 @@ of their own; this and the other open items are listed with their causes
 in the known issues. The RTL of the release is that of 74f11c6; the
 commits after it change testbenches, flow scripts, documents and run
 records only. Unless a row names another run, the test and synthesis
-figures come from `.ci/run` on a clean clone of commit CICOMMIT with an
+figures come from `.ci/run` on a clean clone of commit 8dca9f8 with an
 empty HOME, and the release runs (full rate, gate level, four-state) were
 made on the RTL of 74f11c6.
 
@@ -88,14 +88,14 @@ its measured figure and the run that made it.
 | Each domain reset alone in mid-traffic, first access after it | rx_a, rx_b, hram, link and up in dr3_resets, core in dr3_core_resets and dr3_closed_fifos, board in dr3_board_reset; eight up resets across the oscillator phase each reach STATUS (dr3_up_status) | `make top-sim` (Functional Specification, section 13.5) | met, board case a listed miss |
 | Every clock meets its target, hold too, on the committed seed and one of three others | seed 1: core 93.5, hram 121.9, link 104.9 MHz; seed 2: core 96.2, hram 120.8, link 123.2 MHz; seed 3: core 90.0, hram 116.5, link 104.0 MHz; seed 4: core 93.7, hram 120.6, link 111.3 MHz; every other clock met with at least 14% margin; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 74f11c6, `flow/seed_table.py` (runs/pnr-full.md, tenth attempt) | met on all four seeds |
 | Three copies of each protected register, each in its own region | one placement holds all 24,723 copies in their boxes, but does not route (276,848 arcs left); boxes drawn from the EBR plan fail 9 fill checks | `make regions`, `make pnr SEEDED=1 REGIONS=1` (runs/pnr-regions.md) | not met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst, rebuilt from the RTL; 319 of 319 routed checks passed on every seed of 74f11c6 (largest Gray spread 1.87 ns against 8 to 10 ns); SYNCFIRST first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst, rebuilt from the RTL; 319 of 319 routed checks passed on every seed of 74f11c6 (largest Gray spread 1.87 ns against 8 to 10 ns); 945 of 945 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
 | Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked; the HyperRAM read pads spread 0.40 to 0.46 ns on the four seeds against the 1.19 ns left by the other terms, which the crossing check judges | doc/clocks.rst, section 4; flow/check_crossings.py | met |
 | Every port has its pin and I/O standard | 246 checks passed | `make pins` | met |
-| Line coverage of the top-level testbench at least 90% | COVERAGE; the top-level run fails below 90% or without a figure, seen failing on five bad inputs | `make top-sim`, `make coverage-fault` | met |
+| Line coverage of the top-level testbench at least 90% | 94.2% (2,206 of 2,343 lines); the top-level run fails below 90% or without a figure, seen failing on five bad inputs | `make top-sim`, `make coverage-fault` | met |
 | Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlists of a50fa8a, 91db8c7, 79d71bb and 74f11c6 (runs/gate-sim.md) | met |
 | No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2, 91db8c7, 6dd2013 and the RTL of 74f11c6 (runs/xstate.md) | met |
 | The bitstream packs | the routed image of seed 1 of 74f11c6 packs | `make bitstream SEED=1 SEEDED=1 REGIONS=0` | met |
-| About 48,000 LUTs (an estimate) | 60,861 LUT4 equivalents (52,209 LUT4 + 4,326 CCU2C), 130 EBR, 0 multipliers; packed to 66,861 of 83,640 logic sites (79%) | `make synth`, `make pack` | above the estimate |
+| About 48,000 LUTs (an estimate) | 61,040 LUT4 equivalents (52,316 LUT4 + 4,362 CCU2C), 130 EBR, 0 multipliers; packed to 67,052 of 83,640 logic sites (80%) | `make synth`, `make pack` | above the estimate |
 | Hot-pixel mask | not built | | next release |
 
 ### Routed timing
@@ -153,32 +153,31 @@ its change, before the merge.
 ### Tests and checks
 
 The following table gives the results of `make -j4 -O test` as CI runs it
-(`.ci/run` on a clean clone of bd9bbae with an empty HOME, 14 min 53 s on a
-machine also running one place-and-route job). The unit and
+(`.ci/run` on a clean clone of 8dca9f8 with an empty HOME, 17 min 42 s). The unit and
 top-level tests run on a third of the machine's cores, up to six.
 
 | Item | Result |
 |---|---|
-| Model tests | 128 passed |
+| Model tests | 193 passed |
 | Lint, pin plan | no warnings; 246 pin checks passed |
-| Timing and crossing checks on small cases | 13 passed, each check also failing on its bad input (`make flow-test`) |
+| Timing and crossing checks on small cases | 18 passed, each check also failing on its bad input, the HyperRAM read budget check among them (`make flow-test`) |
 | Region check on planted faults | a copy moved into its sibling's box and a bit of no unit both caught; free cluster roots refused (`make regions-test`) |
-| Unit testbenches | 230 passed, including bad-token insertion in every unit, the crossing under every refusal pattern of up to 8 cycles (a two-entry skid buffer beside it loses 48,710 words and fails, as it must), the crossing, the units' output flags and the coder's packet word valid with one copy flipped in every cycle (the same with one flag register fails, as it must), the intake FIFO across a read-side reset, the error report queue and the rx FIFO filled to its threshold (peak 510 of 512) |
-| Top-level testbench, CI set | 11 passed, 1 listed miss (dr3_board_reset); every compared run matches the model byte for byte |
+| Unit testbenches | 234 passed, including clock losses inside a word at the four gearing phases, including bad-token insertion in every unit, the crossing under every refusal pattern of up to 8 cycles (a two-entry skid buffer beside it loses 48,710 words and fails, as it must), the crossing, the units' output flags and the coder's packet word valid with one copy flipped in every cycle (the same with one flag register fails, as it must), the intake FIFO across a read-side reset, the error report queue and the rx FIFO filled to its threshold (peak 510 of 512) |
+| Top-level testbench, CI set | 14 passed, 1 listed miss (dr3_board_reset); every compared run matches the model byte for byte |
 | Upset campaign, CI runs | 228 upsets over register, synchronizer and boundary-flag copies (16 drawn at random and 12 on the packet word valid copies by name) and RAM words: output unchanged, the register upsets landed and were repaired, every RAM word read reported; 6 token-path upsets, all masked, none changing long-lived state |
-| Line coverage, top-level CI set | 94.1% (2,204 of 2,341 lines) |
-| Synthesis | 52,209 LUT4 + 4,326 CCU2C (60,861 LUT4 equivalents), 49,213 flip-flops, 130 EBR, 543 distributed RAM, 0 multipliers |
-| Netlist checks | 8,252 protected bits, each with three copies; 1,610 unit output bits driven by flip-flops (28 pin and reset-request bits excepted); 930 of 930 first synchronizer stages fed by a flip-flop |
+| Line coverage, top-level CI set | 94.2% (2,206 of 2,343 lines), judged against 90%; `make coverage-fault` rejects five bad inputs |
+| Synthesis | 52,316 LUT4 + 4,362 CCU2C (61,040 LUT4 equivalents), 49,497 flip-flops, 130 EBR, 543 distributed RAM, 0 multipliers |
+| Netlist checks | 8,340 protected bits, each with three copies; 1,611 unit output bits driven by flip-flops (28 pin and reset-request bits excepted); 945 of 945 first synchronizer stages fed by a flip-flop |
 | Planted faults | 16 caught, 19 void (their lines are gone); the boundary and synchronizer-input checks fail on their bad inputs |
-| Pack | passes, 66,861 of 83,640 logic sites (79%) |
+| Pack | passes, 67,052 of 83,640 logic sites (80%) |
 
 The release runs gave the following results.
 
 | Run | Result | Source |
 |---|---|---|
-| `make full-rate` | both heads at 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks, only filter, flicker and budget losses, ring write at most 687.2 Mb/s per 500 us, ring filled to 5,008 units and drained, worst latency with the ring empty 121.4 us | RTL of a50fa8a, 91db8c7 and 6dd2013 (runs/full-rate.md, section 7) |
-| `make gate-sim` | 30 comparison checks and 3 frames passed on the synthesized netlist | netlists of a50fa8a, 91db8c7 and 79d71bb (runs/gate-sim.md) |
-| `make xstate` | 95,880 samples, no unknown control bit | 059b7c2, 91db8c7 and 6dd2013 (runs/xstate.md) |
+| `make full-rate` | both heads at 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks, only filter, flicker and budget losses, ring write at most 687.2 Mb/s per 500 us, ring filled to 5,008 units and drained, worst latency with the ring empty 121.4 us | RTL of a50fa8a, 91db8c7, 6dd2013 and 74f11c6 (runs/full-rate.md, section 7) |
+| `make gate-sim` | 30 comparison checks and 3 frames passed on the synthesized netlist | netlists of a50fa8a, 91db8c7, 79d71bb and 74f11c6 (runs/gate-sim.md) |
+| `make xstate` | 95,880 samples, no unknown control bit | 059b7c2, 91db8c7, 6dd2013 and 74f11c6 (runs/xstate.md) |
 | Flicker record | random readout order: periodic sources lose at least 93.23%, moving targets keep at least 97.92% (1 s scenes, 8 settings, 0.01 to 5 Hz) | runs/model-flicker.md |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
 | Murphi filter pipeline and ring protocol | 933,922 and 1,302,407 states (with upsets), 771,704 states, no error | `make model` on 2d000e0 and 247caee (runs/murphi-*.md) |
@@ -297,7 +296,7 @@ not yet built, with its reason.
 - The host's configuration output is one plain register per bit; a flip
   in the cycle that a unit loads its settings leaves one wrong setting
   until the next commit.
-- The image synthesizes to 60,861 LUT4 equivalents against the estimate of
+- The image synthesizes to 61,040 LUT4 equivalents against the estimate of
   48,000 (Functional Specification, section 1.2 gives the cost of each
   change on the netlist of 54b6e92), and at 79% of the logic sites the
   unit boxes of the floorplan cannot hold it.
@@ -341,6 +340,6 @@ not yet built, with its reason.
   model that covers the image's two RAM modes.
 - The Murphi filter pipeline model was not run again after the filter
   began to drop tokens at its input and pause its sweep.
-- CI took 14 min 53 s on bd9bbae beside a place-and-route job; the top-level set and the unit set take most of it, and on a
+- CI took 17 min 42 s on 8dca9f8; the top-level set and the unit set take most of it, and on a
   machine with fewer cores they run on two jobs and take longer.
 - The hot-pixel mask belongs to the next release and is not built.
