@@ -136,3 +136,15 @@ commit 6dd2013) passed with the same figures:
     PASS gate_smoke: 713 s, compare: 30 passed, 0 failed, frames: 3 passed, 0 failed, latency: 12 packets, worst 55.8 us (a), 54.4 us (b), limit 200 us
 
 The fault run was not repeated on it.
+
+The run on the netlist of release 1.1 (`make synth` on the RTL of 74f11c6,
+run from commit 814bddc, whose bench waits for the trained flag to fall
+before it rises) passed with the same figures:
+
+    PASS gate_ram: 7141 reads compared, 0 differences
+    PASS gate_smoke: 1065 s, compare: 30 passed, 0 failed, frames: 3 passed, 0 failed, latency: 12 packets, worst 55.8 us (a), 54.4 us (b), limit 200 us
+
+A first run of that netlist passed in 1,015 s (bench of 989cb4d); a
+second, beside a CI run, reached the top-level runner's 1,200 s time-out,
+which is why the gate-level run now has a time-out of its own (3,600 s).
+The fault run was not repeated on it.
