@@ -65,9 +65,10 @@ of their own; this and the other open items are listed with their causes
 in the known issues. The RTL of the release is that of 74f11c6; the
 commits after it change testbenches, flow scripts, documents and run
 records only. Unless a row names another run, the test and synthesis
-figures come from `.ci/run` on a clean clone of commit 8dca9f8 with an
-empty HOME, and the release runs (full rate, gate level, four-state) were
-made on the RTL of 74f11c6.
+figures come from `.ci/run` on a clean clone of commit 1a54535 with an
+empty HOME (later commits change the README and run records only), and
+the release runs (full rate, gate level, four-state) were made on the RTL
+of 74f11c6.
 
 ### Targets of the specification
 
@@ -153,7 +154,7 @@ its change, before the merge.
 ### Tests and checks
 
 The following table gives the results of `make -j4 -O test` as CI runs it
-(`.ci/run` on a clean clone of 8dca9f8 with an empty HOME, 17 min 42 s). The unit and
+(`.ci/run` on a clean clone of 1a54535 with an empty HOME, 16 min 11 s). The unit and
 top-level tests run on a third of the machine's cores, up to six.
 
 | Item | Result |
@@ -340,6 +341,6 @@ not yet built, with its reason.
   model that covers the image's two RAM modes.
 - The Murphi filter pipeline model was not run again after the filter
   began to drop tokens at its input and pause its sweep.
-- CI took 17 min 42 s on 8dca9f8; the top-level set and the unit set take most of it, and on a
+- CI took 16 min 11 s on 1a54535; the top-level set and the unit set take most of it, and on a
   machine with fewer cores they run on two jobs and take longer.
 - The hot-pixel mask belongs to the next release and is not built.
