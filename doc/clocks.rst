@@ -71,6 +71,7 @@ hram           u_hram_brst Board reset only               Ring loss counters, st
 link           u_link_rst  Controller, link bit           Framer, link side of FIFOs
 link           u_link_brst Board reset only               Frame and event counts
 up             u_up_rst    Controller, up bit             Uplink receiver
+up             u_up_brst   Board reset only               Command FIFO write side
 rx_a, rx_b     u_rx_rst    Controller rx bit, board       Receiver lock and decode
                            reset, core's rx hold
 rx_a, rx_b     u_rx_brst   Board reset only               Presence beat, tallies
@@ -168,8 +169,6 @@ link       core       Frame and event counts (96 bits) and   Held snapshot      
                       the flag that the framer holds no                             (host_xfer)
                       packet data
 up         core       Register commands, 16 x 58 bits        Gray pointers, 5 bits  host u_cmd_fifo
-core       up         Count of words taken from the          Gray pointer, 5 bits   host u_cmd_fifo, second
-                      command FIFO's output                                         read pointer
 up         core       Bad frame count (32 bits)              Held snapshot          host u_up_bad_xfer
                                                                                     (host_xfer)
 up         osc        Domain reset request, and its mask     Level synchronizer     host_reset u_req_sync, one
@@ -202,10 +201,13 @@ voted input to all three chains, is not used.
 A FIFO's data is read from its RAM only after the write pointer that
 covers it has passed the synchronizer, at least two destination cycles
 after the write, so the RAM itself needs no bound beyond the pointer's.
-The command FIFO has a second read pointer, which counts the words that
-the core has taken from its output queue and crosses back into the up
-domain. The uplink holds a domain reset request until that pointer shows
-that the core has taken the reset frame, or for 64 uplink clocks at most.
+The command FIFO's write side is on the board reset, so an up reset
+leaves the words the uplink has accepted in place. That reset is
+asynchronous to the write side but comes only from a reset frame, a few
+oscillator cycles after the frame's last bit, while the next write is at
+least 96 bit times away. host_uplink asserts in simulation that an up
+reset requested by a frame never finds the receiver within 16 bits of a
+frame's end.
 
 Three structures use the same cells without crossing a clock. The
 telemetry queue of the host (host_telem u_queue) is an afifo with both

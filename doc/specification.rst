@@ -1446,8 +1446,11 @@ so frames may follow each other with no gap.
 11.4 Uplink frame handling
 --------------------------
 
-A good frame is executed in the order of arrival. The sequence number is
-not checked. It is kept as STATUS 15:8 when the command reaches the
+A good frame is executed in the order of arrival, except that a domain
+reset takes effect ahead of the commands still waiting in the command
+FIFO. Those are executed after it, because the FIFO keeps its words
+through an up reset, unless the reset includes the core, which discards
+those still waiting (section 13.2). The sequence number is not checked. It is kept as STATUS 15:8 when the command reaches the
 register file and is returned in the read response. A read of STATUS
 returns the number of the command before it. The outcome of each kind of
 frame is given in the following table.
@@ -1459,17 +1462,15 @@ CRC or operation bad           Dropped and counted in UP_BAD
 Write or read, no room         Dropped and counted in UP_BAD. The 16-entry command
                                FIFO also takes nothing while the core or up domain
                                is in reset.
-Domain reset                   Written into the command FIFO when there is room.
-                               Its request goes to the reset controller once the
-                               core has taken that frame, and every word before it,
-                               from the command FIFO, or 64 uplink clocks (1.28 us)
-                               after the frame ends, whichever comes first. While
-                               the core is held in reset the request goes at once.
+Domain reset                   Passed to the reset controller at once, so it works
+                               while the core is stuck or in reset. It also enters
+                               the command FIFO, when there is room, to update
+                               STATUS.
 Domain reset, an earlier one   Carried out. Each domain is held for 2.56 us from
 still held                     its latest request (section 13.1).
-Domain reset, the previous     Dropped and counted in UP_BAD. This can happen only
-request not yet handed over    while the core has not taken the previous reset
-and acknowledged               frame from the command FIFO.
+Domain reset, the previous     Dropped and counted in UP_BAD. The controller
+request not yet acknowledged   acknowledges within a few oscillator cycles, well
+                               inside one frame time.
 Write to a read-only address   Ignored, with no response. Unmapped addresses and
                                addresses not a multiple of 4 are treated alike.
 Read                           One read response. A second read waits in the
@@ -1505,9 +1506,15 @@ DROP_RESET) are held in a counter RAM (RAM 148) of 32 words of 39 bits,
 32 data bits and 7 SEC-DED check bits, in two distributed-RAM copies. Each
 counter has a small triplicated pending count that collects its events,
 and one adder visits every word in turn, adding the pending count and
-writing the word back, which also scrubs it. A visit comes every 24 core
-cycles, so a read returns a value up to 28 cycles old, and the counters
-read as zero for 28 cycles after a core reset. ERR_LOST lags its events by
+writing the word back, which also scrubs it. A pass visits the 24
+counters and then one of the eight words that hold none, which it writes
+back as zero, so every word is scrubbed at least every 200 core cycles.
+A counter's visit comes every 25 core cycles, so a read returns a value
+up to 29 cycles old, and the counters read as zero for 28 cycles after a
+core reset. Errors are reported by the adder's pass alone, once per
+upset, and not by the read port, whose words the pass reaches in turn.
+The spare words' first round after a core reset clears them without a
+report. ERR_LOST lags its events by
 two cycles.
 
 11.6 Telemetry and error reports
@@ -1661,10 +1668,9 @@ Host        ODDRX1F cells, lane registers,   One downlink frame lost to a bad
             intake data, handshake hold and  reading wrong until the next
             snapshot registers, registered   handshake (under 20 core cycles),
             RESET_LOSS and DROP_RESET sums,  or one read of the counter RAM
-            counter RAM read port data and   wrong or falsely reported as
-            syndrome, configuration output   corrected. A flip in the
-            register                         configuration output in the cycle
-                                             that a unit loads it holds one
+            counter RAM read port data and   wrong. A flip in the
+            syndrome, configuration output   configuration output in the cycle
+            register                         that a unit loads it holds one
                                              wrong setting until the next
                                              commit.
 =========== ================================ ===================================
@@ -1881,8 +1887,10 @@ core   All core units, the register   Both rx FIFOs are emptied and    Each rece
        their defaults) and the core   open packets are discarded by    word without hunting, and
        counters. Both stores and      the ring and counted as          both stores and tables
        flicker tables are cleared.    RESET_LOSS. Whole packets left   are cleared.
-       Both packet FIFOs are held.    in the packet FIFOs count as
-                                      DROP_RESET.
+       Both packet FIFOs are held,    in the packet FIFOs count as
+       and the command and telemetry  DROP_RESET. Commands not yet
+       FIFOs are emptied.             taken and telemetry not yet
+                                      sent are discarded.
 hram   Ring pointers and level, the   Packets the ring has started to  HyperRAM reset, 150 us
        HyperRAM controller and its    take, in the ring or in its      wait, read phase trained
        training. Both packet FIFOs    FIFOs, count as RESET_LOSS.      again, then the packet
@@ -1893,9 +1901,11 @@ link   Downlink framer and the link   The frame on the wire is cut.    Frames re
        side of the ring and           Packets the ring pushed but the  whole packet.
        telemetry FIFOs.               link did not send count as
                                       RESET_LOSS.
-up     Uplink receiver and the up     The frame being received is      The next whole frame is
-       side of the command FIFO.      lost. Ground sees the last       taken.
-                                      accepted sequence number.
+up     Uplink receiver and UP_BAD.    The frame being received is      The next whole frame is
+       The command FIFO keeps its     lost. Frames already accepted    taken.
+       words.                         are executed, so ground sees
+                                      the reset frame's sequence
+                                      number.
 ====== ============================== ================================ =========================
 
 The count identity of the Interface Specification, section 11, holds

@@ -34,7 +34,7 @@ META = re.compile(r"^(?P<inst>.+)\.meta(\[(?P<bit>\d+)\])?$")
 COPY = re.compile(r"\.u_s[012]$")
 
 # Synchronizers that carry Gray-coded values: FIFO pointers and rx tallies
-GRAY = re.compile(r"(^|\.)(u_[rwt]gray_sync|u_(bad|resync|lossr)\.u_sync)$")
+GRAY = re.compile(r"(^|\.)(u_[rw]gray_sync|u_(bad|resync|lossr)\.u_sync)$")
 
 # Cells that may drive a clock net
 CLOCK_SOURCES = {"TRELLIS_IO", "EHXPLLL", "CLKDIVF", "DCCA", "ECLKSYNCB", "TRELLIS_ECLKBUF", "DCSC"}

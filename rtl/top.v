@@ -141,7 +141,7 @@ module top (
     wire       board_rst = ~reset_n;
     wire [2:0] req_rx_a, req_rx_b, req_core, req_hram, req_link, req_up, req_board;
 
-    wire [2:0] core_rst, core_brst, hram_rst, hram_brst, link_rst, link_brst, up_rst;
+    wire [2:0] core_rst, core_brst, hram_rst, hram_brst, link_rst, link_brst, up_rst, up_brst;
     rst_sync3 u_core_rst  (.clk(core_clk), .arst(req_core),  .rst(core_rst));
     rst_sync3 u_core_brst (.clk(core_clk), .arst(req_board), .rst(core_brst));
     rst_sync3 u_hram_rst  (.clk(hram_clk), .arst(req_hram),  .rst(hram_rst));
@@ -149,6 +149,7 @@ module top (
     rst_sync3 u_link_rst  (.clk(link_clk), .arst(req_link),  .rst(link_rst));
     rst_sync3 u_link_brst (.clk(link_clk), .arst(req_board), .rst(link_brst));
     rst_sync3 u_up_rst    (.clk(up_clk),   .arst(req_up),    .rst(up_rst));
+    rst_sync3 u_up_brst   (.clk(up_clk),   .arst(req_board), .rst(up_brst));
 
     // ------------------------------------------------------------------------
     // Per-head chains
@@ -616,6 +617,7 @@ module top (
         .link_brst          (host_link_brst),
         .up_clk             (up_clk),
         .up_rst             (up_rst),
+        .up_brst            (up_brst),
         .ul_d_pad           (ul_d),
         .dl_clk_pad         (dl_clk),
         .dl_d_pad           (dl_d),

@@ -10,8 +10,7 @@
 module afifo #(
     parameter W          = 61,
     parameter AW         = 9,
-    parameter LEVEL_LATE = 0,
-    parameter TAKEN      = 0
+    parameter LEVEL_LATE = 0
 ) (
     input  wire          wclk,
     input  wire [2:0]    wrst,
@@ -20,7 +19,6 @@ module afifo #(
     input  wire [W-1:0]  w_data,
     output wire [AW:0]   w_level,
     output wire          w_up,
-    output wire          w_taken,
 
     input  wire          rclk,
     input  wire [2:0]    rrst,
@@ -224,29 +222,6 @@ module afifo #(
         end
 
     wire [W+1:0] front = queue[head];
-
-    // ------------------------------------------------------------------------
-    // Words taken from the output
-    // ------------------------------------------------------------------------
-    // With TAKEN set, a second Gray pointer counts the words popped from the
-    // output queue and is synchronized back, so the writer can tell that
-    // every word it wrote has left the FIFO, read stages included.
-    generate
-        if (TAKEN != 0) begin : g_taken
-            wire [AW:0]     tbin, tgray, tgray_w;
-            wire [3*AW+2:0] tgray_copies;
-            wire [AW:0]     tbin_next = tbin + 1'b1;
-            tmr_reg #(.W(AW+1)) u_tbin (.clk(rclk), .rst(r_rst), .en(pop), .d(tbin_next), .q(tbin));
-            tmr_reg_copies #(.W(AW+1)) u_tgray (.clk(rclk), .rst(r_rst), .en(pop),
-                                                .d((tbin_next >> 1) ^ tbin_next), .q(tgray),
-                                                .copies(tgray_copies));
-            sync_level_copies #(.W(AW+1)) u_tgray_sync (.clk(wclk), .rst(w_rst), .d(tgray_copies), .q(tgray_w));
-            assign w_taken = (tgray_w == wgray);
-            wire unused_taken = &{1'b0, tgray};
-        end else begin : g_no_taken
-            assign w_taken = 1'b0;
-        end
-    endgenerate
 
     assign r_up            = r_up_int;
     assign r_valid         = r_up_int && (out_count != 0);

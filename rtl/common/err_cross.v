@@ -127,7 +127,7 @@ module err_cross #(
     /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(26), .AW(4)) u_fifo (
         .wclk(src_clk), .wrst(src_rst), .w_valid(w_valid), .w_ready(w_ready),
-        .w_data(w_data), .w_level(), .w_up(), .w_taken(),
+        .w_data(w_data), .w_level(), .w_up(),
         .rclk(dst_clk), .rrst(dst_rst), .r_valid(r_valid), .r_ready(take), .r_data(r_data),
         .r_corrected(r_corrected), .r_uncorrectable(r_uncorrectable), .r_addr(r_addr), .r_up()
     );

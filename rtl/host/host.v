@@ -23,6 +23,7 @@ module host (
     input  wire [2:0]   link_brst,
     input  wire         up_clk,
     input  wire [2:0]   up_rst,
+    input  wire [2:0]   up_brst,
     input  wire         ul_d_pad,
 
     output wire         dl_clk_pad,
@@ -94,13 +95,13 @@ module host (
     // ------------------------------------------------------------------------
     // Uplink and command crossing
     // ------------------------------------------------------------------------
-    wire        up_cmd_valid, up_cmd_ready, cmd_taken;
+    wire        up_cmd_valid, up_cmd_ready;
     wire [57:0] up_cmd_data;
     wire [31:0] up_bad_up, up_bad;
 
     host_uplink u_uplink (
         .up_clk(up_clk), .up_rst(up_rst), .ul_d(ul_d_pad),
-        .cmd_valid(up_cmd_valid), .cmd_ready(up_cmd_ready), .cmd_data(up_cmd_data), .cmd_taken(cmd_taken),
+        .cmd_valid(up_cmd_valid), .cmd_ready(up_cmd_ready), .cmd_data(up_cmd_data),
         .reset_req(reset_req), .reset_mask(reset_mask), .reset_ack(reset_ack),
         .bad_frames(up_bad_up)
     );
@@ -112,9 +113,11 @@ module host (
     wire [4:0]  cmd_level;
     wire        cmd_w_up, cmd_r_up;
 
-    afifo #(.W(58), .AW(4), .TAKEN(1)) u_cmd_fifo (
-        .wclk(up_clk), .wrst(up_rst), .w_valid(up_cmd_valid), .w_ready(up_cmd_ready), .w_data(up_cmd_data),
-        .w_level(cmd_level), .w_up(cmd_w_up), .w_taken(cmd_taken),
+    // The write side is on the board reset, so the words the uplink has
+    // accepted survive an up reset and the core still executes them.
+    afifo #(.W(58), .AW(4)) u_cmd_fifo (
+        .wclk(up_clk), .wrst(up_brst), .w_valid(up_cmd_valid), .w_ready(up_cmd_ready), .w_data(up_cmd_data),
+        .w_level(cmd_level), .w_up(cmd_w_up),
         .rclk(core_clk), .rrst(core_rst), .r_valid(cmd_valid), .r_ready(cmd_ready), .r_data(cmd_data),
         .r_corrected(cmd_corrected), .r_uncorrectable(cmd_uncorrectable), .r_addr(cmd_read_addr),
         .r_up(cmd_r_up)
@@ -201,15 +204,13 @@ module host (
     wire [8:0]  tel_read_addr;
     wire        tel_w_up;
 
-    /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(61), .AW(9)) u_tel_fifo (
         .wclk(core_clk), .wrst(core_rst), .w_valid(tel_in_valid), .w_ready(tel_in_ready), .w_data(tel_in_data),
-        .w_level(tel_level), .w_up(tel_w_up), .w_taken(),
+        .w_level(tel_level), .w_up(tel_w_up),
         .rclk(link_clk), .rrst(link_rst), .r_valid(tel_valid), .r_ready(tel_ready), .r_data(tel_data),
         .r_corrected(tel_corrected), .r_uncorrectable(tel_uncorrectable), .r_addr(tel_read_addr),
         .r_up(tel_up)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // configuration towards the head chains
     always @(posedge core_clk) begin

@@ -18,17 +18,17 @@ module host_count (
     // read port, one cycle after the address
     input  wire [4:0]   rd_slot,
     output wire [31:0]  rd_value,
-    output wire         rd_corrected,
-    output wire         rd_uncorrectable,
 
     // errors of the update path
     output wire         err_corrected,
     output wire         err_uncorrectable,
     output wire [4:0]   err_slot
 );
-    // Slots 4, 6, 14 and 15 of each head are kept elsewhere or unused and
-    // skipped, so a pass takes 24 cycles. A pending count holds up to 31 events, or
-    // 127 for the two RAM error counters, which add up to four a cycle.
+    // Slots 4, 6, 14 and 15 of each head hold no counter. A pass visits the
+    // 24 counter slots and then one of those eight spare words, so every word
+    // the read port can reach is scrubbed and a pass takes 25 cycles. A
+    // pending count holds up to 31 events, or 127 for the two RAM error
+    // counters, which add up to four a cycle.
     localparam LAST_INDEX = 4'd13;
 
     // ------------------------------------------------------------------------
@@ -36,12 +36,23 @@ module host_count (
     // ------------------------------------------------------------------------
     wire [4:0] visit;
     wire [3:0] index = visit[3:0];
+    wire       spare_visit = (index == 4'd4) || (index == 4'd6) || (index > LAST_INDEX);
+    wire       last_counter = (visit == {1'b1, LAST_INDEX});
+
+    wire [2:0] spare;
+    wire [3:0] spare_index = (spare[1:0] == 2'd0) ? 4'd4  :
+                             (spare[1:0] == 2'd1) ? 4'd6  :
+                             (spare[1:0] == 2'd2) ? 4'd14 : 4'd15;
+
     wire [3:0] index_next = (index == 4'd3)       ? 4'd5 :
                             (index == 4'd5)       ? 4'd7 :
                             (index == LAST_INDEX) ? 4'd0 : index + 1'b1;
-    wire [4:0] visit_next = {visit[4] ^ (index == LAST_INDEX), index_next};
+    wire [4:0] visit_next = last_counter ? {spare[2], spare_index} :
+                            spare_visit  ? 5'd0 :
+                            {visit[4] ^ (index == LAST_INDEX), index_next};
 
     tmr_reg #(.W(5)) u_visit (.clk(clk), .rst(rst), .en(1'b1), .d(visit_next), .q(visit));
+    tmr_reg #(.W(3)) u_spare (.clk(clk), .rst(rst), .en(spare_visit), .d(spare + 1'b1), .q(spare));
 
     // ------------------------------------------------------------------------
     // Storage
@@ -96,15 +107,24 @@ module host_count (
     tmr_reg #(.INIT(1'b1)) u_sweep_add   (.clk(clk), .rst(rst), .en(1'b1), .d(sweep),              .q(sweep_add));
     tmr_reg #(.INIT(1'b1)) u_sweep_write (.clk(clk), .rst(rst), .en(1'b1), .d(sweep_add),          .q(sweep_write));
 
+    // Spare words are written back as zero. Their first round after a reset
+    // clears them without a report, like the first pass for the counters.
+    wire spare_clear, spare_read, spare_quiet;
+    tmr_reg #(.INIT(1'b1)) u_spare_clear (.clk(clk), .rst(rst), .en(1'b1),
+                                          .d(spare_clear && !(spare_visit && spare == 3'd7)), .q(spare_clear));
+    tmr_reg u_spare_read  (.clk(clk), .rst(rst), .en(1'b1), .d(spare_visit),                .q(spare_read));
+    tmr_reg u_spare_quiet (.clk(clk), .rst(rst), .en(1'b1), .d(spare_visit && spare_clear), .q(spare_quiet));
+
     wire [31:0] base;
-    tmr_reg #(.W(32)) u_base (.clk(clk), .rst(rst), .en(1'b1), .d(sweep ? 32'd0 : decoded), .q(base));
+    tmr_reg #(.W(32)) u_base (.clk(clk), .rst(rst), .en(1'b1), .d((sweep || spare_read) ? 32'd0 : decoded),
+                              .q(base));
 
     // error flags leave registered, a cycle after the decode
     reg       report_corrected, report_uncorrectable;
     reg [4:0] report_slot;
     always @(posedge clk) begin
-        report_corrected     <= valid_read && !sweep && corrected;
-        report_uncorrectable <= valid_read && !sweep && uncorrectable;
+        report_corrected     <= valid_read && !sweep && !spare_quiet && corrected;
+        report_uncorrectable <= valid_read && !sweep && !spare_quiet && uncorrectable;
         report_slot          <= slot_read;
     end
     assign err_corrected     = report_corrected;
@@ -196,13 +216,14 @@ module host_count (
         port_zero     <= sweep_write;
     end
 
+    // The port's own error flags go unused, because the pass rewrites and
+    // reports every word the port can reach.
     wire [31:0] port_value;
     wire        port_corrected, port_uncorrectable;
     secded_correct #(.K(32)) u_port_correct (.raw(raw_held), .syndrome(syndrome_held), .parity(parity_held),
                                              .data(port_value), .corrected(port_corrected),
                                              .uncorrectable(port_uncorrectable));
+    wire unused_port = &{1'b0, port_corrected, port_uncorrectable};
 
-    assign rd_value         = port_zero ? 32'd0 : port_value;
-    assign rd_corrected     = !port_zero && port_corrected;
-    assign rd_uncorrectable = !port_zero && port_uncorrectable;
+    assign rd_value = port_zero ? 32'd0 : port_value;
 endmodule

@@ -209,30 +209,17 @@ module host_regs (
     // Counter RAM
     // ------------------------------------------------------------------------
     wire [31:0] ram_value;
-    wire        port_corrected, port_uncorrectable;
     wire        update_corrected, update_uncorrectable;
     wire [4:0]  update_slot;
 
     host_count u_count (
         .clk(clk), .rst(rst), .add(step),
         .rd_slot({rd_addr[9], rd_addr[5:2]}), .rd_value(ram_value),
-        .rd_corrected(port_corrected), .rd_uncorrectable(port_uncorrectable),
         .err_corrected(update_corrected), .err_uncorrectable(update_uncorrectable), .err_slot(update_slot)
     );
 
-    // An error on the read port stays until the pass rewrites the word, so
-    // only its first cycle is reported, a cycle after the decode.
-    reg [1:0] port_flags, port_event;
-    reg [4:0] read_slot, port_slot;
-    always @(posedge clk) begin
-        port_flags <= {port_uncorrectable, port_corrected};
-        port_event <= {port_uncorrectable, port_corrected} & ~port_flags;
-        read_slot  <= {rd_addr[9], rd_addr[5:2]};
-        port_slot  <= read_slot;
-    end
-
-    assign count_err      = {update_uncorrectable, update_corrected} | port_event;
-    assign count_err_slot = (update_uncorrectable || update_corrected) ? update_slot : port_slot;
+    assign count_err      = {update_uncorrectable, update_corrected};
+    assign count_err_slot = update_slot;
 
     assign cfg_a         = committed[0];
     assign cfg_b         = committed[1];

@@ -356,15 +356,13 @@ module host_telem (
     wire        queue_valid, queue_pop;
     wire [27:0] queue_out;
     wire        queue_w_up, queue_r_up;
-    /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(28), .AW(9)) u_queue (
         .wclk(clk), .wrst(rst), .w_valid(queue_write && queue_room), .w_ready(queue_ready), .w_data(queue_in),
-        .w_level(queue_level), .w_up(queue_w_up), .w_taken(),
+        .w_level(queue_level), .w_up(queue_w_up),
         .rclk(clk), .rrst(rst), .r_valid(queue_valid), .r_ready(queue_pop), .r_data(queue_out),
         .r_corrected(queue_corrected), .r_uncorrectable(queue_uncorrectable), .r_addr(queue_read_addr),
         .r_up(queue_r_up)
     );
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // ------------------------------------------------------------------------
     // Packet generator

@@ -12,8 +12,6 @@ module host_uplink (
     input  wire        cmd_ready,
     output wire [57:0] cmd_data,
 
-    input  wire        cmd_taken,
-
     output wire [2:0]  reset_req,
     output wire [5:0]  reset_mask,
     input  wire [2:0]  reset_ack,
@@ -82,22 +80,21 @@ module host_uplink (
     assign cmd_valid = accept_access || (accept_reset && cmd_ready);
     assign cmd_data  = {shift[63:56], op[1:0], shift[47:0]};
 
-    // Domain reset request, held until acknowledged. The request waits until
-    // the core has taken the reset frame from the command FIFO, or for 64
-    // clocks, because a reset of the up domain clears that FIFO and would
-    // otherwise race the core for the frame's sequence number.
-    wire       requested;
-    wire [5:0] wait_count;
-    wire       wait_over = (wait_count == 6'd63);
-    wire       pending_next = accept_reset || (reset_pending && !ack_sync);
-    wire       request_next = reset_pending && !ack_sync && (requested || cmd_taken || wait_over);
-    tmr_reg          u_pending (.clk(up_clk), .rst(up_rst), .en(1'b1), .d(pending_next), .q(reset_pending));
-    tmr_reg #(.W(6)) u_wait    (.clk(up_clk), .rst(up_rst), .en(1'b1),
-                                .d((reset_pending && !requested && !wait_over) ? wait_count + 1'b1 : 6'd0),
-                                .q(wait_count));
-    tmr_reg_copies   u_req     (.clk(up_clk), .rst(up_rst), .en(1'b1), .d(request_next), .q(requested),
-                                .copies(reset_req));
+    // domain reset request, held until acknowledged
+    wire req_next = accept_reset || (reset_pending && !ack_sync);
+    tmr_reg_copies  u_req  (.clk(up_clk), .rst(up_rst), .en(1'b1),         .d(req_next),    .q(reset_pending),
+                            .copies(reset_req));
     tmr_reg #(.W(6)) u_mask (.clk(up_clk), .rst(up_rst), .en(accept_reset), .d(shift[5:0]),  .q(reset_mask));
+
+`ifndef SYNTHESIS
+    // The command FIFO's write side stays up through an up reset, so a reset
+    // that a frame requests must assert far from the next frame's write. It
+    // follows the frame's end by a few oscillator cycles, and a write comes
+    // at least 96 bit times after it.
+    always @(posedge up_rst[0] or posedge up_rst[1] or posedge up_rst[2])
+        if (reset_pending && in_frame && count >= 7'd64)
+            $error("%m: up reset asserted near the end of a frame");
+`endif
 
     // dropped frames
     tmr_reg #(.W(32)) u_bad (.clk(up_clk), .rst(up_rst), .en(1'b1), .d(bad_frames + {31'd0, drop}), .q(bad_frames));

@@ -295,7 +295,6 @@ module ring #(
         .w_data         (fifo_w_data),
         .w_level        (fifo_w_level),
         .w_up           (fifo_w_up),
-        .w_taken        (),
         .rclk           (link_clk),
         .rrst           (link_rst),
         .r_valid        (lfifo_valid),

@@ -98,7 +98,6 @@ module ring_capture (
         .w_data         (fifo_word),
         .w_level        (),
         .w_up           (),
-        .w_taken        (),
         .rclk           (hram_clk),
         .rrst           (hram_rst),
         .r_valid        (out_valid),

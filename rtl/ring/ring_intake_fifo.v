@@ -140,14 +140,12 @@ module ring_intake_fifo (
     wire        out_valid, out_ready, out_up;
     wire [60:0] out_data;
 
-    /* verilator lint_off PINCONNECTEMPTY */
     afifo #(.W(61), .AW(10)) u_fifo (
         .wclk(core_clk), .wrst(core_rst), .w_valid(write), .w_ready(fifo_ready), .w_data(in_data),
-        .w_level(fifo_level), .w_up(fifo_up), .w_taken(),
+        .w_level(fifo_level), .w_up(fifo_up),
         .rclk(hram_clk), .rrst(hram_rst), .r_valid(out_valid), .r_ready(out_ready), .r_data(out_data),
         .r_corrected(fifo_corrected), .r_uncorrectable(fifo_uncorrectable), .r_addr(fifo_read_addr),
         .r_up(out_up));
-    /* verilator lint_on PINCONNECTEMPTY */
 
     // ------------------------------------------------------------------------
     // Two-word output stage

@@ -88,7 +88,6 @@ module rx_link (
         .w_data         (tok_data),
         .w_level        (fifo_level),
         .w_up           (fifo_up),
-        .w_taken        (),
         .rclk           (core_clk),
         .rrst           (core_rst),
         .r_valid        (rd_valid),
