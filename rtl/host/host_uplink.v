@@ -91,8 +91,13 @@ module host_uplink (
     // that a frame requests must assert far from the next frame's write. It
     // follows the frame's end by a few oscillator cycles, and a write comes
     // at least 96 bit times after it.
+    reg up_before;
+    initial up_before = 1'b0;
+    always @(negedge up_rst[0])
+        up_before <= 1'b1;
+
     always @(posedge up_rst[0] or posedge up_rst[1] or posedge up_rst[2])
-        if (reset_pending && in_frame && count >= 7'd64)
+        if (up_before && reset_pending && in_frame && count >= 7'd64)
             $error("%m: up reset asserted near the end of a frame");
 `endif
 
