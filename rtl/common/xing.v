@@ -46,10 +46,18 @@ module xing_send #(
             link_data <= in_data;
 
 `ifndef SYNTHESIS
+    // A run that starts every flip-flop at random meets its first clock edge
+    // before the reset copies have asserted, so the check waits for a reset.
+    reg reset_seen;
+    initial reset_seen = 1'b0;
+
     /* verilator lint_off SYNCASYNCNET */
-    always @(posedge clk)
-        if (!reset && credits_sum > FULL)
+    always @(posedge clk) begin
+        if (reset)
+            reset_seen <= 1'b1;
+        if (reset_seen && !reset && credits_sum > FULL)
             $error("%m: credit returned beyond %0d", CREDITS);
+    end
     /* verilator lint_on SYNCASYNCNET */
 `endif
 endmodule
