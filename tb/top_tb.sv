@@ -338,6 +338,7 @@ module top_tb;
     // Uplink reads whose responses the frame check expects
     // ------------------------------------------------------------------------
     // reads.expected: <uplink sequence> <address> <data> <1 answered, 0 lost>
+    // and an optional mask of the data bits compared
     int reads_fd = 0;
 
     task automatic expect_read(input int sequence_number, input int address, input bit answered);
@@ -348,6 +349,13 @@ module top_tb;
     task automatic send_read_value(input int address, input int data);
         u_uplink.queue(0.0, u_uplink.build(8'(reset_sequence), 8'h02, 16'(address), 32'd0));
         $fwrite(reads_fd, "%0d %0d %0d 1\n", reset_sequence & 8'hff, address, data);
+        reset_sequence++;
+    endtask
+
+    // only the bits of mask are compared
+    task automatic send_read_field(input int address, input bit [31:0] data, input bit [31:0] mask);
+        u_uplink.queue(0.0, u_uplink.build(8'(reset_sequence), 8'h02, 16'(address), 32'd0));
+        $fwrite(reads_fd, "%0d %0d %0d 1 %0d\n", reset_sequence & 8'hff, address, data & mask, mask);
         reset_sequence++;
     endtask
 
@@ -432,6 +440,82 @@ module top_tb;
                 reset_sequence++;
                 #((30.0 + up_status_gap_us[k % 8]) * 1000.0);
             end
+            sequences_busy--;
+        end
+    end
+
+    // +up_backlog_reads=<n> sends n reads of ID back to back from case time
+    // +up_backlog_us, then a write of TELEM_PERIOD = 3 and an up reset frame.
+    // The case's events congest the downlink, so the read responses fill the
+    // telemetry FIFO and the later reads wait in the command FIFO, where the
+    // reset frame finds them. Every read must still be answered. Once the
+    // link has drained, STATUS 15:8 must show the reset frame's sequence
+    // number and TELEM_PERIOD must read 3. The run fails if fewer than
+    // +up_backlog_waiting commands (8 by default) wait in the command FIFO
+    // at the frame's end, or if a frame was dropped before it, because the
+    // case would then no longer test the backlog.
+    int      up_backlog_reads = 0;
+    int      up_backlog_us    = 60;
+    int      backlog_waiting  = 8;
+    int      reads_taken      = 0;
+    realtime link_busy_at     = 0.0;
+
+    always @(posedge dut.core_clk)
+        if (dut.u_host.u_telem.cmd_fire && dut.u_host.u_telem.cmd_is_read)
+            reads_taken++;
+    always @(posedge dl_clk)
+        if (dl_d != 2'b00)
+            link_busy_at = $realtime;
+
+    // Commands written into the command FIFO and not yet taken by the core.
+    // The FIFO's level counts only its RAM, while up to eight more words
+    // wait in its read stages and output queue.
+    function automatic int commands_waiting();
+        return int'(5'(dut.u_host.u_cmd_fifo.wbin - dut.u_host.u_cmd_fifo.g_taken.tbin));
+    endfunction
+
+    initial begin
+        int sent, taken, waiting, reset_number;
+        wait (origin > 0.0);
+        if (up_backlog_reads > 0) begin
+            sequences_busy++;
+            #(origin + up_backlog_us * 1000.0 - $realtime);
+            wait (u_uplink.pending.size() == 0);
+            sent  = ul_frames;
+            taken = reads_taken;
+            for (int k = 0; k < up_backlog_reads; k++)
+                send_read(0.0, 1'b1);
+            u_uplink.queue(0.0, u_uplink.build(8'(reset_sequence), 8'h01, 16'h0008, 32'd3));
+            reset_sequence++;
+            reset_number = reset_sequence & 8'hff;
+            u_uplink.queue(0.0, u_uplink.build(8'(reset_sequence), 8'h03, 16'h0000, 32'h20));
+            reset_sequence++;
+
+            // backlog once the reset frame is written into the command FIFO
+            wait (ul_frames >= sent + up_backlog_reads + 2);
+            repeat (2) @(posedge ul_clk);
+            waiting = commands_waiting();
+            $display("%t top_tb: up reset frame %0d written after %0d reads, %0d of them executed, %0d commands waiting in the command FIFO (%0d in its RAM), %0d held by the core, telemetry FIFO level %0d, UP_BAD %0d",
+                     $realtime, reset_number, up_backlog_reads, reads_taken - taken, waiting,
+                     dut.u_host.cmd_level, dut.u_host.u_telem.held, dut.u_host.tel_level, dut.u_host.up_bad_up);
+            if ((dut.u_host.up_bad_up != 0) ^ fault_check)
+                fail($sformatf("%0d uplink frames dropped before the up reset frame ended", dut.u_host.up_bad_up));
+            if ((waiting < backlog_waiting) ^ fault_check)
+                fail($sformatf("%0d commands in the command FIFO at the up reset frame's end, at least %0d needed",
+                               waiting, backlog_waiting));
+            wait (majority(dut.up_rst));
+            $display("%t top_tb: up reset asserted, %0d commands waiting in the command FIFO, %0d reads executed", $realtime,
+                     commands_waiting(), reads_taken - taken);
+
+            // drained: the link idle for 20 us after the sensors are done
+            wait (ha_done && hb_done);
+            while ($realtime - link_busy_at < 20000.0)
+                #1000;
+            $display("%t top_tb: link drained, %0d reads executed", $realtime, reads_taken - taken);
+            send_read_field(16'h0004, reset_number << 8, 32'h0000ff00);
+            send_read_field(16'h0008, 3, 32'hffffffff);
+            wait (u_uplink.pending.size() == 0);
+            #(20000.0);
             sequences_busy--;
         end
     end
@@ -816,6 +900,9 @@ module top_tb;
         void'($value$plusargs("telem_period=%d", telem_period));
         void'($value$plusargs("loss_poll_ns=%d", loss_poll_ns));
         void'($value$plusargs("up_status_resets=%d", up_status_count));
+        void'($value$plusargs("up_backlog_reads=%d", up_backlog_reads));
+        void'($value$plusargs("up_backlog_us=%d", up_backlog_us));
+        void'($value$plusargs("up_backlog_waiting=%d", backlog_waiting));
         resets_between_packets = $test$plusargs("resets_between_packets");
         drop_reset_check       = $test$plusargs("drop_reset_check");
         telemetry_fd = $fopen({folder, "/telemetry.expected"}, "w");

@@ -8,8 +8,8 @@
 A case definition holds a seed, the scene duration and idle tail in us, one
 scene per head ("a", "b"), uplink register writes and injected RAM errors.
 Scene keys: start_time (sensor time at scene time 0), noise_hz,
-noise_start (us), random_targets, speed, targets, periodic, flashes and
-faults; see the files under tests/cases for examples.
+noise_start (us), random_targets, speed, targets, periodic, flashes,
+clusters and faults; see the files under tests/cases for examples.
 """
 
 import argparse
@@ -39,6 +39,7 @@ def build_scene(spec, duration, seed):
     parts = [scene.render_target(t, duration, i, rng) for i, t in enumerate(targets)]
     parts += [scene.render_periodic(p, duration, i, rng) for i, p in enumerate(periodic)]
     parts += [scene.render_flash(scene.Flash(**f), rng) for f in spec.get("flashes", [])]
+    parts += [scene.render_clusters(scene.Clusters(**c), i) for i, c in enumerate(spec.get("clusters", []))]
     if spec.get("noise_hz", 0) > 0:
         parts.append(scene.render_noise(spec["noise_hz"], duration, rng, spec.get("noise_start", 0.0)))
     events = scene.Events.concat(parts)

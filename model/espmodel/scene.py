@@ -24,6 +24,12 @@ PERIODIC.
 
 Background noise is a Bernoulli process of the given rate per pixel, each
 event with a random polarity, labelled NOISE.
+
+Cluster sequences are fixed streams of events at a steady spacing. The
+clusters are visited in turn, and each steps through its square of pixels
+in raster order, so with clusters far apart every event is coded ABS and,
+after the first of each cluster, has a fresh neighbour. Their events are
+labelled SIGNAL.
 """
 
 import math
@@ -267,4 +273,26 @@ def render_flash(flash, rng):
     events = Events(flash.time + rng.uniform(0, flash.spread, count),
                     xs.ravel().astype(np.int64), ys.ravel().astype(np.int64),
                     np.ones(count, dtype=np.int64), np.full(count, SIGNAL), np.full(count, -2))
+    return _inside(events)
+
+
+@dataclass
+class Clusters:
+    places: list             # top-left pixel (x, y) of each cluster
+    count: int
+    start: float = 0.0       # us
+    spacing: float = 0.112   # us between events, 7 word slots
+    size: int = 3
+    polarity: int = 1
+
+
+def render_clusters(clusters, index):
+    k = np.arange(clusters.count)
+    places = np.array(clusters.places, dtype=np.int64).reshape(-1, 2)
+    place = places[k % len(places)]
+    pixel = (k // len(places)) % (clusters.size * clusters.size)
+    events = Events(clusters.start + k * clusters.spacing,
+                    place[:, 0] + pixel % clusters.size, place[:, 1] + pixel // clusters.size,
+                    np.full(clusters.count, clusters.polarity, dtype=np.int64),
+                    np.full(clusters.count, SIGNAL), np.full(clusters.count, index))
     return _inside(events)

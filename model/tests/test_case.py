@@ -9,7 +9,7 @@ import shutil
 
 import pytest
 
-from espmodel import case, compare
+from espmodel import case, compare, decode
 from linkgen import expected_packets, write_bits
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__))))
@@ -102,3 +102,17 @@ def test_register_commits_follow_the_testbench(regwrite, tmp_path):
         handle.writelines(f"{h} {t}\n" for h, t in rows)
     _, failed, _ = run_compare(regwrite)
     assert failed >= 1
+
+
+def test_cluster_sequence_codes_every_event_abs(tmp_path):
+    with open(os.path.join(CASES, "up_backlog.json")) as handle:
+        definition = json.load(handle)
+    _, runs = case.build(definition, str(tmp_path / "up_backlog"))
+    for name in "ab":
+        counters = runs[name].result.counters
+        # the first event of each cluster has no fresh neighbour
+        assert counters["ACCEPTED"] == 5000 and counters["DROP_FILTER"] == 2
+        assert counters["CODED"] == 4998 and counters["DROP_BUDGET"] == 0
+        packets = [decode.parse_packet(packet) for packet in runs[name].result.packets]
+        assert sum(packet.count for packet in packets) == 4998
+        assert all(packet.length == 5 * packet.count for packet in packets)

@@ -10,9 +10,10 @@
 Reads downlink.bits and checks three kinds of frame against the files that the
 testbench and the case left in the folder. reads.expected lists every
 uplink read the testbench sent itself, as "<sequence> <address> <data>
-<answered>" (data -1 for any value). An answered read must get exactly one
-response with status 0, its address and its data, and a read cut by a reset
-must get none. errors.cmds lists the injected double-bit errors, and each
+<answered> [<mask>]" (data -1 for any value). An answered read must get
+exactly one response with status 0, its address and its data in the bits of
+mask (all bits when none is given), and a read cut by a reset must get
+none. errors.cmds lists the injected double-bit errors, and each
 must be reported exactly once as uncorrectable with its head, RAM number and
 word address (Functional Specification, section 5.4). No other
 uncorrectable report may appear after the case origin, whose link cycle the
@@ -52,7 +53,8 @@ for source in range(13):
     REGISTERS[0x0304 + 8 * source] = f"ERR_LOSSES_{source}"
 
 
-def rows(path, columns):
+def rows(path, columns, optional=()):
+    """Rows of integers, each given optional fields filled in at their defaults."""
     table = []
     if not os.path.exists(path):
         return None
@@ -61,9 +63,10 @@ def rows(path, columns):
             text = line.split("#")[0].split()
             if not text:
                 continue
-            if len(text) != columns:
+            if not columns <= len(text) <= columns + len(optional):
                 raise ValueError(f"{path}:{number}: expected {columns} fields: {line.strip()}")
-            table.append([int(field) for field in text])
+            values = [int(field) for field in text]
+            table.append(values + list(optional[len(values) - columns:]))
     return table
 
 
@@ -133,7 +136,7 @@ def main(argv):
 
     try:
         digits = decode.read_bits(os.path.join(folder, "downlink.bits"))
-        reads = rows(args.reads or os.path.join(folder, "reads.expected"), 4)
+        reads = rows(args.reads or os.path.join(folder, "reads.expected"), 4, (0xFFFFFFFF,))
         errors = rows(args.errors or os.path.join(folder, "errors.cmds"), 4) or []
         with open(os.path.join(folder, "tb_origin.txt")) as handle:
             origin = int(handle.read().split()[0])
@@ -174,7 +177,8 @@ def main(argv):
                and f.kind == link.KIND_ERROR and len(f.packet.body) == 8]
 
     # reads sent by the testbench
-    for sequence, address, data, answered in reads:
+    missing = []
+    for sequence, address, data, answered, mask in reads:
         got = responses.get(sequence, [])
         name = f"read {sequence} ({'answered' if answered else 'cut by a reset'})"
         if not answered:
@@ -184,14 +188,23 @@ def main(argv):
         name = f"read {sequence} of {register} (answered)"
         if len(got) != 1:
             check(name, False, f"{len(got)} responses")
+            if not got:
+                missing.append(sequence)
             continue
         body = got[0]
         status = body[1]
         value_address = int.from_bytes(body[2:4], "big")
         value = int.from_bytes(body[4:8], "big")
-        ok = status == 0 and value_address == address and (data < 0 or value == data)
-        check(name, ok, f"{register} expected {'any value' if data < 0 else data}, read {value} "
+        ok = status == 0 and value_address == address and (data < 0 or value & mask == data)
+        field, shown, wanted = register, value, data
+        if mask != 0xFFFFFFFF:
+            low, high = (mask & -mask).bit_length() - 1, mask.bit_length() - 1
+            field, shown, wanted = f"{register}[{high}:{low}]", (value & mask) >> low, data >> low
+        check(name, ok, f"{field} expected {'any value' if data < 0 else wanted}, read {shown} "
               f"(status {status}, address {value_address:#06x})")
+    if missing:
+        print(f"reads without a response: {len(missing)} of {sum(row[3] for row in reads)} answered reads, "
+              f"sequence numbers {' '.join(str(sequence) for sequence in missing)}")
 
     # injected double-bit errors
     wanted = []

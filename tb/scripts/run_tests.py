@@ -141,6 +141,8 @@ TOP_TESTS = [
     ("dr3_loss_in_flight", "loss_in_flight", None, ["+telem_period=1", "+loss_poll_ns=3000"], None),
     ("dr3_closed_fifos", "closed_fifos", None, ["+resets_between_packets", "+drop_reset_check"], None),
     ("dr3_up_status", "up_status", None, ["+telem_period=1", "+up_status_resets=8"], None),
+    ("dr3_up_backlog", "up_backlog", None, ["+telem_period=0", "+up_backlog_reads=218",
+                                           "+up_backlog_us=80"], None),
 ]
 
 # Left out of the CI set to keep it near 8 minutes on two jobs; --full runs
