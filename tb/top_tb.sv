@@ -467,11 +467,20 @@ module top_tb;
         if (dl_d != 2'b00)
             link_busy_at = $realtime;
 
-    // Commands written into the command FIFO and not yet taken by the core.
-    // The FIFO's level counts only its RAM, while up to eight more words
-    // wait in its read stages and output queue.
+    // Commands written into the command FIFO and not yet taken by the core,
+    // counted at its two ports. The FIFO's level counts only its RAM, while
+    // up to eight more words wait in its read stages and output queue. The
+    // case has no core reset, which would empty the FIFO.
+    int cmd_written = 0;
+    int cmd_popped  = 0;
+    always @(posedge dut.u_host.u_cmd_fifo.wclk)
+        if (dut.u_host.u_cmd_fifo.w_valid && dut.u_host.u_cmd_fifo.w_ready)
+            cmd_written++;
+    always @(posedge dut.u_host.u_cmd_fifo.rclk)
+        if (dut.u_host.u_cmd_fifo.r_valid && dut.u_host.u_cmd_fifo.r_ready)
+            cmd_popped++;
     function automatic int commands_waiting();
-        return int'(5'(dut.u_host.u_cmd_fifo.wbin - dut.u_host.u_cmd_fifo.g_taken.tbin));
+        return cmd_written - cmd_popped;
     endfunction
 
     initial begin
