@@ -65,7 +65,7 @@ coverage-fault: top-sim
 	    echo "coverage-fault: $$input caught, $$(grep '^FAIL coverage:' $(COVERAGE_FAULT)/$$input.txt)"; \
 	done
 
-# upset injection into triplicated registers and RAM words: the two runs
+# upset injection into triplicated registers and RAM words: the three runs
 # that top-sim also holds, the larger campaign outside CI, and the runs with
 # two copies flipped, which the comparison must catch
 upset:

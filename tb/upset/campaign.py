@@ -12,7 +12,8 @@ only, and runs it. Each run must pass the comparison of the other top-level
 tests (the model's packets and counters, the frame check) and the upset
 check of check_upsets.py. --full runs the larger campaign outside CI.
 --fault flips two copies of every drawn register instead of one, so the
-comparison must fail. The last line is "N passed, N failed".
+comparison must fail, and two bits of each counter RAM word drawn by name,
+which the counter checks must catch. The last line is "N passed, N failed".
 """
 
 import argparse
@@ -46,6 +47,7 @@ CI_RUNS = [
     ("upset_flash", "upset_flash", 700, 150, 50, 2,
      ["+hram_flip_burst=4", "+hram_flip_byte=9", "+hram_flip_bit=2"], None, 0, 16),
     ("upset_pipe", "upset_flash", 700, 0, 0, 5, [], None, 6, 0),
+    ("upset_count", "upset_flash", 150, 0, 0, 9, ["+telem_period=1"], None, 0, 0),
 ]
 FULL_RUNS = [(f"upset_full{k}", case, 2000, 200, 60, 100 + k, [], None, 0, 40)
              for k, case in enumerate(("upset", "upset_flash", "upset", "upset_flash"))]
@@ -58,6 +60,14 @@ MARGIN_US = 30
 
 # drawn by name in every run with flag upsets, each copy of each head once
 NAMED_SITES = ("u_coder.u_word_valid", "u_intake.u_in_valid")
+
+# Counter RAM words flipped by name, as (time in us, word, code bit). Words
+# 4, 6, 20 and 22 hold no single-event counter, yet telemetry frames read
+# them (DROP_FULL and DROP_RESET of each head, and global registers), so a
+# frame every 1024 core cycles meets each flipped word many times. Each must
+# give exactly one corrected report and read back clean within 20 us.
+COUNTER_SITE = "u_host.u_regs.u_count"
+COUNTER_UPSETS = {"upset_count": ((30, 6, 3), (40, 4, 35), (50, 22, 17), (60, 20, 38))}
 
 
 def read_sites(build):
@@ -184,8 +194,15 @@ def prepare(build, runs):
     rows = read_sites(build)
     plans = {}
     used = set()
+    counter = next((index for index, row in enumerate(rows)
+                    if row[0] == "host_count" and row[1] == COUNTER_SITE), None)
     for name, case, duration, registers, rams, seed, _, ram_kinds, pipe, flags in runs:
         plans[name] = draw(rows, registers, rams, duration, seed, ram_kinds, pipe, flags)
+        if name in COUNTER_UPSETS:
+            if counter is None:
+                return None, f"no counter RAM site {COUNTER_SITE} in targets.tsv", {}, []
+            plans[name] = sorted(plans[name] + [(at, counter, 0, bit, word)
+                                                for at, word, bit in COUNTER_UPSETS[name]])
         used.update(upset[1] for upset in plans[name])
 
     # hooks for the drawn sites alone keep the build near that of top_tb
@@ -227,8 +244,18 @@ def upset_run(exe, build, spec, plan, sites, fault):
     flips = 1 if any(p.startswith("+hram_flip_burst") for p in plusargs) else 0
     command = [sys.executable, os.path.join(HERE, "check_upsets.py"), work,
                os.path.join(build, "sites.tsv"), plan_path, "--hram-flips", str(flips)]
+    if name in COUNTER_UPSETS:
+        command.append("--counter-repair")
     code = run_tests.run(command, log)
     result.detail += ", upsets: " + run_tests.tail(log, 1)
+    if fault and name in COUNTER_UPSETS:
+        # a second bit of each counter word must fail the counter checks
+        with open(log) as handle:
+            failed = [line for line in handle if line.startswith("FAIL counter word")]
+        result.ok = not failed
+        result.ran = bool(failed) or code == 0
+        result.detail += ", double-bit counter words " + ("seen by the counter checks" if failed else "NOT SEEN")
+        return result
     if fault:
         # flipping two copies must show in the model comparison, which is
         # run here even when the testbench's own checks failed first

@@ -16,6 +16,15 @@ RING_SEC must cover the reports. No corrected report may name a RAM that
 took no upset, and none may be uncorrectable. --hram-flips counts the
 HyperRAM bits flipped by the memory model.
 
+--counter-repair holds every counter RAM upset of the plan to two more
+rules, from the words that the testbench sampled (ram_words.txt): exactly
+one corrected report of the word after its flip, and the word decoding
+clean, with the value it held before the flip, REPAIR_US after the flip
+and at the end. Every word of the RAM must decode clean at the end. The
+run cannot be judged, and fails, when a sample is missing, when the flip
+did not turn a clean word into a single-bit error, or when fewer than
+MIN_FRAMES telemetry frames follow a flip.
+
 An upset of an unprotected token-path register (kind pipe) may change the
 output, and is classed from the difference between the model's events and
 packets and those decoded from the downlink (received_<h>.events, which
@@ -48,6 +57,14 @@ WINDOW_US = 120
 TIME_MASK = (1 << 20) - 1
 CLASSES = ("masked", "one event changed or lost", "one packet lost or changed",
            "long-lived state changed")
+
+# Counter RAM: 32 data bits and 7 check bits. Every telemetry frame reads
+# the RAM, so a flip needs several frames behind it before its reports can
+# be counted.
+COUNTER_RAM = 148
+COUNTER_DATA = 32
+REPAIR_US = 20
+MIN_FRAMES = 3
 
 # FIFO path -> RAM identifier reported, None where the FIFO reports nowhere.
 # The report queues come first, because their paths extend the others'.
@@ -104,6 +121,109 @@ def matches(key, report):
     head, ram, address = key
     return (ram == report[1] and (head is None or head == report[0])
             and (address is None or address == report[2]))
+
+
+def secded_positions(k):
+    """Hamming position of each data bit: the positions from 3 that are not
+    powers of two."""
+    positions, position = [], 3
+    while len(positions) < k:
+        if position & (position - 1):
+            positions.append(position)
+        position += 1
+    return positions
+
+
+def secded_state(word, k=COUNTER_DATA):
+    """0 clean, 1 corrected, 2 uncorrectable, as the RTL decoder classes the
+    codeword {parity, hamming, data}."""
+    positions = secded_positions(k)
+    checks = max(positions).bit_length()
+    if word >> (k + checks + 1):
+        raise ValueError(f"{word:#x} is wider than a codeword of {k} data bits")
+    syndrome = 0
+    for j in range(checks):
+        covered = sum(1 for i, position in enumerate(positions) if position >> j & 1 and word >> i & 1)
+        syndrome |= ((word >> (k + j) & 1) ^ (covered & 1)) << j
+    parity = bin(word).count("1") & 1
+    valid = syndrome == 0 or syndrome in positions or syndrome & (syndrome - 1) == 0
+    if not parity and syndrome == 0:
+        return 0
+    return 1 if parity and valid else 2
+
+
+def counter_repair(folder, plan, found, check):
+    """One corrected report and a clean word after each counter RAM flip."""
+    upsets = [row for row in plan if row[7] == "host_count"]
+    if not upsets:
+        check("counter RAM upsets in the plan", False, "none to judge")
+        return
+    try:
+        samples = {}
+        whole = []
+        with open(os.path.join(folder, "ram_words.txt")) as handle:
+            for line in handle:
+                if not line.strip():
+                    continue
+                label, number, at, cycle, word, code = line.split()
+                entry = (float(at), int(cycle), int(word), int(code, 16))
+                if label == "ram":
+                    whole.append(entry)
+                else:
+                    samples[(int(number), label)] = entry
+        states = {key: secded_state(entry[3]) for key, entry in samples.items()}
+        whole_states = [secded_state(entry[3]) for entry in whole]
+    except (OSError, ValueError) as error:
+        check("counter RAM samples readable", False, str(error))
+        return
+
+    telemetry = [f.start for f in found if f.packet is not None and f.kind == link.KIND_TELEMETRY]
+    reports = [(f.start, f.packet.body) for f in found if f.packet is not None
+               and f.kind == link.KIND_ERROR and len(f.packet.body) == 8]
+    names = ("clean", "corrected", "uncorrectable")
+    for number, _, _, _, bit, word, _, _ in upsets:
+        number, bit, word = int(number), int(bit), int(word)
+        label = f"counter word {word} (#{number}, bit {bit})"
+        missing = [name for name in ("before", "after", "deadline", "end") if (number, name) not in samples]
+        if missing:
+            check(f"{label} sampled", False, "no " + ", ".join(missing) + " sample, so the run cannot be judged")
+            continue
+        at, cycle, _, after = samples[(number, "after")]
+        before = samples[(number, "before")][3]
+        check(f"{label} flipped at {at:.1f} ns", states[(number, "before")] == 0
+              and after ^ before == 1 << bit and states[(number, "after")] == 1,
+              f"{before:#x} ({names[states[(number, 'before')]]}) became {after:#x} "
+              f"({names[states[(number, 'after')]]})")
+
+        frames = sum(1 for start in telemetry if start >= cycle)
+        check(f"{label} followed by {frames} telemetry frames", frames >= MIN_FRAMES,
+              f"at least {MIN_FRAMES} needed to count its reports")
+        mine = [(start, body[4]) for start, body in reports if start >= cycle
+                and body[1] == COUNTER_RAM and int.from_bytes(body[2:4], "big") == word]
+        corrected = [start for start, kind in mine if kind == CORRECTED]
+        check(f"{label} reported once", len(corrected) == 1,
+              f"{len(corrected)} corrected reports (RAM {COUNTER_RAM}, address {word}) after the flip"
+              + (f", at link cycles {', '.join(str(c) for c in corrected[:6])}"
+                 + (" ..." if len(corrected) > 6 else "") if corrected else ""))
+
+        # the words drawn by name hold no counter, so their value must stay
+        value = before & ((1 << COUNTER_DATA) - 1)
+        for name, limit in (("deadline", f"{REPAIR_US} us after the flip"), ("end", "at the end")):
+            when, _, _, code = samples[(number, name)]
+            held = code & ((1 << COUNTER_DATA) - 1)
+            check(f"{label} clean and unchanged {limit}", states[(number, name)] == 0 and held == value,
+                  f"{code:#x} ({names[states[(number, name)]]}, data {held:#x} against {value:#x} "
+                  f"before the flip) at {when:.1f} ns")
+
+    # The whole RAM must be clean at the end. The counters that hold a
+    # count also show that this decoder agrees with the RTL's encoder.
+    dirty = [f"word {entry[2]} {entry[3]:#x} ({names[state]})"
+             for entry, state in zip(whole, whole_states) if state]
+    counting = sum(1 for entry, state in zip(whole, whole_states) if entry[3] and not state)
+    check(f"counter RAM clean at the end ({len(whole)} words, {counting} holding a count)",
+          bool(whole) and not dirty and counting > 0,
+          "; ".join(dirty[:8]) if dirty else "no word holding a count to check the decoder on"
+          if whole else "no sample of the whole RAM")
 
 
 def read_events(path):
@@ -180,6 +300,7 @@ def main(argv):
     parser.add_argument("sites")
     parser.add_argument("plan")
     parser.add_argument("--hram-flips", type=int, default=0)
+    parser.add_argument("--counter-repair", action="store_true")
     args = parser.parse_args(argv)
     results = []
 
@@ -252,6 +373,9 @@ def main(argv):
     check(f"corrected report for every RAM word read ({len(read)})", not missing, "; ".join(missing[:5]))
     stray = [r for r in corrected if not any(matches(key, r) for key in possible if key[1] is not None)]
     check(f"corrected reports all from upsets ({len(corrected)})", not stray, str(stray[:4]))
+
+    if args.counter_repair:
+        counter_repair(args.folder, plan, found, check)
 
     # SEC counters in the last telemetry frame
     telemetry = [link.telemetry(f.packet) for f in found

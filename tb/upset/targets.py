@@ -252,7 +252,7 @@ def monitor(site, kind, path, extra):
 
 
 def hooks(rows, clocks):
-    flip, agree, busy, arm, watch, ready = [], [], [], [], [], []
+    flip, agree, busy, arm, watch, ready, peek, words = [], [], [], [], [], [], [], []
     for site, (kind, path, width, where, extra) in enumerate(rows):
         name = f"tb.dut.{path}"
         if kind == "tmr":
@@ -291,6 +291,9 @@ def hooks(rows, clocks):
         else:
             target = f"{name}.{RAM_ARRAY[kind]}[word_request][index_request]"
             flip.append(f"            {site}: {target} <= !{target};")
+            if kind == "host_count":
+                peek.append(f"            {site}: return {{25'd0, {name}.{RAM_ARRAY[kind]}[word]}};")
+                words.append(f"            {site}: return {width.split('x')[0]};")
             if kind in ("filt", "flick", "host_count"):
                 arm.append(f"            {site}: begin ram_word_{site} = word_request; "
                            f"ram_upset_{site} = upset_request; site_answer = 1'b1; end")
@@ -322,7 +325,17 @@ def hooks(rows, clocks):
     text += ["    task automatic clock_edge(input int domain, input bit rising);",
              "        case (domain)"] + edges + [
              "            default: $fatal(1, \"upset: no clock for domain %0d\", domain);",
-             "        endcase", "    endtask", ""] + watch
+             "        endcase", "    endtask", ""]
+
+    # counter RAM words as stored, for the repair check
+    text += ["    function automatic logic [63:0] peek_word(input int site, input int word);",
+             "        case (site)"] + peek + [
+             "            default: return '1;",
+             "        endcase", "    endfunction", "",
+             "    function automatic int peek_words(input int site);",
+             "        case (site)"] + words + [
+             "            default: return 0;",
+             "        endcase", "    endfunction", ""] + watch
     return "\n".join(text) + "\n"
 
 

@@ -12,6 +12,9 @@
 // word it hits is always read later. An upset of an unprotected token-path
 // register waits, up to PIPE_WAIT core cycles, until its stage holds a token,
 // and so does every second upset of a boundary flag until the flag is set.
+// A counter RAM word is sampled before and after its flip, REPAIR_NS later
+// and at the end, with the whole RAM at the end. On a bad run a counter RAM
+// upset flips the bit below as well.
 // The plan and the outcome files sit in the case folder; times count from
 // the case origin.
 
@@ -51,7 +54,8 @@ module upset_top;
     realtime done_at [];
     bit      double_flip = 1'b0;
 
-    localparam int PIPE_WAIT = 200000;
+    localparam int      PIPE_WAIT = 200000;
+    localparam realtime REPAIR_NS = 20000.0;
 
     // ram_state: 0 armed, 1 read, 2 overwritten, 3 not watched
     function automatic void ram_placed(input int upset, input int word);
@@ -67,6 +71,19 @@ module upset_top;
     endfunction
 
     `include "upset_sites.svh"
+
+    // <label> <upset> <ns from origin> <link cycle> <word> <codeword>
+    string samples [$];
+
+    function automatic void sample(input string label, input int upset, input int site, input int word);
+        samples.push_back($sformatf("%s %0d %0.1f %0d %0d %h", label, upset, $realtime - tb.origin,
+                                    tb.dl_cycles, word, peek_word(site, word)));
+    endfunction
+
+    task automatic repair_sample(input int upset);
+        #(REPAIR_NS);
+        sample("deadline", upset, plan[upset].site, plan[upset].word);
+    endtask
 
     task automatic load_plan(input string path);
         int    fd, count;
@@ -162,9 +179,20 @@ module upset_top;
                 request(3, plan[n].site, 0, plan[n].index, plan[n].word, n);
                 if (!site_answer)
                     ram_state[n] = 3;
+                if (plan[n].kind == "host_count")
+                    sample("before", n, plan[n].site, plan[n].word);
                 if (plan[n].kind != "fifo") begin
                     request(0, plan[n].site, 0, plan[n].index, plan[n].word, n);
                     ram_placed(n, plan[n].word);
+                end
+                if (double_flip && plan[n].kind == "host_count")
+                    request(0, plan[n].site, 0, plan[n].index ? plan[n].index - 1 : 1, plan[n].word, n);
+                if (plan[n].kind == "host_count") begin
+                    sample("after", n, plan[n].site, plan[n].word);
+                    fork
+                        automatic int upset = n;
+                        repair_sample(upset);
+                    join_none
                 end
                 continue;
             end
@@ -214,6 +242,7 @@ module upset_top;
     final begin
         int    fd;
         string text;
+        bit    dumped [int];
         fd = $fopen({tb.folder, "/upsets.txt"}, "w");
         foreach (plan[n]) begin
             text = outcome[n];
@@ -227,6 +256,21 @@ module upset_top;
             $fwrite(fd, "%0d %0.1f %s %0d %0d %0d %0d %s\n", n, done_at[n], plan[n].kind, plan[n].site,
                     plan[n].copy, plan[n].index, ram_word[n] >= 0 ? ram_word[n] : plan[n].word, text);
         end
+        $fclose(fd);
+
+        // counter RAM samples, and every word of each counter RAM hit
+        foreach (plan[n])
+            if (plan[n].kind == "host_count" && outcome[n] == "ram") begin
+                sample("end", n, plan[n].site, plan[n].word);
+                if (!dumped.exists(plan[n].site)) begin
+                    dumped[plan[n].site] = 1'b1;
+                    for (int word = 0; word < peek_words(plan[n].site); word++)
+                        sample("ram", -1, plan[n].site, word);
+                end
+            end
+        fd = $fopen({tb.folder, "/ram_words.txt"}, "w");
+        foreach (samples[k])
+            $fwrite(fd, "%s\n", samples[k]);
         $fclose(fd);
     end
 endmodule
