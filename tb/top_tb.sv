@@ -824,11 +824,16 @@ module top_tb;
 
         // Board reset, then wait for the ring's training. The status flags
         // hold their random initial values until the core clock runs and its
-        // reset reaches them, so the flag must be seen low before high.
+        // reset reaches them, and at the first core edges a random snapshot
+        // strobe can load them with random flags. The voted core reset can
+        // also read high from its random start, so its release must be seen
+        // first, and then the flag low before high.
         #500;
         reset_n = 1'b1;
         fork
             begin
+                wait (majority(dut.core_rst) === 1'b1);
+                wait (majority(dut.core_rst) === 1'b0);
                 wait (dut.st_trained === 1'b0);
                 wait (dut.st_trained === 1'b1);
             end
