@@ -270,8 +270,10 @@ bitstream: $(BUILD)/synth/top.json
 # and through the relaxed netlist (known issues), so the release runs use
 # that flow. A seed that misses is recorded, not fatal: the seed table
 # fails unless the committed seed, the first of SEEDS, and at least one
-# other meet every clock, hold and crossing check.
-SEEDS ?= 1 2 3 4
+# other meet every clock, hold and crossing check. The committed seed is
+# 2: on the netlist of the release seeds 1 and 4 miss core_clk on head A's
+# flicker state update (runs/pnr-full.md, eleventh attempt).
+SEEDS ?= 2 1 3 4
 RELEASE_FLOW := SEEDED=1 REGIONS=0 PLACER=$(PLACER)
 
 pnr-seed-%: $(BUILD)/synth/top.json

@@ -630,3 +630,25 @@ moves the count now also enables the taken pointer, so its fan-out grew
 by the pointer's copies. The link clock misses on seeds 2 and 3 as it did
 on seeds 2 to 4 of section 9. In the full image on the same RTL every
 clock met on four seeds (pnr-full.md, tenth attempt).
+
+## 11. Command FIFO on the up board reset, every counter word scrubbed
+
+`make ooc-host SEED=n` on 31dc1b4 (host RTL of c3a4c99), whose command
+FIFO has no taken pointer and whose write side is on the up-domain board
+reset, and whose counter sequencer visits a spare word after each pass.
+The three seeds were run side by side, each with its own build folder.
+
+| Seed | core (120) | link (133.3) | up (66.7) | osc (33.3) |
+|---|---|---|---|---|
+| 1 | 129.9 | 133.4 | 124.9 | 188.3 |
+| 2 | 125.6 | 119.5 (missed) | 124.5 | 195.6 |
+| 3 | 116.2 (missed) | 136.1 | 89.2 | 180.0 |
+
+Seed 1 meets every clock, link by 0.05%. Seed 3's core path is the
+command FIFO's output count again, from the write pointer's peer
+synchronizer into the count (8.60 ns, 6.95 ns routing); seed 2's link
+path runs from the telemetry FIFO's read-side valid stage into its read
+pointer (8.37 ns, 7.07 ns routing). The up clock gained on seeds 1 and 2
+(124.9 and 124.5 against 101.3 and 92.2) with the 6-bit wait counter gone.
+In the full image on the same netlist the host's clocks met on all four
+seeds (pnr-full.md, eleventh attempt).
