@@ -190,3 +190,13 @@ them; the bench now waits for the trained flag to fall before it rises.
     PASS top-level checks: 915 s, compare: 1452 passed, 0 failed, frames: 3 passed, 0 failed
     PASS latency: 177 + 178 packets with the ring empty, worst 118.2 us (a), 121.4 us (b), limit 200 us; 0 late, 0 not placed; worst of all packets 1725.9 us
     7 passed, 0 failed
+
+The run was repeated on commit c51335a, with the RTL of c3a4c99 (command
+FIFO kept across an up reset, every counter RAM word scrubbed) and the
+bench that waits for the voted core reset's release before the training
+check, again with the same figures on every line and 440 s of simulation:
+
+    PASS top-level checks: 440 s, compare: 1452 passed, 0 failed, frames: 3 passed, 0 failed
+    PASS ring budget: peak 687.2 Mb/s over 500 us (limit 700), 766.1 Mb/s over 100 us
+    PASS latency: 177 + 178 packets with the ring empty, worst 118.2 us (a), 121.4 us (b), limit 200 us; 0 late, 0 not placed; worst of all packets 1725.9 us
+    7 passed, 0 failed

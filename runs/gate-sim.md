@@ -148,3 +148,10 @@ A first run of that netlist passed in 1,015 s (bench of 989cb4d); a
 second, beside a CI run, reached the top-level runner's 1,200 s time-out,
 which is why the gate-level run now has a time-out of its own (3,600 s).
 The fault run was not repeated on it.
+
+The run on the netlist of the RTL of c3a4c99 (`make synth` on 31dc1b4,
+52,239 LUT4 + 4,353 CCU2C, the netlist that was placed and routed; run
+from commit c51335a) passed with the same figures:
+
+    PASS gate_ram: 7141 reads compared, 0 differences
+    PASS gate_smoke: 517 s, compare: 30 passed, 0 failed, frames: 3 passed, 0 failed, latency: 12 packets, worst 55.8 us (a), 54.4 us (b), limit 200 us

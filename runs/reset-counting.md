@@ -57,3 +57,86 @@ The change moved every listed reset of dr3_resets about 150 ns later, and
 its first hram reset then fell between two packets at the ring's intake,
 which that test's own check reports. Offsets of 100 to 300 ns earlier all
 meet a packet and pass; the case uses 200 ns.
+
+## An up reset behind waiting commands
+
+The 64-clock limit above left the race open where the core takes longer
+than 1.28 us to reach the reset frame, and there the up reset also
+discarded the commands ahead of the frame.
+
+### Case
+
+dr3_up_backlog (tests/cases/up_backlog.json, `+telem_period=0
++up_backlog_reads=218 +up_backlog_us=80`): both heads send 5,000 events,
+one every 7 word slots, from two 3 x 3 clusters at opposite corners taken
+in turn, W = 255, N = 1, flicker off, so that every event passes and takes
+an ABS code and the downlink falls behind. 80 us into the case 218 reads of
+ID go up back to back, then a write of TELEM_PERIOD = 3 and a domain reset
+frame with mask 0x20 (up). Once the link has been idle for 20 us, STATUS
+and TELEM_PERIOD are read. The bench requires at least 8 commands waiting
+in the command FIFO when the reset frame is written, counted at the FIFO's
+two ports, and no frame dropped before it. check_frames.py checks that
+every read is answered, STATUS 15:8 equals the reset frame's number and
+TELEM_PERIOD reads 3.
+
+### Before and after
+
+Both runs use the bench of the merged tree; the RTL before is that of
+95f89f8 (rtl/ checked out from that commit into a copy of the tree), after
+that of c3a4c99 (no RTL change since, other than simulation checks).
+`python3 tb/scripts/run_tests.py top --only dr3_up_backlog`.
+
+| | RTL of 95f89f8 | RTL of c3a4c99 |
+|---|---|---|
+| Reset frame written (number 124) | 774.99 us, 16 commands waiting (8 in the FIFO's RAM), 203 of 218 reads executed, telemetry FIFO level 510 | the same |
+| Up reset asserted | 776.34 us, 1.35 us later (64-clock limit), 15 commands waiting | 775.06 us, 16 commands waiting; the words stay |
+| Reads executed by the end | 205 of 218 | 218 of 218 |
+| Frame checks | 208 passed, 15 failed | 223 passed |
+| Model comparison | 229 passed | 229 passed |
+
+    FAIL read 110 of ID (answered): 0 responses
+    ... (reads 111 to 122 the same)
+    FAIL read 125 of STATUS (answered): STATUS[15:8] expected 124, read 109 (status 0, address 0x0004)
+    FAIL read 126 of TELEM_PERIOD (answered): TELEM_PERIOD expected 3, read 0 (status 0, address 0x0008)
+
+The run on 95f89f8 lost 13 reads, the write and the reset frame; STATUS
+kept 109, the number of the last read that the core executed. With the
+bench's `--fault` flag the backlog and dropped-frame guards of the case
+fail, as they must.
+
+### Cause and fix
+
+The up reset clears the uplink receiver and, through afifo's reset of
+both sides, the command FIFO. The command FIFO's write side now has a
+board reset of its own in the up domain (u_up_brst in top.v), so an up
+reset leaves the words already accepted, and the core executes them, the
+reset frame included, after the up domain has come back. The reset
+request goes to the controller when the frame is accepted, and the taken
+pointer and the 64-clock wait are gone. A core reset still empties the
+FIFO, which the Functional Specification, section 13.2 states.
+
+The up reset remains asynchronous to the FIFO's write side. host_uplink.v
+asserts in simulation that a reset requested by a frame never asserts in
+the last bits of a following frame, where a write could be cut. A
+stand-alone Icarus bench of host_uplink (not committed) tripped the
+assertion with the reset 1,700 ns after the request and not with 200 ns.
+In the first upset runs the assertion fired at time 0, where the random
+start set the request before the up domain had ever reset; it is now
+armed only after the up reset has once been released (ae0a095).
+
+### Checks that fired at the random start
+
+Runs that start every flip-flop at random (upset runs, `+verilator+rand+reset+2`)
+stopped on two bench checks before the first reset had reached them:
+
+- the crossing's sender check ("credit returned beyond 6", head A's
+  receiver crossing) at 1.3 us, the first core edge after the PLL lock,
+  where its reset copies were still random; the check now waits until it
+  has seen its reset (31dc1b4);
+- the top-level bench's training check ("ring training failed") at 1.3 us,
+  where a random snapshot strobe had loaded random status flags; the bench
+  now waits for the voted core reset's release before it watches the
+  trained flag (e4b5162).
+
+Other simulation checks that are gated by a voted reset share this
+weakness at the first edges and are listed in the README's known issues.

@@ -138,3 +138,8 @@ The run on the RTL of release 1.1 (74f11c6, run from the tree of commit
     PASS xstate_late: 95880 samples, 0 unknown
 
 The fault run was not repeated on it.
+
+The run on commit c51335a (RTL of c3a4c99 with the simulation checks of
+ae0a095 and 31dc1b4) gave the same line:
+
+    PASS xstate_late: 95880 samples, 0 unknown
