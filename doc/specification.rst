@@ -2067,6 +2067,11 @@ hram         (closed_fifos)     140 us, between packets,  head must equal the ev
 up by frame  dr3_up_status      Eight up reset frames     The first telemetry frame that starts
              (up_status)        from 20 us, 31 to 33 us   15 us after each frame must show its
                                 apart                     sequence number in STATUS 15:8.
+up behind    dr3_up_backlog     218 reads of ID, a write  Every read must be answered, and once
+commands     (up_backlog)       and an up reset frame     the link has drained TELEM_PERIOD must
+                                from 80 us behind a       read 3 and STATUS 15:8 the reset frame's
+                                congested link, at least  sequence number.
+                                8 commands waiting
 ============ ================== ========================= =========================================
 
 The board reset clears every domain at once and the model has no rule of

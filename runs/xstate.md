@@ -143,3 +143,7 @@ The run on commit c51335a (RTL of c3a4c99 with the simulation checks of
 ae0a095 and 31dc1b4) gave the same line:
 
     PASS xstate_late: 95880 samples, 0 unknown
+
+`make xstate-fault` on c51335a saw its forced unknown, as it must:
+
+    FAIL xstate_forced (fault seen): 95887 samples, 1 unknown, first on the core clock (100000000000000000011110)
