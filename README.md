@@ -47,28 +47,36 @@ The test command, which CI runs, is:
 | `make model` | Murphi models of the filter pipeline and the ring protocol |
 | `make mutants` | Planted faults of tests/mutants.tsv, each of which its named check must catch |
 | `make <target>-fault` | For unit, top-sim, full-rate, gate-sim, gate-ram and xstate: every check once on a bad input, each of which must fail |
-| `make -j4 release` | Everything a release needs from a clean checkout: `test`, `full-rate`, `gate-sim`, `xstate`, `pnr SEEDED=1 REGIONS=0` on seeds 1 to 4, the seed table (fails unless seed 1 and one other meet every clock, hold and crossing check) and the bitstream of seed 1 |
+| `make -j4 release` | Everything a release needs from a clean checkout: `test`, `full-rate`, `gate-sim`, `xstate`, `pnr SEEDED=1 REGIONS=0` on seeds 2, 1, 3 and 4, the seed table (fails unless the committed seed 2 and one other meet every clock, hold and crossing check) and the bitstream of seed 2 |
 
 Everything but `make test` runs outside CI.
 
 ## Status
 
-Release 1.1. Every unit of the architecture is built at full size in
+Release 1.2. Every unit of the architecture is built at full size in
 Verilog and runs in the top level from sensor pins to downlink pins. The
 image places, routes and packs, and every clock meets its target with no
-hold violation on all four seeds of the netlist of commit 74f11c6 (routed
-timing below). Release 1.1 counts reset losses only where a reset
-discards them (RESET_LOSS, and DROP_RESET over a core reset) and holds an
-up-domain reset until the core has taken its frame (runs/reset-counting.md).
-The three copies of each protected register are not yet placed in regions
-of their own; this and the other open items are listed with their causes
-in the known issues. The RTL of the release is that of 74f11c6; the
-commits after it change testbenches, flow scripts, documents and run
-records only. Unless a row names another run, the test and synthesis
-figures come from `.ci/run` on a clean clone of commit 1a54535 with an
-empty HOME (later commits change the README and run records only), and
-the release runs (full rate, gate level, four-state) were made on the RTL
-of 74f11c6.
+hold violation on the committed seed 2 and on seed 3 of the netlist of
+commit 31dc1b4; seeds 1 and 4 miss core_clk by 2.7% and 0.5% on head A's
+flicker state update (routed timing below). Release 1.2 keeps the
+commands that the uplink has accepted across an up-domain reset, so that
+a reset frame behind waiting commands loses none of them and STATUS
+shows its number, and its counter RAM pass visits and scrubs every word
+that the register file can read (runs/reset-counting.md,
+runs/counter-scrub.md). The three copies of each protected register are
+not yet placed in regions of their own; this and the other open items are
+listed with their causes in the known issues. The RTL of the release is
+that of c3a4c99; the RTL changes after it (ae0a095, 31dc1b4) lie inside
+`ifndef SYNTHESIS`, and the later commits change testbenches, the
+committed seed, documents and run records only. The netlist that was
+placed and routed is `make synth` on 31dc1b4. No ECO script or routing
+patch was used, and none from earlier releases remains in the tree: the
+layout was made by the committed flow. Unless a row names another run,
+the test and synthesis figures come from `.ci/run` on a clean clone of
+commit 548e06a with an empty HOME (7 min 12 s; later commits change the
+README, the specification's table of reset cases and run records only),
+and the release runs (full rate, gate level, four-state) were made on
+commit c51335a.
 
 ### Targets of the specification
 
@@ -77,26 +85,26 @@ its measured figure and the run that made it.
 
 | Target | Measured | Run | Result |
 |---|---|---|---|
-| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on a50fa8a, 91db8c7, 6dd2013 and d4022ed (runs/full-rate.md, section 7) | met |
+| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on a50fa8a, 91db8c7, 6dd2013, d4022ed and c51335a (runs/full-rate.md, section 7) | met |
 | Ring write within 700 Mb/s during a burst above the link rate, ring drains afterwards | peak 687.2 Mb/s over 500 us, level 5,008 units then 16 | `make full-rate` | met |
 | Event-to-link latency under 200 us with the ring empty | worst 121.4 us (355 packets) | `make full-rate` | met |
 | Filter pass rates within one point of floating point, every shipped setting, 0.01 to 5 Hz | within 0.36 point | runs/model-pass-rates.md | met |
 | Periodic source loses at least 90%, moving targets keep at least 95%, across the flicker stage | random readout order: at least 93.23% lost, at least 97.92% kept (1 s scenes, 8 settings, 0.01 to 5 Hz); fixed order 96.19% and 97.85% | runs/model-flicker.md | met on 1 s scenes; two 400 ms rows miss (known issues) |
 | RTL matches the model event for event | every compared top-level run byte for byte; unit vectors record for record | `make top-sim`, `make unit` | met |
-| Single upsets in protected state masked | CI upset runs: output unchanged, every copy repaired, every RAM word read reported; token-path upsets all masked | `make top-sim` (upset) | met in the runs made; see known issues for unprotected flags |
+| Single upsets in protected state masked | CI upset runs: output unchanged, every copy repaired, every RAM word read reported; counter RAM words flipped by name, the spare words among them, each reported once and repaired; token-path upsets all masked | `make top-sim` (upset, upset_count; runs/counter-scrub.md) | met in the runs made; see known issues for unprotected flags |
 | Double-bit errors reported with their address | every FIFO and host RAM reports its address; 712-word sweep delivered in full | `make top-sim` (rv5_ded_burst), runs/err-reports.md | met |
 | Budget never exceeded, every drop counted | count identity holds in every top-level run and the full-rate run; RESET_LOSS reads 0 throughout traffic with no reset, and DROP_RESET counts the whole packets that a core reset takes from the packet FIFOs | `make top-sim` (dr3_loss_in_flight, dr3_closed_fifos), `make full-rate` | met |
-| Each domain reset alone in mid-traffic, first access after it | rx_a, rx_b, hram, link and up in dr3_resets, core in dr3_core_resets and dr3_closed_fifos, board in dr3_board_reset; eight up resets across the oscillator phase each reach STATUS (dr3_up_status) | `make top-sim` (Functional Specification, section 13.5) | met, board case a listed miss |
-| Every clock meets its target, hold too, on the committed seed and one of three others | seed 1: core 93.5, hram 121.9, link 104.9 MHz; seed 2: core 96.2, hram 120.8, link 123.2 MHz; seed 3: core 90.0, hram 116.5, link 104.0 MHz; seed 4: core 93.7, hram 120.6, link 111.3 MHz; every other clock met with at least 14% margin; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 74f11c6, `flow/seed_table.py` (runs/pnr-full.md, tenth attempt) | met on all four seeds |
+| Each domain reset alone in mid-traffic, first access after it | rx_a, rx_b, hram, link and up in dr3_resets, core in dr3_core_resets and dr3_closed_fifos, board in dr3_board_reset; eight up resets across the oscillator phase each reach STATUS (dr3_up_status); an up reset frame behind 16 waiting commands on a congested link: all 218 reads answered, the write kept, STATUS shows the frame (dr3_up_backlog) | `make top-sim` (Functional Specification, section 13.5; runs/reset-counting.md) | met, board case a listed miss |
+| Every clock meets its target, hold too, on the committed seed and one of three others | seed 2 (committed): core 92.5, hram 114.4, link 103.1 MHz; seed 3: core 91.7, hram 118.7, link 105.9 MHz; seed 1: core 87.6 (missed), hram 114.8, link 110.4 MHz; seed 4: core 89.6 (missed), hram 114.6, link 125.6 MHz; every other clock met with at least 10% margin; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 31dc1b4, `flow/seed_table.py` (runs/pnr-full.md, eleventh attempt) | met on the committed seed and seed 3; seeds 1 and 4 miss core_clk |
 | Three copies of each protected register, each in its own region | one placement holds all 24,723 copies in their boxes, but does not route (276,848 arcs left); boxes drawn from the EBR plan fail 9 fill checks | `make regions`, `make pnr SEEDED=1 REGIONS=1` (runs/pnr-regions.md) | not met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst, rebuilt from the RTL; 319 of 319 routed checks passed on every seed of 74f11c6 (largest Gray spread 1.87 ns against 8 to 10 ns); 945 of 945 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
-| Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked; the HyperRAM read pads spread 0.40 to 0.46 ns on the four seeds against the 1.19 ns left by the other terms, which the crossing check judges | doc/clocks.rst, section 4; flow/check_crossings.py | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst, rebuilt from the RTL; 315 of 315 routed checks passed on every seed of 31dc1b4 (largest Gray spread 2.19 ns against 8 to 10 ns); 930 of 930 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
+| Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked; the HyperRAM read pads spread 0.39 to 0.66 ns on the four seeds of 31dc1b4 against the 1.19 ns left by the other terms, which the crossing check judges | doc/clocks.rst, section 4; flow/check_crossings.py | met |
 | Every port has its pin and I/O standard | 246 checks passed | `make pins` | met |
-| Line coverage of the top-level testbench at least 90% | 94.2% (2,206 of 2,343 lines); the top-level run fails below 90% or without a figure, seen failing on five bad inputs | `make top-sim`, `make coverage-fault` | met |
-| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlists of a50fa8a, 91db8c7, 79d71bb and 74f11c6 (runs/gate-sim.md) | met |
-| No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2, 91db8c7, 6dd2013 and the RTL of 74f11c6 (runs/xstate.md) | met |
-| The bitstream packs | the routed image of seed 1 of 74f11c6 packs | `make bitstream SEED=1 SEEDED=1 REGIONS=0` | met |
-| About 48,000 LUTs (an estimate) | 61,040 LUT4 equivalents (52,316 LUT4 + 4,362 CCU2C), 130 EBR, 0 multipliers; packed to 67,052 of 83,640 logic sites (80%) | `make synth`, `make pack` | above the estimate |
+| Line coverage of the top-level testbench at least 90% | 94.2% (2,214 of 2,351 lines); the top-level run fails below 90% or without a figure, seen failing on five bad inputs | `make top-sim`, `make coverage-fault` | met |
+| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlists of a50fa8a, 91db8c7, 79d71bb, 74f11c6 and 31dc1b4 (runs/gate-sim.md) | met |
+| No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2, 91db8c7, 6dd2013, the RTL of 74f11c6 and c51335a (runs/xstate.md) | met |
+| The bitstream packs | the routed image of seed 2 of 31dc1b4 packs | `make bitstream SEED=2 SEEDED=1 REGIONS=0` | met |
+| About 48,000 LUTs (an estimate) | 60,945 LUT4 equivalents (52,239 LUT4 + 4,353 CCU2C), 130 EBR, 0 multipliers; packed to 66,945 of 83,640 logic sites (80%) | `make synth`, `make pack` | above the estimate |
 | Hot-pixel mask | not built | | next release |
 
 ### Routed timing
@@ -110,35 +118,37 @@ router1 (runs/pnr-full.md, seventh to ninth attempts). Every routed run
 reports no hold violation in nextpnr's post-route analysis, which covers
 paths inside one clock (runs/hold-check.md). The following table is the
 seed table of the release netlist (`flow/seed_table.py` on the four run
-folders of 74f11c6, runs/pnr-full.md, tenth attempt), beside the seed table
-of release 1.0.
+folders of 31dc1b4, runs/pnr-full.md, eleventh attempt), beside the seed
+table of release 1.1.
 
-| Clock | Target MHz | Seed 1 (committed) | Seed 2 | Seed 3 | Seed 4 | 79d71bb seeds 1 to 4 (release 1.0) |
+| Clock | Target MHz | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 | 74f11c6 seeds 1 to 4 (release 1.1) |
 |---|---|---|---|---|---|---|
-| core_clk | 90 | 93.5 | 96.2 | 90.0 | 93.7 | 91.0, 94.8, 91.1, 87.6 (missed) |
-| hram_clk | 100 | 121.9 | 120.8 | 116.5 | 120.6 | 123.0, 116.9, 111.1, 118.3 |
-| link_clk | 100 | 104.9 | 123.2 | 104.0 | 111.3 | 120.9, 115.2, 114.4, 114.6 |
-| rx_clk head A | 125 | 165.2 | 183.5 | 171.3 | 169.3 | 158.7, 165.3, 168.1, 161.4 |
-| rx_clk head B | 125 | 157.4 | 152.6 | 142.5 | 150.6 | 159.7, 159.2, 139.5, 158.0 |
-| cap_clk | 100 | 170.6 | 151.3 | 172.2 | 169.6 | 158.0, 173.8, 155.1, 189.6 |
-| ul_clk | 50 | 99.8 | 105.7 | 96.9 | 107.1 | 89.7, 99.7, 91.2, 104.0 |
-| osc_clk | 25 | 188.7 | 185.8 | 182.2 | 178.1 | 183.0, 184.3, 178.1, 175.0 |
+| core_clk | 90 | 92.5 | 87.6 (missed) | 91.7 | 89.6 (missed) | 93.5, 96.2, 90.0, 93.7 |
+| hram_clk | 100 | 114.4 | 114.8 | 118.7 | 114.6 | 121.9, 120.8, 116.5, 120.6 |
+| link_clk | 100 | 103.1 | 110.4 | 105.9 | 125.6 | 104.9, 123.2, 104.0, 111.3 |
+| rx_clk head A | 125 | 160.6 | 156.2 | 166.1 | 166.2 | 165.2, 183.5, 171.3, 169.3 |
+| rx_clk head B | 125 | 146.0 | 149.4 | 150.1 | 138.5 | 157.4, 152.6, 142.5, 150.6 |
+| cap_clk | 100 | 153.7 | 171.8 | 163.8 | 160.4 | 170.6, 151.3, 172.2, 169.6 |
+| ul_clk | 50 | 102.0 | 95.3 | 98.8 | 96.9 | 99.8, 105.7, 96.9, 107.1 |
+| osc_clk | 25 | 184.8 | 185.0 | 178.0 | 179.1 | 188.7, 185.8, 182.2, 178.1 |
 | Hold violations | | 0 | 0 | 0 | 0 | 0 on each |
-| Routed crossing checks | | 319 of 319 | 319 of 319 | 319 of 319 | 319 of 319 | 314 of 314 on each |
-| Result | | met | met | met | met | seeds 1 to 3 met |
+| Routed crossing checks | | 315 of 315 | 315 of 315 | 315 of 315 | 315 of 315 | 319 of 319 on each |
+| Result | | met | core missed | met | core missed | met on each |
 
-Router1 finished the four seeds in 34 to 49 minutes. The routed image of
-seed 1 packs with ecppack. The crossing count rose from 314 to 319 with
-the command FIFO's taken pointer and the read budget check.
+Router1 finished the four seeds in 615 to 1,427 seconds. Seed 1 was the
+committed seed of releases 1.0 and 1.1; on this netlist it misses
+core_clk, so the committed seed is now 2 (`SEEDS ?= 2 1 3 4` in the
+Makefile), and its routed image packs with ecppack. The crossing count
+fell from 319 to 315 with the command FIFO's taken pointer.
 
 ### Units out of context
 
 Each unit against a third above its clock, with `synth_ecp5 -nowidelut`
 (`make ooc-<unit> SEED=n`, runs/ooc-*.md). The seed 1 column is `make
-ooc-<unit> SEED=1` on commit 74f11c6 for the ring, the host and the coder,
-on 79d71bb for the receiver and on 91db8c7 for the others, whose logic has
-not changed since. The other seeds of the ring, host and coder are from
-74f11c6; the rest come from the unit's run record on the working tree of
+ooc-<unit> SEED=1` on commit 31dc1b4 for the host, on 74f11c6 for the
+ring and the coder, on 79d71bb for the receiver and on 91db8c7 for the
+others, whose logic has not changed since. The other seeds of the host
+are from 31dc1b4, those of the ring and coder from 74f11c6; the rest come from the unit's run record on the working tree of
 its change, before the merge.
 
 | Unit | Clock | Target MHz | Seed 1 | Other seeds (run record) | Result |
@@ -149,36 +159,36 @@ its change, before the merge.
 | rate | core | 120 | 133.5 | seeds 2, 3: 136.9, 138.6 (76c6df0) | met |
 | coder | core | 120 | 112.8 | seeds 2, 3: 133.3, 121.5 (ooc-chain.md, section 7) | missed on seed 1 |
 | ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 135.9 / 143.7 / 179.4 / 145.9 | seed 1 on 79d71bb: hram 122.6 (ooc-ring.md, sections 11 and 12) | met |
-| host | core / link / up / osc | 120 / 133 / 67 / 33 | 118.6 / 144.7 / 101.3 / 149.8 | seeds 2, 3: core 127.0, 125.7, link 123.6, 132.6 (ooc-host.md, section 10) | core missed on seed 1, link on seeds 2 and 3 |
+| host | core / link / up / osc | 120 / 133 / 67 / 33 | 129.9 / 133.4 / 124.9 / 188.3 | seeds 2, 3: core 125.6, 116.2, link 119.5, 136.1 (ooc-host.md, section 11) | met on seed 1 (link by 0.05%); link missed on seed 2, core on seed 3 |
 
 ### Tests and checks
 
 The following table gives the results of `make -j4 -O test` as CI runs it
-(`.ci/run` on a clean clone of 1a54535 with an empty HOME, 16 min 11 s). The unit and
+(`.ci/run` on a clean clone of 548e06a with an empty HOME, 7 min 12 s). The unit and
 top-level tests run on a third of the machine's cores, up to six.
 
 | Item | Result |
 |---|---|
-| Model tests | 193 passed |
+| Model tests | 194 passed |
 | Lint, pin plan | no warnings; 246 pin checks passed |
 | Timing and crossing checks on small cases | 18 passed, each check also failing on its bad input, the HyperRAM read budget check among them (`make flow-test`) |
 | Region check on planted faults | a copy moved into its sibling's box and a bit of no unit both caught; free cluster roots refused (`make regions-test`) |
 | Unit testbenches | 234 passed, including clock losses inside a word at the four gearing phases, including bad-token insertion in every unit, the crossing under every refusal pattern of up to 8 cycles (a two-entry skid buffer beside it loses 48,710 words and fails, as it must), the crossing, the units' output flags and the coder's packet word valid with one copy flipped in every cycle (the same with one flag register fails, as it must), the intake FIFO across a read-side reset, the error report queue and the rx FIFO filled to its threshold (peak 510 of 512) |
-| Top-level testbench, CI set | 14 passed, 1 listed miss (dr3_board_reset); every compared run matches the model byte for byte |
-| Upset campaign, CI runs | 228 upsets over register, synchronizer and boundary-flag copies (16 drawn at random and 12 on the packet word valid copies by name) and RAM words: output unchanged, the register upsets landed and were repaired, every RAM word read reported; 6 token-path upsets, all masked, none changing long-lived state |
-| Line coverage, top-level CI set | 94.2% (2,206 of 2,343 lines), judged against 90%; `make coverage-fault` rejects five bad inputs |
-| Synthesis | 52,316 LUT4 + 4,362 CCU2C (61,040 LUT4 equivalents), 49,497 flip-flops, 130 EBR, 543 distributed RAM, 0 multipliers |
-| Netlist checks | 8,340 protected bits, each with three copies; 1,611 unit output bits driven by flip-flops (28 pin and reset-request bits excepted); 945 of 945 first synchronizer stages fed by a flip-flop |
+| Top-level testbench, CI set | 15 passed, 1 listed miss (dr3_board_reset); every compared run matches the model byte for byte |
+| Upset campaign, CI runs | 228 upsets over register, synchronizer and boundary-flag copies (16 drawn at random and 12 on the packet word valid copies by name) and RAM words: output unchanged, the register upsets landed and were repaired, every RAM word read reported; 4 counter RAM words flipped by name (upset_count, two of them spare words), each reported once and clean with its old value 20 us later and at the end; 6 token-path upsets, all masked, none changing long-lived state |
+| Line coverage, top-level CI set | 94.2% (2,214 of 2,351 lines), judged against 90%; `make coverage-fault` rejects five bad inputs |
+| Synthesis | 52,239 LUT4 + 4,353 CCU2C (60,945 LUT4 equivalents), 49,429 flip-flops, 130 EBR, 543 distributed RAM, 0 multipliers |
+| Netlist checks | 8,327 protected bits, each with three copies; 1,611 unit output bits driven by flip-flops (28 pin and reset-request bits excepted); 930 of 930 first synchronizer stages fed by a flip-flop |
 | Planted faults | 16 caught, 19 void (their lines are gone); the boundary and synchronizer-input checks fail on their bad inputs |
-| Pack | passes, 67,052 of 83,640 logic sites (80%) |
+| Pack | passes, 66,945 of 83,640 logic sites (80%) |
 
 The release runs gave the following results.
 
 | Run | Result | Source |
 |---|---|---|
-| `make full-rate` | both heads at 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks, only filter, flicker and budget losses, ring write at most 687.2 Mb/s per 500 us, ring filled to 5,008 units and drained, worst latency with the ring empty 121.4 us | RTL of a50fa8a, 91db8c7, 6dd2013 and 74f11c6 (runs/full-rate.md, section 7) |
-| `make gate-sim` | 30 comparison checks and 3 frames passed on the synthesized netlist | netlists of a50fa8a, 91db8c7, 79d71bb and 74f11c6 (runs/gate-sim.md) |
-| `make xstate` | 95,880 samples, no unknown control bit | 059b7c2, 91db8c7, 6dd2013 and 74f11c6 (runs/xstate.md) |
+| `make full-rate` | both heads at 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks, only filter, flicker and budget losses, ring write at most 687.2 Mb/s per 500 us, ring filled to 5,008 units and drained, worst latency with the ring empty 121.4 us | RTL of a50fa8a, 91db8c7, 6dd2013, 74f11c6 and c51335a (runs/full-rate.md, section 7) |
+| `make gate-sim` | 30 comparison checks and 3 frames passed on the synthesized netlist | netlists of a50fa8a, 91db8c7, 79d71bb, 74f11c6 and 31dc1b4, the last run from c51335a (runs/gate-sim.md) |
+| `make xstate` | 95,880 samples, no unknown control bit | 059b7c2, 91db8c7, 6dd2013, 74f11c6 and c51335a (runs/xstate.md) |
 | Flicker record | random readout order: periodic sources lose at least 93.23%, moving targets keep at least 97.92% (1 s scenes, 8 settings, 0.01 to 5 Hz) | runs/model-flicker.md |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
 | Murphi filter pipeline and ring protocol | 933,922 and 1,302,407 states (with upsets), 771,704 states, no error | `make model` on 2d000e0 and 247caee (runs/murphi-*.md) |
@@ -215,23 +225,28 @@ not yet built, with its reason.
   passed on the one placement with the regions (not routed) and on the
   cases of `make regions-test`, and fails on the routed runs without the
   regions, as expected.
-- Router1 slows down or stalls on some seeds: the seeds of 74f11c6 took
-  2,056 to 2,944 s, seed 4 standing near its start with over 950 overused
-  wires for about ten minutes, and seed 1 of 996a0ac made no progress
-  after 900 s (194,000 arcs left) and was stopped. router2 diverged on
-  every full-image attempt.
-- Core_clk meets by 3.8%, 6.8%, 0.06% and 4.1% on seeds 1 to 4 of
-  74f11c6. Seed 3's path is head B's flicker state update (11.10 ns,
-  8.19 ns of it routing), which missed by 2.7% on seed 4 of 79d71bb; seed
-  1's is the output count of head B's receiver FIFO. Link_clk meets by
-  4.9% and 4.0% on seeds 1 and 3, on the host's crossing credit count into
-  the framer's source select, 21 rows apart (runs/pnr-full.md, tenth
-  attempt).
+- Router1 slows down or stalls on some seeds: the seeds of 31dc1b4 took
+  615 to 1,427 s, those of 74f11c6 2,056 to 2,944 s (seed 4 standing near
+  its start with over 950 overused wires for about ten minutes), and seed
+  1 of 996a0ac made no progress after 900 s (194,000 arcs left) and was
+  stopped. router2 diverged on every full-image attempt.
+- Core_clk misses on seeds 1 and 4 of 31dc1b4 (87.6 and 89.6 MHz against
+  90) and meets by 2.8% and 1.9% on seeds 2 and 3. Both misses are head
+  A's flicker state update, the one-cycle loop from stage E's pick or
+  forwarding flag through the update to the P = 0 flag (11.42 and 11.16
+  ns, 14 LUT levels, 8.5 ns of routing, the unit's cells spread over up
+  to 30 rows). The same loop limited seed 4 of 79d71bb (missed by 2.7%)
+  and seed 3 of 74f11c6 (0.06% margin), on head B; out of context it meets
+  120 MHz by 9%. Seed 1, the committed seed of the earlier releases, is
+  therefore no longer committed. A shorter loop or a placement that keeps
+  the unit together is needed for margin. Link_clk meets by 3.1% on the
+  committed seed, on the link FIFO's write-side peer synchronizer into the
+  ring's credit counter (runs/pnr-full.md, eleventh attempt).
 - Units out of context (table above): the coder misses on seed 1 (112.8
-  MHz against 120, its packet state, 10 LUT levels, which the mend does
-  not touch; 129.5 on 79d71bb), the host's core clock on seed 1 (118.6,
-  the command FIFO's output count, whose pop now also enables the taken
-  pointer) and its link clock on seeds 2 and 3 by 7% and 0.5%, and the
+  MHz against 120, its packet state, 10 LUT levels; 129.5 on 79d71bb),
+  the host's core clock on seed 3 (116.2, the command FIFO's output count)
+  and its link clock on seed 2 (119.5, the telemetry FIFO's read side),
+  the host's link clock meets by 0.05% on seed 1, and the
   filter meets by 0.4% on seed 1 (the voted crossing valid adds a LUT
   level). The receiver's rx clock missed on one of six seeds (165.8).
   Margins move by about 10 MHz between seeds and between netlists that
@@ -284,16 +299,30 @@ not yet built, with its reason.
 - RESET_LOSS takes the loss of the link path only once the path has
   emptied after the hram or link reset that caused it (Interface
   Specification, section 11), so it can lag such a loss by up to the
-  framer's drain after an hram reset. If the core does not take a reset
-  frame from the command FIFO within 64 uplink clocks (it waits behind a
-  read whose response finds no room), the request goes anyway and an up
-  reset can still clear the frame before STATUS sees it; no case of the
-  testbench holds the core that long.
+  framer's drain after an hram reset.
+- A core reset empties the command FIFO, so commands that the uplink
+  accepted and the core has not yet taken are discarded with no count
+  (Functional Specification, section 13.2); ground sees it from STATUS
+  15:8. An up reset keeps them.
+- The up reset is asynchronous to the command FIFO's write side, which
+  stays up through it. That the reset never asserts in the last bits of a
+  frame, where a write could be cut, rests on the oscillator-cycle delay
+  of the reset controller and is checked by a simulation assertion in
+  host_uplink.v only; the assertion was seen to fire in a stand-alone
+  bench and not in any top-level run.
+- The Functional Specification, section 11.4 calls the command FIFO
+  16-entry; it holds 16 words in its RAM and more in its read stages
+  (dr3_up_backlog saw 16 commands waiting, 8 of them in the RAM), so a
+  burst of commands is refused later than the 16 suggests.
 - Head register writes sent 2 and 4 us after the case origin, while the
   filter was still clearing after the first JOIN, were each committed
   twice, and the model refused the run ("commit times do not fit"). Seen
-  while writing dr3_closed_fifos, whose writes were moved to 8 and 11 us;
-  the cause is not traced.
+  while writing dr3_closed_fifos, whose writes were moved to 8 and 11 us,
+  and again with writes at 1 us while writing dr3_up_backlog. A probable
+  cause, from the logs of that run and not confirmed: the filter takes no
+  token for about 521 core cycles after the first JOIN, so staged writes
+  commit at the first time token after it, whose word was sent before
+  them.
 - The host's configuration output is one plain register per bit; a flip
   in the cycle that a unit loads its settings leaves one wrong setting
   until the next commit.
@@ -318,6 +347,15 @@ not yet built, with its reason.
   changes, the first hram reset by 200 ns when the up reset began to wait
   for the core, runs/reset-counting.md); a change of pipeline latency can
   move a reset out of its packet again, which the bench then reports.
+- The simulation checks inside the RTL that are gated by their reset
+  being low (err_cross, host_count, host_framer, host_regs, host_telem,
+  ring_capture, ring_ctrl, ring_input, ring_intake_fifo, ring_read and the
+  crossing's buffer check) can read random reset copies as released at
+  the first clock edges of a run that starts every flip-flop at random,
+  before the reset reaches them, and then stop the run on a false error.
+  Two such stops were seen and mended (the crossing's credit check and the
+  bench's training check, runs/reset-counting.md); the others have not
+  fired in the upset runs.
 - After a clock loss the receiver starts hunting when its reset is
   released, a few word slots after the clock returns, while the model
   hunts from the first bit. A time word that changes in those slots, or
@@ -341,6 +379,6 @@ not yet built, with its reason.
   model that covers the image's two RAM modes.
 - The Murphi filter pipeline model was not run again after the filter
   began to drop tokens at its input and pause its sweep.
-- CI took 16 min 11 s on 1a54535; the top-level set and the unit set take most of it, and on a
+- CI took 7 min 12 s on 548e06a (16 min 11 s on 1a54535); the top-level set and the unit set take most of it, and on a
   machine with fewer cores they run on two jobs and take longer.
 - The hot-pixel mask belongs to the next release and is not built.
