@@ -74,7 +74,8 @@ patch was used, and none from earlier releases remains in the tree: the
 layout was made by the committed flow. Unless a row names another run,
 the test and synthesis figures come from `.ci/run` on a clean clone of
 commit 548e06a with an empty HOME (7 min 12 s; later commits change the
-README, the specification's table of reset cases and run records only),
+README, the specification's table of reset cases and run records only,
+and `.ci/run` passed again on c25debe in 7 min 32 s),
 and the release runs (full rate, gate level, four-state) were made on
 commit c51335a.
 
