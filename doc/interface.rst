@@ -352,11 +352,15 @@ Address Name            Type Contents
 0x0020  LINK_EVENTS_A   RO   Events sent in head A event packets
 0x0024  LINK_EVENTS_B   RO   Events sent in head B event packets
 0x0028  RESET_LOSS_A    RO   Head A events in packets lost to a reset of
-                             the hram or link domain
+                             the hram or link domain or to a read flush
 0x002C  RESET_LOSS_B    RO   Same for head B
 0x0030  ERR_LOST        RO   Error reports of either type lost to a full
                              queue or refused at an intake
 ======= =============== ==== =============================================
+
+A frame that a link reset cuts counts in LINK_FRAMES, and the events of an
+event packet in LINK_EVENTS_A or LINK_EVENTS_B, if its last byte had left
+the framer.
 
 7.2 Head blocks
 ---------------
@@ -658,8 +662,8 @@ DROP_RESET counts events lost in the core path: events that the receiver
 could not write because its FIFO was held in reset or full, and events of a
 packet that the coder or its intake FIFO drops because the FIFO was in
 reset while the packet was written. RESET_LOSS is the sum of the events of
-packets that the ring discards on an hram reset or as a partial input
-packet, and the events that the ring pushed toward the link but the link
+packets that the ring discards on an hram reset, on a read flush or as a
+partial input packet, and the events that the ring pushed toward the link but the link
 did not send. The second term is taken only while the link path is quiet,
 that is while the ring is untrained or its link FIFO write side is down,
 and the framer holds no word, no packet and no frame. Events on their way

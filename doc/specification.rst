@@ -1459,9 +1459,10 @@ frame is given in the following table.
 Frame                          Outcome
 ============================== =====================================================
 CRC or operation bad           Dropped and counted in UP_BAD
-Write or read, no room         Dropped and counted in UP_BAD. The 16-entry command
-                               FIFO also takes nothing while the core or up domain
-                               is in reset.
+Write or read, no room         Dropped and counted in UP_BAD. The command FIFO
+                               holds 24 commands, 16 in its RAM and 8 in its read
+                               stages, and takes nothing while the core or up
+                               domain is in reset.
 Domain reset                   Passed to the reset controller at once, so it works
                                while the core is stuck or in reset. It also enters
                                the command FIFO, when there is room, to update

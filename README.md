@@ -311,10 +311,6 @@ not yet built, with its reason.
   of the reset controller and is checked by a simulation assertion in
   host_uplink.v only; the assertion was seen to fire in a stand-alone
   bench and not in any top-level run.
-- The Functional Specification, section 11.4 calls the command FIFO
-  16-entry; it holds 16 words in its RAM and more in its read stages
-  (dr3_up_backlog saw 16 commands waiting, 8 of them in the RAM), so a
-  burst of commands is refused later than the 16 suggests.
 - Head register writes sent 2 and 4 us after the case origin, while the
   filter was still clearing after the first JOIN, were each committed
   twice, and the model refused the run ("commit times do not fit"). Seen
