@@ -432,8 +432,9 @@ Source Unit                                  RAM identifiers
 8      Ring                                  128 to 132, 136
 9      Host command FIFO                     147
 10     Host error report queue               146
-11     Host counter RAM                      148
+11     Host counter RAM, pass                148
 12     Host link side                        144, 145, 149, 150
+13     Host counter RAM, read port           148
 ====== ===================================== ================================
 
 8. Unit Ports

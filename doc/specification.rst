@@ -1512,11 +1512,16 @@ counters and then one of the eight words that hold none, which it writes
 back as zero, so every word is scrubbed at least every 200 core cycles.
 A counter's visit comes every 25 core cycles, so a read returns a value
 up to 29 cycles old, and the counters read as zero for 28 cycles after a
-core reset. Errors are reported by the adder's pass alone, once per
-upset, and not by the read port, whose words the pass reaches in turn.
-The spare words' first round after a core reset clears them without a
-report. ERR_LOST lags its events by
-two cycles.
+core reset. The pass reads one copy and the read port the other, and the
+pass writes both. Each reader reports the errors of its own copy. The
+pass reports an error of its copy once, at the visit that repairs it. The
+read port corrects a single-bit error in the value it returns, and every
+read of a counter that is taken, a read response or a telemetry word,
+gives one report of the error it found, through an intake of its own. An
+error in the port's copy is repaired, unreported, by the next write of
+its word if no read takes it first. The spare words' first round after a
+core reset clears them without a report. ERR_LOST lags its events by two
+cycles.
 
 11.6 Telemetry and error reports
 --------------------------------
@@ -1529,11 +1534,11 @@ reset, modulo 2^32, taken when the packet starts. Sequence numbers start
 at 0 after a core reset. The status body holds the 41 registers listed in
 the Interface Specification, section 3.4.
 
-Error reports reach the host from thirteen sources: the nine unit ports
-and four of the host's own (command FIFO, report queue, counter RAM and
-the link side). Each source has an intake of 8 reports, and one write
-register moves a report per core cycle from the lowest source that has
-one into the report queue of 512 reports. The head byte of a report is 0
+Error reports reach the host from fourteen sources: the nine unit ports
+and five of the host's own (command FIFO, report queue, the counter RAM's
+pass and its read port, and the link side). Each source has an intake of
+8 reports, and one write register moves a report per core cycle from the
+lowest source that has one into the report queue of 512 reports. The head byte of a report is 0
 for head A, 1 for head B and 2 for the ring and the host. Every host RAM
 report carries its word's address. RAM events of the link side cross to
 the core through two report queues (RAMs 149 and 150) and share one
@@ -1669,9 +1674,10 @@ Host        ODDRX1F cells, lane registers,   One downlink frame lost to a bad
             intake data, handshake hold and  reading wrong until the next
             snapshot registers, registered   handshake (under 20 core cycles),
             RESET_LOSS and DROP_RESET sums,  or one read of the counter RAM
-            counter RAM read port data and   wrong. A flip in the
-            syndrome, configuration output   configuration output in the cycle
-            register                         that a unit loads it holds one
+            counter RAM read port data,      wrong, or its report missing or
+            syndrome and error flags,        false. A flip in the
+            configuration output register    configuration output in the cycle
+                                             that a unit loads it holds one
                                              wrong setting until the next
                                              commit.
 =========== ================================ ===================================

@@ -140,6 +140,8 @@ module host (
     wire        link_quiet;
     wire [1:0]  count_err;
     wire [4:0]  count_err_slot;
+    wire [1:0]  rd_err;
+    wire [4:0]  rd_err_slot;
 
     wire [102:0] regs_cfg_a, regs_cfg_b;
     wire         regs_pending_a, regs_pending_b;
@@ -147,7 +149,7 @@ module host (
     host_regs u_regs (
         .clk(core_clk), .rst(core_rst), .brst(core_brst),
         .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
-        .rd_addr(rd_addr), .rd_data(rd_data), .rd_hit(rd_hit),
+        .rd_addr(rd_addr), .rd_data(rd_data), .rd_hit(rd_hit), .rd_err(rd_err), .rd_err_slot(rd_err_slot),
         .seq_en(seq_en), .seq(seq),
         .cfg_a(regs_cfg_a), .cfg_b(regs_cfg_b), .cfg_pending_a(regs_pending_a), .cfg_pending_b(regs_pending_b),
         .cfg_take_a(cfg_take_a), .cfg_take_b(cfg_take_b),
@@ -183,7 +185,7 @@ module host (
         .clk(core_clk), .rst(core_rst),
         .cmd_valid(cmd_valid), .cmd_ready(cmd_ready), .cmd_data(cmd_data),
         .wr_en(wr_en), .wr_addr(wr_addr), .wr_data(wr_data),
-        .rd_addr(rd_addr), .rd_data(rd_data), .rd_hit(rd_hit),
+        .rd_addr(rd_addr), .rd_data(rd_data), .rd_hit(rd_hit), .rd_err(rd_err), .rd_err_slot(rd_err_slot),
         .seq_en(seq_en), .seq(seq), .telem_period(telem_period),
         .err_lost(err_lost), .err_lost_add(err_lost_add), .loss_value(loss_value),
         .err_valid(err_valid), .err_ram(err_ram), .err_addr(err_addr), .err_type(err_type),

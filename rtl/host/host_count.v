@@ -15,9 +15,12 @@ module host_count (
     // increments per slot {head, index}, three bits each
     input  wire [95:0]  add,
 
-    // read port, one cycle after the address
+    // read port, one cycle after the address, with the error flags of the
+    // port's own copy
     input  wire [4:0]   rd_slot,
     output wire [31:0]  rd_value,
+    output wire         rd_corrected,
+    output wire         rd_uncorrectable,
 
     // errors of the update path
     output wire         err_corrected,
@@ -26,7 +29,7 @@ module host_count (
 );
     // Slots 4, 6, 14 and 15 of each head hold no counter. A pass visits the
     // 24 counter slots and then one of those eight spare words, so every word
-    // the read port can reach is scrubbed and a pass takes 25 cycles. A
+    // of both copies is scrubbed and a pass takes 25 cycles. A
     // pending count holds up to 31 events, or 127 for the two RAM error
     // counters, which add up to four a cycle.
     localparam LAST_INDEX = 4'd13;
@@ -57,6 +60,10 @@ module host_count (
     // ------------------------------------------------------------------------
     // Storage
     // ------------------------------------------------------------------------
+    // The pass and the read port read at different addresses, so the RAM is
+    // built as two distributed-RAM copies that the pass writes alike: one
+    // read by the pass, one by the port. Each copy's errors are found by its
+    // own reader, the pass's at its visit and the port's at every read.
     reg  [38:0] store [0:31];
     wire        write_en;
     wire [4:0]  write_slot;
@@ -216,14 +223,16 @@ module host_count (
         port_zero     <= sweep_write;
     end
 
-    // The port's own error flags go unused, because the pass rewrites and
-    // reports every word the port can reach.
+    // An upset of the port's copy is seen only here: the pass reads the other
+    // copy and rewrites this one without reading it. The flags go out with
+    // the value, and a report is made for each read that is taken.
     wire [31:0] port_value;
     wire        port_corrected, port_uncorrectable;
     secded_correct #(.K(32)) u_port_correct (.raw(raw_held), .syndrome(syndrome_held), .parity(parity_held),
                                              .data(port_value), .corrected(port_corrected),
                                              .uncorrectable(port_uncorrectable));
-    wire unused_port = &{1'b0, port_corrected, port_uncorrectable};
 
-    assign rd_value = port_zero ? 32'd0 : port_value;
+    assign rd_value         = port_zero ? 32'd0 : port_value;
+    assign rd_corrected     = !port_zero && port_corrected;
+    assign rd_uncorrectable = !port_zero && port_uncorrectable;
 endmodule

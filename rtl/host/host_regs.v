@@ -15,6 +15,8 @@ module host_regs (
     input  wire [15:0]  rd_addr,
     output reg  [31:0]  rd_data,
     output reg          rd_hit,
+    output reg  [1:0]   rd_err,
+    output reg  [4:0]   rd_err_slot,
     input  wire         seq_en,
     input  wire [7:0]   seq,
 
@@ -209,12 +211,14 @@ module host_regs (
     // Counter RAM
     // ------------------------------------------------------------------------
     wire [31:0] ram_value;
+    wire        ram_corrected, ram_uncorrectable;
     wire        update_corrected, update_uncorrectable;
     wire [4:0]  update_slot;
 
     host_count u_count (
         .clk(clk), .rst(rst), .add(step),
         .rd_slot({rd_addr[9], rd_addr[5:2]}), .rd_value(ram_value),
+        .rd_corrected(ram_corrected), .rd_uncorrectable(ram_uncorrectable),
         .err_corrected(update_corrected), .err_uncorrectable(update_uncorrectable), .err_slot(update_slot)
     );
 
@@ -270,6 +274,7 @@ module host_regs (
     reg [31:0] global_value, config_value, counter_value;
     reg [2:0]  block;
     reg        global_found, config_found, counter_ram;
+    reg [4:0]  counter_slot;
 
     always @(posedge clk) begin
         global_found <= 1'b1;
@@ -310,6 +315,7 @@ module host_regs (
 
         counter_value <= (index == 4'd6) ? (head ? drop_reset_b : drop_reset_a) : drop_full[head];
         counter_ram   <= (index != 4'd4) && (index != 4'd6);
+        counter_slot  <= {head, index};
 
         if (rd_addr[15:8] == 8'h00)
             block <= BLOCK_GLOBAL;
@@ -317,7 +323,7 @@ module host_regs (
             block <= BLOCK_COUNTER;
         else if (rd_addr[15:8] == 8'h01 || rd_addr[15:8] == 8'h02)
             block <= BLOCK_CONFIG;
-        else if (rd_addr[15:8] == 8'h03 && offset < 8'h68 && offset[1:0] == 2'b00)
+        else if (rd_addr[15:8] == 8'h03 && offset < 8'h70 && offset[1:0] == 2'b00)
             block <= BLOCK_LOSS;
         else
             block <= BLOCK_NONE;
@@ -333,6 +339,11 @@ module host_regs (
         endcase
         rd_hit <= (block == BLOCK_COUNTER) || (block == BLOCK_LOSS) || (block == BLOCK_GLOBAL && global_found) ||
                   (block == BLOCK_CONFIG && config_found);
+
+        // the counter RAM port's error flags travel with the data, so the
+        // reader reports them for each read it takes
+        rd_err      <= (block == BLOCK_COUNTER && counter_ram) ? {ram_uncorrectable, ram_corrected} : 2'b00;
+        rd_err_slot <= counter_slot;
     end
 
 `ifndef SYNTHESIS

@@ -19,6 +19,8 @@ module host_telem (
     output wire [15:0]  rd_addr,
     input  wire [31:0]  rd_data,
     input  wire         rd_hit,
+    input  wire [1:0]   rd_err,
+    input  wire [4:0]   rd_err_slot,
     output wire         seq_en,
     output wire [7:0]   seq,
     input  wire [15:0]  telem_period,
@@ -151,35 +153,43 @@ module host_telem (
     // type 0 and 3 stand for reports lost upstream and are only counted. A
     // corrected report is refused once its intake holds 4 or the queue is
     // above its high-water mark, so uncorrectable reports keep the room.
-    localparam SOURCES = 13;
+    localparam SOURCES = 14;
     localparam [9:0] HIGH_WATER = 10'd256;
 
     wire       queue_corrected, queue_uncorrectable;
     wire [8:0] queue_read_addr;
 
-    // host RAM events, registered to keep the decoders off the intake
-    reg        cmd_event, count_event, queue_event;
-    reg [1:0]  cmd_type, count_type, queue_type;
+    // host RAM events, registered to keep the decoders off the intake. The
+    // counter RAM's read port reports the errors of each read that is taken
+    // (port_take, a read response or a status word loaded for sending), with
+    // an intake of its own beside the pass's.
+    wire       port_take;
+    reg        cmd_event, count_event, queue_event, port_event;
+    reg [1:0]  cmd_type, count_type, queue_type, port_type;
     reg [3:0]  cmd_where;
-    reg [4:0]  count_where;
+    reg [4:0]  count_where, port_where;
     reg [8:0]  queue_where;
     always @(posedge clk or posedge reset)
         if (reset) begin
             cmd_event   <= 1'b0;
             count_event <= 1'b0;
             queue_event <= 1'b0;
+            port_event  <= 1'b0;
         end else begin
             cmd_event   <= cmd_corrected || cmd_uncorrectable;
             count_event <= |count_err;
             queue_event <= queue_corrected || queue_uncorrectable;
+            port_event  <= port_take && (|rd_err);
         end
     always @(posedge clk) begin
         cmd_type    <= cmd_uncorrectable ? 2'd2 : 2'd1;
         count_type  <= count_err[1] ? 2'd2 : 2'd1;
         queue_type  <= queue_uncorrectable ? 2'd2 : 2'd1;
+        port_type   <= rd_err[1] ? 2'd2 : 2'd1;
         cmd_where   <= cmd_addr_read;
         count_where <= count_err_slot;
         queue_where <= queue_read_addr;
+        port_where  <= rd_err_slot;
     end
 
     // record: head, RAM, address, type
@@ -197,10 +207,12 @@ module host_telem (
     assign arrive[10] = queue_event;
     assign arrive[11] = count_event;
     assign arrive[12] = link_err_valid && link_err_ready;
+    assign arrive[13] = port_event;
     assign record[28*9  +: 28] = {2'd2, 8'd147, 12'd0, cmd_where, cmd_type};
     assign record[28*10 +: 28] = {2'd2, 8'd146, 7'd0, queue_where, queue_type};
     assign record[28*11 +: 28] = {2'd2, 8'd148, 11'd0, count_where, count_type};
     assign record[28*12 +: 28] = {2'd2, link_err_ram, link_err_addr, link_err_type};
+    assign record[28*13 +: 28] = {2'd2, 8'd148, 11'd0, port_where, port_type};
 
     wire                  queue_write, queue_room, queue_ready;
     wire [9:0]            queue_level, queue_level_seen;
@@ -500,6 +512,12 @@ module host_telem (
     wire at_word_end   = (kind == KIND_STATUS) && (at_header_end || (phase == PHASE_BODY && count[1:0] == 2'd3));
     wire [95:0] after_byte = at_word_end   ? {rd_data, 64'd0} :
                              at_header_end ? {short_body, 32'd0} : {shift[87:0], 8'd0};
+
+    // A read is taken when its response is latched, or when a status word is
+    // loaded to be sent. The load at the body's last byte fetches a word that
+    // is never sent, so it is no read.
+    assign port_take = (cmd_fire && cmd_is_read) ||
+                       (byte_take && at_word_end && !(phase == PHASE_BODY && phase_last));
 
     always @(posedge clk)
         if (start)

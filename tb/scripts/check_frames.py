@@ -48,7 +48,7 @@ TYPE_UNCORRECTABLE = 2
 # register names by address, for the read messages
 REGISTERS = {0x0000: "ID", 0x0004: "STATUS", 0x0008: "TELEM_PERIOD"}
 REGISTERS.update({0x000C + 4 * i: name for i, name in enumerate(link.GLOBAL_NAMES[1:])})
-for source in range(13):
+for source in range(14):
     REGISTERS[0x0300 + 8 * source] = f"ERR_FIRST_{source}"
     REGISTERS[0x0304 + 8 * source] = f"ERR_LOSSES_{source}"
 
