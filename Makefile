@@ -24,8 +24,8 @@ all: test
 # ----------------------------------------------------------------------------
 # Checks run in CI
 # ----------------------------------------------------------------------------
-test: model-test lint pins flow-test regions-test unit top-sim synth pack mutants boundary-fault sync-inputs-fault \
-      coverage-fault
+test: model-test lint pins flow-test regions-test unit gate-count gate-count-fault top-sim synth pack mutants \
+      boundary-fault sync-inputs-fault coverage-fault
 
 lint:
 	verilator --lint-only -Wall -Wno-DECLFILENAME -Wno-MULTITOP -Wno-TIMESCALEMOD -Irtl/common \

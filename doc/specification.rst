@@ -1514,7 +1514,9 @@ A counter's visit comes every 25 core cycles, so a read returns a value
 up to 29 cycles old, and the counters read as zero for 28 cycles after a
 core reset. The pass reads one copy and the read port the other, and the
 pass writes both. Each reader reports the errors of its own copy. The
-pass reports an error of its copy once, at the visit that repairs it. The
+pass reports an error of its copy once, at the visit that repairs it. An
+uncorrectable word is written back with its data bits as read, so the
+counter goes on from that value, and the report names its slot. The
 read port corrects a single-bit error in the value it returns, and every
 read of a counter that is taken, a read response or a telemetry word,
 gives one report of the error it found, through an intake of its own. An

@@ -9,6 +9,7 @@ XING  ?= rtl/common/xing.v
 
 .PHONY: unit top top-sim top-full unit-fault top-sim-fault top-full-fault coverage-fault upset upset-full upset-fault
 .PHONY: full-rate full-rate-fault gate-sim gate-sim-fault gate-ram gate-ram-fault xstate xstate-fault
+.PHONY: gate-count gate-count-fault
 
 # unit testbenches against the model's token vectors and directed hazards
 unit:
@@ -102,6 +103,14 @@ gate-ram:
 
 gate-ram-fault:
 	python3 tb/scripts/gate_ram.py --build $(BUILD)/gate-ram-fault --fault
+
+# upsets in either copy of the counter RAM on its netlist, and the run with
+# each upset in the other copy, which must fail every check
+gate-count:
+	python3 tb/scripts/gate_count.py --build $(BUILD)/gate-count
+
+gate-count-fault:
+	python3 tb/scripts/gate_count.py --build $(BUILD)/gate-count-fault --fault
 
 # four-state run of the image under Icarus, the heads clocked once the ring
 # is trained; the fault run forces one X and must fail
