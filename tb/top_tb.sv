@@ -600,6 +600,113 @@ module top_tb;
     endtask
 
     // ------------------------------------------------------------------------
+    // Counter RAM upsets under a register read
+    // ------------------------------------------------------------------------
+    // +count_port_flips=<n> reads head A ACCEPTED, one read at a time from
+    // case time +count_port_us, and flips one bit of its counter RAM word
+    // under a waiting read until n reads have taken a flip, giving up after
+    // 4n reads. The read port and the pass must then report the word once
+    // each. Every flip is listed in port_flips.txt with the core time in us,
+    // for check_frames.py, and its read is expected to return the word's
+    // value from before the flip.
+    //
+    // The flip lands at the falling edge of the cycle in which addr_held is
+    // 3'b001. The port takes the word at the next rising edge, rd_data at the
+    // second, and the third latches the response at cmd_fire, provided no
+    // status frame is due or under way and no response waits. The pass
+    // writes the word back 3 cycles after its visit and visits it again 22
+    // cycles after that write, so the flip is made only within 21 cycles of
+    // the write, when the port takes the word no later than the next visit.
+    // A flip 22 to 24 cycles after the write would fall between that visit
+    // and its write-back, which repairs the word without a report.
+    localparam bit [15:0] PORT_ADDRESS = 16'h0140;
+    localparam bit [4:0]  PORT_SLOT    = {PORT_ADDRESS[9], PORT_ADDRESS[5:2]};
+    localparam int        PORT_WINDOW  = 21;
+
+    // data, check and parity bits in turn
+    int port_bits [8] = '{3, 33, 20, 38, 31, 35, 11, 37};
+
+    int          port_flips_asked = 0;
+    int          port_us          = 100;
+    int          port_gap_ns      = 10000;
+    int          port_flips       = 0;
+    int          port_reads       = 0;
+    int          port_fd          = 0;
+    int          port_sequence    = 0;
+    int          port_edges       = 0;
+    int          port_since_write = 1000;
+    bit          port_armed       = 1'b0;
+    bit          port_flipped     = 1'b0;
+    logic [31:0] port_value       = 32'd0;
+
+    always @(posedge dut.core_clk) begin
+        if (dut.u_host.u_regs.u_count.write_en && dut.u_host.u_regs.u_count.write_slot == PORT_SLOT)
+            port_since_write = 0;
+        else
+            port_since_write++;
+        port_edges++;
+
+        // the armed read taken
+        if (port_armed && dut.u_host.u_telem.cmd_fire && dut.u_host.u_telem.cmd_is_read
+                && dut.u_host.u_telem.cmd_seq == 8'(port_sequence)) begin
+            port_armed = 1'b0;
+            if (port_flipped && ((port_edges != 3) ^ fault_check))
+                fail($sformatf("read %0d taken %0d core edges after its flip, 3 expected",
+                               port_sequence & 8'hff, port_edges));
+        end
+    end
+
+    always @(negedge dut.core_clk)
+        if (port_armed && !port_flipped && dut.u_host.u_telem.held && dut.u_host.u_telem.cmd_is_read
+                && dut.u_host.u_telem.cmd_seq == 8'(port_sequence)
+                && dut.u_host.u_telem.rd_addr == PORT_ADDRESS && dut.u_host.u_telem.addr_held == 3'b001
+                && !dut.u_host.u_telem.read_pending && !dut.u_host.u_telem.status_due
+                && !dut.u_host.u_telem.status_busy && !dut.u_host.u_telem.status_seen
+                && port_since_write <= PORT_WINDOW) begin
+            int flipped_bit;
+            flipped_bit  = port_bits[port_flips % 8];
+            port_value   = dut.u_host.u_regs.u_count.store[PORT_SLOT][31:0];
+            dut.u_host.u_regs.u_count.store[PORT_SLOT][flipped_bit] <=
+                !dut.u_host.u_regs.u_count.store[PORT_SLOT][flipped_bit];
+            port_flipped = 1'b1;
+            port_edges   = 0;
+            port_flips++;
+            $fwrite(port_fd, "%0d %0d %0d %0d %0d %0d\n", dut.u_host.u_telem.now_us, port_sequence & 8'hff,
+                    PORT_SLOT, flipped_bit, port_value, port_since_write);
+            $fflush(port_fd);
+        end
+
+    initial begin
+        wait (origin > 0.0);
+        if (port_flips_asked > 0) begin
+            sequences_busy++;
+            port_fd = $fopen({folder, "/port_flips.txt"}, "w");
+            if (port_fd == 0)
+                $fatal(1, "top_tb: cannot write %s/port_flips.txt", folder);
+            $fwrite(port_fd, "# core us, read sequence, slot, bit, value, cycles since the pass wrote the word\n");
+            #(origin + port_us * 1000.0 - $realtime);
+            while (port_flips < port_flips_asked && port_reads < 4 * port_flips_asked) begin
+                wait (u_uplink.pending.size() == 0);
+                port_sequence = reset_sequence;
+                port_flipped  = 1'b0;
+                port_armed    = 1'b1;
+                u_uplink.queue(0.0, u_uplink.build(8'(reset_sequence), 8'h02, PORT_ADDRESS, 32'd0));
+                reset_sequence++;
+                port_reads++;
+                wait (!port_armed);
+                if (port_flipped)
+                    $fwrite(reads_fd, "%0d %0d %0d 1\n", port_sequence & 8'hff, PORT_ADDRESS, port_value);
+                else
+                    $fwrite(reads_fd, "%0d %0d -1 1\n", port_sequence & 8'hff, PORT_ADDRESS);
+                #(port_gap_ns);
+            end
+            $display("%t top_tb: %0d counter RAM flips in %0d reads of %04h", $realtime, port_flips,
+                     port_reads, PORT_ADDRESS);
+            sequences_busy--;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Open packets, for the place of each reset inside the traffic
     // ------------------------------------------------------------------------
     // Coded events of each head's open packet, and words of the packet in
@@ -912,6 +1019,9 @@ module top_tb;
         void'($value$plusargs("up_backlog_reads=%d", up_backlog_reads));
         void'($value$plusargs("up_backlog_us=%d", up_backlog_us));
         void'($value$plusargs("up_backlog_waiting=%d", backlog_waiting));
+        void'($value$plusargs("count_port_flips=%d", port_flips_asked));
+        void'($value$plusargs("count_port_us=%d", port_us));
+        void'($value$plusargs("count_port_gap_ns=%d", port_gap_ns));
         resets_between_packets = $test$plusargs("resets_between_packets");
         drop_reset_check       = $test$plusargs("drop_reset_check");
         telemetry_fd = $fopen({folder, "/telemetry.expected"}, "w");
@@ -1018,6 +1128,8 @@ module top_tb;
             $fclose(copy_fd);
         if (link_fd != 0)
             $fclose(link_fd);
+        if (port_fd != 0)
+            $fclose(port_fd);
         if (loss_poll_ns > 0)
             for (int h = 0; h < 2; h++)
                 $fwrite(telemetry_fd, "every %0d %0d RESET_LOSS_%s 0\n", origin_cycles, dl_cycles, h ? "B" : "A");
@@ -1030,6 +1142,11 @@ module top_tb;
             end
         u_hram.report();
         errors += u_hram.errors;
+        if (port_flips_asked > 0 && ((port_flips < port_flips_asked) ^ fault_check)) begin
+            errors++;
+            $display("top_tb: ERROR %0d counter RAM flips of %0d asked, in %0d reads", port_flips,
+                     port_flips_asked, port_reads);
+        end
         if (injected != error_token.size() + fault_check) begin
             errors++;
             $display("top_tb: ERROR %0d double-bit errors listed, %0d injected", error_token.size(), injected);

@@ -5,7 +5,7 @@
 # ============================================================================
 
 """Usage: check_frames.py <case folder> [--reads FILE] [--errors FILE] [--counters SUFFIX]
-                       [--telemetry FILE]
+                       [--telemetry FILE] [--port-flips FILE]
 
 Reads downlink.bits and checks three kinds of frame against the files that the
 testbench and the case left in the folder. reads.expected lists every
@@ -29,9 +29,15 @@ cycle. A register may be given as bits of one, as in STATUS[15:8].
 "lost <head> <packets>" follows a core reset that found that many packets
 closed by the head's coder since the origin. DROP_RESET in the last frame
 must then equal the events of those of the model's first packets that never
-appear on the link. --reads, --errors and --telemetry take those lists
-from other files, and --counters reads expected_<h>.counters<SUFFIX>
-instead. The last line is "N passed, N failed".
+appear on the link. --port-flips names the testbench's list of counter RAM
+words flipped under a register read, as "<core us> <sequence> <slot> <bit>
+<value> <cycles>". Each flip must raise exactly two corrected reports of
+RAM 148 with head 2 and the slot as address, one from the read port and
+one from the pass, in report frames timed from its core time up to the
+next flip's. No other report of RAM 148 may appear after the origin.
+--reads, --errors and --telemetry take those lists from other files, and
+--counters reads expected_<h>.counters<SUFFIX> instead. The last line is
+"N passed, N failed".
 """
 
 import argparse
@@ -43,7 +49,9 @@ sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."
 
 from espmodel import decode, link  # noqa: E402
 
-TYPE_UNCORRECTABLE = 2
+TYPE_CORRECTED, TYPE_UNCORRECTABLE = 1, 2
+COUNTER_RAM = 148
+HOST_HEAD = 2
 
 # register names by address, for the read messages
 REGISTERS = {0x0000: "ID", 0x0004: "STATUS", 0x0008: "TELEM_PERIOD"}
@@ -122,6 +130,7 @@ def main(argv):
     parser.add_argument("--errors")
     parser.add_argument("--counters", default="")
     parser.add_argument("--telemetry")
+    parser.add_argument("--port-flips")
     try:
         args = parser.parse_args(argv)
     except SystemExit:
@@ -149,6 +158,9 @@ def main(argv):
                          if row and not row[0].startswith("#"))
             model.append({key: int(value) for key, value in table.items()})
         expected = telemetry_rows(args.telemetry or os.path.join(folder, "telemetry.expected"))
+        flips = rows(args.port_flips, 6) if args.port_flips else None
+        if args.port_flips and flips is None:
+            raise OSError(f"missing {args.port_flips}")
         model_packets = []
         for name in "ab":
             with open(os.path.join(folder, f"expected_{name}.packets")) as handle:
@@ -173,8 +185,9 @@ def main(argv):
             responses.setdefault(packet.body[0], []).append(packet.body)
     # RAM words are random before the first JOIN clears them, so reports
     # from before the case origin are not checked
-    reports = [f.packet.body for f in found if f.packet is not None and f.start >= origin
-               and f.kind == link.KIND_ERROR and len(f.packet.body) == 8]
+    timed = [(f.packet.time, f.packet.body) for f in found if f.packet is not None and f.start >= origin
+             and f.kind == link.KIND_ERROR and len(f.packet.body) == 8]
+    reports = [body for _, body in timed]
 
     # reads sent by the testbench
     missing = []
@@ -220,6 +233,26 @@ def main(argv):
     extra = [item for item in seen if item not in wanted]
     check(f"uncorrectable reports ({len(seen)})", not extra,
           f"not injected: {extra[:4]}")
+
+    # counter RAM words flipped under a register read
+    if flips is not None:
+        if not flips:
+            check("counter RAM flips listed", False, "the testbench listed none")
+        counter = [(time, body[0], int.from_bytes(body[2:4], "big"), body[4]) for time, body in timed
+                   if body[1] == COUNTER_RAM]
+        claimed = []
+        ends = [row[0] for row in flips[1:]] + [None]
+        for (us, sequence, slot, bit, _, cycles), end in zip(flips, ends):
+            mine = [report for report in counter if report[0] >= us and (end is None or report[0] < end)
+                    and report[1:] == (HOST_HEAD, slot, TYPE_CORRECTED)]
+            claimed += mine
+            check(f"flip of counter slot {slot} bit {bit} under read {sequence} at {us} us, "
+                  f"{cycles} cycles after the pass wrote it: two corrected reports",
+                  len(mine) == 2, f"{len(mine)} corrected reports")
+        others = [report for report in counter if report not in claimed]
+        check(f"counter RAM reports ({len(counter)}) all from the flips", not others,
+              "; ".join(f"head {head} address {address} type {kind} at {time} us"
+                        for time, head, address, kind in others[:4]))
 
     # receiver counters in the last telemetry frame
     telemetry = [link.telemetry(packet) for packet in good if packet.kind == link.KIND_TELEMETRY]

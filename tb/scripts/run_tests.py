@@ -143,6 +143,7 @@ TOP_TESTS = [
     ("dr3_up_status", "up_status", None, ["+telem_period=1", "+up_status_resets=8"], None),
     ("dr3_up_backlog", "up_backlog", None, ["+telem_period=0", "+up_backlog_reads=218",
                                            "+up_backlog_us=80"], None),
+    ("dr4_count_port", "basic", 600, ["+count_port_flips=4", "+count_port_us=100"], None),
 ]
 
 # Left out of the CI set to keep it near 8 minutes on two jobs; --full runs
@@ -753,7 +754,11 @@ def top_run(exe, name, case, duration, plusargs, latency, fault, build_dir, time
     compare = [sys.executable, "-m", "espmodel.compare", compared]
     code = run(compare, log + ".compare", cwd=os.path.join(ROOT, "model"))
     detail = f"{seconds:.0f} s, compare: " + tail(log + ".compare", 1)
-    frames = run(FRAMES + [work], log + ".frames")
+
+    # counter RAM flips are listed by the testbench whenever it was asked for them
+    flips = os.path.join(work, "port_flips.txt")
+    flip_check = ["--port-flips", flips] if any(p.startswith("+count_port_flips=") for p in plusargs) else []
+    frames = run(FRAMES + [work] + flip_check, log + ".frames")
     detail += ", frames: " + tail(log + ".frames", 1)
     if fault:
         # the frame check once with a read listed the other way round, once
@@ -812,6 +817,21 @@ def top_run(exe, name, case, duration, plusargs, latency, fault, build_dir, time
             if run(FRAMES + [work, "--counters", ".bad"], log + ".frames_counters") == 0:
                 frames = 0
             detail += ", bad counters: " + tail(log + ".frames_counters", 1)
+        # and with every counter RAM flip listed at the next slot
+        if flip_check:
+            bad_flips = os.path.join(compared, "bad.flips")
+            try:
+                with open(flips) as handle:
+                    listed = [line.split() for line in handle if line.split() and line[0] != "#"]
+            except OSError:
+                listed = []
+            with open(bad_flips, "w") as handle:
+                for row in listed or [["0", "0", "0", "0", "0", "0"]]:
+                    row[2] = str((int(row[2]) + 1) % 32)
+                    handle.write(" ".join(row) + "\n")
+            if run(FRAMES + [work, "--port-flips", bad_flips], log + ".frames_flips") == 0:
+                frames = 0
+            detail += ", bad flips: " + tail(log + ".frames_flips", 1)
     late = 1
     if latency is not None:
         # on a bad input the limit becomes 1 us, which no packet meets
