@@ -282,15 +282,15 @@ data input is not the output of a flip-flop. ``make sync-inputs-fault``
 shows it failing on first stages behind a voter and behind a gate.
 
 The results of the release run, the four seeds of the netlist of the RTL
-of commit 31dc1b4 (``make pnr SEEDED=1 REGIONS=0 SEED=1`` to ``4``; seed 2
+of commit 9ff693b (``make pnr SEEDED=1 REGIONS=0 SEED=1`` to ``4``; seed 2
 is the committed seed), are given in the following table.
 
 ============================================ ======= ======= ======= =======
 Result                                       Seed 1  Seed 2  Seed 3  Seed 4
 ============================================ ======= ======= ======= =======
-Checks passed, of 315                        315     315     315     315
-Largest Gray spread, SDF (ns)                1.52    1.57    1.76    2.19
-HyperRAM read pad spread (ns), bound 1.19    0.39    0.41    0.66    0.41
+Checks passed, of 317                        317     317     317     317
+Largest Gray spread, SDF (ns)                1.73    1.74    2.01    1.70
+HyperRAM read pad spread (ns), bound 1.19    0.32    0.41    0.41    0.46
 Clock nets driven by logic                   0       0       0       0
 ============================================ ======= ======= ======= =======
 

@@ -43,41 +43,38 @@ The test command, which CI runs, is:
 | `make ooc-<unit>` | One unit out of context at a third above its clock with the image's synthesis (filt, flick, rate, coder, ring, host, and rx on the head A pins) |
 | `make full-rate` | Both heads at 50 Mevents/s for 10.6 ms through the top level in Verilator, with rate, ring and latency checks |
 | `make gate-sim` / `make xstate` | Smoke case on the synthesized netlist with the Yosys ECP5 cell models; four-state run of the top level under Icarus |
+| `make gate-count` | The counter RAM synthesized alone, with upsets in either of its two copies, under Icarus with the ECP5 cell models (in `make test`) |
 | `make regions` | Unit and copy boxes of constraints/regions.json from the device's sites and the netlist |
 | `make model` | Murphi models of the filter pipeline and the ring protocol |
 | `make mutants` | Planted faults of tests/mutants.tsv, each of which its named check must catch |
-| `make <target>-fault` | For unit, top-sim, full-rate, gate-sim, gate-ram and xstate: every check once on a bad input, each of which must fail |
+| `make <target>-fault` | For unit, top-sim, full-rate, gate-sim, gate-ram, gate-count and xstate: every check once on a bad input, each of which must fail |
 | `make -j4 release` | Everything a release needs from a clean checkout: `test`, `full-rate`, `gate-sim`, `xstate`, `pnr SEEDED=1 REGIONS=0` on seeds 2, 1, 3 and 4, the seed table (fails unless the committed seed 2 and one other meet every clock, hold and crossing check) and the bitstream of seed 2 |
 
 Everything but `make test` runs outside CI.
 
 ## Status
 
-Release 1.2. Every unit of the architecture is built at full size in
+Release 1.3. Every unit of the architecture is built at full size in
 Verilog and runs in the top level from sensor pins to downlink pins. The
 image places, routes and packs, and every clock meets its target with no
 hold violation on the committed seed 2 and on seed 3 of the netlist of
-commit 31dc1b4; seeds 1 and 4 miss core_clk by 2.7% and 0.5% on head A's
-flicker state update (routed timing below). Release 1.2 keeps the
-commands that the uplink has accepted across an up-domain reset, so that
-a reset frame behind waiting commands loses none of them and STATUS
-shows its number, and its counter RAM pass visits and scrubs every word
-that the register file can read (runs/reset-counting.md,
-runs/counter-scrub.md). The three copies of each protected register are
-not yet placed in regions of their own; this and the other open items are
-listed with their causes in the known issues. The RTL of the release is
-that of c3a4c99; the RTL changes after it (ae0a095, 31dc1b4) lie inside
-`ifndef SYNTHESIS`, and the later commits change testbenches, the
-committed seed, documents and run records only. The netlist that was
-placed and routed is `make synth` on 31dc1b4. No ECO script or routing
+commit 9ff693b; seeds 1 and 4 miss core_clk by 5.8% and 0.3%, on head A's
+flicker state update and on head A's filter input check (routed timing
+below). Release 1.3 reports the errors that the counter RAM's read port
+finds in its own copy, one report for each read that is taken, where
+earlier releases dropped them (runs/counter-port.md). The three copies
+of each protected register are not yet placed in regions of their own;
+this and the other open items are listed with their causes in the known
+issues. The RTL of the release is that of 9ff693b, and the later commits
+change testbenches, documents and run records only. The netlist that was
+placed and routed is `make synth` on 9ff693b. No ECO script or routing
 patch was used, and none from earlier releases remains in the tree: the
 layout was made by the committed flow. Unless a row names another run,
 the test and synthesis figures come from `.ci/run` on a clean clone of
-commit 548e06a with an empty HOME (7 min 12 s; later commits change the
-README, the specification's table of reset cases and run records only,
-and `.ci/run` passed again on c25debe in 7 min 32 s),
-and the release runs (full rate, gate level, four-state) were made on
-commit c51335a.
+commit 8a0e1b7 with an empty HOME (10 min 20 s, beside four
+place-and-route runs; later commits change the README and run records
+only), and the release runs (full rate, gate level, four-state) were made
+on a clean checkout of commit 3ce0135, whose RTL is that of 9ff693b.
 
 ### Targets of the specification
 
@@ -86,26 +83,26 @@ its measured figure and the run that made it.
 
 | Target | Measured | Run | Result |
 |---|---|---|---|
-| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on a50fa8a, 91db8c7, 6dd2013, d4022ed and c51335a (runs/full-rate.md, section 7) | met |
+| 50 Mevents/s per head, losses only by filter, flicker and budget, count identity, model match event for event | 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks passed, no other loss | `make full-rate` on a50fa8a, 91db8c7, 6dd2013, d4022ed, c51335a and 3ce0135 (runs/full-rate.md, section 7) | met |
 | Ring write within 700 Mb/s during a burst above the link rate, ring drains afterwards | peak 687.2 Mb/s over 500 us, level 5,008 units then 16 | `make full-rate` | met |
 | Event-to-link latency under 200 us with the ring empty | worst 121.4 us (355 packets) | `make full-rate` | met |
 | Filter pass rates within one point of floating point, every shipped setting, 0.01 to 5 Hz | within 0.36 point | runs/model-pass-rates.md | met |
 | Periodic source loses at least 90%, moving targets keep at least 95%, across the flicker stage | random readout order: at least 93.23% lost, at least 97.92% kept (1 s scenes, 8 settings, 0.01 to 5 Hz); fixed order 96.19% and 97.85% | runs/model-flicker.md | met on 1 s scenes; two 400 ms rows miss (known issues) |
 | RTL matches the model event for event | every compared top-level run byte for byte; unit vectors record for record | `make top-sim`, `make unit` | met |
 | Single upsets in protected state masked | CI upset runs: output unchanged, every copy repaired, every RAM word read reported; counter RAM words flipped by name, the spare words among them, each reported once and repaired; token-path upsets all masked | `make top-sim` (upset, upset_count; runs/counter-scrub.md) | met in the runs made; see known issues for unprotected flags |
-| Double-bit errors reported with their address | every FIFO and host RAM reports its address; 712-word sweep delivered in full | `make top-sim` (rv5_ded_burst), runs/err-reports.md | met |
+| Double-bit errors reported with their address | every FIFO and host RAM reports its address; 712-word sweep delivered in full; an upset of the counter RAM's port copy flagged on every read of it in the netlist, and each read of a flipped counter word reported through the pins | `make top-sim` (rv5_ded_burst, dr4_count_port), `make gate-count`, runs/err-reports.md, runs/counter-port.md | met |
 | Budget never exceeded, every drop counted | count identity holds in every top-level run and the full-rate run; RESET_LOSS reads 0 throughout traffic with no reset, and DROP_RESET counts the whole packets that a core reset takes from the packet FIFOs | `make top-sim` (dr3_loss_in_flight, dr3_closed_fifos), `make full-rate` | met |
 | Each domain reset alone in mid-traffic, first access after it | rx_a, rx_b, hram, link and up in dr3_resets, core in dr3_core_resets and dr3_closed_fifos, board in dr3_board_reset; eight up resets across the oscillator phase each reach STATUS (dr3_up_status); an up reset frame behind 16 waiting commands on a congested link: all 218 reads answered, the write kept, STATUS shows the frame (dr3_up_backlog) | `make top-sim` (Functional Specification, section 13.5; runs/reset-counting.md) | met, board case a listed miss |
-| Every clock meets its target, hold too, on the committed seed and one of three others | seed 2 (committed): core 92.5, hram 114.4, link 103.1 MHz; seed 3: core 91.7, hram 118.7, link 105.9 MHz; seed 1: core 87.6 (missed), hram 114.8, link 110.4 MHz; seed 4: core 89.6 (missed), hram 114.6, link 125.6 MHz; every other clock met with at least 10% margin; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 31dc1b4, `flow/seed_table.py` (runs/pnr-full.md, eleventh attempt) | met on the committed seed and seed 3; seeds 1 and 4 miss core_clk |
+| Every clock meets its target, hold too, on the committed seed and one of three others | seed 2 (committed): core 94.7, hram 112.3, link 120.0 MHz; seed 3: core 94.0, hram 113.3, link 126.3 MHz; seed 1: core 84.7 (missed), hram 111.6, link 127.9 MHz; seed 4: core 89.7 (missed), hram 116.3, link 102.8 MHz; every other clock met with at least 10% margin; no hold violation | `make pnr SEEDED=1 REGIONS=0 SEED=n` on the netlist of 9ff693b, `flow/seed_table.py` (runs/pnr-full.md, twelfth attempt) | met on the committed seed and seed 3; seeds 1 and 4 miss core_clk |
 | Three copies of each protected register, each in its own region | one placement holds all 24,723 copies in their boxes, but does not route (276,848 arcs left); boxes drawn from the EBR plan fail 9 fill checks | `make regions`, `make pnr SEEDED=1 REGIONS=1` (runs/pnr-regions.md) | not met |
-| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst, rebuilt from the RTL; 315 of 315 routed checks passed on every seed of 31dc1b4 (largest Gray spread 2.19 ns against 8 to 10 ns); 930 of 930 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
-| Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked; the HyperRAM read pads spread 0.39 to 0.66 ns on the four seeds of 31dc1b4 against the 1.19 ns left by the other terms, which the crossing check judges | doc/clocks.rst, section 4; flow/check_crossings.py | met |
+| Every clock crossing listed, synchronized and bounded in the routed delays | crossing table in doc/clocks.rst, rebuilt from the RTL; 317 of 317 routed checks passed on every seed of 9ff693b (largest Gray spread 2.01 ns against 8 to 10 ns); 930 of 930 first synchronizer stages fed by a flip-flop in the netlist | flow/check_crossings.py in `make pnr`, `make synth` | met |
+| Each external interface has a timing budget | sensor lanes, HyperRAM, downlink, uplink, with assumed figures marked; the HyperRAM read pads spread 0.32 to 0.46 ns on the four seeds of 9ff693b against the 1.19 ns left by the other terms, which the crossing check judges | doc/clocks.rst, section 4; flow/check_crossings.py | met |
 | Every port has its pin and I/O standard | 246 checks passed | `make pins` | met |
-| Line coverage of the top-level testbench at least 90% | 94.2% (2,214 of 2,351 lines); the top-level run fails below 90% or without a figure, seen failing on five bad inputs | `make top-sim`, `make coverage-fault` | met |
-| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlists of a50fa8a, 91db8c7, 79d71bb, 74f11c6 and 31dc1b4 (runs/gate-sim.md) | met |
-| No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2, 91db8c7, 6dd2013, the RTL of 74f11c6 and c51335a (runs/xstate.md) | met |
-| The bitstream packs | the routed image of seed 2 of 31dc1b4 packs | `make bitstream SEED=2 SEEDED=1 REGIONS=0` | met |
-| About 48,000 LUTs (an estimate) | 60,945 LUT4 equivalents (52,239 LUT4 + 4,353 CCU2C), 130 EBR, 0 multipliers; packed to 66,945 of 83,640 logic sites (80%) | `make synth`, `make pack` | above the estimate |
+| Line coverage of the top-level testbench at least 90% | 94.2% (2,221 of 2,358 lines); the top-level run fails below 90% or without a figure, seen failing on five bad inputs | `make top-sim`, `make coverage-fault` | met |
+| Smoke test passes on the synthesized netlist | 30 comparison checks, 3 frames | `make gate-sim` on the netlists of a50fa8a, 91db8c7, 79d71bb, 74f11c6, 31dc1b4 and 9ff693b (runs/gate-sim.md) | met |
+| No unknown control output after reset in a four-state run | 95,880 samples, 0 unknown | `make xstate` on 059b7c2, 91db8c7, 6dd2013, the RTL of 74f11c6, c51335a and 3ce0135 (runs/xstate.md) | met |
+| The bitstream packs | the routed image of seed 2 of 9ff693b packs | `make bitstream SEED=2 SEEDED=1 REGIONS=0` | met |
+| About 48,000 LUTs (an estimate) | 61,186 LUT4 equivalents (52,462 LUT4 + 4,362 CCU2C), 130 EBR, 0 multipliers; packed to 67,232 of 83,640 logic sites (80%) | `make synth`, `make pack` | above the estimate |
 | Hot-pixel mask | not built | | next release |
 
 ### Routed timing
@@ -119,28 +116,27 @@ router1 (runs/pnr-full.md, seventh to ninth attempts). Every routed run
 reports no hold violation in nextpnr's post-route analysis, which covers
 paths inside one clock (runs/hold-check.md). The following table is the
 seed table of the release netlist (`flow/seed_table.py` on the four run
-folders of 31dc1b4, runs/pnr-full.md, eleventh attempt), beside the seed
-table of release 1.1.
+folders of 9ff693b, runs/pnr-full.md, twelfth attempt), beside the seed
+table of release 1.2.
 
-| Clock | Target MHz | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 | 74f11c6 seeds 1 to 4 (release 1.1) |
+| Clock | Target MHz | Seed 2 (committed) | Seed 1 | Seed 3 | Seed 4 | 31dc1b4 seeds 2, 1, 3, 4 (release 1.2) |
 |---|---|---|---|---|---|---|
-| core_clk | 90 | 92.5 | 87.6 (missed) | 91.7 | 89.6 (missed) | 93.5, 96.2, 90.0, 93.7 |
-| hram_clk | 100 | 114.4 | 114.8 | 118.7 | 114.6 | 121.9, 120.8, 116.5, 120.6 |
-| link_clk | 100 | 103.1 | 110.4 | 105.9 | 125.6 | 104.9, 123.2, 104.0, 111.3 |
-| rx_clk head A | 125 | 160.6 | 156.2 | 166.1 | 166.2 | 165.2, 183.5, 171.3, 169.3 |
-| rx_clk head B | 125 | 146.0 | 149.4 | 150.1 | 138.5 | 157.4, 152.6, 142.5, 150.6 |
-| cap_clk | 100 | 153.7 | 171.8 | 163.8 | 160.4 | 170.6, 151.3, 172.2, 169.6 |
-| ul_clk | 50 | 102.0 | 95.3 | 98.8 | 96.9 | 99.8, 105.7, 96.9, 107.1 |
-| osc_clk | 25 | 184.8 | 185.0 | 178.0 | 179.1 | 188.7, 185.8, 182.2, 178.1 |
+| core_clk | 90 | 94.7 | 84.7 (missed) | 94.0 | 89.7 (missed) | 92.5, 87.6, 91.7, 89.6 |
+| hram_clk | 100 | 112.3 | 111.6 | 113.3 | 116.3 | 114.4, 114.8, 118.7, 114.6 |
+| link_clk | 100 | 120.0 | 127.9 | 126.3 | 102.8 | 103.1, 110.4, 105.9, 125.6 |
+| rx_clk head A | 125 | 154.7 | 168.4 | 172.9 | 164.1 | 160.6, 156.2, 166.1, 166.2 |
+| rx_clk head B | 125 | 153.7 | 152.0 | 157.1 | 152.5 | 146.0, 149.4, 150.1, 138.5 |
+| cap_clk | 100 | 166.9 | 162.6 | 189.2 | 185.6 | 153.7, 171.8, 163.8, 160.4 |
+| ul_clk | 50 | 92.8 | 89.3 | 96.0 | 95.8 | 102.0, 95.3, 98.8, 96.9 |
+| osc_clk | 25 | 168.5 | 183.3 | 188.6 | 174.4 | 184.8, 185.0, 178.0, 179.1 |
 | Hold violations | | 0 | 0 | 0 | 0 | 0 on each |
-| Routed crossing checks | | 315 of 315 | 315 of 315 | 315 of 315 | 315 of 315 | 319 of 319 on each |
-| Result | | met | core missed | met | core missed | met on each |
+| Routed crossing checks | | 317 of 317 | 317 of 317 | 317 of 317 | 317 of 317 | 315 of 315 on each |
+| Result | | met | core missed | met | core missed | met on seeds 2 and 3 |
 
-Router1 finished the four seeds in 615 to 1,427 seconds. Seed 1 was the
-committed seed of releases 1.0 and 1.1; on this netlist it misses
-core_clk, so the committed seed is now 2 (`SEEDS ?= 2 1 3 4` in the
-Makefile), and its routed image packs with ecppack. The crossing count
-fell from 319 to 315 with the command FIFO's taken pointer.
+Router1 finished the four seeds in 875 to 1,127 seconds, and the routed
+image of seed 2 packs with ecppack. The crossing checks group the other
+cross-clock registers by the names of their capture flip-flops, and two
+snapshot groups now carry two names each, which gives 317 checks.
 
 ### Units out of context
 
@@ -165,7 +161,7 @@ its change, before the merge.
 ### Tests and checks
 
 The following table gives the results of `make -j4 -O test` as CI runs it
-(`.ci/run` on a clean clone of 548e06a with an empty HOME, 7 min 12 s). The unit and
+(`.ci/run` on a clean clone of 8a0e1b7 with an empty HOME, 10 min 20 s beside four place-and-route runs). The unit and
 top-level tests run on a third of the machine's cores, up to six.
 
 | Item | Result |
@@ -175,21 +171,22 @@ top-level tests run on a third of the machine's cores, up to six.
 | Timing and crossing checks on small cases | 18 passed, each check also failing on its bad input, the HyperRAM read budget check among them (`make flow-test`) |
 | Region check on planted faults | a copy moved into its sibling's box and a bit of no unit both caught; free cluster roots refused (`make regions-test`) |
 | Unit testbenches | 234 passed, including clock losses inside a word at the four gearing phases, including bad-token insertion in every unit, the crossing under every refusal pattern of up to 8 cycles (a two-entry skid buffer beside it loses 48,710 words and fails, as it must), the crossing, the units' output flags and the coder's packet word valid with one copy flipped in every cycle (the same with one flag register fails, as it must), the intake FIFO across a read-side reset, the error report queue and the rx FIFO filled to its threshold (peak 510 of 512) |
-| Top-level testbench, CI set | 15 passed, 1 listed miss (dr3_board_reset); every compared run matches the model byte for byte |
+| Counter RAM netlist | 16 checks passed on one and two bits flipped in each copy, and all 16 fail when the other copy is flipped (`make gate-count`, `make gate-count-fault`) |
+| Top-level testbench, CI set | 16 passed, 1 listed miss (dr3_board_reset); every compared run matches the model byte for byte |
 | Upset campaign, CI runs | 228 upsets over register, synchronizer and boundary-flag copies (16 drawn at random and 12 on the packet word valid copies by name) and RAM words: output unchanged, the register upsets landed and were repaired, every RAM word read reported; 4 counter RAM words flipped by name (upset_count, two of them spare words), each reported once and clean with its old value 20 us later and at the end; 6 token-path upsets, all masked, none changing long-lived state |
-| Line coverage, top-level CI set | 94.2% (2,214 of 2,351 lines), judged against 90%; `make coverage-fault` rejects five bad inputs |
-| Synthesis | 52,239 LUT4 + 4,353 CCU2C (60,945 LUT4 equivalents), 49,429 flip-flops, 130 EBR, 543 distributed RAM, 0 multipliers |
-| Netlist checks | 8,327 protected bits, each with three copies; 1,611 unit output bits driven by flip-flops (28 pin and reset-request bits excepted); 930 of 930 first synchronizer stages fed by a flip-flop |
+| Line coverage, top-level CI set | 94.2% (2,221 of 2,358 lines), judged against 90%; `make coverage-fault` rejects five bad inputs |
+| Synthesis | 52,462 LUT4 + 4,362 CCU2C (61,186 LUT4 equivalents), 49,606 flip-flops, 130 EBR, 550 distributed RAM, 0 multipliers |
+| Netlist checks | 8,379 protected bits, each with three copies; 1,611 unit output bits driven by flip-flops (28 pin and reset-request bits excepted); 930 of 930 first synchronizer stages fed by a flip-flop |
 | Planted faults | 16 caught, 19 void (their lines are gone); the boundary and synchronizer-input checks fail on their bad inputs |
-| Pack | passes, 66,945 of 83,640 logic sites (80%) |
+| Pack | passes, 67,232 of 83,640 logic sites (80%) |
 
 The release runs gave the following results.
 
 | Run | Result | Source |
 |---|---|---|
-| `make full-rate` | both heads at 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks, only filter, flicker and budget losses, ring write at most 687.2 Mb/s per 500 us, ring filled to 5,008 units and drained, worst latency with the ring empty 121.4 us | RTL of a50fa8a, 91db8c7, 6dd2013, 74f11c6 and c51335a (runs/full-rate.md, section 7) |
-| `make gate-sim` | 30 comparison checks and 3 frames passed on the synthesized netlist | netlists of a50fa8a, 91db8c7, 79d71bb, 74f11c6 and 31dc1b4, the last run from c51335a (runs/gate-sim.md) |
-| `make xstate` | 95,880 samples, no unknown control bit | 059b7c2, 91db8c7, 6dd2013, 74f11c6 and c51335a (runs/xstate.md) |
+| `make full-rate` | both heads at 50.91 and 51.01 Mevents/s for 10.6 ms, 1,452 comparison checks, only filter, flicker and budget losses, ring write at most 687.2 Mb/s per 500 us, ring filled to 5,008 units and drained, worst latency with the ring empty 121.4 us | RTL of a50fa8a, 91db8c7, 6dd2013, 74f11c6, c51335a and 3ce0135 (runs/full-rate.md, section 7) |
+| `make gate-sim` | 30 comparison checks and 3 frames passed on the synthesized netlist | netlists of a50fa8a, 91db8c7, 79d71bb, 74f11c6, 31dc1b4 and 9ff693b, the last run from 3ce0135 (runs/gate-sim.md) |
+| `make xstate` | 95,880 samples, no unknown control bit | 059b7c2, 91db8c7, 6dd2013, 74f11c6, c51335a and 3ce0135 (runs/xstate.md) |
 | Flicker record | random readout order: periodic sources lose at least 93.23%, moving targets keep at least 97.92% (1 s scenes, 8 settings, 0.01 to 5 Hz) | runs/model-flicker.md |
 | 9-bit filter against floating point | within 0.36 point on signal and noise, 8 settings, 0.01 to 5 Hz | runs/model-pass-rates.md |
 | Murphi filter pipeline and ring protocol | 933,922 and 1,302,407 states (with upsets), 771,704 states, no error | `make model` on 2d000e0 and 247caee (runs/murphi-*.md) |
@@ -227,22 +224,23 @@ not yet built, with its reason.
   cases of `make regions-test`, and fails on the routed runs without the
   regions, as expected.
 - Router1 slows down or stalls on some seeds: the seeds of 31dc1b4 took
-  615 to 1,427 s, those of 74f11c6 2,056 to 2,944 s (seed 4 standing near
+  615 to 1,427 s, those of 9ff693b 875 to 1,127 s, those of 74f11c6 2,056 to 2,944 s (seed 4 standing near
   its start with over 950 overused wires for about ten minutes), and seed
   1 of 996a0ac made no progress after 900 s (194,000 arcs left) and was
   stopped. router2 diverged on every full-image attempt.
-- Core_clk misses on seeds 1 and 4 of 31dc1b4 (87.6 and 89.6 MHz against
-  90) and meets by 2.8% and 1.9% on seeds 2 and 3. Both misses are head
-  A's flicker state update, the one-cycle loop from stage E's pick or
-  forwarding flag through the update to the P = 0 flag (11.42 and 11.16
-  ns, 14 LUT levels, 8.5 ns of routing, the unit's cells spread over up
-  to 30 rows). The same loop limited seed 4 of 79d71bb (missed by 2.7%)
-  and seed 3 of 74f11c6 (0.06% margin), on head B; out of context it meets
-  120 MHz by 9%. Seed 1, the committed seed of the earlier releases, is
-  therefore no longer committed. A shorter loop or a placement that keeps
-  the unit together is needed for margin. Link_clk meets by 3.1% on the
-  committed seed, on the link FIFO's write-side peer synchronizer into the
-  ring's credit counter (runs/pnr-full.md, eleventh attempt).
+- Core_clk misses on seeds 1 and 4 of 9ff693b (84.7 and 89.7 MHz against
+  90) and meets by 5.2% and 4.4% on seeds 2 and 3. Seed 1 misses on head
+  A's flicker state update, the one-cycle loop from stage E's base and
+  pick through the update to the P = 0 flag (11.80 ns, 14 LUT levels, 8.9
+  ns of routing). The same loop limited seeds 1 and 4 of 31dc1b4, seed 4
+  of 79d71bb and seed 3 of 74f11c6 (0.06% margin), five seeds over four
+  netlists; out of context it meets 120 MHz by 9%, and in the image the
+  static placer spreads the unit's cells over up to 30 rows. Seed 4
+  misses on head A's filter input check, from the head entry's time
+  through the range test and the take into the reference time (11.15 ns,
+  11 LUT levels, 8.8 ns of routing). A shorter loop or a placement that
+  keeps each unit together is needed for margin (runs/pnr-full.md,
+  twelfth attempt).
 - Units out of context (table above): the coder misses on seed 1 (112.8
   MHz against 120, its packet state, 10 LUT levels; 129.5 on 79d71bb),
   the host's core clock on seed 3 (116.2, the command FIFO's output count)
@@ -323,9 +321,14 @@ not yet built, with its reason.
 - The host's configuration output is one plain register per bit; a flip
   in the cycle that a unit loads its settings leaves one wrong setting
   until the next commit.
-- The image synthesizes to 61,040 LUT4 equivalents against the estimate of
+- The counter RAM read port's data, syndrome and error flags are single
+  registers, so a flip there gives one wrong read, or one false or missing
+  report (Functional Specification, section 12.2). A double-bit error in
+  the pass's copy is reported once and written back as read, so that
+  counter goes on from a wrong value.
+- The image synthesizes to 61,186 LUT4 equivalents against the estimate of
   48,000 (Functional Specification, section 1.2 gives the cost of each
-  change on the netlist of 54b6e92), and at 79% of the logic sites the
+  change on the netlist of 54b6e92), and at 80% of the logic sites the
   unit boxes of the floorplan cannot hold it.
 - The HyperRAM controller counts 64 phase steps to a clock period, while
   steps of one eighth of the VCO period give 48 (Clock and Reset Plan,
@@ -371,11 +374,16 @@ not yet built, with its reason.
 - Planted faults: 19 of the 35 drawn rows no longer apply because their
   lines moved in the timing changes; 16 are live, one of them in the pin
   constraints.
+- An upset of the counter RAM's port copy alone is shown on the netlist of
+  host_count (`make gate-count`, the port's flags) and through the pins
+  only in RTL, where the one array stands for both copies
+  (dr4_count_port). No run takes a port-copy upset of the image's netlist
+  to the downlink.
 - The four-state run samples control signals only. The gate-level run
   replaces the installed library's DP16KD, an empty black box, with a
   model that covers the image's two RAM modes.
 - The Murphi filter pipeline model was not run again after the filter
   began to drop tokens at its input and pause its sweep.
-- CI took 7 min 12 s on 548e06a (16 min 11 s on 1a54535); the top-level set and the unit set take most of it, and on a
+- CI took 10 min 20 s on 8a0e1b7 beside four place-and-route runs (7 min 12 s on 548e06a alone); the top-level set and the unit set take most of it, and on a
   machine with fewer cores they run on two jobs and take longer.
 - The hot-pixel mask belongs to the next release and is not built.

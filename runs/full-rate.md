@@ -205,3 +205,17 @@ check, again with the same figures on every line and 440 s of simulation:
 bad input, as it must:
 
     7 of 7 checks failed on their bad input
+
+The run was repeated on a clean checkout of commit 3ce0135, with the RTL
+of 9ff693b (the counter RAM's read port reports its errors), with the
+same figures on every line and 463 s of simulation:
+
+    PASS top-level checks: 463 s, compare: 1452 passed, 0 failed, frames: 3 passed, 0 failed
+    PASS ring budget: peak 687.2 Mb/s over 500 us (limit 700), 766.1 Mb/s over 100 us
+    PASS latency: 177 + 178 packets with the ring empty, worst 118.2 us (a), 121.4 us (b), limit 200 us; 0 late, 0 not placed; worst of all packets 1725.9 us
+    7 passed, 0 failed
+
+`make full-rate-fault` on the same checkout ended with every check
+failing on its bad input, as it must:
+
+    7 of 7 checks failed on their bad input

@@ -160,3 +160,15 @@ from commit c51335a) passed with the same figures:
 planted faults, as it must:
 
     PASS gate_smoke (fault seen): 510 s, compare: 10 passed, 12 failed, frames: 3 passed, 0 failed, bad reads: 3 passed, 1 failed, bad errors: 3 passed, 1 failed, bad counters: 1 passed, 2 failed, latency: 12 packets, worst 55.8 us (a), 54.4 us (b), limit 1 us, testbench: fail
+
+The run on the netlist of the RTL of 9ff693b (`make synth` on 9ff693b,
+52,462 LUT4 + 4,362 CCU2C, the netlist that was placed and routed; run
+from a clean checkout of commit 3ce0135) passed with the same figures:
+
+    PASS gate_ram: 7141 reads compared, 0 differences
+    PASS gate_smoke: 674 s, compare: 30 passed, 0 failed, frames: 3 passed, 0 failed, latency: 12 packets, worst 55.8 us (a), 54.4 us (b), limit 200 us
+
+`make gate-sim-fault` on the same netlist and checkout saw its planted
+faults, as it must:
+
+    PASS gate_smoke (fault seen): 640 s, compare: 10 passed, 12 failed, frames: 3 passed, 0 failed, bad reads: 3 passed, 1 failed, bad errors: 3 passed, 1 failed, bad counters: 1 passed, 2 failed, latency: 12 packets, worst 55.8 us (a), 54.4 us (b), limit 1 us, testbench: fail

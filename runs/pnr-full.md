@@ -905,3 +905,78 @@ together is needed for margin.
 
 The placements of seed 2 (committed) and seed 1 (missed) are in
 pnr-full-routed-31dc1b4-s2.png and pnr-full-routed-31dc1b4-s1.png.
+
+## Twelfth attempt: netlist with the counter RAM port reports
+
+### Changes since the eleventh attempt
+
+- The counter RAM's read port passes its error flags with the read data,
+  and host_telem reports them from a fourteenth intake for every read
+  that is taken (9ff693b). The intake adds 7 distributed RAM cells.
+- The commits after 9ff693b change testbenches, documents and run
+  records only; the netlist is `make synth` on 9ff693b.
+- The flow is unchanged: `make synth`, then `make pnr SEEDED=1 REGIONS=0
+  SEED=n` for seeds 2, 1, 3 and 4 side by side, with the EBR plan.
+
+### Result
+
+The netlist of 9ff693b (52,462 LUT4 + 4,362 CCU2C, 130 EBR, 550
+distributed RAM; 67,232 of 83,640 logic cells and 49,606 flip-flops after
+packing). The seed table (`python3 flow/seed_table.py` on the four run
+folders, committed seed first):
+
+| Clock | Target MHz | Seed 2 | Seed 1 | Seed 3 | Seed 4 |
+|---|---|---|---|---|---|
+| cap_clk | 100.0 | 166.9 | 162.6 | 189.2 | 185.6 |
+| core_clk | 90.0 | 94.7 | 84.7 (missed) | 94.0 | 89.7 (missed) |
+| g_head[0].u_rx.rx_clk | 125.0 | 154.7 | 168.4 | 172.9 | 164.1 |
+| g_head[1].u_rx.rx_clk | 125.0 | 153.7 | 152.0 | 157.1 | 152.5 |
+| hram_clk | 100.0 | 112.3 | 111.6 | 113.3 | 116.3 |
+| link_clk | 100.0 | 120.0 | 127.9 | 126.3 | 102.8 |
+| osc_clk | 25.0 | 168.5 | 183.3 | 188.6 | 174.4 |
+| ul_clk | 50.0 | 92.8 | 89.3 | 96.0 | 95.8 |
+| Hold | | 0 violations | 0 violations | 0 violations | 0 violations |
+| Crossings | | 317 passed, 0 failed | 317 passed, 0 failed | 317 passed, 0 failed | 317 passed, 0 failed |
+| Result | | met | not met | met | not met |
+
+    committed seed 2: met; other seeds met: 1 of 3
+
+The committed seed 2 and seed 3 meet every clock; seeds 1 and 4 miss
+core_clk by 5.8% and 0.3%. No seed has a hold violation, and every routed
+crossing check passes (largest Gray spreads 1.74, 1.73, 2.01 and 1.70 ns;
+HyperRAM read pads spread 0.41, 0.32, 0.41 and 0.46 ns against 1.19 ns).
+The crossing checks number 317 against 315: the check groups the other
+cross-clock registers by the names that synthesis gives their capture
+flip-flops, and two groups of the snapshot registers now carry two names
+each. Router1 took 882, 875, 1,127 and 1,071 s.
+
+The limiting core paths are given below. Seed 1 misses on head A's
+flicker state update again, the loop from stage E into the P = 0 flag of
+stage F. Seed 4 misses on head A's filter input check, from the head
+entry's time through the range test and the take into the reference
+time's second copy, 11 LUT levels within columns 3 to 14 and rows 27 to
+36, with routing three and a half times the logic. Seeds 2 and 3 are
+limited by the rate controller's limit from the configuration pipe, a
+carry chain with 4.4 ns of logic.
+
+    seed 2  Source g_head[0].u_cfg_pipe.copy1_TRELLIS_FF_Q_58.Q
+            setup  g_head[0].u_rate.s5_limit_take_s_TRELLIS_FF_Q_27.DI    10.56 ns (4.40 logic, 6.16 routing)
+    seed 1  Source g_head[0].u_flick.e_base_TRELLIS_FF_Q_8.Q
+            setup  g_head[0].u_flick.f_unset_TRELLIS_FF_Q.DI              11.80 ns (2.91 logic, 8.89 routing)
+    seed 3  Source g_head[1].u_cfg_pipe.copy1_TRELLIS_FF_Q_4.Q
+            setup  g_head[1].u_rate.s5_limit_take_s_TRELLIS_FF_Q_28.DI    10.64 ns (4.34 logic, 6.30 routing)
+    seed 4  Source g_head[0].u_filt.head_entry_TRELLIS_FF_Q_32.Q
+            setup  g_head[0].u_filt.u_reference.copy1_TRELLIS_FF_Q_26.M   11.15 ns (2.38 logic, 8.77 routing)
+
+The host, where the change lies, is not on any seed's limiting path; its
+out-of-context run is in ooc-host.md, section 12.
+
+### Decision
+
+The committed seed stays 2, and the table reads as above. The routed
+image of seed 2 packs with ecppack (`make bitstream SEED=2 SEEDED=1
+REGIONS=0`). The flicker update loop, now the limit of five seeds over
+four netlists, and the filter input check of seed 4 stay listed in the
+README's known issues. The placements of seed 2 (committed) and seed 4
+(missed) are in pnr-full-routed-9ff693b-s2.png and
+pnr-full-routed-9ff693b-s4.png.

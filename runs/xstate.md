@@ -147,3 +147,13 @@ ae0a095 and 31dc1b4) gave the same line:
 `make xstate-fault` on c51335a saw its forced unknown, as it must:
 
     FAIL xstate_forced (fault seen): 95887 samples, 1 unknown, first on the core clock (100000000000000000011110)
+
+The run on a clean checkout of commit 3ce0135 (RTL of 9ff693b) gave the
+same line:
+
+    PASS xstate_late: 95880 samples, 0 unknown
+
+`make xstate-fault` on the same checkout saw its forced unknown, as it
+must:
+
+    FAIL xstate_forced (fault seen): 95887 samples, 1 unknown, first on the core clock (100000000000000000011110)
