@@ -142,10 +142,10 @@ snapshot groups now carry two names each, which gives 317 checks.
 
 Each unit against a third above its clock, with `synth_ecp5 -nowidelut`
 (`make ooc-<unit> SEED=n`, runs/ooc-*.md). The seed 1 column is `make
-ooc-<unit> SEED=1` on commit 31dc1b4 for the host, on 74f11c6 for the
+ooc-<unit> SEED=1` on commit 9ff693b for the host, on 74f11c6 for the
 ring and the coder, on 79d71bb for the receiver and on 91db8c7 for the
 others, whose logic has not changed since. The other seeds of the host
-are from 31dc1b4, those of the ring and coder from 74f11c6; the rest come from the unit's run record on the working tree of
+are from 9ff693b, those of the ring and coder from 74f11c6; the rest come from the unit's run record on the working tree of
 its change, before the merge.
 
 | Unit | Clock | Target MHz | Seed 1 | Other seeds (run record) | Result |
@@ -156,7 +156,7 @@ its change, before the merge.
 | rate | core | 120 | 133.5 | seeds 2, 3: 136.9, 138.6 (76c6df0) | met |
 | coder | core | 120 | 112.8 | seeds 2, 3: 133.3, 121.5 (ooc-chain.md, section 7) | missed on seed 1 |
 | ring | hram / link / cap / core | 133 / 133 / 133 / 120 | 135.9 / 143.7 / 179.4 / 145.9 | seed 1 on 79d71bb: hram 122.6 (ooc-ring.md, sections 11 and 12) | met |
-| host | core / link / up / osc | 120 / 133 / 67 / 33 | 129.9 / 133.4 / 124.9 / 188.3 | seeds 2, 3: core 125.6, 116.2, link 119.5, 136.1 (ooc-host.md, section 11) | met on seed 1 (link by 0.05%); link missed on seed 2, core on seed 3 |
+| host | core / link / up / osc | 120 / 133 / 67 / 33 | 129.1 / 130.8 / 125.9 / 194.6 | seeds 2, 3: core 127.4, 125.8, link 140.3, 129.4 (ooc-host.md, section 12) | met on seed 2; link missed on seeds 1 and 3 |
 
 ### Tests and checks
 
@@ -243,9 +243,8 @@ not yet built, with its reason.
   twelfth attempt).
 - Units out of context (table above): the coder misses on seed 1 (112.8
   MHz against 120, its packet state, 10 LUT levels; 129.5 on 79d71bb),
-  the host's core clock on seed 3 (116.2, the command FIFO's output count)
-  and its link clock on seed 2 (119.5, the telemetry FIFO's read side),
-  the host's link clock meets by 0.05% on seed 1, and the
+  the host's link clock on seeds 1 and 3 (130.8 and 129.4, the framer's
+  room and take flags, with three quarters of each path in routing), and the
   filter meets by 0.4% on seed 1 (the voted crossing valid adds a LUT
   level). The receiver's rx clock missed on one of six seeds (165.8).
   Margins move by about 10 MHz between seeds and between netlists that

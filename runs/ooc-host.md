@@ -652,3 +652,26 @@ pointer (8.37 ns, 7.07 ns routing). The up clock gained on seeds 1 and 2
 (124.9 and 124.5 against 101.3 and 92.2) with the 6-bit wait counter gone.
 In the full image on the same netlist the host's clocks met on all four
 seeds (pnr-full.md, eleventh attempt).
+
+## 12. Counter RAM port reports
+
+`make ooc-host SEED=n BUILD=build/ooc-seed<n>` on the RTL of 9ff693b,
+whose counter RAM port passes its error flags to a fourteenth report
+intake. The three seeds were run side by side.
+
+| Seed | core (120) | link (133.3) | up (66.7) | osc (33.3) |
+|---|---|---|---|---|
+| 1 | 129.1 | 130.8 (missed) | 125.9 | 194.6 |
+| 2 | 127.4 | 140.3 | 99.4 | 189.0 |
+| 3 | 125.8 | 129.4 (missed) | 119.5 | 199.8 |
+
+Seed 2 meets every clock. The link misses of seeds 1 and 3 lie in the
+framer, whose RTL has not changed: from the room flag into the byte-last
+flag (7.64 ns, 5.99 ns routing) and from the ring receiver's count into
+the telemetry take (7.72 ns, 6.07 ns routing). The core clock meets on
+every seed. Its limits are the read port's address into the configuration
+read mux (seed 1, 7.74 ns), the error queue's write count (seed 2) and
+the intake's priority into the link side's intake count (seed 3, 7.95
+ns), which the new intake joins in the last group of four. In the full
+image on the same netlist the host's clocks met on all four seeds
+(pnr-full.md, twelfth attempt).
