@@ -72,8 +72,10 @@ patch was used, and none from earlier releases remains in the tree: the
 layout was made by the committed flow. Unless a row names another run,
 the test and synthesis figures come from `.ci/run` on a clean clone of
 commit 8a0e1b7 with an empty HOME (10 min 20 s, beside four
-place-and-route runs; later commits change the README and run records
-only), and the release runs (full rate, gate level, four-state) were made
+place-and-route runs; later commits change the README, the Clock and
+Reset Plan's routed crossing table and run records only, and `.ci/run`
+passed again on 8385d2f in 8 min 27 s with the same figures), and the
+release runs (full rate, gate level, four-state) were made
 on a clean checkout of commit 3ce0135, whose RTL is that of 9ff693b.
 
 ### Targets of the specification
@@ -383,6 +385,6 @@ not yet built, with its reason.
   model that covers the image's two RAM modes.
 - The Murphi filter pipeline model was not run again after the filter
   began to drop tokens at its input and pause its sweep.
-- CI took 10 min 20 s on 8a0e1b7 beside four place-and-route runs (7 min 12 s on 548e06a alone); the top-level set and the unit set take most of it, and on a
+- CI took 8 min 27 s on 8385d2f (10 min 20 s on 8a0e1b7 beside four place-and-route runs); the top-level set and the unit set take most of it, and on a
   machine with fewer cores they run on two jobs and take longer.
 - The hot-pixel mask belongs to the next release and is not built.
